@@ -1,0 +1,118 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work by reviewers who had
+only the requirements and the plan. Each finding below came with a failing
+case, and the plan was changed as shown. The last column names the bench run
+(``+test=NAME`` of the top-level testbench) or the flow run that covers the
+fix. A cover marked open has not run yet; the README lists what is still
+open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - DR-1
+     - At power-on the engine holds no row, so its root clock gate is closed
+       while the core reset is asserted and the synchronously reset flops
+       leave reset unknown. A packer valid flop that starts at 1 writes a
+       garbage record.
+     - serious
+     - The gate's enable is also high while the engine's reset is asserted
+       and until the packer, above-row write and snapshot save have drained.
+     - four-state Icarus run after reset (open); bench ``core_reset``, which
+       resets while engines are idle and busy
+   * - DR-2
+     - Four slices of 17 rows with the configuration held while busy: the
+       last row of each slice runs alone, about 3.06 bins per cycle.
+     - serious
+     - Two-entry descriptor queue, row commands carry their slice's
+       parameters, the next slice's rows issue as engines free up, and the
+       lag rule holds across slices.
+     - bench ``workload`` (slices back to back, ``FIGURE bins_per_cycle``)
+   * - DR-3
+     - The writer drops ready while the engine still sees last cycle's
+       registered ready, so one record is lost and another repeated. The same
+       happens at the snapshot store.
+     - serious
+     - Every stream between an engine and the top uses credits, one per
+       word.
+     - bench ``axi_stress`` and ``contention``, checked record for record
+   * - DR-4
+     - ``OUT_BASE`` 0x4000_0000, a 5-beat burst, then 16-beat bursts from
+       0x50 cross 4 KB at 0x4000_1000.
+     - minor
+     - Every read and write burst ends at or before a 256-byte boundary.
+     - the bench's AXI checker on every run, with unaligned bases in the
+       vectors
+   * - DR-5
+     - A core reset after 5 of 16 R beats leaves 11 beats owed, and VALID
+       outputs from synchronously reset flops stay high until an edge.
+     - serious
+     - ``core_rst_n`` is ARESETn of both AXI ports, so transactions in flight
+       are abandoned on both sides; the asynchronously asserted synchronizer
+       output forces the VALIDs low at once. A stop control and an AXI idle
+       status let software stop without a reset.
+     - bench ``core_reset`` (reset in mid-burst on both ports, VALID checked
+       in the reset cycle)
+   * - DR-6
+     - A picture one CTB wide: row 0 never finishes CTU 1, so it never saves,
+       and row 1 waits forever or restores a stale snapshot.
+     - serious
+     - A row initializes when it is the first of its slice or the picture is
+       one CTB wide, and then no save is expected.
+     - bench ``narrow`` (1-CTB and 2-CTB wide pictures)
+   * - DR-7
+     - The writer issues a 16-beat AW for a row whose FIFO runs dry because
+       the row waits on the row above, whose FIFO then fills. AXI forbids
+       interleaving another burst's W data, so both rows stop.
+     - serious
+     - Engines report their queued record count and the writer issues AW only
+       for records already queued; a row's last odd record is a half beat.
+     - bench ``axi_stress`` (slow W acceptance, residual-heavy CTUs)
+   * - DR-8
+     - The fabric reset released through a synchronizer loses an AHB write
+       made in the first cycle after release.
+     - serious
+     - The fabric reset is HRESETn (``ahb_hresetn``), released synchronously
+       to ``fabric_clk`` and timed as an AHB input.
+     - bench ``fabric_reset`` and ``core_reset`` (access in the first cycle
+       after each reset ends)
+   * - DR-9
+     - A 46 um arm cannot hold the 33.25 um store with its logic column and a
+       back channel, and the store's back edge blocks about 157 engine pins.
+     - serious
+     - A 56 um arm, an 8 um or wider channel on every arm SRAM's back side,
+       the store just south of the cross, and no engine pin facing an SRAM
+       body.
+     - the floorplan check script (pin sides, channels) on the placed top;
+       clean global route (open)
+   * - DR-10
+     - The SRAMs block M1 to M4 over 131 of the arm's 180 um; at the store M6
+       alone carries about 1,347 crossing wires on 731 tracks.
+     - serious
+     - The back-side engines' write buses merge 2:1 behind the store, the
+       pass-through bus crosses on M6 over the staging buffer, the snapshot
+       buses use a crossing band of at least 20 um, and each band is planned
+       under 70% of its tracks.
+     - global-route congestion per crossing band, zero overflow in the arm
+       (open)
+   * - DR-11
+     - The bin-loop budget used best-case flop timing: RVT SDFHx1 at SS has
+       124.6 ps clock-to-QN and 37 ps setup, about 45 ps more than planned.
+     - minor
+     - 855 ps for paths between RVT flops, and SLVT scan flops on the bin
+       loop's registers, counted in the 35% share.
+     - placed timing at SS with scan flops, and the SLVT count script
+   * - DR-12
+     - The SRAM powers alone give 1.36 W/mm2; with one source point per bump
+       the top reads 2.7%, over a 2% share.
+     - minor
+     - 0.5% in an engine and 2.5% in the top, each bump given as several
+       source points across its pad.
+     - the ``ir`` check at both levels (open)

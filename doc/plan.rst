@@ -1,0 +1,586 @@
+CABAC decoder array: design plan
+================================
+
+The array decodes the CABAC layer of wavefront-parallel HEVC slices for an
+8K broadcast decoder. Four copies of one hardened row engine (``cabac_row``)
+each decode one CTU row at a time. The top (``cabac_array``) fetches slice
+data over AXI4, hands the context variables from row to row through a shared
+snapshot store, enforces the two-CTU wavefront lag and writes the decoded
+syntax back over AXI4. The kit is ASAP7 and the core clock is 900 MHz at the
+SS corner (0.63 V, 100 C).
+
+This document is the specification. Ports and registers are in the interface
+document, and the review of this plan is in the design review document.
+
+Scope
+-----
+
+We decode Main and Main 10 profile slice data (4:2:0, 8 and 10 bit) with
+``entropy_coding_sync_enabled_flag`` set, tiles off, and slices that start at
+the first CTU of a row. CTB sizes are 16, 32 and 64, and a row holds at most
+256 CTBs. PCM is outside the scope. Software parses the slice header, strips
+emulation prevention bytes and writes an entry-point table. The array sees
+the RBSP bytes of each substream and the slice parameters in a descriptor.
+
+A descriptor outside the scope (PCM enabled, tiles enabled, sync disabled,
+CTB size 8, a minimum CB larger than the CTB, more than 256 CTBs in a row,
+a transform size outside 4 to 32) sets an error status and the slice is
+stopped cleanly: its rows are not issued and the status reports the code.
+A stream fault found while decoding (overrun, a missing end bit, a wrong
+``end_of_slice_segment_flag``, an over-long Exp-Golomb prefix) ends that row
+with an ``ERROR`` record and sets the error status.
+
+Levels and names
+----------------
+
+========== =============== =============================================== ==============
+level      module          instances                                       signoff name
+========== =============== =============================================== ==============
+partition  ``cabac_row``   ``u_row0`` (NW, R0), ``u_row1`` (NE, MY),        ``cabac_row``
+                           ``u_row2`` (SE, R180), ``u_row3`` (SW, MX)
+top        ``cabac_array`` one                                             ``cabac_array``
+========== =============== =============================================== ==============
+
+Slice row ``r`` is decoded by ``u_row(r mod 4)``. The engines go round the die
+clockwise, so each one reads the above-row buffer of the engine across one
+spine arm from it.
+
+The engine has one parameter, ``BYPASS_BINS`` (2 to 4, set to 3), the number
+of bypass bins decoded in one cycle. The top instantiates the engines without
+an override.
+
+Normal operation
+----------------
+
+Software writes the entry-point table and the slice descriptor, then sets
+``CONTROL.START``. The descriptor joins a two-entry queue in the core domain.
+The scoreboard takes the descriptor at the head of the queue when it issues
+the slice's first row, so the next slice can be queued while one runs.
+
+For each row the scoreboard picks the engine ``r mod 4`` once that engine is
+idle and sends it a row command. The slice-data reader fetches the row's
+entry from the table and then the substream, in bursts that end at 256-byte
+boundaries, into that engine's 1 KB ring of the staging buffer. A distributor
+aligns the bytes and sends 64-bit words to the engine against its credits.
+
+The engine restores its context variables from the snapshot of the row above,
+or initializes them from the slice QP, starts the arithmetic decoder and
+decodes CTUs one after another. Before each CTU it waits until the scoreboard
+allows that CTU and fetches the above CTU's neighbour word. After CTU 1 it
+saves its context variables to the snapshot store. Decoded syntax goes out as
+64-bit records into the decoded-syntax FIFO, which the syntax writer drains
+into the row's output region.
+
+Row-lag rule
+~~~~~~~~~~~~
+
+Row ``r+1`` may start CTU ``x`` once row ``r`` has finished CTU ``x+1``, or has
+finished the whole row. The scoreboard sends each engine ``lag_ctu_limit``, the
+number of CTUs that it may have started, and the engine starts CTU ``x`` only
+when ``x < lag_ctu_limit``. The first row of a slice gets the whole row. The rule
+holds across a slice boundary too, because the above-row buffer relies on it:
+the engine of row ``r+4`` overwrites word ``x`` only after row ``r+1`` has passed
+CTU ``x+3``.
+
+A CTU counts as finished, and ``lag_ctu_done`` pulses, only after its above-row
+word has been written and, for CTU 1, after the five snapshot words have left
+the engine.
+
+Engine units and pipeline
+-------------------------
+
+The engine's units, in data-flow order, and their files:
+
+======================== =========================== ==========================================
+unit                     module                      main storage
+======================== =========================== ==========================================
+substream buffer         ``row_substream_buffer``    ``fakeram_256x64``, 2 KB ring
+bitstream reader         ``row_bit_reader``          128-bit window
+arithmetic decoder       ``row_arith_decoder``       range, offset, current request
+context table            ``row_context_table``       154 x 7 flops
+context init engine      ``row_context_init``        init ROM (generated)
+syntax parser            ``row_syntax_parser``       neighbour flops, CU and TU state
+residual decoder         ``row_residual_decoder``    sub-block flags, level state
+output packer            ``row_output_packer``       record queue
+decoded-syntax FIFO      ``row_syntax_fifo``         ``fakeram_256x64``
+above-row buffer         ``row_above_buffer``        ``fakeram7_256x32``
+row control              ``row_control``             row and CTU counters, save and restore
+engine clock gate        ``clock_gate`` (wrapper)    ICG
+======================== =========================== ==========================================
+
+The bin loop
+~~~~~~~~~~~~
+
+The arithmetic decoder decodes one context-coded bin, one terminate bin or
+one bypass group of up to ``BYPASS_BINS`` bins in each cycle. It holds the
+current request in a register together with its context state, the four
+rangeTabLps entries of that state, their renormalization shifts, and both
+possible next states (MPS and LPS path) with their rangeTabLps rows. Only the
+range subtract, the offset compare, the bin select and the range, offset and
+state muxes sit in the loop.
+
+The syntax side (parser or residual decoder) never waits for a bin value to
+choose its next context. In every cycle it presents two candidate requests,
+``cand[0]`` and ``cand[1]``, one for each value of the bin now being decoded.
+The context table is read for both candidates in the same cycle, their
+rangeTabLps rows are looked up, and at the clock edge the decoder keeps the
+one that the bin selects. A candidate that names the context written at that
+edge takes the forwarded next state.
+
+Candidate protocol between the syntax side and the decoder:
+
+* The decoder's current request is empty or holds one request. When it holds
+  one and the bitstream reader has at least 16 bits, the decoder decodes it and
+  asserts ``bin_valid`` with the bins (bin ``i`` of a bypass group in bit ``i``).
+* At the clock edge the decoder loads a new request when ``bin_valid`` is high
+  or its request is empty (``cand_take``). After a context or terminate bin it
+  loads ``cand[bin]``; after a bypass group or from empty it loads ``cand[0]``.
+  A candidate with its valid bit low loads an empty request.
+* A candidate after a bypass group must not depend on the group's bin values.
+  Where it would, the syntax side offers none and decodes its next request one
+  cycle later.
+* The syntax side updates its own state with the bins when ``bin_valid`` is
+  high, and counts a request as in flight when ``cand_take`` loads it.
+
+Requests have a kind (context, bypass, terminate), a context index (0 to 153)
+and a bypass count (1 to ``BYPASS_BINS``).
+
+Context table and snapshot format
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table holds every Main-profile context variable as ``{valMps, pStateIdx}``
+in 7 bits (``valMps`` in bit 6). The 154 variables are numbered in this order,
+each syntax element's ctxInc values in ascending order:
+
+==== ==================================== ======= ====
+base syntax element                          count  note
+==== ==================================== ======= ====
+0    sao_merge_left_flag, sao_merge_up_flag      1  shared
+1    sao_type_idx_luma, sao_type_idx_chroma      1  shared
+2    split_cu_flag                               3
+5    cu_transquant_bypass_flag                   1
+6    cu_skip_flag                                3
+9    pred_mode_flag                              1
+10   part_mode                                   4
+14   prev_intra_luma_pred_flag                   1
+15   intra_chroma_pred_mode                      1
+16   rqt_root_cbf                                1
+17   merge_flag                                  1
+18   merge_idx                                   1
+19   inter_pred_idc                              5
+24   ref_idx_l0, ref_idx_l1                      2  shared
+26   mvp_l0_flag, mvp_l1_flag                    1  shared
+27   split_transform_flag                        3
+30   cbf_luma                                    2
+32   cbf_cb, cbf_cr                              4  shared
+36   abs_mvd_greater0_flag                       1
+37   abs_mvd_greater1_flag                       1
+38   cu_qp_delta_abs                             2
+40   transform_skip_flag                         2  luma, chroma
+42   last_sig_coeff_x_prefix                    18
+60   last_sig_coeff_y_prefix                    18
+78   coded_sub_block_flag                        4
+82   sig_coeff_flag                             42
+124  coeff_abs_level_greater1_flag              24
+148  coeff_abs_level_greater2_flag               6
+==== ==================================== ======= ====
+
+The snapshot is 1,280 bits sent as five 256-bit words. Variable ``i`` lies in
+bits ``7i`` to ``7i+6`` of the 1,280-bit vector, word ``k`` holds bits ``256k`` to
+``256k+255``, and bits 1,078 to 1,247 are zero. Bits 1,248 to 1,279 (word 4,
+bits 224 to 255) are reserved: the base design writes them as zero, and the
+ports and the store carry them unchanged.
+
+Initialization uses the standard's init values for the slice's initType
+(0 for I slices; for P slices 1, or 2 with ``cabac_init_flag``; for B slices 2,
+or 1 with ``cabac_init_flag``) and ``Clip3(0, 51, SliceQpY)``. The init engine
+computes four variables a cycle, so an initialization takes 39 cycles.
+
+Context handoff
+~~~~~~~~~~~~~~~
+
+When CTU 1 of a row finishes, the engine stops decoding for five cycles and
+sends the five snapshot words on ``snapshot_wr_``. The store writes them to slot
+``row mod 8`` and forwards each word on the shared read bus to an engine that
+is already waiting for that slot. The next row's engine, which asked for the
+slot when its command arrived, loads each word into its context table as it
+arrives and starts the arithmetic decoder once all five are in and the lag
+limit allows CTU 0.
+
+================================= ======= =====================================
+step                               cycle   note
+================================= ======= =====================================
+CTU 1 finished (save starts)          0
+first word at the engine's output     1    registered
+first word at the store               2    top wire
+forwarded on the read bus             3    store output register
+first word loaded in the next row     4
+fifth word loaded                     8    one word a cycle
+lag limit seen, decoder init          9    reads 9 bits
+first bin decoded                    11
+================================= ======= =====================================
+
+The bound is 20 cycles without contention, and 11 are planned. Contention at
+the store's arbiter (another engine's save or restore in the same cycles)
+adds up to five cycles for each engine ahead in the round robin.
+
+One CTB wide pictures: every row initializes, because the CTB above and to
+the right does not exist, and no save is expected. The first row of each
+slice initializes too, because the row above belongs to another slice. The
+scoreboard marks the first row of a slice in its row command
+(``command_first_row``), and the engine restores only when that bit is low and
+the picture is more than one CTB wide.
+
+Neighbour state
+~~~~~~~~~~~~~~~
+
+The parser keeps the left neighbour state in flops: CU depth and skip flag
+for each 8-sample row of the CTU and the luma intra mode for each 4-sample
+row. Z-scan order visits a column top to bottom and a row left to right, so
+one value per column (above) and one per row (left) is enough. At the start of
+a CTU the above arrays are loaded from the above-row word, and the above intra
+modes are set to DC, because the standard takes DC for a neighbour in the CTU
+row above.
+
+Above-row word, one per CTU, written when the CTU finishes:
+
+====== ==========================================================
+bits   field
+====== ==========================================================
+2:0    CtDepth of 8-sample column 0 (the leftmost) of the bottom row
+3      cu_skip_flag of column 0
+...    columns 1 to 7 in 4-bit steps, unused columns zero
+====== ==========================================================
+
+The above neighbour is available when the row is not the first of its slice.
+The left neighbour is available when the CTU is not the first of the row.
+
+Syntax decoded
+~~~~~~~~~~~~~~
+
+The parser follows the standard's slice segment data syntax for one CTU row:
+``sao`` (when the slice enables SAO for luma or chroma), ``coding_quadtree``,
+``coding_unit``, ``prediction_unit``, ``pcm`` excluded, ``transform_tree``,
+``mvd_coding``, ``transform_unit`` and ``residual_coding``, then
+``end_of_slice_segment_flag`` and, at the end of a row that does not end the
+slice, ``end_of_subset_one_bit`` and ``byte_alignment()``. It uses the standard's
+binarizations and ctxInc rules. The intra luma modes are derived (MPM list)
+because the residual scan order depends on them.
+
+The residual decoder covers ``transform_skip_flag``, the last position,
+``coded_sub_block_flag``, ``sig_coeff_flag``, greater1 and greater2 flags, signs
+with sign data hiding, and ``coeff_abs_level_remaining`` with the version 1 Rice
+parameter rule (``cRiceParam`` starts at 0 in each sub-block and grows by one,
+up to 4, when ``baseLevel + remaining > 3 * 2^cRiceParam``). Prefixes longer than
+32 bins are a stream fault.
+
+A row ends when the CTU count is reached. The last row of a slice must end
+with ``end_of_slice_segment_flag`` equal to 1, and every other row with 0 and
+``end_of_subset_one_bit`` equal to 1. After the final terminate bin the stop bit
+and the zero bits up to the byte boundary must follow, and the byte position
+must equal the substream length.
+
+Output record format
+~~~~~~~~~~~~~~~~~~~~
+
+Every record is 64 bits with its type in bits 63 to 60. Positions ``x`` and ``y``
+count luma samples from the CTU's top-left corner. Signed fields are two's
+complement. Unlisted bits are zero.
+
+``CTU`` (1), at the start of each CTU:
+
+======= ===================
+bits    field
+======= ===================
+59:51   CTU column
+50:42   CTU row (picture row)
+======= ===================
+
+``SAO`` (2), one for each component parsed, or one with a merge flag set:
+
+======= =====================================================================
+bits    field
+======= =====================================================================
+59:58   cIdx
+57      sao_merge_left_flag
+56      sao_merge_up_flag
+55:54   SaoTypeIdx (0 off, 1 band, 2 edge), the luma or chroma value
+53:52   SaoEoClass
+51:47   sao_band_position
+46:23   four offsets of 6 bits, offset 0 in 46:41, signed (edge offsets 2
+        and 3 negative as the standard implies)
+======= =====================================================================
+
+With either merge flag set, the record has ``cIdx`` 0 and no other field, and
+no other SAO record follows for that CTU.
+
+``CU`` (3), at the start of each coding unit:
+
+======= =====================================================================
+bits    field
+======= =====================================================================
+59:54   x0
+53:48   y0
+47:45   log2CbSize
+44      cu_transquant_bypass_flag
+43      cu_skip_flag
+42      1 for MODE_INTRA
+41:39   PartMode (2Nx2N 0, 2NxN 1, Nx2N 2, NxN 3, 2NxnU 4, 2NxnD 5, nLx2N 6,
+        nRx2N 7)
+38      rqt_root_cbf (1 where inferred, 0 for a skipped CU)
+======= =====================================================================
+
+``INTRA`` (4), after the intra mode syntax of a coding unit:
+
+======= =====================================================================
+bits    field
+======= =====================================================================
+59:54   IntraPredModeY of partition 0
+53:48   partition 1 (equal to partition 0 for 2Nx2N)
+47:42   partition 2
+41:36   partition 3
+35:33   intra_chroma_pred_mode
+32:27   IntraPredModeC
+======= =====================================================================
+
+``PU`` (5), for each prediction unit of an inter coding unit (a skipped CU
+has one, with ``merge_flag`` 1):
+
+======= =====================================================================
+bits    field
+======= =====================================================================
+59:58   partIdx
+57      merge_flag
+56:54   merge_idx
+53:52   inter_pred_idc (PRED_L0 0, PRED_L1 1, PRED_BI 2)
+51:48   ref_idx_l0
+47:44   ref_idx_l1
+43      mvp_l0_flag
+42      mvp_l1_flag
+======= =====================================================================
+
+``MVD`` (6), for each ``mvd_coding`` parsed, after its ``PU`` record:
+
+======= =====================================================================
+bits    field
+======= =====================================================================
+59      list (0 or 1)
+58:43   MvdX, signed
+42:27   MvdY, signed
+======= =====================================================================
+
+``TU`` (7), for each leaf of the transform tree, before its residuals:
+
+======= =====================================================================
+bits    field
+======= =====================================================================
+59:54   x0
+53:48   y0
+47:45   log2TrafoSize
+44:42   trafoDepth
+41      cbf_luma
+40      cbf_cb that applies to this leaf's chroma residual
+39      cbf_cr that applies to this leaf's chroma residual
+38      cu_qp_delta_abs was parsed in this leaf
+37:31   CuQpDeltaVal, signed
+======= =====================================================================
+
+For a 4x4 luma leaf of 4:2:0 video, chroma is coded with the fourth leaf, so
+bits 40 and 39 are zero for leaves 0 to 2 and carry the parent's flags on
+leaf 3.
+
+``RESID`` (8), at the start of each ``residual_coding``:
+
+======= =====================================================================
+bits    field
+======= =====================================================================
+59:58   cIdx
+57:55   log2TrafoSize of the residual block
+54:53   scanIdx
+52      transform_skip_flag
+51:47   LastSignificantCoeffX (after the swap for the vertical scan)
+46:42   LastSignificantCoeffY
+======= =====================================================================
+
+``COEFF`` (9), the non-zero coefficients of the block in decoding order
+(sub-blocks from the last one down, scan positions from high to low), two to a
+record:
+
+======= =====================================================================
+bits    field
+======= =====================================================================
+59      second coefficient present
+58:54   y of the first coefficient in the block
+53:49   x of the first coefficient
+48:33   TransCoeffLevel of the first coefficient, signed
+32:28   y of the second
+27:23   x of the second
+22:7    TransCoeffLevel of the second
+======= =====================================================================
+
+A block's coefficients are paired within the block only, so its last record
+may carry one.
+
+``ROW_END`` (10), the last record of every row that ends normally:
+
+======= =====================================================================
+bits    field
+======= =====================================================================
+59:51   CTUs decoded
+50:42   row
+41      end_of_slice_segment_flag of the last CTU
+31:0    bins decoded in the row (context, bypass and terminate)
+======= =====================================================================
+
+``ERROR`` (15), the last record of a row that stops on a stream fault:
+
+======= =====================================================================
+bits    field
+======= =====================================================================
+59:56   code (1 overrun, 2 end bit, 3 end of slice flag, 4 prefix, 5 trailing)
+55:47   CTU column
+46:38   row
+31:0    bins decoded in the row
+======= =====================================================================
+
+Top units
+---------
+
+================================ ============================ ============================
+unit                             module                       main storage
+================================ ============================ ============================
+slice-data reader, distributor   ``top_slice_reader``         ``fakeram_256x128``
+syntax writer                    ``top_syntax_writer``        beat buffer
+row-lag scoreboard               ``top_scoreboard``           descriptor queue, lag counts
+context-snapshot store           ``top_snapshot_store``       ``fakeram7_64x256``
+AHB-Lite registers               ``top_registers``            fabric-clock registers
+core-domain handshake            ``top_register_bridge``      request and acknowledge
+pass-through pipeline            ``top_passthrough``          two stages of 521 bits
+core reset synchronizer          ``reset_sync`` (wrapper)
+================================ ============================ ============================
+
+Slice-data reader
+~~~~~~~~~~~~~~~~~
+
+The entry-point table holds one 64-bit entry per row of the slice, in row
+order, at ``ENTRY_BASE``. An entry gives the substream's byte address in bits 39
+to 0 and its length in bytes in bits 63 to 40. The reader fetches an entry when
+the scoreboard issues its row, then the substream, into the engine's 1 KB ring.
+Every burst is of 1 to 16 beats and ends at or before the next 256-byte
+boundary, so no burst crosses 4 KB. The reader has one AXI ID and takes reads
+in order. An R beat with SLVERR or DECERR stops the slice with error code 8.
+
+The distributor drops the bytes ahead of the substream's start in the first
+beat, packs the rest into 64-bit words (first byte in bits 63 to 56, since
+the reader takes the most significant bit first), and sends them to the
+engine against its credits. The last word carries ``substream_last`` and the
+number of valid bytes in ``substream_bytes`` (0 means 8). Bytes after the end
+are zero.
+
+Syntax writer
+~~~~~~~~~~~~~
+
+The writer drains the four ``syntax_`` streams round robin into 128-bit beats.
+Row ``r``'s records go to ``OUT_BASE + r * OUT_STRIDE`` upward, the first record
+of a beat in bits 63 to 0. ``OUT_BASE`` and ``OUT_STRIDE`` are multiples of 16.
+A burst has 1 to 16 beats and ends at or before a 256-byte boundary. The
+writer issues AW only for records that the engine has already queued, so a
+burst never waits on a lagged row. A row's last odd record is written as a
+half beat with ``WSTRB`` 0x00FF. A B response other than OKAY stops the slice
+with error code 9.
+
+Scoreboard
+~~~~~~~~~~
+
+The scoreboard issues rows in order. It keeps, for each engine, the number
+of CTUs finished by its current row, and computes each engine's lag limit
+from the engine of the row above. It also measures, for the registers, the
+cycles from a row's CTU 1 finishing to the first bin of the row below
+(``HANDOFF_MAX``), the bins decoded (``BIN_COUNT``) and the cycles with any
+engine busy (``BUSY_CYCLES``).
+
+A ``STOP`` lets the rows in flight finish, issues no more, empties the
+descriptor queue and sets ``STATUS.STOPPED``.
+
+Snapshot store
+~~~~~~~~~~~~~~
+
+``fakeram7_64x256``, single port. Slot ``s`` (0 to 7) holds words ``5s`` to
+``5s+4`` for rows with ``row mod 8 = s``. Slot 8 (words 40 to 44) is set aside
+for the slice's initial contexts. The base design does not use it, because
+every row that initializes runs its own init engine (39 cycles), which is
+shorter than a row's wait for its lag limit.
+
+Each slot has a valid bit for each word. Issuing a row clears the valid bits
+of the slot that the row will write. A restore request names a slot. The
+store serves a waiting reader each word that is valid, in word order, and
+forwards a word being written straight to a reader waiting for it.
+
+The arbiter is round robin over eight requesters (four write ports, four
+read ports) with one SRAM access per cycle. The two engines on the store's
+back side (``u_row1`` and ``u_row2``, east of the vertical arm) share one write path through a 2:1 mux and
+register in the back channel.
+
+AHB-Lite registers and the core domain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers sit on ``fabric_clk``. The descriptor registers are fabric-side
+staging registers, copied into the core domain by ``START``. Core-side values
+(status, counters) are read through a request and acknowledge handshake with
+two-flop synchronizers on each side, and the AHB access waits (``HREADYOUT``
+low) until the acknowledge returns.
+
+Clocks, resets and modes
+------------------------
+
+=============== =========== ========= ==========================================
+clock           port        period    domain
+=============== =========== ========= ==========================================
+``core_clk``    core_clk    1.111 ns  engines, reader, writer, scoreboard, store,
+                                      pass-through
+``fabric_clk``  fabric_clk  2.5 ns    AHB-Lite registers
+=============== =========== ========= ==========================================
+
+The two clocks are asynchronous. Both run at 10 ns in the ``scan_shift`` mode,
+with ``scan_en`` and ``test_mode`` held at 1.
+
+Resets:
+
+* ``core_rst_n`` is asserted asynchronously and released through a two-flop
+  synchronizer in the top. It is also ARESETn of both AXI ports. Its
+  synchronized form forces ``axi_rd_arvalid``, ``axi_wr_awvalid`` and
+  ``axi_wr_wvalid`` low from the moment of assertion, and reaches the engines as
+  a timed synchronous input.
+* ``ahb_hresetn`` is HRESETn, released synchronously to ``fabric_clk``.
+
+A core reset alone abandons every AXI transaction in flight (the interconnect
+port is reset with it), clears the engines, scoreboard, descriptor queue,
+reader, writer and store valid bits, and returns the counters to zero. The
+fabric registers keep their values. While the fabric side sees the core
+domain in reset, an access to a core-side register completes at once with an
+ERROR response.
+
+A fabric reset alone returns the registers to their defaults. A slice that is
+running keeps its captured descriptor and finishes. A descriptor queued but
+not yet started stays queued.
+
+Every functional flop has a synchronous reset or none. Only the core reset
+synchronizer has asynchronous reset flops, because ASAP7's scan flops have no
+reset pin.
+
+Clock gating: the engine's root clock gate stops the arithmetic decoder,
+context table, parser, residual decoder and packer when the engine holds no
+row. Its enable is also high while the engine's reset is asserted, because
+every gated flop has a synchronous reset, and until the packer, the above-row
+write and the snapshot save have drained. The substream write side, the
+above-row serve side and the ``syntax_`` drain side stay on the free-running
+clock.
+
+Scan
+----
+
+Full scan. Every flop except the reset synchronizer's is swapped for an SDFH
+scan flop by our own script, and chains are stitched by location. No chain
+mixes clocks. Each engine has four chains. The top has four core chains and
+one fabric chain of its own and brings out the sixteen engine chains, 21 in
+all. Clock gates take ``scan_en`` on their test enable.
