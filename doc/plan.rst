@@ -584,3 +584,114 @@ scan flop by our own script, and chains are stitched by location. No chain
 mixes clocks. Each engine has four chains. The top has four core chains and
 one fabric chain of its own and brings out the sixteen engine chains, 21 in
 all. Clock gates take ``scan_en`` on their test enable.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+                 north: AXI, AHB, clock, reset and scan pins
+    +----------------+---------------------+----------------+
+    | u_row0 (R0)    | AXI, AHB | staging  | u_row1 (MY)    |
+    | SRAMs on the   | column   | buffer   | SRAMs on the   |
+    | outer edges    |          |          | outer edges    |
+    +--stage 1-------+   crossing band     +-------stage 2--+  horizontal arm
+    | u_row3 (MX)    | mux      | snapshot | u_row2 (R180)  |
+    |                | column   | store    |                |
+    |                | scoreboard, writer  |                |
+    +----------------+---------------------+----------------+
+    west: ref_in                                  east: ref_out
+
+Engine. The engine is a rectangle sized so that its synthesized cell area
+plus its SRAM area is 54% of the core. The SRAM area is 1,755 um2 (two
+``fakeram_256x64`` and one ``fakeram7_256x32``). At 25,000 cells of about
+0.11 um2 the logic is 2,750 um2, so the core is about
+(2,750 + 1,755) / 0.54 = 8,340 um2, near 100 um by 84 um. The final figure
+follows the first synthesis. The three SRAMs stand flush with the outer
+edges (north and west in the master orientation) with their pin edges
+toward the logic, a routing channel and a soft placement blockage on that
+side. Every pin is on the two spine-facing edges (east and south in the
+master). The snapshot, above-row and clock pins sit on the south edge near
+the inner corner, because the south edge faces the horizontal arm in all
+four placements. No engine pin faces the body of an SRAM in the arm.
+
+Vertical arm. Each fakeram has its pins on one edge and blocks M1 to M4, so
+each SRAM in the arm has its logic column on the pin side and a routing
+channel of at least 8 um on its back side, where the engine pins across
+from it are reached. The staging buffer (16.72 by 84 um) and the AXI and
+AHB column fill the north half. The snapshot store (33.25 by 46.8 um) stands
+just south of the cross with its mux column of about 13 um on its pin side.
+The arm is 56 um wide: 33.25 um of store, 13 um of column, 8 um of back
+channel and the remainder as margin. A crossing band of at least 20 um
+free of SRAM lies around the horizontal arm.
+
+Horizontal arm and die edges. These are plain channels of at most 12 um,
+except for the two pass-through register clusters at the ends of the
+horizontal arm. The die is about 256 um by 196 um: two engines of about
+100 um plus the 56 um arm across, and two engines of about 84 to 92 um plus
+the 12 um arm down.
+
+Crossings of the vertical arm. Horizontal traffic crosses on M6 everywhere,
+and on M2 and M4 only where no SRAM stands. The demand is about 1,500 wires
+(the pass-through bus, the merged snapshot write bus, the shared read bus,
+two above-row links, and the east engines' substream, syntax and command
+ports) against about 3,000 M4 and M6 tracks net of straps. The pass-through
+bus crosses on M6 over the lower half of the staging buffer, and the
+snapshot buses and above-row links use the crossing band and the M6 over
+the store. Each band is planned under 70% of its tracks.
+
+Routing layers. Engines route on M1 to M5, so the top routes M6 and M7 over
+them. M8 and M9 carry power.
+
+Power
+-----
+
+Engines have M1 and M2 followpins and M5 vertical straps, which are also the
+block's supply pins, with M5 straps across the SRAMs' M4 supply bars. The top
+has M1 and M2 followpins, M5 to M7 straps in the spine and an M8 and M9 mesh
+over the whole die that reaches the engines' M5 straps through via stacks.
+The top is fed at bump locations on M9, each bump given as several source
+points across its pad, because M9 is thin and a single point overstates
+the drop.
+
+The 3% static drop limit is shared as 0.5% inside an engine and 2.5% in the
+top, because the drops of the two levels add. A block's own drop reads about
+0.2% on this kit. The SRAMs alone draw about 1.2 W/mm2 of die at 4 mW for each
+256x64 and 256x32 SRAM and 6 mW for each 64x256 and 256x128 SRAM.
+
+Clock trees
+-----------
+
+The ``core_clk`` pin is at the middle of the north edge. A placed trunk runs
+down the vertical arm to the cross, where the four engine clock pins, one at
+each inner corner, are equidistant. The top's own registers hang on that tree
+with latencies balanced to an engine register's (trunk plus the engine's own
+insertion delay from its timing view). SRAM clock pins join the register
+tree, not a separate macro tree. ``fabric_clk`` enters at the north edge and
+clocks only the AHB block and its side of the synchronizers.
+
+Budgets
+-------
+
+============================ ===================== ==============================================
+item                         figure                derivation
+============================ ===================== ==============================================
+register to register logic   about 855 ps at SS    1,111 ps less 33 ps uncertainty, 131 ps
+                                                   clock-to-QN of SDFHx1 with derate, 37 ps
+                                                   setup, and 5% OCV on the rest
+bin loop                     about 900 ps at SS    the same with SLVT scan flops (76 ps, 22 ps
+                                                   setup) on the loop's registers
+engine port paths            35% of the period     each side of an engine boundary, leaving 30%
+                             inside the engine     for the top-level wire and buffers
+context handoff              20 cycles at most,    CTU 1 done, five words saved with forwarding,
+                             11 planned            five loaded, decoder start
+throughput                   3.2 bins per cycle    four engines at 0.9 bins per cycle each, less
+                                                   the wavefront ramp
+cells                        25,000 per engine,    ``BYPASS_BINS`` set to come nearest
+                             12,000 in the top
+SLVT                         at most 35% of cells  counted at each level
+IR drop                      0.5% engine,          shares of 3%
+                             2.5% top
+pins                         about 830 per engine  about 4.5 pins per um on M4 and M5 over
+                                                   about 185 um of edge
+============================ ===================== ==============================================
