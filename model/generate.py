@@ -1,0 +1,290 @@
+#!/usr/bin/env python3
+"""Random wavefront-parallel slices for the row engine.
+
+The generator runs the syntax walker of syntax.py with a bin source that
+chooses every bin (the syntax follows from the bins) and encodes it, one
+substream per CTU row. Contexts are initialized at the slice's first row and
+in one-CTB-wide pictures, and otherwise restored from the row above after its
+CTU 1. Every slice is decoded back with the model decoder, which must give the
+same bins and records.
+"""
+
+import argparse
+import dataclasses
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from cabac_engine import ArithEncoder, copy_contexts, init_contexts  # noqa: E402
+import syntax  # noqa: E402
+from syntax import SLICE_B, SLICE_I, SLICE_P, SliceParams  # noqa: E402
+
+# BIN MIX PROFILES
+# Each value is the probability of a bin equal to 1. Unary prefixes also have
+# a cap on their run of ones, which keeps levels, motion vector differences
+# and QP deltas inside their legal ranges.
+BASE = {
+    "split_cu": (0.7, 0.5, 0.35, 0.2),
+    "tq_bypass": 0.1,
+    "skip": 0.3,
+    "pred_mode": 0.15,
+    "part_mode": 0.6,
+    "prev_intra": 0.6,
+    "mpm_idx": 0.4,
+    "rem_intra": 0.5,
+    "chroma_mode": 0.3,
+    "rqt_root_cbf": 0.7,
+    "merge_flag": 0.4,
+    "merge_idx": 0.4,
+    "inter_pred": 0.4,
+    "ref_idx": 0.3,
+    "mvp": 0.5,
+    "mvd_g0": 0.7,
+    "mvd_g1": 0.6,
+    "mvd_eg_prefix": 0.5,
+    "split_tu": 0.4,
+    "cbf_luma": 0.7,
+    "cbf_chroma": 0.45,
+    "qp_prefix": 0.35,
+    "qp_eg_prefix": 0.3,
+    "qp_sign": 0.5,
+    "tskip": 0.2,
+    "last_prefix": 0.55,
+    "csbf": 0.6,
+    "sig": 0.45,
+    "g1": 0.35,
+    "g2": 0.4,
+    "rem_prefix": 0.45,
+    "sao_merge": 0.4,
+    "sao_type": 0.6,
+    "sao_offset": 0.5,
+    "caps": {"rem_prefix": 7, "mvd_eg_prefix": 6, "qp_eg_prefix": 2},
+}
+
+PROFILES = {
+    # Broadcast mix: residual-heavy intra CTUs, inter CTUs with motion and
+    # residual, and static inter CTUs that are mostly skipped.
+    "broadcast": {
+        "base": {"split_cu": (0.97, 0.9, 0.3, 0.15), "sig": 0.38, "last_prefix": 0.36},
+        "kinds": (
+            (0.5, {"pred_mode": 0.06, "skip": 0.35, "cbf_luma": 0.5, "cbf_chroma": 0.25, "rqt_root_cbf": 0.6,
+                   "last_prefix": 0.38}),
+            (0.2, {"pred_mode": 0.9, "skip": 0.05, "sig": 0.45, "last_prefix": 0.5, "split_cu": (0.97, 0.9, 0.25, 0.2)}),
+            (0.3, {"skip": 0.9, "pred_mode": 0.05, "split_cu": (0.97, 0.9, 0.15, 0.1), "cbf_luma": 0.3,
+                   "cbf_chroma": 0.2, "last_prefix": 0.35, "sig": 0.35}),
+            (0.0, {"sig": 0.33, "last_prefix": 0.32, "split_cu": (0.97, 0.8, 0.25, 0.2)}),
+        ),
+        "weights": {SLICE_I: (0.0, 0.0, 0.0, 1.0), SLICE_P: (0.55, 0.15, 0.3, 0.0), SLICE_B: (0.45, 0.05, 0.5, 0.0)},
+    },
+    # Mostly skipped or small CTUs.
+    "light": {
+        "base": {"split_cu": (0.3, 0.2, 0.15, 0.1), "skip": 0.8, "pred_mode": 0.1, "cbf_luma": 0.4,
+                 "cbf_chroma": 0.2, "last_prefix": 0.35, "sig": 0.3, "rqt_root_cbf": 0.4},
+        "kinds": ((1.0, {}),),
+    },
+    # Skipped or tiny CTUs, for short rows.
+    "tiny": {
+        "base": {"split_cu": (0.15, 0.1, 0.1, 0.1), "skip": 0.95, "pred_mode": 0.05, "cbf_luma": 0.2,
+                 "cbf_chroma": 0.1, "last_prefix": 0.2, "sig": 0.2, "rqt_root_cbf": 0.2, "sao_merge": 0.8},
+        "kinds": ((1.0, {}),),
+    },
+    # Every syntax element often, for feature coverage.
+    "full": {
+        "base": {"split_cu": (0.5, 0.4, 0.4, 0.3), "part_mode": 0.4, "tq_bypass": 0.2, "tskip": 0.4, "split_tu": 0.5,
+                 "pred_mode": 0.4, "skip": 0.2, "merge_flag": 0.3, "sig": 0.5},
+        "kinds": ((1.0, {}),),
+    },
+}
+
+
+class Oracle:
+    """Chooses bins by syntax element name. A kind of content is drawn for every
+    16x16 quadtree node and every CTU, so a CTU mixes several kinds and the
+    CTUs of a row stay close in bins."""
+
+    def __init__(self, profile, seed, fault=None):
+        self.rng = random.Random(seed)
+        self.profile = PROFILES[profile]
+        self.table = dict(BASE)
+        self.table.update(self.profile["base"])
+        self.current = self.table
+        self.column = None
+        self.row = None
+        self.region = None
+        self.fault = fault or {}
+        self.forcing_prefix = False
+
+    def _new_ctu(self, walker):
+        if (walker.row, walker.column, walker.region) == (self.row, self.column, self.region):
+            return
+        self.row = walker.row
+        self.column = walker.column
+        self.region = walker.region
+        weights = [weight for weight, _ in self.profile["kinds"]]
+        if "weights" in self.profile:
+            weights = self.profile["weights"][walker.p.slice_type]
+        _, overrides = self.rng.choices(self.profile["kinds"], weights)[0]
+        self.current = dict(self.table)
+        self.current.update(overrides)
+
+    def pick(self, name, walker):
+        self._new_ctu(walker)
+        fault = self.fault
+        if name == "end_of_slice_segment_flag":
+            if fault.get("kind") == "end_flag" and (walker.row, walker.column) == (fault["row"], fault["column"]):
+                return 1 - walker.expected_end
+            return walker.expected_end
+        if name == "end_of_subset_one_bit":
+            if fault.get("kind") == "end_bit" and walker.row == fault["row"]:
+                return 0
+            return 1
+        if name == "rem_prefix" and fault.get("kind") == "prefix" and walker.row == fault["row"] \
+                and walker.column >= fault["column"]:
+            return 1
+        table = self.current
+        if name == "split_cu":
+            chance = table["split_cu"][min(walker.depth, 3)]
+        elif name in table:
+            chance = table[name]
+        else:
+            chance = 0.5
+        cap = table["caps"].get(name)
+        if cap is not None and walker.unary_run >= cap:
+            return 0
+        return int(self.rng.random() < chance)
+
+
+class OracleSource:
+    def __init__(self, oracle):
+        self.oracle = oracle
+
+    def start(self, contexts):
+        self.contexts = contexts
+        self.encoder = ArithEncoder()
+
+    def context(self, index, name, walker):
+        value = self.oracle.pick(name, walker)
+        self.encoder.encode_decision(self.contexts[index], value)
+        return value
+
+    def bypass(self, name, walker):
+        value = self.oracle.pick(name, walker)
+        self.encoder.encode_bypass(value)
+        return value
+
+    def terminate(self, name, walker):
+        value = self.oracle.pick(name, walker)
+        self.encoder.encode_terminate(value)
+        return value
+
+    def trailing_ok(self):
+        return True
+
+    def substream(self):
+        if not self.encoder.flushed:
+            self.encoder.flush()
+        return self.encoder.finish_bytes()
+
+
+@dataclasses.dataclass
+class GeneratedSlice:
+    params: SliceParams
+    substreams: list          # bytes of each row, as encoded
+    lengths: list             # lengths given in the entry-point table
+    rows: list                # decoded RowResult of each row
+    expected_fault: int
+
+
+def generate_slice(params, profile, seed, fault=None, keep_trace=False):
+    """Encode one slice and decode it back. fault is None or a dict with kind
+    'truncate', 'end_bit', 'end_flag', 'prefix' or 'trailing' and the row."""
+    oracle = Oracle(profile, seed, fault)
+    picture = syntax.PictureState(params)
+    substreams = []
+    generated = []
+    saved = None
+    for k in range(params.row_count):
+        row = params.first_row + k
+        if k == 0 or params.width_ctbs == 1:
+            contexts = init_contexts(params.init_type, params.slice_qp)
+        else:
+            contexts = copy_contexts(saved)
+        source = OracleSource(oracle)
+        result = syntax.decode_row(params, row, source, picture, contexts, keep_trace=True)
+        substreams.append(source.substream())
+        generated.append(result)
+        saved = result.saved
+        if result.fault and k != params.row_count - 1 and saved is None:
+            raise ValueError("a fault before CTU 1 leaves the next row without a snapshot")
+
+    lengths = [len(data) for data in substreams]
+    expected_fault = 0
+    kind = (fault or {}).get("kind")
+    if kind == "truncate":
+        lengths[fault["row"]] -= fault.get("bytes", 1)
+        expected_fault = syntax.FAULT_OVERRUN
+    elif kind == "trailing":
+        substreams[fault["row"]] = substreams[fault["row"]] + b"\x00"
+        lengths[fault["row"]] += 1
+        expected_fault = syntax.FAULT_TRAILING
+    elif kind == "end_bit":
+        expected_fault = syntax.FAULT_END_BIT
+    elif kind == "end_flag":
+        expected_fault = syntax.FAULT_END_FLAG
+    elif kind == "prefix":
+        expected_fault = syntax.FAULT_PREFIX
+
+    decoded = syntax.decode_slice(params, list(zip(substreams, lengths)), keep_trace=True)
+    faults = [result.fault for result in decoded]
+    if expected_fault:
+        assert expected_fault in faults, (expected_fault, faults)
+    else:
+        assert not any(faults), faults
+    for k, (mine, theirs) in enumerate(zip(generated, decoded)):
+        if faults[k] in (0, syntax.FAULT_END_BIT, syntax.FAULT_END_FLAG, syntax.FAULT_PREFIX):
+            assert mine.trace == theirs.trace, f"row {mine.row}: bins or records differ"
+            assert mine.records == theirs.records
+            assert mine.bins == theirs.bins
+    if not keep_trace:
+        for result in decoded:
+            result.trace = []
+    return GeneratedSlice(params, substreams, lengths, decoded, expected_fault)
+
+
+def bin_mix(slices):
+    counts = {"C": 0, "B": 0, "T": 0}
+    ctus = 0
+    for generated in slices:
+        for result in generated.rows:
+            for kind in counts:
+                counts[kind] += result.counts[kind]
+            ctus += generated.params.width_ctbs
+    total = sum(counts.values())
+    return counts, total, ctus
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--profile", default="broadcast", choices=sorted(PROFILES))
+    parser.add_argument("--slice-type", default="I", choices=("I", "P", "B"))
+    parser.add_argument("--ctb", type=int, default=64, choices=(16, 32, 64))
+    parser.add_argument("--width", type=int, default=640)
+    parser.add_argument("--rows", type=int, default=3)
+    parser.add_argument("--qp", type=int, default=30)
+    args = parser.parse_args()
+    params = SliceParams(slice_type={"I": SLICE_I, "P": SLICE_P, "B": SLICE_B}[args.slice_type],
+                         slice_qp=args.qp, ctb_log2=args.ctb.bit_length() - 1, width=args.width,
+                         height=args.rows * args.ctb, row_count=args.rows, sao_luma=1, sao_chroma=1,
+                         cu_qp_delta=1, sign_hiding=1, num_ref_l0=2, num_ref_l1=2)
+    generated = generate_slice(params, args.profile, args.seed)
+    counts, total, ctus = bin_mix([generated])
+    print(f"rows {params.row_count}, CTUs {ctus}, bins {total}, bins per CTU {total / ctus:.0f}")
+    for kind, name in (("C", "context"), ("B", "bypass"), ("T", "terminate")):
+        print(f"{name:10s} {counts[kind]:8d}  {100.0 * counts[kind] / total:5.1f} %")
+
+
+if __name__ == "__main__":
+    main()
