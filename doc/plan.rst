@@ -276,9 +276,45 @@ up to 4, when ``baseLevel + remaining > 3 * 2^cRiceParam``). Prefixes longer tha
 
 A row ends when the CTU count is reached. The last row of a slice must end
 with ``end_of_slice_segment_flag`` equal to 1, and every other row with 0 and
-``end_of_subset_one_bit`` equal to 1. After the final terminate bin the stop bit
-and the zero bits up to the byte boundary must follow, and the byte position
-must equal the substream length.
+``end_of_subset_one_bit`` equal to 1. Let P be the number of bits that the
+arithmetic decoder has read (9 at its start and one for each renormalization
+shift). At the final terminate bin, which renormalizes nothing, bit P-1 is the
+stop bit and must be 1, bits P up to the next byte boundary must be 0, and
+ceil(P/8) must equal the substream length in bytes. The encoder's flush
+writes exactly this, so a decoder that reads one bit less or more than P has
+a fault of its own.
+
+Stream faults
+~~~~~~~~~~~~~
+
+A fault stops the row. The records already emitted stay, the records not
+yet emitted are dropped, and an ``ERROR`` record ends the row with the code,
+the current CTU column (0 before the first CTU) and the bins counted so far.
+
+==== ================== ==============================================================
+code name               detected when
+==== ================== ==============================================================
+1    overrun            the decoder needs a bit at or past 8 x length, at its start or
+                        in a renormalization. The bin being decoded is not counted.
+2    end bit            ``end_of_subset_one_bit`` is 0 (the bin is counted)
+3    end flag           ``end_of_slice_segment_flag`` is 1 before the last CTU of the
+                        slice's last row, or 0 at it (the bin is counted)
+4    prefix             the 32nd one bin of a ``coeff_abs_level_remaining`` prefix or of
+                        an Exp-Golomb prefix (the bin is counted)
+5    trailing           the stop bit, the alignment zeros or the length is wrong
+==== ================== ==============================================================
+
+Records leave in syntax order, each once all of its fields are decoded. A
+``CU`` record of an inter CU waits for ``rqt_root_cbf``, with its ``PU`` and ``MVD``
+records behind it, and a sub-block's coefficients are final at the end of
+the sub-block. This fixes which records precede an ``ERROR`` record.
+
+After a fault the scoreboard issues no further row of that slice, counts the
+faulted row as finished for the lag rule, and lets the rows in flight finish.
+A row that faults before its save still sends its five snapshot words, so a
+row below it never waits forever. The records of such a row below are not
+specified beyond ending with ``ROW_END`` or ``ERROR``. The next slice in the
+queue then starts.
 
 Output record format
 ~~~~~~~~~~~~~~~~~~~~
