@@ -142,7 +142,7 @@ Candidate protocol between the syntax side and the decoder:
 * The syntax side updates its own state with the bins when ``bin_valid`` is
   high, and counts a request as in flight when ``cand_take`` loads it.
 
-Requests have a kind (context, bypass, terminate), a context index (0 to 153, field ``context_index``)
+Requests have a kind (context, bypass, terminate), a context index (0 to 153, field ``ctx``)
 and a bypass count (1 to ``BYPASS_BINS``).
 
 Context table and snapshot format

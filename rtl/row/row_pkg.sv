@@ -11,7 +11,7 @@ package row_pkg;
   typedef struct packed {
     logic       valid;
     bin_kind_t  kind;
-    logic [7:0] context_index;  // 0 to 153
+    logic [7:0] ctx;      // context variable, 0 to 153
     logic [2:0] count;    // bypass bins, 1 to BYPASS_BINS
   } bin_request_t;
 
