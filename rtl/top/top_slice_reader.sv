@@ -1,0 +1,538 @@
+// Slice-data reader: AXI4 read master, staging buffer and substream distributor.
+module top_slice_reader (
+  input  logic          clk,
+  input  logic          reset_n,
+
+  // SCOREBOARD
+  input  logic [3:0]    start,
+  input  logic [39:3]   entry_address,
+  input  logic [3:0]    cancel,             // the engine ended its row
+  output logic [3:0]    idle,
+  output logic          error,
+  output logic [1:0]    error_engine,
+  output logic          axi_idle,
+
+  // AXI4 READ MASTER
+  output logic [39:0]   araddr,
+  output logic [7:0]    arlen,
+  output logic          arvalid,
+  input  logic          arready,
+  input  logic [127:0]  rdata,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [1:0]    rresp,      // EXOKAY is not expected
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic          rlast,
+  input  logic          rvalid,
+  output logic          rready,
+
+  // ENGINES
+  output logic [63:0]   substream_data,     // shared by the four engines
+  output logic          substream_last,
+  output logic [2:0]    substream_bytes,
+  output logic [3:0]    substream_valid,
+  input  logic [3:0]    substream_credit
+);
+
+  localparam int RING_WORDS = 64;
+  localparam int AR_DEPTH = 8;
+
+  // ENGINE STREAM STATE
+  logic         entry_pending [4];
+  logic         stream_active [4];
+  logic [39:4]  fetch_address [4];
+  logic [20:0]  beats_left [4];
+  logic [3:0]   offset [4];
+  logic         first_beat [4];
+  logic         flush_needed [4];
+  logic         flush_pending [4];
+  logic [119:0] carry [4];            // stream order, first byte in 119:112
+  logic [6:0]   reserved [4];
+  logic [5:0]   write_pointer [4];
+  logic [5:0]   read_pointer [4];
+  logic         read_half [4];
+  logic [6:0]   filled [4];
+  logic [21:0]  words_left [4];
+  logic [2:0]   last_bytes [4];
+  logic [8:0]   credits [4];
+  logic         terminate_pending [4];
+  logic         discard [4];
+  logic [3:0]   outstanding [4];
+
+  // AR TRACKING
+  typedef struct packed {
+    logic [1:0] engine;
+    logic       entry;
+    logic       high_half;          // entry in bytes 15:8 of the beat
+    logic       final_burst;
+  } burst_t;
+
+  burst_t     ar_queue [AR_DEPTH];
+  logic [2:0] ar_write_pointer;
+  logic [2:0] ar_read_pointer;
+  logic [3:0] ar_count;
+
+  // AR CANDIDATES
+  logic [4:0] burst_beats [4];
+  logic [3:0] ar_request;
+
+  always_comb begin
+    for (int engine = 0; engine < 4; engine++) begin
+      if (beats_left[engine] < 21'(5'd16 - {1'b0, fetch_address[engine][7:4]})) begin
+        burst_beats[engine] = beats_left[engine][4:0];
+      end else begin
+        burst_beats[engine] = 5'd16 - {1'b0, fetch_address[engine][7:4]};
+      end
+      ar_request[engine] = entry_pending[engine]
+                        || (stream_active[engine] && !discard[engine] && (beats_left[engine] != 21'd0)
+                            && (({2'd0, burst_beats[engine]} + reserved[engine]) <= 7'(RING_WORDS)));
+    end
+  end
+
+  logic       ar_free;
+  logic       ar_issue;
+  logic       ar_granted;
+  logic [1:0] ar_engine;
+
+  assign ar_free = (!arvalid || arready) && (ar_count != 4'(AR_DEPTH));
+  assign ar_issue = ar_free && ar_granted;
+
+  top_round_robin #(.WIDTH(4)) u_ar_arbiter (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .request     (ar_request),
+    .advance     (ar_free),
+    .granted     (ar_granted),
+    .grant_index (ar_engine)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      arvalid <= 1'b0;
+    end else if (ar_issue) begin
+      arvalid <= 1'b1;
+    end else if (arready) begin
+      arvalid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ar_issue) begin
+      araddr <= {fetch_address[ar_engine], 4'd0};
+      arlen <= entry_pending[ar_engine] ? 8'd0 : {4'd0, 4'(burst_beats[ar_engine] - 5'd1)};
+    end
+  end
+
+  // R INPUT REGISTER
+  logic         beat_valid;
+  logic [127:0] beat_data;
+  logic         beat_failed;        // SLVERR or DECERR
+  logic         beat_last;
+  logic         distributor_wanted;
+
+  // The distributor and pending flushes get every other cycle while beats
+  // stream in, because both share the SRAM port with the beat writes.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      rready <= 1'b0;
+      beat_valid <= 1'b0;
+    end else begin
+      rready <= !(rvalid && rready && distributor_wanted);
+      beat_valid <= rvalid && rready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rvalid && rready) begin
+      beat_data <= rdata;
+      beat_failed <= rresp[1];
+      beat_last <= rlast;
+    end
+  end
+
+  // BEAT PROCESSING
+  burst_t       beat_burst;
+  logic [1:0]   beat_engine;
+  logic         beat_drop;
+  logic         beat_error;
+  logic         beat_entry;
+  logic         beat_stream;
+  logic [127:0] beat_swapped;       // stream order, lowest address in 127:120
+  logic [127:0] beat_rotated;
+  logic [127:0] carry_select;
+  logic [127:0] aligned_word;
+  logic         beat_write;
+  logic [63:0]  entry_word;
+  logic [23:0]  entry_length;
+  logic [24:0]  entry_span;
+  logic [20:0]  entry_beats;
+
+  assign beat_burst = ar_queue[ar_read_pointer];
+  assign beat_engine = beat_burst.engine;
+  assign beat_drop = discard[beat_engine] || cancel[beat_engine];
+  assign beat_error = beat_valid && !beat_drop && beat_failed;
+  assign beat_entry = beat_valid && !beat_drop && !beat_failed && beat_burst.entry;
+  assign beat_stream = beat_valid && !beat_drop && !beat_failed && !beat_burst.entry;
+
+  always_comb begin
+    for (int index = 0; index < 16; index++) begin
+      beat_swapped[127 - 8 * index -: 8] = beat_data[8 * index +: 8];
+    end
+  end
+
+  // Rotating by the start offset puts every byte at its place in the ring
+  // word, so bytes before the split come from the carry and the rest from
+  // this beat.
+  assign beat_rotated = (beat_swapped << {offset[beat_engine], 3'd0})
+                      | (beat_swapped >> {~offset[beat_engine] + 4'd1, 3'd0});
+
+  always_comb begin
+    for (int index = 0; index < 16; index++) begin
+      carry_select[127 - 8 * index -: 8] = {8{(5'(index) + {1'b0, offset[beat_engine]}) < 5'd16}};
+    end
+  end
+
+  assign beat_write = beat_stream && ((offset[beat_engine] == 4'd0) || !first_beat[beat_engine]);
+  assign aligned_word = (offset[beat_engine] == 4'd0)
+                      ? beat_rotated
+                      : (({carry[beat_engine], 8'd0} & carry_select) | (beat_rotated & ~carry_select));
+
+  assign entry_word = beat_burst.high_half ? beat_data[127:64] : beat_data[63:0];
+  assign entry_length = entry_word[63:40];
+  assign entry_span = {1'b0, entry_length} + 25'(entry_word[3:0]) + 25'd15;
+  assign entry_beats = 21'(entry_span >> 4);
+
+  // FLUSH
+  // With an unaligned start the last ring word can sit in the carry after the
+  // final beat. It is written in the next free SRAM cycle.
+  logic         flush;
+  logic [1:0]   flush_engine;
+  logic [127:0] flush_carry;
+  logic [127:0] flush_select;
+  logic [127:0] flush_word;
+
+  always_comb begin
+    flush = 1'b0;
+    flush_engine = 2'd0;
+    for (int engine = 3; engine >= 0; engine--) begin
+      if (flush_pending[engine]) begin
+        flush = !beat_write;
+        flush_engine = 2'(engine);
+      end
+    end
+    for (int index = 0; index < 16; index++) begin
+      flush_select[127 - 8 * index -: 8] = {8{(5'(index) + {1'b0, offset[flush_engine]}) < 5'd16}};
+    end
+  end
+
+  assign flush_carry = {carry[flush_engine], 8'd0};
+  assign flush_word = flush_carry & flush_select;
+
+  // DISTRIBUTOR REQUESTS
+  logic [3:0] read_request;
+  logic       read_granted;
+  logic [1:0] read_engine;
+  logic       read_issue;
+  logic       sram_free;
+
+  always_comb begin
+    for (int engine = 0; engine < 4; engine++) begin
+      read_request[engine] = stream_active[engine] && (credits[engine] != 9'd0)
+                          && (((words_left[engine] != 22'd0) && (filled[engine] != 7'd0))
+                              || terminate_pending[engine]);
+    end
+  end
+
+  assign distributor_wanted = (read_request != 4'd0) || flush_pending[0] || flush_pending[1]
+                           || flush_pending[2] || flush_pending[3];
+  assign sram_free = !beat_write && !flush;
+  assign read_issue = sram_free && read_granted;
+
+  top_round_robin #(.WIDTH(4)) u_read_arbiter (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .request     (read_request),
+    .advance     (sram_free),
+    .granted     (read_granted),
+    .grant_index (read_engine)
+  );
+
+  logic read_terminate;
+  logic read_last;
+  logic read_release;
+
+  assign read_terminate = terminate_pending[read_engine];
+  assign read_last = (words_left[read_engine] == 22'd1);
+  assign read_release = read_half[read_engine] || read_last;
+
+  // STAGING BUFFER
+  logic [7:0]   sram_address;
+  logic [127:0] sram_write_data;
+  logic [127:0] sram_read_data;
+
+  always_comb begin
+    if (beat_write) begin
+      sram_address = {beat_engine, write_pointer[beat_engine]};
+      sram_write_data = aligned_word;
+    end else if (flush) begin
+      sram_address = {flush_engine, write_pointer[flush_engine]};
+      sram_write_data = flush_word;
+    end else begin
+      sram_address = {read_engine, read_pointer[read_engine]};
+      sram_write_data = aligned_word;
+    end
+  end
+
+  sram_256x128 u_staging (
+    .clk          (clk),
+    .enable       (beat_write || flush || read_issue),
+    .write_enable (beat_write || flush),
+    .address      (sram_address),
+    .write_data   (sram_write_data),
+    .read_data    (sram_read_data)
+  );
+
+  // ENGINE STATE UPDATE
+  logic beat_pop;
+
+  assign beat_pop = beat_valid && beat_last;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      for (int engine = 0; engine < 4; engine++) begin
+        entry_pending[engine] <= 1'b0;
+        stream_active[engine] <= 1'b0;
+        flush_pending[engine] <= 1'b0;
+        terminate_pending[engine] <= 1'b0;
+        discard[engine] <= 1'b0;
+        reserved[engine] <= 7'd0;
+        filled[engine] <= 7'd0;
+        write_pointer[engine] <= 6'd0;
+        read_pointer[engine] <= 6'd0;
+        read_half[engine] <= 1'b0;
+        words_left[engine] <= 22'd0;
+        beats_left[engine] <= 21'd0;
+        credits[engine] <= 9'd256;
+        outstanding[engine] <= 4'd0;
+      end
+    end else begin
+      for (int engine = 0; engine < 4; engine++) begin
+        outstanding[engine] <= outstanding[engine]
+                            + 4'(ar_issue && (ar_engine == 2'(engine)))
+                            - 4'(beat_pop && (beat_engine == 2'(engine)));
+        credits[engine] <= credits[engine] + 9'(substream_credit[engine])
+                        - 9'(read_issue && (read_engine == 2'(engine)));
+
+        if (discard[engine] && (outstanding[engine] == 4'd0)) begin
+          discard[engine] <= 1'b0;
+        end
+
+        if (cancel[engine]) begin
+          // The row ended before its substream did, so what is left is dropped.
+          entry_pending[engine] <= 1'b0;
+          stream_active[engine] <= 1'b0;
+          flush_pending[engine] <= 1'b0;
+          terminate_pending[engine] <= 1'b0;
+          discard[engine] <= 1'b1;
+          reserved[engine] <= 7'd0;
+          filled[engine] <= 7'd0;
+          read_pointer[engine] <= write_pointer[engine];
+          read_half[engine] <= 1'b0;
+          words_left[engine] <= 22'd0;
+          beats_left[engine] <= 21'd0;
+        end else if (start[engine]) begin
+          entry_pending[engine] <= 1'b1;
+          fetch_address[engine] <= entry_address[39:4];
+          offset[engine] <= {entry_address[3], 3'd0};
+        end else if (beat_error && (beat_engine == 2'(engine))) begin
+          // A failed read ends the substream at once with an empty last
+          // word, so the engine closes its row with a stream fault.
+          stream_active[engine] <= 1'b1;
+          terminate_pending[engine] <= 1'b1;
+          flush_pending[engine] <= 1'b0;
+          discard[engine] <= 1'b1;
+          reserved[engine] <= 7'd0;
+          filled[engine] <= 7'd0;
+          read_pointer[engine] <= write_pointer[engine];
+          read_half[engine] <= 1'b0;
+          words_left[engine] <= 22'd0;
+          beats_left[engine] <= 21'd0;
+        end else begin
+          // AR issue
+          if (ar_issue && (ar_engine == 2'(engine))) begin
+            if (entry_pending[engine]) begin
+              entry_pending[engine] <= 1'b0;
+            end else begin
+              fetch_address[engine] <= fetch_address[engine] + 36'(burst_beats[engine]);
+              beats_left[engine] <= beats_left[engine] - 21'(burst_beats[engine]);
+            end
+          end
+
+          // Entry capture
+          if (beat_entry && (beat_engine == 2'(engine))) begin
+            stream_active[engine] <= 1'b1;
+            fetch_address[engine] <= entry_word[39:4];
+            offset[engine] <= entry_word[3:0];
+            beats_left[engine] <= (entry_length == 24'd0) ? 21'd0 : entry_beats;
+            words_left[engine] <= 22'(({1'b0, entry_length} + 25'd7) >> 3);
+            last_bytes[engine] <= entry_length[2:0];
+            first_beat[engine] <= 1'b1;
+            terminate_pending[engine] <= (entry_length == 24'd0);
+            flush_needed[engine] <= (entry_word[3:0] != 4'd0)
+                                 && ({entry_beats - 21'd1, 4'd0} < 25'(entry_length));
+          end
+
+          // Beat into the ring
+          if (beat_stream && (beat_engine == 2'(engine))) begin
+            first_beat[engine] <= 1'b0;
+            carry[engine] <= beat_rotated[127:8];
+            if (beat_last && beat_burst.final_burst && flush_needed[engine]) begin
+              flush_pending[engine] <= 1'b1;
+            end
+          end
+          if ((beat_write && (beat_engine == 2'(engine))) || (flush && (flush_engine == 2'(engine)))) begin
+            write_pointer[engine] <= write_pointer[engine] + 6'd1;
+          end
+          if (flush && (flush_engine == 2'(engine))) begin
+            flush_pending[engine] <= 1'b0;
+          end
+
+          // Ring reservation and fill
+          reserved[engine] <= reserved[engine]
+                           + ((ar_issue && (ar_engine == 2'(engine)) && !entry_pending[engine])
+                              ? {2'd0, burst_beats[engine]} : 7'd0)
+                           - 7'(read_issue && (read_engine == 2'(engine)) && read_release && !read_terminate);
+          filled[engine] <= filled[engine]
+                         + 7'((beat_write && (beat_engine == 2'(engine))) || (flush && (flush_engine == 2'(engine))))
+                         - 7'(read_issue && (read_engine == 2'(engine)) && read_release && !read_terminate);
+
+          // Word out to the engine
+          if (read_issue && (read_engine == 2'(engine))) begin
+            if (read_terminate) begin
+              terminate_pending[engine] <= 1'b0;
+              stream_active[engine] <= 1'b0;
+            end else begin
+              words_left[engine] <= words_left[engine] - 22'd1;
+              if (read_release) begin
+                read_pointer[engine] <= read_pointer[engine] + 6'd1;
+                read_half[engine] <= 1'b0;
+              end else begin
+                read_half[engine] <= 1'b1;
+              end
+              if (read_last) begin
+                stream_active[engine] <= 1'b0;
+                reserved[engine] <= 7'd0;
+              end
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // AR QUEUE
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      ar_write_pointer <= 3'd0;
+      ar_read_pointer <= 3'd0;
+      ar_count <= 4'd0;
+    end else begin
+      if (ar_issue) begin
+        ar_write_pointer <= ar_write_pointer + 3'd1;
+      end
+      if (beat_pop) begin
+        ar_read_pointer <= ar_read_pointer + 3'd1;
+      end
+      ar_count <= ar_count + 4'(ar_issue) - 4'(beat_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ar_issue) begin
+      ar_queue[ar_write_pointer].engine <= ar_engine;
+      ar_queue[ar_write_pointer].entry <= entry_pending[ar_engine];
+      ar_queue[ar_write_pointer].high_half <= offset[ar_engine][3];
+      ar_queue[ar_write_pointer].final_burst <= !entry_pending[ar_engine]
+                                             && (beats_left[ar_engine] == 21'(burst_beats[ar_engine]));
+    end
+  end
+
+  // OUTPUT STAGE
+  logic        out_pending;
+  logic [1:0]  out_engine;
+  logic        out_high;
+  logic        out_last;
+  logic        out_terminate;
+  logic [2:0]  out_bytes;
+  logic [63:0] out_word;
+  logic [63:0] out_mask;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      out_pending <= 1'b0;
+    end else begin
+      out_pending <= read_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_issue) begin
+      out_engine <= read_engine;
+      out_high <= !read_half[read_engine];
+      out_last <= read_terminate || read_last;
+      out_terminate <= read_terminate;
+      out_bytes <= read_terminate ? 3'd0 : last_bytes[read_engine];
+    end
+  end
+
+  assign out_word = out_high ? sram_read_data[127:64] : sram_read_data[63:0];
+
+  always_comb begin
+    for (int index = 0; index < 8; index++) begin
+      out_mask[63 - 8 * index -: 8] = {8{!out_terminate && (!out_last || (out_bytes == 3'd0)
+                                                             || (3'(index) < out_bytes))}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      substream_valid <= 4'd0;
+    end else begin
+      substream_valid <= out_pending ? (4'd1 << out_engine) : 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_pending) begin
+      substream_data <= out_word & out_mask;
+      substream_last <= out_last;
+      substream_bytes <= out_bytes;
+    end
+  end
+
+  // STATUS
+  logic       error_pending;
+  logic [1:0] error_pending_engine;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      error_pending <= 1'b0;
+      error_pending_engine <= 2'd0;
+    end else begin
+      error_pending <= beat_error;
+      error_pending_engine <= beat_engine;
+    end
+  end
+
+  assign error = error_pending;
+  assign error_engine = error_pending_engine;
+
+  always_comb begin
+    for (int engine = 0; engine < 4; engine++) begin
+      idle[engine] = !entry_pending[engine] && !stream_active[engine] && !discard[engine]
+                  && !flush_pending[engine] && (outstanding[engine] == 4'd0) && !start[engine];
+    end
+  end
+
+  assign axi_idle = (ar_count == 4'd0) && !arvalid;
+
+endmodule
