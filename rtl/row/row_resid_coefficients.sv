@@ -1,0 +1,255 @@
+// Coefficient levels of a sub-block in decoding order, paired into COEFF records.
+module row_resid_coefficients
+  import row_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        fault_now,
+  input  logic [1:0]  scan_idx,
+  // HANDOFF
+  input  logic        handoff,
+  input  logic [15:0] handoff_sig_mask,
+  input  logic [7:0]  handoff_greater1,
+  input  logic        handoff_greater1_any,
+  input  logic [2:0]  handoff_greater1_first,
+  input  logic        handoff_greater2,
+  input  logic [4:0]  handoff_sig_count,
+  input  logic        handoff_hidden,
+  input  logic [2:0]  handoff_sub_block_x,
+  input  logic [2:0]  handoff_sub_block_y,
+  input  logic        handoff_final,     // the block's last sub-block
+  // FROM THE LEVEL DECODER
+  input  logic [15:0] sign_view,
+  input  logic [4:0]  sign_view_count,
+  input  logic [4:0]  rem_done,
+  output logic [3:0]  rem_select,
+  input  logic [15:0] rem_value,
+  input  logic        raw_ready,
+  input  logic [15:0] raw_high,
+  input  logic [5:0]  raw_low,
+  input  logic        safe,          // the sub-block can no longer fault
+  // RECORDS
+  input  logic        resid_valid,
+  input  logic [63:0] resid_data,
+  input  logic        flush,             // block over with a coefficient still unpaired
+  input  logic        record_space,
+  output logic        record_valid,
+  output logic [63:0] record_data,
+  output logic        fault,
+  output logic        fault_pending,
+  output logic        walk_idle,
+  output logic        pair_empty,
+  output logic        record_held
+);
+
+  // WALK STATE
+  logic        active;
+  logic [15:0] mask;
+  logic [4:0]  index;
+  logic [3:0]  rem_index;
+  logic [7:0]  greater1;
+  logic        greater1_any;
+  logic [2:0]  greater1_first;
+  logic        greater2;
+  logic [4:0]  sig_count;
+  logic        hidden;
+  logic [2:0]  sub_block_x;
+  logic [2:0]  sub_block_y;
+  logic        final_sub_block;
+  logic        parity;
+
+  // PAIR AND OUTPUT
+  logic        pair_valid;
+  logic [25:0] pair;             // {y, x, level}
+  logic        out_valid;
+  logic        out_committed;  // no fault can withdraw it
+  logic [63:0] out_data;
+
+  // NEXT COEFFICIENT
+  logic [3:0] position;
+  logic [1:0] inner_x;
+  logic [1:0] inner_y;
+
+  always_comb begin
+    position = 4'd0;
+    for (int n = 0; n < 16; n++) begin
+      if (mask[n]) begin
+        position = 4'(n);
+      end
+    end
+  end
+
+  row_resid_scan u_scan (
+    .scan_idx (scan_idx),
+    .position (position),
+    .x        (inner_x),
+    .y        (inner_y)
+  );
+
+  logic        beyond_eight;
+  logic        first_greater1;
+  logic        need_rem;
+  logic [1:0]  base;
+  logic        is_hidden;
+  logic        sign_ready;
+  logic        out_free;
+  logic        last_in_block;
+  logic        go;
+  logic        from_store;
+  logic        from_raw;
+  logic [15:0] rem_high;
+  logic [5:0]  rem_low;
+  logic [5:0]  addend;
+  logic [15:0] magnitude;
+  logic [15:0] negative;
+  logic        sign;
+  logic [15:0] level;
+  logic [25:0] coefficient;
+
+  assign beyond_eight = (index >= 5'd8);
+  assign first_greater1 = greater1_any && (index[2:0] == greater1_first) && !beyond_eight;
+  assign need_rem = beyond_eight || (greater1[index[2:0]] && (!first_greater1 || greater2));
+  assign base = beyond_eight ? 2'd1 : 2'd1 + {1'b0, greater1[index[2:0]]} + {1'b0, first_greater1 && greater2};
+  assign is_hidden = hidden && (index == sig_count - 5'd1);
+  assign sign_ready = is_hidden || (index < sign_view_count);
+  assign record_valid = out_valid && record_space && (out_committed || safe);
+  assign out_free = !out_valid || record_valid;
+  assign last_in_block = final_sub_block && (index + 5'd1 == sig_count);
+  assign from_store = {1'b0, rem_index} < rem_done;
+  assign from_raw = ({1'b0, rem_index} == rem_done) && raw_ready;
+  assign go = active && sign_ready && (!need_rem || from_store || from_raw) && (!(pair_valid || last_in_block) || out_free);
+
+  // The negative form is built as ~(rem + base - 1) to keep one adder on the path.
+  always_comb begin
+    rem_high = 16'd0;
+    rem_low = 6'd0;
+    if (need_rem && from_store) begin
+      rem_high = rem_value;
+    end else if (need_rem) begin
+      rem_high = raw_high;
+      rem_low = raw_low;
+    end
+  end
+
+  assign addend = rem_low + {4'd0, base};
+  assign magnitude = rem_high + {10'd0, addend};
+  assign negative = ~(rem_high + {10'd0, addend - 6'd1});
+  assign sign = is_hidden ? (parity ^ magnitude[0]) : sign_view[index[3:0]];
+  assign level = sign ? negative : magnitude;
+  assign coefficient = {sub_block_y, inner_y, sub_block_x, inner_x, level};
+  assign rem_select = rem_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || fault_now) begin
+      active <= 1'b0;
+      mask <= '0;
+      index <= '0;
+      rem_index <= '0;
+      greater1 <= '0;
+      greater1_any <= 1'b0;
+      greater1_first <= '0;
+      greater2 <= 1'b0;
+      sig_count <= '0;
+      hidden <= 1'b0;
+      sub_block_x <= '0;
+      sub_block_y <= '0;
+      final_sub_block <= 1'b0;
+      parity <= 1'b0;
+    end else if (handoff) begin
+      active <= 1'b1;
+      mask <= handoff_sig_mask;
+      index <= '0;
+      rem_index <= '0;
+      greater1 <= handoff_greater1;
+      greater1_any <= handoff_greater1_any;
+      greater1_first <= handoff_greater1_first;
+      greater2 <= handoff_greater2;
+      sig_count <= handoff_sig_count;
+      hidden <= handoff_hidden;
+      sub_block_x <= handoff_sub_block_x;
+      sub_block_y <= handoff_sub_block_y;
+      final_sub_block <= handoff_final;
+      parity <= 1'b0;
+    end else if (go) begin
+      mask[position] <= 1'b0;
+      index <= index + 5'd1;
+      if (need_rem) begin
+        rem_index <= rem_index + 4'd1;
+      end
+      parity <= parity ^ magnitude[0];
+      if (index + 5'd1 == sig_count) begin
+        active <= 1'b0;
+      end
+    end
+  end
+
+  // RECORDS
+  logic        emit_pair;
+  logic        emit_single;
+  logic        emit_flush;
+
+  assign emit_pair = go && pair_valid;
+  assign emit_single = go && !pair_valid && last_in_block;
+  assign emit_flush = flush && pair_valid && out_free;
+  assign record_data = out_data;
+  assign walk_idle = !active;
+  assign pair_empty = !pair_valid;
+  assign record_held = out_valid;
+
+  // A prefix fault drops what the sub-block has produced, but a record of an
+  // earlier sub-block still held here leaves first, with the fault pulse.
+  assign fault = fault_pending && (!out_valid || record_space);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fault_pending <= 1'b0;
+    end else if (fault_now) begin
+      fault_pending <= 1'b1;
+    end else if (fault) begin
+      fault_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair_valid <= 1'b0;
+      pair <= '0;
+      out_valid <= 1'b0;
+      out_committed <= 1'b0;
+      out_data <= '0;
+    end else if (fault_now) begin
+      pair_valid <= 1'b0;
+      out_valid <= out_valid && out_committed && !record_valid;
+    end else begin
+      if (go && !pair_valid && !last_in_block) begin
+        pair_valid <= 1'b1;
+        pair <= coefficient;
+      end else if (emit_pair || emit_flush) begin
+        pair_valid <= 1'b0;
+      end
+
+      if (resid_valid) begin
+        out_valid <= 1'b1;
+        out_committed <= 1'b1;
+        out_data <= resid_data;
+      end else if (emit_pair) begin
+        out_valid <= 1'b1;
+        out_committed <= safe;
+        out_data <= {RECORD_COEFF, 1'b1, pair, coefficient, 7'd0};
+      end else if (emit_single) begin
+        out_valid <= 1'b1;
+        out_committed <= safe;
+        out_data <= {RECORD_COEFF, 1'b0, coefficient, 26'd0, 7'd0};
+      end else if (emit_flush) begin
+        out_valid <= 1'b1;
+        out_committed <= 1'b1;
+        out_data <= {RECORD_COEFF, 1'b0, pair, 26'd0, 7'd0};
+      end else if (record_valid) begin
+        out_valid <= 1'b0;
+      end else if (safe) begin
+        out_committed <= 1'b1;
+      end
+    end
+  end
+
+endmodule

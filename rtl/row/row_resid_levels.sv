@@ -1,0 +1,385 @@
+// Sign and coeff_abs_level_remaining bins of a sub-block, asked for ahead and parsed from a bin buffer.
+module row_resid_levels #(
+  parameter int BYPASS_BINS = 3
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   clear,
+  // HANDOFF
+  input  logic                   handoff,
+  input  logic [4:0]             handoff_sign_count,
+  input  logic [4:0]             handoff_rem_count,
+  input  logic [3:0]             handoff_base2_count,
+  input  logic                   handoff_base3,       // the first remaining level has baseLevel 3
+  input  logic [6:0]             handoff_pending,
+  // BYPASS GROUPS
+  input  logic                   take,
+  input  logic                   take_select,         // the group of candidate 1 is taken
+  input  logic [2:0]             take_count0,
+  input  logic [2:0]             take_count1,
+  input  logic                   bin_valid,
+  input  logic [BYPASS_BINS-1:0] bin_value,
+  output logic [6:0]             avail,               // certain bins not yet asked for
+  output logic [6:0]             room_limit,          // bins the buffer and the prefix limit allow
+  output logic                   safe,                // every prefix of the sub-block ended, no fault can follow
+  output logic                   idle,
+  output logic                   fault_now,
+  // TO THE COEFFICIENT WALK
+  output logic [15:0]            sign_view,           // by coefficient, with the signs parsed this cycle
+  output logic [4:0]             sign_view_count,
+  output logic [4:0]             rem_done,            // remaining levels stored
+  input  logic [3:0]             rem_select,
+  output logic [15:0]            rem_value,
+  output logic                   raw_ready,           // the next remaining level, one cycle before it is stored
+  output logic [15:0]            raw_high,            // raw_high + raw_low is that level
+  output logic [5:0]             raw_low
+);
+
+  localparam int DEPTH = 3 * BYPASS_BINS;
+  localparam int PREFIX_LIMIT = 32;  // the 32nd 1 bin of a prefix is a fault
+  localparam logic [2:0] GROUP = 3'(BYPASS_BINS);
+
+  // BIN BUFFER, bin 0 is the oldest
+  logic [DEPTH-1:0] buffer;
+  logic [3:0]       fill;
+  logic [2:0]       inflight;
+  logic [6:0]       pending;     // bins certain to follow and not yet asked for
+  logic [6:0]       found;       // certain bins found by the last parse step
+
+  // PARSE STATE
+  logic [4:0]  signs_left;
+  logic [15:0] sign_bits;
+  logic [4:0]  sign_done;
+  logic [4:0]  rem_left;
+  logic        in_suffix;
+  logic [5:0]  ones;           // prefix 1 bins so far
+  logic [5:0]  suffix_left;
+  logic [15:0] accumulator;
+  logic [2:0]  rice;
+  logic [3:0]  base2_left;
+  logic        base3;
+
+  // FINISHED LEVELS
+  // Every remaining level of a sub-block is kept until the walk reads it,
+  // because its records may leave only once no prefix fault can follow.
+  logic        raw_valid;
+  logic [5:0]  raw_ones;
+  logic [2:0]  raw_rice;
+  logic [15:0] raw_suffix;
+  logic [15:0] rem_store [16];
+
+  function automatic logic [15:0] pack_bits(input logic [DEPTH-1:0] window, input logic [3:0] length);
+    logic [15:0] packed_bits;
+    packed_bits = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (4'(i) < length) begin
+        packed_bits[4'(length - 4'(i) - 4'd1)] = window[i];
+      end
+    end
+    return packed_bits;
+  endfunction
+
+  // PARSE STEP
+  logic        sign_phase;
+  logic        rem_phase;
+  logic        zero_found;
+  logic [3:0]  zero_at;
+  logic [3:0]  sign_take;
+  logic [3:0]  ones_seen;
+  logic [6:0]  ones_new;
+  logic [6:0]  excess_old;
+  logic [6:0]  excess_new;
+  logic [6:0]  full_suffix;
+  logic [3:0]  after_zero;
+  logic [3:0]  prefix_take;
+  logic [3:0]  suffix_take;
+  logic [3:0]  bits_take;
+  logic [DEPTH-1:0] window;
+  logic [15:0] bits_value;
+  logic [15:0] accumulator_new;
+  logic        done;
+  logic [5:0]  ones_final;
+  logic        step;
+  logic [3:0]  consumed;
+  logic [1:0]  base;
+  logic [6:0]  small_level;
+  logic [6:0]  rice_limit;
+  logic        rice_up;
+  logic [6:0]  increment;
+
+  assign sign_phase = (signs_left != 5'd0);
+  assign rem_phase = !sign_phase && (rem_left != 5'd0);
+
+  always_comb begin
+    zero_found = 1'b0;
+    zero_at = 4'd0;
+    for (int j = DEPTH - 1; j >= 0; j--) begin
+      if (4'(j) < fill && !buffer[j]) begin
+        zero_found = 1'b1;
+        zero_at = 4'(j);
+      end
+    end
+  end
+
+  assign sign_take = ({1'b0, fill} < signs_left) ? fill : signs_left[3:0];
+
+  assign ones_seen = zero_found ? zero_at : fill;
+  assign ones_new = {1'b0, ones} + {3'd0, ones_seen};
+  assign excess_old = (ones > 6'd3) ? {1'b0, ones} - 7'd3 : 7'd0;
+  assign excess_new = (ones_new > 7'd3) ? ones_new - 7'd3 : 7'd0;
+  assign full_suffix = excess_new + {4'd0, rice};
+  assign after_zero = fill - zero_at - 4'd1;
+  assign prefix_take = (full_suffix < {3'd0, after_zero}) ? full_suffix[3:0] : after_zero;
+  assign suffix_take = (suffix_left < {2'd0, fill}) ? suffix_left[3:0] : fill;
+
+  always_comb begin
+    if (in_suffix) begin
+      bits_take = suffix_take;
+      window = buffer;
+      bits_value = pack_bits(window, bits_take);
+      accumulator_new = (accumulator << suffix_take) | bits_value;
+      done = (suffix_take == suffix_left[3:0]) && (suffix_left[5:4] == 2'd0);
+      ones_final = ones;
+    end else begin
+      bits_take = prefix_take;
+      window = buffer >> (zero_at + 4'd1);
+      bits_value = pack_bits(window, bits_take);
+      accumulator_new = bits_value;
+      done = zero_found && ({3'd0, prefix_take} == full_suffix);
+      ones_final = ones_new[5:0];
+    end
+  end
+
+  assign fault_now = rem_phase && !in_suffix && (ones_new >= 7'(PREFIX_LIMIT));
+  assign step = rem_phase && !fault_now;
+
+  always_comb begin
+    if (sign_phase) begin
+      consumed = sign_take;
+    end else if (!step) begin
+      consumed = 4'd0;
+    end else if (in_suffix) begin
+      consumed = suffix_take;
+    end else if (zero_found) begin
+      consumed = zero_at + 4'd1 + prefix_take;
+    end else begin
+      consumed = fill;
+    end
+  end
+
+  // RICE PARAMETER
+  assign base = base3 ? 2'd3 : ((base2_left != 4'd0) ? 2'd2 : 2'd1);
+  assign small_level = 7'({5'd0, ones_final[1:0]} << rice) + {3'd0, accumulator_new[3:0]} + {5'd0, base};
+  assign rice_limit = 7'(7'd3 << rice);
+  assign rice_up = (ones_final >= 6'd3) || (small_level > rice_limit);
+
+  // Every 1 bin of a prefix adds one certain bin, and a prefix past three
+  // lengthens the suffix. A larger Rice parameter adds a bin to every level
+  // still to come.
+  always_comb begin
+    increment = 7'd0;
+    if (step && !in_suffix) begin
+      increment = {3'd0, ones_seen} + excess_new - excess_old;
+    end
+    if (step && done && rice_up && rice != 3'd4) begin
+      increment = increment + {2'd0, rem_left} - 7'd1;
+    end
+  end
+
+  // REQUESTS
+  // The bins found by a parse step count one cycle later, so that the
+  // candidates can be prepared from registers.
+  logic [4:0] room;
+  logic [6:0] fault_room;
+
+  assign room = 5'(DEPTH) - {1'b0, fill} - {2'd0, inflight};
+  assign fault_room = 7'(PREFIX_LIMIT) - {1'b0, ones} - {3'd0, fill} - {4'd0, inflight};
+  // Both differences are kept apart so that the late select stays behind
+  // the subtractors instead of in front of a shared one.
+  (* keep *) logic [6:0] avail_less0;
+  (* keep *) logic [6:0] avail_less1;
+
+  assign avail = pending + found;
+  assign avail_less0 = avail - {4'd0, take_count0};
+  assign avail_less1 = avail - {4'd0, take_count1};
+  assign room_limit = (rem_phase && !in_suffix && fault_room < {2'd0, room}) ? fault_room : {2'd0, room};
+  assign safe = (rem_left == 5'd0) || (rem_left == 5'd1 && in_suffix);
+  assign idle = !sign_phase && (rem_left == 5'd0) && (fill == 4'd0) && (inflight == 3'd0) && !raw_valid && (pending == 7'd0) && (found == 7'd0);
+
+  // BUFFER UPDATE
+  logic             landing;
+  logic [3:0]       base_fill;
+  logic [DEPTH-1:0] shifted;
+  logic [DEPTH-1:0] buffer_new;
+
+  assign landing = bin_valid && (inflight != 3'd0);
+  assign base_fill = fill - consumed;
+  assign shifted = buffer >> consumed;
+
+  always_comb begin
+    buffer_new = shifted;
+    for (int j = 0; j < DEPTH; j++) begin
+      for (int i = 0; i < BYPASS_BINS; i++) begin
+        if (landing && 4'(i) < {1'b0, inflight} && 4'(j) == base_fill + 4'(i)) begin
+          buffer_new[j] = bin_value[i];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear || fault_now) begin
+      buffer <= '0;
+      fill <= '0;
+      inflight <= '0;
+      pending <= '0;
+      found <= '0;
+    end else begin
+      buffer <= buffer_new;
+      fill <= base_fill + (landing ? {1'b0, inflight} : 4'd0);
+      if (take) begin
+        inflight <= take_select ? take_count1 : take_count0;
+      end else if (landing) begin
+        inflight <= 3'd0;
+      end
+      if (handoff) begin
+        pending <= handoff_pending;
+        found <= '0;
+      end else begin
+        if (take) begin
+          pending <= take_select ? avail_less1 : avail_less0;
+        end else begin
+          pending <= avail;
+        end
+        found <= increment;
+      end
+    end
+  end
+
+  // SIGNS
+  always_comb begin
+    sign_view = sign_bits;
+    sign_view_count = sign_done;
+    if (sign_phase) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (4'(i) < sign_take) begin
+          sign_view[4'(sign_done + 5'(i))] = buffer[i];
+        end
+      end
+      sign_view_count = sign_done + {1'b0, sign_take};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear || fault_now) begin
+      signs_left <= '0;
+      sign_done <= '0;
+      sign_bits <= '0;
+    end else if (handoff) begin
+      signs_left <= handoff_sign_count;
+      sign_done <= '0;
+      sign_bits <= '0;
+    end else if (sign_phase) begin
+      sign_bits <= sign_view;
+      signs_left <= signs_left - {1'b0, sign_take};
+      sign_done <= sign_view_count;
+    end
+  end
+
+  // REMAINING LEVELS
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear || fault_now) begin
+      rem_left <= '0;
+      in_suffix <= 1'b0;
+      ones <= '0;
+      suffix_left <= '0;
+      accumulator <= '0;
+      rice <= '0;
+      base2_left <= '0;
+      base3 <= 1'b0;
+    end else if (handoff) begin
+      rem_left <= handoff_rem_count;
+      in_suffix <= 1'b0;
+      ones <= '0;
+      suffix_left <= '0;
+      accumulator <= '0;
+      rice <= '0;
+      base2_left <= handoff_base2_count;
+      base3 <= handoff_base3;
+    end else if (step) begin
+      if (done) begin
+        rem_left <= rem_left - 5'd1;
+        in_suffix <= 1'b0;
+        ones <= '0;
+        accumulator <= '0;
+        if (rice_up && rice != 3'd4) begin
+          rice <= rice + 3'd1;
+        end
+        if (base3) begin
+          base3 <= 1'b0;
+        end else if (base2_left != 4'd0) begin
+          base2_left <= base2_left - 4'd1;
+        end
+      end else if (in_suffix) begin
+        suffix_left <= suffix_left - {2'd0, suffix_take};
+        accumulator <= accumulator_new;
+      end else if (zero_found) begin
+        in_suffix <= 1'b1;
+        ones <= ones_new[5:0];
+        suffix_left <= 6'(full_suffix - {3'd0, prefix_take});
+        accumulator <= accumulator_new;
+      end else begin
+        ones <= ones_new[5:0];
+      end
+    end
+  end
+
+  // LEVEL VALUES
+  // A prefix of more than three 1 bins gives ((1 << (prefix - 3)) + 2) << rice,
+  // kept to 16 bits like the level itself.
+  logic [15:0] raw_base;
+  logic [15:0] raw_level;
+
+  assign raw_base = (raw_ones > 6'd3) ? (16'd1 << (raw_ones - 6'd3)) + 16'd2 : {10'd0, raw_ones};
+  assign raw_level = (raw_base << raw_rice) + raw_suffix;
+
+  // The walk takes the newest level before it is stored. Its leading 1 does
+  // not overlap the suffix, so only the 2 << rice term needs an adder there.
+  logic [6:0] raw_top;
+
+  assign raw_top = {1'b0, raw_ones} - 7'd3 + {4'd0, raw_rice};
+  assign raw_ready = raw_valid;
+  assign raw_high = ((raw_ones > 6'd3) ? 16'(17'd1 << raw_top) : 16'({10'd0, raw_ones} << raw_rice)) | raw_suffix;
+  assign raw_low = (raw_ones > 6'd3) ? 6'(6'd2 << raw_rice) : 6'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear || fault_now) begin
+      raw_valid <= 1'b0;
+      raw_ones <= '0;
+      raw_rice <= '0;
+      raw_suffix <= '0;
+      rem_done <= '0;
+    end else begin
+      raw_valid <= step && done;
+      if (step && done) begin
+        raw_ones <= ones_final;
+        raw_rice <= rice;
+        raw_suffix <= accumulator_new;
+      end
+      if (handoff) begin
+        rem_done <= '0;
+      end else if (raw_valid) begin
+        rem_done <= rem_done + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (raw_valid) begin
+      rem_store[rem_done[3:0]] <= raw_level;
+    end
+  end
+
+  assign rem_value = rem_store[rem_select];
+
+endmodule
