@@ -86,6 +86,14 @@ A CTU counts as finished, and ``lag_ctu_done`` pulses, only after its above-row
 word has been written and, for CTU 1, after the five snapshot words have left
 the engine.
 
+The rule alone does not protect the above-row buffer across a slice
+boundary, because a slice's first row gets the whole row at once. Its engine
+could overwrite word ``x`` before the row below the engine's previous row has
+read it. The scoreboard therefore also holds a new row at CTU ``x`` while the
+engine's neighbour below is still on an older row and has not finished CTU
+``x``. Inside a slice this guard never binds, and it cannot deadlock, because
+it waits only on older rows.
+
 Engine units and pipeline
 -------------------------
 
@@ -552,8 +560,9 @@ of the slot that the row will write. A restore request names a slot. The
 store serves a waiting reader each word that is valid, in word order, and
 forwards a word being written straight to a reader waiting for it.
 
-The arbiter is round robin over eight requesters (four write ports, four
-read ports) with one SRAM access per cycle. The two engines on the store's
+The arbiter is round robin over seven requesters (three write paths, four
+read ports) with one SRAM access per cycle. A write's credit returns when the
+word is written to the SRAM. The two engines on the store's
 back side (``u_row1`` and ``u_row2``, east of the vertical arm) share one write path through a 2:1 mux and
 register in the back channel.
 
