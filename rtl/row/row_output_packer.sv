@@ -1,0 +1,112 @@
+// Record queue that merges the parser, residual decoder and row control in order.
+module row_output_packer (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        parser_valid,
+  input  logic [63:0] parser_data,
+  input  logic        residual_valid,
+  input  logic [63:0] residual_data,
+  input  logic        control_valid,
+  input  logic [63:0] control_data,
+  input  logic        discard,        // drop syntax records after a fault
+  input  logic        discard_recent, // also drop the records of the last cycle
+  input  logic [8:0]  fifo_queued,    // records in the decoded-syntax FIFO
+  output logic        record_space,   // room for SPACE_MARGIN more records
+
+  output logic        out_valid,
+  output logic [63:0] out_data,
+  input  logic        out_ready,
+  output logic        empty
+);
+
+  localparam int DEPTH = 4;
+  localparam int SPACE_MARGIN = 8;
+  localparam int FIFO_DEPTH = 256;
+
+  logic [63:0] entries [DEPTH];
+  logic [1:0]  write_pointer;
+  logic [1:0]  read_pointer;
+  logic [2:0]  count;
+  logic [1:0]  young;            // records queued at the last edge
+
+  // ACCEPTED RECORDS
+  // The parser and the residual decoder take turns, and row control queues
+  // its record only once both are idle or discarded. If the two syntax units
+  // ever meet, the residual decoder's record takes the second slot.
+  logic        take_parser;
+  logic        take_residual;
+  logic        both;
+  logic [63:0] first_data;
+  logic [1:0]  accepted;
+
+  assign take_parser = parser_valid && !discard && !discard_recent;
+  assign take_residual = residual_valid && !discard && !discard_recent;
+  assign both = take_parser && take_residual;
+  assign accepted = 2'(take_parser) + 2'(take_residual) + 2'(control_valid);
+
+  always_comb begin
+    if (take_parser) begin
+      first_data = parser_data;
+    end else if (take_residual) begin
+      first_data = residual_data;
+    end else begin
+      first_data = control_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < DEPTH; index++) begin
+      if ((accepted != 2'd0) && (write_pointer == 2'(index))) begin
+        entries[index] <= first_data;
+      end else if (both && (write_pointer + 2'd1 == 2'(index))) begin
+        entries[index] <= residual_data;
+      end
+    end
+  end
+
+  // QUEUE
+  // A record leaves no earlier than one cycle after it was queued. An overrun
+  // is seen two cycles after the bin that read past the end, so the records
+  // that this bin completed are the young ones and those at the inputs, and
+  // discard_recent removes them again.
+  logic       pop;
+  logic [2:0] next_count;
+
+  assign out_valid = (count != 3'(young));
+  assign pop = out_valid && out_ready;
+  assign next_count = discard_recent ? count - 3'(young) - 3'(pop)
+                                     : count + 3'(accepted) - 3'(pop);
+
+  // Space counts the decoded-syntax FIFO, which takes a record in every
+  // cycle until it is full. The queue itself keeps room for a pair.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= 2'd0;
+      read_pointer <= 2'd0;
+      count <= 3'd0;
+      young <= 2'd0;
+      record_space <= 1'b0;
+    end else begin
+      if (discard_recent) begin
+        write_pointer <= write_pointer - young;
+      end else begin
+        write_pointer <= write_pointer + accepted;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
+      count <= next_count;
+      young <= discard_recent ? 2'd0 : accepted;
+      record_space <= (next_count <= 3'(DEPTH - 2))
+                      && ((10'(fifo_queued) + 10'(pop) + 10'(next_count)) <= 10'(FIFO_DEPTH - SPACE_MARGIN));
+    end
+  end
+
+  assign out_data = entries[read_pointer];
+  assign empty = (count == 3'd0);
+
+  assert property (@(posedge clk) disable iff (!rst_n) (32'(count) + 32'(accepted) - 32'(pop)) <= DEPTH);
+  assert property (@(posedge clk) disable iff (!rst_n) !(control_valid && (take_parser || take_residual)));
+
+endmodule
