@@ -45,9 +45,10 @@ Slice row ``r`` is decoded by ``u_row(r mod 4)``. The engines go round the die
 clockwise, so each one reads the above-row buffer of the engine across one
 spine arm from it.
 
-The engine has one parameter, ``BYPASS_BINS`` (2 to 4, set to 3), the number
-of bypass bins decoded in one cycle. The top instantiates the engines without
-an override.
+The engine has one parameter, ``BYPASS_BINS`` (2 to 4), the number of bypass
+bins decoded in one cycle. It is set to 2, the value whose engine comes
+nearest the planned 25,000 cells (see Size below). The top instantiates the
+engines without an override.
 
 Normal operation
 ----------------
@@ -740,3 +741,29 @@ IR drop                      0.5% engine,          shares of 3%
 pins                         about 830 per engine  about 4.5 pins per um on M4 and M5 over
                                                    about 185 um of edge
 ============================ ===================== ==============================================
+
+Size
+----
+
+The engine was synthesized at each allowed ``BYPASS_BINS`` (Yosys, ASAP7 RVT
+at SS, SRAMs as black boxes, before scan):
+
+============= ======== ======
+BYPASS_BINS   cells    flops
+============= ======== ======
+2             36,910   5,023
+3             37,301   5,026
+4             38,496   5,038
+============= ======== ======
+
+The setting moves the count by under 5%, so the engine stays near 37,000
+cells, about 48% over the planned 25,000. By unit at ``BYPASS_BINS`` 3: bin
+engine 14,103 (of which the 154-variable context table with its two
+candidate read ports and the snapshot port is most), parser 10,053, residual
+decoder 7,906, row control 1,655, packer 1,572, substream buffer 1,176,
+syntax FIFO 538, above-row buffer 392. The top's own logic synthesizes to
+about 26,600 cells with register enables mapped to clock gates, against
+12,000 planned: the three snapshot input buffers of three 256-bit words and
+the pass-through stages alone hold 4,114 flops. Neither count was padded or
+cut. The figures are from synthesis of the first complete RTL, before the
+timing rework of the parser and residual decoder, which adds logic.

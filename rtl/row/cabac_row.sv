@@ -2,7 +2,7 @@
 module cabac_row
   import row_pkg::*;
 #(
-  parameter int BYPASS_BINS = 3
+  parameter int BYPASS_BINS = 2
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
