@@ -209,7 +209,10 @@ module row_control
   logic       save_begin;
   logic       save_send;
 
-  assign save_begin = ctu_done && save_needed && (current_x == 9'd1);
+  // A row that faults before its save still sends its words, so the row
+  // below never waits forever for its restore.
+  assign save_begin = save_needed && !save_active && !save_complete
+                      && ((ctu_done && (current_x == 9'd1)) || fault_now);
   assign save_send = (save_active || save_begin) && ((wr_credits != 2'd0) || snapshot_wr_credit);
   assign save_word = save_index;
 
