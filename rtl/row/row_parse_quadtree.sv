@@ -14,9 +14,9 @@ module row_parse_quadtree (
   input  logic [7:0] above_skip,
   input  logic       array_update,     // neighbour arrays written at this edge
   input  logic       start,
-  input  logic       start_after,      // search after the given node, else at it
-  input  logic [5:0] start_node,       // Morton index in 8-sample units
+  input  logic [5:0] start_node,       // first node to try, Morton index in 8-sample units
   input  logic [1:0] start_level,
+  input  logic       start_end,        // the start lies past the last node of the CTU
   output logic       ready,
   output logic       at_end,           // no node left in the CTU
   output logic [5:0] node,
@@ -67,7 +67,6 @@ module row_parse_quadtree (
   logic       outside;
   logic       crossing;
   logic [6:0] skip_index;
-  logic [6:0] start_index;
 
   assign node_x = {search_node[4], search_node[2], search_node[0]};
   assign node_y = {search_node[5], search_node[3], search_node[1]};
@@ -75,7 +74,6 @@ module row_parse_quadtree (
   assign outside = ({1'b0, node_x} >= edge_width) || ({1'b0, node_y} >= edge_height);
   assign crossing = ({1'b0, node_x} + node_size > edge_width) || ({1'b0, node_y} + node_size > edge_height);
   assign skip_index = {1'b0, search_node} + step_size(search_level);
-  assign start_index = {1'b0, start_node} + step_size(start_level);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -85,15 +83,9 @@ module row_parse_quadtree (
       search_end <= 1'b0;
     end else if (start) begin
       searching <= 1'b1;
-      if (start_after) begin
-        search_node <= start_index[5:0];
-        search_level <= level_at(start_index[5:0], ctb_level);
-        search_end <= start_index >= end_index(ctb_level);
-      end else begin
-        search_node <= start_node;
-        search_level <= start_level;
-        search_end <= 1'b0;
-      end
+      search_node <= start_node;
+      search_level <= start_level;
+      search_end <= start_end;
     end else if (searching) begin
       if (search_end) begin
         searching <= 1'b0;

@@ -115,11 +115,12 @@ module row_syntax_parser
     TARGET_QP
   } golomb_target_t;
 
-  // One outcome of the bin in flight: the state it leads to, the request of
-  // that state and the bookkeeping that goes with the move.
+  // One outcome of a bin: the state it leads to, the request of that state
+  // and the bookkeeping that goes with the move.
   typedef struct packed {
     state_t         state;
     bin_request_t   request;
+    logic           store;          // the target writes the PU or MVD store
     logic           node_found;     // take the node of the quadtree walker
     logic           node_descend;
     logic           cu_begin;
@@ -142,6 +143,13 @@ module row_syntax_parser
     logic           finish;
   } step_t;
 
+  // Both outcomes of the bin of a state.
+  typedef struct packed {
+    step_t one;
+    step_t zero;
+    logic  same;                    // equal requests, so a bypass group can be followed at once
+  } choice_t;
+
   typedef struct packed {
     logic       merge;
     logic [2:0] merge_index;
@@ -152,6 +160,80 @@ module row_syntax_parser
     logic       mvp_l1;
     logic [1:0] mvd_coded;
   } pu_fields_t;
+
+  // Parser state that decides the next requests. It is held in one register
+  // and also computed for both values of the bin in flight.
+  typedef struct packed {
+    state_t         state;
+    bin_request_t   request;        // request of the state, also the one in flight
+    logic [3:0]     pending_fault;
+    // node
+    logic [5:0]     node;
+    logic [1:0]     node_level;
+    logic [1:0]     near_left_depth;
+    logic [1:0]     near_above_depth;
+    logic           near_left_skip;
+    logic           near_above_skip;
+    logic           near_left_available;
+    logic           near_above_available;
+    // coding unit
+    logic           cu_transquant;
+    logic           cu_skip;
+    logic           cu_intra;
+    logic [2:0]     cu_part;
+    logic           cu_horizontal;
+    logic           intra_split;
+    logic [1:0]     pu_index;
+    logic [1:0]     prev_count;
+    logic [1:0]     part_index;
+    logic [3:0]     part_prev;
+    logic [4:0]     unary_count;
+    // prediction unit
+    pu_fields_t     pu_work;
+    logic           pred_list;
+    logic           greater0_x;
+    logic           greater0_y;
+    logic           greater1_x;
+    logic           greater1_y;
+    // bypass runs
+    logic [5:0]     run_left;
+    logic [5:0]     golomb_k;
+    logic [4:0]     golomb_ones;
+    golomb_target_t golomb_target;
+    logic           qp_long;
+    // transform tree
+    logic [5:0]     tree_x;
+    logic [5:0]     tree_y;
+    logic [2:0]     tree_log2;
+    logic [2:0]     tree_depth;
+    logic           tree_split_flag;
+    logic [4:0]     cb_stack;
+    logic [4:0]     cr_stack;
+    logic           cbf_luma;
+    logic           qp_coded;
+    logic           qp_pending;
+    // SAO
+    logic           sao_merge_left;
+    logic           sao_merge_up;
+    logic           sao_pending;
+    logic [1:0]     sao_cidx;
+    logic [1:0]     sao_next;
+    logic [1:0]     sao_type_luma;
+    logic [1:0]     sao_type_chroma;
+    logic [1:0]     sao_offset_index;
+    logic [19:0]    sao_abs;        // four magnitudes of 5 bits, offset 0 in 4:0
+    // decoded state, for the candidate outputs
+    logic           idle;
+    logic           at_resid;
+    logic           request_store;
+  } view_t;
+
+  // Units that run beside the parser, as the next state will see them.
+  typedef struct packed {
+    logic prologue_busy;
+    logic modes_done;
+    logic walker_ready;
+  } hint_t;
 
   localparam bin_request_t REQUEST_NONE = '0;
   localparam logic [5:0] MODE_DC = 6'd1;
@@ -189,11 +271,10 @@ module row_syntax_parser
   assign sao_largest_chroma = params.chroma_10bit ? 5'd31 : 5'd7;
 
   // CONTROL STATE
-  state_t       state;
+  view_t        view;
+  choice_t      choice;              // steps of the state, prepared a cycle ahead
+  logic         prepared;
   logic         in_flight;
-  bin_request_t current_request;
-  logic         flight_bypass;
-  logic [2:0]   flight_count;
 
   // CTU
   logic [7:0]   ctu_column;
@@ -204,7 +285,6 @@ module row_syntax_parser
   logic [3:0]   edge_width;
   logic [3:0]   edge_height;
   logic         end_flag;
-  logic [3:0]   pending_fault;
 
   // NEIGHBOURS
   logic [1:0]   left_depth [8];
@@ -214,87 +294,35 @@ module row_syntax_parser
   logic [5:0]   left_mode [16];
   logic [5:0]   above_mode [16];
 
-  // QUADTREE NODE
-  logic [5:0]   node;
-  logic [1:0]   node_level;
-  logic [1:0]   near_left_depth;
-  logic [1:0]   near_above_depth;
-  logic         near_left_skip;
-  logic         near_above_skip;
-  logic         near_left_available;
-  logic         near_above_available;
-
   // CODING UNIT
-  logic         cu_transquant;
-  logic         cu_skip;
-  logic         cu_intra;
-  logic [2:0]   cu_part;
-  logic         cu_horizontal;
-  logic         intra_split;
-  logic [1:0]   pu_index;
-  logic [1:0]   prev_count;
-  logic [1:0]   part_index;
-  logic [3:0]   part_prev;
   logic [4:0]   part_code [4];
   logic [3:0]   part_ready;
   logic [2:0]   chroma_syntax;
   logic         chroma_ready;
+  logic [6:0]   qp_delta;
+  logic         qp_here;
 
   // PREDICTION UNIT
-  pu_fields_t   pu_work;
-  pu_fields_t   pu_next;
   pu_fields_t   pu_store [4];
   logic [15:0]  mvd_x [8];           // index {pu, list}
   logic [15:0]  mvd_y [8];
-  logic         pred_list;
-  logic         greater0_x;
-  logic         greater0_y;
-  logic         greater1_x;
-  logic         greater1_y;
-  logic [4:0]   unary_count;
 
   // BYPASS RUNS AND EXP-GOLOMB
-  logic [5:0]   run_left;
   logic [16:0]  run_value;
   logic [16:0]  run_shifted;
-  logic [5:0]   golomb_k;
-  logic [4:0]   golomb_ones;
-  golomb_target_t golomb_target;
-  logic         qp_long;
   logic         golomb_result_valid;
   logic [16:0]  golomb_result;
   golomb_target_t golomb_result_target;
   logic [2:0]   golomb_result_slot;
   logic         golomb_result_long;
 
-  // TRANSFORM TREE
-  logic [5:0]   tree_x;
-  logic [5:0]   tree_y;
-  logic [2:0]   tree_log2;
-  logic [2:0]   tree_depth;
-  logic         tree_split_flag;
-  logic [4:0]   cb_stack;
-  logic [4:0]   cr_stack;
-  logic         cbf_luma;
-  logic         qp_coded;
-  logic         qp_here;
-  logic         qp_pending;
-  logic [6:0]   qp_delta;
+  // TRANSFORM UNIT
   logic [2:0]   resid_need;
   logic [1:0]   scan_luma;
   logic [1:0]   scan_chroma;
 
   // SAO
-  logic         sao_merge_left;
-  logic         sao_merge_up;
-  logic         sao_pending;
-  logic [1:0]   sao_cidx;
-  logic [1:0]   sao_next;
-  logic [1:0]   sao_type_luma;
-  logic [1:0]   sao_type_chroma;
   logic [1:0]   sao_class_chroma;
-  logic [1:0]   sao_offset_index;
-  logic [4:0]   sao_abs [4];
 
   // INTRA MODES
   logic [2:0]   mode_index;
@@ -338,9 +366,9 @@ module row_syntax_parser
   logic [1:0]   walker_split_increment;
   logic [1:0]   walker_skip_increment;
   logic         walker_start;
-  logic         walker_start_after;
   logic [5:0]   walker_start_node;
   logic [1:0]   walker_start_level;
+  logic         walker_start_end;
   logic         array_update;
   logic [15:0]  left_depth_bits;
   logic [15:0]  above_depth_bits;
@@ -367,9 +395,9 @@ module row_syntax_parser
     .above_skip           (above_skip),
     .array_update         (array_update),
     .start                (walker_start),
-    .start_after          (walker_start_after),
     .start_node           (walker_start_node),
     .start_level          (walker_start_level),
+    .start_end            (walker_start_end),
     .ready                (walker_ready),
     .at_end               (walker_end),
     .node                 (walker_node),
@@ -384,73 +412,93 @@ module row_syntax_parser
     .skip_increment       (walker_skip_increment)
   );
 
-  // DERIVED CU AND TREE VALUES
-  logic [2:0] node_x8;
-  logic [2:0] node_y8;
-  logic [5:0] cu_x;
-  logic [5:0] cu_y;
-  logic [2:0] cu_log2;
-  logic [1:0] cu_depth;
-  logic [1:0] skip_here;
-  logic [1:0] part_count_last;       // PUs of the CU less one
-  logic       small_pu;
-  logic [3:0] max_trafo_depth;
-  logic       inter_split;
-  logic [4:0] cb_and;
-  logic [4:0] cr_and;
-  logic       cb_parent;
-  logic       cr_parent;
-  logic       cb_leaf;
-  logic       cr_leaf;
-  logic [1:0] tree_block;
-  logic [1:0] parent_block;
-  logic       cb_grandparent;
-  logic       cr_grandparent;
-  logic       unit_ready;
-  logic       split_now;
-  logic       resolve;
-  logic       bin;
-
-  assign node_x8 = {node[4], node[2], node[0]};
-  assign node_y8 = {node[5], node[3], node[1]};
-  assign cu_x = {node_x8, 3'b000};
-  assign cu_y = {node_y8, 3'b000};
-  assign cu_log2 = {1'b0, node_level} + 3'd3;
-  assign cu_depth = ctb_level - node_level;
-  assign skip_here = {1'b0, near_left_available && near_left_skip} + {1'b0, near_above_available && near_above_skip};
-  assign part_count_last = (cu_part == PART_2NX2N) ? 2'd0 : (cu_part == PART_NXN) ? 2'd3 : 2'd1;
-  assign small_pu = (node_level == 2'd0) && (cu_part == PART_2NXN || cu_part == PART_NX2N);
-  assign max_trafo_depth = cu_intra ? {1'b0, params.max_depth_intra} + {3'd0, intra_split}
-                                    : {1'b0, params.max_depth_inter};
-  assign inter_split = params.max_depth_inter == 3'd0 && !cu_intra && cu_part != PART_2NX2N;
-
-  always_comb begin
-    for (int i = 0; i < 5; i++) begin
-      cb_and[i] = &(cb_stack | ~((5'd2 << i) - 5'd1));
-      cr_and[i] = &(cr_stack | ~((5'd2 << i) - 5'd1));
-    end
-  end
-
-  assign cb_parent = (tree_depth == 3'd0) ? 1'b1 : cb_and[tree_depth - 3'd1];
-  assign cr_parent = (tree_depth == 3'd0) ? 1'b1 : cr_and[tree_depth - 3'd1];
-  assign cb_leaf = (tree_log2 > 3'd2) ? cb_and[tree_depth] : cb_parent;
-  assign cr_leaf = (tree_log2 > 3'd2) ? cr_and[tree_depth] : cr_parent;
-  assign tree_block = {tree_y[tree_log2], tree_x[tree_log2]};
-  assign parent_block = {tree_y[tree_log2 + 3'd1], tree_x[tree_log2 + 3'd1]};
-  assign cb_grandparent = (tree_depth <= 3'd1) ? 1'b1 : cb_and[tree_depth - 3'd2];
-  assign cr_grandparent = (tree_depth <= 3'd1) ? 1'b1 : cr_and[tree_depth - 3'd2];
-  assign unit_ready = !prologue_busy && (!cu_intra || modes_done) && record_space && !resid_busy;
-
-  function automatic logic split_present(input logic [2:0] log2, input logic [2:0] depth);
-    return log2 <= max_tb_log2 && log2 > min_tb_log2 && {1'b0, depth} < max_trafo_depth
-        && !(intra_split && depth == 3'd0);
+  // DERIVED VALUES OF A VIEW
+  // Each function reads only a few fields of the view and the step.
+  // verilator lint_off UNUSEDSIGNAL
+  function automatic logic [2:0] x8_of(input logic [5:0] index);
+    return {index[4], index[2], index[0]};
   endfunction
 
-  function automatic logic split_inferred(input logic [2:0] log2, input logic [2:0] depth);
-    return log2 > max_tb_log2 || ((intra_split || inter_split) && depth == 3'd0);
+  function automatic logic [2:0] y8_of(input logic [5:0] index);
+    return {index[5], index[3], index[1]};
   endfunction
 
-  assign split_now = split_present(tree_log2, tree_depth) ? tree_split_flag : split_inferred(tree_log2, tree_depth);
+  function automatic logic [2:0] cu_log2_of(input view_t v);
+    return {1'b0, v.node_level} + 3'd3;
+  endfunction
+
+  function automatic logic [1:0] skip_here_of(input view_t v);
+    return {1'b0, v.near_left_available && v.near_left_skip} + {1'b0, v.near_above_available && v.near_above_skip};
+  endfunction
+
+  function automatic logic [1:0] part_count_last_of(input view_t v);
+    return (v.cu_part == PART_2NX2N) ? 2'd0 : (v.cu_part == PART_NXN) ? 2'd3 : 2'd1;
+  endfunction
+
+  function automatic logic [4:0] sao_abs_at(input view_t v, input logic [1:0] index);
+    return v.sao_abs[5 * index +: 5];
+  endfunction
+
+  function automatic logic [1:0] sao_type_of(input view_t v);
+    return (v.sao_cidx == 2'd0) ? v.sao_type_luma : v.sao_type_chroma;
+  endfunction
+
+  function automatic logic [2:0] sao_nonzero_of(input view_t v);
+    return {2'd0, sao_abs_at(v, 2'd0) != 5'd0} + {2'd0, sao_abs_at(v, 2'd1) != 5'd0}
+         + {2'd0, sao_abs_at(v, 2'd2) != 5'd0};
+  endfunction
+
+  function automatic logic [5:0] run_after_of(input view_t v);
+    return v.run_left - {3'd0, v.request.count};
+  endfunction
+
+  function automatic logic cb_and_of(input logic [4:0] stack, input logic [2:0] depth);
+    return &(stack | ~((5'd2 << depth) - 5'd1));
+  endfunction
+
+  function automatic logic cb_parent_of(input logic [4:0] stack, input logic [2:0] depth);
+    return (depth == 3'd0) ? 1'b1 : cb_and_of(stack, depth - 3'd1);
+  endfunction
+
+  function automatic logic cb_grandparent_of(input logic [4:0] stack, input logic [2:0] depth);
+    return (depth <= 3'd1) ? 1'b1 : cb_and_of(stack, depth - 3'd2);
+  endfunction
+
+  function automatic logic cb_leaf_of(input view_t v, input logic [4:0] stack);
+    return (v.tree_log2 > 3'd2) ? cb_and_of(stack, v.tree_depth) : cb_parent_of(stack, v.tree_depth);
+  endfunction
+
+  function automatic logic [1:0] tree_block_of(input view_t v);
+    return {v.tree_y[v.tree_log2], v.tree_x[v.tree_log2]};
+  endfunction
+
+  function automatic logic [1:0] parent_block_of(input view_t v);
+    return {v.tree_y[v.tree_log2 + 3'd1], v.tree_x[v.tree_log2 + 3'd1]};
+  endfunction
+
+  function automatic logic [3:0] max_trafo_depth_of(input view_t v);
+    return v.cu_intra ? {1'b0, params.max_depth_intra} + {3'd0, v.intra_split} : {1'b0, params.max_depth_inter};
+  endfunction
+
+  function automatic logic split_present(input view_t v, input logic [2:0] log2, input logic [2:0] depth);
+    return log2 <= max_tb_log2 && log2 > min_tb_log2 && {1'b0, depth} < max_trafo_depth_of(v)
+        && !(v.intra_split && depth == 3'd0);
+  endfunction
+
+  function automatic logic split_inferred(input view_t v, input logic [2:0] log2, input logic [2:0] depth);
+    logic inter_split;
+    inter_split = params.max_depth_inter == 3'd0 && !v.cu_intra && v.cu_part != PART_2NX2N;
+    return log2 > max_tb_log2 || ((v.intra_split || inter_split) && depth == 3'd0);
+  endfunction
+
+  function automatic logic split_now_of(input view_t v);
+    return split_present(v, v.tree_log2, v.tree_depth) ? v.tree_split_flag
+                                                       : split_inferred(v, v.tree_log2, v.tree_depth);
+  endfunction
+
+  function automatic logic unit_ready_of(input view_t v, input hint_t h);
+    return !h.prologue_busy && (!v.cu_intra || h.modes_done) && record_space && !resid_busy;
+  endfunction
 
   // REQUESTS
   function automatic bin_request_t context_request(input logic [7:0] index);
@@ -488,9 +536,9 @@ module row_syntax_parser
     return step;
   endfunction
 
-  function automatic logic [1:0] split_increment(input logic [1:0] depth);
-    return {1'b0, near_left_available && near_left_depth > depth}
-         + {1'b0, near_above_available && near_above_depth > depth};
+  function automatic logic [1:0] split_increment(input view_t v, input logic [1:0] depth);
+    return {1'b0, v.near_left_available && v.near_left_depth > depth}
+         + {1'b0, v.near_above_available && v.near_above_depth > depth};
   endfunction
 
   // STEPS OF THE CODING QUADTREE
@@ -525,8 +573,8 @@ module row_syntax_parser
     return step;
   endfunction
 
-  function automatic step_t cu_end_step();
-    if (walker_ready)
+  function automatic step_t cu_end_step(input hint_t h);
+    if (h.walker_ready)
       return found_step();
     else
       return step_to(S_QT_WAIT, REQUEST_NONE);
@@ -562,13 +610,15 @@ module row_syntax_parser
     return step;
   endfunction
 
-  function automatic step_t amvp_step();
+  function automatic step_t amvp_step(input view_t v);
+    logic small_pu;
+    small_pu = (v.node_level == 2'd0) && (v.cu_part == PART_2NXN || v.cu_part == PART_NX2N);
     if (!slice_bi)
       return list_step(1'b0, 1'b0);
     else if (small_pu)
       return step_to(S_INTER_DIR1, context_request(8'(CTX_INTER_PRED + 4)));
     else
-      return step_to(S_INTER_DIR0, context_request(8'(CTX_INTER_PRED + int'(cu_depth))));
+      return step_to(S_INTER_DIR0, context_request(8'(CTX_INTER_PRED + int'(2'(ctb_level - v.node_level)))));
   endfunction
 
   function automatic step_t component_step(input golomb_target_t target, input logic greater1);
@@ -580,41 +630,45 @@ module row_syntax_parser
   endfunction
 
   // STEPS OF THE TRANSFORM TREE
-  function automatic step_t tree_root_step();
+  function automatic step_t tree_root_step(input view_t v);
     step_t step;
-    if (split_present(cu_log2, 3'd0))
-      step = step_to(S_SPLIT_TU, context_request(8'(CTX_SPLIT_TRANSFORM + 5 - int'(cu_log2))));
+    logic [2:0] log2;
+    log2 = cu_log2_of(v);
+    if (split_present(v, log2, 3'd0))
+      step = step_to(S_SPLIT_TU, context_request(8'(CTX_SPLIT_TRANSFORM + 5 - int'(log2))));
     else
       step = step_to(S_CBF_CB, context_request(8'(CTX_CBF_CHROMA)));
     step.tree_root = 1'b1;
     return step;
   endfunction
 
-  function automatic step_t tree_node_step(input logic [2:0] log2, input logic [2:0] depth, input logic cb,
-                                           input logic cr);
-    if (split_present(log2, depth))
+  function automatic step_t tree_node_step(input view_t v, input logic [2:0] log2, input logic [2:0] depth,
+                                           input logic cb, input logic cr);
+    if (split_present(v, log2, depth))
       return step_to(S_SPLIT_TU, context_request(8'(CTX_SPLIT_TRANSFORM + 5 - int'(log2))));
     else if (log2 > 3'd2 && cb)
       return step_to(S_CBF_CB, context_request(8'(CTX_CBF_CHROMA + int'(depth))));
     else if (log2 > 3'd2 && cr)
       return step_to(S_CBF_CR, context_request(8'(CTX_CBF_CHROMA + int'(depth))));
-    else if (log2 > 3'd2 && split_inferred(log2, depth))
+    else if (log2 > 3'd2 && split_inferred(v, log2, depth))
       return step_to(S_TT_NODE, REQUEST_NONE);
     else
       return step_to(S_CBF_LUMA, context_request(8'(CTX_CBF_LUMA)));
   endfunction
 
-  function automatic step_t tree_next_step();
+  function automatic step_t tree_next_step(input view_t v, input hint_t h);
     step_t step;
-    if (tree_depth == 3'd0) begin
-      step = cu_end_step();
-    end else if (tree_block != 2'd3) begin
-      step = tree_node_step(tree_log2, tree_depth, cb_parent, cr_parent);
+    if (v.tree_depth == 3'd0) begin
+      step = cu_end_step(h);
+    end else if (tree_block_of(v) != 2'd3) begin
+      step = tree_node_step(v, v.tree_log2, v.tree_depth, cb_parent_of(v.cb_stack, v.tree_depth),
+                            cb_parent_of(v.cr_stack, v.tree_depth));
       step.tree_sibling = 1'b1;
-    end else if (tree_depth == 3'd1) begin
-      step = cu_end_step();
-    end else if (parent_block != 2'd3) begin
-      step = tree_node_step(tree_log2 + 3'd1, tree_depth - 3'd1, cb_grandparent, cr_grandparent);
+    end else if (v.tree_depth == 3'd1) begin
+      step = cu_end_step(h);
+    end else if (parent_block_of(v) != 2'd3) begin
+      step = tree_node_step(v, v.tree_log2 + 3'd1, v.tree_depth - 3'd1, cb_grandparent_of(v.cb_stack, v.tree_depth),
+                            cb_grandparent_of(v.cr_stack, v.tree_depth));
       step.tree_uncle = 1'b1;
     end else begin
       step = step_to(S_TT_NEXT, REQUEST_NONE);
@@ -623,17 +677,22 @@ module row_syntax_parser
     return step;
   endfunction
 
+  function automatic logic chroma_coded(input view_t v, input logic cb, input logic cr);
+    return (v.tree_log2 > 3'd2 || tree_block_of(v) == 2'd3) && (cb || cr);
+  endfunction
+
   // Without cu_qp_delta_abs the TU record goes out with the leaf's last bin,
   // and the residual calls or the next node follow at once.
-  function automatic step_t tree_unit_step(input logic luma, input logic cb, input logic cr);
+  function automatic step_t tree_unit_step(input view_t v, input hint_t h, input logic luma, input logic cb,
+                                           input logic cr);
     step_t step;
-    if ((luma || cb || cr) && params.cu_qp_delta_enabled && !qp_coded) begin
+    if ((luma || cb || cr) && params.cu_qp_delta_enabled && !v.qp_coded) begin
       step = step_to(S_QP_PREFIX, context_request(8'(CTX_CU_QP_DELTA)));
-    end else if (unit_ready) begin
-      if (luma || ((tree_log2 > 3'd2 || tree_block == 2'd3) && (cb || cr)))
+    end else if (unit_ready_of(v, h)) begin
+      if (luma || chroma_coded(v, cb, cr))
         step = step_to(S_RESID, REQUEST_NONE);
       else
-        step = tree_next_step();
+        step = tree_next_step(v, h);
       step.post = POST_TU;
     end else begin
       step = step_to(S_TU_EMIT, REQUEST_NONE);
@@ -643,13 +702,13 @@ module row_syntax_parser
 
   // A short cu_qp_delta_abs is the unary count itself, so the TU record can
   // go out with its sign. The Exp-Golomb case takes the TU_EMIT state.
-  function automatic step_t qp_done_step();
+  function automatic step_t qp_done_step(input view_t v, input hint_t h);
     step_t step;
-    if (unit_ready) begin
-      if (cbf_luma || ((tree_log2 > 3'd2 || tree_block == 2'd3) && (cb_leaf || cr_leaf)))
+    if (unit_ready_of(v, h)) begin
+      if (v.cbf_luma || chroma_coded(v, cb_leaf_of(v, v.cb_stack), cb_leaf_of(v, v.cr_stack)))
         step = step_to(S_RESID, REQUEST_NONE);
       else
-        step = tree_next_step();
+        step = tree_next_step(v, h);
       step.post = POST_TU;
     end else begin
       step = step_to(S_TU_EMIT, REQUEST_NONE);
@@ -657,37 +716,39 @@ module row_syntax_parser
     return step;
   endfunction
 
-  function automatic step_t tree_chroma_done_step(input logic split, input logic cb, input logic cr);
+  function automatic step_t tree_chroma_done_step(input view_t v, input hint_t h, input logic split, input logic cb,
+                                                  input logic cr);
     step_t step;
     if (split) begin
-      step = tree_node_step(tree_log2 - 3'd1, tree_depth + 3'd1, cb, cr);
+      step = tree_node_step(v, v.tree_log2 - 3'd1, v.tree_depth + 3'd1, cb, cr);
       step.tree_descend = 1'b1;
-    end else if (cu_intra || tree_depth != 3'd0 || cb || cr) begin
-      step = step_to(S_CBF_LUMA, context_request(8'(CTX_CBF_LUMA + ((tree_depth == 3'd0) ? 1 : 0))));
+    end else if (v.cu_intra || v.tree_depth != 3'd0 || cb || cr) begin
+      step = step_to(S_CBF_LUMA, context_request(8'(CTX_CBF_LUMA + ((v.tree_depth == 3'd0) ? 1 : 0))));
     end else begin
-      step = tree_unit_step(1'b1, cb, cr);
+      step = tree_unit_step(v, h, 1'b1, cb, cr);
       step.luma_inferred = 1'b1;
     end
     return step;
   endfunction
 
-
   // The CU record is complete once rqt_root_cbf is known, so the prologue of
   // the coding unit starts here.
-  function automatic step_t pu_done_step(input logic merge);
+  function automatic step_t pu_done_step(input view_t v, input hint_t h, input logic merge);
     step_t step;
-    if (pu_index != part_count_last)
+    logic last;
+    last = v.pu_index == part_count_last_of(v);
+    if (!last)
       step = pu_step();
-    else if (cu_skip)
-      step = cu_end_step();
-    else if (cu_part == PART_2NX2N && merge)
-      step = tree_root_step();
+    else if (v.cu_skip)
+      step = cu_end_step(h);
+    else if (v.cu_part == PART_2NX2N && merge)
+      step = tree_root_step(v);
     else
       step = step_to(S_RQT_ROOT, context_request(8'(CTX_RQT_ROOT_CBF)));
     step.pu_store = 1'b1;
-    if (pu_index == part_count_last && (cu_skip || (cu_part == PART_2NX2N && merge))) begin
+    if (last && (v.cu_skip || (v.cu_part == PART_2NX2N && merge))) begin
       step.prologue = 1'b1;
-      step.root_cbf = !cu_skip;
+      step.root_cbf = !v.cu_skip;
     end
     return step;
   endfunction
@@ -700,53 +761,44 @@ module row_syntax_parser
       return step_to(S_REM_MODE, bypass_request(6'd5));
   endfunction
 
-  function automatic step_t intra_next_step();
-    step_t step;
-    if (part_index != (intra_split ? 2'd3 : 2'd0)) begin
-      step = partition_step(part_prev[part_index + 2'd1]);
-    end else begin
-      step = step_to(S_CHROMA, context_request(8'(CTX_CHROMA_MODE)));
-    end
-    return step;
+  function automatic step_t intra_next_step(input view_t v);
+    if (v.part_index != (v.intra_split ? 2'd3 : 2'd0))
+      return partition_step(v.part_prev[v.part_index + 2'd1]);
+    else
+      return step_to(S_CHROMA, context_request(8'(CTX_CHROMA_MODE)));
   endfunction
 
   // STEPS OF SAO
-  function automatic step_t sao_component_step();
+  function automatic step_t sao_component_step(input view_t v);
     step_t step;
     step = step_to(S_QT_WAIT, REQUEST_NONE);
-    if (sao_merge_left || sao_merge_up)
+    if (v.sao_merge_left || v.sao_merge_up)
       step = step_to(S_QT_WAIT, REQUEST_NONE);
-    else if (sao_next == 2'd0 && params.sao_luma)
+    else if (v.sao_next == 2'd0 && params.sao_luma)
       step = step_to(S_SAO_TYPE, context_request(8'(CTX_SAO_TYPE)));
-    else if (sao_next <= 2'd1 && params.sao_chroma)
+    else if (v.sao_next <= 2'd1 && params.sao_chroma)
       step = step_to(S_SAO_TYPE, context_request(8'(CTX_SAO_TYPE)));
-    else if (sao_next == 2'd2 && params.sao_chroma && sao_type_chroma != 2'd0)
+    else if (v.sao_next == 2'd2 && params.sao_chroma && v.sao_type_chroma != 2'd0)
       step = step_to(S_SAO_OFFSET, bypass_request(6'd1));
-    else if (sao_next == 2'd2 && params.sao_chroma)
+    else if (v.sao_next == 2'd2 && params.sao_chroma)
       step = step_to(S_SAO_COMPONENT, REQUEST_NONE);
-    if (sao_pending)
+    if (v.sao_pending)
       step.post = POST_SAO;
     return step;
   endfunction
 
-  logic [1:0] sao_type_current;
-  logic [4:0] sao_largest;
-  logic [2:0] sao_nonzero;
-
-  assign sao_type_current = (sao_cidx == 2'd0) ? sao_type_luma : sao_type_chroma;
-  assign sao_largest = (sao_cidx == 2'd0) ? sao_largest_luma : sao_largest_chroma;
-  assign sao_nonzero = {2'd0, sao_abs[0] != 5'd0} + {2'd0, sao_abs[1] != 5'd0} + {2'd0, sao_abs[2] != 5'd0};
-
-  function automatic step_t sao_offset_step(input logic value);
+  function automatic step_t sao_offset_step(input view_t v, input logic value);
     logic complete;
     logic [4:0] magnitude;
-    magnitude = sao_abs[sao_offset_index] + {4'd0, value};
-    complete = !value || magnitude == sao_largest;
-    if (!complete || sao_offset_index != 2'd3)
+    logic [4:0] largest;
+    largest = (v.sao_cidx == 2'd0) ? sao_largest_luma : sao_largest_chroma;
+    magnitude = sao_abs_at(v, v.sao_offset_index) + {4'd0, value};
+    complete = !value || magnitude == largest;
+    if (!complete || v.sao_offset_index != 2'd3)
       return step_to(S_SAO_OFFSET, bypass_request(6'd1));
-    else if (sao_type_current == 2'd1)
-      return step_to(S_SAO_TAIL, bypass_request({3'd0, sao_nonzero} + {5'd0, magnitude != 5'd0} + 6'd5));
-    else if (sao_cidx != 2'd2)
+    else if (sao_type_of(v) == 2'd1)
+      return step_to(S_SAO_TAIL, bypass_request({3'd0, sao_nonzero_of(v)} + {5'd0, magnitude != 5'd0} + 6'd5));
+    else if (v.sao_cidx != 2'd2)
       return step_to(S_SAO_TAIL, bypass_request(6'd2));
     else
       return step_to(S_SAO_COMPONENT, REQUEST_NONE);
@@ -754,16 +806,16 @@ module row_syntax_parser
 
   // Faults and the end of the CTU wait until the CU records are out, so that
   // they come ahead of the row's last record.
-  function automatic step_t fault_step(input logic [3:0] code);
+  function automatic step_t fault_step(input hint_t h, input logic [3:0] code);
     step_t step;
-    step = step_to(prologue_busy ? S_CTU_FINISH : S_IDLE, REQUEST_NONE);
+    step = step_to(h.prologue_busy ? S_CTU_FINISH : S_IDLE, REQUEST_NONE);
     step.fault_code = code;
     return step;
   endfunction
 
-  function automatic step_t finish_step();
+  function automatic step_t finish_step(input hint_t h);
     step_t step;
-    if (prologue_busy) begin
+    if (h.prologue_busy) begin
       step = step_to(S_CTU_FINISH, REQUEST_NONE);
     end else begin
       step = step_to(S_IDLE, REQUEST_NONE);
@@ -772,389 +824,6 @@ module row_syntax_parser
     return step;
   endfunction
 
-  // NEXT STEPS
-  step_t go [2];
-  logic [5:0] run_after;
-
-  assign run_after = run_left - {3'd0, flight_count};
-
-  always_comb begin
-    go[0] = step_to(state, REQUEST_NONE);
-    go[1] = step_to(state, REQUEST_NONE);
-
-    case (state)
-      S_CTU_BEGIN: begin
-        if (record_space && !prologue_busy) begin
-          if (!sao_enabled)
-            go[0] = step_to(S_QT_WAIT, REQUEST_NONE);
-          else if (ctu_column != 8'd0)
-            go[0] = step_to(S_SAO_MERGE_LEFT, context_request(8'(CTX_SAO_MERGE)));
-          else if (ctu_above)
-            go[0] = step_to(S_SAO_MERGE_UP, context_request(8'(CTX_SAO_MERGE)));
-          else
-            go[0] = step_to(S_SAO_COMPONENT, REQUEST_NONE);
-          go[0].post = POST_CTU;
-        end
-      end
-
-      // SAO
-      S_SAO_MERGE_LEFT: begin
-        go[1] = step_to(S_SAO_COMPONENT, REQUEST_NONE);
-        if (ctu_above)
-          go[0] = step_to(S_SAO_MERGE_UP, context_request(8'(CTX_SAO_MERGE)));
-        else
-          go[0] = step_to(S_SAO_COMPONENT, REQUEST_NONE);
-      end
-      S_SAO_MERGE_UP: begin
-        go[0] = step_to(S_SAO_COMPONENT, REQUEST_NONE);
-        go[1] = go[0];
-      end
-      S_SAO_COMPONENT: begin
-        go[0] = sao_component_step();
-      end
-      S_SAO_TYPE: begin
-        go[0] = step_to(S_SAO_COMPONENT, REQUEST_NONE);
-        go[1] = step_to(S_SAO_TYPE_BYPASS, bypass_request(6'd1));
-      end
-      S_SAO_TYPE_BYPASS: begin
-        go[0] = step_to(S_SAO_OFFSET, bypass_request(6'd1));
-        go[1] = go[0];
-      end
-      S_SAO_OFFSET: begin
-        go[0] = sao_offset_step(1'b0);
-        go[1] = sao_offset_step(1'b1);
-      end
-      S_SAO_TAIL: begin
-        if (run_after != 6'd0)
-          go[0] = step_to(S_SAO_TAIL, bypass_request(run_after));
-        else
-          go[0] = step_to(S_SAO_COMPONENT, REQUEST_NONE);
-        go[1] = go[0];
-      end
-
-      // CODING QUADTREE
-      S_QT_WAIT: begin
-        if (walker_ready)
-          go[0] = found_step();
-      end
-      S_SPLIT_CU: begin
-        go[0] = cu_step(node_level, skip_here);
-        if (node_level - 2'd1 > min_level)
-          go[1] = step_to(S_SPLIT_CU, context_request(8'(CTX_SPLIT_CU + int'(split_increment(cu_depth + 2'd1)))));
-        else
-          go[1] = cu_step(node_level - 2'd1, skip_here);
-        go[1].node_descend = 1'b1;
-      end
-
-      // CODING UNIT
-      S_TRANSQUANT: begin
-        go[0] = cu_mode_step(node_level, skip_here);
-        go[1] = go[0];
-      end
-      S_SKIP: begin
-        go[0] = step_to(S_PRED_MODE, context_request(8'(CTX_PRED_MODE)));
-        if (merge_largest != 3'd0) begin
-          go[1] = step_to(S_MERGE_IDX, context_request(8'(CTX_MERGE_IDX)));
-        end else begin
-          go[1] = step_to(S_QT_WAIT, REQUEST_NONE);
-          go[1].pu_store = 1'b1;
-          go[1].prologue = 1'b1;
-        end
-      end
-      S_PRED_MODE: begin
-        go[0] = step_to(S_PART0, context_request(8'(CTX_PART_MODE)));
-        if (node_level == min_level)
-          go[1] = step_to(S_PART0, context_request(8'(CTX_PART_MODE)));
-        else
-          go[1] = step_to(S_PREV_INTRA, context_request(8'(CTX_PREV_INTRA)));
-      end
-      S_PART0: begin
-        if (cu_intra) begin
-          go[0] = step_to(S_PREV_INTRA, context_request(8'(CTX_PREV_INTRA)));
-          go[1] = go[0];
-        end else begin
-          go[0] = step_to(S_PART1, context_request(8'(CTX_PART_MODE + 1)));
-          go[1] = pu_step();
-        end
-      end
-      S_PART1: begin
-        if (node_level > min_level) begin
-          if (params.amp_enabled)
-            go[0] = step_to(S_PART2, context_request(8'(CTX_PART_MODE + 3)));
-          else
-            go[0] = pu_step();
-          go[1] = go[0];
-        end else if (node_level == 2'd0) begin
-          go[0] = pu_step();
-          go[1] = go[0];
-        end else begin
-          go[0] = step_to(S_PART2, context_request(8'(CTX_PART_MODE + 2)));
-          go[1] = pu_step();
-        end
-      end
-      S_PART2: begin
-        go[1] = pu_step();
-        if (node_level > min_level)
-          go[0] = step_to(S_PART3, bypass_request(6'd1));
-        else
-          go[0] = pu_step();
-      end
-      S_PART3: begin
-        go[0] = pu_step();
-        go[1] = go[0];
-      end
-
-      // INTRA MODES
-      S_PREV_INTRA: begin
-        if (prev_count != (intra_split ? 2'd3 : 2'd0)) begin
-          go[0] = step_to(S_PREV_INTRA, context_request(8'(CTX_PREV_INTRA)));
-          go[1] = go[0];
-        end else if (intra_split) begin
-          go[0] = partition_step(part_prev[0]);
-          go[1] = go[0];
-        end else begin
-          go[0] = partition_step(1'b0);
-          go[1] = partition_step(1'b1);
-        end
-        if (prev_count == 2'd0) begin
-          go[0].prologue = 1'b1;
-          go[0].root_cbf = 1'b1;
-          go[1].prologue = 1'b1;
-          go[1].root_cbf = 1'b1;
-        end
-      end
-      S_MPM_IDX: begin
-        go[1] = (unary_count != 5'd0) ? intra_next_step() : step_to(S_MPM_IDX, bypass_request(6'd1));
-        go[0] = intra_next_step();
-      end
-      S_REM_MODE: begin
-        if (run_after != 6'd0)
-          go[0] = step_to(S_REM_MODE, bypass_request(run_after));
-        else
-          go[0] = intra_next_step();
-        go[1] = go[0];
-      end
-      S_CHROMA: begin
-        go[0] = tree_root_step();
-        go[1] = step_to(S_CHROMA_BYPASS, bypass_request(6'd2));
-      end
-      S_CHROMA_BYPASS: begin
-        go[0] = tree_root_step();
-        go[1] = go[0];
-      end
-
-      // PREDICTION UNIT
-      S_MERGE_FLAG: begin
-        go[0] = amvp_step();
-        if (merge_largest != 3'd0)
-          go[1] = step_to(S_MERGE_IDX, context_request(8'(CTX_MERGE_IDX)));
-        else
-          go[1] = pu_done_step(1'b1);
-      end
-      S_MERGE_IDX: begin
-        go[0] = pu_done_step(1'b1);
-        if (merge_largest > 3'd1)
-          go[1] = step_to(S_MERGE_BYPASS, bypass_request(6'd1));
-        else
-          go[1] = pu_done_step(1'b1);
-      end
-      S_MERGE_BYPASS: begin
-        go[0] = pu_done_step(1'b1);
-        if (pu_work.merge_index + 3'd1 == merge_largest)
-          go[1] = pu_done_step(1'b1);
-        else
-          go[1] = step_to(S_MERGE_BYPASS, bypass_request(6'd1));
-      end
-      S_INTER_DIR0: begin
-        go[0] = step_to(S_INTER_DIR1, context_request(8'(CTX_INTER_PRED + 4)));
-        go[1] = list_step(1'b0, 1'b1);
-      end
-      S_INTER_DIR1: begin
-        go[0] = list_step(1'b0, 1'b0);
-        go[1] = list_step(1'b1, 1'b0);
-      end
-      S_REF_IDX0: begin
-        go[0] = mvd_step(pred_list, pu_work.direction == PRED_BI);
-        if ((pred_list ? params.num_ref_idx_l1_minus1 : params.num_ref_idx_l0_minus1) > 4'd1)
-          go[1] = step_to(S_REF_IDX1, context_request(8'(CTX_REF_IDX + 1)));
-        else
-          go[1] = go[0];
-      end
-      S_REF_IDX1: begin
-        go[0] = mvd_step(pred_list, pu_work.direction == PRED_BI);
-        if ((pred_list ? params.num_ref_idx_l1_minus1 : params.num_ref_idx_l0_minus1) > 4'd2)
-          go[1] = step_to(S_REF_BYPASS, bypass_request(6'd1));
-        else
-          go[1] = go[0];
-      end
-      S_REF_BYPASS: begin
-        go[0] = mvd_step(pred_list, pu_work.direction == PRED_BI);
-        if ((pred_list ? pu_work.ref_l1 : pu_work.ref_l0) + 4'd1
-            == (pred_list ? params.num_ref_idx_l1_minus1 : params.num_ref_idx_l0_minus1))
-          go[1] = go[0];
-        else
-          go[1] = step_to(S_REF_BYPASS, bypass_request(6'd1));
-      end
-
-      // MVD CODING
-      S_MVD_G0X: begin
-        go[0] = step_to(S_MVD_G0Y, context_request(8'(CTX_MVD_GREATER0)));
-        go[1] = go[0];
-      end
-      S_MVD_G0Y: begin
-        if (greater0_x) begin
-          go[0] = step_to(S_MVD_G1X, context_request(8'(CTX_MVD_GREATER1)));
-          go[1] = go[0];
-        end else begin
-          go[0] = step_to(S_MVP, context_request(8'(CTX_MVP_FLAG)));
-          go[1] = step_to(S_MVD_G1Y, context_request(8'(CTX_MVD_GREATER1)));
-        end
-      end
-      S_MVD_G1X: begin
-        if (greater0_y) begin
-          go[0] = step_to(S_MVD_G1Y, context_request(8'(CTX_MVD_GREATER1)));
-          go[1] = go[0];
-        end else begin
-          go[0] = component_step(TARGET_MVD_X, 1'b0);
-          go[1] = component_step(TARGET_MVD_X, 1'b1);
-        end
-      end
-      S_MVD_G1Y: begin
-        if (greater0_x) begin
-          go[0] = component_step(TARGET_MVD_X, greater1_x);
-          go[1] = go[0];
-        end else begin
-          go[0] = component_step(TARGET_MVD_Y, 1'b0);
-          go[1] = component_step(TARGET_MVD_Y, 1'b1);
-        end
-      end
-      S_EG_PREFIX: begin
-        go[0] = step_to(S_EG_TAIL, bypass_request(6'd1));
-        if (golomb_ones == 5'd31) begin
-          go[1] = fault_step(ERROR_PREFIX);
-        end else begin
-          go[1] = step_to(S_EG_PREFIX, bypass_request(6'd1));
-        end
-      end
-      S_EG_TAIL: begin
-        if (run_after != 6'd0) begin
-          go[0] = step_to(S_EG_TAIL, bypass_request(run_after));
-        end else begin
-          case (golomb_target)
-            TARGET_MVD_X: begin
-              if (greater0_y)
-                go[0] = component_step(TARGET_MVD_Y, greater1_y);
-              else
-                go[0] = step_to(S_MVP, context_request(8'(CTX_MVP_FLAG)));
-            end
-            TARGET_MVD_Y: go[0] = step_to(S_MVP, context_request(8'(CTX_MVP_FLAG)));
-            default:      go[0] = qp_long ? step_to(S_TU_EMIT, REQUEST_NONE) : qp_done_step();
-          endcase
-          go[0].golomb_done = 1'b1;
-        end
-        go[1] = go[0];
-      end
-      S_MVP: begin
-        if (!pred_list && pu_work.direction == PRED_BI)
-          go[0] = list_step(1'b1, 1'b1);
-        else
-          go[0] = pu_done_step(1'b0);
-        go[1] = go[0];
-      end
-      S_RQT_ROOT: begin
-        go[0] = cu_end_step();
-        go[1] = tree_root_step();
-        go[0].prologue = 1'b1;
-        go[1].prologue = 1'b1;
-        go[1].root_cbf = 1'b1;
-      end
-
-      // TRANSFORM TREE
-      S_SPLIT_TU: begin
-        for (int b = 0; b < 2; b++) begin
-          if (tree_log2 > 3'd2 && cb_parent)
-            go[b] = step_to(S_CBF_CB, context_request(8'(CTX_CBF_CHROMA + int'(tree_depth))));
-          else if (tree_log2 > 3'd2 && cr_parent)
-            go[b] = step_to(S_CBF_CR, context_request(8'(CTX_CBF_CHROMA + int'(tree_depth))));
-          else
-            go[b] = tree_chroma_done_step(b[0], 1'b0, 1'b0);
-        end
-      end
-      S_CBF_CB: begin
-        for (int b = 0; b < 2; b++) begin
-          if (cr_parent)
-            go[b] = step_to(S_CBF_CR, context_request(8'(CTX_CBF_CHROMA + int'(tree_depth))));
-          else
-            go[b] = tree_chroma_done_step(split_now, b[0], 1'b0);
-        end
-      end
-      S_CBF_CR: begin
-        go[0] = tree_chroma_done_step(split_now, cb_and[tree_depth], 1'b0);
-        go[1] = tree_chroma_done_step(split_now, cb_and[tree_depth], 1'b1);
-      end
-      S_TT_NODE: begin
-        go[0] = tree_chroma_done_step(split_now, cb_and[tree_depth], cr_and[tree_depth]);
-      end
-      S_CBF_LUMA: begin
-        go[0] = tree_unit_step(1'b0, cb_leaf, cr_leaf);
-        go[1] = tree_unit_step(1'b1, cb_leaf, cr_leaf);
-      end
-      S_QP_PREFIX: begin
-        if (unary_count == 5'd0)
-          go[0] = qp_done_step();
-        else
-          go[0] = component_step(TARGET_QP, 1'b0);
-        if (unary_count == 5'd4)
-          go[1] = component_step(TARGET_QP, 1'b1);
-        else
-          go[1] = step_to(S_QP_PREFIX, context_request(8'(CTX_CU_QP_DELTA + 1)));
-      end
-      S_TU_EMIT: begin
-        if (unit_ready && !qp_pending) begin
-          if (cbf_luma || ((tree_log2 > 3'd2 || tree_block == 2'd3) && (cb_leaf || cr_leaf)))
-            go[0] = step_to(S_RESID, REQUEST_NONE);
-          else
-            go[0] = tree_next_step();
-          go[0].post = POST_TU;
-        end
-      end
-      S_RESID: begin
-        if (resid_need == 3'd0 && !resid_busy)
-          go[0] = tree_next_step();
-      end
-      S_TT_NEXT: begin
-        go[0] = tree_next_step();
-      end
-
-      // END OF CTU
-      S_END_SLICE: begin
-        for (int b = 0; b < 2; b++) begin
-          if (b[0] != (ctu_last && ctu_last_row)) begin
-            go[b] = fault_step(ERROR_END_FLAG);
-          end else if (b == 0 && ctu_last) begin
-            go[b] = step_to(S_END_SUBSET, terminate_request());
-          end else begin
-            go[b] = finish_step();
-          end
-        end
-      end
-      S_END_SUBSET: begin
-        go[0] = fault_step(ERROR_END_BIT);
-        go[1] = finish_step();
-      end
-      S_CTU_FINISH: begin
-        if (!prologue_busy) begin
-          go[0] = step_to(S_IDLE, REQUEST_NONE);
-          go[0].fault_code = pending_fault;
-          go[0].finish = pending_fault == 4'd0;
-        end
-      end
-
-      default: ;
-    endcase
-  end
-
-  // CANDIDATES
   // The prediction unit store and the MVD store are read by the prologue of
   // the previous CU, so a request that can write them or start a prologue is
   // held back until that prologue is out.
@@ -1168,40 +837,818 @@ module row_syntax_parser
     endcase
   endfunction
 
-  logic request_state;
+  // NEXT STEPS OF A STATE
+  function automatic choice_t choice_of(input view_t v, input hint_t h);
+    choice_t c;
+    logic [5:0] run_after;
+    logic cb_parent;
+    logic cr_parent;
+    logic cb_here;
+    logic cr_here;
+    logic [3:0] ref_largest;
+    run_after = run_after_of(v);
+    cb_parent = cb_parent_of(v.cb_stack, v.tree_depth);
+    cr_parent = cb_parent_of(v.cr_stack, v.tree_depth);
+    cb_here = cb_and_of(v.cb_stack, v.tree_depth);
+    cr_here = cb_and_of(v.cr_stack, v.tree_depth);
+    ref_largest = v.pred_list ? params.num_ref_idx_l1_minus1 : params.num_ref_idx_l0_minus1;
+    c.zero = step_to(v.state, REQUEST_NONE);
+    c.one = step_to(v.state, REQUEST_NONE);
+
+    case (v.state)
+      S_CTU_BEGIN: begin
+        if (record_space && !h.prologue_busy) begin
+          if (!sao_enabled)
+            c.zero = step_to(S_QT_WAIT, REQUEST_NONE);
+          else if (ctu_column != 8'd0)
+            c.zero = step_to(S_SAO_MERGE_LEFT, context_request(8'(CTX_SAO_MERGE)));
+          else if (ctu_above)
+            c.zero = step_to(S_SAO_MERGE_UP, context_request(8'(CTX_SAO_MERGE)));
+          else
+            c.zero = step_to(S_SAO_COMPONENT, REQUEST_NONE);
+          c.zero.post = POST_CTU;
+        end
+      end
+
+      // SAO
+      S_SAO_MERGE_LEFT: begin
+        c.one = step_to(S_SAO_COMPONENT, REQUEST_NONE);
+        if (ctu_above)
+          c.zero = step_to(S_SAO_MERGE_UP, context_request(8'(CTX_SAO_MERGE)));
+        else
+          c.zero = step_to(S_SAO_COMPONENT, REQUEST_NONE);
+      end
+      S_SAO_MERGE_UP: begin
+        c.zero = step_to(S_SAO_COMPONENT, REQUEST_NONE);
+        c.one = c.zero;
+      end
+      S_SAO_COMPONENT: begin
+        c.zero = sao_component_step(v);
+      end
+      S_SAO_TYPE: begin
+        c.zero = step_to(S_SAO_COMPONENT, REQUEST_NONE);
+        c.one = step_to(S_SAO_TYPE_BYPASS, bypass_request(6'd1));
+      end
+      S_SAO_TYPE_BYPASS: begin
+        c.zero = step_to(S_SAO_OFFSET, bypass_request(6'd1));
+        c.one = c.zero;
+      end
+      S_SAO_OFFSET: begin
+        c.zero = sao_offset_step(v, 1'b0);
+        c.one = sao_offset_step(v, 1'b1);
+      end
+      S_SAO_TAIL: begin
+        if (run_after != 6'd0)
+          c.zero = step_to(S_SAO_TAIL, bypass_request(run_after));
+        else
+          c.zero = step_to(S_SAO_COMPONENT, REQUEST_NONE);
+        c.one = c.zero;
+      end
+
+      // CODING QUADTREE
+      S_QT_WAIT: begin
+        if (h.walker_ready)
+          c.zero = found_step();
+      end
+      S_SPLIT_CU: begin
+        c.zero = cu_step(v.node_level, skip_here_of(v));
+        if (v.node_level - 2'd1 > min_level)
+          c.one = step_to(S_SPLIT_CU, context_request(8'(CTX_SPLIT_CU
+                                                         + int'(split_increment(v, ctb_level - v.node_level + 2'd1)))));
+        else
+          c.one = cu_step(v.node_level - 2'd1, skip_here_of(v));
+        c.one.node_descend = 1'b1;
+      end
+
+      // CODING UNIT
+      S_TRANSQUANT: begin
+        c.zero = cu_mode_step(v.node_level, skip_here_of(v));
+        c.one = c.zero;
+      end
+      S_SKIP: begin
+        c.zero = step_to(S_PRED_MODE, context_request(8'(CTX_PRED_MODE)));
+        if (merge_largest != 3'd0) begin
+          c.one = step_to(S_MERGE_IDX, context_request(8'(CTX_MERGE_IDX)));
+        end else begin
+          c.one = step_to(S_QT_WAIT, REQUEST_NONE);
+          c.one.pu_store = 1'b1;
+          c.one.prologue = 1'b1;
+        end
+      end
+      S_PRED_MODE: begin
+        c.zero = step_to(S_PART0, context_request(8'(CTX_PART_MODE)));
+        if (v.node_level == min_level)
+          c.one = step_to(S_PART0, context_request(8'(CTX_PART_MODE)));
+        else
+          c.one = step_to(S_PREV_INTRA, context_request(8'(CTX_PREV_INTRA)));
+      end
+      S_PART0: begin
+        if (v.cu_intra) begin
+          c.zero = step_to(S_PREV_INTRA, context_request(8'(CTX_PREV_INTRA)));
+          c.one = c.zero;
+        end else begin
+          c.zero = step_to(S_PART1, context_request(8'(CTX_PART_MODE + 1)));
+          c.one = pu_step();
+        end
+      end
+      S_PART1: begin
+        if (v.node_level > min_level) begin
+          if (params.amp_enabled)
+            c.zero = step_to(S_PART2, context_request(8'(CTX_PART_MODE + 3)));
+          else
+            c.zero = pu_step();
+          c.one = c.zero;
+        end else if (v.node_level == 2'd0) begin
+          c.zero = pu_step();
+          c.one = c.zero;
+        end else begin
+          c.zero = step_to(S_PART2, context_request(8'(CTX_PART_MODE + 2)));
+          c.one = pu_step();
+        end
+      end
+      S_PART2: begin
+        c.one = pu_step();
+        if (v.node_level > min_level)
+          c.zero = step_to(S_PART3, bypass_request(6'd1));
+        else
+          c.zero = pu_step();
+      end
+      S_PART3: begin
+        c.zero = pu_step();
+        c.one = c.zero;
+      end
+
+      // INTRA MODES
+      S_PREV_INTRA: begin
+        if (v.prev_count != (v.intra_split ? 2'd3 : 2'd0)) begin
+          c.zero = step_to(S_PREV_INTRA, context_request(8'(CTX_PREV_INTRA)));
+          c.one = c.zero;
+        end else if (v.intra_split) begin
+          c.zero = partition_step(v.part_prev[0]);
+          c.one = c.zero;
+        end else begin
+          c.zero = partition_step(1'b0);
+          c.one = partition_step(1'b1);
+        end
+        if (v.prev_count == 2'd0) begin
+          c.zero.prologue = 1'b1;
+          c.zero.root_cbf = 1'b1;
+          c.one.prologue = 1'b1;
+          c.one.root_cbf = 1'b1;
+        end
+      end
+      S_MPM_IDX: begin
+        c.one = (v.unary_count != 5'd0) ? intra_next_step(v) : step_to(S_MPM_IDX, bypass_request(6'd1));
+        c.zero = intra_next_step(v);
+      end
+      S_REM_MODE: begin
+        if (run_after != 6'd0)
+          c.zero = step_to(S_REM_MODE, bypass_request(run_after));
+        else
+          c.zero = intra_next_step(v);
+        c.one = c.zero;
+      end
+      S_CHROMA: begin
+        c.zero = tree_root_step(v);
+        c.one = step_to(S_CHROMA_BYPASS, bypass_request(6'd2));
+      end
+      S_CHROMA_BYPASS: begin
+        c.zero = tree_root_step(v);
+        c.one = c.zero;
+      end
+
+      // PREDICTION UNIT
+      S_MERGE_FLAG: begin
+        c.zero = amvp_step(v);
+        if (merge_largest != 3'd0)
+          c.one = step_to(S_MERGE_IDX, context_request(8'(CTX_MERGE_IDX)));
+        else
+          c.one = pu_done_step(v, h, 1'b1);
+      end
+      S_MERGE_IDX: begin
+        c.zero = pu_done_step(v, h, 1'b1);
+        if (merge_largest > 3'd1)
+          c.one = step_to(S_MERGE_BYPASS, bypass_request(6'd1));
+        else
+          c.one = pu_done_step(v, h, 1'b1);
+      end
+      S_MERGE_BYPASS: begin
+        c.zero = pu_done_step(v, h, 1'b1);
+        if (v.pu_work.merge_index + 3'd1 == merge_largest)
+          c.one = pu_done_step(v, h, 1'b1);
+        else
+          c.one = step_to(S_MERGE_BYPASS, bypass_request(6'd1));
+      end
+      S_INTER_DIR0: begin
+        c.zero = step_to(S_INTER_DIR1, context_request(8'(CTX_INTER_PRED + 4)));
+        c.one = list_step(1'b0, 1'b1);
+      end
+      S_INTER_DIR1: begin
+        c.zero = list_step(1'b0, 1'b0);
+        c.one = list_step(1'b1, 1'b0);
+      end
+      S_REF_IDX0: begin
+        c.zero = mvd_step(v.pred_list, v.pu_work.direction == PRED_BI);
+        if (ref_largest > 4'd1)
+          c.one = step_to(S_REF_IDX1, context_request(8'(CTX_REF_IDX + 1)));
+        else
+          c.one = c.zero;
+      end
+      S_REF_IDX1: begin
+        c.zero = mvd_step(v.pred_list, v.pu_work.direction == PRED_BI);
+        if (ref_largest > 4'd2)
+          c.one = step_to(S_REF_BYPASS, bypass_request(6'd1));
+        else
+          c.one = c.zero;
+      end
+      S_REF_BYPASS: begin
+        c.zero = mvd_step(v.pred_list, v.pu_work.direction == PRED_BI);
+        if ((v.pred_list ? v.pu_work.ref_l1 : v.pu_work.ref_l0) + 4'd1 == ref_largest)
+          c.one = c.zero;
+        else
+          c.one = step_to(S_REF_BYPASS, bypass_request(6'd1));
+      end
+
+      // MVD CODING
+      S_MVD_G0X: begin
+        c.zero = step_to(S_MVD_G0Y, context_request(8'(CTX_MVD_GREATER0)));
+        c.one = c.zero;
+      end
+      S_MVD_G0Y: begin
+        if (v.greater0_x) begin
+          c.zero = step_to(S_MVD_G1X, context_request(8'(CTX_MVD_GREATER1)));
+          c.one = c.zero;
+        end else begin
+          c.zero = step_to(S_MVP, context_request(8'(CTX_MVP_FLAG)));
+          c.one = step_to(S_MVD_G1Y, context_request(8'(CTX_MVD_GREATER1)));
+        end
+      end
+      S_MVD_G1X: begin
+        if (v.greater0_y) begin
+          c.zero = step_to(S_MVD_G1Y, context_request(8'(CTX_MVD_GREATER1)));
+          c.one = c.zero;
+        end else begin
+          c.zero = component_step(TARGET_MVD_X, 1'b0);
+          c.one = component_step(TARGET_MVD_X, 1'b1);
+        end
+      end
+      S_MVD_G1Y: begin
+        if (v.greater0_x) begin
+          c.zero = component_step(TARGET_MVD_X, v.greater1_x);
+          c.one = c.zero;
+        end else begin
+          c.zero = component_step(TARGET_MVD_Y, 1'b0);
+          c.one = component_step(TARGET_MVD_Y, 1'b1);
+        end
+      end
+      S_EG_PREFIX: begin
+        c.zero = step_to(S_EG_TAIL, bypass_request(6'd1));
+        if (v.golomb_ones == 5'd31)
+          c.one = fault_step(h, ERROR_PREFIX);
+        else
+          c.one = step_to(S_EG_PREFIX, bypass_request(6'd1));
+      end
+      S_EG_TAIL: begin
+        if (run_after != 6'd0) begin
+          c.zero = step_to(S_EG_TAIL, bypass_request(run_after));
+        end else begin
+          case (v.golomb_target)
+            TARGET_MVD_X: begin
+              if (v.greater0_y)
+                c.zero = component_step(TARGET_MVD_Y, v.greater1_y);
+              else
+                c.zero = step_to(S_MVP, context_request(8'(CTX_MVP_FLAG)));
+            end
+            TARGET_MVD_Y: c.zero = step_to(S_MVP, context_request(8'(CTX_MVP_FLAG)));
+            default:      c.zero = v.qp_long ? step_to(S_TU_EMIT, REQUEST_NONE) : qp_done_step(v, h);
+          endcase
+          c.zero.golomb_done = 1'b1;
+        end
+        c.one = c.zero;
+      end
+      S_MVP: begin
+        if (!v.pred_list && v.pu_work.direction == PRED_BI)
+          c.zero = list_step(1'b1, 1'b1);
+        else
+          c.zero = pu_done_step(v, h, 1'b0);
+        c.one = c.zero;
+      end
+      S_RQT_ROOT: begin
+        c.zero = cu_end_step(h);
+        c.one = tree_root_step(v);
+        c.zero.prologue = 1'b1;
+        c.one.prologue = 1'b1;
+        c.one.root_cbf = 1'b1;
+      end
+
+      // TRANSFORM TREE
+      S_SPLIT_TU: begin
+        if (v.tree_log2 > 3'd2 && cb_parent) begin
+          c.zero = step_to(S_CBF_CB, context_request(8'(CTX_CBF_CHROMA + int'(v.tree_depth))));
+          c.one = c.zero;
+        end else if (v.tree_log2 > 3'd2 && cr_parent) begin
+          c.zero = step_to(S_CBF_CR, context_request(8'(CTX_CBF_CHROMA + int'(v.tree_depth))));
+          c.one = c.zero;
+        end else begin
+          c.zero = tree_chroma_done_step(v, h, 1'b0, 1'b0, 1'b0);
+          c.one = tree_chroma_done_step(v, h, 1'b1, 1'b0, 1'b0);
+        end
+      end
+      S_CBF_CB: begin
+        if (cr_parent) begin
+          c.zero = step_to(S_CBF_CR, context_request(8'(CTX_CBF_CHROMA + int'(v.tree_depth))));
+          c.one = c.zero;
+        end else begin
+          c.zero = tree_chroma_done_step(v, h, split_now_of(v), 1'b0, 1'b0);
+          c.one = tree_chroma_done_step(v, h, split_now_of(v), 1'b1, 1'b0);
+        end
+      end
+      S_CBF_CR: begin
+        c.zero = tree_chroma_done_step(v, h, split_now_of(v), cb_here, 1'b0);
+        c.one = tree_chroma_done_step(v, h, split_now_of(v), cb_here, 1'b1);
+      end
+      S_TT_NODE: begin
+        c.zero = tree_chroma_done_step(v, h, split_now_of(v), cb_here, cr_here);
+      end
+      S_CBF_LUMA: begin
+        c.zero = tree_unit_step(v, h, 1'b0, cb_leaf_of(v, v.cb_stack), cb_leaf_of(v, v.cr_stack));
+        c.one = tree_unit_step(v, h, 1'b1, cb_leaf_of(v, v.cb_stack), cb_leaf_of(v, v.cr_stack));
+      end
+      S_QP_PREFIX: begin
+        if (v.unary_count == 5'd0)
+          c.zero = qp_done_step(v, h);
+        else
+          c.zero = component_step(TARGET_QP, 1'b0);
+        if (v.unary_count == 5'd4)
+          c.one = component_step(TARGET_QP, 1'b1);
+        else
+          c.one = step_to(S_QP_PREFIX, context_request(8'(CTX_CU_QP_DELTA + 1)));
+      end
+      S_TU_EMIT: begin
+        if (unit_ready_of(v, h) && !v.qp_pending) begin
+          if (v.cbf_luma || chroma_coded(v, cb_leaf_of(v, v.cb_stack), cb_leaf_of(v, v.cr_stack)))
+            c.zero = step_to(S_RESID, REQUEST_NONE);
+          else
+            c.zero = tree_next_step(v, h);
+          c.zero.post = POST_TU;
+        end
+      end
+      // The wait for the residual decoder is decided when the state is left.
+      S_RESID: begin
+        c.zero = tree_next_step(v, h);
+      end
+      S_TT_NEXT: begin
+        c.zero = tree_next_step(v, h);
+      end
+
+      // END OF CTU
+      S_END_SLICE: begin
+        if (ctu_last && ctu_last_row) begin
+          c.zero = fault_step(h, ERROR_END_FLAG);
+          c.one = finish_step(h);
+        end else begin
+          c.one = fault_step(h, ERROR_END_FLAG);
+          if (ctu_last)
+            c.zero = step_to(S_END_SUBSET, terminate_request());
+          else
+            c.zero = finish_step(h);
+        end
+      end
+      S_END_SUBSET: begin
+        c.zero = fault_step(h, ERROR_END_BIT);
+        c.one = finish_step(h);
+      end
+      S_CTU_FINISH: begin
+        if (!h.prologue_busy) begin
+          c.zero = step_to(S_IDLE, REQUEST_NONE);
+          c.zero.fault_code = v.pending_fault;
+          c.zero.finish = v.pending_fault == 4'd0;
+        end
+      end
+
+      default: ;
+    endcase
+
+    c.zero.store = store_state(c.zero.state, v.state != S_PREV_INTRA);
+    c.one.store = store_state(c.one.state, v.state != S_PREV_INTRA);
+    c.same = c.zero.request == c.one.request;
+    return c;
+  endfunction
+
+  // STATE AFTER A MOVE
+  // The view that follows step s, with bin the first bin when a bin is
+  // resolved. It also serves the register itself, so the late bin only
+  // selects between two views.
+  function automatic view_t apply(input view_t v, input step_t s, input logic resolving, input logic bin);
+    view_t n;
+    logic [5:0] run_after;
+    logic [5:0] new_node;
+    logic [5:0] qg_mask;
+    logic [5:0] size;
+    logic [5:0] mask;
+    logic [4:0] magnitude;
+    logic [4:0] largest;
+    n = v;
+    run_after = run_after_of(v);
+    new_node = s.node_found ? walker_node : v.node;
+
+    // state
+    n.state = s.state;
+    n.request = s.request;
+    if (s.state == S_CTU_FINISH && v.state != S_CTU_FINISH)
+      n.pending_fault = s.fault_code;
+
+    // node
+    if (s.node_found) begin
+      n.node = walker_node;
+      n.node_level = walker_level;
+      n.near_left_depth = walker_left_depth;
+      n.near_above_depth = walker_above_depth;
+      n.near_left_skip = walker_left_skip;
+      n.near_above_skip = walker_above_skip;
+      n.near_left_available = walker_left_available;
+      n.near_above_available = walker_above_available;
+    end else if (s.node_descend) begin
+      n.node_level = v.node_level - 2'd1;
+    end
+
+    // coding unit
+    if (s.state == S_QP_PREFIX && v.state != S_QP_PREFIX)
+      n.qp_coded = 1'b1;
+    if (s.cu_begin) begin
+      qg_mask = (6'd1 << qg_log2) - 6'd1;
+      n.cu_transquant = 1'b0;
+      n.cu_skip = 1'b0;
+      n.cu_intra = slice_intra;
+      n.cu_part = PART_2NX2N;
+      n.intra_split = 1'b0;
+      n.pu_index = '0;
+      n.prev_count = '0;
+      n.part_index = '0;
+      if (params.cu_qp_delta_enabled && ({x8_of(new_node), 3'd0} & qg_mask) == 6'd0
+          && ({y8_of(new_node), 3'd0} & qg_mask) == 6'd0)
+        n.qp_coded = 1'b0;
+    end
+    if (resolving) begin
+      case (v.state)
+        S_TRANSQUANT: n.cu_transquant = bin;
+        S_SKIP:       n.cu_skip = bin;
+        S_PRED_MODE:  n.cu_intra = bin;
+        S_PART0: begin
+          if (v.cu_intra)
+            n.intra_split = !bin;
+          else if (bin)
+            n.cu_part = PART_2NX2N;
+        end
+        S_PART1: begin
+          n.cu_horizontal = bin;
+          n.cu_part = bin ? PART_2NXN : PART_NX2N;
+        end
+        S_PART2: begin
+          if (v.node_level == min_level)
+            n.cu_part = bin ? PART_NX2N : PART_NXN;
+        end
+        S_PART3:      n.cu_part = {1'b1, !v.cu_horizontal, bin};
+        S_PREV_INTRA: begin
+          n.part_prev[v.prev_count] = bin;
+          n.prev_count = v.prev_count + 2'd1;
+        end
+        S_MPM_IDX: begin
+          if (!bin || v.unary_count != 5'd0)
+            n.part_index = v.part_index + 2'd1;
+        end
+        S_REM_MODE: begin
+          if (run_after == 6'd0)
+            n.part_index = v.part_index + 2'd1;
+        end
+        default: ;
+      endcase
+    end
+    if (s.pu_store && !s.cu_begin)
+      n.pu_index = v.pu_index + 2'd1;
+
+    // prediction unit
+    if (resolving) begin
+      case (v.state)
+        S_SKIP: begin
+          n.pu_work = '0;
+          n.pu_work.merge = 1'b1;
+        end
+        S_MERGE_FLAG: begin
+          n.pu_work = '0;
+          n.pu_work.merge = bin;
+        end
+        S_MERGE_IDX:    n.pu_work.merge_index = {2'd0, bin};
+        S_MERGE_BYPASS: n.pu_work.merge_index = v.pu_work.merge_index + {2'd0, bin};
+        S_INTER_DIR0:   n.pu_work.direction = bin ? PRED_BI : 2'd0;
+        S_INTER_DIR1:   n.pu_work.direction = {1'b0, bin};
+        S_REF_IDX0: begin
+          if (v.pred_list)
+            n.pu_work.ref_l1 = {3'd0, bin};
+          else
+            n.pu_work.ref_l0 = {3'd0, bin};
+        end
+        S_REF_IDX1: begin
+          if (v.pred_list)
+            n.pu_work.ref_l1 = 4'd1 + {3'd0, bin};
+          else
+            n.pu_work.ref_l0 = 4'd1 + {3'd0, bin};
+        end
+        S_REF_BYPASS: begin
+          if (v.pred_list)
+            n.pu_work.ref_l1 = v.pu_work.ref_l1 + {3'd0, bin};
+          else
+            n.pu_work.ref_l0 = v.pu_work.ref_l0 + {3'd0, bin};
+        end
+        S_MVD_G0X:      n.pu_work.mvd_coded[v.pred_list] = 1'b1;
+        S_MVP: begin
+          if (v.pred_list)
+            n.pu_work.mvp_l1 = bin;
+          else
+            n.pu_work.mvp_l0 = bin;
+        end
+        default: ;
+      endcase
+      case (v.state)
+        S_MVD_G0X: n.greater0_x = bin;
+        S_MVD_G0Y: begin
+          n.greater0_y = bin;
+          n.greater1_x = 1'b0;
+          n.greater1_y = 1'b0;
+        end
+        S_MVD_G1X: n.greater1_x = bin;
+        S_MVD_G1Y: n.greater1_y = bin;
+        default: ;
+      endcase
+    end
+    if (s.list_set)
+      n.pred_list = s.list_value;
+
+    // bypass runs and unary counts
+    if (resolving) begin
+      if (v.state == S_SAO_TAIL || v.state == S_REM_MODE || v.state == S_EG_TAIL)
+        n.run_left = run_after;
+      case (v.state)
+        S_MPM_IDX: begin
+          if (!bin || v.unary_count != 5'd0)
+            n.unary_count = '0;
+          else
+            n.unary_count = 5'd1;
+        end
+        S_QP_PREFIX: begin
+          if (bin)
+            n.unary_count = v.unary_count + 5'd1;
+        end
+        S_EG_PREFIX: begin
+          if (bin) begin
+            n.golomb_k = v.golomb_k + 6'd1;
+            n.golomb_ones = v.golomb_ones + 5'd1;
+          end else begin
+            n.run_left = v.golomb_k + 6'd1;
+          end
+        end
+        default: ;
+      endcase
+    end
+    if (s.state != v.state)
+      n.unary_count = '0;
+    if (s.state == S_SAO_TAIL && v.state != S_SAO_TAIL)
+      n.run_left = (sao_type_of(v) == 2'd1)
+                   ? {3'd0, sao_nonzero_of(v)} + {5'd0, sao_abs_at(v, 2'd3) + {4'd0, bin} != 5'd0} + 6'd5 : 6'd2;
+    if (s.state == S_REM_MODE && (v.state != S_REM_MODE || run_after == 6'd0))
+      n.run_left = 6'd5;
+    case (s.golomb_start)
+      GOLOMB_PREFIX: begin
+        n.golomb_k = (s.golomb_target == TARGET_QP) ? 6'd0 : 6'd1;
+        n.golomb_ones = '0;
+        n.golomb_target = s.golomb_target;
+        n.qp_long = 1'b1;
+      end
+      GOLOMB_SIGN: begin
+        n.run_left = 6'd1;
+        n.golomb_target = s.golomb_target;
+        n.qp_long = 1'b0;
+      end
+      default: ;
+    endcase
+
+    // transform tree
+    if (resolving) begin
+      case (v.state)
+        S_SPLIT_TU: n.tree_split_flag = bin;
+        S_CBF_CB:   n.cb_stack[v.tree_depth] = bin;
+        S_CBF_CR:   n.cr_stack[v.tree_depth] = bin;
+        S_CBF_LUMA: n.cbf_luma = bin;
+        default: ;
+      endcase
+    end
+    if (s.tree_root) begin
+      n.tree_x = {x8_of(v.node), 3'b000};
+      n.tree_y = {y8_of(v.node), 3'b000};
+      n.tree_log2 = cu_log2_of(v);
+      n.tree_depth = 3'd0;
+    end
+    if (s.tree_descend) begin
+      n.tree_log2 = v.tree_log2 - 3'd1;
+      n.tree_depth = v.tree_depth + 3'd1;
+    end
+    if (s.tree_sibling) begin
+      size = 6'd1 << v.tree_log2;
+      case (tree_block_of(v))
+        2'd1: begin
+          n.tree_x = v.tree_x - size;
+          n.tree_y = v.tree_y + size;
+        end
+        default: n.tree_x = v.tree_x + size;
+      endcase
+    end
+    if (s.tree_uncle) begin
+      mask = ~((6'd2 << v.tree_log2) - 6'd1);
+      size = 6'd2 << v.tree_log2;
+      n.tree_log2 = v.tree_log2 + 3'd1;
+      n.tree_depth = v.tree_depth - 3'd1;
+      case (parent_block_of(v))
+        2'd1: begin
+          n.tree_x = (v.tree_x & mask) - size;
+          n.tree_y = (v.tree_y & mask) + size;
+        end
+        default: begin
+          n.tree_x = (v.tree_x & mask) + size;
+          n.tree_y = v.tree_y & mask;
+        end
+      endcase
+    end
+    if (s.tree_pop) begin
+      mask = ~((6'd2 << v.tree_log2) - 6'd1);
+      n.tree_log2 = v.tree_log2 + 3'd1;
+      n.tree_depth = v.tree_depth - 3'd1;
+      n.tree_x = v.tree_x & mask;
+      n.tree_y = v.tree_y & mask;
+    end
+    if (s.luma_inferred)
+      n.cbf_luma = 1'b1;
+    if (s.golomb_done && v.golomb_target == TARGET_QP && v.qp_long)
+      n.qp_pending = 1'b1;
+    if (golomb_result_valid)
+      n.qp_pending = 1'b0;
+
+    // SAO
+    if (resolving) begin
+      case (v.state)
+        S_SAO_MERGE_LEFT: begin
+          n.sao_merge_left = bin;
+          n.sao_pending = bin;
+        end
+        S_SAO_MERGE_UP: begin
+          n.sao_merge_up = bin;
+          n.sao_pending = bin;
+        end
+        S_SAO_TYPE: begin
+          if (v.sao_cidx == 2'd0)
+            n.sao_type_luma = {1'b0, bin};
+          else
+            n.sao_type_chroma = {1'b0, bin};
+          n.sao_pending = !bin;
+        end
+        S_SAO_TYPE_BYPASS: begin
+          if (v.sao_cidx == 2'd0)
+            n.sao_type_luma = bin ? 2'd2 : 2'd1;
+          else
+            n.sao_type_chroma = bin ? 2'd2 : 2'd1;
+        end
+        S_SAO_OFFSET: begin
+          largest = (v.sao_cidx == 2'd0) ? sao_largest_luma : sao_largest_chroma;
+          magnitude = sao_abs_at(v, v.sao_offset_index);
+          n.sao_abs[5 * v.sao_offset_index +: 5] = magnitude + {4'd0, bin};
+          if (!bin || magnitude + 5'd1 == largest) begin
+            n.sao_offset_index = v.sao_offset_index + 2'd1;
+            if (v.sao_offset_index == 2'd3 && sao_type_of(v) == 2'd2 && v.sao_cidx == 2'd2)
+              n.sao_pending = 1'b1;
+          end
+        end
+        S_SAO_TAIL: begin
+          if (run_after == 6'd0)
+            n.sao_pending = 1'b1;
+        end
+        default: ;
+      endcase
+    end
+    if (v.state == S_SAO_COMPONENT) begin
+      n.sao_pending = 1'b0;
+      n.sao_offset_index = '0;
+      n.sao_abs = '0;
+      if (s.state == S_SAO_TYPE) begin
+        n.sao_cidx = (v.sao_next == 2'd0 && params.sao_luma) ? 2'd0 : 2'd1;
+        n.sao_next = (v.sao_next == 2'd0 && params.sao_luma) ? 2'd1 : 2'd2;
+      end else if (v.sao_next == 2'd2) begin
+        n.sao_cidx = 2'd2;
+        n.sao_next = 2'd3;
+        n.sao_pending = s.state == S_SAO_COMPONENT;
+      end
+    end
+
+    n.idle = n.state == S_IDLE;
+    n.at_resid = n.state == S_RESID;
+    n.request_store = store_state(n.state, n.prev_count == 2'd0);
+    return n;
+  endfunction
+  // verilator lint_on UNUSEDSIGNAL
+
+  // MOVES
+  // The steps of the state are prepared a cycle ahead, for both values of
+  // the bin in flight, so the bin only picks one of two prepared views.
+  view_t        view_hold;           // the view when nothing moves
+  view_t        after [2];
+  hint_t        hint [2];
+  choice_t      ahead [2];
+  // verilator lint_off UNUSEDSIGNAL
+  step_t        chosen;
+  // verilator lint_on UNUSEDSIGNAL
+  logic         refresh;
+  logic         bin;
+  logic         resolve;
+  logic         waiting;
+  logic         leave;
+  logic         zero_move;
+  logic         advance;
+  logic         pick;
+  logic         flight_bypass;
+
+  assign bin = bin_value[0];
+  assign refresh = !in_flight;
+  assign flight_bypass = view.request.kind == KIND_BYPASS;
+  // ctu_start comes in S_IDLE, or restarts a row that another unit stopped.
+  assign resolve = in_flight && bin_valid && !ctu_start;
+  assign waiting = !in_flight && !view.request.valid && !view.idle;
+  assign leave = !view.at_resid || (resid_need == 3'd0 && !resid_busy);
+  assign zero_move = waiting && prepared && leave && !ctu_start;
+  assign advance = resolve || zero_move;
+  assign pick = resolve && bin;
+  assign chosen = pick ? choice.one : choice.zero;
+
+  always_comb begin
+    view_hold = view;
+    if (golomb_result_valid)
+      view_hold.qp_pending = 1'b0;
+  end
+
+  // The walker's outputs hold while it is ready, unless this move restarts it.
+  always_comb begin
+    hint[0].prologue_busy = prologue_busy || choice.zero.prologue;
+    hint[0].modes_done = modes_done && !choice.zero.cu_begin;
+    hint[0].walker_ready = walker_ready && !choice.zero.cu_begin && !(in_flight && view.state == S_SKIP);
+    hint[1].prologue_busy = prologue_busy || (!refresh && choice.one.prologue);
+    hint[1].modes_done = modes_done && !(!refresh && choice.one.cu_begin);
+    hint[1].walker_ready = walker_ready && !(!refresh && (choice.one.cu_begin || view.state == S_SKIP));
+  end
+
+  assign after[0] = apply(view, choice.zero, in_flight, 1'b0);
+  assign after[1] = refresh ? view_hold : apply(view, choice.one, in_flight, 1'b1);
+  assign ahead[0] = choice_of(after[0], hint[0]);
+  assign ahead[1] = choice_of(after[1], hint[1]);
+
+  // CANDIDATES
+  // The prologue hold is taken from the cycle before, which can only hold a
+  // request one cycle longer: a prologue never starts without a move, and
+  // the candidates are dropped anyway while record_space is low.
   logic offer_allowed;
-  logic bypass_same;
   logic prologue_hold;
+  logic prologue_held;
   logic hold0;
   logic hold1;
 
-  assign request_state = current_request.valid;
-  assign offer_allowed = record_space && !resid_busy && !resid_start && state != S_IDLE && !ctu_start;
-  assign bypass_same = go[0].request == go[1].request;
+  assign offer_allowed = record_space && !resid_busy && !(view.at_resid && resid_need != 3'd0) && !view.idle
+                      && !ctu_start;
   assign prologue_hold = prologue_busy && !(record_space && !(prologue == PRO_INTRA && !modes_done)
                                             && prologue_after == PRO_IDLE);
-  assign hold0 = store_state(go[0].state, state != S_PREV_INTRA) && (prologue_hold || go[0].prologue);
-  assign hold1 = store_state(go[1].state, state != S_PREV_INTRA) && (prologue_hold || go[1].prologue);
+  assign hold0 = choice.zero.store && (prologue_held || choice.zero.prologue);
+  assign hold1 = choice.one.store && (prologue_held || choice.one.prologue);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      prologue_held <= 1'b0;
+    else
+      prologue_held <= prologue_hold || (advance && chosen.prologue);
+  end
 
   always_comb begin
     cand0 = REQUEST_NONE;
     cand1 = REQUEST_NONE;
     if (in_flight) begin
       if (flight_bypass) begin
-        if (bypass_same && !hold0)
-          cand0 = go[0].request;
+        if (choice.same && !hold0)
+          cand0 = choice.zero.request;
       end else begin
         if (!hold0)
-          cand0 = go[0].request;
+          cand0 = choice.zero.request;
         if (!hold1)
-          cand1 = go[1].request;
+          cand1 = choice.one.request;
       end
-    end else if (request_state) begin
-      if (!(store_state(state, prev_count == 2'd0) && prologue_hold))
-        cand0 = current_request;
-    end else begin
-      if (!hold0)
-        cand0 = go[0].request;
+    end else if (view.request.valid) begin
+      if (!(view.request_store && prologue_held))
+        cand0 = view.request;
+    end else if (zero_move && !hold0) begin
+      cand0 = choice.zero.request;
     end
     if (!offer_allowed) begin
       cand0.valid = 1'b0;
@@ -1209,99 +1656,160 @@ module row_syntax_parser
     end
   end
 
-  // MOVES
-  step_t        chosen;
-  logic         advance;
-  logic         taken_valid;
-  logic         taken_bypass;
-  logic [2:0]   taken_count;
-  logic         take;
+  logic take;
 
-  assign bin = bin_value[0];
-  // ctu_start comes in S_IDLE, or restarts a row that another unit stopped.
-  assign resolve = in_flight && bin_valid && !ctu_start;
-  assign advance = resolve || (!in_flight && !request_state && state != S_IDLE && !ctu_start);
-  assign chosen = (resolve && bin) ? go[1] : go[0];
-  assign taken_valid = (resolve && !flight_bypass && bin) ? cand1.valid : cand0.valid;
-  assign taken_bypass = ((resolve && !flight_bypass && bin) ? cand1.kind : cand0.kind) == KIND_BYPASS;
-  assign taken_count = (resolve && !flight_bypass && bin) ? cand1.count : cand0.count;
-  assign take = cand_take && taken_valid && (resolve || !in_flight);
+  assign take = cand_take && ((resolve && !flight_bypass && bin) ? cand1.valid : cand0.valid)
+             && (resolve || !in_flight);
+
+  // STATE REGISTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      view <= '0;
+      view.idle <= 1'b1;
+      choice <= '0;
+      prepared <= 1'b0;
+      in_flight <= 1'b0;
+    end else if (ctu_start) begin
+      view <= view_hold;
+      view.state <= S_CTU_BEGIN;
+      view.request <= REQUEST_NONE;
+      view.qp_coded <= 1'b0;
+      view.sao_merge_left <= 1'b0;
+      view.sao_merge_up <= 1'b0;
+      view.sao_pending <= 1'b0;
+      view.sao_next <= '0;
+      view.idle <= 1'b0;
+      view.at_resid <= 1'b0;
+      view.request_store <= 1'b0;
+      prepared <= 1'b0;
+      in_flight <= 1'b0;
+    end else begin
+      if (advance)
+        view <= pick ? after[1] : after[0];
+      else
+        view <= view_hold;
+      if (advance)
+        choice <= pick ? ahead[1] : ahead[0];
+      else if (refresh)
+        choice <= ahead[1];
+      if (advance || refresh)
+        prepared <= 1'b1;
+      if (resolve || !in_flight)
+        in_flight <= take;
+    end
+  end
+
+  // DERIVED VALUES OF THE STATE
+  logic [2:0] node_x8;
+  logic [2:0] node_y8;
+  logic [5:0] cu_x;
+  logic [5:0] cu_y;
+  logic [2:0] cu_log2;
+  logic [5:0] run_after;
+  logic [1:0] tree_block;
+  logic       cb_leaf;
+  logic       cr_leaf;
+  logic [1:0] sao_type_current;
+  logic [2:0] sao_nonzero;
+
+  assign node_x8 = x8_of(view.node);
+  assign node_y8 = y8_of(view.node);
+  assign cu_x = {node_x8, 3'b000};
+  assign cu_y = {node_y8, 3'b000};
+  assign cu_log2 = cu_log2_of(view);
+  assign run_after = run_after_of(view);
+  assign tree_block = tree_block_of(view);
+  assign cb_leaf = cb_leaf_of(view, view.cb_stack);
+  assign cr_leaf = cb_leaf_of(view, view.cr_stack);
+  assign sao_type_current = sao_type_of(view);
+  assign sao_nonzero = sao_nonzero_of(view);
 
   always_comb begin
     run_shifted = run_value;
     for (int i = 0; i < BYPASS_BINS; i++) begin
-      if (3'(i) < flight_count)
+      if (3'(i) < view.request.count)
         run_shifted = {run_shifted[15:0], bin_value[i]};
     end
   end
 
-  // PREDICTION UNIT FIELDS AFTER THIS BIN
-  always_comb begin
-    pu_next = pu_work;
-    if (resolve) begin
-      case (state)
-        S_SKIP: begin
-          pu_next = '0;
-          pu_next.merge = 1'b1;
-        end
-        S_MERGE_FLAG: begin
-          pu_next = '0;
-          pu_next.merge = bin;
-        end
-        S_MERGE_IDX:    pu_next.merge_index = {2'd0, bin};
-        S_MERGE_BYPASS: pu_next.merge_index = pu_work.merge_index + {2'd0, bin};
-        S_INTER_DIR0:   pu_next.direction = bin ? PRED_BI : 2'd0;
-        S_INTER_DIR1:   pu_next.direction = {1'b0, bin};
-        S_REF_IDX0: begin
-          if (pred_list)
-            pu_next.ref_l1 = {3'd0, bin};
-          else
-            pu_next.ref_l0 = {3'd0, bin};
-        end
-        S_REF_IDX1: begin
-          if (pred_list)
-            pu_next.ref_l1 = 4'd1 + {3'd0, bin};
-          else
-            pu_next.ref_l0 = 4'd1 + {3'd0, bin};
-        end
-        S_REF_BYPASS: begin
-          if (pred_list)
-            pu_next.ref_l1 = pu_work.ref_l1 + {3'd0, bin};
-          else
-            pu_next.ref_l0 = pu_work.ref_l0 + {3'd0, bin};
-        end
-        S_MVD_G0X:      pu_next.mvd_coded[pred_list] = 1'b1;
-        S_MVP: begin
-          if (pred_list)
-            pu_next.mvp_l1 = bin;
-          else
-            pu_next.mvp_l0 = bin;
-        end
-        default: ;
-      endcase
-    end
-  end
-
   // NEIGHBOUR WRITES
-  // The CU covers 8-sample rows and columns [position, position + 2^level).
-  logic [1:0] new_level;
+  // The CU covers 8-sample rows and columns [position, position + 2^level),
+  // worked out for both outcomes before the bin picks one.
+  logic [7:0] begin_cover_x [2];
+  logic [7:0] begin_cover_y [2];
+  logic [1:0] begin_depth [2];
+  logic [5:0] begin_node [2];
+  logic [5:0] begin_index [2];
+  logic [1:0] begin_level [2];
+  logic       begin_end [2];
   logic [5:0] new_node;
-  logic [7:0] new_cover;
   logic [7:0] new_cover_x;
   logic [7:0] new_cover_y;
+  logic [1:0] new_depth;
   logic [7:0] cu_cover_x;
   logic [7:0] cu_cover_y;
   logic       skip_write;
 
-  assign new_node = chosen.node_found ? walker_node : node;
-  assign new_level = chosen.node_found ? walker_level : chosen.node_descend ? node_level - 2'd1 : node_level;
-  assign new_cover = (8'd1 << (4'd1 << new_level)) - 8'd1;
-  assign new_cover_x = new_cover << {new_node[4], new_node[2], new_node[0]};
-  assign new_cover_y = new_cover << {new_node[5], new_node[3], new_node[1]};
-  assign cu_cover_x = ((8'd1 << (4'd1 << node_level)) - 8'd1) << node_x8;
-  assign cu_cover_y = ((8'd1 << (4'd1 << node_level)) - 8'd1) << node_y8;
-  assign skip_write = resolve && state == S_SKIP;
+  function automatic logic [1:0] level_at(input logic [5:0] index);
+    logic [1:0] level;
+    if (index[1:0] != 2'd0)
+      level = 2'd0;
+    else if (index[3:2] != 2'd0)
+      level = 2'd1;
+    else if (index[5:4] != 2'd0)
+      level = 2'd2;
+    else
+      level = 2'd3;
+    return (level > ctb_level) ? ctb_level : level;
+  endfunction
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      // verilator lint_off UNUSEDSIGNAL
+      step_t step;
+      // verilator lint_on UNUSEDSIGNAL
+      logic [5:0] node_after;
+      logic [1:0] level_after;
+      logic [7:0] span;
+      logic [6:0] next_index;
+      step = b[0] ? choice.one : choice.zero;
+      node_after = step.node_found ? walker_node : view.node;
+      level_after = step.node_found ? walker_level : step.node_descend ? view.node_level - 2'd1 : view.node_level;
+      span = (8'd1 << (4'd1 << level_after)) - 8'd1;
+      begin_node[b] = node_after;
+      begin_cover_x[b] = span << x8_of(node_after);
+      begin_cover_y[b] = span << y8_of(node_after);
+      begin_depth[b] = ctb_level - level_after;
+      next_index = {1'b0, node_after} + (7'd1 << {level_after, 1'b0});
+      begin_index[b] = next_index[5:0];
+      begin_level[b] = level_at(next_index[5:0]);
+      begin_end[b] = next_index >= (7'd1 << {ctb_level, 1'b0});
+    end
+  end
+
+  assign new_node = pick ? begin_node[1] : begin_node[0];
+  assign new_cover_x = pick ? begin_cover_x[1] : begin_cover_x[0];
+  assign new_cover_y = pick ? begin_cover_y[1] : begin_cover_y[0];
+  assign new_depth = pick ? begin_depth[1] : begin_depth[0];
+  assign cu_cover_x = ((8'd1 << (4'd1 << view.node_level)) - 8'd1) << node_x8;
+  assign cu_cover_y = ((8'd1 << (4'd1 << view.node_level)) - 8'd1) << node_y8;
+  assign skip_write = resolve && view.state == S_SKIP;
   assign array_update = (advance && chosen.cu_begin) || skip_write || ctu_start;
+
+  always_comb begin
+    walker_start = 1'b0;
+    walker_start_node = pick ? begin_index[1] : begin_index[0];
+    walker_start_level = pick ? begin_level[1] : begin_level[0];
+    walker_start_end = pick ? begin_end[1] : begin_end[0];
+    if (ctu_start) begin
+      walker_start = 1'b1;
+      walker_start_node = 6'd0;
+      walker_start_level = ctb_level;
+      walker_start_end = 1'b0;
+    end else if (advance && chosen.cu_begin) begin
+      walker_start = 1'b1;
+    end
+  end
 
   // Mode rows and columns of one intra partition, in 4-sample units.
   logic [3:0]  part_x4;
@@ -1311,12 +1819,12 @@ module row_syntax_parser
   logic [4:0]  part_size4;
   logic        dc_write;
 
-  assign part_size4 = intra_split ? (5'd1 << node_level) : (5'd2 << node_level);
+  assign part_size4 = view.intra_split ? (5'd1 << view.node_level) : (5'd2 << view.node_level);
   assign part_x4 = {node_x8, 1'b0} + (mode_index[0] ? part_size4[3:0] : 4'd0);
   assign part_y4 = {node_y8, 1'b0} + (mode_index[1] ? part_size4[3:0] : 4'd0);
   assign part_cover_x = ((16'd1 << part_size4) - 16'd1) << part_x4;
   assign part_cover_y = ((16'd1 << part_size4) - 16'd1) << part_y4;
-  assign dc_write = resolve && ((state == S_SKIP && bin) || (state == S_PRED_MODE && !bin));
+  assign dc_write = resolve && ((view.state == S_SKIP && bin) || (view.state == S_PRED_MODE && !bin));
 
   // INTRA MODE DERIVATION
   // The candidate list of a partition is built once its neighbours are
@@ -1329,7 +1837,7 @@ module row_syntax_parser
   logic [5:0] mode_result;
 
   assign mode_select = mode_prepared && !mode_busy && mode_index[2] == 1'b0 && part_ready[mode_index[1:0]]
-                    && (intra_split || mode_index == 3'd0);
+                    && (view.intra_split || mode_index == 3'd0);
   assign mode_left = (part_x4 == 4'd0 && ctu_column == 8'd0) ? MODE_DC : left_mode[part_y4];
   assign mode_above = (part_y4 == 4'd0) ? MODE_DC : above_mode[part_x4];
 
@@ -1340,7 +1848,7 @@ module row_syntax_parser
     .candidate_left  (mode_left),
     .candidate_above (mode_above),
     .select          (mode_select),
-    .most_probable   (part_prev[mode_index[1:0]]),
+    .most_probable   (view.part_prev[mode_index[1:0]]),
     .code            (part_code[mode_index[1:0]]),
     .prepared        (mode_prepared),
     .valid           (mode_valid),
@@ -1363,11 +1871,12 @@ module row_syntax_parser
   logic [1:0] resid_next;
 
   assign resid_next = resid_need[0] ? 2'd0 : resid_need[1] ? 2'd1 : 2'd2;
-  assign resid_start = state == S_RESID && !resid_busy && resid_need != 3'd0;
+  assign resid_start = view.state == S_RESID && !resid_busy && resid_need != 3'd0;
   assign resid_cidx = resid_next;
-  assign resid_log2_size = (resid_next == 2'd0) ? tree_log2 : (tree_log2 > 3'd2) ? tree_log2 - 3'd1 : 3'd2;
+  assign resid_log2_size = (resid_next == 2'd0) ? view.tree_log2
+                         : (view.tree_log2 > 3'd2) ? view.tree_log2 - 3'd1 : 3'd2;
   assign resid_scan_idx = (resid_next == 2'd0) ? scan_luma : scan_chroma;
-  assign resid_transquant_bypass = cu_transquant;
+  assign resid_transquant_bypass = view.cu_transquant;
 
   function automatic logic [1:0] scan_of(input logic [5:0] mode);
     if (mode >= 6'd6 && mode <= 6'd14)
@@ -1380,7 +1889,7 @@ module row_syntax_parser
 
   logic [1:0] tree_partition;
 
-  assign tree_partition = intra_split ? {tree_y[cu_log2 - 3'd1], tree_x[cu_log2 - 3'd1]} : 2'd0;
+  assign tree_partition = view.intra_split ? {view.tree_y[cu_log2 - 3'd1], view.tree_x[cu_log2 - 3'd1]} : 2'd0;
 
   // RECORDS
   logic [63:0] ctu_record;
@@ -1395,20 +1904,20 @@ module row_syntax_parser
 
   always_comb begin
     sao_sign = '0;
-    sao_sign_count = sao_nonzero + {2'd0, sao_abs[3] != 5'd0};
+    sao_sign_count = sao_nonzero + {2'd0, sao_abs_at(view, 2'd3) != 5'd0};
     for (int i = 0; i < 4; i++) begin
-      if (sao_abs[i] != 5'd0) begin
+      if (sao_abs_at(view, 2'(i)) != 5'd0) begin
         sao_sign[i] = run_value[5 + int'(sao_sign_count) - 1];
         sao_sign_count = sao_sign_count - 3'd1;
       end
     end
     for (int i = 0; i < 4; i++) begin
       if (sao_type_current == 2'd1)
-        sao_offset[i] = sao_sign[i] ? 6'd0 - {1'b0, sao_abs[i]} : {1'b0, sao_abs[i]};
+        sao_offset[i] = sao_sign[i] ? 6'd0 - {1'b0, sao_abs_at(view, 2'(i))} : {1'b0, sao_abs_at(view, 2'(i))};
       else if (sao_type_current == 2'd2 && i >= 2)
-        sao_offset[i] = 6'd0 - {1'b0, sao_abs[i]};
+        sao_offset[i] = 6'd0 - {1'b0, sao_abs_at(view, 2'(i))};
       else
-        sao_offset[i] = {1'b0, sao_abs[i]};
+        sao_offset[i] = {1'b0, sao_abs_at(view, 2'(i))};
     end
   end
 
@@ -1418,43 +1927,41 @@ module row_syntax_parser
     eo_class = 2'd0;
     band = 5'd0;
     if (sao_type_current == 2'd2)
-      eo_class = (sao_cidx == 2'd2) ? sao_class_chroma : run_value[1:0];
+      eo_class = (view.sao_cidx == 2'd2) ? sao_class_chroma : run_value[1:0];
     if (sao_type_current == 2'd1)
       band = run_value[4:0];
-    if (sao_merge_left || sao_merge_up)
-      sao_record = {RECORD_SAO, 2'd0, sao_merge_left, sao_merge_up, 56'd0};
+    if (view.sao_merge_left || view.sao_merge_up)
+      sao_record = {RECORD_SAO, 2'd0, view.sao_merge_left, view.sao_merge_up, 56'd0};
     else
-      sao_record = {RECORD_SAO, sao_cidx, 2'b00, sao_type_current, eo_class, band,
+      sao_record = {RECORD_SAO, view.sao_cidx, 2'b00, sao_type_current, eo_class, band,
                     sao_offset[0], sao_offset[1], sao_offset[2], sao_offset[3], 23'd0};
   end
 
   logic tu_cb;
   logic tu_cr;
   logic luma_now;
-
   logic cb_now;
   logic cr_now;
+  logic [6:0] qp_now;
 
   // cbf_luma is inferred only where both chroma flags are 0, and the post
   // then happens at the edge that writes the last of them.
-  assign luma_now = (resolve && state == S_CBF_LUMA) ? bin : (chosen.luma_inferred || cbf_luma);
+  assign luma_now = (resolve && view.state == S_CBF_LUMA) ? bin : (chosen.luma_inferred || view.cbf_luma);
   assign cb_now = !chosen.luma_inferred && cb_leaf;
   assign cr_now = !chosen.luma_inferred && cr_leaf;
-
-  assign tu_cb = (tree_log2 > 3'd2 || tree_block == 2'd3) && cb_now;
-  assign tu_cr = (tree_log2 > 3'd2 || tree_block == 2'd3) && cr_now;
-  logic [6:0] qp_now;
+  assign tu_cb = (view.tree_log2 > 3'd2 || tree_block == 2'd3) && cb_now;
+  assign tu_cr = (view.tree_log2 > 3'd2 || tree_block == 2'd3) && cr_now;
 
   always_comb begin
     qp_now = qp_delta;
-    if (resolve && state == S_QP_PREFIX)
+    if (resolve && view.state == S_QP_PREFIX)
       qp_now = 7'd0;
-    else if (resolve && state == S_EG_TAIL && golomb_target == TARGET_QP && !qp_long)
+    else if (resolve && view.state == S_EG_TAIL && view.golomb_target == TARGET_QP && !view.qp_long)
       qp_now = bin ? 7'd0 - run_value[6:0] : run_value[6:0];
   end
 
-  assign tu_record = {RECORD_TU, tree_x, tree_y, tree_log2, tree_depth, luma_now, tu_cb, tu_cr, qp_here, qp_now,
-                      31'd0};
+  assign tu_record = {RECORD_TU, view.tree_x, view.tree_y, view.tree_log2, view.tree_depth, luma_now, tu_cb, tu_cr,
+                      qp_here, qp_now, 31'd0};
 
   pu_fields_t prologue_fields;
   logic [2:0] prologue_slot;
@@ -1465,9 +1972,9 @@ module row_syntax_parser
   always_comb begin
     case (prologue)
       PRO_INTRA: begin
-        prologue_record = {RECORD_INTRA, luma_mode[0], intra_split ? luma_mode[1] : luma_mode[0],
-                           intra_split ? luma_mode[2] : luma_mode[0], intra_split ? luma_mode[3] : luma_mode[0],
-                           chroma_syntax, chroma_mode, 27'd0};
+        prologue_record = {RECORD_INTRA, luma_mode[0], view.intra_split ? luma_mode[1] : luma_mode[0],
+                           view.intra_split ? luma_mode[2] : luma_mode[0],
+                           view.intra_split ? luma_mode[3] : luma_mode[0], chroma_syntax, chroma_mode, 27'd0};
       end
       PRO_PU: begin
         prologue_record = {RECORD_PU, prologue_pu, prologue_fields.merge, prologue_fields.merge_index,
@@ -1483,7 +1990,7 @@ module row_syntax_parser
     endcase
   end
 
-  logic       prologue_emit;
+  logic prologue_emit;
 
   assign prologue_emit = prologue_busy && record_space && !(prologue == PRO_INTRA && !modes_done)
                       && !(advance && chosen.post != POST_NONE);
@@ -1499,32 +2006,6 @@ module row_syntax_parser
     endcase
     if (prologue == PRO_INTRA || (prologue_after == PRO_PU && prologue != PRO_CU && prologue_pu == prologue_last_pu))
       prologue_after = PRO_IDLE;
-  end
-
-  // STATE REGISTERS
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      state <= S_IDLE;
-      in_flight <= 1'b0;
-      current_request <= REQUEST_NONE;
-      flight_bypass <= 1'b0;
-      flight_count <= 3'd0;
-    end else if (ctu_start) begin
-      state <= S_CTU_BEGIN;
-      in_flight <= 1'b0;
-      current_request <= REQUEST_NONE;
-    end else begin
-      if (advance) begin
-        state <= chosen.state;
-        current_request <= chosen.request;
-      end
-      if (take) begin
-        flight_bypass <= taken_bypass;
-        flight_count <= taken_count;
-      end
-      if (resolve || !in_flight)
-        in_flight <= take;
-    end
   end
 
   // CTU REGISTERS AND END
@@ -1543,7 +2024,6 @@ module row_syntax_parser
       below_word <= '0;
       fault <= 1'b0;
       fault_code <= '0;
-      pending_fault <= '0;
     end else begin
       ctu_done <= 1'b0;
       fault <= 1'b0;
@@ -1562,17 +2042,15 @@ module row_syntax_parser
         edge_width <= (left_width > ctb_units) ? ctb_units[3:0] : left_width[3:0];
         edge_height <= (left_height > ctb_units) ? ctb_units[3:0] : left_height[3:0];
       end
-      if (resolve && state == S_END_SLICE)
+      if (resolve && view.state == S_END_SLICE)
         end_flag <= bin;
-      if (advance && chosen.state == S_CTU_FINISH && state != S_CTU_FINISH)
-        pending_fault <= chosen.fault_code;
       if (advance && chosen.state == S_IDLE && chosen.fault_code != 4'd0) begin
         fault <= 1'b1;
         fault_code <= chosen.fault_code;
       end
       if (advance && chosen.finish) begin
         ctu_done <= 1'b1;
-        end_of_slice <= (state == S_END_SLICE) ? bin : end_flag;
+        end_of_slice <= (view.state == S_END_SLICE) ? bin : end_flag;
         for (int c = 0; c < 8; c++)
           below_word[4 * c +: 4] <= (4'(c) < (4'd1 << ctb_level)) ? {above_skip[c], 1'b0, above_depth[c]} : 4'd0;
       end
@@ -1598,9 +2076,9 @@ module row_syntax_parser
       if (advance && chosen.cu_begin) begin
         for (int i = 0; i < 8; i++) begin
           if (new_cover_x[i])
-            above_depth[i] <= ctb_level - new_level;
+            above_depth[i] <= new_depth;
           if (new_cover_y[i])
-            left_depth[i] <= ctb_level - new_level;
+            left_depth[i] <= new_depth;
         end
       end
       if (skip_write) begin
@@ -1613,9 +2091,9 @@ module row_syntax_parser
       end
       if (dc_write) begin
         for (int i = 0; i < 16; i++) begin
-          if (i / 2 < 8 && cu_cover_x[i / 2])
+          if (cu_cover_x[i / 2])
             above_mode[i] <= MODE_DC;
-          if (i / 2 < 8 && cu_cover_y[i / 2])
+          if (cu_cover_y[i / 2])
             left_mode[i] <= MODE_DC;
         end
       end
@@ -1630,78 +2108,21 @@ module row_syntax_parser
     end
   end
 
-  // QUADTREE NODE
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      node <= '0;
-      node_level <= '0;
-      near_left_depth <= '0;
-      near_above_depth <= '0;
-      near_left_skip <= 1'b0;
-      near_above_skip <= 1'b0;
-      near_left_available <= 1'b0;
-      near_above_available <= 1'b0;
-    end else if (advance) begin
-      if (chosen.node_found) begin
-        node <= walker_node;
-        node_level <= walker_level;
-        near_left_depth <= walker_left_depth;
-        near_above_depth <= walker_above_depth;
-        near_left_skip <= walker_left_skip;
-        near_above_skip <= walker_above_skip;
-        near_left_available <= walker_left_available;
-        near_above_available <= walker_above_available;
-      end else if (chosen.node_descend) begin
-        node_level <= node_level - 2'd1;
-      end
-    end
-  end
-
-  always_comb begin
-    walker_start = 1'b0;
-    walker_start_after = 1'b0;
-    walker_start_node = new_node;
-    walker_start_level = new_level;
-    if (ctu_start) begin
-      walker_start = 1'b1;
-      walker_start_node = 6'd0;
-      walker_start_level = ctb_level;
-    end else if (advance && chosen.cu_begin) begin
-      walker_start = 1'b1;
-      walker_start_after = 1'b1;
-    end
-  end
-
   // CODING UNIT REGISTERS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cu_transquant <= 1'b0;
-      cu_skip <= 1'b0;
-      cu_intra <= 1'b0;
-      cu_part <= PART_2NX2N;
-      cu_horizontal <= 1'b0;
-      intra_split <= 1'b0;
-      pu_index <= '0;
-      prev_count <= '0;
-      part_index <= '0;
-      part_prev <= '0;
       part_code <= '{default: '0};
       part_ready <= '0;
       chroma_syntax <= '0;
       chroma_ready <= 1'b0;
-      qp_coded <= 1'b0;
       qp_delta <= '0;
     end else begin
-      if (ctu_start) begin
-        qp_coded <= 1'b0;
+      if (ctu_start)
         qp_delta <= '0;
-      end
 
       // CuQpDeltaVal, written ahead of a quantization group reset at the same edge
-      if (advance && chosen.state == S_QP_PREFIX && state != S_QP_PREFIX)
-        qp_coded <= 1'b1;
-      if (resolve && ((state == S_QP_PREFIX && !bin && unary_count == 5'd0)
-                      || (state == S_EG_TAIL && golomb_target == TARGET_QP && !qp_long)))
+      if (resolve && ((view.state == S_QP_PREFIX && !bin && view.unary_count == 5'd0)
+                      || (view.state == S_EG_TAIL && view.golomb_target == TARGET_QP && !view.qp_long)))
         qp_delta <= qp_now;
       if (golomb_result_valid && golomb_result_target == TARGET_QP && golomb_result_long) begin
         logic [6:0] magnitude;
@@ -1712,59 +2133,25 @@ module row_syntax_parser
       if (advance && chosen.cu_begin) begin
         logic [5:0] qg_mask;
         qg_mask = (6'd1 << qg_log2) - 6'd1;
-        cu_transquant <= 1'b0;
-        cu_skip <= 1'b0;
-        cu_intra <= slice_intra;
-        cu_part <= PART_2NX2N;
-        intra_split <= 1'b0;
-        pu_index <= '0;
-        prev_count <= '0;
-        part_index <= '0;
         part_ready <= '0;
         chroma_ready <= 1'b0;
-        if (params.cu_qp_delta_enabled && ({new_node[4], new_node[2], new_node[0], 3'd0} & qg_mask) == 6'd0
-            && ({new_node[5], new_node[3], new_node[1], 3'd0} & qg_mask) == 6'd0) begin
-          qp_coded <= 1'b0;
+        if (params.cu_qp_delta_enabled && ({x8_of(new_node), 3'd0} & qg_mask) == 6'd0
+            && ({y8_of(new_node), 3'd0} & qg_mask) == 6'd0)
           qp_delta <= '0;
-        end
       end
 
       if (resolve) begin
-        case (state)
-          S_TRANSQUANT: cu_transquant <= bin;
-          S_SKIP:       cu_skip <= bin;
-          S_PRED_MODE:  cu_intra <= bin;
-          S_PART0: begin
-            if (cu_intra)
-              intra_split <= !bin;
-            else if (bin)
-              cu_part <= PART_2NX2N;
-          end
-          S_PART1: begin
-            cu_horizontal <= bin;
-            cu_part <= bin ? PART_2NXN : PART_NX2N;
-          end
-          S_PART2: begin
-            if (node_level == min_level)
-              cu_part <= bin ? PART_NX2N : PART_NXN;
-          end
-          S_PART3:      cu_part <= {1'b1, !cu_horizontal, bin};
-          S_PREV_INTRA: begin
-            part_prev[prev_count] <= bin;
-            prev_count <= prev_count + 2'd1;
-          end
+        case (view.state)
           S_MPM_IDX: begin
-            if (!bin || unary_count != 5'd0) begin
-              part_code[part_index] <= unary_count + {4'd0, bin};
-              part_ready[part_index] <= 1'b1;
-              part_index <= part_index + 2'd1;
+            if (!bin || view.unary_count != 5'd0) begin
+              part_code[view.part_index] <= view.unary_count + {4'd0, bin};
+              part_ready[view.part_index] <= 1'b1;
             end
           end
           S_REM_MODE: begin
             if (run_after == 6'd0) begin
-              part_code[part_index] <= run_shifted[4:0];
-              part_ready[part_index] <= 1'b1;
-              part_index <= part_index + 2'd1;
+              part_code[view.part_index] <= run_shifted[4:0];
+              part_ready[view.part_index] <= 1'b1;
             end
           end
           S_CHROMA: begin
@@ -1780,46 +2167,25 @@ module row_syntax_parser
           default: ;
         endcase
       end
-
-      if (advance && chosen.pu_store && !chosen.cu_begin)
-        pu_index <= pu_index + 2'd1;
     end
   end
 
   // PREDICTION UNIT AND MVD REGISTERS
+  pu_fields_t pu_next;
+
+  assign pu_next = pick ? after[1].pu_work : after[0].pu_work;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pu_work <= '0;
       pu_store <= '{default: '0};
       mvd_x <= '{default: '0};
       mvd_y <= '{default: '0};
-      pred_list <= 1'b0;
-      greater0_x <= 1'b0;
-      greater0_y <= 1'b0;
-      greater1_x <= 1'b0;
-      greater1_y <= 1'b0;
     end else begin
-      pu_work <= pu_next;
       if (advance && chosen.pu_store)
-        pu_store[pu_index] <= pu_next;
-      if (advance && chosen.list_set)
-        pred_list <= chosen.list_value;
-      if (resolve) begin
-        case (state)
-          S_MVD_G0X: begin
-            greater0_x <= bin;
-            mvd_x[{pu_index, pred_list}] <= '0;
-            mvd_y[{pu_index, pred_list}] <= '0;
-          end
-          S_MVD_G0Y: begin
-            greater0_y <= bin;
-            greater1_x <= 1'b0;
-            greater1_y <= 1'b0;
-          end
-          S_MVD_G1X: greater1_x <= bin;
-          S_MVD_G1Y: greater1_y <= bin;
-          default: ;
-        endcase
+        pu_store[view.pu_index] <= pu_next;
+      if (resolve && view.state == S_MVD_G0X) begin
+        mvd_x[{view.pu_index, view.pred_list}] <= '0;
+        mvd_y[{view.pu_index, view.pred_list}] <= '0;
       end
       if (golomb_result_valid && golomb_result_target != TARGET_QP) begin
         logic [15:0] value;
@@ -1832,16 +2198,10 @@ module row_syntax_parser
     end
   end
 
-  // BYPASS RUNS, UNARY COUNTS AND EXP-GOLOMB
+  // BYPASS RUN VALUES AND EXP-GOLOMB RESULTS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      run_left <= '0;
       run_value <= '0;
-      golomb_k <= '0;
-      golomb_ones <= '0;
-      golomb_target <= TARGET_MVD_X;
-      qp_long <= 1'b0;
-      unary_count <= '0;
       golomb_result_valid <= 1'b0;
       golomb_result <= '0;
       golomb_result_target <= TARGET_MVD_X;
@@ -1849,257 +2209,62 @@ module row_syntax_parser
       golomb_result_long <= 1'b0;
     end else begin
       golomb_result_valid <= 1'b0;
-
-      // runs in progress
-      if (resolve && (state == S_SAO_TAIL || state == S_REM_MODE || state == S_EG_TAIL)) begin
-        run_left <= run_after;
+      if (resolve && (view.state == S_SAO_TAIL || view.state == S_REM_MODE || view.state == S_EG_TAIL))
         run_value <= run_shifted;
-      end
-
-      // unary counts
-      if (resolve) begin
-        case (state)
-          S_MPM_IDX: begin
-            if (!bin || unary_count != 5'd0)
-              unary_count <= '0;
-            else
-              unary_count <= 5'd1;
-          end
-          S_QP_PREFIX: begin
-            if (bin)
-              unary_count <= unary_count + 5'd1;
-          end
-          S_EG_PREFIX: begin
-            if (bin) begin
-              golomb_k <= golomb_k + 6'd1;
-              golomb_ones <= golomb_ones + 5'd1;
-            end else begin
-              run_left <= golomb_k + 6'd1;
-              run_value <= 17'd1;
-            end
-          end
-          default: ;
-        endcase
-      end
-
-      // runs and counts that start with this move
+      if (resolve && view.state == S_EG_PREFIX && !bin)
+        run_value <= 17'd1;
       if (advance) begin
-        if (chosen.state != state)
-          unary_count <= '0;
-        if (chosen.state == S_SAO_TAIL && state != S_SAO_TAIL) begin
-          run_left <= (sao_type_current == 2'd1)
-                      ? {3'd0, sao_nonzero} + {5'd0, sao_abs[3] + {4'd0, bin} != 5'd0} + 6'd5 : 6'd2;
+        if (chosen.state == S_SAO_TAIL && view.state != S_SAO_TAIL)
           run_value <= '0;
-        end
-        if (chosen.state == S_REM_MODE && (state != S_REM_MODE || run_after == 6'd0)) begin
-          run_left <= 6'd5;
+        if (chosen.state == S_REM_MODE && (view.state != S_REM_MODE || run_after == 6'd0))
           run_value <= '0;
-        end
-        case (chosen.golomb_start)
-          GOLOMB_PREFIX: begin
-            golomb_k <= (chosen.golomb_target == TARGET_QP) ? 6'd0 : 6'd1;
-            golomb_ones <= '0;
-            golomb_target <= chosen.golomb_target;
-            qp_long <= 1'b1;
-          end
-          GOLOMB_SIGN: begin
-            run_left <= 6'd1;
-            run_value <= (chosen.golomb_target == TARGET_QP) ? {12'd0, unary_count} : 17'd1;
-            golomb_target <= chosen.golomb_target;
-            qp_long <= 1'b0;
-          end
-          default: ;
-        endcase
+        if (chosen.golomb_start == GOLOMB_SIGN)
+          run_value <= (chosen.golomb_target == TARGET_QP) ? {12'd0, view.unary_count} : 17'd1;
         if (chosen.golomb_done) begin
           golomb_result_valid <= 1'b1;
           golomb_result <= run_shifted;
-          golomb_result_target <= golomb_target;
-          golomb_result_slot <= {pu_index, pred_list};
-          golomb_result_long <= qp_long;
+          golomb_result_target <= view.golomb_target;
+          golomb_result_slot <= {view.pu_index, view.pred_list};
+          golomb_result_long <= view.qp_long;
         end
       end
     end
   end
 
-  // TRANSFORM TREE REGISTERS
+  // TRANSFORM UNIT REGISTERS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tree_x <= '0;
-      tree_y <= '0;
-      tree_log2 <= '0;
-      tree_depth <= '0;
-      tree_split_flag <= 1'b0;
-      cb_stack <= '0;
-      cr_stack <= '0;
-      cbf_luma <= 1'b0;
       qp_here <= 1'b0;
-      qp_pending <= 1'b0;
       resid_need <= '0;
       scan_luma <= '0;
       scan_chroma <= '0;
     end else begin
-      if (resolve) begin
-        case (state)
-          S_SPLIT_TU: tree_split_flag <= bin;
-          S_CBF_CB:   cb_stack[tree_depth] <= bin;
-          S_CBF_CR:   cr_stack[tree_depth] <= bin;
-          S_CBF_LUMA: cbf_luma <= bin;
-          default: ;
-        endcase
-      end
-
       if (advance) begin
-        if (chosen.tree_root) begin
-          tree_x <= cu_x;
-          tree_y <= cu_y;
-          tree_log2 <= cu_log2;
-          tree_depth <= 3'd0;
+        if (chosen.tree_root || chosen.tree_descend || chosen.tree_sibling || chosen.tree_uncle)
           qp_here <= 1'b0;
-        end
-        if (chosen.tree_descend) begin
-          tree_log2 <= tree_log2 - 3'd1;
-          tree_depth <= tree_depth + 3'd1;
-          qp_here <= 1'b0;
-        end
-        if (chosen.tree_sibling) begin
-          logic [5:0] size;
-          size = 6'd1 << tree_log2;
-          qp_here <= 1'b0;
-          case (tree_block)
-            2'd0: tree_x <= tree_x + size;
-            2'd1: begin
-              tree_x <= tree_x - size;
-              tree_y <= tree_y + size;
-            end
-            default: tree_x <= tree_x + size;
-          endcase
-        end
-        if (chosen.tree_uncle) begin
-          logic [5:0] mask;
-          logic [5:0] size;
-          mask = ~((6'd2 << tree_log2) - 6'd1);
-          size = 6'd2 << tree_log2;
-          tree_log2 <= tree_log2 + 3'd1;
-          tree_depth <= tree_depth - 3'd1;
-          qp_here <= 1'b0;
-          case (parent_block)
-            2'd0: begin
-              tree_x <= (tree_x & mask) + size;
-              tree_y <= tree_y & mask;
-            end
-            2'd1: begin
-              tree_x <= (tree_x & mask) - size;
-              tree_y <= (tree_y & mask) + size;
-            end
-            default: begin
-              tree_x <= (tree_x & mask) + size;
-              tree_y <= tree_y & mask;
-            end
-          endcase
-        end
-        if (chosen.tree_pop) begin
-          logic [5:0] mask;
-          mask = ~((6'd2 << tree_log2) - 6'd1);
-          tree_log2 <= tree_log2 + 3'd1;
-          tree_depth <= tree_depth - 3'd1;
-          tree_x <= tree_x & mask;
-          tree_y <= tree_y & mask;
-        end
-        if (chosen.luma_inferred)
-          cbf_luma <= 1'b1;
-        if (chosen.state == S_QP_PREFIX && state != S_QP_PREFIX)
+        if (chosen.state == S_QP_PREFIX && view.state != S_QP_PREFIX)
           qp_here <= 1'b1;
-        if (chosen.golomb_done && golomb_target == TARGET_QP && qp_long)
-          qp_pending <= 1'b1;
         if (chosen.post == POST_TU) begin
           resid_need[0] <= luma_now;
           resid_need[1] <= tu_cb;
           resid_need[2] <= tu_cr;
-          scan_luma <= (cu_intra && tree_log2 <= 3'd3) ? scan_of(luma_mode[tree_partition]) : 2'd0;
-          scan_chroma <= (cu_intra && (tree_log2 == 3'd2 || tree_log2 == 3'd3)) ? scan_of(chroma_mode) : 2'd0;
+          scan_luma <= (view.cu_intra && view.tree_log2 <= 3'd3) ? scan_of(luma_mode[tree_partition]) : 2'd0;
+          scan_chroma <= (view.cu_intra && (view.tree_log2 == 3'd2 || view.tree_log2 == 3'd3))
+                         ? scan_of(chroma_mode) : 2'd0;
         end
       end
-      if (golomb_result_valid)
-        qp_pending <= 1'b0;
       if (resid_start)
         resid_need[resid_next] <= 1'b0;
     end
   end
 
-  // SAO REGISTERS
+  // SAO CLASS OF CHROMA
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sao_merge_left <= 1'b0;
-      sao_merge_up <= 1'b0;
-      sao_pending <= 1'b0;
-      sao_cidx <= '0;
-      sao_next <= '0;
-      sao_type_luma <= '0;
-      sao_type_chroma <= '0;
+    if (!rst_n)
       sao_class_chroma <= '0;
-      sao_offset_index <= '0;
-      sao_abs <= '{default: '0};
-    end else if (ctu_start) begin
-      sao_merge_left <= 1'b0;
-      sao_merge_up <= 1'b0;
-      sao_pending <= 1'b0;
-      sao_next <= '0;
-    end else begin
-      if (resolve) begin
-        case (state)
-          S_SAO_MERGE_LEFT: begin
-            sao_merge_left <= bin;
-            sao_pending <= bin;
-          end
-          S_SAO_MERGE_UP: begin
-            sao_merge_up <= bin;
-            sao_pending <= bin;
-          end
-          S_SAO_TYPE: begin
-            if (sao_cidx == 2'd0)
-              sao_type_luma <= {1'b0, bin};
-            else
-              sao_type_chroma <= {1'b0, bin};
-            sao_pending <= !bin;
-          end
-          S_SAO_TYPE_BYPASS: begin
-            if (sao_cidx == 2'd0)
-              sao_type_luma <= bin ? 2'd2 : 2'd1;
-            else
-              sao_type_chroma <= bin ? 2'd2 : 2'd1;
-          end
-          S_SAO_OFFSET: begin
-            sao_abs[sao_offset_index] <= sao_abs[sao_offset_index] + {4'd0, bin};
-            if (!bin || sao_abs[sao_offset_index] + 5'd1 == sao_largest) begin
-              sao_offset_index <= sao_offset_index + 2'd1;
-              if (sao_offset_index == 2'd3 && sao_type_current == 2'd2 && sao_cidx == 2'd2)
-                sao_pending <= 1'b1;
-            end
-          end
-          S_SAO_TAIL: begin
-            if (run_after == 6'd0)
-              sao_pending <= 1'b1;
-          end
-          default: ;
-        endcase
-      end
-
-      if (advance && state == S_SAO_COMPONENT) begin
-        if (sao_pending && sao_cidx == 2'd1 && sao_type_chroma == 2'd2)
-          sao_class_chroma <= run_value[1:0];
-        sao_pending <= 1'b0;
-        sao_offset_index <= '0;
-        sao_abs <= '{default: '0};
-        if (chosen.state == S_SAO_TYPE) begin
-          sao_cidx <= (sao_next == 2'd0 && params.sao_luma) ? 2'd0 : 2'd1;
-          sao_next <= (sao_next == 2'd0 && params.sao_luma) ? 2'd1 : 2'd2;
-        end else if (sao_next == 2'd2) begin
-          sao_cidx <= 2'd2;
-          sao_next <= 2'd3;
-          sao_pending <= chosen.state == S_SAO_COMPONENT;
-        end
-      end
-    end
+    else if (advance && view.state == S_SAO_COMPONENT && view.sao_pending && view.sao_cidx == 2'd1
+             && view.sao_type_chroma == 2'd2)
+      sao_class_chroma <= run_value[1:0];
   end
 
   // INTRA MODE SEQUENCE
@@ -2123,8 +2288,8 @@ module row_syntax_parser
       if (mode_valid) begin
         luma_mode[mode_index[1:0]] <= mode_result;
         mode_busy <= 1'b0;
-        mode_index <= intra_split ? mode_index + 3'd1 : 3'd4;
-        mode_prepare <= intra_split && mode_index != 3'd3;
+        mode_index <= view.intra_split ? mode_index + 3'd1 : 3'd4;
+        mode_prepare <= view.intra_split && mode_index != 3'd3;
       end
       if (mode_index[2] && chroma_ready && !modes_done) begin
         chroma_mode <= (chroma_syntax != 3'd4 && chroma_candidate == luma_mode[0]) ? 6'd34 : chroma_candidate;
@@ -2170,11 +2335,11 @@ module row_syntax_parser
       else if (advance && chosen.prologue) begin
         prologue <= PRO_CU;
         prologue_pu <= '0;
-        prologue_intra <= cu_intra;
-        prologue_last_pu <= part_count_last;
-        prologue_cu <= {cu_x, cu_y, cu_log2, cu_transquant, (state == S_SKIP) ? bin : cu_skip, cu_intra,
-                        cu_intra ? (intra_split ? PART_NXN : PART_2NX2N) : cu_part,
-                        (state == S_RQT_ROOT) ? bin : chosen.root_cbf};
+        prologue_intra <= view.cu_intra;
+        prologue_last_pu <= part_count_last_of(view);
+        prologue_cu <= {cu_x, cu_y, cu_log2, view.cu_transquant, (view.state == S_SKIP) ? bin : view.cu_skip,
+                        view.cu_intra, view.cu_intra ? (view.intra_split ? PART_NXN : PART_2NX2N) : view.cu_part,
+                        (view.state == S_RQT_ROOT) ? bin : chosen.root_cbf};
       end
     end
   end
