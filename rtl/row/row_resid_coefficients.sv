@@ -19,8 +19,8 @@ module row_resid_coefficients
   input  logic [2:0]  handoff_sub_block_y,
   input  logic        handoff_final,     // the block's last sub-block
   // FROM THE LEVEL DECODER
-  input  logic [15:0] sign_view,
-  input  logic [4:0]  sign_view_count,
+  input  logic [15:0] sign_bits,
+  input  logic [4:0]  sign_done,
   input  logic [4:0]  rem_done,
   output logic [3:0]  rem_select,
   input  logic [15:0] rem_value,
@@ -111,7 +111,7 @@ module row_resid_coefficients
   assign need_rem = beyond_eight || (greater1[index[2:0]] && (!first_greater1 || greater2));
   assign base = beyond_eight ? 2'd1 : 2'd1 + {1'b0, greater1[index[2:0]]} + {1'b0, first_greater1 && greater2};
   assign is_hidden = hidden && (index == sig_count - 5'd1);
-  assign sign_ready = is_hidden || (index < sign_view_count);
+  assign sign_ready = is_hidden || (index < sign_done);
   assign record_valid = out_valid && record_space && (out_committed || safe);
   assign out_free = !out_valid || record_valid;
   assign last_in_block = final_sub_block && (index + 5'd1 == sig_count);
@@ -134,7 +134,7 @@ module row_resid_coefficients
   assign addend = rem_low + {4'd0, base};
   assign magnitude = rem_high + {10'd0, addend};
   assign negative = ~(rem_high + {10'd0, addend - 6'd1});
-  assign sign = is_hidden ? (parity ^ magnitude[0]) : sign_view[index[3:0]];
+  assign sign = is_hidden ? (parity ^ magnitude[0]) : sign_bits[index[3:0]];
   assign level = sign ? negative : magnitude;
   assign coefficient = {sub_block_y, inner_y, sub_block_x, inner_x, level};
   assign rem_select = rem_index;

@@ -947,13 +947,26 @@ module row_resid_flags
   assign handoff_final = s.scan_last;
 
   // RESID RECORD
-  logic [4:0] final_x;
-  logic [4:0] final_y;
+  // The record is sent a cycle after the edge that fixes the last position,
+  // which keeps the late select away from the record register.
+  logic       resid_pending;
+  logic [4:0] resid_x;
+  logic [4:0] resid_y;
 
-  assign final_x = select1 ? final_x_path[1] : final_x_path[0];
-  assign final_y = select1 ? final_y_path[1] : final_y_path[0];
-  assign resid_valid = cand_take && (select1 ? resid_path[1] : resid_path[0]);
-  assign resid_data = {RECORD_RESID, block_cidx, block_log2, block_scan, s.transform_skip, final_x, final_y, 42'd0};
+  always_ff @(posedge clk) begin
+    if (!rst_n || fault) begin
+      resid_pending <= 1'b0;
+      resid_x <= '0;
+      resid_y <= '0;
+    end else begin
+      resid_pending <= cand_take && (select1 ? resid_path[1] : resid_path[0]);
+      resid_x <= select1 ? final_x_path[1] : final_x_path[0];
+      resid_y <= select1 ? final_y_path[1] : final_y_path[0];
+    end
+  end
+
+  assign resid_valid = resid_pending;
+  assign resid_data = {RECORD_RESID, block_cidx, block_log2, block_scan, s.transform_skip, resid_x, resid_y, 42'd0};
 
   // OUTPUTS
   assign cand0 = s.option0.request;

@@ -25,8 +25,8 @@ module row_resid_levels #(
   output logic                   idle,
   output logic                   fault_now,
   // TO THE COEFFICIENT WALK
-  output logic [15:0]            sign_view,           // by coefficient, with the signs parsed this cycle
-  output logic [4:0]             sign_view_count,
+  output logic [15:0]            sign_bits,           // by coefficient
+  output logic [4:0]             sign_done,
   output logic [4:0]             rem_done,            // remaining levels stored
   input  logic [3:0]             rem_select,
   output logic [15:0]            rem_value,
@@ -48,8 +48,6 @@ module row_resid_levels #(
 
   // PARSE STATE
   logic [4:0]  signs_left;
-  logic [15:0] sign_bits;
-  logic [4:0]  sign_done;
   logic [4:0]  rem_left;
   logic        in_suffix;
   logic [5:0]  ones;           // prefix 1 bins so far
@@ -80,8 +78,15 @@ module row_resid_levels #(
   endfunction
 
   // PARSE STEP
+  // A prefix step ends at the first 0 bin and takes no suffix bin, so the
+  // shift of the buffer depends on the zero search alone.
   logic        sign_phase;
   logic        rem_phase;
+  logic [DEPTH-1:0] present;
+  logic [DEPTH-1:0] leading;     // bins 0 to j present and all 1
+  logic [DEPTH-1:0] first_zero;
+  logic [DEPTH-1:0] short_at;    // a 0 bin here ends a level without suffix
+  logic [DEPTH-1:0] rise_at;     // and that level raises cRiceParam
   logic        zero_found;
   logic [3:0]  zero_at;
   logic [3:0]  sign_take;
@@ -89,32 +94,37 @@ module row_resid_levels #(
   logic [6:0]  ones_new;
   logic [6:0]  excess_old;
   logic [6:0]  excess_new;
-  logic [6:0]  full_suffix;
-  logic [3:0]  after_zero;
-  logic [3:0]  prefix_take;
+  logic [5:0]  full_suffix;
   logic [3:0]  suffix_take;
-  logic [3:0]  bits_take;
-  logic [DEPTH-1:0] window;
-  logic [15:0] bits_value;
   logic [15:0] accumulator_new;
+  logic        prefix_done;
+  logic        suffix_done;
   logic        done;
-  logic [5:0]  ones_final;
   logic        step;
   logic [3:0]  consumed;
+  logic [DEPTH-1:0] fault_mask;
   logic [1:0]  base;
-  logic [6:0]  small_level;
-  logic [6:0]  rice_limit;
-  logic        rice_up;
-  logic [6:0]  increment;
 
   assign sign_phase = (signs_left != 5'd0);
+  assign base = base3 ? 2'd3 : ((base2_left != 4'd0) ? 2'd2 : 2'd1);
   assign rem_phase = !sign_phase && (rem_left != 5'd0);
+
+  always_comb begin
+    logic run;
+    run = 1'b1;
+    for (int j = 0; j < DEPTH; j++) begin
+      present[j] = (4'(j) < fill);
+      first_zero[j] = run && present[j] && !buffer[j];
+      run = run && present[j] && buffer[j];
+      leading[j] = run;
+    end
+  end
 
   always_comb begin
     zero_found = 1'b0;
     zero_at = 4'd0;
     for (int j = DEPTH - 1; j >= 0; j--) begin
-      if (4'(j) < fill && !buffer[j]) begin
+      if (present[j] && !buffer[j]) begin
         zero_found = 1'b1;
         zero_at = 4'(j);
       end
@@ -122,35 +132,35 @@ module row_resid_levels #(
   end
 
   assign sign_take = ({1'b0, fill} < signs_left) ? fill : signs_left[3:0];
+  assign suffix_take = (suffix_left < {2'd0, fill}) ? suffix_left[3:0] : fill;
 
   assign ones_seen = zero_found ? zero_at : fill;
   assign ones_new = {1'b0, ones} + {3'd0, ones_seen};
   assign excess_old = (ones > 6'd3) ? {1'b0, ones} - 7'd3 : 7'd0;
   assign excess_new = (ones_new > 7'd3) ? ones_new - 7'd3 : 7'd0;
-  assign full_suffix = excess_new + {4'd0, rice};
-  assign after_zero = fill - zero_at - 4'd1;
-  assign prefix_take = (full_suffix < {3'd0, after_zero}) ? full_suffix[3:0] : after_zero;
-  assign suffix_take = (suffix_left < {2'd0, fill}) ? suffix_left[3:0] : fill;
+  assign full_suffix = 6'(excess_new + {4'd0, rice});
+  assign accumulator_new = (accumulator << suffix_take) | pack_bits(buffer, suffix_take);
 
+  // Both flags are decoded for each place of the 0 bin from registers only.
   always_comb begin
-    if (in_suffix) begin
-      bits_take = suffix_take;
-      window = buffer;
-      bits_value = pack_bits(window, bits_take);
-      accumulator_new = (accumulator << suffix_take) | bits_value;
-      done = (suffix_take == suffix_left[3:0]) && (suffix_left[5:4] == 2'd0);
-      ones_final = ones;
-    end else begin
-      bits_take = prefix_take;
-      window = buffer >> (zero_at + 4'd1);
-      bits_value = pack_bits(window, bits_take);
-      accumulator_new = bits_value;
-      done = zero_found && ({3'd0, prefix_take} == full_suffix);
-      ones_final = ones_new[5:0];
+    for (int j = 0; j < DEPTH; j++) begin
+      short_at[j] = (rice == 3'd0) && ({1'b0, ones} + 7'(j) <= 7'd3);
+      rise_at[j] = ({1'b0, ones} + 7'(j) == 7'd3) || ({1'b0, ones} + 7'(j) + {5'd0, base} > 7'd3);
     end
   end
 
-  assign fault_now = rem_phase && !in_suffix && (ones_new >= 7'(PREFIX_LIMIT));
+  assign prefix_done = !in_suffix && ((first_zero & short_at) != '0);
+  assign suffix_done = in_suffix && (suffix_take == suffix_left[3:0]) && (suffix_left[5:4] == 2'd0);
+  assign done = prefix_done || suffix_done;
+
+  // The 32nd 1 bin of a prefix lies at bin 31 - ones of the buffer.
+  always_comb begin
+    for (int j = 0; j < DEPTH; j++) begin
+      fault_mask[j] = ({1'b0, ones} + 7'(j) == 7'(PREFIX_LIMIT - 1));
+    end
+  end
+
+  assign fault_now = rem_phase && !in_suffix && ((leading & fault_mask) != '0);
   assign step = rem_phase && !fault_now;
 
   always_comb begin
@@ -161,21 +171,29 @@ module row_resid_levels #(
     end else if (in_suffix) begin
       consumed = suffix_take;
     end else if (zero_found) begin
-      consumed = zero_at + 4'd1 + prefix_take;
+      consumed = zero_at + 4'd1;
     end else begin
       consumed = fill;
     end
   end
 
   // RICE PARAMETER
-  assign base = base3 ? 2'd3 : ((base2_left != 4'd0) ? 2'd2 : 2'd1);
-  assign small_level = 7'({5'd0, ones_final[1:0]} << rice) + {3'd0, accumulator_new[3:0]} + {5'd0, base};
-  assign rice_limit = 7'(7'd3 << rice);
-  assign rice_up = (ones_final >= 6'd3) || (small_level > rice_limit);
+  // A level without suffix has cRiceParam 0 and baseLevel + prefix at most 6.
+  logic       rice_up_prefix;
+  logic [6:0] small_level;
+  logic       rice_up_suffix;
+  logic       rice_up;
+
+  assign rice_up_prefix = (first_zero & rise_at) != '0;
+  assign small_level = 7'({5'd0, ones[1:0]} << rice) + {3'd0, accumulator_new[3:0]} + {5'd0, base};
+  assign rice_up_suffix = (ones >= 6'd3) || (small_level > 7'(7'd3 << rice));
+  assign rice_up = in_suffix ? rice_up_suffix : rice_up_prefix;
 
   // Every 1 bin of a prefix adds one certain bin, and a prefix past three
   // lengthens the suffix. A larger Rice parameter adds a bin to every level
   // still to come.
+  logic [6:0] increment;
+
   always_comb begin
     increment = 7'd0;
     if (step && !in_suffix) begin
@@ -188,12 +206,19 @@ module row_resid_levels #(
 
   // REQUESTS
   // The bins found by a parse step count one cycle later, so that the
-  // candidates can be prepared from registers.
-  logic [4:0] room;
-  logic [6:0] fault_room;
+  // candidates can be prepared from registers. The free space is kept in a
+  // register of its own for the same reason.
+  logic [4:0] room;          // DEPTH - fill - inflight
+  logic [4:0] over;          // prefix 1 bins past 32 - DEPTH
+  logic [4:0] room_sum;
+  (* keep *) logic [4:0] room_less0;
+  (* keep *) logic [4:0] room_less1;
+  logic [5:0] ones_next;
 
-  assign room = 5'(DEPTH) - {1'b0, fill} - {2'd0, inflight};
-  assign fault_room = 7'(PREFIX_LIMIT) - {1'b0, ones} - {3'd0, fill} - {4'd0, inflight};
+  assign room_sum = room + {1'b0, consumed};
+  assign room_less0 = room_sum - {2'd0, take_count0};
+  assign room_less1 = room_sum - {2'd0, take_count1};
+
   // Both differences are kept apart so that the late select stays behind
   // the subtractors instead of in front of a shared one.
   (* keep *) logic [6:0] avail_less0;
@@ -202,7 +227,7 @@ module row_resid_levels #(
   assign avail = pending + found;
   assign avail_less0 = avail - {4'd0, take_count0};
   assign avail_less1 = avail - {4'd0, take_count1};
-  assign room_limit = (rem_phase && !in_suffix && fault_room < {2'd0, room}) ? fault_room : {2'd0, room};
+  assign room_limit = {2'd0, (rem_phase && !in_suffix) ? room - over : room};
   assign safe = (rem_left == 5'd0) || (rem_left == 5'd1 && in_suffix);
   assign idle = !sign_phase && (rem_left == 5'd0) && (fill == 4'd0) && (inflight == 3'd0) && !raw_valid && (pending == 7'd0) && (found == 7'd0);
 
@@ -234,8 +259,16 @@ module row_resid_levels #(
       inflight <= '0;
       pending <= '0;
       found <= '0;
+      room <= 5'(DEPTH);
+      over <= '0;
     end else begin
       buffer <= buffer_new;
+      if (take) begin
+        room <= take_select ? room_less1 : room_less0;
+      end else begin
+        room <= room_sum;
+      end
+      over <= (ones_next > 6'(PREFIX_LIMIT - DEPTH)) ? 5'(ones_next - 6'(PREFIX_LIMIT - DEPTH)) : 5'd0;
       fill <= base_fill + (landing ? {1'b0, inflight} : 4'd0);
       if (take) begin
         inflight <= take_select ? take_count1 : take_count0;
@@ -257,6 +290,9 @@ module row_resid_levels #(
   end
 
   // SIGNS
+  logic [15:0] sign_view;
+  logic [4:0]  sign_view_count;
+
   always_comb begin
     sign_view = sign_bits;
     sign_view_count = sign_done;
@@ -287,11 +323,31 @@ module row_resid_levels #(
   end
 
   // REMAINING LEVELS
+  // A handoff finds ones at 0, because every level of the sub-block before
+  // has ended.
+  always_comb begin
+    ones_next = ones;
+    if (fault_now) begin
+      ones_next = '0;
+    end else if (step && done) begin
+      ones_next = '0;
+    end else if (step && !in_suffix) begin
+      ones_next = ones_new[5:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      ones <= '0;
+    end else begin
+      ones <= ones_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || clear || fault_now) begin
       rem_left <= '0;
       in_suffix <= 1'b0;
-      ones <= '0;
       suffix_left <= '0;
       accumulator <= '0;
       rice <= '0;
@@ -300,7 +356,6 @@ module row_resid_levels #(
     end else if (handoff) begin
       rem_left <= handoff_rem_count;
       in_suffix <= 1'b0;
-      ones <= '0;
       suffix_left <= '0;
       accumulator <= '0;
       rice <= '0;
@@ -310,7 +365,6 @@ module row_resid_levels #(
       if (done) begin
         rem_left <= rem_left - 5'd1;
         in_suffix <= 1'b0;
-        ones <= '0;
         accumulator <= '0;
         if (rice_up && rice != 3'd4) begin
           rice <= rice + 3'd1;
@@ -323,13 +377,11 @@ module row_resid_levels #(
       end else if (in_suffix) begin
         suffix_left <= suffix_left - {2'd0, suffix_take};
         accumulator <= accumulator_new;
-      end else if (zero_found) begin
-        in_suffix <= 1'b1;
-        ones <= ones_new[5:0];
-        suffix_left <= 6'(full_suffix - {3'd0, prefix_take});
-        accumulator <= accumulator_new;
       end else begin
-        ones <= ones_new[5:0];
+        if (zero_found) begin
+          in_suffix <= 1'b1;
+          suffix_left <= full_suffix;
+        end
       end
     end
   end
@@ -362,9 +414,9 @@ module row_resid_levels #(
     end else begin
       raw_valid <= step && done;
       if (step && done) begin
-        raw_ones <= ones_final;
+        raw_ones <= in_suffix ? ones : ones_new[5:0];
         raw_rice <= rice;
-        raw_suffix <= accumulator_new;
+        raw_suffix <= in_suffix ? accumulator_new : 16'd0;
       end
       if (handoff) begin
         rem_done <= '0;

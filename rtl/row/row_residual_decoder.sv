@@ -59,8 +59,8 @@ module row_residual_decoder
   logic        fault_now;
 
   // LEVELS TO COEFFICIENTS
-  logic [15:0] sign_view;
-  logic [4:0]  sign_view_count;
+  logic [15:0] sign_bits;
+  logic [4:0]  sign_done;
   logic        raw_ready;
   logic [15:0] raw_high;
   logic [5:0]  raw_low;
@@ -145,8 +145,8 @@ module row_residual_decoder
     .safe                (safe),
     .idle                (levels_idle),
     .fault_now           (fault_now),
-    .sign_view           (sign_view),
-    .sign_view_count     (sign_view_count),
+    .sign_bits           (sign_bits),
+    .sign_done           (sign_done),
     .rem_done            (rem_done),
     .rem_select          (rem_select),
     .rem_value           (rem_value),
@@ -180,8 +180,8 @@ module row_residual_decoder
     .handoff_sub_block_x    (handoff_sub_block_x),
     .handoff_sub_block_y    (handoff_sub_block_y),
     .handoff_final          (handoff_final),
-    .sign_view              (sign_view),
-    .sign_view_count        (sign_view_count),
+    .sign_bits              (sign_bits),
+    .sign_done              (sign_done),
     .rem_done               (rem_done),
     .rem_select             (rem_select),
     .rem_value              (rem_value),
