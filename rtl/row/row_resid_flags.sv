@@ -29,11 +29,13 @@ module row_resid_flags
   input  logic [6:0]             level_room,          // bins the buffer and the prefix limit allow
   input  logic                   level_safe,          // no prefix of the sub-block left open
   input  logic                   level_idle,          // ready for the next sub-block
-  output logic                   level_take,
-  output logic                   level_take_select,
-  output logic [2:0]             level_take_count0,
-  output logic [2:0]             level_take_count1,
-  output logic                   handoff,
+  output logic [1:0]             group_option,        // candidate b is a group of level bins
+  output logic [2:0]             group_count0,
+  output logic [2:0]             group_count1,
+  output logic [1:0]             handoff_option,      // taking candidate b ends the flags of the sub-block
+  output logic [6:0]             handoff_pending0,
+  output logic [6:0]             handoff_pending1,
+  output logic                   handoff,             // and its values follow one cycle later
   output logic [15:0]            handoff_sig_mask,    // by scan position
   output logic [7:0]             handoff_greater1,    // by coefficient
   output logic                   handoff_greater1_any,
@@ -43,7 +45,6 @@ module row_resid_flags
   output logic                   handoff_hidden,
   output logic [4:0]             handoff_rem_count,
   output logic [3:0]             handoff_base2_count,
-  output logic [6:0]             handoff_pending,
   output logic [2:0]             handoff_sub_block_x,
   output logic [2:0]             handoff_sub_block_y,
   output logic                   handoff_final,
@@ -525,22 +526,19 @@ module row_resid_flags
 
   // NEXT STATES
   logic       v;
-  logic       select1;
   walk_t      path [2];
   logic       handoff_path [2];
   logic       resid_path [2];
-  logic [4:0] final_x_path [2];
-  logic [4:0] final_y_path [2];
   // Only the sub-block fields of the resolved states are handed off.
   // verilator lint_off UNUSEDSIGNAL
   walk_t      resolved [2];
-  walk_t      handed;
   // verilator lint_on UNUSEDSIGNAL
   logic [6:0] pending_path [2];
   logic       hidden_path [2];
 
+  // Both candidates are the same behind a bypass group or an empty request,
+  // so bin 0 selects without a check of the request kind.
   assign v = bin_value[0];
-  assign select1 = s.flight_context && v;
 
   // Last position from the suffix bits, in the SETUP phase.
   logic [2:0] x_suffix;
@@ -904,69 +902,115 @@ module row_resid_flags
         end
       endcase
 
+      // Only a context bin chooses between the two candidates.
+      if (!(taken.request.valid && taken.request.kind == KIND_CONTEXT)) begin
+        p.option1 = p.option0;
+      end
+
     end
 
     assign resolved[b] = r;
     assign path[b] = p;
     assign hidden_path[b] = hidden;
-    assign final_x_path[b] = final_x;
-    assign final_y_path[b] = final_y;
     assign resid_path[b] = setup_now;
     assign handoff_path[b] = handoff_now;
     assign pending_path[b] = pending_value;
   end
 
   // TAKE
-  logic level_option0;
-  logic level_option1;
+  logic handoff_start;
 
-  assign level_option0 = s.option0.request.valid && (s.option0.element == ELEMENT_LEVEL);
-  assign level_option1 = s.option1.request.valid && (s.option1.element == ELEMENT_LEVEL);
-  assign level_take = cand_take && (select1 ? level_option1 : level_option0);
-  assign level_take_select = select1;
-  assign level_take_count0 = s.option0.request.count;
-  assign level_take_count1 = s.option1.request.count;
-  assign handoff = cand_take && (select1 ? handoff_path[1] : handoff_path[0]);
+  assign group_option[0] = s.option0.request.valid && (s.option0.element == ELEMENT_LEVEL);
+  assign group_option[1] = s.option1.request.valid && (s.option1.element == ELEMENT_LEVEL);
+  assign group_count0 = s.option0.request.count;
+  assign group_count1 = s.option1.request.count;
+  assign handoff_option[0] = handoff_path[0];
+  assign handoff_option[1] = handoff_path[1];
+  assign handoff_pending0 = pending_path[0];
+  assign handoff_pending1 = pending_path[1];
+  assign handoff_start = cand_take && (v ? handoff_path[1] : handoff_path[0]);
 
-  // HANDOFF DATA
-  // A direct handoff happens at the edge that resolves the last flag, so the
-  // values include the flag in flight.
-  assign handed = select1 ? resolved[1] : resolved[0];
+  // HANDOFF STAGE
+  // The sub-block reaches the level decoder and the walk one edge after the
+  // one that ends its flags. The stage loads in every cycle. A direct
+  // handoff happens at the edge that resolves the last flag, so the values
+  // include the flag in flight.
+  typedef struct packed {
+    logic [15:0] sig_mask;
+    logic [7:0]  greater1;
+    logic        greater1_any;
+    logic [2:0]  greater1_first;
+    logic        greater2;
+    logic [4:0]  sig_count;
+    logic        hidden;
+    logic [4:0]  rem_count;
+    logic [3:0]  base2_count;
+  } handed_t;
+
+  handed_t    handed_value [2];
+  handed_t    handed;
+  logic       handoff_q;
+  logic [2:0] handed_x;
+  logic [2:0] handed_y;
+  logic       handed_final;
+
+  for (genvar b = 0; b < 2; b++) begin : g_handed
+    assign handed_value[b].sig_mask = resolved[b].sig_mask;
+    assign handed_value[b].greater1 = resolved[b].greater1_mask;
+    assign handed_value[b].greater1_any = resolved[b].greater1_any;
+    assign handed_value[b].greater1_first = resolved[b].greater1_first;
+    assign handed_value[b].greater2 = resolved[b].greater2;
+    assign handed_value[b].sig_count = resolved[b].sig_count;
+    assign handed_value[b].hidden = hidden_path[b];
+    assign handed_value[b].rem_count = resolved[b].rem_count;
+    assign handed_value[b].base2_count = resolved[b].base2_count;
+  end
+
+  always_ff @(posedge clk) begin
+    handed <= (handed_value[1] & {$bits(handed_t){v}}) | (handed_value[0] & {$bits(handed_t){!v}});
+    handed_x <= s.cur_x;
+    handed_y <= s.cur_y;
+    handed_final <= s.scan_last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || fault) begin
+      handoff_q <= 1'b0;
+    end else begin
+      handoff_q <= handoff_start;
+    end
+  end
+
+  assign handoff = handoff_q;
   assign handoff_sig_mask = handed.sig_mask;
-  assign handoff_greater1 = handed.greater1_mask;
+  assign handoff_greater1 = handed.greater1;
   assign handoff_greater1_any = handed.greater1_any;
   assign handoff_greater1_first = handed.greater1_first;
   assign handoff_greater2 = handed.greater2;
   assign handoff_sig_count = handed.sig_count;
-  assign handoff_hidden = select1 ? hidden_path[1] : hidden_path[0];
+  assign handoff_hidden = handed.hidden;
   assign handoff_rem_count = handed.rem_count;
   assign handoff_base2_count = handed.base2_count;
-  assign handoff_pending = select1 ? pending_path[1] : pending_path[0];
-  assign handoff_sub_block_x = s.cur_x;
-  assign handoff_sub_block_y = s.cur_y;
-  assign handoff_final = s.scan_last;
+  assign handoff_sub_block_x = handed_x;
+  assign handoff_sub_block_y = handed_y;
+  assign handoff_final = handed_final;
 
   // RESID RECORD
-  // The record is sent a cycle after the edge that fixes the last position,
-  // which keeps the late select away from the record register.
-  logic       resid_pending;
-  logic [4:0] resid_x;
-  logic [4:0] resid_y;
+  // The record is sent a cycle after the edge that fixes the last position.
+  // By then the prefixes and suffix bits in the state give that position
+  // for a block with a suffix and for one without.
+  logic resid_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n || fault) begin
       resid_pending <= 1'b0;
-      resid_x <= '0;
-      resid_y <= '0;
     end else begin
-      resid_pending <= cand_take && (select1 ? resid_path[1] : resid_path[0]);
-      resid_x <= select1 ? final_x_path[1] : final_x_path[0];
-      resid_y <= select1 ? final_y_path[1] : final_y_path[0];
+      resid_pending <= cand_take && (v ? resid_path[1] : resid_path[0]);
     end
   end
 
   assign resid_valid = resid_pending;
-  assign resid_data = {RECORD_RESID, block_cidx, block_log2, block_scan, s.transform_skip, resid_x, resid_y, 42'd0};
+  assign resid_data = {RECORD_RESID, block_cidx, block_log2, block_scan, s.transform_skip, setup_x, setup_y, 42'd0};
 
   // OUTPUTS
   assign cand0 = s.option0.request;
@@ -991,25 +1035,44 @@ module row_resid_flags
   end
 
   // STATE
-  always_ff @(posedge clk) begin
-    if (!rst_n || fault) begin
-      s <= '0;
-    end else if (s.phase == PHASE_IDLE) begin
-      s <= '0;
+  // The bin arrives late in the cycle. Reset and the block start and end are
+  // folded into the prepared values, and the take and the bin only meet them
+  // in an AND-OR, which synthesis does not turn into shared logic behind the
+  // bin.
+  walk_t hold;
+  walk_t hold_value;
+  walk_t next_value0;
+  walk_t next_value1;
+  logic  settled;
+  logic  take0;
+  logic  take1;
+
+  always_comb begin
+    hold = s;
+    hold.next_head_context = next_head_context_new;
+    hold.next_head_sig = next_head_sig_new;
+    if (s.phase == PHASE_IDLE) begin
+      hold = '0;
       if (start) begin
-        s.phase <= PHASE_FLAGS;
-        s.option0 <= start_option;
-        s.option1 <= start_option;
-        s.greater1_ctx <= 2'd1;
+        hold.phase = PHASE_FLAGS;
+        hold.option0 = start_option;
+        hold.option1 = start_option;
+        hold.greater1_ctx = 2'd1;
       end
     end else if (s.phase == PHASE_DRAIN && finish) begin
-      s <= '0;
-    end else if (cand_take) begin
-      s <= select1 ? path[1] : path[0];
-    end else begin
-      s.next_head_context <= next_head_context_new;
-      s.next_head_sig <= next_head_sig_new;
+      hold = '0;
     end
+  end
+
+  assign settled = !rst_n || fault || (s.phase == PHASE_IDLE) || (s.phase == PHASE_DRAIN && finish);
+  assign hold_value = (!rst_n || fault) ? '0 : hold;
+  assign next_value0 = settled ? hold_value : path[0];
+  assign next_value1 = settled ? hold_value : path[1];
+  assign take0 = cand_take && !v;
+  assign take1 = cand_take && v;
+
+  always_ff @(posedge clk) begin
+    s <= (next_value1 & {$bits(walk_t){take1}}) | (next_value0 & {$bits(walk_t){take0}}) | (hold_value & {$bits(walk_t){!cand_take}});
   end
 
   // BLOCK SETUP

@@ -6,17 +6,19 @@ module row_resid_levels #(
   input  logic                   rst_n,
   input  logic                   clear,
   // HANDOFF
-  input  logic                   handoff,
+  input  logic                   cand_take,
+  input  logic [1:0]             handoff_option,      // candidate b ends the flags of a sub-block
+  input  logic [6:0]             handoff_pending0,    // bins of that sub-block not asked for
+  input  logic [6:0]             handoff_pending1,
+  input  logic                   handoff,             // and its values arrive one cycle later
   input  logic [4:0]             handoff_sign_count,
   input  logic [4:0]             handoff_rem_count,
   input  logic [3:0]             handoff_base2_count,
   input  logic                   handoff_base3,       // the first remaining level has baseLevel 3
-  input  logic [6:0]             handoff_pending,
   // BYPASS GROUPS
-  input  logic                   take,
-  input  logic                   take_select,         // the group of candidate 1 is taken
-  input  logic [2:0]             take_count0,
-  input  logic [2:0]             take_count1,
+  input  logic [1:0]             group_option,        // candidate b is a group of level bins
+  input  logic [2:0]             group_count0,
+  input  logic [2:0]             group_count1,
   input  logic                   bin_valid,
   input  logic [BYPASS_BINS-1:0] bin_value,
   output logic [6:0]             avail,               // certain bins not yet asked for
@@ -206,30 +208,72 @@ module row_resid_levels #(
 
   // REQUESTS
   // The bins found by a parse step count one cycle later, so that the
-  // candidates can be prepared from registers. The free space is kept in a
-  // register of its own for the same reason.
+  // candidates can be prepared from registers. The free space is kept in
+  // registers of its own for the same reason.
   logic [4:0] room;          // DEPTH - fill - inflight
+  logic [4:0] room_free;     // the same before the group taken at the last edge
+  logic [2:0] taken_count;   // that group
   logic [4:0] over;          // prefix 1 bins past 32 - DEPTH
   logic [4:0] room_sum;
-  (* keep *) logic [4:0] room_less0;
-  (* keep *) logic [4:0] room_less1;
   logic [5:0] ones_next;
 
+  assign room = room_free - {2'd0, taken_count};
   assign room_sum = room + {1'b0, consumed};
-  assign room_less0 = room_sum - {2'd0, take_count0};
-  assign room_less1 = room_sum - {2'd0, take_count1};
-
-  // Both differences are kept apart so that the late select stays behind
-  // the subtractors instead of in front of a shared one.
-  (* keep *) logic [6:0] avail_less0;
-  (* keep *) logic [6:0] avail_less1;
-
   assign avail = pending + found;
-  assign avail_less0 = avail - {4'd0, take_count0};
-  assign avail_less1 = avail - {4'd0, take_count1};
+
+  // The counts are prepared for both candidates and combined with the take
+  // and the bin in an AND-OR, so that synthesis does not share one
+  // subtractor behind the bin. The free space subtracts the group taken at
+  // the last edge one cycle later, for the same reason.
+  logic       cleared;
+  logic       take0;
+  logic       take1;
+  logic [6:0] pending_if [2];
+  logic [2:0] inflight_if [2];
+  logic [6:0] pending_hold;
+  logic [2:0] inflight_hold;
+
+  assign cleared = !rst_n || clear || fault_now;
+  assign take0 = cand_take && !bin_value[0];
+  assign take1 = cand_take && bin_value[0];
+
+  for (genvar b = 0; b < 2; b++) begin : g_take
+    logic [2:0] count;
+    logic [6:0] handoff_bins;
+
+    assign count = b ? group_count1 : group_count0;
+    assign handoff_bins = b ? handoff_pending1 : handoff_pending0;
+
+    always_comb begin
+      pending_if[b] = avail;
+      inflight_if[b] = 3'd0;
+      if (group_option[b]) begin
+        pending_if[b] = avail - {4'd0, count};
+        inflight_if[b] = count;
+      end
+      if (handoff_option[b]) begin
+        pending_if[b] = handoff_bins;
+      end
+      if (cleared) begin
+        pending_if[b] = '0;
+        inflight_if[b] = '0;
+      end
+    end
+  end
+
+  // A request in flight lands with the next take, so inflight holds without one.
+  assign pending_hold = cleared ? 7'd0 : avail;
+  assign inflight_hold = cleared ? 3'd0 : inflight;
+
+  always_ff @(posedge clk) begin
+    taken_count <= (inflight_if[1] & {3{take1}}) | (inflight_if[0] & {3{take0}});
+    pending <= (pending_if[1] & {7{take1}}) | (pending_if[0] & {7{take0}}) | (pending_hold & {7{!cand_take}});
+    inflight <= (inflight_if[1] & {3{take1}}) | (inflight_if[0] & {3{take0}}) | (inflight_hold & {3{!cand_take}});
+  end
+
   assign room_limit = {2'd0, (rem_phase && !in_suffix) ? room - over : room};
-  assign safe = (rem_left == 5'd0) || (rem_left == 5'd1 && in_suffix);
-  assign idle = !sign_phase && (rem_left == 5'd0) && (fill == 4'd0) && (inflight == 3'd0) && !raw_valid && (pending == 7'd0) && (found == 7'd0);
+  assign safe = handoff ? (handoff_rem_count == 5'd0) : ((rem_left == 5'd0) || (rem_left == 5'd1 && in_suffix));
+  assign idle = !handoff && !sign_phase && (rem_left == 5'd0) && (fill == 4'd0) && (inflight == 3'd0) && !raw_valid && (pending == 7'd0) && (found == 7'd0);
 
   // BUFFER UPDATE
   logic             landing;
@@ -256,36 +300,15 @@ module row_resid_levels #(
     if (!rst_n || clear || fault_now) begin
       buffer <= '0;
       fill <= '0;
-      inflight <= '0;
-      pending <= '0;
       found <= '0;
-      room <= 5'(DEPTH);
       over <= '0;
+      room_free <= 5'(DEPTH);
     end else begin
       buffer <= buffer_new;
-      if (take) begin
-        room <= take_select ? room_less1 : room_less0;
-      end else begin
-        room <= room_sum;
-      end
+      room_free <= room_sum;
       over <= (ones_next > 6'(PREFIX_LIMIT - DEPTH)) ? 5'(ones_next - 6'(PREFIX_LIMIT - DEPTH)) : 5'd0;
       fill <= base_fill + (landing ? {1'b0, inflight} : 4'd0);
-      if (take) begin
-        inflight <= take_select ? take_count1 : take_count0;
-      end else if (landing) begin
-        inflight <= 3'd0;
-      end
-      if (handoff) begin
-        pending <= handoff_pending;
-        found <= '0;
-      end else begin
-        if (take) begin
-          pending <= take_select ? avail_less1 : avail_less0;
-        end else begin
-          pending <= avail;
-        end
-        found <= increment;
-      end
+      found <= increment;
     end
   end
 

@@ -30,10 +30,12 @@ module row_residual_decoder
 );
 
   // FLAGS TO LEVELS
-  logic        level_take;
-  logic        level_take_select;
-  logic [2:0]  level_take_count0;
-  logic [2:0]  level_take_count1;
+  logic [1:0]  group_option;
+  logic [2:0]  group_count0;
+  logic [2:0]  group_count1;
+  logic [1:0]  handoff_option;
+  logic [6:0]  handoff_pending0;
+  logic [6:0]  handoff_pending1;
   logic [6:0]  level_avail;
   logic [6:0]  level_room;
   logic        levels_idle;
@@ -48,7 +50,6 @@ module row_residual_decoder
   logic        handoff_hidden;
   logic [4:0]  handoff_rem_count;
   logic [3:0]  handoff_base2_count;
-  logic [6:0]  handoff_pending;
   logic [2:0]  handoff_sub_block_x;
   logic [2:0]  handoff_sub_block_y;
   logic        handoff_final;
@@ -100,10 +101,12 @@ module row_residual_decoder
     .level_room             (level_room),
     .level_safe             (safe),
     .level_idle             (level_idle),
-    .level_take             (level_take),
-    .level_take_select      (level_take_select),
-    .level_take_count0      (level_take_count0),
-    .level_take_count1      (level_take_count1),
+    .group_option           (group_option),
+    .group_count0           (group_count0),
+    .group_count1           (group_count1),
+    .handoff_option         (handoff_option),
+    .handoff_pending0       (handoff_pending0),
+    .handoff_pending1       (handoff_pending1),
     .handoff                (handoff),
     .handoff_sig_mask       (handoff_sig_mask),
     .handoff_greater1       (handoff_greater1),
@@ -114,7 +117,6 @@ module row_residual_decoder
     .handoff_hidden         (handoff_hidden),
     .handoff_rem_count      (handoff_rem_count),
     .handoff_base2_count    (handoff_base2_count),
-    .handoff_pending        (handoff_pending),
     .handoff_sub_block_x    (handoff_sub_block_x),
     .handoff_sub_block_y    (handoff_sub_block_y),
     .handoff_final          (handoff_final),
@@ -128,16 +130,18 @@ module row_residual_decoder
     .clk                 (clk),
     .rst_n               (rst_n),
     .clear               (1'b0),
+    .cand_take           (cand_take),
+    .handoff_option      (handoff_option),
+    .handoff_pending0    (handoff_pending0),
+    .handoff_pending1    (handoff_pending1),
     .handoff             (handoff),
     .handoff_sign_count  (handoff_sig_count - {4'd0, handoff_hidden}),
     .handoff_rem_count   (handoff_rem_count),
     .handoff_base2_count (handoff_base2_count),
     .handoff_base3       (handoff_greater2),
-    .handoff_pending     (handoff_pending),
-    .take                (level_take),
-    .take_select         (level_take_select),
-    .take_count0         (level_take_count0),
-    .take_count1         (level_take_count1),
+    .group_option        (group_option),
+    .group_count0        (group_count0),
+    .group_count1        (group_count1),
     .bin_valid           (bin_valid),
     .bin_value           (bin_value),
     .avail               (level_avail),
