@@ -526,7 +526,7 @@ Syntax writer
 ~~~~~~~~~~~~~
 
 The writer drains the four ``syntax_`` streams round robin into 128-bit beats.
-Row ``r``'s records go to ``OUT_BASE + r * OUT_STRIDE`` upward, the first record
+Row ``k`` of a slice (counted from the slice's first row) writes its records from ``OUT_BASE + k * OUT_STRIDE`` upward, the first record
 of a beat in bits 63 to 0. ``OUT_BASE`` and ``OUT_STRIDE`` are multiples of 16.
 A burst has 1 to 16 beats and ends at or before a 256-byte boundary. The
 writer issues AW only for records that the engine has already queued, so a

@@ -157,7 +157,7 @@ module top_scoreboard
 
   // CURRENT SLICE
   logic          slice_active;     // rows left to issue
-  logic          setup_busy;       // first row's output address being formed
+  logic          setup_busy;       // slice registers loading
   logic          first_pending;    // head not yet popped
   logic [2:0]    slice_tag;
   slice_params_t slice_params;
@@ -168,8 +168,6 @@ module top_scoreboard
   logic [39:3]   entry_address;
   logic [39:4]   out_address;
   logic [23:4]   slice_stride;
-  logic [28:0]   multiplicand;
-  logic [8:0]    multiplier;
   logic [7:0]    errored;          // by slice tag
 
   // ENGINE STATE
@@ -246,8 +244,8 @@ module top_scoreboard
   end
 
   // SLICE SETUP AND ROW ISSUE
-  // The first row's output address is OUT_BASE + row * OUT_STRIDE, formed by
-  // shift and add over at most nine cycles. Later rows add the stride.
+  // Row k of a slice writes from OUT_BASE + k * OUT_STRIDE, so each row adds
+  // the stride to the one before.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       slice_active <= 1'b0;
@@ -265,7 +263,7 @@ module top_scoreboard
         setup_busy <= 1'b1;
         slice_tag <= slice_tag + 3'd1;
         errored[slice_tag + 3'd1] <= 1'b0;
-      end else if (setup_busy && (stop || (multiplier == 9'd0))) begin
+      end else if (setup_busy) begin
         setup_busy <= 1'b0;
         slice_active <= !stop;
         first_pending <= !stop;
@@ -303,14 +301,6 @@ module top_scoreboard
       entry_address <= queue[0].entry_base;
       out_address <= queue[0].out_base;
       slice_stride <= queue[0].out_stride;
-      multiplicand <= {9'd0, queue[0].out_stride};
-      multiplier <= queue[0].first_row;
-    end else if (setup_busy) begin
-      if (multiplier[0]) begin
-        out_address <= out_address + {7'd0, multiplicand};
-      end
-      multiplicand <= {multiplicand[27:0], 1'b0};
-      multiplier <= {1'b0, multiplier[8:1]};
     end else if (issue) begin
       next_row <= next_row + 9'd1;
       rows_left <= rows_left - 9'd1;
