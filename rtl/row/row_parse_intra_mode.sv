@@ -98,8 +98,9 @@ module row_parse_intra_mode (
   end
 
   // LIST STAGE
-  // The thresholds are the sorted candidates less their rank, so the three
-  // increments of rem_intra_luma_pred_mode become parallel compares.
+  // The sorted candidates are kept as thresholds, and the code is raised by
+  // the rank instead, so the three increments of rem_intra_luma_pred_mode
+  // become parallel compares.
   logic [5:0] chosen [3];
   logic [5:0] threshold [3];
 
@@ -115,8 +116,8 @@ module row_parse_intra_mode (
         prepared <= 1'b1;
         chosen <= list;
         threshold[0] <= low;
-        threshold[1] <= middle - 6'd1;
-        threshold[2] <= high - 6'd2;
+        threshold[1] <= middle;
+        threshold[2] <= high;
       end
     end
   end
@@ -126,8 +127,8 @@ module row_parse_intra_mode (
   logic [1:0] raised;
 
   assign remainder = {1'b0, code};
-  assign raised = {1'b0, remainder >= threshold[0]} + {1'b0, remainder >= threshold[1]}
-                + {1'b0, remainder >= threshold[2]};
+  assign raised = {1'b0, remainder >= threshold[0]} + {1'b0, remainder + 6'd1 >= threshold[1]}
+                + {1'b0, remainder + 6'd2 >= threshold[2]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

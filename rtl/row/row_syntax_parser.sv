@@ -120,6 +120,7 @@ module row_syntax_parser
   typedef struct packed {
     state_t         state;
     bin_request_t   request;
+    logic [5:0]     run_rest;       // bypass bins of the run left after the request
     logic           store;          // the target writes the PU or MVD store
     logic           node_found;     // take the node of the quadtree walker
     logic           node_descend;
@@ -147,7 +148,6 @@ module row_syntax_parser
   typedef struct packed {
     step_t one;
     step_t zero;
-    logic  same;                    // equal requests, so a bypass group can be followed at once
   } choice_t;
 
   typedef struct packed {
@@ -196,7 +196,7 @@ module row_syntax_parser
     logic           greater1_x;
     logic           greater1_y;
     // bypass runs
-    logic [5:0]     run_left;
+    logic [5:0]     run_rest;
     logic [5:0]     golomb_k;
     logic [4:0]     golomb_ones;
     golomb_target_t golomb_target;
@@ -206,6 +206,9 @@ module row_syntax_parser
     logic [5:0]     tree_y;
     logic [2:0]     tree_log2;
     logic [2:0]     tree_depth;
+    logic [4:0]     tree_level;     // tree_depth, one-hot
+    logic [1:0]     tree_block;     // position in the parent node
+    logic [1:0]     parent_block;
     logic           tree_split_flag;
     logic [4:0]     cb_stack;
     logic [4:0]     cr_stack;
@@ -244,11 +247,13 @@ module row_syntax_parser
   localparam logic [2:0] PART_NXN = 3'd3;
 
   // SLICE SETTINGS
+  // The parameters are copied at ctu_start, so that the parser's logic starts
+  // from flops and not from the row command ports.
+  // verilator lint_off UNUSEDSIGNAL
+  slice_params_t setting;
+  // verilator lint_on UNUSEDSIGNAL
   logic [1:0] ctb_level;
   logic [1:0] min_level;
-  logic [2:0] ctb_log2;
-  logic [2:0] min_tb_log2;
-  logic [2:0] max_tb_log2;
   logic [2:0] qg_log2;
   logic       slice_intra;
   logic       slice_bi;
@@ -256,19 +261,62 @@ module row_syntax_parser
   logic       sao_enabled;
   logic [4:0] sao_largest_luma;
   logic [4:0] sao_largest_chroma;
+  logic [1:0] start_level;
+  logic [4:0] size_ok [4];           // by CU level and depth: the TU size allows split_transform_flag
+  logic [4:0] size_over [4];         // by CU level and depth: the TU is above the largest size
+  logic [4:0] intra_depth_ok;        // by depth: below max_transform_hierarchy_depth_intra
+  logic [4:0] split_depth_ok;        // the same, one deeper for NxN
+  logic [4:0] inter_depth_ok;
+  logic       inter_flat;            // max_transform_hierarchy_depth_inter is 0
 
-  assign ctb_level = params.ctb_log2_minus4 + 2'd1;
-  assign min_level = params.min_cb_log2_minus3;
-  assign ctb_log2 = {1'b0, params.ctb_log2_minus4} + 3'd4;
-  assign min_tb_log2 = {1'b0, params.min_tb_log2_minus2} + 3'd2;
-  assign max_tb_log2 = {1'b0, params.max_tb_log2_minus2} + 3'd2;
-  assign qg_log2 = ctb_log2 - {1'b0, params.diff_cu_qp_delta_depth};
-  assign slice_intra = params.slice_type == 2'd2;
-  assign slice_bi = params.slice_type == 2'd0;
-  assign merge_largest = params.max_merge_cand_minus1;
-  assign sao_enabled = params.sao_luma || params.sao_chroma;
-  assign sao_largest_luma = params.luma_10bit ? 5'd31 : 5'd7;
-  assign sao_largest_chroma = params.chroma_10bit ? 5'd31 : 5'd7;
+  assign start_level = params.ctb_log2_minus4 + 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      setting <= '0;
+      ctb_level <= '0;
+      min_level <= '0;
+      qg_log2 <= '0;
+      slice_intra <= 1'b0;
+      slice_bi <= 1'b0;
+      merge_largest <= '0;
+      sao_enabled <= 1'b0;
+      sao_largest_luma <= '0;
+      sao_largest_chroma <= '0;
+      size_ok <= '{default: '0};
+      size_over <= '{default: '0};
+      intra_depth_ok <= '0;
+      split_depth_ok <= '0;
+      inter_depth_ok <= '0;
+      inter_flat <= 1'b0;
+    end else if (ctu_start) begin
+      for (int level = 0; level < 4; level++) begin
+        for (int d = 0; d < 5; d++) begin
+          logic [3:0] log2;
+          log2 = 4'(level) + 4'd3 - 4'(d);
+          size_ok[level][d] <= log2 <= {2'd0, params.max_tb_log2_minus2} + 4'd2
+                            && log2 > {2'd0, params.min_tb_log2_minus2} + 4'd2;
+          size_over[level][d] <= log2 > {2'd0, params.max_tb_log2_minus2} + 4'd2;
+        end
+      end
+      for (int d = 0; d < 5; d++) begin
+        intra_depth_ok[d] <= 3'(d) < params.max_depth_intra;
+        split_depth_ok[d] <= 4'(d) < {1'b0, params.max_depth_intra} + 4'd1;
+        inter_depth_ok[d] <= 3'(d) < params.max_depth_inter;
+      end
+      inter_flat <= params.max_depth_inter == 3'd0;
+      setting <= params;
+      ctb_level <= start_level;
+      min_level <= params.min_cb_log2_minus3;
+      qg_log2 <= {1'b0, params.ctb_log2_minus4} + 3'd4 - {1'b0, params.diff_cu_qp_delta_depth};
+      slice_intra <= params.slice_type == 2'd2;
+      slice_bi <= params.slice_type == 2'd0;
+      merge_largest <= params.max_merge_cand_minus1;
+      sao_enabled <= params.sao_luma || params.sao_chroma;
+      sao_largest_luma <= params.luma_10bit ? 5'd31 : 5'd7;
+      sao_largest_chroma <= params.chroma_10bit ? 5'd31 : 5'd7;
+    end
+  end
 
   // CONTROL STATE
   view_t        view;
@@ -284,6 +332,8 @@ module row_syntax_parser
   logic         ctu_last_row;
   logic [3:0]   edge_width;
   logic [3:0]   edge_height;
+  logic [10:0]  left_width;          // 8-sample columns from the CTU to the picture edge
+  logic [10:0]  left_height;
   logic         end_flag;
 
   // NEIGHBOURS
@@ -293,6 +343,9 @@ module row_syntax_parser
   logic [7:0]   above_skip;
   logic [5:0]   left_mode [16];
   logic [5:0]   above_mode [16];
+  logic [7:0]   depth_write_x;       // CU depth written a cycle late
+  logic [7:0]   depth_write_y;
+  logic [1:0]   depth_write;
 
   // CODING UNIT
   logic [4:0]   part_code [4];
@@ -449,51 +502,96 @@ module row_syntax_parser
   endfunction
 
   function automatic logic [5:0] run_after_of(input view_t v);
-    return v.run_left - {3'd0, v.request.count};
+    return v.run_rest;
   endfunction
 
-  function automatic logic cb_and_of(input logic [4:0] stack, input logic [2:0] depth);
-    return &(stack | ~((5'd2 << depth) - 5'd1));
+  // The transform tree is decided on one-hot depths and on per-depth flags of
+  // the coding unit, so that no depth or size arithmetic sits ahead of them.
+  function automatic logic [2:0] depth_of(input logic [4:0] level);
+    return {level[4], level[3] | level[2], level[3] | level[1]};
   endfunction
 
-  function automatic logic cb_parent_of(input logic [4:0] stack, input logic [2:0] depth);
-    return (depth == 3'd0) ? 1'b1 : cb_and_of(stack, depth - 3'd1);
+  function automatic logic [4:0] stack_and_of(input logic [4:0] stack);
+    logic [4:0] all;
+    all[0] = stack[0];
+    for (int d = 1; d < 5; d++)
+      all[d] = all[d - 1] && stack[d];
+    return all;
   endfunction
 
-  function automatic logic cb_grandparent_of(input logic [4:0] stack, input logic [2:0] depth);
-    return (depth <= 3'd1) ? 1'b1 : cb_and_of(stack, depth - 3'd2);
+  function automatic logic cb_and_of(input logic [4:0] stack, input logic [4:0] level);
+    return |(stack_and_of(stack) & level);
+  endfunction
+
+  function automatic logic cb_parent_of(input logic [4:0] stack, input logic [4:0] level);
+    return level[0] || |(stack_and_of(stack)[3:0] & level[4:1]);
+  endfunction
+
+  function automatic logic cb_grandparent_of(input logic [4:0] stack, input logic [4:0] level);
+    return level[0] || level[1] || |(stack_and_of(stack)[2:0] & level[4:2]);
+  endfunction
+
+  // bit d: the node at depth d is larger than 4x4
+  function automatic logic [4:0] large_of(input view_t v);
+    logic [4:0] over_four;
+    for (int d = 0; d < 5; d++)
+      over_four[d] = 3'(d) <= {1'b0, v.node_level};
+    return over_four;
+  endfunction
+
+  // Above the coding unit's root the value is not used, so the top bits read zero.
+  function automatic logic [1:0] grandparent_block_of(input view_t v);
+    logic [15:0] x;
+    logic [15:0] y;
+    logic [3:0]  index;
+    x = {10'd0, v.tree_x};
+    y = {10'd0, v.tree_y};
+    index = {1'b0, v.tree_log2} + 4'd2;
+    return {y[index], x[index]};
+  endfunction
+
+  // bit d: split_transform_flag is coded at depth d
+  function automatic logic [4:0] split_allowed_of(input view_t v);
+    logic [4:0] depth_ok;
+    if (!v.cu_intra)
+      depth_ok = inter_depth_ok;
+    else if (v.intra_split)
+      depth_ok = split_depth_ok & 5'b11110;
+    else
+      depth_ok = intra_depth_ok;
+    return size_ok[v.node_level] & depth_ok;
+  endfunction
+
+  // bit d: split_transform_flag is inferred as 1 at depth d
+  function automatic logic [4:0] split_forced_of(input view_t v);
+    logic inter_split;
+    inter_split = inter_flat && !v.cu_intra && v.cu_part != PART_2NX2N;
+    return size_over[v.node_level] | {4'd0, v.intra_split || inter_split};
+  endfunction
+
+  function automatic logic large_at(input view_t v, input logic [4:0] level);
+    return |(large_of(v) & level);
+  endfunction
+
+  function automatic logic split_present(input view_t v, input logic [4:0] level);
+    return |(split_allowed_of(v) & level);
+  endfunction
+
+  function automatic logic split_inferred(input view_t v, input logic [4:0] level);
+    return |(split_forced_of(v) & level);
+  endfunction
+
+  // ctxInc of split_transform_flag, 5 - log2TrafoSize
+  function automatic logic [7:0] split_context_of(input view_t v, input logic [4:0] level);
+    return 8'(CTX_SPLIT_TRANSFORM) + 8'd2 + {5'd0, depth_of(level)} - {6'd0, v.node_level};
   endfunction
 
   function automatic logic cb_leaf_of(input view_t v, input logic [4:0] stack);
-    return (v.tree_log2 > 3'd2) ? cb_and_of(stack, v.tree_depth) : cb_parent_of(stack, v.tree_depth);
-  endfunction
-
-  function automatic logic [1:0] tree_block_of(input view_t v);
-    return {v.tree_y[v.tree_log2], v.tree_x[v.tree_log2]};
-  endfunction
-
-  function automatic logic [1:0] parent_block_of(input view_t v);
-    return {v.tree_y[v.tree_log2 + 3'd1], v.tree_x[v.tree_log2 + 3'd1]};
-  endfunction
-
-  function automatic logic [3:0] max_trafo_depth_of(input view_t v);
-    return v.cu_intra ? {1'b0, params.max_depth_intra} + {3'd0, v.intra_split} : {1'b0, params.max_depth_inter};
-  endfunction
-
-  function automatic logic split_present(input view_t v, input logic [2:0] log2, input logic [2:0] depth);
-    return log2 <= max_tb_log2 && log2 > min_tb_log2 && {1'b0, depth} < max_trafo_depth_of(v)
-        && !(v.intra_split && depth == 3'd0);
-  endfunction
-
-  function automatic logic split_inferred(input view_t v, input logic [2:0] log2, input logic [2:0] depth);
-    logic inter_split;
-    inter_split = params.max_depth_inter == 3'd0 && !v.cu_intra && v.cu_part != PART_2NX2N;
-    return log2 > max_tb_log2 || ((v.intra_split || inter_split) && depth == 3'd0);
+    return large_at(v, v.tree_level) ? cb_and_of(stack, v.tree_level) : cb_parent_of(stack, v.tree_level);
   endfunction
 
   function automatic logic split_now_of(input view_t v);
-    return split_present(v, v.tree_log2, v.tree_depth) ? v.tree_split_flag
-                                                       : split_inferred(v, v.tree_log2, v.tree_depth);
+    return split_present(v, v.tree_level) ? v.tree_split_flag : split_inferred(v, v.tree_level);
   endfunction
 
   function automatic logic unit_ready_of(input view_t v, input hint_t h);
@@ -533,6 +631,16 @@ module row_syntax_parser
     step = '0;
     step.state = target;
     step.request = request;
+    step.store = store_state(target, 1'b1);
+    return step;
+  endfunction
+
+  // A run of bypass bins keeps the bins left after each request, worked out
+  // when the request is prepared.
+  function automatic step_t run_step(input state_t target, input logic [5:0] amount);
+    step_t step;
+    step = step_to(target, bypass_request(amount));
+    step.run_rest = (amount > 6'(BYPASS_BINS)) ? amount - 6'(BYPASS_BINS) : 6'd0;
     return step;
   endfunction
 
@@ -553,7 +661,7 @@ module row_syntax_parser
 
   function automatic step_t cu_step(input logic [1:0] level, input logic [1:0] skip_increment);
     step_t step;
-    if (params.transquant_bypass_enabled)
+    if (setting.transquant_bypass_enabled)
       step = step_to(S_TRANSQUANT, context_request(8'(CTX_TRANSQUANT)));
     else
       step = cu_mode_step(level, skip_increment);
@@ -587,7 +695,7 @@ module row_syntax_parser
 
   function automatic step_t mvd_step(input logic list, input logic bi);
     step_t step;
-    if (list && params.mvd_l1_zero && bi)
+    if (list && setting.mvd_l1_zero && bi)
       step = step_to(S_MVP, context_request(8'(CTX_MVP_FLAG)));
     else
       step = step_to(S_MVD_G0X, context_request(8'(CTX_MVD_GREATER0)));
@@ -599,7 +707,7 @@ module row_syntax_parser
   function automatic step_t list_step(input logic list, input logic bi);
     step_t step;
     logic [3:0] largest;
-    largest = list ? params.num_ref_idx_l1_minus1 : params.num_ref_idx_l0_minus1;
+    largest = list ? setting.num_ref_idx_l1_minus1 : setting.num_ref_idx_l0_minus1;
     if (largest != 4'd0) begin
       step = step_to(S_REF_IDX0, context_request(8'(CTX_REF_IDX)));
       step.list_set = 1'b1;
@@ -623,7 +731,7 @@ module row_syntax_parser
 
   function automatic step_t component_step(input golomb_target_t target, input logic greater1);
     step_t step;
-    step = step_to(greater1 ? S_EG_PREFIX : S_EG_TAIL, bypass_request(6'd1));
+    step = run_step(greater1 ? S_EG_PREFIX : S_EG_TAIL, 6'd1);
     step.golomb_start = greater1 ? GOLOMB_PREFIX : GOLOMB_SIGN;
     step.golomb_target = target;
     return step;
@@ -632,25 +740,24 @@ module row_syntax_parser
   // STEPS OF THE TRANSFORM TREE
   function automatic step_t tree_root_step(input view_t v);
     step_t step;
-    logic [2:0] log2;
-    log2 = cu_log2_of(v);
-    if (split_present(v, log2, 3'd0))
-      step = step_to(S_SPLIT_TU, context_request(8'(CTX_SPLIT_TRANSFORM + 5 - int'(log2))));
+    if (split_present(v, 5'b00001))
+      step = step_to(S_SPLIT_TU, context_request(split_context_of(v, 5'b00001)));
     else
       step = step_to(S_CBF_CB, context_request(8'(CTX_CBF_CHROMA)));
     step.tree_root = 1'b1;
     return step;
   endfunction
 
-  function automatic step_t tree_node_step(input view_t v, input logic [2:0] log2, input logic [2:0] depth,
-                                           input logic cb, input logic cr);
-    if (split_present(v, log2, depth))
-      return step_to(S_SPLIT_TU, context_request(8'(CTX_SPLIT_TRANSFORM + 5 - int'(log2))));
-    else if (log2 > 3'd2 && cb)
-      return step_to(S_CBF_CB, context_request(8'(CTX_CBF_CHROMA + int'(depth))));
-    else if (log2 > 3'd2 && cr)
-      return step_to(S_CBF_CR, context_request(8'(CTX_CBF_CHROMA + int'(depth))));
-    else if (log2 > 3'd2 && split_inferred(v, log2, depth))
+  function automatic step_t tree_node_step(input view_t v, input logic [4:0] level, input logic cb, input logic cr);
+    logic over_four;
+    over_four = large_at(v, level);
+    if (split_present(v, level))
+      return step_to(S_SPLIT_TU, context_request(split_context_of(v, level)));
+    else if (over_four && cb)
+      return step_to(S_CBF_CB, context_request(8'(CTX_CBF_CHROMA) + {5'd0, depth_of(level)}));
+    else if (over_four && cr)
+      return step_to(S_CBF_CR, context_request(8'(CTX_CBF_CHROMA) + {5'd0, depth_of(level)}));
+    else if (over_four && split_inferred(v, level))
       return step_to(S_TT_NODE, REQUEST_NONE);
     else
       return step_to(S_CBF_LUMA, context_request(8'(CTX_CBF_LUMA)));
@@ -658,17 +765,17 @@ module row_syntax_parser
 
   function automatic step_t tree_next_step(input view_t v, input hint_t h);
     step_t step;
-    if (v.tree_depth == 3'd0) begin
+    if (v.tree_level[0]) begin
       step = cu_end_step(h);
-    end else if (tree_block_of(v) != 2'd3) begin
-      step = tree_node_step(v, v.tree_log2, v.tree_depth, cb_parent_of(v.cb_stack, v.tree_depth),
-                            cb_parent_of(v.cr_stack, v.tree_depth));
+    end else if (v.tree_block != 2'd3) begin
+      step = tree_node_step(v, v.tree_level, cb_parent_of(v.cb_stack, v.tree_level),
+                            cb_parent_of(v.cr_stack, v.tree_level));
       step.tree_sibling = 1'b1;
-    end else if (v.tree_depth == 3'd1) begin
+    end else if (v.tree_level[1]) begin
       step = cu_end_step(h);
-    end else if (parent_block_of(v) != 2'd3) begin
-      step = tree_node_step(v, v.tree_log2 + 3'd1, v.tree_depth - 3'd1, cb_grandparent_of(v.cb_stack, v.tree_depth),
-                            cb_grandparent_of(v.cr_stack, v.tree_depth));
+    end else if (v.parent_block != 2'd3) begin
+      step = tree_node_step(v, v.tree_level >> 1, cb_grandparent_of(v.cb_stack, v.tree_level),
+                            cb_grandparent_of(v.cr_stack, v.tree_level));
       step.tree_uncle = 1'b1;
     end else begin
       step = step_to(S_TT_NEXT, REQUEST_NONE);
@@ -678,7 +785,7 @@ module row_syntax_parser
   endfunction
 
   function automatic logic chroma_coded(input view_t v, input logic cb, input logic cr);
-    return (v.tree_log2 > 3'd2 || tree_block_of(v) == 2'd3) && (cb || cr);
+    return (large_at(v, v.tree_level) || v.tree_block == 2'd3) && (cb || cr);
   endfunction
 
   // Without cu_qp_delta_abs the TU record goes out with the leaf's last bin,
@@ -686,7 +793,7 @@ module row_syntax_parser
   function automatic step_t tree_unit_step(input view_t v, input hint_t h, input logic luma, input logic cb,
                                            input logic cr);
     step_t step;
-    if ((luma || cb || cr) && params.cu_qp_delta_enabled && !v.qp_coded) begin
+    if ((luma || cb || cr) && setting.cu_qp_delta_enabled && !v.qp_coded) begin
       step = step_to(S_QP_PREFIX, context_request(8'(CTX_CU_QP_DELTA)));
     end else if (unit_ready_of(v, h)) begin
       if (luma || chroma_coded(v, cb, cr))
@@ -720,10 +827,10 @@ module row_syntax_parser
                                                   input logic cr);
     step_t step;
     if (split) begin
-      step = tree_node_step(v, v.tree_log2 - 3'd1, v.tree_depth + 3'd1, cb, cr);
+      step = tree_node_step(v, v.tree_level << 1, cb, cr);
       step.tree_descend = 1'b1;
-    end else if (v.cu_intra || v.tree_depth != 3'd0 || cb || cr) begin
-      step = step_to(S_CBF_LUMA, context_request(8'(CTX_CBF_LUMA + ((v.tree_depth == 3'd0) ? 1 : 0))));
+    end else if (v.cu_intra || !v.tree_level[0] || cb || cr) begin
+      step = step_to(S_CBF_LUMA, context_request(8'(CTX_CBF_LUMA) + {7'd0, v.tree_level[0]}));
     end else begin
       step = tree_unit_step(v, h, 1'b1, cb, cr);
       step.luma_inferred = 1'b1;
@@ -758,7 +865,7 @@ module row_syntax_parser
     if (most_probable)
       return step_to(S_MPM_IDX, bypass_request(6'd1));
     else
-      return step_to(S_REM_MODE, bypass_request(6'd5));
+      return run_step(S_REM_MODE, 6'd5);
   endfunction
 
   function automatic step_t intra_next_step(input view_t v);
@@ -774,13 +881,13 @@ module row_syntax_parser
     step = step_to(S_QT_WAIT, REQUEST_NONE);
     if (v.sao_merge_left || v.sao_merge_up)
       step = step_to(S_QT_WAIT, REQUEST_NONE);
-    else if (v.sao_next == 2'd0 && params.sao_luma)
+    else if (v.sao_next == 2'd0 && setting.sao_luma)
       step = step_to(S_SAO_TYPE, context_request(8'(CTX_SAO_TYPE)));
-    else if (v.sao_next <= 2'd1 && params.sao_chroma)
+    else if (v.sao_next <= 2'd1 && setting.sao_chroma)
       step = step_to(S_SAO_TYPE, context_request(8'(CTX_SAO_TYPE)));
-    else if (v.sao_next == 2'd2 && params.sao_chroma && v.sao_type_chroma != 2'd0)
+    else if (v.sao_next == 2'd2 && setting.sao_chroma && v.sao_type_chroma != 2'd0)
       step = step_to(S_SAO_OFFSET, bypass_request(6'd1));
-    else if (v.sao_next == 2'd2 && params.sao_chroma)
+    else if (v.sao_next == 2'd2 && setting.sao_chroma)
       step = step_to(S_SAO_COMPONENT, REQUEST_NONE);
     if (v.sao_pending)
       step.post = POST_SAO;
@@ -797,19 +904,22 @@ module row_syntax_parser
     if (!complete || v.sao_offset_index != 2'd3)
       return step_to(S_SAO_OFFSET, bypass_request(6'd1));
     else if (sao_type_of(v) == 2'd1)
-      return step_to(S_SAO_TAIL, bypass_request({3'd0, sao_nonzero_of(v)} + {5'd0, magnitude != 5'd0} + 6'd5));
+      return run_step(S_SAO_TAIL, {3'd0, sao_nonzero_of(v)} + {5'd0, magnitude != 5'd0} + 6'd5);
     else if (v.sao_cidx != 2'd2)
-      return step_to(S_SAO_TAIL, bypass_request(6'd2));
+      return run_step(S_SAO_TAIL, 6'd2);
     else
       return step_to(S_SAO_COMPONENT, REQUEST_NONE);
   endfunction
 
   // Faults and the end of the CTU wait until the CU records are out, so that
-  // they come ahead of the row's last record.
+  // they come ahead of the row's last record. A fault on an end bin leaves
+  // the CTU's syntax complete, so it also finishes the CTU and the row below
+  // gets its neighbour word.
   function automatic step_t fault_step(input hint_t h, input logic [3:0] code);
     step_t step;
     step = step_to(h.prologue_busy ? S_CTU_FINISH : S_IDLE, REQUEST_NONE);
     step.fault_code = code;
+    step.finish = !h.prologue_busy && code != ERROR_PREFIX;
     return step;
   endfunction
 
@@ -847,11 +957,11 @@ module row_syntax_parser
     logic cr_here;
     logic [3:0] ref_largest;
     run_after = run_after_of(v);
-    cb_parent = cb_parent_of(v.cb_stack, v.tree_depth);
-    cr_parent = cb_parent_of(v.cr_stack, v.tree_depth);
-    cb_here = cb_and_of(v.cb_stack, v.tree_depth);
-    cr_here = cb_and_of(v.cr_stack, v.tree_depth);
-    ref_largest = v.pred_list ? params.num_ref_idx_l1_minus1 : params.num_ref_idx_l0_minus1;
+    cb_parent = cb_parent_of(v.cb_stack, v.tree_level);
+    cr_parent = cb_parent_of(v.cr_stack, v.tree_level);
+    cb_here = cb_and_of(v.cb_stack, v.tree_level);
+    cr_here = cb_and_of(v.cr_stack, v.tree_level);
+    ref_largest = v.pred_list ? setting.num_ref_idx_l1_minus1 : setting.num_ref_idx_l0_minus1;
     c.zero = step_to(v.state, REQUEST_NONE);
     c.one = step_to(v.state, REQUEST_NONE);
 
@@ -899,7 +1009,7 @@ module row_syntax_parser
       end
       S_SAO_TAIL: begin
         if (run_after != 6'd0)
-          c.zero = step_to(S_SAO_TAIL, bypass_request(run_after));
+          c.zero = run_step(S_SAO_TAIL, run_after);
         else
           c.zero = step_to(S_SAO_COMPONENT, REQUEST_NONE);
         c.one = c.zero;
@@ -953,7 +1063,7 @@ module row_syntax_parser
       end
       S_PART1: begin
         if (v.node_level > min_level) begin
-          if (params.amp_enabled)
+          if (setting.amp_enabled)
             c.zero = step_to(S_PART2, context_request(8'(CTX_PART_MODE + 3)));
           else
             c.zero = pu_step();
@@ -982,6 +1092,7 @@ module row_syntax_parser
       S_PREV_INTRA: begin
         if (v.prev_count != (v.intra_split ? 2'd3 : 2'd0)) begin
           c.zero = step_to(S_PREV_INTRA, context_request(8'(CTX_PREV_INTRA)));
+          c.zero.store = 1'b0;
           c.one = c.zero;
         end else if (v.intra_split) begin
           c.zero = partition_step(v.part_prev[0]);
@@ -1003,7 +1114,7 @@ module row_syntax_parser
       end
       S_REM_MODE: begin
         if (run_after != 6'd0)
-          c.zero = step_to(S_REM_MODE, bypass_request(run_after));
+          c.zero = run_step(S_REM_MODE, run_after);
         else
           c.zero = intra_next_step(v);
         c.one = c.zero;
@@ -1103,6 +1214,7 @@ module row_syntax_parser
       end
       S_EG_PREFIX: begin
         c.zero = step_to(S_EG_TAIL, bypass_request(6'd1));
+        c.zero.run_rest = v.golomb_k;
         if (v.golomb_ones == 5'd31)
           c.one = fault_step(h, ERROR_PREFIX);
         else
@@ -1110,7 +1222,7 @@ module row_syntax_parser
       end
       S_EG_TAIL: begin
         if (run_after != 6'd0) begin
-          c.zero = step_to(S_EG_TAIL, bypass_request(run_after));
+          c.zero = run_step(S_EG_TAIL, run_after);
         end else begin
           case (v.golomb_target)
             TARGET_MVD_X: begin
@@ -1143,11 +1255,11 @@ module row_syntax_parser
 
       // TRANSFORM TREE
       S_SPLIT_TU: begin
-        if (v.tree_log2 > 3'd2 && cb_parent) begin
-          c.zero = step_to(S_CBF_CB, context_request(8'(CTX_CBF_CHROMA + int'(v.tree_depth))));
+        if (large_at(v, v.tree_level) && cb_parent) begin
+          c.zero = step_to(S_CBF_CB, context_request(8'(CTX_CBF_CHROMA) + {5'd0, depth_of(v.tree_level)}));
           c.one = c.zero;
-        end else if (v.tree_log2 > 3'd2 && cr_parent) begin
-          c.zero = step_to(S_CBF_CR, context_request(8'(CTX_CBF_CHROMA + int'(v.tree_depth))));
+        end else if (large_at(v, v.tree_level) && cr_parent) begin
+          c.zero = step_to(S_CBF_CR, context_request(8'(CTX_CBF_CHROMA) + {5'd0, depth_of(v.tree_level)}));
           c.one = c.zero;
         end else begin
           c.zero = tree_chroma_done_step(v, h, 1'b0, 1'b0, 1'b0);
@@ -1156,7 +1268,7 @@ module row_syntax_parser
       end
       S_CBF_CB: begin
         if (cr_parent) begin
-          c.zero = step_to(S_CBF_CR, context_request(8'(CTX_CBF_CHROMA + int'(v.tree_depth))));
+          c.zero = step_to(S_CBF_CR, context_request(8'(CTX_CBF_CHROMA) + {5'd0, depth_of(v.tree_level)}));
           c.one = c.zero;
         end else begin
           c.zero = tree_chroma_done_step(v, h, split_now_of(v), 1'b0, 1'b0);
@@ -1222,16 +1334,13 @@ module row_syntax_parser
         if (!h.prologue_busy) begin
           c.zero = step_to(S_IDLE, REQUEST_NONE);
           c.zero.fault_code = v.pending_fault;
-          c.zero.finish = v.pending_fault == 4'd0;
+          c.zero.finish = v.pending_fault != ERROR_PREFIX;
         end
       end
 
       default: ;
     endcase
 
-    c.zero.store = store_state(c.zero.state, v.state != S_PREV_INTRA);
-    c.one.store = store_state(c.one.state, v.state != S_PREV_INTRA);
-    c.same = c.zero.request == c.one.request;
     return c;
   endfunction
 
@@ -1285,7 +1394,7 @@ module row_syntax_parser
       n.pu_index = '0;
       n.prev_count = '0;
       n.part_index = '0;
-      if (params.cu_qp_delta_enabled && ({x8_of(new_node), 3'd0} & qg_mask) == 6'd0
+      if (setting.cu_qp_delta_enabled && ({x8_of(new_node), 3'd0} & qg_mask) == 6'd0
           && ({y8_of(new_node), 3'd0} & qg_mask) == 6'd0)
         n.qp_coded = 1'b0;
     end
@@ -1385,9 +1494,9 @@ module row_syntax_parser
       n.pred_list = s.list_value;
 
     // bypass runs and unary counts
+    if (s.state == S_SAO_TAIL || s.state == S_REM_MODE || s.state == S_EG_TAIL)
+      n.run_rest = s.run_rest;
     if (resolving) begin
-      if (v.state == S_SAO_TAIL || v.state == S_REM_MODE || v.state == S_EG_TAIL)
-        n.run_left = run_after;
       case (v.state)
         S_MPM_IDX: begin
           if (!bin || v.unary_count != 5'd0)
@@ -1403,8 +1512,6 @@ module row_syntax_parser
           if (bin) begin
             n.golomb_k = v.golomb_k + 6'd1;
             n.golomb_ones = v.golomb_ones + 5'd1;
-          end else begin
-            n.run_left = v.golomb_k + 6'd1;
           end
         end
         default: ;
@@ -1412,11 +1519,6 @@ module row_syntax_parser
     end
     if (s.state != v.state)
       n.unary_count = '0;
-    if (s.state == S_SAO_TAIL && v.state != S_SAO_TAIL)
-      n.run_left = (sao_type_of(v) == 2'd1)
-                   ? {3'd0, sao_nonzero_of(v)} + {5'd0, sao_abs_at(v, 2'd3) + {4'd0, bin} != 5'd0} + 6'd5 : 6'd2;
-    if (s.state == S_REM_MODE && (v.state != S_REM_MODE || run_after == 6'd0))
-      n.run_left = 6'd5;
     case (s.golomb_start)
       GOLOMB_PREFIX: begin
         n.golomb_k = (s.golomb_target == TARGET_QP) ? 6'd0 : 6'd1;
@@ -1425,7 +1527,6 @@ module row_syntax_parser
         n.qp_long = 1'b1;
       end
       GOLOMB_SIGN: begin
-        n.run_left = 6'd1;
         n.golomb_target = s.golomb_target;
         n.qp_long = 1'b0;
       end
@@ -1447,14 +1548,21 @@ module row_syntax_parser
       n.tree_y = {y8_of(v.node), 3'b000};
       n.tree_log2 = cu_log2_of(v);
       n.tree_depth = 3'd0;
+      n.tree_level = 5'b00001;
+      n.tree_block = 2'd0;
+      n.parent_block = 2'd0;
     end
     if (s.tree_descend) begin
       n.tree_log2 = v.tree_log2 - 3'd1;
       n.tree_depth = v.tree_depth + 3'd1;
+      n.tree_level = v.tree_level << 1;
+      n.tree_block = 2'd0;
+      n.parent_block = v.tree_block;
     end
     if (s.tree_sibling) begin
       size = 6'd1 << v.tree_log2;
-      case (tree_block_of(v))
+      n.tree_block = v.tree_block + 2'd1;
+      case (v.tree_block)
         2'd1: begin
           n.tree_x = v.tree_x - size;
           n.tree_y = v.tree_y + size;
@@ -1467,7 +1575,10 @@ module row_syntax_parser
       size = 6'd2 << v.tree_log2;
       n.tree_log2 = v.tree_log2 + 3'd1;
       n.tree_depth = v.tree_depth - 3'd1;
-      case (parent_block_of(v))
+      n.tree_level = v.tree_level >> 1;
+      n.tree_block = v.parent_block + 2'd1;
+      n.parent_block = grandparent_block_of(v);
+      case (v.parent_block)
         2'd1: begin
           n.tree_x = (v.tree_x & mask) - size;
           n.tree_y = (v.tree_y & mask) + size;
@@ -1482,6 +1593,9 @@ module row_syntax_parser
       mask = ~((6'd2 << v.tree_log2) - 6'd1);
       n.tree_log2 = v.tree_log2 + 3'd1;
       n.tree_depth = v.tree_depth - 3'd1;
+      n.tree_level = v.tree_level >> 1;
+      n.tree_block = v.parent_block;
+      n.parent_block = grandparent_block_of(v);
       n.tree_x = v.tree_x & mask;
       n.tree_y = v.tree_y & mask;
     end
@@ -1538,8 +1652,8 @@ module row_syntax_parser
       n.sao_offset_index = '0;
       n.sao_abs = '0;
       if (s.state == S_SAO_TYPE) begin
-        n.sao_cidx = (v.sao_next == 2'd0 && params.sao_luma) ? 2'd0 : 2'd1;
-        n.sao_next = (v.sao_next == 2'd0 && params.sao_luma) ? 2'd1 : 2'd2;
+        n.sao_cidx = (v.sao_next == 2'd0 && setting.sao_luma) ? 2'd0 : 2'd1;
+        n.sao_next = (v.sao_next == 2'd0 && setting.sao_luma) ? 2'd1 : 2'd2;
       end else if (v.sao_next == 2'd2) begin
         n.sao_cidx = 2'd2;
         n.sao_next = 2'd3;
@@ -1558,9 +1672,12 @@ module row_syntax_parser
   // The steps of the state are prepared a cycle ahead, for both values of
   // the bin in flight, so the bin only picks one of two prepared views.
   view_t        view_hold;           // the view when nothing moves
-  view_t        after [2];
+  // Both outcomes are kept as wires, so that synthesis leaves the late bin as
+  // the last select ahead of the registers instead of folding it into the
+  // next-step logic.
+  (* keep *) view_t   after [2];
   hint_t        hint [2];
-  choice_t      ahead [2];
+  (* keep *) choice_t ahead [2];
   // verilator lint_off UNUSEDSIGNAL
   step_t        chosen;
   // verilator lint_on UNUSEDSIGNAL
@@ -1577,11 +1694,12 @@ module row_syntax_parser
   assign bin = bin_value[0];
   assign refresh = !in_flight;
   assign flight_bypass = view.request.kind == KIND_BYPASS;
-  // ctu_start comes in S_IDLE, or restarts a row that another unit stopped.
-  assign resolve = in_flight && bin_valid && !ctu_start;
+  // ctu_start comes only in S_IDLE, because the row control clears the
+  // parser between rows, so it takes no part in the moves.
+  assign resolve = in_flight && bin_valid;
   assign waiting = !in_flight && !view.request.valid && !view.idle;
   assign leave = !view.at_resid || (resid_need == 3'd0 && !resid_busy);
-  assign zero_move = waiting && prepared && leave && !ctu_start;
+  assign zero_move = waiting && prepared && leave;
   assign advance = resolve || zero_move;
   assign pick = resolve && bin;
   assign chosen = pick ? choice.one : choice.zero;
@@ -1602,8 +1720,10 @@ module row_syntax_parser
     hint[1].walker_ready = walker_ready && !(!refresh && (choice.one.cu_begin || view.state == S_SKIP));
   end
 
-  assign after[0] = apply(view, choice.zero, in_flight, 1'b0);
-  assign after[1] = refresh ? view_hold : apply(view, choice.one, in_flight, 1'b1);
+  // A move without a bin leaves a state that has no request, where the bin
+  // updates of apply() do nothing, so both outcomes take them as resolving.
+  assign after[0] = apply(view, choice.zero, 1'b1, 1'b0);
+  assign after[1] = refresh ? view_hold : apply(view, choice.one, 1'b1, 1'b1);
   assign ahead[0] = choice_of(after[0], hint[0]);
   assign ahead[1] = choice_of(after[1], hint[1]);
 
@@ -1611,18 +1731,17 @@ module row_syntax_parser
   // The prologue hold is taken from the cycle before, which can only hold a
   // request one cycle longer: a prologue never starts without a move, and
   // the candidates are dropped anyway while record_space is low.
-  logic offer_allowed;
   logic prologue_hold;
   logic prologue_held;
   logic hold0;
   logic hold1;
+  logic same;                        // equal requests, so a bypass group can be followed at once
 
-  assign offer_allowed = record_space && !resid_busy && !(view.at_resid && resid_need != 3'd0) && !view.idle
-                      && !ctu_start;
   assign prologue_hold = prologue_busy && !(record_space && !(prologue == PRO_INTRA && !modes_done)
                                             && prologue_after == PRO_IDLE);
   assign hold0 = choice.zero.store && (prologue_held || choice.zero.prologue);
   assign hold1 = choice.one.store && (prologue_held || choice.one.prologue);
+  assign same = choice.zero.request == choice.one.request;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -1631,29 +1750,28 @@ module row_syntax_parser
       prologue_held <= prologue_hold || (advance && chosen.prologue);
   end
 
+  // Every term but record_space and resid_busy comes from flops, and those
+  // two gate only the valid bits.
+  logic         offer_view;
+  logic         offer0;
+  logic         offer1;
+  logic         offer_space;
+  bin_request_t offer_request;
+
+  assign offer_view = !in_flight && view.request.valid;
+  assign offer_request = offer_view ? view.request : choice.zero.request;
+  assign offer0 = !view.idle && !(view.at_resid && resid_need != 3'd0)
+               && (offer_view ? !(view.request_store && prologue_held)
+                              : choice.zero.request.valid && !hold0 && (in_flight ? (!flight_bypass || same)
+                                                                                  : prepared));
+  assign offer1 = !view.idle && in_flight && !flight_bypass && choice.one.request.valid && !hold1;
+  assign offer_space = record_space && !resid_busy;
+
   always_comb begin
-    cand0 = REQUEST_NONE;
-    cand1 = REQUEST_NONE;
-    if (in_flight) begin
-      if (flight_bypass) begin
-        if (choice.same && !hold0)
-          cand0 = choice.zero.request;
-      end else begin
-        if (!hold0)
-          cand0 = choice.zero.request;
-        if (!hold1)
-          cand1 = choice.one.request;
-      end
-    end else if (view.request.valid) begin
-      if (!(view.request_store && prologue_held))
-        cand0 = view.request;
-    end else if (zero_move && !hold0) begin
-      cand0 = choice.zero.request;
-    end
-    if (!offer_allowed) begin
-      cand0.valid = 1'b0;
-      cand1.valid = 1'b0;
-    end
+    cand0 = offer_request;
+    cand1 = choice.one.request;
+    cand0.valid = offer0 && offer_space;
+    cand1.valid = offer1 && offer_space;
   end
 
   logic take;
@@ -1684,12 +1802,17 @@ module row_syntax_parser
       prepared <= 1'b0;
       in_flight <= 1'b0;
     end else begin
-      if (advance)
-        view <= pick ? after[1] : after[0];
+      // bin_valid and the bin select last
+      if (resolve)
+        view <= bin ? after[1] : after[0];
+      else if (zero_move)
+        view <= after[0];
       else
         view <= view_hold;
-      if (advance)
-        choice <= pick ? ahead[1] : ahead[0];
+      if (resolve)
+        choice <= bin ? ahead[1] : ahead[0];
+      else if (zero_move)
+        choice <= ahead[0];
       else if (refresh)
         choice <= ahead[1];
       if (advance || refresh)
@@ -1718,7 +1841,7 @@ module row_syntax_parser
   assign cu_y = {node_y8, 3'b000};
   assign cu_log2 = cu_log2_of(view);
   assign run_after = run_after_of(view);
-  assign tree_block = tree_block_of(view);
+  assign tree_block = view.tree_block;
   assign cb_leaf = cb_leaf_of(view, view.cb_stack);
   assign cr_leaf = cb_leaf_of(view, view.cr_stack);
   assign sao_type_current = sao_type_of(view);
@@ -1735,13 +1858,13 @@ module row_syntax_parser
   // NEIGHBOUR WRITES
   // The CU covers 8-sample rows and columns [position, position + 2^level),
   // worked out for both outcomes before the bin picks one.
-  logic [7:0] begin_cover_x [2];
-  logic [7:0] begin_cover_y [2];
-  logic [1:0] begin_depth [2];
+  (* keep *) logic [7:0] begin_cover_x [2];  // written where the outcome begins a CU
+  (* keep *) logic [7:0] begin_cover_y [2];
+  (* keep *) logic [1:0] begin_depth [2];
   logic [5:0] begin_node [2];
-  logic [5:0] begin_index [2];
-  logic [1:0] begin_level [2];
-  logic       begin_end [2];
+  (* keep *) logic [5:0] begin_index [2];
+  (* keep *) logic [1:0] begin_level [2];
+  (* keep *) logic       begin_end [2];
   logic [5:0] new_node;
   logic [7:0] new_cover_x;
   logic [7:0] new_cover_y;
@@ -1777,8 +1900,8 @@ module row_syntax_parser
       level_after = step.node_found ? walker_level : step.node_descend ? view.node_level - 2'd1 : view.node_level;
       span = (8'd1 << (4'd1 << level_after)) - 8'd1;
       begin_node[b] = node_after;
-      begin_cover_x[b] = span << x8_of(node_after);
-      begin_cover_y[b] = span << y8_of(node_after);
+      begin_cover_x[b] = step.cu_begin ? span << x8_of(node_after) : 8'd0;
+      begin_cover_y[b] = step.cu_begin ? span << y8_of(node_after) : 8'd0;
       begin_depth[b] = ctb_level - level_after;
       next_index = {1'b0, node_after} + (7'd1 << {level_after, 1'b0});
       begin_index[b] = next_index[5:0];
@@ -1794,7 +1917,7 @@ module row_syntax_parser
   assign cu_cover_x = ((8'd1 << (4'd1 << view.node_level)) - 8'd1) << node_x8;
   assign cu_cover_y = ((8'd1 << (4'd1 << view.node_level)) - 8'd1) << node_y8;
   assign skip_write = resolve && view.state == S_SKIP;
-  assign array_update = (advance && chosen.cu_begin) || skip_write || ctu_start;
+  assign array_update = (advance && chosen.cu_begin) || skip_write || ctu_start || depth_write_x != 8'd0;
 
   always_comb begin
     walker_start = 1'b0;
@@ -1804,7 +1927,7 @@ module row_syntax_parser
     if (ctu_start) begin
       walker_start = 1'b1;
       walker_start_node = 6'd0;
-      walker_start_level = ctb_level;
+      walker_start_level = start_level;
       walker_start_end = 1'b0;
     end else if (advance && chosen.cu_begin) begin
       walker_start = 1'b1;
@@ -1894,7 +2017,6 @@ module row_syntax_parser
   // RECORDS
   logic [63:0] ctu_record;
   logic [63:0] sao_record;
-  logic [63:0] tu_record;
   logic [63:0] prologue_record;
   logic [5:0]  sao_offset [4];
   logic [3:0]  sao_sign;
@@ -1937,31 +2059,52 @@ module row_syntax_parser
                     sao_offset[0], sao_offset[1], sao_offset[2], sao_offset[3], 23'd0};
   end
 
-  logic tu_cb;
-  logic tu_cr;
-  logic luma_now;
-  logic cb_now;
-  logic cr_now;
-  logic [6:0] qp_now;
+  // The record of each outcome is built ahead of the bin, which then only
+  // selects one. The states read here all have a request, so a move without
+  // a bin never takes their bin branch.
+  logic             luma_after [2];
+  logic             cb_after [2];
+  logic             cr_after [2];
+  logic [6:0]       qp_after [2];
+  (* keep *) logic  post_after [2];
+  (* keep *) logic [63:0] record_after [2];
+  logic             tu_cb;
+  logic             tu_cr;
+  logic             luma_now;
+  logic [6:0]       qp_now;
 
   // cbf_luma is inferred only where both chroma flags are 0, and the post
   // then happens at the edge that writes the last of them.
-  assign luma_now = (resolve && view.state == S_CBF_LUMA) ? bin : (chosen.luma_inferred || view.cbf_luma);
-  assign cb_now = !chosen.luma_inferred && cb_leaf;
-  assign cr_now = !chosen.luma_inferred && cr_leaf;
-  assign tu_cb = (view.tree_log2 > 3'd2 || tree_block == 2'd3) && cb_now;
-  assign tu_cr = (view.tree_log2 > 3'd2 || tree_block == 2'd3) && cr_now;
-
   always_comb begin
-    qp_now = qp_delta;
-    if (resolve && view.state == S_QP_PREFIX)
-      qp_now = 7'd0;
-    else if (resolve && view.state == S_EG_TAIL && view.golomb_target == TARGET_QP && !view.qp_long)
-      qp_now = bin ? 7'd0 - run_value[6:0] : run_value[6:0];
+    for (int b = 0; b < 2; b++) begin
+      // verilator lint_off UNUSEDSIGNAL
+      step_t step;
+      // verilator lint_on UNUSEDSIGNAL
+      logic  chroma_here;
+      step = b[0] ? choice.one : choice.zero;
+      chroma_here = (view.tree_log2 > 3'd2 || tree_block == 2'd3) && !step.luma_inferred;
+      luma_after[b] = (view.state == S_CBF_LUMA) ? b[0] : (step.luma_inferred || view.cbf_luma);
+      cb_after[b] = chroma_here && cb_leaf;
+      cr_after[b] = chroma_here && cr_leaf;
+      qp_after[b] = qp_delta;
+      if (view.state == S_QP_PREFIX)
+        qp_after[b] = 7'd0;
+      else if (view.state == S_EG_TAIL && view.golomb_target == TARGET_QP && !view.qp_long)
+        qp_after[b] = b[0] ? 7'd0 - run_value[6:0] : run_value[6:0];
+      post_after[b] = step.post != POST_NONE;
+      case (step.post)
+        POST_CTU: record_after[b] = ctu_record;
+        POST_SAO: record_after[b] = sao_record;
+        default:  record_after[b] = {RECORD_TU, view.tree_x, view.tree_y, view.tree_log2, view.tree_depth, luma_after[b],
+                                     cb_after[b], cr_after[b], qp_here, qp_after[b], 31'd0};
+      endcase
+    end
   end
 
-  assign tu_record = {RECORD_TU, view.tree_x, view.tree_y, view.tree_log2, view.tree_depth, luma_now, tu_cb, tu_cr,
-                      qp_here, qp_now, 31'd0};
+  assign luma_now = pick ? luma_after[1] : luma_after[0];
+  assign tu_cb = pick ? cb_after[1] : cb_after[0];
+  assign tu_cr = pick ? cr_after[1] : cr_after[0];
+  assign qp_now = pick ? qp_after[1] : qp_after[0];
 
   pu_fields_t prologue_fields;
   logic [2:0] prologue_slot;
@@ -1992,8 +2135,13 @@ module row_syntax_parser
 
   logic prologue_emit;
 
-  assign prologue_emit = prologue_busy && record_space && !(prologue == PRO_INTRA && !modes_done)
-                      && !(advance && chosen.post != POST_NONE);
+  // The prologue gives way to a record that either outcome of the bin in
+  // flight can send, so that the bin does not reach its registers.
+  logic post_possible;
+
+  assign post_possible = in_flight ? (choice.zero.post != POST_NONE || choice.one.post != POST_NONE)
+                                   : (zero_move && choice.zero.post != POST_NONE);
+  assign prologue_emit = prologue_busy && record_space && !(prologue == PRO_INTRA && !modes_done) && !post_possible;
 
   always_comb begin
     prologue_after = PRO_IDLE;
@@ -2009,6 +2157,12 @@ module row_syntax_parser
   end
 
   // CTU REGISTERS AND END
+  logic [10:0] ctb_units;
+
+  assign ctb_units = 11'd1 << ctb_level;
+  assign edge_width = (left_width > ctb_units) ? ctb_units[3:0] : left_width[3:0];
+  assign edge_height = (left_height > ctb_units) ? ctb_units[3:0] : left_height[3:0];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ctu_column <= '0;
@@ -2016,8 +2170,8 @@ module row_syntax_parser
       ctu_above <= 1'b0;
       ctu_last <= 1'b0;
       ctu_last_row <= 1'b0;
-      edge_width <= '0;
-      edge_height <= '0;
+      left_width <= '0;
+      left_height <= '0;
       end_flag <= 1'b0;
       ctu_done <= 1'b0;
       end_of_slice <= 1'b0;
@@ -2028,19 +2182,13 @@ module row_syntax_parser
       ctu_done <= 1'b0;
       fault <= 1'b0;
       if (ctu_start) begin
-        logic [10:0] left_width;
-        logic [10:0] left_height;
-        logic [10:0] ctb_units;
-        ctb_units = 11'd1 << ctb_level;
-        left_width = params.pic_width_div8 - ({3'd0, ctu_x} << ctb_level);
-        left_height = params.pic_height_div8 - ({2'd0, ctu_row} << ctb_level);
         ctu_column <= ctu_x;
         ctu_picture_row <= ctu_row;
         ctu_above <= above_available;
         ctu_last <= last_ctu;
         ctu_last_row <= last_row;
-        edge_width <= (left_width > ctb_units) ? ctb_units[3:0] : left_width[3:0];
-        edge_height <= (left_height > ctb_units) ? ctb_units[3:0] : left_height[3:0];
+        left_width <= params.pic_width_div8 - ({3'd0, ctu_x} << start_level);
+        left_height <= params.pic_height_div8 - ({2'd0, ctu_row} << start_level);
       end
       if (resolve && view.state == S_END_SLICE)
         end_flag <= bin;
@@ -2058,6 +2206,21 @@ module row_syntax_parser
   end
 
   // NEIGHBOUR ARRAYS
+  // The depths of a new CU are written one cycle after its first move, so
+  // that the late bin only reaches a few registers. The walker is searching
+  // in that cycle and reads them only after.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      depth_write_x <= '0;
+      depth_write_y <= '0;
+      depth_write <= '0;
+    end else begin
+      depth_write_x <= advance ? new_cover_x : 8'd0;
+      depth_write_y <= advance ? new_cover_y : 8'd0;
+      depth_write <= new_depth;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       left_depth <= '{default: '0};
@@ -2073,13 +2236,11 @@ module row_syntax_parser
           above_skip[c] <= above_word[4 * c + 3];
         end
       end
-      if (advance && chosen.cu_begin) begin
-        for (int i = 0; i < 8; i++) begin
-          if (new_cover_x[i])
-            above_depth[i] <= new_depth;
-          if (new_cover_y[i])
-            left_depth[i] <= new_depth;
-        end
+      for (int i = 0; i < 8; i++) begin
+        if (depth_write_x[i])
+          above_depth[i] <= depth_write;
+        if (depth_write_y[i])
+          left_depth[i] <= depth_write;
       end
       if (skip_write) begin
         for (int i = 0; i < 8; i++) begin
@@ -2135,7 +2296,7 @@ module row_syntax_parser
         qg_mask = (6'd1 << qg_log2) - 6'd1;
         part_ready <= '0;
         chroma_ready <= 1'b0;
-        if (params.cu_qp_delta_enabled && ({x8_of(new_node), 3'd0} & qg_mask) == 6'd0
+        if (setting.cu_qp_delta_enabled && ({x8_of(new_node), 3'd0} & qg_mask) == 6'd0
             && ({y8_of(new_node), 3'd0} & qg_mask) == 6'd0)
           qp_delta <= '0;
       end
@@ -2276,11 +2437,6 @@ module row_syntax_parser
       luma_mode <= '{default: MODE_DC};
       chroma_mode <= MODE_DC;
       modes_done <= 1'b0;
-    end else if (advance && chosen.cu_begin) begin
-      mode_index <= '0;
-      mode_busy <= 1'b0;
-      mode_prepare <= 1'b1;
-      modes_done <= 1'b0;
     end else begin
       mode_prepare <= 1'b0;
       if (mode_select)
@@ -2295,10 +2451,35 @@ module row_syntax_parser
         chroma_mode <= (chroma_syntax != 3'd4 && chroma_candidate == luma_mode[0]) ? 6'd34 : chroma_candidate;
         modes_done <= 1'b1;
       end
+
+      // A new CU restarts the sequence. The modes of the CU that ends are
+      // not read after this, so they need no hold.
+      if (advance && chosen.cu_begin) begin
+        mode_index <= '0;
+        mode_busy <= 1'b0;
+        mode_prepare <= 1'b1;
+        modes_done <= 1'b0;
+      end
     end
   end
 
   // PROLOGUE AND RECORD OUTPUT
+  // The record register of each outcome, so that bin_valid and the bin select last
+  logic        record_send [2];
+  logic [63:0] record_next [2];
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      record_send[b] = post_after[b] || prologue_emit;
+      if (post_after[b])
+        record_next[b] = record_after[b];
+      else if (prologue_emit)
+        record_next[b] = prologue_record;
+      else
+        record_next[b] = record_data;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prologue <= PRO_IDLE;
@@ -2309,17 +2490,16 @@ module row_syntax_parser
       record_valid <= 1'b0;
       record_data <= '0;
     end else begin
-      record_valid <= 1'b0;
-      if (advance && chosen.post != POST_NONE) begin
-        record_valid <= 1'b1;
-        case (chosen.post)
-          POST_CTU: record_data <= ctu_record;
-          POST_SAO: record_data <= sao_record;
-          default:  record_data <= tu_record;
-        endcase
-      end else if (prologue_emit) begin
-        record_valid <= 1'b1;
-        record_data <= prologue_record;
+      if (resolve) begin
+        record_valid <= bin ? record_send[1] : record_send[0];
+        record_data <= bin ? record_next[1] : record_next[0];
+      end else if (zero_move) begin
+        record_valid <= record_send[0];
+        record_data <= record_next[0];
+      end else begin
+        record_valid <= prologue_emit;
+        if (prologue_emit)
+          record_data <= prologue_record;
       end
 
       if (prologue_emit) begin
@@ -2328,11 +2508,7 @@ module row_syntax_parser
         prologue <= prologue_after;
       end
 
-      // A row that stops on a fault of another unit restarts with ctu_start, so
-      // the records of its unfinished CU are dropped there.
-      if (ctu_start)
-        prologue <= PRO_IDLE;
-      else if (advance && chosen.prologue) begin
+      if (advance && chosen.prologue) begin
         prologue <= PRO_CU;
         prologue_pu <= '0;
         prologue_intra <= view.cu_intra;
