@@ -3,7 +3,7 @@ design = "designs/cabac_array.json"
 patience = 4
 
 [files]
-synth = "build/cabac_array/results/asap7/cabac_array/base/1_synth.v"
+synth = "build/cabac_array/results/asap7/cabac_array/base/1_2_yosys.v"
 odb = "build/cabac_array/results/asap7/cabac_array/base/6_final.odb"
 gds = "build/cabac_array/results/asap7/cabac_array/base/6_final.gds"
 

@@ -2,9 +2,27 @@ include = "signoff/cabac_row.limits.toml"
 design = "designs/cabac_row.json"
 
 [files]
-synth = "build/cabac_row/results/asap7/cabac_row/base/1_synth.v"
+synth = "build/cabac_row/results/asap7/cabac_row/base/1_2_yosys.v"
 odb = "build/cabac_row/results/asap7/cabac_row/base/6_final.odb"
 gds = "build/cabac_row/results/asap7/cabac_row/base/6_final.gds"
+
+# Engine port budgets are the project's own: each side of an engine boundary
+# keeps 35% of the period, so 65% lies outside the engine.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.722]
+output_ns = [0.0, 0.722]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 6.5]
+output_ns = [0.0, 6.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
 
 [[mode]]
 name = "func"

@@ -1,0 +1,44 @@
+# CLOCK
+set period 10000
+create_clock -name core_clk -period $period [get_ports core_clk]
+set_clock_uncertainty -setup 33 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM macros have a typical view only, so their arcs get 10% instead of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# MODE
+# Shift holds the scan enable and the test mode high.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports core_clk]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 5 [all_outputs]
+
+# PORT BUDGETS
+# The engine keeps 35% of the period at each port in every mode, as in
+# functional operation, so the outside delays are 65% of the shift period.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# scan_en is held by case analysis in every mode, so it has no budget.
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  if { [get_name $port] ne "scan_en" } {
+    lappend inputs $port
+  }
+}
+set budget [expr {0.65 * $period}]
+set_input_delay {*}$outside -max $budget $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max $budget [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

@@ -1,0 +1,4 @@
+# CLOCK WIRES
+# The tree is routed on M4 to M7. The platform estimates clock wires at
+# 51 ohm/um, where M5 has 19, so the tree is sized against M5.
+set_wire_rc -clock -layer M5

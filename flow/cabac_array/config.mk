@@ -1,0 +1,55 @@
+export DESIGN_NAME = cabac_array
+export PLATFORM = asap7
+export BLOCK_DIR = flow/cabac_array
+
+# SOURCES
+# The engines are hardened: the top reads their placed views, one corner a
+# session, and synthesis keeps them as black boxes.
+export VERILOG_FILES ?= rtl/row/row_pkg.sv $(sort $(wildcard rtl/top/*.sv)) \
+	rtl/lib/clock_gate.sv rtl/lib/reset_sync.sv rtl/lib/sync_2ff.sv \
+	rtl/lib/sram_256x128.sv rtl/lib/sram_64x256.sv
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = constraints/cabac_array_flow.sdc
+
+export ROW_VIEWS ?= build/cabac_row/views
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+	$(ROW_VIEWS)/cabac_row.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+	$(ROW_VIEWS)/cabac_row_slow.lib
+
+# SYNTHESIS
+export CORNER = WC
+export ASAP7_USE_VT = RVT SLVT
+export SYNTH_SCRIPT = flow/common/synth.tcl
+export SYNTH_DONT_USE_CELLS = *_ASAP7_75t_SL
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+export CLOCK_GATE_MIN_FLOPS = 4
+
+# FLOORPLAN
+# Two engines and the 56 um vertical arm across, two engines, the 12 um
+# horizontal arm and two die-edge channels of 4 um up (derivation in the
+# floorplan script, which stops if the engines no longer fit).
+export DIE_AREA = 0 0 256.008 281.88
+export CORE_AREA = 0.108 0.276 255.9 281.346
+export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export POST_TAPCELL_TCL = $(BLOCK_DIR)/clusters.tcl
+export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
+
+# PLACEMENT
+# The spine carries every wire between the engines and the top, so the
+# placer's congestion estimate overflows there, and its routability mode then
+# inflated cells until it diverged. Congestion is judged at global route.
+export PLACE_DENSITY = 0.62
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
+export DONT_BUFFER_PORTS = 0
+
+# CLOCK TREE AND ROUTING
+export PRE_CTS_TCL = $(BLOCK_DIR)/clock.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4

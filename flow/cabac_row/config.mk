@@ -1,0 +1,44 @@
+export DESIGN_NAME = cabac_row
+export PLATFORM = asap7
+export BLOCK_DIR = flow/cabac_row
+
+# SOURCES
+export VERILOG_FILES ?= rtl/row/row_pkg.sv $(filter-out rtl/row/row_pkg.sv,$(sort $(wildcard rtl/row/*.sv))) \
+	rtl/lib/clock_gate.sv rtl/lib/sram_256x64.sv rtl/lib/sram_256x32.sv
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = constraints/cabac_row_flow.sdc
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# SYNTHESIS
+export CORNER = WC
+export ASAP7_USE_VT = RVT SLVT
+export SYNTH_SCRIPT = flow/common/synth.tcl
+export SYNTH_DONT_USE_CELLS = *_ASAP7_75t_SL
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+export CLOCK_GATE_MIN_FLOPS = 4
+
+# FLOORPLAN
+# Cell area from the first synthesis plus the three SRAMs is 54% of this core
+# (derivation in the floorplan script). The height is half a track pitch off
+# the 0.048 um grid so that mirrored copies land on the top's tracks.
+export DIE_AREA = 0 0 100.008 130.968
+export CORE_AREA = 0.108 0.264 99.9 130.674
+export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
+export DONT_BUFFER_PORTS = 0
+
+# CLOCK TREE AND ROUTING
+export PRE_CTS_TCL = $(BLOCK_DIR)/clock.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export MIN_CLK_ROUTING_LAYER = M4

@@ -1,0 +1,164 @@
+source $::env(BLOCK_DIR)/setup.tcl
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set width [ord::dbu_to_microns [$die xMax]]
+set height [ord::dbu_to_microns [$die yMax]]
+
+# SIZE
+# The core is sized so that the synthesized cell area plus the three SRAMs is
+# 54% of it. The first synthesis of the full engine gave 5,270.8 um2 of
+# cells, with 1,755.6 um2 of SRAM (2 x 702.24 + 351.12) that makes 13,012 um2
+# of core. The width is fixed at 100 um by the top (256 um die less the 56 um
+# vertical arm, over two engines), so the core is 99.792 um by 483 rows
+# (130.41 um), and the die 100.008 by 130.968 um.
+set sram_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr { [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]] }]
+  if { [$master isBlock] } {
+    set sram_area [expr { $sram_area + $area }]
+  } else {
+    set cell_area [expr { $cell_area + $area }]
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr { [ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]] }]
+set utilization [expr { ($cell_area + $sram_area) / $core_area }]
+utl::info FLW 920 [format "Engine %.2f x %.2f um, cells %.0f um2, SRAMs %.0f um2, utilization %.1f%%." \
+  $width $height $cell_area $sram_area [expr { 100 * $utilization }]]
+
+# SRAMS
+# All three stand on the outer edges (north and west in this orientation),
+# mirrored so that their pins face east into the logic. The substream buffer
+# takes the north-west corner and the above-row buffer the west edge below it.
+# The syntax FIFO stands on the north edge east of the substream buffer, with
+# a logic column between them, so that it sits in line with the syntax pins.
+proc find_sram { block master pattern } {
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] == $master && [string match $pattern [$inst getName]] } {
+      return $inst
+    }
+  }
+  utl::error FLW 921 "No $master instance matches $pattern."
+}
+
+set substream [find_sram $block fakeram_256x64 *substream*]
+set fifo [find_sram $block fakeram_256x64 *syntax*]
+set above [find_sram $block fakeram7_256x32 *above*]
+
+proc sram_size { inst } {
+  set master [$inst getMaster]
+  return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
+}
+
+lassign [sram_size $substream] substream_width substream_height
+lassign [sram_size $fifo] fifo_width fifo_height
+lassign [sram_size $above] above_width above_height
+set fifo_x [expr { $substream_width + $::sram_channel + $::sram_gap }]
+
+# The SRAMs stand flush with the die, outside the core rows, at heights that
+# put their M4 pins on the M4 tracks (0.048 um pitch). The engine's height is
+# half a pitch off the grid so that mirrored copies stay on the top's tracks,
+# so the north SRAMs stand 0.024 um below the edge.
+proc on_track { position } {
+  return [expr { floor($position / 0.048 + 1e-6) * 0.048 }]
+}
+proc place_sram { inst x y orientation } {
+  $inst setOrient $orientation
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus FIRM
+}
+set top_y [on_track [expr { $height - $substream_height }]]
+place_sram $substream 0 $top_y MY
+place_sram $fifo $fifo_x [on_track [expr { $height - $fifo_height }]] MY
+place_sram $above 0 [expr { $top_y - $above_height }] MY
+
+# PIN CHANNELS
+# A soft blockage keeps logic off each SRAM's pin edge and leaves the channel
+# to routing and the buffers that repair adds there.
+foreach inst [list $substream $fifo $above] {
+  set box [$inst getBBox]
+  set blockage [odb::dbBlockage_create $block [$box xMax] [$box yMin] \
+    [expr { [$box xMax] + [ord::microns_to_dbu $::sram_channel] }] [$box yMax]]
+  $blockage setSoft
+}
+
+# PINS
+# Every pin is on the two edges that face the spine: east (M4) and south
+# (M5). The south edge faces the horizontal arm in all four placements, so the
+# clock, above-row and snapshot pins start at the inner (south-east) corner.
+# The east edge keeps off the stretch that faces the snapshot store.
+proc ports { block patterns } {
+  set names {}
+  foreach pattern $patterns {
+    foreach bterm [$block getBTerms] {
+      if { [string match $pattern [$bterm getName]] && [lsearch $names [$bterm getName]] < 0 } {
+        lappend names [$bterm getName]
+      }
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+# Positions on a track grid, evenly spread from start to end and clear of the
+# given blocked intervals.
+proc track_positions { count start end offset pitch blocked } {
+  set free {}
+  set first [expr { int(ceil(($start - $offset) / $pitch)) }]
+  set last [expr { int(floor(($end - $offset) / $pitch)) }]
+  for { set track $first } { $track <= $last } { incr track } {
+    set position [expr { $offset + $track * $pitch }]
+    set clear 1
+    foreach interval $blocked {
+      if { $position > [lindex $interval 0] && $position < [lindex $interval 1] } {
+        set clear 0
+        break
+      }
+    }
+    if { $clear } {
+      lappend free $position
+    }
+  }
+  if { [llength $free] < $count } {
+    utl::error FLW 922 "$count pins need more than the [llength $free] tracks from $start to $end."
+  }
+  set positions {}
+  for { set index 0 } { $index < $count } { incr index } {
+    lappend positions [lindex $free [expr { int($index * double([llength $free]) / $count) }]]
+  }
+  return $positions
+}
+
+set east_low [ports $block {core_rst_n scan_en test_mode scan_in* scan_out*}]
+set east_middle [ports $block {command_* lag_* status_*}]
+set east_north [ports $block {substream_* syntax_*}]
+set south [concat [ports $block core_clk] [ports $block above_*] [ports $block snapshot_*]]
+
+# East edge, M4 tracks.
+lassign $::east_keep_off keep_low keep_high
+set middle_end [expr { $keep_high + ($height - 1.0 - $keep_high) * [llength $east_middle] / double([llength $east_middle] + [llength $east_north]) }]
+set placements {}
+foreach { names start end } [list $east_low 0.5 $keep_low $east_middle $keep_high $middle_end $east_north $middle_end [expr { $height - 1.0 }]] {
+  foreach name $names y [track_positions [llength $names] $start $end 0.012 0.048 {}] {
+    place_pin -pin_name $name -layer M4 -location [list $width $y] -pin_size {0.24 0.024} -force_to_die_boundary
+  }
+}
+
+# South edge, M5 tracks, clear of the M5 straps.
+# pdngen centres the first strap of each pair at the core's west edge plus
+# the offset; pins keep 0.1 um clear of both straps.
+set straps {}
+set core_west [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+for { set x [expr { $core_west + $::strap_offset }] } { $x < $width } { set x [expr { $x + $::strap_pitch }] } {
+  lappend straps [list [expr { $x - $::strap_width / 2 - 0.1 }] \
+    [expr { $x + 1.5 * $::strap_width + $::strap_spacing + 0.1 }]]
+}
+set south_start [expr { $above_width + $::sram_channel + 1.0 }]
+set span [expr { [llength $south] * 0.096 * 1.15 }]
+set south_start [expr { max($south_start, $width - 1.0 - $span) }]
+set positions [lreverse [track_positions [llength $south] $south_start [expr { $width - 1.0 }] 0.012 0.048 $straps]]
+foreach name $south x $positions {
+  place_pin -pin_name $name -layer M5 -location [list $x 0] -pin_size {0.024 0.24} -force_to_die_boundary
+}

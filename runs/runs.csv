@@ -1,0 +1,9 @@
+run,level,source,stage,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,cells,record
+adder-platform,cabac_row,2de7e06 + parser edits,floorplan (repair stopped),-88,-82,,,,6761,41278,row-adder-map.rst
+adder-abc,cabac_row,2de7e06 + parser edits,floorplan,0.01,0,,,,6991,43371,row-adder-map.rst
+row-place-1a,cabac_row,2de7e06 + parser edits,detailed placement,-309.6,-720.7,19.8,13.9% gpl tiles,,7645,43053,row-place-1.rst
+row-place-1,cabac_row,2de7e06 + parser edits,detailed placement,-205.2,-124.0,5.4,14.0% gpl tiles,,7494,41839,row-place-1.rst
+top-place-1a,cabac_array,c75d493,global placement failed (GPL-0305),,,,,,,35931,top-place-1.rst
+top-place-1b,cabac_array,c75d493,global placement stopped (routability mode diverged),,,,5.2% gpl tiles,,,35931,top-place-1.rst
+top-place-1c,cabac_array,c75d493,detailed placement failed (DPL-0033),-555.1,-447.9,,,,,35931,top-place-1.rst
+top-place-1,cabac_array,c75d493,detailed placement,-542.7,-418.4,-301.8,0.222 gpl overflow,,61631,35931,top-place-1.rst
