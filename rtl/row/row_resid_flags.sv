@@ -44,6 +44,7 @@ module row_resid_flags
   output logic [4:0]             handoff_sig_count,
   output logic                   handoff_hidden,
   output logic [4:0]             handoff_rem_count,
+  output logic                   handoff_rem_zero,
   output logic [3:0]             handoff_base2_count,
   output logic [2:0]             handoff_sub_block_x,
   output logic [2:0]             handoff_sub_block_y,
@@ -524,17 +525,79 @@ module row_resid_flags
     return c;
   endfunction
 
+  // FLAG IN FLIGHT RESOLVED
+  function automatic walk_t resolve_flag(input walk_t w, input logic bin);
+    walk_t      f;
+    logic       dc_inferred;
+    logic [3:0] sig_position;
+    f = w;
+    dc_inferred = 1'b0;
+    sig_position = 4'd0;
+    case (w.flight_element)
+      ELEMENT_TRANSFORM_SKIP: f.transform_skip = bin;
+      ELEMENT_LAST_X: f.x_prefix = 4'(w.flight_index) + {3'd0, bin};
+      ELEMENT_LAST_Y: f.y_prefix = 4'(w.flight_index) + {3'd0, bin};
+      ELEMENT_CODED_SUB_BLOCK: begin
+        f.row_flags[w.cur_y] = bin;
+        f.column_flags[w.cur_x] = bin;
+        if (bin) begin
+          f.cur_coded = 1'b1;
+        end
+      end
+      ELEMENT_SIG: begin
+        dc_inferred = (w.flight_index == 5'd1) && !bin && w.infer_dc && !w.any_sig;
+        sig_position = dc_inferred ? 4'd0 : w.flight_index[3:0];
+        if (bin || dc_inferred) begin
+          f.sig_mask[sig_position] = 1'b1;
+          f.sig_count = w.sig_count + 5'd1;
+          f.any_sig = 1'b1;
+          f.first_sig_pos = sig_position;
+          if (!w.any_sig) begin
+            f.last_sig_pos = sig_position;
+          end
+          if (w.sig_count >= 5'd8) begin
+            f.rem_count = w.rem_count + 5'd1;
+          end else begin
+            f.greater1_count = w.sig_count[3:0] + 4'd1;
+          end
+        end
+      end
+      ELEMENT_GREATER1: begin
+        f.greater1_mask[w.flight_index[2:0]] = bin;
+        if (bin && !w.greater1_any) begin
+          f.greater1_any = 1'b1;
+          f.greater1_first = w.flight_index[2:0];
+        end
+        if (bin && w.greater1_any) begin
+          f.base2_count = w.base2_count + 4'd1;
+          f.rem_count = w.rem_count + 5'd1;
+        end
+        if (w.flight_index + 5'd1 >= {1'b0, w.greater1_count}) begin
+          f.greater1_invoked = 1'b1;
+          f.history_zero = bin || (w.greater1_ctx == 2'd0);
+        end
+      end
+      ELEMENT_GREATER2: begin
+        f.greater2 = bin;
+        if (bin) begin
+          f.rem_count = w.rem_count + 5'd1;
+        end
+      end
+      default: ;
+    endcase
+    return f;
+  endfunction
+
   // NEXT STATES
   logic       v;
   walk_t      path [2];
   logic       handoff_path [2];
   logic       resid_path [2];
-  // Only the sub-block fields of the resolved states are handed off.
+  // Only the remaining-level count of the resolved states is read.
   // verilator lint_off UNUSEDSIGNAL
   walk_t      resolved [2];
   // verilator lint_on UNUSEDSIGNAL
   logic [6:0] pending_path [2];
-  logic       hidden_path [2];
 
   // Both candidates are the same behind a bypass group or an empty request,
   // so bin 0 selects without a check of the request kind.
@@ -561,8 +624,6 @@ module row_resid_flags
     walk_t      r;
     walk_t      p;
     candidate_t taken;
-    logic       dc_inferred;
-    logic [3:0] sig_position;
     logic       transition;
     logic       handoff_now;
     logic       setup_now;
@@ -580,63 +641,7 @@ module row_resid_flags
 
     always_comb begin
       taken = BIT ? s.option1 : s.option0;
-      r = s;
-
-      // FLAG IN FLIGHT RESOLVED
-      dc_inferred = 1'b0;
-      sig_position = 4'd0;
-      case (s.flight_element)
-        ELEMENT_TRANSFORM_SKIP: r.transform_skip = BIT;
-        ELEMENT_LAST_X: r.x_prefix = 4'(s.flight_index) + 4'(b);
-        ELEMENT_LAST_Y: r.y_prefix = 4'(s.flight_index) + 4'(b);
-        ELEMENT_CODED_SUB_BLOCK: begin
-          r.row_flags[s.cur_y] = BIT;
-          r.column_flags[s.cur_x] = BIT;
-          if (BIT) begin
-            r.cur_coded = 1'b1;
-          end
-        end
-        ELEMENT_SIG: begin
-          dc_inferred = (s.flight_index == 5'd1) && !BIT && s.infer_dc && !s.any_sig;
-          sig_position = dc_inferred ? 4'd0 : s.flight_index[3:0];
-          if (BIT || dc_inferred) begin
-            r.sig_mask[sig_position] = 1'b1;
-            r.sig_count = s.sig_count + 5'd1;
-            r.any_sig = 1'b1;
-            r.first_sig_pos = sig_position;
-            if (!s.any_sig) begin
-              r.last_sig_pos = sig_position;
-            end
-            if (s.sig_count >= 5'd8) begin
-              r.rem_count = s.rem_count + 5'd1;
-            end else begin
-              r.greater1_count = s.sig_count[3:0] + 4'd1;
-            end
-          end
-        end
-        ELEMENT_GREATER1: begin
-          r.greater1_mask[s.flight_index[2:0]] = BIT;
-          if (BIT && !s.greater1_any) begin
-            r.greater1_any = 1'b1;
-            r.greater1_first = s.flight_index[2:0];
-          end
-          if (BIT && s.greater1_any) begin
-            r.base2_count = s.base2_count + 4'd1;
-            r.rem_count = s.rem_count + 5'd1;
-          end
-          if (s.flight_index + 5'd1 >= {1'b0, s.greater1_count}) begin
-            r.greater1_invoked = 1'b1;
-            r.history_zero = BIT || (s.greater1_ctx == 2'd0);
-          end
-        end
-        ELEMENT_GREATER2: begin
-          r.greater2 = BIT;
-          if (BIT) begin
-            r.rem_count = s.rem_count + 5'd1;
-          end
-        end
-        default: ;
-      endcase
+      r = resolve_flag(s, BIT);
 
       hidden = hide_enabled && (r.last_sig_pos - r.first_sig_pos > 4'd3);
       sign_count = r.sig_count - {4'd0, hidden};
@@ -911,7 +916,6 @@ module row_resid_flags
 
     assign resolved[b] = r;
     assign path[b] = p;
-    assign hidden_path[b] = hidden;
     assign resid_path[b] = setup_now;
     assign handoff_path[b] = handoff_now;
     assign pending_path[b] = pending_value;
@@ -933,41 +937,25 @@ module row_resid_flags
   // HANDOFF STAGE
   // The sub-block reaches the level decoder and the walk one edge after the
   // one that ends its flags. The stage loads in every cycle. A direct
-  // handoff happens at the edge that resolves the last flag, so the values
-  // include the flag in flight.
-  typedef struct packed {
-    logic [15:0] sig_mask;
-    logic [7:0]  greater1;
-    logic        greater1_any;
-    logic [2:0]  greater1_first;
-    logic        greater2;
-    logic [4:0]  sig_count;
-    logic        hidden;
-    logic [4:0]  rem_count;
-    logic [3:0]  base2_count;
-  } handed_t;
-
-  handed_t    handed_value [2];
-  handed_t    handed;
+  // handoff happens at the edge that resolves the last flag, so the stage
+  // registers the state and the bin apart and resolves that flag behind
+  // them, which keeps the late bin off all but two of its flops. Only the
+  // sub-block fields are read, and synthesis drops the other flops.
+  // verilator lint_off UNUSEDSIGNAL
+  walk_t      handed;
+  walk_t      handed_resolved;
+  // verilator lint_on UNUSEDSIGNAL
+  logic       handed_bin;
+  logic       handed_rem_zero;
   logic       handoff_q;
   logic [2:0] handed_x;
   logic [2:0] handed_y;
   logic       handed_final;
 
-  for (genvar b = 0; b < 2; b++) begin : g_handed
-    assign handed_value[b].sig_mask = resolved[b].sig_mask;
-    assign handed_value[b].greater1 = resolved[b].greater1_mask;
-    assign handed_value[b].greater1_any = resolved[b].greater1_any;
-    assign handed_value[b].greater1_first = resolved[b].greater1_first;
-    assign handed_value[b].greater2 = resolved[b].greater2;
-    assign handed_value[b].sig_count = resolved[b].sig_count;
-    assign handed_value[b].hidden = hidden_path[b];
-    assign handed_value[b].rem_count = resolved[b].rem_count;
-    assign handed_value[b].base2_count = resolved[b].base2_count;
-  end
-
   always_ff @(posedge clk) begin
-    handed <= (handed_value[1] & {$bits(handed_t){v}}) | (handed_value[0] & {$bits(handed_t){!v}});
+    handed <= s;
+    handed_bin <= v;
+    handed_rem_zero <= v ? (resolved[1].rem_count == 5'd0) : (resolved[0].rem_count == 5'd0);
     handed_x <= s.cur_x;
     handed_y <= s.cur_y;
     handed_final <= s.scan_last;
@@ -981,16 +969,19 @@ module row_resid_flags
     end
   end
 
+  assign handed_resolved = resolve_flag(handed, handed_bin);
+
   assign handoff = handoff_q;
-  assign handoff_sig_mask = handed.sig_mask;
-  assign handoff_greater1 = handed.greater1;
-  assign handoff_greater1_any = handed.greater1_any;
-  assign handoff_greater1_first = handed.greater1_first;
-  assign handoff_greater2 = handed.greater2;
-  assign handoff_sig_count = handed.sig_count;
-  assign handoff_hidden = handed.hidden;
-  assign handoff_rem_count = handed.rem_count;
-  assign handoff_base2_count = handed.base2_count;
+  assign handoff_sig_mask = handed_resolved.sig_mask;
+  assign handoff_greater1 = handed_resolved.greater1_mask;
+  assign handoff_greater1_any = handed_resolved.greater1_any;
+  assign handoff_greater1_first = handed_resolved.greater1_first;
+  assign handoff_greater2 = handed_resolved.greater2;
+  assign handoff_sig_count = handed_resolved.sig_count;
+  assign handoff_hidden = hide_enabled && (handed_resolved.last_sig_pos - handed_resolved.first_sig_pos > 4'd3);
+  assign handoff_rem_count = handed_resolved.rem_count;
+  assign handoff_rem_zero = handed_rem_zero;
+  assign handoff_base2_count = handed_resolved.base2_count;
   assign handoff_sub_block_x = handed_x;
   assign handoff_sub_block_y = handed_y;
   assign handoff_final = handed_final;
@@ -1037,12 +1028,12 @@ module row_resid_flags
   // STATE
   // The bin arrives late in the cycle. Reset and the block start and end are
   // folded into the prepared values, and the take and the bin only meet them
-  // in an AND-OR, which synthesis does not turn into shared logic behind the
-  // bin.
+  // in an AND-OR. The prepared values are kept as wires, because otherwise
+  // synthesis folds the take into the next-state logic several levels deep.
   walk_t hold;
-  walk_t hold_value;
-  walk_t next_value0;
-  walk_t next_value1;
+  (* keep *) walk_t hold_value;
+  (* keep *) walk_t next_value0;
+  (* keep *) walk_t next_value1;
   logic  settled;
   logic  take0;
   logic  take1;

@@ -13,6 +13,7 @@ module row_resid_levels #(
   input  logic                   handoff,             // and its values arrive one cycle later
   input  logic [4:0]             handoff_sign_count,
   input  logic [4:0]             handoff_rem_count,
+  input  logic                   handoff_rem_zero,
   input  logic [3:0]             handoff_base2_count,
   input  logic                   handoff_base3,       // the first remaining level has baseLevel 3
   // BYPASS GROUPS
@@ -272,42 +273,54 @@ module row_resid_levels #(
   end
 
   assign room_limit = {2'd0, (rem_phase && !in_suffix) ? room - over : room};
-  assign safe = handoff ? (handoff_rem_count == 5'd0) : ((rem_left == 5'd0) || (rem_left == 5'd1 && in_suffix));
+  assign safe = handoff ? handoff_rem_zero : ((rem_left == 5'd0) || (rem_left == 5'd1 && in_suffix));
   assign idle = !handoff && !sign_phase && (rem_left == 5'd0) && (fill == 4'd0) && (inflight == 3'd0) && !raw_valid && (pending == 7'd0) && (found == 7'd0);
 
   // BUFFER UPDATE
-  logic             landing;
+  // The landing places are decoded from registers, so the late bin_valid and
+  // bins only meet them in the AND-OR ahead of the buffer.
   logic [3:0]       base_fill;
   logic [DEPTH-1:0] shifted;
-  logic [DEPTH-1:0] buffer_new;
+  logic [DEPTH-1:0] land_any;
+  logic [DEPTH-1:0] land_value;
+  logic [DEPTH-1:0] buffer_stay;
+  logic [DEPTH-1:0] land_at [BYPASS_BINS];   // buffer bin j takes bin i
 
-  assign landing = bin_valid && (inflight != 3'd0);
   assign base_fill = fill - consumed;
   assign shifted = buffer >> consumed;
+  assign buffer_stay = cleared ? '0 : shifted;
 
   always_comb begin
-    buffer_new = shifted;
-    for (int j = 0; j < DEPTH; j++) begin
-      for (int i = 0; i < BYPASS_BINS; i++) begin
-        if (landing && 4'(i) < {1'b0, inflight} && 4'(j) == base_fill + 4'(i)) begin
-          buffer_new[j] = bin_value[i];
-        end
+    for (int i = 0; i < BYPASS_BINS; i++) begin
+      for (int j = 0; j < DEPTH; j++) begin
+        land_at[i][j] = !cleared && 4'(i) < {1'b0, inflight} && 4'(j) == base_fill + 4'(i);
       end
     end
   end
 
+  always_comb begin
+    land_any = '0;
+    land_value = '0;
+    for (int i = 0; i < BYPASS_BINS; i++) begin
+      land_any = land_any | land_at[i];
+      land_value = land_value | (land_at[i] & {DEPTH{bin_value[i]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    buffer <= (buffer_stay & ~(land_any & {DEPTH{bin_valid}})) | (land_value & {DEPTH{bin_valid}});
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || clear || fault_now) begin
-      buffer <= '0;
       fill <= '0;
       found <= '0;
       over <= '0;
       room_free <= 5'(DEPTH);
     end else begin
-      buffer <= buffer_new;
       room_free <= room_sum;
+      fill <= base_fill + (bin_valid ? {1'b0, inflight} : 4'd0);
       over <= (ones_next > 6'(PREFIX_LIMIT - DEPTH)) ? 5'(ones_next - 6'(PREFIX_LIMIT - DEPTH)) : 5'd0;
-      fill <= base_fill + (landing ? {1'b0, inflight} : 4'd0);
       found <= increment;
     end
   end

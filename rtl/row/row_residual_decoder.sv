@@ -49,6 +49,7 @@ module row_residual_decoder
   logic [4:0]  handoff_sig_count;
   logic        handoff_hidden;
   logic [4:0]  handoff_rem_count;
+  logic        handoff_rem_zero;
   logic [3:0]  handoff_base2_count;
   logic [2:0]  handoff_sub_block_x;
   logic [2:0]  handoff_sub_block_y;
@@ -116,6 +117,7 @@ module row_residual_decoder
     .handoff_sig_count      (handoff_sig_count),
     .handoff_hidden         (handoff_hidden),
     .handoff_rem_count      (handoff_rem_count),
+    .handoff_rem_zero       (handoff_rem_zero),
     .handoff_base2_count    (handoff_base2_count),
     .handoff_sub_block_x    (handoff_sub_block_x),
     .handoff_sub_block_y    (handoff_sub_block_y),
@@ -137,6 +139,7 @@ module row_residual_decoder
     .handoff             (handoff),
     .handoff_sign_count  (handoff_sig_count - {4'd0, handoff_hidden}),
     .handoff_rem_count   (handoff_rem_count),
+    .handoff_rem_zero    (handoff_rem_zero),
     .handoff_base2_count (handoff_base2_count),
     .handoff_base3       (handoff_greater2),
     .group_option        (group_option),
