@@ -12,11 +12,14 @@ module row_parse_quadtree (
   input  logic [15:0] above_depth,     // CtDepth per 8-sample column
   input  logic [7:0] left_skip,
   input  logic [7:0] above_skip,
-  input  logic       array_update,     // neighbour arrays written at this edge
-  input  logic       start,
-  input  logic [5:0] start_node,       // first node to try, Morton index in 8-sample units
-  input  logic [1:0] start_level,
-  input  logic       start_end,        // the start lies past the last node of the CTU
+  // Each of the following has a value for bin 0, bin 1 and no bin at this edge.
+  input  logic       resolve,          // a bin is decoded at this edge
+  input  logic       bin,
+  input  logic       array_update [3], // neighbour arrays written at this edge
+  input  logic       start [3],
+  input  logic [5:0] start_node [3],   // first node to try, Morton index in 8-sample units
+  input  logic [1:0] start_level [3],
+  input  logic       start_end [3],    // the start lies past the last node of the CTU
   output logic       ready,
   output logic       at_end,           // no node left in the CTU
   output logic [5:0] node,
@@ -75,31 +78,43 @@ module row_parse_quadtree (
   assign crossing = ({1'b0, node_x} + node_size > edge_width) || ({1'b0, node_y} + node_size > edge_height);
   assign skip_index = {1'b0, search_node} + step_size(search_level);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      search_node <= '0;
-      search_level <= '0;
-      searching <= 1'b0;
-      search_end <= 1'b0;
-    end else if (start) begin
-      searching <= 1'b1;
-      search_node <= start_node;
-      search_level <= start_level;
-      search_end <= start_end;
-    end else if (searching) begin
+  logic [9:0] search_walk;            // searching, search_end, search_level, search_node
+  logic [9:0] search_next [3];
+  logic       ready_next [3];
+
+  always_comb begin
+    search_walk = {searching, search_end, search_level, search_node};
+    if (searching) begin
       if (search_end) begin
-        searching <= 1'b0;
+        search_walk[9] = 1'b0;
       end else if (outside) begin
-        search_node <= skip_index[5:0];
-        search_level <= level_at(skip_index[5:0], ctb_level);
-        search_end <= skip_index >= end_index(ctb_level);
+        search_walk[5:0] = skip_index[5:0];
+        search_walk[7:6] = level_at(skip_index[5:0], ctb_level);
+        search_walk[8] = skip_index >= end_index(ctb_level);
       end else if (crossing && search_level > min_level) begin
-        search_level <= search_level - 2'd1;
+        search_walk[7:6] = search_level - 2'd1;
       end else begin
-        searching <= 1'b0;
+        search_walk[9] = 1'b0;
       end
     end
+    for (int c = 0; c < 3; c++) begin
+      search_next[c] = start[c] ? {1'b1, start_end[c], start_level[c], start_node[c]} : search_walk;
+      ready_next[c] = !searching && !start[c] && !array_update[c];
+    end
   end
+
+  row_parse_late_register #(
+    .WIDTH (11)
+  ) u_search (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .resolve (resolve),
+    .bin     (bin),
+    .one     ({ready_next[1], search_next[1]}),
+    .zero    ({ready_next[0], search_next[0]}),
+    .still   ({ready_next[2], search_next[2]}),
+    .value   ({ready, searching, search_end, search_level, search_node})
+  );
 
   // NEIGHBOUR CONTEXT
   logic [1:0] depth;
@@ -120,7 +135,6 @@ module row_parse_quadtree (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready <= 1'b0;
       at_end <= 1'b0;
       node <= '0;
       node_level <= '0;
@@ -133,7 +147,6 @@ module row_parse_quadtree (
       split_increment <= '0;
       skip_increment <= '0;
     end else begin
-      ready <= !searching && !start && !array_update;
       at_end <= search_end;
       node <= search_node;
       node_level <= search_level;

@@ -323,6 +323,8 @@ module row_syntax_parser
   choice_t      choice;              // steps of the state, prepared a cycle ahead
   logic         prepared;
   logic         in_flight;
+  logic         resolve;             // a bin is decoded at this edge
+  logic         bin;
 
   // CTU
   logic [7:0]   ctu_column;
@@ -418,11 +420,11 @@ module row_syntax_parser
   logic         walker_above_available;
   logic [1:0]   walker_split_increment;
   logic [1:0]   walker_skip_increment;
-  logic         walker_start;
-  logic [5:0]   walker_start_node;
-  logic [1:0]   walker_start_level;
-  logic         walker_start_end;
-  logic         array_update;
+  logic         walker_start [3];    // bin 0, bin 1, no bin
+  logic [5:0]   walker_start_node [3];
+  logic [1:0]   walker_start_level [3];
+  logic         walker_start_end [3];
+  logic         array_update [3];
   logic [15:0]  left_depth_bits;
   logic [15:0]  above_depth_bits;
 
@@ -446,6 +448,8 @@ module row_syntax_parser
     .above_depth          (above_depth_bits),
     .left_skip            (left_skip),
     .above_skip           (above_skip),
+    .resolve              (resolve),
+    .bin                  (bin),
     .array_update         (array_update),
     .start                (walker_start),
     .start_node           (walker_start_node),
@@ -894,17 +898,24 @@ module row_syntax_parser
     return step;
   endfunction
 
+  // The magnitude is compared without its increment, and the band run is
+  // at least 5 bins, so that no adder sits ahead of the next state.
   function automatic step_t sao_offset_step(input view_t v, input logic value);
+    step_t step;
     logic complete;
-    logic [4:0] magnitude;
+    logic nonzero;
+    logic [4:0] current;
     logic [4:0] largest;
     largest = (v.sao_cidx == 2'd0) ? sao_largest_luma : sao_largest_chroma;
-    magnitude = sao_abs_at(v, v.sao_offset_index) + {4'd0, value};
-    complete = !value || magnitude == largest;
+    current = sao_abs_at(v, v.sao_offset_index);
+    complete = !value || current == largest - 5'd1;
+    nonzero = value ? current != 5'd31 : current != 5'd0;
+    step = step_to(S_SAO_TAIL, bypass_request(6'(BYPASS_BINS)));
+    step.run_rest = {3'd0, sao_nonzero_of(v)} + {5'd0, nonzero} + 6'd5 - 6'(BYPASS_BINS);
     if (!complete || v.sao_offset_index != 2'd3)
       return step_to(S_SAO_OFFSET, bypass_request(6'd1));
     else if (sao_type_of(v) == 2'd1)
-      return run_step(S_SAO_TAIL, {3'd0, sao_nonzero_of(v)} + {5'd0, magnitude != 5'd0} + 6'd5);
+      return step;
     else if (v.sao_cidx != 2'd2)
       return run_step(S_SAO_TAIL, 6'd2);
     else
@@ -1345,10 +1356,10 @@ module row_syntax_parser
   endfunction
 
   // STATE AFTER A MOVE
-  // The view that follows step s, with bin the first bin when a bin is
+  // The view that follows step s, with value the first bin when a bin is
   // resolved. It also serves the register itself, so the late bin only
   // selects between two views.
-  function automatic view_t apply(input view_t v, input step_t s, input logic resolving, input logic bin);
+  function automatic view_t apply(input view_t v, input step_t s, input logic resolving, input logic value);
     view_t n;
     logic [5:0] run_after;
     logic [5:0] new_node;
@@ -1400,30 +1411,30 @@ module row_syntax_parser
     end
     if (resolving) begin
       case (v.state)
-        S_TRANSQUANT: n.cu_transquant = bin;
-        S_SKIP:       n.cu_skip = bin;
-        S_PRED_MODE:  n.cu_intra = bin;
+        S_TRANSQUANT: n.cu_transquant = value;
+        S_SKIP:       n.cu_skip = value;
+        S_PRED_MODE:  n.cu_intra = value;
         S_PART0: begin
           if (v.cu_intra)
-            n.intra_split = !bin;
-          else if (bin)
+            n.intra_split = !value;
+          else if (value)
             n.cu_part = PART_2NX2N;
         end
         S_PART1: begin
-          n.cu_horizontal = bin;
-          n.cu_part = bin ? PART_2NXN : PART_NX2N;
+          n.cu_horizontal = value;
+          n.cu_part = value ? PART_2NXN : PART_NX2N;
         end
         S_PART2: begin
           if (v.node_level == min_level)
-            n.cu_part = bin ? PART_NX2N : PART_NXN;
+            n.cu_part = value ? PART_NX2N : PART_NXN;
         end
-        S_PART3:      n.cu_part = {1'b1, !v.cu_horizontal, bin};
+        S_PART3:      n.cu_part = {1'b1, !v.cu_horizontal, value};
         S_PREV_INTRA: begin
-          n.part_prev[v.prev_count] = bin;
+          n.part_prev[v.prev_count] = value;
           n.prev_count = v.prev_count + 2'd1;
         end
         S_MPM_IDX: begin
-          if (!bin || v.unary_count != 5'd0)
+          if (!value || v.unary_count != 5'd0)
             n.part_index = v.part_index + 2'd1;
         end
         S_REM_MODE: begin
@@ -1445,48 +1456,48 @@ module row_syntax_parser
         end
         S_MERGE_FLAG: begin
           n.pu_work = '0;
-          n.pu_work.merge = bin;
+          n.pu_work.merge = value;
         end
-        S_MERGE_IDX:    n.pu_work.merge_index = {2'd0, bin};
-        S_MERGE_BYPASS: n.pu_work.merge_index = v.pu_work.merge_index + {2'd0, bin};
-        S_INTER_DIR0:   n.pu_work.direction = bin ? PRED_BI : 2'd0;
-        S_INTER_DIR1:   n.pu_work.direction = {1'b0, bin};
+        S_MERGE_IDX:    n.pu_work.merge_index = {2'd0, value};
+        S_MERGE_BYPASS: n.pu_work.merge_index = v.pu_work.merge_index + {2'd0, value};
+        S_INTER_DIR0:   n.pu_work.direction = value ? PRED_BI : 2'd0;
+        S_INTER_DIR1:   n.pu_work.direction = {1'b0, value};
         S_REF_IDX0: begin
           if (v.pred_list)
-            n.pu_work.ref_l1 = {3'd0, bin};
+            n.pu_work.ref_l1 = {3'd0, value};
           else
-            n.pu_work.ref_l0 = {3'd0, bin};
+            n.pu_work.ref_l0 = {3'd0, value};
         end
         S_REF_IDX1: begin
           if (v.pred_list)
-            n.pu_work.ref_l1 = 4'd1 + {3'd0, bin};
+            n.pu_work.ref_l1 = 4'd1 + {3'd0, value};
           else
-            n.pu_work.ref_l0 = 4'd1 + {3'd0, bin};
+            n.pu_work.ref_l0 = 4'd1 + {3'd0, value};
         end
         S_REF_BYPASS: begin
           if (v.pred_list)
-            n.pu_work.ref_l1 = v.pu_work.ref_l1 + {3'd0, bin};
+            n.pu_work.ref_l1 = v.pu_work.ref_l1 + {3'd0, value};
           else
-            n.pu_work.ref_l0 = v.pu_work.ref_l0 + {3'd0, bin};
+            n.pu_work.ref_l0 = v.pu_work.ref_l0 + {3'd0, value};
         end
         S_MVD_G0X:      n.pu_work.mvd_coded[v.pred_list] = 1'b1;
         S_MVP: begin
           if (v.pred_list)
-            n.pu_work.mvp_l1 = bin;
+            n.pu_work.mvp_l1 = value;
           else
-            n.pu_work.mvp_l0 = bin;
+            n.pu_work.mvp_l0 = value;
         end
         default: ;
       endcase
       case (v.state)
-        S_MVD_G0X: n.greater0_x = bin;
+        S_MVD_G0X: n.greater0_x = value;
         S_MVD_G0Y: begin
-          n.greater0_y = bin;
+          n.greater0_y = value;
           n.greater1_x = 1'b0;
           n.greater1_y = 1'b0;
         end
-        S_MVD_G1X: n.greater1_x = bin;
-        S_MVD_G1Y: n.greater1_y = bin;
+        S_MVD_G1X: n.greater1_x = value;
+        S_MVD_G1Y: n.greater1_y = value;
         default: ;
       endcase
     end
@@ -1499,17 +1510,17 @@ module row_syntax_parser
     if (resolving) begin
       case (v.state)
         S_MPM_IDX: begin
-          if (!bin || v.unary_count != 5'd0)
+          if (!value || v.unary_count != 5'd0)
             n.unary_count = '0;
           else
             n.unary_count = 5'd1;
         end
         S_QP_PREFIX: begin
-          if (bin)
+          if (value)
             n.unary_count = v.unary_count + 5'd1;
         end
         S_EG_PREFIX: begin
-          if (bin) begin
+          if (value) begin
             n.golomb_k = v.golomb_k + 6'd1;
             n.golomb_ones = v.golomb_ones + 5'd1;
           end
@@ -1536,10 +1547,10 @@ module row_syntax_parser
     // transform tree
     if (resolving) begin
       case (v.state)
-        S_SPLIT_TU: n.tree_split_flag = bin;
-        S_CBF_CB:   n.cb_stack[v.tree_depth] = bin;
-        S_CBF_CR:   n.cr_stack[v.tree_depth] = bin;
-        S_CBF_LUMA: n.cbf_luma = bin;
+        S_SPLIT_TU: n.tree_split_flag = value;
+        S_CBF_CB:   n.cb_stack[v.tree_depth] = value;
+        S_CBF_CR:   n.cr_stack[v.tree_depth] = value;
+        S_CBF_LUMA: n.cbf_luma = value;
         default: ;
       endcase
     end
@@ -1610,31 +1621,31 @@ module row_syntax_parser
     if (resolving) begin
       case (v.state)
         S_SAO_MERGE_LEFT: begin
-          n.sao_merge_left = bin;
-          n.sao_pending = bin;
+          n.sao_merge_left = value;
+          n.sao_pending = value;
         end
         S_SAO_MERGE_UP: begin
-          n.sao_merge_up = bin;
-          n.sao_pending = bin;
+          n.sao_merge_up = value;
+          n.sao_pending = value;
         end
         S_SAO_TYPE: begin
           if (v.sao_cidx == 2'd0)
-            n.sao_type_luma = {1'b0, bin};
+            n.sao_type_luma = {1'b0, value};
           else
-            n.sao_type_chroma = {1'b0, bin};
-          n.sao_pending = !bin;
+            n.sao_type_chroma = {1'b0, value};
+          n.sao_pending = !value;
         end
         S_SAO_TYPE_BYPASS: begin
           if (v.sao_cidx == 2'd0)
-            n.sao_type_luma = bin ? 2'd2 : 2'd1;
+            n.sao_type_luma = value ? 2'd2 : 2'd1;
           else
-            n.sao_type_chroma = bin ? 2'd2 : 2'd1;
+            n.sao_type_chroma = value ? 2'd2 : 2'd1;
         end
         S_SAO_OFFSET: begin
           largest = (v.sao_cidx == 2'd0) ? sao_largest_luma : sao_largest_chroma;
           magnitude = sao_abs_at(v, v.sao_offset_index);
-          n.sao_abs[5 * v.sao_offset_index +: 5] = magnitude + {4'd0, bin};
-          if (!bin || magnitude + 5'd1 == largest) begin
+          n.sao_abs[5 * v.sao_offset_index +: 5] = magnitude + {4'd0, value};
+          if (!value || magnitude + 5'd1 == largest) begin
             n.sao_offset_index = v.sao_offset_index + 2'd1;
             if (v.sao_offset_index == 2'd3 && sao_type_of(v) == 2'd2 && v.sao_cidx == 2'd2)
               n.sao_pending = 1'b1;
@@ -1682,8 +1693,6 @@ module row_syntax_parser
   step_t        chosen;
   // verilator lint_on UNUSEDSIGNAL
   logic         refresh;
-  logic         bin;
-  logic         resolve;
   logic         waiting;
   logic         leave;
   logic         zero_move;
@@ -1865,10 +1874,6 @@ module row_syntax_parser
   (* keep *) logic [5:0] begin_index [2];
   (* keep *) logic [1:0] begin_level [2];
   (* keep *) logic       begin_end [2];
-  logic [5:0] new_node;
-  logic [7:0] new_cover_x;
-  logic [7:0] new_cover_y;
-  logic [1:0] new_depth;
   logic [7:0] cu_cover_x;
   logic [7:0] cu_cover_y;
   logic       skip_write;
@@ -1910,27 +1915,25 @@ module row_syntax_parser
     end
   end
 
-  assign new_node = pick ? begin_node[1] : begin_node[0];
-  assign new_cover_x = pick ? begin_cover_x[1] : begin_cover_x[0];
-  assign new_cover_y = pick ? begin_cover_y[1] : begin_cover_y[0];
-  assign new_depth = pick ? begin_depth[1] : begin_depth[0];
   assign cu_cover_x = ((8'd1 << (4'd1 << view.node_level)) - 8'd1) << node_x8;
   assign cu_cover_y = ((8'd1 << (4'd1 << view.node_level)) - 8'd1) << node_y8;
   assign skip_write = resolve && view.state == S_SKIP;
-  assign array_update = (advance && chosen.cu_begin) || skip_write || ctu_start || depth_write_x != 8'd0;
 
   always_comb begin
-    walker_start = 1'b0;
-    walker_start_node = pick ? begin_index[1] : begin_index[0];
-    walker_start_level = pick ? begin_level[1] : begin_level[0];
-    walker_start_end = pick ? begin_end[1] : begin_end[0];
-    if (ctu_start) begin
-      walker_start = 1'b1;
-      walker_start_node = 6'd0;
-      walker_start_level = start_level;
-      walker_start_end = 1'b0;
-    end else if (advance && chosen.cu_begin) begin
-      walker_start = 1'b1;
+    for (int c = 0; c < 3; c++) begin
+      logic begins;
+      begins = (c != 2 || zero_move) && ((c == 1) ? choice.one.cu_begin : choice.zero.cu_begin);
+      array_update[c] = begins || (c != 2 && view.state == S_SKIP) || ctu_start || depth_write_x != 8'd0;
+      walker_start[c] = begins;
+      walker_start_node[c] = begin_index[c == 1];
+      walker_start_level[c] = begin_level[c == 1];
+      walker_start_end[c] = begin_end[c == 1];
+      if (ctu_start) begin
+        walker_start[c] = 1'b1;
+        walker_start_node[c] = 6'd0;
+        walker_start_level[c] = start_level;
+        walker_start_end[c] = 1'b0;
+      end
     end
   end
 
@@ -1940,14 +1943,35 @@ module row_syntax_parser
   logic [15:0] part_cover_x;
   logic [15:0] part_cover_y;
   logic [4:0]  part_size4;
-  logic        dc_write;
+  logic        dc_write;            // DC over the CU of the move before
+  logic [7:0]  dc_cover_x;
+  logic [7:0]  dc_cover_y;
 
   assign part_size4 = view.intra_split ? (5'd1 << view.node_level) : (5'd2 << view.node_level);
   assign part_x4 = {node_x8, 1'b0} + (mode_index[0] ? part_size4[3:0] : 4'd0);
   assign part_y4 = {node_y8, 1'b0} + (mode_index[1] ? part_size4[3:0] : 4'd0);
   assign part_cover_x = ((16'd1 << part_size4) - 16'd1) << part_x4;
   assign part_cover_y = ((16'd1 << part_size4) - 16'd1) << part_y4;
-  assign dc_write = resolve && ((view.state == S_SKIP && bin) || (view.state == S_PRED_MODE && !bin));
+
+  // An inter CU writes its DC modes a cycle after the bin that makes it inter.
+  // They are read only by the intra CUs that follow.
+  row_parse_late_register #(
+    .WIDTH (1)
+  ) u_dc_write (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .resolve (resolve),
+    .bin     (bin),
+    .one     (view.state == S_SKIP),
+    .zero    (view.state == S_PRED_MODE),
+    .still   (1'b0),
+    .value   (dc_write)
+  );
+
+  always_ff @(posedge clk) begin
+    dc_cover_x <= cu_cover_x;
+    dc_cover_y <= cu_cover_y;
+  end
 
   // INTRA MODE DERIVATION
   // The candidate list of a partition is built once its neighbours are
@@ -2068,10 +2092,6 @@ module row_syntax_parser
   logic [6:0]       qp_after [2];
   (* keep *) logic  post_after [2];
   (* keep *) logic [63:0] record_after [2];
-  logic             tu_cb;
-  logic             tu_cr;
-  logic             luma_now;
-  logic [6:0]       qp_now;
 
   // cbf_luma is inferred only where both chroma flags are 0, and the post
   // then happens at the edge that writes the last of them.
@@ -2101,10 +2121,6 @@ module row_syntax_parser
     end
   end
 
-  assign luma_now = pick ? luma_after[1] : luma_after[0];
-  assign tu_cb = pick ? cb_after[1] : cb_after[0];
-  assign tu_cr = pick ? cr_after[1] : cr_after[0];
-  assign qp_now = pick ? qp_after[1] : qp_after[0];
 
   pu_fields_t prologue_fields;
   logic [2:0] prologue_slot;
@@ -2173,14 +2189,7 @@ module row_syntax_parser
       left_width <= '0;
       left_height <= '0;
       end_flag <= 1'b0;
-      ctu_done <= 1'b0;
-      end_of_slice <= 1'b0;
-      below_word <= '0;
-      fault <= 1'b0;
-      fault_code <= '0;
     end else begin
-      ctu_done <= 1'b0;
-      fault <= 1'b0;
       if (ctu_start) begin
         ctu_column <= ctu_x;
         ctu_picture_row <= ctu_row;
@@ -2192,34 +2201,75 @@ module row_syntax_parser
       end
       if (resolve && view.state == S_END_SLICE)
         end_flag <= bin;
-      if (advance && chosen.state == S_IDLE && chosen.fault_code != 4'd0) begin
-        fault <= 1'b1;
-        fault_code <= chosen.fault_code;
+    end
+  end
+
+  logic [31:0] below_next;
+  logic [38:0] end_next [3];         // ctu_done, end_of_slice, fault, fault_code, below_word
+
+  always_comb begin
+    for (int c = 0; c < 8; c++)
+      below_next[4 * c +: 4] = (4'(c) < (4'd1 << ctb_level)) ? {above_skip[c], 1'b0, above_depth[c]} : 4'd0;
+  end
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      // verilator lint_off UNUSEDSIGNAL
+      step_t step;
+      // verilator lint_on UNUSEDSIGNAL
+      logic  moved;
+      logic  value;
+      moved = c != 2 || zero_move;
+      value = c == 1;
+      step = value ? choice.one : choice.zero;
+      end_next[c] = {1'b0, end_of_slice, 1'b0, fault_code, below_word};
+      if (moved && step.state == S_IDLE && step.fault_code != 4'd0) begin
+        end_next[c][36] = 1'b1;
+        end_next[c][35:32] = step.fault_code;
       end
-      if (advance && chosen.finish) begin
-        ctu_done <= 1'b1;
-        end_of_slice <= (view.state == S_END_SLICE) ? bin : end_flag;
-        for (int c = 0; c < 8; c++)
-          below_word[4 * c +: 4] <= (4'(c) < (4'd1 << ctb_level)) ? {above_skip[c], 1'b0, above_depth[c]} : 4'd0;
+      if (moved && step.finish) begin
+        end_next[c][38] = 1'b1;
+        end_next[c][37] = (view.state == S_END_SLICE) ? value : end_flag;
+        end_next[c][31:0] = below_next;
       end
     end
   end
+
+  row_parse_late_register #(
+    .WIDTH (39)
+  ) u_ctu_end (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .resolve (resolve),
+    .bin     (bin),
+    .one     (end_next[1]),
+    .zero    (end_next[0]),
+    .still   (end_next[2]),
+    .value   ({ctu_done, end_of_slice, fault, fault_code, below_word})
+  );
 
   // NEIGHBOUR ARRAYS
   // The depths of a new CU are written one cycle after its first move, so
   // that the late bin only reaches a few registers. The walker is searching
   // in that cycle and reads them only after.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      depth_write_x <= '0;
-      depth_write_y <= '0;
-      depth_write <= '0;
-    end else begin
-      depth_write_x <= advance ? new_cover_x : 8'd0;
-      depth_write_y <= advance ? new_cover_y : 8'd0;
-      depth_write <= new_depth;
-    end
-  end
+  logic [17:0] depth_next [3];
+
+  assign depth_next[0] = {begin_cover_x[0], begin_cover_y[0], begin_depth[0]};
+  assign depth_next[1] = {begin_cover_x[1], begin_cover_y[1], begin_depth[1]};
+  assign depth_next[2] = zero_move ? depth_next[0] : {16'd0, begin_depth[0]};
+
+  row_parse_late_register #(
+    .WIDTH (18)
+  ) u_depth_write (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .resolve (resolve),
+    .bin     (bin),
+    .one     (depth_next[1]),
+    .zero    (depth_next[0]),
+    .still   (depth_next[2]),
+    .value   ({depth_write_x, depth_write_y, depth_write})
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -2252,9 +2302,9 @@ module row_syntax_parser
       end
       if (dc_write) begin
         for (int i = 0; i < 16; i++) begin
-          if (cu_cover_x[i / 2])
+          if (dc_cover_x[i / 2])
             above_mode[i] <= MODE_DC;
-          if (cu_cover_y[i / 2])
+          if (dc_cover_y[i / 2])
             left_mode[i] <= MODE_DC;
         end
       end
@@ -2270,35 +2320,62 @@ module row_syntax_parser
   end
 
   // CODING UNIT REGISTERS
+  // CuQpDeltaVal is written ahead of a quantization group reset at the same edge.
+  logic [6:0] qp_next [3];
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      logic       resolved;
+      logic       value;
+      logic       begins;
+      logic [5:0] node;
+      logic [5:0] qg_mask;
+      logic [6:0] magnitude;
+      logic [6:0] result;
+      resolved = c != 2;
+      value = c == 1;
+      begins = (resolved || zero_move) && (value ? choice.one.cu_begin : choice.zero.cu_begin);
+      node = begin_node[c == 1];
+      qg_mask = (6'd1 << qg_log2) - 6'd1;
+      magnitude = golomb_result[7:1] + 7'd4;
+      result = qp_delta;
+      if (ctu_start)
+        result = '0;
+      if (resolved && ((view.state == S_QP_PREFIX && !value && view.unary_count == 5'd0)
+                       || (view.state == S_EG_TAIL && view.golomb_target == TARGET_QP && !view.qp_long)))
+        result = qp_after[c == 1];
+      if (golomb_result_valid && golomb_result_target == TARGET_QP && golomb_result_long)
+        result = golomb_result[0] ? 7'd0 - magnitude : magnitude;
+      if (begins && setting.cu_qp_delta_enabled && ({x8_of(node), 3'd0} & qg_mask) == 6'd0
+          && ({y8_of(node), 3'd0} & qg_mask) == 6'd0)
+        result = '0;
+      qp_next[c] = result;
+    end
+  end
+
+  row_parse_late_register #(
+    .WIDTH (7)
+  ) u_qp_delta (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .resolve (resolve),
+    .bin     (bin),
+    .one     (qp_next[1]),
+    .zero    (qp_next[0]),
+    .still   (qp_next[2]),
+    .value   (qp_delta)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       part_code <= '{default: '0};
       part_ready <= '0;
       chroma_syntax <= '0;
       chroma_ready <= 1'b0;
-      qp_delta <= '0;
     end else begin
-      if (ctu_start)
-        qp_delta <= '0;
-
-      // CuQpDeltaVal, written ahead of a quantization group reset at the same edge
-      if (resolve && ((view.state == S_QP_PREFIX && !bin && view.unary_count == 5'd0)
-                      || (view.state == S_EG_TAIL && view.golomb_target == TARGET_QP && !view.qp_long)))
-        qp_delta <= qp_now;
-      if (golomb_result_valid && golomb_result_target == TARGET_QP && golomb_result_long) begin
-        logic [6:0] magnitude;
-        magnitude = golomb_result[7:1] + 7'd4;
-        qp_delta <= golomb_result[0] ? 7'd0 - magnitude[6:0] : magnitude[6:0];
-      end
-
       if (advance && chosen.cu_begin) begin
-        logic [5:0] qg_mask;
-        qg_mask = (6'd1 << qg_log2) - 6'd1;
         part_ready <= '0;
         chroma_ready <= 1'b0;
-        if (setting.cu_qp_delta_enabled && ({x8_of(new_node), 3'd0} & qg_mask) == 6'd0
-            && ({y8_of(new_node), 3'd0} & qg_mask) == 6'd0)
-          qp_delta <= '0;
       end
 
       if (resolve) begin
@@ -2332,9 +2409,51 @@ module row_syntax_parser
   end
 
   // PREDICTION UNIT AND MVD REGISTERS
-  pu_fields_t pu_next;
+  // The stores are written a cycle after the move. The prologue reads them
+  // two cycles after its start at the earliest.
+  localparam int PU_BITS = $bits(pu_fields_t);
 
-  assign pu_next = pick ? after[1].pu_work : after[0].pu_work;
+  logic [PU_BITS:0] pu_write_next [3];
+  logic             pu_write;
+  pu_fields_t       pu_write_fields;
+  logic [1:0]       pu_write_index;
+  logic             mvd_clear;
+  logic [2:0]       mvd_clear_slot;
+
+  assign pu_write_next[0] = {choice.zero.pu_store, after[0].pu_work};
+  assign pu_write_next[1] = {choice.one.pu_store, after[1].pu_work};
+  assign pu_write_next[2] = {zero_move && choice.zero.pu_store, after[0].pu_work};
+
+  row_parse_late_register #(
+    .WIDTH (PU_BITS + 1)
+  ) u_pu_write (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .resolve (resolve),
+    .bin     (bin),
+    .one     (pu_write_next[1]),
+    .zero    (pu_write_next[0]),
+    .still   (pu_write_next[2]),
+    .value   ({pu_write, pu_write_fields})
+  );
+
+  row_parse_late_register #(
+    .WIDTH (1)
+  ) u_mvd_clear (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .resolve (resolve),
+    .bin     (bin),
+    .one     (view.state == S_MVD_G0X),
+    .zero    (view.state == S_MVD_G0X),
+    .still   (1'b0),
+    .value   (mvd_clear)
+  );
+
+  always_ff @(posedge clk) begin
+    pu_write_index <= view.pu_index;
+    mvd_clear_slot <= {view.pu_index, view.pred_list};
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -2342,11 +2461,11 @@ module row_syntax_parser
       mvd_x <= '{default: '0};
       mvd_y <= '{default: '0};
     end else begin
-      if (advance && chosen.pu_store)
-        pu_store[view.pu_index] <= pu_next;
-      if (resolve && view.state == S_MVD_G0X) begin
-        mvd_x[{view.pu_index, view.pred_list}] <= '0;
-        mvd_y[{view.pu_index, view.pred_list}] <= '0;
+      if (pu_write)
+        pu_store[pu_write_index] <= pu_write_fields;
+      if (mvd_clear) begin
+        mvd_x[mvd_clear_slot] <= '0;
+        mvd_y[mvd_clear_slot] <= '0;
       end
       if (golomb_result_valid && golomb_result_target != TARGET_QP) begin
         logic [15:0] value;
@@ -2360,9 +2479,61 @@ module row_syntax_parser
   end
 
   // BYPASS RUN VALUES AND EXP-GOLOMB RESULTS
+  // The registers below that bin_valid reaches keep the next value of each
+  // outcome (bin 0, bin 1, no bin) and select it after the edge.
+  logic [16:0] run_next [3];
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      // verilator lint_off UNUSEDSIGNAL
+      step_t       step;
+      // verilator lint_on UNUSEDSIGNAL
+      logic        resolved;
+      logic        moved;
+      logic        value;
+      logic [16:0] shifted;
+      logic [16:0] result;
+      resolved = c != 2;
+      value = c == 1;
+      moved = resolved || zero_move;
+      step = value ? choice.one : choice.zero;
+      shifted = run_value;
+      for (int i = 0; i < BYPASS_BINS; i++) begin
+        if (3'(i) < view.request.count)
+          shifted = {shifted[15:0], (i == 0) ? value : bin_value[i]};
+      end
+      result = run_value;
+      if (resolved && (view.state == S_SAO_TAIL || view.state == S_REM_MODE || view.state == S_EG_TAIL))
+        result = shifted;
+      if (resolved && view.state == S_EG_PREFIX && !value)
+        result = 17'd1;
+      if (moved) begin
+        if (step.state == S_SAO_TAIL && view.state != S_SAO_TAIL)
+          result = '0;
+        if (step.state == S_REM_MODE && (view.state != S_REM_MODE || run_after == 6'd0))
+          result = '0;
+        if (step.golomb_start == GOLOMB_SIGN)
+          result = (step.golomb_target == TARGET_QP) ? {12'd0, view.unary_count} : 17'd1;
+      end
+      run_next[c] = result;
+    end
+  end
+
+  row_parse_late_register #(
+    .WIDTH (17)
+  ) u_run_value (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .resolve (resolve),
+    .bin     (bin),
+    .one     (run_next[1]),
+    .zero    (run_next[0]),
+    .still   (run_next[2]),
+    .value   (run_value)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      run_value <= '0;
       golomb_result_valid <= 1'b0;
       golomb_result <= '0;
       golomb_result_target <= TARGET_MVD_X;
@@ -2370,17 +2541,7 @@ module row_syntax_parser
       golomb_result_long <= 1'b0;
     end else begin
       golomb_result_valid <= 1'b0;
-      if (resolve && (view.state == S_SAO_TAIL || view.state == S_REM_MODE || view.state == S_EG_TAIL))
-        run_value <= run_shifted;
-      if (resolve && view.state == S_EG_PREFIX && !bin)
-        run_value <= 17'd1;
       if (advance) begin
-        if (chosen.state == S_SAO_TAIL && view.state != S_SAO_TAIL)
-          run_value <= '0;
-        if (chosen.state == S_REM_MODE && (view.state != S_REM_MODE || run_after == 6'd0))
-          run_value <= '0;
-        if (chosen.golomb_start == GOLOMB_SIGN)
-          run_value <= (chosen.golomb_target == TARGET_QP) ? {12'd0, view.unary_count} : 17'd1;
         if (chosen.golomb_done) begin
           golomb_result_valid <= 1'b1;
           golomb_result <= run_shifted;
@@ -2393,29 +2554,51 @@ module row_syntax_parser
   end
 
   // TRANSFORM UNIT REGISTERS
+  logic [1:0] scan_luma_next;
+  logic [1:0] scan_chroma_next;
+  logic [6:0] need_next [3];         // scan_luma, scan_chroma, resid_need
+
+  assign scan_luma_next = (view.cu_intra && view.tree_log2 <= 3'd3) ? scan_of(luma_mode[tree_partition]) : 2'd0;
+  assign scan_chroma_next = (view.cu_intra && (view.tree_log2 == 3'd2 || view.tree_log2 == 3'd3))
+                            ? scan_of(chroma_mode) : 2'd0;
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      logic moved;
+      logic value;
+      moved = c != 2 || zero_move;
+      value = c == 1;
+      need_next[c] = {scan_luma, scan_chroma, resid_need};
+      if (moved && (value ? choice.one.post : choice.zero.post) == POST_TU)
+        need_next[c] = {scan_luma_next, scan_chroma_next, cr_after[c == 1], cb_after[c == 1], luma_after[c == 1]};
+      if (resid_start)
+        need_next[c][{1'b0, resid_next}] = 1'b0;
+    end
+  end
+
+  row_parse_late_register #(
+    .WIDTH (7)
+  ) u_resid_need (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .resolve (resolve),
+    .bin     (bin),
+    .one     (need_next[1]),
+    .zero    (need_next[0]),
+    .still   (need_next[2]),
+    .value   ({scan_luma, scan_chroma, resid_need})
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       qp_here <= 1'b0;
-      resid_need <= '0;
-      scan_luma <= '0;
-      scan_chroma <= '0;
     end else begin
       if (advance) begin
         if (chosen.tree_root || chosen.tree_descend || chosen.tree_sibling || chosen.tree_uncle)
           qp_here <= 1'b0;
         if (chosen.state == S_QP_PREFIX && view.state != S_QP_PREFIX)
           qp_here <= 1'b1;
-        if (chosen.post == POST_TU) begin
-          resid_need[0] <= luma_now;
-          resid_need[1] <= tu_cb;
-          resid_need[2] <= tu_cr;
-          scan_luma <= (view.cu_intra && view.tree_log2 <= 3'd3) ? scan_of(luma_mode[tree_partition]) : 2'd0;
-          scan_chroma <= (view.cu_intra && (view.tree_log2 == 3'd2 || view.tree_log2 == 3'd3))
-                         ? scan_of(chroma_mode) : 2'd0;
-        end
       end
-      if (resid_start)
-        resid_need[resid_next] <= 1'b0;
     end
   end
 
@@ -2480,6 +2663,24 @@ module row_syntax_parser
     end
   end
 
+  logic [64:0] record_still;
+
+  assign record_still = zero_move ? {record_send[0], record_next[0]}
+                      : {prologue_emit, prologue_emit ? prologue_record : record_data};
+
+  row_parse_late_register #(
+    .WIDTH (65)
+  ) u_record (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .resolve (resolve),
+    .bin     (bin),
+    .one     ({record_send[1], record_next[1]}),
+    .zero    ({record_send[0], record_next[0]}),
+    .still   (record_still),
+    .value   ({record_valid, record_data})
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prologue <= PRO_IDLE;
@@ -2487,21 +2688,7 @@ module row_syntax_parser
       prologue_intra <= 1'b0;
       prologue_last_pu <= '0;
       prologue_pu <= '0;
-      record_valid <= 1'b0;
-      record_data <= '0;
     end else begin
-      if (resolve) begin
-        record_valid <= bin ? record_send[1] : record_send[0];
-        record_data <= bin ? record_next[1] : record_next[0];
-      end else if (zero_move) begin
-        record_valid <= record_send[0];
-        record_data <= record_next[0];
-      end else begin
-        record_valid <= prologue_emit;
-        if (prologue_emit)
-          record_data <= prologue_record;
-      end
-
       if (prologue_emit) begin
         if (prologue_after == PRO_PU && prologue != PRO_CU)
           prologue_pu <= prologue_pu + 2'd1;
