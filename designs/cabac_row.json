@@ -49,7 +49,8 @@
       "+test=registers",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=axi_stress"
+      "+test=axi_stress +seed=3",
+      "+test=slow_writes +seed=2"
     ],
     "instance": "dut.u_row0"
   },
