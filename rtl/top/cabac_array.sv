@@ -346,6 +346,7 @@ module cabac_array
   logic          bridge_error;
   logic [31:0]   bridge_read_data;
   logic          core_in_reset;
+  logic [1:0]    irq_status;
   logic [39:3]   staged_entry_base;
   logic [39:4]   staged_out_base;
   logic [23:4]   staged_out_stride;
@@ -369,6 +370,7 @@ module cabac_array
     .hrdata            (ahb_hrdata),
     .hreadyout         (ahb_hreadyout),
     .hresp             (ahb_hresp),
+    .irq               (ahb_irq),
     .core_in_reset     (core_in_reset),
     .bridge_ready      (bridge_ready),
     .bridge_launch     (bridge_launch),
@@ -378,6 +380,7 @@ module cabac_array
     .bridge_done       (bridge_done),
     .bridge_error      (bridge_error),
     .bridge_read_data  (bridge_read_data),
+    .irq_status        (irq_status),
     .entry_base        (staged_entry_base),
     .out_base          (staged_out_base),
     .out_stride        (staged_out_stride),
@@ -404,7 +407,7 @@ module cabac_array
   logic          core_sync_enabled;
   logic          core_response_error;
   logic [31:0]   core_response_data;
-  logic          core_irq;
+  logic [1:0]    core_irq_status;
 
   top_register_bridge u_bridge (
     .fabric_clk           (fabric_clk),
@@ -427,7 +430,7 @@ module cabac_array
     .error                (bridge_error),
     .read_data            (bridge_read_data),
     .core_in_reset        (core_in_reset),
-    .irq                  (ahb_irq),
+    .irq_status           (irq_status),
     .core_clk             (core_clk),
     .core_reset_n         (core_reset_n),
     .core_access          (core_access),
@@ -445,7 +448,7 @@ module cabac_array
     .core_sync_enabled    (core_sync_enabled),
     .core_response_error  (core_response_error),
     .core_response_data   (core_response_data),
-    .core_irq             (core_irq)
+    .core_irq_status      (core_irq_status)
   );
 
   // CORE REGISTERS AND SCOREBOARD
@@ -475,7 +478,7 @@ module cabac_array
     .write_data       (core_write_data),
     .response_error   (core_response_error),
     .response_data    (core_response_data),
-    .irq              (core_irq),
+    .irq_status       (core_irq_status),
     .start            (slice_start),
     .stop             (slice_stop),
     .start_reserved   (reserved_config),

@@ -12,7 +12,7 @@ module top_core_registers (
   // verilator lint_on UNUSEDSIGNAL
   output logic        response_error,
   output logic [31:0] response_data,
-  output logic        irq,
+  output logic [1:0]  irq_status,       // ERROR, SLICE_DONE
 
   // SCOREBOARD
   output logic        start,
@@ -39,9 +39,6 @@ module top_core_registers (
   localparam logic [4:0] ADDRESS_BUSY_CYCLES = 5'h11;
   localparam logic [4:0] ADDRESS_HANDOFF_MAX = 5'h12;
 
-  logic       irq_enable_done;
-  logic       reserved_config;
-  logic       irq_enable_error;
   logic       irq_slice_done;
   logic       irq_error;
   logic       error_flag;
@@ -56,23 +53,12 @@ module top_core_registers (
   assign irq_status_write = access && write && (address == ADDRESS_IRQ_STATUS);
 
   // STOP acts ahead of a START in the same write, so the queue it empties
-  // has room for the new slice. A refused START leaves CONTROL unchanged.
+  // has room for the new slice. The stored CONTROL bits sit on the fabric
+  // side, which keeps them unchanged when this refuses a START.
   assign control_refused = control_write && write_data[0] && !write_data[1] && queue_full;
   assign stop = control_write && write_data[1];
   assign start = control_write && write_data[0] && !control_refused;
   assign start_reserved = write_data[8];
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      irq_enable_done <= 1'b0;
-      irq_enable_error <= 1'b0;
-      reserved_config <= 1'b0;
-    end else if (control_write && !control_refused) begin
-      irq_enable_done <= write_data[2];
-      irq_enable_error <= write_data[3];
-      reserved_config <= write_data[8];
-    end
-  end
 
   // INTERRUPT STATUS
   // The first error code is kept until software clears IRQ_STATUS.ERROR.
@@ -105,18 +91,11 @@ module top_core_registers (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      irq <= 1'b0;
-    end else begin
-      irq <= (irq_slice_done && irq_enable_done) || (irq_error && irq_enable_error);
-    end
-  end
+  assign irq_status = {irq_error, irq_slice_done};
 
   // READS
   always_comb begin
     case (address)
-      ADDRESS_CONTROL: response_data = {23'd0, reserved_config, 4'd0, irq_enable_error, irq_enable_done, 2'd0};
       ADDRESS_STATUS: response_data = {7'd0, rows_done, 4'd0, error_code, 2'd0, queued, stopped, error_flag, axi_idle, busy};
       ADDRESS_IRQ_STATUS: response_data = {30'd0, irq_error, irq_slice_done};
       ADDRESS_BIN_COUNT: response_data = bin_count;

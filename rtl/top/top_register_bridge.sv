@@ -23,7 +23,7 @@ module top_register_bridge
   output logic          error,
   output logic [31:0]   read_data,
   output logic          core_in_reset,
-  output logic          irq,
+  output logic [1:0]    irq_status,
 
   // CORE SIDE
   input  logic          core_clk,
@@ -43,7 +43,7 @@ module top_register_bridge
   output logic          core_sync_enabled,
   input  logic          core_response_error,
   input  logic [31:0]   core_response_data,
-  input  logic          core_irq               // from a core flop
+  input  logic [1:0]    core_irq_status        // from core flops
 );
 
   // CROSSING SIGNALS
@@ -69,10 +69,18 @@ module top_register_bridge
     .data_out (acknowledge_synced)
   );
 
-  sync_2ff u_irq_sync (
+  // The two interrupt bits are independent levels, so each has its own
+  // synchronizer.
+  sync_2ff u_slice_done_sync (
     .clk      (fabric_clk),
-    .data_in  (core_irq),
-    .data_out (irq)
+    .data_in  (core_irq_status[0]),
+    .data_out (irq_status[0])
+  );
+
+  sync_2ff u_error_sync (
+    .clk      (fabric_clk),
+    .data_in  (core_irq_status[1]),
+    .data_out (irq_status[1])
   );
 
   sync_2ff u_request_sync (

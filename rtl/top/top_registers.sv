@@ -17,6 +17,7 @@ module top_registers
   output logic [31:0]   hrdata,
   output logic          hreadyout,
   output logic          hresp,
+  output logic          irq,
 
   // CORE-SIDE ACCESS THROUGH THE BRIDGE
   input  logic          core_in_reset,
@@ -28,6 +29,7 @@ module top_registers
   input  logic          bridge_done,
   input  logic          bridge_error,
   input  logic [31:0]   bridge_read_data,
+  input  logic [1:0]    irq_status,       // synchronized ERROR, SLICE_DONE
 
   // STAGED DESCRIPTOR
   output logic [39:3]   entry_base,
@@ -44,6 +46,7 @@ module top_registers
   localparam logic [31:0] ID_VALUE = 32'hCABA_0001;
   localparam logic [27:0] SEQUENCE_MASK = 28'hFFF_77FF;
   localparam logic [23:0] SLICE_MASK = 24'hFF_FFF7;
+  localparam logic [4:0]  ADDRESS_CONTROL = 5'h01;
 
   // DATA PHASE STATES
   typedef enum logic [2:0] {
@@ -70,6 +73,11 @@ module top_registers
   logic [10:0] picture_height;
   logic [27:0] sequence_fields;
   logic [23:0] slice_fields;
+
+  // CONTROL BITS
+  logic        irq_enable_done;
+  logic        irq_enable_error;
+  logic        reserved_config;
 
   // ADDRESS DECODE
   logic access;
@@ -179,6 +187,35 @@ module top_registers
     end
   end
 
+  // CONTROL
+  // CONTROL goes through the bridge for START and STOP, but its stored bits
+  // live here so that ahb_hresetn alone returns them to zero. They change
+  // only when the core accepts the write, so a refused START leaves them.
+  logic control_accepted;
+
+  assign control_accepted = (phase == PHASE_CORE_BUSY) && bridge_done && !bridge_error
+                         && write_q && (bridge_address == ADDRESS_CONTROL);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      irq_enable_done <= 1'b0;
+      irq_enable_error <= 1'b0;
+      reserved_config <= 1'b0;
+    end else if (control_accepted) begin
+      irq_enable_done <= hwdata[2];
+      irq_enable_error <= hwdata[3];
+      reserved_config <= hwdata[8];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      irq <= 1'b0;
+    end else begin
+      irq <= (irq_status[0] && irq_enable_done) || (irq_status[1] && irq_enable_error);
+    end
+  end
+
   // STAGING REGISTER WRITES
   logic fabric_write;
 
@@ -242,6 +279,8 @@ module top_registers
   always_comb begin
     if ((phase == PHASE_FABRIC) && !write_q) begin
       hrdata = fabric_read_data;
+    end else if ((phase == PHASE_CORE_DONE) && (bridge_address == ADDRESS_CONTROL)) begin
+      hrdata = {23'd0, reserved_config, 4'd0, irq_enable_error, irq_enable_done, 2'd0};
     end else if (phase == PHASE_CORE_DONE) begin
       hrdata = read_data_q;
     end else begin

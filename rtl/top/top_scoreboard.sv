@@ -408,43 +408,71 @@ module top_scoreboard
   // ROW RETIREMENT
   // Rows retire in issue order once their records are written, so ROWS_DONE
   // and SLICE_DONE never run ahead of a slower row.
+  // An engine can take its next row in the cycle its previous row is marked
+  // written, before that row retires, so five rows can wait at once. The
+  // written mark is kept in the row's own entry, because an engine's next row
+  // may also be written before the older rows ahead of it retire.
+  localparam int RETIRE_DEPTH = 8;
+
   typedef struct packed {
     logic [1:0] engine;
     logic       first;
     logic       last;
     logic [2:0] tag;
+    logic       written;
   } retire_t;
 
-  retire_t    retire_queue [4];
-  logic [2:0] retire_count;
-  logic [3:0] written;
+  retire_t    retire_queue [RETIRE_DEPTH];
+  logic [RETIRE_DEPTH-1:0] retire_valid;
+  logic [2:0] retire_read_pointer;
+  logic [2:0] retire_write_pointer;
+  logic [3:0] retire_count;
   logic       retire;
-  logic [2:0] stop_count;
+  logic [3:0] stop_count;
   logic       stop_waiting;
+  // verilator lint_off UNUSEDSIGNAL
   retire_t    retire_head;
+  // verilator lint_on UNUSEDSIGNAL
 
-  assign retire_head = retire_queue[0];
-  assign retire = (retire_count != 3'd0) && written[retire_head.engine];
+  assign retire_head = retire_queue[retire_read_pointer];
+  assign retire = retire_valid[retire_read_pointer] && retire_head.written;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      retire_count <= 3'd0;
-      written <= 4'd0;
+      retire_count <= 4'd0;
+      retire_read_pointer <= 3'd0;
+      retire_write_pointer <= 3'd0;
+      retire_valid <= '0;
     end else begin
-      retire_count <= retire_count + 3'(issue) - 3'(retire);
-      written <= (written | writer_row_written) & ~(retire ? (4'd1 << retire_head.engine) : 4'd0);
+      retire_count <= retire_count + 4'(issue) - 4'(retire);
+      if (issue) begin
+        retire_write_pointer <= retire_write_pointer + 3'd1;
+      end
+      if (retire) begin
+        retire_read_pointer <= retire_read_pointer + 3'd1;
+      end
+      for (int entry = 0; entry < RETIRE_DEPTH; entry++) begin
+        if (issue && (3'(entry) == retire_write_pointer)) begin
+          retire_valid[entry] <= 1'b1;
+        end else if (retire && (3'(entry) == retire_read_pointer)) begin
+          retire_valid[entry] <= 1'b0;
+        end
+      end
     end
   end
 
+  // Each engine has at most one entry not yet written, because the engine
+  // takes no new row while the writer holds its previous one.
   always_ff @(posedge clk) begin
-    for (int entry = 0; entry < 4; entry++) begin
-      if (issue && (3'(entry) == retire_count - 3'(retire))) begin
+    for (int entry = 0; entry < RETIRE_DEPTH; entry++) begin
+      if (issue && (3'(entry) == retire_write_pointer)) begin
         retire_queue[entry].engine <= issue_engine;
         retire_queue[entry].first <= first_pending;
         retire_queue[entry].last <= (rows_left == 9'd1);
         retire_queue[entry].tag <= slice_tag;
-      end else if (retire) begin
-        retire_queue[entry] <= retire_queue[(entry + 1) % 4];
+        retire_queue[entry].written <= 1'b0;
+      end else if (retire_valid[entry] && writer_row_written[retire_queue[entry].engine]) begin
+        retire_queue[entry].written <= 1'b1;
       end
     end
   end
@@ -455,7 +483,7 @@ module top_scoreboard
       slice_done <= 1'b0;
       stopped <= 1'b0;
       stop_waiting <= 1'b0;
-      stop_count <= 3'd0;
+      stop_count <= 4'd0;
     end else begin
       slice_done <= retire && retire_head.last && !errored[retire_head.tag];
       if (retire) begin
@@ -464,13 +492,13 @@ module top_scoreboard
 
       if (stop) begin
         stop_waiting <= 1'b1;
-        stop_count <= retire_count - 3'(retire);
+        stop_count <= retire_count - 4'(retire);
       end else if (stop_waiting) begin
-        if (stop_count == 3'd0) begin
+        if (stop_count == 4'd0) begin
           stop_waiting <= 1'b0;
           stopped <= 1'b1;
         end else if (retire) begin
-          stop_count <= stop_count - 3'd1;
+          stop_count <= stop_count - 4'd1;
         end
       end
       if (start) begin
@@ -479,7 +507,7 @@ module top_scoreboard
     end
   end
 
-  assign busy = (queue_count != 2'd0) || slice_active || setup_busy || (retire_count != 3'd0);
+  assign busy = (queue_count != 2'd0) || slice_active || setup_busy || (retire_count != 4'd0);
 
   // COUNTERS
   logic [4:0]  bins_sum;
