@@ -10,15 +10,11 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-# A stage's database is removed when one of our scripts for that stage is
-# newer, so that ORFS reruns from there.
-define drop_stale
-	@for script in $(2); do \
-	  if [ -e $(1) ] && [ $$script -nt $(1) ]; then \
-	    echo "$$script changed: rerunning from $(notdir $(1))"; rm -f $(1); \
-	  fi; \
-	done
-endef
+# A stage reruns when the content of its inputs changes. The checkout is laid
+# anew while build/ is kept, so dates say nothing. Each stage's database has a
+# sha256 stamp beside it, and the stamps are checked before and written after
+# every ORFS run.
+STAMPS = flow/common/stamps.sh
 
 .PHONY: all
 all: cabac_row-check cabac_array-check
@@ -27,64 +23,86 @@ all: cabac_row-check cabac_array-check
 ROW = $(ORFS) DESIGN_CONFIG=flow/cabac_row/config.mk WORK_HOME=build/cabac_row
 ROW_RESULTS = build/cabac_row/results/asap7/cabac_row/base
 ROW_SDC = constraints/cabac_row_flow.sdc constraints/cabac_row_func.sdc
+ROW_RTL = rtl/row/*.sv rtl/lib/clock_gate.sv rtl/lib/sram_256x64.sv rtl/lib/sram_256x32.sv
+ROW_STAGES = \
+	@1_2_yosys.v flow/cabac_row/config.mk flow/common/synth.tcl $(ROW_SDC) $(sort $(wildcard $(ROW_RTL))) \
+	@2_1_floorplan.odb flow/cabac_row/setup.tcl flow/common/scan_swap.tcl flow/common/scan.tcl \
+	@2_2_floorplan_macro.odb flow/cabac_row/floorplan.tcl flow/common/channel.tcl \
+	@2_3_floorplan_tapcell.odb \
+	@2_4_floorplan_pdn.odb flow/cabac_row/pdn.tcl \
+	@3_3_place_gp.odb flow/common/scan_stitch.tcl \
+	@3_place.odb
+define row_flow
+	@$(STAMPS) check $(ROW_RESULTS) $(ROW_STAGES)
+	$(ROW) $(1)
+	@$(STAMPS) write $(ROW_RESULTS) $(ROW_STAGES)
+endef
 
-.PHONY: cabac_row-stale cabac_row-synth cabac_row-floorplan cabac_row-global-place cabac_row-place cabac_row-abstract
-cabac_row-stale:
-	$(call drop_stale,$(ROW_RESULTS)/1_2_yosys.v,flow/common/synth.tcl $(ROW_SDC))
-	$(call drop_stale,$(ROW_RESULTS)/2_1_floorplan.odb,flow/cabac_row/config.mk flow/cabac_row/setup.tcl flow/common/scan_swap.tcl flow/common/scan.tcl)
-	$(call drop_stale,$(ROW_RESULTS)/2_2_floorplan_macro.odb,flow/cabac_row/floorplan.tcl)
-	$(call drop_stale,$(ROW_RESULTS)/2_4_floorplan_pdn.odb,flow/cabac_row/pdn.tcl)
-	$(call drop_stale,$(ROW_RESULTS)/3_3_place_gp.odb,flow/common/scan_stitch.tcl)
+.PHONY: cabac_row-synth cabac_row-floorplan cabac_row-global-place cabac_row-place cabac_row-abstract
+cabac_row-synth:
+	$(call row_flow,synth)
 
-cabac_row-synth: cabac_row-stale
-	$(ROW) synth
+cabac_row-floorplan:
+	$(call row_flow,floorplan)
 
-cabac_row-floorplan: cabac_row-stale
-	$(ROW) floorplan
+cabac_row-global-place:
+	$(call row_flow,3_3_place_gp)
 
-cabac_row-global-place: cabac_row-stale
-	$(ROW) 3_3_place_gp
-
-cabac_row-place: cabac_row-stale
-	$(ROW) place
+cabac_row-place:
+	$(call row_flow,place)
 
 # Abstract and timing views of the placed engine for the top, one corner a
-# session.
+# session. The typical view is for sign-off only.
 ROW_VIEWS = build/cabac_row/views
+VIEW_STAGES = @cabac_row.lef $(ROW_RESULTS)/3_place.odb.sha256 flow/common/abstract.tcl
 cabac_row-abstract: cabac_row-place
-	$(MAKE) --no-print-directory $(ROW_VIEWS)/cabac_row.lef
-
-$(ROW_VIEWS)/cabac_row.lef: $(ROW_RESULTS)/3_place.odb flow/common/abstract.tcl
-	$(ROW) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=3_9_views_fast \
-	  CORNER=BC VIEW_NAME=fast VIEW_DIR=$(abspath $(ROW_VIEWS))
-	$(ROW) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=3_9_views_slow \
-	  CORNER=WC VIEW_NAME=slow VIEW_DIR=$(abspath $(ROW_VIEWS))
+	@$(STAMPS) check $(ROW_VIEWS) $(VIEW_STAGES)
+	if [ ! -e $(ROW_VIEWS)/cabac_row.lef ]; then \
+	  $(ROW) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=3_9_views_fast \
+	    CORNER=BC VIEW_NAME=fast VIEW_DIR=$(abspath $(ROW_VIEWS)) && \
+	  $(ROW) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=3_9_views_slow \
+	    CORNER=WC VIEW_NAME=slow VIEW_DIR=$(abspath $(ROW_VIEWS)) && \
+	  $(ROW) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=3_9_views_typical \
+	    CORNER=TC VIEW_NAME=typical VIEW_DIR=$(abspath $(ROW_VIEWS)); \
+	fi
+	@$(STAMPS) write $(ROW_VIEWS) $(VIEW_STAGES)
 
 # TOP (cabac_array)
+# Synthesis keeps the engines as black boxes from their RTL ports and needs
+# no views, so CI can synthesize the top alone. The views enter at 1_synth.odb.
 TOP = $(ORFS) DESIGN_CONFIG=flow/cabac_array/config.mk WORK_HOME=build/cabac_array
 TOP_RESULTS = build/cabac_array/results/asap7/cabac_array/base
 TOP_SDC = constraints/cabac_array_flow.sdc constraints/cabac_array_func.sdc
+TOP_RTL = rtl/row/*.sv rtl/top/*.sv rtl/lib/*.sv
+TOP_STAGES = \
+	@1_2_yosys.v flow/cabac_array/config.mk flow/common/synth.tcl $(TOP_SDC) $(sort $(wildcard $(TOP_RTL))) \
+	@2_1_floorplan.odb flow/cabac_array/setup.tcl flow/common/scan_swap.tcl flow/common/scan.tcl \
+	  $(ROW_VIEWS)/cabac_row.lef $(ROW_VIEWS)/cabac_row_slow.lib \
+	@2_2_floorplan_macro.odb flow/cabac_array/floorplan.tcl flow/common/channel.tcl \
+	@2_3_floorplan_tapcell.odb flow/cabac_array/clusters.tcl \
+	@2_4_floorplan_pdn.odb flow/cabac_array/pdn.tcl \
+	@3_3_place_gp.odb flow/common/scan_stitch.tcl \
+	@3_place.odb
+define top_flow
+	@$(STAMPS) check $(TOP_RESULTS) $(TOP_STAGES)
+	$(TOP) $(1)
+	@$(STAMPS) write $(TOP_RESULTS) $(TOP_STAGES)
+endef
 
-.PHONY: cabac_array-stale cabac_array-synth cabac_array-floorplan cabac_array-global-place cabac_array-place
-cabac_array-stale:
-	$(call drop_stale,$(TOP_RESULTS)/1_2_yosys.v,flow/common/synth.tcl $(TOP_SDC))
-	$(call drop_stale,$(TOP_RESULTS)/2_1_floorplan.odb,flow/cabac_array/config.mk flow/cabac_array/setup.tcl flow/common/scan_swap.tcl flow/common/scan.tcl)
-	$(call drop_stale,$(TOP_RESULTS)/2_2_floorplan_macro.odb,flow/cabac_array/floorplan.tcl)
-	$(call drop_stale,$(TOP_RESULTS)/2_3_floorplan_tapcell.odb,flow/cabac_array/clusters.tcl)
-	$(call drop_stale,$(TOP_RESULTS)/2_4_floorplan_pdn.odb,flow/cabac_array/pdn.tcl)
-	$(call drop_stale,$(TOP_RESULTS)/3_3_place_gp.odb,flow/common/scan_stitch.tcl)
+.PHONY: cabac_array-synth cabac_array-floorplan cabac_array-global-place cabac_array-place
+cabac_array-synth:
+	@$(STAMPS) check $(TOP_RESULTS) $(TOP_STAGES)
+	$(TOP) TOP_VIEWS=none $(TOP_RESULTS)/1_2_yosys.v
+	@$(STAMPS) write $(TOP_RESULTS) $(TOP_STAGES)
 
-cabac_array-synth: cabac_array-stale cabac_row-abstract
-	$(TOP) synth
+cabac_array-floorplan: cabac_row-abstract
+	$(call top_flow,floorplan)
 
-cabac_array-floorplan: cabac_array-stale cabac_row-abstract
-	$(TOP) floorplan
+cabac_array-global-place: cabac_row-abstract
+	$(call top_flow,3_3_place_gp)
 
-cabac_array-global-place: cabac_array-stale cabac_row-abstract
-	$(TOP) 3_3_place_gp
-
-cabac_array-place: cabac_array-stale cabac_row-abstract
-	$(TOP) place
+cabac_array-place: cabac_row-abstract
+	$(call top_flow,place)
 
 # CHECKS
 # The floorplan and scan check on each level's placed database.
@@ -97,9 +115,42 @@ cabac_row-check: cabac_row-place
 cabac_array-check: cabac_array-place
 	CHECK_DB=$(TOP_RESULTS)/3_place.odb CHECK_CONFIG=flow/cabac_array/config.mk $(CHECK)
 
-# CI: synthesis and global placement of the engine, then the check.
+# CI: the engine through global placement and its check, synthesis of the
+# top alone, and the sign-off steps around them.
+.PHONY: ci
+ci:
+	scripts/ci.sh
+
 ci-place: cabac_row-global-place
 	CHECK_DB=$(ROW_RESULTS)/3_3_place_gp.odb CHECK_CONFIG=flow/cabac_row/config.mk $(CHECK)
+
+# REPORTS
+# Worst path groups of a placed level, with their delay split into cells and
+# wires and the distance that they cross, and a picture of the placement.
+# The top's named paths are the ones that its RTL owners are working on.
+PATH_GROUPS = 8
+TOP_PATHS = \
+	u_snapshot_store.pending_word*/CLK u_snapshot_store.u_sram.u_macro/wd_in* \
+	u_syntax_writer.queued*/CLK u_syntax_writer.write_address*/D \
+	u_slice_reader.fetch_address*/CLK u_slice_reader.ar_queue*/D \
+	u_bridge.core_address*/CLK u_scoreboard.command_valid*/D
+
+.PHONY: cabac_row-paths cabac_array-paths
+cabac_row-paths:
+	$(ROW) run RUN_SCRIPT=$(abspath flow/common/paths.tcl) RUN_LOG_NAME_STEM=3_9_paths \
+	  PATH_GROUPS=$(PATH_GROUPS) PATH_PAIRS=
+
+cabac_array-paths:
+	$(TOP) run RUN_SCRIPT=$(abspath flow/common/paths.tcl) RUN_LOG_NAME_STEM=3_9_paths \
+	  PATH_GROUPS=$(PATH_GROUPS) PATH_PAIRS="$(TOP_PATHS)"
+
+doc/figures/cabac_row_placed.png: $(ROW_RESULTS)/3_place.odb
+doc/figures/cabac_array_placed.png: $(TOP_RESULTS)/3_place.odb
+doc/figures/%_placed.png: flow/common/picture.tcl flow/common/picture.py
+	mkdir -p build/flow/pictures
+	PICTURE_DB=$(filter %.odb,$^) PICTURE_BOXES=build/flow/pictures/$*.boxes \
+	  $(OPENROAD) -no_init -exit flow/common/picture.tcl
+	$(PYTHON_EXE) flow/common/picture.py build/flow/pictures/$*.boxes $@ 640
 
 # CLEAN
 .PHONY: clean

@@ -7,3 +7,7 @@ top-place-1a,cabac_array,c75d493,global placement failed (GPL-0305),,,,,,,35931,
 top-place-1b,cabac_array,c75d493,global placement stopped (routability mode diverged),,,,5.2% gpl tiles,,,35931,top-place-1.rst
 top-place-1c,cabac_array,c75d493,detailed placement failed (DPL-0033),-555.1,-447.9,,,,,35931,top-place-1.rst
 top-place-1,cabac_array,c75d493,detailed placement,-542.7,-418.4,-301.8,0.222 gpl overflow,,61631,35931,top-place-1.rst
+row-place-2,cabac_row,57ed78b,detailed placement,-166.2,-38.2,19.9,14.3% gpl tiles,,7844,45263,row-place-2.rst
+row-place-2t,cabac_row,57ed78b,detailed placement (trial: hard pin channels),-190.6,-30.6,,14.5% gpl tiles,,7842,45263,row-place-2.rst
+top-place-2t,cabac_array,57ed78b,detailed placement failed (DPL-0033: end caps in hard blockage); figures after repair,-367.1,-227.3,-299.4,0.195 gpl overflow,,,35473,top-place-2.rst
+top-place-2,cabac_array,57ed78b,global placement failed (GPL-0305),,,,0.85 gpl overflow,,,35473,top-place-2.rst

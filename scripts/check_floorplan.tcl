@@ -98,7 +98,7 @@ if { ![dict exists $targets $design] } {
   exit 1
 }
 set target [dict get $targets $design]
-set sram_channel 2.0                    ;# soft-blocked channel on each SRAM pin edge
+set sram_channel 2.0                    ;# blocked channel on each SRAM pin edge
 
 # ROUTING LAYERS
 set layer [dict get $target layer]
@@ -212,8 +212,9 @@ foreach entry [dict get $target macros] {
 }
 
 # SRAM PIN CHANNELS
-# Each SRAM pin edge carries a soft blockage of the channel's width, and only
-# buffers and inverters from repair stand in it. No other macro faces it
+# Each SRAM pin edge carries a blockage of the channel's width, soft in the
+# engine and hard in the top, and only buffers and inverters from repair
+# stand in it. No other macro faces it
 # closer than the channel.
 set macros {}
 foreach inst [$block getInsts] {
@@ -237,12 +238,12 @@ foreach inst $macros {
   set covered 0
   foreach blockage [$block getBlockages] {
     set area [$blockage getBBox]
-    if { [$blockage isSoft] && [$area xMin] <= $lx && [$area xMax] >= $ux
+    if { [$area xMin] <= $lx && [$area xMax] >= $ux
         && [$area yMin] <= [$box yMin] && [$area yMax] >= [$box yMax] } {
       set covered 1
     }
   }
-  check { $covered } "[$inst getName] pin channel soft-blocked"
+  check { $covered } "[$inst getName] pin channel blocked"
   set logic 0
   set facing 0
   foreach other [$block getInsts] {

@@ -3,19 +3,28 @@ export PLATFORM = asap7
 export BLOCK_DIR = flow/cabac_array
 
 # SOURCES
-# The engines are hardened: the top reads their placed views, one corner a
-# session, and synthesis keeps them as black boxes.
-export VERILOG_FILES ?= rtl/row/row_pkg.sv $(sort $(wildcard rtl/top/*.sv)) \
+# The engines are hardened. Synthesis keeps them as black boxes from their
+# RTL ports, which slang reads with the whole engine source list, and never
+# reads their views, so that the netlist does not depend on the engine's
+# placement. The views enter at 1_synth.odb, one corner a session.
+# TOP_VIEWS=none leaves them out of a run that only synthesizes.
+export VERILOG_FILES ?= rtl/row/row_pkg.sv $(filter-out rtl/row/row_pkg.sv,$(sort $(wildcard rtl/row/*.sv))) \
+	$(sort $(wildcard rtl/top/*.sv)) \
 	rtl/lib/clock_gate.sv rtl/lib/reset_sync.sv rtl/lib/sync_2ff.sv \
-	rtl/lib/sram_256x128.sv rtl/lib/sram_64x256.sv
+	rtl/lib/sram_256x128.sv rtl/lib/sram_64x256.sv rtl/lib/sram_256x64.sv rtl/lib/sram_256x32.sv
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = cabac_row
 export SDC_FILE = constraints/cabac_array_flow.sdc
 
-export ROW_VIEWS ?= build/cabac_row/views
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
-	$(ROW_VIEWS)/cabac_row.lef
+# The engine's own SRAMs are listed so that slang can resolve its source.
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
-	$(ROW_VIEWS)/cabac_row_slow.lib
+	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export ROW_VIEWS ?= build/cabac_row/views
+ifeq ($(TOP_VIEWS)$(filter do-yosys%,$(MAKECMDGOALS)),)
+export ADDITIONAL_LEFS += $(ROW_VIEWS)/cabac_row.lef
+export ADDITIONAL_LIBS += $(ROW_VIEWS)/cabac_row_slow.lib
+endif
 
 # SYNTHESIS
 export CORNER = WC

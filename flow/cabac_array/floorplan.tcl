@@ -93,12 +93,14 @@ if { $band < $::crossing_band || $store_back < 8.0 } {
   utl::error FLW 933 "The vertical arm is too narrow or too short for its SRAMs."
 }
 
-# SRAM pin channels carry a soft blockage, as in the engine.
+# SRAM pin channels are blocked hard. Soft blockages kept out neither global
+# placement nor legalization, and each channel took about 140 cells, flops
+# and the gates that drive the SRAM pins. The hold buffers stand just outside.
+source flow/common/channel.tcl
 foreach inst [list $store $staging] {
   set box [$inst getBBox]
-  set blockage [odb::dbBlockage_create $block \
-    [expr { [$box xMin] - [ord::microns_to_dbu $::sram_channel] }] [$box yMin] [$box xMin] [$box yMax]]
-  $blockage setSoft
+  block_channel $block [expr { [$box xMin] - [ord::microns_to_dbu $::sram_channel] }] [$box yMin] \
+    [$box xMin] [$box yMax]
 }
 
 # PLAIN CHANNELS

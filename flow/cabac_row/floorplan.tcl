@@ -76,13 +76,14 @@ place_sram $fifo $fifo_x [on_track [expr { $height - $fifo_height }]] MY
 place_sram $above 0 [expr { $top_y - $above_height }] MY
 
 # PIN CHANNELS
-# A soft blockage keeps logic off each SRAM's pin edge and leaves the channel
-# to routing and the buffers that repair adds there.
+# Each SRAM's pin edge keeps a channel clear of cells for its pin wires. A
+# soft blockage let the placer put flops and gates across the channel's
+# edge, so the channel is blocked hard and the hold buffers stand beside it.
+source flow/common/channel.tcl
 foreach inst [list $substream $fifo $above] {
   set box [$inst getBBox]
-  set blockage [odb::dbBlockage_create $block [$box xMax] [$box yMin] \
-    [expr { [$box xMax] + [ord::microns_to_dbu $::sram_channel] }] [$box yMax]]
-  $blockage setSoft
+  block_channel $block [$box xMax] [$box yMin] \
+    [expr { [$box xMax] + [ord::microns_to_dbu $::sram_channel] }] [$box yMax]
 }
 
 # PINS

@@ -8,7 +8,7 @@ set ::scan_slvt_patterns {*loop_*}      ;# bin loop registers
 set ::scan_sync_patterns {}             ;# first stages of two-flop synchronizers
 
 # FLOORPLAN
-set ::sram_channel 3.0                  ;# soft-blocked channel on each SRAM pin edge
+set ::sram_channel 3.0                  ;# blocked channel on each SRAM pin edge
 set ::sram_gap 12.0                     ;# substream buffer pins to syntax FIFO back
 
 # Stretch of the east edge, counted from the inner corner, that faces the

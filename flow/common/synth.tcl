@@ -54,6 +54,18 @@ opt_clean -purge
 hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
 insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
 
+# HARDENED BLOCKS
+# Slang gives a black-boxed instance its parameters, which the block's views
+# do not have, so they are dropped. The block is hardened with its defaults.
+if { [env_var_exists_and_non_empty SYNTH_BLACKBOXES] } {
+  foreach module $::env(SYNTH_BLACKBOXES) {
+    set dump [tee -q -s result.string dump t:$module]
+    foreach { - name } [regexp -all -inline {parameter \\(\S+)} $dump] {
+      setparam -unset $name t:$module
+    }
+  }
+}
+
 # REPORTS AND NETLIST
 tee -o $::env(REPORTS_DIR)/synth_check.txt check
 tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
