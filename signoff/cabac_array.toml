@@ -42,3 +42,58 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by our own script after synthesis"
+
+# PORTS THE LOCKED LIMITS LEAVE OUT
+# In func the scan ports keep the AXI budget, and in scan_shift the functional
+# ports keep their func budgets; every port has the locked driver and load.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.444]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.444]
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "axi_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 1.1]
+output_ns = [0.0, 1.1]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "ref_in_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 0.611]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "ref_out_*"
+modes = ["scan_shift"]
+output_ns = [0.0, 0.556]
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
