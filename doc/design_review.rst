@@ -25,8 +25,8 @@ open.
      - serious
      - The gate's enable is also high while the engine's reset is asserted
        and until the packer, above-row write and snapshot save have drained.
-     - four-state Icarus run after reset (open); bench ``core_reset``, which
-       resets while engines are idle and busy
+     - bench ``core_reset`` passes (reset while engines are idle and busy);
+       the four-state Icarus run is open
    * - DR-2
      - Four slices of 17 rows with the configuration held while busy: the
        last row of each slice runs alone, about 3.06 bins per cycle.
@@ -34,7 +34,8 @@ open.
      - Two-entry descriptor queue, row commands carry their slice's
        parameters, the next slice's rows issue as engines free up, and the
        lag rule holds across slices.
-     - bench ``workload`` (slices back to back, ``FIGURE bins_per_cycle``)
+     - bench ``workload`` passes with six slices back to back; it measures
+       2.35 bins per cycle, short of 3.2 for other reasons (README)
    * - DR-3
      - The writer drops ready while the engine still sees last cycle's
        registered ready, so one record is lost and another repeated. The same
@@ -42,14 +43,14 @@ open.
      - serious
      - Every stream between an engine and the top uses credits, one per
        word.
-     - bench ``axi_stress`` and ``contention``, checked record for record
+     - bench ``axi_stress`` and ``contention`` pass, record for record
    * - DR-4
      - ``OUT_BASE`` 0x4000_0000, a 5-beat burst, then 16-beat bursts from
        0x50 cross 4 KB at 0x4000_1000.
      - minor
      - Every read and write burst ends at or before a 256-byte boundary.
      - the bench's AXI checker on every run, with unaligned bases in the
-       vectors
+       vectors: no crossing seen
    * - DR-5
      - A core reset after 5 of 16 R beats leaves 11 beats owed, and VALID
        outputs from synchronously reset flops stay high until an edge.
@@ -58,15 +59,16 @@ open.
        are abandoned on both sides; the asynchronously asserted synchronizer
        output forces the VALIDs low at once. A stop control and an AXI idle
        status let software stop without a reset.
-     - bench ``core_reset`` (reset in mid-burst on both ports, VALID checked
-       in the reset cycle)
+     - bench ``core_reset`` passes (reset with reads and writes owed on both
+       ports, VALID checked in the reset cycle); a reset inside a long write
+       burst is not yet forced
    * - DR-6
      - A picture one CTB wide: row 0 never finishes CTU 1, so it never saves,
        and row 1 waits forever or restores a stale snapshot.
      - serious
      - A row initializes when it is the first of its slice or the picture is
        one CTB wide, and then no save is expected.
-     - bench ``narrow`` (1-CTB and 2-CTB wide pictures)
+     - bench ``narrow`` passes (1-CTB and 2-CTB wide pictures)
    * - DR-7
      - The writer issues a 16-beat AW for a row whose FIFO runs dry because
        the row waits on the row above, whose FIFO then fills. AXI forbids
@@ -74,15 +76,15 @@ open.
      - serious
      - Engines report their queued record count and the writer issues AW only
        for records already queued; a row's last odd record is a half beat.
-     - bench ``axi_stress`` (slow W acceptance, residual-heavy CTUs)
+     - bench ``slow_writes`` passes (slow W acceptance, residual-heavy CTUs)
    * - DR-8
      - The fabric reset released through a synchronizer loses an AHB write
        made in the first cycle after release.
      - serious
      - The fabric reset is HRESETn (``ahb_hresetn``), released synchronously
        to ``fabric_clk`` and timed as an AHB input.
-     - bench ``fabric_reset`` and ``core_reset`` (access in the first cycle
-       after each reset ends)
+     - bench ``fabric_reset`` and ``core_reset`` pass (access in the first
+       cycle after each reset ends)
    * - DR-9
      - A 46 um arm cannot hold the 33.25 um store with its logic column and a
        back channel, and the store's back edge blocks about 157 engine pins.
@@ -90,8 +92,8 @@ open.
      - A 56 um arm, an 8 um or wider channel on every arm SRAM's back side,
        the store just south of the cross, and no engine pin facing an SRAM
        body.
-     - the floorplan check script (pin sides, channels) on the placed top;
-       clean global route (open)
+     - the floorplan check passes on the engine; on the top it is open,
+       because the top's placement of record stopped (top-place-2)
    * - DR-10
      - The SRAMs block M1 to M4 over 131 of the arm's 180 um; at the store M6
        alone carries about 1,347 crossing wires on 731 tracks.
@@ -108,7 +110,8 @@ open.
      - minor
      - 855 ps for paths between RVT flops, and SLVT scan flops on the bin
        loop's registers, counted in the 35% share.
-     - placed timing at SS with scan flops, and the SLVT count script
+     - placed engine at SS with scan flops: WNS -166 ps (row-place-2), open;
+       SLVT 0.2% of the engine's cells
    * - DR-12
      - The SRAM powers alone give 1.36 W/mm2; with one source point per bump
        the top reads 2.7%, over a 2% share.
