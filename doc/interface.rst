@@ -227,7 +227,8 @@ a register. A serve never reads a word that is being written, because of the
 row-lag rule.
 
 AXI ordering. Reads use one ID and return in order. Writes use one ID. The
-writer issues AW ahead of W, at most two bursts ahead, and rows' bursts
+writer issues AW ahead of W, with at most three AW bursts waiting for their
+W data, and rows' bursts
 interleave in any order. Different rows never write the same address while
 ``OUT_STRIDE`` is at least the row's record bytes.
 
@@ -289,8 +290,11 @@ than 256 CTBs in a row is not issued: the slice ends at once with
 ``ERROR_CODE`` 7 and ``IRQ_STATUS.ERROR``.
 
 ``SLICE_DONE`` is set when the last row of a slice has finished and all its
-records have been written (B response received). ``ERROR`` is set with any
-error code. ``BUSY`` is high while a slice is queued or running. ``AXI_IDLE`` is
+records have been written (B response received). A slice that ends with an
+error does not set it. ``ERROR`` is set with any error code. ``STATUS.ERROR``
+and ``ERROR_CODE`` hold the first error's code until software clears
+``IRQ_STATUS.ERROR``, so ``STATUS`` must be read before that write. A write to a
+read-only register completes with OKAY and changes nothing. ``BUSY`` is high while a slice is queued or running. ``AXI_IDLE`` is
 high when neither master has an outstanding transaction.
 
 Error codes: 1 to 5 stream faults reported by an engine (see the record
