@@ -1644,7 +1644,12 @@ module row_syntax_parser
         S_SAO_OFFSET: begin
           largest = (v.sao_cidx == 2'd0) ? sao_largest_luma : sao_largest_chroma;
           magnitude = sao_abs_at(v, v.sao_offset_index);
-          n.sao_abs[5 * v.sao_offset_index +: 5] = magnitude + {4'd0, value};
+          // Constant field selects: a variable one becomes a shift by a negative
+          // amount in the netlist, which the netlist simulator gets wrong.
+          for (int i = 0; i < 4; i++) begin
+            if (v.sao_offset_index == 2'(i))
+              n.sao_abs[5 * i +: 5] = magnitude + {4'd0, value};
+          end
           if (!value || magnitude + 5'd1 == largest) begin
             n.sao_offset_index = v.sao_offset_index + 2'd1;
             if (v.sao_offset_index == 2'd3 && sao_type_of(v) == 2'd2 && v.sao_cidx == 2'd2)
