@@ -11,3 +11,6 @@ row-place-2,cabac_row,57ed78b,detailed placement,-166.2,-38.2,19.9,14.3% gpl til
 row-place-2t,cabac_row,57ed78b,detailed placement (trial: hard pin channels),-190.6,-30.6,,14.5% gpl tiles,,7842,45263,row-place-2.rst
 top-place-2t,cabac_array,57ed78b,detailed placement failed (DPL-0033: end caps in hard blockage); figures after repair,-367.1,-227.3,-299.4,0.195 gpl overflow,,,35473,top-place-2.rst
 top-place-2,cabac_array,57ed78b,global placement failed (GPL-0305),,,,0.85 gpl overflow,,,35473,top-place-2.rst
+row-place-3,cabac_row,f27d71f,detailed placement,-190.6,-30.6,2.5,14.5% gpl tiles,,7842,45263,row-place-3.rst
+top-place-3a,cabac_array,f27d71f,global placement diverged without timing-driven mode (ended at iteration 590),,,,0.86 gpl overflow,,,35473,top-place-3.rst
+top-place-3,cabac_array,19f775f (top RTL of f27d71f),detailed placement (global placement stopped at 0.25),-1472.1,-4429.1,-301.7,0.248 gpl overflow,,61666,35473,top-place-3.rst

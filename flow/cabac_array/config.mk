@@ -53,6 +53,17 @@ export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
 # inflated cells until it diverged. Congestion is judged at global route.
 export PLACE_DENSITY = 0.62
 export GPL_ROUTABILITY_DRIVEN = 0
+
+# The placer has never brought this top below an overflow of about 0.2. The
+# vertical arm has room (its north half at 53% of the free rows, its south
+# half at 31%), yet the placer diverges near iteration 340, just after
+# passing 0.22, with or without timing-driven repair. Global placement
+# therefore stops at 0.25 and legalization places the rest.
+# Timing-driven mode is off because it buffered the unspread placement
+# (+10% area) and took 13 minutes. The resize step repairs those nets.
+export GPL_TIMING_DRIVEN = 0
+export GLOBAL_PLACEMENT_ARGS = -overflow 0.25
+
 export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
 export DONT_BUFFER_PORTS = 0
 
