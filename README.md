@@ -9,8 +9,11 @@ the two-CTU wavefront lag and writes the decoded syntax back over a 128-bit
 AXI4 write master. Software programs it over AHB-Lite. A 512-bit reference bus
 of the neighbouring block passes through two register stages of the top.
 
-![The engine at detailed placement (run row-place-2): the three SRAMs on the
+![The engine at detailed placement (run row-place-3): the three SRAMs on the
 north and west edges, the context table in the middle](doc/figures/cabac_row_placed.png)
+
+The placed top (run top-place-3) is in
+[doc/figures/cabac_array_placed.png](doc/figures/cabac_array_placed.png).
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
@@ -19,8 +22,8 @@ in [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 The design is **not signed off**. The RTL is complete at full size and the
-top-level testbench passes all twelve of its runs on it. The engine is placed
-but misses its timing target, and the top has not been placed cleanly yet.
+top-level testbench passes all twelve of its runs on it. Both levels are
+placed, but both miss their timing target.
 Clock trees, routing, GDS and the full sign-off run have not been done. The
 figures below come from commit 59e2cba and the runs named, unless stated.
 
@@ -34,16 +37,16 @@ Closed:
   passes at both levels);
 * constraints by mode and level, passing `signoff run --early` at both
   levels;
-* flow through detailed placement of the engine with scan chains, and the
-  floorplan and scan check.
+* flow through detailed placement of both levels with scan chains, and the
+  floorplan and scan check passing at both levels.
 
 Open (each miss with its figure in `signoff/pending`):
 
 * throughput: 2.35 bins per cycle against 3.2;
-* placed timing: engine WNS -166 ps against -56 ps; the top's worst paths
-  (snapshot store, syntax writer) are logic depth, about -350 ps in a trial;
-* the top's global placement of record stopped with GPL-0305
-  ([runs/top-place-2.rst](runs/top-place-2.rst));
+* placed timing: engine WNS -190.6 ps against -56 ps (run row-place-3); the
+  top places and passes its floorplan check but reads -1,472 ps (run
+  top-place-3), with global placement stopped early to avoid a divergence
+  whose cause is not yet found;
 * mutants: the testbench fails on the RTL as Yosys reads it, so no mutant can
   be judged yet; the synthesized netlist is suspect until this is resolved;
 * size: the engine synthesizes to 45,263 cells and the top's own logic to
@@ -59,18 +62,18 @@ twice the specification's estimates (25,000 and 12,000).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 1.111 ns at SS with OCV and 33 ps uncertainty | engine WNS -166 ps, TNS -38 ns at detailed placement, ideal clocks | run row-place-2 |
-| hold | 8 ps uncertainty, SS and FF | engine +19.9 ps at placement (SS only) | run row-place-2 |
+| core clock | 1.111 ns at SS with OCV and 33 ps uncertainty | engine WNS -190.6 ps, TNS -30.6 ns; top -1,472 ps; detailed placement, ideal clocks | runs row-place-3, top-place-3 |
+| hold | 8 ps uncertainty, SS and FF | engine +2.5 ps, top -302 ps, before the clock tree (SS only) | runs row-place-3, top-place-3 |
 | throughput | at least 3.2 bins per cycle | 2.346 | bench `test=workload` |
 | context handoff | at most 20 cycles without contention | 14 | bench `test=handoff` |
 | bench | every run passes | 12 of 12 | `signoff run --only bench` |
 | engine size | about 25,000 cells | 45,263 (BYPASS_BINS 2) | run row-place-2 |
 | top size | about 12,000 cells | 35,473 | run top-place-2 (synthesis) |
-| engine utilization | 54% at the start | 54% by synthesis area, 60% placed | run row-place-2 |
+| engine utilization | 54% at the start | 54% by synthesis area, 60% placed | run row-place-3 |
 | die | about 256 by 196 um | 256 by 282 um (engine 100 by 131 um) | run top-place-2 |
 | SLVT share | at most 35% of cells | engine 0.2% | run row-place-2 |
 | scan | 4 chains per engine, 21 at the top | engine 4 chains of 1,416 and 1,417 flops | run row-place-2 |
-| routing | zero overflow in macro channels | not routed; placer's estimate 14.3% of tiles | run row-place-2 |
+| routing | zero overflow in macro channels | not routed; engine placer's estimate 14.5% of tiles | run row-place-3 |
 | IR drop | 0.5% engine, 2.5% top | not run | |
 | sign-off | SIGNOFF PASS at every level | not run in full | |
 
