@@ -6,7 +6,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 export TMPDIR=/tmp
-cores=${CI_CORES:-8}
+cores=${CI_CORES:-14}
 status=0
 passed=0
 failed=0
@@ -26,8 +26,9 @@ step() {
 }
 
 # SOURCES, BENCH AND MUTANTS
+# Mutants run at the top level, whose draw spans the engine and the top.
 step "cabac_array sources and bench" \
-  signoff run signoff/cabac_array.toml --only "${CI_ARRAY_CHECKS:-lock,design,bench}" -j "$cores" --out build/ci/cabac_array
+  signoff run signoff/cabac_array.toml --only "${CI_ARRAY_CHECKS:-lock,design,bench,mutants}" -j "$cores" --out build/ci/cabac_array
 step "cabac_row sources and bench" \
   signoff run signoff/cabac_row.toml --only "${CI_ROW_CHECKS:-lock,design,bench}" -j "$cores" --out build/ci/cabac_row
 

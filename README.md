@@ -25,7 +25,9 @@ The design is **not signed off**. The RTL is complete at full size and the
 top-level testbench passes all twelve of its runs on it. Both levels are
 placed, but both miss their timing target.
 Clock trees, routing, GDS and the full sign-off run have not been done. The
-figures below come from commit 59e2cba and the runs named, unless stated.
+figures below come from the runs named: the bench, `--only lock,design,bench` and
+`--early` figures from a CI run of commit 59e2cba, and each placement from
+the commit its run record gives.
 
 Closed:
 
@@ -47,8 +49,9 @@ Open (each miss with its figure in `signoff/pending`):
   top places and passes its floorplan check but reads -1,472 ps (run
   top-place-3), with global placement stopped early to avoid a divergence
   whose cause is not yet found;
-* mutants: the testbench fails on the RTL as Yosys reads it, so no mutant can
-  be judged yet; the synthesized netlist is suspect until this is resolved;
+* mutants: the top-level draw catches 23 of 30 (76.7%, against 85%) and
+  passes its control draw; the survivors need better tests. The engine's own
+  draw has not been run;
 * size: the engine synthesizes to 45,263 cells and the top's own logic to
   35,473, against 25,000 and 12,000 planned (the locked limits allow 75,000
   and 36,000);
@@ -109,6 +112,7 @@ Debian's `x265` package.
 
     make ci
 
-It runs `signoff run --only lock,design,bench` at both levels, the flow of
-`cabac_row` through global placement with the floorplan and scan check, and
-`signoff run --early` at both levels. CI calls it from `.ci/run`.
+It runs `signoff run --only lock,design,bench` at both levels (with mutants
+at the top level), the flow of `cabac_row` through global placement with the
+floorplan and scan check, the top's synthesis, and `signoff run --early` at
+both levels. CI calls it from `.ci/run`.
