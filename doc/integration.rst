@@ -46,8 +46,9 @@ Software sequence
 -----------------
 
 1. Write the entry-point table (one 64-bit entry per row: address in bits 39
-   to 0, length in bytes in bits 63 to 40) and the RBSP substreams, with
-   emulation-prevention bytes removed.
+   to 0, length in bytes in bits 63 to 40). The substreams stay where they
+   are in the NAL unit, with their emulation prevention bytes, and the
+   lengths count those bytes.
 2. Write the descriptor registers and set ``CONTROL.START``. A second slice
    can be queued at once. ``START`` with two slices queued returns ERROR.
 3. Wait for ``IRQ_STATUS.SLICE_DONE`` (or ``ERROR``), read ``STATUS`` for the

@@ -123,7 +123,8 @@ scan_en                  in    1      east edge
 test_mode                in    1      east edge
 scan_in                  in    4      east edge
 scan_out                 out   4      east edge
-substream_data           in    64     next 64 bits of the row's substream, first bit in bit 63
+substream_data           in    64     next 64 bits of the row's substream, first bit in bit 63,
+                                        emulation prevention bytes removed
 substream_valid          in    1
 substream_last           in    1      last word of the substream
 substream_bytes          in    3      valid bytes of the last word, 0 for 8
@@ -139,7 +140,7 @@ command_row              in    9      picture row
 command_first_row        in    1      first row of its slice: initialize, no above row
 command_last_row         in    1      last row of the slice
 command_reserved         in    1      reserved configuration bit, carried, unused
-command_params           in    68     slice parameters (below)
+command_params           in    81     slice parameters (below)
 lag_ctu_done             out   1      one pulse for each CTU finished
 lag_ctu_limit            in    9      CTUs this row may have started
 status_idle              out   1      no row held and all output drained
@@ -173,6 +174,11 @@ most significant field first:
 ========= ====== ====================================================
 bits      width  field
 ========= ====== ====================================================
+80        1      pcm_enabled_flag
+79:76     4      PcmBitDepthY - 1
+75:72     4      PcmBitDepthC - 1
+71:70     2      Log2MinIpcmCbSizeY - 3
+69:68     2      Log2MaxIpcmCbSizeY - 3
 67:66     2      slice_type (0 B, 1 P, 2 I)
 65        1      cabac_init_flag
 64:59     6      SliceQpY clipped to 0 to 51
@@ -277,17 +283,27 @@ address  name             access side    fields
                                          10 SAO luma, 11 SAO chroma, 15:12 num_ref_idx
                                          L0 - 1, 19:16 L1 - 1, 20 mvd_l1_zero, 23:21
                                          MaxNumMergeCand - 1
+0x034    PCM              RW     fabric  3:0 PcmBitDepthY - 1, 7:4 PcmBitDepthC - 1,
+                                         9:8 Log2MinIpcmCbSizeY - 3, 11:10
+                                         Log2MaxIpcmCbSizeY - 3 (read only with
+                                         SEQUENCE bit 25)
 0x040    BIN_COUNT        RO     core    bins decoded since reset (wraps)
 0x044    BUSY_CYCLES      RO     core    core cycles with any engine busy since reset
 0x048    HANDOFF_MAX      RO     core    longest CTU 1 to next row's first bin, cycles
 ======== ================ ====== ======= ===============================================
 
-The descriptor registers (0x010 to 0x030) reset to zero on ``ahb_hresetn``.
+The descriptor registers (0x010 to 0x034) reset to zero on ``ahb_hresetn``.
 ``START`` copies them, with ``RESERVED_CONFIG``, into the core domain's queue. A
-descriptor with PCM enabled, tiles enabled, entropy coding sync disabled, a
-minimum CB larger than the CTB, a transform size over 32 or under 4, or more
-than 256 CTBs in a row is not issued: the slice ends at once with
-``ERROR_CODE`` 7 and ``IRQ_STATUS.ERROR``.
+descriptor with tiles enabled, entropy coding sync disabled, a minimum CB
+larger than the CTB, a transform size over 32 or under 4, or more than 256
+CTBs in a row is not issued: the slice ends at once with ``ERROR_CODE`` 7 and
+``IRQ_STATUS.ERROR``. With PCM enabled the same holds when a PCM bit depth
+exceeds the component's bit depth, when ``Log2MaxIpcmCbSizeY`` is below
+``Log2MinIpcmCbSizeY`` or above Min(CtbLog2SizeY, 5), or when
+``Log2MinIpcmCbSizeY`` is below Min(MinCbLog2SizeY, 5).
+
+A fabric reset during a ``START`` either queues the slice with the descriptor
+as written or queues nothing. A descriptor already queued stays queued.
 
 ``SLICE_DONE`` is set when the last row of a slice has finished and all its
 records have been written (B response received). A slice that ends with an

@@ -18,14 +18,18 @@ Scope
 We decode Main and Main 10 profile slice data (4:2:0, 8 and 10 bit) with
 ``entropy_coding_sync_enabled_flag`` set, tiles off, and slices that start at
 the first CTU of a row. CTB sizes are 16, 32 and 64, and a row holds at most
-256 CTBs. PCM is outside the scope. Software parses the slice header, strips
-emulation prevention bytes and writes an entry-point table. The array sees
-the RBSP bytes of each substream and the slice parameters in a descriptor.
+256 CTBs. PCM coding units are decoded. Software parses the slice header
+and writes an entry-point table and a slice descriptor. Memory holds the
+slice data as it stands in the NAL unit, with its emulation prevention bytes,
+and the lengths in the entry-point table count those bytes, as the
+standard's ``entry_point_offset_minus1`` does. The slice-data reader removes
+them before the words reach an engine.
 
-A descriptor outside the scope (PCM enabled, tiles enabled, sync disabled,
-CTB size 8, a minimum CB larger than the CTB, more than 256 CTBs in a row,
-a transform size outside 4 to 32) sets an error status and the slice is
-stopped cleanly: its rows are not issued and the status reports the code.
+A descriptor outside the scope (tiles enabled, sync disabled, CTB size 8, a
+minimum CB larger than the CTB, more than 256 CTBs in a row, a transform size
+outside 4 to 32, or PCM sizes or bit depths that the standard does not allow)
+sets an error status and the slice is stopped cleanly: its rows are not
+issued and the status reports the code.
 A stream fault found while decoding (overrun, a missing end bit, a wrong
 ``end_of_slice_segment_flag``, an over-long Exp-Golomb prefix) ends that row
 with an ``ERROR`` record and sets the error status.
@@ -269,7 +273,7 @@ Syntax decoded
 
 The parser follows the standard's slice segment data syntax for one CTU row:
 ``sao`` (when the slice enables SAO for luma or chroma), ``coding_quadtree``,
-``coding_unit``, ``prediction_unit``, ``pcm`` excluded, ``transform_tree``,
+``coding_unit``, ``prediction_unit``, ``pcm_sample``, ``transform_tree``,
 ``mvd_coding``, ``transform_unit`` and ``residual_coding``, then
 ``end_of_slice_segment_flag`` and, at the end of a row that does not end the
 slice, ``end_of_subset_one_bit`` and ``byte_alignment()``. It uses the standard's
@@ -293,6 +297,26 @@ ceil(P/8) must equal the substream length in bytes. The encoder's flush
 writes exactly this, so a decoder that reads one bit less or more than P has
 a fault of its own.
 
+PCM coding units
+~~~~~~~~~~~~~~~~
+
+When the descriptor enables PCM, an intra CU with PartMode 2Nx2N and
+``Log2MinIpcmCbSizeY <= log2CbSize <= Log2MaxIpcmCbSizeY`` carries
+``pcm_flag`` after ``part_mode``, decoded as a terminate bin. When it is 1 the
+arithmetic decoder stops without renormalizing, as at the end of a
+substream: bit P-1 is the last bit of the encoder's flush. The bits from P
+up to the next byte boundary (``pcm_alignment_zero_bit``) are skipped without
+a check. The reader then delivers the samples, most significant bit first:
+nCbS x nCbS luma samples of ``PcmBitDepthY`` bits in raster order, then
+(nCbS/2) x (nCbS/2) Cb samples and as many Cr samples of ``PcmBitDepthC``
+bits. After the last sample the arithmetic decoder starts again (it reads 9
+bits), and the context variables keep their values.
+
+A PCM CU has no intra mode syntax and no transform tree. As a neighbour for
+the MPM list its luma mode counts as DC. Its CtDepth and skip flag enter the
+neighbour state as for any other CU. Samples are not bins: they are not
+counted in ``status_bins``, ``BIN_COUNT`` or a record's bin count.
+
 Stream faults
 ~~~~~~~~~~~~~
 
@@ -304,7 +328,8 @@ the current CTU column (0 before the first CTU) and the bins counted so far.
 code name               detected when
 ==== ================== ==============================================================
 1    overrun            the decoder needs a bit at or past 8 x length, at its start or
-                        in a renormalization. The bin being decoded is not counted.
+                        restart, in a renormalization or for a PCM sample. The bin
+                        being decoded is not counted.
 2    end bit            ``end_of_subset_one_bit`` is 0 (the bin is counted)
 3    end flag           ``end_of_slice_segment_flag`` is 1 before the last CTU of the
                         slice's last row, or 0 at it (the bin is counted)
@@ -321,7 +346,10 @@ the sub-block. This fixes which records precede an ``ERROR`` record.
 After a fault the scoreboard issues no further row of that slice, counts the
 faulted row as finished for the lag rule, and lets the rows in flight finish.
 A row that faults before its save still sends its five snapshot words, so a
-row below it never waits forever. The records of such a row below are not
+row below it never waits forever. The engine discards the rest of a
+faulted row's substream through its last word, and the reader fetches no
+more of it, so no word of that row is left in the substream or staging ring
+when the engine's next row starts. The records of such a row below are not
 specified beyond ending with ``ROW_END`` or ``ERROR``. The next slice in the
 queue then starts.
 
@@ -372,8 +400,11 @@ bits    field
 42      1 for MODE_INTRA
 41:39   PartMode (2Nx2N 0, 2NxN 1, Nx2N 2, NxN 3, 2NxnU 4, 2NxnD 5, nLx2N 6,
         nRx2N 7)
-38      rqt_root_cbf (1 where inferred, 0 for a skipped CU)
+38      rqt_root_cbf (1 where inferred, 0 for a skipped CU and a PCM CU)
+37      pcm_flag
 ======= =====================================================================
+
+A PCM CU's record waits for ``pcm_flag``, and its ``PCM`` records follow it.
 
 ``INTRA`` (4), after the intra mode syntax of a coding unit:
 
@@ -466,6 +497,21 @@ bits    field
 A block's coefficients are paired within the block only, so its last record
 may carry one.
 
+``PCM`` (11), the samples of a PCM coding unit, five to a record:
+
+======= =====================================================================
+bits    field
+======= =====================================================================
+59:58   cIdx (0 luma, 1 Cb, 2 Cr)
+57:55   samples in the record (1 to 5)
+49:0    five 10-bit fields, sample 0 in 49:40, each value right-aligned as
+        read (``PcmBitDepthY`` or ``PcmBitDepthC`` bits)
+======= =====================================================================
+
+A record holds samples of one component only, in raster order. The last
+record of each component may hold fewer than five, and its unused fields are
+zero. Luma comes first, then Cb, then Cr.
+
 ``ROW_END`` (10), the last record of every row that ends normally:
 
 ======= =====================================================================
@@ -516,11 +562,16 @@ boundary, so no burst crosses 4 KB. The reader has one AXI ID and takes reads
 in order. An R beat with SLVERR or DECERR stops the slice with error code 8.
 
 The distributor drops the bytes ahead of the substream's start in the first
-beat, packs the rest into 64-bit words (first byte in bits 63 to 56, since
-the reader takes the most significant bit first), and sends them to the
-engine against its credits. The last word carries ``substream_last`` and the
-number of valid bytes in ``substream_bytes`` (0 means 8). Bytes after the end
-are zero.
+beat and removes the emulation prevention bytes: a 0x03 byte that follows
+two 0x00 bytes of the same substream is dropped, and the count of zero bytes
+starts again after it, so ``00 00 03 00 00 03`` loses both 0x03 bytes. The
+count starts at zero at each substream. The distributor packs the bytes that
+remain into 64-bit words (first byte in bits 63 to 56, since the reader
+takes the most significant bit first), and sends them to the engine against
+its credits. The last word carries ``substream_last`` and the number of valid
+bytes in ``substream_bytes`` (0 means 8). Bytes after the end are zero. The
+engine sees only the bytes that remain, so its length checks (fault codes 1
+and 5) count them and not the bytes in memory.
 
 Syntax writer
 ~~~~~~~~~~~~~
@@ -608,7 +659,11 @@ ERROR response.
 
 A fabric reset alone returns the registers to their defaults. A slice that is
 running keeps its captured descriptor and finishes. A descriptor queued but
-not yet started stays queued.
+not yet started stays queued. A ``START`` that is under way when
+``ahb_hresetn`` is asserted is either queued with the descriptor as written or
+not queued at all. The bridge's hold registers, which the core samples, have
+no reset, and after a fabric reset the bridge launches no access until the
+old request and acknowledge have cleared through both synchronizers.
 
 Every functional flop has a synchronous reset or none. Only the core reset
 synchronizer has asynchronous reset flops, because ASAP7's scan flops have no
