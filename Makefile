@@ -152,6 +152,18 @@ doc/figures/%_placed.png: flow/common/picture.tcl flow/common/picture.py
 	  $(OPENROAD) -no_init -exit flow/common/picture.tcl
 	$(PYTHON_EXE) flow/common/picture.py build/flow/pictures/$*.boxes $@ 640
 
+# SIMULATION CHECKS
+# Scan shift through every chain of a level's stitched netlist (SCAN_LEVEL
+# cabac_row or cabac_array), and a four-state Icarus run of the array's RTL.
+SCAN_LEVEL ?= cabac_row
+
+.PHONY: scan-sim four-state
+scan-sim: $(SCAN_LEVEL)-global-place
+	python3 scripts/scan_sim.py $(SCAN_LEVEL)
+
+four-state:
+	scripts/four_state.sh
+
 # CLEAN
 .PHONY: clean
 clean:

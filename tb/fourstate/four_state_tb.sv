@@ -139,7 +139,7 @@ module four_state_tb;
     begin
       unknowns = unknowns + 1;
       if (unknowns <= REPORT_LIMIT)
-        $display("UNKNOWN %0.3f ns: %0s = %h", $realtime, port, value[127:0]);
+        $display("UNKNOWN %0.3f ns: %0s = %0h", $realtime, port, value[127:0]);
     end
   endtask
 
