@@ -113,9 +113,10 @@ module scan_shift_tb;
 
     // RESULTS
     for (chain = 0; chain < CHAINS; chain = chain + 1) begin
-      $display("CHAIN %0d length %0d %0s checked %0d wrong %0d%0s", chain, length[chain],
-               length[chain] % 2 ? "inverting" : "non-inverting", checked[chain], wrong[chain],
-               first_wrong[chain] >= 0 ? $sformatf(" first at cycle %0d", first_wrong[chain]) : "");
+      $write("CHAIN %0d length %0d %0s checked %0d wrong %0d", chain, length[chain],
+             length[chain] % 2 ? "inverting" : "non-inverting", checked[chain], wrong[chain]);
+      if (first_wrong[chain] >= 0) $write(" first at cycle %0d", first_wrong[chain]);
+      $write("\n");
       if (wrong[chain] != 0 || checked[chain] < length[chain]) failures = failures + 1;
     end
     if (failures == 0) $display("SCAN PASS");
