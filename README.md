@@ -116,3 +116,37 @@ It runs `signoff run --only lock,design,bench` at both levels (with mutants
 at the top level), the flow of `cabac_row` through global placement with the
 floorplan and scan check, the top's synthesis, and `signoff run --early` at
 both levels. CI calls it from `.ci/run`.
+
+## Simulation checks
+
+Two checks of our own run outside the sign-off command and outside CI:
+
+| target | run | passes when |
+|---|---|---|
+| `make scan-sim` | the engine's netlist at global placement, at gate level in Icarus with the kit's cell models, with `scan_en` and `test_mode` at 1 and a 10 ns clock | a random pattern leaves every chain exactly its recorded length later, inverted when that length is odd |
+| `make scan-sim SCAN_LEVEL=cabac_array` | the same on the top's netlist at global placement, with the placed engine's netlist in its four instances (21 chains) | as above |
+| `make four-state` | the array's RTL in Icarus: both resets, the `small` case, a few register accesses, then a core reset and a fabric reset alone | no control output is X or Z at a sampled edge once its reset has acted |
+
+The chain lengths are read from the stitch script's record (`scan_chains.rpt`)
+after the record has been matched against the scan flops of the database.
+Icarus cannot read the SystemVerilog RTL, so Yosys writes it out as plain
+Verilog first (`read_slang`, `proc` and `opt_clean`, with no mapping). The
+control outputs are the VALID and READY ports, `ahb_hreadyout`, `ahb_hresp`,
+`ahb_irq`, `ref_out_valid` and `scan_out`. A data field (the AXI address
+channels, `WLAST`, `WSTRB` and the write data under its strobes, `ahb_hrdata`
+of a completed read, `ref_out_data` and `ref_out_tag`) is judged only while its
+VALID is high.
+
+Results on the RTL and flow of commit 4fe68aa:
+
+| check | result | time |
+|---|---|---|
+| `make scan-sim` | 4 chains of 1,417, 1,416, 1,417 and 1,416 flops, no wrong bit | 7 minutes of simulation |
+| `make scan-sim SCAN_LEVEL=cabac_array` | 21 chains, the top's own of 2,043, 2,043, 2,043, 2,042 and 435 flops, no wrong bit | 58 minutes of simulation |
+| `make four-state` | 653 core and 288 fabric edges judged, no unknown | 10 minutes: 1.2 for the translation, 8 for Icarus's compilation, 20 s of simulation |
+
+Both checks were seen to fail on a bad input. In the engine's netlist with
+the SI pins of two flops of chain 0 swapped, 714 of the 1,433 bits checked on
+chain 0 were wrong and the other chains were clean. With the reset of
+`irq_slice_done` removed from the core registers, `ahb_irq` was unknown at 138
+fabric edges, from the `START` until the slice finished.
