@@ -61,7 +61,7 @@ def export(design, database, build):
     lengths = os.path.join(build, f"{design}.lengths")
     env = dict(os.environ, SCAN_DB=db, SCAN_RECORD=record, SCAN_NETLIST=netlist, SCAN_LENGTHS=lengths)
     log = os.path.join(build, f"{design}_export.log")
-    if run(["openroad", "-no_init", "-exit", "scripts/scan_sim.tcl"], log, env) != 0:
+    if run(["openroad", "-no_init", "-exit", "-threads", "1", "scripts/scan_sim.tcl"], log, env) != 0:
         fail(f"netlist export of {db} failed, see {log}")
     chains = {}
     with open(lengths) as table:
