@@ -37,6 +37,21 @@ def split_nal_units(stream):
     return units
 
 
+def insert_emulation_prevention(payload):
+    """Bytes of one substream as stored in the NAL unit. A 0x03 goes after every
+    two 0x00 bytes that are followed by a byte of 0x00 to 0x03. Nothing is
+    appended at the end, because the count restarts at each substream."""
+    stored = bytearray()
+    zeros = 0
+    for byte in payload:
+        if zeros >= 2 and byte <= 3:
+            stored.append(3)
+            zeros = 0
+        stored.append(byte)
+        zeros = zeros + 1 if byte == 0 else 0
+    return bytes(stored)
+
+
 def remove_emulation_prevention(data):
     """RBSP bytes and, for each of them, its index in data."""
     rbsp = bytearray()

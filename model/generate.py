@@ -17,6 +17,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import annexb  # noqa: E402
 from cabac_engine import ArithEncoder, copy_contexts, init_contexts  # noqa: E402
 import syntax  # noqa: E402
 from syntax import SLICE_B, SLICE_I, SLICE_P, SliceParams  # noqa: E402
@@ -191,10 +192,18 @@ class OracleSource:
 @dataclasses.dataclass
 class GeneratedSlice:
     params: SliceParams
-    substreams: list          # bytes of each row, as encoded
+    substreams: list          # bytes of each row as stored, with emulation prevention
     lengths: list             # lengths given in the entry-point table
     rows: list                # decoded RowResult of each row
     expected_fault: int
+    inserted: int = 0         # emulation prevention bytes in the stored substreams
+
+
+def reader_view(stored, length):
+    """What the engine receives of a stored substream: its first length bytes
+    with the emulation prevention bytes removed, and their count."""
+    payload, _ = annexb.remove_emulation_prevention(stored[:length])
+    return payload, len(payload)
 
 
 def generate_slice(params, profile, seed, fault=None, keep_trace=False):
@@ -219,16 +228,17 @@ def generate_slice(params, profile, seed, fault=None, keep_trace=False):
         if result.fault and k != params.row_count - 1 and saved is None:
             raise ValueError("a fault before CTU 1 leaves the next row without a snapshot")
 
-    lengths = [len(data) for data in substreams]
     expected_fault = 0
     kind = (fault or {}).get("kind")
+    if kind == "trailing":
+        substreams[fault["row"]] = substreams[fault["row"]] + b"\x00"
+        expected_fault = syntax.FAULT_TRAILING
+    stored = [annexb.insert_emulation_prevention(data) for data in substreams]
+    inserted = sum(len(data) for data in stored) - sum(len(data) for data in substreams)
+    lengths = [len(data) for data in stored]
     if kind == "truncate":
         lengths[fault["row"]] -= fault.get("bytes", 1)
         expected_fault = syntax.FAULT_OVERRUN
-    elif kind == "trailing":
-        substreams[fault["row"]] = substreams[fault["row"]] + b"\x00"
-        lengths[fault["row"]] += 1
-        expected_fault = syntax.FAULT_TRAILING
     elif kind == "end_bit":
         expected_fault = syntax.FAULT_END_BIT
     elif kind == "end_flag":
@@ -236,7 +246,8 @@ def generate_slice(params, profile, seed, fault=None, keep_trace=False):
     elif kind == "prefix":
         expected_fault = syntax.FAULT_PREFIX
 
-    decoded = syntax.decode_slice(params, list(zip(substreams, lengths)), keep_trace=True)
+    views = [reader_view(data, length) for data, length in zip(stored, lengths)]
+    decoded = syntax.decode_slice(params, views, keep_trace=True)
     faults = [result.fault for result in decoded]
     if expected_fault:
         assert expected_fault in faults, (expected_fault, faults)
@@ -250,7 +261,7 @@ def generate_slice(params, profile, seed, fault=None, keep_trace=False):
     if not keep_trace:
         for result in decoded:
             result.trace = []
-    return GeneratedSlice(params, substreams, lengths, decoded, expected_fault)
+    return GeneratedSlice(params, stored, lengths, decoded, expected_fault, inserted)
 
 
 def bin_mix(slices):

@@ -114,7 +114,7 @@ def stream_faults():
 
 
 def scope_error():
-    refused = _slice(SLICE_I, 16, 64, 32, slice_qp=32, pcm=1, **COMMON)
+    refused = _slice(SLICE_I, 16, 64, 32, slice_qp=32, tiles=1, **COMMON)
     return [
         SliceSpec(refused, "light", 801, refused=True),
         SliceSpec(_slice(SLICE_P, 16, 64, 32, slice_qp=32, **COMMON), "light", 802),
@@ -153,9 +153,16 @@ def slice_word(p):
             | ((p.max_merge_cand - 1) << 21))
 
 
+def pcm_word(p):
+    if not p.pcm:
+        return 0
+    return ((p.pcm_bit_depth_luma - 1) | ((p.pcm_bit_depth_chroma - 1) << 4) | ((p.pcm_min_log2 - 3) << 8)
+            | ((p.pcm_max_log2 - 3) << 10))
+
+
 def params_from_registers(words):
-    """SliceParams from the nine descriptor words of slices.hex."""
-    picture, rows, sequence, slice_bits = words[5], words[6], words[7], words[8]
+    """SliceParams from the descriptor words of slices.hex (ERROR_CODE, word 9, is not a register)."""
+    picture, rows, sequence, slice_bits, pcm = words[5], words[6], words[7], words[8], words[10]
     return SliceParams(
         slice_type=slice_bits & 3, cabac_init_flag=(slice_bits >> 2) & 1, slice_qp=(slice_bits >> 4) & 63,
         sao_luma=(slice_bits >> 10) & 1, sao_chroma=(slice_bits >> 11) & 1, num_ref_l0=((slice_bits >> 12) & 15) + 1,
@@ -167,7 +174,8 @@ def params_from_registers(words):
         transform_skip=(sequence >> 19) & 1, cu_qp_delta=(sequence >> 20) & 1,
         diff_cu_qp_delta_depth=(sequence >> 21) & 3, bit_depth_luma=10 if (sequence >> 23) & 1 else 8,
         bit_depth_chroma=10 if (sequence >> 24) & 1 else 8, pcm=(sequence >> 25) & 1, tiles=(sequence >> 26) & 1,
-        sync=(sequence >> 27) & 1,
+        sync=(sequence >> 27) & 1, pcm_bit_depth_luma=(pcm & 15) + 1, pcm_bit_depth_chroma=((pcm >> 4) & 15) + 1,
+        pcm_min_log2=((pcm >> 8) & 3) + 3, pcm_max_log2=((pcm >> 10) & 3) + 3,
         width=(picture & 0x7FF) * 8, height=((picture >> 16) & 0x7FF) * 8,
         first_row=rows & 0x1FF, row_count=(rows >> 16) & 0x1FF)
 
@@ -233,7 +241,7 @@ def build_case(name, specs, seed):
         descriptors.append([
             entry_address & 0xFFFFFFF8, entry_address >> 32, output_base & 0xFFFFFFF0, output_base >> 32, stride,
             (p.width // 8) | ((p.height // 8) << 16), p.first_row | (p.row_count << 16), sequence_word(p),
-            slice_word(p), error_code])
+            slice_word(p), error_code, pcm_word(p)])
         entry_address += ((len(entries) + 0x40) // 8) * 8 + 8
 
         if spec.refused:
@@ -313,8 +321,9 @@ def summary(name, specs, generated_slices, refused):
     rows = sum(len(generated.rows) for generated in issued)
     faults = [generated.expected_fault for generated in issued if generated.expected_fault]
     share = " ".join(f"{kind} {100.0 * counts[kind] / max(total, 1):.1f}%" for kind in "CBT")
+    inserted = sum(generated.inserted for generated in generated_slices)
     return (f"{name:14s} slices {len(specs)} rows {rows:3d} CTUs {ctus:4d} bins {total:7d} records {records:6d} "
-            f"bins/CTU {total / max(ctus, 1):6.0f}  {share}  faults {faults}"
+            f"bins/CTU {total / max(ctus, 1):6.0f}  {share}  EP bytes {inserted:4d}  faults {faults}"
             + (f"  lag loss {100.0 * wavefront_share(issued):.1f}% ramp {100.0 * ramp_share(issued):.1f}%"
                if name == "workload" else ""))
 

@@ -121,6 +121,10 @@ class SliceParams:
     first_row: int = 0
     row_count: int = 1
     pcm: int = 0
+    pcm_bit_depth_luma: int = 8
+    pcm_bit_depth_chroma: int = 8
+    pcm_min_log2: int = 3
+    pcm_max_log2: int = 3
     tiles: int = 0
     sync: int = 1
 

@@ -27,6 +27,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import generate  # noqa: E402
 import make_cases  # noqa: E402
 import syntax  # noqa: E402
 
@@ -64,7 +65,7 @@ def load_case(folder):
     words, _ = read_words(os.path.join(folder, "slices.hex"))
     slices = []
     for index in range(words[0]):
-        descriptor = words[1 + 10 * index: 11 + 10 * index]
+        descriptor = words[1 + 11 * index: 12 + 11 * index]
         params = make_cases.params_from_registers(descriptor)
         entry_base = descriptor[0] | (descriptor[1] << 32)
         substreams = []
@@ -72,7 +73,7 @@ def load_case(folder):
             entry = int.from_bytes(read_bytes(memory, entry_base + 8 * row, 8), "little")
             address = entry & ((1 << 40) - 1)
             length = entry >> 40
-            substreams.append((read_bytes(memory, address, length), length))
+            substreams.append(generate.reader_view(read_bytes(memory, address, length), length))
         slices.append((params, substreams, descriptor[9]))
     return slices
 
