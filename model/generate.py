@@ -100,6 +100,13 @@ PROFILES = {
 }
 
 
+# Intra CTU of 8x8 CUs split into 4x4 leaves, nearly every coefficient
+# significant, for CTUs that must take long on their engine.
+HEAVY = {"split_cu": (1.0, 1.0, 1.0, 1.0), "tq_bypass": 0.0, "skip": 0.0, "pred_mode": 1.0, "part_mode": 0.0,
+         "cbf_luma": 1.0, "cbf_chroma": 1.0, "last_prefix": 0.95, "csbf": 1.0, "sig": 0.95, "g1": 0.8, "g2": 0.8,
+         "rem_prefix": 0.7, "tskip": 0.0}
+
+
 class Oracle:
     """Chooses bins by syntax element name. A kind of content is drawn for every
     16x16 quadtree node and every CTU, so a CTU mixes several kinds and the
@@ -129,6 +136,8 @@ class Oracle:
         _, overrides = self.rng.choices(self.profile["kinds"], weights)[0]
         self.current = dict(self.table)
         self.current.update(overrides)
+        if (walker.row, walker.column) in self.fault.get("heavy", ()):
+            self.current.update(HEAVY)
 
     def pick(self, name, walker):
         self._new_ctu(walker)
@@ -142,7 +151,7 @@ class Oracle:
                 return 0
             return 1
         if name == "rem_prefix" and fault.get("kind") == "prefix" and walker.row == fault["row"] \
-                and walker.column >= fault["column"]:
+                and walker.column >= fault["column"] and walker.bins >= fault.get("after", 0):
             return 1
         table = self.current
         if name == "split_cu":
@@ -206,9 +215,37 @@ def reader_view(stored, length):
     return payload, len(payload)
 
 
+def _overrun_cut(params, stored, lengths, index, column, share):
+    """Shortest entry length of row index whose overrun comes after share of
+    the bins of CTU column."""
+    views = [reader_view(data, length) for data, length in zip(stored[:index + 1], lengths[:index + 1])]
+    whole = syntax.decode_slice(params, views)[index]
+    marks = whole.ctu_bins + [whole.bins]
+    target = marks[column] + share * (marks[column + 1] - marks[column])
+    low, high = 1, lengths[index]
+    while low < high:
+        middle = (low + high) // 2
+        views[index] = reader_view(stored[index], middle)
+        if syntax.decode_slice(params, views)[index].bins >= target:
+            high = middle
+        else:
+            low = middle + 1
+    views[index] = reader_view(stored[index], low)
+    result = syntax.decode_slice(params, views)[index]
+    assert result.fault == syntax.FAULT_OVERRUN and (result.records[-1] >> 47) & 0x1FF == column, \
+        "the overrun misses its CTU"
+    return low
+
+
 def generate_slice(params, profile, seed, fault=None, keep_trace=False):
     """Encode one slice and decode it back. fault is None or a dict with kind
-    'truncate', 'end_bit', 'end_flag', 'prefix' or 'trailing' and the row."""
+    'truncate', 'end_bit', 'end_flag', 'prefix' or 'trailing' and the picture
+    row. Other keys: heavy, the (row, column) CTUs drawn with the HEAVY mix;
+    bytes, the cut of a truncate; column and share, a cut that puts the
+    overrun after that share of the column's bins; after, the bins of the row
+    before a prefix fault may start; padding, random bytes appended to the
+    substream of a prefix fault, which the array must discard."""
+    fault = fault or {}
     oracle = Oracle(profile, seed, fault)
     picture = syntax.PictureState(params)
     substreams = []
@@ -216,7 +253,7 @@ def generate_slice(params, profile, seed, fault=None, keep_trace=False):
     saved = None
     for k in range(params.row_count):
         row = params.first_row + k
-        if k == 0 or params.width_ctbs == 1:
+        if k == 0 or params.width_ctbs == 1 or saved is None:
             contexts = init_contexts(params.init_type, params.slice_qp)
         else:
             contexts = copy_contexts(saved)
@@ -225,19 +262,25 @@ def generate_slice(params, profile, seed, fault=None, keep_trace=False):
         substreams.append(source.substream())
         generated.append(result)
         saved = result.saved
-        if result.fault and k != params.row_count - 1 and saved is None:
-            raise ValueError("a fault before CTU 1 leaves the next row without a snapshot")
 
     expected_fault = 0
-    kind = (fault or {}).get("kind")
+    kind = fault.get("kind")
+    index = fault["row"] - params.first_row if kind else None
     if kind == "trailing":
-        substreams[fault["row"]] = substreams[fault["row"]] + b"\x00"
+        substreams[index] = substreams[index] + b"\x00"
         expected_fault = syntax.FAULT_TRAILING
+    elif kind == "prefix" and fault.get("padding"):
+        rng = random.Random(seed + 0x5EED)
+        substreams[index] = substreams[index] + bytes(
+            0 if rng.random() < 0.4 else rng.randrange(1, 256) for _ in range(fault["padding"]))
     stored = [annexb.insert_emulation_prevention(data) for data in substreams]
     inserted = sum(len(data) for data in stored) - sum(len(data) for data in substreams)
     lengths = [len(data) for data in stored]
     if kind == "truncate":
-        lengths[fault["row"]] -= fault.get("bytes", 1)
+        if "column" in fault:
+            lengths[index] = _overrun_cut(params, stored, lengths, index, fault["column"], fault.get("share", 0.9))
+        else:
+            lengths[index] -= fault.get("bytes", 1)
         expected_fault = syntax.FAULT_OVERRUN
     elif kind == "end_bit":
         expected_fault = syntax.FAULT_END_BIT
@@ -254,6 +297,8 @@ def generate_slice(params, profile, seed, fault=None, keep_trace=False):
     else:
         assert not any(faults), faults
     for k, (mine, theirs) in enumerate(zip(generated, decoded)):
+        if theirs.open:
+            continue
         if faults[k] in (0, syntax.FAULT_END_BIT, syntax.FAULT_END_FLAG, syntax.FAULT_PREFIX):
             assert mine.trace == theirs.trace, f"row {mine.row}: bins or records differ"
             assert mine.records == theirs.records

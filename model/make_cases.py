@@ -15,6 +15,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import generate  # noqa: E402
+import syntax  # noqa: E402
 from syntax import SLICE_B, SLICE_I, SLICE_P, SliceParams  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -25,6 +26,7 @@ STREAM_AREA = 0x010000
 STREAM_LIMIT = 0x800000
 OUTPUT_AREA = 0x800000
 OUTPUT_LIMIT = 0x1000000
+OPEN = 1 << 63                # count word of a row whose records are left open
 
 
 @dataclasses.dataclass
@@ -110,6 +112,12 @@ def stream_faults():
         SliceSpec(_slice(SLICE_I, 16, 64, 32, slice_qp=32, **small), "broadcast", 704,
                   {"kind": "prefix", "row": 1, "column": 2}),
         SliceSpec(_slice(SLICE_B, 16, 64, 32, slice_qp=32, **small), "light", 705, {"kind": "trailing", "row": 1}),
+        SliceSpec(_slice(SLICE_P, 16, 48, 128, slice_qp=32, **small), "light", 706,
+                  {"kind": "truncate", "row": 4, "column": 0, "share": 0.9, "heavy": [(4, 0)]}),
+        SliceSpec(_slice(SLICE_P, 16, 48, 128, slice_qp=32, **small), "light", 707),
+        SliceSpec(_slice(SLICE_P, 16, 48, 48, slice_qp=32, **small), "light", 708,
+                  {"kind": "prefix", "row": 1, "column": 0, "after": 2000, "heavy": [(1, 0)], "padding": 6000}),
+        SliceSpec(_slice(SLICE_P, 16, 48, 64, slice_qp=32, **small), "light", 709),
     ]
 
 
@@ -231,7 +239,8 @@ def build_case(name, specs, seed):
         memory.write(entry_address, entries)
 
         # output rows, some starting just before a 4 KB boundary
-        row_bytes = max(8 * len(result.records) for result in generated.rows)
+        row_bytes = max(8 * (syntax.max_row_records(p) if result.open else len(result.records))
+                        for result in generated.rows)
         stride = ((row_bytes + 0x30 + 4095) // 4096) * 4096 + 0x10
         output_base = ((output_address + 4095) // 4096) * 4096 - 0x30
         output_address = output_base + stride * p.row_count + 0x100
@@ -247,7 +256,10 @@ def build_case(name, specs, seed):
         if spec.refused:
             continue
         for k, result in enumerate(generated.rows):
-            expected_rows.append((output_base + k * stride, result.records))
+            if result.open:
+                expected_rows.append((output_base + k * stride, None, syntax.max_row_records(p)))
+            else:
+                expected_rows.append((output_base + k * stride, result.records, len(result.records)))
             total_bins += result.bins
 
     folder = os.path.join(ROOT, "tests", "cases", name)
@@ -263,10 +275,11 @@ def build_case(name, specs, seed):
                 handle.write(f"{word:08x}\n")
     with open(os.path.join(folder, "expect.hex"), "w") as handle:
         handle.write(HEADER)
-        handle.write(f"{len(expected_rows):016x}\n{total_bins:016x}\n")
-        for address, records in expected_rows:
-            handle.write(f"{address:016x}\n{len(records):016x}\n")
-            for record in records:
+        open_flag = OPEN if any(records is None for _, records, _ in expected_rows) else 0
+        handle.write(f"{len(expected_rows):016x}\n{open_flag | total_bins:016x}\n")
+        for address, records, count in expected_rows:
+            handle.write(f"{address:016x}\n{(OPEN if records is None else 0) | count:016x}\n")
+            for record in records or ():
                 handle.write(f"{record:016x}\n")
     return generated_slices, [spec.refused for spec in specs]
 
@@ -319,11 +332,13 @@ def summary(name, specs, generated_slices, refused):
     counts, total, ctus = generate.bin_mix(issued)
     records = sum(len(result.records) for generated in issued for result in generated.rows)
     rows = sum(len(generated.rows) for generated in issued)
+    opened = sum(result.open for generated in issued for result in generated.rows)
     faults = [generated.expected_fault for generated in issued if generated.expected_fault]
     share = " ".join(f"{kind} {100.0 * counts[kind] / max(total, 1):.1f}%" for kind in "CBT")
     inserted = sum(generated.inserted for generated in generated_slices)
     return (f"{name:14s} slices {len(specs)} rows {rows:3d} CTUs {ctus:4d} bins {total:7d} records {records:6d} "
             f"bins/CTU {total / max(ctus, 1):6.0f}  {share}  EP bytes {inserted:4d}  faults {faults}"
+            + (f"  open rows {opened}" if opened else "")
             + (f"  lag loss {100.0 * wavefront_share(issued):.1f}% ramp {100.0 * ramp_share(issued):.1f}%"
                if name == "workload" else ""))
 

@@ -256,6 +256,7 @@ class RowResult:
     saved: list
     trace: list
     ctu_bins: list            # bins counted before each CTU started
+    open: bool = False        # below a row that faulted before its save
 
 
 class RowWalker:
@@ -1009,11 +1010,27 @@ def decode_row(params, row, source, picture, contexts, keep_trace=False):
                      walker.ctu_bins)
 
 
+def max_row_records(params):
+    """Most records that a row can write, whatever its bins. Each CTU has its
+    CTU record and up to three SAO records. Each 8x8 luma area holds at most
+    65 more: a CU with its INTRA record or with two PUs and four MVDs, then
+    four 4x4 leaves with their TU, six RESID and 48 COEFF records (a PCM CU
+    needs fewer). The row ends with one ROW_END or ERROR record."""
+    areas = (params.ctb_size // 8) ** 2
+    return params.width_ctbs * (4 + 65 * areas) + 1
+
+
+def open_row(row):
+    return RowResult(row, [], 0, {"C": 0, "B": 0, "T": 0}, 0, None, [], [], open=True)
+
+
 def decode_slice(params, substreams, keep_trace=False):
     """Decode every row of a slice. substreams holds (data, length) per row.
 
-    A row whose snapshot does not exist (the row above stopped before CTU 1
-    finished) is not decoded and is absent from the result.
+    A row below a row that stopped before its save restores a snapshot that
+    the standard does not define, so it and every row under it come back
+    open. The cases place such faults late enough that the array has issued
+    all of these rows by then.
     """
     picture = PictureState(params)
     results = []
@@ -1023,7 +1040,8 @@ def decode_slice(params, substreams, keep_trace=False):
         if k == 0 or params.width_ctbs == 1:
             contexts = init_contexts(params.init_type, params.slice_qp)
         elif saved is None:
-            break
+            results.append(open_row(row))
+            continue
         else:
             contexts = copy_contexts(saved)
         result = decode_row(params, row, DecoderSource(data, length), picture, contexts, keep_trace)

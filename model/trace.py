@@ -12,6 +12,9 @@ Output, one line each, per row in issue order:
                    a record leaving the packer, 16 hex digits, in the order
                    of the row's output (the last one is ROW_END or ERROR)
   END s r bins n   end of the row with its bin count
+  OPEN s r records n
+                   a row below a row that faulted before its save, whose
+                   records are left open (at most n of them)
 
 Bins are listed in decoding order and every bypass bin has its own line.
 Grouping bypass bins is left to the hardware. An R line follows the bin that
@@ -79,12 +82,14 @@ def load_case(folder):
 
 
 def load_expect(folder):
+    """The total-bins word and, for each row, its count word and records."""
     words, _ = read_words(os.path.join(folder, "expect.hex"))
     rows = []
     position = 2
     for _ in range(words[0]):
-        count = words[position + 1]
-        rows.append(words[position + 2: position + 2 + count])
+        count_word = words[position + 1]
+        count = 0 if count_word & make_cases.OPEN else count_word
+        rows.append((count_word, words[position + 2: position + 2 + count]))
         position += 2 + count
     return words[1], rows
 
@@ -99,16 +104,24 @@ def main():
 
     decoded_rows = []
     total_bins = 0
+    any_open = 0
     out = sys.stdout
     for slice_index, (params, substreams, _) in enumerate(load_case(folder)):
         if params.out_of_scope():
             continue
         for result in syntax.decode_slice(params, substreams, keep_trace=True):
-            decoded_rows.append(result.records)
+            if result.open:
+                decoded_rows.append((make_cases.OPEN | syntax.max_row_records(params), []))
+                any_open = make_cases.OPEN
+            else:
+                decoded_rows.append((len(result.records), result.records))
             total_bins += result.bins
             if args.slice is not None and args.slice != slice_index:
                 continue
             if args.row is not None and args.row != result.row:
+                continue
+            if result.open:
+                out.write(f"OPEN {slice_index} {result.row} records {syntax.max_row_records(params)}\n")
                 continue
             out.write(f"ROW {slice_index} {result.row}\n")
             for item in result.trace:
@@ -119,7 +132,7 @@ def main():
             out.write(f"END {slice_index} {result.row} bins {result.bins}\n")
 
     expected_bins, expected_rows = load_expect(folder)
-    if expected_rows != decoded_rows or expected_bins != total_bins:
+    if expected_rows != decoded_rows or expected_bins != any_open | total_bins:
         print("mismatch between the decoded records and expect.hex", file=sys.stderr)
         return 1
     return 0
