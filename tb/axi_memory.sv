@@ -52,6 +52,9 @@ module axi_memory #(
   logic [127:0] mem     [WORDS];
   logic [15:0]  allowed [WORDS];   // byte lanes of the expected output regions
   logic [15:0]  written [WORDS];   // byte lanes written since the last clear
+  logic [39:0]  open_base [$];     // regions whose final half beat may lie anywhere
+  logic [39:0]  open_limit [$];
+  bit           half_beat [int];   // words written with WSTRB 0x00FF since the last clear
 
   // SETTINGS
   int unsigned ar_ready_pct, r_valid_pct, aw_ready_pct, w_ready_pct, b_valid_pct;
@@ -180,6 +183,15 @@ module axi_memory #(
 
   task automatic clear_regions();
     for (int i = 0; i < WORDS; i++) allowed[i] = '0;
+    open_base.delete();
+    open_limit.delete();
+  endtask
+
+  // A row whose records are left open may end on a half beat at any record.
+  task automatic allow_open(input logic [39:0] base, input longint bytes);
+    allow(base, bytes);
+    open_base.push_back(base);
+    open_limit.push_back(base + 40'(bytes));
   endtask
 
   task automatic allow(input logic [39:0] base, input longint bytes);
@@ -196,7 +208,17 @@ module axi_memory #(
   task automatic clear_written();
     for (int i = 0; i < WORDS; i++) written[i] = '0;
     written_bytes = 0;
+    half_beat.delete();
   endtask
+
+  function automatic bit half_written(input logic [39:0] address);
+    return half_beat.exists(int'(address[WORDS_LOG2+3:4]));
+  endfunction
+
+  function automatic bit in_open(input logic [39:0] address);
+    foreach (open_base[i]) if (address >= open_base[i] && address < open_limit[i]) return 1'b1;
+    return 1'b0;
+  endfunction
 
   function automatic logic [63:0] qword(input logic [39:0] address);
     logic [127:0] word = mem[address[WORDS_LOG2+3:4]];
@@ -388,7 +410,8 @@ module axi_memory #(
         if (address < MEMORY_BYTES) begin
           index = int'(address[WORDS_LOG2+3:4]);
           if (wstrb == 16'h00FF) begin
-            if (strict_strobes && allowed[index] != 16'h00FF)
+            half_beat[index] = 1'b1;
+            if (strict_strobes && allowed[index] != 16'h00FF && !in_open(address))
               report($sformatf("WSTRB 0x00FF at 0x%0h, not a row's final odd record", address));
           end else if (wstrb != 16'hFFFF) begin
             report($sformatf("WSTRB 0x%04h at 0x%0h", wstrb, address));

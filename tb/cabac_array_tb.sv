@@ -16,6 +16,7 @@ module cabac_array_tb;
   localparam logic [11:0] REG_ROWS          = 12'h028;
   localparam logic [11:0] REG_SEQUENCE      = 12'h02C;
   localparam logic [11:0] REG_SLICE         = 12'h030;
+  localparam logic [11:0] REG_PCM           = 12'h034;
   localparam logic [11:0] REG_BIN_COUNT     = 12'h040;
   localparam logic [11:0] REG_BUSY_CYCLES   = 12'h044;
   localparam logic [11:0] REG_HANDOFF_MAX   = 12'h048;
@@ -49,6 +50,13 @@ module cabac_array_tb;
   localparam int FIELD_SEQUENCE = 7;
   localparam int FIELD_SLICE    = 8;
   localparam int FIELD_CODE     = 9;
+  localparam int FIELD_PCM      = 10;
+  localparam int SLICE_WORDS    = 11;
+
+  // FABRIC RESET SWEEP
+  localparam logic [39:0] COPY_B_SHIFT = 40'h10_0000;
+  localparam logic [39:0] COPY_C_SHIFT = 40'h20_0000;
+  localparam int          FABRIC_RESET_EDGES = 2;
 
   // PORTS OF THE ARRAY
   logic         core_clk;
@@ -203,14 +211,16 @@ module cabac_array_tb;
   logic [1:0]  irq_seen;
   logic [31:0] error_status;
 
-  logic [31:0] slice_words  [1 + 10 * MAX_SLICES];
+  logic [31:0] slice_words  [1 + SLICE_WORDS * MAX_SLICES];
   logic [63:0] expect_words [EXPECT_WORDS];
   int          slice_count;
   int          row_count;
   logic [31:0] total_bins;
+  bit          bins_at_least;     // some row is open, so total_bins counts the specified rows only
   longint      expected_bytes;
   logic [39:0] row_address [MAX_ROWS];
-  int          row_records [MAX_ROWS];
+  int          row_records [MAX_ROWS];  // the most records for an open row
+  bit          row_open    [MAX_ROWS];
   int          row_first   [MAX_ROWS];
 
   initial begin
@@ -371,13 +381,14 @@ module cabac_array_tb;
     int          word = 2;
     logic [39:0] highest = '0;
     case_name = name;
-    for (int i = 0; i < 1 + 10 * MAX_SLICES; i++) slice_words[i] = '0;
+    for (int i = 0; i < 1 + SLICE_WORDS * MAX_SLICES; i++) slice_words[i] = '0;
     u_memory.load({folder, "/memory.hex"});
     $readmemh({folder, "/slices.hex"}, slice_words);
     $readmemh({folder, "/expect.hex"}, expect_words);
     slice_count = int'(slice_words[0]);
     row_count = int'(expect_words[0]);
     total_bins = expect_words[1][31:0];
+    bins_at_least = expect_words[1][63];
     if (slice_count < 1 || slice_count > MAX_SLICES || row_count > MAX_ROWS) begin
       fail($sformatf("case %s: %0d slices and %0d rows are outside the bench limits", name, slice_count, row_count));
       finish_bench();
@@ -386,10 +397,11 @@ module cabac_array_tb;
     expected_bytes = 0;
     for (int row = 0; row < row_count; row++) begin
       row_address[row] = expect_words[word][39:0];
-      row_records[row] = int'(expect_words[word + 1]);
+      row_open[row] = expect_words[word + 1][63];
+      row_records[row] = int'(expect_words[word + 1][31:0]);
       row_first[row] = word + 2;
-      word += 2 + row_records[row];
-      expected_bytes += 8 * row_records[row];
+      word += row_open[row] ? 2 : 2 + row_records[row];
+      if (!row_open[row]) expected_bytes += 8 * row_records[row];
       if (row_address[row] + 40'(8 * row_records[row]) > highest) highest = row_address[row] + 40'(8 * row_records[row]);
       if (word > EXPECT_WORDS) begin
         fail($sformatf("case %s: expect.hex runs past %0d words", name, EXPECT_WORDS));
@@ -410,7 +422,8 @@ module cabac_array_tb;
   task automatic place_regions();
     u_memory.clear_regions();
     for (int row = 0; row < row_count; row++)
-      if (row_records[row] > 0) u_memory.allow(row_address[row] + out_shift, 8 * row_records[row]);
+      if (row_open[row]) u_memory.allow_open(row_address[row] + out_shift, 8 * row_records[row]);
+      else if (row_records[row] > 0) u_memory.allow(row_address[row] + out_shift, 8 * row_records[row]);
     u_memory.clear_written();
   endtask
 
@@ -426,20 +439,24 @@ module cabac_array_tb;
   endtask
 
   function automatic logic [31:0] slice_field(input int slice, input int field);
-    return slice_words[1 + 10 * slice + field];
+    return slice_words[1 + SLICE_WORDS * slice + field];
   endfunction
 
-  function automatic logic [9:0][31:0] descriptor_of(input int slice);
-    logic [9:0][31:0] descriptor;
+  function automatic logic [SLICE_WORDS-1:0][31:0] descriptor_at(input int slice, input logic [39:0] shift);
+    logic [SLICE_WORDS-1:0][31:0] descriptor;
     logic [39:0]      base;
-    for (int field = 0; field < 10; field++) descriptor[field] = slice_field(slice, field);
-    base = {descriptor[FIELD_OUT_HI][7:0], descriptor[FIELD_OUT_LO]} + out_shift;
+    for (int field = 0; field < SLICE_WORDS; field++) descriptor[field] = slice_field(slice, field);
+    base = {descriptor[FIELD_OUT_HI][7:0], descriptor[FIELD_OUT_LO]} + shift;
     descriptor[FIELD_OUT_LO] = base[31:0];
     descriptor[FIELD_OUT_HI] = {24'h0, base[39:32]};
     return descriptor;
   endfunction
 
-  task automatic program_descriptor(input logic [9:0][31:0] descriptor);
+  function automatic logic [SLICE_WORDS-1:0][31:0] descriptor_of(input int slice);
+    return descriptor_at(slice, out_shift);
+  endfunction
+
+  task automatic program_descriptor(input logic [SLICE_WORDS-1:0][31:0] descriptor);
     write_register(REG_ENTRY_BASE_LO, descriptor[FIELD_ENTRY_LO]);
     write_register(REG_ENTRY_BASE_HI, descriptor[FIELD_ENTRY_HI]);
     write_register(REG_OUT_BASE_LO, descriptor[FIELD_OUT_LO]);
@@ -449,6 +466,7 @@ module cabac_array_tb;
     write_register(REG_ROWS, descriptor[FIELD_ROWS]);
     write_register(REG_SEQUENCE, descriptor[FIELD_SEQUENCE]);
     write_register(REG_SLICE, descriptor[FIELD_SLICE]);
+    if (descriptor[FIELD_SEQUENCE][25]) write_register(REG_PCM, descriptor[FIELD_PCM]);
   endtask
 
   task automatic start(input logic [31:0] action, output bit refused);
@@ -504,7 +522,7 @@ module cabac_array_tb;
   endtask
 
   // One slice alone, so that its error code can be told apart.
-  task automatic run_alone(input string slice, input logic [9:0][31:0] descriptor, input logic [31:0] action);
+  task automatic run_alone(input string slice, input logic [SLICE_WORDS-1:0][31:0] descriptor, input logic [31:0] action);
     logic [3:0]  code = descriptor[FIELD_CODE][3:0];
     logic [31:0] status, bins_before, bins_after;
     int          reads_before = u_memory.ar_count;
@@ -549,9 +567,45 @@ module cabac_array_tb;
   endtask
 
   // OUTPUT CHECKS
+  // An open row must hold, from its start, records of defined types up to exactly one ROW_END or
+  // ERROR record, with no byte after it and no half beat before it.
+  task automatic check_open_row(input int row, input logic [39:0] base, input string what, output int records,
+                                output logic [31:0] row_bins);
+    int ending = -1;
+    records = 0;
+    row_bins = '0;
+    for (int record = 0; record < row_records[row] && ending < 0; record++) begin
+      logic [39:0] address = base + 40'(8 * record);
+      logic [3:0]  kind = u_memory.qword(address)[63:60];
+      if (!u_memory.qword_written(address)) begin
+        fail($sformatf("%s, open row %0d at 0x%0h: record %0d not written before any ROW_END or ERROR", what, row,
+                       base, record));
+        return;
+      end
+      if (kind == 4'd0 || (kind > 4'd11 && kind != 4'd15))
+        fail($sformatf("%s, open row %0d: record %0d 0x%016h has no defined type", what, row, record,
+                       u_memory.qword(address)));
+      if (kind == 4'd10 || kind == 4'd15) ending = record;
+      else if (!address[3] && u_memory.half_written(address))
+        fail($sformatf("%s, open row %0d: record %0d written as a half beat before the row ended", what, row, record));
+    end
+    if (ending < 0) begin
+      fail($sformatf("%s, open row %0d at 0x%0h: no ROW_END or ERROR in its %0d records", what, row, base,
+                     row_records[row]));
+      return;
+    end
+    for (int record = ending + 1; record < row_records[row]; record++)
+      if (u_memory.qword_touched(base + 40'(8 * record)))
+        fail($sformatf("%s, open row %0d: record %0d written after its last record", what, row, record));
+    records = ending + 1;
+    row_bins = u_memory.qword(base + 40'(8 * ending))[31:0];
+    records_checked += records;
+  endtask
+
   // With partial set, a row may also be left untouched (rows never issued after a STOP).
   task automatic check_outputs(input bit partial, output int complete_rows, output logic [31:0] complete_bins);
-    int shown = 0;
+    int     shown = 0;
+    longint open_bytes = 0;
     complete_rows = 0;
     complete_bins = '0;
     for (int row = 0; row < row_count; row++) begin
@@ -559,6 +613,16 @@ module cabac_array_tb;
       int          missing = 0;
       int          wrong = 0;
       int          touched = 0;
+      if (row_open[row]) begin
+        int          records;
+        logic [31:0] row_bins;
+        if (partial && !u_memory.qword_touched(base)) continue;
+        check_open_row(row, base, case_name, records, row_bins);
+        open_bytes += 8 * records;
+        complete_rows++;
+        complete_bins += row_bins;
+        continue;
+      end
       for (int record = 0; record < row_records[row]; record++) begin
         logic [39:0] address = base + 40'(8 * record);
         logic [63:0] wanted = expect_words[row_first[row] + record];
@@ -581,8 +645,16 @@ module cabac_array_tb;
         if (row_records[row] > 0) complete_bins += expect_words[row_first[row] + row_records[row] - 1][31:0];
       end
     end
-    if (!partial && u_memory.written_bytes != expected_bytes)
-      fail($sformatf("%0d bytes written, the records take %0d", u_memory.written_bytes, expected_bytes));
+    if (!partial && u_memory.written_bytes != expected_bytes + open_bytes)
+      fail($sformatf("%0d bytes written, the records take %0d", u_memory.written_bytes, expected_bytes + open_bytes));
+  endtask
+
+  // With open rows the case gives the bins of its specified rows only, a lower bound.
+  task automatic check_bin_count(input logic [31:0] wanted, input string what);
+    logic [31:0] count;
+    read_register(REG_BIN_COUNT, count);
+    if (bins_at_least ? count < wanted : count !== wanted)
+      fail($sformatf("%s: %0d, expected %s%0d", what, count, bins_at_least ? "at least " : "", wanted));
   endtask
 
   task automatic check_full_case();
@@ -591,7 +663,7 @@ module cabac_array_tb;
     check_outputs(0, rows, bin_sum);
     read_register(REG_HANDOFF_MAX, handoff);
     $display("HANDOFF_MAX %0d cycles", handoff);
-    expect_register(REG_BIN_COUNT, total_bins, "BIN_COUNT against the bins of all rows");
+    check_bin_count(total_bins, "BIN_COUNT against the bins of all rows");
     read_register(REG_BUSY_CYCLES, busy);
     if (busy == 0 || longint'(busy) > u_memory.cycle - core_release_cycle)
       fail($sformatf("BUSY_CYCLES %0d with %0d cycles since the core reset", busy, u_memory.cycle - core_release_cycle));
@@ -674,9 +746,9 @@ module cabac_array_tb;
                                  32'h07FF_07FF, 32'h01FF_01FF, 32'h0FFF_77FF, 32'h00FF_FFF7};
     logic [31:0] patterns [4] = '{32'hFFFF_FFFF, 32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'h0000_0000};
     logic [11:0] read_only [4] = '{REG_STATUS, REG_BIN_COUNT, REG_BUSY_CYCLES, REG_HANDOFF_MAX};
-    logic [11:0] unmapped [8] = '{12'h034, 12'h038, 12'h03C, 12'h04C, 12'h050, 12'h080, 12'h400, 12'hFFC};
+    logic [11:0] unmapped [7] = '{12'h038, 12'h03C, 12'h04C, 12'h050, 12'h080, 12'h400, 12'hFFC};
     logic [31:0] data, status, bins_before, bin_sum, pending;
-    logic [9:0][31:0] valid, variant;
+    logic [SLICE_WORDS-1:0][31:0] valid, variant;
     string       queue_case;
     bit          error, seen;
     int          waits, rows, valid_slice;
@@ -743,10 +815,9 @@ module cabac_array_tb;
       valid = descriptor_of(valid_slice);
       valid[FIELD_CODE] = 7;
       read_register(REG_BIN_COUNT, bins_before);
-      for (int kind = 0; kind < 6; kind++) begin
+      for (int kind = 1; kind < 6; kind++) begin
         variant = valid;
         case (kind)
-          0: variant[FIELD_SEQUENCE][25] = 1'b1;                                    // PCM enabled
           1: variant[FIELD_SEQUENCE][26] = 1'b1;                                    // tiles enabled
           2: variant[FIELD_SEQUENCE][27] = 1'b0;                                    // sync disabled
           3: variant[FIELD_SEQUENCE][3:0] = 4'b1101;                                // CTB 32, min CB 64
@@ -762,7 +833,7 @@ module cabac_array_tb;
 
       // W1C and interrupt masking, with IRQ_STATUS.ERROR left set by one more scope error
       variant = valid;
-      variant[FIELD_SEQUENCE][25] = 1'b1;
+      variant[FIELD_SEQUENCE][26] = 1'b1;
       program_descriptor(variant);
       write_register(REG_CONTROL, CONTROL_START);
       fabric_cycles(40);
@@ -816,7 +887,7 @@ module cabac_array_tb;
     logic [31:0] data, status;
     bit          error, found;
     int          waits;
-    logic [9:0][31:0] last_descriptor;
+    logic [SLICE_WORDS-1:0][31:0] last_descriptor;
 
     logic [63:0] entry;
     logic [39:0] entry_base;
@@ -904,8 +975,10 @@ module cabac_array_tb;
 
   task automatic test_fabric_reset();
     logic [31:0] data;
-    bit          error;
-    int          waits;
+    bit          error, queued, cut;
+    int          waits, last_offset;
+    int          cut_queued = 0;
+    int          cut_dropped = 0;
     logic [11:0] descriptor_address [8] = '{REG_ENTRY_BASE_HI, REG_OUT_BASE_LO, REG_OUT_BASE_HI, REG_OUT_STRIDE,
                                             REG_PICTURE, REG_ROWS, REG_SEQUENCE, REG_SLICE};
     logic [31:0] status;
@@ -951,13 +1024,145 @@ module cabac_array_tb;
     wait_idle(4_000_000, status);
     if (status[2]) fail($sformatf("error after the fabric reset (STATUS 0x%08h)", status));
     check_full_case();
+
+    // Reference access with the reset after it, then the sweep
+    for (int row = 0; row < row_count; row++) begin
+      if (row_open[row]) begin
+        u_memory.allow_open(row_address[row] + COPY_B_SHIFT, 8 * row_records[row]);
+        u_memory.allow_open(row_address[row] + COPY_C_SHIFT, 8 * row_records[row]);
+      end else begin
+        u_memory.allow(row_address[row] + COPY_B_SHIFT, 8 * row_records[row]);
+        u_memory.allow(row_address[row] + COPY_C_SHIFT, 8 * row_records[row]);
+      end
+    end
+    fabric_reset_in_start(40, queued, cut, waits);
+    last_offset = waits + 4;
+    for (int offset = -3; offset <= last_offset; offset++) begin
+      fabric_reset_in_start(offset, queued, cut, waits);
+      if (cut && queued) cut_queued++;
+      if (cut && !queued) cut_dropped++;
+    end
+    $display("START cut by the fabric reset: %0d queued, %0d not queued", cut_queued, cut_dropped);
+    if (cut_queued == 0)
+      fail("no START was queued with its access cut by the reset, so no reset fell between the core taking the request and the fabric seeing the acknowledge");
+    if (cut_dropped == 0) fail("every START cut by the fabric reset was queued");
+  endtask
+
+  // Every record of one copy of the case in place, or no byte of its regions written.
+  task automatic check_copy(input logic [39:0] shift, input bit present, input string what);
+    int missing = 0;
+    int wrong = 0;
+    int touched = 0;
+    int records = 0;
+    for (int row = 0; row < row_count; row++) begin
+      if (row_open[row] && present) begin
+        int          open_records;
+        logic [31:0] row_bins;
+        check_open_row(row, row_address[row] + shift, what, open_records, row_bins);
+        continue;
+      end
+      for (int record = 0; record < row_records[row]; record++) begin
+        logic [39:0] address = row_address[row] + shift + 40'(8 * record);
+        records++;
+        if (u_memory.qword_touched(address)) touched++;
+        if (!u_memory.qword_written(address)) missing++;
+        else if (!row_open[row] && u_memory.qword(address) !== expect_words[row_first[row] + record]) wrong++;
+      end
+    end
+    records_checked += records;
+    if (present && (missing != 0 || wrong != 0))
+      fail($sformatf("%s: %0d of %0d records missing and %0d wrong", what, missing, records, wrong));
+    if (!present && touched != 0) fail($sformatf("%s: not queued, yet %0d records written", what, touched));
+  endtask
+
+  // FABRIC RESET DURING START
+  // Copy A holds engine 0 on a substream read that the memory keeps back, so copy B stays in the
+  // queue. Copy C is then started while ahb_hresetn falls at one fabric edge of the access, counted
+  // from the edge that samples its address phase. C must either run exactly in its own region or
+  // leave no trace, and QUEUED read while A is held tells which.
+  task automatic fabric_reset_in_start(input int offset, output bit queued, output bit cut, output int waits);
+    logic [31:0] status, bins_before, bins_after, data;
+    logic [63:0] entry;
+    logic [39:0] entry_base;
+    logic [SLICE_WORDS-1:0][31:0] copy_a;
+    bit          error;
+    int          first_edge, last_edge;
+    string       what = $sformatf("START with ahb_hresetn low from edge %0d", offset);
+    string       outcome;
+
+    copy_a = descriptor_at(0, '0);
+    entry_base = {copy_a[FIELD_ENTRY_HI][7:0], copy_a[FIELD_ENTRY_LO]};
+    entry = u_memory.qword(entry_base);
+    u_memory.set_read_hold({entry[39:4], 4'h0}, entry[39:0] + 40'(entry[63:40]));
+    u_memory.clear_written();
+    irq_seen = '0;
+    read_register(REG_BIN_COUNT, bins_before);
+    write_register(REG_CONTROL, control_value(0));
+
+    // A running and held, B queued behind it
+    program_descriptor(copy_a);
+    start(CONTROL_START, error);
+    if (error) fail($sformatf("%s: START of copy A refused", what));
+    program_descriptor(descriptor_at(0, COPY_B_SHIFT));
+    start(CONTROL_START, error);
+    if (error) fail($sformatf("%s: START of copy B refused", what));
+    read_register(REG_STATUS, status);
+    if (status[5:4] != 1) fail($sformatf("%s: QUEUED %0d before the sweep START, expected 1", what, status[5:4]));
+    program_descriptor(descriptor_at(0, COPY_C_SHIFT));
+
+    // The address phase is sampled at edge 4. A reset that starts before it lasts through it.
+    first_edge = 4 + offset;
+    last_edge = first_edge + FABRIC_RESET_EDGES - 1;
+    if (last_edge < 4) last_edge = 4;
+    @(posedge fabric_clk);
+    fork
+      begin
+        fabric_cycles(3);
+        u_host.transfer_now(1, REG_CONTROL, 3'd2, control_value(CONTROL_START), data, error, waits);
+      end
+      begin
+        fabric_cycles(first_edge - 1);
+        #0.1;
+        ahb_hresetn = 0;
+        fabric_cycles(last_edge - first_edge + 1);
+        #0.1;
+        ahb_hresetn = 1;
+      end
+    join
+    // A cut access completes in the cycle after the reset edge, so its wait states equal the offset.
+    cut = offset >= 1 && offset <= waits;
+    if (error) fail($sformatf("%s: the access completed with ERROR", what));
+
+    // After the reset the bridge takes a few cycles to settle and both enables are clear.
+    write_register(REG_CONTROL, control_value(0));
+    read_register(REG_STATUS, status);
+    queued = status[5:4] == 2;
+    if (status[5:4] != 1 && status[5:4] != 2) fail($sformatf("%s: QUEUED %0d, expected 1 or 2", what, status[5:4]));
+    if (offset <= 0 && queued) fail($sformatf("%s: queued though the address phase fell in the reset", what));
+    if (offset > waits && !queued) fail($sformatf("%s: not queued though the access had completed", what));
+    expect_register(REG_SLICE, 32'h0, "SLICE after the fabric reset");
+    outcome = queued ? "queued" : "not queued";
+    if (cut) outcome = {"access cut, ", outcome};
+    $display("%s: %0d wait states, %s", what, waits, outcome);
+
+    u_memory.set_read_hold(0, 0);
+    wait_idle(4_000_000, status);
+    if (status[2] || irq_seen[1]) fail($sformatf("%s: error reported (STATUS 0x%08h)", what, status));
+    if (!irq_seen[0]) fail($sformatf("%s: IRQ_STATUS.SLICE_DONE never seen", what));
+    check_copy('0, 1, {what, ", copy A"});
+    check_copy(COPY_B_SHIFT, 1, {what, ", copy B"});
+    check_copy(COPY_C_SHIFT, queued, {what, ", copy C"});
+    read_register(REG_BIN_COUNT, bins_after);
+    if (bins_after - bins_before != (queued ? 3 : 2) * total_bins)
+      fail($sformatf("%s: BIN_COUNT moved by %0d, expected %0d copies of %0d", what, bins_after - bins_before,
+                     queued ? 3 : 2, total_bins));
   endtask
 
   task automatic test_axi_stress();
     logic [31:0] status;
     logic [63:0] entry;
     logic [39:0] entry_base, substream, region;
-    logic [9:0][31:0] descriptor;
+    logic [SLICE_WORDS-1:0][31:0] descriptor;
     bit          refused, seen;
 
     load_case("small", 40'hF50);
