@@ -174,6 +174,10 @@ class Sps:
     amp: int = 0
     sao: int = 0
     pcm: int = 0
+    pcm_bit_depth_luma: int = 8
+    pcm_bit_depth_chroma: int = 8
+    pcm_min_log2: int = 3
+    pcm_max_log2: int = 3
     short_term_sets: list = dataclasses.field(default_factory=list)
     long_term: int = 0
     temporal_mvp: int = 0
@@ -244,9 +248,10 @@ def parse_sps(rbsp):
     sps.sao = reader.u(1)
     sps.pcm = reader.u(1)
     if sps.pcm:
-        reader.u(8)
-        reader.ue()
-        reader.ue()
+        sps.pcm_bit_depth_luma = reader.u(4) + 1
+        sps.pcm_bit_depth_chroma = reader.u(4) + 1
+        sps.pcm_min_log2 = reader.ue() + 3
+        sps.pcm_max_log2 = sps.pcm_min_log2 + reader.ue()
         reader.u(1)
     count = reader.ue()
     for index in range(count):
@@ -410,7 +415,8 @@ def parse_slice(unit, nal_type, sps_table, pps_table):
         bit_depth_luma=sps.bit_depth_luma, bit_depth_chroma=sps.bit_depth_chroma, num_ref_l0=num_ref[0],
         num_ref_l1=num_ref[1], mvd_l1_zero=mvd_l1_zero, max_merge_cand=max_merge, width=sps.width,
         height=sps.height, first_row=0, row_count=(sps.height + ctb - 1) // ctb, pcm=sps.pcm,
-        tiles=pps.tiles, sync=pps.sync)
+        pcm_bit_depth_luma=sps.pcm_bit_depth_luma, pcm_bit_depth_chroma=sps.pcm_bit_depth_chroma,
+        pcm_min_log2=sps.pcm_min_log2, pcm_max_log2=sps.pcm_max_log2, tiles=pps.tiles, sync=pps.sync)
     features = {
         "chroma_format_idc": sps.chroma_format_idc, "scaling_list": sps.scaling_list,
         "temporal_mvp": temporal_mvp, "weighted": pps.weighted_pred or pps.weighted_bipred,

@@ -95,6 +95,13 @@ class ArithDecoder:
             self.offset = (self.offset << 1) | self.read_bit()
         return 0
 
+    def skip_to_byte(self):
+        self.position = (self.position + 7) // 8 * 8
+
+    def restart(self):
+        self.range = 510
+        self.offset = self.read_bits(9)
+
     def bit_at(self, position):
         index = position >> 3
         if index >= len(self.data):
@@ -176,6 +183,22 @@ class ArithEncoder:
         self.bits.append((self.low >> 8) & 1)
         self.bits.append(1)
         self.flushed = True
+
+    def align_zero(self):
+        while len(self.bits) % 8:
+            self.bits.append(0)
+
+    def write_bits(self, value, count):
+        for shift in range(count - 1, -1, -1):
+            self.bits.append((value >> shift) & 1)
+
+    def restart(self):
+        """Initialization after PCM samples. The context variables are not touched."""
+        self.low = 0
+        self.range = 510
+        self.outstanding = 0
+        self.first_bit = True
+        self.flushed = False
 
     def finish_bytes(self):
         """The substream bytes: the flushed bits padded with zeros to a byte."""

@@ -61,6 +61,8 @@ BASE = {
     "sao_merge": 0.4,
     "sao_type": 0.6,
     "sao_offset": 0.5,
+    "pcm_flag": 0.3,
+    "pcm_low": 0.0,
     "caps": {"rem_prefix": 7, "mvd_eg_prefix": 6, "qp_eg_prefix": 2},
 }
 
@@ -89,6 +91,11 @@ PROFILES = {
     "tiny": {
         "base": {"split_cu": (0.15, 0.1, 0.1, 0.1), "skip": 0.95, "pred_mode": 0.05, "cbf_luma": 0.2,
                  "cbf_chroma": 0.1, "last_prefix": 0.2, "sig": 0.2, "rqt_root_cbf": 0.2, "sao_merge": 0.8},
+        "kinds": ((1.0, {}),),
+    },
+    # Intra CUs of every size, a third of the eligible ones PCM.
+    "pcm": {
+        "base": {"split_cu": (0.6, 0.5, 0.5, 0.3), "part_mode": 0.7, "pcm_flag": 0.35, "sig": 0.4},
         "kinds": ((1.0, {}),),
     },
     # Every syntax element often, for feature coverage.
@@ -153,6 +160,8 @@ class Oracle:
         if name == "rem_prefix" and fault.get("kind") == "prefix" and walker.row == fault["row"] \
                 and walker.column >= fault["column"] and walker.bins >= fault.get("after", 0):
             return 1
+        if walker.column in fault.get("pcm_columns", ()) and name in ("pcm_flag", "pred_mode", "skip"):
+            return int(name != "skip")
         table = self.current
         if name == "split_cu":
             chance = table["split_cu"][min(walker.depth, 3)]
@@ -164,6 +173,14 @@ class Oracle:
         if cap is not None and walker.unary_run >= cap:
             return 0
         return int(self.rng.random() < chance)
+
+    def sample(self, bits, walker):
+        """A PCM sample: zero or one of the lowest four values with the
+        profile's pcm_low chance, otherwise uniform."""
+        self._new_ctu(walker)
+        if self.rng.random() < self.current["pcm_low"]:
+            return self.rng.randrange(min(4, 1 << bits)) if self.rng.random() < 0.3 else 0
+        return self.rng.randrange(1 << bits)
 
 
 class OracleSource:
@@ -188,6 +205,17 @@ class OracleSource:
         value = self.oracle.pick(name, walker)
         self.encoder.encode_terminate(value)
         return value
+
+    def pcm_align(self):
+        self.encoder.align_zero()
+
+    def pcm_sample(self, bits, walker):
+        value = self.oracle.sample(bits, walker)
+        self.encoder.write_bits(value, bits)
+        return value
+
+    def pcm_restart(self):
+        self.encoder.restart()
 
     def trailing_ok(self):
         return True

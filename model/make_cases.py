@@ -87,12 +87,25 @@ def ctb_sizes():
         SliceSpec(_slice(SLICE_I, 64, 176, 112, slice_qp=37, min_cb_log2=4, min_tb_log2=3, max_tb_log2=4,
                          depth_intra=2, depth_inter=1, sao_chroma=1, bit_depth_chroma=10, cu_qp_delta=1,
                          diff_cu_qp_delta_depth=0), "broadcast", 403),
+        SliceSpec(_slice(SLICE_P, 16, 96, 48, slice_qp=31, min_cb_log2=3, max_tb_log2=4, depth_intra=1, sao_luma=1,
+                         cu_qp_delta=1, transquant_bypass=1, max_merge_cand=2, pcm=1, pcm_bit_depth_luma=7,
+                         pcm_bit_depth_chroma=5, pcm_min_log2=3, pcm_max_log2=4), "full", 404,
+                  {"pcm_columns": (0, 5)}),
+        SliceSpec(_slice(SLICE_I, 32, 160, 64, slice_qp=33, min_cb_log2=3, max_tb_log2=5, depth_intra=2,
+                         sao_luma=1, sao_chroma=1, sign_hiding=1, bit_depth_luma=10, bit_depth_chroma=10, pcm=1,
+                         pcm_bit_depth_luma=9, pcm_bit_depth_chroma=8, pcm_min_log2=3, pcm_max_log2=5), "pcm", 405,
+                  {"pcm_columns": (0, 4)}),
+        SliceSpec(_slice(SLICE_B, 64, 192, 112, slice_qp=35, min_cb_log2=4, min_tb_log2=3, max_tb_log2=5,
+                         depth_intra=1, depth_inter=1, cu_qp_delta=1, bit_depth_chroma=10, num_ref_l0=2,
+                         num_ref_l1=2, pcm=1, pcm_bit_depth_luma=6, pcm_bit_depth_chroma=9, pcm_min_log2=4,
+                         pcm_max_log2=5), "full", 406, {"pcm_columns": (0, 2)}),
     ]
 
 
 def narrow():
     return [
-        SliceSpec(_slice(SLICE_I, 32, 32, 192, slice_qp=30, **COMMON), "broadcast", 501),
+        SliceSpec(_slice(SLICE_I, 32, 32, 192, slice_qp=30, pcm=1, pcm_bit_depth_luma=8, pcm_bit_depth_chroma=6,
+                         pcm_min_log2=3, pcm_max_log2=5, **COMMON), "broadcast", 501),
         SliceSpec(_slice(SLICE_P, 16, 32, 96, slice_qp=30, **COMMON), "broadcast", 502),
     ]
 
@@ -123,10 +136,22 @@ def stream_faults():
 
 def scope_error():
     refused = _slice(SLICE_I, 16, 64, 32, slice_qp=32, tiles=1, **COMMON)
-    return [
-        SliceSpec(refused, "light", 801, refused=True),
-        SliceSpec(_slice(SLICE_P, 16, 64, 32, slice_qp=32, **COMMON), "light", 802),
+    pcm = dict(COMMON, pcm=1, pcm_bit_depth_luma=8, pcm_bit_depth_chroma=8, pcm_min_log2=3, pcm_max_log2=4)
+    pcm_refused = [
+        dict(pcm, pcm_bit_depth_luma=9),
+        dict(pcm, bit_depth_luma=10, bit_depth_chroma=10, pcm_bit_depth_luma=10, pcm_bit_depth_chroma=11),
+        dict(pcm, pcm_min_log2=4, pcm_max_log2=3),
+        dict(pcm, pcm_max_log2=5),
+        dict(pcm, min_cb_log2=4, pcm_min_log2=3),
     ]
+    specs = [SliceSpec(refused, "light", 801, refused=True)]
+    specs += [SliceSpec(_slice(SLICE_I, 16, 64, 32, slice_qp=32, **fields), "light", 803 + k, refused=True)
+              for k, fields in enumerate(pcm_refused)]
+    specs.append(SliceSpec(_slice(SLICE_P, 16, 64, 32, slice_qp=32, **COMMON), "light", 802))
+    specs.append(SliceSpec(_slice(SLICE_I, 32, 64, 64, slice_qp=32, min_cb_log2=4, bit_depth_luma=10,
+                                  bit_depth_chroma=10, pcm=1, pcm_bit_depth_luma=10, pcm_bit_depth_chroma=10,
+                                  pcm_min_log2=4, pcm_max_log2=5, sao_luma=1), "pcm", 810))
+    return specs
 
 
 def small():
@@ -246,6 +271,7 @@ def build_case(name, specs, seed):
         output_address = output_base + stride * p.row_count + 0x100
         assert output_address < OUTPUT_LIMIT
 
+        assert spec.refused == p.out_of_scope(), f"{name}: slice {len(descriptors)} scope"
         error_code = 7 if spec.refused else generated.expected_fault
         descriptors.append([
             entry_address & 0xFFFFFFF8, entry_address >> 32, output_base & 0xFFFFFFF0, output_base >> 32, stride,
@@ -333,12 +359,16 @@ def summary(name, specs, generated_slices, refused):
     records = sum(len(result.records) for generated in issued for result in generated.rows)
     rows = sum(len(generated.rows) for generated in issued)
     opened = sum(result.open for generated in issued for result in generated.rows)
+    pcm_units = sum(1 for generated in issued for result in generated.rows for record in result.records
+                    if record >> 60 == syntax.RECORD_CU and (record >> 37) & 1)
+    pcm_neighbours = sum(result.pcm_neighbours for generated in issued for result in generated.rows)
     faults = [generated.expected_fault for generated in issued if generated.expected_fault]
     share = " ".join(f"{kind} {100.0 * counts[kind] / max(total, 1):.1f}%" for kind in "CBT")
     inserted = sum(generated.inserted for generated in generated_slices)
     return (f"{name:14s} slices {len(specs)} rows {rows:3d} CTUs {ctus:4d} bins {total:7d} records {records:6d} "
             f"bins/CTU {total / max(ctus, 1):6.0f}  {share}  EP bytes {inserted:4d}  faults {faults}"
             + (f"  open rows {opened}" if opened else "")
+            + (f"  PCM CUs {pcm_units} (MPM neighbours {pcm_neighbours})" if pcm_units else "")
             + (f"  lag loss {100.0 * wavefront_share(issued):.1f}% ramp {100.0 * ramp_share(issued):.1f}%"
                if name == "workload" else ""))
 

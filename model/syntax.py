@@ -14,10 +14,11 @@ fields are decoded and every record before it has been emitted:
   element of its prediction unit, MVD after its mvd_coding, TU after
   cbf_luma or, where parsed, cu_qp_delta_sign_flag, RESID after the last
   position suffixes.
-* CU once rqt_root_cbf is known: after cu_skip_flag for a skipped CU, after
-  part_mode (or pred_mode_flag where part_mode is not parsed) for an intra
-  CU, and after rqt_root_cbf is parsed or inferred for other inter CUs. The
-  PU and MVD records of an inter CU wait behind it.
+* CU once rqt_root_cbf and pcm_flag are known: after cu_skip_flag for a
+  skipped CU, after pcm_flag, part_mode or pred_mode_flag, whichever is
+  parsed last, for an intra CU, and after rqt_root_cbf is parsed or inferred
+  for other inter CUs. The PU and MVD records of an inter CU wait behind it.
+* PCM after its fifth sample, or its component's last.
 * COEFF: the coefficients of a sub-block are final at the end of the
   sub-block (its last coeff_abs_level_remaining or sign). A record is
   emitted when both of its coefficients are final, and a block's single
@@ -26,8 +27,9 @@ fields are decoded and every record before it has been emitted:
 Stream faults stop the row. The records already emitted stay, records not
 yet emitted are dropped, and an ERROR record follows:
 
-1 overrun: the decoder needs a bit at or past 8 * length (initialization or
-  renormalization). The bin being decoded is not counted.
+1 overrun: the decoder needs a bit at or past 8 * length (initialization,
+  renormalization, a PCM sample or the restart after the samples). The bin
+  being decoded is not counted.
 2 end bit: end_of_subset_one_bit equal to 0 (the bin is counted).
 3 end flag: end_of_slice_segment_flag equal to 1 at any CTU but the last CTU
   of the slice's last row, or 0 at that CTU (the bin is counted).
@@ -60,6 +62,7 @@ RECORD_TU = 7
 RECORD_RESID = 8
 RECORD_COEFF = 9
 RECORD_ROW_END = 10
+RECORD_PCM = 11
 RECORD_ERROR = 15
 
 # FAULT CODES
@@ -151,9 +154,15 @@ class SliceParams:
     def out_of_scope(self):
         """True for a descriptor that the array refuses with error code 7."""
         return bool(
-            self.pcm or self.tiles or not self.sync or self.ctb_log2 < 4 or self.ctb_log2 > 6
+            self.tiles or not self.sync or self.ctb_log2 < 4 or self.ctb_log2 > 6
             or self.min_cb_log2 > self.ctb_log2 or self.width_ctbs > 256
-            or self.max_tb_log2 > 5 or self.min_tb_log2 < 2)
+            or self.max_tb_log2 > 5 or self.min_tb_log2 < 2 or (self.pcm and self.pcm_out_of_range()))
+
+    def pcm_out_of_range(self):
+        """PCM sizes and bit depths outside the ranges of the SPS semantics (7.4.3.2)."""
+        return (self.pcm_bit_depth_luma > self.bit_depth_luma or self.pcm_bit_depth_chroma > self.bit_depth_chroma
+                or self.pcm_max_log2 < self.pcm_min_log2 or self.pcm_max_log2 > min(self.ctb_log2, 5)
+                or self.pcm_min_log2 < min(self.min_cb_log2, 5))
 
 
 class StreamFault(Exception):
@@ -203,6 +212,8 @@ class PictureState:
         self.skip = [0] * count
         self.intra = [0] * count
         self.intra_mode = [1] * count
+        self.pcm = [0] * count
+        self.pcm_neighbours = 0          # MPM candidates taken from a PCM CU
 
     def index(self, x, y):
         return (y >> 2) * self.width4 + (x >> 2)
@@ -235,6 +246,15 @@ class DecoderSource:
     def terminate(self, name, walker):
         return self.engine.decode_terminate()
 
+    def pcm_align(self):
+        self.engine.skip_to_byte()
+
+    def pcm_sample(self, bits, walker):
+        return self.engine.read_bits(bits)
+
+    def pcm_restart(self):
+        self.engine.restart()
+
     def trailing_ok(self):
         engine = self.engine
         position = engine.position
@@ -257,6 +277,7 @@ class RowResult:
     trace: list
     ctu_bins: list            # bins counted before each CTU started
     open: bool = False        # below a row that faulted before its save
+    pcm_neighbours: int = 0   # MPM candidates of the row taken from a PCM CU
 
 
 class RowWalker:
@@ -522,6 +543,13 @@ class RowWalker:
             part = self.part_mode(intra, log2)
         self.cu_part = part
         pic.fill(pic.intra, x0, y0, size, size, intra)
+        if intra and part == PART_2Nx2N and p.pcm and p.pcm_min_log2 <= log2 <= p.pcm_max_log2:
+            if self._terminate("pcm_flag"):
+                pic.fill(pic.intra_mode, x0, y0, size, size, 1)
+                pic.fill(pic.pcm, x0, y0, size, size, 1)
+                self._fill(slot, head | (1 << 42) | (part << 39) | (1 << 37))
+                self.pcm_sample(log2)
+                return
         if intra:
             self._fill(slot, head | (1 << 42) | (part << 39) | (1 << 38))
             self.intra_modes(x0, y0, size, part)
@@ -540,6 +568,20 @@ class RowWalker:
             else:
                 self.max_trafo_depth = p.depth_inter
             self.transform_tree(x0, y0, x0, y0, log2, 0, 0, 0, 0)
+
+    def pcm_sample(self, log2):
+        p = self.p
+        self.source.pcm_align()
+        luma = 1 << (2 * log2)
+        for cidx, count, bits in ((0, luma, p.pcm_bit_depth_luma), (1, luma >> 2, p.pcm_bit_depth_chroma),
+                                  (2, luma >> 2, p.pcm_bit_depth_chroma)):
+            for first in range(0, count, 5):
+                samples = [self.source.pcm_sample(bits, self) for _ in range(min(5, count - first))]
+                record = (RECORD_PCM << 60) | (cidx << 58) | (len(samples) << 55)
+                for k, value in enumerate(samples):
+                    record |= value << (40 - 10 * k)
+                self._emit(record)
+        self.source.pcm_restart()
 
     def part_mode(self, intra, log2):
         p = self.p
@@ -616,11 +658,13 @@ class RowWalker:
             index = pic.index(xp - 1, yp)
             if pic.intra[index]:
                 cand_a = pic.intra_mode[index]
+                pic.pcm_neighbours += pic.pcm[index]
         cand_b = 1
         if yp > self.y_ctb:
             index = pic.index(xp, yp - 1)
             if pic.intra[index]:
                 cand_b = pic.intra_mode[index]
+                pic.pcm_neighbours += pic.pcm[index]
         if cand_a == cand_b:
             if cand_a < 2:
                 return [0, 1, 26]
@@ -1005,9 +1049,10 @@ class RowWalker:
 
 def decode_row(params, row, source, picture, contexts, keep_trace=False):
     walker = RowWalker(params, row, source, picture, keep_trace)
+    before = picture.pcm_neighbours
     fault = walker.run(contexts)
     return RowResult(row, walker.records, walker.bins, walker.counts, fault, walker.saved, walker.trace,
-                     walker.ctu_bins)
+                     walker.ctu_bins, pcm_neighbours=picture.pcm_neighbours - before)
 
 
 def max_row_records(params):
