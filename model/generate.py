@@ -63,6 +63,8 @@ BASE = {
     "sao_offset": 0.5,
     "pcm_flag": 0.3,
     "pcm_low": 0.0,
+    "mps": 0.0,               # share of context bins forced to the MPS
+    "bypass_one": None,       # chance of a one for every bypass bin, if set
     "caps": {"rem_prefix": 7, "mvd_eg_prefix": 6, "qp_eg_prefix": 2},
 }
 
@@ -93,9 +95,16 @@ PROFILES = {
                  "cbf_chroma": 0.1, "last_prefix": 0.2, "sig": 0.2, "rqt_root_cbf": 0.2, "sao_merge": 0.8},
         "kinds": ((1.0, {}),),
     },
-    # Intra CUs of every size, a third of the eligible ones PCM.
+    # Intra CUs of every size, a third of the eligible ones PCM, with runs of
+    # low samples.
     "pcm": {
-        "base": {"split_cu": (0.6, 0.5, 0.5, 0.3), "part_mode": 0.7, "pcm_flag": 0.35, "sig": 0.4},
+        "base": {"split_cu": (0.6, 0.5, 0.5, 0.3), "part_mode": 0.7, "pcm_flag": 0.35, "sig": 0.4, "pcm_low": 0.3},
+        "kinds": ((1.0, {}),),
+    },
+    # Context bins mostly MPS and bypass bins mostly zero, so that the
+    # arithmetic coder writes long runs of zero bits.
+    "zeros": {
+        "base": {"split_cu": (0.7, 0.6, 0.5, 0.3), "sig": 0.7, "mps": 0.95, "bypass_one": 0.02},
         "kinds": ((1.0, {}),),
     },
     # Every syntax element often, for feature coverage.
@@ -146,7 +155,7 @@ class Oracle:
         if (walker.row, walker.column) in self.fault.get("heavy", ()):
             self.current.update(HEAVY)
 
-    def pick(self, name, walker):
+    def pick(self, name, walker, mps=None):
         self._new_ctu(walker)
         fault = self.fault
         if name == "end_of_slice_segment_flag":
@@ -172,6 +181,10 @@ class Oracle:
         cap = table["caps"].get(name)
         if cap is not None and walker.unary_run >= cap:
             return 0
+        if mps is not None and table["mps"] and self.rng.random() < table["mps"]:
+            return mps
+        if mps is None and table["bypass_one"] is not None:
+            chance = table["bypass_one"]
         return int(self.rng.random() < chance)
 
     def sample(self, bits, walker):
@@ -192,7 +205,7 @@ class OracleSource:
         self.encoder = ArithEncoder()
 
     def context(self, index, name, walker):
-        value = self.oracle.pick(name, walker)
+        value = self.oracle.pick(name, walker, self.contexts[index][1])
         self.encoder.encode_decision(self.contexts[index], value)
         return value
 

@@ -27,6 +27,7 @@ STREAM_LIMIT = 0x800000
 OUTPUT_AREA = 0x800000
 OUTPUT_LIMIT = 0x1000000
 OPEN = 1 << 63                # count word of a row whose records are left open
+EP_COVERAGE = ("ctb_sizes",)  # cases that must hit every emulation prevention position and pattern
 
 
 @dataclasses.dataclass
@@ -99,6 +100,8 @@ def ctb_sizes():
                          depth_intra=1, depth_inter=1, cu_qp_delta=1, bit_depth_chroma=10, num_ref_l0=2,
                          num_ref_l1=2, pcm=1, pcm_bit_depth_luma=6, pcm_bit_depth_chroma=9, pcm_min_log2=4,
                          pcm_max_log2=5), "full", 406, {"pcm_columns": (0, 2)}),
+        SliceSpec(_slice(SLICE_I, 32, 192, 64, slice_qp=30, **COMMON), "zeros", 407),
+        SliceSpec(_slice(SLICE_P, 16, 96, 64, slice_qp=30, **COMMON), "zeros", 408),
     ]
 
 
@@ -213,6 +216,56 @@ def params_from_registers(words):
         first_row=rows & 0x1FF, row_count=(rows >> 16) & 0x1FF)
 
 
+# EMULATION PREVENTION COVERAGE
+@dataclasses.dataclass
+class Coverage:
+    inserted: int = 0
+    beat_lanes: set = dataclasses.field(default_factory=set)     # address mod 16 of the 0x03
+    word_lanes: set = dataclasses.field(default_factory=set)     # lane of the next byte in its 64-bit word
+    following: set = dataclasses.field(default_factory=set)      # values of the byte after the 0x03
+    double: int = 0           # 00 00 03 00 00 03
+    head: int = 0             # in the first 8 bytes of a substream
+    tail: int = 0             # in the last 8 bytes
+
+    def add(self, address, stored, length):
+        zeros = 0
+        kept = 0
+        previous = None
+        for index, byte in enumerate(stored[:length]):
+            if zeros >= 2 and byte == 3:
+                self.inserted += 1
+                self.beat_lanes.add((address + index) % 16)
+                self.word_lanes.add(kept % 8)
+                if index + 1 < length:
+                    self.following.add(stored[index + 1])
+                if previous is not None and index - previous == 3:
+                    self.double += 1
+                previous = index
+                self.head += index < 8
+                self.tail += index >= length - 8
+                zeros = 0
+                continue
+            kept += 1
+            zeros = zeros + 1 if byte == 0 else 0
+
+    def misses(self):
+        missing = [f"beat lane {lane}" for lane in range(16) if lane not in self.beat_lanes]
+        missing += [f"word lane {lane}" for lane in range(8) if lane not in self.word_lanes]
+        missing += [f"00 00 03 {value:02x}" for value in range(4) if value not in self.following]
+        if not self.double:
+            missing.append("00 00 03 00 00 03")
+        if not self.head:
+            missing.append("first 8 bytes of a substream")
+        if not self.tail:
+            missing.append("last 8 bytes of a substream")
+        return missing
+
+    def text(self):
+        return (f"EP bytes {self.inserted}: beat lanes {len(self.beat_lanes)}/16, word lanes "
+                f"{len(self.word_lanes)}/8, next byte {sorted(self.following)}, doubles {self.double}, "
+                f"first 8 {self.head}, last 8 {self.tail}")
+
+
 # CASE WRITER
 class Memory:
     def __init__(self):
@@ -245,6 +298,7 @@ def build_case(name, specs, seed):
     expected_rows = []
     total_bins = 0
     generated_slices = []
+    coverage = Coverage()
     entry_address = ENTRY_AREA
     stream_address = STREAM_AREA
     output_address = OUTPUT_AREA + 0x10000
@@ -258,6 +312,8 @@ def build_case(name, specs, seed):
         for data, length in zip(generated.substreams, generated.lengths):
             stream_address += rng.choice((1, 3, 5, 7, 9, 11, 13, 15)) + (-stream_address % 16)
             memory.write(stream_address, data)
+            if not spec.refused:
+                coverage.add(stream_address, data, length)
             entries += (stream_address | (length << 40)).to_bytes(8, "little")
             stream_address += len(data)
         assert stream_address < STREAM_LIMIT
@@ -307,7 +363,7 @@ def build_case(name, specs, seed):
             handle.write(f"{address:016x}\n{(OPEN if records is None else 0) | count:016x}\n")
             for record in records or ():
                 handle.write(f"{record:016x}\n")
-    return generated_slices, [spec.refused for spec in specs]
+    return generated_slices, [spec.refused for spec in specs], coverage
 
 
 def wavefront_share(issued, engines=4, rate=0.9):
@@ -381,8 +437,12 @@ def main():
         if name not in args.cases:
             continue
         specs = CASES[name]()
-        generated_slices, refused = build_case(name, specs, 1000 + index)
+        generated_slices, refused, coverage = build_case(name, specs, 1000 + index)
         print(summary(name, specs, generated_slices, refused))
+        if coverage.inserted:
+            print(f"{'':14s} {coverage.text()}")
+        if name in EP_COVERAGE and coverage.misses():
+            sys.exit(f"{name}: emulation prevention coverage misses {', '.join(coverage.misses())}")
 
 
 if __name__ == "__main__":
