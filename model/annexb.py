@@ -9,6 +9,7 @@ from syntax import SliceParams
 
 NAL_IDR_W_RADL = 19
 NAL_IDR_N_LP = 20
+NAL_VPS = 32
 NAL_SPS = 33
 NAL_PPS = 34
 
