@@ -3,9 +3,11 @@
 
 The generator runs the syntax walker of syntax.py with a bin source that
 chooses every bin (the syntax follows from the bins) and encodes it, one
-substream per CTU row. Contexts are initialized at the slice's first row and
-in one-CTB-wide pictures, and otherwise restored from the row above after its
-CTU 1. Every slice is decoded back with the model decoder, which must give the
+substream per CTU row. Contexts are initialized at the slice's first row, in
+one-CTB-wide pictures and below a row that stopped before its save, and
+otherwise restored from the row above after its CTU 1. The substreams are
+stored with emulation prevention bytes, and every slice is decoded back from
+what the slice-data reader would deliver. The model decoder must give the
 same bins and records.
 """
 

@@ -17,8 +17,9 @@ Output, one line each, per row in issue order:
                    records are left open (at most n of them)
 
 Bins are listed in decoding order and every bypass bin has its own line.
-Grouping bypass bins is left to the hardware. An R line follows the bin that
-completed the record, or the record that held it back.
+Grouping bypass bins is left to the hardware. An R line follows the bin (or
+the PCM sample) that completed the record, or the record that held it back.
+PCM samples have no lines of their own, since their records carry them.
 
 The decoded records are compared with expect.hex, and the script exits with
 status 1 if they differ. Rows of a descriptor out of scope are not listed.
