@@ -13,12 +13,18 @@ differs from the model's PCM records. Deblocking is disabled in the PPS and
 pcm_loop_filter_disabled_flag is set, so PCM samples are reconstructed
 unfiltered as sample << (BitDepth - PcmBitDepth).
 
+Inter slices get as many small I pictures ahead of them as they have
+reference indices, all kept in the reference picture set. Some cases give a
+maximum transform size above the CTB size, which the standard does not
+allow. The SPS carries the CTB size instead, which parses the same.
+
 --corrupt-case CASE:SLICE:ROW:BYTE flips one bit of that byte of a stored
 substream before wrapping, to see the check fail.
 """
 
 import argparse
 import ctypes
+import dataclasses
 import ctypes.util
 import os
 import sys
@@ -33,6 +39,9 @@ import trace  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 WAITING_FOR_INPUT = 13
+DPB_SIZE = 6
+POC_BITS = 8
+NAL_TRAIL_R = 1
 
 
 # BIT WRITER
@@ -91,7 +100,7 @@ def vps(p):
     writer.u(16, 0xFFFF)
     profile_tier_level(writer, p)
     writer.u(1, 1)
-    writer.ue(0)
+    writer.ue(DPB_SIZE - 1)
     writer.ue(0)
     writer.ue(0)
     writer.u(6, 0)
@@ -115,15 +124,15 @@ def sps(p):
     writer.u(1, 0)
     writer.ue(p.bit_depth_luma - 8)
     writer.ue(p.bit_depth_chroma - 8)
-    writer.ue(4)
+    writer.ue(POC_BITS - 4)
     writer.u(1, 1)
-    writer.ue(0)
+    writer.ue(DPB_SIZE - 1)
     writer.ue(0)
     writer.ue(0)
     writer.ue(p.min_cb_log2 - 3)
     writer.ue(p.ctb_log2 - p.min_cb_log2)
     writer.ue(p.min_tb_log2 - 2)
-    writer.ue(p.max_tb_log2 - p.min_tb_log2)
+    writer.ue(min(p.max_tb_log2, p.ctb_log2) - p.min_tb_log2)
     writer.ue(p.depth_inter)
     writer.ue(p.depth_intra)
     writer.u(1, 0)
@@ -184,15 +193,39 @@ def pps(p):
     return nal_unit(annexb.NAL_PPS, writer.bytes())
 
 
-def slice_segment(p, stored, lengths):
+def slice_segment(p, stored, lengths, poc=0, references=0):
+    """One slice segment NAL unit. POC 0 is an IDR picture. Other pictures
+    keep the references previous pictures (POC - 1 down to POC - references)
+    in their reference picture set."""
     writer = BitWriter()
-    writer.u(1, 1)
-    writer.u(1, 0)
+    first = p.first_row == 0
+    writer.u(1, int(first))
+    if poc == 0:
+        writer.u(1, 0)
     writer.ue(0)
-    writer.ue(syntax.SLICE_I)
+    if not first:
+        ctbs = p.width_ctbs * p.height_ctbs
+        writer.u((ctbs - 1).bit_length(), p.first_row * p.width_ctbs)
+    writer.ue(p.slice_type)
+    if poc:
+        writer.u(POC_BITS, poc)
+        writer.u(1, 0)
+        writer.ue(references)
+        writer.ue(0)
+        for _ in range(references):
+            writer.ue(0)
+            writer.u(1, 1)
     if p.sao_luma or p.sao_chroma:
         writer.u(1, p.sao_luma)
         writer.u(1, p.sao_chroma)
+    if p.slice_type != syntax.SLICE_I:
+        writer.u(1, 1)
+        writer.ue(p.num_ref_l0 - 1)
+        if p.slice_type == syntax.SLICE_B:
+            writer.ue(p.num_ref_l1 - 1)
+            writer.u(1, p.mvd_l1_zero)
+        writer.u(1, p.cabac_init_flag)
+        writer.ue(5 - p.max_merge_cand)
     writer.se(p.slice_qp - 26)
     writer.ue(len(lengths) - 1)
     if len(lengths) > 1:
@@ -201,9 +234,22 @@ def slice_segment(p, stored, lengths):
         for length in lengths[:-1]:
             writer.u(bits, length - 1)
     writer.align()
-    header = bytes(((annexb.NAL_IDR_N_LP << 1) & 0x7E, 1)) + writer.bytes()
+    nal_type = annexb.NAL_IDR_N_LP if poc == 0 else NAL_TRAIL_R
+    header = bytes(((nal_type << 1) & 0x7E, 1)) + writer.bytes()
     data = b"".join(data[:length] for data, length in zip(stored, lengths))
     return b"\x00\x00\x00\x01" + annexb.insert_emulation_prevention(header) + data
+
+
+def reference_pictures(p, count, seed):
+    """Slice segments of count small I pictures of the same sequence, the
+    first an IDR picture, for the inter slices to refer to."""
+    stream = b""
+    intra = dataclasses.replace(p, slice_type=syntax.SLICE_I, cabac_init_flag=0, first_row=0,
+                                row_count=p.height_ctbs)
+    for poc in range(count):
+        generated = generate.generate_slice(intra, "tiny", seed + poc)
+        stream += slice_segment(intra, generated.substreams, generated.lengths, poc, poc)
+    return stream
 
 
 # LIBDE265
@@ -331,6 +377,30 @@ def stored_slices(folder):
     return slices
 
 
+def pictures(slices):
+    """Groups of slice indices that together cover a whole picture in row
+    order, with one SPS and one PPS, no expected fault and in scope."""
+    groups = []
+    current = []
+    for index, (p, _, _, code) in enumerate(slices):
+        usable = not code and not p.out_of_scope()
+        if usable and p.first_row == 0:
+            current = [index]
+        elif usable and current:
+            last = slices[current[-1]][0]
+            if (sps(p) == sps(last) and pps(p) == pps(last) and p.width == last.width
+                    and p.first_row == last.first_row + last.row_count):
+                current.append(index)
+            else:
+                current = []
+        else:
+            current = []
+        if current and p.first_row + p.row_count == p.height_ctbs:
+            groups.append(current)
+            current = []
+    return groups
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("cases", nargs="*", default=sorted(make_cases.CASES), help="case names (default: all)")
@@ -345,25 +415,44 @@ def main():
     checked = 0
     failures = 0
     for name in args.cases:
-        folder = os.path.join(ROOT, "tests", "cases", name)
-        for index, (p, stored, lengths, code) in enumerate(stored_slices(folder)):
-            whole = p.first_row == 0 and p.row_count == p.height_ctbs
-            if p.slice_type != syntax.SLICE_I or code or p.out_of_scope() or not whole:
-                continue
-            if corrupt and corrupt[:2] == (name, index):
-                stored[corrupt[2]][corrupt[3]] ^= 0x10
-            stream = vps(p) + sps(p) + pps(p) + slice_segment(p, stored, lengths)
+        slices = stored_slices(os.path.join(ROOT, "tests", "cases", name))
+        for group in pictures(slices):
+            first = slices[group[0]][0]
+            references = 0
+            for index in group:
+                p = slices[index][0]
+                if p.slice_type != syntax.SLICE_I:
+                    references = max(references, p.num_ref_l0)
+                if p.slice_type == syntax.SLICE_B:
+                    references = max(references, p.num_ref_l1)
+            stream = vps(first) + sps(first) + pps(first) + reference_pictures(first, references, 7000 + group[0])
+            for index in group:
+                p, stored, lengths, _ = slices[index]
+                if corrupt and corrupt[:2] == (name, index):
+                    stored[corrupt[2]][corrupt[3]] ^= 0x10
+                stream += slice_segment(p, stored, lengths, references, references)
             planes, problems = decoder.decode(stream)
-            views = [generate.reader_view(data, length) for data, length in zip(stored, lengths)]
-            results = syntax.decode_slice(p, views)
-            wrong, compared = ([], 0) if planes is None else pcm_mismatches(p, results, planes)
-            faults = [result.fault for result in results if result.fault]
+
+            wrong = []
+            compared = 0
+            faults = []
+            for index in group:
+                p, stored, lengths, _ = slices[index]
+                views = [generate.reader_view(data, length) for data, length in zip(stored, lengths)]
+                results = syntax.decode_slice(p, views)
+                faults += [result.fault for result in results if result.fault]
+                if planes is not None:
+                    slice_wrong, slice_compared = pcm_mismatches(p, results, planes)
+                    wrong += slice_wrong
+                    compared += slice_compared
             status = "PASS" if planes and not problems and not wrong and not faults else "FAIL"
             failures += status == "FAIL"
             checked += 1
-            print(f"{status} {name} slice {index}: {p.width}x{p.height} CTB {p.ctb_size} {p.bit_depth_luma} bit, "
-                  f"PCM {'on' if p.pcm else 'off'}, {len(stream)} bytes, {compared} PCM samples compared, "
-                  f"{len(wrong)} differ" + (f", model faults {faults}" if faults else ""))
+            kinds = "".join("BPI"[slices[index][0].slice_type] for index in group)
+            print(f"{status} {name} slices {', '.join(map(str, group))} ({kinds}): {first.width}x{first.height} "
+                  f"CTB {first.ctb_size} {first.bit_depth_luma} bit, {references} reference pictures, "
+                  f"{len(stream)} bytes, {compared} PCM samples compared, {len(wrong)} differ"
+                  + (f", model faults {faults}" if faults else ""))
             for problem in sorted(set(problems)):
                 print(f"    libde265: {problem}")
             for cidx, x, y, got, expected in wrong[:5]:
@@ -371,12 +460,12 @@ def main():
             if planes is None:
                 print("    no picture decoded")
     if not checked:
-        print("FAIL: no slice checked")
+        print("FAIL: no picture checked")
         return 1
     if failures:
-        print(f"FAIL: {failures} of {checked} slices")
+        print(f"FAIL: {failures} of {checked} pictures")
         return 1
-    print(f"PASS: {checked} slices decoded by libde265 as the model decodes them")
+    print(f"PASS: {checked} pictures decoded by libde265 as the model decodes them")
     return 0
 
 
