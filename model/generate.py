@@ -3,9 +3,11 @@
 
 The generator runs the syntax walker of syntax.py with a bin source that
 chooses every bin (the syntax follows from the bins) and encodes it, one
-substream per CTU row. Contexts are initialized at the slice's first row and
-in one-CTB-wide pictures, and otherwise restored from the row above after its
-CTU 1. Every slice is decoded back with the model decoder, which must give the
+substream per CTU row. Contexts are initialized at the slice's first row, in
+one-CTB-wide pictures and below a row that stopped before its save, and
+otherwise restored from the row above after its CTU 1. The substreams are
+stored with emulation prevention bytes, and every slice is decoded back from
+what the slice-data reader would deliver. The model decoder must give the
 same bins and records.
 """
 
@@ -61,6 +63,10 @@ BASE = {
     "sao_merge": 0.4,
     "sao_type": 0.6,
     "sao_offset": 0.5,
+    "pcm_flag": 0.3,
+    "pcm_low": 0.0,
+    "mps": 0.0,               # share of context bins forced to the MPS
+    "bypass_one": None,       # chance of a one for every bypass bin, if set
     "caps": {"rem_prefix": 7, "mvd_eg_prefix": 6, "qp_eg_prefix": 2},
 }
 
@@ -89,6 +95,18 @@ PROFILES = {
     "tiny": {
         "base": {"split_cu": (0.15, 0.1, 0.1, 0.1), "skip": 0.95, "pred_mode": 0.05, "cbf_luma": 0.2,
                  "cbf_chroma": 0.1, "last_prefix": 0.2, "sig": 0.2, "rqt_root_cbf": 0.2, "sao_merge": 0.8},
+        "kinds": ((1.0, {}),),
+    },
+    # Intra CUs of every size, a third of the eligible ones PCM, with runs of
+    # low samples.
+    "pcm": {
+        "base": {"split_cu": (0.6, 0.5, 0.5, 0.3), "part_mode": 0.7, "pcm_flag": 0.35, "sig": 0.4, "pcm_low": 0.3},
+        "kinds": ((1.0, {}),),
+    },
+    # Context bins mostly MPS and bypass bins mostly zero, so that the
+    # arithmetic coder writes long runs of zero bits.
+    "zeros": {
+        "base": {"split_cu": (0.7, 0.6, 0.5, 0.3), "sig": 0.7, "mps": 0.95, "bypass_one": 0.02},
         "kinds": ((1.0, {}),),
     },
     # Every syntax element often, for feature coverage.
@@ -139,7 +157,7 @@ class Oracle:
         if (walker.row, walker.column) in self.fault.get("heavy", ()):
             self.current.update(HEAVY)
 
-    def pick(self, name, walker):
+    def pick(self, name, walker, mps=None):
         self._new_ctu(walker)
         fault = self.fault
         if name == "end_of_slice_segment_flag":
@@ -153,6 +171,8 @@ class Oracle:
         if name == "rem_prefix" and fault.get("kind") == "prefix" and walker.row == fault["row"] \
                 and walker.column >= fault["column"] and walker.bins >= fault.get("after", 0):
             return 1
+        if walker.column in fault.get("pcm_columns", ()) and name in ("pcm_flag", "pred_mode", "skip"):
+            return int(name != "skip")
         table = self.current
         if name == "split_cu":
             chance = table["split_cu"][min(walker.depth, 3)]
@@ -163,7 +183,19 @@ class Oracle:
         cap = table["caps"].get(name)
         if cap is not None and walker.unary_run >= cap:
             return 0
+        if mps is not None and table["mps"] and self.rng.random() < table["mps"]:
+            return mps
+        if mps is None and table["bypass_one"] is not None:
+            chance = table["bypass_one"]
         return int(self.rng.random() < chance)
+
+    def sample(self, bits, walker):
+        """A PCM sample: zero or one of the lowest four values with the
+        profile's pcm_low chance, otherwise uniform."""
+        self._new_ctu(walker)
+        if self.rng.random() < self.current["pcm_low"]:
+            return self.rng.randrange(min(4, 1 << bits)) if self.rng.random() < 0.3 else 0
+        return self.rng.randrange(1 << bits)
 
 
 class OracleSource:
@@ -175,7 +207,7 @@ class OracleSource:
         self.encoder = ArithEncoder()
 
     def context(self, index, name, walker):
-        value = self.oracle.pick(name, walker)
+        value = self.oracle.pick(name, walker, self.contexts[index][1])
         self.encoder.encode_decision(self.contexts[index], value)
         return value
 
@@ -188,6 +220,17 @@ class OracleSource:
         value = self.oracle.pick(name, walker)
         self.encoder.encode_terminate(value)
         return value
+
+    def pcm_align(self):
+        self.encoder.align_zero()
+
+    def pcm_sample(self, bits, walker):
+        value = self.oracle.sample(bits, walker)
+        self.encoder.write_bits(value, bits)
+        return value
+
+    def pcm_restart(self):
+        self.encoder.restart()
 
     def trailing_ok(self):
         return True
