@@ -33,7 +33,7 @@ module cabac_row
   // verilator lint_off UNUSEDSIGNAL
   input  logic         command_reserved,
   // verilator lint_on UNUSEDSIGNAL
-  input  logic [67:0]  command_params,
+  input  logic [80:0]  command_params,
 
   output logic         lag_ctu_done,
   input  logic [8:0]   lag_ctu_limit,
@@ -79,7 +79,7 @@ module cabac_row
   logic [8:0]   command_row_q;
   logic         command_first_row_q;
   logic         command_last_row_q;
-  logic [67:0]  command_params_q;
+  logic [80:0]  command_params_q;
   logic [8:0]   lag_ctu_limit_q;
   logic         snapshot_wr_credit_q;
   logic         snapshot_rd_valid_q;

@@ -10,7 +10,7 @@ module row_control
   input  logic [8:0]    command_row,
   input  logic          command_first_row,
   input  logic          command_last_row,
-  input  logic [67:0]   command_params,
+  input  logic [80:0]   command_params,
   output slice_params_t params,
 
   output logic          engine_clock_enable,

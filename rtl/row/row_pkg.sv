@@ -17,6 +17,11 @@ package row_pkg;
 
   // SLICE PARAMETERS, carried by every row command
   typedef struct packed {
+    logic        pcm_enabled;            // pcm_enabled_flag
+    logic [3:0]  pcm_luma_bits_minus1;   // PcmBitDepthY - 1
+    logic [3:0]  pcm_chroma_bits_minus1; // PcmBitDepthC - 1
+    logic [1:0]  pcm_min_log2_minus3;    // Log2MinIpcmCbSizeY - 3
+    logic [1:0]  pcm_max_log2_minus3;    // Log2MaxIpcmCbSizeY - 3
     logic [1:0]  slice_type;           // 0 B, 1 P, 2 I
     logic        cabac_init_flag;
     logic [5:0]  slice_qp;             // Clip3(0, 51, SliceQpY)

@@ -353,7 +353,6 @@ module cabac_array
   logic [8:0]    staged_first_row;
   logic [8:0]    staged_row_count;
   slice_params_t staged_params;
-  logic          staged_pcm_enabled;
   logic          staged_tiles_enabled;
   logic          staged_sync_enabled;
 
@@ -387,7 +386,6 @@ module cabac_array
     .first_row         (staged_first_row),
     .row_count         (staged_row_count),
     .params            (staged_params),
-    .pcm_enabled       (staged_pcm_enabled),
     .tiles_enabled     (staged_tiles_enabled),
     .sync_enabled      (staged_sync_enabled)
   );
@@ -402,7 +400,6 @@ module cabac_array
   logic [8:0]    core_first_row;
   logic [8:0]    core_row_count;
   slice_params_t core_params;
-  logic          core_pcm_enabled;
   logic          core_tiles_enabled;
   logic          core_sync_enabled;
   logic          core_response_error;
@@ -422,7 +419,6 @@ module cabac_array
     .launch_first_row     (staged_first_row),
     .launch_row_count     (staged_row_count),
     .launch_params        (staged_params),
-    .launch_pcm_enabled   (staged_pcm_enabled),
     .launch_tiles_enabled (staged_tiles_enabled),
     .launch_sync_enabled  (staged_sync_enabled),
     .ready                (bridge_ready),
@@ -443,7 +439,6 @@ module cabac_array
     .core_first_row       (core_first_row),
     .core_row_count       (core_row_count),
     .core_params          (core_params),
-    .core_pcm_enabled     (core_pcm_enabled),
     .core_tiles_enabled   (core_tiles_enabled),
     .core_sync_enabled    (core_sync_enabled),
     .core_response_error  (core_response_error),
@@ -525,7 +520,6 @@ module cabac_array
     .first_row            (core_first_row),
     .row_count            (core_row_count),
     .params               (core_params),
-    .pcm_enabled          (core_pcm_enabled),
     .tiles_enabled        (core_tiles_enabled),
     .sync_enabled         (core_sync_enabled),
     .queue_full           (queue_full),

@@ -15,7 +15,6 @@ module top_register_bridge
   input  logic [8:0]    launch_first_row,
   input  logic [8:0]    launch_row_count,
   input  slice_params_t launch_params,
-  input  logic          launch_pcm_enabled,
   input  logic          launch_tiles_enabled,
   input  logic          launch_sync_enabled,
   output logic          ready,
@@ -38,7 +37,6 @@ module top_register_bridge
   output logic [8:0]    core_first_row,
   output logic [8:0]    core_row_count,
   output slice_params_t core_params,
-  output logic          core_pcm_enabled,
   output logic          core_tiles_enabled,
   output logic          core_sync_enabled,
   input  logic          core_response_error,
@@ -146,7 +144,6 @@ module top_register_bridge
   logic [8:0]    hold_first_row;
   logic [8:0]    hold_row_count;
   slice_params_t hold_params;
-  logic          hold_pcm_enabled;
   logic          hold_tiles_enabled;
   logic          hold_sync_enabled;
 
@@ -161,7 +158,6 @@ module top_register_bridge
       hold_first_row <= launch_first_row;
       hold_row_count <= launch_row_count;
       hold_params <= launch_params;
-      hold_pcm_enabled <= launch_pcm_enabled;
       hold_tiles_enabled <= launch_tiles_enabled;
       hold_sync_enabled <= launch_sync_enabled;
     end
@@ -176,7 +172,6 @@ module top_register_bridge
   assign core_first_row = hold_first_row;
   assign core_row_count = hold_row_count;
   assign core_params = hold_params;
-  assign core_pcm_enabled = hold_pcm_enabled;
   assign core_tiles_enabled = hold_tiles_enabled;
   assign core_sync_enabled = hold_sync_enabled;
 

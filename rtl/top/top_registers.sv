@@ -38,7 +38,6 @@ module top_registers
   output logic [8:0]    first_row,
   output logic [8:0]    row_count,
   output slice_params_t params,
-  output logic          pcm_enabled,
   output logic          tiles_enabled,
   output logic          sync_enabled
 );
@@ -73,6 +72,7 @@ module top_registers
   logic [10:0] picture_height;
   logic [27:0] sequence_fields;
   logic [23:0] slice_fields;
+  logic [11:0] pcm_fields;
 
   // CONTROL BITS
   logic        irq_enable_done;
@@ -102,6 +102,7 @@ module top_registers
       12'h028: fabric_hit = 1'b1;
       12'h02C: fabric_hit = 1'b1;
       12'h030: fabric_hit = 1'b1;
+      12'h034: fabric_hit = 1'b1;
       12'h004: core_hit = 1'b1;
       12'h008: core_hit = 1'b1;
       12'h00C: core_hit = 1'b1;
@@ -234,6 +235,7 @@ module top_registers
       row_count <= '0;
       sequence_fields <= '0;
       slice_fields <= '0;
+      pcm_fields <= '0;
     end else if (fabric_write) begin
       case (address_q)
         4'h4: entry_base_low <= hwdata[31:3];
@@ -251,6 +253,7 @@ module top_registers
         end
         4'hB: sequence_fields <= hwdata[27:0] & SEQUENCE_MASK;
         4'hC: slice_fields <= hwdata[23:0] & SLICE_MASK;
+        4'hD: pcm_fields <= hwdata[11:0];
         default: begin
         end
       endcase
@@ -272,6 +275,7 @@ module top_registers
       4'hA: fabric_read_data = {7'd0, row_count, 7'd0, first_row};
       4'hB: fabric_read_data = {4'd0, sequence_fields};
       4'hC: fabric_read_data = {8'd0, slice_fields};
+      4'hD: fabric_read_data = {20'd0, pcm_fields};
       default: fabric_read_data = '0;
     endcase
   end
@@ -293,6 +297,11 @@ module top_registers
   assign out_base = {out_base_high, out_base_low};
 
   always_comb begin
+    params.pcm_enabled = sequence_fields[25];
+    params.pcm_luma_bits_minus1 = pcm_fields[3:0];
+    params.pcm_chroma_bits_minus1 = pcm_fields[7:4];
+    params.pcm_min_log2_minus3 = pcm_fields[9:8];
+    params.pcm_max_log2_minus3 = pcm_fields[11:10];
     params.slice_type = slice_fields[1:0];
     params.cabac_init_flag = slice_fields[2];
     params.slice_qp = (slice_fields[9:4] > 6'd51) ? 6'd51 : slice_fields[9:4];
@@ -320,7 +329,6 @@ module top_registers
     params.pic_height_div8 = picture_height;
   end
 
-  assign pcm_enabled = sequence_fields[25];
   assign tiles_enabled = sequence_fields[26];
   assign sync_enabled = sequence_fields[27];
 

@@ -15,7 +15,6 @@ module top_scoreboard
   input  logic [8:0]    first_row,
   input  logic [8:0]    row_count,
   input  slice_params_t params,
-  input  logic          pcm_enabled,
   input  logic          tiles_enabled,
   input  logic          sync_enabled,
 
@@ -93,7 +92,21 @@ module top_scoreboard
 
   assign row_end = {1'b0, first_row} + {1'b0, row_count};
 
-  assign in_scope = !pcm_enabled
+  // PCM sizes and bit depths within the ranges of the standard's SPS
+  logic [1:0] pcm_max_limit;   // Min(CtbLog2SizeY, 5) - 3
+  logic [1:0] pcm_min_limit;   // Min(MinCbLog2SizeY, 5) - 3
+  logic       pcm_in_scope;
+
+  assign pcm_max_limit = (params.ctb_log2_minus4 == 2'd0) ? 2'd1 : 2'd2;
+  assign pcm_min_limit = (params.min_cb_log2_minus3 == 2'd3) ? 2'd2 : params.min_cb_log2_minus3;
+  assign pcm_in_scope = !params.pcm_enabled
+                     || ((params.pcm_luma_bits_minus1 <= (params.luma_10bit ? 4'd9 : 4'd7))
+                         && (params.pcm_chroma_bits_minus1 <= (params.chroma_10bit ? 4'd9 : 4'd7))
+                         && (params.pcm_max_log2_minus3 >= params.pcm_min_log2_minus3)
+                         && (params.pcm_max_log2_minus3 <= pcm_max_limit)
+                         && (params.pcm_min_log2_minus3 >= pcm_min_limit));
+
+  assign in_scope = pcm_in_scope
                  && !tiles_enabled
                  && sync_enabled
                  && (params.ctb_log2_minus4 != 2'd3)
