@@ -284,6 +284,13 @@ module cabac_row
   logic         cand_take;
   logic         bin_valid;
   logic [BYPASS_BINS-1:0] bin_value;
+  logic         record_space;
+  logic         pcm_start;
+  logic [1:0]   pcm_size;
+  logic         sample_valid;
+  logic [9:0]   sample_value;
+  logic [1:0]   sample_cidx;
+  logic         sample_last;
 
   // At most one of the two syntax units offers a valid candidate in a cycle.
   // A candidate with its valid bit low may carry other fields, so the parser's
@@ -315,6 +322,13 @@ module cabac_row
     .end_done      (end_done),
     .end_ok        (end_ok),
     .overrun       (overrun),
+    .pcm_start     (pcm_start),
+    .pcm_size      (pcm_size),
+    .sample_ready  (record_space),
+    .sample_valid  (sample_valid),
+    .sample_value  (sample_value),
+    .sample_cidx   (sample_cidx),
+    .sample_last   (sample_last),
     .load_valid    (snapshot_rd_valid_q),
     .load_word     (snapshot_rd_word_q),
     .load_data     (snapshot_rd_data_q),
@@ -329,7 +343,6 @@ module cabac_row
   );
 
   // SYNTAX PARSER
-  logic        record_space;
   logic        parser_record_valid;
   logic [63:0] parser_record_data;
   logic        resid_start;
@@ -368,6 +381,8 @@ module cabac_row
     .resid_scan_idx          (resid_scan_idx),
     .resid_transquant_bypass (resid_transquant_bypass),
     .resid_busy              (resid_busy),
+    .pcm_start               (pcm_start),
+    .pcm_size                (pcm_size),
     .record_space            (record_space),
     .record_valid            (parser_record_valid),
     .record_data             (parser_record_data)
@@ -414,6 +429,10 @@ module cabac_row
     .residual_data  (residual_record_data),
     .control_valid  (control_record_valid),
     .control_data   (control_record_data),
+    .sample_valid   (sample_valid),
+    .sample_value   (sample_value),
+    .sample_cidx    (sample_cidx),
+    .sample_last    (sample_last),
     .discard        (record_discard),
     .discard_recent (record_discard_recent),
     .fifo_queued    (syntax_queued),

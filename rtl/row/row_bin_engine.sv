@@ -28,6 +28,15 @@ module row_bin_engine
   output logic                   end_ok,         // with end_done: stop bit, zero alignment and length correct
   output logic                   overrun,        // level until row_start: bits needed past the substream's end
 
+  // PCM SAMPLES
+  input  logic                   pcm_start,      // pulse after pcm_flag equal to 1 and the CU record
+  input  logic [1:0]             pcm_size,       // log2CbSize - 3
+  input  logic                   sample_ready,
+  output logic                   sample_valid,
+  output logic [9:0]             sample_value,
+  output logic [1:0]             sample_cidx,
+  output logic                   sample_last,
+
   // SNAPSHOT
   input  logic                   load_valid,
   input  logic [2:0]             load_word,
@@ -47,6 +56,8 @@ module row_bin_engine
   logic [8:0]  peek;
   logic        peek_valid;
   logic [3:0]  consume;
+  logic        restart;
+  logic        start_any;
 
   logic [6:0]  read0_state;
   logic [6:0]  read1_state;
@@ -60,32 +71,46 @@ module row_bin_engine
 
   // BITSTREAM READER
   row_bit_reader u_reader (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .word_valid (word_valid),
-    .word_data  (word_data),
-    .word_last  (word_last),
-    .word_bytes (word_bytes),
-    .word_take  (word_take),
-    .row_start  (row_start),
-    .end_check  (end_check),
-    .drain      (drain),
-    .end_done   (end_done),
-    .end_ok     (end_ok),
-    .overrun    (overrun),
-    .consume    (consume),
-    .peek       (peek),
-    .peek_valid (peek_valid)
+    .clk                    (clk),
+    .rst_n                  (rst_n),
+    .word_valid             (word_valid),
+    .word_data              (word_data),
+    .word_last              (word_last),
+    .word_bytes             (word_bytes),
+    .word_take              (word_take),
+    .row_start              (row_start),
+    .end_check              (end_check),
+    .drain                  (drain),
+    .end_done               (end_done),
+    .end_ok                 (end_ok),
+    .overrun                (overrun),
+    .consume                (consume),
+    .peek                   (peek),
+    .peek_valid             (peek_valid),
+    .pcm_start              (pcm_start),
+    .pcm_size               (pcm_size),
+    .pcm_luma_bits_minus1   (params.pcm_luma_bits_minus1),
+    .pcm_chroma_bits_minus1 (params.pcm_chroma_bits_minus1),
+    .hold                   (hold),
+    .sample_ready           (sample_ready),
+    .sample_valid           (sample_valid),
+    .sample_value           (sample_value),
+    .sample_cidx            (sample_cidx),
+    .sample_last            (sample_last),
+    .restart                (restart)
   );
 
   // ARITHMETIC DECODER
+  // After the PCM samples the decoder reads 9 bits again, as at a row start.
+  assign start_any = decode_start || restart;
+
   row_arith_decoder #(
     .BYPASS_BINS (BYPASS_BINS)
   ) u_decoder (
     .clk            (clk),
     .rst_n          (rst_n),
     .row_start      (row_start),
-    .decode_start   (decode_start),
+    .decode_start   (start_any),
     .decoder_ready  (decoder_ready),
     .hold           (hold),
     .peek           (peek),

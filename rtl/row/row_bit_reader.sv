@@ -1,4 +1,4 @@
-// Bitstream reader: a two-word window over the substream and its end checks.
+// Bitstream reader: a two-word window over the substream, its end checks and PCM samples.
 module row_bit_reader (
   input  logic        clk,
   input  logic        rst_n,
@@ -21,7 +21,20 @@ module row_bit_reader (
   // DECODER SIDE
   input  logic [3:0]  consume,      // bits taken at this edge, 0 to 9, settles late
   output logic [8:0]  peek,         // next bit in bit 8
-  output logic        peek_valid    // 16 bits ahead, or zeros past the end
+  output logic        peek_valid,   // 16 bits ahead, or zeros past the end
+
+  // PCM SAMPLES
+  input  logic        pcm_start,    // pulse: skip to the byte boundary, then read the samples
+  input  logic [1:0]  pcm_size,     // log2CbSize - 3, with pcm_start
+  input  logic [3:0]  pcm_luma_bits_minus1,
+  input  logic [3:0]  pcm_chroma_bits_minus1,
+  input  logic        hold,
+  input  logic        sample_ready,
+  output logic        sample_valid,
+  output logic [9:0]  sample_value,
+  output logic [1:0]  sample_cidx,
+  output logic        sample_last,  // last sample of its component
+  output logic        restart       // pulse: the decoder starts again
 );
 
   typedef enum logic [1:0] {
@@ -59,20 +72,25 @@ module row_bit_reader (
   end
 
   // LOOKAHEAD
-  // The 18 bits from the read pointer cover the peek after every count the
-  // decoder can take, so the next peek is a late select on the count.
+  // The 19 bits from the read pointer cover the peek after every count,
+  // including a PCM sample of 10 bits, so the next peek is a late select on
+  // the count.
   logic [6:0]  pointer;
-  logic [80:0] window;
-  logic [17:0] ahead;
+  logic [81:0] window;
+  logic [18:0] ahead;
 
   assign pointer = position[6:0];
-  assign window = pointer[6] ? {ring[1], ring[0][63:47]} : {ring[0], ring[1][63:47]};
-  assign ahead = 18'(window >> ~pointer[5:0]);
+  assign window = pointer[6] ? {ring[1], ring[0][63:46]} : {ring[0], ring[1][63:46]};
+  assign ahead = 19'(window >> ~pointer[5:0]);
 
   // POSITION AND LEVEL
   // The count settles late, so the next pointer, level, peek and last bit
-  // are prepared for every count and selected by it.
+  // are prepared for every count and selected by it. The decoder is stopped
+  // while PCM bits are taken, so its count is 0 then, and the PCM count
+  // enters through the entry of count 0. The late select is left as it is.
   localparam int Counts = 10;
+
+  logic [3:0] pcm_consume;         // bits of the PCM alignment or sample, 0 to 10
 
   logic [Counts-1:0][7:0] pointer_after;   // pointer + count, carry in bit 7
   logic [Counts-1:0][7:0] level_after;
@@ -84,14 +102,18 @@ module row_bit_reader (
   logic [7:0]             level_left;
 
   for (genvar k = 0; k < Counts; k++) begin : g_count
-    assign pointer_after[k] = {1'b0, pointer} + 8'(k);
-    assign level_after[k] = level - 8'(k);
-    assign valid_after[k] = level >= 8'(16 + k);
-    assign peek_after[k] = ahead[17 - k -: 9];
     if (k == 0) begin : g_none
-      assign last_after[k] = last_bit;
+      assign pointer_after[k] = {1'b0, pointer} + {4'd0, pcm_consume};
+      assign level_after[k] = level - {4'd0, pcm_consume};
+      assign valid_after[k] = level >= 8'd16 + {4'd0, pcm_consume};
+      assign peek_after[k] = 9'(ahead >> (4'd10 - pcm_consume));
+      assign last_after[k] = (pcm_consume == 4'd0) ? last_bit : ahead[5'd19 - {1'b0, pcm_consume}];
     end else begin : g_some
-      assign last_after[k] = ahead[18 - k];
+      assign pointer_after[k] = {1'b0, pointer} + 8'(k);
+      assign level_after[k] = level - 8'(k);
+      assign valid_after[k] = level >= 8'(16 + k);
+      assign peek_after[k] = ahead[18 - k -: 9];
+      assign last_after[k] = ahead[19 - k];
     end
   end
 
@@ -177,5 +199,108 @@ module row_bit_reader (
       end
     end
   end
+
+  // PCM SAMPLES
+  // The decoder stops after pcm_flag as at the end of a substream, so the
+  // bits from its position to the byte boundary are skipped unchecked. The
+  // samples are then read one a cycle from the lookahead.
+  typedef enum logic [1:0] {
+    PCM_IDLE,
+    PCM_ALIGN,
+    PCM_SAMPLE
+  } pcm_phase_t;
+
+  pcm_phase_t pcm_phase;
+  logic [1:0] pcm_size_held;
+  logic [1:0] pcm_component;
+  logic [9:0] pcm_left;           // samples of the component after this one
+  logic [3:0] pcm_bits;           // sample width of the component, 1 to 10
+  logic [3:0] pcm_drop;           // 10 - pcm_bits
+  logic       pcm_go;
+  logic       pcm_reading;
+  logic       pcm_final;
+  logic [9:0] luma_last;
+  logic [9:0] chroma_last;
+
+  assign pcm_go = (pcm_phase != PCM_IDLE) && peek_valid && !hold && ((pcm_phase == PCM_ALIGN) || sample_ready);
+  assign pcm_reading = pcm_go && (pcm_phase == PCM_SAMPLE);
+  assign pcm_final = (pcm_left == 10'd0) && (pcm_component == 2'd2);
+
+  always_comb begin
+    if (!pcm_go) begin
+      pcm_consume = 4'd0;
+    end else if (pcm_phase == PCM_ALIGN) begin
+      pcm_consume = {1'b0, 3'd0 - position[2:0]};
+    end else begin
+      pcm_consume = pcm_bits;
+    end
+  end
+
+  always_comb begin
+    case (pcm_size)
+      2'd0:    luma_last = 10'd63;
+      2'd1:    luma_last = 10'd255;
+      default: luma_last = 10'd1023;
+    endcase
+    case (pcm_size_held)
+      2'd0:    chroma_last = 10'd15;
+      2'd1:    chroma_last = 10'd63;
+      default: chroma_last = 10'd255;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || row_start || drain) begin
+      pcm_phase <= PCM_IDLE;
+      restart <= 1'b0;
+    end else begin
+      restart <= 1'b0;
+      case (pcm_phase)
+        PCM_ALIGN: begin
+          if (pcm_go) begin
+            pcm_phase <= PCM_SAMPLE;
+          end
+        end
+        PCM_SAMPLE: begin
+          if (pcm_reading && pcm_final) begin
+            pcm_phase <= PCM_IDLE;
+            restart <= 1'b1;
+          end
+        end
+        default: begin
+          if (pcm_start) begin
+            pcm_phase <= PCM_ALIGN;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pcm_start) begin
+      pcm_size_held <= pcm_size;
+      pcm_component <= 2'd0;
+      pcm_left <= luma_last;
+      pcm_bits <= pcm_luma_bits_minus1 + 4'd1;
+      pcm_drop <= 4'd9 - pcm_luma_bits_minus1;
+    end else if (pcm_reading) begin
+      if (pcm_left == 10'd0) begin
+        pcm_component <= pcm_component + 2'd1;
+        pcm_left <= chroma_last;
+        pcm_bits <= pcm_chroma_bits_minus1 + 4'd1;
+        pcm_drop <= 4'd9 - pcm_chroma_bits_minus1;
+      end else begin
+        pcm_left <= pcm_left - 10'd1;
+      end
+    end
+  end
+
+  assign sample_valid = pcm_reading;
+  assign sample_value = ahead[18 -: 10] >> pcm_drop;
+  assign sample_cidx = pcm_component;
+  assign sample_last = pcm_left == 10'd0;
+
+  // The decoder takes no bits while PCM bits are taken.
+  assert property (@(posedge clk) disable iff (!rst_n) (pcm_consume == 4'd0) || (consume == 4'd0));
 
 endmodule

@@ -1,5 +1,7 @@
-// Record queue that merges the parser, residual decoder and row control in order.
-module row_output_packer (
+// Record queue that merges the parser, residual decoder, PCM samples and row control in order.
+module row_output_packer
+  import row_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
 
@@ -9,6 +11,10 @@ module row_output_packer (
   input  logic [63:0] residual_data,
   input  logic        control_valid,
   input  logic [63:0] control_data,
+  input  logic        sample_valid,
+  input  logic [9:0]  sample_value,
+  input  logic [1:0]  sample_cidx,
+  input  logic        sample_last,    // last sample of its component
   input  logic        discard,        // drop syntax records after a fault
   input  logic        discard_recent, // also drop the records of the last cycle
   input  logic [8:0]  fifo_queued,    // records in the decoded-syntax FIFO
@@ -30,26 +36,71 @@ module row_output_packer (
   logic [2:0]  count;
   logic [1:0]  young;            // records queued at the last edge
 
+  // PCM RECORDS
+  // Samples fill the fields from sample 0 in bits 49:40. A full record is
+  // queued in the cycle after its last sample, and the next sample starts
+  // the following record in that same cycle.
+  logic [9:0]  pcm_fields [5];
+  logic [2:0]  pcm_count;
+  logic [1:0]  pcm_cidx;
+  logic        pcm_full;
+  logic [2:0]  pcm_slot;
+  logic [63:0] pcm_data;
+
+  assign pcm_slot = pcm_full ? 3'd0 : pcm_count;
+
+  // A fault drops the record being filled, so the next row starts empty.
+  always_ff @(posedge clk) begin
+    if (!rst_n || discard) begin
+      pcm_count <= 3'd0;
+      pcm_full <= 1'b0;
+    end else begin
+      pcm_full <= sample_valid && (sample_last || (pcm_slot == 3'd4));
+      pcm_count <= sample_valid ? pcm_slot + 3'd1 : pcm_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sample_valid) begin
+      pcm_cidx <= sample_cidx;
+      for (int index = 0; index < 5; index++) begin
+        if (pcm_slot == 3'(index)) begin
+          pcm_fields[index] <= sample_value;
+        end else if (pcm_slot == 3'd0) begin
+          pcm_fields[index] <= 10'd0;
+        end
+      end
+    end
+  end
+
+  assign pcm_data = {RECORD_PCM, pcm_cidx, pcm_count, 5'd0,
+                     pcm_fields[0], pcm_fields[1], pcm_fields[2], pcm_fields[3], pcm_fields[4]};
+
   // ACCEPTED RECORDS
   // The parser and the residual decoder take turns, and row control queues
   // its record only once both are idle or discarded. If the two syntax units
-  // ever meet, the residual decoder's record takes the second slot.
+  // ever meet, the residual decoder's record takes the second slot. PCM
+  // records come only while both syntax units wait for the samples.
   logic        take_parser;
   logic        take_residual;
+  logic        take_pcm;
   logic        both;
   logic [63:0] first_data;
   logic [1:0]  accepted;
 
   assign take_parser = parser_valid && !discard && !discard_recent;
   assign take_residual = residual_valid && !discard && !discard_recent;
+  assign take_pcm = pcm_full && !discard && !discard_recent;
   assign both = take_parser && take_residual;
-  assign accepted = 2'(take_parser) + 2'(take_residual) + 2'(control_valid);
+  assign accepted = 2'(take_parser) + 2'(take_residual) + 2'(take_pcm) + 2'(control_valid);
 
   always_comb begin
     if (take_parser) begin
       first_data = parser_data;
     end else if (take_residual) begin
       first_data = residual_data;
+    end else if (take_pcm) begin
+      first_data = pcm_data;
     end else begin
       first_data = control_data;
     end
@@ -108,5 +159,6 @@ module row_output_packer (
 
   assert property (@(posedge clk) disable iff (!rst_n) (32'(count) + 32'(accepted) - 32'(pop)) <= DEPTH);
   assert property (@(posedge clk) disable iff (!rst_n) !(control_valid && (take_parser || take_residual)));
+  assert property (@(posedge clk) disable iff (!rst_n) !(take_pcm && (take_parser || take_residual || control_valid)));
 
 endmodule

@@ -62,6 +62,7 @@ package row_pkg;
   localparam logic [3:0] RECORD_RESID   = 4'd8;
   localparam logic [3:0] RECORD_COEFF   = 4'd9;
   localparam logic [3:0] RECORD_ROW_END = 4'd10;
+  localparam logic [3:0] RECORD_PCM     = 4'd11;
   localparam logic [3:0] RECORD_ERROR   = 4'd15;
 
   // ERROR CODES

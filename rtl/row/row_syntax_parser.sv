@@ -35,6 +35,9 @@ module row_syntax_parser
   output logic [1:0]             resid_scan_idx,
   output logic                   resid_transquant_bypass,
   input  logic                   resid_busy,
+  // PCM SAMPLES
+  output logic                   pcm_start,        // pulse: the CU record is out, read the samples
+  output logic [1:0]             pcm_size,         // log2CbSize - 3
   // RECORDS
   input  logic                   record_space,
   output logic                   record_valid,
@@ -66,6 +69,8 @@ module row_syntax_parser
     S_REM_MODE,
     S_CHROMA,
     S_CHROMA_BYPASS,
+    S_PCM_FLAG,
+    S_PCM,
     S_MERGE_FLAG,
     S_MERGE_IDX,
     S_MERGE_BYPASS,
@@ -228,6 +233,7 @@ module row_syntax_parser
     // decoded state, for the candidate outputs
     logic           idle;
     logic           at_resid;
+    logic           at_pcm;
     logic           request_store;
   } view_t;
 
@@ -268,6 +274,7 @@ module row_syntax_parser
   logic [4:0] split_depth_ok;        // the same, one deeper for NxN
   logic [4:0] inter_depth_ok;
   logic       inter_flat;            // max_transform_hierarchy_depth_inter is 0
+  logic [3:0] pcm_level_ok;          // by CU level: a 2Nx2N intra CU carries pcm_flag
 
   assign start_level = params.ctb_log2_minus4 + 2'd1;
 
@@ -289,6 +296,7 @@ module row_syntax_parser
       split_depth_ok <= '0;
       inter_depth_ok <= '0;
       inter_flat <= 1'b0;
+      pcm_level_ok <= '0;
     end else if (ctu_start) begin
       for (int level = 0; level < 4; level++) begin
         for (int d = 0; d < 5; d++) begin
@@ -305,6 +313,10 @@ module row_syntax_parser
         inter_depth_ok[d] <= 3'(d) < params.max_depth_inter;
       end
       inter_flat <= params.max_depth_inter == 3'd0;
+      for (int level = 0; level < 4; level++) begin
+        pcm_level_ok[level] <= params.pcm_enabled && 2'(level) >= params.pcm_min_log2_minus3
+                               && 2'(level) <= params.pcm_max_log2_minus3;
+      end
       setting <= params;
       ctb_level <= start_level;
       min_level <= params.min_cb_log2_minus3;
@@ -398,8 +410,9 @@ module row_syntax_parser
   } prologue_t;
 
   prologue_t    prologue;
-  logic [21:0]  prologue_cu;
+  logic [22:0]  prologue_cu;
   logic         prologue_intra;
+  logic         prologue_pcm;
   logic [1:0]   prologue_last_pu;
   logic [1:0]   prologue_pu;
   logic         prologue_busy;
@@ -654,13 +667,21 @@ module row_syntax_parser
   endfunction
 
   // STEPS OF THE CODING QUADTREE
+  // The first syntax element of a 2Nx2N intra CU
+  function automatic step_t intra_first_step(input logic [1:0] level);
+    if (pcm_level_ok[level])
+      return step_to(S_PCM_FLAG, terminate_request());
+    else
+      return step_to(S_PREV_INTRA, context_request(8'(CTX_PREV_INTRA)));
+  endfunction
+
   function automatic step_t cu_mode_step(input logic [1:0] level, input logic [1:0] skip_increment);
     if (!slice_intra)
       return step_to(S_SKIP, context_request(8'(CTX_CU_SKIP + int'(skip_increment))));
     else if (level == min_level)
       return step_to(S_PART0, context_request(8'(CTX_PART_MODE)));
     else
-      return step_to(S_PREV_INTRA, context_request(8'(CTX_PREV_INTRA)));
+      return intra_first_step(level);
   endfunction
 
   function automatic step_t cu_step(input logic [1:0] level, input logic [1:0] skip_increment);
@@ -952,7 +973,8 @@ module row_syntax_parser
     case (target)
       S_SKIP:                                 return merge_largest == 3'd0;
       S_MERGE_FLAG, S_MERGE_IDX, S_MERGE_BYPASS,
-      S_MVP, S_MVD_G0X, S_RQT_ROOT:           return 1'b1;
+      S_MVP, S_MVD_G0X, S_RQT_ROOT,
+      S_PCM_FLAG:                             return 1'b1;
       S_PREV_INTRA:                           return first_flag;
       default:                                return 1'b0;
     endcase
@@ -1061,12 +1083,12 @@ module row_syntax_parser
         if (v.node_level == min_level)
           c.one = step_to(S_PART0, context_request(8'(CTX_PART_MODE)));
         else
-          c.one = step_to(S_PREV_INTRA, context_request(8'(CTX_PREV_INTRA)));
+          c.one = intra_first_step(v.node_level);
       end
       S_PART0: begin
         if (v.cu_intra) begin
           c.zero = step_to(S_PREV_INTRA, context_request(8'(CTX_PREV_INTRA)));
-          c.one = c.zero;
+          c.one = intra_first_step(v.node_level);
         end else begin
           c.zero = step_to(S_PART1, context_request(8'(CTX_PART_MODE + 1)));
           c.one = pu_step();
@@ -1137,6 +1159,18 @@ module row_syntax_parser
       S_CHROMA_BYPASS: begin
         c.zero = tree_root_step(v);
         c.one = c.zero;
+      end
+
+      // PCM
+      // The CU record goes out with pcm_flag, and the samples follow it. The
+      // wait for the record is decided when S_PCM is left.
+      S_PCM_FLAG: begin
+        c.zero = step_to(S_PREV_INTRA, context_request(8'(CTX_PREV_INTRA)));
+        c.one = step_to(S_PCM, REQUEST_NONE);
+        c.one.prologue = 1'b1;
+      end
+      S_PCM: begin
+        c.zero = cu_end_step(h);
       end
 
       // PREDICTION UNIT
@@ -1679,6 +1713,7 @@ module row_syntax_parser
 
     n.idle = n.state == S_IDLE;
     n.at_resid = n.state == S_RESID;
+    n.at_pcm = n.state == S_PCM;
     n.request_store = store_state(n.state, n.prev_count == 2'd0);
     return n;
   endfunction
@@ -1712,7 +1747,7 @@ module row_syntax_parser
   // parser between rows, so it takes no part in the moves.
   assign resolve = in_flight && bin_valid;
   assign waiting = !in_flight && !view.request.valid && !view.idle;
-  assign leave = !view.at_resid || (resid_need == 3'd0 && !resid_busy);
+  assign leave = (!view.at_resid || (resid_need == 3'd0 && !resid_busy)) && !(view.at_pcm && prologue_busy);
   assign zero_move = waiting && prepared && leave;
   assign advance = resolve || zero_move;
   assign pick = resolve && bin;
@@ -1812,6 +1847,7 @@ module row_syntax_parser
       view.sao_next <= '0;
       view.idle <= 1'b0;
       view.at_resid <= 1'b0;
+      view.at_pcm <= 1'b0;
       view.request_store <= 1'b0;
       prepared <= 1'b0;
       in_flight <= 1'b0;
@@ -1958,8 +1994,8 @@ module row_syntax_parser
   assign part_cover_x = ((16'd1 << part_size4) - 16'd1) << part_x4;
   assign part_cover_y = ((16'd1 << part_size4) - 16'd1) << part_y4;
 
-  // An inter CU writes its DC modes a cycle after the bin that makes it inter.
-  // They are read only by the intra CUs that follow.
+  // An inter or PCM CU writes its DC modes a cycle after the bin that makes
+  // it so. They are read only by the intra CUs that follow.
   row_parse_late_register #(
     .WIDTH (1)
   ) u_dc_write (
@@ -1967,7 +2003,7 @@ module row_syntax_parser
     .rst_n   (rst_n),
     .resolve (resolve),
     .bin     (bin),
-    .one     (view.state == S_SKIP),
+    .one     (view.state == S_SKIP || view.state == S_PCM_FLAG),
     .zero    (view.state == S_PRED_MODE),
     .still   (1'b0),
     .value   (dc_write)
@@ -2149,7 +2185,7 @@ module row_syntax_parser
         prologue_record = {RECORD_MVD, prologue == PRO_MVD1, mvd_x[prologue_slot], mvd_y[prologue_slot], 27'd0};
       end
       default: begin
-        prologue_record = {RECORD_CU, prologue_cu, 38'd0};
+        prologue_record = {RECORD_CU, prologue_cu, 37'd0};
       end
     endcase
   end
@@ -2167,7 +2203,7 @@ module row_syntax_parser
   always_comb begin
     prologue_after = PRO_IDLE;
     case (prologue)
-      PRO_CU:    prologue_after = prologue_intra ? PRO_INTRA : PRO_PU;
+      PRO_CU:    prologue_after = prologue_pcm ? PRO_IDLE : prologue_intra ? PRO_INTRA : PRO_PU;
       PRO_PU:    prologue_after = prologue_fields.mvd_coded[0] ? PRO_MVD0
                                 : prologue_fields.mvd_coded[1] ? PRO_MVD1 : PRO_PU;
       PRO_MVD0:  prologue_after = prologue_fields.mvd_coded[1] ? PRO_MVD1 : PRO_PU;
@@ -2691,6 +2727,7 @@ module row_syntax_parser
       prologue <= PRO_IDLE;
       prologue_cu <= '0;
       prologue_intra <= 1'b0;
+      prologue_pcm <= 1'b0;
       prologue_last_pu <= '0;
       prologue_pu <= '0;
     end else begin
@@ -2704,11 +2741,27 @@ module row_syntax_parser
         prologue <= PRO_CU;
         prologue_pu <= '0;
         prologue_intra <= view.cu_intra;
+        prologue_pcm <= view.state == S_PCM_FLAG;
         prologue_last_pu <= part_count_last_of(view);
         prologue_cu <= {cu_x, cu_y, cu_log2, view.cu_transquant, (view.state == S_SKIP) ? bin : view.cu_skip,
                         view.cu_intra, view.cu_intra ? (view.intra_split ? PART_NXN : PART_2NX2N) : view.cu_part,
-                        (view.state == S_RQT_ROOT) ? bin : chosen.root_cbf};
+                        (view.state == S_RQT_ROOT) ? bin : chosen.root_cbf, view.state == S_PCM_FLAG};
       end
+    end
+  end
+
+  // PCM START
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pcm_start <= 1'b0;
+    end else begin
+      pcm_start <= zero_move && view.at_pcm;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (zero_move && view.at_pcm) begin
+      pcm_size <= view.node_level;
     end
   end
 
