@@ -54,7 +54,9 @@ module top_slice_reader (
   logic [21:0]  words_left [4];
   logic [2:0]   last_bytes [4];
   logic [8:0]   credits [4];
+  logic [3:0]   refund;
   logic         terminate_pending [4];
+  logic         tail_pending [4];     // the held bytes still go out as the last word
   logic         discard [4];
   logic [3:0]   outstanding [4];
 
@@ -238,7 +240,7 @@ module top_slice_reader (
     for (int engine = 0; engine < 4; engine++) begin
       read_request[engine] = stream_active[engine] && (credits[engine] != 9'd0)
                           && (((words_left[engine] != 22'd0) && (filled[engine] != 7'd0))
-                              || terminate_pending[engine]);
+                              || terminate_pending[engine] || tail_pending[engine]);
     end
   end
 
@@ -257,10 +259,14 @@ module top_slice_reader (
   );
 
   logic read_terminate;
+  logic read_tail;
+  logic read_word;
   logic read_last;
   logic read_release;
 
   assign read_terminate = terminate_pending[read_engine];
+  assign read_tail = tail_pending[read_engine] && !read_terminate;
+  assign read_word = read_issue && !read_terminate && !read_tail;
   assign read_last = (words_left[read_engine] == 22'd1);
   assign read_release = read_half[read_engine] || read_last;
 
@@ -284,7 +290,7 @@ module top_slice_reader (
 
   sram_256x128 u_staging (
     .clk          (clk),
-    .enable       (beat_write || flush || read_issue),
+    .enable       (beat_write || flush || read_word),
     .write_enable (beat_write || flush),
     .address      (sram_address),
     .write_data   (sram_write_data),
@@ -303,6 +309,7 @@ module top_slice_reader (
         stream_active[engine] <= 1'b0;
         flush_pending[engine] <= 1'b0;
         terminate_pending[engine] <= 1'b0;
+        tail_pending[engine] <= 1'b0;
         discard[engine] <= 1'b0;
         reserved[engine] <= 7'd0;
         filled[engine] <= 7'd0;
@@ -319,7 +326,7 @@ module top_slice_reader (
         outstanding[engine] <= outstanding[engine]
                             + 4'(ar_issue && (ar_engine == 2'(engine)))
                             - 4'(beat_pop && (beat_engine == 2'(engine)));
-        credits[engine] <= credits[engine] + 9'(substream_credit[engine])
+        credits[engine] <= credits[engine] + 9'(substream_credit[engine]) + 9'(refund[engine])
                         - 9'(read_issue && (read_engine == 2'(engine)));
 
         if (discard[engine] && (outstanding[engine] == 4'd0)) begin
@@ -332,6 +339,7 @@ module top_slice_reader (
           stream_active[engine] <= 1'b0;
           flush_pending[engine] <= 1'b0;
           terminate_pending[engine] <= 1'b0;
+          tail_pending[engine] <= 1'b0;
           discard[engine] <= 1'b1;
           reserved[engine] <= 7'd0;
           filled[engine] <= 7'd0;
@@ -348,6 +356,7 @@ module top_slice_reader (
           // word, so the engine closes its row with a stream fault.
           stream_active[engine] <= 1'b1;
           terminate_pending[engine] <= 1'b1;
+          tail_pending[engine] <= 1'b0;
           flush_pending[engine] <= 1'b0;
           discard[engine] <= 1'b1;
           reserved[engine] <= 7'd0;
@@ -400,15 +409,18 @@ module top_slice_reader (
           reserved[engine] <= reserved[engine]
                            + ((ar_issue && (ar_engine == 2'(engine)) && !entry_pending[engine])
                               ? {2'd0, burst_beats[engine]} : 7'd0)
-                           - 7'(read_issue && (read_engine == 2'(engine)) && read_release && !read_terminate);
+                           - 7'(read_word && (read_engine == 2'(engine)) && read_release);
           filled[engine] <= filled[engine]
                          + 7'((beat_write && (beat_engine == 2'(engine))) || (flush && (flush_engine == 2'(engine))))
-                         - 7'(read_issue && (read_engine == 2'(engine)) && read_release && !read_terminate);
+                         - 7'(read_word && (read_engine == 2'(engine)) && read_release);
 
           // Word out to the engine
           if (read_issue && (read_engine == 2'(engine))) begin
             if (read_terminate) begin
               terminate_pending[engine] <= 1'b0;
+              stream_active[engine] <= 1'b0;
+            end else if (read_tail) begin
+              tail_pending[engine] <= 1'b0;
               stream_active[engine] <= 1'b0;
             end else begin
               words_left[engine] <= words_left[engine] - 22'd1;
@@ -419,7 +431,7 @@ module top_slice_reader (
                 read_half[engine] <= 1'b1;
               end
               if (read_last) begin
-                stream_active[engine] <= 1'b0;
+                tail_pending[engine] <= 1'b1;
                 reserved[engine] <= 7'd0;
               end
             end
@@ -460,11 +472,9 @@ module top_slice_reader (
   logic        out_pending;
   logic [1:0]  out_engine;
   logic        out_high;
-  logic        out_last;
+  logic        out_tail;
   logic        out_terminate;
   logic [2:0]  out_bytes;
-  logic [63:0] out_word;
-  logic [63:0] out_mask;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -478,36 +488,28 @@ module top_slice_reader (
     if (read_issue) begin
       out_engine <= read_engine;
       out_high <= !read_half[read_engine];
-      out_last <= read_terminate || read_last;
+      out_tail <= read_tail;
       out_terminate <= read_terminate;
-      out_bytes <= read_terminate ? 3'd0 : last_bytes[read_engine];
+      out_bytes <= read_last ? last_bytes[read_engine] : 3'd0;
     end
   end
 
-  assign out_word = out_high ? sram_read_data[127:64] : sram_read_data[63:0];
-
-  always_comb begin
-    for (int index = 0; index < 8; index++) begin
-      out_mask[63 - 8 * index -: 8] = {8{!out_terminate && (!out_last || (out_bytes == 3'd0)
-                                                             || (3'(index) < out_bytes))}};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      substream_valid <= 4'd0;
-    end else begin
-      substream_valid <= out_pending ? (4'd1 << out_engine) : 4'd0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (out_pending) begin
-      substream_data <= out_word & out_mask;
-      substream_last <= out_last;
-      substream_bytes <= out_bytes;
-    end
-  end
+  top_substream_packer u_packer (
+    .clk             (clk),
+    .reset_n         (reset_n),
+    .cancel          (cancel),
+    .word_valid      (out_pending),
+    .word_engine     (out_engine),
+    .word_tail       (out_tail),
+    .word_terminate  (out_terminate),
+    .word_bytes      (out_bytes),
+    .word_data       (out_high ? sram_read_data[127:64] : sram_read_data[63:0]),
+    .substream_data  (substream_data),
+    .substream_last  (substream_last),
+    .substream_bytes (substream_bytes),
+    .substream_valid (substream_valid),
+    .refund          (refund)
+  );
 
   // STATUS
   logic       error_pending;
