@@ -740,10 +740,11 @@ module cabac_array_tb;
   endtask
 
   task automatic test_registers();
-    logic [11:0] rw_address [9] = '{REG_ENTRY_BASE_LO, REG_ENTRY_BASE_HI, REG_OUT_BASE_LO, REG_OUT_BASE_HI,
-                                    REG_OUT_STRIDE, REG_PICTURE, REG_ROWS, REG_SEQUENCE, REG_SLICE};
-    logic [31:0] rw_mask [9] = '{32'hFFFF_FFF8, 32'h0000_00FF, 32'hFFFF_FFF0, 32'h0000_00FF, 32'h00FF_FFF0,
-                                 32'h07FF_07FF, 32'h01FF_01FF, 32'h0FFF_77FF, 32'h00FF_FFF7};
+    logic [11:0] rw_address [10] = '{REG_ENTRY_BASE_LO, REG_ENTRY_BASE_HI, REG_OUT_BASE_LO, REG_OUT_BASE_HI,
+                                     REG_OUT_STRIDE, REG_PICTURE, REG_ROWS, REG_SEQUENCE, REG_SLICE, REG_PCM};
+    logic [31:0] rw_mask [10] = '{32'hFFFF_FFF8, 32'h0000_00FF, 32'hFFFF_FFF0, 32'h0000_00FF, 32'h00FF_FFF0,
+                                 32'h07FF_07FF, 32'h01FF_01FF, 32'h0FFF_77FF, 32'h00FF_FFF7,
+                                  32'h0000_0FFF};
     logic [31:0] patterns [4] = '{32'hFFFF_FFFF, 32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'h0000_0000};
     logic [11:0] read_only [4] = '{REG_STATUS, REG_BIN_COUNT, REG_BUSY_CYCLES, REG_HANDOFF_MAX};
     logic [11:0] unmapped [7] = '{12'h038, 12'h03C, 12'h04C, 12'h050, 12'h080, 12'h400, 12'hFFC};
@@ -815,9 +816,13 @@ module cabac_array_tb;
       valid = descriptor_of(valid_slice);
       valid[FIELD_CODE] = 7;
       read_register(REG_BIN_COUNT, bins_before);
-      for (int kind = 1; kind < 6; kind++) begin
+      for (int kind = 0; kind < 6; kind++) begin
         variant = valid;
         case (kind)
+          0: begin                                                                  // PCM chroma 9 bits
+            variant[FIELD_SEQUENCE][25:24] = 2'b10;
+            variant[FIELD_PCM] = 32'h0000_0080;
+          end
           1: variant[FIELD_SEQUENCE][26] = 1'b1;                                    // tiles enabled
           2: variant[FIELD_SEQUENCE][27] = 1'b0;                                    // sync disabled
           3: variant[FIELD_SEQUENCE][3:0] = 4'b1101;                                // CTB 32, min CB 64
@@ -979,8 +984,8 @@ module cabac_array_tb;
     int          waits, last_offset;
     int          cut_queued = 0;
     int          cut_dropped = 0;
-    logic [11:0] descriptor_address [8] = '{REG_ENTRY_BASE_HI, REG_OUT_BASE_LO, REG_OUT_BASE_HI, REG_OUT_STRIDE,
-                                            REG_PICTURE, REG_ROWS, REG_SEQUENCE, REG_SLICE};
+    logic [11:0] descriptor_address [9] = '{REG_ENTRY_BASE_HI, REG_OUT_BASE_LO, REG_OUT_BASE_HI, REG_OUT_STRIDE,
+                                            REG_PICTURE, REG_ROWS, REG_SEQUENCE, REG_SLICE, REG_PCM};
     logic [31:0] status;
 
     load_case("small", '0);
