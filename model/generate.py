@@ -3,9 +3,11 @@
 
 The generator runs the syntax walker of syntax.py with a bin source that
 chooses every bin (the syntax follows from the bins) and encodes it, one
-substream per CTU row. Contexts are initialized at the slice's first row and
-in one-CTB-wide pictures, and otherwise restored from the row above after its
-CTU 1. Every slice is decoded back with the model decoder, which must give the
+substream per CTU row. Contexts are initialized at the slice's first row, in
+one-CTB-wide pictures and below a row that stopped before its save, and
+otherwise restored from the row above after its CTU 1. The substreams are
+stored with emulation prevention bytes, and every slice is decoded back from
+what the slice-data reader would deliver. The model decoder must give the
 same bins and records.
 """
 
@@ -17,6 +19,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import annexb  # noqa: E402
 from cabac_engine import ArithEncoder, copy_contexts, init_contexts  # noqa: E402
 import syntax  # noqa: E402
 from syntax import SLICE_B, SLICE_I, SLICE_P, SliceParams  # noqa: E402
@@ -60,6 +63,10 @@ BASE = {
     "sao_merge": 0.4,
     "sao_type": 0.6,
     "sao_offset": 0.5,
+    "pcm_flag": 0.3,
+    "pcm_low": 0.0,
+    "mps": 0.0,               # share of context bins forced to the MPS
+    "bypass_one": None,       # chance of a one for every bypass bin, if set
     "caps": {"rem_prefix": 7, "mvd_eg_prefix": 6, "qp_eg_prefix": 2},
 }
 
@@ -90,6 +97,18 @@ PROFILES = {
                  "cbf_chroma": 0.1, "last_prefix": 0.2, "sig": 0.2, "rqt_root_cbf": 0.2, "sao_merge": 0.8},
         "kinds": ((1.0, {}),),
     },
+    # Intra CUs of every size, a third of the eligible ones PCM, with runs of
+    # low samples.
+    "pcm": {
+        "base": {"split_cu": (0.6, 0.5, 0.5, 0.3), "part_mode": 0.7, "pcm_flag": 0.35, "sig": 0.4, "pcm_low": 0.3},
+        "kinds": ((1.0, {}),),
+    },
+    # Context bins mostly MPS and bypass bins mostly zero, so that the
+    # arithmetic coder writes long runs of zero bits.
+    "zeros": {
+        "base": {"split_cu": (0.7, 0.6, 0.5, 0.3), "sig": 0.7, "mps": 0.95, "bypass_one": 0.02},
+        "kinds": ((1.0, {}),),
+    },
     # Every syntax element often, for feature coverage.
     "full": {
         "base": {"split_cu": (0.5, 0.4, 0.4, 0.3), "part_mode": 0.4, "tq_bypass": 0.2, "tskip": 0.4, "split_tu": 0.5,
@@ -97,6 +116,13 @@ PROFILES = {
         "kinds": ((1.0, {}),),
     },
 }
+
+
+# Intra CTU of 8x8 CUs split into 4x4 leaves, nearly every coefficient
+# significant, for CTUs that must take long on their engine.
+HEAVY = {"split_cu": (1.0, 1.0, 1.0, 1.0), "tq_bypass": 0.0, "skip": 0.0, "pred_mode": 1.0, "part_mode": 0.0,
+         "cbf_luma": 1.0, "cbf_chroma": 1.0, "last_prefix": 0.95, "csbf": 1.0, "sig": 0.95, "g1": 0.8, "g2": 0.8,
+         "rem_prefix": 0.7, "tskip": 0.0}
 
 
 class Oracle:
@@ -128,8 +154,10 @@ class Oracle:
         _, overrides = self.rng.choices(self.profile["kinds"], weights)[0]
         self.current = dict(self.table)
         self.current.update(overrides)
+        if (walker.row, walker.column) in self.fault.get("heavy", ()):
+            self.current.update(HEAVY)
 
-    def pick(self, name, walker):
+    def pick(self, name, walker, mps=None):
         self._new_ctu(walker)
         fault = self.fault
         if name == "end_of_slice_segment_flag":
@@ -141,8 +169,10 @@ class Oracle:
                 return 0
             return 1
         if name == "rem_prefix" and fault.get("kind") == "prefix" and walker.row == fault["row"] \
-                and walker.column >= fault["column"]:
+                and walker.column >= fault["column"] and walker.bins >= fault.get("after", 0):
             return 1
+        if walker.column in fault.get("pcm_columns", ()) and name in ("pcm_flag", "pred_mode", "skip"):
+            return int(name != "skip")
         table = self.current
         if name == "split_cu":
             chance = table["split_cu"][min(walker.depth, 3)]
@@ -153,7 +183,19 @@ class Oracle:
         cap = table["caps"].get(name)
         if cap is not None and walker.unary_run >= cap:
             return 0
+        if mps is not None and table["mps"] and self.rng.random() < table["mps"]:
+            return mps
+        if mps is None and table["bypass_one"] is not None:
+            chance = table["bypass_one"]
         return int(self.rng.random() < chance)
+
+    def sample(self, bits, walker):
+        """A PCM sample: zero or one of the lowest four values with the
+        profile's pcm_low chance, otherwise uniform."""
+        self._new_ctu(walker)
+        if self.rng.random() < self.current["pcm_low"]:
+            return self.rng.randrange(min(4, 1 << bits)) if self.rng.random() < 0.3 else 0
+        return self.rng.randrange(1 << bits)
 
 
 class OracleSource:
@@ -165,7 +207,7 @@ class OracleSource:
         self.encoder = ArithEncoder()
 
     def context(self, index, name, walker):
-        value = self.oracle.pick(name, walker)
+        value = self.oracle.pick(name, walker, self.contexts[index][1])
         self.encoder.encode_decision(self.contexts[index], value)
         return value
 
@@ -179,6 +221,17 @@ class OracleSource:
         self.encoder.encode_terminate(value)
         return value
 
+    def pcm_align(self):
+        self.encoder.align_zero()
+
+    def pcm_sample(self, bits, walker):
+        value = self.oracle.sample(bits, walker)
+        self.encoder.write_bits(value, bits)
+        return value
+
+    def pcm_restart(self):
+        self.encoder.restart()
+
     def trailing_ok(self):
         return True
 
@@ -191,15 +244,51 @@ class OracleSource:
 @dataclasses.dataclass
 class GeneratedSlice:
     params: SliceParams
-    substreams: list          # bytes of each row, as encoded
+    substreams: list          # bytes of each row as stored, with emulation prevention
     lengths: list             # lengths given in the entry-point table
     rows: list                # decoded RowResult of each row
     expected_fault: int
+    inserted: int = 0         # emulation prevention bytes in the stored substreams
+
+
+def reader_view(stored, length):
+    """What the engine receives of a stored substream: its first length bytes
+    with the emulation prevention bytes removed, and their count."""
+    payload, _ = annexb.remove_emulation_prevention(stored[:length])
+    return payload, len(payload)
+
+
+def _overrun_cut(params, stored, lengths, index, column, share):
+    """Shortest entry length of row index whose overrun comes after share of
+    the bins of CTU column."""
+    views = [reader_view(data, length) for data, length in zip(stored[:index + 1], lengths[:index + 1])]
+    whole = syntax.decode_slice(params, views)[index]
+    marks = whole.ctu_bins + [whole.bins]
+    target = marks[column] + share * (marks[column + 1] - marks[column])
+    low, high = 1, lengths[index]
+    while low < high:
+        middle = (low + high) // 2
+        views[index] = reader_view(stored[index], middle)
+        if syntax.decode_slice(params, views)[index].bins >= target:
+            high = middle
+        else:
+            low = middle + 1
+    views[index] = reader_view(stored[index], low)
+    result = syntax.decode_slice(params, views)[index]
+    assert result.fault == syntax.FAULT_OVERRUN and (result.records[-1] >> 47) & 0x1FF == column, \
+        "the overrun misses its CTU"
+    return low
 
 
 def generate_slice(params, profile, seed, fault=None, keep_trace=False):
     """Encode one slice and decode it back. fault is None or a dict with kind
-    'truncate', 'end_bit', 'end_flag', 'prefix' or 'trailing' and the row."""
+    'truncate', 'end_bit', 'end_flag', 'prefix' or 'trailing' and the picture
+    row. Other keys: heavy, the (row, column) CTUs drawn with the HEAVY mix;
+    bytes, the cut of a truncate; column and share, a cut that puts the
+    overrun after that share of the column's bins; after, the bins of the row
+    before a prefix fault may start; padding, random bytes appended to the
+    substream of a prefix fault, which the array must discard."""
+    fault = fault or {}
     oracle = Oracle(profile, seed, fault)
     picture = syntax.PictureState(params)
     substreams = []
@@ -207,7 +296,7 @@ def generate_slice(params, profile, seed, fault=None, keep_trace=False):
     saved = None
     for k in range(params.row_count):
         row = params.first_row + k
-        if k == 0 or params.width_ctbs == 1:
+        if k == 0 or params.width_ctbs == 1 or saved is None:
             contexts = init_contexts(params.init_type, params.slice_qp)
         else:
             contexts = copy_contexts(saved)
@@ -216,19 +305,26 @@ def generate_slice(params, profile, seed, fault=None, keep_trace=False):
         substreams.append(source.substream())
         generated.append(result)
         saved = result.saved
-        if result.fault and k != params.row_count - 1 and saved is None:
-            raise ValueError("a fault before CTU 1 leaves the next row without a snapshot")
 
-    lengths = [len(data) for data in substreams]
     expected_fault = 0
-    kind = (fault or {}).get("kind")
-    if kind == "truncate":
-        lengths[fault["row"]] -= fault.get("bytes", 1)
-        expected_fault = syntax.FAULT_OVERRUN
-    elif kind == "trailing":
-        substreams[fault["row"]] = substreams[fault["row"]] + b"\x00"
-        lengths[fault["row"]] += 1
+    kind = fault.get("kind")
+    index = fault["row"] - params.first_row if kind else None
+    if kind == "trailing":
+        substreams[index] = substreams[index] + b"\x00"
         expected_fault = syntax.FAULT_TRAILING
+    elif kind == "prefix" and fault.get("padding"):
+        rng = random.Random(seed + 0x5EED)
+        substreams[index] = substreams[index] + bytes(
+            0 if rng.random() < 0.4 else rng.randrange(1, 256) for _ in range(fault["padding"]))
+    stored = [annexb.insert_emulation_prevention(data) for data in substreams]
+    inserted = sum(len(data) for data in stored) - sum(len(data) for data in substreams)
+    lengths = [len(data) for data in stored]
+    if kind == "truncate":
+        if "column" in fault:
+            lengths[index] = _overrun_cut(params, stored, lengths, index, fault["column"], fault.get("share", 0.9))
+        else:
+            lengths[index] -= fault.get("bytes", 1)
+        expected_fault = syntax.FAULT_OVERRUN
     elif kind == "end_bit":
         expected_fault = syntax.FAULT_END_BIT
     elif kind == "end_flag":
@@ -236,13 +332,16 @@ def generate_slice(params, profile, seed, fault=None, keep_trace=False):
     elif kind == "prefix":
         expected_fault = syntax.FAULT_PREFIX
 
-    decoded = syntax.decode_slice(params, list(zip(substreams, lengths)), keep_trace=True)
+    views = [reader_view(data, length) for data, length in zip(stored, lengths)]
+    decoded = syntax.decode_slice(params, views, keep_trace=True)
     faults = [result.fault for result in decoded]
     if expected_fault:
         assert expected_fault in faults, (expected_fault, faults)
     else:
         assert not any(faults), faults
     for k, (mine, theirs) in enumerate(zip(generated, decoded)):
+        if theirs.open:
+            continue
         if faults[k] in (0, syntax.FAULT_END_BIT, syntax.FAULT_END_FLAG, syntax.FAULT_PREFIX):
             assert mine.trace == theirs.trace, f"row {mine.row}: bins or records differ"
             assert mine.records == theirs.records
@@ -250,7 +349,7 @@ def generate_slice(params, profile, seed, fault=None, keep_trace=False):
     if not keep_trace:
         for result in decoded:
             result.trace = []
-    return GeneratedSlice(params, substreams, lengths, decoded, expected_fault)
+    return GeneratedSlice(params, stored, lengths, decoded, expected_fault, inserted)
 
 
 def bin_mix(slices):

@@ -15,6 +15,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import generate  # noqa: E402
+import syntax  # noqa: E402
 from syntax import SLICE_B, SLICE_I, SLICE_P, SliceParams  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -25,6 +26,8 @@ STREAM_AREA = 0x010000
 STREAM_LIMIT = 0x800000
 OUTPUT_AREA = 0x800000
 OUTPUT_LIMIT = 0x1000000
+OPEN = 1 << 63                # count word of a row whose records are left open
+EP_COVERAGE = ("ctb_sizes",)  # cases that must hit every emulation prevention position and pattern
 
 
 @dataclasses.dataclass
@@ -85,12 +88,27 @@ def ctb_sizes():
         SliceSpec(_slice(SLICE_I, 64, 176, 112, slice_qp=37, min_cb_log2=4, min_tb_log2=3, max_tb_log2=4,
                          depth_intra=2, depth_inter=1, sao_chroma=1, bit_depth_chroma=10, cu_qp_delta=1,
                          diff_cu_qp_delta_depth=0), "broadcast", 403),
+        SliceSpec(_slice(SLICE_P, 16, 96, 48, slice_qp=31, min_cb_log2=3, max_tb_log2=4, depth_intra=1, sao_luma=1,
+                         cu_qp_delta=1, transquant_bypass=1, max_merge_cand=2, pcm=1, pcm_bit_depth_luma=7,
+                         pcm_bit_depth_chroma=5, pcm_min_log2=3, pcm_max_log2=4), "full", 404,
+                  {"pcm_columns": (0, 5)}),
+        SliceSpec(_slice(SLICE_I, 32, 160, 64, slice_qp=33, min_cb_log2=3, max_tb_log2=5, depth_intra=2,
+                         sao_luma=1, sao_chroma=1, sign_hiding=1, bit_depth_luma=10, bit_depth_chroma=10, pcm=1,
+                         pcm_bit_depth_luma=9, pcm_bit_depth_chroma=8, pcm_min_log2=3, pcm_max_log2=5), "pcm", 405,
+                  {"pcm_columns": (0, 4)}),
+        SliceSpec(_slice(SLICE_B, 64, 192, 112, slice_qp=35, min_cb_log2=4, min_tb_log2=3, max_tb_log2=5,
+                         depth_intra=1, depth_inter=1, cu_qp_delta=1, bit_depth_chroma=10, num_ref_l0=2,
+                         num_ref_l1=2, pcm=1, pcm_bit_depth_luma=6, pcm_bit_depth_chroma=9, pcm_min_log2=4,
+                         pcm_max_log2=5), "full", 406, {"pcm_columns": (0, 2)}),
+        SliceSpec(_slice(SLICE_I, 32, 192, 64, slice_qp=30, **COMMON), "zeros", 407),
+        SliceSpec(_slice(SLICE_P, 16, 96, 64, slice_qp=30, **COMMON), "zeros", 408),
     ]
 
 
 def narrow():
     return [
-        SliceSpec(_slice(SLICE_I, 32, 32, 192, slice_qp=30, **COMMON), "broadcast", 501),
+        SliceSpec(_slice(SLICE_I, 32, 32, 192, slice_qp=30, pcm=1, pcm_bit_depth_luma=8, pcm_bit_depth_chroma=6,
+                         pcm_min_log2=3, pcm_max_log2=5, **COMMON), "broadcast", 501),
         SliceSpec(_slice(SLICE_P, 16, 32, 96, slice_qp=30, **COMMON), "broadcast", 502),
     ]
 
@@ -110,15 +128,33 @@ def stream_faults():
         SliceSpec(_slice(SLICE_I, 16, 64, 32, slice_qp=32, **small), "broadcast", 704,
                   {"kind": "prefix", "row": 1, "column": 2}),
         SliceSpec(_slice(SLICE_B, 16, 64, 32, slice_qp=32, **small), "light", 705, {"kind": "trailing", "row": 1}),
+        SliceSpec(_slice(SLICE_P, 16, 48, 128, slice_qp=32, **small), "light", 706,
+                  {"kind": "truncate", "row": 4, "column": 0, "share": 0.9, "heavy": [(4, 0)]}),
+        SliceSpec(_slice(SLICE_P, 16, 48, 128, slice_qp=32, **small), "light", 707),
+        SliceSpec(_slice(SLICE_P, 16, 48, 48, slice_qp=32, **small), "light", 708,
+                  {"kind": "prefix", "row": 1, "column": 0, "after": 2000, "heavy": [(1, 0)], "padding": 6000}),
+        SliceSpec(_slice(SLICE_P, 16, 48, 64, slice_qp=32, **small), "light", 709),
     ]
 
 
 def scope_error():
-    refused = _slice(SLICE_I, 16, 64, 32, slice_qp=32, pcm=1, **COMMON)
-    return [
-        SliceSpec(refused, "light", 801, refused=True),
-        SliceSpec(_slice(SLICE_P, 16, 64, 32, slice_qp=32, **COMMON), "light", 802),
+    refused = _slice(SLICE_I, 16, 64, 32, slice_qp=32, tiles=1, **COMMON)
+    pcm = dict(COMMON, pcm=1, pcm_bit_depth_luma=8, pcm_bit_depth_chroma=8, pcm_min_log2=3, pcm_max_log2=4)
+    pcm_refused = [
+        dict(pcm, pcm_bit_depth_luma=9),
+        dict(pcm, bit_depth_luma=10, bit_depth_chroma=10, pcm_bit_depth_luma=10, pcm_bit_depth_chroma=11),
+        dict(pcm, pcm_min_log2=4, pcm_max_log2=3),
+        dict(pcm, pcm_max_log2=5),
+        dict(pcm, min_cb_log2=4, pcm_min_log2=3),
     ]
+    specs = [SliceSpec(refused, "light", 801, refused=True)]
+    specs += [SliceSpec(_slice(SLICE_I, 16, 64, 32, slice_qp=32, **fields), "light", 803 + k, refused=True)
+              for k, fields in enumerate(pcm_refused)]
+    specs.append(SliceSpec(_slice(SLICE_P, 16, 64, 32, slice_qp=32, **COMMON), "light", 802))
+    specs.append(SliceSpec(_slice(SLICE_I, 32, 64, 64, slice_qp=32, min_cb_log2=4, bit_depth_luma=10,
+                                  bit_depth_chroma=10, pcm=1, pcm_bit_depth_luma=10, pcm_bit_depth_chroma=10,
+                                  pcm_min_log2=4, pcm_max_log2=5, sao_luma=1), "pcm", 810))
+    return specs
 
 
 def small():
@@ -153,9 +189,16 @@ def slice_word(p):
             | ((p.max_merge_cand - 1) << 21))
 
 
+def pcm_word(p):
+    if not p.pcm:
+        return 0
+    return ((p.pcm_bit_depth_luma - 1) | ((p.pcm_bit_depth_chroma - 1) << 4) | ((p.pcm_min_log2 - 3) << 8)
+            | ((p.pcm_max_log2 - 3) << 10))
+
+
 def params_from_registers(words):
-    """SliceParams from the nine descriptor words of slices.hex."""
-    picture, rows, sequence, slice_bits = words[5], words[6], words[7], words[8]
+    """SliceParams from the descriptor words of slices.hex (ERROR_CODE, word 9, is not a register)."""
+    picture, rows, sequence, slice_bits, pcm = words[5], words[6], words[7], words[8], words[10]
     return SliceParams(
         slice_type=slice_bits & 3, cabac_init_flag=(slice_bits >> 2) & 1, slice_qp=(slice_bits >> 4) & 63,
         sao_luma=(slice_bits >> 10) & 1, sao_chroma=(slice_bits >> 11) & 1, num_ref_l0=((slice_bits >> 12) & 15) + 1,
@@ -167,9 +210,60 @@ def params_from_registers(words):
         transform_skip=(sequence >> 19) & 1, cu_qp_delta=(sequence >> 20) & 1,
         diff_cu_qp_delta_depth=(sequence >> 21) & 3, bit_depth_luma=10 if (sequence >> 23) & 1 else 8,
         bit_depth_chroma=10 if (sequence >> 24) & 1 else 8, pcm=(sequence >> 25) & 1, tiles=(sequence >> 26) & 1,
-        sync=(sequence >> 27) & 1,
+        sync=(sequence >> 27) & 1, pcm_bit_depth_luma=(pcm & 15) + 1, pcm_bit_depth_chroma=((pcm >> 4) & 15) + 1,
+        pcm_min_log2=((pcm >> 8) & 3) + 3, pcm_max_log2=((pcm >> 10) & 3) + 3,
         width=(picture & 0x7FF) * 8, height=((picture >> 16) & 0x7FF) * 8,
         first_row=rows & 0x1FF, row_count=(rows >> 16) & 0x1FF)
+
+
+# EMULATION PREVENTION COVERAGE
+@dataclasses.dataclass
+class Coverage:
+    inserted: int = 0
+    beat_lanes: set = dataclasses.field(default_factory=set)     # address mod 16 of the 0x03
+    word_lanes: set = dataclasses.field(default_factory=set)     # lane of the next byte in its 64-bit word
+    following: set = dataclasses.field(default_factory=set)      # values of the byte after the 0x03
+    double: int = 0           # 00 00 03 00 00 03
+    head: int = 0             # in the first 8 bytes of a substream
+    tail: int = 0             # in the last 8 bytes
+
+    def add(self, address, stored, length):
+        zeros = 0
+        kept = 0
+        previous = None
+        for index, byte in enumerate(stored[:length]):
+            if zeros >= 2 and byte == 3:
+                self.inserted += 1
+                self.beat_lanes.add((address + index) % 16)
+                self.word_lanes.add(kept % 8)
+                if index + 1 < length:
+                    self.following.add(stored[index + 1])
+                if previous is not None and index - previous == 3:
+                    self.double += 1
+                previous = index
+                self.head += index < 8
+                self.tail += index >= length - 8
+                zeros = 0
+                continue
+            kept += 1
+            zeros = zeros + 1 if byte == 0 else 0
+
+    def misses(self):
+        missing = [f"beat lane {lane}" for lane in range(16) if lane not in self.beat_lanes]
+        missing += [f"word lane {lane}" for lane in range(8) if lane not in self.word_lanes]
+        missing += [f"00 00 03 {value:02x}" for value in range(4) if value not in self.following]
+        if not self.double:
+            missing.append("00 00 03 00 00 03")
+        if not self.head:
+            missing.append("first 8 bytes of a substream")
+        if not self.tail:
+            missing.append("last 8 bytes of a substream")
+        return missing
+
+    def text(self):
+        return (f"EP bytes {self.inserted}: beat lanes {len(self.beat_lanes)}/16, word lanes "
+                f"{len(self.word_lanes)}/8, next byte {sorted(self.following)}, doubles {self.double}, "
+                f"first 8 {self.head}, last 8 {self.tail}")
 
 
 # CASE WRITER
@@ -204,6 +298,7 @@ def build_case(name, specs, seed):
     expected_rows = []
     total_bins = 0
     generated_slices = []
+    coverage = Coverage()
     entry_address = ENTRY_AREA
     stream_address = STREAM_AREA
     output_address = OUTPUT_AREA + 0x10000
@@ -217,29 +312,36 @@ def build_case(name, specs, seed):
         for data, length in zip(generated.substreams, generated.lengths):
             stream_address += rng.choice((1, 3, 5, 7, 9, 11, 13, 15)) + (-stream_address % 16)
             memory.write(stream_address, data)
+            if not spec.refused:
+                coverage.add(stream_address, data, length)
             entries += (stream_address | (length << 40)).to_bytes(8, "little")
             stream_address += len(data)
         assert stream_address < STREAM_LIMIT
         memory.write(entry_address, entries)
 
         # output rows, some starting just before a 4 KB boundary
-        row_bytes = max(8 * len(result.records) for result in generated.rows)
+        row_bytes = max(8 * (syntax.max_row_records(p) if result.open else len(result.records))
+                        for result in generated.rows)
         stride = ((row_bytes + 0x30 + 4095) // 4096) * 4096 + 0x10
         output_base = ((output_address + 4095) // 4096) * 4096 - 0x30
         output_address = output_base + stride * p.row_count + 0x100
         assert output_address < OUTPUT_LIMIT
 
+        assert spec.refused == p.out_of_scope(), f"{name}: slice {len(descriptors)} scope"
         error_code = 7 if spec.refused else generated.expected_fault
         descriptors.append([
             entry_address & 0xFFFFFFF8, entry_address >> 32, output_base & 0xFFFFFFF0, output_base >> 32, stride,
             (p.width // 8) | ((p.height // 8) << 16), p.first_row | (p.row_count << 16), sequence_word(p),
-            slice_word(p), error_code])
+            slice_word(p), error_code, pcm_word(p)])
         entry_address += ((len(entries) + 0x40) // 8) * 8 + 8
 
         if spec.refused:
             continue
         for k, result in enumerate(generated.rows):
-            expected_rows.append((output_base + k * stride, result.records))
+            if result.open:
+                expected_rows.append((output_base + k * stride, None, syntax.max_row_records(p)))
+            else:
+                expected_rows.append((output_base + k * stride, result.records, len(result.records)))
             total_bins += result.bins
 
     folder = os.path.join(ROOT, "tests", "cases", name)
@@ -255,12 +357,13 @@ def build_case(name, specs, seed):
                 handle.write(f"{word:08x}\n")
     with open(os.path.join(folder, "expect.hex"), "w") as handle:
         handle.write(HEADER)
-        handle.write(f"{len(expected_rows):016x}\n{total_bins:016x}\n")
-        for address, records in expected_rows:
-            handle.write(f"{address:016x}\n{len(records):016x}\n")
-            for record in records:
+        open_flag = OPEN if any(records is None for _, records, _ in expected_rows) else 0
+        handle.write(f"{len(expected_rows):016x}\n{open_flag | total_bins:016x}\n")
+        for address, records, count in expected_rows:
+            handle.write(f"{address:016x}\n{(OPEN if records is None else 0) | count:016x}\n")
+            for record in records or ():
                 handle.write(f"{record:016x}\n")
-    return generated_slices, [spec.refused for spec in specs]
+    return generated_slices, [spec.refused for spec in specs], coverage
 
 
 def wavefront_share(issued, engines=4, rate=0.9):
@@ -311,10 +414,17 @@ def summary(name, specs, generated_slices, refused):
     counts, total, ctus = generate.bin_mix(issued)
     records = sum(len(result.records) for generated in issued for result in generated.rows)
     rows = sum(len(generated.rows) for generated in issued)
+    opened = sum(result.open for generated in issued for result in generated.rows)
+    pcm_units = sum(1 for generated in issued for result in generated.rows for record in result.records
+                    if record >> 60 == syntax.RECORD_CU and (record >> 37) & 1)
+    pcm_neighbours = sum(result.pcm_neighbours for generated in issued for result in generated.rows)
     faults = [generated.expected_fault for generated in issued if generated.expected_fault]
     share = " ".join(f"{kind} {100.0 * counts[kind] / max(total, 1):.1f}%" for kind in "CBT")
+    inserted = sum(generated.inserted for generated in generated_slices)
     return (f"{name:14s} slices {len(specs)} rows {rows:3d} CTUs {ctus:4d} bins {total:7d} records {records:6d} "
-            f"bins/CTU {total / max(ctus, 1):6.0f}  {share}  faults {faults}"
+            f"bins/CTU {total / max(ctus, 1):6.0f}  {share}  EP bytes {inserted:4d}  faults {faults}"
+            + (f"  open rows {opened}" if opened else "")
+            + (f"  PCM CUs {pcm_units} (MPM neighbours {pcm_neighbours})" if pcm_units else "")
             + (f"  lag loss {100.0 * wavefront_share(issued):.1f}% ramp {100.0 * ramp_share(issued):.1f}%"
                if name == "workload" else ""))
 
@@ -327,8 +437,12 @@ def main():
         if name not in args.cases:
             continue
         specs = CASES[name]()
-        generated_slices, refused = build_case(name, specs, 1000 + index)
+        generated_slices, refused, coverage = build_case(name, specs, 1000 + index)
         print(summary(name, specs, generated_slices, refused))
+        if coverage.inserted:
+            print(f"{'':14s} {coverage.text()}")
+        if name in EP_COVERAGE and coverage.misses():
+            sys.exit(f"{name}: emulation prevention coverage misses {', '.join(coverage.misses())}")
 
 
 if __name__ == "__main__":
