@@ -52,6 +52,8 @@ module top_slice_reader (
   logic         read_half [4];
   logic [6:0]   filled [4];
   logic [21:0]  words_left [4];
+  logic         words_more [4];       // words_left is not zero
+  logic         words_final [4];      // words_left is one
   logic [2:0]   last_bytes [4];
   logic [8:0]   credits [4];
   logic [3:0]   refund;
@@ -59,6 +61,23 @@ module top_slice_reader (
   logic         tail_pending [4];     // the held bytes still go out as the last word
   logic         discard [4];
   logic [3:0]   outstanding [4];
+
+  // ENGINE INPUT REGISTERS
+  // Row ends and credits come late in the cycle from across the die, so they
+  // are registered first. The next start for an engine is at least two
+  // cycles behind its row end.
+  logic [3:0] row_ended;
+  logic [3:0] credit_returned;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      row_ended <= 4'd0;
+      credit_returned <= 4'd0;
+    end else begin
+      row_ended <= cancel;
+      credit_returned <= substream_credit;
+    end
+  end
 
   // AR TRACKING
   typedef struct packed {
@@ -74,29 +93,66 @@ module top_slice_reader (
   logic [3:0] ar_count;
 
   // AR CANDIDATES
-  logic [4:0] burst_beats [4];
-  logic [3:0] ar_request;
+  // The request, the burst length and the next 256-byte block are registered
+  // to keep the length compare and the address carry off the issue path. An
+  // engine waits one cycle after anything that changes them. Reads only free
+  // ring space, so a request a cycle old is never too eager.
+  logic [4:0]  burst_room [4];
+  logic [4:0]  burst_next [4];
+  logic [4:0]  burst_beats [4];
+  logic        burst_final [4];     // the burst ends the substream
+  logic [16:0] block_low_after [4];   // carry out in bit 16
+  logic [15:0] block_high_after [4];
+  logic [3:0]  request_next;
+  logic [3:0]  request_held;
+  logic [3:0]  request_blocked;
+  logic [3:0]  ar_request;
 
   always_comb begin
     for (int engine = 0; engine < 4; engine++) begin
-      if (beats_left[engine] < 21'(5'd16 - {1'b0, fetch_address[engine][7:4]})) begin
-        burst_beats[engine] = beats_left[engine][4:0];
+      burst_room[engine] = 5'd16 - {1'b0, fetch_address[engine][7:4]};
+      if ((beats_left[engine][20:5] == 16'd0) && (beats_left[engine][4:0] < burst_room[engine])) begin
+        burst_next[engine] = beats_left[engine][4:0];
       end else begin
-        burst_beats[engine] = 5'd16 - {1'b0, fetch_address[engine][7:4]};
+        burst_next[engine] = burst_room[engine];
       end
-      ar_request[engine] = entry_pending[engine]
-                        || (stream_active[engine] && !discard[engine] && (beats_left[engine] != 21'd0)
-                            && (({2'd0, burst_beats[engine]} + reserved[engine]) <= 7'(RING_WORDS)));
+      request_next[engine] = entry_pending[engine]
+                          || (stream_active[engine] && !discard[engine] && (beats_left[engine] != 21'd0)
+                              && (({2'd0, burst_next[engine]} + reserved[engine]) <= 7'(RING_WORDS)));
     end
   end
+
+  always_ff @(posedge clk) begin
+    for (int engine = 0; engine < 4; engine++) begin
+      burst_beats[engine] <= burst_next[engine];
+      burst_final[engine] <= beats_left[engine] == 21'(burst_next[engine]);
+      block_low_after[engine] <= {1'b0, fetch_address[engine][23:8]} + 17'd1;
+      block_high_after[engine] <= fetch_address[engine][39:24] + 16'd1;
+    end
+  end
+
+  assign ar_request = request_held & ~request_blocked;
 
   logic       ar_free;
   logic       ar_issue;
   logic       ar_granted;
   logic [1:0] ar_engine;
 
-  assign ar_free = (!arvalid || arready) && (ar_count != 4'(AR_DEPTH));
+  logic         ar_spare_valid;
+  logic [39:4]  ar_spare_address;
+  logic [3:0]   ar_spare_length;
+  logic [39:4]  ar_address_next;
+  logic [3:0]   ar_length_next;
+  logic         ar_move;
+
+  // ARREADY arrives late, so it only steers the output registers. An address
+  // issued while ARVALID waits goes to a spare register, and issue pauses
+  // while the spare is full.
+  assign ar_free = !ar_spare_valid && (ar_count != 4'(AR_DEPTH));
   assign ar_issue = ar_free && ar_granted;
+  assign ar_move = !arvalid || arready;
+  assign ar_address_next = fetch_address[ar_engine];
+  assign ar_length_next = entry_pending[ar_engine] ? 4'd0 : 4'(burst_beats[ar_engine] - 5'd1);
 
   top_round_robin #(.WIDTH(4)) u_ar_arbiter (
     .clk         (clk),
@@ -110,21 +166,37 @@ module top_slice_reader (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       arvalid <= 1'b0;
+      ar_spare_valid <= 1'b0;
+    end else if (ar_move) begin
+      arvalid <= ar_spare_valid || ar_issue;
+      ar_spare_valid <= 1'b0;
     end else if (ar_issue) begin
-      arvalid <= 1'b1;
-    end else if (arready) begin
-      arvalid <= 1'b0;
+      ar_spare_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ar_issue) begin
-      araddr <= {fetch_address[ar_engine], 4'd0};
-      arlen <= entry_pending[ar_engine] ? 8'd0 : {4'd0, 4'(burst_beats[ar_engine] - 5'd1)};
+    if (ar_move && ar_spare_valid) begin
+      araddr <= {ar_spare_address, 4'd0};
+      arlen <= {4'd0, ar_spare_length};
+    end else if (ar_move && ar_issue) begin
+      araddr <= {ar_address_next, 4'd0};
+      arlen <= {4'd0, ar_length_next};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!ar_move && ar_issue) begin
+      ar_spare_address <= ar_address_next;
+      ar_spare_length <= ar_length_next;
     end
   end
 
   // R INPUT REGISTER
+  // The beat's burst entry is taken with the beat, one entry further on when
+  // the beat in process ends its burst.
+  burst_t       beat_burst;
+  logic         beat_pop;
   logic         beat_valid;
   logic [127:0] beat_data;
   logic         beat_failed;        // SLVERR or DECERR
@@ -148,11 +220,11 @@ module top_slice_reader (
       beat_data <= rdata;
       beat_failed <= rresp[1];
       beat_last <= rlast;
+      beat_burst <= beat_pop ? ar_queue[ar_read_pointer + 3'd1] : ar_queue[ar_read_pointer];
     end
   end
 
   // BEAT PROCESSING
-  burst_t       beat_burst;
   logic [1:0]   beat_engine;
   logic         beat_drop;
   logic         beat_error;
@@ -168,9 +240,8 @@ module top_slice_reader (
   logic [24:0]  entry_span;
   logic [20:0]  entry_beats;
 
-  assign beat_burst = ar_queue[ar_read_pointer];
   assign beat_engine = beat_burst.engine;
-  assign beat_drop = discard[beat_engine] || cancel[beat_engine];
+  assign beat_drop = discard[beat_engine] || row_ended[beat_engine];
   assign beat_error = beat_valid && !beat_drop && beat_failed;
   assign beat_entry = beat_valid && !beat_drop && !beat_failed && beat_burst.entry;
   assign beat_stream = beat_valid && !beat_drop && !beat_failed && !beat_burst.entry;
@@ -239,7 +310,7 @@ module top_slice_reader (
   always_comb begin
     for (int engine = 0; engine < 4; engine++) begin
       read_request[engine] = stream_active[engine] && (credits[engine] != 9'd0)
-                          && (((words_left[engine] != 22'd0) && (filled[engine] != 7'd0))
+                          && ((words_more[engine] && (filled[engine] != 7'd0))
                               || terminate_pending[engine] || tail_pending[engine]);
     end
   end
@@ -267,7 +338,7 @@ module top_slice_reader (
   assign read_terminate = terminate_pending[read_engine];
   assign read_tail = tail_pending[read_engine] && !read_terminate;
   assign read_word = read_issue && !read_terminate && !read_tail;
-  assign read_last = (words_left[read_engine] == 22'd1);
+  assign read_last = words_final[read_engine];
   assign read_release = read_half[read_engine] || read_last;
 
   // STAGING BUFFER
@@ -297,9 +368,35 @@ module top_slice_reader (
     .read_data    (sram_read_data)
   );
 
-  // ENGINE STATE UPDATE
-  logic beat_pop;
+  // AR REQUEST REGISTERS
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      request_held <= 4'd0;
+      request_blocked <= 4'd0;
+    end else begin
+      request_held <= request_next;
+      for (int engine = 0; engine < 4; engine++) begin
+        request_blocked[engine] <= (ar_issue && (ar_engine == 2'(engine))) || start[engine] || row_ended[engine]
+                                || ((beat_entry || beat_error) && (beat_engine == 2'(engine)));
+      end
+    end
+  end
 
+  // The address carry is split at bit 24 and both halves are registered,
+  // because synthesis otherwise chains it through all 32 bits.
+  function automatic logic [39:4] next_address(input logic [39:4] address, input logic [4:0] beats,
+                                               input logic [16:0] block_low, input logic [15:0] block_high);
+    logic [4:0] low;
+    low = {1'b0, address[7:4]} + beats;
+    if (!low[4]) begin
+      return {address[39:8], low[3:0]};
+    end else if (block_low[16]) begin
+      return {block_high, block_low[15:0], 4'd0};
+    end
+    return {address[39:24], block_low[15:0], 4'd0};
+  endfunction
+
+  // ENGINE STATE UPDATE
   assign beat_pop = beat_valid && beat_last;
 
   always_ff @(posedge clk) begin
@@ -317,6 +414,8 @@ module top_slice_reader (
         read_pointer[engine] <= 6'd0;
         read_half[engine] <= 1'b0;
         words_left[engine] <= 22'd0;
+        words_more[engine] <= 1'b0;
+        words_final[engine] <= 1'b0;
         beats_left[engine] <= 21'd0;
         credits[engine] <= 9'd256;
         outstanding[engine] <= 4'd0;
@@ -326,14 +425,14 @@ module top_slice_reader (
         outstanding[engine] <= outstanding[engine]
                             + 4'(ar_issue && (ar_engine == 2'(engine)))
                             - 4'(beat_pop && (beat_engine == 2'(engine)));
-        credits[engine] <= credits[engine] + 9'(substream_credit[engine]) + 9'(refund[engine])
+        credits[engine] <= credits[engine] + 9'(credit_returned[engine]) + 9'(refund[engine])
                         - 9'(read_issue && (read_engine == 2'(engine)));
 
         if (discard[engine] && (outstanding[engine] == 4'd0)) begin
           discard[engine] <= 1'b0;
         end
 
-        if (cancel[engine]) begin
+        if (row_ended[engine]) begin
           // The row ended before its substream did, so what is left is dropped.
           entry_pending[engine] <= 1'b0;
           stream_active[engine] <= 1'b0;
@@ -346,6 +445,8 @@ module top_slice_reader (
           read_pointer[engine] <= write_pointer[engine];
           read_half[engine] <= 1'b0;
           words_left[engine] <= 22'd0;
+          words_more[engine] <= 1'b0;
+          words_final[engine] <= 1'b0;
           beats_left[engine] <= 21'd0;
         end else if (start[engine]) begin
           entry_pending[engine] <= 1'b1;
@@ -364,6 +465,8 @@ module top_slice_reader (
           read_pointer[engine] <= write_pointer[engine];
           read_half[engine] <= 1'b0;
           words_left[engine] <= 22'd0;
+          words_more[engine] <= 1'b0;
+          words_final[engine] <= 1'b0;
           beats_left[engine] <= 21'd0;
         end else begin
           // AR issue
@@ -371,7 +474,8 @@ module top_slice_reader (
             if (entry_pending[engine]) begin
               entry_pending[engine] <= 1'b0;
             end else begin
-              fetch_address[engine] <= fetch_address[engine] + 36'(burst_beats[engine]);
+              fetch_address[engine] <= next_address(fetch_address[engine], burst_beats[engine],
+                                                    block_low_after[engine], block_high_after[engine]);
               beats_left[engine] <= beats_left[engine] - 21'(burst_beats[engine]);
             end
           end
@@ -383,11 +487,13 @@ module top_slice_reader (
             offset[engine] <= entry_word[3:0];
             beats_left[engine] <= (entry_length == 24'd0) ? 21'd0 : entry_beats;
             words_left[engine] <= 22'(({1'b0, entry_length} + 25'd7) >> 3);
+            words_more[engine] <= entry_length != 24'd0;
+            words_final[engine] <= (entry_length != 24'd0) && (entry_length <= 24'd8);
             last_bytes[engine] <= entry_length[2:0];
             first_beat[engine] <= 1'b1;
             terminate_pending[engine] <= (entry_length == 24'd0);
             flush_needed[engine] <= (entry_word[3:0] != 4'd0)
-                                 && ({entry_beats - 21'd1, 4'd0} < 25'(entry_length));
+                                 && (({1'b0, entry_length[3:0] - 4'd1} + {1'b0, entry_word[3:0]}) <= 5'd15);
           end
 
           // Beat into the ring
@@ -424,6 +530,8 @@ module top_slice_reader (
               stream_active[engine] <= 1'b0;
             end else begin
               words_left[engine] <= words_left[engine] - 22'd1;
+              words_more[engine] <= !words_final[engine];
+              words_final[engine] <= words_left[engine] == 22'd2;
               if (read_release) begin
                 read_pointer[engine] <= read_pointer[engine] + 6'd1;
                 read_half[engine] <= 1'b0;
@@ -463,8 +571,7 @@ module top_slice_reader (
       ar_queue[ar_write_pointer].engine <= ar_engine;
       ar_queue[ar_write_pointer].entry <= entry_pending[ar_engine];
       ar_queue[ar_write_pointer].high_half <= offset[ar_engine][3];
-      ar_queue[ar_write_pointer].final_burst <= !entry_pending[ar_engine]
-                                             && (beats_left[ar_engine] == 21'(burst_beats[ar_engine]));
+      ar_queue[ar_write_pointer].final_burst <= !entry_pending[ar_engine] && burst_final[ar_engine];
     end
   end
 
@@ -497,7 +604,7 @@ module top_slice_reader (
   top_substream_packer u_packer (
     .clk             (clk),
     .reset_n         (reset_n),
-    .cancel          (cancel),
+    .cancel          (row_ended),
     .word_valid      (out_pending),
     .word_engine     (out_engine),
     .word_tail       (out_tail),
