@@ -119,3 +119,70 @@ open.
      - 0.5% in an engine and 2.5% in the top, each bump given as several
        source points across its pad.
      - the ``ir`` check at both levels (open)
+
+Second review
+-------------
+
+A second reading of the plan, with the design as it then stood, gave four
+more cases. Each one holds for the plan as first written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - DR-13
+     - Entry-point offsets count the emulation prevention bytes of the slice
+       data, and no unit removed them. A substream stored as
+       ``5A 00 00 03 01`` reached the arithmetic decoder with its 0x03, and the
+       rest of the row decoded wrongly. Random data needs such a byte about
+       once in 4 MB, so no generated vector showed it.
+     - serious
+     - Memory holds the NAL unit's bytes and the entry lengths count the
+       inserted bytes. The slice-data reader removes every 0x03 that follows
+       two zero bytes of the same substream. The model's encoder inserts the
+       bytes, and two slices of ``ctb_sizes`` are biased to zero bins so that
+       removals fall at every byte position of a beat and of a word.
+     - bench ``ctb_sizes`` (279 removals), ``stream_faults`` and
+       ``registers``; libde265 decodes every fault-free picture of the cases
+       from the stored bytes
+   * - DR-14
+     - A row faults in CTU 0 while the three rows below it are issued and wait
+       for its snapshot. With no save, they never finish, and the faulted
+       row's unread words stay in its rings ahead of the next row's data.
+     - serious
+     - Already in the design: a row that faults before its save still sends
+       its five words, the faulted row counts as finished for the lag rule,
+       and the engine and the reader discard the rest of its substream. The
+       records of the rows below are left open by the specification.
+     - bench ``stream_faults``: an overrun late in CTU 0 of row 4 with rows 5
+       to 7 waiting, a prefix fault in CTU 0 with 6 KB left to discard, each
+       followed by a slice on the same engines that must match exactly
+   * - DR-15
+     - ``ahb_hresetn`` during a ``START``: the core still sees the request
+       for two core cycles after the fabric side has reset, and could capture
+       descriptor fields that the reset is changing.
+     - serious
+     - Already in the design: the bridge's hold registers, which the core
+       samples, have no reset, and the bridge launches no new access until
+       the old request and acknowledge have cleared. The specification now
+       states that such a ``START`` queues the slice exactly as written or
+       not at all.
+     - bench ``fabric_reset``: the reset swept over every fabric edge of a
+       ``START`` while a slice runs, each outcome checked at the ports and in
+       memory
+   * - DR-16
+     - Main profile streams may contain PCM coding units, but the reader had
+       no raw read and the decoder no restart within a row, so PCM samples
+       would be decoded as bins.
+     - serious
+     - PCM is decoded: ``pcm_flag`` as a terminate bin, byte alignment, raw
+       samples of ``PcmBitDepthY`` and ``PcmBitDepthC`` bits in ``PCM``
+       records, then a restart of the arithmetic decoder with the contexts
+       kept. A new register carries the PCM fields of the sequence.
+     - bench ``ctb_sizes`` (43 PCM CUs) and ``narrow`` (21), ``registers``
+       (five refused PCM descriptors); libde265 agrees on 30,048 PCM samples
