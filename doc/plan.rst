@@ -287,6 +287,15 @@ parameter rule (``cRiceParam`` starts at 0 in each sub-block and grows by one,
 up to 4, when ``baseLevel + remaining > 3 * 2^cRiceParam``). Prefixes longer than
 32 bins are a stream fault.
 
+The parser starts a residual block with a one-cycle pulse while the residual
+decoder is not busy, and waits in its residual state until busy is low again.
+Busy drops in the cycle in which the block's last record goes to the packer,
+so the parser's next record, which is registered, always follows it. A block
+started in that cycle, or while the decoder is idle, has its first request
+offered in the start cycle when the block inputs (component, size and the
+transform skip condition) were already the same in the cycle before. This is
+the case for the second and third block of a transform unit.
+
 A row ends when the CTU count is reached. The last row of a slice must end
 with ``end_of_slice_segment_flag`` equal to 1, and every other row with 0 and
 ``end_of_subset_one_bit`` equal to 1. Let P be the number of bits that the

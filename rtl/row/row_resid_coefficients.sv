@@ -39,7 +39,9 @@ module row_resid_coefficients
   output logic        fault_pending,
   output logic        walk_idle,
   output logic        pair_empty,
-  output logic        record_held
+  output logic        record_held,
+  output logic        walk_idle_next,
+  output logic        pair_empty_next
 );
 
   // WALK STATE
@@ -195,6 +197,8 @@ module row_resid_coefficients
   assign walk_idle = !active;
   assign pair_empty = !pair_valid;
   assign record_held = out_valid;
+  assign walk_idle_next = !handoff && (!active || (go && index + 5'd1 == sig_count));
+  assign pair_empty_next = (!pair_valid || emit_pair || emit_flush) && !(go && !pair_valid && !last_in_block);
 
   // A prefix fault drops what the sub-block has produced, but a record of an
   // earlier sub-block still held here leaves first, with the fault pulse.

@@ -14,10 +14,12 @@ module row_resid_flags
   input  logic [2:0]             log2_size,
   input  logic [1:0]             scan_idx,
   input  logic                   transquant_bypass,
-  input  logic                   finish,              // last record gone
+  input  logic                   finish,              // last record goes in this cycle
+  input  logic                   released,            // the same, known from flops and record_space
   input  logic                   fault,
   output logic                   busy,
   output logic                   drain,               // every request of the block issued
+  output logic                   tail,                // or the last sub-block's levels under way
   // BIN INTERFACE
   output bin_request_t           cand0,
   output bin_request_t           cand1,
@@ -155,6 +157,11 @@ module row_resid_flags
   logic [1:0] last_shift;
   logic [7:0] csbf_base;
   logic [5:0] suffix_bits;
+
+  // NEXT BLOCK
+  logic         available;       // can start in this cycle
+  bin_request_t launch_request;  // its first request, valid bit low
+  logic         launch_now;      // offered in the start cycle
 
   // CANDIDATE BUILDERS
   function automatic candidate_t make_context(input logic [7:0] context_index, input element_t element, input logic [4:0] index);
@@ -912,6 +919,11 @@ module row_resid_flags
         p.option1 = p.option0;
       end
 
+      if (p.phase == PHASE_DRAIN) begin
+        p.option0.request = launch_request;
+        p.option1 = p.option0;
+      end
+
     end
 
     assign resolved[b] = r;
@@ -1004,10 +1016,15 @@ module row_resid_flags
   assign resid_data = {RECORD_RESID, block_cidx, block_log2, block_scan, s.transform_skip, setup_x, setup_y, 42'd0};
 
   // OUTPUTS
-  assign cand0 = s.option0.request;
+  always_comb begin
+    cand0 = s.option0.request;
+    cand0.valid = s.option0.request.valid || launch_now;
+  end
+
   assign cand1 = s.option1.request;
   assign busy = (s.phase != PHASE_IDLE);
   assign drain = (s.phase == PHASE_DRAIN);
+  assign tail = drain || (s.phase == PHASE_LEVELS && s.flags_finished);
 
   // FIRST CANDIDATE
   logic       start_skip;
@@ -1025,6 +1042,63 @@ module row_resid_flags
     end
   end
 
+  // EARLY FIRST REQUEST
+  // While idle or draining, the state holds the first request of a block
+  // with the parser's block inputs of the cycle before. When a block starts
+  // with the same inputs, that request is offered in the start cycle and
+  // the state moves on as if it had been offered one cycle earlier. The
+  // request fields come from flops, so only the valid bit waits for start.
+  logic [1:0]   launch_cidx;
+  logic [2:0]   launch_log2;
+  logic         launch_skip;
+  logic         launch_armed;
+  logic [4:0]   launch_offset;
+  logic [1:0]   launch_shift;
+  walk_t        launched;
+
+  always_comb begin
+    launch_request = start_option.request;
+    launch_request.valid = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      launch_cidx <= '0;
+      launch_log2 <= 3'd2;
+      launch_skip <= 1'b0;
+      launch_armed <= 1'b0;
+    end else begin
+      launch_cidx <= cidx;
+      launch_log2 <= log2_size;
+      launch_skip <= start_skip;
+      launch_armed <= !fault;
+    end
+  end
+
+  assign launch_now = start && launch_armed && (s.phase == PHASE_IDLE || (s.phase == PHASE_DRAIN && released))
+                   && cidx == launch_cidx && log2_size == launch_log2 && start_skip == launch_skip;
+
+  assign launch_offset = (launch_cidx != 2'd0) ? 5'd15
+                       : 5'(3 * {2'd0, launch_log2 - 3'd2}) + {2'd0, (launch_log2 - 3'd1) >> 2};
+  assign launch_shift = (launch_cidx != 2'd0) ? 2'(launch_log2 - 3'd2) : 2'((launch_log2 + 3'd1) >> 2);
+
+  always_comb begin
+    launched = '0;
+    launched.phase = PHASE_FLAGS;
+    launched.greater1_ctx = 2'd1;
+    launched.flight_context = 1'b1;
+    if (launch_skip) begin
+      launched.flight_element = ELEMENT_TRANSFORM_SKIP;
+      launched.option0 = make_context(8'(CTX_LAST_X_PREFIX) + {3'd0, launch_offset}, ELEMENT_LAST_X, 5'd0);
+      launched.option1 = launched.option0;
+    end else begin
+      launched.flight_element = ELEMENT_LAST_X;
+      launched.option0 = make_context(8'(CTX_LAST_Y_PREFIX) + {3'd0, launch_offset}, ELEMENT_LAST_Y, 5'd0);
+      launched.option1 = make_context(8'(CTX_LAST_X_PREFIX) + {3'd0, launch_offset} + {7'd0, launch_shift == 2'd0},
+                                      ELEMENT_LAST_X, 5'd1);
+    end
+  end
+
   // STATE
   // The bin arrives late in the cycle. Reset and the block start and end are
   // folded into the prepared values, and the take and the bin only meet them
@@ -1034,31 +1108,40 @@ module row_resid_flags
   (* keep *) walk_t hold_value;
   (* keep *) walk_t next_value0;
   (* keep *) walk_t next_value1;
+  walk_t launch_value;
   logic  settled;
   logic  take0;
   logic  take1;
+
+  // A block can start in the cycle that sends the last record of the one before.
+  assign available = (s.phase == PHASE_IDLE) || finish;
 
   always_comb begin
     hold = s;
     hold.next_head_context = next_head_context_new;
     hold.next_head_sig = next_head_sig_new;
-    if (s.phase == PHASE_IDLE) begin
+    if (available) begin
       hold = '0;
       if (start) begin
         hold.phase = PHASE_FLAGS;
         hold.option0 = start_option;
         hold.option1 = start_option;
         hold.greater1_ctx = 2'd1;
+      end else begin
+        hold.option0.request = launch_request;
+        hold.option1 = hold.option0;
       end
-    end else if (s.phase == PHASE_DRAIN && finish) begin
-      hold = '0;
+    end else if (s.phase == PHASE_DRAIN) begin
+      hold.option0.request = launch_request;
+      hold.option1 = hold.option0;
     end
   end
 
-  assign settled = !rst_n || fault || (s.phase == PHASE_IDLE) || (s.phase == PHASE_DRAIN && finish);
+  assign settled = !rst_n || fault || available;
   assign hold_value = (!rst_n || fault) ? '0 : hold;
-  assign next_value0 = settled ? hold_value : path[0];
-  assign next_value1 = settled ? hold_value : path[1];
+  assign launch_value = (!rst_n || fault || !(available && launch_now)) ? hold_value : launched;
+  assign next_value0 = settled ? launch_value : path[0];
+  assign next_value1 = settled ? launch_value : path[1];
   assign take0 = cand_take && !v;
   assign take1 = cand_take && v;
 
@@ -1079,7 +1162,7 @@ module row_resid_flags
       last_offset <= '0;
       last_shift <= '0;
       csbf_base <= 8'(CTX_CODED_SUB_BLOCK);
-    end else if (start && s.phase == PHASE_IDLE) begin
+    end else if (start && available) begin
       chroma <= (cidx != 2'd0);
       block_cidx <= cidx;
       block_log2 <= log2_size;
@@ -1110,7 +1193,7 @@ module row_resid_flags
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || s.phase == PHASE_IDLE) begin
+    if (!rst_n || available) begin
       suffix_bits <= '0;
     end else if (bin_valid && s.flight_element == ELEMENT_LAST_SUFFIX) begin
       suffix_bits <= suffix_shifted;

@@ -26,9 +26,10 @@ module row_resid_levels #(
   output logic [6:0]             room_limit,          // bins the buffer and the prefix limit allow
   output logic                   safe,                // every prefix of the sub-block ended, no fault can follow
   output logic                   idle,
+  output logic                   settled,             // idle from the next cycle on if nothing is asked for
   output logic                   fault_now,
   // TO THE COEFFICIENT WALK
-  output logic [15:0]            sign_bits,           // by coefficient
+  output logic [15:0]            sign_bits,           // by coefficient, with those parsed in this cycle
   output logic [4:0]             sign_done,
   output logic [4:0]             rem_done,            // remaining levels stored
   input  logic [3:0]             rem_select,
@@ -287,6 +288,11 @@ module row_resid_levels #(
   logic [DEPTH-1:0] land_at [BYPASS_BINS];   // buffer bin j takes bin i
 
   assign base_fill = fill - consumed;
+
+  // Idle from the next cycle on: the last signs are parsed now and nothing is left or asked for.
+  assign settled = !handoff && ({1'b0, sign_take} == signs_left) && (rem_left == 5'd0) && (base_fill == 4'd0)
+                && (inflight == 3'd0) && (pending == 7'd0) && (found == 7'd0);
+
   assign shifted = buffer >> consumed;
   assign buffer_stay = cleared ? '0 : shifted;
 
@@ -326,37 +332,44 @@ module row_resid_levels #(
   end
 
   // SIGNS
+  // The walk reads the signs parsed in this cycle, so that a coefficient
+  // leaves in the cycle after its sign bin.
+  logic [15:0] sign_held;
+  logic [4:0]  sign_held_count;
   logic [15:0] sign_view;
   logic [4:0]  sign_view_count;
 
   always_comb begin
-    sign_view = sign_bits;
-    sign_view_count = sign_done;
+    sign_view = sign_held;
+    sign_view_count = sign_held_count;
     if (sign_phase) begin
       for (int i = 0; i < DEPTH; i++) begin
         if (4'(i) < sign_take) begin
-          sign_view[4'(sign_done + 5'(i))] = buffer[i];
+          sign_view[4'(sign_held_count + 5'(i))] = buffer[i];
         end
       end
-      sign_view_count = sign_done + {1'b0, sign_take};
+      sign_view_count = sign_held_count + {1'b0, sign_take};
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear || fault_now) begin
       signs_left <= '0;
-      sign_done <= '0;
-      sign_bits <= '0;
+      sign_held_count <= '0;
+      sign_held <= '0;
     end else if (handoff) begin
       signs_left <= handoff_sign_count;
-      sign_done <= '0;
-      sign_bits <= '0;
+      sign_held_count <= '0;
+      sign_held <= '0;
     end else if (sign_phase) begin
-      sign_bits <= sign_view;
+      sign_held <= sign_view;
       signs_left <= signs_left - {1'b0, sign_take};
-      sign_done <= sign_view_count;
+      sign_held_count <= sign_view_count;
     end
   end
+
+  assign sign_bits = sign_view;
+  assign sign_done = sign_view_count;
 
   // REMAINING LEVELS
   // A handoff finds ones at 0, because every level of the sub-block before

@@ -39,6 +39,7 @@ module row_residual_decoder
   logic [6:0]  level_avail;
   logic [6:0]  level_room;
   logic        levels_idle;
+  logic        levels_settled;
   logic        level_idle;
   logic        handoff;
   logic [15:0] handoff_sig_mask;
@@ -57,6 +58,7 @@ module row_residual_decoder
   logic        resid_valid;
   logic [63:0] resid_data;
   logic        drain;
+  logic        tail;
   logic        finish;
   logic        fault_now;
 
@@ -75,6 +77,10 @@ module row_residual_decoder
   logic        walk_idle;
   logic        pair_empty;
   logic        record_held;
+  logic        walk_idle_next;
+  logic        pair_empty_next;
+  logic        release_ready;
+  logic        released;
   logic [1:0]  block_scan;
 
   row_resid_flags #(
@@ -90,9 +96,11 @@ module row_residual_decoder
     .scan_idx               (scan_idx),
     .transquant_bypass      (transquant_bypass),
     .finish                 (finish),
+    .released               (released),
     .fault                  (fault_now),
     .busy                   (flags_busy),
     .drain                  (drain),
+    .tail                   (tail),
     .cand0                  (cand0),
     .cand1                  (cand1),
     .cand_take              (cand_take),
@@ -151,6 +159,7 @@ module row_residual_decoder
     .room_limit          (level_room),
     .safe                (safe),
     .idle                (levels_idle),
+    .settled             (levels_settled),
     .fault_now           (fault_now),
     .sign_bits           (sign_bits),
     .sign_done           (sign_done),
@@ -206,12 +215,32 @@ module row_residual_decoder
     .fault_pending          (fault_pending),
     .walk_idle              (walk_idle),
     .pair_empty             (pair_empty),
-    .record_held            (record_held)
+    .record_held            (record_held),
+    .walk_idle_next         (walk_idle_next),
+    .pair_empty_next        (pair_empty_next)
   );
 
   // END OF BLOCK
   assign level_idle = levels_idle && walk_idle;
-  assign finish = drain && level_idle && pair_empty && (!record_held || record_valid);
-  assign busy = flags_busy || fault_pending;
+  assign finish = tail && level_idle && pair_empty && (!record_held || record_valid);
+
+  // Busy drops in the cycle that sends the last record, so that the parser
+  // starts the next block or moves on one cycle earlier. The parser's own
+  // records are registered and so still follow ours. A block whose tail is
+  // settled one cycle ahead has nothing left but its held record, and with
+  // no level left open that record waits for record_space only. Busy stays
+  // two gates deep from flops, because it gates the parser's candidates.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_ready <= 1'b0;
+    end else begin
+      release_ready <= tail && !finish && !fault_now && levels_settled && walk_idle_next && pair_empty_next;
+    end
+  end
+
+  assign released = release_ready && (!record_held || record_space);
+  assign busy = fault_pending || (flags_busy && !released);
+
+  assert property (@(posedge clk) disable iff (!rst_n) !released || finish);
 
 endmodule
