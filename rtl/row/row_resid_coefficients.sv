@@ -141,6 +141,57 @@ module row_resid_coefficients
   assign coefficient = {sub_block_y, inner_y, sub_block_x, inner_x, level};
   assign rem_select = rem_index;
 
+  // SECOND COEFFICIENT
+  // The next coefficient leaves in the same cycle when it has no remaining
+  // level and no hidden sign, so a record can leave in every cycle. Its
+  // level is then its base level with the sign.
+  logic [15:0] partner_mask;
+  logic [3:0]  partner_position;
+  logic [1:0]  partner_x;
+  logic [1:0]  partner_y;
+  logic [4:0]  partner_index;
+  logic        partner_first_greater1;
+  logic        partner_need_rem;
+  logic [1:0]  partner_base;
+  logic        partner_hidden;
+  logic        partner_last;
+  logic        partner_sign;
+  logic        partner_ready;
+  logic        double;
+  logic [15:0] partner_level;
+  logic [25:0] partner;
+
+  assign partner_mask = mask & ~(16'd1 << position);
+
+  always_comb begin
+    partner_position = 4'd0;
+    for (int n = 0; n < 16; n++) begin
+      if (partner_mask[n]) begin
+        partner_position = 4'(n);
+      end
+    end
+  end
+
+  row_resid_scan u_partner_scan (
+    .scan_idx (scan_idx),
+    .position (partner_position),
+    .x        (partner_x),
+    .y        (partner_y)
+  );
+
+  assign partner_index = index + 5'd1;
+  assign partner_first_greater1 = greater1_any && (partner_index[2:0] == greater1_first) && (partner_index < 5'd8);
+  assign partner_need_rem = (partner_index >= 5'd8) || (greater1[partner_index[2:0]] && (!partner_first_greater1 || greater2));
+  assign partner_base = 2'd1 + {1'b0, greater1[partner_index[2:0]]} + {1'b0, partner_first_greater1 && greater2};
+  assign partner_hidden = hidden && (partner_index == sig_count - 5'd1);
+  assign partner_last = final_sub_block && (partner_index + 5'd1 == sig_count);
+  assign partner_sign = sign_bits[partner_index[3:0]];
+  assign partner_ready = (partner_index < sig_count) && (partner_index < sign_done) && !partner_need_rem && !partner_hidden
+                      && !(pair_valid && partner_last) && out_free;
+  assign double = go && partner_ready;
+  assign partner_level = partner_sign ? {14'h3fff, ~(partner_base - 2'd1)} : {14'd0, partner_base};
+  assign partner = {sub_block_y, partner_y, sub_block_x, partner_x, partner_level};
+
   always_ff @(posedge clk) begin
     if (!rst_n || fault_now) begin
       active <= 1'b0;
@@ -172,6 +223,16 @@ module row_resid_coefficients
       sub_block_y <= handoff_sub_block_y;
       final_sub_block <= handoff_final;
       parity <= 1'b0;
+    end else if (double) begin
+      mask <= partner_mask & ~(16'd1 << partner_position);
+      index <= index + 5'd2;
+      if (need_rem) begin
+        rem_index <= rem_index + 4'd1;
+      end
+      parity <= parity ^ magnitude[0] ^ partner_base[0];
+      if (index + 5'd2 == sig_count) begin
+        active <= 1'b0;
+      end
     end else if (go) begin
       mask[position] <= 1'b0;
       index <= index + 5'd1;
@@ -187,18 +248,35 @@ module row_resid_coefficients
 
   // RECORDS
   logic        emit_pair;
+  logic        emit_both;
   logic        emit_single;
   logic        emit_flush;
+  logic        pair_next;
 
   assign emit_pair = go && pair_valid;
+  assign emit_both = double && !pair_valid;
   assign emit_single = go && !pair_valid && last_in_block;
   assign emit_flush = flush && pair_valid && out_free;
   assign record_data = out_data;
   assign walk_idle = !active;
   assign pair_empty = !pair_valid;
   assign record_held = out_valid;
-  assign walk_idle_next = !handoff && (!active || (go && index + 5'd1 == sig_count));
-  assign pair_empty_next = (!pair_valid || emit_pair || emit_flush) && !(go && !pair_valid && !last_in_block);
+
+  // The second coefficient of a step behind a held one becomes the new held one.
+  always_comb begin
+    if (double) begin
+      pair_next = pair_valid;
+    end else if (go && !pair_valid && !last_in_block) begin
+      pair_next = 1'b1;
+    end else if (emit_pair || emit_flush) begin
+      pair_next = 1'b0;
+    end else begin
+      pair_next = pair_valid;
+    end
+  end
+
+  assign walk_idle_next = !handoff && (!active || (go && index + 5'd1 == sig_count) || (double && index + 5'd2 == sig_count));
+  assign pair_empty_next = !pair_next;
 
   // A prefix fault drops what the sub-block has produced, but a record of an
   // earlier sub-block still held here leaves first, with the fault pulse.
@@ -225,11 +303,11 @@ module row_resid_coefficients
       pair_valid <= 1'b0;
       out_valid <= out_valid && out_committed && !record_valid;
     end else begin
-      if (go && !pair_valid && !last_in_block) begin
-        pair_valid <= 1'b1;
+      pair_valid <= pair_next;
+      if (double) begin
+        pair <= partner;
+      end else if (go) begin
         pair <= coefficient;
-      end else if (emit_pair || emit_flush) begin
-        pair_valid <= 1'b0;
       end
 
       if (resid_valid) begin
@@ -240,6 +318,10 @@ module row_resid_coefficients
         out_valid <= 1'b1;
         out_committed <= safe;
         out_data <= {RECORD_COEFF, 1'b1, pair, coefficient, 7'd0};
+      end else if (emit_both) begin
+        out_valid <= 1'b1;
+        out_committed <= safe;
+        out_data <= {RECORD_COEFF, 1'b1, coefficient, partner, 7'd0};
       end else if (emit_single) begin
         out_valid <= 1'b1;
         out_committed <= safe;
