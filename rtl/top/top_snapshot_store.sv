@@ -76,33 +76,66 @@ module top_snapshot_store (
   logic [3:0] read_pending;
   logic [2:0] pending_slot [4];
   logic [2:0] pending_word [4];
+  logic [5:0] pending_address [4];    // 5 * pending_slot + pending_word
   logic [39:0] word_valid;            // slots 0 to 7, five words each
 
   // ARBITER
+  // Round robin over the seven requesters, the one after the last grant
+  // first. The read requests come through the valid-bit lookup and are the
+  // late inputs.
   logic [6:0] request;
   logic       granted;
   logic [2:0] grant_index;
+  logic [2:0] last_index;
 
   always_comb begin
     request[WEST0] = west0_valid;
     request[WEST3] = west3_valid;
     request[EAST] = east_valid;
     for (int engine = 0; engine < 4; engine++) begin
-      request[READ0 + engine] = read_pending[engine]
-                             && word_valid[6'(pending_slot[engine]) * 6'd5 + 6'(pending_word[engine])];
+      request[READ0 + engine] = read_pending[engine] && word_valid[pending_address[engine]];
     end
   end
 
-  top_round_robin #(.WIDTH(7)) u_arbiter (
-    .clk         (clk),
-    .reset_n     (reset_n),
-    .request     (request),
-    .advance     (1'b1),
-    .granted     (granted),
-    .grant_index (grant_index)
-  );
+  always_comb begin
+    granted = 1'b0;
+    grant_index = last_index;
+    for (int step = 1; step <= 7; step++) begin
+      if (!granted && request[(int'(last_index) + step) % 7]) begin
+        granted = 1'b1;
+        grant_index = 3'((int'(last_index) + step) % 7);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      last_index <= 3'd6;
+    end else if (granted) begin
+      last_index <= grant_index;
+    end
+  end
 
   assign grant_onehot = granted ? (7'd1 << grant_index) : 7'd0;
+
+  // The write source is picked by the same rotation over the three write
+  // requests alone, so the SRAM write data does not wait for the read
+  // requests. Whenever a write wins the full arbitration, no write request
+  // lies between the pointer and it, so both picks agree.
+  logic [1:0] write_pick;
+  logic       write_found;
+
+  always_comb begin
+    write_found = 1'b0;
+    write_pick = 2'(EAST);
+    for (int step = 1; step <= 7; step++) begin
+      if (!write_found && ((int'(last_index) + step) % 7 < READ0)
+          && request[(int'(last_index) + step) % 7]) begin
+        write_found = 1'b1;
+        write_pick = 2'((int'(last_index) + step) % 7);
+      end
+    end
+  end
 
   // SRAM ACCESS
   logic         write_grant;
@@ -121,12 +154,12 @@ module top_snapshot_store (
   assign read_engine = 2'(grant_index - 3'(READ0));
 
   always_comb begin
-    case (grant_index)
-      3'(WEST0): begin
+    case (write_pick)
+      2'(WEST0): begin
         write_selected = west0_head;
         write_engine = 2'd0;
       end
-      3'(WEST3): begin
+      2'(WEST3): begin
         write_selected = west3_head;
         write_engine = 2'd3;
       end
@@ -145,7 +178,7 @@ module top_snapshot_store (
     if (write_grant) begin
       sram_address = 6'(selected_slot) * 6'd5 + 6'(selected_word);
     end else begin
-      sram_address = 6'(pending_slot[read_engine]) * 6'd5 + 6'(pending_word[read_engine]);
+      sram_address = pending_address[read_engine];
     end
   end
 
@@ -191,6 +224,7 @@ module top_snapshot_store (
       for (int engine = 0; engine < 4; engine++) begin
         pending_slot[engine] <= 3'd0;
         pending_word[engine] <= 3'd0;
+        pending_address[engine] <= 6'd0;
       end
     end else begin
       if (write_grant) begin
@@ -207,8 +241,10 @@ module top_snapshot_store (
           read_pending[engine] <= 1'b1;
           pending_slot[engine] <= read_slot[engine];
           pending_word[engine] <= 3'd0;
+          pending_address[engine] <= 6'(read_slot[engine]) * 6'd5;
         end else if ((read_grant && (read_engine == 2'(engine))) || (forward && (forward_engine == 2'(engine)))) begin
           pending_word[engine] <= pending_word[engine] + 3'd1;
+          pending_address[engine] <= pending_address[engine] + 6'd1;
           if (pending_word[engine] == 3'd4) begin
             read_pending[engine] <= 1'b0;
           end

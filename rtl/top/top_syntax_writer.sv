@@ -111,6 +111,16 @@ module top_syntax_writer
   assign aw_issue = aw_free && aw_granted;
   assign aw_beats = 5'((7'(aw_records[aw_engine]) + 7'd1) >> 1);
 
+  // Each engine's next address is summed beside the arbiter and only
+  // selected by the grant, to keep the adder off the arbitration path.
+  logic [39:4] next_address [4];
+
+  always_comb begin
+    for (int engine = 0; engine < 4; engine++) begin
+      next_address[engine] = write_address[engine] + 36'(5'((7'(aw_records[engine]) + 7'd1) >> 1));
+    end
+  end
+
   top_round_robin #(.WIDTH(4)) u_aw_arbiter (
     .clk         (clk),
     .reset_n     (reset_n),
@@ -395,7 +405,7 @@ module top_syntax_writer
           write_address[engine] <= base;
         end else begin
           if (aw_issue && (aw_engine == 2'(engine))) begin
-            write_address[engine] <= write_address[engine] + 36'(aw_beats);
+            write_address[engine] <= next_address[engine];
             if (aw_tail[engine]) begin
               row_open[engine] <= 1'b0;
             end
