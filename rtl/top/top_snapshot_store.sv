@@ -121,18 +121,28 @@ module top_snapshot_store (
   // The write source is picked by the same rotation over the three write
   // requests alone, so the SRAM write data does not wait for the read
   // requests. Whenever a write wins the full arbitration, no write request
-  // lies between the pointer and it, so both picks agree.
+  // lies between the pointer and it, so both picks agree. The order is
+  // spelled out because an index into the whole request vector would keep
+  // the read requests in the select logic.
+  logic [2:0] write_request;
+  logic [1:0] write_order [3];
   logic [1:0] write_pick;
   logic       write_found;
 
+  assign write_request = request[EAST:WEST0];
+
   always_comb begin
+    case (last_index)
+      3'(WEST0): write_order = '{2'(WEST3), 2'(EAST), 2'(WEST0)};
+      3'(WEST3): write_order = '{2'(EAST), 2'(WEST0), 2'(WEST3)};
+      default:   write_order = '{2'(WEST0), 2'(WEST3), 2'(EAST)};
+    endcase
     write_found = 1'b0;
     write_pick = 2'(EAST);
-    for (int step = 1; step <= 7; step++) begin
-      if (!write_found && ((int'(last_index) + step) % 7 < READ0)
-          && request[(int'(last_index) + step) % 7]) begin
+    for (int rank = 0; rank < 3; rank++) begin
+      if (!write_found && write_request[write_order[rank]]) begin
         write_found = 1'b1;
-        write_pick = 2'((int'(last_index) + step) % 7);
+        write_pick = write_order[rank];
       end
     end
   end

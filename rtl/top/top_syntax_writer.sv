@@ -85,19 +85,25 @@ module top_syntax_writer
   logic [3:0] close_request;
   logic [5:0] aw_records [4];
   logic [3:0] aw_tail;
+  logic [3:0] ahead;                  // records queued beyond those covered
+  logic [3:0] full_burst;             // enough of them to reach the boundary
 
+  // The requests compare the queued count with covered and covered plus the
+  // burst to the boundary, both sums of registers, so that no subtraction
+  // lies ahead of the arbiter. A burst is at least two records, so the
+  // second compare implies the first.
   always_comb begin
     for (int engine = 0; engine < 4; engine++) begin
       to_boundary[engine] = 5'd16 - {1'b0, write_address[engine][7:4]};
       uncovered[engine] = (queued[engine] > {2'd0, covered[engine]}) ? queued[engine] - {2'd0, covered[engine]} : 9'd0;
+      ahead[engine] = queued[engine] > {2'd0, covered[engine]};
+      full_burst[engine] = {1'b0, queued[engine]} >= 10'(covered[engine]) + 10'({to_boundary[engine], 1'b0});
       settled[engine] = final_seen[engine] && (final_age[engine] == 2'd3) && (receipt_delay[engine] == 2'd0)
                      && ((credit_engine != 2'(engine)) || (in_flight == 4'd0));
       aw_tail[engine] = settled[engine] && (uncovered[engine] <= {3'd0, to_boundary[engine], 1'b0});
       aw_records[engine] = aw_tail[engine] ? uncovered[engine][5:0] : {to_boundary[engine], 1'b0};
-      aw_request[engine] = row_open[engine]
-                        && ((uncovered[engine] >= {3'd0, to_boundary[engine], 1'b0})
-                            || (settled[engine] && (uncovered[engine] != 9'd0)));
-      close_request[engine] = row_open[engine] && settled[engine] && (uncovered[engine] == 9'd0);
+      aw_request[engine] = row_open[engine] && (full_burst[engine] || (settled[engine] && ahead[engine]));
+      close_request[engine] = row_open[engine] && settled[engine] && !ahead[engine];
     end
   end
 
@@ -107,17 +113,25 @@ module top_syntax_writer
   logic [1:0] aw_engine;
   logic [4:0] aw_beats;
 
-  assign aw_free = (!awvalid || awready) && !burst_valid[1] && (b_count != 4'(B_DEPTH));
+  // A new AW waits until the previous one has left the register, a cycle
+  // after AWREADY, so that the input port does not reach the address and
+  // count registers behind the arbiter.
+  assign aw_free = !awvalid && !burst_valid[1] && (b_count != 4'(B_DEPTH));
   assign aw_issue = aw_free && aw_granted;
   assign aw_beats = 5'((7'(aw_records[aw_engine]) + 7'd1) >> 1);
 
-  // Each engine's next address is summed beside the arbiter and only
-  // selected by the grant, to keep the adder off the arbitration path.
+  // Each engine's next address and covered count are summed beside the
+  // arbiter and only selected by the grant, to keep the adders off the
+  // arbitration path.
   logic [39:4] next_address [4];
+  logic [6:0]  covered_issued [4];
+  logic [6:0]  covered_kept [4];
 
   always_comb begin
     for (int engine = 0; engine < 4; engine++) begin
       next_address[engine] = write_address[engine] + 36'(5'((7'(aw_records[engine]) + 7'd1) >> 1));
+      covered_issued[engine] = covered[engine] + {1'b0, aw_records[engine]} - 7'(receipt_delay[engine][1]);
+      covered_kept[engine] = covered[engine] - 7'(receipt_delay[engine][1]);
     end
   end
 
@@ -391,9 +405,7 @@ module top_syntax_writer
         end
 
         receipt_delay[engine] <= {receipt_delay[engine][0], arrival && (arrival_engine == 2'(engine))};
-        covered[engine] <= covered[engine]
-                        + ((aw_issue && (aw_engine == 2'(engine))) ? {1'b0, aw_records[engine]} : 7'd0)
-                        - 7'(receipt_delay[engine][1]);
+        covered[engine] <= (aw_issue && (aw_engine == 2'(engine))) ? covered_issued[engine] : covered_kept[engine];
         bursts_open[engine] <= bursts_open[engine]
                             + 4'(aw_issue && (aw_engine == 2'(engine)))
                             - 4'(bvalid && (b_engine == 2'(engine)));
