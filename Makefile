@@ -82,27 +82,45 @@ TOP_STAGES = \
 	@2_3_floorplan_tapcell.odb flow/cabac_array/clusters.tcl \
 	@2_4_floorplan_pdn.odb flow/cabac_array/pdn.tcl \
 	@3_3_place_gp.odb flow/common/scan_stitch.tcl \
-	@3_place.odb
+	@3_place.odb \
+	@4_1_cts.odb flow/cabac_array/clock.tcl flow/cabac_array/clock_tree.tcl \
+	@4_cts.odb \
+	@5_1_grt.odb flow/cabac_array/crossings.tcl
 define top_flow
 	@$(STAMPS) check $(TOP_RESULTS) $(TOP_STAGES)
 	$(TOP) $(1)
 	@$(STAMPS) write $(TOP_RESULTS) $(TOP_STAGES)
 endef
 
+# The top takes the engine's views as they stand, from whichever engine
+# stage wrote them last, and their content is part of its stamps.
+ROW_VIEW_FILES = $(ROW_VIEWS)/cabac_row.lef $(ROW_VIEWS)/cabac_row_slow.lib
+$(ROW_VIEW_FILES):
+	@echo "$@ is missing: make cabac_row-abstract first."; exit 1
+
 .PHONY: cabac_array-synth cabac_array-floorplan cabac_array-global-place cabac_array-place
+.PHONY: cabac_array-cts cabac_array-route
 cabac_array-synth:
 	@$(STAMPS) check $(TOP_RESULTS) $(TOP_STAGES)
 	$(TOP) TOP_VIEWS=none $(TOP_RESULTS)/1_2_yosys.v
 	@$(STAMPS) write $(TOP_RESULTS) $(TOP_STAGES)
 
-cabac_array-floorplan: cabac_row-abstract
+cabac_array-floorplan: $(ROW_VIEW_FILES)
 	$(call top_flow,floorplan)
 
-cabac_array-global-place: cabac_row-abstract
+cabac_array-global-place: $(ROW_VIEW_FILES)
 	$(call top_flow,3_3_place_gp)
 
-cabac_array-place: cabac_row-abstract
+cabac_array-place: $(ROW_VIEW_FILES)
 	$(call top_flow,place)
+
+cabac_array-cts: $(ROW_VIEW_FILES)
+	$(call top_flow,cts)
+
+# Global route only, with the congestion of each band across the vertical
+# arm (crossings.tcl).
+cabac_array-route: $(ROW_VIEW_FILES)
+	$(call top_flow,grt)
 
 # CHECKS
 # The floorplan and scan check on each level's placed database.

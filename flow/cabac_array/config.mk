@@ -54,22 +54,28 @@ export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
 export PLACE_DENSITY = 0.62
 export GPL_ROUTABILITY_DRIVEN = 0
 
-# The placer has never brought this top below an overflow of about 0.2. The
-# vertical arm has room (its north half at 53% of the free rows, its south
-# half at 31%), yet the placer diverges near iteration 340, just after
-# passing 0.22, with or without timing-driven repair. Global placement
-# therefore stops at 0.25 and legalization places the rest.
-# Timing-driven mode is off because it buffered the unspread placement
-# (+10% area) and took 13 minutes. The resize step repairs those nets.
-export GPL_TIMING_DRIVEN = 0
-export GLOBAL_PLACEMENT_ARGS = -overflow 0.25
+# The placer sizes its bins from the whole core, of which the engines and
+# SRAMs cover 83%, and so took 512 by 512 bins of 0.5 um, about two cells
+# each. At that grid it diverged near an overflow of 0.22 whatever the
+# target density, and at 256 by 256 near 0.16. At 128 by 128 (2 um) it
+# reaches the usual overflow of 0.1.
+export GPL_TIMING_DRIVEN = 1
+export GLOBAL_PLACEMENT_ARGS = -bin_grid_count 128
 
 export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
 export DONT_BUFFER_PORTS = 0
 
-# CLOCK TREE AND ROUTING
+# CLOCK TREE
+# Port budgets follow the tree, so timing is repaired after the SDC is read
+# again with the tree built (clock_tree.tcl).
 export PRE_CTS_TCL = $(BLOCK_DIR)/clock.tcl
+export POST_CTS_TCL = $(BLOCK_DIR)/clock_tree.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC = constraints/cabac_array_flow.sdc
+
+# GLOBAL ROUTE
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
+export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/crossings.tcl

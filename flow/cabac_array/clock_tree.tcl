@@ -1,0 +1,120 @@
+set block [ord::get_db_block]
+
+# Clock port reached from a clock pin through buffers and inverters alone,
+# or empty where a clock gate or anything else lies on the way.
+proc ungated_root { iterm } {
+  for { set depth 0 } { $depth < 32 } { incr depth } {
+    set net [$iterm getNet]
+    if { $net == "NULL" } {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] == "INPUT" } {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if { [$candidate isOutputSignal] } {
+        set driver $candidate
+      }
+    }
+    if { $driver == "" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]] } {
+      return ""
+    }
+    set iterm [[$driver getInst] findITerm A]
+  }
+  return ""
+}
+
+proc pin_center { iterm } {
+  set box [$iterm getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# SRAM CLOCK PINS
+# Each SRAM clock pin joins the leaf net of the nearest register on an
+# ungated branch of its old net's clock, so that it is clocked with the
+# registers around its pins and never behind a clock gate.
+set leaves {}
+foreach inst [$block getInsts] {
+  if { [string match SDFH* [[$inst getMaster] getName]] } {
+    set clock [$inst findITerm CLK]
+    if { [ungated_root $clock] == "core_clk" } {
+      lappend leaves [list {*}[pin_center $clock] [$clock getNet]]
+    }
+  }
+}
+foreach entry $::sram_clocks {
+  lassign $entry inst old_net
+  set pin [$inst findITerm clk]
+  lassign [pin_center $pin] x y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf leaf_x leaf_y net
+    set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
+    if { $best == "" || $distance < $best_distance } {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if { $best == "" } {
+    utl::error FLW 944 "No ungated core_clk register for [$inst getName]."
+  }
+  $pin connect $best
+  utl::info FLW 945 [format "%s clock joins %s, %.1f um from its pin." [$inst getName] [$best getName] \
+    [ord::dbu_to_microns $best_distance]]
+}
+
+# TIMING WITH THE TREE
+# The SDC is read again with the tree built, so that the port budgets count
+# from the registers' mean clock arrival.
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# LATENCIES
+# Clock arrival at a macro's clock pin, read off the capture clock path of
+# the worst setup path into the macro, and the spread over the registers.
+proc clock_arrival { inst pin } {
+  sta::redirect_string_begin
+  report_checks -path_delay max -to [get_pins -filter "direction == input" $inst/*] \
+    -format full_clock_expanded -digits 1
+  set text [sta::redirect_string_end]
+  set arrival ""
+  foreach line [split $text "\n"] {
+    if { [string first "$inst/$pin " $line] >= 0 } {
+      set arrival [lindex $line 1]
+    }
+  }
+  return $arrival
+}
+set period [get_property [get_clocks core_clk] period]
+foreach name {u_row0 u_row1 u_row2 u_row3} {
+  set arrival [clock_arrival $name core_clk]
+  if { $arrival ne "" } {
+    set arrival [expr { $arrival - $period }]
+    utl::info FLW 946 [format "%s clock pin at %.1f ps (slew %.1f ps), its registers at %.1f ps with the view's insertion delay." \
+      $name $arrival [get_property [get_pins $name/core_clk] slew_max] [expr { $arrival + $::engine_insertion }]]
+  }
+}
+foreach entry $::sram_clocks {
+  set name [[lindex $entry 0] getName]
+  set arrival [clock_arrival $name clk]
+  if { $arrival ne "" } {
+    utl::info FLW 947 [format "%s clock at %.1f ps (slew %.1f ps)." $name [expr { $arrival - $period }] \
+      [get_property [get_pins $name/clk] slew_max]]
+  }
+}
+report_clock_latency -clock {core_clk fabric_clk}
+
+# REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
