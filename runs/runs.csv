@@ -14,3 +14,14 @@ top-place-2,cabac_array,57ed78b,global placement failed (GPL-0305),,,,0.85 gpl o
 row-place-3,cabac_row,f27d71f,detailed placement,-190.6,-30.6,2.5,14.5% gpl tiles,,7842,45263,row-place-3.rst
 top-place-3a,cabac_array,f27d71f,global placement diverged without timing-driven mode (ended at iteration 590),,,,0.86 gpl overflow,,,35473,top-place-3.rst
 top-place-3,cabac_array,19f775f (top RTL of f27d71f),detailed placement (global placement stopped at 0.25),-1472.1,-4429.1,-301.7,0.248 gpl overflow,,61666,35473,top-place-3.rst
+top-place-4a,cabac_array,f27d71f (iop database of top-place-3),global placement trial: 512 by 512 bins (diverged),,,,0.218 gpl overflow,,,35473,top-place-4.rst
+top-place-4b,cabac_array,f27d71f (iop database of top-place-3),global placement trial: ref port cells fixed (diverged),,,,0.218 gpl overflow,,,35473,top-place-4.rst
+top-place-4c,cabac_array,f27d71f (iop database of top-place-3),global placement trial: pass-through flops free (diverged),,,,0.195 gpl overflow,,,35473,top-place-4.rst
+top-place-4d,cabac_array,f27d71f (iop database of top-place-3),global placement trial: core over the engines (diverged),,,,0.187 gpl overflow,,,35473,top-place-4.rst
+top-place-4e,cabac_array,f27d71f (iop database of top-place-3),global placement trial: blockages hard and rows cut (no change),,,,0.218 gpl overflow,,,35473,top-place-4.rst
+top-place-4f,cabac_array,f27d71f (iop database of top-place-3),global placement trial: target density 0.70 and 0.75 (diverged),,,,0.192 gpl overflow,,,35473,top-place-4.rst
+top-place-4g,cabac_array,f27d71f (iop database of top-place-3),global placement trial: channels filled (stalled),,,,0.276 gpl overflow,,,35473,top-place-4.rst
+top-place-4h,cabac_array,f27d71f (iop database of top-place-3),global placement trial: pin density adjustment off (diverged),,,,0.182 gpl overflow,,,35473,top-place-4.rst
+top-place-4i,cabac_array,f27d71f (iop database of top-place-3),global placement trial: 256 by 256 bins (diverged),,,,0.132 gpl overflow,,,35473,top-place-4.rst
+top-place-4j,cabac_array,f27d71f (iop database of top-place-3),global placement trial: 128 by 128 bins (converged),,,,0.099 gpl overflow,,,35473,top-place-4.rst
+top-place-4,cabac_array,e7ee8e7 + flow SDC and settings of 930cf8d,detailed placement (timing-driven global placement to 0.1),-360.2,-140.8,-300.4,0.100 gpl overflow,,61484,34830,top-place-4.rst
