@@ -222,6 +222,7 @@ module cabac_array_tb;
   int          row_records [MAX_ROWS];  // the most records for an open row
   bit          row_open    [MAX_ROWS];
   int          row_first   [MAX_ROWS];
+  int          row_shift;         // picture rows every slice is moved down by
 
   initial begin
     errors = 0;
@@ -234,6 +235,7 @@ module cabac_array_tb;
     records_checked = 0;
     irq_seen = '0;
     error_status = '0;
+    row_shift = 0;
     slice_count = 0;
     row_count = 0;
   end
@@ -449,7 +451,22 @@ module cabac_array_tb;
     base = {descriptor[FIELD_OUT_HI][7:0], descriptor[FIELD_OUT_LO]} + shift;
     descriptor[FIELD_OUT_LO] = base[31:0];
     descriptor[FIELD_OUT_HI] = {24'h0, base[39:32]};
+    descriptor[FIELD_ROWS][8:0] = descriptor[FIELD_ROWS][8:0] + 9'(row_shift);
+    descriptor[FIELD_PICTURE][26:16] = descriptor[FIELD_PICTURE][26:16]
+                                       + 11'(row_shift * (2 << descriptor[FIELD_SEQUENCE][1:0]));
     return descriptor;
+  endfunction
+
+  // A slice moved down by whole CTB rows in a picture as much taller decodes to the same records,
+  // except for the row fields of CTU, ROW_END and ERROR records.
+  function automatic logic [63:0] expected_record(input int index);
+    logic [63:0] record = expect_words[index];
+    case (record[63:60])
+      4'd1, 4'd10: record[50:42] = record[50:42] + 9'(row_shift);
+      4'd15: record[46:38] = record[46:38] + 9'(row_shift);
+      default: ;
+    endcase
+    return record;
   endfunction
 
   function automatic logic [SLICE_WORDS-1:0][31:0] descriptor_of(input int slice);
@@ -625,7 +642,7 @@ module cabac_array_tb;
       end
       for (int record = 0; record < row_records[row]; record++) begin
         logic [39:0] address = base + 40'(8 * record);
-        logic [63:0] wanted = expect_words[row_first[row] + record];
+        logic [63:0] wanted = expected_record(row_first[row] + record);
         if (u_memory.qword_touched(address)) touched++;
         if (!u_memory.qword_written(address)) missing++;
         else if (u_memory.qword(address) !== wanted) begin
@@ -702,6 +719,24 @@ module cabac_array_tb;
     load_case(name, shift);
     run_case();
     check_full_case();
+  endtask
+
+  // The case again with every slice moved down by some picture rows, so that each row runs on
+  // another engine than in the case.
+  task automatic test_moved(input int shift);
+    int          rows;
+    logic [31:0] bins_before, bins_after, bin_sum;
+    row_shift = shift;
+    read_register(REG_BIN_COUNT, bins_before);
+    u_memory.clear_written();
+    run_case();
+    check_outputs(0, rows, bin_sum);
+    read_register(REG_BIN_COUNT, bins_after);
+    if (bins_at_least ? bins_after - bins_before < total_bins : bins_after - bins_before != total_bins)
+      fail($sformatf("slices moved down by %0d rows: BIN_COUNT moved by %0d, expected %s%0d", shift, bins_after - bins_before,
+                     bins_at_least ? "at least " : "", total_bins));
+    $display("%s moved down by %0d rows: %0d rows checked", case_name, shift, rows);
+    row_shift = 0;
   endtask
 
   task automatic test_workload(input string name);
@@ -1071,7 +1106,7 @@ module cabac_array_tb;
         records++;
         if (u_memory.qword_touched(address)) touched++;
         if (!u_memory.qword_written(address)) missing++;
-        else if (!row_open[row] && u_memory.qword(address) !== expect_words[row_first[row] + record]) wrong++;
+        else if (!row_open[row] && u_memory.qword(address) !== expected_record(row_first[row] + record)) wrong++;
       end
     end
     records_checked += records;
@@ -1225,7 +1260,7 @@ module cabac_array_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("cases=%s", case_root)) case_root = "tests/cases";
     // A few times the longest run seen for each test, so that a hang ends quickly
-    if (!$value$plusargs("watchdog_us=%f", watchdog_us)) watchdog_us = test_name == "workload" ? 600.0 : 200.0;
+    if (!$value$plusargs("watchdog_us=%f", watchdog_us)) watchdog_us = test_name == "workload" ? 600.0 : test_name == "ctb_sizes" ? 400.0 : 200.0;
     case_name = "";
     u_memory.seed(seed);
 
@@ -1253,6 +1288,7 @@ module cabac_array_tb;
         u_memory.set_traffic(75, 75, 75, 75, 75);
         u_memory.set_latency(4, 40, 2, 20);
         test_plain("ctb_sizes", 40'hF50);
+        for (int shift = 1; shift < 4; shift++) test_moved(shift);
       end
       "narrow": begin
         u_memory.set_traffic(75, 75, 75, 75, 75);
