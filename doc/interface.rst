@@ -295,8 +295,10 @@ address  name             access side    fields
 The descriptor registers (0x010 to 0x034) reset to zero on ``ahb_hresetn``.
 ``START`` copies them, with ``RESERVED_CONFIG``, into the core domain's queue. A
 descriptor with tiles enabled, entropy coding sync disabled, a minimum CB
-larger than the CTB, a transform size over 32 or under 4, or more than 256
-CTBs in a row is not issued: the slice ends at once with ``ERROR_CODE`` 7 and
+larger than the CTB, a transform size over 32 or under 4, a picture width of
+zero or more than 256 CTBs in a row, a row count of zero, or rows past the
+picture's last CTB row (first row plus row count greater than the picture
+height in CTBs, rounded up) is not issued: the slice ends at once with ``ERROR_CODE`` 7 and
 ``IRQ_STATUS.ERROR``. With PCM enabled the same holds when a PCM bit depth
 exceeds the component's bit depth, when ``Log2MaxIpcmCbSizeY`` is below
 ``Log2MinIpcmCbSizeY`` or above Min(CtbLog2SizeY, 5), or when

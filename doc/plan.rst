@@ -26,8 +26,10 @@ standard's ``entry_point_offset_minus1`` does. The slice-data reader removes
 them before the words reach an engine.
 
 A descriptor outside the scope (tiles enabled, sync disabled, CTB size 8, a
-minimum CB larger than the CTB, more than 256 CTBs in a row, a transform size
-outside 4 to 32, or PCM sizes or bit depths that the standard does not allow)
+minimum CB larger than the CTB, a picture width of zero or more than 256 CTBs
+in a row, a row count of zero, rows that run past the picture's last CTB row,
+a transform size outside 4 to 32, or PCM sizes or bit depths that the
+standard does not allow)
 sets an error status and the slice is stopped cleanly: its rows are not
 issued and the status reports the code.
 A stream fault found while decoding (overrun, a missing end bit, a wrong
