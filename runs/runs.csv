@@ -25,3 +25,6 @@ top-place-4h,cabac_array,f27d71f (iop database of top-place-3),global placement 
 top-place-4i,cabac_array,f27d71f (iop database of top-place-3),global placement trial: 256 by 256 bins (diverged),,,,0.132 gpl overflow,,,35473,top-place-4.rst
 top-place-4j,cabac_array,f27d71f (iop database of top-place-3),global placement trial: 128 by 128 bins (converged),,,,0.099 gpl overflow,,,35473,top-place-4.rst
 top-place-4,cabac_array,e7ee8e7 + flow SDC and settings of 930cf8d,detailed placement (timing-driven global placement to 0.1),-360.2,-140.8,-300.4,0.100 gpl overflow,,61484,34830,top-place-4.rst
+top-cts-1a,cabac_array,e7ee8e7 + 930cf8d (database of top-place-4),clock tree stopped in repair (engine pins on register leaf nets: slew 5.5 ns; registers 322 to 2548 ps),-1813.8,-4922.3,,,,,34830,top-route-1.rst
+top-place-5,cabac_array,4f7d33a + 930cf8d,detailed placement (timing-driven global placement to 0.1),-229.2,-93.6,-297.2,0.100 gpl overflow,,61446,34663,top-route-1.rst
+top-cts-1,cabac_array,4f7d33a + 930cf8d,clock tree and repair (placement parasitics; registers 315 to 728 ps),-3.1,-0.006,-3.0,,,61837,34663,top-route-1.rst
