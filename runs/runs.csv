@@ -28,3 +28,7 @@ top-place-4,cabac_array,e7ee8e7 + flow SDC and settings of 930cf8d,detailed plac
 top-cts-1a,cabac_array,e7ee8e7 + 930cf8d (database of top-place-4),clock tree stopped in repair (engine pins on register leaf nets: slew 5.5 ns; registers 322 to 2548 ps),-1813.8,-4922.3,,,,,34830,top-route-1.rst
 top-place-5,cabac_array,4f7d33a + 930cf8d,detailed placement (timing-driven global placement to 0.1),-229.2,-93.6,-297.2,0.100 gpl overflow,,61446,34663,top-route-1.rst
 top-cts-1,cabac_array,4f7d33a + 930cf8d,clock tree and repair (placement parasitics; registers 315 to 728 ps),-3.1,-0.006,-3.0,,,61837,34663,top-route-1.rst
+top-route-1a,cabac_array,4f7d33a + 930cf8d,global route stopped by a signal after pin access,,,,,,,34663,top-route-1.rst
+top-route-1b,cabac_array,4f7d33a + 930cf8d,global route stopped by hand in congestion iteration 4 of 30,,,,,,,34663,top-route-1.rst
+top-route-1c,cabac_array,4f7d33a + 930cf8d,global route stopped by hand (non-default rules disabled round after round; overflow stayed),,,,,,,34663,top-route-1.rst
+top-route-1,cabac_array,4f7d33a + 930cf8d (own session on 4_cts.odb),global route with congestion allowed (no non-default rules; no repair),-227.3,-21.1,-95.4,46223 grt overflow (272 in the vertical arm),,61837,34663,top-route-1.rst

@@ -1,8 +1,10 @@
 Top: clock tree and global route
 ================================
 
-The top ran from synthesis through global route at commit 4f7d33a with the
-flow scripts of 930cf8d, on the engine views of row-place-3. Those views
+The top ran from synthesis through the clock tree at commit 4f7d33a with
+the flow scripts of 930cf8d, on the engine views of row-place-3. The tree
+builder also got ``-balance_levels``, which this version reports obsolete
+(CTS-0132) and ignores; the committed script does not have it. Those views
 come from the placed engine, so every figure at an engine pin is an
 estimate, and the SRAMs have a typical-only model.
 
@@ -78,8 +80,7 @@ The trunk runs from the north pin to the H-tree's root in the vertical arm
 (sink region 187 by 161 um). The latest registers are the store's input
 buffers behind their clock gates (``u_west0_buffer.entries``, 728 ps), the
 earliest the buffer pointers on free branches. The engine pins sit inside
-the registers' spread. ``-balance_levels`` in the script is obsolete in
-this version (CTS-0132) and did nothing.
+the registers' spread.
 
 Repair after the tree (SS, placement parasitics):
 
@@ -93,3 +94,98 @@ hold WNS                          -228.3 ps       -3.0 ps
 
 It inserted 3,097 hold buffers and 112 others, resized 1,534 cells (1,273
 of them to SLVT) and took 1,439 seconds.
+
+Global route
+------------
+
+The flow's global route stage (``make cabac_array-route``) did not finish.
+The first run was stopped by a signal after pin access. The second, with
+``SKIP_INCREMENTAL_REPAIR=1`` on the command line, was stopped by hand in
+its fourth of 30 congestion iterations, to save time. The third, with that
+setting, five congestion iterations and congestion allowed, was stopped by
+hand after it had started disabling the tree's non-default rules, two
+clock nets a round, five iterations each, without removing the overflow
+(GRT-0273). The figures below come from a
+session of our own on ``4_cts.odb``: the platform's layer adjustments, the
+non-default rules taken off the 216 clock nets that had them, three extra
+iterations with congestion allowed, no pin access step and no repair.
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              417935        163615           39.15%             5 /  1 / 1886
+    M4              443966        182286           41.06%             7 /  0 / 8306
+    M6              796391        290337           36.46%            10 /  0 / 34120
+    M7             1291708        216123           16.73%             1 /  7 / 921
+    Total          3976798       1302339           32.75%            24 / 23 / 46223
+    [WARNING GRT-0115] Global routing finished with congestion.
+
+The overflow is not in the vertical arm. By region of the congested
+gcells (overflow summed from the router's congestion report):
+
+=================================== ======== ============= ===========
+region                              gcells   horizontal    vertical
+=================================== ======== ============= ===========
+over the engines, y 150 to 175 um   3,585    10,125        254
+over the engines, y 100 to 125 um   2,998    5,188         26
+over the engines, y 125 to 150 um   1,607    1,594         1,211
+over the engines, elsewhere         1,379    1,888         0
+horizontal arm outside the spine    1,155    1,796         288
+vertical arm, crossing band         75       125           84
+vertical arm, store band            35       53            7
+vertical arm, south end             3        3             0
+=================================== ======== ============= ===========
+
+Over the engines only M6 runs horizontally, and the router gives it three
+tracks a gcell there. Of the 10,837 congested gcells, 7,216 carry repair
+buffers' nets, 6,430 the engines' snapshot write buses
+(``snapshot_wr_data``), 3,342 the shared snapshot read bus, 576 the
+``ref_in`` bus, 565 the ``ref_out`` bus and 565 the pass-through stage 1. Those buses leave the engines along their
+spine edges and the ``ref_*`` pins spread 50 um up the die edges, so they
+run along the horizontal arm, which is 12 um tall, and spill over the
+engines on M6 within about 35 um of it.
+
+Crossing bands of the vertical arm (``crossings.rpt``): wires are route
+guides on each horizontal layer across three vertical cut lines in the arm
+(x 114, 128 and 142 um), tracks those not under supply wires or SRAM
+obstructions at the cut. The worst cut of each band is given:
+
+================ ======= ======= ======= =====================
+band             M2      M4      M6      plan
+================ ======= ======= ======= =====================
+staging buffer   91.5%   22.4%   25.9%   under 70%
+crossing band    96.9%   55.7%   44.4%   under 70%
+snapshot store   no M2   no M4   41.4%   under 70%, M6 only
+south end        42.8%   24.9%   13.4%
+================ ======= ======= ======= =====================
+
+M4 and M6, the layers the plan counts, stay under 70% in every band. M2
+is full in the staging and crossing bands, but most of it is the cells'
+own wiring in the arm, which crosses the cut lines as well, so M2 does not
+measure the traffic across the arm.
+
+Timing with global-route parasitics, without the non-default rules and
+without repair: setup WNS -227.3 ps, TNS -21.1 ns, hold WNS -95.4 ps.
+These come on top of a routing that still overflows, so they are not a
+result to close against.
+
+Open
+----
+
+* Overflow over the engines next to the horizontal arm (about 22,000 on
+  M6). The snapshot write and read buses and the pass-through bus need
+  either engine pins gathered at the inner corners, as the plan places
+  them, or a taller horizontal arm; the ``ref_*`` pins also want to sit
+  within the arm. Neither was tried here.
+* The engine views have no clock tree, so the engine pins load the top's
+  tree with 337 fF each and the figures at engine pins are estimates. With
+  the routed engine's views, the clock script balances against the views'
+  insertion delay instead and adds no drivers; that path has not run.
+* The register spread (315 to 728 ps) comes from the gated branches of
+  the store's input buffers.
+* The staging SRAM's clock joins a leaf 56.6 um from its pin.
+* One corner only (SS). Hold at the fast corner was not checked.
+* ``make cabac_array-paths`` stops at the first group that starts at a
+  port (STA-0511 in ``flow/common/paths.tcl``).
+* Global route through the flow's stage, detailed routing, and sign-off
+  timing were not run.
