@@ -181,6 +181,11 @@ Open
   tree with 337 fF each and the figures at engine pins are estimates. With
   the routed engine's views, the clock script balances against the views'
   insertion delay instead and adds no drivers; that path has not run.
+* The writer's ``covered`` into ``write_address`` path (-229.2 ps at
+  placement) now takes its carry into the upper address bits from the
+  register alone, since a burst never passes the next 256-byte boundary.
+  The bench passed 16 of 16 items on that change (handoff 14 cycles, 2.346
+  bins per cycle), but it has not been placed.
 * The register spread (315 to 728 ps) comes from the gated branches of
   the store's input buffers.
 * The staging SRAM's clock joins a leaf 56.6 um from its pin.

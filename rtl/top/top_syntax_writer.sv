@@ -122,14 +122,24 @@ module top_syntax_writer
 
   // Each engine's next address and covered count are summed beside the
   // arbiter and only selected by the grant, to keep the adders off the
-  // arbitration path.
+  // arbitration path. A burst never passes the next 256-byte boundary, so
+  // the count only adds into the low four address bits, and reaching the
+  // boundary takes the incremented upper bits, which come from the register
+  // alone.
   logic [39:4] next_address [4];
+  logic [4:0]  burst_beats [4];
+  logic [4:0]  low_sum [4];
+  logic [39:8] next_block [4];
   logic [6:0]  covered_issued [4];
   logic [6:0]  covered_kept [4];
 
   always_comb begin
     for (int engine = 0; engine < 4; engine++) begin
-      next_address[engine] = write_address[engine] + 36'(5'((7'(aw_records[engine]) + 7'd1) >> 1));
+      burst_beats[engine] = 5'((7'(aw_records[engine]) + 7'd1) >> 1);
+      low_sum[engine] = {1'b0, write_address[engine][7:4]} + burst_beats[engine];
+      next_block[engine] = write_address[engine][39:8] + 32'd1;
+      next_address[engine] = low_sum[engine][4] ? {next_block[engine], 4'd0}
+                                                : {write_address[engine][39:8], low_sum[engine][3:0]};
       covered_issued[engine] = covered[engine] + {1'b0, aw_records[engine]} - 7'(receipt_delay[engine][1]);
       covered_kept[engine] = covered[engine] - 7'(receipt_delay[engine][1]);
     end
