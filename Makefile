@@ -31,14 +31,20 @@ ROW_STAGES = \
 	@2_3_floorplan_tapcell.odb \
 	@2_4_floorplan_pdn.odb flow/cabac_row/pdn.tcl \
 	@3_3_place_gp.odb flow/common/scan_stitch.tcl \
-	@3_place.odb
+	@3_place.odb \
+	@4_1_cts.odb flow/cabac_row/layout.mk flow/cabac_row/clock.tcl flow/common/sram_clock.tcl \
+	  flow/common/post_cts.tcl \
+	@5_1_grt.odb flow/cabac_row/route.mk \
+	@5_2_route.odb \
+	@6_final.odb
 define row_flow
 	@$(STAMPS) check $(ROW_RESULTS) $(ROW_STAGES)
 	$(ROW) $(1)
 	@$(STAMPS) write $(ROW_RESULTS) $(ROW_STAGES)
 endef
 
-.PHONY: cabac_row-synth cabac_row-floorplan cabac_row-global-place cabac_row-place cabac_row-abstract
+.PHONY: cabac_row-synth cabac_row-floorplan cabac_row-global-place cabac_row-place
+.PHONY: cabac_row-cts cabac_row-global-route cabac_row-route cabac_row-final cabac_row-abstract
 cabac_row-synth:
 	$(call row_flow,synth)
 
@@ -51,21 +57,43 @@ cabac_row-global-place:
 cabac_row-place:
 	$(call row_flow,place)
 
-# Abstract and timing views of the placed engine for the top, one corner a
+cabac_row-cts:
+	$(call row_flow,cts)
+
+cabac_row-global-route:
+	$(call row_flow,grt)
+
+cabac_row-route:
+	$(call row_flow,route)
+
+cabac_row-final:
+	$(call row_flow,finish)
+
+# Abstract and timing views of the routed engine for the top, one corner a
 # session. The typical view is for sign-off only.
 ROW_VIEWS = build/cabac_row/views
-VIEW_STAGES = @cabac_row.lef $(ROW_RESULTS)/3_place.odb.sha256 flow/common/abstract.tcl
-cabac_row-abstract: cabac_row-place
+ROW_VIEW_SDC = constraints/cabac_row_func.sdc
+VIEW_STAGES = @cabac_row.lef $(ROW_RESULTS)/6_final.odb.sha256 flow/common/abstract.tcl $(ROW_VIEW_SDC)
+cabac_row-abstract: cabac_row-final
 	@$(STAMPS) check $(ROW_VIEWS) $(VIEW_STAGES)
 	if [ ! -e $(ROW_VIEWS)/cabac_row.lef ]; then \
-	  $(ROW) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=3_9_views_fast \
-	    CORNER=BC VIEW_NAME=fast VIEW_DIR=$(abspath $(ROW_VIEWS)) && \
-	  $(ROW) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=3_9_views_slow \
-	    CORNER=WC VIEW_NAME=slow VIEW_DIR=$(abspath $(ROW_VIEWS)) && \
-	  $(ROW) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=3_9_views_typical \
-	    CORNER=TC VIEW_NAME=typical VIEW_DIR=$(abspath $(ROW_VIEWS)); \
+	  for corner in fast typical slow; do \
+	    $(ROW) run RUN_SCRIPT=$(abspath flow/common/abstract.tcl) RUN_LOG_NAME_STEM=6_9_views_$$corner \
+	      CORNERS=$$corner VIEW_NAME=$$corner VIEW_SDC_FILE=$(ROW_VIEW_SDC) \
+	      VIEW_DIR=$(abspath $(ROW_VIEWS)) || exit 1; \
+	  done; \
 	fi
 	@$(STAMPS) write $(ROW_VIEWS) $(VIEW_STAGES)
+
+# The hand-off set: layout, abstract, timing views, netlist, parasitics and
+# the functional constraints.
+.PHONY: cabac_row-views
+cabac_row-views: cabac_row-abstract
+	cp $(ROW_RESULTS)/6_final.gds $(ROW_VIEWS)/cabac_row.gds
+	cp $(ROW_RESULTS)/6_final.v $(ROW_VIEWS)/cabac_row.v
+	cp $(ROW_RESULTS)/6_final.spef $(ROW_VIEWS)/cabac_row.spef
+	cp $(ROW_VIEW_SDC) $(ROW_VIEWS)/cabac_row.sdc
+	ls -l $(ROW_VIEWS)
 
 # TOP (cabac_array)
 # Synthesis keeps the engines as black boxes from their RTL ports and needs

@@ -11,8 +11,16 @@ export SDC_FILE = constraints/cabac_row_flow.sdc
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 
-# SYNTHESIS
+# CORNERS
+# Synthesis maps at the slow corner. Every later stage times the slow and the
+# fast corner together, so that repair sees setup and hold as sign-off does.
 export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
 export ASAP7_USE_VT = RVT SLVT
 export SYNTH_SCRIPT = flow/common/synth.tcl
 export SYNTH_DONT_USE_CELLS = *_ASAP7_75t_SL
@@ -36,9 +44,11 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
 export DONT_BUFFER_PORTS = 0
 
-# CLOCK TREE AND ROUTING
-export PRE_CTS_TCL = $(BLOCK_DIR)/clock.tcl
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
+# ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export MIN_CLK_ROUTING_LAYER = M4
+
+# Clock tree, routing and finishing settings are read only from the clock tree
+# on, so they are kept apart and stamped with that stage.
+include $(BLOCK_DIR)/layout.mk $(BLOCK_DIR)/route.mk

@@ -1,12 +1,21 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
-estimate_parasitics -placement
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+read_spef $::env(RESULTS_DIR)/6_final.spef
 
-# Views are written without the input drivers. write_timing_model would
+# CONSTRAINTS
+# The functional SDC without its input drivers. write_timing_model would
 # otherwise count the clock port's driving cell into every arc.
-set_drive 0 [all_inputs]
-set_clock_latency -source 0 [all_clocks]
+set sdc [open $::env(VIEW_SDC_FILE)]
+set text [read $sdc]
+close $sdc
+regsub -all -line {^\s*set_driving_cell\s.*$} $text {} text
+set ::clock_tree_built 1
+eval $text
 
+# VIEWS
+report_worst_slack -max
+report_worst_slack -min
 file mkdir $::env(VIEW_DIR)
 write_timing_model -library_name $::env(DESIGN_NAME)_$::env(VIEW_NAME) \
   $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$::env(VIEW_NAME).lib

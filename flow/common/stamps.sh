@@ -19,6 +19,10 @@ for word in "$@"; do
   fi
 done
 
+# The final report's log stands for its stage in ORFS's rules. It lies under
+# logs/ beside results/, at the same depth.
+logs=../../../../logs/${results#*/results/}
+
 # Result files of each stage in the order ORFS makes them. A stage owns
 # everything from its database back to the previous stage's.
 outputs_of() {
@@ -30,6 +34,11 @@ outputs_of() {
     2_4_floorplan_pdn.odb) echo 2_4_floorplan_pdn.odb 2_floorplan.odb 2_floorplan.sdc ;;
     3_3_place_gp.odb)      echo 3_1_place_gp_skip_io.odb 3_2_place_iop.odb 3_2_place_iop.tcl 3_3_place_gp.odb ;;
     3_place.odb)           echo 3_4_place_resized.odb 3_5_place_dp.odb 3_place.odb 3_place.sdc ;;
+    4_1_cts.odb)           echo 4_1_cts.odb 4_cts.odb 4_cts.sdc ;;
+    5_1_grt.odb)           echo 5_1_grt.odb 5_1_grt.sdc route.guide ;;
+    5_2_route.odb)         echo 5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc ;;
+    6_final.odb)           echo 6_1_fill.odb 6_1_fill.sdc 6_final.sdc 6_final.odb 6_final.def 6_final.v \
+                             6_final.spef $logs/6_report.log 6_1_merged.gds 6_final.gds ;;
     *)                     echo "$1" ;;
   esac
 }

@@ -1,0 +1,24 @@
+source flow/common/sram_clock.tcl
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS
+attach_sram_clocks $block
+
+# CONSTRAINTS
+# The port budgets count from the registers' mean clock arrival, which is
+# known only now, so the SDC is read again with the tree in place.
+set ::clock_tree_built 1
+source $::env(LAYOUT_SDC_FILE)
+estimate_parasitics -placement
+report_clock_min_period
+report_worst_slack -max
+report_worst_slack -min
+
+# REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
