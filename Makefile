@@ -163,10 +163,17 @@ TOP_PATHS = \
 	u_slice_reader.fetch_address*/CLK u_slice_reader.ar_queue*/D \
 	u_bridge.core_address*/CLK u_scoreboard.command_valid*/D
 
-.PHONY: cabac_row-paths cabac_array-paths
+.PHONY: cabac_row-paths cabac_array-paths cabac_row-timing
 cabac_row-paths:
 	$(ROW) run RUN_SCRIPT=$(abspath flow/common/paths.tcl) RUN_LOG_NAME_STEM=3_9_paths \
 	  PATH_GROUPS=$(PATH_GROUPS) PATH_PAIRS=
+
+# Slack at each corner, clock latency and skew, cells and SLVT share of one
+# stage's database (STAGE=4_cts, 5_1_grt, 6_final).
+STAGE = 6_final
+cabac_row-timing:
+	$(ROW) run RUN_SCRIPT=$(abspath flow/common/timing.tcl) RUN_LOG_NAME_STEM=$(STAGE)_timing \
+	  TIMING_STAGE=$(STAGE)
 
 cabac_array-paths:
 	$(TOP) run RUN_SCRIPT=$(abspath flow/common/paths.tcl) RUN_LOG_NAME_STEM=3_9_paths \

@@ -5,6 +5,7 @@ set block [ord::get_db_block]
 # One line each for picture.py: kind and box in dbu.
 set out [open $::env(PICTURE_BOXES) w]
 
+puts $out "units [$block getDbUnitsPerMicron]"
 set die [$block getDieArea]
 puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 foreach blockage [$block getBlockages] {
