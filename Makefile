@@ -34,7 +34,7 @@ ROW_STAGES = \
 	@3_place.odb \
 	@4_1_cts.odb flow/cabac_row/layout.mk flow/cabac_row/clock.tcl flow/common/sram_clock.tcl \
 	  flow/common/post_cts.tcl \
-	@5_1_grt.odb flow/cabac_row/route.mk \
+	@5_1_grt.odb flow/cabac_row/route.mk flow/cabac_row/route.tcl \
 	@5_2_route.odb \
 	@6_final.odb
 define row_flow

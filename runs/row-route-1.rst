@@ -1,0 +1,91 @@
+Engine: clock tree, routing and GDS
+===================================
+
+This run takes the placement of row-place-4 (commit 4fe68aa, RTL clean)
+through the clock tree, global and detailed routing, fill and the final
+report on five threads. The flow stages and their settings are in
+``flow/cabac_row/layout.mk`` and ``route.mk``, and each stage is stamped as
+the earlier ones are.
+
+Clock tree
+----------
+
+The tree is built under ``core_clk`` by the stock builder with BUFx12 and
+clock wires sized as M5. The root clock gate ``u_clock_gate`` and the 194
+inferred gates are sinks of the free-running tree, and their gated nets get
+trees of their own. The three SRAM clock pins are taken off ``core_clk``
+before the build and hung on the nearest register leaf of the free-running
+tree afterwards:
+
+::
+
+    [INFO CTS-0011]  Clock net "core_clk_regs" for registers has 539 sinks.
+    [INFO CTS-0011]  Clock net "engine_clk_regs" for registers has 2792 sinks.
+    [INFO FLW-0932] u_above.u_ram.u_macro/clk hung on clknet_leaf_0_core_clk_regs, driver 15.0 um away.
+    [INFO FLW-0932] u_substream.u_ram.u_macro/clk hung on clknet_leaf_1_core_clk_regs, driver 8.5 um away.
+    [INFO FLW-0932] u_syntax_fifo.u_ram.u_macro/clk hung on clknet_leaf_4_core_clk_regs, driver 7.3 um away.
+
+The gated tree is the deeper one: root buffer, the gate, then five buffer
+levels to its leaves. The builder balanced the free-running registers to it
+with eight delay buffers on ``core_clk_regs`` (about 270 ps at SS). An SRAM
+clock pin then lands within 50 ps of the registers on its leaf (the
+substream buffer's at 502 ps against 550 ps for ``hold_valid``). The delay
+chain tracks the gated branch at SS but not at FF, where the two branches
+part by about 90 ps.
+
+The SDC is read again in the hook once the tree is built, so that the port
+budgets count from the registers' mean arrival, and repair then runs at both
+corners:
+
+::
+
+    worst slack max -492.36
+    worst slack min -102.59
+    [INFO RSZ-0051] Resized 832 instances: 70 up, 0 up match, 0 down, 762 VT
+    [INFO RSZ-0046] Found 1509 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 5179 hold buffers.
+    Took 1724 seconds: repair_timing -setup_margin 0 -hold_margin 10 -repair_tns 100 -verbose
+    worst slack max -46.41
+    worst slack min 9.65
+    tns max -152.88
+
+Setup repair reached +0.06 ps with 762 Vt swaps before legalization, and the
+SLVT share rose from 0.2% to 1.9%. Hold took 5,179 buffers (+4.6% area),
+most of them on scan shift paths between the two branches and on the input
+ports of the south edge. That count is the tree's FF skew, and a tree whose
+branches track across corners is the first thing to improve.
+
+Global routing
+--------------
+
+Three attempts, each from the clock tree database:
+
+======== ============================= ================================= =====================================
+attempt  setting                       result                            where
+======== ============================= ================================= =====================================
+1a       platform derate 25%           stopped after 90 extra rounds,    x 80 to 100 um, y 0 to 10 um (the
+                                       430 tiles, 924 tracks over        south-east corner)
+1b       derate 10%                    stopped after 85 extra rounds,    the same corner
+                                       18 to 20 tiles, 1 or 2 over
+1        derate 10%, clock root nets   finished with 42 tracks over      the same corner
+         at normal spacing, routes     (M2 6, M3 7, M4 10, M5 19)
+         kept with overflow
+======== ============================= ================================= =====================================
+
+::
+
+    [INFO GRT-0096] Final congestion report:
+    M2              325709        182175           55.93%             2 /  0 /  6
+    M3              458954        277892           60.55%             0 /  1 /  7
+    M4              337152         93916           27.86%             1 /  0 / 10
+    M5              323179         55886           17.29%             0 /  2 / 19
+    Total          1444994        609869           42.21%             3 /  3 / 42
+
+The engine uses 42% of its tracks, and M4 and M5 less than 30%. All of the
+overflow lies in the 20 by 10 um corner where the south pins (clock,
+above-row and snapshot, at two M5 tracks a pin between the straps), the
+clock root with its delay chain and the port registers with their hold
+buffers stand together. The SRAM pin channels and the east edge show no
+overflow. The fix belongs in the floorplan: spread the south pins over more
+of the south edge and keep a placement blockage off the corner, and shorten
+the port registers' hold chains with a tree that balances at FF too.
