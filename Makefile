@@ -187,6 +187,15 @@ doc/figures/%_placed.png: flow/common/picture.tcl flow/common/picture.py
 	  $(OPENROAD) -no_init -exit flow/common/picture.tcl
 	$(PYTHON_EXE) flow/common/picture.py build/flow/pictures/$*.boxes $@ 640
 
+# The routed engine: cells in grey under its M2 to M5 wires from the GDS.
+doc/figures/cabac_row_routed.png: $(ROW_RESULTS)/6_final.odb $(ROW_RESULTS)/6_final.gds \
+  flow/common/picture.tcl flow/common/picture.py
+	mkdir -p build/flow/pictures
+	PICTURE_DB=$(filter %.odb,$^) PICTURE_BOXES=build/flow/pictures/cabac_row_routed.boxes \
+	  $(OPENROAD) -no_init -exit flow/common/picture.tcl
+	$(PYTHON_EXE) flow/common/picture.py build/flow/pictures/cabac_row_routed.boxes $@ 640 \
+	  $(filter %.gds,$^)
+
 # CLEAN
 .PHONY: clean
 clean:

@@ -58,7 +58,7 @@ branches track across corners is the first thing to improve.
 Global routing
 --------------
 
-Three attempts, each from the clock tree database:
+Five attempts, each from the clock tree database:
 
 ======== ============================= ================================= =====================================
 attempt  setting                       result                            where
@@ -67,9 +67,15 @@ attempt  setting                       result                            where
                                        430 tiles, 924 tracks over        south-east corner)
 1b       derate 10%                    stopped after 85 extra rounds,    the same corner
                                        18 to 20 tiles, 1 or 2 over
-1        derate 10%, clock root nets   finished with 42 tracks over      the same corner
-         at normal spacing, routes     (M2 6, M3 7, M4 10, M5 19)
-         kept with overflow
+1c       derate 10%, clock root nets   routed with 42 tracks over, then  the same corner
+         at normal spacing, routes     stopped in the incremental route
+         kept with overflow            after the stage's repair_design
+1d       as 1c, stage repair left out  GRT-0116 in the stage's last      the same corner
+                                       incremental route, with nothing
+                                       changed
+1        as 1c, route run and written  routed with 42 tracks over        the same corner
+         in the hook, which ends the
+         stage
 ======== ============================= ================================= =====================================
 
 ::
@@ -80,6 +86,18 @@ attempt  setting                       result                            where
     M4              337152         93916           27.86%             1 /  0 / 10
     M5              323179         55886           17.29%             0 /  2 / 19
     Total          1444994        609869           42.21%             3 /  3 / 42
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The stock step's incremental routes take no ``-allow_congestion``, so any
+overflow stops the stage at its end, after the repair or even with nothing
+repaired (1d). The route is therefore run, reported and written in
+``flow/cabac_row/route.tcl``, which ends the stage. Its pin access step (9
+to 11 minutes on this block) is left to the detailed router.
+
+The stage's own repair (repair_design, then repair_timing at global-route
+parasitics) is left out: in 1c repair_design added 25 buffers on 14 slew
+misses, and the incremental route that follows it had not ended after 12
+minutes with the corner still over. Timing is repaired once, after the tree.
 
 The engine uses 42% of its tracks, and M4 and M5 less than 30%. All of the
 overflow lies in the 20 by 10 um corner where the south pins (clock,

@@ -1,10 +1,6 @@
 # GLOBAL ROUTE
+# The global route itself runs in the hook, which ends the stage.
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route.tcl
-
-# A round that ends with overflow still writes its routes, so that the
-# congestion can be read and detailed routing judged. The overflow is read
-# from the log and goes into the run's record.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # FINISHING
 # The fakerams ship no layout, so they stay empty cells in the GDS.

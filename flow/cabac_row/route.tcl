@@ -16,3 +16,19 @@ foreach net [[ord::get_db_block] getNets] {
     $net setNonDefaultRule NULL
   }
 }
+
+# ROUTE
+# The stock step ends with an incremental route that refuses any overflow,
+# even when nothing has changed. The route is run and written here, and the
+# stock step ends with it.
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
+  -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+write_guides $::env(RESULTS_DIR)/route.guide
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+exit
