@@ -73,7 +73,7 @@ attempt  setting                       result                            where
 1d       as 1c, stage repair left out  GRT-0116 in the stage's last      the same corner
                                        incremental route, with nothing
                                        changed
-1        as 1c, route run and written  routed with 42 tracks over        the same corner
+1        as 1c, route run and written  routed with 47 tracks over        the same corner
          in the hook, which ends the
          stage
 ======== ============================= ================================= =====================================
@@ -87,6 +87,10 @@ attempt  setting                       result                            where
     M5              323179         55886           17.29%             0 /  2 / 19
     Total          1444994        609869           42.21%             3 /  3 / 42
     [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Attempt 1 ended at 47 tracks over (M2 5, M3 12, M4 19, M5 11) with
+``worst slack max -104.96``, ``worst slack min -5.17`` and ``tns max
+-13693.07`` at global-route parasitics.
 
 The stock step's incremental routes take no ``-allow_congestion``, so any
 overflow stops the stage at its end, after the repair or even with nothing
@@ -107,3 +111,55 @@ buffers stand together. The SRAM pin channels and the east edge show no
 overflow. The fix belongs in the floorplan: spread the south pins over more
 of the south edge and keep a placement blockage off the corner, and shorten
 the port registers' hold chains with a tree that balances at FF too.
+
+Detailed routing
+----------------
+
+Detailed routing started from attempt 1 on five threads. Its pin access
+took 9.5 minutes. In its first iteration the violations rose with the
+routed share and the router grew past the 14 GB that this run may use, so
+it was stopped there, 45 minutes in:
+
+::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 30% with 6729 violations.
+        elapsed time = 00:06:14, memory = 10327.07 (MB).
+        Completing 90% with 19642 violations.
+        elapsed time = 00:29:05, memory = 13558.57 (MB).
+    Elapsed time: 44:59.49[h:]min:sec. ... Peak memory: 14451224KB.
+
+No routed database, fill, GDS, views or sign-off run came out of this run.
+
+=========================================== ================ ================
+figure (SS unless noted)                    clock tree       global route
+=========================================== ================ ================
+setup WNS                                   -46.4 ps         -105.0 ps
+setup TNS                                   -0.15 ns         -13.7 ns
+hold WNS (SS and FF)                        +9.7 ps          -5.2 ps
+overflow                                                     47 tracks
+area after the tree, utilization            8,174 um2, 63%   8,174 um2, 63%
+cells (logic, buffers, flops)               53,043           53,043
+SLVT share                                  1.9%             1.9%
+=========================================== ================ ================
+
+The clock tree figures are at placement parasitics with clock wires as M5,
+and the global route figures at global-route parasitics. Setup fell by
+59 ps from the one to the other, which the stage's own repair would have
+taken on had its incremental route allowed the overflow.
+
+Next run
+--------
+
+* Floorplan: spread the south pins (clock, above-row, snapshot) over more
+  of the south edge and keep a placement blockage off the south-east
+  corner, to take the overflow out of global route.
+* Clock tree: balance the free-running branch to the gated one at FF as
+  well as SS (fewer delay buffers, the gated tree shallower), which takes
+  most of the 5,179 hold buffers away with the corner's congestion.
+* Detailed routing with fewer threads (memory grows with them), started
+  only once global route has no overflow.
+* The residual decoder's ``busy`` into the parser (row-place-4) is RTL.
+
+Not checked: clock insertion and skew after routing, IR drop, DRC, LVS,
+the views and every sign-off check.
