@@ -33,6 +33,20 @@ substream buffer's at 502 ps against 550 ps for ``hold_valid``). The delay
 chain tracks the gated branch at SS but not at FF, where the two branches
 part by about 90 ps.
 
+Insertion delay and skew after the tree and its repair (``make
+cabac_row-timing STAGE=4_cts``, placement parasitics, clock wires as M5):
+
+====== ================ ================ =====================================
+corner earliest sink    latest sink      spread
+====== ================ ================ =====================================
+SS     417.1 ps         572.5 ps         155.4 ps (latest: substream SRAM)
+FF     225.3 ps         310.4 ps         85.1 ps (latest: substream SRAM)
+====== ================ ================ =====================================
+
+The worst skew that OpenSTA reports between related pins is 450 ps at SS,
+from the reset synchronizer's flop to the root gate's clock pin, which
+stands near the root. These are estimates before routing.
+
 The SDC is read again in the hook once the tree is built, so that the port
 budgets count from the registers' mean arrival, and repair then runs at both
 corners:

@@ -15,7 +15,7 @@ row-place-3,cabac_row,f27d71f,detailed placement,-190.6,-30.6,2.5,14.5% gpl tile
 top-place-3a,cabac_array,f27d71f,global placement diverged without timing-driven mode (ended at iteration 590),,,,0.86 gpl overflow,,,35473,top-place-3.rst
 top-place-3,cabac_array,19f775f (top RTL of f27d71f),detailed placement (global placement stopped at 0.25),-1472.1,-4429.1,-301.7,0.248 gpl overflow,,61666,35473,top-place-3.rst
 row-place-4,cabac_row,4fe68aa,detailed placement (slow and fast corners),-416.1,-162.6,0.3,14.2% gpl tiles,,7875,45586,row-place-4.rst
-row-cts-1,cabac_row,4fe68aa,clock tree and repair,-46.4,-0.2,9.7,,,8174,45586,row-route-1.rst
+row-cts-1,cabac_row,4fe68aa,clock tree and repair,-46.4,-0.15,9.7,,,8174,45586,row-route-1.rst
 row-route-1a,cabac_row,4fe68aa,global route stopped (25% derate; not converging),,,,924 tracks in 430 tiles,,,45586,row-route-1.rst
 row-route-1b,cabac_row,4fe68aa,global route stopped (10% derate; not converging),,,,1 or 2 tracks in 18 to 20 tiles,,,45586,row-route-1.rst
 row-route-1c,cabac_row,4fe68aa,global route with overflow; stopped in the stage's incremental route,,,,42 tracks,,,45586,row-route-1.rst
