@@ -175,5 +175,9 @@ Next run
   only once global route has no overflow.
 * The residual decoder's ``busy`` into the parser (row-place-4) is RTL.
 
+``signoff run signoff/cabac_row.toml --early`` on the clock tree database
+(``4_cts.odb``) passed its placement (taps), exceptions, constrained and sdc
+checks (SIGNOFF PARTIAL, 4 passed).
+
 Not checked: clock insertion and skew after routing, IR drop, DRC, LVS,
 the views and every sign-off check.
