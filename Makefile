@@ -31,14 +31,20 @@ ROW_STAGES = \
 	@2_3_floorplan_tapcell.odb \
 	@2_4_floorplan_pdn.odb flow/cabac_row/pdn.tcl \
 	@3_3_place_gp.odb flow/common/scan_stitch.tcl \
-	@3_place.odb
+	@3_place.odb \
+	@4_1_cts.odb flow/cabac_row/layout.mk flow/cabac_row/clock.tcl flow/common/sram_clock.tcl \
+	  flow/common/post_cts.tcl \
+	@5_1_grt.odb flow/cabac_row/route.mk flow/cabac_row/route.tcl \
+	@5_2_route.odb \
+	@6_final.odb
 define row_flow
 	@$(STAMPS) check $(ROW_RESULTS) $(ROW_STAGES)
 	$(ROW) $(1)
 	@$(STAMPS) write $(ROW_RESULTS) $(ROW_STAGES)
 endef
 
-.PHONY: cabac_row-synth cabac_row-floorplan cabac_row-global-place cabac_row-place cabac_row-abstract
+.PHONY: cabac_row-synth cabac_row-floorplan cabac_row-global-place cabac_row-place
+.PHONY: cabac_row-cts cabac_row-global-route cabac_row-route cabac_row-final cabac_row-abstract
 cabac_row-synth:
 	$(call row_flow,synth)
 
@@ -51,21 +57,43 @@ cabac_row-global-place:
 cabac_row-place:
 	$(call row_flow,place)
 
-# Abstract and timing views of the placed engine for the top, one corner a
+cabac_row-cts:
+	$(call row_flow,cts)
+
+cabac_row-global-route:
+	$(call row_flow,grt)
+
+cabac_row-route:
+	$(call row_flow,route)
+
+cabac_row-final:
+	$(call row_flow,finish)
+
+# Abstract and timing views of the routed engine for the top, one corner a
 # session. The typical view is for sign-off only.
 ROW_VIEWS = build/cabac_row/views
-VIEW_STAGES = @cabac_row.lef $(ROW_RESULTS)/3_place.odb.sha256 flow/common/abstract.tcl
-cabac_row-abstract: cabac_row-place
+ROW_VIEW_SDC = constraints/cabac_row_func.sdc
+VIEW_STAGES = @cabac_row.lef $(ROW_RESULTS)/6_final.odb.sha256 flow/common/abstract.tcl $(ROW_VIEW_SDC)
+cabac_row-abstract: cabac_row-final
 	@$(STAMPS) check $(ROW_VIEWS) $(VIEW_STAGES)
 	if [ ! -e $(ROW_VIEWS)/cabac_row.lef ]; then \
-	  $(ROW) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=3_9_views_fast \
-	    CORNER=BC VIEW_NAME=fast VIEW_DIR=$(abspath $(ROW_VIEWS)) && \
-	  $(ROW) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=3_9_views_slow \
-	    CORNER=WC VIEW_NAME=slow VIEW_DIR=$(abspath $(ROW_VIEWS)) && \
-	  $(ROW) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=3_9_views_typical \
-	    CORNER=TC VIEW_NAME=typical VIEW_DIR=$(abspath $(ROW_VIEWS)); \
+	  for corner in fast typical slow; do \
+	    $(ROW) run RUN_SCRIPT=$(abspath flow/common/abstract.tcl) RUN_LOG_NAME_STEM=6_9_views_$$corner \
+	      CORNERS=$$corner VIEW_NAME=$$corner VIEW_SDC_FILE=$(ROW_VIEW_SDC) \
+	      VIEW_DIR=$(abspath $(ROW_VIEWS)) || exit 1; \
+	  done; \
 	fi
 	@$(STAMPS) write $(ROW_VIEWS) $(VIEW_STAGES)
+
+# The hand-off set: layout, abstract, timing views, netlist, parasitics and
+# the functional constraints.
+.PHONY: cabac_row-views
+cabac_row-views: cabac_row-abstract
+	cp $(ROW_RESULTS)/6_final.gds $(ROW_VIEWS)/cabac_row.gds
+	cp $(ROW_RESULTS)/6_final.v $(ROW_VIEWS)/cabac_row.v
+	cp $(ROW_RESULTS)/6_final.spef $(ROW_VIEWS)/cabac_row.spef
+	cp $(ROW_VIEW_SDC) $(ROW_VIEWS)/cabac_row.sdc
+	ls -l $(ROW_VIEWS)
 
 # TOP (cabac_array)
 # Synthesis keeps the engines as black boxes from their RTL ports and needs
@@ -92,11 +120,11 @@ define top_flow
 	@$(STAMPS) write $(TOP_RESULTS) $(TOP_STAGES)
 endef
 
-# The top takes the engine's views as they stand, from whichever engine
-# stage wrote them last, and their content is part of its stamps.
+# The top takes the engine's views as they stand, and their content is part
+# of its stamps. Missing views are built from the routed engine.
 ROW_VIEW_FILES = $(ROW_VIEWS)/cabac_row.lef $(ROW_VIEWS)/cabac_row_slow.lib
 $(ROW_VIEW_FILES):
-	@echo "$@ is missing: make cabac_row-abstract first."; exit 1
+	$(MAKE) --no-print-directory cabac_row-abstract
 
 .PHONY: cabac_array-synth cabac_array-floorplan cabac_array-global-place cabac_array-place
 .PHONY: cabac_array-cts cabac_array-route
@@ -153,10 +181,17 @@ TOP_PATHS = \
 	u_slice_reader.fetch_address*/CLK u_slice_reader.ar_queue*/D \
 	u_bridge.core_address*/CLK u_scoreboard.command_valid*/D
 
-.PHONY: cabac_row-paths cabac_array-paths
+.PHONY: cabac_row-paths cabac_array-paths cabac_row-timing
 cabac_row-paths:
 	$(ROW) run RUN_SCRIPT=$(abspath flow/common/paths.tcl) RUN_LOG_NAME_STEM=3_9_paths \
 	  PATH_GROUPS=$(PATH_GROUPS) PATH_PAIRS=
+
+# Slack at each corner, clock latency and skew, cells and SLVT share of one
+# stage's database (STAGE=4_cts, 5_1_grt, 6_final).
+STAGE = 6_final
+cabac_row-timing:
+	$(ROW) run RUN_SCRIPT=$(abspath flow/common/timing.tcl) RUN_LOG_NAME_STEM=$(STAGE)_timing \
+	  TIMING_STAGE=$(STAGE)
 
 cabac_array-paths:
 	$(TOP) run RUN_SCRIPT=$(abspath flow/common/paths.tcl) RUN_LOG_NAME_STEM=3_9_paths \
@@ -169,6 +204,15 @@ doc/figures/%_placed.png: flow/common/picture.tcl flow/common/picture.py
 	PICTURE_DB=$(filter %.odb,$^) PICTURE_BOXES=build/flow/pictures/$*.boxes \
 	  $(OPENROAD) -no_init -exit flow/common/picture.tcl
 	$(PYTHON_EXE) flow/common/picture.py build/flow/pictures/$*.boxes $@ 640
+
+# The routed engine: cells in grey under its M2 to M5 wires from the GDS.
+doc/figures/cabac_row_routed.png: $(ROW_RESULTS)/6_final.odb $(ROW_RESULTS)/6_final.gds \
+  flow/common/picture.tcl flow/common/picture.py
+	mkdir -p build/flow/pictures
+	PICTURE_DB=$(filter %.odb,$^) PICTURE_BOXES=build/flow/pictures/cabac_row_routed.boxes \
+	  $(OPENROAD) -no_init -exit flow/common/picture.tcl
+	$(PYTHON_EXE) flow/common/picture.py build/flow/pictures/cabac_row_routed.boxes $@ 640 \
+	  $(filter %.gds,$^)
 
 # SIMULATION CHECKS
 # Scan shift through every chain of a level's stitched netlist (SCAN_LEVEL

@@ -32,3 +32,10 @@ top-route-1a,cabac_array,4f7d33a + 930cf8d,global route stopped by a signal afte
 top-route-1b,cabac_array,4f7d33a + 930cf8d,global route stopped by hand in congestion iteration 4 of 30,,,,,,,34663,top-route-1.rst
 top-route-1c,cabac_array,4f7d33a + 930cf8d,global route stopped by hand (non-default rules disabled round after round; overflow stayed),,,,,,,34663,top-route-1.rst
 top-route-1,cabac_array,4f7d33a + 930cf8d (own session on 4_cts.odb),global route with congestion allowed (no non-default rules; no repair),-227.3,-21.1,-95.4,46223 grt overflow (272 in the vertical arm),,61837,34663,top-route-1.rst
+row-place-4,cabac_row,4fe68aa,detailed placement (slow and fast corners),-416.1,-162.6,0.3,14.2% gpl tiles,,7875,45586,row-place-4.rst
+row-cts-1,cabac_row,4fe68aa,clock tree and repair,-46.4,-0.15,9.7,,,8174,45586,row-route-1.rst
+row-route-1a,cabac_row,4fe68aa,global route stopped (25% derate; not converging),,,,924 tracks in 430 tiles,,,45586,row-route-1.rst
+row-route-1b,cabac_row,4fe68aa,global route stopped (10% derate; not converging),,,,1 or 2 tracks in 18 to 20 tiles,,,45586,row-route-1.rst
+row-route-1c,cabac_row,4fe68aa,global route with overflow; stopped in the stage's incremental route,,,,42 tracks,,,45586,row-route-1.rst
+row-route-1d,cabac_row,4fe68aa,global route failed (GRT-0116 in the stage's last incremental route),,,,42 tracks,,,45586,row-route-1.rst
+row-route-1,cabac_row,4fe68aa,detailed route stopped at the 14 GB memory limit in its first iteration; figures from global route,-105.0,-13.7,-5.2,47 tracks,19642 (router at 90% of iteration 0),8174,45586,row-route-1.rst
