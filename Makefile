@@ -226,6 +226,36 @@ scan-sim: $(SCAN_LEVEL)-global-place
 four-state:
 	scripts/four_state.sh
 
+# MODEL CHECKS
+# The model against x265's WPP streams and libde265, and every case decoded
+# again from its own files and compared with its expected records.
+CASES = $(sort $(notdir $(patsubst %/,%,$(dir $(wildcard tests/cases/*/expect.hex)))))
+
+.PHONY: model-check
+model-check:
+	python3 model/x265_check.py
+	python3 model/de265_check.py
+	for name in $(CASES); do python3 model/trace.py $$name > build/trace_$$name.log || exit 1; done
+
+# THROUGHPUT PROBE
+# Cycle accounting of every engine on one bench run, the workload by default.
+# The probe reaches inside the design, so it stands outside the bench.
+PROBE_RUN ?= +test=workload
+PROBE_RTL = rtl/row/row_pkg.sv rtl/lib/*.sv $(filter-out rtl/row/row_pkg.sv,$(wildcard rtl/row/*.sv)) rtl/top/*.sv
+PROBE_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+.PHONY: throughput-probe
+throughput-probe:
+	mkdir -p build/probe
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(NUM_CORES) \
+	  --output-groups $(NUM_CORES) --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	  --Mdir build/probe/obj --top-module throughput_probe -o probe -Irtl/row $(PROBE_RTL) tb/models/*.sv \
+	  tb/axi_memory.sv tb/ahb_host.sv tb/cabac_array_tb.sv tb/probe/throughput_probe.sv $(PROBE_CELLS) \
+	  > build/probe/build.log 2>&1
+	build/probe/obj/probe $(PROBE_RUN) +period_ns=1.111 > build/probe/run.log 2>&1
+	grep -E '^(PROBE|FIGURE|BENCH)' build/probe/run.log
+	grep -q '^BENCH PASS' build/probe/run.log
+
 # CLEAN
 .PHONY: clean
 clean:

@@ -12,7 +12,7 @@ of the neighbouring block passes through two register stages of the top.
 ![The engine at detailed placement (run row-place-3): the three SRAMs on the
 north and west edges, the context table in the middle](doc/figures/cabac_row_placed.png)
 
-The placed top (run top-place-3) is in
+The placed top (run top-place-5) is in
 [doc/figures/cabac_array_placed.png](doc/figures/cabac_array_placed.png).
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
@@ -21,42 +21,65 @@ in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is **not signed off**. The RTL is complete at full size and the
-top-level testbench passes all twelve of its runs on it. Both levels are
-placed, but both miss their timing target.
-Clock trees, routing, GDS and the full sign-off run have not been done. The
-figures below come from the runs named: the bench, `--only lock,design,bench` and
-`--early` figures from a CI run of commit 59e2cba, and each placement from
-the commit its run record gives.
+The design is **not signed off**. The RTL is complete at full size. It
+decodes PCM coding units and removes emulation prevention bytes in the
+slice-data reader, and every case of the second review of the plan is fixed
+or shown handled by a bench run (DR-13 to DR-16). The top-level testbench
+passes all twelve of its runs. The engine has been taken through its clock
+tree and global route, and the top through its clock tree; neither level is
+routed in detail, so there is no GDS and no full sign-off run yet.
+
+The bench, coverage and mutant figures below come from commit 3c89682 and
+the runs named; each flow figure comes from the commit its run record gives
+(the flow ran on RTL before the PCM, emulation prevention and residual
+changes).
 
 Closed:
 
-* specification, interface and design review documents;
-* Python reference model (its tables and syntax checked against six x265
-  WPP streams) and nine generated cases;
-* RTL of every unit of both levels, lint clean;
-* testbench: 12 runs, all passing (`signoff run --only lock,design,bench`
-  passes at both levels);
-* constraints by mode and level, passing `signoff run --early` at both
-  levels;
-* flow through detailed placement of both levels with scan chains, and the
-  floorplan and scan check passing at both levels.
+* specification, interface and design review documents (DR-1 to DR-16);
+* Python reference model, its tables and syntax checked against six x265
+  WPP streams, and every fault-free picture of the cases decoded by libde265
+  from the stored bytes (`model/de265_check.py`, 26 pictures, PCM samples
+  compared);
+* RTL of every unit of both levels, including PCM and emulation prevention
+  removal;
+* testbench: 12 runs, all passing at both levels (`signoff run --only
+  lock,design,bench`), with the fabric reset swept over every edge of a
+  `START`, a fault in CTU 0 with three rows waiting, and 279 removed
+  emulation prevention bytes at every byte position of a beat;
+* coverage from the bench: 99.2% of lines and 98.7% of branches at the top,
+  99.0% and 98.5% in the engine (against 90%);
+* constraints by mode and level; floorplan and scan check passing on both
+  placed levels;
+* top global placement converges (128 by 128 bins, timing-driven), and the
+  top's clock tree is built and repaired to -3.1 ps setup and -3.0 ps hold
+  at placement parasitics (run top-cts-1);
+* own checks: scan shift simulation through all 4 engine chains and all 21
+  top chains, and a four-state Icarus run with no unknown control output
+  (below).
 
 Open (each miss with its figure in `signoff/pending`):
 
-* throughput: 2.35 bins per cycle against 3.2;
-* placed timing: engine WNS -190.6 ps against -56 ps (run row-place-3); the
-  top places and passes its floorplan check but reads -1,472 ps (run
-  top-place-3), with global placement stopped early to avoid a divergence
-  whose cause is not yet found;
-* mutants: the top-level draw catches 23 of 30 (76.7%, against 85%) and
-  passes its control draw; the survivors need better tests. The engine's own
-  draw has not been run;
-* size: the engine synthesizes to 45,263 cells and the top's own logic to
-  35,473, against 25,000 and 12,000 planned (the locked limits allow 75,000
-  and 36,000);
-* coverage, gate-level simulation, clock trees, routing, IR drop, DRC, LVS and
-  the hand-off views.
+* throughput: 2.369 bins per cycle against 3.2. The probe below shows the
+  arithmetic decoder without a request in about a third of the engines' busy
+  cycles (parser and residual decoder), and with the residual tail shortened
+  the decoded-syntax FIFO now runs full, so the writer's drain rate limits
+  next;
+* timing: engine WNS -105.0 ps after global route (run row-route-1, -46.4 ps
+  after the clock tree), led by the path from the residual decoder's
+  `fault_pending` through `busy` into the parser; the top reads -227 ps at
+  global route without repair (run top-route-1);
+* routing: the engine's global route leaves 47 tracks of overflow in its
+  south-east pin corner, and its detailed route stopped at the memory limit;
+  the top's global route overflows over the engines beside the horizontal
+  arm (46,223, of which 272 in the vertical arm), where the snapshot and
+  pass-through buses cross;
+* mutants: the top-level draw catches 25 of 30 (83.3%, against 85%); its
+  control draw passes (15 of 20). The engine's own draw has not been run;
+* size: the engine synthesizes to about 47,000 cells and the top's own logic
+  to about 37,600, against 25,000 and 12,000 planned;
+* GDS, hand-off views, IR drop, DRC, LVS, flat timing and the full sign-off
+  run.
 
 The locked cell counts (50,000 for `cabac_row`, 24,000 for `cabac_array`) are
 twice the specification's estimates (25,000 and 12,000).
@@ -65,35 +88,55 @@ twice the specification's estimates (25,000 and 12,000).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 1.111 ns at SS with OCV and 33 ps uncertainty | engine WNS -190.6 ps, TNS -30.6 ns; top -1,472 ps; detailed placement, ideal clocks | runs row-place-3, top-place-3 |
-| hold | 8 ps uncertainty, SS and FF | engine +2.5 ps, top -302 ps, before the clock tree (SS only) | runs row-place-3, top-place-3 |
-| throughput | at least 3.2 bins per cycle | 2.346 | bench `test=workload` |
+| core clock | 1.111 ns at SS with OCV and 33 ps uncertainty | engine WNS -46.4 ps after the tree, -105.0 ps at global route; top -3.1 ps after the tree (placement parasitics) | runs row-cts-1, row-route-1, top-cts-1 |
+| hold | 8 ps uncertainty, SS and FF | engine +9.7 ps after the tree, -5.2 ps at global route; top -3.0 ps (SS only) | runs row-cts-1, row-route-1, top-cts-1 |
+| throughput | at least 3.2 bins per cycle | 2.369 | bench `test=workload` at 439751c |
 | context handoff | at most 20 cycles without contention | 14 | bench `test=handoff` |
 | bench | every run passes | 12 of 12 | `signoff run --only bench` |
-| engine size | about 25,000 cells | 45,263 (BYPASS_BINS 2) | run row-place-2 |
-| top size | about 12,000 cells | 35,473 | run top-place-2 (synthesis) |
-| engine utilization | 54% at the start | 54% by synthesis area, 60% placed | run row-place-3 |
+| coverage | 90% of lines and branches | top 99.2% / 98.7%, engine 99.0% / 98.5% | `signoff run --only coverage` at a918360 |
+| mutants | 26 of 30 and 14 of 20 control | 25 of 30, 15 of 20 | CI dry run of 3c89682 |
+| engine size | about 25,000 cells | about 47,000 (BYPASS_BINS 2) | synthesis of the PCM and residual changes |
+| top size | about 12,000 cells | about 37,600 | top synthesis with the reader change |
+| engine utilization | 54% at the start | 61% placed | run row-place-4 |
 | die | about 256 by 196 um | 256 by 282 um (engine 100 by 131 um) | run top-place-2 |
-| SLVT share | at most 35% of cells | engine 0.2% | run row-place-2 |
-| scan | 4 chains per engine, 21 at the top | engine 4 chains of 1,416 and 1,417 flops | run row-place-2 |
-| routing | zero overflow in macro channels | not routed; engine placer's estimate 14.5% of tiles | run row-place-3 |
+| SLVT share | at most 35% of cells | engine 1.9% after the tree | run row-cts-1 |
+| scan | 4 chains per engine, 21 at the top | 4 and 21, each shifted clean at gate level | `make scan-sim` |
+| routing | zero overflow in macro channels | engine 47 tracks, top 46,223 (272 in the vertical arm) at global route | runs row-route-1, top-route-1 |
 | IR drop | 0.5% engine, 2.5% top | not run | |
 | sign-off | SIGNOFF PASS at every level | not run in full | |
 
 The runs table is [runs/runs.csv](runs/runs.csv), with a record of each run
 beside it.
 
+## Throughput probe
+
+`make throughput-probe` builds the bench with a probe around it that reaches
+into the engines and classes each busy cycle of each engine. It stands
+outside the bench, which never reaches inside the design. On the workload at
+439751c, for `u_row0` (the other engines are alike):
+
+| class of busy cycle | cycles | share |
+|---|---|---|
+| context bin decoded | 70,256 | 49.2% |
+| bypass group decoded (13,091 of them a single bin) | 19,351 | 13.6% |
+| terminate bin decoded | 216 | 0.2% |
+| no request from the parser | 28,986 | 20.3% |
+| no request from the residual decoder | 23,638 | 16.6% |
+| decoder starting, holding or between CTUs | 355 | 0.2% |
+| busy cycles | 142,802 | 100% |
+| of these, no room for a record (counted apart) | 24,521 | 17.2% |
+
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/row`, `rtl/top`, `rtl/lib` | SystemVerilog of the engine, the top and the wrappers (SRAMs, clock gate, synchronizers) |
-| `tb` | the self-checking top-level testbench, and SRAM models under `tb/models` |
-| `model` | the Python reference model: tables, arithmetic coder, syntax walker, case generator, x265 cross-check |
+| `tb` | the self-checking top-level testbench, SRAM models under `tb/models`, the scan shift and four-state benches under `tb/scan` and `tb/fourstate`, and the throughput probe under `tb/probe` |
+| `model` | the Python reference model: tables, arithmetic coder, syntax walker, case generator, x265 and libde265 cross-checks |
 | `tests/cases` | test vectors generated by `model/make_cases.py` |
 | `constraints` | SDC by level and mode (`func`, `scan_shift`) and the flow's SDC |
 | `flow` | the Tcl flow library (`flow/common`) and each block's setup, floorplan, power grid and clock files |
-| `scripts` | own checks: floorplan and scan targets, SLVT share |
+| `scripts` | own checks: floorplan and scan targets, scan shift simulation, four-state run |
 | `signoff` | sign-off configurations, the locked limits and the pending list |
 | `designs` | design descriptions read by the sign-off command |
 | `runs` | the runs table and a record of each run that decided something |
@@ -106,7 +149,7 @@ The machine's installed tools are used as they are: Yosys (with its built-in
 OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3, and the sign-off
 command `signoff`, which is the project's sign-off. Only SIGNOFF PASS counts
 as signed off. The x265 cross-check of the model (`make model-check`) needs
-Debian's `x265` package.
+Debian's `x265` package, and `model/de265_check.py` needs its `libde265-0`.
 
 ## Test command
 
