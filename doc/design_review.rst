@@ -26,7 +26,8 @@ open.
      - The gate's enable is also high while the engine's reset is asserted
        and until the packer, above-row write and snapshot save have drained.
      - bench ``core_reset`` passes (reset while engines are idle and busy);
-       the four-state Icarus run is open
+       the four-state Icarus run (``make four-state``) shows no unknown
+       control output after either reset
    * - DR-2
      - Four slices of 17 rows with the configuration held while busy: the
        last row of each slice runs alone, about 3.06 bins per cycle.
@@ -92,8 +93,8 @@ open.
      - A 56 um arm, an 8 um or wider channel on every arm SRAM's back side,
        the store just south of the cross, and no engine pin facing an SRAM
        body.
-     - the floorplan check passes on the engine; on the top it is open,
-       because the top's placement of record stopped (top-place-2)
+     - the floorplan check passes on the engine and on the placed top (run
+       top-place-4)
    * - DR-10
      - The SRAMs block M1 to M4 over 131 of the arm's 180 um; at the store M6
        alone carries about 1,347 crossing wires on 731 tracks.
@@ -102,16 +103,18 @@ open.
        pass-through bus crosses on M6 over the staging buffer, the snapshot
        buses use a crossing band of at least 20 um, and each band is planned
        under 70% of its tracks.
-     - global-route congestion per crossing band, zero overflow in the arm
-       (open)
+     - global-route congestion per crossing band (run top-route-1): M4 and
+       M6 under 70% in every band of the vertical arm, but 272 overflow
+       left in the arm, so open
    * - DR-11
      - The bin-loop budget used best-case flop timing: RVT SDFHx1 at SS has
        124.6 ps clock-to-QN and 37 ps setup, about 45 ps more than planned.
      - minor
      - 855 ps for paths between RVT flops, and SLVT scan flops on the bin
        loop's registers, counted in the 35% share.
-     - placed engine at SS with scan flops: WNS -166 ps (row-place-2), open;
-       SLVT 0.2% of the engine's cells
+     - engine at SS with scan flops: WNS -46.4 ps after the clock tree
+       (row-cts-1) and -105.0 ps at global route (row-route-1), open; SLVT
+       1.9% of the engine's cells
    * - DR-12
      - The SRAM powers alone give 1.36 W/mm2; with one source point per bump
        the top reads 2.7%, over a 2% share.
