@@ -846,12 +846,16 @@ module cabac_array_tb;
       end
     end
     check_full_case();
+
+    // Both valid slices moved down to end on the picture's last CTB row (16 rows of 16 and of 32)
+    test_moved(14);
+
     if (valid_slice < 0) fail("case scope_error holds no valid slice");
     else begin
       valid = descriptor_of(valid_slice);
       valid[FIELD_CODE] = 7;
       read_register(REG_BIN_COUNT, bins_before);
-      for (int kind = 0; kind < 6; kind++) begin
+      for (int kind = 0; kind < 9; kind++) begin
         variant = valid;
         case (kind)
           0: begin                                                                  // PCM chroma 9 bits
@@ -865,6 +869,21 @@ module cabac_array_tb;
           5: begin                                                                  // 257 CTBs of 16
             variant[FIELD_SEQUENCE][3:0] = 4'b0000;
             variant[FIELD_PICTURE][10:0] = 11'd514;
+          end
+          6: begin                                                                  // 17 rows of 16 in 256
+            variant[FIELD_SEQUENCE][1:0] = 2'd0;
+            variant[FIELD_PICTURE][26:16] = 11'd32;
+            variant[FIELD_ROWS] = {7'd0, 9'd17, 7'd0, 9'd0};
+          end
+          7: begin                                                                  // 17 rows of 16 in 248
+            variant[FIELD_SEQUENCE][1:0] = 2'd0;
+            variant[FIELD_PICTURE][26:16] = 11'd31;
+            variant[FIELD_ROWS] = {7'd0, 9'd17, 7'd0, 9'd0};
+          end
+          8: begin                                                                  // rows 15 and 16 in 256
+            variant[FIELD_SEQUENCE][1:0] = 2'd0;
+            variant[FIELD_PICTURE][26:16] = 11'd32;
+            variant[FIELD_ROWS] = {7'd0, 9'd2, 7'd0, 9'd15};
           end
         endcase
         run_alone($sformatf("out-of-scope variant %0d", kind), variant, CONTROL_START);
