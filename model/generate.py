@@ -109,6 +109,20 @@ PROFILES = {
         "base": {"split_cu": (0.7, 0.6, 0.5, 0.3), "sig": 0.7, "mps": 0.95, "bypass_one": 0.02},
         "kinds": ((1.0, {}),),
     },
+    # Inter CUs that are rarely merged, with large reference indices.
+    "references": {
+        "base": {"split_cu": (0.6, 0.5, 0.4, 0.2), "skip": 0.1, "pred_mode": 0.05, "merge_flag": 0.15,
+                 "inter_pred": 0.5, "ref_idx": 0.65},
+        "kinds": ((1.0, {}),),
+    },
+    # Intra CUs with nearly every coefficient coded and few greater1 flags, so
+    # that sub-blocks carry long runs of remainders. Their prefixes follow
+    # rem_runs, which puts a prefix of three after a run of one-bin remainders.
+    "levels": {
+        "base": {"split_cu": (0.5, 0.5, 0.3, 0.2), "cbf_luma": 1.0, "cbf_chroma": 0.8, "split_tu": 0.5,
+                 "last_prefix": 0.9, "csbf": 1.0, "sig": 0.9, "g1": 0.1, "g2": 0.5, "rem_runs": (0, 0, 0, 3)},
+        "kinds": ((1.0, {}),),
+    },
     # Every syntax element often, for feature coverage.
     "full": {
         "base": {"split_cu": (0.5, 0.4, 0.4, 0.3), "part_mode": 0.4, "tq_bypass": 0.2, "tskip": 0.4, "split_tu": 0.5,
@@ -141,6 +155,7 @@ class Oracle:
         self.region = None
         self.fault = fault or {}
         self.forcing_prefix = False
+        self.remainders = 0
 
     def _new_ctu(self, walker):
         if (walker.row, walker.column, walker.region) == (self.row, self.column, self.region):
@@ -174,6 +189,12 @@ class Oracle:
         if walker.column in fault.get("pcm_columns", ()) and name in ("pcm_flag", "pred_mode", "skip"):
             return int(name != "skip")
         table = self.current
+        if name == "rem_prefix" and "rem_runs" in table:
+            runs = table["rem_runs"]
+            if walker.unary_run < runs[self.remainders % len(runs)]:
+                return 1
+            self.remainders += 1
+            return 0
         if name == "split_cu":
             chance = table["split_cu"][min(walker.depth, 3)]
         elif name in table:

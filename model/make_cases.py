@@ -102,6 +102,9 @@ def ctb_sizes():
                          pcm_max_log2=5), "full", 406, {"pcm_columns": (0, 2)}),
         SliceSpec(_slice(SLICE_I, 32, 192, 64, slice_qp=30, **COMMON), "zeros", 407),
         SliceSpec(_slice(SLICE_P, 16, 96, 64, slice_qp=30, **COMMON), "zeros", 408),
+        SliceSpec(_slice(SLICE_B, 16, 64, 32, slice_qp=30, **dict(COMMON, num_ref_l0=3, num_ref_l1=5)), "references",
+                  409),
+        SliceSpec(_slice(SLICE_I, 16, 32, 32, slice_qp=30, max_tb_log2=4, depth_intra=1, **COMMON), "levels", 410),
     ]
 
 
