@@ -719,10 +719,11 @@ plus its SRAM area is 54% of the core. The SRAM area is 1,755 um2 (two
 ``fakeram_256x64`` and one ``fakeram7_256x32``). At 25,000 cells of about
 0.11 um2 the logic is 2,750 um2, so the core is about
 (2,750 + 1,755) / 0.54 = 8,340 um2, near 100 um by 84 um. The final figure
-follows synthesis: the engine's cells came to about 5,300 um2 (45,263
-cells), so its core is about (5,300 + 1,755) / 0.54 = 13,070 um2 and the
-engine is 100 um by 131 um. The die grows to about 256 um by 282 um with the
-same arm and channel widths. The three SRAMs stand flush with the outer
+follows synthesis: with PCM and the reworked residual decoder the engine's
+cells came to about 5,600 um2 (47,166 cells), so its core is about
+(5,600 + 1,755) / 0.54 = 13,620 um2 and the engine is 100 um by 137.4 um
+(507 rows). The die grows to 256 um by 294.8 um with the same arm and channel
+widths. The three SRAMs stand flush with the outer
 edges (north and west in the master orientation) with their pin edges
 toward the logic, a routing channel and a soft placement blockage on that
 side. Every pin is on the two spine-facing edges (east and south in the

@@ -38,8 +38,8 @@ export CLOCK_GATE_MIN_FLOPS = 4
 # Two engines and the 56 um vertical arm across, two engines, the 12 um
 # horizontal arm and two die-edge channels of 4 um up (derivation in the
 # floorplan script, which stops if the engines no longer fit).
-export DIE_AREA = 0 0 256.008 281.88
-export CORE_AREA = 0.108 0.276 255.9 281.346
+export DIE_AREA = 0 0 256.008 294.84
+export CORE_AREA = 0.108 0.276 255.9 294.306
 export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1

@@ -36,8 +36,8 @@ proc on_track { position } {
 # The four engines go round the cross clockwise from the north-west, flush
 # with the west and east die edges. Across the die: two engines of 100.008 um
 # and the vertical arm of 55.992 um (256.008 um). Up the die: two engines of
-# 130.968 um, the horizontal arm of 11.976 um and two die-edge channels of
-# 3.984 um (281.88 um).
+# 137.448 um, the horizontal arm of 11.976 um and two die-edge channels of
+# 3.984 um (294.84 um).
 set row0 [find_inst $block cabac_row u_row0]
 set row1 [find_inst $block cabac_row u_row1]
 set row2 [find_inst $block cabac_row u_row2]

@@ -31,8 +31,8 @@ export CLOCK_GATE_MIN_FLOPS = 4
 # Cell area from the first synthesis plus the three SRAMs is 54% of this core
 # (derivation in the floorplan script). The height is half a track pitch off
 # the 0.048 um grid so that mirrored copies land on the top's tracks.
-export DIE_AREA = 0 0 100.008 130.968
-export CORE_AREA = 0.108 0.264 99.9 130.674
+export DIE_AREA = 0 0 100.008 137.448
+export CORE_AREA = 0.108 0.264 99.9 137.154
 export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1

@@ -7,11 +7,12 @@ set height [ord::dbu_to_microns [$die yMax]]
 
 # SIZE
 # The core is sized so that the synthesized cell area plus the three SRAMs is
-# 54% of it. The first synthesis of the full engine gave 5,270.8 um2 of
-# cells, with 1,755.6 um2 of SRAM (2 x 702.24 + 351.12) that makes 13,012 um2
-# of core. The width is fixed at 100 um by the top (256 um die less the 56 um
-# vertical arm, over two engines), so the core is 99.792 um by 483 rows
-# (130.41 um), and the die 100.008 by 130.968 um.
+# 54% of it. Synthesis with PCM and the reworked residual decoder gave about
+# 5,600 um2 of cells, with 1,755.6 um2 of SRAM (2 x 702.24 + 351.12), which
+# makes about 13,620 um2 of core. The width is fixed at 100 um by the top
+# (256 um die less the 56 um vertical arm, over two engines), so the core is
+# 99.792 um by 507 rows (136.89 um), and the die 100.008 by 137.448 um. The
+# row count keeps the die height half a track pitch off the 0.048 um grid.
 set sram_area 0.0
 set cell_area 0.0
 foreach inst [$block getInsts] {

@@ -98,7 +98,7 @@ twice the specification's estimates (25,000 and 12,000).
 | engine size | about 25,000 cells | about 47,000 (BYPASS_BINS 2) | synthesis of the PCM and residual changes |
 | top size | about 12,000 cells | about 37,600 | top synthesis with the reader change |
 | engine utilization | 54% at the start | 61% placed | run row-place-4 |
-| die | about 256 by 196 um | 256 by 282 um (engine 100 by 131 um) | run top-place-2 |
+| die | about 256 by 196 um | 256 by 294.8 um (engine 100 by 137.4 um), set for 54% after the PCM and residual changes; the runs above used 256 by 282 um | flow configuration at this commit |
 | SLVT share | at most 35% of cells | engine 1.9% after the tree | run row-cts-1 |
 | scan | 4 chains per engine, 21 at the top | 4 and 21, each shifted clean at gate level | `make scan-sim` |
 | routing | zero overflow in macro channels | engine 47 tracks, top 46,223 (272 in the vertical arm) at global route | runs row-route-1, top-route-1 |
