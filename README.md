@@ -29,8 +29,8 @@ passes all twelve of its runs. The engine has been taken through its clock
 tree and global route, and the top through its clock tree; neither level is
 routed in detail, so there is no GDS and no full sign-off run yet.
 
-The bench, coverage and mutant figures below come from commit 3c89682 and
-the runs named; each flow figure comes from the commit its run record gives
+The bench and mutant figures below come from commit ffe5a6e, coverage from
+the run named; each flow figure comes from the commit its run record gives
 (the flow ran on RTL before the PCM, emulation prevention and residual
 changes).
 
@@ -49,6 +49,8 @@ Closed:
   emulation prevention bytes at every byte position of a beat;
 * coverage from the bench: 99.2% of lines and 98.7% of branches at the top,
   99.0% and 98.5% in the engine (against 90%);
+* mutants at the top level: 27 of 30 caught (90%, against 85%) and 16 of 20
+  in control logic (80%, against 70%), at commit ffe5a6e;
 * constraints by mode and level; floorplan and scan check passing on both
   placed levels;
 * top global placement converges (128 by 128 bins, timing-driven), and the
@@ -74,10 +76,10 @@ Open (each miss with its figure in `signoff/pending`):
   the top's global route overflows over the engines beside the horizontal
   arm (46,223, of which 272 in the vertical arm), where the snapshot and
   pass-through buses cross;
-* mutants: the top-level draw catches 25 of 30 (83.3%, against 85%); its
-  control draw passes (15 of 20). The engine's own draw has not been run;
+* mutants: the engine's own draw has not been run (the top-level draw,
+  which spans the engine's RTL, passes);
 * size: the engine synthesizes to about 47,000 cells and the top's own logic
-  to about 37,600, against 25,000 and 12,000 planned;
+  to 37,389, against 25,000 and 12,000 planned;
 * GDS, hand-off views, IR drop, DRC, LVS, flat timing and the full sign-off
   run.
 
@@ -90,13 +92,13 @@ twice the specification's estimates (25,000 and 12,000).
 |---|---|---|---|
 | core clock | 1.111 ns at SS with OCV and 33 ps uncertainty | engine WNS -46.4 ps after the tree, -105.0 ps at global route; top -3.1 ps after the tree (placement parasitics) | runs row-cts-1, row-route-1, top-cts-1 |
 | hold | 8 ps uncertainty, SS and FF | engine +9.7 ps after the tree, -5.2 ps at global route; top -3.0 ps (SS only) | runs row-cts-1, row-route-1, top-cts-1 |
-| throughput | at least 3.2 bins per cycle | 2.369 | bench `test=workload` at 439751c |
+| throughput | at least 3.2 bins per cycle | 2.369 | bench `test=workload` at ffe5a6e |
 | context handoff | at most 20 cycles without contention | 14 | bench `test=handoff` |
 | bench | every run passes | 12 of 12 | `signoff run --only bench` |
 | coverage | 90% of lines and branches | top 99.2% / 98.7%, engine 99.0% / 98.5% | `signoff run --only coverage` at a918360 |
-| mutants | 26 of 30 and 14 of 20 control | 25 of 30, 15 of 20 | CI dry run of 3c89682 |
+| mutants | 26 of 30 and 14 of 20 control | 27 of 30, 16 of 20 | `signoff run --only mutants` at ffe5a6e |
 | engine size | about 25,000 cells | about 47,000 (BYPASS_BINS 2) | synthesis of the PCM and residual changes |
-| top size | about 12,000 cells | about 37,600 | top synthesis with the reader change |
+| top size | about 12,000 cells | 37,389 | top synthesis at 7b8f2f0 |
 | engine utilization | 54% at the start | 61% placed | run row-place-4 |
 | die | about 256 by 196 um | 256 by 294.8 um (engine 100 by 137.4 um), set for 54% after the PCM and residual changes; the runs above used 256 by 282 um | flow configuration at this commit |
 | SLVT share | at most 35% of cells | engine 1.9% after the tree | run row-cts-1 |
