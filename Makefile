@@ -167,8 +167,10 @@ cabac_array-check: cabac_array-place
 ci:
 	scripts/ci.sh
 
-ci-place: cabac_row-global-place
-	CHECK_DB=$(ROW_RESULTS)/3_3_place_gp.odb CHECK_CONFIG=flow/cabac_row/config.mk $(CHECK)
+# The check reads the legalized placement, because global placement honours
+# neither rows nor blockages and can leave a few cells in an SRAM pin channel.
+ci-place: cabac_row-place
+	CHECK_DB=$(ROW_RESULTS)/3_place.odb CHECK_CONFIG=flow/cabac_row/config.mk $(CHECK)
 
 # REPORTS
 # Worst path groups of a placed level, with their delay split into cells and

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # CI at every landing: sign-off of the sources at both levels, the engine's
-# flow through global placement with the floorplan check, and the early
+# flow through detailed placement with the floorplan check, and the early
 # constraint checks of both levels.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -33,7 +33,7 @@ step "cabac_row sources and bench" \
   signoff run signoff/cabac_row.toml --only "${CI_ROW_CHECKS:-lock,design,bench}" -j "$cores" --out build/ci/cabac_row
 
 # ENGINE FLOW THROUGH GLOBAL PLACEMENT
-step "cabac_row global placement and floorplan check" \
+step "cabac_row placement and floorplan check" \
   make --no-print-directory ci-place NUM_CORES="$cores"
 step "cabac_row early constraints" \
   signoff run signoff/cabac_row.toml --early build/cabac_row/results/asap7/cabac_row/base/3_3_place_gp.odb \

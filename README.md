@@ -158,7 +158,7 @@ Debian's `x265` package, and `model/de265_check.py` needs its `libde265-0`.
     make ci
 
 It runs `signoff run --only lock,design,bench` at both levels (with mutants
-at the top level), the flow of `cabac_row` through global placement with the
+at the top level), the flow of `cabac_row` through detailed placement with the
 floorplan and scan check, the top's synthesis, and `signoff run --early` at
 both levels. CI calls it from `.ci/run`.
 
