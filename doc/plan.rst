@@ -727,9 +727,15 @@ widths. The three SRAMs stand flush with the outer
 edges (north and west in the master orientation) with their pin edges
 toward the logic, a routing channel and a soft placement blockage on that
 side. Every pin is on the two spine-facing edges (east and south in the
-master). The snapshot, above-row and clock pins sit on the south edge near
-the inner corner, because the south edge faces the horizontal arm in all
-four placements. No engine pin faces the body of an SRAM in the arm.
+master), and the busiest ones start at the inner corner. The snapshot pins
+(525 of them) take every other M4 track of the east edge from the corner up,
+about 53 um, so that the snapshot buses enter the vertical arm straight
+across from the store's mux column (``u_row3``), its back channel
+(``u_row2``) or the crossing band (``u_row0`` and ``u_row1``), and never run
+along the horizontal arm. The clock and above-row pins sit on the south edge
+at the corner, because the south edge faces the horizontal arm in all four
+placements and half of the above-row links cross it. No engine pin faces the
+body of an SRAM in the arm without a channel of at least 8 um between them.
 
 Vertical arm. Each fakeram has its pins on one edge and blocks M1 to M4, so
 each SRAM in the arm has its logic column on the pin side and a routing

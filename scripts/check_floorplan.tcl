@@ -61,8 +61,8 @@ puts "$design: $::env(CHECK_DB), die [format "%.2f x %.2f" [um [$die dx]] [um [$
 
 # TARGETS
 # The plan's figures for each level. A pin keep-off is a stretch of a spine
-# edge that faces an SRAM body in the top: the snapshot store stands 6 um
-# below the south engines' spine edge and is 46.8 um tall.
+# edge that must carry no pin. The engine has none: its snapshot pins face
+# the store's mux column or back channel, whose widths the top's check holds.
 set targets [dict create \
   cabac_row [dict create \
     layer M5 utilization 0.54 placed_utilization 0.70 chains {{core_clk 4}} \
@@ -73,10 +73,10 @@ set targets [dict create \
     } \
     pins {
       {{core_rst_n scan_en test_mode scan_in* scan_out*} east}
-      {{command_* lag_* status_* substream_* syntax_*} east}
-      {{core_clk above_* snapshot_*} south}
+      {{command_* lag_* status_* substream_* syntax_* snapshot_*} east}
+      {{core_clk above_*} south}
     } \
-    keep_off {{east 6.0 52.8}}] \
+    keep_off {}] \
   cabac_array [dict create \
     layer M7 utilization {} placed_utilization 0.70 chains {{core_clk 4} {fabric_clk 1}} \
     macros {

@@ -89,9 +89,11 @@ foreach inst [list $substream $fifo $above] {
 
 # PINS
 # Every pin is on the two edges that face the spine: east (M4) and south
-# (M5). The south edge faces the horizontal arm in all four placements, so the
-# clock, above-row and snapshot pins start at the inner (south-east) corner.
-# The east edge keeps off the stretch that faces the snapshot store.
+# (M5). The snapshot buses start at the inner (south-east) corner of the east
+# edge, so that they enter the vertical arm straight across from the store's
+# mux column or its back channel and never run along the horizontal arm. The
+# south edge faces the horizontal arm in all four placements and carries the
+# clock and the above-row links, also from the inner corner.
 proc ports { block patterns } {
   set names {}
   foreach pattern $patterns {
@@ -133,16 +135,19 @@ proc track_positions { count start end offset pitch blocked } {
   return $positions
 }
 
+set east_corner [ports $block snapshot_*]
 set east_low [ports $block {core_rst_n scan_en test_mode scan_in* scan_out*}]
 set east_middle [ports $block {command_* lag_* status_*}]
 set east_north [ports $block {substream_* syntax_*}]
-set south [concat [ports $block core_clk] [ports $block above_*] [ports $block snapshot_*]]
+set south [concat [ports $block core_clk] [ports $block above_*]]
 
-# East edge, M4 tracks.
-lassign $::east_keep_off keep_low keep_high
-set middle_end [expr { $keep_high + ($height - 1.0 - $keep_high) * [llength $east_middle] / double([llength $east_middle] + [llength $east_north]) }]
-set placements {}
-foreach { names start end } [list $east_low 0.5 $keep_low $east_middle $keep_high $middle_end $east_north $middle_end [expr { $height - 1.0 }]] {
+# East edge, M4 tracks. The snapshot pins take every other track from the
+# corner up, and the rest share the edge above them in proportion.
+set corner_end [expr { 0.5 + [llength $east_corner] * 0.096 * 1.05 }]
+set low_end [expr { $corner_end + [llength $east_low] * 0.096 * 2 }]
+set middle_end [expr { $low_end + ($height - 1.0 - $low_end) * [llength $east_middle] / double([llength $east_middle] + [llength $east_north]) }]
+foreach { names start end } [list $east_corner 0.5 $corner_end $east_low $corner_end $low_end \
+    $east_middle $low_end $middle_end $east_north $middle_end [expr { $height - 1.0 }]] {
   foreach name $names y [track_positions [llength $names] $start $end 0.012 0.048 {}] {
     place_pin -pin_name $name -layer M4 -location [list $width $y] -pin_size {0.24 0.024} -force_to_die_boundary
   }
@@ -164,3 +169,15 @@ set positions [lreverse [track_positions [llength $south] $south_start [expr { $
 foreach name $south x $positions {
   place_pin -pin_name $name -layer M5 -location [list $x 0] -pin_size {0.024 0.24} -force_to_die_boundary
 }
+
+# PIN CORNER
+# The south pins, the clock root and the port registers with their hold
+# buffers all gather at the inner corner, where global routing overflowed by
+# 47 tracks with every other tile far below capacity. Placement there is held
+# to half density. The blockage stops short of the core's east edge, because
+# the placement check counts the rows' end caps inside it as out of their rows.
+set core_east [ord::dbu_to_microns [[$block getCoreArea] xMax]]
+set corner_box [odb::dbBlockage_create $block \
+  [ord::microns_to_dbu [expr { $width - $::corner_width }]] 0 \
+  [ord::microns_to_dbu [expr { $core_east - 1.0 }]] [ord::microns_to_dbu $::corner_height]]
+$corner_box setMaxDensity $::corner_density

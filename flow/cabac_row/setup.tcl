@@ -11,11 +11,10 @@ set ::scan_sync_patterns {}             ;# first stages of two-flop synchronizer
 set ::sram_channel 3.0                  ;# blocked channel on each SRAM pin edge
 set ::sram_gap 12.0                     ;# substream buffer pins to syntax FIFO back
 
-# Stretch of the east edge, counted from the inner corner, that faces the
-# snapshot store in u_row2 (R180). The store stands 6 um below the south
-# engines' spine edge and is 46.8 um tall, so it covers 6 to 52.8 um. Two
-# micrometres of margin on each side.
-set ::east_keep_off {4.0 55.0}
+# Half-density placement at the inner corner, under the south pins.
+set ::corner_width 24.0
+set ::corner_height 10.0
+set ::corner_density 50
 
 # POWER
 set ::strap_width 0.12

@@ -22,3 +22,14 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# Legalizing the hold buffers moved cells up to 45 um in the engine and cost
+# 137 ps of setup, so setup is repaired once more on the legal placement,
+# with the hold margin kept.
+repair_timing -setup -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns

@@ -41,6 +41,36 @@ proc scan_input_iterms { inst } {
 
 # Clock port that reaches a flop's CLK pin, through clock gates, buffers and
 # inverters; empty when none does.
+# Clock gates between a flop's clock pin and the clock port. Flops behind
+# different numbers of gates sit on branches whose delays part at the fast
+# corner.
+proc scan_gate_depth { iterm } {
+  set gates 0
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    set net [$iterm getNet]
+    if { $net == "NULL" || [llength [$net getBTerms]] > 0 } {
+      return $gates
+    }
+    set driver [scan_driver $net]
+    if { $driver == "NULL" } {
+      return $gates
+    }
+    set inst [$driver getInst]
+    set clock_pin [$inst findITerm CLK]
+    if { $clock_pin != "NULL" && [string match ICG* [[$inst getMaster] getName]] } {
+      incr gates
+      set iterm $clock_pin
+      continue
+    }
+    set inputs [scan_input_iterms $inst]
+    if { [llength $inputs] != 1 } {
+      return $gates
+    }
+    set iterm [lindex $inputs 0]
+  }
+  return $gates
+}
+
 proc scan_clock_root { iterm } {
   set block [[$iterm getInst] getBlock]
   for { set depth 0 } { $depth < 64 } { incr depth } {

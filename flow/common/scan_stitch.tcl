@@ -70,17 +70,20 @@ foreach entry $::scan_chains {
     }
   }
 
-  # ORDER BY LOCATION
-  # Bands of ten rows, left to right and right to left in turn.
+  # ORDER BY BRANCH AND LOCATION
+  # Flops behind the same number of clock gates go together, so that a chain
+  # crosses between branches of the tree only where the order says. Within a
+  # branch, bands of ten rows, left to right and right to left in turn.
   set band_height [expr { 10 * $row_height }]
   set keyed {}
   foreach unit $units {
-    lassign [[lindex $unit 0] getLocation] x y
+    set first [lindex $unit 0]
+    lassign [$first getLocation] x y
     set band [expr { $y / $band_height }]
     set along [expr { $band % 2 ? -$x : $x }]
-    lappend keyed [list $band $along $unit]
+    lappend keyed [list [scan_gate_depth [$first findITerm CLK]] $band $along $unit]
   }
-  set ordered [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+  set ordered [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]]
 
   # CUT INTO CHAINS
   # Equal lengths, with no cut between the two stages of a synchronizer.
@@ -89,7 +92,7 @@ foreach entry $::scan_chains {
   set chain {}
   set index 0
   foreach item $ordered {
-    set unit [lindex $item 2]
+    set unit [lindex $item 3]
     set target [expr { ($total * ([llength $chains] + 1) + $count - 1) / $count }]
     if { [llength $chains] < $count - 1 && $index >= $target } {
       lappend chains $chain
