@@ -105,7 +105,7 @@ TOP_RTL = rtl/row/*.sv rtl/top/*.sv rtl/lib/*.sv
 TOP_STAGES = \
 	@1_2_yosys.v flow/cabac_array/config.mk flow/common/synth.tcl $(TOP_SDC) $(sort $(wildcard $(TOP_RTL))) \
 	@2_1_floorplan.odb flow/cabac_array/setup.tcl flow/common/scan_swap.tcl flow/common/scan.tcl \
-	  $(ROW_VIEWS)/cabac_row.lef $(ROW_VIEWS)/cabac_row_slow.lib \
+	  $(ROW_VIEWS)/cabac_row.lef $(ROW_VIEWS)/cabac_row_slow.lib $(ROW_VIEWS)/cabac_row_fast.lib \
 	@2_2_floorplan_macro.odb flow/cabac_array/floorplan.tcl flow/common/channel.tcl \
 	@2_3_floorplan_tapcell.odb flow/cabac_array/clusters.tcl \
 	@2_4_floorplan_pdn.odb flow/cabac_array/pdn.tcl \
@@ -113,7 +113,9 @@ TOP_STAGES = \
 	@3_place.odb \
 	@4_1_cts.odb flow/cabac_array/clock.tcl flow/cabac_array/clock_tree.tcl \
 	@4_cts.odb \
-	@5_1_grt.odb flow/cabac_array/crossings.tcl
+	@5_1_grt.odb flow/cabac_array/route.tcl flow/cabac_array/crossings.tcl \
+	@5_2_route.odb $(ROW_RESULTS)/6_final.gds \
+	@6_final.odb
 define top_flow
 	@$(STAMPS) check $(TOP_RESULTS) $(TOP_STAGES)
 	$(TOP) $(1)
@@ -122,12 +124,12 @@ endef
 
 # The top takes the engine's views as they stand, and their content is part
 # of its stamps. Missing views are built from the routed engine.
-ROW_VIEW_FILES = $(ROW_VIEWS)/cabac_row.lef $(ROW_VIEWS)/cabac_row_slow.lib
+ROW_VIEW_FILES = $(ROW_VIEWS)/cabac_row.lef $(ROW_VIEWS)/cabac_row_slow.lib $(ROW_VIEWS)/cabac_row_fast.lib
 $(ROW_VIEW_FILES):
 	$(MAKE) --no-print-directory cabac_row-abstract
 
 .PHONY: cabac_array-synth cabac_array-floorplan cabac_array-global-place cabac_array-place
-.PHONY: cabac_array-cts cabac_array-route
+.PHONY: cabac_array-cts cabac_array-global-route cabac_array-route cabac_array-final cabac_array-views
 cabac_array-synth:
 	@$(STAMPS) check $(TOP_RESULTS) $(TOP_STAGES)
 	$(TOP) TOP_VIEWS=none $(TOP_RESULTS)/1_2_yosys.v
@@ -145,10 +147,37 @@ cabac_array-place: $(ROW_VIEW_FILES)
 cabac_array-cts: $(ROW_VIEW_FILES)
 	$(call top_flow,cts)
 
-# Global route only, with the congestion of each band across the vertical
-# arm (crossings.tcl).
-cabac_array-route: $(ROW_VIEW_FILES)
+# Global route, with the congestion of each band across the vertical arm
+# (crossings.tcl).
+cabac_array-global-route: $(ROW_VIEW_FILES)
 	$(call top_flow,grt)
+
+cabac_array-route: $(ROW_VIEW_FILES)
+	$(call top_flow,route)
+
+cabac_array-final: $(ROW_VIEW_FILES)
+	$(call top_flow,finish)
+
+# The top's hand-off set: layout with the engines merged in, abstract,
+# timing views at each corner, netlist, parasitics and the functional
+# constraints.
+TOP_VIEWS_DIR = build/cabac_array/views
+TOP_VIEW_SDC = constraints/cabac_array_func.sdc
+cabac_array-views: cabac_array-final
+	for corner in fast typical slow; do \
+	  $(TOP) run RUN_SCRIPT=$(abspath flow/common/abstract.tcl) RUN_LOG_NAME_STEM=6_9_views_$$corner \
+	    CORNERS=$$corner VIEW_NAME=$$corner VIEW_SDC_FILE=$(TOP_VIEW_SDC) \
+	    VIEW_DIR=$(abspath $(TOP_VIEWS_DIR)) || exit 1; \
+	done
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS_DIR)/cabac_array.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_VIEWS_DIR)/cabac_array.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS_DIR)/cabac_array.spef
+	cp $(TOP_VIEW_SDC) $(TOP_VIEWS_DIR)/cabac_array.sdc
+	ls -l $(TOP_VIEWS_DIR)
+
+# Hand-off views of both levels.
+.PHONY: views
+views: cabac_row-views cabac_array-views
 
 # CHECKS
 # The floorplan and scan check on each level's placed database.
@@ -257,6 +286,25 @@ throughput-probe:
 	build/probe/obj/probe $(PROBE_RUN) +period_ns=1.111 > build/probe/run.log 2>&1
 	grep -E '^(PROBE|FIGURE|BENCH)' build/probe/run.log
 	grep -q '^BENCH PASS' build/probe/run.log
+
+# SIGN-OFF
+# Both levels rebuilt to GDS and their views, the sign-off command on each,
+# engine first, and then the project's own checks. Every step runs, and the
+# target fails if any of them failed.
+.PHONY: signoff
+signoff: views
+	status=0; \
+	signoff run signoff/cabac_row.toml || status=1; \
+	signoff run signoff/cabac_array.toml || status=1; \
+	$(MAKE) --no-print-directory cabac_row-check || status=1; \
+	$(MAKE) --no-print-directory cabac_array-check || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_LEVEL=cabac_row || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_LEVEL=cabac_array || status=1; \
+	$(MAKE) --no-print-directory four-state || status=1; \
+	$(MAKE) --no-print-directory flat-timing FLAT_CORNER=slow || status=1; \
+	$(MAKE) --no-print-directory flat-timing FLAT_CORNER=fast || status=1; \
+	$(MAKE) --no-print-directory figures || status=1; \
+	exit $$status
 
 # CLEAN
 .PHONY: clean

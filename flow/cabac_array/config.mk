@@ -18,13 +18,23 @@ export SDC_FILE = constraints/cabac_array_flow.sdc
 
 # The engine's own SRAMs are listed so that slang can resolve its source.
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
 export ROW_VIEWS ?= build/cabac_row/views
 ifeq ($(TOP_VIEWS)$(filter do-yosys%,$(MAKECMDGOALS)),)
 export ADDITIONAL_LEFS += $(ROW_VIEWS)/cabac_row.lef
 export ADDITIONAL_LIBS += $(ROW_VIEWS)/cabac_row_slow.lib
+export ADDITIONAL_GDS = $(dir $(ROW_VIEWS))results/asap7/cabac_row/base/6_final.gds
 endif
+
+# CORNERS
+# Every stage after synthesis times the slow and the fast corner together,
+# each with the engine's timing view of that corner.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(ROW_VIEWS)/cabac_row_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(ROW_VIEWS)/cabac_row_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS) $(ROW_VIEWS)/cabac_row_typical.lib
 
 # SYNTHESIS
 export CORNER = WC
@@ -73,9 +83,16 @@ export POST_CTS_TCL = $(BLOCK_DIR)/clock_tree.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC = constraints/cabac_array_flow.sdc
+export HOLD_SLACK_MARGIN = 10
 
 # GLOBAL ROUTE
+# The route runs in the hook, with the crossing report, and ends the stage.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
-export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/crossings.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route.tcl
+
+# FINISHING
+# The engines' layout comes from their own GDS. The fakerams ship no layout,
+# so they stay empty cells.
+export GDS_ALLOW_EMPTY = fakeram.*

@@ -183,11 +183,35 @@ foreach name $north x [track_positions [llength $north] [expr { $center - $span 
   place_pin -pin_name $name -layer M5 -location [list $x $height] -pin_size {0.024 0.24} -force_to_die_boundary
 }
 
+# The pass-through pins fill the M4 and M6 tracks of the horizontal arm
+# first, since M6 is the only horizontal layer over an engine, and the few
+# left over go on M6 just beyond the arm, nearest first. Each bus keeps its
+# bit order up the edge.
 set arm_center [expr { ($spine_south + $spine_north) / 2 }]
+set slots {}
+foreach { layer offset pitch } {M4 0.012 0.048 M6 0.016 0.064} {
+  set first [expr { int(ceil(($spine_south + 0.2 - $offset) / $pitch)) }]
+  set last [expr { int(floor(($spine_north - 0.2 - $offset) / $pitch)) }]
+  for { set track $first } { $track <= $last } { incr track } {
+    lappend slots [list 0.0 [expr { $offset + $track * $pitch }] $layer]
+  }
+}
+for { set track 1 } { $track <= 200 } { incr track } {
+  foreach side {-1 1} {
+    set edge [expr { $side < 0 ? $spine_south : $spine_north }]
+    set y [expr { 0.016 + 0.064 * round(($edge + $side * 0.064 * $track - 0.016) / 0.064) }]
+    lappend slots [list [expr { abs($y - $arm_center) }] $y M6]
+  }
+}
 foreach { patterns x } [list ref_in_* 0 ref_out_* $width] {
   set names [ports $block $patterns]
-  set span [expr { [llength $names] * 0.096 }]
-  foreach name $names y [track_positions [llength $names] [expr { $arm_center - $span / 2 }] [expr { $arm_center + $span / 2 }] 0.016 0.064 {}] {
-    place_pin -pin_name $name -layer M6 -location [list $x $y] -pin_size {0.24 0.032} -force_to_die_boundary
+  set chosen [lsort -real -index 1 [lrange [lsort -real -index 0 $slots] 0 [expr { [llength $names] - 1 }]]]
+  if { [llength $chosen] < [llength $names] } {
+    utl::error FLW 937 "[llength $names] pass-through pins need more than [llength $chosen] tracks."
+  }
+  foreach name $names slot $chosen {
+    lassign $slot distance y layer
+    set size [expr { $layer eq "M4" ? {0.24 0.024} : {0.24 0.032} }]
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size -force_to_die_boundary
   }
 }
