@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# CI at every landing: sign-off of the sources at both levels, the engine's
-# flow through detailed placement with the floorplan check, and the early
-# constraint checks of both levels.
+# CI at every landing: sign-off of the sources and the bench's coverage at
+# both levels, the engine's flow through detailed placement with the
+# floorplan check, and the early constraint checks of both levels.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -25,12 +25,12 @@ step() {
   fi
 }
 
-# SOURCES, BENCH AND MUTANTS
+# SOURCES, BENCH, COVERAGE AND MUTANTS
 # Mutants run at the top level, whose draw spans the engine and the top.
 step "cabac_array sources and bench" \
-  signoff run signoff/cabac_array.toml --only "${CI_ARRAY_CHECKS:-lock,design,bench,mutants}" -j "$cores" --out build/ci/cabac_array
+  signoff run signoff/cabac_array.toml --only "${CI_ARRAY_CHECKS:-lock,design,bench,coverage,mutants}" -j "$cores" --out build/ci/cabac_array
 step "cabac_row sources and bench" \
-  signoff run signoff/cabac_row.toml --only "${CI_ROW_CHECKS:-lock,design,bench}" -j "$cores" --out build/ci/cabac_row
+  signoff run signoff/cabac_row.toml --only "${CI_ROW_CHECKS:-lock,design,bench,coverage}" -j "$cores" --out build/ci/cabac_row
 
 # ENGINE FLOW THROUGH GLOBAL PLACEMENT
 step "cabac_row placement and floorplan check" \
