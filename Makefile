@@ -216,6 +216,54 @@ doc/figures/cabac_row_routed.png: $(ROW_RESULTS)/6_final.odb $(ROW_RESULTS)/6_fi
 	$(PYTHON_EXE) flow/common/picture.py build/flow/pictures/cabac_row_routed.boxes $@ 640 \
 	  $(filter %.gds,$^)
 
+# FLAT TIMING
+# The whole array in OpenSTA, one corner a run: FLAT_CORNER=slow for setup,
+# fast for hold. Each level's netlist and parasitics come from FLAT_STAGE,
+# the engine's read into all four instances. Before 6_final, flat-inputs
+# writes them from the stage's databases with placement estimates.
+FLAT_STAGE ?= 6_final
+FLAT_CORNER ?= slow
+FLAT_THREADS ?= 3
+FLAT_ROW_RESULTS ?= $(ROW_RESULTS)
+FLAT_TOP_RESULTS ?= $(TOP_RESULTS)
+FLAT_DIR = build/flat/$(FLAT_STAGE)
+ifeq ($(FLAT_STAGE),6_final)
+FLAT_ROW_FILES = $(FLAT_ROW_RESULTS)/6_final
+FLAT_TOP_FILES = $(FLAT_TOP_RESULTS)/6_final
+else
+FLAT_ROW_FILES = $(FLAT_DIR)/cabac_row
+FLAT_TOP_FILES = $(FLAT_DIR)/cabac_array
+endif
+
+# Liberty as the flow lists it: the kit's cells of the corner in both
+# threshold flavours, and the SRAMs of both levels.
+flow_variable = $$($(ORFS) DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=build/$(1) TOP_VIEWS=none \
+	print-$(2) | sed -n 's/^$(2): //p')
+FLAT_LIB_SET = $(if $(filter fast,$(FLAT_CORNER)),BC,WC)
+FLAT_LIBS = $(call flow_variable,cabac_row,$(FLAT_LIB_SET)_NLDM_LIB_FILES) \
+	$(call flow_variable,cabac_row,ADDITIONAL_LIBS) $(call flow_variable,cabac_array,ADDITIONAL_LIBS)
+
+.PHONY: flat-inputs flat-timing
+flat-inputs:
+	mkdir -p $(FLAT_DIR)
+	for level in cabac_row:$(FLAT_ROW_RESULTS) cabac_array:$(FLAT_TOP_RESULTS); do \
+	  FLAT_LIBS="$(call flow_variable,cabac_row,WC_NLDM_LIB_FILES) $(call flow_variable,cabac_array,ADDITIONAL_LIBS)" \
+	  FLAT_DB=$${level#*:}/$(FLAT_STAGE).odb FLAT_OUT=$(FLAT_DIR) \
+	    $(OPENROAD) -no_init -exit -threads $(FLAT_THREADS) scripts/flat_inputs.tcl \
+	    > $(FLAT_DIR)/$${level%%:*}_inputs.log 2>&1 || { tail -n 20 $(FLAT_DIR)/$${level%%:*}_inputs.log; exit 1; }; \
+	done
+
+flat-timing:
+	mkdir -p $(FLAT_DIR)/$(FLAT_CORNER)
+	@FLAT_LIBS="$(FLAT_LIBS)" FLAT_CORNER=$(FLAT_CORNER) FLAT_STAGE=$(FLAT_STAGE) \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_FILES).v FLAT_TOP_SPEF=$(FLAT_TOP_FILES).spef \
+	  FLAT_ROW_NETLIST=$(FLAT_ROW_FILES).v FLAT_ROW_SPEF=$(FLAT_ROW_FILES).spef \
+	  FLAT_SDC=constraints/cabac_array_func.sdc FLAT_REPORTS=$(FLAT_DIR)/$(FLAT_CORNER) \
+	  sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$(FLAT_CORNER)/flat_timing.log 2>&1; \
+	status=$$?; grep -v '^Warning' $(FLAT_DIR)/$(FLAT_CORNER)/flat_timing.log; \
+	echo "$$(grep -c '^Warning' $(FLAT_DIR)/$(FLAT_CORNER)/flat_timing.log) warnings in $(FLAT_DIR)/$(FLAT_CORNER)/flat_timing.log"; \
+	exit $$status
+
 # SIMULATION CHECKS
 # Scan shift through every chain of a level's stitched netlist (SCAN_LEVEL
 # cabac_row or cabac_array), and a four-state Icarus run of the array's RTL.
