@@ -243,7 +243,7 @@ FLAT_LIB_SET = $(if $(filter fast,$(FLAT_CORNER)),BC,WC)
 FLAT_LIBS = $(call flow_variable,cabac_row,$(FLAT_LIB_SET)_NLDM_LIB_FILES) \
 	$(call flow_variable,cabac_row,ADDITIONAL_LIBS) $(call flow_variable,cabac_array,ADDITIONAL_LIBS)
 
-.PHONY: flat-inputs flat-timing
+.PHONY: flat-inputs flat-timing figures
 flat-inputs:
 	mkdir -p $(FLAT_DIR)
 	for level in cabac_row:$(FLAT_ROW_RESULTS) cabac_array:$(FLAT_TOP_RESULTS); do \
@@ -263,6 +263,13 @@ flat-timing:
 	status=$$?; grep -v '^Warning' $(FLAT_DIR)/$(FLAT_CORNER)/flat_timing.log; \
 	echo "$$(grep -c '^Warning' $(FLAT_DIR)/$(FLAT_CORNER)/flat_timing.log) warnings in $(FLAT_DIR)/$(FLAT_CORNER)/flat_timing.log"; \
 	exit $$status
+
+# Cells, SLVT share and utilization of each level at FLAT_STAGE, and the
+# clock across levels from that stage's flat run at FLAT_CORNER.
+figures:
+	FLAT_STAGE=$(FLAT_STAGE) FIGURES_ROW_DB=$(FLAT_ROW_RESULTS)/$(FLAT_STAGE).odb \
+	  FIGURES_TOP_DB=$(FLAT_TOP_RESULTS)/$(FLAT_STAGE).odb FIGURES_FLAT=$(FLAT_DIR)/$(FLAT_CORNER)/figures.txt \
+	  $(OPENROAD) -no_init -exit scripts/figures.tcl
 
 # SIMULATION CHECKS
 # Scan shift through every chain of a level's stitched netlist (SCAN_LEVEL
