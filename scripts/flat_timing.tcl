@@ -10,7 +10,7 @@ proc step { name } {
   puts [format "flat_timing: %s (%d s)" $name [expr { [clock seconds] - $::start }]]
 }
 
-# Slack, delay and latency in ps. OpenSTA returns seconds.
+# Path slacks come in seconds.
 proc ps { seconds } {
   return [format %.1f [expr { $seconds * 1e12 }]]
 }
@@ -121,8 +121,16 @@ if { $definitions != 1 } {
 }
 read_verilog $top_netlist
 read_verilog $row_netlist
-if { [catch { link_design -no_black_boxes cabac_array } message] } {
-  fail "link left a black box: $message"
+sta::redirect_string_begin
+set linked [expr { ![catch { link_design -no_black_boxes cabac_array } result] && $result == 1 }]
+set link_log [sta::redirect_string_end]
+puts -nonewline $link_log
+if { !$linked || ![sta::network_is_linked] } {
+  set unresolved [lsort -unique [regexp -all -inline {module \S+ not found for instance \S+} $link_log]]
+  if { ![llength $unresolved] } {
+    fail "link of cabac_array failed"
+  }
+  fail "link left [llength $unresolved] black boxes: [join [lrange $unresolved 0 4] {, }]"
 }
 set placed [lsort [lmap cell [get_cells -quiet -filter "ref_name == cabac_row" *] { get_full_name $cell }]]
 if { $placed ne $engines } {
