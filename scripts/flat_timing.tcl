@@ -150,8 +150,6 @@ set top_cells [llength [get_cells -quiet -filter "is_hierarchical == 0" *]]
 step "linked: $top_cells top cells, [lindex $engine_cells 0] in each engine"
 
 # PARASITICS
-# The SDC sets port loads, which OpenSTA folds into the parasitics only when
-# they are read, so the SPEFs are read again once the SDC is in.
 proc read_parasitics {} {
   read_spef $::top_spef
   foreach engine $::engines {
@@ -160,21 +158,6 @@ proc read_parasitics {} {
 }
 read_parasitics
 step "parasitics read"
-
-# CONSTRAINTS
-set ::clock_tree_built 1
-if { [catch { source $sdc } message] } {
-  fail "$sdc: $message"
-}
-foreach clock {core_clk fabric_clk} {
-  if { [sta::find_clock $clock] eq "NULL" } {
-    fail "$sdc creates no $clock"
-  }
-}
-set_propagated_clock [all_clocks]
-step "constraints read"
-read_parasitics
-step "parasitics read again"
 
 # A driver with no load (an unread input port) has no net to annotate, so
 # it is counted apart. Every other driver must be annotated in full.
@@ -222,6 +205,25 @@ if { [llength $missing] || [llength $partial] } {
     [lrange [concat $missing $partial] 0 4] (all in $reports/annotation.rpt)"
 }
 puts "parasitics: every loaded driver annotated ($unloaded drivers without a load)"
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+if { [catch { source $sdc } message] } {
+  fail "$sdc: $message"
+}
+foreach clock {core_clk fabric_clk} {
+  if { [sta::find_clock $clock] eq "NULL" } {
+    fail "$sdc creates no $clock"
+  }
+}
+set_propagated_clock [all_clocks]
+step "constraints read"
+
+# The SDC sets port loads, which OpenSTA folds into the parasitics only when
+# they are read, so the SPEFs are read again.
+read_parasitics
+step "parasitics read again"
+
 
 # SLACK BY PATH GROUP
 set groups {}
