@@ -96,6 +96,7 @@ set top [dict get $figures cabac_array]
 set array_cells [expr { [dict get $top cells] + [llength $engines] * [dict get $row cells] }]
 set array_slvt [expr { [dict get $top slvt] + [llength $engines] * [dict get $row slvt] }]
 puts [format "%-12s %8d %7d %6.1f%%" array $array_cells $array_slvt [expr { 100.0 * $array_slvt / $array_cells }]]
+puts "share: SLVT over standard cells, with fill, decap, taps and macros left out"
 puts "utilization: cells, taps and macros over the core; density: cells and taps over the core left by the macros"
 
 # CLOCK ACROSS LEVELS
