@@ -92,6 +92,11 @@ module axi_memory #(
   logic         arready_q, rvalid_q, rlast_q, awready_q, wready_q, bvalid_q;
   logic [127:0] rdata_q;
   logic [1:0]   rresp_q, bresp_q;
+  bit           reset_caught;   // ARESETn fell since the last edge
+
+  // A reset pulse that ends between two edges still clears the slave, as
+  // asynchronous reset flops would.
+  always @(negedge rst_n) reset_caught = 1;
 
   // Slave outputs drop with ARESETn at once, not at the next edge.
   assign arready = arready_q & rst_n;
@@ -121,6 +126,7 @@ module axi_memory #(
     write_beats_owed = 0;
     responses_owed = 0;
     write_in_burst = 0;
+    reset_caught = 0;
     arready_q = 0;
     rvalid_q = 0;
     rlast_q = 0;
@@ -307,9 +313,10 @@ module axi_memory #(
     aw_now = {awid, awaddr, awlen, awsize, awburst, awcache, awprot};
     w_now  = {wdata, wstrb, wlast};
 
-    if (!rst_n) begin
+    if (!rst_n || reset_caught) begin
       if (cycle > 2 && (arvalid || awvalid || wvalid))
         report($sformatf("VALID high while core_rst_n is low (AR %b AW %b W %b)", arvalid, awvalid, wvalid));
+      reset_caught = 0;
       read_queue.delete();
       write_queue.delete();
       response_queue.delete();

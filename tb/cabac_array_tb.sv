@@ -1020,6 +1020,23 @@ module cabac_array_tb;
     expect_register(REG_BUSY_CYCLES, 32'h0, "BUSY_CYCLES after the core reset");
     if (u_memory.read_beats_owed != 0 || u_memory.responses_owed != 0) fail("memory kept transactions across the core reset");
 
+    // Resets that span no core edge while engine 0 decodes row 0 of the
+    // handoff case. The scoreboard then leaves reset one edge before the
+    // engines, whose reset is registered, so bins that an engine counted
+    // before the pulse must not reach BIN_COUNT.
+    load_case("handoff", '0);
+    for (int pulse = 0; pulse < 4; pulse++) begin
+      u_memory.clear_written();
+      write_register(REG_CONTROL, control_value(0));
+      program_descriptor(descriptor_of(0));
+      start(CONTROL_START, error);
+      if (error) fail("START of the handoff slice refused");
+      repeat (1500 + 337 * pulse) @(posedge core_clk);
+      core_reset_pulse(0);
+      expect_register(REG_BIN_COUNT, 32'h0, $sformatf("BIN_COUNT after reset pulse %0d, which spans no core edge", pulse));
+    end
+    load_case("small", '0);
+
     // A second reset with every engine idle, then the whole case again
     core_reset_pulse(6);
     write_register(REG_IRQ_STATUS, 32'h3);
