@@ -184,7 +184,8 @@ class Oracle:
                 return 0
             return 1
         if name == "rem_prefix" and fault.get("kind") == "prefix" and walker.row == fault["row"] \
-                and walker.column >= fault["column"] and walker.bins >= fault.get("after", 0):
+                and walker.column >= fault["column"] and walker.bins >= fault.get("after", 0) \
+                and walker.level_index >= fault.get("lead", 0):
             return 1
         if walker.column in fault.get("pcm_columns", ()) and name in ("pcm_flag", "pred_mode", "skip"):
             return int(name != "skip")
@@ -307,7 +308,9 @@ def generate_slice(params, profile, seed, fault=None, keep_trace=False):
     row. Other keys: heavy, the (row, column) CTUs drawn with the HEAVY mix;
     bytes, the cut of a truncate; column and share, a cut that puts the
     overrun after that share of the column's bins; after, the bins of the row
-    before a prefix fault may start; padding, random bytes appended to the
+    before a prefix fault may start; lead, the walk index in its sub-block
+    that the faulting remainder must have at least, so that coefficients
+    without a remainder come before it; padding, random bytes appended to the
     substream of a prefix fault, which the array must discard."""
     fault = fault or {}
     oracle = Oracle(profile, seed, fault)

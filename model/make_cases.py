@@ -136,6 +136,8 @@ def stream_faults():
         SliceSpec(_slice(SLICE_P, 16, 48, 128, slice_qp=32, **small), "light", 707),
         SliceSpec(_slice(SLICE_P, 16, 48, 48, slice_qp=32, **small), "light", 708,
                   {"kind": "prefix", "row": 1, "column": 0, "after": 2000, "heavy": [(1, 0)], "padding": 6000}),
+        SliceSpec(_slice(SLICE_I, 16, 64, 16, slice_qp=32, **small), "levels", 710,
+                  {"kind": "prefix", "row": 0, "column": 2, "lead": 2}),
         SliceSpec(_slice(SLICE_P, 16, 48, 64, slice_qp=32, **small), "light", 709),
     ]
 

@@ -299,6 +299,7 @@ class RowWalker:
         self.slice_top = params.first_row * params.ctb_size
         self.log2_min_qg = params.ctb_log2 - params.diff_cu_qp_delta_depth
         self.unary_run = 0
+        self.level_index = 0      # walk index of the coefficient whose remainder is parsed
         self.ctu_bins = []
         self.region = 0
 
@@ -994,6 +995,7 @@ class RowWalker:
                 threshold = ((3 if n == last_greater1 else 2) if count < 8 else 1)
                 remaining = 0
                 if base == threshold:
+                    self.level_index = count
                     remaining = self._remaining(rice)
                     if base + remaining > 3 * (1 << rice):
                         rice = min(rice + 1, 4)
