@@ -26,11 +26,11 @@ step() {
 }
 
 # SOURCES, BENCH, COVERAGE AND MUTANTS
-# Mutants run at the top level, whose draw spans the engine and the top.
+# Mutants run at both levels.
 step "cabac_array sources and bench" \
   signoff run signoff/cabac_array.toml --only "${CI_ARRAY_CHECKS:-lock,design,bench,coverage,mutants}" -j "$cores" --out build/ci/cabac_array
 step "cabac_row sources and bench" \
-  signoff run signoff/cabac_row.toml --only "${CI_ROW_CHECKS:-lock,design,bench,coverage}" -j "$cores" --out build/ci/cabac_row
+  signoff run signoff/cabac_row.toml --only "${CI_ROW_CHECKS:-lock,design,bench,coverage,mutants}" -j "$cores" --out build/ci/cabac_row
 
 # ENGINE FLOW THROUGH GLOBAL PLACEMENT
 step "cabac_row placement and floorplan check" \
