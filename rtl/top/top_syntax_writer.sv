@@ -39,8 +39,14 @@ module top_syntax_writer
   input  logic [3:0]    syntax_final
 );
 
-  localparam int BEAT_DEPTH = 3;
-  localparam int B_DEPTH = 8;
+  // Bursts end at 64-byte boundaries, so that a whole burst fits in its
+  // engine's beat buffer and can be gathered before its turn on W.
+  localparam int BEAT_DEPTH = 4;                  // per engine, a power of two
+  localparam int SLOT_BITS = $clog2(BEAT_DEPTH);
+  localparam int BLOCK_BITS = 2;
+  localparam int BLOCK_BEATS = 1 << BLOCK_BITS;
+  localparam int BURST_DEPTH = 3;                 // AW issued, W not finished
+  localparam int B_DEPTH = 16;
 
   // ENGINE STATE
   logic [39:4] write_address [4];
@@ -50,28 +56,32 @@ module top_syntax_writer
   logic [1:0]  final_age [4];
   logic [6:0]  covered [4];           // covered by AW, not yet counted as received
   logic [1:0]  receipt_delay [4];
-  logic [3:0]  bursts_open [4];       // AW issued, B not yet received
+  logic [4:0]  bursts_open [4];       // AW issued, B not yet received
+  logic [6:0]  credit_owed [4];       // covered by AW, not yet credited
+  logic [3:0]  tail_half;             // the row's last burst ends on a half beat
 
   // BURST QUEUE, IN AW ORDER
   typedef struct packed {
     logic [1:0] engine;
     logic [4:0] beats;
-    logic [5:0] credit_left;
-    logic       half_end;             // ends on a half beat
   } burst_t;
 
-  burst_t     burst_queue [2];
-  logic [1:0] burst_valid;
+  burst_t                 burst_queue [BURST_DEPTH];
+  logic [BURST_DEPTH-1:0] burst_valid;
 
-  // CREDIT AND BEAT BUFFER STATE
-  logic [1:0]   credit_engine;        // engine of the latest credit
-  logic [3:0]   in_flight;            // credited records not yet here, in half beats
-  logic         pair_valid;
-  logic [63:0]  pair_record;
-  logic [128:0] beat_fifo [BEAT_DEPTH];   // half flag and data
-  logic [1:0]   beat_count;
-  logic [4:0]   beat_index;
-  logic [3:0]   b_count;
+  // CREDIT AND BEAT BUFFER STATE, ONE SET PER ENGINE
+  logic [3:0]           in_flight [4];    // credited records not yet here, in half beats
+  logic [3:0]           pair_valid;
+  logic [63:0]          pair_record [4];
+  logic [128:0]         beat_buffer [4][BEAT_DEPTH];   // half flag and data
+  logic [SLOT_BITS-1:0] beat_write [4];
+  logic [SLOT_BITS-1:0] beat_read [4];
+  logic [SLOT_BITS:0]   beat_count [4];
+  logic [4:0]           beat_index;
+  logic [4:0]           b_count;
+  logic [1:0]           credit_cost [4];
+  logic [4:0]           occupancy [4];
+  logic [3:0]           credit_give;
 
   // AW CANDIDATES
   // The queued count is seen a cycle late and may drop a cycle after the
@@ -94,12 +104,12 @@ module top_syntax_writer
   // second compare implies the first.
   always_comb begin
     for (int engine = 0; engine < 4; engine++) begin
-      to_boundary[engine] = 5'd16 - {1'b0, write_address[engine][7:4]};
+      to_boundary[engine] = 5'(BLOCK_BEATS) - 5'(write_address[engine][BLOCK_BITS+3:4]);
       uncovered[engine] = (queued[engine] > {2'd0, covered[engine]}) ? queued[engine] - {2'd0, covered[engine]} : 9'd0;
       ahead[engine] = queued[engine] > {2'd0, covered[engine]};
       full_burst[engine] = {1'b0, queued[engine]} >= 10'(covered[engine]) + 10'({to_boundary[engine], 1'b0});
       settled[engine] = final_seen[engine] && (final_age[engine] == 2'd3) && (receipt_delay[engine] == 2'd0)
-                     && ((credit_engine != 2'(engine)) || (in_flight == 4'd0));
+                     && (in_flight[engine] == 4'd0);
       aw_tail[engine] = settled[engine] && (uncovered[engine] <= {3'd0, to_boundary[engine], 1'b0});
       aw_records[engine] = aw_tail[engine] ? uncovered[engine][5:0] : {to_boundary[engine], 1'b0};
       aw_request[engine] = row_open[engine] && (full_burst[engine] || (settled[engine] && ahead[engine]));
@@ -115,23 +125,28 @@ module top_syntax_writer
 
   // A new AW waits until the previous one has left the register, a cycle
   // after AWREADY, so that the input port does not reach the address and
-  // count registers behind the arbiter.
-  assign aw_free = !awvalid && !burst_valid[1] && (b_count != 4'(B_DEPTH));
+  // count registers behind the arbiter. A burst whose last beat waits in the
+  // W register has left the queue but still counts against the limit.
+  logic burst_room;
+
+  assign burst_room = !burst_valid[BURST_DEPTH-1] && !(burst_valid[BURST_DEPTH-2] && wvalid && wlast);
+  assign aw_free = !awvalid && burst_room && (b_count != 5'(B_DEPTH));
   assign aw_issue = aw_free && aw_granted;
   assign aw_beats = 5'((7'(aw_records[aw_engine]) + 7'd1) >> 1);
 
-  // Each engine's next address and covered count are summed beside the
-  // arbiter and only selected by the grant, to keep the adders off the
-  // arbitration path. A burst never passes the next 256-byte boundary, so
-  // the count only adds into the low four address bits, and reaching the
-  // boundary takes the incremented upper bits, which come from the register
-  // alone.
+  // Each engine's next address and counts are summed beside the arbiter and
+  // only selected by the grant, to keep the adders off the arbitration path.
+  // A burst never passes the next 256-byte boundary, so the count only adds
+  // into the low four address bits, and reaching the boundary takes the
+  // incremented upper bits, which come from the register alone.
   logic [39:4] next_address [4];
   logic [4:0]  burst_beats [4];
   logic [4:0]  low_sum [4];
   logic [39:8] next_block [4];
   logic [6:0]  covered_issued [4];
   logic [6:0]  covered_kept [4];
+  logic [6:0]  owed_issued [4];
+  logic [6:0]  owed_kept [4];
 
   always_comb begin
     for (int engine = 0; engine < 4; engine++) begin
@@ -142,6 +157,8 @@ module top_syntax_writer
                                                 : {write_address[engine][39:8], low_sum[engine][3:0]};
       covered_issued[engine] = covered[engine] + {1'b0, aw_records[engine]} - 7'(receipt_delay[engine][1]);
       covered_kept[engine] = covered[engine] - 7'(receipt_delay[engine][1]);
+      owed_issued[engine] = credit_owed[engine] + {1'b0, aw_records[engine]} - 7'(credit_give[engine]);
+      owed_kept[engine] = credit_owed[engine] - 7'(credit_give[engine]);
     end
   end
 
@@ -171,46 +188,86 @@ module top_syntax_writer
     end
   end
 
+  // CREDITS
+  // Every engine drains on its own credits into its own beat buffer, so the
+  // four round trips overlap. A credit is given only while the buffer has
+  // room for every record credited and not yet here, and the last record of
+  // an odd tail counts a whole beat.
+  always_comb begin
+    for (int engine = 0; engine < 4; engine++) begin
+      credit_cost[engine] = (tail_half[engine] && (credit_owed[engine] == 7'd1)) ? 2'd2 : 2'd1;
+      occupancy[engine] = {beat_count[engine], 1'b0} + 5'(pair_valid[engine]) + 5'(in_flight[engine]);
+      credit_give[engine] = (credit_owed[engine] != 7'd0)
+                         && ((occupancy[engine] + 5'(credit_cost[engine])) <= 5'(2 * BEAT_DEPTH));
+    end
+  end
+
   // RECORD ARRIVAL
-  // Credits go to one engine at a time, and only after every record of the
-  // previous engine's burst has arrived, so records reach the beat buffer in
-  // AW order.
-  logic        arrival;
-  logic [1:0]  arrival_engine;
-  logic [63:0] arrival_record;
-  logic        arrival_last;
-  logic        arrival_half;
-  logic        beat_push;
-  logic [128:0] beat_new;
+  logic [3:0]   arrival_half;
+  logic [3:0]   beat_push;
+  logic [128:0] beat_new [4];
 
   always_comb begin
-    arrival = 1'b0;
-    arrival_engine = 2'd0;
-    for (int engine = 3; engine >= 0; engine--) begin
-      if (syntax_valid[engine]) begin
-        arrival = 1'b1;
-        arrival_engine = 2'(engine);
+    for (int engine = 0; engine < 4; engine++) begin
+      arrival_half[engine] = syntax_valid[engine] && syntax_last[engine] && !pair_valid[engine];
+      beat_push[engine] = syntax_valid[engine] && (pair_valid[engine] || syntax_last[engine]);
+      beat_new[engine] = pair_valid[engine] ? {1'b0, syntax_data[engine], pair_record[engine]}
+                                            : {1'b1, 64'd0, syntax_data[engine]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      syntax_credit <= 4'd0;
+      pair_valid <= 4'd0;
+      for (int engine = 0; engine < 4; engine++) begin
+        in_flight[engine] <= 4'd0;
+      end
+    end else begin
+      syntax_credit <= credit_give;
+      for (int engine = 0; engine < 4; engine++) begin
+        if (syntax_valid[engine]) begin
+          pair_valid[engine] <= !pair_valid[engine] && !syntax_last[engine];
+        end
+        in_flight[engine] <= in_flight[engine] + (credit_give[engine] ? 4'(credit_cost[engine]) : 4'd0)
+                           - (syntax_valid[engine] ? (arrival_half[engine] ? 4'd2 : 4'd1) : 4'd0);
       end
     end
   end
 
-  assign arrival_record = syntax_data[arrival_engine];
-  assign arrival_last = syntax_last[arrival_engine];
-  assign arrival_half = arrival && arrival_last && !pair_valid;
-  assign beat_push = arrival && (pair_valid || arrival_last);
-  assign beat_new = pair_valid ? {1'b0, arrival_record, pair_record} : {1'b1, 64'd0, arrival_record};
-
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      pair_valid <= 1'b0;
-    end else if (arrival) begin
-      pair_valid <= !pair_valid && !arrival_last;
+    for (int engine = 0; engine < 4; engine++) begin
+      if (syntax_valid[engine] && !pair_valid[engine]) begin
+        pair_record[engine] <= syntax_data[engine];
+      end
+      if (beat_push[engine]) begin
+        beat_buffer[engine][beat_write[engine]] <= beat_new[engine];
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (arrival && !pair_valid) begin
-      pair_record <= arrival_record;
+  // ERROR RECORDS
+  // Two engines can deliver an ERROR record in the same cycle, so the later
+  // one waits for the next cycle rather than being lost. The code is read
+  // from the engine's held copy, to keep the code mux off the input paths.
+  logic [3:0] error_seen;
+  logic [3:0] error_waiting;
+  logic [3:0] error_held_code [4];
+  logic [3:0] error_candidates;
+  logic [1:0] error_pick;
+
+  assign record_error_code = error_held_code[record_error_engine];
+
+  always_comb begin
+    for (int engine = 0; engine < 4; engine++) begin
+      error_seen[engine] = syntax_valid[engine] && (syntax_data[engine][63:60] == RECORD_ERROR);
+    end
+    error_candidates = error_seen | error_waiting;
+    error_pick = 2'd0;
+    for (int engine = 3; engine >= 0; engine--) begin
+      if (error_candidates[engine]) begin
+        error_pick = 2'(engine);
+      end
     end
   end
 
@@ -218,159 +275,162 @@ module top_syntax_writer
     if (!reset_n) begin
       record_error <= 1'b0;
       record_error_engine <= 2'd0;
-      record_error_code <= 4'd0;
+      error_waiting <= 4'd0;
+      for (int engine = 0; engine < 4; engine++) begin
+        error_held_code[engine] <= 4'd0;
+      end
     end else begin
-      record_error <= arrival && (arrival_record[63:60] == RECORD_ERROR);
-      record_error_engine <= arrival_engine;
-      record_error_code <= arrival_record[59:56];
+      record_error <= error_candidates != 4'd0;
+      record_error_engine <= error_pick;
+      error_waiting <= error_candidates & ~(4'd1 << error_pick);
+      for (int engine = 0; engine < 4; engine++) begin
+        if (error_seen[engine]) begin
+          error_held_code[engine] <= syntax_data[engine][59:56];
+        end
+      end
     end
   end
 
-  // CREDITS
-  logic       credit_target_valid;
-  logic       credit_target;          // burst queue entry
-  logic [1:0] credit_target_engine;
-  logic [1:0] credit_cost;
-  logic [3:0] occupancy;
-  logic       credit_give;
+  // BEAT BUFFERS AND W CHANNEL
+  // The oldest burst's beats move from its engine's buffer into the W
+  // register, which drives the port, so that the buffer select stays off
+  // the output paths. The queue entry goes when its last beat is loaded.
+  logic [1:0]   head_engine;
+  logic [128:0] head_beat;
+  logic         load_ready;
+  logic         load_valid;
+  logic         load;
+  logic         load_last;
+  logic [3:0]   beat_pop;
+  logic         w_burst_end;
+  logic         w_half;
+
+  assign head_engine = burst_queue[0].engine;
+  assign head_beat = beat_buffer[head_engine][beat_read[head_engine]];
+  assign load_ready = !wvalid || wready;
+  assign load_valid = burst_valid[0] && (beat_count[head_engine] != '0);
+  assign load = load_ready && load_valid;
+  assign load_last = (beat_index == burst_queue[0].beats - 5'd1);
+  assign w_burst_end = load && load_last;
 
   always_comb begin
-    credit_target_valid = 1'b0;
-    credit_target = 1'b0;
-    if (burst_valid[0] && (burst_queue[0].credit_left != 6'd0)) begin
-      credit_target_valid = 1'b1;
-    end else if (burst_valid[1] && (burst_queue[1].credit_left != 6'd0)) begin
-      credit_target_valid = 1'b1;
-      credit_target = 1'b1;
+    for (int engine = 0; engine < 4; engine++) begin
+      beat_pop[engine] = load && (head_engine == 2'(engine));
     end
   end
 
-  assign credit_target_engine = burst_queue[credit_target].engine;
-  assign credit_cost = (burst_queue[credit_target].half_end && (burst_queue[credit_target].credit_left == 6'd1)) ? 2'd2 : 2'd1;
-  assign occupancy = {1'b0, beat_count, 1'b0} + 4'(pair_valid) + in_flight;
-  assign credit_give = credit_target_valid
-                    && ((credit_target_engine == credit_engine) || (in_flight == 4'd0))
-                    && ((occupancy + 4'(credit_cost)) <= 4'(2 * BEAT_DEPTH));
-
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      syntax_credit <= 4'd0;
-      credit_engine <= 2'd0;
-      in_flight <= 4'd0;
-    end else begin
-      syntax_credit <= credit_give ? (4'd1 << credit_target_engine) : 4'd0;
-      if (credit_give) begin
-        credit_engine <= credit_target_engine;
-      end
-      in_flight <= in_flight + (credit_give ? 4'(credit_cost) : 4'd0)
-                - (arrival ? (arrival_half ? 4'd2 : 4'd1) : 4'd0);
+      wvalid <= 1'b0;
+    end else if (load_ready) begin
+      wvalid <= load_valid;
     end
   end
 
-  // BEAT BUFFER AND W CHANNEL
-  logic beat_pop;
-  logic w_burst_end;
-  logic [1:0] count_after_pop;
+  always_ff @(posedge clk) begin
+    if (load) begin
+      wdata <= head_beat[127:0];
+      w_half <= head_beat[128];
+      wlast <= load_last;
+    end
+  end
 
-  assign wvalid = (beat_count != 2'd0) && burst_valid[0];
-  assign wdata = beat_fifo[0][127:0];
-  assign wstrb = beat_fifo[0][128] ? 16'h00FF : 16'hFFFF;
-  assign wlast = (beat_index == burst_queue[0].beats - 5'd1);
-  assign beat_pop = wvalid && wready;
-  assign w_burst_end = beat_pop && wlast;
-  assign count_after_pop = beat_count - 2'(beat_pop);
+  assign wstrb = w_half ? 16'h00FF : 16'hFFFF;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      beat_count <= 2'd0;
       beat_index <= 5'd0;
+      for (int engine = 0; engine < 4; engine++) begin
+        beat_write[engine] <= '0;
+        beat_read[engine] <= '0;
+        beat_count[engine] <= '0;
+      end
     end else begin
-      beat_count <= count_after_pop + 2'(beat_push);
       if (w_burst_end) begin
         beat_index <= 5'd0;
-      end else if (beat_pop) begin
+      end else if (load) begin
         beat_index <= beat_index + 5'd1;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < BEAT_DEPTH; entry++) begin
-      if (beat_push && (2'(entry) == count_after_pop)) begin
-        beat_fifo[entry] <= beat_new;
-      end else if (beat_pop) begin
-        beat_fifo[entry] <= beat_fifo[(entry + 1) % BEAT_DEPTH];
+      for (int engine = 0; engine < 4; engine++) begin
+        if (beat_push[engine]) begin
+          beat_write[engine] <= beat_write[engine] + 1'b1;
+        end
+        if (beat_pop[engine]) begin
+          beat_read[engine] <= beat_read[engine] + 1'b1;
+        end
+        beat_count[engine] <= beat_count[engine] + (SLOT_BITS + 1)'(beat_push[engine])
+                            - (SLOT_BITS + 1)'(beat_pop[engine]);
       end
     end
   end
 
   // BURST QUEUE
-  burst_t burst_new;
+  burst_t                 burst_new;
+  burst_t                 burst_next [BURST_DEPTH];
+  logic [BURST_DEPTH-1:0] burst_valid_next;
+  logic                   burst_placed;
 
   assign burst_new.engine = aw_engine;
   assign burst_new.beats = aw_beats;
-  assign burst_new.credit_left = aw_records[aw_engine];
-  assign burst_new.half_end = aw_records[aw_engine][0];
-
-  burst_t     burst_next [2];
-  logic [1:0] burst_valid_next;
 
   always_comb begin
-    burst_next[0] = burst_queue[0];
-    burst_next[1] = burst_queue[1];
+    for (int entry = 0; entry < BURST_DEPTH; entry++) begin
+      burst_next[entry] = burst_queue[entry];
+    end
     burst_valid_next = burst_valid;
-    if (credit_give) begin
-      burst_next[credit_target].credit_left = burst_queue[credit_target].credit_left - 6'd1;
-    end
     if (w_burst_end) begin
-      burst_next[0] = burst_next[1];
-      burst_valid_next = {1'b0, burst_valid[1]};
+      for (int entry = 0; entry < BURST_DEPTH - 1; entry++) begin
+        burst_next[entry] = burst_queue[entry + 1];
+      end
+      burst_valid_next = burst_valid >> 1;
     end
+    burst_placed = 1'b0;
     if (aw_issue) begin
-      if (burst_valid_next[0]) begin
-        burst_next[1] = burst_new;
-        burst_valid_next[1] = 1'b1;
-      end else begin
-        burst_next[0] = burst_new;
-        burst_valid_next[0] = 1'b1;
+      for (int entry = 0; entry < BURST_DEPTH; entry++) begin
+        if (!burst_placed && !burst_valid_next[entry]) begin
+          burst_next[entry] = burst_new;
+          burst_valid_next[entry] = 1'b1;
+          burst_placed = 1'b1;
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      burst_valid <= 2'd0;
+      burst_valid <= '0;
     end else begin
       burst_valid <= burst_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    burst_queue[0] <= burst_next[0];
-    burst_queue[1] <= burst_next[1];
+    for (int entry = 0; entry < BURST_DEPTH; entry++) begin
+      burst_queue[entry] <= burst_next[entry];
+    end
   end
 
   // B RESPONSES
   logic [1:0] b_queue [B_DEPTH];
-  logic [2:0] b_write_pointer;
-  logic [2:0] b_read_pointer;
+  logic [3:0] b_write_pointer;
+  logic [3:0] b_read_pointer;
   logic [1:0] b_engine;
 
   assign b_engine = b_queue[b_read_pointer];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      b_write_pointer <= 3'd0;
-      b_read_pointer <= 3'd0;
-      b_count <= 4'd0;
+      b_write_pointer <= 4'd0;
+      b_read_pointer <= 4'd0;
+      b_count <= 5'd0;
     end else begin
       if (aw_issue) begin
-        b_write_pointer <= b_write_pointer + 3'd1;
+        b_write_pointer <= b_write_pointer + 4'd1;
       end
       if (bvalid) begin
-        b_read_pointer <= b_read_pointer + 3'd1;
+        b_read_pointer <= b_read_pointer + 4'd1;
       end
-      b_count <= b_count + 4'(aw_issue) - 4'(bvalid);
+      b_count <= b_count + 5'(aw_issue) - 5'(bvalid);
     end
   end
 
@@ -397,12 +457,14 @@ module top_syntax_writer
       row_pending <= 4'd0;
       row_written <= 4'd0;
       final_seen <= 4'd0;
+      tail_half <= 4'd0;
       for (int engine = 0; engine < 4; engine++) begin
         queued[engine] <= 9'd0;
         final_age[engine] <= 2'd0;
         covered[engine] <= 7'd0;
         receipt_delay[engine] <= 2'd0;
-        bursts_open[engine] <= 4'd0;
+        bursts_open[engine] <= 5'd0;
+        credit_owed[engine] <= 7'd0;
       end
     end else begin
       final_seen <= syntax_final;
@@ -414,30 +476,33 @@ module top_syntax_writer
           final_age[engine] <= final_age[engine] + 2'd1;
         end
 
-        receipt_delay[engine] <= {receipt_delay[engine][0], arrival && (arrival_engine == 2'(engine))};
+        receipt_delay[engine] <= {receipt_delay[engine][0], syntax_valid[engine]};
         covered[engine] <= (aw_issue && (aw_engine == 2'(engine))) ? covered_issued[engine] : covered_kept[engine];
+        credit_owed[engine] <= (aw_issue && (aw_engine == 2'(engine))) ? owed_issued[engine] : owed_kept[engine];
         bursts_open[engine] <= bursts_open[engine]
-                            + 4'(aw_issue && (aw_engine == 2'(engine)))
-                            - 4'(bvalid && (b_engine == 2'(engine)));
+                            + 5'(aw_issue && (aw_engine == 2'(engine)))
+                            - 5'(bvalid && (b_engine == 2'(engine)));
 
         row_written[engine] <= 1'b0;
         if (start[engine]) begin
           row_open[engine] <= 1'b1;
           row_pending[engine] <= 1'b1;
+          tail_half[engine] <= 1'b0;
           write_address[engine] <= base;
         end else begin
           if (aw_issue && (aw_engine == 2'(engine))) begin
             write_address[engine] <= next_address[engine];
             if (aw_tail[engine]) begin
               row_open[engine] <= 1'b0;
+              tail_half[engine] <= aw_records[engine][0];
             end
           end
           // A row whose last record came with a full burst closes when that
           // record arrives, because the final flag has dropped by then.
-          if (close_request[engine] || (arrival && arrival_last && (arrival_engine == 2'(engine)))) begin
+          if (close_request[engine] || (syntax_valid[engine] && syntax_last[engine])) begin
             row_open[engine] <= 1'b0;
           end
-          if (row_pending[engine] && !row_open[engine] && (bursts_open[engine] == 4'd0)) begin
+          if (row_pending[engine] && !row_open[engine] && (bursts_open[engine] == 5'd0)) begin
             row_pending[engine] <= 1'b0;
             row_written[engine] <= 1'b1;
           end
@@ -446,6 +511,6 @@ module top_syntax_writer
     end
   end
 
-  assign axi_idle = (b_count == 4'd0) && !awvalid;
+  assign axi_idle = (b_count == 5'd0) && !awvalid;
 
 endmodule
