@@ -552,7 +552,7 @@ Top units
 unit                             module                       main storage
 ================================ ============================ ============================
 slice-data reader, distributor   ``top_slice_reader``         ``fakeram_256x128``
-syntax writer                    ``top_syntax_writer``        beat buffer
+syntax writer                    ``top_syntax_writer``        four beat buffers
 row-lag scoreboard               ``top_scoreboard``           descriptor queue, lag counts
 context-snapshot store           ``top_snapshot_store``       ``fakeram7_64x256``
 AHB-Lite registers               ``top_registers``            fabric-clock registers
@@ -587,14 +587,33 @@ and 5) count them and not the bytes in memory.
 Syntax writer
 ~~~~~~~~~~~~~
 
-The writer drains the four ``syntax_`` streams round robin into 128-bit beats.
+The writer drains the four ``syntax_`` streams into 128-bit beats.
 Row ``k`` of a slice (counted from the slice's first row) writes its records from ``OUT_BASE + k * OUT_STRIDE`` upward, the first record
 of a beat in bits 63 to 0. ``OUT_BASE`` and ``OUT_STRIDE`` are multiples of 16.
-A burst has 1 to 16 beats and ends at or before a 256-byte boundary. The
+A burst has 1 to 4 beats and ends at or before a 64-byte boundary, so it
+never crosses a 256-byte boundary. The
 writer issues AW only for records that the engine has already queued, so a
-burst never waits on a lagged row. A row's last odd record is written as a
+burst never waits on a lagged row. Engines take turns for AW round robin, and
+at most three bursts are issued and not yet written. A row's last odd record is written as a
 half beat with ``WSTRB`` 0x00FF. A B response other than OKAY stops the slice
 with error code 9.
+
+Each engine has its own credits and its own beat buffer of four beats, so the
+four engines drain at the same time. W takes the beats of the oldest burst
+from its engine's buffer, through one register that drives the port. A credit is given only while the buffer has room
+for it and for every record credited and not yet received. A credit holds
+its place for five cycles:
+
+* the writer's credit register and the engine's input register
+* the FIFO's credit count and its SRAM read
+* the FIFO's output register, from which the record is taken
+
+Five records in flight, the open pair and one beat on W fill the four beats,
+so a single engine still drains one record a cycle. A whole burst also fits
+in the buffer and is gathered while the bursts ahead of it are written, so
+W can run at one beat a cycle when several engines have records. With longer
+bursts W would wait on the burst's one engine, which delivers one record a
+cycle, half the beat rate.
 
 Scoreboard
 ~~~~~~~~~~
