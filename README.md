@@ -62,11 +62,11 @@ Closed:
 
 Open (each miss with its figure in `signoff/pending`):
 
-* throughput: 2.369 bins per cycle against 3.2. The probe below shows the
-  arithmetic decoder without a request in about a third of the engines' busy
-  cycles (parser and residual decoder), and with the residual tail shortened
-  the decoded-syntax FIFO now runs full, so the writer's drain rate limits
-  next;
+* throughput: 2.880 bins per cycle against 3.2. The syntax writer now drains
+  every engine on its own credits and went from 0.61 to 0.74 records a cycle
+  on the workload, and no engine runs out of room for a record. The probe
+  below shows the arithmetic decoder without a request in about a quarter of
+  the engines' busy cycles (parser and residual decoder);
 * timing: engine WNS -105.0 ps after global route (run row-route-1, -46.4 ps
   after the clock tree), led by the path from the residual decoder's
   `fault_pending` through `busy` into the parser; the top reads -227 ps at
@@ -79,7 +79,9 @@ Open (each miss with its figure in `signoff/pending`):
 * mutants: the engine's own draw has not been run (the top-level draw,
   which spans the engine's RTL, passes);
 * size: the engine synthesizes to about 47,000 cells and the top's own logic
-  to 37,389, against 25,000 and 12,000 planned;
+  to 37,389, against 25,000 and 12,000 planned. The syntax writer's four beat
+  buffers add to the top. The writer alone, synthesized by Yosys outside the
+  flow (no clock gates), went from 4,424 to 12,897 cells;
 * GDS, hand-off views, IR drop, DRC, LVS, flat timing and the full sign-off
   run.
 
@@ -92,7 +94,7 @@ twice the specification's estimates (25,000 and 12,000).
 |---|---|---|---|
 | core clock | 1.111 ns at SS with OCV and 33 ps uncertainty | engine WNS -46.4 ps after the tree, -105.0 ps at global route; top -3.1 ps after the tree (placement parasitics) | runs row-cts-1, row-route-1, top-cts-1 |
 | hold | 8 ps uncertainty, SS and FF | engine +9.7 ps after the tree, -5.2 ps at global route; top -3.0 ps (SS only) | runs row-cts-1, row-route-1, top-cts-1 |
-| throughput | at least 3.2 bins per cycle | 2.369 | bench `test=workload` at ffe5a6e |
+| throughput | at least 3.2 bins per cycle | 2.880 | bench `test=workload` at 700ff87 |
 | context handoff | at most 20 cycles without contention | 14 | bench `test=handoff` |
 | bench | every run passes | 12 of 12 | `signoff run --only bench` |
 | coverage | 90% of lines and branches | top 99.2% / 98.7%, engine 99.0% / 98.5% | `signoff run --only coverage` at a918360 |
@@ -114,19 +116,27 @@ beside it.
 
 `make throughput-probe` builds the bench with a probe around it that reaches
 into the engines and classes each busy cycle of each engine. It stands
-outside the bench, which never reaches inside the design. On the workload at
-439751c, for `u_row0` (the other engines are alike):
+outside the bench, which never reaches inside the design. On the workload,
+for `u_row0` (the other engines are alike), before and after the syntax
+writer drained each engine on its own credits:
 
-| class of busy cycle | cycles | share |
-|---|---|---|
-| context bin decoded | 70,256 | 49.2% |
-| bypass group decoded (13,091 of them a single bin) | 19,351 | 13.6% |
-| terminate bin decoded | 216 | 0.2% |
-| no request from the parser | 28,986 | 20.3% |
-| no request from the residual decoder | 23,638 | 16.6% |
-| decoder starting, holding or between CTUs | 355 | 0.2% |
-| busy cycles | 142,802 | 100% |
-| of these, no room for a record (counted apart) | 24,521 | 17.2% |
+| class of busy cycle | cycles at 81a96d9 | share | cycles at 700ff87 | share |
+|---|---|---|---|---|
+| context bin decoded | 70,256 | 49.2% | 70,256 | 58.2% |
+| bypass group decoded | 19,351 | 13.6% | 19,351 | 16.0% |
+| of these, a single bin | 13,091 | | 13,091 | |
+| terminate bin decoded | 216 | 0.2% | 216 | 0.2% |
+| no request from the parser | 28,986 | 20.3% | 16,229 | 13.4% |
+| no request from the residual decoder | 23,638 | 16.6% | 14,281 | 11.8% |
+| decoder starting, holding or between CTUs | 355 | 0.2% | 423 | 0.4% |
+| busy cycles | 142,802 | 100% | 120,756 | 100% |
+| of these, no room for a record (counted apart) | 24,521 | 17.2% | 0 | 0% |
+
+Before the change the writer gave one credit a cycle to one engine at a
+time and drained 0.61 records a cycle. With no room for a record, the parser
+and residual decoder stalled, which the probe counts as cycles without a
+request. After it no engine runs out of room, and what remains is the
+parser's and residual decoder's own bubbles, a quarter of the busy cycles.
 
 ## Layout of the repository
 
