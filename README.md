@@ -29,7 +29,7 @@ passes all twelve of its runs. The engine has been taken through its clock
 tree and global route, and the top through its clock tree; neither level is
 routed in detail, so there is no GDS and no full sign-off run yet.
 
-The bench and mutant figures below come from commit ffe5a6e, coverage from
+The bench and mutant figures below come from commit 700ff87, coverage from
 the run named; each flow figure comes from the commit its run record gives
 (the flow ran on RTL before the PCM, emulation prevention and residual
 changes).
@@ -49,8 +49,8 @@ Closed:
   emulation prevention bytes at every byte position of a beat;
 * coverage from the bench: 99.2% of lines and 98.7% of branches at the top,
   99.0% and 98.5% in the engine (against 90%);
-* mutants at the top level: 27 of 30 caught (90%, against 85%) and 16 of 20
-  in control logic (80%, against 70%), at commit ffe5a6e;
+* mutants at the top level: 26 of 30 caught (86.7%, against 85%) and 15 of
+  20 in control logic (75%, against 70%), at commit 700ff87;
 * constraints by mode and level; floorplan and scan check passing on both
   placed levels;
 * top global placement converges (128 by 128 bins, timing-driven), and the
@@ -77,7 +77,11 @@ Open (each miss with its figure in `signoff/pending`):
   arm (46,223, of which 272 in the vertical arm), where the snapshot and
   pass-through buses cross;
 * mutants: the engine's own draw has not been run (the top-level draw,
-  which spans the engine's RTL, passes);
+  which spans the engine's RTL, passes). Two survivors of the top-level draw
+  at 700ff87 sit in the syntax writer's count of bursts waiting for B (its
+  reset value inverted, and one engine's count read from its neighbour's).
+  Both can report a row written before its last B response. The bench does not
+  yet check that a slice ends only after every write response of its rows;
 * size: the engine synthesizes to about 47,000 cells and the top's own logic
   to 37,389, against 25,000 and 12,000 planned. The syntax writer's four beat
   buffers add to the top. The writer alone, synthesized by Yosys outside the
@@ -98,7 +102,7 @@ twice the specification's estimates (25,000 and 12,000).
 | context handoff | at most 20 cycles without contention | 14 | bench `test=handoff` |
 | bench | every run passes | 12 of 12 | `signoff run --only bench` |
 | coverage | 90% of lines and branches | top 99.2% / 98.7%, engine 99.0% / 98.5% | `signoff run --only coverage` at a918360 |
-| mutants | 26 of 30 and 14 of 20 control | 27 of 30, 16 of 20 | `signoff run --only mutants` at ffe5a6e |
+| mutants | 26 of 30 and 14 of 20 control | 26 of 30, 15 of 20 | `signoff run --only mutants` at 700ff87 |
 | engine size | about 25,000 cells | about 47,000 (BYPASS_BINS 2) | synthesis of the PCM and residual changes |
 | top size | about 12,000 cells | 37,389 | top synthesis at 7b8f2f0 |
 | engine utilization | 54% at the start | 61% placed | run row-place-4 |
