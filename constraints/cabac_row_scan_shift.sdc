@@ -39,6 +39,10 @@ foreach port [all_inputs -no_clocks] {
 }
 set budget [expr {0.65 * $period}]
 set_input_delay {*}$outside -max $budget $inputs
-set_input_delay {*}$outside -min 0 $inputs
+# Every input comes from a flop of the top on the same balanced tree, whose
+# clock-to-output is at least 33 ps at the fast corner (SDFHx1 with the
+# early derate), so 30 ps of it is budgeted outside. Without it, each input
+# port register took two to six hold buffers at the inner corner.
+set_input_delay {*}$outside -min 30 $inputs
 set_output_delay {*}$outside -max $budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -7,11 +7,12 @@ odb = "build/cabac_row/results/asap7/cabac_row/base/6_final.odb"
 gds = "build/cabac_row/results/asap7/cabac_row/base/6_final.gds"
 
 # Engine port budgets are the project's own: each side of an engine boundary
-# keeps 35% of the period, so 65% lies outside the engine.
+# keeps 35% of the period, so 65% lies outside the engine. At least 30 ps
+# lies outside on every input, the clock-to-output of the top's flop.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.722]
+input_ns = [0.030, 0.722]
 output_ns = [0.0, 0.722]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
@@ -19,7 +20,7 @@ load_ff = 5
 [[timing.port]]
 name = "*"
 modes = ["scan_shift"]
-input_ns = [0.0, 6.5]
+input_ns = [0.030, 6.5]
 output_ns = [0.0, 6.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5

@@ -171,10 +171,11 @@ foreach name $south x $positions {
 }
 
 # PIN CORNER
-# The south pins, the clock root and the port registers with their hold
-# buffers all gather at the inner corner, where global routing overflowed by
-# 47 tracks with every other tile far below capacity. Placement there is held
-# to half density. The blockage stops short of the core's east edge, because
+# The south pins, the snapshot pins, the clock root and the port registers
+# with their hold buffers all gather at the inner corner, where global
+# routing overflowed with every other tile far below capacity (47 tracks in
+# row-route-1, 3,536 with the snapshot pins on the east edge). Placement
+# there is held to half density. The blockage stops short of the core's east edge, because
 # the placement check counts the rows' end caps inside it as out of their rows.
 set core_east [ord::dbu_to_microns [[$block getCoreArea] xMax]]
 set corner_box [odb::dbBlockage_create $block \

@@ -11,9 +11,10 @@ set ::scan_sync_patterns {}             ;# first stages of two-flop synchronizer
 set ::sram_channel 3.0                  ;# blocked channel on each SRAM pin edge
 set ::sram_gap 12.0                     ;# substream buffer pins to syntax FIFO back
 
-# Half-density placement at the inner corner, under the south pins.
-set ::corner_width 24.0
-set ::corner_height 10.0
+# Half-density placement at the inner corner, where the south pins and the
+# snapshot pins of the east edge meet.
+set ::corner_width 40.0
+set ::corner_height 56.0
 set ::corner_density 50
 
 # POWER
