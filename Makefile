@@ -79,11 +79,28 @@ cabac_row-abstract: cabac_row-final
 	if [ ! -e $(ROW_VIEWS)/cabac_row.lef ]; then \
 	  for corner in fast typical slow; do \
 	    $(ROW) run RUN_SCRIPT=$(abspath flow/common/abstract.tcl) RUN_LOG_NAME_STEM=6_9_views_$$corner \
-	      CORNERS=$$corner VIEW_NAME=$$corner VIEW_SDC_FILE=$(ROW_VIEW_SDC) \
+	      CORNERS=$$corner VIEW_NAME=$$corner VIEW_SDC_FILE=$(ROW_VIEW_SDC) VIEW_STAGE=6_final \
 	      VIEW_DIR=$(abspath $(ROW_VIEWS)) || exit 1; \
 	  done; \
 	fi
 	@$(STAMPS) write $(ROW_VIEWS) $(VIEW_STAGES)
+
+# Views of the engine after its clock tree, with placement estimates, on
+# which the top is built while the engine is routed. Sign-off and flat
+# timing read the routed views above.
+ROW_CTS_VIEWS = build/cabac_row/views-cts
+CTS_VIEW_STAGES = @cabac_row.lef $(ROW_RESULTS)/4_cts.odb.sha256 flow/common/abstract.tcl $(ROW_VIEW_SDC)
+.PHONY: cabac_row-cts-views
+cabac_row-cts-views: cabac_row-cts
+	@$(STAMPS) check $(ROW_CTS_VIEWS) $(CTS_VIEW_STAGES)
+	if [ ! -e $(ROW_CTS_VIEWS)/cabac_row.lef ]; then \
+	  for corner in fast slow; do \
+	    $(ROW) run RUN_SCRIPT=$(abspath flow/common/abstract.tcl) RUN_LOG_NAME_STEM=4_9_views_$$corner \
+	      CORNERS=$$corner VIEW_NAME=$$corner VIEW_SDC_FILE=$(ROW_VIEW_SDC) VIEW_STAGE=4_cts \
+	      VIEW_DIR=$(abspath $(ROW_CTS_VIEWS)) || exit 1; \
+	  done; \
+	fi
+	@$(STAMPS) write $(ROW_CTS_VIEWS) $(CTS_VIEW_STAGES)
 
 # The hand-off set: layout, abstract, timing views, netlist, parasitics and
 # the functional constraints.
@@ -105,7 +122,7 @@ TOP_RTL = rtl/row/*.sv rtl/top/*.sv rtl/lib/*.sv
 TOP_STAGES = \
 	@1_2_yosys.v flow/cabac_array/config.mk flow/common/synth.tcl $(TOP_SDC) $(sort $(wildcard $(TOP_RTL))) \
 	@2_1_floorplan.odb flow/cabac_array/setup.tcl flow/common/scan_swap.tcl flow/common/scan.tcl \
-	  $(ROW_VIEWS)/cabac_row.lef $(ROW_VIEWS)/cabac_row_slow.lib $(ROW_VIEWS)/cabac_row_fast.lib \
+	  $(ROW_CTS_VIEWS)/cabac_row.lef $(ROW_CTS_VIEWS)/cabac_row_slow.lib $(ROW_CTS_VIEWS)/cabac_row_fast.lib \
 	@2_2_floorplan_macro.odb flow/cabac_array/floorplan.tcl flow/common/channel.tcl \
 	@2_3_floorplan_tapcell.odb flow/cabac_array/clusters.tcl \
 	@2_4_floorplan_pdn.odb flow/cabac_array/pdn.tcl \
@@ -114,19 +131,20 @@ TOP_STAGES = \
 	@4_1_cts.odb flow/cabac_array/clock.tcl flow/cabac_array/clock_tree.tcl \
 	@4_cts.odb \
 	@5_1_grt.odb flow/cabac_array/route.tcl flow/cabac_array/crossings.tcl \
-	@5_2_route.odb $(ROW_RESULTS)/6_final.gds \
-	@6_final.odb
+	@5_2_route.odb \
+	@6_final.odb $(ROW_RESULTS)/6_final.gds
 define top_flow
 	@$(STAMPS) check $(TOP_RESULTS) $(TOP_STAGES)
 	$(TOP) $(1)
 	@$(STAMPS) write $(TOP_RESULTS) $(TOP_STAGES)
 endef
 
-# The top takes the engine's views as they stand, and their content is part
-# of its stamps. Missing views are built from the routed engine.
-ROW_VIEW_FILES = $(ROW_VIEWS)/cabac_row.lef $(ROW_VIEWS)/cabac_row_slow.lib $(ROW_VIEWS)/cabac_row_fast.lib
+# The top takes the engine's views after its clock tree as they stand, and
+# their content is part of its stamps. Missing views are built from the
+# engine's clock tree database.
+ROW_VIEW_FILES = $(ROW_CTS_VIEWS)/cabac_row.lef $(ROW_CTS_VIEWS)/cabac_row_slow.lib $(ROW_CTS_VIEWS)/cabac_row_fast.lib
 $(ROW_VIEW_FILES):
-	$(MAKE) --no-print-directory cabac_row-abstract
+	$(MAKE) --no-print-directory cabac_row-cts-views
 
 .PHONY: cabac_array-synth cabac_array-floorplan cabac_array-global-place cabac_array-place
 .PHONY: cabac_array-cts cabac_array-global-route cabac_array-route cabac_array-final cabac_array-views
@@ -155,7 +173,7 @@ cabac_array-global-route: $(ROW_VIEW_FILES)
 cabac_array-route: $(ROW_VIEW_FILES)
 	$(call top_flow,route)
 
-cabac_array-final: $(ROW_VIEW_FILES)
+cabac_array-final: $(ROW_VIEW_FILES) cabac_row-final
 	$(call top_flow,finish)
 
 # The top's hand-off set: layout with the engines merged in, abstract,
@@ -163,11 +181,11 @@ cabac_array-final: $(ROW_VIEW_FILES)
 # constraints.
 TOP_VIEWS_DIR = build/cabac_array/views
 TOP_VIEW_SDC = constraints/cabac_array_func.sdc
-cabac_array-views: cabac_array-final
+cabac_array-views: cabac_array-final cabac_row-abstract
 	for corner in fast typical slow; do \
 	  $(TOP) run RUN_SCRIPT=$(abspath flow/common/abstract.tcl) RUN_LOG_NAME_STEM=6_9_views_$$corner \
-	    CORNERS=$$corner VIEW_NAME=$$corner VIEW_SDC_FILE=$(TOP_VIEW_SDC) \
-	    VIEW_DIR=$(abspath $(TOP_VIEWS_DIR)) || exit 1; \
+	    CORNERS=$$corner VIEW_NAME=$$corner VIEW_SDC_FILE=$(TOP_VIEW_SDC) VIEW_STAGE=6_final \
+	    ROW_VIEWS=$(ROW_VIEWS) VIEW_DIR=$(abspath $(TOP_VIEWS_DIR)) || exit 1; \
 	done
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS_DIR)/cabac_array.gds
 	cp $(TOP_RESULTS)/6_final.v $(TOP_VIEWS_DIR)/cabac_array.v

@@ -1,7 +1,18 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# The routed block with its extracted parasitics, or the block after its
+# clock tree with placement estimates, which lets the top start before the
+# block is routed.
+if { $::env(VIEW_STAGE) eq "6_final" } {
+  read_db $::env(RESULTS_DIR)/6_final.odb
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  read_db $::env(RESULTS_DIR)/$::env(VIEW_STAGE).odb
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 # CONSTRAINTS
 # The functional SDC without its input drivers. write_timing_model would
