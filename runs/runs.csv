@@ -39,3 +39,11 @@ row-route-1b,cabac_row,4fe68aa,global route stopped (10% derate; not converging)
 row-route-1c,cabac_row,4fe68aa,global route with overflow; stopped in the stage's incremental route,,,,42 tracks,,,45586,row-route-1.rst
 row-route-1d,cabac_row,4fe68aa,global route failed (GRT-0116 in the stage's last incremental route),,,,42 tracks,,,45586,row-route-1.rst
 row-route-1,cabac_row,4fe68aa,detailed route stopped at the 14 GB memory limit in its first iteration; figures from global route,-105.0,-13.7,-5.2,47 tracks,19642 (router at 90% of iteration 0),8174,45586,row-route-1.rst
+row-place-5a,cabac_row,81a96d9,detailed placement failed (DPL-0033: end caps inside the corner blockage),,,,,,,46260,row-cts-2.rst
+row-place-5,cabac_row,81a96d9,detailed placement,-205.2,-69.4,0.4,,,7860,47405,row-cts-2.rst
+row-cts-2,cabac_row,81a96d9,clock tree and repair (4976 hold buffers; setup lost in legalization),-136.9,-2.69,9.3,,,,,row-cts-2.rst
+top-route-2a,cabac_array,81a96d9 (placed engine views),global route study: snapshot pins south,,,,27336 grt overflow,,,38864,top-route-2.rst
+top-route-2b,cabac_array,81a96d9 (placed engine views),global route study: M6 at its full count,,,,9958 grt overflow,,,38864,top-route-2.rst
+top-route-2,cabac_array,a96ad5e (engine pins of a96ad5e),global route study: snapshot pins east and ref pins in the arm,,,,815 grt overflow,,,38864,top-route-2.rst
+row-cts-2b,cabac_row,a96ad5e,clock tree and repair with a second setup pass (3845 hold buffers),0.16,0.0,9.9,,,,,row-route-2.rst
+row-route-2a,cabac_row,a96ad5e,global route (snapshot pins east; zero minimum input delay),-1015.5,-110.1,-93.9,3536 grt overflow,,,,row-route-2.rst
