@@ -360,9 +360,12 @@ A row that faults before its save still sends its five snapshot words, so a
 row below it never waits forever. The engine discards the rest of a
 faulted row's substream through its last word, and the reader fetches no
 more of it, so no word of that row is left in the substream or staging ring
-when the engine's next row starts. The records of such a row below are not
-specified beyond ending with ``ROW_END`` or ``ERROR``. The next slice in the
-queue then starts.
+when the engine's next row starts. The records of a row in flight below a
+faulted row are not specified beyond ending with ``ROW_END`` or ``ERROR``.
+This holds whether the fault came before the faulted row's save, when the
+row below restores contexts that were never decoded, or after it, when the
+row below reads above-row words that the faulted row never wrote from the
+CTU at which it stopped. The next slice in the queue then starts.
 
 Output record format
 ~~~~~~~~~~~~~~~~~~~~
