@@ -12,9 +12,10 @@ set ::sram_channel 3.0                  ;# blocked channel on each SRAM pin edge
 set ::sram_gap 12.0                     ;# substream buffer pins to syntax FIFO back
 
 # Half-density placement at the inner corner, where the south pins and the
-# snapshot pins of the east edge meet.
-set ::corner_width 40.0
-set ::corner_height 56.0
+# snapshot pins of the east edge meet. The detailed placer keeps every cell
+# out of it, and at 40 by 56 um it failed to place 1,073 cells.
+set ::corner_width 24.0
+set ::corner_height 10.0
 set ::corner_density 50
 
 # POWER
