@@ -814,6 +814,12 @@ insertion delay from its timing view). SRAM clock pins join the register
 tree, not a separate macro tree. ``fabric_clk`` enters at the north edge and
 clocks only the AHB block and its side of the synchronizers.
 
+The top is placed and its tree built against the engine's views written
+after the engine's own tree, with placement estimates, so that the top's
+layout can start while the engine is routed. Sign-off and flat timing read
+the routed engine's views, so any difference in the engine's latency shows
+there.
+
 Budgets
 -------
 
@@ -827,6 +833,9 @@ bin loop                     about 900 ps at SS    the same with SLVT scan flops
                                                    setup) on the loop's registers
 engine port paths            35% of the period     each side of an engine boundary, leaving 30%
                              inside the engine     for the top-level wire and buffers
+engine input hold            30 ps outside         the top's launching flop (SDFHx1, 33 ps
+                             the engine            clock-to-QN at FF with derate); the rest of
+                                                   the hold margin is the engine's own
 context handoff              20 cycles at most,    CTU 1 done, five words saved with forwarding,
                              11 planned            five loaded, decoder start
 throughput                   3.2 bins per cycle    four engines at 0.9 bins per cycle each, less
