@@ -47,3 +47,5 @@ top-route-2b,cabac_array,81a96d9 (placed engine views),global route study: M6 at
 top-route-2,cabac_array,a96ad5e (engine pins of a96ad5e),global route study: snapshot pins east and ref pins in the arm,,,,815 grt overflow,,,38864,top-route-2.rst
 row-cts-2b,cabac_row,a96ad5e,clock tree and repair with a second setup pass (3845 hold buffers),0.16,0.0,9.9,,,,,row-route-2.rst
 row-route-2a,cabac_row,a96ad5e,global route (snapshot pins east; zero minimum input delay),-1015.5,-110.1,-93.9,3536 grt overflow,,,,row-route-2.rst
+top-place-6,cabac_array,838ad64 (engine views after its tree),detailed placement,,,,,,65515,46623,top-cts-2.rst
+top-cts-2,cabac_array,838ad64 (engine views after its tree),clock tree stopped (DPL-0036: 1024 cells unplaced after repair; registers 408 to 1042 ps),0.3,-13.9,-116.9,,,,46623,top-cts-2.rst
