@@ -241,6 +241,16 @@ module axi_memory #(
     return address[3] ? |lanes[15:8] : |lanes[7:0];
   endfunction
 
+  // Bursts starting in [base, limit) that still wait for their B handshake, counting an AW
+  // not yet accepted. A burst never crosses a region's end, so its start address places it.
+  function automatic int responses_owed_in(input logic [39:0] base, limit);
+    int owed = 0;
+    if (rst_n && awvalid && in_range(awaddr, base, limit)) owed++;
+    foreach (write_queue[i]) if (in_range(write_queue[i].address, base, limit)) owed++;
+    foreach (response_queue[i]) if (in_range(response_queue[i].address, base, limit)) owed++;
+    return owed;
+  endfunction
+
   // HELPERS
   task automatic report(input string message);
     errors++;

@@ -250,6 +250,7 @@ module cabac_array_tb;
     $display("SUMMARY test=%s case=%s seed=%0d core_cycles=%0d records=%0d ahb_transfers=%0d axi_reads=%0d axi_writes=%0d errors=%0d",
              test_name, case_name, seed, u_memory.cycle, records_checked, u_host.transfers, u_memory.ar_count,
              u_memory.aw_count, total);
+    $display("slice ends checked against their write responses: %0d", slice_ends_checked);
     $display("FIGURE cycles %0d", u_memory.cycle);
     if (total == 0) $display("BENCH PASS");
     else $display("BENCH FAIL with %0d errors", total);
@@ -377,6 +378,53 @@ module cabac_array_tb;
     collect_irq(0);
   endtask
 
+  // SLICE ENDS
+  // Slices finish in order, so each rise of ahb_irq is taken as the end of the oldest slice
+  // started by run_queued or run_alone. Two ends in one high period give a single rise, and
+  // the check then falls behind onto slices that have already ended, which is safe.
+  typedef struct {
+    logic [39:0] base;
+    logic [39:0] limit;
+    bit          clean;           // expects no error, so its rise is SLICE_DONE
+    string       name;
+  } slice_end_t;
+
+  slice_end_t slice_ends [$];
+  int         slice_ends_checked;
+
+  initial slice_ends_checked = 0;
+
+  task automatic watch_slice_end(input logic [SLICE_WORDS-1:0][31:0] descriptor, input string name);
+    slice_end_t slice;
+    slice.base = {descriptor[FIELD_OUT_HI][7:0], descriptor[FIELD_OUT_LO]};
+    slice.limit = slice.base + 40'(descriptor[FIELD_ROWS][24:16]) * 40'(descriptor[FIELD_STRIDE] & 32'h00FF_FFF0);
+    slice.clean = descriptor[FIELD_CODE] == 0;
+    slice.name = name;
+    slice_ends.push_back(slice);
+  endtask
+
+  // SLICE_DONE must wait for every record of the slice and for the B response of every burst
+  // into its regions, and the memory delivers neither early.
+  task automatic check_slice_end(input slice_end_t slice);
+    int owed = u_memory.responses_owed_in(slice.base, slice.limit);
+    int missing = 0;
+    if (!slice.clean) return;
+    for (int row = 0; row < row_count; row++) begin
+      logic [39:0] base = row_address[row] + out_shift;
+      if (row_open[row] || base < slice.base || base >= slice.limit) continue;
+      for (int record = 0; record < row_records[row]; record++)
+        if (!u_memory.qword_written(base + 40'(8 * record))) missing++;
+    end
+    if (owed != 0 || missing != 0)
+      fail($sformatf("%s: ahb_irq rose for SLICE_DONE with %0d write responses still owed and %0d records unwritten in its regions",
+                     slice.name, owed, missing));
+    slice_ends_checked++;
+  endtask
+
+  always @(posedge ahb_irq) begin
+    if (slice_ends.size() > 0) check_slice_end(slice_ends.pop_front());
+  end
+
   // TEST CASES
   task automatic load_case(input string name, input logic [39:0] wanted_shift);
     string       folder = {case_root, "/", name};
@@ -501,7 +549,9 @@ module cabac_array_tb;
   // queue for each slice and must be refused, unless the head was taken in the meantime.
   task automatic run_queued();
     logic [31:0] status;
+    int          ends_before = slice_ends_checked;
     irq_seen = '0;
+    slice_ends.delete();
     write_register(REG_CONTROL, control_value(0));
     for (int slice = 0; slice < slice_count; slice++) begin
       bit tried = 0;
@@ -524,6 +574,7 @@ module cabac_array_tb;
         service_irq();
         wait_irq(64, seen);
       end
+      watch_slice_end(descriptor_of(slice), $sformatf("%s slice %0d", case_name, slice));
     end
     wait_idle(4_000_000, status);
     if (!status[1]) fail($sformatf("STATUS.AXI_IDLE low with the array idle (STATUS 0x%08h)", status));
@@ -536,6 +587,8 @@ module cabac_array_tb;
       if (irq_seen[0]) $display("NOTE IRQ_STATUS.SLICE_DONE set only after STATUS.BUSY fell");
       else fail("IRQ_STATUS.SLICE_DONE never seen");
     end
+    if (slice_ends_checked == ends_before) fail("no rise of ahb_irq was checked against the slices' write responses");
+    slice_ends.delete();
   endtask
 
   // One slice alone, so that its error code can be told apart.
@@ -544,16 +597,22 @@ module cabac_array_tb;
     logic [31:0] status, bins_before, bins_after;
     int          reads_before = u_memory.ar_count;
     int          writes_before = u_memory.aw_count;
+    int          ends_before = slice_ends_checked;
     bit          refused, seen;
     irq_seen = '0;
     error_status = '0;
+    slice_ends.delete();
     read_register(REG_BIN_COUNT, bins_before);
     program_descriptor(descriptor);
     start(action, refused);
     if (refused) fail($sformatf("START of %s refused", slice));
+    else watch_slice_end(descriptor, slice);
     wait_irq(4_000_000, seen);
     if (!seen) fail($sformatf("no interrupt from %s", slice));
     wait_idle(4_000_000, status);
+    if (code == 0 && slice_ends_checked == ends_before)
+      fail($sformatf("%s: no rise of ahb_irq was checked against its write responses", slice));
+    slice_ends.delete();
     if (code != 0) begin
       if (!irq_seen[1]) fail($sformatf("%s: IRQ_STATUS.ERROR not set, expected code %0d", slice, code));
       else if (!error_status[2] || error_status[11:8] != code)
