@@ -58,8 +58,11 @@ Closed:
   clock edge and a prefix fault behind a formed COEFF record were added. The
   three survivors change no engine port, as the array testbench notes give
   under Engine mutants;
-* mutants at the top level: 26 of 30 caught (86.7%, against 85%) and 15 of
-  20 in control logic (75%, against 70%), at commit 700ff87;
+* mutants at the top level: 27 of 30 caught (90%, against 85%) and 16 of
+  20 in control logic (80%, against 70%), at commit be868a1, with both
+  survivors of 700ff87 in the syntax writer now caught. The writer's count read
+  from the neighbouring engine fails the bench's slice-end check (`handoff`,
+  one B response owed when `ahb_irq` rose);
 * constraints by mode and level; floorplan and scan check passing on both
   placed levels;
 * top global placement converges (128 by 128 bins, timing-driven), and the
@@ -85,12 +88,12 @@ Open (each miss with its figure in `signoff/pending`):
   the top's global route overflows over the engines beside the horizontal
   arm (46,223, of which 272 in the vertical arm), where the snapshot and
   pass-through buses cross;
-* mutants: the engine's own draw has not been run (the top-level draw,
-  which spans the engine's RTL, passes). Two survivors of the top-level draw
-  at 700ff87 sit in the syntax writer's count of bursts waiting for B (its
-  reset value inverted, and one engine's count read from its neighbour's).
-  Both can report a row written before its last B response. The bench does not
-  yet check that a slice ends only after every write response of its rows;
+* mutants: the writer's count of bursts waiting for B with its reset
+  changed (top-level mutant 92) is caught only by a hang of `core_reset`,
+  and only from some starting states. It hangs from all zeros and from the
+  draw's random start, and passes from the start of seed 2. The slice-end
+  check does not see it, and no run yet makes sure that a B response is owed
+  when the core reset falls;
 * size: the engine synthesizes to about 47,000 cells and the top's own logic
   to 37,389, against 25,000 and 12,000 planned. The syntax writer's four beat
   buffers add to the top. The writer alone, synthesized by Yosys outside the
@@ -112,7 +115,7 @@ twice the specification's estimates (25,000 and 12,000).
 | bench | every run passes | 12 of 12 | `signoff run --only bench` |
 | coverage | 90% of lines and branches | top 99.2% / 98.7%, engine 99.0% / 98.5% | `signoff run --only coverage` at a918360 |
 | mutants | 26 of 30 and 14 of 20 control | top 27 of 30, 16 of 20; engine 28 of 30, 19 of 20 | `signoff run --only mutants` at ffe5a6e (top) and 7971162 (engine) |
-| mutants | 26 of 30 and 14 of 20 control | 26 of 30, 15 of 20 | `signoff run --only mutants` at 700ff87 |
+| mutants | 26 of 30 and 14 of 20 control | 27 of 30, 16 of 20 | `signoff run --only mutants` at be868a1 |
 | engine size | about 25,000 cells | about 47,000 (BYPASS_BINS 2) | synthesis of the PCM and residual changes |
 | top size | about 12,000 cells | 37,389 | top synthesis at 7b8f2f0 |
 | engine utilization | 54% at the start | 61% placed | run row-place-4 |
