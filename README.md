@@ -9,10 +9,11 @@ the two-CTU wavefront lag and writes the decoded syntax back over a 128-bit
 AXI4 write master. Software programs it over AHB-Lite. A 512-bit reference bus
 of the neighbouring block passes through two register stages of the top.
 
-![The engine at detailed placement (run row-place-3): the three SRAMs on the
-north and west edges, the context table in the middle](doc/figures/cabac_row_placed.png)
+![The engine at detailed placement (run row-route-2): the three SRAMs on the
+north and west edges, and the half-density blockage at the inner corner,
+bottom right](doc/figures/cabac_row_placed.png)
 
-The placed top (run top-place-5) is in
+The placed top (run top-place-6) is in
 [doc/figures/cabac_array_placed.png](doc/figures/cabac_array_placed.png).
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
@@ -21,20 +22,22 @@ in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is **not signed off**. The RTL is complete at full size. It
-decodes PCM coding units and removes emulation prevention bytes in the
-slice-data reader, and every case of the second review of the plan is fixed
-or shown handled by a bench run (DR-13 to DR-16). The top-level testbench
-passes all twelve of its runs. The engine has been taken through its clock
-tree and global route, and the top through its clock tree; neither level is
-routed in detail, so there is no GDS and no full sign-off run yet.
+The design is **not signed off**. The RTL is complete at full size and the
+top-level testbench passes all twelve of its runs at both levels, with
+coverage and mutants passing at both levels in CI. Neither level is routed
+in detail yet, so there is no GDS, no hand-off view set and no full sign-off
+run.
 
-The bench and top-level mutant figures below come from commit ffe5a6e, the
-engine's mutant figures from 7971162, coverage from the run named; each flow figure comes from the commit its run record gives
-The bench and mutant figures below come from commit 700ff87, coverage from
-the run named; each flow figure comes from the commit its run record gives
-(the flow ran on RTL before the PCM, emulation prevention and residual
-changes).
+The engine has been placed and taken through its clock tree and global route
+on its final pin plan (run row-route-2). The top has been placed on the
+engine's views and its clock tree built, but the detailed placer could not
+legalize the buffers of the tree's repair in the vertical arm (run
+top-cts-2). The top's global route on placed engine views fell from 27,336 to
+815 tracks of overflow with the router's M6 count over the engines and the
+engine pin plan (run top-route-2).
+
+Each figure below names the run or commit it comes from. Flow runs name
+their commit in the runs table.
 
 Closed:
 
@@ -47,59 +50,44 @@ Closed:
   removal;
 * testbench: 12 runs, all passing at both levels (`signoff run --only
   lock,design,bench`), with the fabric reset swept over every edge of a
-  `START`, a fault in CTU 0 with three rows waiting, and 279 removed
-  emulation prevention bytes at every byte position of a beat;
-* coverage from the bench: 99.2% of lines and 98.7% of branches at the top,
-  99.0% and 98.5% in the engine (against 90%);
-* mutants at the top level: 27 of 30 caught (90%, against 85%) and 16 of 20
-  in control logic (80%, against 70%), at commit ffe5a6e;
-* mutants at the engine level: 28 of 30 caught (93%) and 19 of 20 in control
-  logic (95%), at commit 7971162, after a run of core resets that span no
-  clock edge and a prefix fault behind a formed COEFF record were added. The
-  three survivors change no engine port, as the array testbench notes give
-  under Engine mutants;
-* mutants at the top level: 27 of 30 caught (90%, against 85%) and 16 of
-  20 in control logic (80%, against 70%), at commit be868a1, with both
-  survivors of 700ff87 in the syntax writer now caught. The writer's count read
-  from the neighbouring engine fails the bench's slice-end check (`handoff`,
-  one B response owed when `ahb_irq` rose);
-* constraints by mode and level; floorplan and scan check passing on both
-  placed levels;
-* top global placement converges (128 by 128 bins, timing-driven), and the
-  top's clock tree is built and repaired to -3.1 ps setup and -3.0 ps hold
-  at placement parasitics (run top-cts-1);
+  `START`, a fault in CTU 0 with three rows waiting, 279 removed emulation
+  prevention bytes at every byte position of a beat, and a check that no
+  slice ends while a write response of its rows is owed;
+* coverage from the bench, in CI since be83aea: at the top 3 of 3 items pass
+  and in the engine 3 of 3 (against 90% of lines and branches);
+* mutants at both levels, in CI: top 27 of 30 (90%) and 16 of 20 control
+  (80%) at be868a1, engine 28 of 30 (93%) and 19 of 20 control (95%) at
+  7971162 (limits 85% and 70%);
+* constraints by mode and level, with 30 ps of every engine input's minimum
+  delay budgeted to the top's launching flop;
+* floorplan and scan check passing on both placed levels (runs row-route-2
+  and top-cts-2);
 * own checks: scan shift simulation through all 4 engine chains and all 21
-  top chains, and a four-state Icarus run with no unknown control output
-  (below).
+  top chains, a four-state Icarus run with no unknown control output, flat
+  timing of the whole array and the figures the sign-off command does not
+  measure (the last two seen working at global placement only);
+* make targets through detailed route, finish, hand-off views (`make views`)
+  and `make signoff`, which rebuilds both levels and runs the sign-off
+  command and every own check (not yet run to its end).
 
 Open (each miss with its figure in `signoff/pending`):
 
-* throughput: 2.880 bins per cycle against 3.2. The syntax writer now drains
-  every engine on its own credits and went from 0.61 to 0.74 records a cycle
-  on the workload, and no engine runs out of room for a record. The probe
-  below shows the arithmetic decoder without a request in about a quarter of
-  the engines' busy cycles (parser and residual decoder);
-* timing: engine WNS -105.0 ps after global route (run row-route-1, -46.4 ps
-  after the clock tree), led by the path from the residual decoder's
-  `fault_pending` through `busy` into the parser; the top reads -227 ps at
-  global route without repair (run top-route-1);
-* routing: the engine's global route leaves 47 tracks of overflow in its
-  south-east pin corner, and its detailed route stopped at the memory limit;
-  the top's global route overflows over the engines beside the horizontal
-  arm (46,223, of which 272 in the vertical arm), where the snapshot and
-  pass-through buses cross;
-* mutants: the writer's count of bursts waiting for B with its reset
-  changed (top-level mutant 92) is caught only by a hang of `core_reset`,
-  and only from some starting states. It hangs from all zeros and from the
-  draw's random start, and passes from the start of seed 2. The slice-end
-  check does not see it, and no run yet makes sure that a B response is owed
-  when the core reset falls;
-* size: the engine synthesizes to about 47,000 cells and the top's own logic
-  to 37,389, against 25,000 and 12,000 planned. The syntax writer's four beat
-  buffers add to the top. The writer alone, synthesized by Yosys outside the
-  flow (no clock gates), went from 4,424 to 12,897 cells;
-* GDS, hand-off views, IR drop, DRC, LVS, flat timing and the full sign-off
-  run.
+* throughput: 2.880 bins per cycle against 3.2 (bench at 700ff87). The syntax
+  writer drains each engine on its own credits, and no engine runs out of
+  room for a record. The arithmetic decoder has no request in about a
+  quarter of the engines' busy cycles (parser and residual decoder bubbles);
+* timing: engine +0.16 ps setup and +9.5 ps hold after its tree, -450 ps at
+  global-route parasitics before the route stage's repair (row-route-2); top
+  +0.3 ps setup after its tree, hold -116.9 ps on the staging SRAM's write
+  data, registers spread over 634 ps (top-cts-2);
+* routing: the engine's global route leaves 921 tracks of overflow in its
+  inner corner, where the snapshot pins, the clock root and the port
+  registers meet; the top's arm is too full for repair, since it was sized
+  for 12,000 top cells and holds 43,167;
+* size: the engine synthesizes to 46,260 cells and the top's own logic to
+  43,167, against 25,000 and 12,000 planned;
+* GDS, hand-off views, IR drop, DRC, LVS, flat timing on routed levels and
+  the full sign-off run.
 
 The locked cell counts (50,000 for `cabac_row`, 24,000 for `cabac_array`) are
 twice the specification's estimates (25,000 and 12,000).
@@ -108,21 +96,20 @@ twice the specification's estimates (25,000 and 12,000).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 1.111 ns at SS with OCV and 33 ps uncertainty | engine WNS -46.4 ps after the tree, -105.0 ps at global route; top -3.1 ps after the tree (placement parasitics) | runs row-cts-1, row-route-1, top-cts-1 |
-| hold | 8 ps uncertainty, SS and FF | engine +9.7 ps after the tree, -5.2 ps at global route; top -3.0 ps (SS only) | runs row-cts-1, row-route-1, top-cts-1 |
+| core clock | 1.111 ns at SS with OCV and 33 ps uncertainty | engine +0.16 ps after the tree, -450.0 ps at global route before repair; top +0.3 ps after the tree | runs row-route-2, top-cts-2 |
+| hold | 8 ps uncertainty, SS and FF | engine +9.5 ps after the tree (both corners); top -116.9 ps after the tree | runs row-route-2, top-cts-2 |
 | throughput | at least 3.2 bins per cycle | 2.880 | bench `test=workload` at 700ff87 |
 | context handoff | at most 20 cycles without contention | 14 | bench `test=handoff` |
-| bench | every run passes | 12 of 12 | `signoff run --only bench` |
-| coverage | 90% of lines and branches | top 99.2% / 98.7%, engine 99.0% / 98.5% | `signoff run --only coverage` at a918360 |
-| mutants | 26 of 30 and 14 of 20 control | top 27 of 30, 16 of 20; engine 28 of 30, 19 of 20 | `signoff run --only mutants` at ffe5a6e (top) and 7971162 (engine) |
-| mutants | 26 of 30 and 14 of 20 control | 27 of 30, 16 of 20 | `signoff run --only mutants` at be868a1 |
-| engine size | about 25,000 cells | about 47,000 (BYPASS_BINS 2) | synthesis of the PCM and residual changes |
-| top size | about 12,000 cells | 37,389 | top synthesis at 7b8f2f0 |
-| engine utilization | 54% at the start | 61% placed | run row-place-4 |
-| die | about 256 by 196 um | 256 by 294.8 um (engine 100 by 137.4 um), set for 54% after the PCM and residual changes; the runs above used 256 by 282 um | flow configuration at this commit |
-| SLVT share | at most 35% of cells | engine 1.9% after the tree | run row-cts-1 |
+| bench | every run passes | 12 of 12 at both levels | CI dry run at be83aea |
+| coverage | 90% of lines and branches | 3 of 3 items at each level | CI dry run at be83aea |
+| mutants | 26 of 30 and 14 of 20 control | top 27 of 30, 16 of 20; engine 28 of 30, 19 of 20 | `signoff run --only mutants` at be868a1 (top) and 7971162 (engine) |
+| engine size | about 25,000 cells | 46,260 (BYPASS_BINS 2) | synthesis at 81a96d9 |
+| top size | about 12,000 cells | 43,167 | synthesis at f29bdff |
+| engine utilization | 54% at the start | 53.9% synthesized, 58.7% placed | floorplan check, run row-route-2 |
+| die | about 256 by 196 um | 256 by 294.8 um (engine 100 by 137.4 um), set for 54% | flow configuration at this commit |
+| SLVT share | at most 35% of cells | engine 0.4% placed, top 0.1% placed | floorplan check |
 | scan | 4 chains per engine, 21 at the top | 4 and 21, each shifted clean at gate level | `make scan-sim` |
-| routing | zero overflow in macro channels | engine 47 tracks, top 46,223 (272 in the vertical arm) at global route | runs row-route-1, top-route-1 |
+| routing | zero overflow in macro channels | engine 921 tracks at global route (inner corner), top 815 in the study route on placed engine views | runs row-route-2, top-route-2 |
 | IR drop | 0.5% engine, 2.5% top | not run | |
 | sign-off | SIGNOFF PASS at every level | not run in full | |
 
@@ -184,8 +171,8 @@ Debian's `x265` package, and `model/de265_check.py` needs its `libde265-0`.
 
     make ci
 
-It runs `signoff run --only lock,design,bench` at both levels (with mutants
-at the top level), the flow of `cabac_row` through detailed placement with the
+It runs `signoff run --only lock,design,bench,coverage,mutants` at both
+levels, the flow of `cabac_row` through detailed placement with the
 floorplan and scan check, the top's synthesis, and `signoff run --early` at
 both levels. CI calls it from `.ci/run`.
 
