@@ -189,3 +189,36 @@ more cases. Each one holds for the plan as first written.
        kept. A new register carries the PCM fields of the sequence.
      - bench ``ctb_sizes`` (43 PCM CUs) and ``narrow`` (21), ``registers``
        (five refused PCM descriptors); libde265 agrees on 30,048 PCM samples
+
+Changes from the flow
+---------------------
+
+The top's global route on placed engine views gave one more case, which
+changes the floorplan. It is listed here with the same columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - DR-17
+     - With the snapshot pins on the engines' south edges, spread over 67 um
+       from the inner corner, every snapshot wire crosses the engine's last
+       30 um on M6, the only horizontal layer over an engine, to reach the
+       vertical arm. A cut 10 um inside the engine, 100 um tall, offers about
+       875 M6 tracks at the router's count and the horizontal arm about 620,
+       against about 1,500 wires, and the top's global route overflowed by
+       9,958 even with M6 at its full count.
+     - serious
+     - The snapshot pins take every other M4 track of the engine's east edge
+       from the inner corner up, so that the buses enter the vertical arm
+       across from the store's mux column, its back channel or the crossing
+       band. The pass-through pins fill the horizontal arm's M4 and M6
+       tracks. No engine pin faces an SRAM body without a channel of at least
+       8 um.
+     - run top-route-2 (overflow 815 from 9,958); the floorplan check at both
+       levels; the top's own global route is open
