@@ -28,21 +28,6 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-
-# REPAIR
-# Detours at the inner corner lengthened port nets to about 50 fF behind
-# single inverters, 450 ps short at global-route parasitics after the tree
-# had met setup. The repair runs on those parasitics, and the changed nets
-# are routed again, with congestion allowed as above.
-global_route -start_incremental
-repair_design
-repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-report_tns
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
