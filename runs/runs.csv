@@ -49,3 +49,7 @@ row-cts-2b,cabac_row,a96ad5e,clock tree and repair with a second setup pass (384
 row-route-2a,cabac_row,a96ad5e,global route (snapshot pins east; zero minimum input delay),-1015.5,-110.1,-93.9,3536 grt overflow,,,,row-route-2.rst
 top-place-6,cabac_array,838ad64 (engine views after its tree),detailed placement,,,,,,65515,46623,top-cts-2.rst
 top-cts-2,cabac_array,838ad64 (engine views after its tree),clock tree stopped (DPL-0036: 1024 cells unplaced after repair; registers 408 to 1042 ps),0.3,-13.9,-116.9,,,,46623,top-cts-2.rst
+row-place-6a,cabac_row,fd59e71,detailed placement failed (DPL-0036: 1073 cells; half-density corner 40 by 56 um),,,,,,,46260,row-route-2.rst
+row-cts-2c,cabac_row,be83aea,clock tree and repair with a second setup pass (2775 hold buffers),0.16,0.0,9.5,,,,,row-route-2.rst
+row-route-2,cabac_row,be83aea,global route (30 ps minimum input delay; no repair),-450.0,-23.7,-109.3,921 grt overflow,,,,row-route-2.rst
+row-route-2r,cabac_row,2cf6c8b,global route with repair stopped (repair_design in incremental route gave no iteration in 25 minutes),,,,921 grt overflow,,,,row-route-2.rst
