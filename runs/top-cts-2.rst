@@ -15,6 +15,27 @@ utilization of the core with the engines and SRAMs counted. The top's own
 cells stand almost all in the vertical arm, since the plain channels are
 blocked, and fill about three quarters of its free area.
 
+Placed timing at SS (``make cabac_array-paths``, placement parasitics,
+ideal clocks) is led by the new syntax writer, where one engine's address
+reaches another's through the arbiter:
+
+::
+
+    worst slack max -363.58
+    worst slack min -93.70
+    -363.6 ps   328 ends depth 26 cells 1354.0 wires 55.8 ps  u_syntax_writer -> u_syntax_writer
+        u_syntax_writer.write_address[3][0]$_DFFE_PP_/CLK -> u_syntax_writer.write_address[1][33]$_DFFE_PP_/D
+    -345.2 ps     1 ends depth 25  u_syntax_writer.write_address[3][0]$_DFFE_PP_/CLK -> _70792_/ENA
+
+The path runs from an engine's address through its distance to the next
+boundary, the full-burst compare and its AW request, the round-robin
+arbiter and the issue, to the load enable of every engine's address
+register. The request can be registered: after an issue the AW register
+holds the burst for at least two cycles, and a request only grows while it
+waits, so a request one cycle old is still true when it is granted, if it is
+qualified by the row still being open. That RTL change has not been made or
+tested.
+
 Clock tree
 ----------
 

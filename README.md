@@ -77,9 +77,11 @@ Open (each miss with its figure in `signoff/pending`):
   room for a record. The arithmetic decoder has no request in about a
   quarter of the engines' busy cycles (parser and residual decoder bubbles);
 * timing: engine +0.16 ps setup and +9.5 ps hold after its tree, -450 ps at
-  global-route parasitics before the route stage's repair (row-route-2); top
-  +0.3 ps setup after its tree, hold -116.9 ps on the staging SRAM's write
-  data, registers spread over 634 ps (top-cts-2);
+  global-route parasitics (row-route-2); top -363.6 ps placed, led by the
+  new syntax writer's AW request through the arbiter into every engine's
+  address register, and +0.3 ps setup after its tree's repair, with hold
+  -116.9 ps on the staging SRAM's write data and registers spread over
+  634 ps (top-cts-2);
 * routing: the engine's global route leaves 921 tracks of overflow in its
   inner corner, where the snapshot pins, the clock root and the port
   registers meet; the top's arm is too full for repair, since it was sized
@@ -96,7 +98,7 @@ twice the specification's estimates (25,000 and 12,000).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 1.111 ns at SS with OCV and 33 ps uncertainty | engine +0.16 ps after the tree, -450.0 ps at global route before repair; top +0.3 ps after the tree | runs row-route-2, top-cts-2 |
+| core clock | 1.111 ns at SS with OCV and 33 ps uncertainty | engine +0.16 ps after the tree, -450.0 ps at global route without repair; top -363.6 ps placed, +0.3 ps after the tree's repair | runs row-route-2, top-cts-2 |
 | hold | 8 ps uncertainty, SS and FF | engine +9.5 ps after the tree (both corners); top -116.9 ps after the tree | runs row-route-2, top-cts-2 |
 | throughput | at least 3.2 bins per cycle | 2.880 | bench `test=workload` at 700ff87 |
 | context handoff | at most 20 cycles without contention | 14 | bench `test=handoff` |
