@@ -30,10 +30,10 @@ reaches another's through the arbiter:
 The path runs from an engine's address through its distance to the next
 boundary, the full-burst compare and its AW request, the round-robin
 arbiter and the issue, to the load enable of every engine's address
-register. The request can be registered: after an issue the AW register
-holds the burst for at least two cycles, and a request only grows while it
-waits, so a request one cycle old is still true when it is granted, if it is
-qualified by the row still being open. That RTL change has not been made or
+register. The request can be registered: a new AW can issue no sooner than
+two cycles after the last, and a request only grows while it waits, so a
+request one cycle old is still true when it is granted, if it is qualified
+by the row still being open. That RTL change has not been made or
 tested.
 
 Clock tree
