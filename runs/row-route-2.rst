@@ -80,5 +80,10 @@ Next run
   there (the port registers' hold buffers are now 2,775 in all) and the
   snapshot pins spread over more of the east edge.
 
+``signoff run signoff/cabac_row.toml --early`` on the clock tree database
+(``4_cts.odb``) passed its lock, placement (taps on 51,878 cells),
+exceptions, constrained (19 items) and sdc (20 items) checks, with 24,744
+timed endpoints (SIGNOFF PARTIAL, 5 passed).
+
 Not checked: detailed routing, GDS, the views written from the routed
 engine, IR drop, DRC, LVS and the sign-off command's full run.

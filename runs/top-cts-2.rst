@@ -80,4 +80,10 @@ Next run
 * Clock: the top's registers balanced to the engines' 860 to 875 ps, and
   the staging SRAM's clock taken from a leaf near its drivers' arrival.
 
+``signoff run signoff/cabac_array.toml --early`` on the placed database
+passed its lock, placement (taps on 46,681 cells), exceptions, sdc and
+constrained checks (SIGNOFF PARTIAL, 5 passed). It noted that the engine's
+routed Liberty view does not exist yet, so paths through the engines were
+not judged, and that the 16 engine scan outputs have no driver without it.
+
 Not reached: global and detailed routing, GDS and sign-off of the top.
