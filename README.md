@@ -41,7 +41,7 @@ their commit in the runs table.
 
 Closed:
 
-* specification, interface and design review documents (DR-1 to DR-16);
+* specification, interface and design review documents (DR-1 to DR-17);
 * Python reference model, its tables and syntax checked against six x265
   WPP streams, and every fault-free picture of the cases decoded by libde265
   from the stored bytes (`model/de265_check.py`, 26 pictures, PCM samples
