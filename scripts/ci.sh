@@ -33,8 +33,15 @@ step "cabac_row sources and bench" \
   signoff run signoff/cabac_row.toml --only "${CI_ROW_CHECKS:-lock,design,bench,coverage,mutants}" -j "$cores" --out build/ci/cabac_row
 
 # ENGINE FLOW THROUGH GLOBAL PLACEMENT
-step "cabac_row placement and floorplan check" \
+# Yosys once died with signal 11 in the engine's synthesis here and passed on
+# the same input when run again, so the step gets a second attempt. A failure
+# that repeats still fails the step.
+place_with_retry() {
+  make --no-print-directory ci-place NUM_CORES="$cores" && return 0
+  echo "--- cabac_row placement failed, second attempt"
   make --no-print-directory ci-place NUM_CORES="$cores"
+}
+step "cabac_row placement and floorplan check" place_with_retry
 step "cabac_row early constraints" \
   signoff run signoff/cabac_row.toml --early build/cabac_row/results/asap7/cabac_row/base/3_3_place_gp.odb \
     -j "$cores" --out build/ci/cabac_row.early
