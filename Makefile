@@ -128,11 +128,12 @@ TOP_STAGES = \
 	@2_4_floorplan_pdn.odb flow/cabac_array/pdn.tcl \
 	@3_3_place_gp.odb flow/common/scan_stitch.tcl \
 	@3_place.odb \
-	@4_1_cts.odb flow/cabac_array/clock.tcl flow/cabac_array/clock_tree.tcl \
+	@4_1_cts.odb flow/cabac_array/clock.tcl flow/cabac_array/clock_tree.tcl flow/cabac_array/clock_trunk.tcl \
+	  $(ROW_CTS_VIEWS)/cabac_row_slow.arrival $(ROW_CTS_VIEWS)/cabac_row_fast.arrival \
 	@4_cts.odb \
 	@5_1_grt.odb flow/cabac_array/route.tcl flow/cabac_array/crossings.tcl \
 	@5_2_route.odb \
-	@6_final.odb $(ROW_RESULTS)/6_final.gds
+	@6_final.odb $(ROW_RESULTS)/6_final.gds flow/cabac_array/final.tcl
 define top_flow
 	@$(STAMPS) check $(TOP_RESULTS) $(TOP_STAGES)
 	$(TOP) $(1)
@@ -142,7 +143,8 @@ endef
 # The top takes the engine's views after its clock tree as they stand, and
 # their content is part of its stamps. Missing views are built from the
 # engine's clock tree database.
-ROW_VIEW_FILES = $(ROW_CTS_VIEWS)/cabac_row.lef $(ROW_CTS_VIEWS)/cabac_row_slow.lib $(ROW_CTS_VIEWS)/cabac_row_fast.lib
+ROW_VIEW_FILES = $(ROW_CTS_VIEWS)/cabac_row.lef $(ROW_CTS_VIEWS)/cabac_row_slow.lib $(ROW_CTS_VIEWS)/cabac_row_fast.lib \
+	$(ROW_CTS_VIEWS)/cabac_row_slow.arrival $(ROW_CTS_VIEWS)/cabac_row_fast.arrival
 $(ROW_VIEW_FILES):
 	$(MAKE) --no-print-directory cabac_row-cts-views
 

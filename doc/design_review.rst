@@ -193,8 +193,9 @@ more cases. Each one holds for the plan as first written.
 Changes from the flow
 ---------------------
 
-The top's global route on placed engine views gave one more case, which
-changes the floorplan. It is listed here with the same columns.
+The top's global route on placed engine views and its first clock tree
+gave two more cases, which change the floorplan. They are listed here with
+the same columns.
 
 .. list-table::
    :header-rows: 1
@@ -214,11 +215,26 @@ changes the floorplan. It is listed here with the same columns.
        against about 1,500 wires, and the top's global route overflowed by
        9,958 even with M6 at its full count.
      - serious
-     - The snapshot pins take every other M4 track of the engine's east edge
-       from the inner corner up, so that the buses enter the vertical arm
+     - The snapshot pins take every third M4 track of the engine's east edge
+       from 8 um above the inner corner up (every other track from the
+       corner itself crowded the engine's corner, run row-route-2), so that
+       the buses enter the vertical arm
        across from the store's mux column, its back channel or the crossing
        band. The pass-through pins fill the horizontal arm's M4 and M6
        tracks. No engine pin faces an SRAM body without a channel of at least
        8 um.
      - run top-route-2 (overflow 815 from 9,958); the floorplan check at both
        levels; the top's own global route is open
+   * - DR-18
+     - The vertical arm of 56 um was sized for about 12,000 top cells. The
+       top's own logic is 43,167 cells after synthesis (7,540 um2 placed),
+       which filled about three quarters of the arm's free rows, and the
+       clock tree's repair (644 hold buffers and 868 resized cells) could
+       not be legalized: 1,024 cells were left unplaced.
+     - serious
+     - The arm is 72 um wide and the die 272 um. The store's mux column
+       grows to 19 um and its back channel, where the back-side write merge
+       stands, to about 20 um. The cell count itself stays open against the
+       specification's estimate.
+     - the floorplan check (arm width); the top's clock tree run after the
+       change

@@ -744,14 +744,14 @@ plus its SRAM area is 54% of the core. The SRAM area is 1,755 um2 (two
 follows synthesis: with PCM and the reworked residual decoder the engine's
 cells came to about 5,600 um2 (47,166 cells), so its core is about
 (5,600 + 1,755) / 0.54 = 13,620 um2 and the engine is 100 um by 137.4 um
-(507 rows). The die grows to 256 um by 294.8 um with the same arm and channel
-widths. The three SRAMs stand flush with the outer
+(507 rows). The die grows to 272 um by 294.8 um with the wider vertical arm
+below and the same channel widths. The three SRAMs stand flush with the outer
 edges (north and west in the master orientation) with their pin edges
 toward the logic, a routing channel and a soft placement blockage on that
 side. Every pin is on the two spine-facing edges (east and south in the
 master), and the busiest ones start at the inner corner. The snapshot pins
-(525 of them) take every other M4 track of the east edge from the corner up,
-about 53 um, so that the snapshot buses enter the vertical arm straight
+(525 of them) take every third M4 track of the east edge from 8 um above the
+corner up, about 80 um, so that the snapshot buses enter the vertical arm straight
 across from the store's mux column (``u_row3``), its back channel
 (``u_row2``) or the crossing band (``u_row0`` and ``u_row1``), and never run
 along the horizontal arm. The clock and above-row pins sit on the south edge
@@ -764,16 +764,20 @@ each SRAM in the arm has its logic column on the pin side and a routing
 channel of at least 8 um on its back side, where the engine pins across
 from it are reached. The staging buffer (16.72 by 84 um) and the AXI and
 AHB column fill the north half. The snapshot store (33.25 by 46.8 um) stands
-just south of the cross with its mux column of about 13 um on its pin side.
-The arm is 56 um wide: 33.25 um of store, 13 um of column, 8 um of back
-channel and the remainder as margin. A crossing band of at least 20 um
-free of SRAM lies around the horizontal arm.
+just south of the cross with its mux column of 19 um on its pin side.
+The arm is 72 um wide: 33.25 um of store, 19 um of column and about 20 um
+of back channel, where the back-side engines' write merge stands. The plan
+first set 56 um for about 12,000 top cells. The top's own logic came to
+about 43,000 cells (7,540 um2 placed), which filled three quarters of the
+narrower arm's free rows, and the repair after the clock tree could not be
+legalized there. At 72 um the same cells take about half. A crossing band
+of at least 20 um free of SRAM lies around the horizontal arm.
 
 Horizontal arm and die edges. These are plain channels of at most 12 um,
 except for the two pass-through register clusters at the ends of the
-horizontal arm. The die is about 256 um by 196 um: two engines of about
-100 um plus the 56 um arm across, and two engines of about 84 to 92 um plus
-the 12 um arm down.
+horizontal arm. The die is 272 um by 294.8 um: two engines of 100 um plus
+the 72 um arm across, and two engines of 137.4 um plus the 12 um arm and two
+4 um edge channels down.
 
 Crossings of the vertical arm. Horizontal traffic crosses on M6 everywhere,
 and on M2 and M4 only where no SRAM stands. The demand is about 1,500 wires
@@ -808,11 +812,22 @@ Clock trees
 
 The ``core_clk`` pin is at the middle of the north edge. A placed trunk runs
 down the vertical arm to the cross, where the four engine clock pins, one at
-each inner corner, are equidistant. The top's own registers hang on that tree
-with latencies balanced to an engine register's (trunk plus the engine's own
-insertion delay from its timing view). SRAM clock pins join the register
-tree, not a separate macro tree. ``fabric_clk`` enters at the north edge and
-clocks only the AHB block and its side of the synchronizers.
+each inner corner, are equidistant. It has a BUFx12 about every 50 um, a
+BUFx24 at the cross and one BUFx12 beside each engine's clock pin. The top's
+own registers, clock gates and SRAMs are on a separate tree built by the
+tree builder, with the engine pins held off it. That tree hangs from the
+pin behind a chain of BUFx2, whose length is chosen after the tree is built
+so that the mean arrival at the top's registers equals the engine pin's
+arrival plus the engine's mean register arrival behind its pin (written
+with each timing view), at the slow corner. The engine's port budgets count
+from that mean arrival, which is why the top is balanced to it and not to
+the engine's longest tree path. SRAM clock pins join the register tree, not
+a separate macro tree. ``fabric_clk`` enters at the north edge and clocks
+only the AHB block and its side of the synchronizers.
+
+Left to the tree builder, the engine pins and the top's clock gates shared
+one macro tree, on which every gate was placed to match the engines'
+insertion delay, and the top's registers spread from 408 to 1,042 ps.
 
 The top is placed and its tree built against the engine's views written
 after the engine's own tree, with placement estimates, so that the top's

@@ -284,8 +284,8 @@ if { $design eq "cabac_array" } {
     set band_south [um [$sw yMax]]
     set band_north [um [$nw yMin]]
     check { [um [$nw xMax]] == [um [$sw xMax]] && [um [$ne xMin]] == [um [$se xMin]] } "vertical arm edges line up"
-    check { abs(($arm_east - $arm_west) - 56.0) <= 4.0 } \
-      [format "vertical arm %.2f um wide (about 56)" [expr { $arm_east - $arm_west }]]
+    check { abs(($arm_east - $arm_west) - 72.0) <= 4.0 } \
+      [format "vertical arm %.2f um wide (about 72)" [expr { $arm_east - $arm_west }]]
     check { $band_north - $band_south > 0 && $band_north - $band_south <= 12.0 } \
       [format "horizontal arm %.2f um wide (at most 12)" [expr { $band_north - $band_south }]]
     foreach { name box } [list u_row0 $nw u_row1 $ne u_row2 $se u_row3 $sw] {

@@ -97,3 +97,54 @@ name = "*"
 modes = ["scan_shift"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+[power]
+# Bumps of each rail stand 50 um apart, VSS offset from VDD by half the
+# pitch both ways, each on one of the mesh's M9 straps. A bump is fed at
+# three points 6 um apart along its strap, under its 16 um pad.
+sources.VDD = [
+  ["M9", 32.108, 19.0], ["M9", 32.108, 25.0], ["M9", 32.108, 31.0], ["M9", 82.108, 19.0],
+  ["M9", 82.108, 25.0], ["M9", 82.108, 31.0], ["M9", 132.108, 19.0], ["M9", 132.108, 25.0],
+  ["M9", 132.108, 31.0], ["M9", 182.108, 19.0], ["M9", 182.108, 25.0], ["M9", 182.108, 31.0],
+  ["M9", 232.108, 19.0], ["M9", 232.108, 25.0], ["M9", 232.108, 31.0], ["M9", 32.108, 69.0],
+  ["M9", 32.108, 75.0], ["M9", 32.108, 81.0], ["M9", 82.108, 69.0], ["M9", 82.108, 75.0],
+  ["M9", 82.108, 81.0], ["M9", 132.108, 69.0], ["M9", 132.108, 75.0], ["M9", 132.108, 81.0],
+  ["M9", 182.108, 69.0], ["M9", 182.108, 75.0], ["M9", 182.108, 81.0], ["M9", 232.108, 69.0],
+  ["M9", 232.108, 75.0], ["M9", 232.108, 81.0], ["M9", 32.108, 119.0], ["M9", 32.108, 125.0],
+  ["M9", 32.108, 131.0], ["M9", 82.108, 119.0], ["M9", 82.108, 125.0], ["M9", 82.108, 131.0],
+  ["M9", 132.108, 119.0], ["M9", 132.108, 125.0], ["M9", 132.108, 131.0], ["M9", 182.108, 119.0],
+  ["M9", 182.108, 125.0], ["M9", 182.108, 131.0], ["M9", 232.108, 119.0], ["M9", 232.108, 125.0],
+  ["M9", 232.108, 131.0], ["M9", 32.108, 169.0], ["M9", 32.108, 175.0], ["M9", 32.108, 181.0],
+  ["M9", 82.108, 169.0], ["M9", 82.108, 175.0], ["M9", 82.108, 181.0], ["M9", 132.108, 169.0],
+  ["M9", 132.108, 175.0], ["M9", 132.108, 181.0], ["M9", 182.108, 169.0], ["M9", 182.108, 175.0],
+  ["M9", 182.108, 181.0], ["M9", 232.108, 169.0], ["M9", 232.108, 175.0], ["M9", 232.108, 181.0],
+  ["M9", 32.108, 219.0], ["M9", 32.108, 225.0], ["M9", 32.108, 231.0], ["M9", 82.108, 219.0],
+  ["M9", 82.108, 225.0], ["M9", 82.108, 231.0], ["M9", 132.108, 219.0], ["M9", 132.108, 225.0],
+  ["M9", 132.108, 231.0], ["M9", 182.108, 219.0], ["M9", 182.108, 225.0], ["M9", 182.108, 231.0],
+  ["M9", 232.108, 219.0], ["M9", 232.108, 225.0], ["M9", 232.108, 231.0], ["M9", 32.108, 269.0],
+  ["M9", 32.108, 275.0], ["M9", 32.108, 281.0], ["M9", 82.108, 269.0], ["M9", 82.108, 275.0],
+  ["M9", 82.108, 281.0], ["M9", 132.108, 269.0], ["M9", 132.108, 275.0], ["M9", 132.108, 281.0],
+  ["M9", 182.108, 269.0], ["M9", 182.108, 275.0], ["M9", 182.108, 281.0], ["M9", 232.108, 269.0],
+  ["M9", 232.108, 275.0], ["M9", 232.108, 281.0],
+]
+sources.VSS = [
+  ["M9", 55.108, 44.0], ["M9", 55.108, 50.0], ["M9", 55.108, 56.0], ["M9", 105.108, 44.0],
+  ["M9", 105.108, 50.0], ["M9", 105.108, 56.0], ["M9", 155.108, 44.0], ["M9", 155.108, 50.0],
+  ["M9", 155.108, 56.0], ["M9", 205.108, 44.0], ["M9", 205.108, 50.0], ["M9", 205.108, 56.0],
+  ["M9", 255.108, 44.0], ["M9", 255.108, 50.0], ["M9", 255.108, 56.0], ["M9", 55.108, 94.0],
+  ["M9", 55.108, 100.0], ["M9", 55.108, 106.0], ["M9", 105.108, 94.0], ["M9", 105.108, 100.0],
+  ["M9", 105.108, 106.0], ["M9", 155.108, 94.0], ["M9", 155.108, 100.0], ["M9", 155.108, 106.0],
+  ["M9", 205.108, 94.0], ["M9", 205.108, 100.0], ["M9", 205.108, 106.0], ["M9", 255.108, 94.0],
+  ["M9", 255.108, 100.0], ["M9", 255.108, 106.0], ["M9", 55.108, 144.0], ["M9", 55.108, 150.0],
+  ["M9", 55.108, 156.0], ["M9", 105.108, 144.0], ["M9", 105.108, 150.0], ["M9", 105.108, 156.0],
+  ["M9", 155.108, 144.0], ["M9", 155.108, 150.0], ["M9", 155.108, 156.0], ["M9", 205.108, 144.0],
+  ["M9", 205.108, 150.0], ["M9", 205.108, 156.0], ["M9", 255.108, 144.0], ["M9", 255.108, 150.0],
+  ["M9", 255.108, 156.0], ["M9", 55.108, 194.0], ["M9", 55.108, 200.0], ["M9", 55.108, 206.0],
+  ["M9", 105.108, 194.0], ["M9", 105.108, 200.0], ["M9", 105.108, 206.0], ["M9", 155.108, 194.0],
+  ["M9", 155.108, 200.0], ["M9", 155.108, 206.0], ["M9", 205.108, 194.0], ["M9", 205.108, 200.0],
+  ["M9", 205.108, 206.0], ["M9", 255.108, 194.0], ["M9", 255.108, 200.0], ["M9", 255.108, 206.0],
+  ["M9", 55.108, 244.0], ["M9", 55.108, 250.0], ["M9", 55.108, 256.0], ["M9", 105.108, 244.0],
+  ["M9", 105.108, 250.0], ["M9", 105.108, 256.0], ["M9", 155.108, 244.0], ["M9", 155.108, 250.0],
+  ["M9", 155.108, 256.0], ["M9", 205.108, 244.0], ["M9", 205.108, 250.0], ["M9", 205.108, 256.0],
+  ["M9", 255.108, 244.0], ["M9", 255.108, 250.0], ["M9", 255.108, 256.0],
+]

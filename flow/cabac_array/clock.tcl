@@ -4,9 +4,9 @@
 set_wire_rc -clock -layer M5
 
 # SRAM CLOCK PINS
-# The tree builder puts SRAMs on the engines' macro tree, which clocks them
-# well before the registers around them. Their clock pins leave the net here
-# and join the register tree once it is built (clock_tree.tcl).
+# The tree builder puts SRAMs on a macro tree, which clocks them well before
+# the registers around them. Their clock pins leave the net here and join
+# the register tree once it is built (clock_tree.tcl).
 set block [ord::get_db_block]
 set ::sram_clocks {}
 foreach inst [$block getInsts] {
@@ -18,72 +18,23 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 940 "[llength $::sram_clocks] SRAM clock pins held off the tree."
 
-# ENGINE INSERTION DELAY
-# The top's registers are balanced against an engine register: the engine's
-# clock pin plus the insertion delay that its slow view gives (the mean of
-# rise and fall on its longest clock tree path). A view written before the
-# engine's tree is built has an unbuffered clock net there, several periods
-# long, and its arcs assume an ideal clock at the pin. The engines are then
-# balanced at their pins.
-set view [open $::env(ROW_VIEWS)/cabac_row_slow.lib]
-set text [read $view]
-close $view
-set clock_pin [string first {pin("core_clk")} $text]
-set tree_path [string first max_clock_tree_path $text $clock_pin]
-if { $clock_pin < 0 || $tree_path < 0
-     || ![regexp {cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} [string range $text $tree_path end] -> rise]
-     || ![regexp {cell_fall\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} [string range $text $tree_path end] -> fall] } {
-  utl::error FLW 941 "No clock tree path on core_clk in the engine's slow view."
+# ENGINE CLOCK PINS
+# The engines get their own trunk down the vertical arm after the tree is
+# built (clock_trunk.tcl). Left on the net, they joined the clock gates on
+# the builder's macro tree, which placed every gate 560 ps late to match the
+# engines' insertion delay and spread the top's registers from 408 to
+# 1,042 ps (run top-cts-2).
+set ::engine_clocks {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "cabac_row" } {
+    set pin [$inst findITerm core_clk]
+    lappend ::engine_clocks [list $inst [$pin getNet]]
+    $pin disconnect
+  }
 }
-set ::engine_insertion [expr { ($rise + $fall) / 2.0 }]
-set period [get_property [get_clocks core_clk] period]
+if { [llength $::engine_clocks] != 4 } {
+  utl::error FLW 952 "Found [llength $::engine_clocks] engine clock pins, not 4."
+}
+utl::info FLW 953 "4 engine clock pins held off the tree."
 
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST)]
-if { $::engine_insertion <= $period } {
-  utl::info FLW 943 [format "Engine insertion delay %.1f ps from its slow view." $::engine_insertion]
-  return
-}
-set ::engine_insertion 0.0
-lappend ::env(CTS_ARGS) -no_insertion_delay
-utl::warn FLW 942 [format "Engine view has no built clock tree (%.0f ps at its longest); engines balanced at their pins." \
-  [expr { ($rise + $fall) / 2.0 }]]
-
-# ENGINE CLOCK DRIVERS
-# Such a view also carries the engine's whole clock net on its pin (about
-# 340 fF). Each engine pin then gets a BUFx24 of its own in the vertical arm
-# beside the pin, so that the tree sees one buffer input there and no
-# register shares a net with the engine.
-set driver_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
-set offset [ord::microns_to_dbu 1.0]
-set arm_west [expr { [[[$block findInst u_row0] getBBox] xMax] + $offset }]
-set arm_east [expr { [[[$block findInst u_row1] getBBox] xMin] - $offset - [$driver_master getWidth] }]
-foreach engine [$block getInsts] {
-  if { [[$engine getMaster] getName] ne "cabac_row" } {
-    continue
-  }
-  set name [$engine getName]
-  set pin [$engine findITerm core_clk]
-  set root [$pin getNet]
-  set box [$engine getBBox]
-  lassign [list [expr { ([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2 }] \
-    [expr { ([[$pin getBBox] yMin] + [[$pin getBBox] yMax]) / 2 }]] x y
-  if { $y <= [$box yMin] } {
-    set y [expr { [$box yMin] - $offset - [$driver_master getHeight] }]
-  } elseif { $y >= [$box yMax] } {
-    set y [expr { [$box yMax] + $offset }]
-  } elseif { $x <= [$box xMin] } {
-    set x [expr { [$box xMin] - $offset - [$driver_master getWidth] }]
-  } else {
-    set x [expr { [$box xMax] + $offset }]
-  }
-  set x [expr { min(max($x, $arm_west), $arm_east) }]
-  set driver [odb::dbInst_create $block $driver_master ${name}_clock_driver]
-  set net [odb::dbNet_create $block ${name}_core_clk]
-  $pin disconnect
-  $pin connect $net
-  [$driver findITerm A] connect $root
-  [$driver findITerm Y] connect $net
-  $driver setLocation $x $y
-  $driver setPlacementStatus PLACED
-}
-global_connect

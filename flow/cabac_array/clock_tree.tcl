@@ -1,3 +1,5 @@
+source $::env(BLOCK_DIR)/clock_trunk.tcl
+
 set block [ord::get_db_block]
 
 # Clock port reached from a clock pin through buffers and inverters alone,
@@ -96,8 +98,8 @@ foreach name {u_row0 u_row1 u_row2 u_row3} {
   set arrival [clock_arrival $name core_clk]
   if { $arrival ne "" } {
     set arrival [expr { $arrival - $period }]
-    utl::info FLW 946 [format "%s clock pin at %.1f ps (slew %.1f ps), its registers at %.1f ps with the view's insertion delay." \
-      $name $arrival [get_property [get_pins $name/core_clk] slew_max] [expr { $arrival + $::engine_insertion }]]
+    utl::info FLW 946 [format "%s clock pin at %.1f ps (slew %.1f ps), its registers at %.1f ps with the engine's mean register arrival." \
+      $name $arrival [get_property [get_pins $name/core_clk] slew_max] [expr { $arrival + $::engine_arrival }]]
   }
 }
 foreach entry $::sram_clocks {

@@ -45,11 +45,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 1111
 export CLOCK_GATE_MIN_FLOPS = 4
 
 # FLOORPLAN
-# Two engines and the 56 um vertical arm across, two engines, the 12 um
+# Two engines and the 72 um vertical arm across, two engines, the 12 um
 # horizontal arm and two die-edge channels of 4 um up (derivation in the
 # floorplan script, which stops if the engines no longer fit).
-export DIE_AREA = 0 0 256.008 294.84
-export CORE_AREA = 0.108 0.276 255.9 294.306
+export DIE_AREA = 0 0 272.04 294.84
+export CORE_AREA = 0.108 0.276 271.932 294.306
 export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
@@ -96,3 +96,4 @@ export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route.tcl
 # The engines' layout comes from their own GDS. The fakerams ship no layout,
 # so they stay empty cells.
 export GDS_ALLOW_EMPTY = fakeram.*
+export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final.tcl

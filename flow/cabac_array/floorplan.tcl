@@ -35,7 +35,10 @@ proc on_track { position } {
 # ENGINES
 # The four engines go round the cross clockwise from the north-west, flush
 # with the west and east die edges. Across the die: two engines of 100.008 um
-# and the vertical arm of 55.992 um (256.008 um). Up the die: two engines of
+# and the vertical arm of 72.024 um (272.04 um). The arm was 56 um at first,
+# sized for about 12,000 top cells; the top's own 43,000 cells filled three
+# quarters of its free rows and the repair after the clock tree found no room
+# (run top-cts-2). Up the die: two engines of
 # 137.448 um, the horizontal arm of 11.976 um and two die-edge channels of
 # 3.984 um (294.84 um).
 set row0 [find_inst $block cabac_row u_row0]

@@ -15,7 +15,7 @@ set ::scan_sync_patterns {*sync_stage1*}   ;# first stages of two-flop synchroni
 # mux column just south of the cross.
 set ::edge_channel 3.984                   ;# die edge to the engines, north and south
 set ::horizontal_arm 11.976
-set ::mux_column 13.0                      ;# snapshot store pin side
+set ::mux_column 19.0                      ;# snapshot store pin side
 set ::back_channel 8.5                     ;# staging buffer back side
 set ::store_drop 6.0                       ;# store top below the south engines' spine edge
 set ::crossing_band 20.0

@@ -141,12 +141,17 @@ set east_middle [ports $block {command_* lag_* status_*}]
 set east_north [ports $block {substream_* syntax_*}]
 set south [concat [ports $block core_clk] [ports $block above_*]]
 
-# East edge, M4 tracks. The snapshot pins take every other track from the
-# corner up, and the rest share the edge above them in proportion.
-set corner_end [expr { 0.5 + [llength $east_corner] * 0.096 * 1.05 }]
+# East edge, M4 tracks. The snapshot pins take every third track from just
+# above the half-density corner up, and the rest share the edge above them in
+# proportion. On every other track from the corner itself (53 um of edge),
+# the port registers, their hold buffers and the context table's restore
+# logic crowded into the corner and global routing overflowed by 921 there
+# (run row-route-2).
+set corner_start [expr { $::corner_height - 2.0 }]
+set corner_end [expr { $corner_start + [llength $east_corner] * 0.144 * 1.05 }]
 set low_end [expr { $corner_end + [llength $east_low] * 0.096 * 2 }]
 set middle_end [expr { $low_end + ($height - 1.0 - $low_end) * [llength $east_middle] / double([llength $east_middle] + [llength $east_north]) }]
-foreach { names start end } [list $east_corner 0.5 $corner_end $east_low $corner_end $low_end \
+foreach { names start end } [list $east_corner $corner_start $corner_end $east_low $corner_end $low_end \
     $east_middle $low_end $middle_end $east_north $middle_end [expr { $height - 1.0 }]] {
   foreach name $names y [track_positions [llength $names] $start $end 0.012 0.048 {}] {
     place_pin -pin_name $name -layer M4 -location [list $width $y] -pin_size {0.24 0.024} -force_to_die_boundary

@@ -24,6 +24,14 @@ regsub -all -line {^\s*set_driving_cell\s.*$} $text {} text
 set ::clock_tree_built 1
 eval $text
 
+# MEAN REGISTER ARRIVAL
+# The engine's port budgets count from this arrival, so the top balances
+# the registers that face the engine to it (one figure a corner).
+file mkdir $::env(VIEW_DIR)
+set arrival [open $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$::env(VIEW_NAME).arrival w]
+puts $arrival [format %.1f [mean_clock_arrival core_clk]]
+close $arrival
+
 # VIEWS
 report_worst_slack -max
 report_worst_slack -min
