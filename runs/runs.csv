@@ -53,3 +53,6 @@ row-place-6a,cabac_row,fd59e71,detailed placement failed (DPL-0036: 1073 cells; 
 row-cts-2c,cabac_row,be83aea,clock tree and repair with a second setup pass (2775 hold buffers),0.16,0.0,9.5,,,,,row-route-2.rst
 row-route-2,cabac_row,be83aea,global route (30 ps minimum input delay; no repair),-450.0,-23.7,-109.3,921 grt overflow,,,,row-route-2.rst
 row-route-2r,cabac_row,2cf6c8b,global route with repair stopped (repair_design in incremental route gave no iteration in 25 minutes),,,,921 grt overflow,,,,row-route-2.rst
+row-cts-3,cabac_row,038cb66,clock tree and repair with a second setup pass (2983 hold buffers; snapshot pins on every third track),0.04,0.0,7.98,,,8320,,row-route-3.rst
+row-route-3a,cabac_row,038cb66,global route (10% derate) before repair,-201.96,,-30.86,0 grt overflow,,,,row-route-3.rst
+row-route-3,cabac_row,038cb66,global route with repair and incremental route (congestion after 400 hold buffers); detailed route stopped in iteration 3,-232.18,-1.12,-1.59,congestion after incremental route,31148 (router after iteration 2),,,row-route-3.rst

@@ -113,6 +113,14 @@ foreach entry $::sram_clocks {
 report_clock_latency -clock {core_clk fabric_clk}
 
 # REPAIR
+# The hold buffers may use the kit's delay cells, which the platform keeps
+# off its dont-use list. The ref_in budget allows no minimum input delay,
+# counted from a register near the slow corner's mean, which the fast corner
+# puts about 40 ps early. The pass-through stage 1 flops then needed about
+# 120 ps of hold each, and BUFx2 alone (13 ps each at the fast corner) ran
+# out at the buffer limit, 10,497 buffers in (run top-cts-3). HB4xp67 gives
+# about 35 ps.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -88,16 +88,29 @@ utl::info FLW 948 [format "Engine trunk of %d BUFx12 from %.1f um down to the cr
 
 # BALANCE
 # The top's registers must stand where an engine's do: its clock pin plus
-# the engine's mean register arrival. The difference becomes a chain of BUFx2 at the
-# root of the top's own tree (or of the trunk, if the top is the later),
-# measured at the slow corner on the mean of the four engine pins.
-proc engine_register_arrival { {corner slow} } {
-  sta::worst_slack_cmd max
+# the engine's mean register arrival. The difference becomes a chain of
+# BUFx2 at the root of the top's own tree, measured at the slow corner.
+# The engine pins are read once, off the capture clock path of a report,
+# before any chain is added, since the top's chain barely loads the trunk.
+# Read again in the same session after a mean arrival had been taken, the
+# same report put the pins up to 300 ps later with nothing changed between
+# the two reads.
+proc engine_pin_arrival { name corner } {
+  sta::redirect_string_begin
+  report_checks -path_delay max -corner $corner -to [get_pins -filter "direction == input" $name/*] \
+    -format full_clock_expanded -digits 2
+  set text [sta::redirect_string_end]
+  foreach line [split $text "\n"] {
+    if { [string first "$name/core_clk " $line] >= 0 } {
+      return [expr { [lindex $line 1] - [get_property [get_clocks core_clk] period] }]
+    }
+  }
+  utl::error FLW 958 "No capture clock path into $name at the $corner corner."
+}
+proc engine_register_arrival { corner } {
   set sum 0.0
   foreach name {u_row0 u_row1 u_row2 u_row3} {
-    set vertex [lindex [[get_pins $name/core_clk] vertices] 0]
-    set times [::clock_arrival::at_vertex $vertex rise]
-    set sum [expr { $sum + [dict get $times core_clk $corner] * 1e12 }]
+    set sum [expr { $sum + [engine_pin_arrival $name $corner] }]
   }
   set behind [expr { $corner eq "slow" ? $::engine_arrival : $::engine_arrival_fast }]
   return [expr { $sum / 4 + $behind }]
@@ -107,10 +120,13 @@ proc top_register_arrival { {corner slow} } {
 }
 
 # Puts count BUFx2 in series between net and its loads, except keep.
+proc iterm_name { iterm } {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
 proc delay_stages { net keep count x y } {
   set loads {}
   foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] && $iterm ne $keep } {
+    if { [$iterm isInputSignal] && [iterm_name $iterm] ne $keep } {
       lappend loads $iterm
     }
   }
@@ -128,44 +144,56 @@ proc delay_stages { net keep count x y } {
   }
 }
 
+# Grows a chain behind net until lag (a command giving how many picoseconds
+# the chain's side is early) is within 10 ps. The first stage drives the
+# side's root over a long wire and is slower than the rest, so the chain
+# grows in up to five rounds, each sized by the delay per stage of the round
+# before. Returns the stages added and the lag left.
+proc grow_chain { net keep lag x y } {
+  set difference [{*}$lag]
+  set inserted 0
+  set stage_delay 0.0
+  for { set round 0 } { $round < 5 && $difference > 10.0 } { incr round } {
+    set count [expr { $stage_delay > 0 ? max(1, int(round($difference / $stage_delay))) : 1 }]
+    delay_stages $net $keep $count $x $y
+    incr inserted $count
+    estimate_parasitics -placement
+    set left [{*}$lag]
+    utl::info FLW 956 [format "Chain round %d: %d stages added, %.1f ps to go." $round $count $left]
+    set stage_delay [expr { ($difference - $left) / $count }]
+    set difference $left
+    if { $stage_delay <= 0.0 } {
+      break
+    }
+  }
+  return [list $inserted $difference]
+}
+
 set ::delay_index 0
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set engine_arrival [engine_register_arrival]
+set ::engine_target(slow) [engine_register_arrival slow]
+set ::engine_target(fast) [engine_register_arrival fast]
+set engine_arrival $::engine_target(slow)
 set top_arrival [top_register_arrival]
 utl::info FLW 949 [format "Before balancing: engine registers at %.1f ps, top registers at %.1f ps (mean)." \
   $engine_arrival $top_arrival]
 
-set difference [expr { $engine_arrival - $top_arrival }]
-set side [expr { $difference > 0 ? "top" : "engine" }]
-if { $side eq "top" } {
-  set keep $::trunk_head
-  set root $port_net
-} else {
-  set keep ""
-  set root [[[$block findInst engine_clock_driver] findITerm A] getNet]
+proc top_lag {} {
+  set engine $::engine_target(slow)
+  set top [top_register_arrival]
+  utl::info FLW 957 [format "Engine registers at %.1f ps, top registers at %.1f ps (mean)." $engine $top]
+  return [expr { $engine - $top }]
 }
+set trunk_head_name [iterm_name $::trunk_head]
+if { $engine_arrival < $top_arrival } {
+  utl::error FLW 960 "The top's registers stand after the engines' without a chain; the trunk would need one."
+}
+lassign [grow_chain $port_net $trunk_head_name top_lag [expr { $arm_x + 4.0 }] [expr { $port_y - 4.0 }]] \
+  inserted left
+utl::info FLW 950 [format "%d BUFx2 at the root of the top's tree, %.1f ps left over." $inserted $left]
 
-# The first stage drives the tree's root over a long wire and is slower
-# than the rest, so the chain grows in up to five rounds, each sized by the
-# delay per stage of the round before.
-set inserted 0
-set stage_delay 0.0
-for { set round 0 } { $round < 5 && abs($difference) > 10.0 } { incr round } {
-  set count [expr { $stage_delay > 0 ? max(1, int(round(abs($difference) / $stage_delay))) : 1 }]
-  delay_stages $root $keep $count [expr { $arm_x + 4.0 }] [expr { $port_y - 4.0 }]
-  incr inserted $count
-  estimate_parasitics -placement
-  set left [expr { [engine_register_arrival] - [top_register_arrival] }]
-  set stage_delay [expr { abs($difference - $left) / $count }]
-  if { ($left > 0) != ($difference > 0) } {
-    set difference $left
-    break
-  }
-  set difference $left
-}
-utl::info FLW 950 [format "%d BUFx2 at the root of the %s side, %.1f ps left over." $inserted $side $difference]
 foreach corner {slow fast} {
   utl::info FLW 951 [format "After balancing, %s corner: engine registers at %.1f ps, top registers at %.1f ps (mean)." \
-    $corner [engine_register_arrival $corner] [top_register_arrival $corner]]
+    $corner $::engine_target($corner) [top_register_arrival $corner]]
 }

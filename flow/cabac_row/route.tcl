@@ -1,10 +1,11 @@
 # LAYER ADJUSTMENT
-# The platform derates M2 to M5 by 25%. At that, the only overflow lay in
-# the south-east corner, under the south pins and the hold buffers of their
-# port registers, at 1 to 5 tracks a tile, and 30 extra iterations did not
-# clear it. A derate of 10% leaves those tiles their tracks and the rest of
-# the engine is far below its capacity.
-set_global_routing_layer_adjustment M2-M5 0.10
+# The platform's derate of 25% on M2 to M5. At 10% the route had no
+# overflow, but the detailed router stalled at about 31,000 violations after
+# three iterations, shorts and end-of-line keep-outs spread over M2 to M4
+# (run row-route-3): the router's count at 10% promised tracks that the
+# detailed router cannot use. The corner that once needed the lower derate
+# no longer crowds, since the snapshot pins were spread.
+set_global_routing_layer_adjustment M2-M5 0.25
 
 # CLOCK SPACING
 # Even so, 18 to 20 tiles beside the clock pin in that corner stayed one or
@@ -31,25 +32,21 @@ report_tns
 
 # REPAIR AT GLOBAL ROUTE
 # Port nets lengthened by detours missed setup by up to 450 ps at these
-# parasitics with no repair after the route (run row-route-2). Each repair is
-# legalized and its changed nets routed again before the next estimate.
+# parasitics with no repair after the route (run row-route-2). Slew and setup
+# are repaired here, the cells legalized and the whole design routed again.
+# Hold is left to the routed database: its 400 buffers here moved cells up
+# to 29 um in legalization, the incremental route then left congestion and
+# setup fell back to -232 ps (run row-route-3).
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 repair_design_helper
-global_route -start_incremental
+repair_timing_helper -setup
 detailed_placement
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
-
-estimate_parasitics -global_routing
-repair_timing_helper
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt \
+  -congestion_iterations 30 -allow_congestion -verbose
 
 estimate_parasitics -global_routing
 report_worst_slack -max
