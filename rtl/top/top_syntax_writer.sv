@@ -55,7 +55,7 @@ module top_syntax_writer
   logic [3:0]  final_seen;
   logic [1:0]  final_age [4];
   logic [6:0]  covered [4];           // covered by AW, not yet counted as received
-  logic [1:0]  receipt_delay [4];
+  logic [3:0]  received;              // a record arrived in the last cycle
   logic [4:0]  bursts_open [4];       // AW issued, B not yet received
   logic [6:0]  credit_owed [4];       // covered by AW, not yet credited
   logic [3:0]  tail_half;             // the row's last burst ends on a half beat
@@ -84,12 +84,13 @@ module top_syntax_writer
   logic [3:0]           credit_give;
 
   // AW CANDIDATES
-  // The queued count is seen a cycle late and may drop a cycle after the
-  // record arrives, so receipts are subtracted two cycles late to keep the
-  // estimate low. A row's tail is sized only once the final flag has held
-  // for three cycles and nothing is in flight, when the estimate is exact.
+  // The queued count is seen a cycle late, and covered drops a cycle after
+  // that, so the record received in the last cycle is added back. The count
+  // of uncovered records is then exact and only grows between issues. A
+  // row's tail is sized once the final flag has held for three cycles.
   logic [4:0] to_boundary [4];
-  logic [8:0] uncovered [4];
+  logic [9:0] waiting [4];            // queued, with the last receipt
+  logic [9:0] uncovered [4];
   logic [3:0] settled;
   logic [3:0] aw_request;
   logic [3:0] close_request;
@@ -98,19 +99,16 @@ module top_syntax_writer
   logic [3:0] ahead;                  // records queued beyond those covered
   logic [3:0] full_burst;             // enough of them to reach the boundary
 
-  // The requests compare the queued count with covered and covered plus the
-  // burst to the boundary, both sums of registers, so that no subtraction
-  // lies ahead of the arbiter. A burst is at least two records, so the
-  // second compare implies the first.
+  // A burst is at least two records, so a full burst implies ahead.
   always_comb begin
     for (int engine = 0; engine < 4; engine++) begin
       to_boundary[engine] = 5'(BLOCK_BEATS) - 5'(write_address[engine][BLOCK_BITS+3:4]);
-      uncovered[engine] = (queued[engine] > {2'd0, covered[engine]}) ? queued[engine] - {2'd0, covered[engine]} : 9'd0;
-      ahead[engine] = queued[engine] > {2'd0, covered[engine]};
-      full_burst[engine] = {1'b0, queued[engine]} >= 10'(covered[engine]) + 10'({to_boundary[engine], 1'b0});
-      settled[engine] = final_seen[engine] && (final_age[engine] == 2'd3) && (receipt_delay[engine] == 2'd0)
-                     && (in_flight[engine] == 4'd0);
-      aw_tail[engine] = settled[engine] && (uncovered[engine] <= {3'd0, to_boundary[engine], 1'b0});
+      waiting[engine] = {1'b0, queued[engine]} + 10'(received[engine]);
+      uncovered[engine] = (waiting[engine] > 10'(covered[engine])) ? waiting[engine] - 10'(covered[engine]) : 10'd0;
+      ahead[engine] = waiting[engine] > 10'(covered[engine]);
+      full_burst[engine] = waiting[engine] >= 10'(covered[engine]) + 10'({to_boundary[engine], 1'b0});
+      settled[engine] = final_seen[engine] && (final_age[engine] == 2'd3);
+      aw_tail[engine] = settled[engine] && (uncovered[engine] <= 10'({to_boundary[engine], 1'b0}));
       aw_records[engine] = aw_tail[engine] ? uncovered[engine][5:0] : {to_boundary[engine], 1'b0};
       aw_request[engine] = row_open[engine] && (full_burst[engine] || (settled[engine] && ahead[engine]));
       close_request[engine] = row_open[engine] && settled[engine] && !ahead[engine];
@@ -155,8 +153,8 @@ module top_syntax_writer
       next_block[engine] = write_address[engine][39:8] + 32'd1;
       next_address[engine] = low_sum[engine][4] ? {next_block[engine], 4'd0}
                                                 : {write_address[engine][39:8], low_sum[engine][3:0]};
-      covered_issued[engine] = covered[engine] + {1'b0, aw_records[engine]} - 7'(receipt_delay[engine][1]);
-      covered_kept[engine] = covered[engine] - 7'(receipt_delay[engine][1]);
+      covered_issued[engine] = covered[engine] + {1'b0, aw_records[engine]} - 7'(received[engine]);
+      covered_kept[engine] = covered[engine] - 7'(received[engine]);
       owed_issued[engine] = credit_owed[engine] + {1'b0, aw_records[engine]} - 7'(credit_give[engine]);
       owed_kept[engine] = credit_owed[engine] - 7'(credit_give[engine]);
     end
@@ -457,17 +455,18 @@ module top_syntax_writer
       row_pending <= 4'd0;
       row_written <= 4'd0;
       final_seen <= 4'd0;
+      received <= 4'd0;
       tail_half <= 4'd0;
       for (int engine = 0; engine < 4; engine++) begin
         queued[engine] <= 9'd0;
         final_age[engine] <= 2'd0;
         covered[engine] <= 7'd0;
-        receipt_delay[engine] <= 2'd0;
         bursts_open[engine] <= 5'd0;
         credit_owed[engine] <= 7'd0;
       end
     end else begin
       final_seen <= syntax_final;
+      received <= syntax_valid;
       for (int engine = 0; engine < 4; engine++) begin
         queued[engine] <= syntax_queued[engine];
         if (!final_seen[engine]) begin
@@ -476,7 +475,6 @@ module top_syntax_writer
           final_age[engine] <= final_age[engine] + 2'd1;
         end
 
-        receipt_delay[engine] <= {receipt_delay[engine][0], syntax_valid[engine]};
         covered[engine] <= (aw_issue && (aw_engine == 2'(engine))) ? covered_issued[engine] : covered_kept[engine];
         credit_owed[engine] <= (aw_issue && (aw_engine == 2'(engine))) ? owed_issued[engine] : owed_kept[engine];
         bursts_open[engine] <= bursts_open[engine]
