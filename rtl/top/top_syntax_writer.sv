@@ -115,6 +115,30 @@ module top_syntax_writer
     end
   end
 
+  // The arbiter starts from the registered request. A new AW issues at
+  // least two cycles after the last, because it waits for awvalid to fall,
+  // so the request granted was computed after the last issue took effect.
+  // Until the engine's next issue its uncovered count only grows and a
+  // settled tail keeps its size, so the request still holds.
+  logic [3:0] aw_request_q;
+  logic [5:0] aw_records_q [4];
+  logic [3:0] aw_tail_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      aw_request_q <= 4'd0;
+    end else begin
+      aw_request_q <= aw_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int engine = 0; engine < 4; engine++) begin
+      aw_records_q[engine] <= aw_records[engine];
+      aw_tail_q[engine] <= aw_tail[engine];
+    end
+  end
+
   logic       aw_free;
   logic       aw_issue;
   logic       aw_granted;
@@ -130,7 +154,7 @@ module top_syntax_writer
   assign burst_room = !burst_valid[BURST_DEPTH-1] && !(burst_valid[BURST_DEPTH-2] && wvalid && wlast);
   assign aw_free = !awvalid && burst_room && (b_count != 5'(B_DEPTH));
   assign aw_issue = aw_free && aw_granted;
-  assign aw_beats = 5'((7'(aw_records[aw_engine]) + 7'd1) >> 1);
+  assign aw_beats = 5'((7'(aw_records_q[aw_engine]) + 7'd1) >> 1);
 
   // Each engine's next address and counts are summed beside the arbiter and
   // only selected by the grant, to keep the adders off the arbitration path.
@@ -148,14 +172,14 @@ module top_syntax_writer
 
   always_comb begin
     for (int engine = 0; engine < 4; engine++) begin
-      burst_beats[engine] = 5'((7'(aw_records[engine]) + 7'd1) >> 1);
+      burst_beats[engine] = 5'((7'(aw_records_q[engine]) + 7'd1) >> 1);
       low_sum[engine] = {1'b0, write_address[engine][7:4]} + burst_beats[engine];
       next_block[engine] = write_address[engine][39:8] + 32'd1;
       next_address[engine] = low_sum[engine][4] ? {next_block[engine], 4'd0}
                                                 : {write_address[engine][39:8], low_sum[engine][3:0]};
-      covered_issued[engine] = covered[engine] + {1'b0, aw_records[engine]} - 7'(received[engine]);
+      covered_issued[engine] = covered[engine] + {1'b0, aw_records_q[engine]} - 7'(received[engine]);
       covered_kept[engine] = covered[engine] - 7'(received[engine]);
-      owed_issued[engine] = credit_owed[engine] + {1'b0, aw_records[engine]} - 7'(credit_give[engine]);
+      owed_issued[engine] = credit_owed[engine] + {1'b0, aw_records_q[engine]} - 7'(credit_give[engine]);
       owed_kept[engine] = credit_owed[engine] - 7'(credit_give[engine]);
     end
   end
@@ -163,7 +187,7 @@ module top_syntax_writer
   top_round_robin #(.WIDTH(4)) u_aw_arbiter (
     .clk         (clk),
     .reset_n     (reset_n),
-    .request     (aw_request),
+    .request     (aw_request_q),
     .advance     (aw_free),
     .granted     (aw_granted),
     .grant_index (aw_engine)
@@ -185,6 +209,17 @@ module top_syntax_writer
       awlen <= {3'd0, aw_beats - 5'd1};
     end
   end
+
+`ifndef SYNTHESIS
+  // ISSUE CHECK
+  // The granted request must still hold on the current state, for the same
+  // number of records.
+  always_ff @(posedge clk) begin
+    if (reset_n && aw_issue) begin
+      assert (aw_request[aw_engine] && (aw_records[aw_engine] == aw_records_q[aw_engine]));
+    end
+  end
+`endif
 
   // CREDITS
   // Every engine drains on its own credits into its own beat buffer, so the
@@ -490,9 +525,9 @@ module top_syntax_writer
         end else begin
           if (aw_issue && (aw_engine == 2'(engine))) begin
             write_address[engine] <= next_address[engine];
-            if (aw_tail[engine]) begin
+            if (aw_tail_q[engine]) begin
               row_open[engine] <= 1'b0;
-              tail_half[engine] <= aw_records[engine][0];
+              tail_half[engine] <= aw_records_q[engine][0];
             end
           end
           // A row whose last record came with a full burst closes when that
