@@ -90,7 +90,8 @@ module top_syntax_writer
   // row's tail is sized once the final flag has held for three cycles.
   logic [4:0] to_boundary [4];
   logic [9:0] waiting [4];            // queued, with the last receipt
-  logic [9:0] uncovered [4];
+  logic [5:0] uncovered [4];          // read only in a tail
+  logic [9:0] burst_end [4];          // covered, with the burst to the boundary
   logic [3:0] settled;
   logic [3:0] aw_request;
   logic [3:0] close_request;
@@ -99,17 +100,20 @@ module top_syntax_writer
   logic [3:0] ahead;                  // records queued beyond those covered
   logic [3:0] full_burst;             // enough of them to reach the boundary
 
-  // A burst is at least two records, so a full burst implies ahead.
+  // The tail and full-burst tests compare sums of registers, so that they
+  // run beside the subtraction and not after it. A burst is at least two
+  // records, so a full burst implies ahead.
   always_comb begin
     for (int engine = 0; engine < 4; engine++) begin
       to_boundary[engine] = 5'(BLOCK_BEATS) - 5'(write_address[engine][BLOCK_BITS+3:4]);
       waiting[engine] = {1'b0, queued[engine]} + 10'(received[engine]);
-      uncovered[engine] = (waiting[engine] > 10'(covered[engine])) ? waiting[engine] - 10'(covered[engine]) : 10'd0;
+      uncovered[engine] = 6'(waiting[engine] - 10'(covered[engine]));
       ahead[engine] = waiting[engine] > 10'(covered[engine]);
-      full_burst[engine] = waiting[engine] >= 10'(covered[engine]) + 10'({to_boundary[engine], 1'b0});
+      burst_end[engine] = 10'(covered[engine]) + 10'({to_boundary[engine], 1'b0});
+      full_burst[engine] = waiting[engine] >= burst_end[engine];
       settled[engine] = final_seen[engine] && (final_age[engine] == 2'd3);
-      aw_tail[engine] = settled[engine] && (uncovered[engine] <= 10'({to_boundary[engine], 1'b0}));
-      aw_records[engine] = aw_tail[engine] ? uncovered[engine][5:0] : {to_boundary[engine], 1'b0};
+      aw_tail[engine] = settled[engine] && (waiting[engine] <= burst_end[engine]);
+      aw_records[engine] = aw_tail[engine] ? uncovered[engine] : {to_boundary[engine], 1'b0};
       aw_request[engine] = row_open[engine] && (full_burst[engine] || (settled[engine] && ahead[engine]));
       close_request[engine] = row_open[engine] && settled[engine] && !ahead[engine];
     end
