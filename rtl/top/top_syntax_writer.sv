@@ -55,7 +55,7 @@ module top_syntax_writer
   logic [3:0]  final_seen;
   logic [1:0]  final_age [4];
   logic [6:0]  covered [4];           // covered by AW, not yet counted as received
-  logic [1:0]  receipt_delay [4];
+  logic [3:0]  received;              // a record arrived in the last cycle
   logic [4:0]  bursts_open [4];       // AW issued, B not yet received
   logic [6:0]  credit_owed [4];       // covered by AW, not yet credited
   logic [3:0]  tail_half;             // the row's last burst ends on a half beat
@@ -84,12 +84,14 @@ module top_syntax_writer
   logic [3:0]           credit_give;
 
   // AW CANDIDATES
-  // The queued count is seen a cycle late and may drop a cycle after the
-  // record arrives, so receipts are subtracted two cycles late to keep the
-  // estimate low. A row's tail is sized only once the final flag has held
-  // for three cycles and nothing is in flight, when the estimate is exact.
+  // The queued count is seen a cycle late, and covered drops a cycle after
+  // that, so the record received in the last cycle is added back. The count
+  // of uncovered records is then exact and only grows between issues. A
+  // row's tail is sized once the final flag has held for three cycles.
   logic [4:0] to_boundary [4];
-  logic [8:0] uncovered [4];
+  logic [9:0] waiting [4];            // queued, with the last receipt
+  logic [5:0] uncovered [4];          // read only in a tail
+  logic [9:0] burst_end [4];          // covered, with the burst to the boundary
   logic [3:0] settled;
   logic [3:0] aw_request;
   logic [3:0] close_request;
@@ -98,22 +100,46 @@ module top_syntax_writer
   logic [3:0] ahead;                  // records queued beyond those covered
   logic [3:0] full_burst;             // enough of them to reach the boundary
 
-  // The requests compare the queued count with covered and covered plus the
-  // burst to the boundary, both sums of registers, so that no subtraction
-  // lies ahead of the arbiter. A burst is at least two records, so the
-  // second compare implies the first.
+  // The tail and full-burst tests compare sums of registers, so that they
+  // run beside the subtraction and not after it. A burst is at least two
+  // records, so a full burst implies ahead.
   always_comb begin
     for (int engine = 0; engine < 4; engine++) begin
       to_boundary[engine] = 5'(BLOCK_BEATS) - 5'(write_address[engine][BLOCK_BITS+3:4]);
-      uncovered[engine] = (queued[engine] > {2'd0, covered[engine]}) ? queued[engine] - {2'd0, covered[engine]} : 9'd0;
-      ahead[engine] = queued[engine] > {2'd0, covered[engine]};
-      full_burst[engine] = {1'b0, queued[engine]} >= 10'(covered[engine]) + 10'({to_boundary[engine], 1'b0});
-      settled[engine] = final_seen[engine] && (final_age[engine] == 2'd3) && (receipt_delay[engine] == 2'd0)
-                     && (in_flight[engine] == 4'd0);
-      aw_tail[engine] = settled[engine] && (uncovered[engine] <= {3'd0, to_boundary[engine], 1'b0});
-      aw_records[engine] = aw_tail[engine] ? uncovered[engine][5:0] : {to_boundary[engine], 1'b0};
+      waiting[engine] = {1'b0, queued[engine]} + 10'(received[engine]);
+      uncovered[engine] = 6'(waiting[engine] - 10'(covered[engine]));
+      ahead[engine] = waiting[engine] > 10'(covered[engine]);
+      burst_end[engine] = 10'(covered[engine]) + 10'({to_boundary[engine], 1'b0});
+      full_burst[engine] = waiting[engine] >= burst_end[engine];
+      settled[engine] = final_seen[engine] && (final_age[engine] == 2'd3);
+      aw_tail[engine] = settled[engine] && (waiting[engine] <= burst_end[engine]);
+      aw_records[engine] = aw_tail[engine] ? uncovered[engine] : {to_boundary[engine], 1'b0};
       aw_request[engine] = row_open[engine] && (full_burst[engine] || (settled[engine] && ahead[engine]));
       close_request[engine] = row_open[engine] && settled[engine] && !ahead[engine];
+    end
+  end
+
+  // The arbiter starts from the registered request. A new AW issues at
+  // least two cycles after the last, because it waits for awvalid to fall,
+  // so the request granted was computed after the last issue took effect.
+  // Until the engine's next issue its uncovered count only grows and a
+  // settled tail keeps its size, so the request still holds.
+  logic [3:0] aw_request_q;
+  logic [5:0] aw_records_q [4];
+  logic [3:0] aw_tail_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      aw_request_q <= 4'd0;
+    end else begin
+      aw_request_q <= aw_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int engine = 0; engine < 4; engine++) begin
+      aw_records_q[engine] <= aw_records[engine];
+      aw_tail_q[engine] <= aw_tail[engine];
     end
   end
 
@@ -132,7 +158,7 @@ module top_syntax_writer
   assign burst_room = !burst_valid[BURST_DEPTH-1] && !(burst_valid[BURST_DEPTH-2] && wvalid && wlast);
   assign aw_free = !awvalid && burst_room && (b_count != 5'(B_DEPTH));
   assign aw_issue = aw_free && aw_granted;
-  assign aw_beats = 5'((7'(aw_records[aw_engine]) + 7'd1) >> 1);
+  assign aw_beats = 5'((7'(aw_records_q[aw_engine]) + 7'd1) >> 1);
 
   // Each engine's next address and counts are summed beside the arbiter and
   // only selected by the grant, to keep the adders off the arbitration path.
@@ -150,14 +176,14 @@ module top_syntax_writer
 
   always_comb begin
     for (int engine = 0; engine < 4; engine++) begin
-      burst_beats[engine] = 5'((7'(aw_records[engine]) + 7'd1) >> 1);
+      burst_beats[engine] = 5'((7'(aw_records_q[engine]) + 7'd1) >> 1);
       low_sum[engine] = {1'b0, write_address[engine][7:4]} + burst_beats[engine];
       next_block[engine] = write_address[engine][39:8] + 32'd1;
       next_address[engine] = low_sum[engine][4] ? {next_block[engine], 4'd0}
                                                 : {write_address[engine][39:8], low_sum[engine][3:0]};
-      covered_issued[engine] = covered[engine] + {1'b0, aw_records[engine]} - 7'(receipt_delay[engine][1]);
-      covered_kept[engine] = covered[engine] - 7'(receipt_delay[engine][1]);
-      owed_issued[engine] = credit_owed[engine] + {1'b0, aw_records[engine]} - 7'(credit_give[engine]);
+      covered_issued[engine] = covered[engine] + {1'b0, aw_records_q[engine]} - 7'(received[engine]);
+      covered_kept[engine] = covered[engine] - 7'(received[engine]);
+      owed_issued[engine] = credit_owed[engine] + {1'b0, aw_records_q[engine]} - 7'(credit_give[engine]);
       owed_kept[engine] = credit_owed[engine] - 7'(credit_give[engine]);
     end
   end
@@ -165,7 +191,7 @@ module top_syntax_writer
   top_round_robin #(.WIDTH(4)) u_aw_arbiter (
     .clk         (clk),
     .reset_n     (reset_n),
-    .request     (aw_request),
+    .request     (aw_request_q),
     .advance     (aw_free),
     .granted     (aw_granted),
     .grant_index (aw_engine)
@@ -187,6 +213,17 @@ module top_syntax_writer
       awlen <= {3'd0, aw_beats - 5'd1};
     end
   end
+
+`ifndef SYNTHESIS
+  // ISSUE CHECK
+  // The granted request must still hold on the current state, for the same
+  // number of records.
+  always_ff @(posedge clk) begin
+    if (reset_n && aw_issue) begin
+      assert (aw_request[aw_engine] && (aw_records[aw_engine] == aw_records_q[aw_engine]));
+    end
+  end
+`endif
 
   // CREDITS
   // Every engine drains on its own credits into its own beat buffer, so the
@@ -457,17 +494,18 @@ module top_syntax_writer
       row_pending <= 4'd0;
       row_written <= 4'd0;
       final_seen <= 4'd0;
+      received <= 4'd0;
       tail_half <= 4'd0;
       for (int engine = 0; engine < 4; engine++) begin
         queued[engine] <= 9'd0;
         final_age[engine] <= 2'd0;
         covered[engine] <= 7'd0;
-        receipt_delay[engine] <= 2'd0;
         bursts_open[engine] <= 5'd0;
         credit_owed[engine] <= 7'd0;
       end
     end else begin
       final_seen <= syntax_final;
+      received <= syntax_valid;
       for (int engine = 0; engine < 4; engine++) begin
         queued[engine] <= syntax_queued[engine];
         if (!final_seen[engine]) begin
@@ -476,7 +514,6 @@ module top_syntax_writer
           final_age[engine] <= final_age[engine] + 2'd1;
         end
 
-        receipt_delay[engine] <= {receipt_delay[engine][0], syntax_valid[engine]};
         covered[engine] <= (aw_issue && (aw_engine == 2'(engine))) ? covered_issued[engine] : covered_kept[engine];
         credit_owed[engine] <= (aw_issue && (aw_engine == 2'(engine))) ? owed_issued[engine] : owed_kept[engine];
         bursts_open[engine] <= bursts_open[engine]
@@ -492,9 +529,9 @@ module top_syntax_writer
         end else begin
           if (aw_issue && (aw_engine == 2'(engine))) begin
             write_address[engine] <= next_address[engine];
-            if (aw_tail[engine]) begin
+            if (aw_tail_q[engine]) begin
               row_open[engine] <= 1'b0;
-              tail_half[engine] <= aw_records[engine][0];
+              tail_half[engine] <= aw_records_q[engine][0];
             end
           end
           // A row whose last record came with a full burst closes when that
