@@ -122,7 +122,11 @@ report_clock_latency -clock {core_clk fabric_clk}
 # about 35 ps.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
 repair_timing_helper
-detailed_placement
+
+# The pass-through stage 1 cluster fills with its hold cells, and two ref_in
+# port buffers found no site within the default reach of 500 sites (run
+# top-cts-3). The arm's free rows start 45 um from the west edge.
+detailed_placement -max_displacement {2000 100}
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
