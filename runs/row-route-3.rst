@@ -65,15 +65,43 @@ The violations were spread over M2 to M4, mostly end-of-line keep-outs
 (about 13,000), shorts (about 8,600) and metal spacing (about 3,300),
 not gathered in one place. The run was stopped in its fourth iteration.
 
+Global route at the platform's derate (row-route-4)
+---------------------------------------------------
+
+The same clock tree database was routed again at the platform's 25%, with
+slew and setup repaired at global-route parasitics, the cells legalized and
+the whole design routed again (no hold repair at this stage):
+
+============================== ============ ============
+figure                         row-route-3  row-route-4
+============================== ============ ============
+derate on M2 to M5             10%          25%
+overflow before repair         0            791
+setup before repair            -201.96 ps   -469.91 ps
+hold before repair             -30.86 ps    -87.69 ps
+overflow after repair          congestion   1,047
+setup after repair             -232.18 ps   -338.11 ps
+hold after repair              -1.59 ps     -147.37 ps
+============================== ============ ============
+
+At 25% the overflow came back to the inner corner (x 64 to 112 um, y 0 to
+37 um), on the snapshot read bus and the above-row links, with M2 63% and
+M3 71% of their tracks used. Setup repair stopped at -100.3 ps on
+``above_read_address[7]``, and the route after it lengthened the corner's
+nets again.
+
 Diagnosis and next run
 ----------------------
 
-* At a 10% derate the global router promises tracks that the detailed
-  router cannot use. The platform's 25% is restored, since the corner that
-  needed the lower derate no longer crowds (run row-route-4).
-* The hold repair at global route caused the displacement and the
-  congestion after it. Hold is now left to the routed database; slew and
-  setup are repaired at global route and the design routed again in full.
+* At 10% the route is clean but promises tracks that the detailed router
+  cannot use anywhere in the engine; at 25% the corner overflows. The
+  engine is at 61% utilization after its tree, with 2,983 hold buffers, on
+  four routing layers. The next floorplan needs fewer cells in the corner
+  and more room overall: the hold buffers of the input ports (most of them
+  on the snapshot read bus) are the first to go, by clocking those port
+  registers earlier or by a larger minimum input delay budgeted at the top.
+* Detailed routing waits for a route that is clean at the platform's
+  derate.
 
 Not reached: a finished detailed route, GDS, views of the routed engine and
 the sign-off run.

@@ -56,3 +56,10 @@ row-route-2r,cabac_row,2cf6c8b,global route with repair stopped (repair_design i
 row-cts-3,cabac_row,038cb66,clock tree and repair with a second setup pass (2983 hold buffers; snapshot pins on every third track),0.04,0.0,7.98,,,8320,,row-route-3.rst
 row-route-3a,cabac_row,038cb66,global route (10% derate) before repair,-201.96,,-30.86,0 grt overflow,,,,row-route-3.rst
 row-route-3,cabac_row,038cb66,global route with repair and incremental route (congestion after 400 hold buffers); detailed route stopped in iteration 3,-232.18,-1.12,-1.59,congestion after incremental route,31148 (router after iteration 2),,,row-route-3.rst
+row-route-4,cabac_row,86c9d96,global route at 25% derate with slew and setup repair and a second full route (no hold repair),-338.11,-3.79,-147.37,1047 grt overflow (791 before repair),,,,row-route-3.rst
+top-place-7,cabac_array,038cb66 (engine views of row-cts-3),detailed placement in the 72 um arm,-105.9,-22.59,,,,65515,,top-cts-3.rst
+top-cts-3a,cabac_array,038cb66,clock tree stopped (engine pins on one BUFx24: 202 ps slew),,,,,,,,top-cts-3.rst
+top-cts-3b,cabac_array,038cb66 + per-engine pin buffers,clock tree stopped in hold repair (RSZ-0060 after 10497 buffers; pass-through stage 1),,,-55.5,,,,,top-cts-3.rst
+top-cts-3c,cabac_array,038cb66 + own stage 1 tree,clock tree stopped in hold repair (RSZ-0060; stage 1 -155.9 ps),,,-60.8,,,,,top-cts-3.rst
+top-cts-3d,cabac_array,86c9d96,clock tree stopped in detailed placement (DPL-0036: two ref_in port buffers; staging SRAM hold -68.0 ps),,,-68.0,,,,,top-cts-3.rst
+top-place-8,cabac_array,cfbc6bc (engine views of row-cts-3),detailed placement in the 72 um arm (syntax writer's AW request registered),-102.42,-9.34,,,,65426,,top-cts-3.rst

@@ -13,7 +13,11 @@ Placement
 With the arm at 72 um the placed design area is 65,508 um2 and the worst
 placed slack -105.9 ps (commit 038cb66), on the snapshot store's pending
 address into its word-valid flags, where the 56 um arm gave -363.6 ps on
-the syntax writer's AW request (run top-cts-2).
+the syntax writer's AW request (run top-cts-2). With that request registered
+(commit cfbc6bc, run top-place-8) the worst placed slack is -102.42 ps,
+from ``u_row3`` into the west snapshot buffer, and the TNS -9.34 ns against
+-22.59 ns. The placer leaves the south third of the arm, below the store,
+nearly empty.
 
 Clock tree
 ----------

@@ -9,11 +9,11 @@ the two-CTU wavefront lag and writes the decoded syntax back over a 128-bit
 AXI4 write master. Software programs it over AHB-Lite. A 512-bit reference bus
 of the neighbouring block passes through two register stages of the top.
 
-![The engine at detailed placement (run row-route-2): the three SRAMs on the
+![The engine at detailed placement (run row-route-3): the three SRAMs on the
 north and west edges, and the half-density blockage at the inner corner,
 bottom right](doc/figures/cabac_row_placed.png)
 
-The placed top (run top-place-6) is in
+The placed top in its 72 um arm (run top-place-8) is in
 [doc/figures/cabac_array_placed.png](doc/figures/cabac_array_placed.png).
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
@@ -26,42 +26,44 @@ The design is **not signed off**. The RTL is complete at full size and the
 top-level testbench passes all twelve of its runs at both levels, with
 coverage and mutants passing at both levels in CI. Neither level is routed
 in detail yet, so there is no GDS, no hand-off view set and no full sign-off
-run.
+run. The figures below name their run; the runs table names each run's
+commit.
 
-The engine has been placed and taken through its clock tree and global route
-on its final pin plan (run row-route-2). The top has been placed on the
-engine's views and its clock tree built, but the detailed placer could not
-legalize the buffers of the tree's repair in the vertical arm (run
-top-cts-2). The top's global route on placed engine views fell from 27,336 to
-815 tracks of overflow with the router's M6 count over the engines and the
-engine pin plan (run top-route-2).
-
-Each figure below names the run or commit it comes from. Flow runs name
-their commit in the runs table.
+The engine has its snapshot pins spread over 80 um of its east edge, which
+took its global route from 921 tracks of overflow to none (run
+row-route-3). Its detailed route did not converge on that route, and at the
+platform's derate the inner corner overflows again (run row-route-4). The
+top's vertical arm is now 72 um wide (DR-18), and its clock tree has the
+structure of the plan: a trunk for the engine pins and the top's own tree
+behind a chain that balances it to the engines' registers (run
+top-cts-3). The last top run, on the RTL of this commit, was in its clock
+tree stage when this landed.
 
 Closed:
 
-* specification, interface and design review documents (DR-1 to DR-17);
+* specification, interface and design review documents (DR-1 to DR-18);
 * Python reference model, its tables and syntax checked against six x265
   WPP streams, and every fault-free picture of the cases decoded by libde265
   from the stored bytes (`model/de265_check.py`, 26 pictures, PCM samples
   compared);
 * RTL of every unit of both levels, including PCM and emulation prevention
-  removal;
+  removal; the syntax writer's AW request is registered, so its arbiter and
+  issue start from flops, with an assertion that a registered request always
+  matches the state it is granted in;
 * testbench: 12 runs, all passing at both levels (`signoff run --only
   lock,design,bench`), with the fabric reset swept over every edge of a
   `START`, a fault in CTU 0 with three rows waiting, 279 removed emulation
   prevention bytes at every byte position of a beat, and a check that no
   slice ends while a write response of its rows is owed;
-* coverage from the bench, in CI since be83aea: at the top 3 of 3 items pass
-  and in the engine 3 of 3 (against 90% of lines and branches);
+* coverage from the bench, in CI: at the top 3 of 3 items pass (99.1% of
+  lines, 98.7% of branches) and in the engine 3 of 3 (against 90% of lines
+  and branches);
 * mutants at both levels, in CI: top 27 of 30 (90%) and 16 of 20 control
-  (80%) at be868a1, engine 28 of 30 (93%) and 19 of 20 control (95%) at
-  7971162 (limits 85% and 70%);
+  (80%), engine 28 of 30 (93%) and 19 of 20 control (95%) (limits 85% and
+  70%);
 * constraints by mode and level, with 30 ps of every engine input's minimum
   delay budgeted to the top's launching flop;
-* floorplan and scan check passing on both placed levels (runs row-route-2
-  and top-cts-2);
+* floorplan and scan check passing on the placed engine (run row-route-3);
 * own checks: scan shift simulation through all 4 engine chains and all 21
   top chains, a four-state Icarus run with no unknown control output, flat
   timing of the whole array and the figures the sign-off command does not
@@ -72,22 +74,23 @@ Closed:
 
 Open (each miss with its figure in `signoff/pending`):
 
-* throughput: 2.880 bins per cycle against 3.2 (bench at 700ff87). The syntax
-  writer drains each engine on its own credits, and no engine runs out of
-  room for a record. The arithmetic decoder has no request in about a
-  quarter of the engines' busy cycles (parser and residual decoder bubbles);
-* timing: engine +0.16 ps setup and +9.5 ps hold after its tree, -450 ps at
-  global-route parasitics (row-route-2); top -363.6 ps placed, led by the
-  new syntax writer's AW request through the arbiter into every engine's
-  address register, and +0.3 ps setup after its tree's repair, with hold
-  -116.9 ps on the staging SRAM's write data and registers spread over
-  634 ps (top-cts-2);
-* routing: the engine's global route leaves 921 tracks of overflow in its
-  inner corner, where the snapshot pins, the clock root and the port
-  registers meet; the top's arm is too full for repair, since it was sized
-  for 12,000 top cells and holds 43,167;
+* throughput: 2.880 bins per cycle against 3.2. The syntax writer drains
+  each engine on its own credits, and no engine runs out of room for a
+  record. The arithmetic decoder has no request in about a quarter of the
+  engines' busy cycles (parser and residual decoder bubbles);
+* engine routing: at a 10% derate the global route is clean but detailed
+  routing stalled at 31,148 violations after three iterations; at the
+  platform's 25% the inner corner overflows by 1,047 tracks and setup is
+  -338 ps at global-route parasitics. The engine is at 61% utilization after
+  its tree, with 2,983 hold buffers, on four layers;
+* top clock tree: the engines' registers and the top's mean meet at the slow
+  corner (740.1 and 739.4 ps) and stand 22 ps apart at the fast one; hold
+  repair leaves -68 ps on the staging SRAM's write data, and the pass-through
+  stage 1 inputs need about 120 ps each at the fast corner, which only the
+  kit's delay cells fit in the cluster;
 * size: the engine synthesizes to 46,260 cells and the top's own logic to
-  43,167, against 25,000 and 12,000 planned;
+  43,682, against 25,000 and 12,000 planned (locked limits 50,000 and
+  24,000);
 * GDS, hand-off views, IR drop, DRC, LVS, flat timing on routed levels and
   the full sign-off run.
 
@@ -98,20 +101,20 @@ twice the specification's estimates (25,000 and 12,000).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 1.111 ns at SS with OCV and 33 ps uncertainty | engine +0.16 ps after the tree, -450.0 ps at global route without repair; top -363.6 ps placed, +0.3 ps after the tree's repair | runs row-route-2, top-cts-2 |
-| hold | 8 ps uncertainty, SS and FF | engine +9.5 ps after the tree (both corners); top -116.9 ps after the tree | runs row-route-2, top-cts-2 |
-| throughput | at least 3.2 bins per cycle | 2.880 | bench `test=workload` at 700ff87 |
+| core clock | 1.111 ns at SS with OCV and 33 ps uncertainty | engine +0.04 ps after the tree; at global route -232.18 ps (10% derate) and -338.11 ps (25%) after repair; top -105.9 ps placed in the 72 um arm | runs row-route-3, row-route-4, top-cts-3 |
+| hold | 8 ps uncertainty, SS and FF | engine +7.98 ps after the tree (both corners); top -68.0 ps after the tree's hold repair (staging SRAM write data) | runs row-route-3, top-cts-3 |
+| throughput | at least 3.2 bins per cycle | 2.880 | bench `test=workload` at 700ff87 and at 721707d |
 | context handoff | at most 20 cycles without contention | 14 | bench `test=handoff` |
 | bench | every run passes | 12 of 12 at both levels | CI dry run at be83aea |
 | coverage | 90% of lines and branches | 3 of 3 items at each level | CI dry run at be83aea |
-| mutants | 26 of 30 and 14 of 20 control | top 27 of 30, 16 of 20; engine 28 of 30, 19 of 20 | `signoff run --only mutants` at be868a1 (top) and 7971162 (engine) |
+| mutants | 26 of 30 and 14 of 20 control | top 27 of 30, 16 of 20; engine 28 of 30, 19 of 20 | `signoff run --only mutants` at 721707d (top) and 7971162 (engine) |
 | engine size | about 25,000 cells | 46,260 (BYPASS_BINS 2) | synthesis at 81a96d9 |
-| top size | about 12,000 cells | 43,167 | synthesis at f29bdff |
-| engine utilization | 54% at the start | 53.9% synthesized, 58.7% placed | floorplan check, run row-route-2 |
-| die | about 256 by 196 um | 256 by 294.8 um (engine 100 by 137.4 um), set for 54% | flow configuration at this commit |
+| top size | about 12,000 cells | 43,682 | synthesis at 17e8425 |
+| engine utilization | 54% at the start | 53.9% synthesized, 58.8% placed, 61% after the tree | floorplan check, run row-route-3 |
+| die | about 256 by 196 um | 272 by 294.8 um (engine 100 by 137.4 um set for 54%, arm 72 um) | flow configuration at this commit |
 | SLVT share | at most 35% of cells | engine 0.4% placed, top 0.1% placed | floorplan check |
 | scan | 4 chains per engine, 21 at the top | 4 and 21, each shifted clean at gate level | `make scan-sim` |
-| routing | zero overflow in macro channels | engine 921 tracks at global route (inner corner), top 815 in the study route on placed engine views | runs row-route-2, top-route-2 |
+| routing | zero overflow in macro channels | engine 0 tracks at a 10% derate (detailed route stalled at 31,148 violations), 1,047 at 25%; top not routed in the 72 um arm | runs row-route-3, row-route-4 |
 | IR drop | 0.5% engine, 2.5% top | not run | |
 | sign-off | SIGNOFF PASS at every level | not run in full | |
 
