@@ -89,3 +89,42 @@ The staging buffer's write data kept -68 ps. Detailed placement then
 failed on two ref_in port buffers (DPL-0036), which found no site within
 500 sites of the crowded stage 1 cluster. The last legalization now reaches
 2,000 sites.
+
+Run 3e (commit cfbc6bc, with the syntax writer's AW request registered,
+placed again as top-place-8) completed the stage:
+
+::
+
+    [INFO FLW-0950] 10 BUFx2 at the root of the top's tree, ...
+    [INFO FLW-0951] After balancing, slow corner: engine registers at 742.4 ps, top registers at 745.2 ps (mean).
+    [INFO FLW-0951] After balancing, fast corner: engine registers at 404.5 ps, top registers at 382.9 ps (mean).
+    [INFO RSZ-0046] Found 6271 endpoints with hold violations.
+    worst slack max -42.00
+    worst slack min -44.77
+    tns max -902.24
+
+Setup repair took the worst slack from -265.6 ps (a clock gate enable) to
+-0.3 ps before hold repair, which then cost setup again. Hold repair placed
+6,589 cells, 6,587 of them delay cells, and left -44.7 ps on the staging
+SRAM's write data, whose clock pin joins a leaf 32.5 um away (clock slew
+107.9 ps there). The engine pins read 208 ps in the report after the SDC is
+read again with the tree built, against 261 ps read before the chain. A
+fresh session on the stage's database, with the SDC read after the tree
+and placement parasitics, agrees with the later read:
+
+============ ============ ================== ===================
+corner       engine pins  engine registers   top registers (mean)
+============ ============ ================== ===================
+slow         207.8 ps     689.2 ps           747.1 ps
+fast         121.7 ps     386.3 ps           383.6 ps
+============ ============ ================== ===================
+
+So the chain is about two stages too long at the slow corner, where the
+top's registers stand 58 ps after the engines', and balanced at the fast
+corner. The first read, taken on the stage's own SDC before the tree's
+SDC is read again, is the one that was off; the cause was not found. The
+next run reads the SDC with the tree built before it measures.
+
+Not checked in these runs: the top's global and detailed route at this
+floorplan, and the clock pin slew limit at the typical corner.
+

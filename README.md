@@ -36,8 +36,8 @@ platform's derate the inner corner overflows again (run row-route-4). The
 top's vertical arm is now 72 um wide (DR-18), and its clock tree has the
 structure of the plan: a trunk for the engine pins and the top's own tree
 behind a chain that balances it to the engines' registers (run
-top-cts-3). The last top run, on the RTL of this commit, was in its clock
-tree stage when this landed.
+top-cts-3). The top's global route at this floorplan was running when
+this landed and is not recorded.
 
 Closed:
 
@@ -83,11 +83,11 @@ Open (each miss with its figure in `signoff/pending`):
   platform's 25% the inner corner overflows by 1,047 tracks and setup is
   -338 ps at global-route parasitics. The engine is at 61% utilization after
   its tree, with 2,983 hold buffers, on four layers;
-* top clock tree: the engines' registers and the top's mean meet at the slow
-  corner (740.1 and 739.4 ps) and stand 22 ps apart at the fast one; hold
-  repair leaves -68 ps on the staging SRAM's write data, and the pass-through
-  stage 1 inputs need about 120 ps each at the fast corner, which only the
-  kit's delay cells fit in the cluster;
+* top clock tree: the stage completes (run top-cts-3), with setup -42.0 ps
+  and hold -44.8 ps on the staging SRAM's write data after 6,589 hold
+  cells, nearly all of them the kit's delay cells, most on the pass-through
+  stage 1 inputs. Read in a fresh session, the top's registers stand 58 ps
+  after the engines' at the slow corner and within 3 ps at the fast one;
 * size: the engine synthesizes to 46,260 cells and the top's own logic to
   43,682, against 25,000 and 12,000 planned (locked limits 50,000 and
   24,000);
@@ -101,8 +101,8 @@ twice the specification's estimates (25,000 and 12,000).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 1.111 ns at SS with OCV and 33 ps uncertainty | engine +0.04 ps after the tree; at global route -232.18 ps (10% derate) and -338.11 ps (25%) after repair; top -105.9 ps placed in the 72 um arm | runs row-route-3, row-route-4, top-cts-3 |
-| hold | 8 ps uncertainty, SS and FF | engine +7.98 ps after the tree (both corners); top -68.0 ps after the tree's hold repair (staging SRAM write data) | runs row-route-3, top-cts-3 |
+| core clock | 1.111 ns at SS with OCV and 33 ps uncertainty | engine +0.04 ps after the tree; at global route -232.18 ps (10% derate) and -338.11 ps (25%) after repair; top -102.42 ps placed in the 72 um arm, -42.0 ps after its tree | runs row-route-3, row-route-4, top-cts-3 |
+| hold | 8 ps uncertainty, SS and FF | engine +7.98 ps after the tree (both corners); top -44.77 ps after the tree's hold repair (staging SRAM write data) | runs row-route-3, top-cts-3 |
 | throughput | at least 3.2 bins per cycle | 2.880 | bench `test=workload` at 700ff87 and at 721707d |
 | context handoff | at most 20 cycles without contention | 14 | bench `test=handoff` |
 | bench | every run passes | 12 of 12 at both levels | CI dry run at be83aea |
