@@ -96,10 +96,11 @@ Diagnosis and next run
 * At 10% the route is clean but promises tracks that the detailed router
   cannot use anywhere in the engine; at 25% the corner overflows. The
   engine is at 61% utilization after its tree, with 2,983 hold buffers, on
-  four routing layers. The next floorplan needs fewer cells in the corner
-  and more room overall: the hold buffers of the input ports (most of them
-  on the snapshot read bus) are the first to go, by clocking those port
-  registers earlier or by a larger minimum input delay budgeted at the top.
+  four routing layers. Of the hold buffers, 817 sit on input port paths
+  (417 on the snapshot read bus, 171 on substream data, 135 on the command
+  parameters) and 2,166 on internal paths, counted back through buffers
+  from each hold buffer on the clock tree database. The next floorplan needs
+  fewer cells in the corner and more room overall.
 * Detailed routing waits for a route that is clean at the platform's
   derate.
 
