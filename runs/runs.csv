@@ -64,3 +64,4 @@ top-cts-3c,cabac_array,038cb66 + own stage 1 tree,clock tree stopped in hold rep
 top-cts-3d,cabac_array,86c9d96,clock tree stopped in detailed placement (DPL-0036: two ref_in port buffers; staging SRAM hold -68.0 ps),,,-68.0,,,,,top-cts-3.rst
 top-place-8,cabac_array,cfbc6bc (engine views of row-cts-3),detailed placement in the 72 um arm (syntax writer's AW request registered),-102.42,-9.34,,,,65426,,top-cts-3.rst
 top-cts-3e,cabac_array,cfbc6bc,clock tree and repair (6589 hold cells; staging SRAM hold),-42.00,-0.90,-44.77,,,,59236 instances,top-cts-3.rst
+top-route-3,cabac_array,cfbc6bc,global route stopped in extra iteration 22 of 30 (congestion report at iteration 20),,,,2775 grt overflow at iteration 20 (1725 horizontal arm; 3 vertical arm),,,,top-cts-3.rst

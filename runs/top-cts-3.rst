@@ -125,6 +125,26 @@ corner. The first read, taken on the stage's own SDC before the tree's
 SDC is read again, is the one that was off; the cause was not found. The
 next run reads the SDC with the tree built before it measures.
 
-Not checked in these runs: the top's global and detailed route at this
-floorplan, and the clock pin slew limit at the typical corner.
+Global route
+------------
+
+The global route of that database (commit cfbc6bc, eight threads, M6 at
+its full count) was still in its extra iterations after 50 minutes, at
+about five minutes an iteration, and was stopped at iteration 22 of 30
+when this work landed. Its congestion reports, summed by place:
+
+============ ======= ================ ============ =============
+report       total   horizontal arm   over the     vertical arm
+                     beside spine     engines
+============ ======= ================ ============ =============
+iteration 5  3,614   1,397            2,202        15
+iteration 20 2,775   1,725            1,047        3
+============ ======= ================ ============ =============
+
+The vertical arm is nearly clear; what remains lies in the 12 um
+horizontal arm outside the spine and over the engines, where M6 is the
+only horizontal layer.
+
+Not checked in these runs: the top's repair at global route, its detailed
+route, and the clock pin slew limit at the typical corner.
 

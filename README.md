@@ -36,8 +36,10 @@ platform's derate the inner corner overflows again (run row-route-4). The
 top's vertical arm is now 72 um wide (DR-18), and its clock tree has the
 structure of the plan: a trunk for the engine pins and the top's own tree
 behind a chain that balances it to the engines' registers (run
-top-cts-3). The top's global route at this floorplan was running when
-this landed and is not recorded.
+top-cts-3). The top's global route at this floorplan was stopped in its
+extra iterations when this landed, with 2,775 tracks of overflow at
+iteration 20, nearly all in the horizontal arm beside the spine and over
+the engines (run top-route-3).
 
 Closed:
 
@@ -114,7 +116,7 @@ twice the specification's estimates (25,000 and 12,000).
 | die | about 256 by 196 um | 272 by 294.8 um (engine 100 by 137.4 um set for 54%, arm 72 um) | flow configuration at this commit |
 | SLVT share | at most 35% of cells | engine 0.4% placed, top 0.1% placed | floorplan check |
 | scan | 4 chains per engine, 21 at the top | 4 and 21, each shifted clean at gate level | `make scan-sim` |
-| routing | zero overflow in macro channels | engine 0 tracks at a 10% derate (detailed route stalled at 31,148 violations), 1,047 at 25%; top not routed in the 72 um arm | runs row-route-3, row-route-4 |
+| routing | zero overflow in macro channels | engine 0 tracks at a 10% derate (detailed route stalled at 31,148 violations), 1,047 at 25%; top 2,775 at iteration 20 of an unfinished route, 3 of them in the vertical arm | runs row-route-3, row-route-4, top-route-3 |
 | IR drop | 0.5% engine, 2.5% top | not run | |
 | sign-off | SIGNOFF PASS at every level | not run in full | |
 
