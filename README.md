@@ -65,7 +65,8 @@ Closed:
   70%);
 * constraints by mode and level, with 30 ps of every engine input's minimum
   delay budgeted to the top's launching flop;
-* floorplan and scan check passing on the placed engine (run row-route-3);
+* floorplan and scan check passing on both placed levels (runs row-route-3
+  and top-place-8);
 * own checks: scan shift simulation through all 4 engine chains and all 21
   top chains, a four-state Icarus run with no unknown control output, flat
   timing of the whole array and the figures the sign-off command does not
