@@ -129,6 +129,7 @@ TOP_STAGES = \
 	@3_3_place_gp.odb flow/common/scan_stitch.tcl \
 	@3_place.odb \
 	@4_1_cts.odb flow/cabac_array/clock.tcl flow/cabac_array/clock_tree.tcl flow/cabac_array/clock_trunk.tcl \
+	  flow/cabac_array/stage1_clock.tcl \
 	  $(ROW_CTS_VIEWS)/cabac_row_slow.arrival $(ROW_CTS_VIEWS)/cabac_row_fast.arrival \
 	@4_cts.odb \
 	@5_1_grt.odb flow/cabac_array/route.tcl flow/cabac_array/crossings.tcl \

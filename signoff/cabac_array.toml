@@ -43,6 +43,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by our own script after synthesis"
 
+# PASS-THROUGH STAGE 1
+# ref_in has no minimum input delay, so the stage 1 flops are clocked about
+# 80 ps ahead of the top's mean arrival. They meet hold on their own, and
+# the long wire to stage 2 at the east end gains the same time.
+[[timing.offset]]
+name = ["u_passthrough.stage1_*"]
+reason = "pass-through stage 1 clocked ahead of the mean for hold on ref_in, which has no minimum input delay"
+
 # PORTS THE LOCKED LIMITS LEAVE OUT
 # In func the scan ports keep the AXI budget, and in scan_shift the functional
 # ports keep their func budgets; every port has the locked driver and load.

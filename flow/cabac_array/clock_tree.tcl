@@ -1,4 +1,5 @@
 source $::env(BLOCK_DIR)/clock_trunk.tcl
+source $::env(BLOCK_DIR)/stage1_clock.tcl
 
 set block [ord::get_db_block]
 
@@ -40,7 +41,7 @@ proc pin_center { iterm } {
 # registers around its pins and never behind a clock gate.
 set leaves {}
 foreach inst [$block getInsts] {
-  if { [string match SDFH* [[$inst getMaster] getName]] } {
+  if { [string match SDFH* [[$inst getMaster] getName]] && ![is_stage1 $inst] } {
     set clock [$inst findITerm CLK]
     if { [ungated_root $clock] == "core_clk" } {
       lappend leaves [list {*}[pin_center $clock] [$clock getNet]]
@@ -64,9 +65,30 @@ foreach entry $::sram_clocks {
   if { $best == "" } {
     utl::error FLW 944 "No ungated core_clk register for [$inst getName]."
   }
-  $pin connect $best
-  utl::info FLW 945 [format "%s clock joins %s, %.1f um from its pin." [$inst getName] [$best getName] \
-    [ord::dbu_to_microns $best_distance]]
+  if { [ord::dbu_to_microns $best_distance] <= 10.0 } {
+    $pin connect $best
+    utl::info FLW 945 [format "%s clock joins %s, %.1f um from its pin." [$inst getName] [$best getName] \
+      [ord::dbu_to_microns $best_distance]]
+    continue
+  }
+
+  # The staging buffer has no ungated register within 30 um. Hung on that
+  # leaf, its clock came 40 ps behind the leaf's registers with a slew of
+  # 73 to 108 ps at the slow corner (runs top-cts-3 and top-cts-5). A BUFx12
+  # beside the pin, fed from the net above the leaf, stands in for the leaf
+  # buffer.
+  set leaf_driver [[$best getFirstOutput] getInst]
+  set parent [[$leaf_driver findITerm A] getNet]
+  set net [odb::dbNet_create $block [$inst getName]_clock]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_R] [$inst getName]_clock_buffer]
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr { int($x) - [ord::microns_to_dbu 2.0] }] [expr { int($y) }]
+  $buffer setPlacementStatus PLACED
+  $pin connect $net
+  utl::info FLW 968 [format "%s clock from a BUFx12 on %s, whose leaf is %.1f um from its pin." [$inst getName] \
+    [$parent getName] [ord::dbu_to_microns $best_distance]]
 }
 
 # TIMING WITH THE TREE

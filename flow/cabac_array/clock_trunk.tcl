@@ -90,11 +90,11 @@ utl::info FLW 948 [format "Engine trunk of %d BUFx12 from %.1f um down to the cr
 # The top's registers must stand where an engine's do: its clock pin plus
 # the engine's mean register arrival. The difference becomes a chain of
 # BUFx2 at the root of the top's own tree, measured at the slow corner.
-# The engine pins are read once, off the capture clock path of a report,
-# before any chain is added, since the top's chain barely loads the trunk.
-# Read again in the same session after a mean arrival had been taken, the
-# same report put the pins up to 300 ps later with nothing changed between
-# the two reads.
+# The engine pins are read off the capture clock path of a report, again
+# after every round of the chain. The clock port's driving cell shares the
+# port net between the trunk and the top's tree, so the trunk became 53 ps
+# faster once the chain had taken the tree's root off that net, and a chain
+# sized on the first read left the top's registers 56 ps late (run top-cts-4).
 proc engine_pin_arrival { name corner } {
   sta::redirect_string_begin
   report_checks -path_delay max -corner $corner -to [get_pins -filter "direction == input" $name/*] \
@@ -116,6 +116,7 @@ proc engine_register_arrival { corner } {
   return [expr { $sum / 4 + $behind }]
 }
 proc top_register_arrival { {corner slow} } {
+  fresh_timing
   return [mean_clock_arrival core_clk $corner]
 }
 
@@ -169,9 +170,17 @@ proc grow_chain { net keep lag x y } {
   return [list $inserted $difference]
 }
 
+# Clock arrivals read in a session whose clock nets were edited came out up
+# to 300 ps late until the SDC was read again (run top-cts-3), so every read
+# below starts from a fresh read of the SDC with the tree built.
+proc fresh_timing {} {
+  set ::clock_tree_built 1
+  source $::env(TOP_SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
 set ::delay_index 0
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+fresh_timing
 set ::engine_target(slow) [engine_register_arrival slow]
 set ::engine_target(fast) [engine_register_arrival fast]
 set engine_arrival $::engine_target(slow)
@@ -180,8 +189,9 @@ utl::info FLW 949 [format "Before balancing: engine registers at %.1f ps, top re
   $engine_arrival $top_arrival]
 
 proc top_lag {} {
-  set engine $::engine_target(slow)
   set top [top_register_arrival]
+  set ::engine_target(slow) [engine_register_arrival slow]
+  set engine $::engine_target(slow)
   utl::info FLW 957 [format "Engine registers at %.1f ps, top registers at %.1f ps (mean)." $engine $top]
   return [expr { $engine - $top }]
 }
@@ -193,6 +203,7 @@ lassign [grow_chain $port_net $trunk_head_name top_lag [expr { $arm_x + 4.0 }] [
   inserted left
 utl::info FLW 950 [format "%d BUFx2 at the root of the top's tree, %.1f ps left over." $inserted $left]
 
+set ::engine_target(fast) [engine_register_arrival fast]
 foreach corner {slow fast} {
   utl::info FLW 951 [format "After balancing, %s corner: engine registers at %.1f ps, top registers at %.1f ps (mean)." \
     $corner $::engine_target($corner) [top_register_arrival $corner]]

@@ -8,6 +8,7 @@ set ::scan_chains {
 set ::scan_enable_port scan_en
 set ::scan_slvt_patterns {}
 set ::scan_sync_patterns {*sync_stage1*}   ;# first stages of two-flop synchronizers
+set ::scan_early_patterns {u_passthrough.stage1_*}   ;# clocked ahead of the tree
 
 # FLOORPLAN
 # Die edges and arms in um. The vertical arm holds the staging buffer over

@@ -71,19 +71,53 @@ foreach entry $::scan_chains {
   }
 
   # ORDER BY BRANCH AND LOCATION
-  # Flops behind the same number of clock gates go together, so that a chain
-  # crosses between branches of the tree only where the order says. Within a
-  # branch, bands of ten rows, left to right and right to left in turn.
+  # Flops go in groups by the net that clocks them before the tree is built,
+  # one for each clock gate and one for the ungated flops, and the flops that
+  # the tree clocks early on purpose in one of their own. Each group becomes
+  # a branch of the tree, so a shift path crosses between branches, whose
+  # delays part at the fast corner, only where one group ends. Ordered by
+  # location alone, the top's chains wandered between branches and took
+  # 3,400 hold buffers on scan inputs (run top-cts-4). Groups follow in the
+  # order of their centres, and within a group the flops go in bands of ten
+  # rows, left to right and right to left in turn.
   set band_height [expr { 10 * $row_height }]
-  set keyed {}
+  set early [expr { [info exists ::scan_early_patterns] ? $::scan_early_patterns : {} }]
+  set groups [dict create]
   foreach unit $units {
     set first [lindex $unit 0]
-    lassign [$first getLocation] x y
-    set band [expr { $y / $band_height }]
-    set along [expr { $band % 2 ? -$x : $x }]
-    lappend keyed [list [scan_gate_depth [$first findITerm CLK]] $band $along $unit]
+    if { [scan_matches [$first getName] $early] } {
+      set group early
+    } else {
+      set group [[[$first findITerm CLK] getNet] getName]
+    }
+    dict lappend groups $group $unit
   }
-  set ordered [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]]
+  set group_keys {}
+  dict for {group members} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach unit $members {
+      lassign [[lindex $unit 0] getLocation] x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+    }
+    set band [expr { int($sum_y / [llength $members] / $band_height) }]
+    set along [expr { $band % 2 ? -$sum_x / [llength $members] : $sum_x / [llength $members] }]
+    set depth [scan_gate_depth [[lindex $members 0 0] findITerm CLK]]
+    lappend group_keys [list $depth $band $along $group]
+  }
+  set group_order [lsort -integer -index 0 [lsort -integer -index 1 [lsort -real -index 2 $group_keys]]]
+  set ordered {}
+  foreach key $group_order {
+    set keyed {}
+    foreach unit [dict get $groups [lindex $key 3]] {
+      lassign [[lindex $unit 0] getLocation] x y
+      set band [expr { $y / $band_height }]
+      set along [expr { $band % 2 ? -$x : $x }]
+      lappend keyed [list 0 $band $along $unit]
+    }
+    lappend ordered {*}[lsort -integer -index 1 [lsort -integer -index 2 $keyed]]
+  }
 
   # CUT INTO CHAINS
   # Equal lengths, with no cut between the two stages of a synchronizer.
