@@ -135,7 +135,20 @@ proc track_positions { count start end offset pitch blocked } {
   return $positions
 }
 
-set east_corner [ports $block snapshot_*]
+# Read and write data bits alternate along the snapshot span. With the read
+# bus in the lower half of it, its port registers, their hold buffers and the
+# restore fan-out into the context table filled the 40 um next to the corner,
+# and global routing overflowed there by 1,047 tracks while the upper half,
+# with the write bus, stayed below capacity (run row-route-4).
+set east_corner {}
+foreach name [ports $block snapshot_*] {
+  if { ![string match snapshot_*_data* $name] } {
+    lappend east_corner $name
+  }
+}
+foreach read [ports $block snapshot_rd_data*] write [ports $block snapshot_wr_data*] {
+  lappend east_corner $read $write
+}
 set east_low [ports $block {core_rst_n scan_en test_mode scan_in* scan_out*}]
 set east_middle [ports $block {command_* lag_* status_*}]
 set east_north [ports $block {substream_* syntax_*}]

@@ -1,14 +1,18 @@
 # LAYER ADJUSTMENT
-# The platform's derate of 25% on M2 to M5. At 10% the route had no
-# overflow, but the detailed router stalled at about 31,000 violations after
-# three iterations, shorts and end-of-line keep-outs spread over M2 to M4
-# (run row-route-3): the router's count at 10% promised tracks that the
-# detailed router cannot use. The corner that once needed the lower derate
-# no longer crowds, since the snapshot pins were spread.
-set_global_routing_layer_adjustment M2-M5 0.25
+# Half of the detailed router's violations after its first pass were on M2
+# and a quarter on M3 (24,000 and 13,000 of 49,000, run row-route-3), with
+# M2 at 63% and M3 at 71% of their global-route capacity, while M4 and M5
+# stood at 44% and 35%. M2 is derated most, so that the global route moves
+# its demand up, and M4 and M5 keep more of their tracks. On the engine of
+# run row-route-4 this took the overflow from 791 to 318 tracks before
+# repair.
+set_global_routing_layer_adjustment M2 0.40
+set_global_routing_layer_adjustment M3 0.15
+set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M5 0.10
 
 # CLOCK SPACING
-# Even so, 18 to 20 tiles beside the clock pin in that corner stayed one or
+# In an earlier route, 18 to 20 tiles beside the clock pin in the corner stayed one or
 # two tracks over, and the router kept freeing one clock net a round from its
 # double spacing. The root nets of the tree run through that corner, so they
 # all route at normal spacing.
