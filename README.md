@@ -62,7 +62,9 @@ Closed:
   and branches);
 * mutants at both levels, in CI: top 27 of 30 (90%) and 16 of 20 control
   (80%), engine 28 of 30 (93%) and 19 of 20 control (95%) (limits 85% and
-  70%);
+  70%). None of the ten survivors changes a record in any run. Only the
+  snapshot forwarding one moves timing, and with it `HANDOFF_MAX` in
+  `ctb_sizes`. The testbench notes give the reason for each;
 * constraints by mode and level, with 30 ps of every engine input's minimum
   delay budgeted to the top's launching flop;
 * floorplan and scan check passing on both placed levels (runs row-route-3
@@ -110,7 +112,7 @@ twice the specification's estimates (25,000 and 12,000).
 | context handoff | at most 20 cycles without contention | 14 | bench `test=handoff` |
 | bench | every run passes | 12 of 12 at both levels | CI dry run at be83aea |
 | coverage | 90% of lines and branches | 3 of 3 items at each level | CI dry run at be83aea |
-| mutants | 26 of 30 and 14 of 20 control | top 27 of 30, 16 of 20; engine 28 of 30, 19 of 20 | `signoff run --only mutants` at 721707d (top) and 7971162 (engine) |
+| mutants | 26 of 30 and 14 of 20 control | top 27 of 30, 16 of 20; engine 28 of 30, 19 of 20 | `signoff run --only mutants` at e49432a (engine) and 22a95fc (top), with the same RTL and bench |
 | engine size | about 25,000 cells | 46,260 (BYPASS_BINS 2) | synthesis at 81a96d9 |
 | top size | about 12,000 cells | 43,682 | synthesis at 17e8425 |
 | engine utilization | 54% at the start | 53.9% synthesized, 58.8% placed, 61% after the tree | floorplan check, run row-route-3 |
