@@ -62,6 +62,7 @@ capacity. The read and write data bits now alternate along the span
 
 ================================= ============ ============
 figure                            by name      alternating
+run                               row-route-5  row-route-6
 ================================= ============ ============
 hold buffers after the tree       2,294        3,234
 on input port paths               569          1,134
@@ -85,15 +86,34 @@ not yet placed beside their pins.
 Detailed route
 --------------
 
-The first pass found 31,801 violations (49,172 in row-route-3), in 18.5
-minutes at 8 threads:
+Run row-route-6 takes the alternating engine through detailed routing. A
+full route (up to 64 passes) would not have ended within the session at
+about 20 to 40 minutes a pass, so the route was run with
+``DETAILED_ROUTE_END_ITERATION=4`` on the command line, which stopped it
+after five passes. The committed flow leaves that setting at the
+platform's default. At 10 threads:
+
+=========== ============ ============ ============ ============ ============
+pass        0            1            2            3            4
+=========== ============ ============ ============ ============ ============
+violations  31,801       16,297       14,993       9,996        9,261
+minutes     18.5         about 20     about 20     39.8         34.3
+=========== ============ ============ ============ ============ ============
+
+In row-route-3 the first pass found 49,172 and the third still 31,148. What
+remains after the fifth pass, by layer:
 
 ::
 
    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
-   CutSpcTbl            0      0      0      0    608      0    391      0
-   EOL                  0   1521      0    850      0    435      0     69
-   Metal Spacing      146    721      0   1838      0    418      0     79
-   Recheck              3   2216      0   1916      0    782      0     74
-   Short                0   2406    197   1797     66   1085     62    180
-   eolKeepOut           0   8346      0   2631      0   2577      0    387
+   CutSpcTbl            0      0      0      0    440      0    343      0
+   EOL                  0    244      0    314      0    224      0     91
+   Metal Spacing       16    188      0    409      0    142      0     93
+   Recheck              1     10      0     12      0      7      0      1
+   Short                0    823     89    877     28    728     38    132
+   eolKeepOut           0   1002      0   1028      0   1570      0    411
+
+The route is dirty: 2,715 shorts and as many spacing and end-of-line
+faults remain, the pass-to-pass gain had fallen to 7%, and no repair ran on
+the routed database. It is kept as the engine's first routed database, so
+that its GDS, abstract and sign-off run exist and show what else fails.

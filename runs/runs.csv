@@ -65,3 +65,15 @@ top-cts-3d,cabac_array,86c9d96,clock tree stopped in detailed placement (DPL-003
 top-place-8,cabac_array,cfbc6bc (engine views of row-cts-3),detailed placement in the 72 um arm (syntax writer's AW request registered),-102.42,-9.34,,,,65426,,top-cts-3.rst
 top-cts-3e,cabac_array,cfbc6bc,clock tree and repair (6589 hold cells; staging SRAM hold),-42.00,-0.90,-44.77,,,,59236 instances,top-cts-3.rst
 top-route-3,cabac_array,cfbc6bc,global route stopped in extra iteration 22 of 30 (congestion report at iteration 20),,,,2775 grt overflow at iteration 20 (1725 horizontal arm; 3 vertical arm),,,,top-cts-3.rst
+row-cts-5,cabac_row,86c9d96 + hold margin 3 ps,clock tree and repair on row-route-4's placement (2294 hold buffers),0.04,0.0,-7.03,,,,,row-route-5.rst
+row-route-5,cabac_row,86c9d96 + hold margin 3 ps,global route at 25% derate with repair and a second full route,-319.65,-11.0,-111.63,830 grt overflow (361 before repair),,,,row-route-5.rst
+row-grt-a,cabac_row,row-cts-3 database,global route study: derate M2 .45 M3 .35 M4 .15 M5 .15 with pin access (no repair),-523.21,-248.0,-118.71,2683 grt overflow,,,,row-route-5.rst
+row-grt-b,cabac_row,row-cts-3 database,global route study: derate M2 .40 M3 .15 M4 .10 M5 .10 (no repair),-592.46,-28.3,-36.76,318 grt overflow,,,,row-route-5.rst
+row-place-7,cabac_row,fca2f81,detailed placement with read and write snapshot data pins alternating (placed utilization 58.6%),,,,,,,47224,row-route-5.rst
+row-cts-6,cabac_row,fca2f81,clock tree and repair (3234 hold buffers; 1134 on input port paths),0.09,0.0,1.17,,,,,row-route-5.rst
+top-cts-4,cabac_array,e49432a + stage 1 subtrees on an early line (engine views of row-cts-3),clock tree and repair (6076 hold cells; 3354 on scan inputs),0.15,0.0,-44.77,,,,,top-cts-4.rst
+top-cts-5,cabac_array,1c3ef5e without the staging SRAM clock buffer (engine views of row-cts-3),clock tree and repair (1557 hold buffers; stage 1 leaves in four groups; chains by clock branch),0.46,0.0,8.20,,,,,top-cts-4.rst
+top-cts-6,cabac_array,1c3ef5e (engine views of row-cts-3),clock tree and repair (1336 hold buffers; staging SRAM clock 682 ps with 33 ps slew from its own BUFx12),0.46,0.0,9.97,,,,,top-cts-4.rst
+top-route-4,cabac_array,1c3ef5e (engine views of row-cts-3),global route with repair at global-route parasitics (36 hold buffers),0.51,0.0,10.00,483 grt overflow before repair (ref_in and ref_out pins at the ends of the horizontal arm; 413 on M6),,,,top-cts-4.rst
+row-route-6,cabac_row,fca2f81 (detailed route stopped after five passes by DETAILED_ROUTE_END_ITERATION=4),global route with M2 derated most and repair; detailed route,-694.17,-38.1,-46.63,224 grt overflow (165 before repair),9261,,,row-route-5.rst
+row-signoff-1,cabac_row,fca2f81 (database of row-route-6),sign-off run stopped before its verdict (structure electrical slack lvs failing; lock placement size grid design equiv parasitics corners macros crossings passing),-768.48,,-49.19,,65 LVS shorts,,,row-signoff-1.rst

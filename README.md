@@ -9,11 +9,11 @@ the two-CTU wavefront lag and writes the decoded syntax back over a 128-bit
 AXI4 write master. Software programs it over AHB-Lite. A 512-bit reference bus
 of the neighbouring block passes through two register stages of the top.
 
-![The engine at detailed placement (run row-route-3): the three SRAMs on the
-north and west edges, and the half-density blockage at the inner corner,
-bottom right](doc/figures/cabac_row_placed.png)
+![The engine after its detailed route, stopped with 9,261 violations (run
+row-route-6): the three SRAMs on the north and west edges, M5 in cyan, and
+the inner corner at the bottom right](doc/figures/cabac_row_routed.png)
 
-The placed top in its 72 um arm (run top-place-8) is in
+The placed top in its 72 um arm (run top-cts-6, commit 1c3ef5e) is in
 [doc/figures/cabac_array_placed.png](doc/figures/cabac_array_placed.png).
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
@@ -24,22 +24,26 @@ in [doc/design_review.rst](doc/design_review.rst).
 
 The design is **not signed off**. The RTL is complete at full size and the
 top-level testbench passes all twelve of its runs at both levels, with
-coverage and mutants passing at both levels in CI. Neither level is routed
-in detail yet, so there is no GDS, no hand-off view set and no full sign-off
-run. The figures below name their run; the runs table names each run's
-commit.
+coverage and mutants passing at both levels in CI. The figures below name
+their run; the runs table names each run's commit.
 
-The engine has its snapshot pins spread over 80 um of its east edge, which
-took its global route from 921 tracks of overflow to none (run
-row-route-3). Its detailed route did not converge on that route, and at the
-platform's derate the inner corner overflows again (run row-route-4). The
-top's vertical arm is now 72 um wide (DR-18), and its clock tree has the
-structure of the plan: a trunk for the engine pins and the top's own tree
-behind a chain that balances it to the engines' registers (run
-top-cts-3). The top's global route at this floorplan was stopped in its
-extra iterations when this landed, with 2,775 tracks of overflow at
-iteration 20, nearly all in the horizontal arm beside the spine and over
-the engines (run top-route-3).
+The engine now has its snapshot read and write data pins alternating along
+its east edge and M2 derated most at global route. Its global route left
+224 tracks of overflow within 16 um of the inner corner, and its detailed
+route was stopped after five passes with 9,261 violations
+(run row-route-6). That dirty routed database is the engine's first
+GDS and the start of its first full sign-off run, which was stopped
+before its verdict when the session ended: ten checks had passed (among
+them equivalence of the final netlist to the synthesized one) and four had
+failed (structure, electrical, slack at -768 ps setup and -49 ps hold, and
+LVS with 65 shorts), all at the snapshot ports of the inner corner or from
+the unfinished route (run row-signoff-1). The top's
+clock tree now clocks the pass-through stage 1 ahead of the mean and its
+scan chains follow one clock branch at a time, which took its hold cells
+from 6,589 to 1,336 (run top-cts-6). Its global route overflows by 483
+tracks, nearly all at the `ref_in` and `ref_out` pins at the ends of the
+horizontal arm, against 2,775 at iteration 20 before (run top-route-4). The
+top is not routed in detail.
 
 Closed:
 
@@ -67,8 +71,8 @@ Closed:
   `ctb_sizes`. The testbench notes give the reason for each;
 * constraints by mode and level, with 30 ps of every engine input's minimum
   delay budgeted to the top's launching flop;
-* floorplan and scan check passing on both placed levels (runs row-route-3
-  and top-place-8);
+* floorplan and scan check passing on both placed levels (engine of run
+  row-route-6 and a CI-style placement at 1c3ef5e, top of run top-cts-6);
 * own checks: scan shift simulation through all 4 engine chains and all 21
   top chains, a four-state Icarus run with no unknown control output, flat
   timing of the whole array and the figures the sign-off command does not
@@ -83,21 +87,24 @@ Open (each miss with its figure in `signoff/pending`):
   each engine on its own credits, and no engine runs out of room for a
   record. The arithmetic decoder has no request in about a quarter of the
   engines' busy cycles (parser and residual decoder bubbles);
-* engine routing: at a 10% derate the global route is clean but detailed
-  routing stalled at 31,148 violations after three iterations; at the
-  platform's 25% the inner corner overflows by 1,047 tracks and setup is
-  -338 ps at global-route parasitics. The engine is at 61% utilization after
-  its tree, with 2,983 hold buffers, on four layers;
-* top clock tree: the stage completes (run top-cts-3), with setup -42.0 ps
-  and hold -44.8 ps on the staging SRAM's write data after 6,589 hold
-  cells, nearly all of them the kit's delay cells, most on the pass-through
-  stage 1 inputs. Read in a fresh session, the top's registers stand 58 ps
-  after the engines' at the slow corner and within 3 ps at the fast one;
+* engine routing: the global route overflows by 224 tracks within 16 um
+  of the inner corner, and the detailed route was stopped after five
+  passes with 9,261 violations (2,715 shorts), so the engine's GDS is
+  dirty. Setup is -694 ps at global route on the snapshot write data
+  outputs, whose port registers stand far from their pins. The input port
+  paths carry 1,134 of the engine's 3,234 hold buffers (run row-route-6);
+* engine views: the abstract and timing views of the routed engine are not
+  written yet, and the top is still built on the views of the engine's
+  clock tree stage (row-cts-3);
+* top routing: global route only, 483 tracks of overflow at the `ref_in`
+  and `ref_out` pins at the ends of the 12 um horizontal arm (run
+  top-route-4). Read afresh, the top's registers stood 20 to 80 ps later
+  than its clock tree stage measured in run top-cts-4;
 * size: the engine synthesizes to 46,260 cells and the top's own logic to
   43,682, against 25,000 and 12,000 planned (locked limits 50,000 and
   24,000);
-* GDS, hand-off views, IR drop, DRC, LVS, flat timing on routed levels and
-  the full sign-off run.
+* the top's GDS and sign-off run, hand-off views, flat timing on routed
+  levels. The engine's first full sign-off run is described under Status.
 
 The locked cell counts (50,000 for `cabac_row`, 24,000 for `cabac_array`) are
 twice the specification's estimates (25,000 and 12,000).
@@ -106,8 +113,8 @@ twice the specification's estimates (25,000 and 12,000).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 1.111 ns at SS with OCV and 33 ps uncertainty | engine +0.04 ps after the tree; at global route -232.18 ps (10% derate) and -338.11 ps (25%) after repair; top -102.42 ps placed in the 72 um arm, -42.0 ps after its tree | runs row-route-3, row-route-4, top-cts-3 |
-| hold | 8 ps uncertainty, SS and FF | engine +7.98 ps after the tree (both corners); top -44.77 ps after the tree's hold repair (staging SRAM write data) | runs row-route-3, top-cts-3 |
+| core clock | 1.111 ns at SS with OCV and 33 ps uncertainty | engine +0.09 ps after the tree, -694.17 ps at global route after repair (snapshot write data outputs); top +0.46 ps after the tree, +0.51 ps at global route after repair | runs row-route-6, top-cts-6, top-route-4 |
+| hold | 8 ps uncertainty, SS and FF | engine +1.17 ps after the tree (3,234 hold buffers), -46.63 ps at global route; top +9.97 ps after the tree (1,336 hold buffers), +10.00 ps at global route | runs row-route-6, top-cts-6, top-route-4 |
 | throughput | at least 3.2 bins per cycle | 2.880 | bench `test=workload` at 700ff87 and at 721707d |
 | context handoff | at most 20 cycles without contention | 14 | bench `test=handoff` |
 | bench | every run passes | 12 of 12 at both levels | CI dry run at be83aea |
@@ -115,13 +122,13 @@ twice the specification's estimates (25,000 and 12,000).
 | mutants | 26 of 30 and 14 of 20 control | top 27 of 30, 16 of 20; engine 28 of 30, 19 of 20 | `signoff run --only mutants` at e49432a (engine) and 22a95fc (top), with the same RTL and bench |
 | engine size | about 25,000 cells | 46,260 (BYPASS_BINS 2) | synthesis at 81a96d9 |
 | top size | about 12,000 cells | 43,682 | synthesis at 17e8425 |
-| engine utilization | 54% at the start | 53.9% synthesized, 58.8% placed, 61% after the tree | floorplan check, run row-route-3 |
+| engine utilization | 54% at the start | 53.9% synthesized, 58.6% placed | floorplan check, run row-route-6 |
 | die | about 256 by 196 um | 272 by 294.8 um (engine 100 by 137.4 um set for 54%, arm 72 um) | flow configuration at this commit |
 | SLVT share | at most 35% of cells | engine 0.4% placed, top 0.1% placed | floorplan check |
 | scan | 4 chains per engine, 21 at the top | 4 and 21, each shifted clean at gate level | `make scan-sim` |
-| routing | zero overflow in macro channels | engine 0 tracks at a 10% derate (detailed route stalled at 31,148 violations), 1,047 at 25%; top 2,775 at iteration 20 of an unfinished route, 3 of them in the vertical arm | runs row-route-3, row-route-4, top-route-3 |
+| routing | zero overflow in macro channels | engine 224 tracks at global route, all within 16 um of the inner corner, and 9,261 violations left after five detailed-route passes; top 483 tracks at global route, at the pass-through pins at the ends of the horizontal arm and none in the vertical arm | runs row-route-6, top-route-4 |
 | IR drop | 0.5% engine, 2.5% top | not run | |
-| sign-off | SIGNOFF PASS at every level | not run in full | |
+| sign-off | SIGNOFF PASS at every level | engine: run stopped before its verdict, 10 checks passed and 4 failed so far; top: not run | run row-signoff-1 |
 
 The runs table is [runs/runs.csv](runs/runs.csv), with a record of each run
 beside it.
