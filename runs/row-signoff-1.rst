@@ -7,9 +7,8 @@ with 9,261 violations), with its GDS from the finishing stage. A second run
 with ``--only timing,layout`` went beside it. The session ended before
 either reached its verdict, so the checks below are those that had
 reported when both runs were stopped, read from the command's log. Checks
-not listed (among them clocks, sdc, constrained, exceptions, routing, drc,
-power, ir, bench, gatesim, coverage, mutants, rtl and goals) had not
-reported and are not judged here.
+not listed (drc, ir, gatesim, mutants, rtl, levels, goals and record) had
+not reported and are not judged here.
 
 ==================== ========= ===========================================
 check                result    figure
@@ -24,6 +23,16 @@ parasitics           pass      3 of 3
 corners              pass      11 of 11
 macros               pass      11 of 11
 crossings            pass      2 of 2
+constrained          pass      19 of 19
+sdc                  pass      20 of 20
+exceptions           pass      3 of 3
+bench                pass      15 of 15
+coverage             pass      3 of 3
+power                pass      3 of 3 (from the timing and layout run)
+clocks               fail      5 of 10; 66 of 869 port registers up to
+                               106 ps from the mean, clock slew 63 ps
+                               at typical on 13 pins (at most 60)
+routing              fail      3 of 26; the detailed route's violations
 structure            fail      10 unread inputs (``above_read_data`` bits)
 electrical           fail      0 of 13; 289 pins over slew at SS
 slack                fail      24 of 36
@@ -43,6 +52,12 @@ Slack, from the command's lines:
         45 of 11974 endpoints miss, by 1.072 ns in all
    fail hold/func/FF: -0.049188 ns (at least 0), snapshot_rd_data[59] to snapshot_rd_data_q[59]$_DFF_P_/D;
         73 of 11974 endpoints miss, by 1.798 ns in all
+
+The port registers that stand off the mean are the snapshot read data
+registers, which sit on the ungated branch of the tree
+(``snapshot_rd_data_q[52]`` at 680 ps against a mean of 574 ps at the slow
+corner). The routing faults lie between x 81 and 94 um and y 12 and 25 um,
+the inner corner.
 
 Every worst path is a snapshot port path of the inner corner, where the
 route is dirtiest: the write data outputs whose port registers stand far

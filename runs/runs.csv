@@ -76,4 +76,4 @@ top-cts-5,cabac_array,1c3ef5e without the staging SRAM clock buffer (engine view
 top-cts-6,cabac_array,1c3ef5e (engine views of row-cts-3),clock tree and repair (1336 hold buffers; staging SRAM clock 682 ps with 33 ps slew from its own BUFx12),0.46,0.0,9.97,,,,,top-cts-4.rst
 top-route-4,cabac_array,1c3ef5e (engine views of row-cts-3),global route with repair at global-route parasitics (36 hold buffers),0.51,0.0,10.00,483 grt overflow before repair (ref_in and ref_out pins at the ends of the horizontal arm; 413 on M6),,,,top-cts-4.rst
 row-route-6,cabac_row,fca2f81 (detailed route stopped after five passes by DETAILED_ROUTE_END_ITERATION=4),global route with M2 derated most and repair; detailed route,-694.17,-38.1,-46.63,224 grt overflow (165 before repair),9261,,,row-route-5.rst
-row-signoff-1,cabac_row,fca2f81 (database of row-route-6),sign-off run stopped before its verdict (structure electrical slack lvs failing; lock placement size grid design equiv parasitics corners macros crossings passing),-768.48,,-49.19,,65 LVS shorts,,,row-signoff-1.rst
+row-signoff-1,cabac_row,fca2f81 (database of row-route-6),sign-off run stopped before its verdict (structure electrical clocks slack routing lvs failing; 16 checks passing; drc ir gatesim mutants not reported),-768.48,,-49.19,,65 LVS shorts,,,row-signoff-1.rst

@@ -33,11 +33,13 @@ its east edge and M2 derated most at global route. Its global route left
 route was stopped after five passes with 9,261 violations
 (run row-route-6). That dirty routed database is the engine's first
 GDS and the start of its first full sign-off run, which was stopped
-before its verdict when the session ended: ten checks had passed (among
-them equivalence of the final netlist to the synthesized one) and four had
-failed (structure, electrical, slack at -768 ps setup and -49 ps hold, and
-LVS with 65 shorts), all at the snapshot ports of the inner corner or from
-the unfinished route (run row-signoff-1). The top's
+before its verdict when the session ended: sixteen checks had passed
+(among them equivalence of the final netlist to the synthesized one, bench,
+coverage and power) and six had failed (structure, electrical, clocks,
+slack at -768 ps setup and -49 ps hold, routing, and LVS with 65 shorts),
+all at the snapshot ports of the inner corner or from the unfinished route
+(run row-signoff-1). DRC, IR drop, gate-level simulation and mutants had
+not reported. The top's
 clock tree now clocks the pass-through stage 1 ahead of the mean and its
 scan chains follow one clock branch at a time, which took its hold cells
 from 6,589 to 1,336 (run top-cts-6). Its global route overflows by 483
@@ -128,7 +130,7 @@ twice the specification's estimates (25,000 and 12,000).
 | scan | 4 chains per engine, 21 at the top | 4 and 21, each shifted clean at gate level | `make scan-sim` |
 | routing | zero overflow in macro channels | engine 224 tracks at global route, all within 16 um of the inner corner, and 9,261 violations left after five detailed-route passes; top 483 tracks at global route, at the pass-through pins at the ends of the horizontal arm and none in the vertical arm | runs row-route-6, top-route-4 |
 | IR drop | 0.5% engine, 2.5% top | not run | |
-| sign-off | SIGNOFF PASS at every level | engine: run stopped before its verdict, 10 checks passed and 4 failed so far; top: not run | run row-signoff-1 |
+| sign-off | SIGNOFF PASS at every level | engine: run stopped before its verdict, 16 checks passed and 6 failed so far; top: not run | run row-signoff-1 |
 
 The runs table is [runs/runs.csv](runs/runs.csv), with a record of each run
 beside it.
