@@ -87,7 +87,7 @@ Detailed route
 --------------
 
 Run row-route-6 takes the alternating engine through detailed routing. A
-full route (up to 64 passes) would not have ended within the session at
+full route (up to 64 passes) would not have ended in the time available at
 about 20 to 40 minutes a pass, so the route was run with
 ``DETAILED_ROUTE_END_ITERATION=4`` on the command line, which stopped it
 after five passes. The committed flow leaves that setting at the

@@ -4,9 +4,9 @@ Engine: first sign-off run on the routed database
 ``signoff run signoff/cabac_row.toml -j 10`` was started on the engine of
 run row-route-6 (commit fca2f81, detailed route stopped after five passes
 with 9,261 violations), with its GDS from the finishing stage. A second run
-with ``--only timing,layout`` went beside it. The session ended before
-either reached its verdict, so the checks below are those that had
-reported when both runs were stopped, read from the command's log. Checks
+with ``--only timing,layout`` went beside it. Both were stopped about 30 minutes in, before either
+reached its verdict, so the checks below are those that had reported by
+then, read from the command's log. Checks
 not listed (drc, ir, gatesim, mutants, rtl, levels, goals and record) had
 not reported and are not judged here.
 

@@ -33,7 +33,7 @@ its east edge and M2 derated most at global route. Its global route left
 route was stopped after five passes with 9,261 violations
 (run row-route-6). That dirty routed database is the engine's first
 GDS and the start of its first full sign-off run, which was stopped
-before its verdict when the session ended: sixteen checks had passed
+before its verdict: sixteen checks had passed
 (among them equivalence of the final netlist to the synthesized one, bench,
 coverage and power) and six had failed (structure, electrical, clocks,
 slack at -768 ps setup and -49 ps hold, routing, and LVS with 65 shorts),
