@@ -13,7 +13,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_COR
 # A stage reruns when the content of its inputs changes. The checkout is laid
 # anew while build/ is kept, so dates say nothing. Each stage's database has a
 # sha256 stamp beside it, and the stamps are checked before and written after
-# every ORFS run.
+# every ORFS run. A failed run stamps the stages that it finished, so that
+# the next run starts from the failed stage.
 STAMPS = flow/common/stamps.sh
 
 .PHONY: all
@@ -30,16 +31,17 @@ ROW_STAGES = \
 	@2_2_floorplan_macro.odb flow/cabac_row/floorplan.tcl flow/common/channel.tcl \
 	@2_3_floorplan_tapcell.odb \
 	@2_4_floorplan_pdn.odb flow/cabac_row/pdn.tcl \
-	@3_3_place_gp.odb flow/common/scan_stitch.tcl \
+	@3_3_place_gp.odb flow/common/scan_stitch.tcl flow/cabac_row/port_registers.tcl flow/cabac_row/port_flops.tcl flow/cabac_row/global_place.tcl \
 	@3_place.odb \
 	@4_1_cts.odb flow/cabac_row/layout.mk flow/cabac_row/clock.tcl flow/common/sram_clock.tcl \
+	  flow/cabac_row/clock_balance.tcl flow/cabac_row/port_flops.tcl \
 	  flow/common/post_cts.tcl \
 	@5_1_grt.odb flow/cabac_row/route.mk flow/cabac_row/route.tcl \
 	@5_2_route.odb \
 	@6_final.odb
 define row_flow
 	@$(STAMPS) check $(ROW_RESULTS) $(ROW_STAGES)
-	$(ROW) $(1)
+	$(ROW) $(1) || { $(STAMPS) write $(ROW_RESULTS) $(ROW_STAGES); exit 1; }
 	@$(STAMPS) write $(ROW_RESULTS) $(ROW_STAGES)
 endef
 
@@ -137,7 +139,7 @@ TOP_STAGES = \
 	@6_final.odb $(ROW_RESULTS)/6_final.gds flow/cabac_array/final.tcl
 define top_flow
 	@$(STAMPS) check $(TOP_RESULTS) $(TOP_STAGES)
-	$(TOP) $(1)
+	$(TOP) $(1) || { $(STAMPS) write $(TOP_RESULTS) $(TOP_STAGES); exit 1; }
 	@$(STAMPS) write $(TOP_RESULTS) $(TOP_STAGES)
 endef
 

@@ -754,9 +754,13 @@ master), and the busiest ones start at the inner corner. The snapshot pins
 corner up, about 80 um, so that the snapshot buses enter the vertical arm straight
 across from the store's mux column (``u_row3``), its back channel
 (``u_row2``) or the crossing band (``u_row0`` and ``u_row1``), and never run
-along the horizontal arm. The clock and above-row pins sit on the south edge
-at the corner, because the south edge faces the horizontal arm in all four
-placements and half of the above-row links cross it. No engine pin faces the
+along the horizontal arm. The clock pin sits on the south edge at the
+corner, and the above-row pins are spread over 36 um of the south edge just
+west of it, because the south edge faces the horizontal arm in all four
+placements and half of the above-row links cross it. Packed beside the clock
+pin, the above-row wires turned west through the same tiles as the lowest
+snapshot wires, and the detailed route failed there. Every port register is
+placed beside its pin before global placement. No engine pin faces the
 body of an SRAM in the arm without a channel of at least 8 um between them.
 
 Vertical arm. Each fakeram has its pins on one edge and blocks M1 to M4, so
@@ -787,6 +791,12 @@ ports) against about 3,000 M4 and M6 tracks net of straps. The pass-through
 bus crosses on M6 over the lower half of the staging buffer, and the
 snapshot buses and above-row links use the crossing band and the M6 over
 the store. Each band is planned under 70% of its tracks.
+
+Pass-through pins. The 521 ``ref_in`` pins and the 521 ``ref_out`` pins take
+every other M6 track of the west and east edges, centred on the horizontal
+arm and reaching about 40 um over the engines on each side, clear of the M8
+straps. In the 12 um arm alone, on every M4 and M6 track, they overflowed the
+global route at both ends of the arm.
 
 Routing layers. Engines route on M1 to M5, so the top routes M6 and M7 over
 them. M8 and M9 carry power.

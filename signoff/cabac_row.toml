@@ -41,6 +41,15 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
 
+# CtDepth is at most 3 with CTBs of 16 to 64 samples and 8x8 coding units,
+# so bit 2 of each column's depth field in the above-row word is always
+# zero. The word keeps the field's full width, and the parser reads two bits.
+[[allow]]
+what = "unread_input"
+names = ["above_read_data[2]", "above_read_data[6]", "above_read_data[10]", "above_read_data[14]",
+  "above_read_data[18]", "above_read_data[22]", "above_read_data[26]", "above_read_data[30]"]
+reason = "bit 2 of each 3-bit CtDepth field of the above-row word is always zero and is not read"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -186,23 +186,33 @@ foreach name $north x [track_positions [llength $north] [expr { $center - $span 
   place_pin -pin_name $name -layer M5 -location [list $x $height] -pin_size {0.024 0.24} -force_to_die_boundary
 }
 
-# The pass-through pins fill the M4 and M6 tracks of the horizontal arm
-# first, since M6 is the only horizontal layer over an engine, and the few
-# left over go on M6 just beyond the arm, nearest first. Each bus keeps its
-# bit order up the edge.
+# The pass-through pins take every other M6 track, centred on the
+# horizontal arm and reaching over the engines, whose abstracts stop at M5.
+# Packed on every M4 and M6 track of the 12 um arm, they overflowed global
+# routing by 483 tracks at both ends of the arm (run top-route-4). Tracks
+# under the M8 straps, where the mesh drops onto the engines, and under the
+# spine's M6 straps are left out. Each bus keeps its bit order up the edge.
 set arm_center [expr { ($spine_south + $spine_north) / 2 }]
-set slots {}
-foreach { layer offset pitch } {M4 0.012 0.048 M6 0.016 0.064} {
-  set first [expr { int(ceil(($spine_south + 0.2 - $offset) / $pitch)) }]
-  set last [expr { int(floor(($spine_north - 0.2 - $offset) / $pitch)) }]
-  for { set track $first } { $track <= $last } { incr track } {
-    lappend slots [list 0.0 [expr { $offset + $track * $pitch }] $layer]
+set core_south [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+set blocked {}
+for { set y [expr { $core_south + 5.0 }] } { $y < $height } { set y [expr { $y + 25.0 }] } {
+  lappend blocked [list [expr { $y - 1.2 }] [expr { $y + 3.2 }]]
+}
+for { set y [expr { $core_south + 1.0 }] } { $y < $height } { set y [expr { $y + 5.4 }] } {
+  if { $y > $spine_south - 1.0 && $y < $spine_north + 1.0 } {
+    lappend blocked [list [expr { $y - 0.4 }] [expr { $y + 1.0 }]]
   }
 }
-for { set track 1 } { $track <= 200 } { incr track } {
-  foreach side {-1 1} {
-    set edge [expr { $side < 0 ? $spine_south : $spine_north }]
-    set y [expr { 0.016 + 0.064 * round(($edge + $side * 0.064 * $track - 0.016) / 0.064) }]
+set slots {}
+for { set track 0 } { 0.016 + 0.128 * $track < $height - 1.0 } { incr track } {
+  set y [expr { 0.016 + 0.128 * $track }]
+  set clear [expr { $y > 1.0 }]
+  foreach interval $blocked {
+    if { $y > [lindex $interval 0] && $y < [lindex $interval 1] } {
+      set clear 0
+    }
+  }
+  if { $clear } {
     lappend slots [list [expr { abs($y - $arm_center) }] $y M6]
   }
 }

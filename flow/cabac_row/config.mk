@@ -41,7 +41,8 @@ export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/port_registers.tcl
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/global_place.tcl
 export DONT_BUFFER_PORTS = 0
 
 # ROUTING LAYERS

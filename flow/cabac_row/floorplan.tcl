@@ -152,7 +152,7 @@ foreach read [ports $block snapshot_rd_data*] write [ports $block snapshot_wr_da
 set east_low [ports $block {core_rst_n scan_en test_mode scan_in* scan_out*}]
 set east_middle [ports $block {command_* lag_* status_*}]
 set east_north [ports $block {substream_* syntax_*}]
-set south [concat [ports $block core_clk] [ports $block above_*]]
+set above [ports $block above_*]
 
 # East edge, M4 tracks. The snapshot pins take every third track from just
 # above the half-density corner up, and the rest share the edge above them in
@@ -180,11 +180,20 @@ for { set x [expr { $core_west + $::strap_offset }] } { $x < $width } { set x [e
   lappend straps [list [expr { $x - $::strap_width / 2 - 0.1 }] \
     [expr { $x + 1.5 * $::strap_width + $::strap_spacing + 0.1 }]]
 }
-set south_start [expr { $above_width + $::sram_channel + 1.0 }]
-set span [expr { [llength $south] * 0.096 * 1.15 }]
-set south_start [expr { max($south_start, $width - 1.0 - $span) }]
-set positions [lreverse [track_positions [llength $south] $south_start [expr { $width - 1.0 }] 0.012 0.048 $straps]]
-foreach name $south x $positions {
+# The clock pin stands at the inner corner. The above-row pins are spread
+# along the edge west of the half-density corner. Packed on every other
+# track next to the clock pin (10 um of edge), their wires turned west
+# through the same tiles as the lowest snapshot pins' wires, and nine tenths
+# of the detailed router's violations lay within 25 um of the corner (run
+# row-route-6).
+set clock_x [lindex [track_positions 1 [expr { $width - 1.5 }] [expr { $width - 1.0 }] 0.012 0.048 $straps] 0]
+place_pin -pin_name core_clk -layer M5 -location [list $clock_x 0] -pin_size {0.024 0.24} -force_to_die_boundary
+set above_end [expr { $width - $::corner_width - 0.5 }]
+set above_start [expr { $above_end - $::above_span }]
+if { $above_start < $above_width + $::sram_channel + 1.0 } {
+  utl::error FLW 923 "The above-row pins reach the above-row buffer's channel."
+}
+foreach name $above x [track_positions [llength $above] $above_start $above_end 0.012 0.048 $straps] {
   place_pin -pin_name $name -layer M5 -location [list $x 0] -pin_size {0.024 0.24} -force_to_die_boundary
 }
 

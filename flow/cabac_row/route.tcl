@@ -36,11 +36,12 @@ report_tns
 
 # REPAIR AT GLOBAL ROUTE
 # Port nets lengthened by detours missed setup by up to 450 ps at these
-# parasitics with no repair after the route (run row-route-2). Slew and setup
-# are repaired here, the cells legalized and the whole design routed again.
-# Hold is left to the routed database: its 400 buffers here moved cells up
-# to 29 um in legalization, the incremental route then left congestion and
-# setup fell back to -232 ps (run row-route-3).
+# parasitics with no repair after the route (run row-route-2). Slew, setup
+# and hold are repaired here, the cells legalized and the whole design routed
+# again. With hold left to the routed database, the detailed route started
+# 47 ps short of hold (run row-route-6). Hold buffers here once moved cells up
+# to 29 um in legalization, when the port registers and their hold buffers
+# crowded the inner corner (run row-route-3).
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
@@ -48,6 +49,7 @@ if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
 }
 repair_design_helper
 repair_timing_helper -setup
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt \
   -congestion_iterations 30 -allow_congestion -verbose

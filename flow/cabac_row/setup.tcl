@@ -17,6 +17,16 @@ set ::sram_gap 12.0                     ;# substream buffer pins to syntax FIFO 
 set ::corner_width 24.0
 set ::corner_height 10.0
 set ::corner_density 50
+set ::above_span 36.0                   ;# south edge west of the corner for above-row pins
+
+# PORT REGISTERS
+set ::port_register_gap 1.0             ;# core edge to the first register, for the port buffer
+set ::port_register_depth 8.0           ;# deepest register from the core edge
+set ::port_register_skip {core_clk scan_en test_mode}
+
+# CLOCK TREE
+set ::leaf_tolerance 30.0               ;# ps, port register leaf from the mean
+set ::leaf_delay_cell BUFx2_ASAP7_75t_R
 
 # POWER
 set ::strap_width 0.12

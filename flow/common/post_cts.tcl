@@ -14,6 +14,9 @@ report_clock_min_period
 report_worst_slack -max
 report_worst_slack -min
 
+# FREE-RUNNING BRANCH
+source $::env(BLOCK_DIR)/clock_balance.tcl
+
 # REPAIR
 repair_timing_helper
 detailed_placement
