@@ -58,3 +58,40 @@ proc port_flops { block skip } {
   }
   return $flops
 }
+
+# The cells between a port and its register, nearest the port first.
+proc port_path_cells { bterm flop } {
+  set cells {}
+  set net [$bterm getNet]
+  for { set depth 0 } { $depth < 4 } { incr depth } {
+    if { [$bterm getIoType] == "INPUT" } {
+      set next {}
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] } {
+          lappend next [$iterm getInst]
+        }
+      }
+      if { [llength $next] != 1 } {
+        break
+      }
+      set inst [lindex $next 0]
+    } else {
+      set driver [scan_driver $net]
+      if { $driver == "NULL" } {
+        break
+      }
+      set inst [$driver getInst]
+    }
+    if { $inst eq $flop } {
+      break
+    }
+    lappend cells $inst
+    if { [$bterm getIoType] == "INPUT" } {
+      set net [[scan_output $inst] getNet]
+    } else {
+      set net [[lindex [scan_input_iterms $inst] 0] getNet]
+    }
+  }
+  return $cells
+}
+

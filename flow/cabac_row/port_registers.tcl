@@ -1,14 +1,26 @@
 source $::env(BLOCK_DIR)/setup.tcl
 source flow/common/scan.tcl
 
+# The flow sources this file inside a procedure, and the placement procedures
+# below share these names.
+global rows east_rows row_height site_width core gap depth_limit corner_west corner_top east_cursor south_cursor
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set die [$block getDieArea]
+
+# Rows are split where an SRAM stands. The east registers take the row
+# segments that reach the core's east edge.
 set rows {}
+set east_rows {}
 foreach row [$block getRows] {
-  lappend rows [list [[$row getBBox] yMin] $row]
+  set box [$row getBBox]
+  lappend rows [list [$box yMin] $row]
+  if { [$box xMax] >= [$core xMax] - [ord::microns_to_dbu 1.0] } {
+    lappend east_rows [list [$box yMin] $row]
+  }
 }
 set rows [lsort -integer -index 0 $rows]
+set east_rows [lsort -integer -index 0 $east_rows]
 set row_height [[[lindex $rows 0 1] getSite] getHeight]
 set site_width [[[lindex $rows 0 1] getSite] getWidth]
 
@@ -47,9 +59,9 @@ foreach bterm [$block getBTerms] {
   set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
   set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
   if { $x >= [$die xMax] - [ord::microns_to_dbu 1.0] } {
-    lappend east [list $y $flop]
+    lappend east [list $y [concat [port_path_cells $bterm $flop] [list $flop]]]
   } elseif { $y <= [$die yMin] + [ord::microns_to_dbu 1.0] } {
-    lappend south [list $x $flop]
+    lappend south [list $x [concat [port_path_cells $bterm $flop] [list $flop]]]
   } else {
     utl::error FLW 970 "Port $name is on neither the east nor the south edge."
   }
@@ -61,7 +73,11 @@ if { [llength $unregistered] } {
 # PLACEMENT
 # East registers go into the row of their pin, filling it from the core's
 # east edge inwards after a gap for the port buffer. South registers stack up
-# the rows above their pins, clear of the half-density corner.
+# the rows above their pins, clear of the half-density corner. A buffer or
+# inverter between pin and register goes with them: left to the placer, the
+# inverter of the syntax FIFO's count stood 70 um from its pin, and the port
+# nets crossed the FIFO, where global routing has no horizontal track
+# (run row-route-7).
 set gap [ord::microns_to_dbu $::port_register_gap]
 set depth_limit [ord::microns_to_dbu $::port_register_depth]
 set corner_west [expr { [$die xMax] - [ord::microns_to_dbu $::corner_width] }]
@@ -87,17 +103,16 @@ proc nearest_row { rows y } {
   return $best
 }
 
-foreach entry [lsort -integer -index 0 $east] {
-  lassign $entry y flop
-  set width [[$flop getMaster] getWidth]
-  set home [nearest_row $rows [expr { $y - $row_height / 2 }]]
-  set placed 0
+proc place_east { inst y } {
+  global east_rows row_height site_width gap depth_limit east_cursor
+  set width [[$inst getMaster] getWidth]
+  set home [nearest_row $east_rows [expr { $y - $row_height / 2 }]]
   foreach step {0 1 -1 2 -2 3 -3 4 -4} {
     set index [expr { $home + $step }]
-    if { $index < 0 || $index >= [llength $rows] } {
+    if { $index < 0 || $index >= [llength $east_rows] } {
       continue
     }
-    set row [lindex $rows $index 1]
+    set row [lindex $east_rows $index 1]
     set row_box [$row getBBox]
     if { ![info exists east_cursor($index)] } {
       set east_cursor($index) [expr { [$row_box xMax] - $gap }]
@@ -106,29 +121,25 @@ foreach entry [lsort -integer -index 0 $east] {
     if { [$row_box xMax] - $x > $depth_limit } {
       continue
     }
-    $flop setOrient [$row getOrient]
-    $flop setLocation $x [$row_box yMin]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [$row_box yMin]
     set east_cursor($index) [expr { $x - $site_width }]
-    set placed 1
-    break
+    return
   }
-  if { !$placed } {
-    utl::error FLW 972 "No room beside the east edge for [$flop getName]."
-  }
-  lappend held $flop
+  utl::error FLW 972 "No room beside the east edge for [$inst getName]."
 }
 
-foreach entry [lsort -integer -index 0 $south] {
-  lassign $entry x flop
-  set width [[$flop getMaster] getWidth]
+proc place_south { inst x } {
+  global rows core site_width depth_limit corner_west corner_top south_cursor
+  set width [[$inst getMaster] getWidth]
   set want [snap [expr { $x - $width / 2 }] [$core xMin] $site_width]
   set base [expr { $want + $width > $corner_west ? $corner_top : [$core yMin] }]
-  set placed 0
   set index -1
   foreach row_entry $rows {
     incr index
     lassign $row_entry row_y row
-    if { $row_y < $base } {
+    set row_box [$row getBBox]
+    if { $row_y < $base || [$row_box xMin] > $want || [$row_box xMax] < $want + $width } {
       continue
     }
     if { $row_y - $base > $depth_limit } {
@@ -137,20 +148,32 @@ foreach entry [lsort -integer -index 0 $south] {
     if { [info exists south_cursor($index)] && $want < $south_cursor($index) } {
       continue
     }
-    $flop setOrient [$row getOrient]
-    $flop setLocation $want $row_y
+    $inst setOrient [$row getOrient]
+    $inst setLocation $want $row_y
     set south_cursor($index) [expr { $want + $width + $site_width }]
-    set placed 1
-    break
+    return
   }
-  if { !$placed } {
-    utl::error FLW 973 "No room above the south edge for [$flop getName]."
+  utl::error FLW 973 "No room above the south edge for [$inst getName]."
+}
+
+# The port's buffers and inverters go nearest the pin, then the register.
+foreach entry [lsort -integer -index 0 $east] {
+  lassign $entry y cells
+  foreach inst $cells {
+    place_east $inst $y
+    lappend held $inst
   }
-  lappend held $flop
+}
+foreach entry [lsort -integer -index 0 $south] {
+  lassign $entry x cells
+  foreach inst $cells {
+    place_south $inst $x
+    lappend held $inst
+  }
 }
 
 foreach flop $held {
   $flop setPlacementStatus FIRM
 }
 set ::port_registers_held $held
-utl::info FLW 974 "[llength $east] east and [llength $south] south port registers held beside their pins."
+utl::info FLW 974 "[llength $east] east and [llength $south] south port registers held beside their pins, [llength $held] cells in all."

@@ -37,22 +37,23 @@ report_tns
 # REPAIR AT GLOBAL ROUTE
 # Port nets lengthened by detours missed setup by up to 450 ps at these
 # parasitics with no repair after the route (run row-route-2). Slew, setup
-# and hold are repaired here, the cells legalized and the whole design routed
-# again. With hold left to the routed database, the detailed route started
-# 47 ps short of hold (run row-route-6). Hold buffers here once moved cells up
-# to 29 um in legalization, when the port registers and their hold buffers
-# crowded the inner corner (run row-route-3).
+# and hold are repaired here and the cells legalized. With hold left to the
+# routed database, the detailed route started 47 ps short of hold (run
+# row-route-6). Only the nets that the repair and the legalization touched
+# are routed again: a second full route after repair went from 185 to 952
+# tracks of overflow, and hold from +3 to -312 ps (run row-route-8).
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
 }
+global_route -start_incremental
 repair_design_helper
 repair_timing_helper -setup
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt \
-  -congestion_iterations 30 -allow_congestion -verbose
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 
 estimate_parasitics -global_routing
 report_worst_slack -max

@@ -1,0 +1,92 @@
+Engine: port registers beside their pins, above-row pins off the corner
+=======================================================================
+
+The detailed route of row-route-6 stopped with 9,261 violations, and nine
+tenths of them lay within 25 um of the inner corner (x 75 to 100 um, y 0 to
+30 um). Its sign-off run (row-signoff-1) failed setup by 768 ps on the
+snapshot write data outputs and hold by 49 ps on the snapshot read data
+inputs, and held 66 port registers more than 55 ps from the mean clock
+arrival. These runs take the corner apart. The RTL is unchanged.
+
+What stood in the corner
+------------------------
+
+Cells of row-route-6's tree database between x 70 and 100 um and y 0 and
+35 um, read from the database:
+
+================ =======
+kind             cells
+================ =======
+logic            2,487
+flops            508
+hold buffers     300
+clock buffers    168
+================ =======
+
+Among the flops were 220 of the context table's and 81 snapshot read data
+port registers. The 85 above-row and clock pins sat on every other M5 track
+of the 10 um of south edge next to the corner, and their wires turned west
+through the same tiles as the lowest snapshot wires. The free-running
+branch of the clock, which clocks most port registers, runs from the clock
+pin through a chain of ten BUFx12 to the middle of the engine and back out.
+
+Changes
+-------
+
+* Every port register, with any buffer or inverter between it and its pin,
+  is placed beside its pin before global placement and held there through
+  it (846 registers, 1,244 cells). The placer then builds the rest around
+  them.
+* The above-row pins are spread over 36 um of the south edge west of the
+  half-density corner. The clock pin stays at the corner.
+* After the tree is built, stages are taken out of the free-running
+  branch's chain until its mean arrival is within half a stage of the mean
+  of every register.
+* Hold is repaired at global route as well as after the tree.
+
+Run row-cts-7
+-------------
+
+The first placement with port registers held (commit 8d3e5a7's flow before
+the row fix below). The chain lost one stage of 25 ps:
+
+====================================== ============= =============
+free-running branch (552 registers)    before        after
+====================================== ============= =============
+mean after the mean of all, slow       31.2 ps       6.2 ps
+mean after the mean of all, fast       10.7 ps       -1.6 ps
+worst register from the mean, slow     61.3 ps       36.3 ps
+====================================== ============= =============
+
+All 774 port registers found in the tree database then stood 3.8 ps after
+the mean on average and 55.4 ps at worst (slow corner), against 55.5 ps
+allowed. Moving whole leaves up a level, or behind a BUFx2, to bring the
+late and early leaves in took the worst register to 79.7 ps, so that step
+was dropped and the spread is only reported.
+
+==================================== ============== ==============
+after the tree and repair            row-cts-6      row-cts-7
+==================================== ============== ==============
+hold buffers                         3,234          1,830
+setup                                +0.09 ps       +0.14 ps
+hold                                 +1.17 ps       +2.76 ps
+largest move in legalization         not recorded   28.4 um
+==================================== ============== ==============
+
+Its global route (run row-route-7) left no overflow at the inner corner.
+It overflowed by 146 tracks over the syntax FIFO instead, all of them on
+the syntax pins' nets: the script had taken the first row segment at a
+pin's height, and in the north rows, which the SRAMs split, that is the one
+west of the FIFO. The syntax port registers and their buffers stood in the
+substream buffer's logic column, and their nets crossed the FIFO, where M2
+and M4 have no tracks:
+
+::
+
+   M4              356147        144911           40.69%             1 /  0 / 148
+   Total          1379301        673386           48.82%             1 /  1 / 149
+   worst slack max -312.80
+   worst slack min -35.55
+
+The script now takes only the row segments that reach the east edge, and
+the route was stopped before its repair.
