@@ -77,3 +77,9 @@ top-cts-6,cabac_array,1c3ef5e (engine views of row-cts-3),clock tree and repair 
 top-route-4,cabac_array,1c3ef5e (engine views of row-cts-3),global route with repair at global-route parasitics (36 hold buffers),0.51,0.0,10.00,483 grt overflow before repair (ref_in and ref_out pins at the ends of the horizontal arm; 413 on M6),,,,top-cts-4.rst
 row-route-6,cabac_row,fca2f81 (detailed route stopped after five passes by DETAILED_ROUTE_END_ITERATION=4),global route with M2 derated most and repair; detailed route,-694.17,-38.1,-46.63,224 grt overflow (165 before repair),9261,,,row-route-5.rst
 row-signoff-1,cabac_row,fca2f81 (database of row-route-6),sign-off run stopped before its verdict (structure electrical clocks slack routing lvs failing; 16 checks passing; drc ir gatesim mutants not reported),-768.48,,-49.19,,65 LVS shorts,,,row-signoff-1.rst
+row-cts-7,cabac_row,8d3e5a7 flow before the row-segment fix,clock tree and repair with port registers held beside their pins (1830 hold buffers; free-running branch one stage shorter; port registers worst 55.4 ps from the mean),0.14,0.0,2.76,,,,,row-route-7.rst
+row-route-7,cabac_row,8d3e5a7 flow before the row-segment fix,global route stopped before repair (syntax port registers west of the FIFO),-312.80,,-35.55,149 grt overflow (146 over the syntax FIFO; none at the inner corner),,,,row-route-7.rst
+row-cts-8,cabac_row,00bf757,clock tree and repair (1698 hold buffers; 846 port registers mean 5.6 ps and worst 43.0 ps from the mean at SS),0.30,0.0,2.82,,,,,row-route-7.rst
+row-route-8,cabac_row,route hook of 8d3e5a7 on the tree of row-cts-8,global route with repair and a second full route,-360.45,-13.6,-312.34,952 grt overflow after repair (185 before),,,,row-route-7.rst
+top-cts-7,cabac_array,8d3e5a7 (engine views of row-cts-7),clock tree and repair (1548 hold buffers; engine registers 661.8 ps and top registers 663.6 ps mean at SS),0.22,0.0,9.27,,,,,top-route-5.rst
+top-route-5,cabac_array,8d3e5a7 (engine views of row-cts-7),global route with pass-through pins on every other M6 track over the engines,-64.69,,-27.78,584 grt overflow (565 on M6; all in the pin columns at the west and east die edges),,,,top-route-5.rst
