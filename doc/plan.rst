@@ -793,10 +793,11 @@ snapshot buses and above-row links use the crossing band and the M6 over
 the store. Each band is planned under 70% of its tracks.
 
 Pass-through pins. The 521 ``ref_in`` pins and the 521 ``ref_out`` pins take
-every other M6 track of the west and east edges, centred on the horizontal
-arm and reaching about 40 um over the engines on each side, clear of the M8
+every third M6 track of the west and east edges, centred on the horizontal
+arm and reaching about 60 um over the engines on each side, clear of the M8
 straps. In the 12 um arm alone, on every M4 and M6 track, they overflowed the
-global route at both ends of the arm.
+global route at both ends of the arm, and on every other M6 track over 88 um
+they still overflowed in the pin columns at the die edges.
 
 Routing layers. Engines route on M1 to M5, so the top routes M6 and M7 over
 them. M8 and M9 carry power.

@@ -186,11 +186,13 @@ foreach name $north x [track_positions [llength $north] [expr { $center - $span 
   place_pin -pin_name $name -layer M5 -location [list $x $height] -pin_size {0.024 0.24} -force_to_die_boundary
 }
 
-# The pass-through pins take every other M6 track, centred on the
+# The pass-through pins take every third M6 track, centred on the
 # horizontal arm and reaching over the engines, whose abstracts stop at M5.
 # Packed on every M4 and M6 track of the 12 um arm, they overflowed global
-# routing by 483 tracks at both ends of the arm (run top-route-4). Tracks
-# under the M8 straps, where the mesh drops onto the engines, and under the
+# routing by 483 tracks at both ends of the arm (run top-route-4). On every
+# other track, over 88 um of each edge, the overflow stood in the pin
+# columns at the die edges alone (565 on M6, run top-route-5). Tracks under
+# the M8 straps, where the mesh drops onto the engines, and under the
 # spine's M6 straps are left out. Each bus keeps its bit order up the edge.
 set arm_center [expr { ($spine_south + $spine_north) / 2 }]
 set core_south [ord::dbu_to_microns [[$block getCoreArea] yMin]]
@@ -204,8 +206,8 @@ for { set y [expr { $core_south + 1.0 }] } { $y < $height } { set y [expr { $y +
   }
 }
 set slots {}
-for { set track 0 } { 0.016 + 0.128 * $track < $height - 1.0 } { incr track } {
-  set y [expr { 0.016 + 0.128 * $track }]
+for { set track 0 } { 0.016 + 0.192 * $track < $height - 1.0 } { incr track } {
+  set y [expr { 0.016 + 0.192 * $track }]
   set clear [expr { $y > 1.0 }]
   foreach interval $blocked {
     if { $y > [lindex $interval 0] && $y < [lindex $interval 1] } {
