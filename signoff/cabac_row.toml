@@ -50,6 +50,15 @@ names = ["above_read_data[2]", "above_read_data[6]", "above_read_data[10]", "abo
   "above_read_data[18]", "above_read_data[22]", "above_read_data[26]", "above_read_data[30]"]
 reason = "bit 2 of each 3-bit CtDepth field of the above-row word is always zero and is not read"
 
+# The reserved command bit rides along for the planned Rice adaptation
+# change. The engine has no logic that test mode changes, because its clock
+# gate takes scan_en as test enable and every flop resets synchronously, but
+# it keeps the test port that both levels share.
+[[allow]]
+what = "unread_input"
+names = ["command_reserved", "test_mode"]
+reason = "command_reserved is reserved for the Rice adaptation change and test_mode has no load inside the engine"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
