@@ -41,16 +41,25 @@ report_tns
 # routed database, the detailed route started 47 ps short of hold (run
 # row-route-6). Only the nets that the repair and the legalization touched
 # are routed again: a second full route after repair went from 185 to 952
-# tracks of overflow, and hold from +3 to -312 ps (run row-route-8).
+# tracks of overflow, and hold from +3 to -312 ps (run row-route-8). With
+# the incremental route open during repair_design, the repair slowed to a
+# few nets a second, so each repair runs first and only the legalization
+# sits inside the incremental route, as in the stock flow.
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
 }
-global_route -start_incremental
 repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+estimate_parasitics -global_routing
 repair_timing_helper -setup
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
