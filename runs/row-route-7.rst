@@ -6,7 +6,7 @@ tenths of them lay within 25 um of the inner corner (x 75 to 100 um, y 0 to
 30 um). Its sign-off run (row-signoff-1) failed setup by 768 ps on the
 snapshot write data outputs and hold by 49 ps on the snapshot read data
 inputs, and held 66 port registers more than 55 ps from the mean clock
-arrival. These runs take the corner apart. The RTL is unchanged.
+arrival. These runs rework the corner. The RTL is unchanged.
 
 What stood in the corner
 ------------------------
@@ -90,3 +90,76 @@ and M4 have no tracks:
 
 The script now takes only the row segments that reach the east edge, and
 the route was stopped before its repair.
+
+Run row-cts-8
+-------------
+
+The same flow with the row fix, which also holds the buffers and inverters
+between each pin and its register (1,244 cells in all). The chain lost one
+stage again:
+
+====================================== ============= =============
+free-running branch (552 registers)    before        after
+====================================== ============= =============
+mean after the mean of all, slow       36.0 ps       10.7 ps
+mean after the mean of all, fast       17.6 ps       5.1 ps
+worst register from the mean, slow     74.5 ps       49.2 ps
+====================================== ============= =============
+
+The 846 port registers then stood 5.6 ps after the mean on average and
+43.0 ps at worst at the slow corner (24.5 ps at the fast corner). After
+repair: 1,698 hold buffers, setup +0.30 ps, hold +2.82 ps, placed
+utilization 59% before the tree and 61% after it.
+
+Global route (runs row-route-8 and row-route-10)
+------------------------------------------------
+
+The first global route overflowed by 185 tracks, all between x 60 and
+100 um and y 0 and 30 um, one or two tracks a tile. The inner corner was
+clear in row-route-7, whose port registers for the north pins had gone
+west, so the corner still has no margin:
+
+::
+
+   M2              228919        146910           64.18%             1 /  0 / 25
+   M3              451792        298257           66.02%             1 /  1 / 33
+   M4              356147        155386           43.63%             2 /  1 / 78
+   M5              342529        100858           29.45%             1 /  2 / 49
+   Total          1379387        701411           50.85%             5 /  4 / 185
+   worst slack max -374.88
+   worst slack min -48.08
+
+Clock nets are named 269 times in the net lists of the 167 overflowing
+tiles, 39 of them leaf nets; the rest are the upper levels of the tree,
+which leave the clock pin at the corner.
+
+In row-route-8 the hook repaired setup to +0.005 ps and hold with 90
+buffers, legalized (largest move 27.3 um) and routed the whole design a
+second time. That route overflowed by 952 tracks and read setup -360.45 ps
+and hold -312.34 ps, so the repaired nets are now routed again
+incrementally. With the incremental route open while repair_design ran,
+the repair slowed to a few nets a second and was stopped; each repair now
+runs first and only the legalization sits inside the incremental route, as
+in the stock flow (run row-route-10). At the global-route parasitics of row-route-10,
+setup repair ran 27 minutes and stopped at -186.4 ps on the snapshot write
+data outputs (``RSZ-0062``), and hold repair then found 383 endpoints,
+the worst at -214.6 ps on a scan input of a snapshot read data port
+register, against +2.82 ps after the tree on placement estimates. The run
+was stopped there at the end of the session, before its database was
+written.
+
+A hold miss of 200 to 300 ps after global route, where the tree left
++2.8 ps, points at the clock nets: the trunk leaves the clock pin through
+the overflowing tiles of the corner on M4 and M5 only, and the detours of
+its nets there would move the port registers' arrival. That was not
+checked on a path report in this pass. The next pass looks at the clock
+nets' routes in the corner first, and at moving the clock pin or giving
+the clock nets more layers.
+
+Not run in this pass: detailed route, the routed repair, the finishing
+stage, the views and the sign-off run. A post-route repair script (repair,
+legalization with every other cell locked, incremental global and
+detailed route) was tried on the dirty routed database of row-route-6: the
+detailed router read the guides of every net and counted 703,286
+violations at 30% of its first pass, so it was stopped and the script was
+not taken into the flow.

@@ -83,3 +83,5 @@ row-cts-8,cabac_row,00bf757,clock tree and repair (1698 hold buffers; 846 port r
 row-route-8,cabac_row,route hook of 8d3e5a7 on the tree of row-cts-8,global route with repair and a second full route,-360.45,-13.6,-312.34,952 grt overflow after repair (185 before),,,,row-route-7.rst
 top-cts-7,cabac_array,8d3e5a7 (engine views of row-cts-7),clock tree and repair (1548 hold buffers; engine registers 661.8 ps and top registers 663.6 ps mean at SS),0.22,0.0,9.27,,,,,top-route-5.rst
 top-route-5,cabac_array,8d3e5a7 (engine views of row-cts-7),global route with pass-through pins on every other M6 track over the engines,-64.69,,-27.78,584 grt overflow (565 on M6; all in the pin columns at the west and east die edges),,,,top-route-5.rst
+row-route-10,cabac_row,8ed8c51 (tree of row-cts-8),global route with repair and incremental re-route; stopped in hold repair at the end of the session,-186.43,-13.5,-214.63,185 grt overflow before repair (inner corner),,,,row-route-7.rst
+top-cts-8,cabac_array,da540f0 (engine views of row-cts-7),clock tree and repair with pass-through pins on every third M6 track (149 hold buffers; staging SRAM write data hold unrepaired),-1.13,,-58.84,,,,,top-route-5.rst

@@ -41,3 +41,18 @@ the die have none. A pin on every other M6 track leaves the track between
 two pins as the only room for the wires that turn at the edge, so the pins
 next go on every third M6 track, over about 120 um of each edge. The top
 was not routed in detail.
+
+Clock tree with the pins on every third track (run top-cts-8)
+-------------------------------------------------------------
+
+At commit da540f0 the pass-through pins take every third M6 track. The top
+was placed and its tree built on the same engine views (row-cts-7). The
+trunk balanced the engines' registers at 661.8 ps and the top's at
+662.4 ps (slow, mean), and stage 1 sat 94.9 ps ahead of the mean. Repair
+left setup at -1.13 ps and hold at -58.84 ps, at the staging buffer's
+write data pins (``wd_in[111]``, ``RSZ-0064``), with 149 hold buffers. The
+staging buffer's clock now arrives at 680.1 ps, against 647.1 ps in
+top-cts-7, because its own BUFx12 hangs from another leaf, and its pin
+channel has no room for the five or so hold buffers an input that the late
+clock asks for. The SRAM clock tap has to aim at an arrival, not at the
+nearest leaf. Its global route was not run in this pass.

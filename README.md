@@ -9,11 +9,13 @@ the two-CTU wavefront lag and writes the decoded syntax back over a 128-bit
 AXI4 write master. Software programs it over AHB-Lite. A 512-bit reference bus
 of the neighbouring block passes through two register stages of the top.
 
-![The engine after its detailed route, stopped with 9,261 violations (run
-row-route-6): the three SRAMs on the north and west edges, M5 in cyan, and
-the inner corner at the bottom right](doc/figures/cabac_row_routed.png)
+![The placed engine (run row-cts-8, commit 00bf757): the three SRAMs on the
+north and west edges, the port registers in a column along the east edge,
+and the half-density inner corner at the bottom right](doc/figures/cabac_row_placed.png)
 
-The placed top in its 72 um arm (run top-cts-6, commit 1c3ef5e) is in
+The engine of the last detailed route (run row-route-6, 9,261 violations
+left) is in [doc/figures/cabac_row_routed.png](doc/figures/cabac_row_routed.png),
+and the placed top of run top-cts-8 (commit da540f0) in
 [doc/figures/cabac_array_placed.png](doc/figures/cabac_array_placed.png).
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
@@ -27,25 +29,36 @@ top-level testbench passes all twelve of its runs at both levels, with
 coverage and mutants passing at both levels in CI. The figures below name
 their run; the runs table names each run's commit.
 
-The engine now has its snapshot read and write data pins alternating along
-its east edge and M2 derated most at global route. Its global route left
-224 tracks of overflow within 16 um of the inner corner, and its detailed
-route was stopped after five passes with 9,261 violations
-(run row-route-6). That dirty routed database is the engine's first
-GDS and the start of its first full sign-off run, which was stopped
-before its verdict: sixteen checks had passed
-(among them equivalence of the final netlist to the synthesized one, bench,
-coverage and power) and six had failed (structure, electrical, clocks,
-slack at -768 ps setup and -49 ps hold, routing, and LVS with 65 shorts),
-all at the snapshot ports of the inner corner or from the unfinished route
-(run row-signoff-1). DRC, IR drop, gate-level simulation and mutants had
-not reported. The top's
-clock tree now clocks the pass-through stage 1 ahead of the mean and its
-scan chains follow one clock branch at a time, which took its hold cells
-from 6,589 to 1,336 (run top-cts-6). Its global route overflows by 483
-tracks, nearly all at the `ref_in` and `ref_out` pins at the ends of the
-horizontal arm, against 2,775 at iteration 20 before (run top-route-4). The
-top is not routed in detail.
+The engine's inner corner was reworked after its first detailed route
+(run row-route-6) left nine tenths of its 9,261 violations within 25 um of
+the corner and its first sign-off run (row-signoff-1, stopped before its
+verdict) failed setup by 768 ps on the snapshot write data outputs. Every
+port register, with any buffer or inverter between it and its pin, is now
+placed beside its pin before global placement and held there, the
+above-row pins are spread over 36 um of the south edge west of the corner,
+and the free-running clock branch loses one stage of its delay chain. After
+the tree the engine has 1,698 hold buffers (3,234 before), setup +0.30 ps,
+hold +2.82 ps, and its 846 port registers stand within 43 ps of the mean
+register arrival at SS (106 ps at row-signoff-1), run row-cts-8. Its
+global route still overflows by 185 tracks before repair, spread over
+x 60 to 100 um and y 0 to 30 um of the inner corner
+(run row-route-10). Repair at global-route parasitics then stopped at
+-186 ps of setup on the snapshot write data outputs, and hold read -215 ps
+on scan inputs of port registers, where the tree had left +2.8 ps. The
+clock nets leave the clock pin through the overflowing corner, and their
+detours are the likely cause, not yet checked on a path report. The engine
+is not routed in detail at this commit, so the GDS, views and sign-off run
+of the last pass (row-route-6, row-signoff-1) no longer match the flow.
+
+The top was placed and its tree built around the new engine pins and with
+the pass-through pins on every other M6 track over the engines (1,548 hold
+buffers, setup +0.22 ps, hold +9.27 ps, run top-cts-7). Its global route
+overflowed by 584 tracks, all of it in the pin columns at the west and east
+die edges (run top-route-5), so the pins now take every third M6 track
+(commit da540f0). With them the top was placed and its tree built again
+(run top-cts-8), which left hold at -58.84 ps on the staging buffer's
+write data pins: its clock tap moved to another leaf and now arrives 33 ps
+later. The top is not routed in detail.
 
 Closed:
 
@@ -74,7 +87,7 @@ Closed:
 * constraints by mode and level, with 30 ps of every engine input's minimum
   delay budgeted to the top's launching flop;
 * floorplan and scan check passing on both placed levels (engine of run
-  row-route-6 and a CI-style placement at 1c3ef5e, top of run top-cts-6);
+  row-cts-8 and the CI dry run at 8d3e5a7, top of run top-cts-8);
 * own checks: scan shift simulation through all 4 engine chains and all 21
   top chains, a four-state Icarus run with no unknown control output, flat
   timing of the whole array and the figures the sign-off command does not
@@ -89,24 +102,21 @@ Open (each miss with its figure in `signoff/pending`):
   each engine on its own credits, and no engine runs out of room for a
   record. The arithmetic decoder has no request in about a quarter of the
   engines' busy cycles (parser and residual decoder bubbles);
-* engine routing: the global route overflows by 224 tracks within 16 um
-  of the inner corner, and the detailed route was stopped after five
-  passes with 9,261 violations (2,715 shorts), so the engine's GDS is
-  dirty. Setup is -694 ps at global route on the snapshot write data
-  outputs, whose port registers stand far from their pins. The input port
-  paths carry 1,134 of the engine's 3,234 hold buffers (run row-route-6);
-* engine views: the abstract and timing views of the routed engine are not
-  written yet, and the top is still built on the views of the engine's
-  clock tree stage (row-cts-3);
-* top routing: global route only, 483 tracks of overflow at the `ref_in`
-  and `ref_out` pins at the ends of the 12 um horizontal arm (run
-  top-route-4). Read afresh, the top's registers stood 20 to 80 ps later
-  than its clock tree stage measured in run top-cts-4;
+* engine routing: 185 tracks of global-route overflow in the inner corner
+  before repair, and setup -186 ps and hold -215 ps at global-route
+  parasitics after it (run row-route-10). No detailed route at this commit;
+  the last one (row-route-6, an older flow) stopped with 9,261 violations;
+* engine views: the top is built on the clock-tree views of run row-cts-7,
+  whose placement differs from row-cts-8 in the north port registers;
+  no routed engine views match the flow at this commit;
+* top: hold -58.84 ps at the staging buffer's write data pins after the
+  tree (run top-cts-8); global route only on the previous pin layout, 584
+  tracks of overflow in the pass-through pin columns (run top-route-5);
 * size: the engine synthesizes to 46,260 cells and the top's own logic to
   43,682, against 25,000 and 12,000 planned (locked limits 50,000 and
   24,000);
-* the top's GDS and sign-off run, hand-off views, flat timing on routed
-  levels. The engine's first full sign-off run is described under Status.
+* detailed routes, GDS, hand-off views and sign-off runs of both levels,
+  flat timing on routed levels, RTL freeze.
 
 The locked cell counts (50,000 for `cabac_row`, 24,000 for `cabac_array`) are
 twice the specification's estimates (25,000 and 12,000).
@@ -115,22 +125,23 @@ twice the specification's estimates (25,000 and 12,000).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 1.111 ns at SS with OCV and 33 ps uncertainty | engine +0.09 ps after the tree, -694.17 ps at global route after repair (snapshot write data outputs); top +0.46 ps after the tree, +0.51 ps at global route after repair | runs row-route-6, top-cts-6, top-route-4 |
-| hold | 8 ps uncertainty, SS and FF | engine +1.17 ps after the tree (3,234 hold buffers), -46.63 ps at global route; top +9.97 ps after the tree (1,336 hold buffers), +10.00 ps at global route | runs row-route-6, top-cts-6, top-route-4 |
+| core clock | 1.111 ns at SS with OCV and 33 ps uncertainty | engine +0.30 ps after the tree, -186.43 ps at global route after repair (snapshot write data outputs); top -1.13 ps after the tree | runs row-cts-8, row-route-10, top-cts-8 |
+| hold | 8 ps uncertainty, SS and FF | engine +2.82 ps after the tree (1,698 hold buffers), -214.63 ps at global route (scan inputs of port registers); top -58.84 ps after the tree (staging buffer write data, 149 hold buffers) | runs row-cts-8, row-route-10, top-cts-8 |
+| port registers | within 55.5 ps (5% of the period) of the mean clock arrival | engine: 846 within 43.0 ps at SS and 24.5 ps at FF after the tree, on placement estimates | run row-cts-8 |
 | throughput | at least 3.2 bins per cycle | 2.880 | bench `test=workload` at 700ff87 and at 721707d |
 | context handoff | at most 20 cycles without contention | 14 | bench `test=handoff` |
-| bench | every run passes | 12 of 12 at both levels | CI dry run at be83aea |
-| coverage | 90% of lines and branches | 3 of 3 items at each level | CI dry run at be83aea |
+| bench | every run passes | 12 of 12 at both levels | CI dry run at 8d3e5a7 |
+| coverage | 90% of lines and branches | 3 of 3 items at each level | CI dry run at 8d3e5a7 |
 | mutants | 26 of 30 and 14 of 20 control | top 27 of 30, 16 of 20; engine 28 of 30, 19 of 20 | `signoff run --only mutants` at e49432a (engine) and 22a95fc (top), with the same RTL and bench |
 | engine size | about 25,000 cells | 46,260 (BYPASS_BINS 2) | synthesis at 81a96d9 |
 | top size | about 12,000 cells | 43,682 | synthesis at 17e8425 |
-| engine utilization | 54% at the start | 53.9% synthesized, 58.6% placed | floorplan check, run row-route-6 |
+| engine utilization | 54% at the start | 53.9% synthesized, 59% placed, 61% after the tree | floorplan check and run row-cts-8 |
 | die | about 256 by 196 um | 272 by 294.8 um (engine 100 by 137.4 um set for 54%, arm 72 um) | flow configuration at this commit |
 | SLVT share | at most 35% of cells | engine 0.4% placed, top 0.1% placed | floorplan check |
 | scan | 4 chains per engine, 21 at the top | 4 and 21, each shifted clean at gate level | `make scan-sim` |
-| routing | zero overflow in macro channels | engine 224 tracks at global route, all within 16 um of the inner corner, and 9,261 violations left after five detailed-route passes; top 483 tracks at global route, at the pass-through pins at the ends of the horizontal arm and none in the vertical arm | runs row-route-6, top-route-4 |
+| routing | zero overflow in macro channels | engine 185 tracks at global route before repair, in the inner corner; top 584 tracks, in the pass-through pin columns of the previous pin layout, none in the vertical arm | runs row-route-10, top-route-5 |
 | IR drop | 0.5% engine, 2.5% top | not run | |
-| sign-off | SIGNOFF PASS at every level | engine: run stopped before its verdict, 16 checks passed and 6 failed so far; top: not run | run row-signoff-1 |
+| sign-off | SIGNOFF PASS at every level | engine: last run stopped before its verdict on an older flow (16 checks passed, 6 failed); top: not run | run row-signoff-1 |
 
 The runs table is [runs/runs.csv](runs/runs.csv), with a record of each run
 beside it.
