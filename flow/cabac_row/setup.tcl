@@ -24,10 +24,6 @@ set ::port_register_gap 1.0             ;# core edge to the first register, for 
 set ::port_register_depth 8.0           ;# deepest register from the core edge
 set ::port_register_skip {core_clk scan_en test_mode}
 
-# CLOCK TREE
-set ::leaf_tolerance 30.0               ;# ps, port register leaf from the mean
-set ::leaf_delay_cell BUFx2_ASAP7_75t_R
-
 # POWER
 set ::strap_width 0.12
 set ::strap_spacing 0.072
