@@ -149,12 +149,24 @@ was stopped there at the end of the session, before its database was
 written.
 
 A hold miss of 200 to 300 ps after global route, where the tree left
-+2.8 ps, points at the clock nets: the trunk leaves the clock pin through
-the overflowing tiles of the corner on M4 and M5 only, and the detours of
-its nets there would move the port registers' arrival. That was not
-checked on a path report in this pass. The next pass looks at the clock
-nets' routes in the corner first, and at moving the clock pin or giving
-the clock nets more layers.
++2.8 ps, first pointed at the clock nets, which leave the clock pin through
+the overflowing tiles of the corner. A path report on the tree database at
+placement estimates and after a first global route alone (same settings,
+no repair) gives, for the scan path into ``snapshot_rd_data_q[20]``
+at the fast corner:
+
+======================================= ============ ============
+figure                                  placement    global route
+======================================= ============ ============
+capturing leaf stage                    47.7 ps      60.2 ps
+slack                                   +19.7 ps     -0.5 ps
+worst hold of the engine                             -48.08 ps
+======================================= ============ ============
+
+So the first route costs the port register leaves some 10 to 20 ps, and
+the step to -215 ps comes with the repair, its legalization (cells moved
+up to 27 um) and the incremental route. Which of them moves the clock is
+not traced yet; the next pass starts there.
 
 Not run in this pass: detailed route, the routed repair, the finishing
 stage, the views and the sign-off run. A post-route repair script (repair,

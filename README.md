@@ -44,9 +44,11 @@ global route still overflows by 185 tracks before repair, spread over
 x 60 to 100 um and y 0 to 30 um of the inner corner
 (run row-route-10). Repair at global-route parasitics then stopped at
 -186 ps of setup on the snapshot write data outputs, and hold read -215 ps
-on scan inputs of port registers, where the tree had left +2.8 ps. The
-clock nets leave the clock pin through the overflowing corner, and their
-detours are the likely cause, not yet checked on a path report. The engine
+on scan inputs of port registers, where the tree had left +2.8 ps. On the
+first global route hold read -48 ps, and on one of those scan paths the
+capturing leaf's stage grew from 47.7 to 60.2 ps; the step to -215 ps came
+with the repair and a legalization that moved cells up to 27 um, and is not
+yet traced. The engine
 is not routed in detail at this commit, so the GDS, views and sign-off run
 of the last pass (row-route-6, row-signoff-1) no longer match the flow.
 
