@@ -290,7 +290,8 @@ up to 4, when ``baseLevel + remaining > 3 * 2^cRiceParam``). Prefixes longer tha
 32 bins are a stream fault.
 
 The parser starts a residual block with a one-cycle pulse while the residual
-decoder is not busy, and waits in its residual state until busy is low again.
+decoder is not busy, and waits in its residual state until busy is low again
+or, with no block left to call, until the block has issued its last request.
 Busy drops in the cycle in which the block's last record goes to the packer,
 so the parser's next record, which is registered, always follows it. A block
 started in that cycle, or while the decoder is idle, has its first request
@@ -310,6 +311,18 @@ decoder offers the block's first request as ``cand[1]`` beside the parser's
 edge, and the parser no longer calls the luma block from its residual state.
 The parser's TU record goes out with the same bin, so it still comes ahead
 of the block's records.
+
+A block whose last request is out has only records left. Its levels drain
+only once every prefix has ended, so no fault can come from it. The
+residual decoder flags this (``issued``) from the cycle in which that last
+request, a bypass group, is in flight. When no block is left to call, the
+parser then leaves its residual state and offers its next requests while
+the records drain. Until busy is low it holds its own records (TU, CTU and
+SAO records and the coding unit's prologue) and the start of the next
+block, so the records still leave in syntax order. A fault on a bin decoded
+after every bin of a draining block leaves that block's records complete.
+They still go out, even with the records of later bins dropped, and the
+``ERROR`` record waits for them as ``ROW_END`` does.
 
 A row ends when the CTU count is reached. The last row of a slice must end
 with ``end_of_slice_segment_flag`` equal to 1, and every other row with 0 and

@@ -176,10 +176,16 @@ module cabac_row
   logic          parser_fault;
   logic [3:0]    parser_fault_code;
   logic          residual_fault;
+  logic          resid_busy;
+  logic          resid_issued;
+  logic          resid_decoded;
+  logic          resid_decoded_before;
   logic          control_record_valid;
   logic [63:0]   control_record_data;
   logic          record_discard;
   logic          record_discard_recent;
+  logic          record_keep;
+  logic          record_keep_young;
   logic          packer_empty;
 
   row_control u_control (
@@ -244,10 +250,15 @@ module cabac_row
     .parser_fault        (parser_fault),
     .parser_fault_code   (parser_fault_code),
     .residual_fault      (residual_fault),
+    .residual_busy       (resid_busy),
+    .residual_decoded    (resid_decoded),
+    .residual_decoded_before (resid_decoded_before),
     .record_valid        (control_record_valid),
     .record_data         (control_record_data),
     .record_discard      (record_discard),
     .record_discard_recent (record_discard_recent),
+    .record_keep         (record_keep),
+    .record_keep_young   (record_keep_young),
     .packer_empty        (packer_empty)
   );
 
@@ -353,7 +364,6 @@ module cabac_row
   logic        resid_transquant_bypass;
   logic        resid_early;
   logic        resid_early_start;
-  logic        resid_busy;
 
   row_syntax_parser #(
     .BYPASS_BINS (BYPASS_BINS)
@@ -386,6 +396,7 @@ module cabac_row
     .resid_early             (resid_early),
     .resid_early_start       (resid_early_start),
     .resid_busy              (resid_busy),
+    .resid_issued            (resid_issued),
     .pcm_start               (pcm_start),
     .pcm_size                (pcm_size),
     .record_space            (record_space),
@@ -411,6 +422,9 @@ module cabac_row
     .early             (resid_early),
     .early_start       (resid_early_start),
     .busy              (resid_busy),
+    .issued            (resid_issued),
+    .decoded           (resid_decoded),
+    .decoded_before    (resid_decoded_before),
     .fault             (residual_fault),
     .cand0             (residual_cand0),
     .cand1             (residual_cand1),
@@ -442,6 +456,8 @@ module cabac_row
     .sample_last    (sample_last),
     .discard        (record_discard),
     .discard_recent (record_discard_recent),
+    .keep           (record_keep),
+    .keep_young     (record_keep_young),
     .fifo_queued    (syntax_queued),
     .record_space   (record_space),
     .out_valid      (packed_valid),

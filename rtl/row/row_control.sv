@@ -71,11 +71,16 @@ module row_control
   input  logic          parser_fault,
   input  logic [3:0]    parser_fault_code,
   input  logic          residual_fault,
+  input  logic          residual_busy,
+  input  logic          residual_decoded,  // every bin of the residual block decoded
+  input  logic          residual_decoded_before, // ahead of the bin two cycles ago
 
   output logic          record_valid,
   output logic [63:0]   record_data,
   output logic          record_discard,
   output logic          record_discard_recent,
+  output logic          record_keep,       // residual records still leave after a discard
+  output logic          record_keep_young, // and the young ones stay
   input  logic          packer_empty
 );
 
@@ -191,6 +196,19 @@ module row_control
   assign overrun_now = fault_now && overrun;
   assign record_discard_recent = overrun_now;
 
+  // RESIDUAL RECORDS AFTER A FAULT
+  // A fault on a bin decoded after every bin of a draining residual block
+  // leaves that block's records complete, so they still go out ahead of the
+  // ERROR record. Only the records of the bins after them are dropped.
+  logic keep_now;
+  logic keep_residual;
+  logic residual_wait;
+
+  assign keep_now = fault_now && (overrun ? residual_decoded_before : residual_decoded);
+  assign record_keep = (keep_now || keep_residual) && residual_decoded;
+  assign record_keep_young = overrun_now && residual_decoded_before;
+  assign residual_wait = residual_busy && residual_decoded && (keep_residual || !record_discard);
+
   always_comb begin
     if (overrun) begin
       fault_code_now = ERROR_OVERRUN;
@@ -251,6 +269,7 @@ module row_control
       ctu_start <= 1'b0;
       record_valid <= 1'b0;
       record_discard <= 1'b0;
+      keep_residual <= 1'b0;
       status_row_done <= 1'b0;
       status_error <= 1'b0;
       unit_clear <= 1'b0;
@@ -282,6 +301,7 @@ module row_control
           snapshot_rd_request <= !initialize;
           status_error <= 1'b0;
           record_discard <= 1'b0;
+          keep_residual <= 1'b0;
           faulted <= 1'b0;
           ctu_active <= 1'b0;
           last_done <= 1'b0;
@@ -301,6 +321,7 @@ module row_control
           if (fault_now) begin
             faulted <= 1'b1;
             record_discard <= 1'b1;
+            keep_residual <= keep_now;
             hold <= 1'b1;
             drain <= 1'b1;
             state <= STATE_DRAIN;
@@ -323,13 +344,17 @@ module row_control
           end
         end
 
+        // The row's record waits for the last records of a residual block
+        // that the parser has run ahead of.
         STATE_CLOSE: begin
-          record_valid <= 1'b1;
-          status_row_done <= 1'b1;
-          status_error <= faulted;
-          unit_clear <= 1'b1;
-          hold <= 1'b0;
-          state <= STATE_FINISH;
+          if (!residual_wait) begin
+            record_valid <= 1'b1;
+            status_row_done <= 1'b1;
+            status_error <= faulted;
+            unit_clear <= 1'b1;
+            hold <= 1'b0;
+            state <= STATE_FINISH;
+          end
         end
 
         STATE_FINISH: begin

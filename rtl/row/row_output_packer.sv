@@ -17,6 +17,8 @@ module row_output_packer
   input  logic        sample_last,    // last sample of its component
   input  logic        discard,        // drop syntax records after a fault
   input  logic        discard_recent, // also drop the records of the last cycle
+  input  logic        keep,           // residual records still taken
+  input  logic        keep_young,     // and the last cycle's kept when they were residual
   input  logic [8:0]  fifo_queued,    // records in the decoded-syntax FIFO
   output logic        record_space,   // room for SPACE_MARGIN more records
 
@@ -35,6 +37,7 @@ module row_output_packer
   logic [1:0]  read_pointer;
   logic [2:0]  count;
   logic [1:0]  young;            // records queued at the last edge
+  logic        young_residual;   // the residual decoder's among them
 
   // PCM RECORDS
   // Samples fill the fields from sample 0 in bits 49:40. A full record is
@@ -89,7 +92,7 @@ module row_output_packer
   logic [1:0]  accepted;
 
   assign take_parser = parser_valid && !discard && !discard_recent;
-  assign take_residual = residual_valid && !discard && !discard_recent;
+  assign take_residual = residual_valid && (keep || (!discard && !discard_recent));
   assign take_pcm = pcm_full && !discard && !discard_recent;
   assign both = take_parser && take_residual;
   assign accepted = 2'(take_parser) + 2'(take_residual) + 2'(take_pcm) + 2'(control_valid);
@@ -120,13 +123,17 @@ module row_output_packer
   // A record leaves no earlier than one cycle after it was queued. An overrun
   // is seen two cycles after the bin that read past the end, so the records
   // that this bin completed are the young ones and those at the inputs, and
-  // discard_recent removes them again.
+  // discard_recent removes them again. Residual records that were complete
+  // before that bin stay. In a cycle that queues them no parser record is
+  // queued, because the parser holds its records while the block is busy.
   logic       pop;
   logic [2:0] next_count;
+  logic [1:0] dropped;
 
+  assign dropped = (keep_young && young_residual) ? 2'd0 : young;
   assign out_valid = (count != 3'(young));
   assign pop = out_valid && out_ready;
-  assign next_count = discard_recent ? count - 3'(young) - 3'(pop)
+  assign next_count = discard_recent ? count + 3'(accepted) - 3'(dropped) - 3'(pop)
                                      : count + 3'(accepted) - 3'(pop);
 
   // Space counts the decoded-syntax FIFO, which takes a record in every
@@ -137,10 +144,11 @@ module row_output_packer
       read_pointer <= 2'd0;
       count <= 3'd0;
       young <= 2'd0;
+      young_residual <= 1'b0;
       record_space <= 1'b0;
     end else begin
       if (discard_recent) begin
-        write_pointer <= write_pointer - young;
+        write_pointer <= write_pointer + accepted - dropped;
       end else begin
         write_pointer <= write_pointer + accepted;
       end
@@ -148,7 +156,8 @@ module row_output_packer
         read_pointer <= read_pointer + 2'd1;
       end
       count <= next_count;
-      young <= discard_recent ? 2'd0 : accepted;
+      young <= (discard_recent && !keep_young) ? 2'd0 : accepted;
+      young_residual <= take_residual;
       record_space <= (next_count <= 3'(DEPTH - 2))
                       && ((10'(fifo_queued) + 10'(pop) + 10'(next_count)) <= 10'(FIFO_DEPTH - SPACE_MARGIN));
     end

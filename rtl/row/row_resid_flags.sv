@@ -21,6 +21,7 @@ module row_resid_flags
   input  logic                   fault,
   output logic                   busy,
   output logic                   drain,               // every request of the block issued
+  output logic                   issued,              // the same, or the last one in flight as a bypass group
   output logic                   tail,                // or the last sub-block's levels under way
   // BIN INTERFACE
   output bin_request_t           cand0,
@@ -1159,6 +1160,22 @@ module row_resid_flags
 
   always_ff @(posedge clk) begin
     s <= (next_value1 & {$bits(walk_t){take1}}) | (next_value0 & {$bits(walk_t){take0}}) | (hold_value & {$bits(walk_t){!cand_take}});
+  end
+
+  // LAST REQUEST OUT
+  // Both options empty and bound for the drain behind a bypass group mean
+  // that the decoder loads cand0 next, so the parser may offer it already.
+  // The flag is registered beside the state, because it gates the parser's
+  // candidates.
+  function automatic logic issued_of(input walk_t w);
+    return (w.phase == PHASE_DRAIN)
+        || (!w.flight_context && !w.option0.request.valid && !w.option1.request.valid
+            && w.option0.phase == PHASE_DRAIN && w.option1.phase == PHASE_DRAIN);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    issued <= (issued_of(next_value1) && take1) || (issued_of(next_value0) && take0)
+           || (issued_of(hold_value) && !cand_take);
   end
 
   // BLOCK SETUP

@@ -18,6 +18,9 @@ module row_residual_decoder
   input  logic                   early,              // start on bin 1 of the parser's request in flight
   output logic                   early_start,        // the block's first request is offered as cand1
   output logic                   busy,
+  output logic                   issued,             // no request and no fault can follow, only records
+  output logic                   decoded,            // and every bin of the block is decoded
+  output logic                   decoded_before,     // ahead of the bin two cycles ago
   output logic                   fault,              // prefix of more than 32 bins
   // BIN INTERFACE
   output bin_request_t           cand0,
@@ -60,6 +63,7 @@ module row_residual_decoder
   logic        resid_valid;
   logic [63:0] resid_data;
   logic        drain;
+  logic        flags_issued;
   logic        tail;
   logic        finish;
   logic        fault_now;
@@ -104,6 +108,7 @@ module row_residual_decoder
     .fault                  (fault_now),
     .busy                   (flags_busy),
     .drain                  (drain),
+    .issued                 (flags_issued),
     .tail                   (tail),
     .cand0                  (cand0),
     .cand1                  (cand1),
@@ -245,6 +250,28 @@ module row_residual_decoder
   assign released = release_ready && (!record_held || record_space);
   assign busy = fault_pending || (flags_busy && !released);
 
+  // BLOCK CLOSING
+  // The drain is entered only with every level prefix ended, so once the
+  // last request is out only records remain and the parser may go on. An
+  // overrun is seen two cycles after its bin. decoded_before tells the row
+  // control that this bin came after every bin of the block, whose records
+  // are then complete and must still leave.
+  logic [1:0] bin_after;
+
+  assign issued = flags_issued;
+  assign decoded = drain && !fault_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bin_after <= '0;
+    end else begin
+      bin_after <= {bin_after[0], bin_valid && decoded};
+    end
+  end
+
+  assign decoded_before = bin_after[1];
+
   assert property (@(posedge clk) disable iff (!rst_n) !released || finish);
+  assert property (@(posedge clk) disable iff (!rst_n) !(issued && fault_now));
 
 endmodule

@@ -37,6 +37,7 @@ module row_syntax_parser
   output logic                   resid_early,      // bin 1 of the request in flight starts a luma block
   input  logic                   resid_early_start, // and the residual decoder offers its first request
   input  logic                   resid_busy,
+  input  logic                   resid_issued,     // the block has only records left
   // PCM SAMPLES
   output logic                   pcm_start,        // pulse: the CU record is out, read the samples
   output logic [1:0]             pcm_size,         // log2CbSize - 3
@@ -1002,7 +1003,7 @@ module row_syntax_parser
 
     case (v.state)
       S_CTU_BEGIN: begin
-        if (record_space && !h.prologue_busy) begin
+        if (record_space && !resid_busy && !h.prologue_busy) begin
           if (!sao_enabled)
             c.zero = step_to(S_QT_WAIT, REQUEST_NONE);
           else if (ctu_column != 8'd0)
@@ -1749,7 +1750,8 @@ module row_syntax_parser
   // parser between rows, so it takes no part in the moves.
   assign resolve = in_flight && bin_valid;
   assign waiting = !in_flight && !view.request.valid && !view.idle;
-  assign leave = (!view.at_resid || (resid_need == 3'd0 && !resid_busy)) && !(view.at_pcm && prologue_busy);
+  assign leave = (!view.at_resid || (resid_need == 3'd0 && (!resid_busy || resid_issued)))
+              && !(view.at_pcm && prologue_busy);
   assign zero_move = waiting && prepared && leave;
   assign advance = resolve || zero_move;
   assign pick = resolve && bin;
@@ -1788,7 +1790,7 @@ module row_syntax_parser
   logic hold1;
   logic same;                        // equal requests, so a bypass group can be followed at once
 
-  assign prologue_hold = prologue_busy && !(record_space && !(prologue == PRO_INTRA && !modes_done)
+  assign prologue_hold = prologue_busy && !(record_space && !resid_busy && !(prologue == PRO_INTRA && !modes_done)
                                             && prologue_after == PRO_IDLE);
   assign hold0 = choice.zero.store && (prologue_held || choice.zero.prologue);
   assign hold1 = choice.one.store && (prologue_held || choice.one.prologue);
@@ -1801,8 +1803,10 @@ module row_syntax_parser
       prologue_held <= prologue_hold || (advance && chosen.prologue);
   end
 
-  // Every term but record_space and resid_busy comes from flops, and those
-  // two gate only the valid bits.
+  // Every term but record_space and the residual decoder's busy and issued
+  // comes from flops, and those gate only the valid bits. A block that has
+  // issued its last request leaves only records, so the parser goes on
+  // while they drain and holds its own records until busy is low.
   logic         offer_view;
   logic         offer0;
   logic         offer1;
@@ -1816,7 +1820,7 @@ module row_syntax_parser
                               : choice.zero.request.valid && !hold0 && (in_flight ? (!flight_bypass || same)
                                                                                   : prepared));
   assign offer1 = !view.idle && in_flight && !flight_bypass && choice.one.request.valid && !hold1;
-  assign offer_space = record_space && !resid_busy;
+  assign offer_space = record_space && (!resid_busy || resid_issued);
 
   always_comb begin
     cand0 = offer_request;
@@ -2209,7 +2213,8 @@ module row_syntax_parser
 
   assign post_possible = in_flight ? (choice.zero.post != POST_NONE || choice.one.post != POST_NONE)
                                    : (zero_move && choice.zero.post != POST_NONE);
-  assign prologue_emit = prologue_busy && record_space && !(prologue == PRO_INTRA && !modes_done) && !post_possible;
+  assign prologue_emit = prologue_busy && record_space && !resid_busy && !(prologue == PRO_INTRA && !modes_done)
+                      && !post_possible;
 
   always_comb begin
     prologue_after = PRO_IDLE;
