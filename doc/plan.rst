@@ -319,10 +319,14 @@ request, a bypass group, is in flight. When no block is left to call, the
 parser then leaves its residual state and offers its next requests while
 the records drain. Until busy is low it holds its own records (TU, CTU and
 SAO records and the coding unit's prologue) and the start of the next
-block, so the records still leave in syntax order. A fault on a bin decoded
-after every bin of a draining block leaves that block's records complete.
-They still go out, even with the records of later bins dropped, and the
-``ERROR`` record waits for them as ``ROW_END`` does.
+block, so the records still leave in syntax order. A TU record held back
+this way goes out with the parser's move to its residual state, and a luma
+block that it calls starts at the same edge, because the block inputs
+already name that block.
+
+A fault on a bin decoded after every bin of a draining block leaves that
+block's records complete. They still go out, even with the records of later
+bins dropped, and the ``ERROR`` record waits for them as ``ROW_END`` does.
 
 A row ends when the CTU count is reached. The last row of a slice must end
 with ``end_of_slice_segment_flag`` equal to 1, and every other row with 0 and

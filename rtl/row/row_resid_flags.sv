@@ -1167,11 +1167,13 @@ module row_resid_flags
   // that the decoder loads cand0 next, so the parser may offer it already.
   // The flag is registered beside the state, because it gates the parser's
   // candidates.
+  // verilator lint_off UNUSEDSIGNAL
   function automatic logic issued_of(input walk_t w);
     return (w.phase == PHASE_DRAIN)
         || (!w.flight_context && !w.option0.request.valid && !w.option1.request.valid
             && w.option0.phase == PHASE_DRAIN && w.option1.phase == PHASE_DRAIN);
   endfunction
+  // verilator lint_on UNUSEDSIGNAL
 
   always_ff @(posedge clk) begin
     issued <= (issued_of(next_value1) && take1) || (issued_of(next_value0) && take0)

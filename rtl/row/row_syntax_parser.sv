@@ -237,6 +237,7 @@ module row_syntax_parser
     logic           idle;
     logic           at_resid;
     logic           at_pcm;
+    logic           at_emit;
     logic           request_store;
   } view_t;
 
@@ -614,8 +615,14 @@ module row_syntax_parser
     return split_present(v, v.tree_level) ? v.tree_split_flag : split_inferred(v, v.tree_level);
   endfunction
 
+  // S_TU_EMIT leaves the residual decoder out, because its move itself
+  // waits for busy to drop.
+  function automatic logic unit_free_of(input view_t v, input hint_t h);
+    return !h.prologue_busy && (!v.cu_intra || h.modes_done) && record_space;
+  endfunction
+
   function automatic logic unit_ready_of(input view_t v, input hint_t h);
-    return !h.prologue_busy && (!v.cu_intra || h.modes_done) && record_space && !resid_busy;
+    return unit_free_of(v, h) && !resid_busy;
   endfunction
 
   // REQUESTS
@@ -1345,7 +1352,7 @@ module row_syntax_parser
           c.one = step_to(S_QP_PREFIX, context_request(8'(CTX_CU_QP_DELTA + 1)));
       end
       S_TU_EMIT: begin
-        if (unit_ready_of(v, h) && !v.qp_pending) begin
+        if (unit_free_of(v, h) && !v.qp_pending) begin
           if (v.cbf_luma || chroma_coded(v, cb_leaf_of(v, v.cb_stack), cb_leaf_of(v, v.cr_stack)))
             c.zero = step_to(S_RESID, REQUEST_NONE);
           else
@@ -1717,6 +1724,7 @@ module row_syntax_parser
     n.idle = n.state == S_IDLE;
     n.at_resid = n.state == S_RESID;
     n.at_pcm = n.state == S_PCM;
+    n.at_emit = n.state == S_TU_EMIT;
     n.request_store = store_state(n.state, n.prev_count == 2'd0);
     return n;
   endfunction
@@ -1738,6 +1746,7 @@ module row_syntax_parser
   logic         refresh;
   logic         waiting;
   logic         leave;
+  logic         emit_wait;           // a held TU record waits for the residual decoder
   logic         zero_move;
   logic         advance;
   logic         pick;
@@ -1750,8 +1759,9 @@ module row_syntax_parser
   // parser between rows, so it takes no part in the moves.
   assign resolve = in_flight && bin_valid;
   assign waiting = !in_flight && !view.request.valid && !view.idle;
+  assign emit_wait = view.at_emit && resid_busy;
   assign leave = (!view.at_resid || (resid_need == 3'd0 && (!resid_busy || resid_issued)))
-              && !(view.at_pcm && prologue_busy);
+              && !(view.at_pcm && prologue_busy) && !emit_wait;
   assign zero_move = waiting && prepared && leave;
   assign advance = resolve || zero_move;
   assign pick = resolve && bin;
@@ -1820,7 +1830,7 @@ module row_syntax_parser
                               : choice.zero.request.valid && !hold0 && (in_flight ? (!flight_bypass || same)
                                                                                   : prepared));
   assign offer1 = !view.idle && in_flight && !flight_bypass && choice.one.request.valid && !hold1;
-  assign offer_space = record_space && (!resid_busy || resid_issued);
+  assign offer_space = record_space && (!resid_busy || resid_issued) && !emit_wait;
 
   always_comb begin
     cand0 = offer_request;
@@ -1854,6 +1864,7 @@ module row_syntax_parser
       view.idle <= 1'b0;
       view.at_resid <= 1'b0;
       view.at_pcm <= 1'b0;
+      view.at_emit <= 1'b0;
       view.request_store <= 1'b0;
       prepared <= 1'b0;
       in_flight <= 1'b0;
@@ -2063,12 +2074,13 @@ module row_syntax_parser
 
   // RESIDUAL CALLS
   logic [1:0] resid_next;
+  logic       emit_start;              // a luma block starts on the move out of S_TU_EMIT
 
   // With no block left the inputs name the luma block of the current node,
   // so that a luma block started from S_RESID finds the inputs of the cycle
   // before unchanged and its first request is offered in the start cycle.
   assign resid_next = resid_need[0] ? 2'd0 : resid_need[1] ? 2'd1 : resid_need[2] ? 2'd2 : 2'd0;
-  assign resid_start = view.state == S_RESID && !resid_busy && resid_need != 3'd0;
+  assign resid_start = ((view.state == S_RESID && resid_need != 3'd0) || emit_start) && !resid_busy;
   assign resid_cidx = resid_next;
   assign resid_log2_size = (resid_next == 2'd0) ? view.tree_log2
                          : (view.tree_log2 > 3'd2) ? view.tree_log2 - 3'd1 : 3'd2;
@@ -2177,6 +2189,11 @@ module row_syntax_parser
   // block out of resid_need.
   assign resid_early = in_flight && view.request.kind == KIND_CONTEXT && choice.one.state == S_RESID
                     && choice.one.post == POST_TU && luma_after[1] && record_space;
+
+  // A TU record held back in S_TU_EMIT goes out with the move to S_RESID.
+  // The block inputs already name the node's luma block, so that block
+  // starts at the same edge.
+  assign emit_start = zero_move && view.at_emit && choice.zero.state == S_RESID && luma_after[0];
 
   pu_fields_t prologue_fields;
   logic [2:0] prologue_slot;
