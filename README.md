@@ -100,11 +100,12 @@ Closed:
 
 Open (each miss with its figure in `signoff/pending`):
 
-* throughput: 2.998 bins per cycle against 3.2. The syntax writer drains
-  each engine on its own credits, and a luma block now starts on the bin
-  that calls it. The bubbles left in the arithmetic decoder are mostly at
-  the end of a residual block and while the level decoder waits for bins
-  (see Throughput probe);
+* throughput: 3.135 bins per cycle against 3.2. The syntax writer drains
+  each engine on its own credits, a luma block starts on the bin that calls
+  it, and the parser goes on while a residual block's records drain. The
+  bubbles left in the arithmetic decoder are mostly the level decoder's
+  wait for its buffered bins and the parser's waits for the previous coding
+  unit's records (see Throughput probe);
 * engine routing: 185 tracks of global-route overflow in the inner corner
   before repair, and setup -186 ps and hold -215 ps at global-route
   parasitics after it (run row-route-10). No detailed route at this commit;
@@ -115,7 +116,7 @@ Open (each miss with its figure in `signoff/pending`):
 * top: hold -58.84 ps at the staging buffer's write data pins after the
   tree (run top-cts-8); global route only on the previous pin layout, 584
   tracks of overflow in the pass-through pin columns (run top-route-5);
-* size: the engine synthesizes to 46,404 cells and the top's own logic to
+* size: the engine synthesizes to 46,991 cells and the top's own logic to
   43,682, against 25,000 and 12,000 planned (locked limits 50,000 and
   24,000);
 * detailed routes, GDS, hand-off views and sign-off runs of both levels,
@@ -131,12 +132,12 @@ twice the specification's estimates (25,000 and 12,000).
 | core clock | 1.111 ns at SS with OCV and 33 ps uncertainty | engine +0.30 ps after the tree, -186.43 ps at global route after repair (snapshot write data outputs); top -1.13 ps after the tree | runs row-cts-8, row-route-10, top-cts-8 |
 | hold | 8 ps uncertainty, SS and FF | engine +2.82 ps after the tree (1,698 hold buffers), -214.63 ps at global route (scan inputs of port registers); top -58.84 ps after the tree (staging buffer write data, 149 hold buffers) | runs row-cts-8, row-route-10, top-cts-8 |
 | port registers | within 55.5 ps (5% of the period) of the mean clock arrival | engine: 846 within 43.0 ps at SS and 24.5 ps at FF after the tree, on placement estimates | run row-cts-8 |
-| throughput | at least 3.2 bins per cycle | 2.998 | bench `test=workload` at 174bcda |
+| throughput | at least 3.2 bins per cycle | 3.135 | bench `test=workload` at 86b30c5 |
 | context handoff | at most 20 cycles without contention | 14 | bench `test=handoff` |
 | bench | every run passes | 12 of 12 at both levels | CI dry run at 8d3e5a7 |
 | coverage | 90% of lines and branches | 3 of 3 items at each level | CI dry run at 8d3e5a7 |
 | mutants | 26 of 30 and 14 of 20 control | top 27 of 30, 16 of 20; engine 28 of 30, 20 of 20 | `signoff run --only mutants` at 174bcda (engine) and 22a95fc (top) |
-| engine size | about 25,000 cells | 46,404 (BYPASS_BINS 2) | synthesis at 174bcda |
+| engine size | about 25,000 cells | 46,991 (BYPASS_BINS 2) | synthesis at 86b30c5 |
 | top size | about 12,000 cells | 43,682 | synthesis at 17e8425 |
 | engine utilization | 54% at the start | 53.9% synthesized, 59% placed, 61% after the tree | floorplan check and run row-cts-8 |
 | die | about 256 by 196 um | 272 by 294.8 um (engine 100 by 137.4 um set for 54%, arm 72 um) | flow configuration at this commit |
@@ -208,10 +209,39 @@ With `BYPASS_BINS` at 3, the RTL of 747d57e gives 2.908 bins per cycle
 against 2.880, because most groups hold one bin for reasons of syntax. The
 value stays at 2, as the plan gives.
 
-The next bubbles are the block end and the level decoder. Both wait on
-work that ends only after the last bin is parsed (a prefix fault can still
-come, and the records must leave in order), so they cannot move ahead
-without a change to the fault rule or a second record path.
+The block end is shortened in two steps, again outside the bin loop. A
+block drains only once every level prefix has ended, so no fault can come
+from it after its last request. From the cycle in which that request is in
+flight, the parser leaves its residual state and decodes its next bins,
+and it holds its own records and the next block until busy drops. A fault
+on a later bin keeps the block's records, which are complete, and the
+row's last record waits for them (3.059 bins per cycle at 27e9c29). A TU
+record held for the draining block then goes out in the cycle busy drops,
+and the luma block that it calls starts at that edge (3.135 at 86b30c5).
+The engine synthesizes to 46,991 cells. The new flags come from flops and
+gate only the parser's candidate valid bits. In OpenSTA on the unplaced
+synthesized netlist at SS, their worst paths into the decoder's prepared
+state arrive at 886 and 928 ps, against 955 ps from `record_space` and
+969 ps from the residual decoder's state over the same cone.
+
+On `u_row0` the busy cycles fall from 116,296 to 111,489, the parser's
+bubbles from 14,459 to 12,424 and the residual decoder's from 11,591 to
+8,819. The leading causes before and after:
+
+| bubble | cycles at e6da46d | cycles at 86b30c5 |
+|---|---|---|
+| residual block end, records draining (`PHASE_DRAIN`) | 3,785 | 990 |
+| parser in `S_RESID` after the block's last level bins | 4,196 | 1,483 |
+| parser in `S_TU_EMIT` after `cbf_luma`, waiting for the block or the prologue | 1,757 | 3,084 |
+| parser in `S_RESID` after `cbf_luma` | 793 | 433 |
+| level decoder waiting for its buffered bins (`PHASE_LEVELS`) | 7,075 | 7,075 |
+| parser in `S_QT_WAIT` after `merge_idx`, prologue out | 1,422 | 1,419 |
+| `S_MERGE_IDX` request held | 1,266 | 1,266 |
+
+The level decoder now leads. A bin found by a parse step counts one cycle
+later, so that the candidates come from registers. Next come the parser's
+waits for the previous coding unit's records and the cycles in which a
+held TU record waits for the block's last record.
 
 ## Layout of the repository
 
