@@ -218,8 +218,8 @@ on a later bin keeps the block's records, which are complete, and the
 row's last record waits for them (3.059 bins per cycle at 27e9c29). A TU
 record held for the draining block then goes out in the cycle busy drops,
 and the luma block that it calls starts at that edge (3.135 at 86b30c5).
-The engine synthesizes to 46,991 cells. The new flags come from flops and
-gate only the parser's candidate valid bits. In OpenSTA on the unplaced
+The engine synthesizes to 46,991 cells. Both new flags (`issued` and the
+parser's `S_TU_EMIT` bit) come from flops. In OpenSTA on the unplaced
 synthesized netlist at SS, their worst paths into the decoder's prepared
 state arrive at 886 and 928 ps, against 955 ps from `record_space` and
 969 ps from the residual decoder's state over the same cone.
