@@ -361,9 +361,11 @@ counted in ``status_bins``, ``BIN_COUNT`` or a record's bin count.
 Stream faults
 ~~~~~~~~~~~~~
 
-A fault stops the row. The records already emitted stay, the records not
-yet emitted are dropped, and an ``ERROR`` record ends the row with the code,
-the current CTU column (0 before the first CTU) and the bins counted so far.
+A fault stops the row. The records already emitted stay, and so do those
+of a residual block whose bins were all decoded before the faulting bin.
+The records not yet emitted are dropped, and an ``ERROR`` record ends the
+row with the code, the current CTU column (0 before the first CTU) and the
+bins counted so far.
 
 ==== ================== ==============================================================
 code name               detected when
