@@ -215,7 +215,8 @@ from it after its last request. From the cycle in which that request is in
 flight, the parser leaves its residual state and decodes its next bins,
 and it holds its own records and the next block until busy drops. A fault
 on a later bin keeps the block's records, which are complete, and the
-row's last record waits for them (3.059 bins per cycle at 27e9c29). A TU
+row's last record waits for them (3.059 bins per cycle at 27e9c29). No run
+yet faults on such a bin (see the testbench notes). A TU
 record held for the draining block then goes out in the cycle busy drops,
 and the luma block that it calls starts at that edge (3.135 at 86b30c5).
 The engine synthesizes to 46,991 cells. Both new flags (`issued` and the
