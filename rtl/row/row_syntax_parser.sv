@@ -37,6 +37,7 @@ module row_syntax_parser
   output logic                   resid_early,      // bin 1 of the request in flight starts a luma block
   input  logic                   resid_early_start, // and the residual decoder offers its first request
   input  logic                   resid_busy,
+  input  logic                   resid_issued,     // the block has only records left
   // PCM SAMPLES
   output logic                   pcm_start,        // pulse: the CU record is out, read the samples
   output logic [1:0]             pcm_size,         // log2CbSize - 3
@@ -236,6 +237,7 @@ module row_syntax_parser
     logic           idle;
     logic           at_resid;
     logic           at_pcm;
+    logic           at_emit;
     logic           request_store;
   } view_t;
 
@@ -613,8 +615,14 @@ module row_syntax_parser
     return split_present(v, v.tree_level) ? v.tree_split_flag : split_inferred(v, v.tree_level);
   endfunction
 
+  // S_TU_EMIT leaves the residual decoder out, because its move itself
+  // waits for busy to drop.
+  function automatic logic unit_free_of(input view_t v, input hint_t h);
+    return !h.prologue_busy && (!v.cu_intra || h.modes_done) && record_space;
+  endfunction
+
   function automatic logic unit_ready_of(input view_t v, input hint_t h);
-    return !h.prologue_busy && (!v.cu_intra || h.modes_done) && record_space && !resid_busy;
+    return unit_free_of(v, h) && !resid_busy;
   endfunction
 
   // REQUESTS
@@ -1002,7 +1010,7 @@ module row_syntax_parser
 
     case (v.state)
       S_CTU_BEGIN: begin
-        if (record_space && !h.prologue_busy) begin
+        if (record_space && !resid_busy && !h.prologue_busy) begin
           if (!sao_enabled)
             c.zero = step_to(S_QT_WAIT, REQUEST_NONE);
           else if (ctu_column != 8'd0)
@@ -1344,7 +1352,7 @@ module row_syntax_parser
           c.one = step_to(S_QP_PREFIX, context_request(8'(CTX_CU_QP_DELTA + 1)));
       end
       S_TU_EMIT: begin
-        if (unit_ready_of(v, h) && !v.qp_pending) begin
+        if (unit_free_of(v, h) && !v.qp_pending) begin
           if (v.cbf_luma || chroma_coded(v, cb_leaf_of(v, v.cb_stack), cb_leaf_of(v, v.cr_stack)))
             c.zero = step_to(S_RESID, REQUEST_NONE);
           else
@@ -1716,6 +1724,7 @@ module row_syntax_parser
     n.idle = n.state == S_IDLE;
     n.at_resid = n.state == S_RESID;
     n.at_pcm = n.state == S_PCM;
+    n.at_emit = n.state == S_TU_EMIT;
     n.request_store = store_state(n.state, n.prev_count == 2'd0);
     return n;
   endfunction
@@ -1737,6 +1746,7 @@ module row_syntax_parser
   logic         refresh;
   logic         waiting;
   logic         leave;
+  logic         emit_wait;           // a held TU record waits for the residual decoder
   logic         zero_move;
   logic         advance;
   logic         pick;
@@ -1749,7 +1759,9 @@ module row_syntax_parser
   // parser between rows, so it takes no part in the moves.
   assign resolve = in_flight && bin_valid;
   assign waiting = !in_flight && !view.request.valid && !view.idle;
-  assign leave = (!view.at_resid || (resid_need == 3'd0 && !resid_busy)) && !(view.at_pcm && prologue_busy);
+  assign emit_wait = view.at_emit && resid_busy;
+  assign leave = (!view.at_resid || (resid_need == 3'd0 && (!resid_busy || resid_issued)))
+              && !(view.at_pcm && prologue_busy) && !emit_wait;
   assign zero_move = waiting && prepared && leave;
   assign advance = resolve || zero_move;
   assign pick = resolve && bin;
@@ -1788,7 +1800,7 @@ module row_syntax_parser
   logic hold1;
   logic same;                        // equal requests, so a bypass group can be followed at once
 
-  assign prologue_hold = prologue_busy && !(record_space && !(prologue == PRO_INTRA && !modes_done)
+  assign prologue_hold = prologue_busy && !(record_space && !resid_busy && !(prologue == PRO_INTRA && !modes_done)
                                             && prologue_after == PRO_IDLE);
   assign hold0 = choice.zero.store && (prologue_held || choice.zero.prologue);
   assign hold1 = choice.one.store && (prologue_held || choice.one.prologue);
@@ -1801,8 +1813,10 @@ module row_syntax_parser
       prologue_held <= prologue_hold || (advance && chosen.prologue);
   end
 
-  // Every term but record_space and resid_busy comes from flops, and those
-  // two gate only the valid bits.
+  // Every term but record_space and the residual decoder's busy and issued
+  // comes from flops, and those gate only the valid bits. A block that has
+  // issued its last request leaves only records, so the parser goes on
+  // while they drain and holds its own records until busy is low.
   logic         offer_view;
   logic         offer0;
   logic         offer1;
@@ -1816,7 +1830,7 @@ module row_syntax_parser
                               : choice.zero.request.valid && !hold0 && (in_flight ? (!flight_bypass || same)
                                                                                   : prepared));
   assign offer1 = !view.idle && in_flight && !flight_bypass && choice.one.request.valid && !hold1;
-  assign offer_space = record_space && !resid_busy;
+  assign offer_space = record_space && (!resid_busy || resid_issued) && !emit_wait;
 
   always_comb begin
     cand0 = offer_request;
@@ -1850,6 +1864,7 @@ module row_syntax_parser
       view.idle <= 1'b0;
       view.at_resid <= 1'b0;
       view.at_pcm <= 1'b0;
+      view.at_emit <= 1'b0;
       view.request_store <= 1'b0;
       prepared <= 1'b0;
       in_flight <= 1'b0;
@@ -2059,12 +2074,13 @@ module row_syntax_parser
 
   // RESIDUAL CALLS
   logic [1:0] resid_next;
+  logic       emit_start;              // a luma block starts on the move out of S_TU_EMIT
 
   // With no block left the inputs name the luma block of the current node,
   // so that a luma block started from S_RESID finds the inputs of the cycle
   // before unchanged and its first request is offered in the start cycle.
   assign resid_next = resid_need[0] ? 2'd0 : resid_need[1] ? 2'd1 : resid_need[2] ? 2'd2 : 2'd0;
-  assign resid_start = view.state == S_RESID && !resid_busy && resid_need != 3'd0;
+  assign resid_start = ((view.state == S_RESID && resid_need != 3'd0) || emit_start) && !resid_busy;
   assign resid_cidx = resid_next;
   assign resid_log2_size = (resid_next == 2'd0) ? view.tree_log2
                          : (view.tree_log2 > 3'd2) ? view.tree_log2 - 3'd1 : 3'd2;
@@ -2174,6 +2190,11 @@ module row_syntax_parser
   assign resid_early = in_flight && view.request.kind == KIND_CONTEXT && choice.one.state == S_RESID
                     && choice.one.post == POST_TU && luma_after[1] && record_space;
 
+  // A TU record held back in S_TU_EMIT goes out with the move to S_RESID.
+  // The block inputs already name the node's luma block, so that block
+  // starts at the same edge.
+  assign emit_start = zero_move && view.at_emit && choice.zero.state == S_RESID && luma_after[0];
+
   pu_fields_t prologue_fields;
   logic [2:0] prologue_slot;
 
@@ -2209,7 +2230,8 @@ module row_syntax_parser
 
   assign post_possible = in_flight ? (choice.zero.post != POST_NONE || choice.one.post != POST_NONE)
                                    : (zero_move && choice.zero.post != POST_NONE);
-  assign prologue_emit = prologue_busy && record_space && !(prologue == PRO_INTRA && !modes_done) && !post_possible;
+  assign prologue_emit = prologue_busy && record_space && !resid_busy && !(prologue == PRO_INTRA && !modes_done)
+                      && !post_possible;
 
   always_comb begin
     prologue_after = PRO_IDLE;
