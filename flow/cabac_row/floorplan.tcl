@@ -201,11 +201,25 @@ foreach name $above x [track_positions [llength $above] $above_start $above_end 
 # The south pins, the snapshot pins, the clock root and the port registers
 # with their hold buffers all gather at the inner corner, where global
 # routing overflowed with every other tile far below capacity (47 tracks in
-# row-route-1, 3,536 with the snapshot pins on the east edge). Placement
-# there is held to half density. The blockage stops short of the core's east edge, because
-# the placement check counts the rows' end caps inside it as out of their rows.
-set core_east [ord::dbu_to_microns [[$block getCoreArea] xMax]]
-set corner_box [odb::dbBlockage_create $block \
-  [ord::microns_to_dbu [expr { $width - $::corner_width }]] 0 \
-  [ord::microns_to_dbu [expr { $core_east - 1.0 }]] [ord::microns_to_dbu $::corner_height]]
-$corner_box setMaxDensity $::corner_density
+# row-route-1, 3,536 with the snapshot pins on the east edge). Every other
+# row of the corner is cut out and blocked, so that placement there is held
+# to half density. A partial blockage was honoured by global placement only:
+# the detailed placer moved every cell out of it, and the 5 um bins just
+# above and west of the corner filled to 92 to 105% of their area, where the
+# detailed route left its violations (runs row-route-6 and row-route-12).
+set core_east [[$block getCoreArea] xMax]
+set corner_west [ord::microns_to_dbu [expr { $width - $::corner_width }]]
+set corner_north [ord::microns_to_dbu $::corner_height]
+set corner_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box yMin] < $corner_north && [$box xMax] > $corner_west } {
+    lappend corner_rows [list [$box yMin] [$box yMax]]
+  }
+}
+set corner_rows [lsort -integer -index 0 -unique $corner_rows]
+foreach { kept blocked } $corner_rows {
+  if { $blocked != "" } {
+    block_channel $block $corner_west [lindex $blocked 0] $core_east [lindex $blocked 1]
+  }
+}

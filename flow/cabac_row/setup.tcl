@@ -12,11 +12,9 @@ set ::sram_channel 3.0                  ;# blocked channel on each SRAM pin edge
 set ::sram_gap 12.0                     ;# substream buffer pins to syntax FIFO back
 
 # Half-density placement at the inner corner, where the south pins and the
-# snapshot pins of the east edge meet. The detailed placer keeps every cell
-# out of it, and at 40 by 56 um it failed to place 1,073 cells.
+# snapshot pins of the east edge meet (every other row blocked).
 set ::corner_width 24.0
 set ::corner_height 10.0
-set ::corner_density 50
 set ::above_span 36.0                   ;# south edge west of the corner for above-row pins
 
 # PORT REGISTERS
