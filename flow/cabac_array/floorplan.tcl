@@ -194,11 +194,15 @@ foreach name $north x [track_positions [llength $north] [expr { $center - $span 
 # columns at the die edges alone (565 on M6, run top-route-5). Tracks under
 # the M8 straps, where the mesh drops onto the engines, and under the
 # spine's M6 straps are left out. Each bus keeps its bit order up the edge.
+# With 0.4 um kept clear of the M8 strap pairs, the last global-route
+# overflow lay in tiles that hold the stacked vias' M6 pads, where the
+# router gives M6 no capacity, on pins next to them (run top-route-6), so
+# the pins now keep 1.2 um, two tiles, clear of the pairs.
 set arm_center [expr { ($spine_south + $spine_north) / 2 }]
 set core_south [ord::dbu_to_microns [[$block getCoreArea] yMin]]
 set blocked {}
 for { set y [expr { $core_south + 5.0 }] } { $y < $height } { set y [expr { $y + 25.0 }] } {
-  lappend blocked [list [expr { $y - 1.2 }] [expr { $y + 3.2 }]]
+  lappend blocked [list [expr { $y - 2.0 }] [expr { $y + 4.0 }]]
 }
 for { set y [expr { $core_south + 1.0 }] } { $y < $height } { set y [expr { $y + 5.4 }] } {
   if { $y > $spine_south - 1.0 && $y < $spine_north + 1.0 } {
