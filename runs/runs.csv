@@ -91,3 +91,5 @@ row-cts-10,cabac_row,c02692e (flow; RTL of a3fbf8c; placement of row-cts-9),cloc
 row-route-11,cabac_row,e6da46d (tree of row-cts-9),global route with clock tree cells held through repair; detailed route stopped in its fifth pass,-328.44,-7.8,-3.39,112 grt overflow before repair,18232 (router after pass 3),,,row-route-11.rst
 top-route-6,cabac_array,65bc419 (engine views of row-cts-9),global route with repair; legalization after hold repair failed (DPL-0036: 22 hold and ref_in port buffers); figures of the first route,-76.41,-4.34,-23.43,233 grt overflow before repair (224 on M6; pass-through pins at the die edges),,,,top-route-6.rst
 row-route-12,cabac_row,c02692e (tree of row-cts-10),global route with clock tree cells held through repair (243 hold buffers; last legalization moved cells up to 31.4 um); no detailed route,-455.34,-7.47,0.09,112 grt overflow before repair,,,,row-route-11.rst
+row-cts-12,cabac_row,9c0c1a4 (RTL of a3fbf8c; every other row of the inner corner blocked),clock tree and repair (1999 hold buffers; 846 port registers mean -0.1 ps and worst -35.3 ps from the mean at SS),0.14,0.0,3.08,,,8301,,row-route-13.rst
+top-cts-10,cabac_array,5149d48 (engine views of row-cts-9; pass-through pins 1.2 um clear of the M8 strap pairs),clock tree and repair (1270 hold buffers; staging SRAM clock 606.7 ps),0.77,0.0,9.63,,,,,top-route-7.rst
