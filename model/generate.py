@@ -302,12 +302,41 @@ def _overrun_cut(params, stored, lengths, index, column, share):
     return low
 
 
+def _block_end_cut(params, stored, lengths, index, share, gap):
+    """Shortest entry length of row index whose overrun comes after share of
+    the row's bins and on one of the first gap + 1 bins after a residual
+    block, with no other block started in between. The parser decodes these
+    bins while the block's records still drain."""
+    views = [reader_view(data, length) for data, length in zip(stored[:index + 1], lengths[:index + 1])]
+    whole = syntax.decode_slice(params, views)[index]
+    starts = whole.block_starts
+    low, high = 1, lengths[index]
+    while low < high:
+        middle = (low + high) // 2
+        views[index] = reader_view(stored[index], middle)
+        if syntax.decode_slice(params, views)[index].bins >= share * whole.bins:
+            high = middle
+        else:
+            low = middle + 1
+    for length in range(low, lengths[index]):
+        views[index] = reader_view(stored[index], length)
+        result = syntax.decode_slice(params, views)[index]
+        if result.fault != syntax.FAULT_OVERRUN:
+            continue
+        for end in whole.block_ends:
+            if 0 <= result.bins - end <= gap and not any(end <= start <= result.bins for start in starts):
+                return length
+    raise AssertionError("no overrun falls just after a residual block")
+
+
 def generate_slice(params, profile, seed, fault=None, keep_trace=False):
     """Encode one slice and decode it back. fault is None or a dict with kind
     'truncate', 'end_bit', 'end_flag', 'prefix' or 'trailing' and the picture
     row. Other keys: heavy, the (row, column) CTUs drawn with the HEAVY mix;
     bytes, the cut of a truncate; column and share, a cut that puts the
-    overrun after that share of the column's bins; after, the bins of the row
+    overrun after that share of the column's bins; gap (with share of the
+    row's bins), a cut that puts the overrun at most gap bins after the end
+    of a residual block; after, the bins of the row
     before a prefix fault may start; lead, the walk index in its sub-block
     that the faulting remainder must have at least, so that coefficients
     without a remainder come before it; padding, random bytes appended to the
@@ -344,7 +373,9 @@ def generate_slice(params, profile, seed, fault=None, keep_trace=False):
     inserted = sum(len(data) for data in stored) - sum(len(data) for data in substreams)
     lengths = [len(data) for data in stored]
     if kind == "truncate":
-        if "column" in fault:
+        if "gap" in fault:
+            lengths[index] = _block_end_cut(params, stored, lengths, index, fault.get("share", 0.5), fault["gap"])
+        elif "column" in fault:
             lengths[index] = _overrun_cut(params, stored, lengths, index, fault["column"], fault.get("share", 0.9))
         else:
             lengths[index] -= fault.get("bytes", 1)

@@ -117,7 +117,10 @@ def narrow():
 
 
 def wide_row():
-    return [SliceSpec(_slice(SLICE_P, 16, 4096, 48, slice_qp=38, **COMMON), "light", 601)]
+    return [
+        SliceSpec(_slice(SLICE_P, 16, 4096, 48, slice_qp=38, **COMMON), "light", 601),
+        SliceSpec(_slice(SLICE_P, 16, 4096, 96, 3, 3, slice_qp=38, **COMMON), "light", 601),
+    ]
 
 
 def stream_faults():
@@ -139,6 +142,11 @@ def stream_faults():
         SliceSpec(_slice(SLICE_I, 16, 64, 16, slice_qp=32, **small), "levels", 710,
                   {"kind": "prefix", "row": 0, "column": 2, "lead": 2}),
         SliceSpec(_slice(SLICE_P, 16, 48, 64, slice_qp=32, **small), "light", 709),
+        SliceSpec(_slice(SLICE_I, 16, 64, 16, slice_qp=32, **small), "levels", 711,
+                  {"kind": "truncate", "row": 0, "gap": 0, "share": 0.5}),
+        SliceSpec(_slice(SLICE_I, 16, 64, 16, slice_qp=32, **small), "levels", 717,
+                  {"kind": "truncate", "row": 0, "gap": 0, "share": 0.5}),
+        SliceSpec(_slice(SLICE_P, 16, 48, 16, slice_qp=32, **small), "light", 718),
     ]
 
 

@@ -277,6 +277,8 @@ class RowResult:
     trace: list
     ctu_bins: list            # bins counted before each CTU started
     open: bool = False        # below a row that faulted before its save
+    block_starts: list = dataclasses.field(default_factory=list)
+    block_ends: list = dataclasses.field(default_factory=list)
     pcm_neighbours: int = 0   # MPM candidates of the row taken from a PCM CU
 
 
@@ -301,6 +303,8 @@ class RowWalker:
         self.unary_run = 0
         self.level_index = 0      # walk index of the coefficient whose remainder is parsed
         self.ctu_bins = []
+        self.block_starts = []    # bins counted before each residual block
+        self.block_ends = []      # and after it
         self.region = 0
 
     # BINS
@@ -883,6 +887,7 @@ class RowWalker:
 
     def residual_coding(self, x0, y0, log2, cidx):
         p = self.p
+        self.block_starts.append(self.bins)
         slot = self._reserve()
         skip_flag = 0
         if p.transform_skip and not self.cu_bypass and log2 == 2:
@@ -1013,6 +1018,7 @@ class RowWalker:
                 del pending[:2]
         if pending:
             self._emit_coefficients(pending[0], None)
+        self.block_ends.append(self.bins)
 
     def _emit_coefficients(self, first, second):
         record = (RECORD_COEFF << 60) | (first[1] << 54) | (first[0] << 49) | (_signed(first[2], 16) << 33)
@@ -1054,7 +1060,8 @@ def decode_row(params, row, source, picture, contexts, keep_trace=False):
     before = picture.pcm_neighbours
     fault = walker.run(contexts)
     return RowResult(row, walker.records, walker.bins, walker.counts, fault, walker.saved, walker.trace,
-                     walker.ctu_bins, pcm_neighbours=picture.pcm_neighbours - before)
+                     walker.ctu_bins, pcm_neighbours=picture.pcm_neighbours - before,
+                     block_starts=walker.block_starts, block_ends=walker.block_ends)
 
 
 def max_row_records(params):

@@ -77,7 +77,7 @@ Closed:
 * specification, interface and design review documents (DR-1 to DR-18);
 * Python reference model, its tables and syntax checked against six x265
   WPP streams, and every fault-free picture of the cases decoded by libde265
-  from the stored bytes (`model/de265_check.py`, 26 pictures, PCM samples
+  from the stored bytes (`model/de265_check.py`, 27 pictures, PCM samples
   compared);
 * RTL of every unit of both levels, including PCM and emulation prevention
   removal; the syntax writer's AW request is registered, so its arbiter and
