@@ -92,10 +92,13 @@ Closed:
   lines, 98.7% of branches) and in the engine 3 of 3 (against 90% of lines
   and branches);
 * mutants at both levels, in CI: top 27 of 30 (90%) and 16 of 20 control
-  (80%), engine 28 of 30 (93%) and 20 of 20 control (100%) (limits 85% and
-  70%). None of the nine survivors changes a record in any run. Only the
-  snapshot forwarding one moves timing, and with it `HANDOFF_MAX` in
-  `ctb_sizes`. The testbench notes give the reason for each;
+  (80%), engine 27 of 30 (90%) and 20 of 20 control (100%) (limits 85% and
+  70%), on the RTL of 86b30c5. Two overruns on the first bin after a
+  draining residual block in `stream_faults` and a second `wide_row` slice
+  on engines 3, 0 and 1 catch three top-level mutants of that RTL. None of
+  the ten survivors changes a record in any run. Only the snapshot
+  forwarding one moves timing, and with it `HANDOFF_MAX` in `ctb_sizes`.
+  The testbench notes give the reason for each;
 * constraints by mode and level, with 30 ps of every engine input's minimum
   delay budgeted to the top's launching flop;
 * floorplan and scan check passing on both placed levels (engine of run
@@ -147,7 +150,7 @@ twice the specification's estimates (25,000 and 12,000).
 | context handoff | at most 20 cycles without contention | 14 | bench `test=handoff` |
 | bench | every run passes | 12 of 12 at both levels | CI dry run at 8d3e5a7 |
 | coverage | 90% of lines and branches | 3 of 3 items at each level | `signoff run --only coverage` on the RTL of a3fbf8c |
-| mutants | 26 of 30 and 14 of 20 control | top 27 of 30, 16 of 20; engine 28 of 30, 20 of 20 | `signoff run --only mutants` at 174bcda (engine) and on the RTL of a3fbf8c (top) |
+| mutants | 26 of 30 and 14 of 20 control | top 27 of 30, 16 of 20; engine 27 of 30, 20 of 20 | `signoff run --only mutants` at 531aaf5 (RTL of 86b30c5) |
 | engine size | about 25,000 cells | 46,404 (BYPASS_BINS 2) | synthesis at 174bcda |
 | top size | about 12,000 cells | 43,682 | synthesis at 17e8425 |
 | engine utilization | 54% at the start | 53.9% synthesized, 59% placed | floorplan check and run row-cts-9 |
