@@ -25,8 +25,13 @@ proc read_constraints { } {
   if { [info exists ::env(LAYOUT_SDC_FILE)] } {
     set ::clock_tree_built 1
     source $::env(LAYOUT_SDC_FILE)
+    utl::info FLW 993 "Constraints read again from $::env(LAYOUT_SDC_FILE)."
   }
 }
+
+# The stage drops the flow's hold margin. Hold inside a block reads a few ps
+# worse in flat timing than alone, so the repair keeps 5 ps.
+set hold_margin 5
 
 proc report_slack { step } {
   set setup 1.0
@@ -63,9 +68,9 @@ if { $setup >= 0 && $hold >= 0 } {
   # stopped on a route tree that it could not build from the global routes
   # (RSZ-0074), and pin swaps, cloning and buffer removal would change the
   # pins of nets whose cells keep their master.
-  repair_timing -setup -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  repair_timing -setup -setup_margin 0 -hold_margin $hold_margin \
     -skip_buffering -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  repair_timing -hold -hold_margin $hold_margin -verbose
 
   # LEGALIZATION
   # Cells that kept their master are locked, so that the legalizer moves only
