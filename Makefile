@@ -7,10 +7,8 @@ export FLOW_HOME
 # Yosys would map every flop to DFFHQx4, which has no scan twin. The platform
 # sets DONT_USE_CELLS itself, so the list is passed on the command line.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
-# The repair on the routed database runs at the start of the fill stage of
-# both levels, which reads the saved detailed route.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) \
-	DONT_USE_CELLS="$(DONT_USE_CELLS)" PRE_FILLCELL_TCL=$(abspath flow/common/eco.tcl)
+	DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
 # A stage reruns when the content of its inputs changes. The checkout is laid
 # anew while build/ is kept, so dates say nothing. Each stage's database has a
@@ -40,7 +38,6 @@ ROW_STAGES = \
 	  flow/common/post_cts.tcl \
 	@5_1_grt.odb flow/cabac_row/route.mk flow/cabac_row/route.tcl flow/common/clock_cells.tcl \
 	@5_2_route.odb \
-	@5_3_fillcell.odb flow/common/eco.tcl \
 	@6_final.odb
 define row_flow
 	@$(STAMPS) check $(ROW_RESULTS) $(ROW_STAGES)
@@ -139,7 +136,6 @@ TOP_STAGES = \
 	@4_cts.odb \
 	@5_1_grt.odb flow/cabac_array/route.tcl flow/cabac_array/crossings.tcl flow/common/clock_cells.tcl \
 	@5_2_route.odb \
-	@5_3_fillcell.odb flow/common/eco.tcl \
 	@6_final.odb $(ROW_RESULTS)/6_final.gds flow/cabac_array/final.tcl
 define top_flow
 	@$(STAMPS) check $(TOP_RESULTS) $(TOP_STAGES)

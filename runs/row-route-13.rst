@@ -60,3 +60,70 @@ and blocks it, so both placers see the same half density there (commit
     0   35 65 63 35 30 28 28  5
 
 No 5 um bin of the engine is above 85% any more.
+
+Tree and global route (runs row-cts-12 and row-route-13)
+---------------------------------------------------------
+
+On the RTL of a3fbf8c with this floorplan, the tree moved the clock
+gates of the above-row serve data and syntax data banks up, and the 846
+port registers stood within 35.3 ps of the mean arrival at the slow
+corner (20.1 ps at the fast one). After repair, setup read +0.14 ps and
+hold +3.08 ps, with 1,999 hold buffers, and the engine stood at 61%.
+
+The first global route had no overflow on any layer, where every earlier
+route of the engine had overflowed (112 tracks in row-route-11 and
+row-route-12):
+
+::
+
+   Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+   M2        228807   136970      59.86%   0 / 0 / 0
+   M3        451792   260861      57.74%   0 / 0 / 0
+   M4        356147   128985      36.22%   0 / 0 / 0
+   M5        342529    71759      20.95%   0 / 0 / 0
+   Total    1379275   598575      43.40%   0 / 0 / 0
+
+The repair at global-route parasitics then needed far less than before,
+and the legalization after it no longer reached across the engine:
+
+=============================  ==============  ==============
+step                           row-route-12    row-route-13
+=============================  ==============  ==============
+overflow, first route          112             0
+setup, first route             -192.50 ps      -350.02 ps
+hold, first route              -18.86 ps       -6.12 ps
+buffers from repair_design     40              21
+cells resized for setup        577             339
+hold buffers                   243             52
+largest legalization move      31.4 um         3.6 um
+setup after the stage          -455.34 ps      -0.41 ps (TNS -0.52 ps)
+hold after the stage           +0.09 ps        +3.02 ps
+=============================  ==============  ==============
+
+The loss of setup in the last legalization, which the previous record
+left to be traced, was not traced cell by cell. With the crowded bins
+gone, the largest move fell from 31.4 to 3.6 um and the loss went with
+it, which points at those bins.
+
+Detailed route (run row-route-13)
+---------------------------------
+
+The detailed route ran at eight threads and converged, with no violation
+left after its eighth pass, in 1 h 19 min (peak 16.8 GB):
+
+====== ============ ==========
+pass   violations   elapsed
+====== ============ ==========
+0      20,698       18.6 min
+1      5,658        24.9 min
+2      5,329        17.5 min
+3      587          9.3 min
+4      43           1.9 min
+5      11           1.6 min
+6      11           0.5 min
+7      0            4.7 min
+====== ============ ==========
+
+After pass 0, 7,467 of the violations were M2 end-of-line keep-out and
+1,602 M2 shorts. Where they lay was not read. Where row-route-11 still had
+18,232 after four passes, this route had 43.
