@@ -127,3 +127,34 @@ pass   violations   elapsed
 After pass 0, 7,467 of the violations were M2 end-of-line keep-out and
 1,602 M2 shorts. Where they lay was not read. Where row-route-11 still had
 18,232 after four passes, this route had 43.
+
+Repair on the routed database
+-----------------------------
+
+Extracted (OpenRCX, the kit's rules, one SPEF read for each corner) and
+with the SDC read again against the routed clock, the clean route read
+setup -42.22 ps and hold -13.49 ps. A repair stage on the saved route was
+tried at the start of the fill stage (commit 9dc6136, kept on branch
+``eco``):
+
+::
+
+   [INFO FLW-0990] Detailed route, extracted: setup -42.22 ps, hold -13.49 ps.
+   [INFO RSZ-0094] Found 26 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 9 instances: 0 up, 0 up match, 0 down, 9 VT
+   [INFO RSZ-0046] Found 187 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 246 hold buffers.
+   [INFO FLW-0992] Routed repair: 255 cells new or resized, 521 nets routed again.
+
+At global-route parasitics for the changed nets this read setup +0.135 ps
+and hold +5.07 ps. The database holds no global routes, and without them
+the router's callback crashed on the first resized cell, so the stage ran
+a full global route first. Its closing detailed route then worked on every
+net, not only the 521, and stood at 884,682 violations at 40% of its first
+pass, where it was stopped. The likely cause, not confirmed, is that the
+full route gave every net new guides that its existing wires do not
+follow. The stage was taken out of the flow
+(commit 6529798), and the engine went on to finishing with the route as
+the detailed router left it. A repair that keeps the guides of the
+detailed route (``read_guides`` of the stage's own guide file) is the
+next to try.
