@@ -158,3 +158,70 @@ follow. The stage was taken out of the flow
 the detailed router left it. A repair that keeps the guides of the
 detailed route (``read_guides`` of the stage's own guide file) is the
 next to try.
+
+Sign-off of the routed engine (run row-signoff-2)
+-------------------------------------------------
+
+The engine was finished from that route (6_final, setup -42.22 ps and
+hold -19.03 ps in the final report, which reads one SPEF for both corners,
+62% utilization, static drop 0.40% on VDD and 0.42% on VSS in the
+flow's own analysis) and its views written one corner a session (mean
+register arrival 450.3 ps at the slow corner, 324.3 ps at the typical and
+250.3 ps at the fast one). ``signoff run signoff/cabac_row.toml -j 8`` on
+it:
+
+============ ======== ==================================================
+check        result   figure
+============ ======== ==================================================
+drc          pass     3 of 3
+lvs          pass     every item but the stale pending row (the 65
+                      shorts of row-route-6 are gone)
+routing      pass     every item but the stale pending row
+clocks       pass     every item but the stale pending row (port
+                      registers and clock slew within their limits)
+ir           pass     2 of 2
+power        pass     3 of 3
+equiv        pass     6 of 6
+gatesim      pass     24 of 24
+bench        pass     15 of 15
+coverage     pass     3 of 3
+mutants      pass     2 of 2
+slack        open     31 of 36
+electrical   open     10 of 13
+============ ======== ==================================================
+
+The slack and electrical misses, from the command's lines:
+
+::
+
+   fail setup/func/SS: -0.042216 ns (at least 0), snapshot_rd_valid_q$_SDFF_PN0_/QN to _84244_/ENA;
+        26 of 11974 endpoints miss, by 0.3052 ns in all
+   fail hold/func/SS: -0.000792 ns (at least 0), u_bin_engine.u_decoder.loop_request[2]$_DFFE_PP_/QN
+        to u_bin_engine.u_table.g_read[3].column[18]$_DFFE_PP_/SI; 1 of 11974 endpoints miss
+   fail hold/func/FF: -0.013493 ns (at least 0), u_parser.u_ctu_end.one_value[10]$_SDFF_PP0_/QN
+        to u_above.u_ram.u_macro/wd_in[10]; 36 of 11974 endpoints miss, by 0.2138 ns in all
+   fail slew/func/SS: 46 pins over; worst u_bin_engine.u_table.g_read[6].column[15]$_DFFE_PP_/SI
+        0.3819 ns (at most 0.32)
+   fail port_buffers: 3 ports meet logic with no buffer or pad between: scan_in[0], scan_out[1], scan_out[3]
+
+The same misses show in ``scan_shift``. Setup, hold and slew are what a
+repair on the routed database has to take. Why the flow's port buffering
+left those three scan ports without a buffer was not read.
+
+The throughput RTL on the same flow (runs row-cts-13 and row-route-14)
+----------------------------------------------------------------------
+
+The RTL of 86b30c5 (3.135 bins per cycle, 46,991 cells), which this
+commit carries, went through the same floorplan and flow in a build of its
+own, with the detailed route at four threads beside row-route-13:
+
+=============================  ================
+step                           figure
+=============================  ================
+after the tree and repair      setup +0.07 ps, hold +2.76 ps, 2,187 hold buffers
+port registers after the tree  847 within 20.6 ps of the mean at SS
+first global route             no overflow, setup -210.38 ps, hold -58.20 ps
+after repair at global route   setup +0.02 ps, hold +2.24 ps, 173 hold buffers, largest move 6.2 um
+detailed route                 21,133, 5,297, 4,436, 188, 45 violations after passes 0 to 4, 0 after pass 18 (2 h 27 min)
+final report                   setup -13.44 ps, hold -10.51 ps (one SPEF), 63% utilization
+=============================  ================

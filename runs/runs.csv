@@ -93,6 +93,8 @@ top-route-6,cabac_array,65bc419 (engine views of row-cts-9),global route with re
 row-route-12,cabac_row,c02692e (tree of row-cts-10),global route with clock tree cells held through repair (243 hold buffers; last legalization moved cells up to 31.4 um); no detailed route,-455.34,-7.47,0.09,112 grt overflow before repair,,,,row-route-11.rst
 row-cts-12,cabac_row,9c0c1a4 (RTL of a3fbf8c; every other row of the inner corner blocked),clock tree and repair (1999 hold buffers; 846 port registers mean -0.1 ps and worst -35.3 ps from the mean at SS),0.14,0.0,3.08,,,8301,,row-route-13.rst
 top-cts-10,cabac_array,5149d48 (engine views of row-cts-9; pass-through pins 1.2 um clear of the M8 strap pairs),clock tree and repair (1270 hold buffers; staging SRAM clock 606.7 ps),0.77,0.0,9.63,,,,,top-route-7.rst
-row-route-13,cabac_row,9c0c1a4 (tree of row-cts-12),global route with repair (52 hold buffers; largest legalization move 3.6 um),-0.41,-0.001,3.02,0 grt overflow before repair,,,49064,row-route-13.rst
+row-route-13,cabac_row,9c0c1a4 (tree of row-cts-12),global route with repair (52 hold buffers; largest legalization move 3.6 um); detailed route clean after eight passes; finished without repair on the routed database (final report with one SPEF),-42.22,,-19.03,0 grt overflow before repair,0,8456,52932,row-route-13.rst
 row-cts-13,cabac_row,7ed5620 (RTL of the throughput branch at 3.135 bins per cycle; floorplan of 9c0c1a4),clock tree and repair (2187 hold buffers; 847 port registers mean -4.4 ps and worst -20.6 ps from the mean at SS),0.07,0.0,2.76,,,,,row-route-13.rst
-row-route-14,cabac_row,7ed5620 (tree of row-cts-13),global route with repair (173 hold buffers; largest legalization move 6.2 um),0.02,0.0,2.24,0 grt overflow before repair,,,50433,row-route-13.rst
+row-route-14,cabac_row,7ed5620 (tree of row-cts-13),global route with repair (173 hold buffers; largest legalization move 6.2 um); detailed route clean after 19 passes at four threads; finished without repair on the routed database (final report with one SPEF),-13.44,,-10.51,0 grt overflow before repair,0,8608,,row-route-13.rst
+row-signoff-2,cabac_row,9c0c1a4 (routed database of row-route-13),signoff run: drc lvs routing clocks ir power equiv gatesim bench coverage mutants pass; slack 31 of 36 and electrical 10 of 13 open,-42.2,-0.305,-13.5,,0,,,row-route-13.rst
+top-route-7,cabac_array,5149d48 (tree of top-cts-10),global route with repair (figures of the first route); setup repaired to +2.62 ps; hold repair on 642 endpoints stopped at the end of the session,-44.63,-1.66,-48.61,412 grt overflow before repair (409 on M6; ref_in routes by the west die edge),,,,top-route-7.rst
