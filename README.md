@@ -9,13 +9,13 @@ the two-CTU wavefront lag and writes the decoded syntax back over a 128-bit
 AXI4 write master. Software programs it over AHB-Lite. A 512-bit reference bus
 of the neighbouring block passes through two register stages of the top.
 
-![The placed engine (run row-cts-9, commit a3fbf8c): the three SRAMs on the
-north and west edges, the port registers in a column along the east edge,
-and the half-density inner corner at the bottom right](doc/figures/cabac_row_placed.png)
+![The routed engine (run row-route-13, commit 9c0c1a4): the three SRAMs on
+the north and west edges, cells in grey under the M2 to M5 wires, and the
+inner corner with every other row blocked at the bottom right](doc/figures/cabac_row_routed.png)
 
-The engine of the last detailed route (run row-route-6, 9,261 violations
-left) is in [doc/figures/cabac_row_routed.png](doc/figures/cabac_row_routed.png),
-and the placed top of run top-cts-9 (commit 65bc419) in
+The placed engine of run row-cts-9 is in
+[doc/figures/cabac_row_placed.png](doc/figures/cabac_row_placed.png), and
+the placed top of run top-cts-9 (commit 65bc419) in
 [doc/figures/cabac_array_placed.png](doc/figures/cabac_array_placed.png).
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
@@ -29,48 +29,55 @@ top-level testbench passes all twelve of its runs at both levels, with
 coverage and mutants passing at both levels in CI. The figures below name
 their run; the runs table names each run's commit.
 
-The last pass of the engine ran on the RTL of commit a3fbf8c (2.998 bins
-per cycle). Its tree (run row-cts-9) left setup +0.11 ps and hold
-+1.73 ps with 1,934 hold buffers. The repair at global route of the pass
-before had lost 215 ps of hold, and a trace found the cause: the
-legalization after each repair moved clock buffers by a micron or two, and
-the incremental route then routed their nets again through the congested
-inner corner, where one net of the free-running branch grew from 10 to
-74 fF and its port registers' clock from 548 to 786 ps. The route hook now
-holds every clock tree cell in place through those legalizations. With
-it, the first global route overflowed by 112 tracks (185 before), and after
-repair hold read +0.56 ps and setup -96.3 ps at global-route parasitics,
--328 ps after the last legalization (run row-route-11). Its detailed
-route did not converge: 40,479 violations after the first pass and 25,270,
-24,484 and 18,232 after the next three, most of them M2 end-of-line
-keep-out and shorts on M2 to M4. It was stopped in its fifth pass, so the
-engine has no clean routed database, GDS or sign-off run at this commit.
+The engine now routes clean. Every earlier detailed route had left its
+violations in the inner corner, and the cause was the floorplan's partial
+blockage there: the global placer kept it at half density, but the detailed
+placer moved every cell out of it, into the 5 um bins just above and west
+of it, which filled to 92 to 105% of their area. Every other row of the
+corner is now blocked instead, and no bin of the placed engine is above
+85% (commit 9c0c1a4, run row-route-13). On the RTL of a3fbf8c (2.998 bins
+per cycle) the tree left setup +0.14 ps and hold +3.08 ps (run
+row-cts-12), the first global route had no overflow, the repair at
+global route took setup to -0.41 ps and hold to +3.02 ps with 52 hold
+buffers and moved no cell more than 3.6 um (31.4 um and -455 ps in
+row-route-12), and the detailed route reached 0 violations in eight
+passes and 79 minutes. Extracted, that route reads setup -42.22 ps and
+hold -13.49 ps. A repair stage on the routed database resized 9 cells and
+put in 246 hold buffers, but its closing detailed route went wrong
+(884,682 violations at 40% of its first pass, probably on new guides for
+every net from the full global route that it ran first), so it was taken
+out and the engine was finished as the router left it.
 
-The tree of row-cts-9 also left the 32 above-row serve data port
-registers, which sit behind a clock gate mapped from their register
-enable, 71 ps after the mean clock arrival (55.5 ps allowed). The tree
-hook now moves such a gate up the tree, and on the same placement the 846
-port registers came within 27.4 ps of the mean at the slow corner and
-11.8 ps at the fast one, with setup +0.11 ps and hold +2.59 ps (run
-row-cts-10, the flow of this commit). Its global route overflowed by 112
-tracks, and the repair took setup to +0.004 ps and hold to +3.0 ps at
-global-route parasitics, but the legalization of its 243 hold buffers
-moved cells up to 31.4 um, and after it and the incremental route setup
-read -455 ps and hold +0.09 ps (run row-route-12). That last step is the
-next to fix, before the detailed route is run again.
+`signoff run` on that routed engine (run row-signoff-2) passes DRC, LVS
+(its 65 shorts of row-route-6 are gone), routing, clocks (the port
+registers and clock slew within their limits), IR drop, power,
+equivalence, gate simulation, bench, coverage and mutants. It leaves
+slack open (setup -42.2 ps at SS on 26 endpoints, hold -13.5 ps at FF on
+36, the above-row SRAM's write data, and -0.8 ps at SS on one) and
+electrical (46 pins up to 0.382 ns of slew against 0.32 ns, and three scan
+ports with no port buffer). These are what a working repair on the routed
+database has to take.
 
-The top was built on the engine's views of row-cts-9 (run top-cts-9). Its
-staging buffer's clock buffer now takes the tap with the best of the
-SRAM's worst setup and hold slack, and after repair the top read setup
--11.02 ps and hold +9.70 ps with 1,065 hold buffers (hold -58.84 ps in
-top-cts-8). With the pass-through pins on every third M6 track, its first
-global route overflowed by 233 tracks (584 on every other track), in eight
-tiles at the west and east die edges on pass-through nets, none in the
-vertical arm (run top-route-6). The repair after it put in 946 hold
-buffers, and the legalization that followed failed on 22 of them and on
-`ref_in` port buffers of the stage 1 cluster (DPL-0036), so the stage
-wrote no database. The route hook now legalizes with the wider reach
-that the tree stage already uses there. The top is not routed in detail.
+The RTL of this commit adds the throughput work of 86b30c5 (3.135 bins per
+cycle, 46,991 cells). Its engine, on the same floorplan and flow, left
+setup +0.07 ps and hold +2.76 ps after the tree with 2,187 hold buffers
+(run row-cts-13), and its global route had no overflow and ended at
+setup +0.02 ps and hold +2.24 ps (run row-route-14).
+Its detailed route converged too, to 0 violations after 19 passes in
+2 h 27 min at four threads.Its final report reads setup -13.44 ps and hold -10.51 ps with one SPEF
+for both corners, at 63% utilization. SIGNOFF_B
+
+The top was built on the engine's clock-tree views of run row-cts-9
+(run top-cts-10, pass-through pins kept 1.2 um clear of the M8 strap
+pairs). After its tree and repair it read setup +0.77 ps and hold +9.63 ps
+with 1,270 hold buffers.Its first global route
+overflowed by 412 tracks (409 on M6), more than the 233 of top-route-6.
+The four tiles that the congestion report lists are on `ref_in` routes
+within 7 um of the west die edge, two under the M8 strap pairs, where the
+stacked vias onto the engine's straps leave M6 no capacity, and two among
+the pins. The repair after it took setup to +2.62 ps, and its hold repair
+on 642 endpoints, most of them pass-through stage 1 inputs, TOP_END
+(run top-route-7). The top is not routed in detail.
 
 Closed:
 
@@ -89,8 +96,8 @@ Closed:
   prevention bytes at every byte position of a beat, and a check that no
   slice ends while a write response of its rows is owed;
 * coverage from the bench, in CI: at the top 3 of 3 items pass (99.1% of
-  lines, 98.7% of branches) and in the engine 3 of 3 (against 90% of lines
-  and branches);
+  lines, 98.8% of branches) and in the engine 3 of 3 (98.8% and 98.6%),
+  against 90% of lines and branches (at 87fd97c);
 * mutants at both levels, in CI: top 27 of 30 (90%) and 16 of 20 control
   (80%), engine 27 of 30 (90%) and 20 of 20 control (100%) (limits 85% and
   70%), on the RTL of 86b30c5. Two overruns on the first bin after a
@@ -102,7 +109,12 @@ Closed:
 * constraints by mode and level, with 30 ps of every engine input's minimum
   delay budgeted to the top's launching flop;
 * floorplan and scan check passing on both placed levels (engine of run
-  row-cts-8 and the CI dry run at 8d3e5a7, top of run top-cts-8);
+  row-cts-13, top of run top-cts-8);
+* the engine's routing: a clean detailed route with DRC, LVS, routing,
+  clocks and IR drop passing at sign-off (runs row-route-13 and
+  row-signoff-2, RTL of a3fbf8c), and a clean detailed route on the RTL of
+  this commit (run row-route-14); hand-off views of the routed engine
+  (`make cabac_row-views`) built for run row-route-13;
 * own checks: scan shift simulation through all 4 engine chains and all 21
   top chains, a four-state Icarus run with no unknown control output, flat
   timing of the whole array and the figures the sign-off command does not
@@ -113,28 +125,33 @@ Closed:
 
 Open (each miss with its figure in `signoff/pending`):
 
-* throughput: 2.998 bins per cycle against 3.2. The syntax writer drains
-  each engine on its own credits, and a luma block now starts on the bin
-  that calls it. The bubbles left in the arithmetic decoder are mostly at
-  the end of a residual block and while the level decoder waits for bins
-  (see Throughput probe);
-* engine routing: the detailed route of run row-route-11 did not converge
-  (18,232 violations after four passes, M2 end-of-line keep-out and shorts
-  on M2 to M4 leading) and was stopped, so there is no clean routed engine,
-  GDS or sign-off run at this commit. At global-route parasitics the repair
-  leaves setup and hold met, and the legalization of the hold buffers after
-  it costs 455 ps of setup (run row-route-12);
-* engine views: the top is built on the clock-tree views of run row-cts-9,
-  whose tree predates the clock gate move; no routed engine views exist;
-* top: setup -11.02 ps after the tree (run top-cts-9); global route with
-  233 tracks of overflow at the pass-through pins on the die edges, whose
-  repair failed to legalize its hold buffers (run top-route-6), so no
-  global-route database and no detailed route;
-* size: the engine synthesizes to 46,404 cells and the top's own logic to
+* throughput: 3.135 bins per cycle against 3.2. The syntax writer drains
+  each engine on its own credits, a luma block starts on the bin that calls
+  it, and the parser goes on while a residual block's records drain. The
+  bubbles left in the arithmetic decoder are mostly the level decoder's
+  wait for its buffered bins and the parser's waits for the previous coding
+  unit's records (see Throughput probe);
+* engine timing on the routed database: setup -42.2 ps and hold -13.5 ps
+  (run row-signoff-2), and 46 pins over the slew limit. No repair stage on
+  the routed database works yet: the one tried went wrong in its closing
+  detailed route (run row-route-13) and is kept on branch `eco`;
+* engine electrical: three scan ports (`scan_in[0]`, `scan_out[1]`,
+  `scan_out[3]`) meet logic with no port buffer;
+* top: global route overflows by 412 tracks (M6 409), its listed tiles at
+  `ref_in` routes within 7 um of the west die edge, under the M8 strap
+  pairs and among the pins; its repair at global route puts several hundred
+  hold buffers on the pass-through stage 1 inputs. No detailed route, GDS
+  or sign-off run of the top exists (runs top-cts-10, top-route-7);
+* the model emits a record as soon as it is complete, while the plan drops
+  the records of bins decoded after a draining residual block and before a
+  fault; the bench places its overruns on the first bin after the block,
+  where both agree, so a fault a few bins later is not checked (testbench
+  notes, Faults while a block drains);
+* size: the engine synthesizes to 46,991 cells and the top's own logic to
   43,682, against 25,000 and 12,000 planned (locked limits 50,000 and
   24,000);
-* detailed routes, GDS, hand-off views and sign-off runs of both levels,
-  flat timing on routed levels, RTL freeze.
+* sign-off of the engine on the RTL of this commit, the top's routing,
+  GDS and sign-off, flat timing on routed levels, RTL freeze.
 
 The locked cell counts (50,000 for `cabac_row`, 24,000 for `cabac_array`) are
 twice the specification's estimates (25,000 and 12,000).
@@ -143,23 +160,23 @@ twice the specification's estimates (25,000 and 12,000).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 1.111 ns at SS with OCV and 33 ps uncertainty | engine +0.11 ps after the tree, +0.004 ps at global route after repair and -455 ps after the last legalization; top -11.02 ps after the tree | runs row-cts-10, row-route-12, top-cts-9 |
-| hold | 8 ps uncertainty, SS and FF | engine +2.59 ps after the tree (1,965 hold buffers), +0.09 ps at global route after the last legalization; top +9.70 ps after the tree (1,065 hold buffers) | runs row-cts-10, row-route-12, top-cts-9 |
-| port registers | within 55.5 ps (5% of the period) of the mean clock arrival | engine: 846 within 27.4 ps at SS and 11.8 ps at FF after the tree, on placement estimates (78.9 ps before the clock gate move, run row-cts-9) | run row-cts-10 |
-| throughput | at least 3.2 bins per cycle | 2.998 | bench `test=workload` at 174bcda |
+| core clock | 1.111 ns at SS with OCV and 33 ps uncertainty | engine -42.2 ps at sign-off on the routed database (26 endpoints), -0.41 ps at global route; top +0.77 ps after the tree, +2.62 ps after setup repair at global route | runs row-signoff-2, row-route-13, top-cts-10, top-route-7 |
+| hold | 8 ps uncertainty, SS and FF | engine -13.5 ps at FF (36 endpoints) and -0.8 ps at SS at sign-off, +3.02 ps at global route; top +9.63 ps after the tree (1,270 hold buffers) | runs row-signoff-2, row-route-13, top-cts-10 |
+| port registers | within 55.5 ps (5% of the period) of the mean clock arrival | engine: passes at sign-off on the routed database; 846 within 35.3 ps at SS after the tree | runs row-signoff-2, row-cts-12 |
+| throughput | at least 3.2 bins per cycle | 3.135 | bench `test=workload` at 86b30c5 |
 | context handoff | at most 20 cycles without contention | 14 | bench `test=handoff` |
 | bench | every run passes | 12 of 12 at both levels | CI dry run at 8d3e5a7 |
-| coverage | 90% of lines and branches | 3 of 3 items at each level | `signoff run --only coverage` on the RTL of a3fbf8c |
+| coverage | 90% of lines and branches | 3 of 3 items at each level | `signoff run --only coverage` at 87fd97c |
 | mutants | 26 of 30 and 14 of 20 control | top 27 of 30, 16 of 20; engine 27 of 30, 20 of 20 | `signoff run --only mutants` at 531aaf5 (RTL of 86b30c5) |
-| engine size | about 25,000 cells | 46,404 (BYPASS_BINS 2) | synthesis at 174bcda |
+| engine size | about 25,000 cells | 46,991 (BYPASS_BINS 2) | synthesis at 86b30c5 |
 | top size | about 12,000 cells | 43,682 | synthesis at 17e8425 |
-| engine utilization | 54% at the start | 53.9% synthesized, 59% placed | floorplan check and run row-cts-9 |
+| engine utilization | 54% at the start | 54.6% synthesized, 59.6% placed, 62% routed | floorplan check (run row-cts-13), run row-route-13 |
 | die | about 256 by 196 um | 272 by 294.8 um (engine 100 by 137.4 um set for 54%, arm 72 um) | flow configuration at this commit |
-| SLVT share | at most 35% of cells | engine 0.4% placed, top 0.1% placed | floorplan check |
+| SLVT share | at most 35% of cells | engine 0.1% placed, top 0.1% placed | floorplan check (runs row-cts-13, top-cts-8) |
 | scan | 4 chains per engine, 21 at the top | 4 and 21, each shifted clean at gate level | `make scan-sim` |
-| routing | zero overflow in macro channels | engine 112 tracks at global route before repair, detailed route not converged (18,232 violations after four passes); top 233 tracks, all at pass-through pins on the die edges, none in the vertical arm | runs row-route-11, row-route-12, top-route-6 |
-| IR drop | 0.5% engine, 2.5% top | not run | |
-| sign-off | SIGNOFF PASS at every level | not run at this commit (engine: last run stopped before its verdict on an older flow; top: never run) | run row-signoff-1 |
+| routing | zero overflow in macro channels | engine: no global-route overflow and a clean detailed route; top: 412 tracks, at `ref_in` routes by the west die edge, none listed in the vertical arm | runs row-route-13, row-route-14, top-route-7 |
+| IR drop | 0.5% engine, 2.5% top | engine passes at sign-off; top not run | run row-signoff-2 |
+| sign-off | SIGNOFF PASS at every level | engine SIGNOFF_VERDICT on the RTL of a3fbf8c; top not run | run row-signoff-2 |
 
 The runs table is [runs/runs.csv](runs/runs.csv), with a record of each run
 beside it.
@@ -223,10 +240,40 @@ With `BYPASS_BINS` at 3, the RTL of 747d57e gives 2.908 bins per cycle
 against 2.880, because most groups hold one bin for reasons of syntax. The
 value stays at 2, as the plan gives.
 
-The next bubbles are the block end and the level decoder. Both wait on
-work that ends only after the last bin is parsed (a prefix fault can still
-come, and the records must leave in order), so they cannot move ahead
-without a change to the fault rule or a second record path.
+The block end is shortened in two steps, again outside the bin loop. A
+block drains only once every level prefix has ended, so no fault can come
+from it after its last request. From the cycle in which that request is in
+flight, the parser leaves its residual state and decodes its next bins,
+and it holds its own records and the next block until busy drops. A fault
+on a later bin keeps the block's records, which are complete, and the
+row's last record waits for them (3.059 bins per cycle at 27e9c29). No run
+yet faults on such a bin (see the testbench notes). A TU
+record held for the draining block then goes out in the cycle busy drops,
+and the luma block that it calls starts at that edge (3.135 at 86b30c5).
+The engine synthesizes to 46,991 cells. Both new flags (`issued` and the
+parser's `S_TU_EMIT` bit) come from flops. In OpenSTA on the unplaced
+synthesized netlist at SS, their worst paths into the decoder's prepared
+state arrive at 886 and 928 ps, against 955 ps from `record_space` and
+969 ps from the residual decoder's state over the same cone.
+
+On `u_row0` the busy cycles fall from 116,296 to 111,489, the parser's
+bubbles from 14,459 to 12,424 and the residual decoder's from 11,591 to
+8,819. The leading causes before and after:
+
+| bubble | cycles at e6da46d | cycles at 86b30c5 |
+|---|---|---|
+| residual block end, records draining (`PHASE_DRAIN`) | 3,785 | 990 |
+| parser in `S_RESID` after the block's last level bins | 4,196 | 1,483 |
+| parser in `S_TU_EMIT` after `cbf_luma`, waiting for the block or the prologue | 1,757 | 3,084 |
+| parser in `S_RESID` after `cbf_luma` | 793 | 433 |
+| level decoder waiting for its buffered bins (`PHASE_LEVELS`) | 7,075 | 7,075 |
+| parser in `S_QT_WAIT` after `merge_idx`, prologue out | 1,422 | 1,419 |
+| `S_MERGE_IDX` request held | 1,266 | 1,266 |
+
+The level decoder now leads. A bin found by a parse step counts one cycle
+later, so that the candidates come from registers. Next come the parser's
+waits for the previous coding unit's records and the cycles in which a
+held TU record waits for the block's last record.
 
 ## Layout of the repository
 
