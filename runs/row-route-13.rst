@@ -225,3 +225,36 @@ after repair at global route   setup +0.02 ps, hold +2.24 ps, 173 hold buffers, 
 detailed route                 21,133, 5,297, 4,436, 188, 45 violations after passes 0 to 4, 0 after pass 18 (2 h 27 min)
 final report                   setup -13.44 ps, hold -10.51 ps (one SPEF), 63% utilization
 =============================  ================
+
+Sign-off of the throughput RTL's route (run row-signoff-3)
+----------------------------------------------------------
+
+``signoff run signoff/cabac_row.toml -j 10`` on the finished route of
+row-route-14, whose RTL this commit carries. The checks that had reported
+when the session ended:
+
+============ ======== ==================================================
+check        result   figure
+============ ======== ==================================================
+lvs          pass     every item but the stale pending row
+equiv        pass     6 of 6
+bench        pass     15 of 15
+sdc          pass     20 of 20
+slack        open     29 of 36
+electrical   open     10 of 13
+clocks       open     8 of 10
+============ ======== ==================================================
+
+::
+
+   fail setup/func/SS: -0.013444 ns (at least 0), u_parser.cand1[11]$_SDFFE_PN0P_/QN to
+        u_bin_engine.u_decoder.loop_state[6]$_DFFE_PP_/D; 11 of 11988 endpoints miss, by 0.06487 ns in all
+   fail hold/func/SS: -0.010384 ns (at least 0), scan_in[0] to above_read_data_q[0]$_DFF_P_/SI;
+        52 of 11988 endpoints miss, by 0.1131 ns in all
+   fail hold/func/TT: -0.00387 ns (at least 0), snapshot_rd_data[34] to snapshot_rd_data_q[34]$_DFF_P_/D;
+        13 of 11988 endpoints miss
+   fail hold/func/FF: -0.005636 ns (at least 0), u_parser.u_ctu_end.one_value[23]$_DFF_P_/QN to
+        u_above.u_ram.u_macro/wd_in[23]; 17 of 11988 endpoints miss
+   fail slew/func/SS: 8 pins over; worst place12006/A 0.3561 ns (at most 0.32)
+   fail port_buffers: 3 ports meet logic with no buffer or pad between: scan_in[0], scan_in[1], scan_out[1]
+   fail slew/func/TT (clocks): 80.386 ps (at most 60), u_substream.last_bytes[0]$_DFFE_PP_/CLK; 3 of 5798 pins over

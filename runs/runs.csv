@@ -97,4 +97,5 @@ row-route-13,cabac_row,9c0c1a4 (tree of row-cts-12),global route with repair (52
 row-cts-13,cabac_row,7ed5620 (RTL of the throughput branch at 3.135 bins per cycle; floorplan of 9c0c1a4),clock tree and repair (2187 hold buffers; 847 port registers mean -4.4 ps and worst -20.6 ps from the mean at SS),0.07,0.0,2.76,,,,,row-route-13.rst
 row-route-14,cabac_row,7ed5620 (tree of row-cts-13),global route with repair (173 hold buffers; largest legalization move 6.2 um); detailed route clean after 19 passes at four threads; finished without repair on the routed database (final report with one SPEF),-13.44,,-10.51,0 grt overflow before repair,0,8608,,row-route-13.rst
 row-signoff-2,cabac_row,9c0c1a4 (routed database of row-route-13),signoff run: drc lvs routing clocks ir power equiv gatesim bench coverage mutants pass; slack 31 of 36 and electrical 10 of 13 open,-42.2,-0.305,-13.5,,0,,,row-route-13.rst
-top-route-7,cabac_array,5149d48 (tree of top-cts-10),global route with repair (figures of the first route); setup repaired to +2.62 ps; hold repair on 642 endpoints stopped at the end of the session,-44.63,-1.66,-48.61,412 grt overflow before repair (409 on M6; ref_in routes by the west die edge),,,,top-route-7.rst
+top-route-7,cabac_array,5149d48 (tree of top-cts-10),global route with repair (figures of the first route); setup repaired to +2.62 ps; hold repaired on 642 endpoints to +10.01 ps with 467 buffers (legalization moved cells up to 93.7 um); stopped in its incremental route at the end of the session,-44.63,-1.66,-48.61,412 grt overflow before repair (409 on M6; ref_in routes by the west die edge),,,,top-route-7.rst
+row-signoff-3,cabac_row,7ed5620 (routed database of row-route-14),signoff run: drc lvs routing equiv gatesim bench coverage mutants ir power pass; slack 29 of 36 and electrical 10 of 13 and clocks 8 of 10 open,-13.4,-0.065,-10.4,,0,,,row-route-13.rst

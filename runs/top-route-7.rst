@@ -44,4 +44,16 @@ The repair after it put in 157 buffers for slew (the legalization after
 it moved cells up to 57.8 um) and took setup from -44.63 ps to +2.62 ps by
 resizing 68 cells. Hold repair found 642 endpoints, most of them stage 1
 data inputs of the pass-through bus (``u_passthrough.stage1_data``), and
-was still putting in buffers after 760 iterations.
+took them to +10.01 ps with 467 hold buffers in 2 h 43 min (9,792 s). The
+legalization after it, now with the tree stage's reach, placed every
+cell this time, but moved cells up to 93.7 um and lengthened the
+placement's wire by 6%. The stage's incremental route and its closing
+slack had not reported when the session ended, and the run was stopped
+there, so the top has no global-route database at this commit either.
+
+The hold work is the stage 1 inputs again. The tree set stage 1 45 ps
+ahead of the mean at the fast corner, and the routed clock line moves
+that tap, so with ``ref_in`` at no minimum input delay each of those
+inputs needs delay cells in the crowded cluster at the west end of the
+horizontal arm. Tapping stage 1 a chain stage earlier (122 ps ahead at the
+slow corner in this tree's trials) is the next thing to try.
