@@ -65,7 +65,16 @@ setup +0.07 ps and hold +2.76 ps after the tree with 2,187 hold buffers
 setup +0.02 ps and hold +2.24 ps (run row-route-14).
 Its detailed route converged too, to 0 violations after 19 passes in
 2 h 27 min at four threads.Its final report reads setup -13.44 ps and hold -10.51 ps with one SPEF
-for both corners, at 63% utilization. SIGNOFF_B
+for both corners, at 63% utilization.`signoff run` on it (run
+row-signoff-3) passes DRC, LVS, routing, IR drop, power, equivalence,
+gate simulation, bench, coverage and mutants, and leaves slack open with setup -13.4 ps at SS on
+11 endpoints and hold -10.4 ps at SS, -3.9 ps at typical and -5.6 ps at FF,
+electrical with 8 pins up to 0.356 ns of slew and three scan ports with no
+port buffer, and clocks with 80.4 ps of clock slew at typical on three pins
+(60 ps allowed). Neither engine sign-off run reached its verdict: the
+`rtl` check (the final netlist against the RTL) was still running after
+more than 40 minutes when both runs were stopped at the end of the session,
+and `levels`, `goals`, `faults` and `record` had not reported.
 
 The top was built on the engine's clock-tree views of run row-cts-9
 (run top-cts-10, pass-through pins kept 1.2 um clear of the M8 strap
@@ -76,8 +85,11 @@ The four tiles that the congestion report lists are on `ref_in` routes
 within 7 um of the west die edge, two under the M8 strap pairs, where the
 stacked vias onto the engine's straps leave M6 no capacity, and two among
 the pins. The repair after it took setup to +2.62 ps, and its hold repair
-on 642 endpoints, most of them pass-through stage 1 inputs, TOP_END
-(run top-route-7). The top is not routed in detail.
+on 642 endpoints, most of them pass-through stage 1 inputs, reached +10.01 ps with 467 hold
+buffers in 2 h 43 min, and the legalization after it moved cells up to
+93.7 um. The stage was stopped in its incremental route at the end of the
+session, so the top has no global-route database (run top-route-7) and is
+not routed in detail.
 
 Closed:
 
@@ -131,12 +143,14 @@ Open (each miss with its figure in `signoff/pending`):
   bubbles left in the arithmetic decoder are mostly the level decoder's
   wait for its buffered bins and the parser's waits for the previous coding
   unit's records (see Throughput probe);
-* engine timing on the routed database: setup -42.2 ps and hold -13.5 ps
-  (run row-signoff-2), and 46 pins over the slew limit. No repair stage on
-  the routed database works yet: the one tried went wrong in its closing
-  detailed route (run row-route-13) and is kept on branch `eco`;
-* engine electrical: three scan ports (`scan_in[0]`, `scan_out[1]`,
-  `scan_out[3]`) meet logic with no port buffer;
+* engine timing on the routed database of this commit's RTL: setup
+  -13.4 ps and hold -10.4 ps (run row-signoff-3), 8 pins over the slew
+  limit, and 80.4 ps of clock slew at typical on three clock pins. No
+  repair stage on the routed database works yet: the one tried went wrong
+  in its closing detailed route (run row-route-13) and is kept on branch
+  `eco`;
+* engine electrical: three scan ports (`scan_in[0]`, `scan_in[1]`,
+  `scan_out[1]`) meet logic with no port buffer;
 * top: global route overflows by 412 tracks (M6 409), its listed tiles at
   `ref_in` routes within 7 um of the west die edge, under the M8 strap
   pairs and among the pins; its repair at global route puts several hundred
@@ -160,9 +174,9 @@ twice the specification's estimates (25,000 and 12,000).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 1.111 ns at SS with OCV and 33 ps uncertainty | engine -42.2 ps at sign-off on the routed database (26 endpoints), -0.41 ps at global route; top +0.77 ps after the tree, +2.62 ps after setup repair at global route | runs row-signoff-2, row-route-13, top-cts-10, top-route-7 |
-| hold | 8 ps uncertainty, SS and FF | engine -13.5 ps at FF (36 endpoints) and -0.8 ps at SS at sign-off, +3.02 ps at global route; top +9.63 ps after the tree (1,270 hold buffers) | runs row-signoff-2, row-route-13, top-cts-10 |
-| port registers | within 55.5 ps (5% of the period) of the mean clock arrival | engine: passes at sign-off on the routed database; 846 within 35.3 ps at SS after the tree | runs row-signoff-2, row-cts-12 |
+| core clock | 1.111 ns at SS with OCV and 33 ps uncertainty | engine -13.4 ps at sign-off on the routed database (11 endpoints; -42.2 ps on the RTL of a3fbf8c), +0.02 ps at global route; top +0.77 ps after the tree, +2.62 ps after setup repair at global route | runs row-signoff-3, row-signoff-2, row-route-14, top-cts-10, top-route-7 |
+| hold | 8 ps uncertainty, SS and FF | engine -10.4 ps at SS, -3.9 ps at typical and -5.6 ps at FF at sign-off on the routed database, +2.24 ps at global route; top +9.63 ps after the tree (1,270 hold buffers) | runs row-signoff-3, row-route-14, top-cts-10 |
+| port registers | within 55.5 ps (5% of the period) of the mean clock arrival | engine: passes at sign-off on both routed databases; 847 within 20.6 ps at SS after the tree | runs row-signoff-3, row-signoff-2, row-cts-13 |
 | throughput | at least 3.2 bins per cycle | 3.135 | bench `test=workload` at 86b30c5 |
 | context handoff | at most 20 cycles without contention | 14 | bench `test=handoff` |
 | bench | every run passes | 12 of 12 at both levels | CI dry run at 8d3e5a7 |
@@ -175,8 +189,8 @@ twice the specification's estimates (25,000 and 12,000).
 | SLVT share | at most 35% of cells | engine 0.1% placed, top 0.1% placed | floorplan check (runs row-cts-13, top-cts-8) |
 | scan | 4 chains per engine, 21 at the top | 4 and 21, each shifted clean at gate level | `make scan-sim` |
 | routing | zero overflow in macro channels | engine: no global-route overflow and a clean detailed route; top: 412 tracks, at `ref_in` routes by the west die edge, none listed in the vertical arm | runs row-route-13, row-route-14, top-route-7 |
-| IR drop | 0.5% engine, 2.5% top | engine passes at sign-off; top not run | run row-signoff-2 |
-| sign-off | SIGNOFF PASS at every level | engine SIGNOFF_VERDICT on the RTL of a3fbf8c; top not run | run row-signoff-2 |
+| IR drop | 0.5% engine, 2.5% top | engine passes at sign-off; top not run | runs row-signoff-2, row-signoff-3 |
+| sign-off | SIGNOFF PASS at every level | engine: verdict not reached (the `rtl` check still running when stopped), slack and electrical open on both routed databases and clocks on this commit's; top not run | runs row-signoff-2, row-signoff-3 |
 
 The runs table is [runs/runs.csv](runs/runs.csv), with a record of each run
 beside it.
