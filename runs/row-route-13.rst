@@ -157,7 +157,11 @@ follow. The stage was taken out of the flow
 (commit 6529798), and the engine went on to finishing with the route as
 the detailed router left it. A repair that keeps the guides of the
 detailed route (``read_guides`` of the stage's own guide file) is the
-next to try.
+next to try. A study on the same database did that, with the closing
+detailed route cut to three passes: the repair went through without the
+callback crash (244 hold buffers, 514 nets to route again), and the first
+pass of its detailed route stood at 0 violations at 20% when the session
+ended. It was not carried further.
 
 Sign-off of the routed engine (run row-signoff-2)
 -------------------------------------------------
