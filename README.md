@@ -61,35 +61,37 @@ database has to take.
 The RTL of this commit adds the throughput work of 86b30c5 (3.135 bins per
 cycle, 46,991 cells). Its engine, on the same floorplan and flow, left
 setup +0.07 ps and hold +2.76 ps after the tree with 2,187 hold buffers
-(run row-cts-13), and its global route had no overflow and ended at
-setup +0.02 ps and hold +2.24 ps (run row-route-14).
-Its detailed route converged too, to 0 violations after 19 passes in
-2 h 27 min at four threads.Its final report reads setup -13.44 ps and hold -10.51 ps with one SPEF
-for both corners, at 63% utilization.`signoff run` on it (run
-row-signoff-3) passes DRC, LVS, routing, IR drop, power, equivalence,
-gate simulation, bench, coverage and mutants, and leaves slack open with setup -13.4 ps at SS on
-11 endpoints and hold -10.4 ps at SS, -3.9 ps at typical and -5.6 ps at FF,
-electrical with 8 pins up to 0.356 ns of slew and three scan ports with no
-port buffer, and clocks with 80.4 ps of clock slew at typical on three pins
-(60 ps allowed). Neither engine sign-off run reached its verdict: the
-`rtl` check (the final netlist against the RTL) was still running after
-more than 40 minutes when both runs were stopped at the end of the session,
-and `levels`, `goals`, `faults` and `record` had not reported.
+(run row-cts-13), and its global route had no overflow and ended at setup
++0.02 ps and hold +2.24 ps (run row-route-14). Its detailed route
+converged too, to 0 violations after 19 passes in 2 h 27 min at four
+threads, and its final report reads setup -13.44 ps and hold -10.51 ps
+with one SPEF for both corners, at 63% utilization. `signoff run` on it
+(run row-signoff-3) passes DRC, LVS, routing, IR drop, power,
+equivalence, gate simulation, bench, coverage and mutants. It leaves slack
+open with setup -13.4 ps at SS on 11 endpoints and hold -10.4 ps at SS,
+-3.9 ps at typical and -5.6 ps at FF, electrical with 8 pins up to
+0.356 ns of slew and three scan ports with no port buffer, and clocks with
+80.4 ps of clock slew at typical on three pins (60 ps allowed).
 
-The top was built on the engine's clock-tree views of run row-cts-9
-(run top-cts-10, pass-through pins kept 1.2 um clear of the M8 strap
-pairs). After its tree and repair it read setup +0.77 ps and hold +9.63 ps
-with 1,270 hold buffers.Its first global route
-overflowed by 412 tracks (409 on M6), more than the 233 of top-route-6.
-The four tiles that the congestion report lists are on `ref_in` routes
-within 7 um of the west die edge, two under the M8 strap pairs, where the
-stacked vias onto the engine's straps leave M6 no capacity, and two among
-the pins. The repair after it took setup to +2.62 ps, and its hold repair
-on 642 endpoints, most of them pass-through stage 1 inputs, reached +10.01 ps with 467 hold
-buffers in 2 h 43 min, and the legalization after it moved cells up to
+Neither engine sign-off run reached its verdict. The `rtl` check (the
+final netlist against the RTL) was still running when both runs were
+stopped at the end of the session, after 50 minutes in the first, and
+`levels`, `goals`, `faults` and `record` had not reported.
+
+The top was built on the engine's clock-tree views of run row-cts-9 (run
+top-cts-10, pass-through pins kept 1.2 um clear of the M8 strap pairs).
+After its tree and repair it read setup +0.77 ps and hold +9.63 ps with
+1,270 hold buffers. Its first global route overflowed by 412 tracks (409
+on M6), more than the 233 of top-route-6. The four tiles that the
+congestion report lists are on `ref_in` routes within 7 um of the west die
+edge, two under the M8 strap pairs, where the stacked vias onto the
+engine's straps leave M6 no capacity, and two among the pins. The repair
+after it took setup to +2.62 ps, and its hold repair on 642 endpoints,
+most of them pass-through stage 1 inputs, reached +10.01 ps with 467 hold
+buffers in 2 h 43 min. The legalization after it moved cells up to
 93.7 um. The stage was stopped in its incremental route at the end of the
-session, so the top has no global-route database (run top-route-7) and is
-not routed in detail.
+session, so the top has no global-route database (run top-route-7) and
+is not routed in detail.
 
 Closed:
 
@@ -148,7 +150,10 @@ Open (each miss with its figure in `signoff/pending`):
   limit, and 80.4 ps of clock slew at typical on three clock pins. No
   repair stage on the routed database works yet: the one tried went wrong
   in its closing detailed route (run row-route-13) and is kept on branch
-  `eco`;
+  `eco`. A second try outside the flow, which read the route stage's own
+  guides in place of a full global route, got through its repair (244 hold
+  buffers, 514 nets to route again), and the first pass of its detailed
+  route stood at 0 violations at 20% when the session ended;
 * engine electrical: three scan ports (`scan_in[0]`, `scan_in[1]`,
   `scan_out[1]`) meet logic with no port buffer;
 * top: global route overflows by 412 tracks (M6 409), its listed tiles at
