@@ -43,6 +43,69 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by our own script after synthesis"
 
+# CONSTANT AND UNREAD PORTS
+# The AXI fields that the interface fixes are tied off in the netlist.
+[[allow]]
+what = "constant_output"
+names = ["axi_rd_araddr[0]", "axi_rd_araddr[1]", "axi_rd_araddr[2]", "axi_rd_araddr[3]",
+  "axi_wr_awaddr[0]", "axi_wr_awaddr[1]", "axi_wr_awaddr[2]", "axi_wr_awaddr[3]"]
+reason = "every burst starts on a 16-byte beat boundary"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_rd_arid", "axi_wr_awid", "axi_rd_arsize", "axi_wr_awsize", "axi_rd_arburst", "axi_wr_awburst",
+  "axi_rd_arcache", "axi_wr_awcache", "axi_rd_arprot", "axi_wr_awprot"]
+reason = "one ID, 16-byte beats, INCR bursts, cache 0b0011 and protection 0, as the interface fixes them"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_rd_arlen[4]", "axi_rd_arlen[5]", "axi_rd_arlen[6]", "axi_rd_arlen[7]",
+  "axi_wr_awlen[5]", "axi_wr_awlen[6]", "axi_wr_awlen[7]"]
+reason = "bursts end at 256-byte boundaries, so no burst is longer than 16 beats"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_wr_wstrb[0]", "axi_wr_wstrb[1]", "axi_wr_wstrb[2]", "axi_wr_wstrb[3]",
+  "axi_wr_wstrb[4]", "axi_wr_wstrb[5]", "axi_wr_wstrb[6]", "axi_wr_wstrb[7]"]
+reason = "every beat writes its lower eight bytes; only a row's last odd record leaves the upper half out"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rd_rid", "axi_wr_bid", "axi_rd_rresp[0]", "ahb_htrans[0]"]
+reason = "reads come back in order under one AXI ID, OKAY and EXOKAY are taken alike, and so are SEQ and NONSEQ transfers"
+
+# CLOCK-DOMAIN CROSSINGS
+# The AHB registers reach the core through a request and acknowledge
+# handshake. The request, its acknowledge, the core's reset flag and its
+# return, and both interrupt levels each pass two flops.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request", "u_bridge.request_seen", "u_bridge.reset_flag", "u_bridge.reset_seen",
+  "u_core_registers.irq_error", "u_core_registers.irq_slice_done"]
+reason = "request and acknowledge of the register handshake, the core reset flag and its return, and the two interrupt levels"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.reset_out_n", "u_core_reset.reset_stage1"]
+reason = "core reset, asserted asynchronously and released through two core_clk flops"
+
+# The fabric's hold registers are loaded at launch and stay still while the
+# request is high; the core takes them on the synchronized request. The
+# core's response is held from its access until the next one, and the
+# fabric takes it on the synchronized acknowledge.
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.core_address", "u_bridge.core_write", "u_bridge.core_write_data",
+  "u_bridge.core_entry_base", "u_bridge.core_first_row", "u_bridge.core_out_base", "u_bridge.core_out_stride",
+  "u_bridge.core_params", "u_bridge.core_row_count", "u_bridge.core_sync_enabled", "u_bridge.core_tiles_enabled"]
+reason = "register access and slice descriptor held in fabric flops for the length of the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.read_data", "u_bridge.response_error"]
+reason = "core response held in core flops from its access until the next request"
+
 # PASS-THROUGH STAGE 1
 # ref_in has no minimum input delay, so the stage 1 flops are clocked about
 # 130 ps ahead of the top's mean arrival at the slow corner. They meet hold on their own, and
