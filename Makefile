@@ -104,7 +104,12 @@ cabac_row-views: cabac_row-abstract
 # TOP (cabac_array)
 # Synthesis keeps the engines as black boxes from their RTL ports and needs
 # no views, so CI can synthesize the top alone. The views enter at 1_synth.odb.
-TOP = $(ORFS) DESIGN_CONFIG=flow/cabac_array/config.mk WORK_HOME=build/cabac_array
+# The routed repair runs at the start of the fill stage, as in the engine.
+# The top's hold held through its route (no miss in the final report of run
+# top-route-11), so it keeps the margin of its tree, 10 ps.
+TOP = $(ORFS) DESIGN_CONFIG=flow/cabac_array/config.mk WORK_HOME=build/cabac_array \
+	PRE_FILLCELL_TCL=$(abspath flow/common/eco.tcl) ECO_ROUTE_TCL=flow/cabac_array/eco_route.tcl \
+	LAYOUT_SDC_FILE=constraints/cabac_array_flow.sdc ECO_HOLD_MARGIN=10
 TOP_RESULTS = build/cabac_array/results/asap7/cabac_array/base
 TOP_SDC = constraints/cabac_array_flow.sdc constraints/cabac_array_func.sdc
 TOP_RTL = rtl/row/*.sv rtl/top/*.sv rtl/lib/*.sv
@@ -123,6 +128,8 @@ TOP_STAGES = \
 	@4_cts.odb \
 	@5_1_grt.odb flow/cabac_array/route.tcl flow/cabac_array/crossings.tcl flow/common/clock_cells.tcl \
 	@5_2_route.odb \
+	@5_3_fillcell.odb flow/common/eco.tcl flow/common/extract.tcl flow/common/port_buffers.tcl \
+	  flow/cabac_array/eco_route.tcl \
 	@6_final.odb $(ROW_RESULTS)/6_final.gds flow/cabac_array/final.tcl
 define top_flow
 	@$(STAMPS) check $(TOP_RESULTS) $(TOP_STAGES)

@@ -94,8 +94,12 @@ source flow/common/port_buffers.tcl
 # row-signoff-5), and hold inside a block reads a few ps worse in flat timing
 # than alone. Setup keeps 10 ps for the same reroute. The extracted
 # parasitics stay in use: estimated from the saved guides, some nets' routes
-# reached only part of their pins (RSZ-0074).
+# reached only part of their pins (RSZ-0074). A level whose hold held
+# through its route can name a smaller margin (ECO_HOLD_MARGIN).
 set hold_margin 15
+if { [env_var_exists_and_non_empty ECO_HOLD_MARGIN] } {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+}
 
 # Three pins under the slew limit here read up to 25 ps over it at the slow
 # corner after the reroute (run row-signoff-6), so slew and capacitance keep
