@@ -253,14 +253,17 @@ doc/figures/%_placed.png: flow/common/picture.tcl flow/common/picture.py
 	  $(OPENROAD) -no_init -exit flow/common/picture.tcl
 	$(PYTHON_EXE) flow/common/picture.py build/flow/pictures/$*.boxes $@ 640
 
-# The routed engine: cells in grey under its M2 to M5 wires from the GDS.
-doc/figures/cabac_row_routed.png: $(ROW_RESULTS)/6_final.odb $(ROW_RESULTS)/6_final.gds \
-  flow/common/picture.tcl flow/common/picture.py
+# A routed level: cells in grey under the wires of its own top cell from the
+# GDS (an engine's inside is not drawn at the top).
+doc/figures/cabac_row_routed.png: $(ROW_RESULTS)/6_final.odb $(ROW_RESULTS)/6_final.gds
+doc/figures/cabac_array_routed.png: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds
+doc/figures/cabac_array_routed.png: PICTURE_METALS = M2 M3
+doc/figures/%_routed.png: flow/common/picture.tcl flow/common/picture.py
 	mkdir -p build/flow/pictures
-	PICTURE_DB=$(filter %.odb,$^) PICTURE_BOXES=build/flow/pictures/cabac_row_routed.boxes \
+	PICTURE_DB=$(filter %.odb,$^) PICTURE_BOXES=build/flow/pictures/$*_routed.boxes \
 	  $(OPENROAD) -no_init -exit flow/common/picture.tcl
-	$(PYTHON_EXE) flow/common/picture.py build/flow/pictures/cabac_row_routed.boxes $@ 640 \
-	  $(filter %.gds,$^)
+	$(PYTHON_EXE) flow/common/picture.py build/flow/pictures/$*_routed.boxes $@ 640 \
+	  $(filter %.gds,$^) "$(PICTURE_METALS)"
 
 # FLAT TIMING
 # The whole array in OpenSTA, one corner a run: FLAT_CORNER=slow for setup,

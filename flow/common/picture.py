@@ -5,6 +5,7 @@ import klayout.lay as lay
 
 boxes, picture, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
 stream = sys.argv[4] if len(sys.argv) > 4 else None
+shown = sys.argv[5].split() if len(sys.argv) > 5 else None
 
 # LAYOUT
 # One layer for each kind of box, drawn in this order.
@@ -22,7 +23,10 @@ styles = {
 # ROUTING
 # With a GDS, the wires of the top cell are drawn over the cells, one colour a
 # metal (ASAP7 layer numbers).
-metals = {"M2": (20, 0x2CA02C), "M3": (30, 0xD62728), "M4": (40, 0x9467BD), "M5": (50, 0x17BECF)}
+metals = {"M2": (20, 0x2CA02C), "M3": (30, 0xD62728), "M4": (40, 0x9467BD), "M5": (50, 0x17BECF),
+          "M6": (60, 0xBCBD22), "M7": (70, 0x8C564B)}
+if shown:
+    metals = {name: metal for name, metal in metals.items() if name in shown}
 if stream:
     styles = {kind: (0xE0E0E0, 1) if kind in ("logic", "buffer", "flop", "physical") else style
               for kind, style in styles.items()}
