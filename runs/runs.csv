@@ -116,3 +116,7 @@ top-cts-12,cabac_array,745d8b6 with ROW_VIEWS on the engine's tree views (row-ct
 top-route-10,cabac_array,745d8b6 with the views of top-cts-12,global route with repair (143 slew buffers; 80 resized; largest legalization move 59.8 um; figures after repair); detailed route at five threads stopped in its fourth pass (25767 then 4929 then 3950 violations),-9.26,,4.04,264 grt overflow before repair (263 on M6),3950 (stopped),,,top-route-10.rst
 row-eco-7,cabac_row,f47fc68 (route of row-route-15; fill stage redone in a copy of the build folder),routed repair as row-eco-6 with extraction in a session of its own on a copy of the database so the router's patch shapes stay; same repair and routes; final report with one SPEF,3.99,0.0,-6.18,0 grt overflow,0,8675,,row-route-15.rst
 row-signoff-6,cabac_row,f47fc68 (database of row-eco-7),signoff run --only routing drc lvs slack electrical clocks parasitics placement: routing drc lvs parasitics placement clean (fail only on stale pending rows); hold -5.19 ps at FF; 3 pins over slew; 3 register clock pins at 63.5 ps at typical,3.99,,-5.19,,0,,,row-route-15.rst
+top-route-11,cabac_array,34486c3 (global route of top-route-10 on the engine's tree views of row-cts-14; engine GDS and views of row-eco-7),detailed route clean after 12 passes (76 min at seven threads); finish and GDS; final report with one SPEF (198 slew misses),-10.33,-0.046,2.21,264 grt overflow before repair (from top-route-10),0,8016,,top-route-11.rst
+top-signoff-1,cabac_array,58cbd5a (database of top-route-11),signoff run to its verdict (SIGNOFF FAIL; 57 min at seven threads): 19 checks pass including lvs routing grid ir power bench coverage mutants equiv clocks; fail structure and crossings (no entries yet) drc (6838 markers in the spine grid) slack electrical (301 slew pins at SS) gatesim rtl levels,-25.6,,-3.46,,6838 M6.W.2 and V6.S.1-2-3,8016,40502,top-route-11.rst
+flat-1,cabac_array,58cbd5a (final netlists and SPEF of top-route-11 and row-eco-7),flat timing of the whole array in sta: slow corner setup -19.7 ps (43 endpoints) and hold +18.8 ps; fast corner hold -5.2 ps (4 endpoints inside the engines),-19.7,-0.264,-5.2,,,,,top-route-11.rst
+top-eco-1,cabac_array,d6a9211 (route of top-route-11),routed repair (58 port buffers; 134 slew buffers; 29 threshold swaps; 97 hold buffers; setup +10.32 and hold +10.01 ps before the reroute) and full global route with no overflow; killed by the kernel for lack of memory in the first detailed-route pass,10.32,,10.01,0 grt overflow,,,,top-route-11.rst
