@@ -13,6 +13,9 @@ of the neighbouring block passes through two register stages of the top.
 the north and west edges, cells in grey under the M2 to M5 wires, and the
 inner corner at the bottom right](doc/figures/cabac_row_routed.png)
 
+The routed top of run top-route-11 (commit 34486c3), with the engines and
+SRAMs in grey under the spine's M2 and M3 wires, is in
+[doc/figures/cabac_array_routed.png](doc/figures/cabac_array_routed.png).
 The placed engine of run row-cts-9 is in
 [doc/figures/cabac_row_placed.png](doc/figures/cabac_row_placed.png), and
 the placed top of run top-cts-9 (commit 65bc419) in
@@ -24,62 +27,64 @@ in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is **not signed off**. The RTL is complete at full size and the
-top-level testbench passes all twelve of its runs at both levels, with
-coverage and mutants passing at both levels in CI. The figures below name
-their run, and the runs table names each run's commit.
+The design is **not signed off**. Both levels now have a routed database
+and a GDS built by `make`, and both have been through a full sign-off run
+to its verdict, SIGNOFF FAIL at each. The figures below name their run, and
+the runs table names each run's commit. RTL freeze is not declared.
 
-The engine was built again from synthesis, from an empty build folder, on the flow of
-commit 745d8b6, and its tree came out as before to the hundredth of a ps
-(run row-cts-14). The port and clock pin buffers now go in before the
-first global route, and the repair at global route keeps 12 ps of setup
-and hold in hand. The detailed route was clean after 13 passes, but the
-extracted parasitics read setup -20.55 ps and hold -17.48 ps, a larger
-loss against the estimate than before (run row-route-15).
+The engine's best database is that of run row-eco-7 (flow of commit
+f47fc68): a clean route after the routed repair, with routing, DRC, LVS,
+parasitics and placement passing at sign-off (run row-signoff-6) and the
+other checks as in the full run row-signoff-5, where 20 checks passed,
+`rtl` among them, and setup was met at every corner in both modes. Open on
+it are hold (-5.19 ps at FF), three pins over the slew limit at SS and the
+clock slew of the three `u_substream.last_bytes` registers at typical
+(63.5 ps against 60 ps). A repair with wider margins (15 ps of hold, 15%
+of slew, run row-route-16, commit 58cbd5a) put in 870 hold buffers, and
+its full reroute stayed at 3 shorts for 17 passes and was stopped. The
+record of that run says what is to be tried next.
 
-The routed repair at the start of the fill stage now swaps the cells of
-failing setup paths to SLVT first, with registers held, and then sizes.
-Ten swaps took setup to +10.96 ps, where sizing alone had gained nothing
-(run row-eco-3), and 345 hold buffers followed. Every net was then routed
-again, with no global-route overflow and a clean detailed route after 13
-passes. The flow's final report read setup +3.99 ps and hold -6.18 ps
-(run row-eco-6).
+The top was routed for the first time (run top-route-11): its detailed
+route on the engine's tree views was clean after 12 passes, in spite of
+264 tracks of global-route overflow on M6, and the GDS merges the routed
+engine of run row-eco-7. The first full sign-off run of the top (run
+top-signoff-1, commit 58cbd5a) passed 19 checks, among them LVS, routing,
+grid, IR drop, power, equivalence, clocks, bench, coverage and mutants.
+It failed:
 
-`signoff run` on that database (run row-signoff-5, commit dd8e005) passes
-placement, grid, size, structure, design, equivalence, crossings, corners,
-macros, exceptions, constraints, SDC, bench, coverage, gate simulation,
-mutants, power and IR drop. Setup passes in both modes at every corner.
-Open are hold (-5.2 ps at FF on 31 endpoints, -2.5 ps at typical, none at
-SS), slew on 3 pins at SS (0.345 ns against 0.32 ns), the clock slew of
-the three `u_substream.last_bytes` registers at typical (63.5 ps against
-60 ps), DRC, routing and LVS.
-The `rtl` check, which matches the final netlist to the RTL, passed for
-the first time (10 of 18,366 compare points rest on random cycles), and
-the run reached its verdict, SIGNOFF FAIL.
+* structure and crossings, for want of entries in the top's configuration.
+  They are now there, and both checks pass with them (`--only`, commit
+  a274194);
+* slack: setup -25.6 ps at SS, output setup -34.9 ps on one scan output,
+  hold -3.5 ps at FF on one scan input;
+* electrical: 301 pins over the slew limit at SS and three scan outputs
+  without a port buffer;
+* drc: 6,838 markers in the via stacks that join the engines' M5 straps to
+  the M8 mesh, a fault of the top's power grid;
+* gatesim: every run fails from three of the four random starts on an
+  assertion of the engine's output packer, which the RTL passes from the
+  same starts. The cause is not yet found;
+* rtl: synthesis keeps each unpacked array of registers in the top as one
+  wide register named after its first element, so 195 RTL registers find
+  no partner. Mapping the arrays to registers ahead of synthesis gives each
+  element its own name (seen in Yosys, not yet built);
+* levels: the engine has no passing run of its own.
 
-The rule markers (13,257 M2 minimum areas, 11,048 V1 enclosures by M2 and
-about 9,500 corner spacings) have a cause now. The sign-off command notes
-that no wire of the database has a patch: the routed repair extracted
-parasitics in the stage's own session, and `extract_parasitics` drops the
-detailed router's patch shapes from the wires that it reads. The clean
-routes of runs row-route-13 and row-route-14 were never extracted before
-their database was written, and passed. The repair now extracts in a
-session of its own from a copy of the database (`flow/common/extract.tcl`).
-The fill stage was run again on that flow (commit f47fc68) from the same
-route, with the same repair and timing (run row-eco-7). On its database
-routing, DRC, LVS and parasitics pass, and fail only on their stale
-pending rows, which are now removed (run row-signoff-6, layout and timing
-checks only).
+The top's routed repair now runs in its fill stage, as the engine's does
+(commit d6a9211). On the extracted route it put in the missing port
+buffers, 134 slew buffers and 97 hold buffers, and reached setup +10.3 ps
+and hold +10.0 ps before its reroute, whose global route had no overflow on
+any layer (run top-eco-1). That run was killed for lack of memory and is
+being repeated (run top-eco-2).
 
-The top was built again from synthesis, on views written from the engine's
-tree, while the engine was routed (runs top-cts-12 and top-route-10). Its
-tree balanced as before (setup -0.12 ps, hold +9.32 ps), and its global
-route overflowed by 264 tracks, almost all on M6, against 147 in run
-top-route-8. The congestion report lists only three tiles, at the
-pass-through stage 2 cluster and the east die edge. The detailed route
-went from 25,767 to 3,950 violations in three passes and was stopped to
-give the engine's repair the cores. The top has no routed database, GDS,
-sign-off run or flat timing yet.
+Flat timing of the whole array in OpenSTA, on the final netlists and SPEF
+of runs top-route-11 and row-eco-7 (run flat-1), gives setup -19.7 ps at
+the slow corner (an engine status output into a top clock gate's enable)
+and hold -5.2 ps at the fast corner (inside the engines). Every path across
+an engine boundary meets hold by 11.6 ps or more at the fast corner. The
+engines' registers sit 23 ps later than the top's on average at the slow
+corner, and the SLVT share is 2.6% in the engine and 1.4% at the top
+(`make figures`).
 
 A change to the residual level decoder, which works out the effect of a
 single prefix bin ahead from registers, raised the workload to 3.172 bins
@@ -87,11 +92,6 @@ per cycle with every test passing at both levels. The bin loop of its
 synthesized netlist read 51 ps slower in OpenSTA at SS (1,073 ps against
 1,022 ps, unplaced) although the decoder's RTL did not change, so it was
 not taken while the engine's setup margin is 4 ps.
-
-The clock pin buffers now take register clock pins over 64 ps at the slow
-corner, in place of 70 ps, for the three clock pins above (commit
-6dec3ea). No run has used this yet, so `make` at this commit builds a
-route that differs from that of runs row-route-15 to row-eco-7.
 
 Closed:
 
@@ -132,10 +132,13 @@ Closed:
 * the engine's final netlist matched to its RTL by the sign-off command's
   `rtl` check, and its setup met at every corner in both modes (run
   row-signoff-5);
+* the top's routing: a clean detailed route and a GDS with the routed
+  engines merged, with LVS, routing, grid, IR drop, power, clocks and
+  equivalence passing at sign-off (runs top-route-11 and top-signoff-1);
 * own checks: scan shift simulation through all 4 engine chains and all 21
   top chains, a four-state Icarus run with no unknown control output, flat
   timing of the whole array and the figures the sign-off command does not
-  measure (the last two seen working at global placement only);
+  measure, the last two on the routed levels (run flat-1);
 * make targets through detailed route, finish, hand-off views (`make views`)
   and `make signoff`, which rebuilds both levels and runs the sign-off
   command and every own check (not yet run to its end).
@@ -151,11 +154,13 @@ Open (each miss with its figure in `signoff/pending`):
   unit's records (see Throughput probe);
 * engine after the routed repair: hold -5.2 ps at FF, 3 pins over the
   slew limit and three register clock pins over the clock slew limit at
-  typical (run row-signoff-6);
-* top: global route overflows by 264 tracks on the engine's tree views
-  (run top-route-10, 147 in run top-route-8), with only three tiles listed;
-  detailed route run for three passes only (3,950 violations); no routed
-  database, GDS or sign-off run;
+  typical (run row-signoff-6); the repair with wider margins did not route
+  (run row-route-16);
+* top: slack, slew, the power grid's via stacks (drc), gatesim, rtl and
+  levels at sign-off (run top-signoff-1); 264 tracks of overflow at the
+  route stage's global route (run top-route-10), none in the routed
+  repair's (run top-eco-1); built on the engine's tree views, not yet on
+  its routed views;
 * the model emits a record as soon as it is complete, while the plan drops
   the records of bins decoded after a draining residual block and before a
   fault; the bench places its overruns on the first bin after the block,
@@ -164,8 +169,9 @@ Open (each miss with its figure in `signoff/pending`):
 * size: the engine synthesizes to 46,991 cells and the top's own logic to
   43,682, against 25,000 and 12,000 planned (locked limits 50,000 and
   24,000);
-* the top's routing, GDS and sign-off, flat timing on routed levels, RTL
-  freeze.
+* flat timing: setup -19.7 ps at the slow corner and hold -5.2 ps at the
+  fast corner (run flat-1);
+* RTL freeze.
 
 The locked cell counts (50,000 for `cabac_row`, 24,000 for `cabac_array`) are
 twice the specification's estimates (25,000 and 12,000).
@@ -174,8 +180,8 @@ twice the specification's estimates (25,000 and 12,000).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 1.111 ns at SS with OCV and 33 ps uncertainty | engine +3.99 ps at sign-off, met at every corner in both modes; top -9.26 ps after repair at global route on the engine's tree views | runs row-signoff-6, top-route-10 |
-| hold | 8 ps uncertainty, SS and FF | engine -5.19 ps at FF and -2.49 ps at typical at sign-off, met at SS; top +4.04 ps after repair at global route | runs row-signoff-6, top-route-10 |
+| core clock | 1.111 ns at SS with OCV and 33 ps uncertainty | engine +3.99 ps at sign-off, met at every corner in both modes; top -25.6 ps at sign-off before its routed repair; flat -19.7 ps | runs row-signoff-6, top-signoff-1, flat-1 |
+| hold | 8 ps uncertainty, SS and FF | engine -5.19 ps at FF and -2.49 ps at typical at sign-off, met at SS; top -3.46 ps at FF at sign-off; flat -5.2 ps at the fast corner, inside the engines | runs row-signoff-6, top-signoff-1, flat-1 |
 | port registers | within 55.5 ps (5% of the period) of the mean clock arrival | engine: passes at sign-off on every routed database | runs row-signoff-5, row-signoff-3, row-signoff-2 |
 | throughput | at least 3.2 bins per cycle | 3.135 | bench `test=workload` at 86b30c5 |
 | context handoff | at most 20 cycles without contention | 14 | bench `test=handoff` |
@@ -186,11 +192,11 @@ twice the specification's estimates (25,000 and 12,000).
 | top size | about 12,000 cells | 43,682 | synthesis at 17e8425 |
 | engine utilization | 54% at the start | 54.6% synthesized, 59.6% placed, 62% routed | floorplan check (run row-cts-13), run row-route-13 |
 | die | about 256 by 196 um | 272 by 294.8 um (engine 100 by 137.4 um set for 54%, arm 72 um) | flow configuration at this commit |
-| SLVT share | at most 35% of cells | engine 0.1% placed, top 0.1% placed | floorplan check (runs row-cts-13, top-cts-8) |
+| SLVT share | at most 35% of cells | engine 2.6% and top 1.4% on the final databases | `make figures` on runs row-eco-7 and top-route-11 |
 | scan | 4 chains per engine, 21 at the top | 4 and 21, each shifted clean at gate level | `make scan-sim` |
-| routing | zero overflow in macro channels | engine: no global-route overflow, clean detailed route, routing and DRC pass at sign-off; top: 264 tracks at global route on the engine's tree views, three tiles listed, none in the vertical arm; three detailed-route passes, 3,950 violations | runs row-eco-7, row-signoff-6, top-route-10 |
-| IR drop | 0.5% engine, 2.5% top | engine passes at sign-off; top not run | runs row-signoff-5, row-signoff-3 |
-| sign-off | SIGNOFF PASS at every level | engine: SIGNOFF FAIL on hold, slew, clock slew and a stale pending row (run row-signoff-5); layout checks clean on the database of row-eco-7 (run row-signoff-6); top not run | runs row-signoff-5, row-signoff-6 |
+| routing | zero overflow in macro channels | engine: no global-route overflow, clean detailed route, routing and DRC pass at sign-off; top: 264 tracks at the route stage's global route, none in the routed repair's, clean detailed route, routing passes at sign-off and DRC fails on the power grid's via stacks | runs row-eco-7, row-signoff-6, top-route-11, top-eco-1, top-signoff-1 |
+| IR drop | 0.5% engine, 2.5% top | passes at sign-off at both levels | runs row-signoff-5, top-signoff-1 |
+| sign-off | SIGNOFF PASS at every level | engine: SIGNOFF FAIL on hold, slew and clock slew (runs row-signoff-5, row-signoff-6); top: SIGNOFF FAIL with 19 checks passing (run top-signoff-1) | runs row-signoff-5, row-signoff-6, top-signoff-1 |
 
 The runs table is [runs/runs.csv](runs/runs.csv), with a record of each run
 beside it.
@@ -453,7 +459,27 @@ Both targets were seen to fail on bad inputs:
 | 40% of the engine's cells swapped to their SLVT twins | `FAIL cabac_row SLVT share 40.2% (at most 35%)`, while the array as a whole read 33.2% |
 | a flat `figures.txt` whose key held a path group name with a space | `unparsed line 'setup_wns_ps.path delay -5137.6'` (the writer now puts `_` in place of the space) |
 
-Not yet tested: a run on routed levels (`6_final`, with the flow's
-extracted SPEFs), the timing of the reads and of the TNS listing once the
-trees are built, and whether the engine's SPEF from extraction annotates the
-nets that cross its ports as fully as the estimates do.
+On the routed levels (`6_final` of runs top-route-11 and row-eco-7, with
+the flow's extracted SPEFs, run flat-1 at commit 58cbd5a) each corner took
+4.7 minutes at two threads. Every loaded driver was annotated (3,171
+drivers without a load). Linked were 49,974 top cells and 53,221 in each
+engine.
+
+| figure | slow | fast |
+|---|---|---|
+| `core_clk` setup WNS | -19.7 ps (43 failing) | 184.3 ps |
+| `core_clk` hold WNS | 18.8 ps | -5.2 ps (4 failing, inside the engines) |
+| `fabric_clk` setup and hold WNS | 539.8 and 37.9 ps | 949.5 and 9.5 ps |
+| `set_max_delay` paths, setup WNS | 137.9 ps | 641.5 ps |
+| worst boundary path | -19.7 ps setup, `u_row0` `status_row_done` out to the enable of clock gate `_71791_` of the top | 11.6 ps hold, `u_row2` `snapshot_rd_valid` in from the store |
+| mean insertion delay, top and engines | 734.5 ps, 756.8 to 758.2 ps | |
+
+`make figures` on the same databases gave 53,218 cells in the engine with
+1,371 SLVT (2.6%), 49,972 in the top with 686 (1.4%), and 2.3% over the
+array. Utilization is 63.6% in the engine and 82.8% in the top. The
+engines' registers are 22.3 to 23.7 ps later than the top's on average,
+and the skew at their port registers is 7.9 to 20.1 ps.
+
+Not yet tested: the flat run on SPEFs from the sign-off command's own
+extraction, and with each engine's views balanced to its routed
+insertion delay.
