@@ -747,6 +747,11 @@ module cabac_array_tb;
 
   // RESETS
   task automatic bring_up();
+    // The design's assertions are judged only once the core reset has
+    // reached the engines' reset registers. Those have no reset of their
+    // own, and a gate-level run starts them at random, so an assertion
+    // could fire at the first edge before the reset takes effect.
+    $assertoff;
     core_rst_n = 0;
     ahb_hresetn = 0;
     scan_en = 0;
@@ -756,6 +761,7 @@ module cabac_array_tb;
     #0.1;
     ahb_hresetn = 1;
     repeat (4) @(posedge core_clk);
+    $asserton;
     #(core_period_ns * 0.3);
     core_rst_n = 1;
     core_release_cycle = u_memory.cycle;
