@@ -62,10 +62,14 @@ and mutants. Open or failing:
   the horizontal arm. The grid's M6 straps and its M6 to M7 via arrays
   need narrower straps and a wider ``-cut_pitch``, which is a new
   floorplan stage for the top.
-* gatesim: every run passes from the first random start and fails from
-  the other three, on an assertion of the engine's output packer at
-  1,000 ps. The cause is being traced. The same runs pass on the RTL from
-  the same start.
+* gatesim: every run passed from the first random start and failed from
+  the other three, on an assertion of the engine's output packer at the
+  first clock edge. The engines' reset registers have no reset of their
+  own and start at random in a gate-level run, so the assertion was judged
+  before the core reset had reached them. The seed 1 start happened to
+  draw 0 there. The bench now turns the design's assertions off until four
+  core clock edges into the reset (commit 685733d), and the top's gatesim
+  passes all 24 runs (``--only gatesim``).
 * rtl: 195 RTL registers and 176 netlist registers have no partner, and
   172 registers fed by them differ in next state. Synthesis kept each
   unpacked array of registers as one wide register named after its first

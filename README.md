@@ -61,9 +61,11 @@ It failed:
   without a port buffer;
 * drc: 6,838 markers in the via stacks that join the engines' M5 straps to
   the M8 mesh, a fault of the top's power grid;
-* gatesim: every run fails from three of the four random starts on an
-  assertion of the engine's output packer, which the RTL passes from the
-  same starts. The cause is not yet found;
+* gatesim: every run failed from three of the four random starts on an
+  assertion of the engine's output packer, judged at the first clock edge
+  before the reset had reached the engines' reset registers. The bench now
+  holds the design's assertions off until the reset has acted, and the
+  top's gatesim passes (`--only gatesim`, commit 685733d);
 * rtl: synthesis keeps each unpacked array of registers in the top as one
   wide register named after its first element, so 195 RTL registers find
   no partner. Mapping the arrays to registers ahead of synthesis gives each
