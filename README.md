@@ -158,7 +158,7 @@ Open (each miss with its figure in `signoff/pending`):
   slew limit and three register clock pins over the clock slew limit at
   typical (run row-signoff-6); the repair with wider margins did not route
   (run row-route-16);
-* top: slack, slew, the power grid's via stacks (drc), gatesim, rtl and
+* top: slack, slew, the power grid's via stacks (drc), rtl and
   levels at sign-off (run top-signoff-1); 264 tracks of overflow at the
   route stage's global route (run top-route-10), none in the routed
   repair's (run top-eco-1); built on the engine's tree views, not yet on
