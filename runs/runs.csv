@@ -121,3 +121,5 @@ top-signoff-1,cabac_array,58cbd5a (database of top-route-11),signoff run to its 
 flat-1,cabac_array,58cbd5a (final netlists and SPEF of top-route-11 and row-eco-7),flat timing of the whole array in sta: slow corner setup -19.7 ps (43 endpoints) and hold +18.8 ps; fast corner hold -5.2 ps (4 endpoints inside the engines),-19.7,-0.264,-5.2,,,,,top-route-11.rst
 top-eco-1,cabac_array,d6a9211 (route of top-route-11),routed repair (58 port buffers; 134 slew buffers; 29 threshold swaps; 97 hold buffers; setup +10.32 and hold +10.01 ps before the reroute) and full global route with no overflow; killed by the kernel for lack of memory in the first detailed-route pass,10.32,,10.01,0 grt overflow,,,,top-route-11.rst
 row-route-16,cabac_row,58cbd5a (tree of row-cts-14),global route with 3 clock pin buffers (bar 58 ps) and repair (446 threshold swaps; 37 slew and 630 hold buffers); detailed route clean after 9 passes; routed repair with 15 ps hold and 15% slew margins (19 slew and 870 hold buffers; 9 swaps); its reroute stuck at 3 M4 shorts for 17 passes and stopped in the 43rd for memory,-5.55,,-16.54,0 grt overflow,3 (stopped),,,row-route-16.rst
+top-eco-2,cabac_array,d6a9211 (route of top-route-11),routed repair as top-eco-1 then full global route (no overflow) and detailed route clean after 15 passes; final report with one SPEF: 95 slew misses (198 before); timing lost in the reroute,-25.92,-0.254,-11.15,0 grt overflow,0,,,top-route-11.rst
+top-signoff-2,cabac_array,e51aef9 (database of top-eco-2),signoff run --only slack electrical routing: routing passes; setup -49.7 ps at SS (162 endpoints); output setup -68.7 ps; hold -23.8 ps at FF (121 endpoints; snapshot read bus into u_row3); 169 slew pins at SS; port buffers pass,-49.7,,-23.8,,,,,top-route-11.rst

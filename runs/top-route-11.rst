@@ -115,4 +115,36 @@ the reroute. Its full global route had no overflow on any layer, where the
 route stage's had 264 tracks on M6. Run top-eco-1 was killed by the
 kernel (signal 9) in the first detailed-route pass, when the machine ran
 out of memory with the engine's detailed route and two flat timing runs
-beside it. Run top-eco-2 repeats it.
+beside it.
+
+Run top-eco-2 repeated it. The detailed route of the reroute was clean
+after 15 passes (27,609, 5,335, 4,503, 745 and on to 0), in about 80
+minutes at seven threads beside other work. Extracted again after the
+reroute, the timing that the repair had bought was gone, as in the
+engine's routed repairs:
+
+::
+
+   [INFO FLW-0990] Routed repair, extracted: setup -28.52 ps, hold -11.15 ps.
+   worst slack max -25.92
+   max slew violation count 95
+   setup violation count 37
+   hold violation count 419
+
+The slew misses fell from 198 to 95, but setup and hold are worse than on
+the first route (-10.33 ps and +2.21 ps). The worst hold path is the
+shared snapshot read bus into ``u_row3`` (-18.4 ps at the fast corner on
+the engine's tree view), whose drivers the repair had buffered for slew.
+A repair that routes every net again moves every net's parasitics, so on
+this top, as on the engine, it does not hold its own result. The repair's
+new and resized cells have to be routed alone, with the rest of the route
+kept.
+
+``signoff run --only slack,electrical,routing`` on that database (run
+top-signoff-2, commit e51aef9) read setup -49.7 ps at SS on 162 endpoints,
+output setup -68.7 ps, hold -23.8 ps at FF on 121 endpoints (worst
+``u_snapshot_store.read_data[28]`` into ``u_row3``) and 169 pins over the
+slew limit at SS, against -25.6 ps, -34.9 ps, -3.5 ps and 301 on the first
+route. Routing passes and the port buffers are in. The database of run
+top-route-11 stays the top's best for timing, and the pending list keeps
+its figures.

@@ -76,8 +76,13 @@ The top's routed repair now runs in its fill stage, as the engine's does
 (commit d6a9211). On the extracted route it put in the missing port
 buffers, 134 slew buffers and 97 hold buffers, and reached setup +10.3 ps
 and hold +10.0 ps before its reroute, whose global route had no overflow on
-any layer (run top-eco-1). That run was killed for lack of memory and is
-being repeated (run top-eco-2).
+any layer (run top-eco-1). Run top-eco-2 finished it with a clean
+reroute, but the reroute took back what the repair had bought: at
+sign-off setup fell to -49.7 ps and hold to -23.8 ps, while the slew
+misses fell to 169 (run top-signoff-2, `--only slack,electrical,routing`).
+The database of run top-route-11 stays the top's best, and a repair that
+routes only its own new and resized cells is the next step at both
+levels.
 
 Flat timing of the whole array in OpenSTA, on the final netlists and SPEF
 of runs top-route-11 and row-eco-7 (run flat-1), gives setup -19.7 ps at
