@@ -27,8 +27,9 @@ in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is **not signed off**. Both levels have a routed database and a
-GDS built by `make`, both have been through a full sign-off run to its
+The design is **not signed off**, and its ECO revision (persistent Rice
+adaptation) is **not started**. Both levels of the base revision have a
+routed database and a GDS built by `make`, both have been through a full sign-off run to its
 verdict (SIGNOFF FAIL at each), and flat timing runs on the routed levels.
 **RTL freeze** is declared below. The figures in this section name their
 run, and the runs table names each run's commit. The figures of the top
@@ -180,6 +181,10 @@ Open (each miss with its figure in `signoff/pending`):
   12,000 planned (locked limits 50,000 and 24,000);
 * flat timing: setup -17.2 ps and hold -13.4 ps at the slow corner, hold
   -5.2 ps at the fast corner (run flat-2).
+* the ECO revision (persistent Rice adaptation) is not started: there is
+  no `eco/` patch, no ECO script and no sign-off configuration of its own
+  with a `[frozen]` table. Its targets are in the table below, each marked
+  not started. Neither revision is signed off.
 
 The locked cell counts (50,000 for `cabac_row`, 24,000 for `cabac_array`) are
 twice the specification's estimates (25,000 and 12,000).
@@ -222,9 +227,17 @@ Sign-off reads the same outline from the database of run top-route-13
 | die | about 256 by 196 um | 272 by 294.8 um (engine 100 by 137.4 um set for 54%, arm 72 um) | flow configuration at this commit |
 | SLVT share | at most 35% of cells | engine 2.6% and top 1.5% on the final databases | `make figures` on runs row-eco-7 and top-route-13 |
 | scan | 4 chains per engine, 21 at the top | 4 and 21, each shifted clean at gate level | `make scan-sim` |
-| routing | zero overflow in macro channels | engine: no global-route overflow, clean detailed route, routing and DRC pass at sign-off; top: no global-route overflow on any layer, clean detailed route, routing and DRC pass at sign-off | runs row-eco-7, row-signoff-6, top-route-12, top-route-13, top-signoff-3 |
+| routing | zero overflow in macro channels and no pin-access violations, both revisions | base revision, engine: no global-route overflow, clean detailed route, routing and DRC pass at sign-off; top: no global-route overflow on any layer, clean detailed route, routing and DRC pass at sign-off | runs row-eco-7, row-signoff-6, top-route-12, top-route-13, top-signoff-3 |
 | IR drop | 0.5% engine, 2.5% top | engine passes at sign-off; top 2.02% (1.85% on the first rebuild) | runs row-signoff-5, top-signoff-4, top-signoff-3 |
-| sign-off | SIGNOFF PASS at every level | engine: SIGNOFF FAIL on hold, slew and clock slew (runs row-signoff-5, row-signoff-6); top: SIGNOFF FAIL with 20 checks passing (run top-signoff-3), and 18 of the checks run on the rebuild (run top-signoff-4) | runs row-signoff-5, row-signoff-6, top-signoff-3, top-signoff-4 |
+| sign-off | SIGNOFF PASS at every level, both revisions | base revision: engine: SIGNOFF FAIL on hold, slew and clock slew (runs row-signoff-5, row-signoff-6); top: SIGNOFF FAIL with 20 checks passing (run top-signoff-3), and 18 of the checks run on the rebuild (run top-signoff-4) | runs row-signoff-5, row-signoff-6, top-signoff-3, top-signoff-4 |
+| ECO revision | persistent Rice adaptation, one statistic per sub-block type, saved and restored with the contexts in unused snapshot bits | not started | |
+| ECO cells | at most 300 added or resized and 1,500 moved per level | not started | |
+| ECO frozen | clock tree, macros, pins and power grid unchanged; a sign-off configuration of its own with the same limits and a `[frozen]` table | not started | |
+| ECO flops | new flops on existing clock-gate leaves and scan chains | not started | |
+| ECO handoff | at most 20 cycles without contention | not started | |
+| ECO equivalence | the ECO database proved equivalent to its patched RTL (patch in `eco/`, applied by make to a copy) | not started | |
+| ECO routing | zero global-route overflow in macro channels and no pin-access violations | not started | |
+| ECO sign-off | SIGNOFF PASS at every level on the base revision's targets | not started | |
 
 The runs table is [runs/runs.csv](runs/runs.csv), with a record of each run
 beside it.
