@@ -546,6 +546,8 @@ module cabac_array
     .status_first_bin     (status_first_bin),
     .status_bins          (status_bins),
     .status_row_done      (status_row_done),
+    .restore_valid        (snapshot_rd_valid),
+    .restore_word         (snapshot_rd_word),
     .reader_start         (reader_start),
     .reader_entry_address (reader_entry_address),
     .reader_idle          (reader_idle),

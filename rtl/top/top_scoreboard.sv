@@ -45,6 +45,8 @@ module top_scoreboard
   input  logic [3:0]    status_first_bin,
   input  logic [2:0]    status_bins [4],
   input  logic [3:0]    status_row_done,
+  input  logic [3:0]    restore_valid,    // snapshot read bus
+  input  logic [2:0]    restore_word,
 
   // READER
   output logic [3:0]    reader_start,
@@ -227,14 +229,26 @@ module top_scoreboard
   logic          issue;
   logic          setup_start;
   logic          scope_reject;
+  logic [7:0]    slot_restoring;   // by slot
+  logic          retire_full;
+  logic [7:0]    tag_in_flight;    // by slice tag
 
+  // Issuing a row clears the valid bits of its own slot, so the row is held
+  // while an older row on another engine still has to read that slot. Every
+  // hold term comes straight from flops to keep the issue path short.
   assign issue_engine = next_row[1:0];
   assign issue = slice_active && !setup_busy && !stop && !stop_for_error
               && !engine_busy[issue_engine]
               && status_idle[issue_engine]
               && reader_idle[issue_engine]
-              && !writer_row_pending[issue_engine];
-  assign setup_start = !slice_active && !setup_busy && !stop && (queue_count != 2'd0) && queue[0].in_scope;
+              && !writer_row_pending[issue_engine]
+              && !slot_restoring[next_row[2:0]]
+              && !retire_full;
+
+  // A slice takes a new tag only once no row of the last slice with that tag
+  // is waiting to retire, because the tag indexes the error flags.
+  assign setup_start = !slice_active && !setup_busy && !stop && (queue_count != 2'd0) && queue[0].in_scope
+                    && !tag_in_flight[slice_tag + 3'd1];
   assign scope_reject = !slice_active && !setup_busy && !stop && (queue_count != 2'd0) && !queue[0].in_scope;
   assign queue_pop = (issue && first_pending) || scope_reject;
 
@@ -267,11 +281,6 @@ module top_scoreboard
       slice_tag <= 3'd0;
       errored <= 8'd0;
     end else begin
-      if (scope_reject) begin
-        slice_tag <= slice_tag + 3'd1;
-        errored[slice_tag + 3'd1] <= 1'b1;
-      end
-
       if (setup_start) begin
         setup_busy <= 1'b1;
         slice_tag <= slice_tag + 3'd1;
@@ -354,6 +363,55 @@ module top_scoreboard
     end
   end
 
+  // RESTORE TRACKING
+  // A restoring row reads slot (row - 1) mod 8 and is done with it once its
+  // fifth word is on the read bus. Only one row at a time can wait on a slot,
+  // because the rows that restore from one slot share an engine.
+  logic [3:0] restore_waiting;
+  logic [2:0] restore_slot [4];
+  logic [2:0] issue_restore_slot;
+  logic [3:0] restore_finished;
+
+  assign issue_restore_slot = next_row[2:0] - 3'd1;
+
+  always_comb begin
+    for (int engine = 0; engine < 4; engine++) begin
+      restore_finished[engine] = restore_waiting[engine] && restore_valid[engine] && (restore_word == 3'd4);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      restore_waiting <= 4'd0;
+      slot_restoring <= 8'd0;
+    end else begin
+      for (int engine = 0; engine < 4; engine++) begin
+        if (issue && restores && (issue_engine == 2'(engine))) begin
+          restore_waiting[engine] <= 1'b1;
+        end else if (restore_finished[engine]) begin
+          restore_waiting[engine] <= 1'b0;
+        end
+      end
+      for (int slot = 0; slot < 8; slot++) begin
+        if (issue && restores && (issue_restore_slot == 3'(slot))) begin
+          slot_restoring[slot] <= 1'b1;
+        end else begin
+          for (int engine = 0; engine < 4; engine++) begin
+            if (restore_finished[engine] && (restore_slot[engine] == 3'(slot))) begin
+              slot_restoring[slot] <= 1'b0;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      restore_slot[issue_engine] <= issue_restore_slot;
+    end
+  end
+
   // ENGINE TRACKING
   // Row r+1 may start CTU x once row r has finished CTU x+1. A row may also
   // not overwrite above-row word x before the row below its previous row has
@@ -420,11 +478,11 @@ module top_scoreboard
 
   // ROW RETIREMENT
   // Rows retire in issue order once their records are written, so ROWS_DONE
-  // and SLICE_DONE never run ahead of a slower row.
-  // An engine can take its next row in the cycle its previous row is marked
-  // written, before that row retires, so five rows can wait at once. The
-  // written mark is kept in the row's own entry, because an engine's next row
-  // may also be written before the older rows ahead of it retire.
+  // and SLICE_DONE never run ahead of a slower row. Rows behind a slow row
+  // keep being issued and written, so the queue can fill, and the issue is
+  // held while it is full. The written mark is kept in the row's own entry,
+  // because an engine's next row may also be written before the older rows
+  // ahead of it retire.
   localparam int RETIRE_DEPTH = 8;
 
   typedef struct packed {
@@ -449,6 +507,7 @@ module top_scoreboard
 
   assign retire_head = retire_queue[retire_read_pointer];
   assign retire = retire_valid[retire_read_pointer] && retire_head.written;
+  assign retire_full = retire_count[3];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -469,6 +528,21 @@ module top_scoreboard
           retire_valid[entry] <= 1'b1;
         end else if (retire && (3'(entry) == retire_read_pointer)) begin
           retire_valid[entry] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      tag_in_flight <= 8'd0;
+    end else begin
+      for (int tag = 0; tag < 8; tag++) begin
+        tag_in_flight[tag] <= 1'b0;
+        for (int entry = 0; entry < RETIRE_DEPTH; entry++) begin
+          if (retire_valid[entry] && (retire_queue[entry].tag == 3'(tag))) begin
+            tag_in_flight[tag] <= 1'b1;
+          end
         end
       end
     end
