@@ -229,20 +229,20 @@ module top_scoreboard
   logic          issue;
   logic          setup_start;
   logic          scope_reject;
-  logic [7:0]    slot_restoring;   // by slot
+  logic          slot_restoring;
   logic          retire_full;
   logic [7:0]    tag_in_flight;    // by slice tag
 
   // Issuing a row clears the valid bits of its own slot, so the row is held
-  // while an older row on another engine still has to read that slot. Every
-  // hold term comes straight from flops to keep the issue path short.
+  // while an older row on another engine still has to read that slot. The
+  // hold terms are decoded from flops alone to keep the issue path short.
   assign issue_engine = next_row[1:0];
   assign issue = slice_active && !setup_busy && !stop && !stop_for_error
               && !engine_busy[issue_engine]
               && status_idle[issue_engine]
               && reader_idle[issue_engine]
               && !writer_row_pending[issue_engine]
-              && !slot_restoring[next_row[2:0]]
+              && !slot_restoring
               && !retire_full;
 
   // A slice takes a new tag only once no row of the last slice with that tag
@@ -365,50 +365,40 @@ module top_scoreboard
 
   // RESTORE TRACKING
   // A restoring row reads slot (row - 1) mod 8 and is done with it once its
-  // fifth word is on the read bus. Only one row at a time can wait on a slot,
-  // because the rows that restore from one slot share an engine.
+  // fifth word is on the read bus.
   logic [3:0] restore_waiting;
   logic [2:0] restore_slot [4];
-  logic [2:0] issue_restore_slot;
-  logic [3:0] restore_finished;
-
-  assign issue_restore_slot = next_row[2:0] - 3'd1;
 
   always_comb begin
+    slot_restoring = 1'b0;
     for (int engine = 0; engine < 4; engine++) begin
-      restore_finished[engine] = restore_waiting[engine] && restore_valid[engine] && (restore_word == 3'd4);
+      if (restore_waiting[engine] && (restore_slot[engine] == next_row[2:0])) begin
+        slot_restoring = 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       restore_waiting <= 4'd0;
-      slot_restoring <= 8'd0;
     end else begin
       for (int engine = 0; engine < 4; engine++) begin
         if (issue && restores && (issue_engine == 2'(engine))) begin
           restore_waiting[engine] <= 1'b1;
-        end else if (restore_finished[engine]) begin
+        end else if (restore_valid[engine] && (restore_word == 3'd4)) begin
           restore_waiting[engine] <= 1'b0;
-        end
-      end
-      for (int slot = 0; slot < 8; slot++) begin
-        if (issue && restores && (issue_restore_slot == 3'(slot))) begin
-          slot_restoring[slot] <= 1'b1;
-        end else begin
-          for (int engine = 0; engine < 4; engine++) begin
-            if (restore_finished[engine] && (restore_slot[engine] == 3'(slot))) begin
-              slot_restoring[slot] <= 1'b0;
-            end
-          end
         end
       end
     end
   end
 
+  // The slot register follows the next row until its engine waits, which
+  // keeps it off the issue enable.
   always_ff @(posedge clk) begin
-    if (issue) begin
-      restore_slot[issue_engine] <= issue_restore_slot;
+    for (int engine = 0; engine < 4; engine++) begin
+      if (!restore_waiting[engine]) begin
+        restore_slot[engine] <= next_row[2:0] - 3'd1;
+      end
     end
   end
 
