@@ -159,6 +159,8 @@ module cabac_row
   logic          end_done;
   logic          end_ok;
   logic          overrun;
+  logic [3:0]    overrun_bits;
+  logic          started;
   logic          word_valid;
   logic [2:0]    save_word;
   logic [255:0]  save_data;
@@ -234,6 +236,8 @@ module cabac_row
     .end_done            (end_done),
     .end_ok              (end_ok),
     .overrun             (overrun),
+    .overrun_bits        (overrun_bits),
+    .started             (started),
     .save_word           (save_word),
     .save_data           (save_data),
     .bins_decoded        (bins_decoded),
@@ -334,6 +338,8 @@ module cabac_row
     .end_done      (end_done),
     .end_ok        (end_ok),
     .overrun       (overrun),
+    .overrun_bits  (overrun_bits),
+    .started       (started),
     .pcm_start     (pcm_start),
     .pcm_size      (pcm_size),
     .sample_ready  (record_space),

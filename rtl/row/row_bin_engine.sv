@@ -27,6 +27,8 @@ module row_bin_engine
   output logic                   end_done,       // pulse: check or drain finished, words through word_last discarded
   output logic                   end_ok,         // with end_done: stop bit, zero alignment and length correct
   output logic                   overrun,        // level until row_start: bits needed past the substream's end
+  output logic [3:0]             overrun_bits,   // with overrun: bits past the end in the consume that overran
+  output logic                   started,        // the decoder's first 9 bits were taken, overrun tells whether they fit
 
   // PCM SAMPLES
   input  logic                   pcm_start,      // pulse after pcm_flag equal to 1 and the CU record
@@ -84,6 +86,8 @@ module row_bin_engine
     .end_done               (end_done),
     .end_ok                 (end_ok),
     .overrun                (overrun),
+    .overrun_bits           (overrun_bits),
+    .started                (started),
     .consume                (consume),
     .peek                   (peek),
     .peek_valid             (peek_valid),

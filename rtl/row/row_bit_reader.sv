@@ -17,6 +17,8 @@ module row_bit_reader (
   output logic        end_done,
   output logic        end_ok,
   output logic        overrun,
+  output logic [3:0]  overrun_bits, // bits past the end in the consume that overran
+  output logic        started,      // the decoder's start has been checked against the length
 
   // DECODER SIDE
   input  logic [3:0]  consume,      // bits taken at this edge, 0 to 9, settles late
@@ -156,11 +158,30 @@ module row_bit_reader (
   end
 
   // OVERRUN
+  // Zeros enter the window only once the last word is in, so the consume that
+  // first passes the end starts at or before it, and the low bits of the
+  // difference are enough.
   always_ff @(posedge clk) begin
     if (!rst_n || row_start) begin
       overrun_seen <= 1'b0;
     end else if (end_seen && position > length) begin
       overrun_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!overrun_seen) begin
+      overrun_bits <= 4'(position[4:0] - length[4:0]);
+    end
+  end
+
+  // The start takes the first 9 bits, so position bit 0 rises with it, and
+  // the overrun check of those bits lands at the same edge as this flag.
+  always_ff @(posedge clk) begin
+    if (!rst_n || row_start) begin
+      started <= 1'b0;
+    end else if (position[0]) begin
+      started <= 1'b1;
     end
   end
 

@@ -54,6 +54,8 @@ module row_control
   input  logic          end_done,
   input  logic          end_ok,
   input  logic          overrun,
+  input  logic [3:0]    overrun_bits,
+  input  logic          started,
   output logic [2:0]    save_word,
   input  logic [255:0]  save_data,
   input  logic [2:0]    bins_decoded,
@@ -161,6 +163,9 @@ module row_control
   // CTU AND FAULT STATE
   logic [8:0]  next_x;            // next CTU to start
   logic [8:0]  current_x;         // CTU started last
+  logic [8:0]  x_previous;        // current_x one and two cycles ago
+  logic [8:0]  x_before;
+  logic [8:0]  error_x;
   logic        ctu_active;
   logic        last_done;
   logic        row_end_flag;
@@ -192,8 +197,15 @@ module row_control
   logic       overrun_now;
   logic [2:0] bins_previous;
   logic [2:0] bins_before;
+  logic [2:0] bins_kept;
+  logic [2:0] status_next;
 
   assign overrun_now = fault_now && overrun;
+
+  // A bypass group takes one bit per bin, so the bins ahead of the first bit
+  // past the end were decoded and stay counted. Any other bin that overruns
+  // is dropped whole.
+  assign bins_kept = ({1'b0, bins_before} > overrun_bits) ? bins_before - 3'(overrun_bits) : 3'd0;
   assign record_discard_recent = overrun_now;
 
   // RESIDUAL RECORDS AFTER A FAULT
@@ -240,6 +252,7 @@ module row_control
   logic [31:0] above_next;
   logic [8:0]  written;           // CTUs with their above word written
   logic [8:0]  reported;          // CTUs reported on lag_ctu_done
+  logic        write_open;        // above word issued, write_done not yet seen
   logic        fetch_issue;
   logic        ctu_free;
   logic        start_issue;
@@ -249,7 +262,7 @@ module row_control
                        && above_available && !above_ready && !fetch_outstanding
                        && (next_x < ctu_count) && (next_x < lag_ctu_limit);
   assign ctu_free = !ctu_active || (ctu_done && !save_begin);
-  assign start_issue = ((state == STATE_RUN) || ((state == STATE_PREPARE) && table_ready))
+  assign start_issue = ((state == STATE_RUN) || ((state == STATE_PREPARE) && table_ready && started && !overrun))
                        && !faulted && !fault_now && ctu_free && !save_active
                        && (next_x < ctu_count) && (next_x < lag_ctu_limit)
                        && (above_ready || !above_available);
@@ -309,10 +322,12 @@ module row_control
         end
 
         // The decoder waits for its first 9 bits by itself, so it is started
-        // while the contexts are still being restored or initialized.
+        // while the contexts are still being restored or initialized. CTU 0
+        // waits until those bits are checked against the length, so that a
+        // start past the end faults before any bin or record.
         STATE_PREPARE: begin
           decode_start <= prepare_first;
-          if (table_ready) begin
+          if (table_ready && started) begin
             state <= STATE_RUN;
           end
         end
@@ -358,7 +373,7 @@ module row_control
         end
 
         STATE_FINISH: begin
-          if (packer_empty && !fetch_outstanding && !save_active && (reported == written)
+          if (packer_empty && !fetch_outstanding && !save_active && !write_open && (reported == written)
               && (wr_credits == 2'(SNAPSHOT_WR_CREDITS)) && !unit_clear) begin
             state <= STATE_IDLE;
           end
@@ -396,8 +411,10 @@ module row_control
     if (state == STATE_BEGIN) begin
       next_x <= 9'd0;
       current_x <= 9'd0;
+      x_previous <= 9'd0;
+      x_before <= 9'd0;
+      error_x <= 9'd0;
       bins_row <= 32'd0;
-      first_bin_seen <= 1'b0;
       prepare_first <= 1'b1;
       restored_words <= 3'd0;
       error_code <= 4'd0;
@@ -406,13 +423,12 @@ module row_control
         next_x <= next_x + 9'd1;
         current_x <= next_x;
       end
+      x_previous <= current_x;
+      x_before <= x_previous;
       if (overrun_now) begin
-        bins_row <= bins_row - 32'(bins_previous) - 32'(bins_before);
+        bins_row <= bins_row - 32'(bins_previous) - 32'(bins_before) + 32'(bins_kept);
       end else if (counting) begin
         bins_row <= bins_row + 32'(bins_decoded);
-      end
-      if (counting && (bins_decoded != 3'd0)) begin
-        first_bin_seen <= 1'b1;
       end
       prepare_first <= 1'b0;
       if (snapshot_rd_valid) begin
@@ -420,8 +436,10 @@ module row_control
       end
       if (fault_now) begin
         error_code <= fault_code_now;
+        error_x <= overrun ? x_before : current_x;
       end else if ((state == STATE_CHECK) && end_done && !end_ok) begin
         error_code <= ERROR_TRAILING;
+        error_x <= current_x;
       end
     end
   end
@@ -433,17 +451,27 @@ module row_control
   end
 
   // STATUS
+  // status_first_bin goes with the first status_bins that is not zero, so it
+  // passes the same overrun filter.
+  assign status_next = overrun_now ? bins_kept : bins_before;
+
   always_ff @(posedge engine_clk) begin
     if (!rst_n) begin
       status_first_bin <= 1'b0;
       status_bins <= 3'd0;
       bins_previous <= 3'd0;
       bins_before <= 3'd0;
+      first_bin_seen <= 1'b0;
     end else begin
-      status_first_bin <= counting && !first_bin_seen && (bins_decoded != 3'd0);
+      status_first_bin <= !first_bin_seen && (status_next != 3'd0);
       bins_previous <= (counting && !overrun_now) ? bins_decoded : 3'd0;
       bins_before <= overrun_now ? 3'd0 : bins_previous;
-      status_bins <= overrun_now ? 3'd0 : bins_before;
+      status_bins <= status_next;
+      if (state == STATE_BEGIN) begin
+        first_bin_seen <= 1'b0;
+      end else if (status_next != 3'd0) begin
+        first_bin_seen <= 1'b1;
+      end
     end
   end
 
@@ -452,7 +480,7 @@ module row_control
   logic [63:0] error_record;
 
   assign row_end_record = {RECORD_ROW_END, ctu_count, row, row_end_flag, 9'd0, bins_row};
-  assign error_record = {RECORD_ERROR, error_code, current_x, row, 6'd0, bins_row};
+  assign error_record = {RECORD_ERROR, error_code, error_x, row, 6'd0, bins_row};
 
   assign record_data = faulted ? error_record : row_end_record;
 
@@ -506,11 +534,13 @@ module row_control
   always_ff @(posedge engine_clk) begin
     if (!rst_n) begin
       above_write_valid <= 1'b0;
+      write_open <= 1'b0;
       lag_ctu_done <= 1'b0;
       written <= 9'd0;
       reported <= 9'd0;
     end else begin
       above_write_valid <= ctu_done;
+      write_open <= ctu_done || above_write_valid || (write_open && !above_write_done);
       lag_ctu_done <= lag_due;
       if (state == STATE_BEGIN) begin
         written <= 9'd0;

@@ -27,7 +27,7 @@ module row_resid_coefficients
   input  logic        raw_ready,
   input  logic [15:0] raw_high,
   input  logic [5:0]  raw_low,
-  input  logic        safe,          // the sub-block can no longer fault
+  input  logic        complete,      // every bin of the sub-block decoded
   // RECORDS
   input  logic        resid_valid,
   input  logic [63:0] resid_data,
@@ -114,7 +114,7 @@ module row_resid_coefficients
   assign base = beyond_eight ? 2'd1 : 2'd1 + {1'b0, greater1[index[2:0]]} + {1'b0, first_greater1 && greater2};
   assign is_hidden = hidden && (index == sig_count - 5'd1);
   assign sign_ready = is_hidden || (index < sign_done);
-  assign record_valid = out_valid && record_space && (out_committed || safe);
+  assign record_valid = out_valid && record_space && (out_committed || complete);
   assign out_free = !out_valid || record_valid;
   assign last_in_block = final_sub_block && (index + 5'd1 == sig_count);
   assign from_store = {1'b0, rem_index} < rem_done;
@@ -316,15 +316,15 @@ module row_resid_coefficients
         out_data <= resid_data;
       end else if (emit_pair) begin
         out_valid <= 1'b1;
-        out_committed <= safe;
+        out_committed <= complete;
         out_data <= {RECORD_COEFF, 1'b1, pair, coefficient, 7'd0};
       end else if (emit_both) begin
         out_valid <= 1'b1;
-        out_committed <= safe;
+        out_committed <= complete;
         out_data <= {RECORD_COEFF, 1'b1, coefficient, partner, 7'd0};
       end else if (emit_single) begin
         out_valid <= 1'b1;
-        out_committed <= safe;
+        out_committed <= complete;
         out_data <= {RECORD_COEFF, 1'b0, coefficient, 26'd0, 7'd0};
       end else if (emit_flush) begin
         out_valid <= 1'b1;
@@ -332,7 +332,7 @@ module row_resid_coefficients
         out_data <= {RECORD_COEFF, 1'b0, pair, 26'd0, 7'd0};
       end else if (record_valid) begin
         out_valid <= 1'b0;
-      end else if (safe) begin
+      end else if (complete) begin
         out_committed <= 1'b1;
       end
     end

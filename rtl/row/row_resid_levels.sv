@@ -25,6 +25,7 @@ module row_resid_levels #(
   output logic [6:0]             avail,               // certain bins not yet asked for
   output logic [6:0]             room_limit,          // bins the buffer and the prefix limit allow
   output logic                   safe,                // every prefix of the sub-block ended, no fault can follow
+  output logic                   complete,            // every bin of the sub-block decoded
   output logic                   idle,
   output logic                   settled,             // idle from the next cycle on if nothing is asked for
   output logic                   fault_now,
@@ -275,6 +276,10 @@ module row_resid_levels #(
 
   assign room_limit = {2'd0, (rem_phase && !in_suffix) ? room - over : room};
   assign safe = handoff ? handoff_rem_zero : ((rem_left == 5'd0) || (rem_left == 5'd1 && in_suffix));
+
+  // No prefix is open, every certain bin was asked for and the last group
+  // has landed, so no bin of the sub-block is left to decode.
+  assign complete = ((rem_left == 5'd0) || (rem_left == 5'd1 && in_suffix)) && (avail == 7'd0) && (inflight == 3'd0);
   assign idle = !handoff && !sign_phase && (rem_left == 5'd0) && (fill == 4'd0) && (inflight == 3'd0) && !raw_valid && (pending == 7'd0) && (found == 7'd0);
 
   // BUFFER UPDATE

@@ -78,6 +78,7 @@ module row_residual_decoder
   logic [3:0]  rem_select;
   logic [15:0] rem_value;
   logic        safe;
+  logic        complete;
   logic        flags_busy;
   logic        fault_pending;
   logic        walk_idle;
@@ -167,6 +168,7 @@ module row_residual_decoder
     .avail               (level_avail),
     .room_limit          (level_room),
     .safe                (safe),
+    .complete            (complete),
     .idle                (levels_idle),
     .settled             (levels_settled),
     .fault_now           (fault_now),
@@ -213,7 +215,7 @@ module row_residual_decoder
     .raw_ready              (raw_ready),
     .raw_high               (raw_high),
     .raw_low                (raw_low),
-    .safe                   (safe),
+    .complete               (complete),
     .resid_valid            (resid_valid),
     .resid_data             (resid_data),
     .flush                  (drain && level_idle),
