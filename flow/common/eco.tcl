@@ -81,6 +81,14 @@ global_route -start_incremental
 # here is buffered the same way.
 source flow/common/port_buffers.tcl
 
+# A new clock pin buffer's nets have no parasitics until they are routed, so
+# the registers behind it read their clock early here. Their hold is
+# repaired with 15 ps more uncertainty than the SDC's 8 ps, because such a
+# register read 15 ps less hold once routed (run row-repair-1).
+if { [llength $buffered_clock_pins] > 0 } {
+  set_clock_uncertainty -hold 23 $buffered_clock_pins
+}
+
 # REPAIR
 # Setup is repaired by threshold swaps and sizing alone. Rebuffering stopped
 # on a route tree that it could not build from the global routes (RSZ-0074),
@@ -101,6 +109,9 @@ set_dont_touch $registers
 repair_timing -setup -setup_margin 10 -hold_margin $hold_margin -sequence "vt_swap,sizeup" -verbose
 unset_dont_touch $registers
 repair_timing -hold -hold_margin $hold_margin -verbose
+if { [llength $buffered_clock_pins] > 0 } {
+  unset_clock_uncertainty -hold $buffered_clock_pins
+}
 
 # LEGALIZATION
 # Cells that kept their master are locked, so that the legalizer moves only

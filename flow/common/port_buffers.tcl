@@ -44,15 +44,17 @@ foreach bterm [$block getBTerms] {
 # A leaf buffer that the tree builder placed 22 um from three of its
 # registers gave their clock pins 80 ps of slew at the typical corner, over
 # the 60 ps limit, and 89 ps at the slow one (run row-signoff-3). Register
-# clock pins over 70 ps at the slow corner get a buffer of their own beside
-# them. The next worst registers read 67 ps slow and 48 ps typical.
+# clock pins over 60 ps at the slow corner get a buffer of their own beside
+# them. The flow's extraction reads those three pins at 61.3 ps slow where
+# sign-off read 70.8 slow and 63.5 typical on the same route (run
+# row-signoff-6), because they hang on 22 um of M2 and M3.
 set slow_clock_pins [dict create]
 foreach pin [get_pins -hierarchical */CLK] {
   if { ![string match SDF* [get_property [get_cells -of_objects $pin] ref_name]] } {
     continue
   }
   set slew [expr { max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
-  if { $slew > 70.0 } {
+  if { $slew > 60.0 } {
     set net [get_full_name [get_nets -of_objects $pin]]
     dict lappend slow_clock_pins $net $pin
     utl::info FLW 995 [format "%s: clock slew %.1f ps on %s." [get_full_name $pin] $slew $net]
@@ -72,5 +74,6 @@ dict for { net pins } $slow_clock_pins {
     -buffer_name clock_pin_buffer_$clock_buffers -net_name clock_pin_net_$clock_buffers
   incr clock_buffers
 }
+set buffered_clock_pins [concat {*}[dict values $slow_clock_pins]]
 utl::info FLW 996 "$port_buffers port buffers, $clock_buffers clock pin buffers."
 
