@@ -174,6 +174,23 @@ def small():
     return [SliceSpec(_slice(SLICE_P, 16, 48, 32, slice_qp=32, **COMMON), "light", 901)]
 
 
+def queue_depth():
+    dense = dict(COMMON, min_cb_log2=3, max_tb_log2=4)
+    short = dict(COMMON)
+    specs = [
+        SliceSpec(_slice(SLICE_P, 16, 192, 48, 2, 1, slice_qp=32, **dense), "levels", 1101),
+        SliceSpec(_slice(SLICE_P, 16, 48, 48, 1, 2, slice_qp=34, **short), "light", 1102),
+        SliceSpec(_slice(SLICE_B, 16, 32, 32, 0, 2, slice_qp=34, **short), "light", 1103),
+        SliceSpec(_slice(SLICE_P, 16, 192, 64, 3, 1, slice_qp=32, **dense), "levels", 1104),
+    ]
+    specs += [SliceSpec(_slice(SLICE_P, 16, 48, 48, row, 1, slice_qp=36, **short), "tiny", 1105 + k)
+              for k, row in enumerate((0, 1, 2, 0, 1, 2, 0, 1))]
+    specs.append(SliceSpec(_slice(SLICE_P, 16, 192, 64, 3, 1, slice_qp=32, **dense), "levels", 1113))
+    specs += [SliceSpec(_slice(SLICE_P, 16, 48, 48, 0, rows, slice_qp=36, **short), "tiny", 1114 + k)
+              for k, rows in enumerate((3, 3, 2))]
+    return specs
+
+
 CASES = {
     "workload": workload,
     "handoff": handoff,
@@ -184,7 +201,12 @@ CASES = {
     "stream_faults": stream_faults,
     "scope_error": scope_error,
     "small": small,
+    "queue_depth": queue_depth,
 }
+
+# The seed of a case's substream addresses stays fixed when a case is added.
+SEEDS = {"contention": 1000, "ctb_sizes": 1001, "handoff": 1002, "narrow": 1003, "scope_error": 1004, "small": 1005,
+         "stream_faults": 1006, "wide_row": 1007, "workload": 1008, "queue_depth": 1009}
 
 
 # REGISTERS
@@ -446,11 +468,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("cases", nargs="*", default=sorted(CASES), help="case names (default: all)")
     args = parser.parse_args()
-    for index, name in enumerate(sorted(CASES)):
+    for name in sorted(CASES):
         if name not in args.cases:
             continue
         specs = CASES[name]()
-        generated_slices, refused, coverage = build_case(name, specs, 1000 + index)
+        generated_slices, refused, coverage = build_case(name, specs, SEEDS[name])
         print(summary(name, specs, generated_slices, refused))
         if coverage.inserted:
             print(f"{'':14s} {coverage.text()}")
