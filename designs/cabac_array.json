@@ -48,6 +48,7 @@
       "+test=workload",
       "+test=handoff",
       "+test=contention",
+      "+test=queue_depth",
       "+test=ctb_sizes",
       "+test=narrow",
       "+test=wide_row",

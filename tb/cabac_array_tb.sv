@@ -839,6 +839,191 @@ module cabac_array_tb;
     if (restores && handoff == 0) fail("HANDOFF_MAX reads 0 after rows that restore a snapshot");
   endtask
 
+  // QUEUE DEPTH
+  // Parts of the queue_depth case by first slice. Part 0 is a dense row on picture row 2 with
+  // slices A (rows 1 and 2) and B (rows 0 and 1) behind it, part 1 a dense row on row 3 with
+  // eight one-row slices behind it, and part 2 the same row with slices of 3, 3 and 2 rows.
+  localparam int QUEUE_PARTS          = 3;
+  localparam int QUEUE_PART_FIRST [4] = '{0, 3, 12, 16};
+  localparam int QUEUE_IDLE_LIMIT     = 12_000;   // fabric cycles, about four times a part
+  localparam int QUEUE_START_TRIES    = 20_000;
+
+  logic [39:0] watch_entry;            // entry of the row whose issue is watched
+  int          watch_skip;             // earlier entry reads of the same beat
+  int          watch_row;              // row sampled when that entry is read
+  bit          watch_armed;
+  bit          watch_seen;
+  int          watch_written;          // records of watch_row in memory at that read
+  int          watch_starts;           // STARTs taken by then
+  int          part_starts;
+
+  initial begin
+    watch_armed = 0;
+    watch_seen = 0;
+  end
+
+  // A row's entry is read in a burst of one beat as soon as the row is issued.
+  always @(posedge core_clk) begin
+    if (watch_armed && core_rst_n && axi_rd_arvalid && axi_rd_arready && axi_rd_arlen == 8'd0
+        && axi_rd_araddr[39:4] == watch_entry[39:4]) begin
+      if (watch_skip > 0) watch_skip--;
+      else begin
+        watch_armed = 0;
+        watch_seen = 1;
+        watch_starts = part_starts;
+        watch_written = 0;
+        for (int record = 0; record < row_records[watch_row]; record++)
+          if (u_memory.qword_written(row_address[watch_row] + out_shift + 40'(8 * record))) watch_written++;
+      end
+    end
+  end
+
+  function automatic int first_row_of(input int slice);
+    int row = 0;
+    for (int earlier = 0; earlier < slice; earlier++) row += int'(slice_field(earlier, FIELD_ROWS)[24:16]);
+    return row;
+  endfunction
+
+  task automatic watch_issue(input int slice, input int row_in_slice, input int sampled_row);
+    logic [SLICE_WORDS-1:0][31:0] descriptor = descriptor_of(slice);
+    watch_entry = {descriptor[FIELD_ENTRY_HI][7:0], descriptor[FIELD_ENTRY_LO]} + 40'(8 * row_in_slice);
+    watch_skip = (row_in_slice > 0 && watch_entry[3]) ? 1 : 0;
+    watch_row = sampled_row;
+    watch_seen = 0;
+    watch_armed = 1;
+  endtask
+
+  // A refused START queues nothing, so it is written again until the queue takes it.
+  task automatic start_at_once(input int slice, output int refusals);
+    bit refused = 1;
+    refusals = 0;
+    program_descriptor(descriptor_of(slice));
+    while (refused) begin
+      start(CONTROL_START, refused);
+      if (!refused) break;
+      refusals++;
+      refused_starts++;
+      if (refusals == QUEUE_START_TRIES) begin
+        fail($sformatf("START of slice %0d refused %0d times", slice, refusals));
+        return;
+      end
+      service_irq();
+    end
+    part_starts++;
+    watch_slice_end(descriptor_of(slice), $sformatf("%s slice %0d", case_name, slice));
+  endtask
+
+  task automatic run_queue_part(input int part, output bit hung);
+    int          first_slice = QUEUE_PART_FIRST[part];
+    int          last_slice = QUEUE_PART_FIRST[part + 1];
+    int          first_row = first_row_of(first_slice);
+    int          last_row = first_row_of(last_slice);
+    int          ends_before = slice_ends_checked;
+    int          refusals = 0;
+    int          missing = 0;
+    int          wrong = 0;
+    longint      part_bytes = 0;
+    longint      bytes_before = u_memory.written_bytes;
+    logic [31:0] status, bins_before, bins_after;
+    logic [31:0] part_bins = '0;
+    string       what = $sformatf("part %0d moved down by %0d rows", part, row_shift);
+
+    hung = 0;
+    irq_seen = '0;
+    part_starts = 0;
+    slice_ends.delete();
+    read_register(REG_BIN_COUNT, bins_before);
+
+    // Issue of A's second row, or of the part's last row
+    if (part == 0) watch_issue(first_slice + 1, 1, first_row_of(first_slice + 1));
+    else watch_issue(last_slice - 1, int'(slice_field(last_slice - 1, FIELD_ROWS)[24:16]) - 1, first_row);
+
+    for (int slice = first_slice; slice < last_slice; slice++) begin
+      int tries;
+      start_at_once(slice, tries);
+      refusals += tries;
+    end
+    wait_idle(QUEUE_IDLE_LIMIT, status);
+    watch_armed = 0;
+
+    // Rows of the part
+    for (int row = first_row; row < last_row; row++) begin
+      int row_missing = 0;
+      int row_wrong = 0;
+      for (int record = 0; record < row_records[row]; record++) begin
+        logic [39:0] address = row_address[row] + out_shift + 40'(8 * record);
+        if (!u_memory.qword_written(address)) row_missing++;
+        else if (u_memory.qword(address) !== expected_record(row_first[row] + record)) row_wrong++;
+      end
+      if (row_missing != 0 || row_wrong != 0)
+        fail($sformatf("%s, row %0d at 0x%0h: %0d of %0d records missing, %0d wrong", what, row,
+                       row_address[row] + out_shift, row_missing, row_records[row], row_wrong));
+      records_checked += row_records[row];
+      part_bytes += 8 * row_records[row];
+      part_bins += expect_words[row_first[row] + row_records[row] - 1][31:0];
+    end
+    if (u_memory.written_bytes - bytes_before != part_bytes)
+      fail($sformatf("%s: %0d bytes written, its records take %0d", what, u_memory.written_bytes - bytes_before,
+                     part_bytes));
+
+    // The run must have reached the hazard it is written for.
+    if (!watch_seen) fail($sformatf("%s: the watched row's entry was never read", what));
+    else if (part == 0) begin
+      $display("%s: A's second row issued with %0d of %0d STARTs taken and A's first row %0d of %0d records written",
+               what, watch_starts, last_slice - first_slice, watch_written, row_records[watch_row]);
+      if (watch_starts != last_slice - first_slice || watch_written != row_records[watch_row])
+        fail($sformatf("%s: B was not queued, or A's first row not finished, when A's second row was issued", what));
+    end else begin
+      $display("%s: row %0d issued as row %0d in flight, with %0d of %0d records of the dense row written, %0d STARTs refused",
+               what, last_row - 1, last_row - first_row, watch_written, row_records[watch_row], refusals);
+      if (watch_written == row_records[watch_row])
+        fail($sformatf("%s: the dense row had finished before the part's last row was issued", what));
+    end
+
+    // The array stays busy with no AXI traffic, so only a core reset lets the next part run.
+    if (status[0]) begin
+      hung = 1;
+      $display("%s: hung with STATUS 0x%08h, core reset", what, status);
+      slice_ends.delete();
+      core_reset_pulse(8);
+      write_register(REG_IRQ_STATUS, 32'h3);
+      return;
+    end
+
+    if (!status[1]) fail($sformatf("%s: STATUS.AXI_IDLE low with the array idle (STATUS 0x%08h)", what, status));
+    if (status[5:4] != 0) fail($sformatf("%s: STATUS.QUEUED %0d with the array idle", what, status[5:4]));
+    if (status[2] || irq_seen[1]) fail($sformatf("%s: error reported (STATUS 0x%08h)", what, status));
+    if (!irq_seen[0]) fail($sformatf("%s: IRQ_STATUS.SLICE_DONE never seen", what));
+    if (slice_ends_checked == ends_before) fail($sformatf("%s: no rise of ahb_irq was checked against the write responses", what));
+    slice_ends.delete();
+    read_register(REG_BIN_COUNT, bins_after);
+    if (bins_after - bins_before != part_bins)
+      fail($sformatf("%s: BIN_COUNT moved by %0d, expected %0d", what, bins_after - bins_before, part_bins));
+  endtask
+
+  // Part 0 is repeated moved down by 1, 2 and 3 rows, so that the row left waiting for its
+  // snapshot runs on every engine. A part that hangs is not moved.
+  task automatic test_queue_depth();
+    bit hung;
+    bit snapshot_hung;
+    load_case("queue_depth", '0);
+    if (slice_count != QUEUE_PART_FIRST[QUEUE_PARTS]) begin
+      fail($sformatf("case queue_depth holds %0d slices, the run expects %0d", slice_count, QUEUE_PART_FIRST[QUEUE_PARTS]));
+      return;
+    end
+    write_register(REG_CONTROL, control_value(0));
+    for (int part = 0; part < QUEUE_PARTS; part++) begin
+      run_queue_part(part, hung);
+      if (part == 0) snapshot_hung = hung;
+    end
+    for (int shift = 1; shift < 4 && !snapshot_hung; shift++) begin
+      row_shift = shift;
+      u_memory.clear_written();
+      run_queue_part(0, snapshot_hung);
+    end
+    row_shift = 0;
+  endtask
+
   task automatic test_registers();
     logic [11:0] rw_address [10] = '{REG_ENTRY_BASE_LO, REG_ENTRY_BASE_HI, REG_OUT_BASE_LO, REG_OUT_BASE_HI,
                                      REG_OUT_STRIDE, REG_PICTURE, REG_ROWS, REG_SEQUENCE, REG_SLICE, REG_PCM};
@@ -1384,6 +1569,7 @@ module cabac_array_tb;
         u_memory.set_latency(4, 24, 2, 12);
         test_plain("contention", '0);
       end
+      "queue_depth": test_queue_depth();
       "ctb_sizes": begin
         reserved_config = 1;
         u_memory.set_traffic(75, 75, 75, 75, 75);
