@@ -118,7 +118,8 @@ given for the master orientation (NW, R0).
 port                     dir   width  function
 ======================== ===== ====== ========================================================
 core_clk                 in    1      south edge, near the inner corner
-core_rst_n               in    1      synchronous reset, active low (east edge)
+core_rst_n               in    1      synchronous reset, active low, low for at least two
+                                        cycles (east edge)
 scan_en                  in    1      east edge
 test_mode                in    1      east edge
 scan_in                  in    4      east edge
@@ -133,8 +134,11 @@ syntax_data              out   64     one record
 syntax_valid             out   1
 syntax_last              out   1      last record of the row
 syntax_credit            in    1      the writer takes one more record
-syntax_queued            out   9      records in the FIFO not yet sent
-syntax_final             out   1      the row's last record is in the FIFO
+syntax_queued            out   9      records in the FIFO not yet sent, below 256 (decoding
+                                        pauses at 248 in the FIFO and packer)
+syntax_final             out   1      the row's last record is in the FIFO, from a few cycles
+                                        after ``status_row_done`` until that record is on
+                                        ``syntax_data``
 command_valid            in    1      a row command, accepted only when idle
 command_row              in    9      picture row
 command_first_row        in    1      first row of its slice: initialize, no above row
@@ -144,9 +148,12 @@ command_params           in    81     slice parameters (below)
 lag_ctu_done             out   1      one pulse for each CTU finished
 lag_ctu_limit            in    9      CTUs this row may have started
 status_idle              out   1      no row held and all output drained
-status_error             out   1      the row stopped on a stream fault
-status_first_bin         out   1      pulse with the row's first decoded bin
-status_bins              out   3      bins decoded in this cycle
+status_error             out   1      the row stopped on a stream fault, set with
+                                        ``status_row_done``, held until the next row command
+status_first_bin         out   1      pulse one cycle after the row's first decoded bin,
+                                        none when the decoder's start overruns
+status_bins              out   3      bins decoded three cycles earlier, less those that an
+                                        overrun withdraws
 status_row_done          out   1      pulse when the row's last record is queued
 snapshot_wr_data         out   256    one snapshot word
 snapshot_wr_valid        out   1
@@ -160,7 +167,7 @@ snapshot_rd_word         in    3
 snapshot_rd_data         in    256    shared read bus, common to the four engines
 above_read_request       out   1      read one word of the above row's buffer
 above_read_address       out   8      CTU column
-above_read_valid         in    1
+above_read_valid         in    1      the word read, after any latency (one read outstanding)
 above_read_data          in    32
 above_serve_request      in    1      the row below reads this engine's buffer
 above_serve_address      in    8
@@ -216,12 +223,12 @@ Requests that meet
 ------------------
 
 Snapshot store. Write and read requests of the four engines meet at one
-single-port SRAM. The arbiter is round robin over the eight requesters and
-makes one access a cycle, so the order between engines is free. A word that
-is written while an engine waits for it is forwarded in the same cycle. A
-read of a slot word that is not yet valid waits for its write. A restore
-always returns the words of the row above, because issuing a row clears the
-valid bits of the slot that it will write.
+single-port SRAM. The arbiter is round robin over seven requesters (three
+write paths, four read ports) and makes one access a cycle, so the order
+between engines is free. A word that is written while an engine waits for it
+is forwarded in the same cycle. A read of a slot word that is not yet valid
+waits for its write. A restore always returns the words of the row above,
+because issuing a row clears the valid bits of the slot that it will write.
 
 Shared read bus. ``snapshot_rd_data`` is common to the four engines, and
 ``snapshot_rd_valid`` names the one engine that takes the word. Only one engine
@@ -285,24 +292,32 @@ address  name             access side    fields
                                          MaxNumMergeCand - 1
 0x034    PCM              RW     fabric  3:0 PcmBitDepthY - 1, 7:4 PcmBitDepthC - 1,
                                          9:8 Log2MinIpcmCbSizeY - 3, 11:10
-                                         Log2MaxIpcmCbSizeY - 3 (read only with
+                                         Log2MaxIpcmCbSizeY - 3 (used only with
                                          SEQUENCE bit 25)
 0x040    BIN_COUNT        RO     core    bins decoded since reset (wraps)
 0x044    BUSY_CYCLES      RO     core    core cycles with any engine busy since reset
-0x048    HANDOFF_MAX      RO     core    longest CTU 1 to next row's first bin, cycles
+0x048    HANDOFF_MAX      RO     core    longest wait of a restoring row for its first
+                                         bin, cycles (below)
 ======== ================ ====== ======= ===============================================
 
-The descriptor registers (0x010 to 0x034) reset to zero on ``ahb_hresetn``.
-``START`` copies them, with ``RESERVED_CONFIG``, into the core domain's queue. A
-descriptor with tiles enabled, entropy coding sync disabled, a minimum CB
-larger than the CTB, a transform size over 32 or under 4, a picture width of
-zero or more than 256 CTBs in a row, a row count of zero, or rows past the
-picture's last CTB row (first row plus row count greater than the picture
-height in CTBs, rounded up) is not issued: the slice ends at once with ``ERROR_CODE`` 7 and
-``IRQ_STATUS.ERROR``. With PCM enabled the same holds when a PCM bit depth
-exceeds the component's bit depth, when ``Log2MaxIpcmCbSizeY`` is below
-``Log2MinIpcmCbSizeY`` or above Min(CtbLog2SizeY, 5), or when
-``Log2MinIpcmCbSizeY`` is below Min(MinCbLog2SizeY, 5).
+The descriptor registers (0x010 to 0x034) and ``CONTROL`` bits 2, 3 and 8
+are held on the fabric side. They return to zero on ``ahb_hresetn`` and keep
+their values through a core reset. ``START`` copies the descriptor, with
+``RESERVED_CONFIG``, into the core domain's queue.
+
+A descriptor with tiles enabled, entropy coding sync disabled, CTB size 128
+(``SEQUENCE`` bits 1:0 equal to 3), a minimum CB larger than the CTB, a
+picture width of zero or more than 256 CTBs in a row, a row count of zero,
+or rows past the picture's last CTB row (first row plus row count greater
+than the picture height in CTBs, rounded up) is not issued. The slice ends
+at once with ``ERROR_CODE`` 7 and ``IRQ_STATUS.ERROR``. With PCM enabled the
+same holds when a PCM bit depth exceeds the component's bit depth, when
+``Log2MaxIpcmCbSizeY`` is below ``Log2MinIpcmCbSizeY`` or above
+Min(CtbLog2SizeY, 5), or when ``Log2MinIpcmCbSizeY`` is below
+Min(MinCbLog2SizeY, 5). Transform sizes that break the standard's SPS rules
+(MinTbLog2SizeY not below MinCbLog2SizeY, MaxTbLog2SizeY above
+Min(CtbLog2SizeY, 5) or below MinTbLog2SizeY) are forbidden and are not
+checked, so the outcome of such a slice is not specified.
 
 A fabric reset during a ``START`` either queues the slice with the descriptor
 as written or queues nothing. A descriptor already queued stays queued.
@@ -312,9 +327,25 @@ records have been written (B response received). A slice that ends with an
 error does not set it. ``ERROR`` is set with any error code. ``STATUS.ERROR``
 and ``ERROR_CODE`` hold the first error's code until software clears
 ``IRQ_STATUS.ERROR``, so ``STATUS`` must be read before that write. A write to a
-read-only register completes with OKAY and changes nothing. ``BUSY`` is high while a slice is queued or running. ``AXI_IDLE`` is
-high when neither master has an outstanding transaction.
+read-only register completes with OKAY and changes nothing. ``BUSY`` is
+high while a slice is queued or running. ``AXI_IDLE`` is high when neither
+master has an outstanding transaction.
+
+``STATUS.STOPPED`` is set once a ``STOP`` has taken effect, when the rows in
+flight have been written, and is cleared by an accepted ``START``. After
+``STOP`` and ``START`` in one write it is set when the stop has taken
+effect, while the new slice may already run. ``BUSY`` can fall a cycle
+before ``STOPPED`` rises, so software waits for ``STOPPED``.
+
+``HANDOFF_MAX`` times only rows that restore their contexts. A row is timed
+from the later of its issue and the above row's CTU 1 finishing (the above
+engine's second ``lag_ctu_done`` pulse) to its first bin. A row issued after
+that pulse therefore also counts its entry and substream reads, and the
+figure can then exceed the handoff bound of the design plan.
 
 Error codes: 1 to 5 stream faults reported by an engine (see the record
 format), 7 descriptor out of scope, 8 read response error, 9 write response
-error.
+error. The rows in flight of a slice stopped by a read error (SLVERR or
+DECERR) decode what the reader delivered. Their records, as for the rows
+below a stream fault, are not specified beyond ending with ``ROW_END`` or
+``ERROR``.
