@@ -25,13 +25,13 @@ and the lengths in the entry-point table count those bytes, as the
 standard's ``entry_point_offset_minus1`` does. The slice-data reader removes
 them before the words reach an engine.
 
-A descriptor outside the scope (tiles enabled, sync disabled, CTB size 8, a
-minimum CB larger than the CTB, a picture width of zero or more than 256 CTBs
-in a row, a row count of zero, rows that run past the picture's last CTB row,
-a transform size outside 4 to 32, or PCM sizes or bit depths that the
-standard does not allow)
-sets an error status and the slice is stopped cleanly: its rows are not
-issued and the status reports the code.
+A descriptor outside the scope (tiles enabled, sync disabled, CTB size 128,
+a minimum CB larger than the CTB, a picture width of zero or more than 256
+CTBs in a row, a row count of zero, rows that run past the picture's last CTB
+row, or PCM sizes or bit depths that the standard does not allow) sets an
+error status, and the slice is stopped cleanly. Its rows are not issued and
+the status reports the code. Transform sizes that break the standard's SPS
+rules are forbidden. They are not checked, and the outcome is not specified.
 A stream fault found while decoding (overrun, a missing end bit, a wrong
 ``end_of_slice_segment_flag``, an over-long Exp-Golomb prefix) ends that row
 with an ``ERROR`` record and sets the error status.
@@ -264,8 +264,11 @@ bits   field
 ====== ==========================================================
 2:0    CtDepth of 8-sample column 0 (the leftmost) of the bottom row
 3      cu_skip_flag of column 0
-...    columns 1 to 7 in 4-bit steps, unused columns zero
+...    columns 1 to 7 in 4-bit steps
 ====== ==========================================================
+
+Columns past the CTB width are zero. Columns outside the picture carry any
+value, because they are never read.
 
 The above neighbour is available when the row is not the first of its slice.
 The left neighbour is available when the CTU is not the first of the row.
@@ -286,8 +289,8 @@ The residual decoder covers ``transform_skip_flag``, the last position,
 ``coded_sub_block_flag``, ``sig_coeff_flag``, greater1 and greater2 flags, signs
 with sign data hiding, and ``coeff_abs_level_remaining`` with the version 1 Rice
 parameter rule (``cRiceParam`` starts at 0 in each sub-block and grows by one,
-up to 4, when ``baseLevel + remaining > 3 * 2^cRiceParam``). Prefixes longer than
-32 bins are a stream fault.
+up to 4, when ``baseLevel + remaining > 3 * 2^cRiceParam``). A prefix that
+reaches 32 one bins is a stream fault (code 4).
 
 The parser starts a residual block with a one-cycle pulse while the residual
 decoder is not busy, and waits in its residual state until busy is low again
@@ -364,8 +367,10 @@ Stream faults
 A fault stops the row. The records already emitted stay, and so do those
 of a residual block whose bins were all decoded before the faulting bin.
 The records not yet emitted are dropped, and an ``ERROR`` record ends the
-row with the code, the current CTU column (0 before the first CTU) and the
-bins counted so far.
+row with the code, the CTU column and the bins counted so far. The column is
+that of the CTU being decoded, or 0 before the first CTU. For
+``end_of_subset_one_bit``, the trailing bits and an overrun on
+``end_of_slice_segment_flag`` it is the CTU just decoded.
 
 ==== ================== ==============================================================
 code name               detected when
@@ -376,9 +381,13 @@ code name               detected when
 2    end bit            ``end_of_subset_one_bit`` is 0 (the bin is counted)
 3    end flag           ``end_of_slice_segment_flag`` is 1 before the last CTU of the
                         slice's last row, or 0 at it (the bin is counted)
-4    prefix             the 32nd one bin of a ``coeff_abs_level_remaining`` prefix or of
-                        an Exp-Golomb prefix (the bin is counted)
-5    trailing           the stop bit, the alignment zeros or the length is wrong
+4    prefix             the 32nd one bin of a prefix (the bin is counted), counted from
+                        the first bin of ``coeff_abs_level_remaining`` (its TR and
+                        Exp-Golomb prefixes as one run), or from the first bin of the
+                        Exp-Golomb prefix of ``abs_mvd_minus2`` or of the
+                        ``cu_qp_delta_abs`` suffix
+5    trailing           the stop bit, the alignment zeros or the length is wrong (the
+                        final bin is counted)
 ==== ================== ==============================================================
 
 Records leave in syntax order, each once all of its fields are decoded. A
@@ -389,15 +398,21 @@ the sub-block. This fixes which records precede an ``ERROR`` record.
 After a fault the scoreboard issues no further row of that slice, counts the
 faulted row as finished for the lag rule, and lets the rows in flight finish.
 A row that faults before its save still sends its five snapshot words, so a
-row below it never waits forever. The engine discards the rest of a
-faulted row's substream through its last word, and the reader fetches no
-more of it, so no word of that row is left in the substream or staging ring
-when the engine's next row starts. The records of a row in flight below a
-faulted row are not specified beyond ending with ``ROW_END`` or ``ERROR``.
-This holds whether the fault came before the faulted row's save, when the
-row below restores contexts that were never decoded, or after it, when the
-row below reads above-row words that the faulted row never wrote from the
-CTU at which it stopped. The next slice in the queue then starts.
+row below it never waits forever. The reader still fetches the rest of a
+faulted row's substream through its last word, and the engine discards it,
+so no word of that row is left in the substream or staging ring when the
+engine's next row starts.
+
+The CTU at which a faulted row stopped may still get its above-row word and
+one ``lag_ctu_done`` pulse. This happens when the CTU's syntax was complete
+before the fault was seen (codes 2 and 3, and some overruns). The word and
+the pulse are free, and the row below does not rely on them.
+
+The records of a row in flight below a faulted row are not specified beyond
+ending with ``ROW_END`` or ``ERROR``. This holds whether the fault came
+before the faulted row's save, when the row below restores contexts that
+were never decoded, or after it, when the row below reads above-row words
+that the faulted row did not write. The next slice in the queue then starts.
 
 Output record format
 ~~~~~~~~~~~~~~~~~~~~
@@ -415,7 +430,9 @@ bits    field
 50:42   CTU row (picture row)
 ======= ===================
 
-``SAO`` (2), one for each component parsed, or one with a merge flag set:
+``SAO`` (2), one for each component that the slice enables (luma with
+``slice_sao_luma_flag``, Cb and Cr with ``slice_sao_chroma_flag``), or one with
+a merge flag set:
 
 ======= =====================================================================
 bits    field
@@ -458,12 +475,14 @@ A PCM CU's record waits for ``pcm_flag``, and its ``PCM`` records follow it.
 bits    field
 ======= =====================================================================
 59:54   IntraPredModeY of partition 0
-53:48   partition 1 (equal to partition 0 for 2Nx2N)
+53:48   partition 1
 47:42   partition 2
 41:36   partition 3
 35:33   intra_chroma_pred_mode
 32:27   IntraPredModeC
 ======= =====================================================================
+
+For PartMode 2Nx2N, partitions 1 to 3 repeat partition 0.
 
 ``PU`` (5), for each prediction unit of an inter coding unit (a skipped CU
 has one, with ``merge_flag`` 1):
@@ -480,6 +499,10 @@ bits    field
 43      mvp_l0_flag
 42      mvp_l1_flag
 ======= =====================================================================
+
+Fields that the PU does not parse are zero, such as ``inter_pred_idc``,
+``ref_idx_lX`` and ``mvp_lX_flag`` of a merge PU, and the ``ref_idx_lX`` and
+``mvp_lX_flag`` of a list that the PU does not use.
 
 ``MVD`` (6), for each ``mvd_coding`` parsed, after its ``PU`` record:
 
