@@ -750,8 +750,10 @@ running keeps its captured descriptor and finishes. A descriptor queued but
 not yet started stays queued. A ``START`` that is under way when
 ``ahb_hresetn`` is asserted is either queued with the descriptor as written or
 not queued at all. The bridge's hold registers, which the core samples, have
-no reset, and after a fabric reset the bridge launches no access until the
-old request and acknowledge have cleared through both synchronizers.
+no reset. After a fabric reset the bridge waits five fabric cycles, and then
+for its synchronized acknowledge to be low, before it launches an access.
+This covers an access that the reset dropped only while ``core_clk`` is fast
+enough, as the integration notes give under Clocks and resets.
 
 Every functional flop has a synchronous reset or none. Only the core reset
 synchronizer has asynchronous reset flops, because ASAP7's scan flops have no
