@@ -214,30 +214,46 @@ computes four variables a cycle, so an initialization takes 39 cycles.
 Context handoff
 ~~~~~~~~~~~~~~~
 
-When CTU 1 of a row finishes, the engine stops decoding for five cycles and
-sends the five snapshot words on ``snapshot_wr_``. The store writes them to slot
+Once the syntax of CTU 1 of a row is complete and its records are out, the
+engine holds decoding and sends the five snapshot words on ``snapshot_wr_``
+against the store's three credits. The store writes them to slot
 ``row mod 8`` and forwards each word on the shared read bus to an engine that
-is already waiting for that slot. The next row's engine, which asked for the
-slot when its command arrived, loads each word into its context table as it
-arrives and starts the arithmetic decoder once all five are in and the lag
-limit allows CTU 0.
+is already waiting for that slot.
 
-================================= ======= =====================================
-step                               cycle   note
-================================= ======= =====================================
-CTU 1 finished (save starts)          0
-first word at the engine's output     1    registered
-first word at the store               2    top wire
-forwarded on the read bus             3    store output register
-first word loaded in the next row     4
-fifth word loaded                     8    one word a cycle
-lag limit seen, decoder init          9    reads 9 bits
-first bin decoded                    11
-================================= ======= =====================================
+The next row's engine asked for the slot and started its arithmetic decoder
+when its command arrived, and the decoder reads its first 9 bits by itself.
+The engine loads each word into its context table as it arrives. It starts
+CTU 0 once all five words are in, the lag limit allows CTU 0 and the
+above-row word of CTU 0 has arrived. The lag limit and the above-row read
+take longer than the restore, so they set the handoff.
 
-The bound is 20 cycles without contention, and 11 are planned. Contention at
-the store's arbiter (another engine's save or restore in the same cycles)
-adds up to five cycles for each engine ahead in the round robin.
+The steps as built, without contention, count from the start of the save.
+Where two figures are given, the second is for a saving engine on the
+store's back side (``u_row1`` and ``u_row2``), whose words also pass the
+write merge register.
+
+======================================== ======== ======================================
+step                                     cycle    note
+======================================== ======== ======================================
+CTU 1 complete, save starts              0        one or more cycles after its last bin
+first word on ``snapshot_wr_``           1        engine output register
+first word at the next engine's port     3, 4     store buffer, write and forward
+fifth word on ``snapshot_wr_``           6, 7     waits for a returned credit
+``lag_ctu_done`` of CTU 1                7, 8     CTU 1 finished
+fifth word at the next engine's port     8, 10
+lag limit at the next engine's port      9, 10    scoreboard count and limit registers
+above-row read request                   11, 12   engine input register
+above-row word at the next engine's port 14, 15   serving engine's registers and SRAM
+CTU 0 started                            17, 18
+first bin decoded                        20, 21
+``status_first_bin``                     21, 22
+======================================== ======== ======================================
+
+``HANDOFF_MAX`` counts from ``lag_ctu_done`` to ``status_first_bin`` and reads
+14 cycles here. The bound on that count is 20 cycles without contention.
+Contention at the store's arbiter (another engine's save or restore in the
+same cycles) delays the save, and with it the lag pulse. It also delays the
+restore, which has several cycles in hand before CTU 0 can start.
 
 One CTB wide pictures: every row initializes, because the CTB above and to
 the right does not exist, and no save is expected. The first row of each
@@ -679,8 +695,8 @@ Scoreboard
 The scoreboard issues rows in order. It keeps, for each engine, the number
 of CTUs finished by its current row, and computes each engine's lag limit
 from the engine of the row above. It also measures, for the registers, the
-cycles from a row's CTU 1 finishing to the first bin of the row below
-(``HANDOFF_MAX``), the bins decoded (``BIN_COUNT``) and the cycles with any
+cycles from a row's CTU 1 finishing, or from the issue of the row below if
+later, to the first bin of the row below (``HANDOFF_MAX``), the bins decoded (``BIN_COUNT``) and the cycles with any
 engine busy (``BUSY_CYCLES``).
 
 A ``STOP`` lets the rows in flight finish, issues no more, empties the
@@ -946,8 +962,9 @@ engine port paths            35% of the period     each side of an engine bounda
 engine input hold            30 ps outside         the top's launching flop (SDFHx1, 33 ps
                              the engine            clock-to-QN at FF with derate); the rest of
                                                    the hold margin is the engine's own
-context handoff              20 cycles at most,    CTU 1 done, five words saved with forwarding,
-                             11 planned            five loaded, decoder start
+context handoff              20 cycles at most,    CTU 1 finished to the next row's first bin,
+                             14 as built           through the lag limit, the above-row read
+                                                   and the start of CTU 0
 throughput                   3.2 bins per cycle    four engines at 0.9 bins per cycle each, less
                                                    the wavefront ramp
 cells                        25,000 per engine,    ``BYPASS_BINS`` set to come nearest
