@@ -136,8 +136,9 @@ syntax_last              out   1      last record of the row
 syntax_credit            in    1      the writer takes one more record
 syntax_queued            out   9      records in the FIFO not yet sent, below 256 (decoding
                                         pauses at 248 in the FIFO and packer)
-syntax_final             out   1      the row's last record is in the FIFO, from a few cycles
-                                        after ``status_row_done`` until that record is on
+syntax_final             out   1      the row's last record is in the FIFO. Rises three
+                                        cycles after ``status_row_done`` (later behind queued
+                                        records), falls when that record leaves on
                                         ``syntax_data``
 command_valid            in    1      a row command, accepted only when idle
 command_row              in    9      picture row

@@ -283,8 +283,8 @@ bits   field
 ...    columns 1 to 7 in 4-bit steps
 ====== ==========================================================
 
-Columns past the CTB width are zero. Columns outside the picture carry any
-value, because they are never read.
+Columns past the CTB width are zero. Columns outside the picture are never
+read and may hold any value.
 
 The above neighbour is available when the row is not the first of its slice.
 The left neighbour is available when the CTU is not the first of the row.
@@ -696,8 +696,8 @@ The scoreboard issues rows in order. It keeps, for each engine, the number
 of CTUs finished by its current row, and computes each engine's lag limit
 from the engine of the row above. It also measures, for the registers, the
 cycles from a row's CTU 1 finishing, or from the issue of the row below if
-later, to the first bin of the row below (``HANDOFF_MAX``), the bins decoded (``BIN_COUNT``) and the cycles with any
-engine busy (``BUSY_CYCLES``).
+later, to the first bin of the row below (``HANDOFF_MAX``), the bins decoded
+(``BIN_COUNT``) and the cycles with any engine busy (``BUSY_CYCLES``).
 
 A ``STOP`` lets the rows in flight finish, issues no more, empties the
 descriptor queue and sets ``STATUS.STOPPED``.
