@@ -699,6 +699,15 @@ cycles from a row's CTU 1 finishing, or from the issue of the row below if
 later, to the first bin of the row below (``HANDOFF_MAX``), the bins decoded
 (``BIN_COUNT``) and the cycles with any engine busy (``BUSY_CYCLES``).
 
+Rows retire in issue order once their records are written, so ``SLICE_DONE``
+never runs ahead of a slower row. At most eight rows are issued and not yet
+retired. Behind a slow row the scoreboard holds the next issue until the
+oldest row retires. It also holds a row's issue while an older row still
+waits for words of the snapshot slot that the new row would clear, and a new
+slice's first row while a row of the slice eight slices back has not
+retired, because the slice's 3-bit tag selects its error flag. Each hold
+waits only on older rows, so none can deadlock.
+
 A ``STOP`` lets the rows in flight finish, issues no more, empties the
 descriptor queue and sets ``STATUS.STOPPED``.
 
@@ -712,7 +721,8 @@ every row that initializes runs its own init engine (39 cycles), which is
 shorter than a row's wait for its lag limit.
 
 Each slot has a valid bit for each word. Issuing a row clears the valid bits
-of the slot that the row will write. A restore request names a slot. The
+of the slot that the row will write, and the scoreboard issues it only once
+no older row still waits to restore from that slot. A restore request names a slot. The
 store serves a waiting reader each word that is valid, in word order, and
 forwards a word being written straight to a reader waiting for it.
 
