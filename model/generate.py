@@ -329,6 +329,143 @@ def _block_end_cut(params, stored, lengths, index, share, gap):
     raise AssertionError("no overrun falls just after a residual block")
 
 
+@dataclasses.dataclass
+class BinNote:
+    kind: str
+    name: str
+    start: int                # first bit read for the bin
+    end: int = 0              # bit after the last one read
+    value: int = 0
+    column: int = 0
+    bins: int = 0             # bins counted before it
+
+
+class NotingSource(syntax.DecoderSource):
+    """DecoderSource that notes every bin with the bits that it reads."""
+
+    def __init__(self, data, length, notes):
+        super().__init__(data, length)
+        self.notes = notes
+
+    def _note(self, kind, name, walker, decode):
+        note = BinNote(kind, name, self.engine.position, column=walker.column, bins=walker.bins)
+        self.notes.append(note)
+        note.value = decode()
+        note.end = self.engine.position
+        return note.value
+
+    def context(self, index, name, walker):
+        return self._note("C", name, walker, lambda: super(NotingSource, self).context(index, name, walker))
+
+    def bypass(self, name, walker):
+        return self._note("B", name, walker, lambda: super(NotingSource, self).bypass(name, walker))
+
+    def terminate(self, name, walker):
+        return self._note("T", name, walker, lambda: super(NotingSource, self).terminate(name, walker))
+
+
+def _bin_notes(params, views, index):
+    """Bin notes of row index, decoded whole below rows that end normally."""
+    picture = syntax.PictureState(params)
+    saved = None
+    for k, (data, length) in enumerate(views[:index + 1]):
+        if k == 0 or params.width_ctbs == 1:
+            contexts = init_contexts(params.init_type, params.slice_qp)
+        else:
+            contexts = copy_contexts(saved)
+        notes = []
+        result = syntax.decode_row(params, params.first_row + k, NotingSource(data, length, notes), picture,
+                                   contexts)
+        saved = result.saved
+    return notes, result
+
+
+# CUT TARGETS
+LEVEL_BINS = ("sign", "rem_prefix", "rem_suffix")
+
+
+def _level_run(notes, at):
+    """First and last index of the sign and remainder bins of the sub-block of bin at."""
+    first = last = at
+    while first > 0 and notes[first - 1].name in LEVEL_BINS:
+        first -= 1
+    while last + 1 < len(notes) and notes[last + 1].name in LEVEL_BINS:
+        last += 1
+    return first, last
+
+
+def _last_suffix(params, notes, at, whole):
+    """A suffix bin of the last remainder of a block's last sub-block, which has two or more signs."""
+    if notes[at].name != "rem_suffix":
+        return False
+    first, last = _level_run(notes, at)
+    return (notes[last].bins + 1 in whole.block_ends
+            and not any(note.name == "rem_prefix" for note in notes[at:last + 1])
+            and sum(note.name == "sign" for note in notes[first:last + 1]) >= 2)
+
+
+def _second_sign(params, notes, at, whole):
+    """The second sign bin of a sub-block with two or more remainders after its signs."""
+    if notes[at].name != "sign":
+        return False
+    first, last = _level_run(notes, at)
+    remainders = sum(note.name == "rem_prefix" and note.value == 0 for note in notes[at:last + 1])
+    return at - first == 1 and notes[first].name == "sign" and remainders >= 2
+
+
+def _end_flag(params, notes, at, whole):
+    """end_of_slice_segment_flag of a CTU other than the row's last."""
+    return notes[at].name == "end_of_slice_segment_flag" and notes[at].column < params.width_ctbs - 1
+
+
+def _last_root_cbf(params, notes, at, whole):
+    """rqt_root_cbf equal to 0 of the last CU of the row's last CTU."""
+    return (notes[at].name == "rqt_root_cbf" and notes[at].value == 0 and at + 1 < len(notes)
+            and notes[at + 1].name == "end_of_slice_segment_flag" and notes[at].column == params.width_ctbs - 1)
+
+
+CUT_TARGETS = {
+    "last_suffix": _last_suffix,
+    "second_sign": _second_sign,
+    "end_flag": _end_flag,
+    "last_root_cbf": _last_root_cbf,
+}
+
+
+def _stored_length(stored, payload_bytes):
+    """Entry length whose reader view holds exactly payload_bytes, or None."""
+    for length in range(payload_bytes, len(stored) + 1):
+        size = reader_view(stored, length)[1]
+        if size == payload_bytes:
+            return length
+        if size > payload_bytes:
+            return None
+    return None
+
+
+def _bin_cut(params, stored, lengths, index, target, share):
+    """Entry length of row index whose overrun falls on the first bin after
+    share of the row's bins that the target accepts. The bin must read a bit
+    at a byte boundary, since only then can a cut make it the first bin to
+    need a bit past the end."""
+    views = [reader_view(data, length) for data, length in zip(stored[:index + 1], lengths[:index + 1])]
+    notes, whole = _bin_notes(params, views, index)
+    accept = CUT_TARGETS[target]
+    for at, note in enumerate(notes):
+        if note.bins < share * whole.bins or not accept(params, notes, at, whole):
+            continue
+        for bit in range(note.start, note.end):
+            length = _stored_length(stored[index], bit // 8) if bit % 8 == 0 else None
+            if length is None:
+                continue
+            views[index] = reader_view(stored[index], length)
+            result = syntax.decode_slice(params, views)[index]
+            if result.fault == syntax.FAULT_OVERRUN and result.bins == note.bins:
+                assert (result.records[-1] >> 47) & 0x1FF == note.column, "the ERROR record misses the bin's CTU"
+                return length
+    raise AssertionError(f"no cut puts the overrun on a {target} bin")
+
+
 def generate_slice(params, profile, seed, fault=None, keep_trace=False):
     """Encode one slice and decode it back. fault is None or a dict with kind
     'truncate', 'end_bit', 'end_flag', 'prefix' or 'trailing' and the picture
@@ -340,7 +477,9 @@ def generate_slice(params, profile, seed, fault=None, keep_trace=False):
     before a prefix fault may start; lead, the walk index in its sub-block
     that the faulting remainder must have at least, so that coefficients
     without a remainder come before it; padding, random bytes appended to the
-    substream of a prefix fault, which the array must discard."""
+    substream of a prefix fault, which the array must discard; bin, a cut
+    that puts the overrun on the first bin after share of the row's bins that
+    CUT_TARGETS accepts; length, the entry length of a truncate."""
     fault = fault or {}
     oracle = Oracle(profile, seed, fault)
     picture = syntax.PictureState(params)
@@ -373,7 +512,11 @@ def generate_slice(params, profile, seed, fault=None, keep_trace=False):
     inserted = sum(len(data) for data in stored) - sum(len(data) for data in substreams)
     lengths = [len(data) for data in stored]
     if kind == "truncate":
-        if "gap" in fault:
+        if "bin" in fault:
+            lengths[index] = _bin_cut(params, stored, lengths, index, fault["bin"], fault.get("share", 0.0))
+        elif "length" in fault:
+            lengths[index] = fault["length"]
+        elif "gap" in fault:
             lengths[index] = _block_end_cut(params, stored, lengths, index, fault.get("share", 0.5), fault["gap"])
         elif "column" in fault:
             lengths[index] = _overrun_cut(params, stored, lengths, index, fault["column"], fault.get("share", 0.9))

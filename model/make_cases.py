@@ -150,6 +150,25 @@ def stream_faults():
     ]
 
 
+def fault_edges():
+    small = dict(COMMON)
+    return [
+        SliceSpec(_slice(SLICE_I, 16, 64, 16, slice_qp=32, **small), "levels", 7401,
+                  {"kind": "truncate", "row": 0, "bin": "last_suffix", "share": 0.5}),
+        SliceSpec(_slice(SLICE_I, 16, 64, 16, slice_qp=32, **small), "levels", 7411,
+                  {"kind": "truncate", "row": 0, "bin": "second_sign", "share": 0.5}),
+        SliceSpec(_slice(SLICE_P, 16, 256, 16, slice_qp=32, **small), "light", 7453,
+                  {"kind": "truncate", "row": 0, "bin": "end_flag"}),
+        SliceSpec(_slice(SLICE_I, 16, 64, 16, slice_qp=32, **small), "light", 7461,
+                  {"kind": "truncate", "row": 0, "length": 1}),
+        SliceSpec(_slice(SLICE_P, 16, 64, 32, slice_qp=32, **small), "light", 7462,
+                  {"kind": "truncate", "row": 1, "length": 1}),
+        SliceSpec(_slice(SLICE_P, 16, 1024, 32, slice_qp=32, **small), "tiny", 7601, {"heavy": [(1, 0)]}),
+        SliceSpec(_slice(SLICE_P, 16, 16, 16, slice_qp=32, **small), "references", 7542,
+                  {"kind": "truncate", "row": 0, "bin": "last_root_cbf"}),
+    ]
+
+
 def scope_error():
     refused = _slice(SLICE_I, 16, 64, 32, slice_qp=32, tiles=1, **COMMON)
     pcm = dict(COMMON, pcm=1, pcm_bit_depth_luma=8, pcm_bit_depth_chroma=8, pcm_min_log2=3, pcm_max_log2=4)
@@ -174,16 +193,18 @@ def small():
     return [SliceSpec(_slice(SLICE_P, 16, 48, 32, slice_qp=32, **COMMON), "light", 901)]
 
 
+# Each case keeps its own seed for the placement of substreams and output regions.
 CASES = {
-    "workload": workload,
-    "handoff": handoff,
-    "contention": contention,
-    "ctb_sizes": ctb_sizes,
-    "narrow": narrow,
-    "wide_row": wide_row,
-    "stream_faults": stream_faults,
-    "scope_error": scope_error,
-    "small": small,
+    "contention": (contention, 1000),
+    "ctb_sizes": (ctb_sizes, 1001),
+    "handoff": (handoff, 1002),
+    "narrow": (narrow, 1003),
+    "scope_error": (scope_error, 1004),
+    "small": (small, 1005),
+    "stream_faults": (stream_faults, 1006),
+    "wide_row": (wide_row, 1007),
+    "workload": (workload, 1008),
+    "fault_edges": (fault_edges, 1009),
 }
 
 
@@ -446,11 +467,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("cases", nargs="*", default=sorted(CASES), help="case names (default: all)")
     args = parser.parse_args()
-    for index, name in enumerate(sorted(CASES)):
+    for name in sorted(CASES):
         if name not in args.cases:
             continue
-        specs = CASES[name]()
-        generated_slices, refused, coverage = build_case(name, specs, 1000 + index)
+        cases, seed = CASES[name]
+        specs = cases()
+        generated_slices, refused, coverage = build_case(name, specs, seed)
         print(summary(name, specs, generated_slices, refused))
         if coverage.inserted:
             print(f"{'':14s} {coverage.text()}")
