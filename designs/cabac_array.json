@@ -52,6 +52,7 @@
       "+test=narrow",
       "+test=wide_row",
       "+test=stream_faults",
+      "+test=fault_edges",
       "+test=registers",
       "+test=core_reset",
       "+test=fabric_reset",

@@ -157,7 +157,7 @@ def fault_edges():
                   {"kind": "truncate", "row": 0, "bin": "last_suffix", "share": 0.5}),
         SliceSpec(_slice(SLICE_I, 16, 64, 16, slice_qp=32, **small), "levels", 7411,
                   {"kind": "truncate", "row": 0, "bin": "second_sign", "share": 0.5}),
-        SliceSpec(_slice(SLICE_P, 16, 256, 16, slice_qp=32, **small), "light", 7453,
+        SliceSpec(_slice(SLICE_I, 16, 256, 16, slice_qp=32, **small), "levels", 7625,
                   {"kind": "truncate", "row": 0, "bin": "end_flag"}),
         SliceSpec(_slice(SLICE_I, 16, 64, 16, slice_qp=32, **small), "light", 7461,
                   {"kind": "truncate", "row": 0, "length": 1}),

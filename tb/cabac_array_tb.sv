@@ -285,6 +285,71 @@ module cabac_array_tb;
     ref_in_tag   <= 8'($urandom);
   end
 
+  // ENGINE PORTS
+  // The bench reads these engine ports through the hierarchy. They keep their
+  // names in the netlists, so the checks also hold in a gate-level run.
+  logic [3:0] lag_done_port;
+  logic [3:0] first_bin_port;
+  logic [3:0] serve_port;
+  logic [3:0] row_done_port;
+  int         lag_high_edges [4];
+  int         first_bin_pulses [4];
+  longint     serve_cycle [4];      // last edge with a serve read of the engine's above-row buffer
+  longint     row_done_cycle [4];
+  longint     serve_gap [4];        // from the last serve read to the row's end
+  int         core_edges_released;
+
+  assign lag_done_port  = {dut.u_row3.lag_ctu_done, dut.u_row2.lag_ctu_done, dut.u_row1.lag_ctu_done,
+                           dut.u_row0.lag_ctu_done};
+  assign first_bin_port = {dut.u_row3.status_first_bin, dut.u_row2.status_first_bin, dut.u_row1.status_first_bin,
+                           dut.u_row0.status_first_bin};
+  assign serve_port     = {dut.u_row3.above_serve_request, dut.u_row2.above_serve_request,
+                           dut.u_row1.above_serve_request, dut.u_row0.above_serve_request};
+  assign row_done_port  = {dut.u_row3.status_row_done, dut.u_row2.status_row_done, dut.u_row1.status_row_done,
+                           dut.u_row0.status_row_done};
+
+  initial begin
+    core_edges_released = 0;
+    for (int engine = 0; engine < 4; engine++) begin
+      lag_high_edges[engine] = 0;
+      first_bin_pulses[engine] = 0;
+      serve_cycle[engine] = -1;
+      row_done_cycle[engine] = -1;
+      serve_gap[engine] = -1;
+    end
+  end
+
+  // lag_ctu_done gives one pulse for each finished CTU, and the scoreboard
+  // counts every high edge as one CTU, so it is never high at two edges in a row.
+  always @(posedge core_clk) begin
+    if (core_rst_n !== 1'b1) core_edges_released = 0;
+    else if (core_edges_released < 8) core_edges_released++;
+    for (int engine = 0; engine < 4; engine++) begin
+      if (core_edges_released < 8) begin
+        if (lag_high_edges[engine] > 1)
+          $display("NOTE lag_ctu_done of u_row%0d was high for %0d edges before the core reset", engine,
+                   lag_high_edges[engine]);
+        lag_high_edges[engine] = 0;
+        continue;
+      end
+      if (lag_done_port[engine] === 1'b1) begin
+        lag_high_edges[engine]++;
+        if (lag_high_edges[engine] == 2)
+          fail($sformatf("lag_ctu_done of u_row%0d high at two edges in a row", engine));
+      end else begin
+        if (lag_high_edges[engine] > 1)
+          $display("NOTE lag_ctu_done of u_row%0d was high for %0d edges", engine, lag_high_edges[engine]);
+        lag_high_edges[engine] = 0;
+      end
+      if (first_bin_port[engine] === 1'b1) first_bin_pulses[engine]++;
+      if (serve_port[engine] === 1'b1) serve_cycle[engine] = u_memory.cycle;
+      if (row_done_port[engine] === 1'b1) begin
+        row_done_cycle[engine] = u_memory.cycle;
+        serve_gap[engine] = serve_cycle[engine] < 0 ? -1 : u_memory.cycle - serve_cycle[engine];
+      end
+    end
+  end
+
   // REGISTER ACCESS
   task automatic fabric_cycles(input int count);
     repeat (count) @(posedge fabric_clk);
@@ -1353,6 +1418,198 @@ module cabac_array_tb;
     check_full_case();
   endtask
 
+  // FAULTED ROWS
+  // Slices of case fault_edges: 0 overrun in the last remainder of a block,
+  // 1 on the second sign bin of a sub-block, 2 on an end_of_slice_segment_flag,
+  // 3 and 4 at the decoder's start on row 0 and on a row that restores, 5 a
+  // two-row reader, 6 a one-CTU row whose overrun falls on its last bin.
+  localparam int EDGE_DECODER_START = 3;
+  localparam int EDGE_READER        = 5;
+  localparam int EDGE_ONE_CTU       = 6;
+
+  function automatic int slice_rows(input int slice);
+    logic [31:0] rows = slice_field(slice, FIELD_ROWS);
+    return int'(rows[24:16]);
+  endfunction
+
+  function automatic int first_row_of(input int slice);
+    int row = 0;
+    for (int earlier = 0; earlier < slice; earlier++) row += slice_rows(earlier);
+    return row;
+  endfunction
+
+  function automatic int engine_of(input int slice, input int row_in_slice);
+    logic [31:0] rows = slice_field(slice, FIELD_ROWS);
+    return (int'(rows[8:0]) + row_in_slice) % 4;
+  endfunction
+
+  function automatic logic [31:0] row_bins(input int row);
+    return expect_words[row_first[row] + row_records[row] - 1][31:0];
+  endfunction
+
+  function automatic longint slice_bytes(input int slice);
+    longint bytes = 0;
+    for (int row = first_row_of(slice); row < first_row_of(slice) + slice_rows(slice); row++)
+      bytes += 8 * row_records[row];
+    return bytes;
+  endfunction
+
+  task automatic check_written_bytes(input longint bytes, input string what);
+    if (u_memory.written_bytes > bytes)
+      fail($sformatf("%s: %0d bytes written, the records take %0d", what, u_memory.written_bytes, bytes));
+  endtask
+
+  task automatic check_slice_rows(input int slice, input string what);
+    int first = first_row_of(slice);
+    for (int row = first; row < first + slice_rows(slice); row++) begin
+      logic [39:0] base = row_address[row] + out_shift;
+      int          missing = 0;
+      int          wrong = 0;
+      for (int record = 0; record < row_records[row]; record++) begin
+        logic [39:0] address = base + 40'(8 * record);
+        logic [63:0] wanted = expected_record(row_first[row] + record);
+        if (!u_memory.qword_written(address)) missing++;
+        else if (u_memory.qword(address) !== wanted) begin
+          wrong++;
+          if (wrong <= 4)
+            $display("ERROR %s, row %0d record %0d: 0x%016h, expected 0x%016h", what, row, record,
+                     u_memory.qword(address), wanted);
+        end
+      end
+      records_checked += row_records[row];
+      if (missing != 0 || wrong != 0)
+        fail($sformatf("%s, row %0d: %0d of %0d records missing, %0d wrong", what, row, missing, row_records[row],
+                       wrong));
+    end
+  endtask
+
+  // R beats of one row's substream are held until delay cycles after its first read request.
+  task automatic hold_substream(input int slice, input int row_in_slice, output logic [39:0] base,
+                                output logic [39:0] limit);
+    logic [SLICE_WORDS-1:0][31:0] descriptor = descriptor_of(slice);
+    logic [39:0] entry_address = {descriptor[FIELD_ENTRY_HI][7:0], descriptor[FIELD_ENTRY_LO]}
+                                 + 40'(8 * row_in_slice);
+    logic [63:0] entry = u_memory.qword(entry_address);
+    base = {entry[39:4], 4'h0};
+    limit = entry[39:0] + 40'(entry[63:40]);
+    u_memory.set_read_hold(base, limit);
+  endtask
+
+  bit     substream_released;
+  longint substream_request_cycle;
+
+  task automatic release_substream(input logic [39:0] base, input logic [39:0] limit, input int delay);
+    substream_released = 0;
+    do @(negedge core_clk);
+    while (!(axi_rd_arvalid && axi_rd_arready && axi_rd_araddr >= base && axi_rd_araddr < limit));
+    substream_request_cycle = u_memory.cycle;
+    repeat (delay) @(posedge core_clk);
+    @(negedge core_clk);
+    u_memory.set_read_hold(0, 0);
+    substream_released = 1;
+  endtask
+
+  // One slice alone, checked record for record. A row of the slice that
+  // decodes no bin must give no status_first_bin either.
+  task automatic run_edge_slice(input int slice, input int hold_row, input int delay, input string what);
+    logic [31:0] bins_before, bins_after;
+    logic [31:0] wanted_bins = '0;
+    logic [39:0] base, limit;
+    int          first_bins [4];
+    int          first = first_row_of(slice);
+    for (int engine = 0; engine < 4; engine++) first_bins[engine] = first_bin_pulses[engine];
+    u_memory.clear_written();
+    read_register(REG_BIN_COUNT, bins_before);
+    if (hold_row >= 0) begin
+      hold_substream(slice, hold_row, base, limit);
+      substream_released = 0;
+      fork
+        release_substream(base, limit, delay);
+      join_none
+    end
+    run_alone(what, descriptor_of(slice), CONTROL_START);
+    if (hold_row >= 0) wait (substream_released);
+    check_slice_rows(slice, what);
+    check_written_bytes(slice_bytes(slice), what);
+    for (int k = 0; k < slice_rows(slice); k++) begin
+      int engine = engine_of(slice, k);
+      wanted_bins += row_bins(first + k);
+      if (row_bins(first + k) == 0 && first_bin_pulses[engine] != first_bins[engine])
+        fail($sformatf("%s: row %0d decodes no bin, yet u_row%0d gave %0d status_first_bin pulses", what, first + k,
+                       engine, first_bin_pulses[engine] - first_bins[engine]));
+    end
+    read_register(REG_BIN_COUNT, bins_after);
+    if (bins_after - bins_before != wanted_bins)
+      fail($sformatf("%s: BIN_COUNT moved by %0d, expected %0d", what, bins_after - bins_before, wanted_bins));
+  endtask
+
+  // The reader's row 1 reads engine 0's above-row buffer once per CTU (14
+  // cycles apart) while the one-CTU row decodes on engine 0. Each point
+  // releases that row's substream one cycle later, so its last above-row write
+  // moves across the reads. A read in the cycle of the row's status_row_done
+  // meets that write, and at least one point must give it.
+  task automatic sweep_one_ctu_row(input int base_delay, input int points);
+    int met = 0;
+    for (int point = 0; point < points; point++) begin
+      string       what = $sformatf("one-CTU row released %0d cycles after its request", base_delay + point);
+      logic [31:0] status, bins_before, bins_after;
+      logic [39:0] base, limit;
+      bit          refused;
+      int          reader_first = first_row_of(EDGE_READER);
+      int          faulted_row = first_row_of(EDGE_ONE_CTU);
+      u_memory.clear_written();
+      irq_seen = '0;
+      error_status = '0;
+      read_register(REG_BIN_COUNT, bins_before);
+      hold_substream(EDGE_ONE_CTU, 0, base, limit);
+      substream_released = 0;
+      fork
+        release_substream(base, limit, base_delay + point);
+      join_none
+      program_descriptor(descriptor_of(EDGE_READER));
+      start(CONTROL_START, refused);
+      if (refused) fail($sformatf("%s: START of the reader refused", what));
+      program_descriptor(descriptor_of(EDGE_ONE_CTU));
+      start(CONTROL_START, refused);
+      if (refused) fail($sformatf("%s: START of the one-CTU row refused", what));
+      wait (substream_released);
+      wait_idle(4_000_000, status);
+      if (irq_seen != 2'b11 || !error_status[2] || error_status[11:8] != 4'd1)
+        fail($sformatf("%s: IRQ_STATUS %b and STATUS 0x%08h, expected SLICE_DONE, then ERROR with code 1", what,
+                       irq_seen, error_status));
+      check_slice_rows(EDGE_READER, what);
+      check_slice_rows(EDGE_ONE_CTU, what);
+      check_written_bytes(slice_bytes(EDGE_READER) + slice_bytes(EDGE_ONE_CTU), what);
+      read_register(REG_BIN_COUNT, bins_after);
+      if (bins_after - bins_before != row_bins(reader_first) + row_bins(reader_first + 1) + row_bins(faulted_row))
+        fail($sformatf("%s: BIN_COUNT moved by %0d", what, bins_after - bins_before));
+      $display("%s: row end %0d cycles after the request, last serve read %0d cycles before it", what,
+               row_done_cycle[0] - substream_request_cycle, serve_gap[0]);
+      if (serve_gap[0] == 0) met++;
+    end
+    $display("one-CTU row: %0d of %0d points with a serve read of engine 0 at the row's end", met, points);
+    if (met == 0) fail("no point put a serve read of engine 0 at the one-CTU row's end, so its last above-row write met none");
+  endtask
+
+  task automatic test_fault_edges();
+    int base_delay, points;
+    if (!$value$plusargs("lag_sweep_base=%d", base_delay)) base_delay = 1300;
+    if (!$value$plusargs("lag_sweep_points=%d", points)) points = 20;
+    load_case("fault_edges", '0);
+    write_register(REG_CONTROL, control_value(0));
+    for (int slice = 0; slice < EDGE_DECODER_START; slice++)
+      run_edge_slice(slice, -1, 0, $sformatf("slice %0d", slice));
+
+    // Decoder start with the first word at once and once the contexts are ready
+    for (int slice = EDGE_DECODER_START; slice < EDGE_READER; slice++) begin
+      int row = slice_rows(slice) - 1;
+      run_edge_slice(slice, row, 0, $sformatf("slice %0d, word at once", slice));
+      run_edge_slice(slice, row, 150 + 500 * row, $sformatf("slice %0d, word %0d cycles late", slice, 150 + 500 * row));
+    end
+
+    sweep_one_ctu_row(base_delay, points);
+  endtask
+
   // MAIN
   initial begin
     real watchdog_us;
@@ -1405,6 +1662,11 @@ module cabac_array_tb;
         u_memory.set_traffic(80, 80, 80, 80, 80);
         u_memory.set_latency(4, 30, 2, 20);
         test_plain("stream_faults", '0);
+      end
+      "fault_edges": begin
+        u_memory.set_traffic(100, 100, 100, 100, 100);
+        u_memory.set_latency(4, 4, 2, 2);
+        test_fault_edges();
       end
       "registers": test_registers();
       "core_reset": test_core_reset();
