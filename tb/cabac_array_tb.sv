@@ -1623,12 +1623,6 @@ module cabac_array_tb;
     return int'(rows[24:16]);
   endfunction
 
-  function automatic int first_row_of(input int slice);
-    int row = 0;
-    for (int earlier = 0; earlier < slice; earlier++) row += slice_rows(earlier);
-    return row;
-  endfunction
-
   function automatic int engine_of(input int slice, input int row_in_slice);
     logic [31:0] rows = slice_field(slice, FIELD_ROWS);
     return (int'(rows[8:0]) + row_in_slice) % 4;
