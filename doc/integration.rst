@@ -26,6 +26,17 @@ Clocks and resets
   through a two-flop synchronizer. It is also ARESETn of both AXI4 ports, so
   the interconnect port that faces the block must be reset with it.
 * ``ahb_hresetn`` is HRESETn, released synchronously to ``fabric_clk``.
+* After a fabric reset the register bridge waits five fabric cycles before
+  its next core-side access. An access that the reset dropped can still be
+  acknowledged by the core after that. Its acknowledge can reach the
+  bridge's ready logic as late as two crossing-wire delays, two ``core_clk``
+  periods and three ``fabric_clk`` periods after the reset edge, so the wait
+  covers it only while two wire delays and two ``core_clk`` periods fit in
+  two ``fabric_clk`` periods. With
+  ``fabric_clk`` at 400 MHz and the crossing wires at their 1.111 ns bound,
+  a fabric reset therefore needs ``core_clk`` at 720 MHz or more. With a
+  slower core clock, a new access can complete with the acknowledge and data
+  of the dropped one.
 
 Timing budgets at the ports
 ---------------------------

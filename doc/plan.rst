@@ -25,13 +25,13 @@ and the lengths in the entry-point table count those bytes, as the
 standard's ``entry_point_offset_minus1`` does. The slice-data reader removes
 them before the words reach an engine.
 
-A descriptor outside the scope (tiles enabled, sync disabled, CTB size 8, a
-minimum CB larger than the CTB, a picture width of zero or more than 256 CTBs
-in a row, a row count of zero, rows that run past the picture's last CTB row,
-a transform size outside 4 to 32, or PCM sizes or bit depths that the
-standard does not allow)
-sets an error status and the slice is stopped cleanly: its rows are not
-issued and the status reports the code.
+A descriptor outside the scope (tiles enabled, sync disabled, CTB size 128,
+a minimum CB larger than the CTB, a picture width of zero or more than 256
+CTBs in a row, a row count of zero, rows that run past the picture's last CTB
+row, or PCM sizes or bit depths that the standard does not allow) sets an
+error status, and the slice is stopped cleanly. Its rows are not issued and
+the status reports the code. Transform sizes that break the standard's SPS
+rules are forbidden. They are not checked, and the outcome is not specified.
 A stream fault found while decoding (overrun, a missing end bit, a wrong
 ``end_of_slice_segment_flag``, an over-long Exp-Golomb prefix) ends that row
 with an ``ERROR`` record and sets the error status.
@@ -214,30 +214,46 @@ computes four variables a cycle, so an initialization takes 39 cycles.
 Context handoff
 ~~~~~~~~~~~~~~~
 
-When CTU 1 of a row finishes, the engine stops decoding for five cycles and
-sends the five snapshot words on ``snapshot_wr_``. The store writes them to slot
+Once the syntax of CTU 1 of a row is complete and its records are out, the
+engine holds decoding and sends the five snapshot words on ``snapshot_wr_``
+against the store's three credits. The store writes them to slot
 ``row mod 8`` and forwards each word on the shared read bus to an engine that
-is already waiting for that slot. The next row's engine, which asked for the
-slot when its command arrived, loads each word into its context table as it
-arrives and starts the arithmetic decoder once all five are in and the lag
-limit allows CTU 0.
+is already waiting for that slot.
 
-================================= ======= =====================================
-step                               cycle   note
-================================= ======= =====================================
-CTU 1 finished (save starts)          0
-first word at the engine's output     1    registered
-first word at the store               2    top wire
-forwarded on the read bus             3    store output register
-first word loaded in the next row     4
-fifth word loaded                     8    one word a cycle
-lag limit seen, decoder init          9    reads 9 bits
-first bin decoded                    11
-================================= ======= =====================================
+The next row's engine asked for the slot and started its arithmetic decoder
+when its command arrived, and the decoder reads its first 9 bits by itself.
+The engine loads each word into its context table as it arrives. It starts
+CTU 0 once all five words are in, the lag limit allows CTU 0 and the
+above-row word of CTU 0 has arrived. The lag limit and the above-row read
+take longer than the restore, so they set the handoff.
 
-The bound is 20 cycles without contention, and 11 are planned. Contention at
-the store's arbiter (another engine's save or restore in the same cycles)
-adds up to five cycles for each engine ahead in the round robin.
+The steps as built, without contention, count from the start of the save.
+Where two figures are given, the second is for a saving engine on the
+store's back side (``u_row1`` and ``u_row2``), whose words also pass the
+write merge register.
+
+======================================== ======== ======================================
+step                                     cycle    note
+======================================== ======== ======================================
+CTU 1 complete, save starts              0        one or more cycles after its last bin
+first word on ``snapshot_wr_``           1        engine output register
+first word at the next engine's port     3, 4     store buffer, write and forward
+fifth word on ``snapshot_wr_``           6, 7     waits for a returned credit
+``lag_ctu_done`` of CTU 1                7, 8     CTU 1 finished
+fifth word at the next engine's port     8, 10
+lag limit at the next engine's port      9, 10    scoreboard count and limit registers
+above-row read request                   11, 12   engine input register
+above-row word at the next engine's port 14, 15   serving engine's registers and SRAM
+CTU 0 started                            17, 18
+first bin decoded                        20, 21
+``status_first_bin``                     21, 22
+======================================== ======== ======================================
+
+``HANDOFF_MAX`` counts from ``lag_ctu_done`` to ``status_first_bin`` and reads
+14 cycles here. The bound on that count is 20 cycles without contention.
+Contention at the store's arbiter (another engine's save or restore in the
+same cycles) delays the save, and with it the lag pulse. It also delays the
+restore, which has several cycles in hand before CTU 0 can start.
 
 One CTB wide pictures: every row initializes, because the CTB above and to
 the right does not exist, and no save is expected. The first row of each
@@ -264,8 +280,11 @@ bits   field
 ====== ==========================================================
 2:0    CtDepth of 8-sample column 0 (the leftmost) of the bottom row
 3      cu_skip_flag of column 0
-...    columns 1 to 7 in 4-bit steps, unused columns zero
+...    columns 1 to 7 in 4-bit steps
 ====== ==========================================================
+
+Columns past the CTB width are zero. Columns outside the picture are never
+read and may hold any value.
 
 The above neighbour is available when the row is not the first of its slice.
 The left neighbour is available when the CTU is not the first of the row.
@@ -286,8 +305,8 @@ The residual decoder covers ``transform_skip_flag``, the last position,
 ``coded_sub_block_flag``, ``sig_coeff_flag``, greater1 and greater2 flags, signs
 with sign data hiding, and ``coeff_abs_level_remaining`` with the version 1 Rice
 parameter rule (``cRiceParam`` starts at 0 in each sub-block and grows by one,
-up to 4, when ``baseLevel + remaining > 3 * 2^cRiceParam``). Prefixes longer than
-32 bins are a stream fault.
+up to 4, when ``baseLevel + remaining > 3 * 2^cRiceParam``). A prefix that
+reaches 32 one bins is a stream fault (code 4).
 
 The parser starts a residual block with a one-cycle pulse while the residual
 decoder is not busy, and waits in its residual state until busy is low again
@@ -364,8 +383,10 @@ Stream faults
 A fault stops the row. The records already emitted stay, and so do those
 of a residual block whose bins were all decoded before the faulting bin.
 The records not yet emitted are dropped, and an ``ERROR`` record ends the
-row with the code, the current CTU column (0 before the first CTU) and the
-bins counted so far.
+row with the code, the CTU column and the bins counted so far. The column is
+that of the CTU being decoded, or 0 before the first CTU. For
+``end_of_subset_one_bit``, the trailing bits and an overrun on
+``end_of_slice_segment_flag`` it is the CTU just decoded.
 
 ==== ================== ==============================================================
 code name               detected when
@@ -376,9 +397,13 @@ code name               detected when
 2    end bit            ``end_of_subset_one_bit`` is 0 (the bin is counted)
 3    end flag           ``end_of_slice_segment_flag`` is 1 before the last CTU of the
                         slice's last row, or 0 at it (the bin is counted)
-4    prefix             the 32nd one bin of a ``coeff_abs_level_remaining`` prefix or of
-                        an Exp-Golomb prefix (the bin is counted)
-5    trailing           the stop bit, the alignment zeros or the length is wrong
+4    prefix             the 32nd one bin of a prefix (the bin is counted), counted from
+                        the first bin of ``coeff_abs_level_remaining`` (its TR and
+                        Exp-Golomb prefixes as one run), or from the first bin of the
+                        Exp-Golomb prefix of ``abs_mvd_minus2`` or of the
+                        ``cu_qp_delta_abs`` suffix
+5    trailing           the stop bit, the alignment zeros or the length is wrong (the
+                        final bin is counted)
 ==== ================== ==============================================================
 
 Records leave in syntax order, each once all of its fields are decoded. A
@@ -389,15 +414,21 @@ the sub-block. This fixes which records precede an ``ERROR`` record.
 After a fault the scoreboard issues no further row of that slice, counts the
 faulted row as finished for the lag rule, and lets the rows in flight finish.
 A row that faults before its save still sends its five snapshot words, so a
-row below it never waits forever. The engine discards the rest of a
-faulted row's substream through its last word, and the reader fetches no
-more of it, so no word of that row is left in the substream or staging ring
-when the engine's next row starts. The records of a row in flight below a
-faulted row are not specified beyond ending with ``ROW_END`` or ``ERROR``.
-This holds whether the fault came before the faulted row's save, when the
-row below restores contexts that were never decoded, or after it, when the
-row below reads above-row words that the faulted row never wrote from the
-CTU at which it stopped. The next slice in the queue then starts.
+row below it never waits forever. The reader still fetches the rest of a
+faulted row's substream through its last word, and the engine discards it,
+so no word of that row is left in the substream or staging ring when the
+engine's next row starts.
+
+The CTU at which a faulted row stopped may still get its above-row word and
+one ``lag_ctu_done`` pulse. This happens when the CTU's syntax was complete
+before the fault was seen (codes 2 and 3, and some overruns). The word and
+the pulse are free, and the row below does not rely on them.
+
+The records of a row in flight below a faulted row are not specified beyond
+ending with ``ROW_END`` or ``ERROR``. This holds whether the fault came
+before the faulted row's save, when the row below restores contexts that
+were never decoded, or after it, when the row below reads above-row words
+that the faulted row did not write. The next slice in the queue then starts.
 
 Output record format
 ~~~~~~~~~~~~~~~~~~~~
@@ -415,7 +446,9 @@ bits    field
 50:42   CTU row (picture row)
 ======= ===================
 
-``SAO`` (2), one for each component parsed, or one with a merge flag set:
+``SAO`` (2), one for each component that the slice enables (luma with
+``slice_sao_luma_flag``, Cb and Cr with ``slice_sao_chroma_flag``), or one with
+a merge flag set:
 
 ======= =====================================================================
 bits    field
@@ -458,12 +491,14 @@ A PCM CU's record waits for ``pcm_flag``, and its ``PCM`` records follow it.
 bits    field
 ======= =====================================================================
 59:54   IntraPredModeY of partition 0
-53:48   partition 1 (equal to partition 0 for 2Nx2N)
+53:48   partition 1
 47:42   partition 2
 41:36   partition 3
 35:33   intra_chroma_pred_mode
 32:27   IntraPredModeC
 ======= =====================================================================
+
+For PartMode 2Nx2N, partitions 1 to 3 repeat partition 0.
 
 ``PU`` (5), for each prediction unit of an inter coding unit (a skipped CU
 has one, with ``merge_flag`` 1):
@@ -480,6 +515,10 @@ bits    field
 43      mvp_l0_flag
 42      mvp_l1_flag
 ======= =====================================================================
+
+Fields that the PU does not parse are zero, such as ``inter_pred_idc``,
+``ref_idx_lX`` and ``mvp_lX_flag`` of a merge PU, and the ``ref_idx_lX`` and
+``mvp_lX_flag`` of a list that the PU does not use.
 
 ``MVD`` (6), for each ``mvd_coding`` parsed, after its ``PU`` record:
 
@@ -656,9 +695,18 @@ Scoreboard
 The scoreboard issues rows in order. It keeps, for each engine, the number
 of CTUs finished by its current row, and computes each engine's lag limit
 from the engine of the row above. It also measures, for the registers, the
-cycles from a row's CTU 1 finishing to the first bin of the row below
-(``HANDOFF_MAX``), the bins decoded (``BIN_COUNT``) and the cycles with any
-engine busy (``BUSY_CYCLES``).
+cycles from a row's CTU 1 finishing, or from the issue of the row below if
+later, to the first bin of the row below (``HANDOFF_MAX``), the bins decoded
+(``BIN_COUNT``) and the cycles with any engine busy (``BUSY_CYCLES``).
+
+Rows retire in issue order once their records are written, so ``SLICE_DONE``
+never runs ahead of a slower row. At most eight rows are issued and not yet
+retired. Behind a slow row the scoreboard holds the next issue until the
+oldest row retires. It also holds a row's issue while an older row still
+waits for words of the snapshot slot that the new row would clear, and a new
+slice's first row while a row of the slice eight slices back has not
+retired, because the slice's 3-bit tag selects its error flag. Each hold
+waits only on older rows, so none can deadlock.
 
 A ``STOP`` lets the rows in flight finish, issues no more, empties the
 descriptor queue and sets ``STATUS.STOPPED``.
@@ -673,7 +721,8 @@ every row that initializes runs its own init engine (39 cycles), which is
 shorter than a row's wait for its lag limit.
 
 Each slot has a valid bit for each word. Issuing a row clears the valid bits
-of the slot that the row will write. A restore request names a slot. The
+of the slot that the row will write, and the scoreboard issues it only once
+no older row still waits to restore from that slot. A restore request names a slot. The
 store serves a waiting reader each word that is valid, in word order, and
 forwards a word being written straight to a reader waiting for it.
 
@@ -727,8 +776,10 @@ running keeps its captured descriptor and finishes. A descriptor queued but
 not yet started stays queued. A ``START`` that is under way when
 ``ahb_hresetn`` is asserted is either queued with the descriptor as written or
 not queued at all. The bridge's hold registers, which the core samples, have
-no reset, and after a fabric reset the bridge launches no access until the
-old request and acknowledge have cleared through both synchronizers.
+no reset. After a fabric reset the bridge waits five fabric cycles, and then
+for its synchronized acknowledge to be low, before it launches an access.
+This covers an access that the reset dropped only while ``core_clk`` is fast
+enough, as the integration notes give under Clocks and resets.
 
 Every functional flop has a synchronous reset or none. Only the core reset
 synchronizer has asynchronous reset flops, because ASAP7's scan flops have no
@@ -921,8 +972,9 @@ engine port paths            35% of the period     each side of an engine bounda
 engine input hold            30 ps outside         the top's launching flop (SDFHx1, 33 ps
                              the engine            clock-to-QN at FF with derate); the rest of
                                                    the hold margin is the engine's own
-context handoff              20 cycles at most,    CTU 1 done, five words saved with forwarding,
-                             11 planned            five loaded, decoder start
+context handoff              20 cycles at most,    CTU 1 finished to the next row's first bin,
+                             14 as built           through the lag limit, the above-row read
+                                                   and the start of CTU 0
 throughput                   3.2 bins per cycle    four engines at 0.9 bins per cycle each, less
                                                    the wavefront ramp
 cells                        25,000 per engine,    ``BYPASS_BINS`` set to come nearest

@@ -285,6 +285,71 @@ module cabac_array_tb;
     ref_in_tag   <= 8'($urandom);
   end
 
+  // ENGINE PORTS
+  // The bench reads these engine ports through the hierarchy. They keep their
+  // names in the netlists, so the checks also hold in a gate-level run.
+  logic [3:0] lag_done_port;
+  logic [3:0] first_bin_port;
+  logic [3:0] serve_port;
+  logic [3:0] row_done_port;
+  int         lag_high_edges [4];
+  int         first_bin_pulses [4];
+  longint     serve_cycle [4];      // last edge with a serve read of the engine's above-row buffer
+  longint     row_done_cycle [4];
+  longint     serve_gap [4];        // from the last serve read to the row's end
+  int         core_edges_released;
+
+  assign lag_done_port  = {dut.u_row3.lag_ctu_done, dut.u_row2.lag_ctu_done, dut.u_row1.lag_ctu_done,
+                           dut.u_row0.lag_ctu_done};
+  assign first_bin_port = {dut.u_row3.status_first_bin, dut.u_row2.status_first_bin, dut.u_row1.status_first_bin,
+                           dut.u_row0.status_first_bin};
+  assign serve_port     = {dut.u_row3.above_serve_request, dut.u_row2.above_serve_request,
+                           dut.u_row1.above_serve_request, dut.u_row0.above_serve_request};
+  assign row_done_port  = {dut.u_row3.status_row_done, dut.u_row2.status_row_done, dut.u_row1.status_row_done,
+                           dut.u_row0.status_row_done};
+
+  initial begin
+    core_edges_released = 0;
+    for (int engine = 0; engine < 4; engine++) begin
+      lag_high_edges[engine] = 0;
+      first_bin_pulses[engine] = 0;
+      serve_cycle[engine] = -1;
+      row_done_cycle[engine] = -1;
+      serve_gap[engine] = -1;
+    end
+  end
+
+  // lag_ctu_done gives one pulse for each finished CTU, and the scoreboard
+  // counts every high edge as one CTU, so it is never high at two edges in a row.
+  always @(posedge core_clk) begin
+    if (core_rst_n !== 1'b1) core_edges_released = 0;
+    else if (core_edges_released < 8) core_edges_released++;
+    for (int engine = 0; engine < 4; engine++) begin
+      if (core_edges_released < 8) begin
+        if (lag_high_edges[engine] > 1)
+          $display("NOTE lag_ctu_done of u_row%0d was high for %0d edges before the core reset", engine,
+                   lag_high_edges[engine]);
+        lag_high_edges[engine] = 0;
+        continue;
+      end
+      if (lag_done_port[engine] === 1'b1) begin
+        lag_high_edges[engine]++;
+        if (lag_high_edges[engine] == 2)
+          fail($sformatf("lag_ctu_done of u_row%0d high at two edges in a row", engine));
+      end else begin
+        if (lag_high_edges[engine] > 1)
+          $display("NOTE lag_ctu_done of u_row%0d was high for %0d edges", engine, lag_high_edges[engine]);
+        lag_high_edges[engine] = 0;
+      end
+      if (first_bin_port[engine] === 1'b1) first_bin_pulses[engine]++;
+      if (serve_port[engine] === 1'b1) serve_cycle[engine] = u_memory.cycle;
+      if (row_done_port[engine] === 1'b1) begin
+        row_done_cycle[engine] = u_memory.cycle;
+        serve_gap[engine] = serve_cycle[engine] < 0 ? -1 : u_memory.cycle - serve_cycle[engine];
+      end
+    end
+  end
+
   // REGISTER ACCESS
   task automatic fabric_cycles(input int count);
     repeat (count) @(posedge fabric_clk);
@@ -839,6 +904,197 @@ module cabac_array_tb;
     if (restores && handoff == 0) fail("HANDOFF_MAX reads 0 after rows that restore a snapshot");
   endtask
 
+  // QUEUE DEPTH
+  // Parts of the queue_depth case by first slice. Part 0 is a dense row on picture row 2 with
+  // slices A (rows 1 and 2) and B (rows 0 and 1) behind it, part 1 a dense row on row 3 with
+  // eight one-row slices behind it, and part 2 the same row with slices of 3, 3 and 2 rows.
+  localparam int QUEUE_PARTS          = 3;
+  localparam int QUEUE_PART_FIRST [4] = '{0, 3, 12, 16};
+  localparam int QUEUE_IDLE_LIMIT     = 12_000;   // fabric cycles, about four times a part
+  localparam int QUEUE_START_TRIES    = 20_000;
+
+  logic [39:0] watch_entry;            // entry of the row whose issue is watched
+  int          watch_skip;             // earlier entry reads of the same beat
+  int          watch_row;              // row sampled when that entry is read
+  bit          watch_armed;
+  bit          watch_seen;
+  int          watch_written;          // records of watch_row in memory at that read
+  int          watch_starts;           // STARTs taken by then
+  int          part_starts;
+
+  initial begin
+    watch_armed = 0;
+    watch_seen = 0;
+  end
+
+  // A row's entry is read in a burst of one beat as soon as the row is issued.
+  always @(posedge core_clk) begin
+    if (watch_armed && core_rst_n && axi_rd_arvalid && axi_rd_arready && axi_rd_arlen == 8'd0
+        && axi_rd_araddr[39:4] == watch_entry[39:4]) begin
+      if (watch_skip > 0) watch_skip--;
+      else begin
+        watch_armed = 0;
+        watch_seen = 1;
+        watch_starts = part_starts;
+        watch_written = 0;
+        for (int record = 0; record < row_records[watch_row]; record++)
+          if (u_memory.qword_written(row_address[watch_row] + out_shift + 40'(8 * record))) watch_written++;
+      end
+    end
+  end
+
+  function automatic int first_row_of(input int slice);
+    int row = 0;
+    for (int earlier = 0; earlier < slice; earlier++) row += int'(slice_field(earlier, FIELD_ROWS)[24:16]);
+    return row;
+  endfunction
+
+  task automatic watch_issue(input int slice, input int row_in_slice, input int sampled_row);
+    logic [SLICE_WORDS-1:0][31:0] descriptor = descriptor_of(slice);
+    watch_entry = {descriptor[FIELD_ENTRY_HI][7:0], descriptor[FIELD_ENTRY_LO]} + 40'(8 * row_in_slice);
+    watch_skip = (row_in_slice > 0 && watch_entry[3]) ? 1 : 0;
+    watch_row = sampled_row;
+    watch_seen = 0;
+    watch_armed = 1;
+  endtask
+
+  // A refused START queues nothing, so it is written again until the queue takes it.
+  task automatic start_at_once(input int slice, output int refusals);
+    bit refused = 1;
+    refusals = 0;
+    program_descriptor(descriptor_of(slice));
+    while (refused) begin
+      start(CONTROL_START, refused);
+      if (!refused) break;
+      refusals++;
+      refused_starts++;
+      if (refusals == QUEUE_START_TRIES) begin
+        fail($sformatf("START of slice %0d refused %0d times", slice, refusals));
+        return;
+      end
+      service_irq();
+    end
+    part_starts++;
+    watch_slice_end(descriptor_of(slice), $sformatf("%s slice %0d", case_name, slice));
+  endtask
+
+  task automatic run_queue_part(input int part, output bit hung);
+    int          first_slice = QUEUE_PART_FIRST[part];
+    int          last_slice = QUEUE_PART_FIRST[part + 1];
+    int          first_row = first_row_of(first_slice);
+    int          last_row = first_row_of(last_slice);
+    int          ends_before = slice_ends_checked;
+    int          refusals = 0;
+    int          missing = 0;
+    int          wrong = 0;
+    longint      part_bytes = 0;
+    longint      bytes_before = u_memory.written_bytes;
+    logic [31:0] status, bins_before, bins_after;
+    logic [31:0] part_bins = '0;
+    string       what = $sformatf("part %0d moved down by %0d rows", part, row_shift);
+
+    hung = 0;
+    irq_seen = '0;
+    part_starts = 0;
+    slice_ends.delete();
+    read_register(REG_BIN_COUNT, bins_before);
+
+    // Issue of A's second row, or of the part's eighth row, which fills the
+    // scoreboard's retire queue while the dense row still runs. The ninth row
+    // can only follow once the dense row retires.
+    if (part == 0) watch_issue(first_slice + 1, 1, first_row_of(first_slice + 1));
+    else begin
+      int eighth_slice = first_slice;
+      while (first_row_of(eighth_slice + 1) <= first_row + 7) eighth_slice++;
+      watch_issue(eighth_slice, first_row + 7 - first_row_of(eighth_slice), first_row);
+    end
+
+    for (int slice = first_slice; slice < last_slice; slice++) begin
+      int tries;
+      start_at_once(slice, tries);
+      refusals += tries;
+    end
+    wait_idle(QUEUE_IDLE_LIMIT, status);
+    watch_armed = 0;
+
+    // Rows of the part
+    for (int row = first_row; row < last_row; row++) begin
+      int row_missing = 0;
+      int row_wrong = 0;
+      for (int record = 0; record < row_records[row]; record++) begin
+        logic [39:0] address = row_address[row] + out_shift + 40'(8 * record);
+        if (!u_memory.qword_written(address)) row_missing++;
+        else if (u_memory.qword(address) !== expected_record(row_first[row] + record)) row_wrong++;
+      end
+      if (row_missing != 0 || row_wrong != 0)
+        fail($sformatf("%s, row %0d at 0x%0h: %0d of %0d records missing, %0d wrong", what, row,
+                       row_address[row] + out_shift, row_missing, row_records[row], row_wrong));
+      records_checked += row_records[row];
+      part_bytes += 8 * row_records[row];
+      part_bins += expect_words[row_first[row] + row_records[row] - 1][31:0];
+    end
+    if (u_memory.written_bytes - bytes_before != part_bytes)
+      fail($sformatf("%s: %0d bytes written, its records take %0d", what, u_memory.written_bytes - bytes_before,
+                     part_bytes));
+
+    // The run must have reached the hazard it is written for.
+    if (!watch_seen) fail($sformatf("%s: the watched row's entry was never read", what));
+    else if (part == 0) begin
+      $display("%s: A's second row issued with %0d of %0d STARTs taken and A's first row %0d of %0d records written",
+               what, watch_starts, last_slice - first_slice, watch_written, row_records[watch_row]);
+      if (watch_starts != last_slice - first_slice || watch_written != row_records[watch_row])
+        fail($sformatf("%s: B was not queued, or A's first row not finished, when A's second row was issued", what));
+    end else begin
+      $display("%s: row %0d issued as row 8 in flight, with %0d of %0d records of the dense row written, %0d STARTs refused",
+               what, first_row + 7, watch_written, row_records[watch_row], refusals);
+      if (watch_written == row_records[watch_row])
+        fail($sformatf("%s: the dense row had finished before the part's eighth row was issued", what));
+    end
+
+    // The array stays busy with no AXI traffic, so only a core reset lets the next part run.
+    if (status[0]) begin
+      hung = 1;
+      $display("%s: hung with STATUS 0x%08h, core reset", what, status);
+      slice_ends.delete();
+      core_reset_pulse(8);
+      write_register(REG_IRQ_STATUS, 32'h3);
+      return;
+    end
+
+    if (!status[1]) fail($sformatf("%s: STATUS.AXI_IDLE low with the array idle (STATUS 0x%08h)", what, status));
+    if (status[5:4] != 0) fail($sformatf("%s: STATUS.QUEUED %0d with the array idle", what, status[5:4]));
+    if (status[2] || irq_seen[1]) fail($sformatf("%s: error reported (STATUS 0x%08h)", what, status));
+    if (!irq_seen[0]) fail($sformatf("%s: IRQ_STATUS.SLICE_DONE never seen", what));
+    if (slice_ends_checked == ends_before) fail($sformatf("%s: no rise of ahb_irq was checked against the write responses", what));
+    slice_ends.delete();
+    read_register(REG_BIN_COUNT, bins_after);
+    if (bins_after - bins_before != part_bins)
+      fail($sformatf("%s: BIN_COUNT moved by %0d, expected %0d", what, bins_after - bins_before, part_bins));
+  endtask
+
+  // Part 0 is repeated moved down by 1, 2 and 3 rows, so that the row left waiting for its
+  // snapshot runs on every engine. A part that hangs is not moved.
+  task automatic test_queue_depth();
+    bit hung;
+    bit snapshot_hung;
+    load_case("queue_depth", '0);
+    if (slice_count != QUEUE_PART_FIRST[QUEUE_PARTS]) begin
+      fail($sformatf("case queue_depth holds %0d slices, the run expects %0d", slice_count, QUEUE_PART_FIRST[QUEUE_PARTS]));
+      return;
+    end
+    write_register(REG_CONTROL, control_value(0));
+    for (int part = 0; part < QUEUE_PARTS; part++) begin
+      run_queue_part(part, hung);
+      if (part == 0) snapshot_hung = hung;
+    end
+    for (int shift = 1; shift < 4 && !snapshot_hung; shift++) begin
+      row_shift = shift;
+      u_memory.clear_written();
+      run_queue_part(0, snapshot_hung);
+    end
+    row_shift = 0;
+  endtask
+
   task automatic test_registers();
     logic [11:0] rw_address [10] = '{REG_ENTRY_BASE_LO, REG_ENTRY_BASE_HI, REG_OUT_BASE_LO, REG_OUT_BASE_HI,
                                      REG_OUT_STRIDE, REG_PICTURE, REG_ROWS, REG_SEQUENCE, REG_SLICE, REG_PCM};
@@ -1353,6 +1609,192 @@ module cabac_array_tb;
     check_full_case();
   endtask
 
+  // FAULTED ROWS
+  // Slices of case fault_edges: 0 overrun in the last remainder of a block,
+  // 1 on the second sign bin of a sub-block, 2 on an end_of_slice_segment_flag,
+  // 3 and 4 at the decoder's start on row 0 and on a row that restores, 5 a
+  // two-row reader, 6 a one-CTU row whose overrun falls on its last bin.
+  localparam int EDGE_DECODER_START = 3;
+  localparam int EDGE_READER        = 5;
+  localparam int EDGE_ONE_CTU       = 6;
+
+  function automatic int slice_rows(input int slice);
+    logic [31:0] rows = slice_field(slice, FIELD_ROWS);
+    return int'(rows[24:16]);
+  endfunction
+
+  function automatic int engine_of(input int slice, input int row_in_slice);
+    logic [31:0] rows = slice_field(slice, FIELD_ROWS);
+    return (int'(rows[8:0]) + row_in_slice) % 4;
+  endfunction
+
+  function automatic logic [31:0] row_bins(input int row);
+    return expect_words[row_first[row] + row_records[row] - 1][31:0];
+  endfunction
+
+  function automatic longint slice_bytes(input int slice);
+    longint bytes = 0;
+    for (int row = first_row_of(slice); row < first_row_of(slice) + slice_rows(slice); row++)
+      bytes += 8 * row_records[row];
+    return bytes;
+  endfunction
+
+  task automatic check_written_bytes(input longint bytes, input string what);
+    if (u_memory.written_bytes > bytes)
+      fail($sformatf("%s: %0d bytes written, the records take %0d", what, u_memory.written_bytes, bytes));
+  endtask
+
+  task automatic check_slice_rows(input int slice, input string what);
+    int first = first_row_of(slice);
+    for (int row = first; row < first + slice_rows(slice); row++) begin
+      logic [39:0] base = row_address[row] + out_shift;
+      int          missing = 0;
+      int          wrong = 0;
+      for (int record = 0; record < row_records[row]; record++) begin
+        logic [39:0] address = base + 40'(8 * record);
+        logic [63:0] wanted = expected_record(row_first[row] + record);
+        if (!u_memory.qword_written(address)) missing++;
+        else if (u_memory.qword(address) !== wanted) begin
+          wrong++;
+          if (wrong <= 4)
+            $display("ERROR %s, row %0d record %0d: 0x%016h, expected 0x%016h", what, row, record,
+                     u_memory.qword(address), wanted);
+        end
+      end
+      records_checked += row_records[row];
+      if (missing != 0 || wrong != 0)
+        fail($sformatf("%s, row %0d: %0d of %0d records missing, %0d wrong", what, row, missing, row_records[row],
+                       wrong));
+    end
+  endtask
+
+  // R beats of one row's substream are held until delay cycles after its first read request.
+  task automatic hold_substream(input int slice, input int row_in_slice, output logic [39:0] base,
+                                output logic [39:0] limit);
+    logic [SLICE_WORDS-1:0][31:0] descriptor = descriptor_of(slice);
+    logic [39:0] entry_address = {descriptor[FIELD_ENTRY_HI][7:0], descriptor[FIELD_ENTRY_LO]}
+                                 + 40'(8 * row_in_slice);
+    logic [63:0] entry = u_memory.qword(entry_address);
+    base = {entry[39:4], 4'h0};
+    limit = entry[39:0] + 40'(entry[63:40]);
+    u_memory.set_read_hold(base, limit);
+  endtask
+
+  bit     substream_released;
+  longint substream_request_cycle;
+
+  task automatic release_substream(input logic [39:0] base, input logic [39:0] limit, input int delay);
+    substream_released = 0;
+    do @(negedge core_clk);
+    while (!(axi_rd_arvalid && axi_rd_arready && axi_rd_araddr >= base && axi_rd_araddr < limit));
+    substream_request_cycle = u_memory.cycle;
+    repeat (delay) @(posedge core_clk);
+    @(negedge core_clk);
+    u_memory.set_read_hold(0, 0);
+    substream_released = 1;
+  endtask
+
+  // One slice alone, checked record for record. A row of the slice that
+  // decodes no bin must give no status_first_bin either.
+  task automatic run_edge_slice(input int slice, input int hold_row, input int delay, input string what);
+    logic [31:0] bins_before, bins_after;
+    logic [31:0] wanted_bins = '0;
+    logic [39:0] base, limit;
+    int          first_bins [4];
+    int          first = first_row_of(slice);
+    for (int engine = 0; engine < 4; engine++) first_bins[engine] = first_bin_pulses[engine];
+    u_memory.clear_written();
+    read_register(REG_BIN_COUNT, bins_before);
+    if (hold_row >= 0) begin
+      hold_substream(slice, hold_row, base, limit);
+      substream_released = 0;
+      fork
+        release_substream(base, limit, delay);
+      join_none
+    end
+    run_alone(what, descriptor_of(slice), CONTROL_START);
+    if (hold_row >= 0) wait (substream_released);
+    check_slice_rows(slice, what);
+    check_written_bytes(slice_bytes(slice), what);
+    for (int k = 0; k < slice_rows(slice); k++) begin
+      int engine = engine_of(slice, k);
+      wanted_bins += row_bins(first + k);
+      if (row_bins(first + k) == 0 && first_bin_pulses[engine] != first_bins[engine])
+        fail($sformatf("%s: row %0d decodes no bin, yet u_row%0d gave %0d status_first_bin pulses", what, first + k,
+                       engine, first_bin_pulses[engine] - first_bins[engine]));
+    end
+    read_register(REG_BIN_COUNT, bins_after);
+    if (bins_after - bins_before != wanted_bins)
+      fail($sformatf("%s: BIN_COUNT moved by %0d, expected %0d", what, bins_after - bins_before, wanted_bins));
+  endtask
+
+  // The reader's row 1 reads engine 0's above-row buffer once per CTU (14
+  // cycles apart) while the one-CTU row decodes on engine 0. Each point
+  // releases that row's substream one cycle later, so its last above-row write
+  // moves across the reads. A read in the cycle of the row's status_row_done
+  // meets that write, and at least one point must give it.
+  task automatic sweep_one_ctu_row(input int base_delay, input int points);
+    int met = 0;
+    for (int point = 0; point < points; point++) begin
+      string       what = $sformatf("one-CTU row released %0d cycles after its request", base_delay + point);
+      logic [31:0] status, bins_before, bins_after;
+      logic [39:0] base, limit;
+      bit          refused;
+      int          reader_first = first_row_of(EDGE_READER);
+      int          faulted_row = first_row_of(EDGE_ONE_CTU);
+      u_memory.clear_written();
+      irq_seen = '0;
+      error_status = '0;
+      read_register(REG_BIN_COUNT, bins_before);
+      hold_substream(EDGE_ONE_CTU, 0, base, limit);
+      substream_released = 0;
+      fork
+        release_substream(base, limit, base_delay + point);
+      join_none
+      program_descriptor(descriptor_of(EDGE_READER));
+      start(CONTROL_START, refused);
+      if (refused) fail($sformatf("%s: START of the reader refused", what));
+      program_descriptor(descriptor_of(EDGE_ONE_CTU));
+      start(CONTROL_START, refused);
+      if (refused) fail($sformatf("%s: START of the one-CTU row refused", what));
+      wait (substream_released);
+      wait_idle(4_000_000, status);
+      if (irq_seen != 2'b11 || !error_status[2] || error_status[11:8] != 4'd1)
+        fail($sformatf("%s: IRQ_STATUS %b and STATUS 0x%08h, expected SLICE_DONE, then ERROR with code 1", what,
+                       irq_seen, error_status));
+      check_slice_rows(EDGE_READER, what);
+      check_slice_rows(EDGE_ONE_CTU, what);
+      check_written_bytes(slice_bytes(EDGE_READER) + slice_bytes(EDGE_ONE_CTU), what);
+      read_register(REG_BIN_COUNT, bins_after);
+      if (bins_after - bins_before != row_bins(reader_first) + row_bins(reader_first + 1) + row_bins(faulted_row))
+        fail($sformatf("%s: BIN_COUNT moved by %0d", what, bins_after - bins_before));
+      $display("%s: row end %0d cycles after the request, last serve read %0d cycles before it", what,
+               row_done_cycle[0] - substream_request_cycle, serve_gap[0]);
+      if (serve_gap[0] == 0) met++;
+    end
+    $display("one-CTU row: %0d of %0d points with a serve read of engine 0 at the row's end", met, points);
+    if (met == 0) fail("no point put a serve read of engine 0 at the one-CTU row's end, so its last above-row write met none");
+  endtask
+
+  task automatic test_fault_edges();
+    int base_delay, points;
+    if (!$value$plusargs("lag_sweep_base=%d", base_delay)) base_delay = 1300;
+    if (!$value$plusargs("lag_sweep_points=%d", points)) points = 20;
+    load_case("fault_edges", '0);
+    write_register(REG_CONTROL, control_value(0));
+    for (int slice = 0; slice < EDGE_DECODER_START; slice++)
+      run_edge_slice(slice, -1, 0, $sformatf("slice %0d", slice));
+
+    // Decoder start with the first word at once and once the contexts are ready
+    for (int slice = EDGE_DECODER_START; slice < EDGE_READER; slice++) begin
+      int row = slice_rows(slice) - 1;
+      run_edge_slice(slice, row, 0, $sformatf("slice %0d, word at once", slice));
+      run_edge_slice(slice, row, 150 + 500 * row, $sformatf("slice %0d, word %0d cycles late", slice, 150 + 500 * row));
+    end
+
+    sweep_one_ctu_row(base_delay, points);
+  endtask
+
   // MAIN
   initial begin
     real watchdog_us;
@@ -1384,6 +1826,7 @@ module cabac_array_tb;
         u_memory.set_latency(4, 24, 2, 12);
         test_plain("contention", '0);
       end
+      "queue_depth": test_queue_depth();
       "ctb_sizes": begin
         reserved_config = 1;
         u_memory.set_traffic(75, 75, 75, 75, 75);
@@ -1405,6 +1848,11 @@ module cabac_array_tb;
         u_memory.set_traffic(80, 80, 80, 80, 80);
         u_memory.set_latency(4, 30, 2, 20);
         test_plain("stream_faults", '0);
+      end
+      "fault_edges": begin
+        u_memory.set_traffic(100, 100, 100, 100, 100);
+        u_memory.set_latency(4, 4, 2, 2);
+        test_fault_edges();
       end
       "registers": test_registers();
       "core_reset": test_core_reset();
