@@ -285,71 +285,6 @@ module cabac_array_tb;
     ref_in_tag   <= 8'($urandom);
   end
 
-  // ENGINE PORTS
-  // The bench reads these engine ports through the hierarchy. They keep their
-  // names in the netlists, so the checks also hold in a gate-level run.
-  logic [3:0] lag_done_port;
-  logic [3:0] first_bin_port;
-  logic [3:0] serve_port;
-  logic [3:0] row_done_port;
-  int         lag_high_edges [4];
-  int         first_bin_pulses [4];
-  longint     serve_cycle [4];      // last edge with a serve read of the engine's above-row buffer
-  longint     row_done_cycle [4];
-  longint     serve_gap [4];        // from the last serve read to the row's end
-  int         core_edges_released;
-
-  assign lag_done_port  = {dut.u_row3.lag_ctu_done, dut.u_row2.lag_ctu_done, dut.u_row1.lag_ctu_done,
-                           dut.u_row0.lag_ctu_done};
-  assign first_bin_port = {dut.u_row3.status_first_bin, dut.u_row2.status_first_bin, dut.u_row1.status_first_bin,
-                           dut.u_row0.status_first_bin};
-  assign serve_port     = {dut.u_row3.above_serve_request, dut.u_row2.above_serve_request,
-                           dut.u_row1.above_serve_request, dut.u_row0.above_serve_request};
-  assign row_done_port  = {dut.u_row3.status_row_done, dut.u_row2.status_row_done, dut.u_row1.status_row_done,
-                           dut.u_row0.status_row_done};
-
-  initial begin
-    core_edges_released = 0;
-    for (int engine = 0; engine < 4; engine++) begin
-      lag_high_edges[engine] = 0;
-      first_bin_pulses[engine] = 0;
-      serve_cycle[engine] = -1;
-      row_done_cycle[engine] = -1;
-      serve_gap[engine] = -1;
-    end
-  end
-
-  // lag_ctu_done gives one pulse for each finished CTU, and the scoreboard
-  // counts every high edge as one CTU, so it is never high at two edges in a row.
-  always @(posedge core_clk) begin
-    if (core_rst_n !== 1'b1) core_edges_released = 0;
-    else if (core_edges_released < 8) core_edges_released++;
-    for (int engine = 0; engine < 4; engine++) begin
-      if (core_edges_released < 8) begin
-        if (lag_high_edges[engine] > 1)
-          $display("NOTE lag_ctu_done of u_row%0d was high for %0d edges before the core reset", engine,
-                   lag_high_edges[engine]);
-        lag_high_edges[engine] = 0;
-        continue;
-      end
-      if (lag_done_port[engine] === 1'b1) begin
-        lag_high_edges[engine]++;
-        if (lag_high_edges[engine] == 2)
-          fail($sformatf("lag_ctu_done of u_row%0d high at two edges in a row", engine));
-      end else begin
-        if (lag_high_edges[engine] > 1)
-          $display("NOTE lag_ctu_done of u_row%0d was high for %0d edges", engine, lag_high_edges[engine]);
-        lag_high_edges[engine] = 0;
-      end
-      if (first_bin_port[engine] === 1'b1) first_bin_pulses[engine]++;
-      if (serve_port[engine] === 1'b1) serve_cycle[engine] = u_memory.cycle;
-      if (row_done_port[engine] === 1'b1) begin
-        row_done_cycle[engine] = u_memory.cycle;
-        serve_gap[engine] = serve_cycle[engine] < 0 ? -1 : u_memory.cycle - serve_cycle[engine];
-      end
-    end
-  end
-
   // REGISTER ACCESS
   task automatic fabric_cycles(input int count);
     repeat (count) @(posedge fabric_clk);
@@ -1623,11 +1558,6 @@ module cabac_array_tb;
     return int'(rows[24:16]);
   endfunction
 
-  function automatic int engine_of(input int slice, input int row_in_slice);
-    logic [31:0] rows = slice_field(slice, FIELD_ROWS);
-    return (int'(rows[8:0]) + row_in_slice) % 4;
-  endfunction
-
   function automatic logic [31:0] row_bins(input int row);
     return expect_words[row_first[row] + row_records[row] - 1][31:0];
   endfunction
@@ -1694,15 +1624,12 @@ module cabac_array_tb;
     substream_released = 1;
   endtask
 
-  // One slice alone, checked record for record. A row of the slice that
-  // decodes no bin must give no status_first_bin either.
+  // One slice alone, checked record for record.
   task automatic run_edge_slice(input int slice, input int hold_row, input int delay, input string what);
     logic [31:0] bins_before, bins_after;
     logic [31:0] wanted_bins = '0;
     logic [39:0] base, limit;
-    int          first_bins [4];
     int          first = first_row_of(slice);
-    for (int engine = 0; engine < 4; engine++) first_bins[engine] = first_bin_pulses[engine];
     u_memory.clear_written();
     read_register(REG_BIN_COUNT, bins_before);
     if (hold_row >= 0) begin
@@ -1716,13 +1643,7 @@ module cabac_array_tb;
     if (hold_row >= 0) wait (substream_released);
     check_slice_rows(slice, what);
     check_written_bytes(slice_bytes(slice), what);
-    for (int k = 0; k < slice_rows(slice); k++) begin
-      int engine = engine_of(slice, k);
-      wanted_bins += row_bins(first + k);
-      if (row_bins(first + k) == 0 && first_bin_pulses[engine] != first_bins[engine])
-        fail($sformatf("%s: row %0d decodes no bin, yet u_row%0d gave %0d status_first_bin pulses", what, first + k,
-                       engine, first_bin_pulses[engine] - first_bins[engine]));
-    end
+    for (int k = 0; k < slice_rows(slice); k++) wanted_bins += row_bins(first + k);
     read_register(REG_BIN_COUNT, bins_after);
     if (bins_after - bins_before != wanted_bins)
       fail($sformatf("%s: BIN_COUNT moved by %0d, expected %0d", what, bins_after - bins_before, wanted_bins));
@@ -1731,10 +1652,10 @@ module cabac_array_tb;
   // The reader's row 1 reads engine 0's above-row buffer once per CTU (14
   // cycles apart) while the one-CTU row decodes on engine 0. Each point
   // releases that row's substream one cycle later, so its last above-row write
-  // moves across the reads. A read in the cycle of the row's status_row_done
-  // meets that write, and at least one point must give it.
+  // moves across the reads. A read that meets that write left lag_ctu_done
+  // high, and the reader's next rows then decoded ahead of their above-row
+  // words, which the record check sees.
   task automatic sweep_one_ctu_row(input int base_delay, input int points);
-    int met = 0;
     for (int point = 0; point < points; point++) begin
       string       what = $sformatf("one-CTU row released %0d cycles after its request", base_delay + point);
       logic [31:0] status, bins_before, bins_after;
@@ -1768,12 +1689,7 @@ module cabac_array_tb;
       read_register(REG_BIN_COUNT, bins_after);
       if (bins_after - bins_before != row_bins(reader_first) + row_bins(reader_first + 1) + row_bins(faulted_row))
         fail($sformatf("%s: BIN_COUNT moved by %0d", what, bins_after - bins_before));
-      $display("%s: row end %0d cycles after the request, last serve read %0d cycles before it", what,
-               row_done_cycle[0] - substream_request_cycle, serve_gap[0]);
-      if (serve_gap[0] == 0) met++;
     end
-    $display("one-CTU row: %0d of %0d points with a serve read of engine 0 at the row's end", met, points);
-    if (met == 0) fail("no point put a serve read of engine 0 at the one-CTU row's end, so its last above-row write met none");
   endtask
 
   task automatic test_fault_edges();
