@@ -160,7 +160,7 @@ module cabac_row
   logic          end_ok;
   logic          overrun;
   logic [3:0]    overrun_bits;
-  logic          started;
+  logic          start_fits;
   logic          word_valid;
   logic [2:0]    save_word;
   logic [255:0]  save_data;
@@ -237,7 +237,7 @@ module cabac_row
     .end_ok              (end_ok),
     .overrun             (overrun),
     .overrun_bits        (overrun_bits),
-    .started             (started),
+    .start_fits          (start_fits),
     .save_word           (save_word),
     .save_data           (save_data),
     .bins_decoded        (bins_decoded),
@@ -339,7 +339,7 @@ module cabac_row
     .end_ok        (end_ok),
     .overrun       (overrun),
     .overrun_bits  (overrun_bits),
-    .started       (started),
+    .start_fits    (start_fits),
     .pcm_start     (pcm_start),
     .pcm_size      (pcm_size),
     .sample_ready  (record_space),

@@ -18,7 +18,7 @@ module row_bit_reader (
   output logic        end_ok,
   output logic        overrun,
   output logic [3:0]  overrun_bits, // bits past the end in the consume that overran
-  output logic        started,      // the decoder's start has been checked against the length
+  output logic        start_fits,   // the substream holds the decoder's first 9 bits
 
   // DECODER SIDE
   input  logic [3:0]  consume,      // bits taken at this edge, 0 to 9, settles late
@@ -175,13 +175,12 @@ module row_bit_reader (
     end
   end
 
-  // The start takes the first 9 bits, so position bit 0 rises with it, and
-  // the overrun check of those bits lands at the same edge as this flag.
+  // Only a last word of one byte is shorter than the decoder's start.
   always_ff @(posedge clk) begin
     if (!rst_n || row_start) begin
-      started <= 1'b0;
-    end else if (position[0]) begin
-      started <= 1'b1;
+      start_fits <= 1'b0;
+    end else if (word_take && !(word_last && word_bytes == 3'd1)) begin
+      start_fits <= 1'b1;
     end
   end
 
