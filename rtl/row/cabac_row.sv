@@ -161,6 +161,7 @@ module cabac_row
   logic          overrun;
   logic [3:0]    overrun_bits;
   logic          start_fits;
+  logic [6:0]    bits_left;
   logic          word_valid;
   logic [2:0]    save_word;
   logic [255:0]  save_data;
@@ -340,6 +341,7 @@ module cabac_row
     .overrun       (overrun),
     .overrun_bits  (overrun_bits),
     .start_fits    (start_fits),
+    .bits_left     (bits_left),
     .pcm_start     (pcm_start),
     .pcm_size      (pcm_size),
     .sample_ready  (record_space),
@@ -423,6 +425,7 @@ module cabac_row
     .start             (resid_start),
     .cidx              (resid_cidx),
     .log2_size         (resid_log2_size),
+    .bits_left         (bits_left),
     .scan_idx          (resid_scan_idx),
     .transquant_bypass (resid_transquant_bypass),
     .early             (resid_early),

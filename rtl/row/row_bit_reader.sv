@@ -19,6 +19,7 @@ module row_bit_reader (
   output logic        overrun,
   output logic [3:0]  overrun_bits, // bits past the end in the consume that overran
   output logic        start_fits,   // the substream holds the decoder's first 9 bits
+  output logic [6:0]  bits_left,    // substream bits after the position of the cycle before, at most 127
 
   // DECODER SIDE
   input  logic [3:0]  consume,      // bits taken at this edge, 0 to 9, settles late
@@ -172,6 +173,24 @@ module row_bit_reader (
   always_ff @(posedge clk) begin
     if (!overrun_seen) begin
       overrun_bits <= 4'(position[4:0] - length[4:0]);
+    end
+  end
+
+  // BITS LEFT
+  // Until the last word is in, the window holds substream bits only.
+  logic [28:0] remaining;
+
+  assign remaining = {1'b0, length} - {1'b0, position};
+
+  always_ff @(posedge clk) begin
+    if (!end_seen) begin
+      bits_left <= level[7] ? 7'd127 : level[6:0];
+    end else if (remaining[28]) begin
+      bits_left <= 7'd0;
+    end else if (remaining[27:7] != 21'd0) begin
+      bits_left <= 7'd127;
+    end else begin
+      bits_left <= remaining[6:0];
     end
   end
 
