@@ -160,7 +160,8 @@ module cabac_row
   logic          end_ok;
   logic          overrun;
   logic [3:0]    overrun_bits;
-  logic          started;
+  logic          start_fits;
+  logic [6:0]    bits_left;
   logic          word_valid;
   logic [2:0]    save_word;
   logic [255:0]  save_data;
@@ -237,7 +238,7 @@ module cabac_row
     .end_ok              (end_ok),
     .overrun             (overrun),
     .overrun_bits        (overrun_bits),
-    .started             (started),
+    .start_fits          (start_fits),
     .save_word           (save_word),
     .save_data           (save_data),
     .bins_decoded        (bins_decoded),
@@ -339,7 +340,8 @@ module cabac_row
     .end_ok        (end_ok),
     .overrun       (overrun),
     .overrun_bits  (overrun_bits),
-    .started       (started),
+    .start_fits    (start_fits),
+    .bits_left     (bits_left),
     .pcm_start     (pcm_start),
     .pcm_size      (pcm_size),
     .sample_ready  (record_space),
@@ -423,6 +425,7 @@ module cabac_row
     .start             (resid_start),
     .cidx              (resid_cidx),
     .log2_size         (resid_log2_size),
+    .bits_left         (bits_left),
     .scan_idx          (resid_scan_idx),
     .transquant_bypass (resid_transquant_bypass),
     .early             (resid_early),
