@@ -151,7 +151,7 @@ lag_ctu_limit            in    9      CTUs this row may have started
 status_idle              out   1      no row held and all output drained
 status_error             out   1      the row stopped on a stream fault, set with
                                         ``status_row_done``, held until the next row command
-status_first_bin         out   1      pulse one cycle after the row's first decoded bin,
+status_first_bin         out   1      pulse with the row's first non-zero ``status_bins``,
                                         none when the decoder's start overruns
 status_bins              out   3      bins decoded three cycles earlier, less those that an
                                         overrun withdraws

@@ -246,11 +246,11 @@ above-row read request                   11, 12   engine input register
 above-row word at the next engine's port 14, 15   serving engine's registers and SRAM
 CTU 0 started                            17, 18
 first bin decoded                        20, 21
-``status_first_bin``                     21, 22
+``status_first_bin``                     23, 24
 ======================================== ======== ======================================
 
 ``HANDOFF_MAX`` counts from ``lag_ctu_done`` to ``status_first_bin`` and reads
-14 cycles here. The bound on that count is 20 cycles without contention.
+16 cycles here. The bound on that count is 20 cycles without contention.
 Contention at the store's arbiter (another engine's save or restore in the
 same cycles) delays the save, and with it the lag pulse. It also delays the
 restore, which has several cycles in hand before CTU 0 can start.
@@ -973,7 +973,7 @@ engine input hold            30 ps outside         the top's launching flop (SDF
                              the engine            clock-to-QN at FF with derate); the rest of
                                                    the hold margin is the engine's own
 context handoff              20 cycles at most,    CTU 1 finished to the next row's first bin,
-                             14 as built           through the lag limit, the above-row read
+                             16 as built           through the lag limit, the above-row read
                                                    and the start of CTU 0
 throughput                   3.2 bins per cycle    four engines at 0.9 bins per cycle each, less
                                                    the wavefront ramp
