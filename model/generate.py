@@ -424,11 +424,34 @@ def _last_root_cbf(params, notes, at, whole):
             and notes[at + 1].name == "end_of_slice_segment_flag" and notes[at].column == params.width_ctbs - 1)
 
 
+def _skip_end_flag(params, notes, at, whole):
+    """end_flag of a CTU other than the row's last whose last CU is skipped."""
+    if not _end_flag(params, notes, at, whole):
+        return False
+    before = at - 1
+    while before > 0 and notes[before].name == "merge_idx":
+        before -= 1
+    return notes[before].name == "skip" and notes[before].value == 1
+
+
+def _merge_end_flag(params, notes, at, whole):
+    """end_flag of a CTU other than the row's last whose last CU has merged PUs
+    and rqt_root_cbf equal to 0."""
+    if not _end_flag(params, notes, at, whole) or notes[at - 1].name != "rqt_root_cbf" or notes[at - 1].value:
+        return False
+    before = at - 2
+    while before > 0 and notes[before].name == "merge_idx":
+        before -= 1
+    return notes[before].name == "merge_flag" and notes[before].value == 1
+
+
 CUT_TARGETS = {
     "last_suffix": _last_suffix,
     "second_sign": _second_sign,
     "end_flag": _end_flag,
     "last_root_cbf": _last_root_cbf,
+    "skip_end_flag": _skip_end_flag,
+    "merge_end_flag": _merge_end_flag,
 }
 
 

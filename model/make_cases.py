@@ -166,6 +166,10 @@ def fault_edges():
         SliceSpec(_slice(SLICE_P, 16, 1024, 32, slice_qp=32, **small), "tiny", 7601, {"heavy": [(1, 0)]}),
         SliceSpec(_slice(SLICE_P, 16, 16, 16, slice_qp=32, **small), "references", 7542,
                   {"kind": "truncate", "row": 0, "bin": "last_root_cbf"}),
+        SliceSpec(_slice(SLICE_P, 16, 256, 16, slice_qp=32, **small), "light", 7752,
+                  {"kind": "truncate", "row": 0, "bin": "skip_end_flag"}),
+        SliceSpec(_slice(SLICE_P, 16, 512, 16, slice_qp=32, **small), "broadcast", 7988,
+                  {"kind": "truncate", "row": 0, "bin": "merge_end_flag"}),
     ]
 
 
