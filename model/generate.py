@@ -425,7 +425,7 @@ def _last_root_cbf(params, notes, at, whole):
 
 
 def _skip_end_flag(params, notes, at, whole):
-    """end_flag of a CTU other than the row's last whose last CU is skipped."""
+    """end_of_slice_segment_flag after a skipped CU, in a CTU other than the row's last."""
     if not _end_flag(params, notes, at, whole):
         return False
     before = at - 1
@@ -435,8 +435,8 @@ def _skip_end_flag(params, notes, at, whole):
 
 
 def _merge_end_flag(params, notes, at, whole):
-    """end_flag of a CTU other than the row's last whose last CU has merged PUs
-    and rqt_root_cbf equal to 0."""
+    """end_of_slice_segment_flag after a CU whose last PU is merged and whose
+    rqt_root_cbf is 0, in a CTU other than the row's last."""
     if not _end_flag(params, notes, at, whole) or notes[at - 1].name != "rqt_root_cbf" or notes[at - 1].value:
         return False
     before = at - 2

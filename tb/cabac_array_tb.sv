@@ -1613,10 +1613,12 @@ module cabac_array_tb;
   // Slices of case fault_edges: 0 overrun in the last remainder of a block,
   // 1 on the second sign bin of a sub-block, 2 on an end_of_slice_segment_flag,
   // 3 and 4 at the decoder's start on row 0 and on a row that restores, 5 a
-  // two-row reader, 6 a one-CTU row whose overrun falls on its last bin.
+  // two-row reader, 6 a one-CTU row whose overrun falls on its last bin, 7
+  // and 8 on an end_of_slice_segment_flag after a skipped and a merged CU.
   localparam int EDGE_DECODER_START = 3;
   localparam int EDGE_READER        = 5;
   localparam int EDGE_ONE_CTU       = 6;
+  localparam int EDGE_INTER_END     = 7;
 
   function automatic int slice_rows(input int slice);
     logic [31:0] rows = slice_field(slice, FIELD_ROWS);
@@ -1793,6 +1795,10 @@ module cabac_array_tb;
     end
 
     sweep_one_ctu_row(base_delay, points);
+
+    // End flags after a skipped and a merged CU
+    for (int slice = EDGE_INTER_END; slice < slice_count; slice++)
+      run_edge_slice(slice, -1, 0, $sformatf("slice %0d", slice));
   endtask
 
   // MAIN
