@@ -28,15 +28,43 @@ in [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 The design is **not signed off**, and its ECO revision (persistent Rice
-adaptation) is **not started**. Both levels of the base revision have a
-routed database and a GDS built by `make`, both have been through a full sign-off run to its
-verdict (SIGNOFF FAIL at each), and flat timing runs on the routed levels.
-**RTL freeze** is declared below. The figures in this section name their
-run, and the runs table names each run's commit. The figures of the top
-come from commits f92f1c1 and 5176e52, those of the engine from f47fc68.
+adaptation) is **not started**. The RTL of this commit mends seven faults
+found after the RTL freeze (below), and neither level has yet been laid out
+and signed off on it. The figures in this section name their run, and the
+runs table names each run's commit.
 
-The engine's best database is that of run row-eco-7 (flow of commit
-f47fc68, which the engine's stage files of this commit equal): a clean
+RTL mends since the freeze, each caught by a bench run that fails on the
+RTL of commit 9f2700c and passes on this commit's (`queue_depth` and
+`fault_edges`, testbench notes):
+
+* the scoreboard holds a row's issue while an older row still has to
+  restore from the snapshot slot that the row would clear, while eight
+  rows wait to retire, and a slice's start while its 3-bit tag is still in
+  use. Before, slices of successive pictures hung the array;
+* a faulted row's engine waits for its held above-row write before it goes
+  idle, so `lag_ctu_done` can no longer stay high;
+* a sub-block's `COEFF` records leave only once no bin of the sub-block can
+  still overrun;
+* the bins of a bypass group ahead of the one that needs a bit past the end
+  are counted;
+* CTU 0 starts only once the decoder's first 9 bits are in the substream, so
+  a start past the end gives the `ERROR` record alone, and
+  `status_first_bin` passes the same overrun filter as `status_bins`;
+* an overrun on `end_of_slice_segment_flag` names the CTU just decoded.
+
+Every bench run passes (14 of 14), with 3.135 bins per cycle on the
+workload and a handoff of 16 cycles (`signoff run --only bench` on this
+commit).
+
+The build folder of the earlier runs was lost with the machine, so none of
+their databases exists now, and `make` rebuilds each level from the
+committed files. The engine was built again on the RTL of 86b30c5 and gave
+the figures of run row-route-15 exactly through the detailed route (run
+row-route-17). ROW18_PLACEHOLDER The top was not built again. Its figures
+below are those of the RTL of 86b30c5.
+
+On the RTL of 86b30c5, the engine's best database was that of run
+row-eco-7 (flow of commit f47fc68): a clean
 route after the routed repair, with routing, DRC, LVS, parasitics and
 placement passing at sign-off (run row-signoff-6) and the other checks as
 in the full run row-signoff-5 (commit dd8e005, SIGNOFF FAIL), where 20 checks passed, `rtl` among them,
@@ -191,10 +219,11 @@ twice the specification's estimates (25,000 and 12,000).
 
 ## RTL freeze
 
-RTL freeze is declared on the RTL of commit 86b30c5, which every level's
-database above was built from, and which has not changed since. A later
-RTL change needs a reason from a report, a review or a failing test, given
-in its commit and in the run record that shows it.
+RTL freeze was declared on the RTL of commit 86b30c5, which every level's
+database of the earlier runs was built from. A later RTL change needs a
+reason from a report, a review or a failing test, given in its commit and
+in the run record that shows it. The mends listed under Status are such
+changes, each with the bench run that failed before it.
 
 The die outline that goes with it, derived in the plan (Floorplan, Die
 outline) from the engine's 54% starting utilization and the widths of the
