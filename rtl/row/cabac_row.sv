@@ -160,8 +160,7 @@ module cabac_row
   logic          end_ok;
   logic          overrun;
   logic [3:0]    overrun_bits;
-  logic          start_fits;
-  logic [6:0]    bits_left;
+  logic          started;
   logic          word_valid;
   logic [2:0]    save_word;
   logic [255:0]  save_data;
@@ -238,7 +237,7 @@ module cabac_row
     .end_ok              (end_ok),
     .overrun             (overrun),
     .overrun_bits        (overrun_bits),
-    .start_fits          (start_fits),
+    .started             (started),
     .save_word           (save_word),
     .save_data           (save_data),
     .bins_decoded        (bins_decoded),
@@ -340,8 +339,7 @@ module cabac_row
     .end_ok        (end_ok),
     .overrun       (overrun),
     .overrun_bits  (overrun_bits),
-    .start_fits    (start_fits),
-    .bits_left     (bits_left),
+    .started       (started),
     .pcm_start     (pcm_start),
     .pcm_size      (pcm_size),
     .sample_ready  (record_space),
@@ -425,7 +423,6 @@ module cabac_row
     .start             (resid_start),
     .cidx              (resid_cidx),
     .log2_size         (resid_log2_size),
-    .bits_left         (bits_left),
     .scan_idx          (resid_scan_idx),
     .transquant_bypass (resid_transquant_bypass),
     .early             (resid_early),

@@ -28,8 +28,7 @@ module row_bin_engine
   output logic                   end_ok,         // with end_done: stop bit, zero alignment and length correct
   output logic                   overrun,        // level until row_start: bits needed past the substream's end
   output logic [3:0]             overrun_bits,   // with overrun: bits past the end in the consume that overran
-  output logic                   start_fits,     // the substream holds the decoder's first 9 bits
-  output logic [6:0]             bits_left,      // substream bits ahead, a cycle old, at most 127
+  output logic                   started,        // the decoder's first 9 bits were taken, overrun tells whether they fit
 
   // PCM SAMPLES
   input  logic                   pcm_start,      // pulse after pcm_flag equal to 1 and the CU record
@@ -88,8 +87,7 @@ module row_bin_engine
     .end_ok                 (end_ok),
     .overrun                (overrun),
     .overrun_bits           (overrun_bits),
-    .start_fits             (start_fits),
-    .bits_left              (bits_left),
+    .started                (started),
     .consume                (consume),
     .peek                   (peek),
     .peek_valid             (peek_valid),

@@ -18,8 +18,7 @@ module row_bit_reader (
   output logic        end_ok,
   output logic        overrun,
   output logic [3:0]  overrun_bits, // bits past the end in the consume that overran
-  output logic        start_fits,   // the substream holds the decoder's first 9 bits
-  output logic [6:0]  bits_left,    // substream bits after the position of the cycle before, at most 127
+  output logic        started,      // the decoder's start has been checked against the length
 
   // DECODER SIDE
   input  logic [3:0]  consume,      // bits taken at this edge, 0 to 9, settles late
@@ -176,30 +175,13 @@ module row_bit_reader (
     end
   end
 
-  // BITS LEFT
-  // Until the last word is in, the window holds substream bits only.
-  logic [28:0] remaining;
-
-  assign remaining = {1'b0, length} - {1'b0, position};
-
-  always_ff @(posedge clk) begin
-    if (!end_seen) begin
-      bits_left <= level[7] ? 7'd127 : level[6:0];
-    end else if (remaining[28]) begin
-      bits_left <= 7'd0;
-    end else if (remaining[27:7] != 21'd0) begin
-      bits_left <= 7'd127;
-    end else begin
-      bits_left <= remaining[6:0];
-    end
-  end
-
-  // Only a last word of one byte is shorter than the decoder's start.
+  // The start takes the first 9 bits, so position bit 0 rises with it, and
+  // the overrun check of those bits lands at the same edge as this flag.
   always_ff @(posedge clk) begin
     if (!rst_n || row_start) begin
-      start_fits <= 1'b0;
-    end else if (word_take && !(word_last && word_bytes == 3'd1)) begin
-      start_fits <= 1'b1;
+      started <= 1'b0;
+    end else if (position[0]) begin
+      started <= 1'b1;
     end
   end
 

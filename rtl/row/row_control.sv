@@ -55,7 +55,7 @@ module row_control
   input  logic          end_ok,
   input  logic          overrun,
   input  logic [3:0]    overrun_bits,
-  input  logic          start_fits,
+  input  logic          started,
   output logic [2:0]    save_word,
   input  logic [255:0]  save_data,
   input  logic [2:0]    bins_decoded,
@@ -262,7 +262,7 @@ module row_control
                        && above_available && !above_ready && !fetch_outstanding
                        && (next_x < ctu_count) && (next_x < lag_ctu_limit);
   assign ctu_free = !ctu_active || (ctu_done && !save_begin);
-  assign start_issue = ((state == STATE_RUN) || ((state == STATE_PREPARE) && table_ready && start_fits))
+  assign start_issue = ((state == STATE_RUN) || ((state == STATE_PREPARE) && table_ready && started && !overrun))
                        && !faulted && !fault_now && ctu_free && !save_active
                        && (next_x < ctu_count) && (next_x < lag_ctu_limit)
                        && (above_ready || !above_available);
@@ -323,11 +323,11 @@ module row_control
 
         // The decoder waits for its first 9 bits by itself, so it is started
         // while the contexts are still being restored or initialized. CTU 0
-        // waits for a first word that holds those bits, so that a start past
-        // the end faults in STATE_RUN before any bin or record.
+        // waits until those bits are checked against the length, so that a
+        // start past the end faults before any bin or record.
         STATE_PREPARE: begin
           decode_start <= prepare_first;
-          if (table_ready && (start_fits || overrun)) begin
+          if (table_ready && started) begin
             state <= STATE_RUN;
           end
         end

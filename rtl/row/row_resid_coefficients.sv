@@ -27,7 +27,7 @@ module row_resid_coefficients
   input  logic        raw_ready,
   input  logic [15:0] raw_high,
   input  logic [5:0]  raw_low,
-  input  logic        complete,      // no bin of the sub-block is left that can overrun or fault
+  input  logic        complete,      // every bin of the sub-block decoded
   // RECORDS
   input  logic        resid_valid,
   input  logic [63:0] resid_data,

@@ -21,12 +21,11 @@ module row_resid_levels #(
   input  logic [2:0]             group_count0,
   input  logic [2:0]             group_count1,
   input  logic                   bin_valid,
-  input  logic [6:0]             bits_left,           // substream bits ahead, a cycle old
   input  logic [BYPASS_BINS-1:0] bin_value,
   output logic [6:0]             avail,               // certain bins not yet asked for
   output logic [6:0]             room_limit,          // bins the buffer and the prefix limit allow
   output logic                   safe,                // every prefix of the sub-block ended, no fault can follow
-  output logic                   complete,            // no bin of the sub-block left that can overrun or fault
+  output logic                   complete,            // every bin of the sub-block decoded
   output logic                   idle,
   output logic                   settled,             // idle from the next cycle on if nothing is asked for
   output logic                   fault_now,
@@ -278,15 +277,9 @@ module row_resid_levels #(
   assign room_limit = {2'd0, (rem_phase && !in_suffix) ? room - over : room};
   assign safe = handoff ? handoff_rem_zero : ((rem_left == 5'd0) || (rem_left == 5'd1 && in_suffix));
 
-  // With no prefix open only certain bypass bins are left, one bit each. The
-  // sub-block is complete once they have landed, or as soon as the substream
-  // has a bit for each of them, since then none can overrun. The 10 covers
-  // the bits taken since bits_left was registered.
-  logic [7:0] bits_needed;
-
-  assign bits_needed = {1'b0, avail} + {5'd0, inflight} + 8'd10;
-  assign complete = ((rem_left == 5'd0) || (rem_left == 5'd1 && in_suffix))
-                 && (((avail == 7'd0) && (inflight == 3'd0)) || ({1'b0, bits_left} >= bits_needed));
+  // No prefix is open, every certain bin was asked for and the last group
+  // has landed, so no bin of the sub-block is left to decode.
+  assign complete = ((rem_left == 5'd0) || (rem_left == 5'd1 && in_suffix)) && (avail == 7'd0) && (inflight == 3'd0);
   assign idle = !handoff && !sign_phase && (rem_left == 5'd0) && (fill == 4'd0) && (inflight == 3'd0) && !raw_valid && (pending == 7'd0) && (found == 7'd0);
 
   // BUFFER UPDATE

@@ -27,7 +27,6 @@ module row_residual_decoder
   output bin_request_t           cand1,
   input  logic                   cand_take,
   input  logic                   bin_valid,
-  input  logic [6:0]             bits_left,          // substream bits ahead, a cycle old
   input  logic [BYPASS_BINS-1:0] bin_value,
   // RECORDS
   input  logic                   record_space,
@@ -166,7 +165,6 @@ module row_residual_decoder
     .group_count1        (group_count1),
     .bin_valid           (bin_valid),
     .bin_value           (bin_value),
-    .bits_left           (bits_left),
     .avail               (level_avail),
     .room_limit          (level_room),
     .safe                (safe),
