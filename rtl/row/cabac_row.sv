@@ -161,6 +161,7 @@ module cabac_row
   logic          overrun;
   logic [3:0]    overrun_bits;
   logic          started;
+  logic          start_short;
   logic          word_valid;
   logic [2:0]    save_word;
   logic [255:0]  save_data;
@@ -188,6 +189,13 @@ module cabac_row
   logic          record_discard_recent;
   logic          record_keep;
   logic          record_keep_young;
+  logic          record_keep_prologue;
+  logic          record_settle;
+  logic          record_withdraw;
+  logic          prologue_decide;
+  logic          prologue_release;
+  logic          prologue_open;
+  logic          prologue_settled;
   logic          packer_empty;
 
   row_control u_control (
@@ -238,6 +246,7 @@ module cabac_row
     .overrun             (overrun),
     .overrun_bits        (overrun_bits),
     .started             (started),
+    .start_short         (start_short),
     .save_word           (save_word),
     .save_data           (save_data),
     .bins_decoded        (bins_decoded),
@@ -257,12 +266,19 @@ module cabac_row
     .residual_busy       (resid_busy),
     .residual_decoded    (resid_decoded),
     .residual_decoded_before (resid_decoded_before),
+    .prologue_open       (prologue_open),
+    .prologue_settled    (prologue_settled),
+    .prologue_decide     (prologue_decide),
+    .prologue_release    (prologue_release),
     .record_valid        (control_record_valid),
     .record_data         (control_record_data),
     .record_discard      (record_discard),
     .record_discard_recent (record_discard_recent),
     .record_keep         (record_keep),
     .record_keep_young   (record_keep_young),
+    .record_keep_prologue (record_keep_prologue),
+    .record_settle       (record_settle),
+    .record_withdraw     (record_withdraw),
     .packer_empty        (packer_empty)
   );
 
@@ -340,6 +356,7 @@ module cabac_row
     .overrun       (overrun),
     .overrun_bits  (overrun_bits),
     .started       (started),
+    .start_short   (start_short),
     .pcm_start     (pcm_start),
     .pcm_size      (pcm_size),
     .sample_ready  (record_space),
@@ -363,6 +380,9 @@ module cabac_row
   // SYNTAX PARSER
   logic        parser_record_valid;
   logic [63:0] parser_record_data;
+  logic        parser_record_fresh;
+  logic        parser_record_recent;
+  logic        parser_record_prologue;
   logic        resid_start;
   logic [1:0]  resid_cidx;
   logic [2:0]  resid_log2_size;
@@ -407,12 +427,21 @@ module cabac_row
     .pcm_size                (pcm_size),
     .record_space            (record_space),
     .record_valid            (parser_record_valid),
-    .record_data             (parser_record_data)
+    .record_data             (parser_record_data),
+    .record_fresh            (parser_record_fresh),
+    .record_recent           (parser_record_recent),
+    .record_prologue         (parser_record_prologue),
+    .prologue_decide         (prologue_decide),
+    .prologue_release        (prologue_release),
+    .prologue_open           (prologue_open),
+    .prologue_settled        (prologue_settled)
   );
 
   // RESIDUAL DECODER
   logic        residual_record_valid;
   logic [63:0] residual_record_data;
+  logic        residual_record_final;
+  logic        residual_complete;
 
   row_residual_decoder #(
     .BYPASS_BINS (BYPASS_BINS)
@@ -439,7 +468,9 @@ module cabac_row
     .bin_value         (bin_value),
     .record_space      (record_space),
     .record_valid      (residual_record_valid),
-    .record_data       (residual_record_data)
+    .record_data       (residual_record_data),
+    .record_final      (residual_record_final),
+    .complete          (residual_complete)
   );
 
   // OUTPUT PACKER
@@ -452,8 +483,13 @@ module cabac_row
     .rst_n          (reset_n),
     .parser_valid   (parser_record_valid),
     .parser_data    (parser_record_data),
+    .parser_fresh   (parser_record_fresh),
+    .parser_recent  (parser_record_recent),
+    .parser_prologue (parser_record_prologue),
     .residual_valid (residual_record_valid),
     .residual_data  (residual_record_data),
+    .residual_final (residual_record_final),
+    .residual_complete (residual_complete),
     .control_valid  (control_record_valid),
     .control_data   (control_record_data),
     .sample_valid   (sample_valid),
@@ -464,6 +500,9 @@ module cabac_row
     .discard_recent (record_discard_recent),
     .keep           (record_keep),
     .keep_young     (record_keep_young),
+    .keep_prologue  (record_keep_prologue),
+    .settle         (record_settle),
+    .withdraw       (record_withdraw),
     .fifo_queued    (syntax_queued),
     .record_space   (record_space),
     .out_valid      (packed_valid),

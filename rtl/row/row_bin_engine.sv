@@ -28,7 +28,8 @@ module row_bin_engine
   output logic                   end_ok,         // with end_done: stop bit, zero alignment and length correct
   output logic                   overrun,        // level until row_start: bits needed past the substream's end
   output logic [3:0]             overrun_bits,   // with overrun: bits past the end in the consume that overran
-  output logic                   started,        // the decoder's first 9 bits were taken, overrun tells whether they fit
+  output logic                   started,        // the row's first word is in
+  output logic                   start_short,    // with started: the decoder's first 9 bits run past the end
 
   // PCM SAMPLES
   input  logic                   pcm_start,      // pulse after pcm_flag equal to 1 and the CU record
@@ -88,6 +89,7 @@ module row_bin_engine
     .overrun                (overrun),
     .overrun_bits           (overrun_bits),
     .started                (started),
+    .start_short            (start_short),
     .consume                (consume),
     .peek                   (peek),
     .peek_valid             (peek_valid),

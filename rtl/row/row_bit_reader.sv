@@ -18,7 +18,8 @@ module row_bit_reader (
   output logic        end_ok,
   output logic        overrun,
   output logic [3:0]  overrun_bits, // bits past the end in the consume that overran
-  output logic        started,      // the decoder's start has been checked against the length
+  output logic        started,      // the row's first word is in, so the start can be checked
+  output logic        start_short,  // with started: the start's 9 bits run past the end
 
   // DECODER SIDE
   input  logic [3:0]  consume,      // bits taken at this edge, 0 to 9, settles late
@@ -175,15 +176,20 @@ module row_bit_reader (
     end
   end
 
-  // The start takes the first 9 bits, so position bit 0 rises with it, and
-  // the overrun check of those bits lands at the same edge as this flag.
+  // DECODER START CHECK
+  // A first word that is not the last is full, so the start's 9 bits fit.
+  // Otherwise the length is final once the word is in. The check is made
+  // from the first word, because the decoder start itself is seen by the
+  // overrun flag only two cycles after it.
   always_ff @(posedge clk) begin
     if (!rst_n || row_start) begin
       started <= 1'b0;
-    end else if (position[0]) begin
+    end else if (word_take) begin
       started <= 1'b1;
     end
   end
+
+  assign start_short = end_seen && (length < 28'd9);
 
   assign overrun = overrun_seen;
 

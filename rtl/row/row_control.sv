@@ -56,6 +56,7 @@ module row_control
   input  logic          overrun,
   input  logic [3:0]    overrun_bits,
   input  logic          started,
+  input  logic          start_short,
   output logic [2:0]    save_word,
   input  logic [255:0]  save_data,
   input  logic [2:0]    bins_decoded,
@@ -76,6 +77,10 @@ module row_control
   input  logic          residual_busy,
   input  logic          residual_decoded,  // every bin of the residual block decoded
   input  logic          residual_decoded_before, // ahead of the bin two cycles ago
+  input  logic          prologue_open,
+  input  logic          prologue_settled,
+  output logic          prologue_decide,
+  output logic          prologue_release,
 
   output logic          record_valid,
   output logic [63:0]   record_data,
@@ -83,6 +88,9 @@ module row_control
   output logic          record_discard_recent,
   output logic          record_keep,       // residual records still leave after a discard
   output logic          record_keep_young, // and the young ones stay
+  output logic          record_keep_prologue,
+  output logic          record_settle,     // at a fault: held residual records are final
+  output logic          record_withdraw,   // at a fault: held residual records are dropped
   input  logic          packer_empty
 );
 
@@ -219,7 +227,23 @@ module row_control
   assign keep_now = fault_now && (overrun ? residual_decoded_before : residual_decoded);
   assign record_keep = (keep_now || keep_residual) && residual_decoded;
   assign record_keep_young = overrun_now && residual_decoded_before;
+  assign record_settle = keep_now;
+  assign record_withdraw = fault_now && !keep_now;
   assign residual_wait = residual_busy && residual_decoded && (keep_residual || !record_discard);
+
+  // CU PROLOGUE AFTER A FAULT
+  // The parser sends the CU, PU and MVD records of a CU after the CU's last
+  // bin, and may decode further bins meanwhile. A prologue whose bins were
+  // all decoded before the faulting bin still goes out, ahead of the ERROR
+  // record. The parser then sends it without waiting for the bin in flight,
+  // which never lands, and only waits for residual records that are kept.
+  logic keep_prologue;
+  logic prologue_wait;
+
+  assign record_keep_prologue = keep_prologue;
+  assign prologue_decide = fault_now;
+  assign prologue_release = keep_prologue && !(residual_busy && keep_residual);
+  assign prologue_wait = keep_prologue && prologue_open;
 
   always_comb begin
     if (overrun) begin
@@ -262,8 +286,8 @@ module row_control
                        && above_available && !above_ready && !fetch_outstanding
                        && (next_x < ctu_count) && (next_x < lag_ctu_limit);
   assign ctu_free = !ctu_active || (ctu_done && !save_begin);
-  assign start_issue = ((state == STATE_RUN) || ((state == STATE_PREPARE) && table_ready && started && !overrun))
-                       && !faulted && !fault_now && ctu_free && !save_active
+  assign start_issue = ((state == STATE_RUN) || ((state == STATE_PREPARE) && table_ready && started))
+                       && !start_short && !faulted && !fault_now && ctu_free && !save_active
                        && (next_x < ctu_count) && (next_x < lag_ctu_limit)
                        && (above_ready || !above_available);
   assign lag_due = (reported != written) && !((reported == 9'd1) && save_needed && !save_complete);
@@ -283,6 +307,7 @@ module row_control
       record_valid <= 1'b0;
       record_discard <= 1'b0;
       keep_residual <= 1'b0;
+      keep_prologue <= 1'b0;
       status_row_done <= 1'b0;
       status_error <= 1'b0;
       unit_clear <= 1'b0;
@@ -300,6 +325,7 @@ module row_control
       record_valid <= 1'b0;
       status_row_done <= 1'b0;
       unit_clear <= 1'b0;
+      keep_prologue <= keep_prologue && prologue_open;
 
       case (state)
         STATE_IDLE: begin
@@ -315,6 +341,7 @@ module row_control
           status_error <= 1'b0;
           record_discard <= 1'b0;
           keep_residual <= 1'b0;
+          keep_prologue <= 1'b0;
           faulted <= 1'b0;
           ctu_active <= 1'b0;
           last_done <= 1'b0;
@@ -324,7 +351,8 @@ module row_control
         // The decoder waits for its first 9 bits by itself, so it is started
         // while the contexts are still being restored or initialized. CTU 0
         // waits until those bits are checked against the length, so that a
-        // start past the end faults before any bin or record.
+        // start past the end faults before any bin or record. Such a row
+        // starts no CTU and runs into the overrun.
         STATE_PREPARE: begin
           decode_start <= prepare_first;
           if (table_ready && started) begin
@@ -337,6 +365,7 @@ module row_control
             faulted <= 1'b1;
             record_discard <= 1'b1;
             keep_residual <= keep_now;
+            keep_prologue <= prologue_settled;
             hold <= 1'b1;
             drain <= 1'b1;
             state <= STATE_DRAIN;
@@ -360,9 +389,9 @@ module row_control
         end
 
         // The row's record waits for the last records of a residual block
-        // that the parser has run ahead of.
+        // that the parser has run ahead of, and for a kept prologue.
         STATE_CLOSE: begin
-          if (!residual_wait) begin
+          if (!residual_wait && !prologue_wait) begin
             record_valid <= 1'b1;
             status_row_done <= 1'b1;
             status_error <= faulted;

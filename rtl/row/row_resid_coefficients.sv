@@ -27,6 +27,7 @@ module row_resid_coefficients
   input  logic        raw_ready,
   input  logic [15:0] raw_high,
   input  logic [5:0]  raw_low,
+  input  logic        safe,          // every prefix of the sub-block ended, no prefix fault can follow
   input  logic        complete,      // every bin of the sub-block decoded
   // RECORDS
   input  logic        resid_valid,
@@ -35,6 +36,7 @@ module row_resid_coefficients
   input  logic        record_space,
   output logic        record_valid,
   output logic [63:0] record_data,
+  output logic        record_final,      // with record_valid: every bin of its sub-block decoded
   output logic        fault,
   output logic        fault_pending,
   output logic        walk_idle,
@@ -64,7 +66,7 @@ module row_resid_coefficients
   logic        pair_valid;
   logic [25:0] pair;             // {y, x, level}
   logic        out_valid;
-  logic        out_committed;  // no fault can withdraw it
+  logic        out_committed;  // every bin of its sub-block decoded
   logic [63:0] out_data;
 
   // NEXT COEFFICIENT
@@ -114,7 +116,11 @@ module row_resid_coefficients
   assign base = beyond_eight ? 2'd1 : 2'd1 + {1'b0, greater1[index[2:0]]} + {1'b0, first_greater1 && greater2};
   assign is_hidden = hidden && (index == sig_count - 5'd1);
   assign sign_ready = is_hidden || (index < sign_done);
-  assign record_valid = out_valid && record_space && (out_committed || complete);
+  // A record leaves once no prefix fault can follow, and the packer holds it
+  // until every bin of its sub-block is decoded, because an overrun can still
+  // withdraw it. The walk then goes on while the last bins are decoded.
+  assign record_valid = out_valid && record_space && (out_committed || safe);
+  assign record_final = out_committed || complete;
   assign out_free = !out_valid || record_valid;
   assign last_in_block = final_sub_block && (index + 5'd1 == sig_count);
   assign from_store = {1'b0, rem_index} < rem_done;

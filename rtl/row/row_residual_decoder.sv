@@ -31,7 +31,9 @@ module row_residual_decoder
   // RECORDS
   input  logic                   record_space,
   output logic                   record_valid,
-  output logic [63:0]            record_data
+  output logic [63:0]            record_data,
+  output logic                   record_final,       // with record_valid: every bin of its sub-block decoded
+  output logic                   complete            // the held records of the sub-block are final
 );
 
   // FLAGS TO LEVELS
@@ -78,7 +80,6 @@ module row_residual_decoder
   logic [3:0]  rem_select;
   logic [15:0] rem_value;
   logic        safe;
-  logic        complete;
   logic        flags_busy;
   logic        fault_pending;
   logic        walk_idle;
@@ -215,6 +216,7 @@ module row_residual_decoder
     .raw_ready              (raw_ready),
     .raw_high               (raw_high),
     .raw_low                (raw_low),
+    .safe                   (safe),
     .complete               (complete),
     .resid_valid            (resid_valid),
     .resid_data             (resid_data),
@@ -222,6 +224,7 @@ module row_residual_decoder
     .record_space           (record_space),
     .record_valid           (record_valid),
     .record_data            (record_data),
+    .record_final           (record_final),
     .fault                  (fault),
     .fault_pending          (fault_pending),
     .walk_idle              (walk_idle),

@@ -44,7 +44,15 @@ module row_syntax_parser
   // RECORDS
   input  logic                   record_space,
   output logic                   record_valid,
-  output logic [63:0]            record_data
+  output logic [63:0]            record_data,
+  output logic                   record_fresh,     // with record_valid: completed by the bin of the last cycle
+  output logic                   record_recent,    // by the bin of the last cycle or the one before
+  output logic                   record_prologue,  // a CU, INTRA, PU or MVD record of the prologue
+  // FAULT
+  input  logic                   prologue_decide,  // pulse at a fault: keep the records settled now
+  input  logic                   prologue_release, // after a fault: send them without waiting for bins
+  output logic                   prologue_open,    // a kept record is still to go out
+  output logic                   prologue_settled  // a CU record waits whose bins were decoded three or more cycles ago
 );
 
   // STATES
@@ -421,8 +429,25 @@ module row_syntax_parser
   logic [1:0]   prologue_pu;
   logic         prologue_busy;
   prologue_t    prologue_after;
+  logic [1:0]   prologue_age;     // cycles since the bin that completed the CU, up to 3
+  logic         prologue_ready;
+  logic         prologue_kept;
+  logic         skip_open;        // skipped CU whose prologue waits for merge_idx
+  logic         skip_prologue;    // and that prologue has started
+  logic         skip_sent;        // its CU record left the prologue at the last edge
+  logic [1:0]   skip_age;         // cycles since its cu_skip_flag, up to 3
+  logic [22:0]  skip_cu;
+  logic         skip_kept;
+  logic         skip_emit;
+  logic         skip_start;
+  logic         decided;          // a fault was seen, only kept records go out
 
+  // The INTRA record is not released after a fault, because modes_done
+  // does not tell whether the intra mode bins came before the faulting bin.
   assign prologue_busy = prologue != PRO_IDLE;
+  assign prologue_ready = prologue_busy && !(prologue == PRO_INTRA && (!modes_done || prologue_release));
+  assign prologue_open = (prologue_ready && prologue_kept) || skip_kept;
+  assign prologue_settled = (prologue_busy && (prologue_age == 2'd3)) || (skip_open && (skip_age == 2'd3));
 
   // QUADTREE WALKER
   logic         walker_ready;
@@ -2230,8 +2255,65 @@ module row_syntax_parser
 
   assign post_possible = in_flight ? (choice.zero.post != POST_NONE || choice.one.post != POST_NONE)
                                    : (zero_move && choice.zero.post != POST_NONE);
-  assign prologue_emit = prologue_busy && record_space && !resid_busy && !(prologue == PRO_INTRA && !modes_done)
-                      && !post_possible;
+  assign prologue_emit = prologue_ready && record_space
+                      && (prologue_release ? prologue_kept : (!resid_busy && !post_possible && !decided));
+
+  // RECORDS KEPT AFTER A FAULT
+  // At a fault the prologue and a skipped CU's record are kept if their
+  // bins were decoded ahead of the faulting bin. A skipped CU's record is
+  // complete after cu_skip_flag, but its prologue starts only after
+  // merge_idx, so when a fault cuts merge_idx that record goes out alone.
+  // The skipped CU is closed one cycle after its prologue sends the CU
+  // record, and not when the next CU begins, because a record sent in the
+  // two cycles before an overrun is seen may still be dropped and the bins
+  // after a faulting bin can begin a CU.
+  assign skip_emit = prologue_release && skip_kept && !(prologue_ready && prologue_kept) && record_space;
+  assign skip_start = resolve && view.state == S_SKIP && bin && merge_largest != 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skip_open <= 1'b0;
+      skip_prologue <= 1'b0;
+      skip_sent <= 1'b0;
+      skip_age <= 2'd3;
+      prologue_kept <= 1'b0;
+      skip_kept <= 1'b0;
+      decided <= 1'b0;
+    end else begin
+      if (prologue_decide)
+        decided <= 1'b1;
+
+      if (skip_age != 2'd3)
+        skip_age <= skip_age + 2'd1;
+      skip_sent <= prologue_emit && (prologue == PRO_CU) && skip_prologue && !skip_start;
+      if (skip_start) begin
+        skip_open <= 1'b1;
+        skip_prologue <= 1'b0;
+        skip_age <= 2'd1;
+      end else if (skip_sent) begin
+        skip_open <= 1'b0;
+      end else if (advance && chosen.prologue) begin
+        skip_prologue <= skip_open;
+      end
+
+      if (prologue_decide) begin
+        prologue_kept <= prologue_busy && (prologue_age == 2'd3);
+        skip_kept <= skip_open && (skip_age == 2'd3) && !(skip_prologue && prologue_busy && (prologue_age == 2'd3));
+      end else begin
+        if (skip_emit)
+          skip_kept <= 1'b0;
+        if (!prologue_busy)
+          prologue_kept <= 1'b0;
+      end
+    end
+  end
+
+  // The bins after a faulting bin may reach the next cu_skip_flag, so the
+  // record is taken only until the fault.
+  always_ff @(posedge clk) begin
+    if (resolve && view.state == S_SKIP && !decided && !prologue_decide)
+      skip_cu <= {cu_x, cu_y, cu_log2, view.cu_transquant, 1'b1, 1'b0, PART_2NX2N, 1'b0, 1'b0};
+  end
 
   always_comb begin
     prologue_after = PRO_IDLE;
@@ -2742,22 +2824,48 @@ module row_syntax_parser
     end
   end
 
-  logic [64:0] record_still;
+  // RECORD AGE
+  // A post sent with a bin was completed by that bin. A post of a move
+  // without a bin was completed by the parser's last bin, and a prologue
+  // record by the bin that ended its CU. Row control drops records by their
+  // age after an overrun, which is seen two cycles after its bin.
+  logic       resolved_last;
+  logic [2:0] age_prologue;        // fresh, recent, prologue
+  logic [2:0] age_next [2];
+  logic [2:0] age_still;
 
-  assign record_still = zero_move ? {record_send[0], record_next[0]}
-                      : {prologue_emit, prologue_emit ? prologue_record : record_data};
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      resolved_last <= 1'b0;
+    else
+      resolved_last <= resolve;
+  end
+
+  // A prologue record sent at the fault goes out only if the prologue is kept.
+  assign age_prologue = {1'b0, prologue_age == 2'd1, !prologue_decide || (prologue_age == 2'd3)};
+  assign age_next[0] = post_after[0] ? 3'b110 : age_prologue;
+  assign age_next[1] = post_after[1] ? 3'b110 : age_prologue;
+  assign age_still = post_after[0] ? {1'b0, resolved_last, 1'b0} : age_prologue;
+
+  // Once released after a fault, the prologue goes ahead of any post of a
+  // move without a bin, because such a post is dropped anyway.
+  logic [67:0] record_still;
+
+  assign record_still = (zero_move && !prologue_release) ? {record_send[0], age_still, record_next[0]}
+                      : (skip_emit && !prologue_emit) ? {1'b1, 3'b001, RECORD_CU, skip_cu, 37'd0}
+                      : {prologue_emit, age_prologue, prologue_emit ? prologue_record : record_data};
 
   row_parse_late_register #(
-    .WIDTH (65)
+    .WIDTH (68)
   ) u_record (
     .clk     (clk),
     .rst_n   (rst_n),
     .resolve (resolve),
     .bin     (bin),
-    .one     ({record_send[1], record_next[1]}),
-    .zero    ({record_send[0], record_next[0]}),
+    .one     ({record_send[1], age_next[1], record_next[1]}),
+    .zero    ({record_send[0], age_next[0], record_next[0]}),
     .still   (record_still),
-    .value   ({record_valid, record_data})
+    .value   ({record_valid, record_fresh, record_recent, record_prologue, record_data})
   );
 
   always_ff @(posedge clk) begin
@@ -2768,7 +2876,11 @@ module row_syntax_parser
       prologue_pcm <= 1'b0;
       prologue_last_pu <= '0;
       prologue_pu <= '0;
+      prologue_age <= 2'd3;
     end else begin
+      if (prologue_age != 2'd3)
+        prologue_age <= prologue_age + 2'd1;
+
       if (prologue_emit) begin
         if (prologue_after == PRO_PU && prologue != PRO_CU)
           prologue_pu <= prologue_pu + 2'd1;
@@ -2781,6 +2893,7 @@ module row_syntax_parser
         prologue_intra <= view.cu_intra;
         prologue_pcm <= view.state == S_PCM_FLAG;
         prologue_last_pu <= part_count_last_of(view);
+        prologue_age <= resolve ? 2'd1 : (resolved_last ? 2'd2 : 2'd3);
         prologue_cu <= {cu_x, cu_y, cu_log2, view.cu_transquant, (view.state == S_SKIP) ? bin : view.cu_skip,
                         view.cu_intra, view.cu_intra ? (view.intra_split ? PART_NXN : PART_2NX2N) : view.cu_part,
                         (view.state == S_RQT_ROOT) ? bin : chosen.root_cbf, view.state == S_PCM_FLAG};
