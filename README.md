@@ -50,11 +50,19 @@ RTL of commit 9f2700c and passes on this commit's (`queue_depth` and
 * CTU 0 starts only once the decoder's first 9 bits are in the substream, so
   a start past the end gives the `ERROR` record alone, and
   `status_first_bin` passes the same overrun filter as `status_bins`;
-* an overrun on `end_of_slice_segment_flag` names the CTU just decoded.
+* an overrun on `end_of_slice_segment_flag` names the CTU just decoded;
+* records completed by bins ahead of the faulting bin go out before the
+  `ERROR` record (the last `CU` and `PU` records of a skipped or merged CU
+  were dropped). The output packer holds a sub-block's `COEFF` records
+  until the sub-block is complete and is eight records deep.
 
 Every bench run passes (14 of 14), with 3.135 bins per cycle on the
 workload and a handoff of 16 cycles (`signoff run --only bench` on this
-commit).
+commit's RTL). One case of the same kind is still open: an `INTRA` record
+that waits in the parser when an overrun is seen is dropped, although its
+mode bins may precede the faulting bin. No bench run puts a fault there.
+The engine synthesizes to 48,603 cells (47,335 at caefe2a, 46,991 at
+86b30c5).
 
 The build folder of the earlier runs was lost with the machine, so none of
 their databases exists now, and `make` rebuilds each level from the
