@@ -48,13 +48,11 @@
       "+test=workload",
       "+test=handoff",
       "+test=contention",
-      "+test=queue_depth",
-      "+test=ctb_sizes",
+         "+test=ctb_sizes",
       "+test=narrow",
       "+test=wide_row",
       "+test=stream_faults",
-      "+test=fault_edges",
-      "+test=registers",
+         "+test=registers",
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=axi_stress +seed=3",

@@ -1747,8 +1747,10 @@ module cabac_array_tb;
         u_memory.set_traffic(90, 90, 90, 90, 90);
         u_memory.set_latency(4, 24, 2, 12);
         test_plain("contention", '0);
+        u_memory.set_traffic(100, 100, 100, 100, 100);
+        u_memory.set_latency(4, 4, 2, 2);
+        test_queue_depth();
       end
-      "queue_depth": test_queue_depth();
       "ctb_sizes": begin
         reserved_config = 1;
         u_memory.set_traffic(75, 75, 75, 75, 75);
@@ -1770,8 +1772,6 @@ module cabac_array_tb;
         u_memory.set_traffic(80, 80, 80, 80, 80);
         u_memory.set_latency(4, 30, 2, 20);
         test_plain("stream_faults", '0);
-      end
-      "fault_edges": begin
         u_memory.set_traffic(100, 100, 100, 100, 100);
         u_memory.set_latency(4, 4, 2, 2);
         test_fault_edges();
