@@ -79,6 +79,7 @@ global_route -start_incremental
 # PORT AND CLOCK PIN BUFFERS
 # The route stage puts them in. What the extracted parasitics still show
 # here is buffered the same way.
+set clock_pin_bar 60.0
 source flow/common/port_buffers.tcl
 
 # A new clock pin buffer's nets have no parasitics until they are routed, so

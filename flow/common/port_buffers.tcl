@@ -44,17 +44,24 @@ foreach bterm [$block getBTerms] {
 # A leaf buffer that the tree builder placed 22 um from three of its
 # registers gave their clock pins 80 ps of slew at the typical corner, over
 # the 60 ps limit, and 89 ps at the slow one (run row-signoff-3). Register
-# clock pins over 60 ps at the slow corner get a buffer of their own beside
-# them. The flow's extraction reads those three pins at 61.3 ps slow where
-# sign-off read 70.8 slow and 63.5 typical on the same route (run
-# row-signoff-6), because they hang on 22 um of M2 and M3.
+# clock pins over the bar at the slow corner get a buffer of their own
+# beside them. The bar is 70 ps before the global route. There a bar of
+# 60 ps buffered 21 pins on three leaf nets, and hold repair then stopped
+# on a scan input behind one of them (RSZ-0064) with a single buffer in
+# (run row-route-18). The routed repair sets 60 ps, because the flow's
+# extraction reads those three pins at 61.3 ps slow where sign-off read
+# 70.8 slow and 63.5 typical on the same route (runs row-route-17 and
+# row-signoff-6). They hang on 22 um of M2 and M3.
+if { ![info exists clock_pin_bar] } {
+  set clock_pin_bar 70.0
+}
 set slow_clock_pins [dict create]
 foreach pin [get_pins -hierarchical */CLK] {
   if { ![string match SDF* [get_property [get_cells -of_objects $pin] ref_name]] } {
     continue
   }
   set slew [expr { max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
-  if { $slew > 60.0 } {
+  if { $slew > $clock_pin_bar } {
     set net [get_full_name [get_nets -of_objects $pin]]
     dict lappend slow_clock_pins $net $pin
     utl::info FLW 995 [format "%s: clock slew %.1f ps on %s." [get_full_name $pin] $slew $net]
