@@ -28,14 +28,15 @@ in [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 The design is **not signed off**, and its ECO revision (persistent Rice
-adaptation) is **not started**. The RTL of this commit mends seven faults
+adaptation) is **not started**. The RTL of this commit mends eight faults
 found after the RTL freeze (below), and neither level has yet been laid out
 and signed off on it. The figures in this section name their run, and the
 runs table names each run's commit.
 
-RTL mends since the freeze, each caught by a bench run that fails on the
-RTL of commit 9f2700c and passes on this commit's (`queue_depth` and
-`fault_edges`, testbench notes):
+RTL mends since the freeze, each caught by a bench case that fails on the
+RTL before its mend and passes on this commit's (`queue_depth` in the
+`contention` run and `fault_edges` in the `stream_faults` run, testbench
+notes):
 
 * the scoreboard holds a row's issue while an older row still has to
   restore from the snapshot slot that the row would clear, while eight
@@ -56,7 +57,7 @@ RTL of commit 9f2700c and passes on this commit's (`queue_depth` and
   were dropped). The output packer holds a sub-block's `COEFF` records
   until the sub-block is complete and is eight records deep.
 
-Every bench run passes (14 of 14), with 3.135 bins per cycle on the
+Every bench run passes (12 of 12), with 3.135 bins per cycle on the
 workload and a handoff of 16 cycles (`signoff run --only bench` on this
 commit's RTL). One case of the same kind is still open: an `INTRA` record
 that waits in the parser when an overrun is seen is dropped, although its
