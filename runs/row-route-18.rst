@@ -40,7 +40,11 @@ Detailed route
 
 The detailed route went down to 5 violations by its 37th pass and stayed
 there, about 1.5 minutes a pass, where run row-route-17 was clean after 13.
-DR_OUTCOME_PLACEHOLDER
+It was stopped by hand in its 47th pass, after 10 passes at 5 violations,
+because it was not converging and the passes had slowed to 3 minutes
+beside a CI run. It left no database past the global route, so the routed
+repair with the 60 ps clock pin bar was not reached, and the ``last_bytes``
+clock pins were not seen on it.
 
 What follows
 ------------

@@ -134,3 +134,4 @@ top-signoff-4,cabac_array,5176e52 (database of top-route-13),signoff run --only 
 flat-2,cabac_array,5176e52 (final netlists and SPEF of top-route-13 and row-eco-7),flat timing of the whole array in sta: slow corner setup -17.2 ps (3 endpoints; scan_in[9] into u_row2) and hold -13.4 ps (77 endpoints; u_row2 snapshot_wr_data into the top's east write buffer); fast corner hold -5.2 ps (4 endpoints inside the engines),-17.2,-0.025,-13.4,,,,,top-route-12.rst
 row-repair-3,cabac_row,e8fcffd (final database of row-eco-7; flow of ecd5ec7),routed repair as row-repair-2 (143 cells added; 2 resized; 290 nets routed again with box guides); detailed route at 3471 then 2464 and 2542 violations after its first three passes (about 7 min a pass at six threads; row-repair-1 needed 21 passes); stopped for landing; no database,,,,,,,,row-repair-1.rst
 row-route-17,cabac_row,9f2700c (RTL of 86b30c5; empty build folder on a new machine),synthesis to detailed route as row-route-15 with the same figures (646 hold buffers; setup +1.12 and hold +10.15 ps estimated; clean after 13 passes in 42 min at eight threads; extracted setup -20.55 and hold -17.48 ps); fill stage with 10 ps hold margin and a 64 ps clock pin bar (2 clock pin buffers; 657 hold buffers) killed by the kernel's OOM killer at 4 violations in its 17th stubborn pass; no final database,-20.55,,-17.48,0 grt overflow,4 (killed),,,row-route-17.rst
+row-route-18,cabac_row,9dda2fe (engine RTL of caefe2a; flow of 6a39e9f; empty build folder),synthesis (47335 cells) to detailed route with a 60 ps clock pin bar at the route stage (21 pins on 3 leaf nets buffered; hold repair stopped at 1 buffer with RSZ-0064 at -4.5 ps behind a clock pin buffer; setup +5.2 ps estimated); detailed route at 5 violations from its 37th pass; stopped by hand in its 47th pass; no database past the global route,5.2,,,0 grt overflow,5 (stopped),,47335,row-route-18.rst

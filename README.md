@@ -69,7 +69,11 @@ The build folder of the earlier runs was lost with the machine, so none of
 their databases exists now, and `make` rebuilds each level from the
 committed files. The engine was built again on the RTL of 86b30c5 and gave
 the figures of run row-route-15 exactly through the detailed route (run
-row-route-17). ROW18_PLACEHOLDER The top was not built again. Its figures
+row-route-17). On the engine RTL of caefe2a, with a 60 ps clock pin bar
+before the global route, hold repair stopped behind a new clock pin buffer
+and the detailed route stalled at 5 violations and was stopped (run
+row-route-18), so the bar is 70 ps there again and 60 ps only in the routed
+repair. The top was not built again. Its figures
 below are those of the RTL of 86b30c5.
 
 On the RTL of 86b30c5, the engine's best database was that of run
