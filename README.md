@@ -258,12 +258,12 @@ Sign-off reads the same outline from the database of run top-route-13
 | core clock | 1.111 ns at SS with OCV and 33 ps uncertainty | engine +3.99 ps at sign-off, met at every corner in both modes; top -7.7 ps at sign-off on 2 endpoints; flat -17.2 ps | runs row-signoff-6, top-signoff-4, flat-2 |
 | hold | 8 ps uncertainty, SS and FF | engine -5.19 ps at FF and -2.49 ps at typical at sign-off, met at SS; top met at every corner at sign-off (+3.9 ps at FF); flat -13.4 ps at the slow corner on engine outputs into the top and -5.2 ps at the fast corner inside the engines | runs row-signoff-6, top-signoff-4, flat-2 |
 | port registers | within 55.5 ps (5% of the period) of the mean clock arrival | engine: passes at sign-off on every routed database; top: 40.8 ps (61.4 ps on the first rebuild) | runs row-signoff-5, top-signoff-4, top-signoff-3 |
-| throughput | at least 3.2 bins per cycle | 3.135 | bench `test=workload` at 86b30c5 |
-| context handoff | at most 20 cycles without contention | 14 | bench `test=handoff` |
-| bench | every run passes | 12 of 12 at both levels; gatesim 24 of 24 at both levels, on the routed top of run top-route-13 too | local CI dry run on a clean clone of 0773fee (6 passed, 0 failed, 37 min at 12 cores); runs top-signoff-3 and top-signoff-4 |
-| coverage | 90% of lines and branches | 3 of 3 items at each level | `signoff run --only coverage` at 87fd97c |
-| mutants | 26 of 30 and 14 of 20 control | top 27 of 30, 16 of 20; engine 27 of 30, 20 of 20 | `signoff run --only mutants` at 531aaf5 (RTL of 86b30c5) |
-| engine size | about 25,000 cells | 46,991 (BYPASS_BINS 2) | synthesis at 86b30c5 |
+| throughput | at least 3.2 bins per cycle | 3.135 | bench `test=workload`, local CI dry run of f97f702 |
+| context handoff | at most 20 cycles without contention | 16 (14 before `status_first_bin` passed the overrun filter) | bench `test=handoff`, local CI dry run of f97f702 |
+| bench | every run passes | 12 of 12 at both levels, with the `queue_depth` and `fault_edges` cases; gatesim 24 of 24 at both levels on the routed top of run top-route-13 (RTL of 86b30c5) | local CI dry run of f97f702; runs top-signoff-3 and top-signoff-4 |
+| coverage | 90% of lines and branches | 3 of 3 items at each level | local CI dry run of f97f702 |
+| mutants | 26 of 30 and 14 of 20 control | top 27 of 30, 16 of 20; engine 27 of 30, 19 of 20 (two survivors in the mended packer and parser logic, testbench notes) | local CI dry run of f97f702 |
+| engine size | about 25,000 cells | 48,603 (BYPASS_BINS 2) | synthesis at f97f702 (run row-route-19) |
 | top size | about 12,000 cells | 44,746 after synthesis, 41,388 at sign-off without buffers and ties | synthesis at 5176e52, run top-signoff-4 |
 | engine utilization | 54% at the start | 54.6% synthesized, 59.6% placed, 62% routed | floorplan check (run row-cts-13), run row-route-13 |
 | die | about 256 by 196 um | 272 by 294.8 um (engine 100 by 137.4 um set for 54%, arm 72 um) | flow configuration at this commit |
