@@ -36,13 +36,13 @@ module row_output_packer
   output logic        empty
 );
 
-  localparam int DEPTH = 8;
+  localparam int DEPTH = 4;
   localparam int SPACE_MARGIN = 8;
   localparam int FIFO_DEPTH = 256;
 
   logic [63:0] entries [DEPTH];
-  logic [2:0]  write_pointer;
-  logic [2:0]  read_pointer;
+  logic [1:0]  write_pointer;
+  logic [1:0]  read_pointer;
   logic [3:0]  count;
   logic [1:0]  young;            // records queued at the last edge
   logic [1:0]  young_fresh;      // those completed by the bin of the cycle before
@@ -123,13 +123,13 @@ module row_output_packer
 
   // Records dropped at this edge are the last in the queue, so the new ones
   // are written in their place.
-  logic [2:0] base;
+  logic [1:0] base;
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < DEPTH; index++) begin
-      if ((accepted != 2'd0) && (base == 3'(index))) begin
+      if ((accepted != 2'd0) && (base == 2'(index))) begin
         entries[index] <= first_data;
-      end else if (both && (base + 3'd1 == 3'(index))) begin
+      end else if (both && (base + 2'd1 == 2'(index))) begin
         entries[index] <= residual_data;
       end
     end
@@ -151,10 +151,10 @@ module row_output_packer
     end else begin
       for (int index = 0; index < DEPTH; index++) begin
         held_last[index] <= held[index];
-        if ((accepted != 2'd0) && (base == 3'(index))) begin
+        if ((accepted != 2'd0) && (base == 2'(index))) begin
           held[index] <= first_held;
           held_last[index] <= 1'b0;
-        end else if (both && (base + 3'd1 == 3'(index))) begin
+        end else if (both && (base + 2'd1 == 2'(index))) begin
           held[index] <= !residual_final;
           held_last[index] <= 1'b0;
         end else if (residual_complete || settle) begin
@@ -181,11 +181,11 @@ module row_output_packer
 
   always_comb begin
     logic       found;
-    logic [2:0] index;
+    logic [1:0] index;
     found = 1'b0;
     withdrawn = 4'd0;
     for (int k = 0; k < DEPTH; k++) begin
-      index = read_pointer + 3'(k);
+      index = read_pointer + 2'(k);
       if (4'(k) < count) begin
         found = found || held[index] || (discard_recent && held_last[index]);
         withdrawn = withdrawn + 4'(found);
@@ -195,7 +195,7 @@ module row_output_packer
 
   assign dropped_young = discard_recent ? young_fresh - 2'(keep_young && young_residual) : 2'd0;
   assign dropped = (withdraw && (withdrawn > 4'(dropped_young))) ? withdrawn : 4'(dropped_young);
-  assign base = write_pointer - 3'(dropped);
+  assign base = write_pointer - 2'(dropped);
   assign out_valid = (count != 4'(young)) && !held[read_pointer] && !held_last[read_pointer];
   assign pop = out_valid && out_ready;
   assign next_count = count + 4'(accepted) - dropped - 4'(pop);
@@ -204,17 +204,17 @@ module row_output_packer
   // cycle until it is full. The queue itself keeps room for a pair.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= 3'd0;
-      read_pointer <= 3'd0;
+      write_pointer <= 2'd0;
+      read_pointer <= 2'd0;
       count <= 4'd0;
       young <= 2'd0;
       young_fresh <= 2'd0;
       young_residual <= 1'b0;
       record_space <= 1'b0;
     end else begin
-      write_pointer <= base + 3'(accepted);
+      write_pointer <= base + 2'(accepted);
       if (pop) begin
-        read_pointer <= read_pointer + 3'd1;
+        read_pointer <= read_pointer + 2'd1;
       end
       count <= next_count;
       young <= accepted;
