@@ -55,15 +55,18 @@ notes):
 * records completed by bins ahead of the faulting bin go out before the
   `ERROR` record (the last `CU` and `PU` records of a skipped or merged CU
   were dropped). The output packer holds a sub-block's `COEFF` records
-  until the sub-block is complete and is eight records deep.
+  until the sub-block is complete.
 
-Every bench run passes (12 of 12), with 3.135 bins per cycle on the
-workload and a handoff of 16 cycles (`signoff run --only bench` on this
-commit's RTL). One case of the same kind is still open: an `INTRA` record
+Every bench run passes (12 of 12), with 3.134 bins per cycle on the
+workload (124,410 core cycles, 54 more than before the mends) and a
+handoff of 16 cycles (`signoff run --only bench` on this commit's RTL).
+With eight packer places the workload read 3.135 again, but the engine
+then synthesized to 56.0% of its core, over the floorplan check's 54%
+plus 2 points, so the packer keeps its four places. One case of the same kind is still open: an `INTRA` record
 that waits in the parser when an overrun is seen is dropped, although its
 mode bins may precede the faulting bin. No bench run puts a fault there.
-The engine synthesizes to 48,603 cells (47,335 at caefe2a, 46,991 at
-86b30c5).
+The engine synthesizes to 47,502 cells, 55.0% of its core (47,335 at
+caefe2a, 46,991 at 86b30c5).
 
 The build folder of the earlier runs was lost with the machine, so none of
 their databases exists now, and `make` rebuilds each level from the
@@ -196,7 +199,8 @@ Closed:
 
 Open (each miss with its figure in `signoff/pending`):
 
-* throughput: 3.135 bins per cycle against 3.2 (a level decoder change
+* throughput: 3.134 bins per cycle against 3.2, and 3.135 before the
+  mends since the freeze (a level decoder change
   that reached 3.172 is described in Status and was not taken). The syntax writer drains
   each engine on its own credits, a luma block starts on the bin that calls
   it, and the parser goes on while a residual block's records drain. The
@@ -258,12 +262,12 @@ Sign-off reads the same outline from the database of run top-route-13
 | core clock | 1.111 ns at SS with OCV and 33 ps uncertainty | engine +3.99 ps at sign-off, met at every corner in both modes; top -7.7 ps at sign-off on 2 endpoints; flat -17.2 ps | runs row-signoff-6, top-signoff-4, flat-2 |
 | hold | 8 ps uncertainty, SS and FF | engine -5.19 ps at FF and -2.49 ps at typical at sign-off, met at SS; top met at every corner at sign-off (+3.9 ps at FF); flat -13.4 ps at the slow corner on engine outputs into the top and -5.2 ps at the fast corner inside the engines | runs row-signoff-6, top-signoff-4, flat-2 |
 | port registers | within 55.5 ps (5% of the period) of the mean clock arrival | engine: passes at sign-off on every routed database; top: 40.8 ps (61.4 ps on the first rebuild) | runs row-signoff-5, top-signoff-4, top-signoff-3 |
-| throughput | at least 3.2 bins per cycle | 3.135 | bench `test=workload`, local CI dry run of f97f702 |
-| context handoff | at most 20 cycles without contention | 16 (14 before `status_first_bin` passed the overrun filter) | bench `test=handoff`, local CI dry run of f97f702 |
-| bench | every run passes | 12 of 12 at both levels, with the `queue_depth` and `fault_edges` cases; gatesim 24 of 24 at both levels on the routed top of run top-route-13 (RTL of 86b30c5) | local CI dry run of f97f702; runs top-signoff-3 and top-signoff-4 |
-| coverage | 90% of lines and branches | 3 of 3 items at each level | local CI dry run of f97f702 |
-| mutants | 26 of 30 and 14 of 20 control | top 27 of 30, 16 of 20; engine 27 of 30, 19 of 20 (two survivors in the mended packer and parser logic, testbench notes) | local CI dry run of f97f702 |
-| engine size | about 25,000 cells | 48,603 (BYPASS_BINS 2) | synthesis at f97f702 (run row-route-19) |
+| throughput | at least 3.2 bins per cycle | 3.134 (3.135 before the mends) | bench `test=workload` on this commit's RTL |
+| context handoff | at most 20 cycles without contention | 16 (14 before `status_first_bin` passed the overrun filter) | bench `test=handoff` on this commit's RTL |
+| bench | every run passes | 12 of 12, with the `queue_depth` and `fault_edges` cases; gatesim 24 of 24 at both levels on the routed top of run top-route-13 (RTL of 86b30c5) | `signoff run --only design,bench` on this commit's RTL; runs top-signoff-3 and top-signoff-4 |
+| coverage | 90% of lines and branches | 3 of 3 items at each level | `signoff run --only coverage,mutants` on this commit's RTL |
+| mutants | 26 of 30 and 14 of 20 control | top TOPMUT; engine 28 of 30, 19 of 20 (one survivor in the mended parser logic, testbench notes) | `signoff run --only coverage,mutants` on this commit's RTL |
+| engine size | about 25,000 cells | 47,502 (BYPASS_BINS 2) | synthesis of this commit's RTL (`make ci-place`) |
 | top size | about 12,000 cells | 44,746 after synthesis, 41,388 at sign-off without buffers and ties | synthesis at 5176e52, run top-signoff-4 |
 | engine utilization | 54% at the start | 54.6% synthesized, 59.6% placed, 62% routed | floorplan check (run row-cts-13), run row-route-13 |
 | die | about 256 by 196 um | 272 by 294.8 um (engine 100 by 137.4 um set for 54%, arm 72 um) | flow configuration at this commit |
