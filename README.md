@@ -266,7 +266,7 @@ Sign-off reads the same outline from the database of run top-route-13
 | context handoff | at most 20 cycles without contention | 16 (14 before `status_first_bin` passed the overrun filter) | bench `test=handoff` on this commit's RTL |
 | bench | every run passes | 12 of 12, with the `queue_depth` and `fault_edges` cases; gatesim 24 of 24 at both levels on the routed top of run top-route-13 (RTL of 86b30c5) | `signoff run --only design,bench` on this commit's RTL; runs top-signoff-3 and top-signoff-4 |
 | coverage | 90% of lines and branches | 3 of 3 items at each level | `signoff run --only coverage,mutants` on this commit's RTL |
-| mutants | 26 of 30 and 14 of 20 control | top TOPMUT; engine 28 of 30, 19 of 20 (one survivor in the mended parser logic, testbench notes) | `signoff run --only coverage,mutants` on this commit's RTL |
+| mutants | 26 of 30 and 14 of 20 control | top 27 of 30, 15 of 20; engine 28 of 30, 19 of 20 (one survivor each in the mended packer and parser logic, testbench notes) | `signoff run --only coverage,mutants` on this commit's RTL |
 | engine size | about 25,000 cells | 47,502 (BYPASS_BINS 2) | synthesis of this commit's RTL (`make ci-place`) |
 | top size | about 12,000 cells | 44,746 after synthesis, 41,388 at sign-off without buffers and ties | synthesis at 5176e52, run top-signoff-4 |
 | engine utilization | 54% at the start | 54.6% synthesized, 59.6% placed, 62% routed | floorplan check (run row-cts-13), run row-route-13 |
