@@ -410,6 +410,8 @@ module row_syntax_parser
   logic [5:0]   luma_mode [4];
   logic [5:0]   chroma_mode;
   logic         modes_done;
+  logic [1:0]   modes_age;        // cycles since the last intra mode bin, up to 3
+  logic         modes_kept;       // those bins came before the faulting bin
 
   // PROLOGUE (CU, INTRA, PU and MVD records of a coding unit)
   typedef enum logic [2:0] {
@@ -441,12 +443,16 @@ module row_syntax_parser
   logic         skip_emit;
   logic         skip_start;
   logic         decided;          // a fault was seen, only kept records go out
+  logic         prologue_pending; // kept records still to send after a fault
 
-  // The INTRA record is not released after a fault, because modes_done
-  // does not tell whether the intra mode bins came before the faulting bin.
+  // The INTRA record is complete at the last intra mode bin, some cycles
+  // after the prologue starts, and waits for the mode derivation. After a
+  // fault it goes out only if that bin came before the faulting bin.
   assign prologue_busy = prologue != PRO_IDLE;
-  assign prologue_ready = prologue_busy && !(prologue == PRO_INTRA && (!modes_done || prologue_release));
-  assign prologue_open = (prologue_ready && prologue_kept) || skip_kept;
+  assign prologue_ready = prologue_busy
+                       && !(prologue == PRO_INTRA && (!modes_done || (prologue_release && !modes_kept)));
+  assign prologue_pending = prologue_kept && prologue_busy && !(prologue == PRO_INTRA && !modes_kept);
+  assign prologue_open = prologue_pending || skip_kept;
   assign prologue_settled = (prologue_busy && (prologue_age == 2'd3)) || (skip_open && (skip_age == 2'd3));
 
   // QUADTREE WALKER
@@ -2267,7 +2273,7 @@ module row_syntax_parser
   // record, and not when the next CU begins, because a record sent in the
   // two cycles before an overrun is seen may still be dropped and the bins
   // after a faulting bin can begin a CU.
-  assign skip_emit = prologue_release && skip_kept && !(prologue_ready && prologue_kept) && record_space;
+  assign skip_emit = prologue_release && skip_kept && !prologue_pending && record_space;
   assign skip_start = resolve && view.state == S_SKIP && bin && merge_largest != 3'd0;
 
   always_ff @(posedge clk) begin
@@ -2277,6 +2283,7 @@ module row_syntax_parser
       skip_sent <= 1'b0;
       skip_age <= 2'd3;
       prologue_kept <= 1'b0;
+      modes_kept <= 1'b0;
       skip_kept <= 1'b0;
       decided <= 1'b0;
     end else begin
@@ -2298,6 +2305,7 @@ module row_syntax_parser
 
       if (prologue_decide) begin
         prologue_kept <= prologue_busy && (prologue_age == 2'd3);
+        modes_kept <= chroma_ready && (modes_age == 2'd3);
         skip_kept <= skip_open && (skip_age == 2'd3) && !(skip_prologue && prologue_busy && (prologue_age == 2'd3));
       end else begin
         if (skip_emit)
@@ -2528,7 +2536,11 @@ module row_syntax_parser
       part_ready <= '0;
       chroma_syntax <= '0;
       chroma_ready <= 1'b0;
+      modes_age <= 2'd3;
     end else begin
+      if (modes_age != 2'd3)
+        modes_age <= modes_age + 2'd1;
+
       if (advance && chosen.cu_begin) begin
         part_ready <= '0;
         chroma_ready <= 1'b0;
@@ -2552,11 +2564,13 @@ module row_syntax_parser
             if (!bin) begin
               chroma_syntax <= 3'd4;
               chroma_ready <= 1'b1;
+              modes_age <= 2'd1;
             end
           end
           S_CHROMA_BYPASS: begin
             chroma_syntax <= {1'b0, bin_value[0], bin_value[1]};
             chroma_ready <= 1'b1;
+            modes_age <= 2'd1;
           end
           default: ;
         endcase
@@ -2842,7 +2856,11 @@ module row_syntax_parser
   end
 
   // A prologue record sent at the fault goes out only if the prologue is kept.
-  assign age_prologue = {1'b0, prologue_age == 2'd1, !prologue_decide || (prologue_age == 2'd3)};
+  // The INTRA record takes the age of the last intra mode bin.
+  logic [1:0] record_age;
+
+  assign record_age = (prologue == PRO_INTRA) ? modes_age : prologue_age;
+  assign age_prologue = {1'b0, record_age == 2'd1, !prologue_decide || (record_age == 2'd3)};
   assign age_next[0] = post_after[0] ? 3'b110 : age_prologue;
   assign age_next[1] = post_after[1] ? 3'b110 : age_prologue;
   assign age_still = post_after[0] ? {1'b0, resolved_last, 1'b0} : age_prologue;
