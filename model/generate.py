@@ -445,6 +445,41 @@ def _merge_end_flag(params, notes, at, whole):
     return notes[before].name == "merge_flag" and notes[before].value == 1
 
 
+LUMA_MODE_BINS = ("prev_intra", "mpm_idx", "rem_intra")
+
+
+def _luma_partitions(notes, chroma):
+    """prev_intra_luma_pred_flag bins of the CU whose chroma_mode context bin is at chroma."""
+    first = chroma
+    while first > 0 and notes[first - 1].name in LUMA_MODE_BINS:
+        first -= 1
+    return sum(note.name == "prev_intra" for note in notes[first:chroma])
+
+
+def _chroma_context(params, notes, at, whole):
+    """The context bin of intra_chroma_pred_mode of a 2Nx2N CU."""
+    return notes[at].name == "chroma_mode" and notes[at].kind == "C" and _luma_partitions(notes, at) == 1
+
+
+def _chroma_bypass(params, notes, at, whole):
+    """A bypass bin of intra_chroma_pred_mode of a 2Nx2N CU."""
+    if notes[at].name != "chroma_mode" or notes[at].kind != "B":
+        return False
+    context = at - 1 if notes[at - 1].kind == "C" else at - 2
+    return _luma_partitions(notes, context) == 1
+
+
+def _after_chroma(offset):
+    """Accepts the bin offset places after the last intra_chroma_pred_mode bin of an NxN CU."""
+    def accept(params, notes, at, whole):
+        last = at - offset
+        if last < 1 or notes[last].name != "chroma_mode" or notes[last + 1].name == "chroma_mode":
+            return False
+        context = last if notes[last].kind == "C" else last - 2
+        return _luma_partitions(notes, context) == 4
+    return accept
+
+
 CUT_TARGETS = {
     "last_suffix": _last_suffix,
     "second_sign": _second_sign,
@@ -452,6 +487,11 @@ CUT_TARGETS = {
     "last_root_cbf": _last_root_cbf,
     "skip_end_flag": _skip_end_flag,
     "merge_end_flag": _merge_end_flag,
+    "chroma_context": _chroma_context,
+    "chroma_bypass": _chroma_bypass,
+    "after_chroma": _after_chroma(1),
+    "second_after_chroma": _after_chroma(2),
+    "third_after_chroma": _after_chroma(3),
 }
 
 

@@ -170,6 +170,18 @@ def fault_edges():
                   {"kind": "truncate", "row": 0, "bin": "skip_end_flag"}),
         SliceSpec(_slice(SLICE_P, 16, 512, 16, slice_qp=32, **small), "broadcast", 7988,
                   {"kind": "truncate", "row": 0, "bin": "merge_end_flag"}),
+        SliceSpec(_slice(SLICE_I, 16, 64, 16, slice_qp=32, **small), "broadcast", 8015,
+                  {"kind": "truncate", "row": 0, "bin": "chroma_context", "share": 0.3}),
+        SliceSpec(_slice(SLICE_I, 16, 64, 16, slice_qp=32, **small), "broadcast", 8006,
+                  {"kind": "truncate", "row": 0, "bin": "chroma_bypass", "share": 0.3}),
+        SliceSpec(_slice(SLICE_I, 16, 64, 16, slice_qp=32, **small), "broadcast", 8002,
+                  {"kind": "truncate", "row": 0, "bin": "chroma_bypass", "share": 0.3}),
+        SliceSpec(_slice(SLICE_I, 16, 64, 16, slice_qp=32, **small), "broadcast", 8001,
+                  {"kind": "truncate", "row": 0, "bin": "after_chroma", "share": 0.3}),
+        SliceSpec(_slice(SLICE_I, 16, 64, 16, slice_qp=32, **small), "broadcast", 8003,
+                  {"kind": "truncate", "row": 0, "bin": "second_after_chroma", "share": 0.3}),
+        SliceSpec(_slice(SLICE_I, 16, 64, 16, slice_qp=32, **small), "broadcast", 8004,
+                  {"kind": "truncate", "row": 0, "bin": "third_after_chroma", "share": 0.3}),
     ]
 
 
