@@ -1549,7 +1549,9 @@ module cabac_array_tb;
   // 1 on the second sign bin of a sub-block, 2 on an end_of_slice_segment_flag,
   // 3 and 4 at the decoder's start on row 0 and on a row that restores, 5 a
   // two-row reader, 6 a one-CTU row whose overrun falls on its last bin, 7
-  // and 8 on an end_of_slice_segment_flag after a skipped and a merged CU.
+  // and 8 on an end_of_slice_segment_flag after a skipped and a merged CU,
+  // 9 to 11 on the context bin and each bypass bin of intra_chroma_pred_mode,
+  // 12 to 14 on the first three bins after it in an NxN CU.
   localparam int EDGE_DECODER_START = 3;
   localparam int EDGE_READER        = 5;
   localparam int EDGE_ONE_CTU       = 6;
@@ -1712,7 +1714,7 @@ module cabac_array_tb;
 
     sweep_one_ctu_row(base_delay, points);
 
-    // End flags after a skipped and a merged CU
+    // End flags after a skipped and a merged CU, then the INTRA record
     for (int slice = EDGE_INTER_END; slice < slice_count; slice++)
       run_edge_slice(slice, -1, 0, $sformatf("slice %0d", slice));
   endtask
