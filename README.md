@@ -28,7 +28,7 @@ in [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 The design is **not signed off**, and its ECO revision (persistent Rice
-adaptation) is **not started**. The RTL of this commit mends eight faults
+adaptation) is **not started**. The RTL of this commit mends nine faults
 found after the RTL freeze (below), and neither level has yet been laid out
 and signed off on it. The figures in this section name their run, and the
 runs table names each run's commit.
@@ -55,16 +55,20 @@ notes):
 * records completed by bins ahead of the faulting bin go out before the
   `ERROR` record (the last `CU` and `PU` records of a skipped or merged CU
   were dropped). The output packer holds a sub-block's `COEFF` records
-  until the sub-block is complete.
+  until the sub-block is complete;
+* the `INTRA` record takes the age of its last intra mode bin, so it goes
+  out ahead of the `ERROR` record exactly when that bin came before the
+  faulting bin. Before, it was sent when an overrun fell on a bypass bin of
+  `intra_chroma_pred_mode`, and dropped when an overrun on one of the next
+  three bins came before its mode derivation was done (slices 10 to 14 of
+  `fault_edges`).
 
 Every bench run passes (12 of 12), with 3.134 bins per cycle on the
-workload (124,410 core cycles, 54 more than before the mends) and a
+workload (124,408 core cycles, 52 more than before the mends) and a
 handoff of 16 cycles (`signoff run --only bench` on this commit's RTL).
 With eight packer places the workload read 3.135 again, but the engine
 then synthesized to 56.0% of its core, over the floorplan check's 54%
-plus 2 points, so the packer keeps its four places. One case of the same kind is still open: an `INTRA` record
-that waits in the parser when an overrun is seen is dropped, although its
-mode bins may precede the faulting bin. No bench run puts a fault there.
+plus 2 points, so the packer keeps its four places.
 The engine synthesizes to 47,502 cells, 55.0% of its core (47,335 at
 caefe2a, 46,991 at 86b30c5).
 
