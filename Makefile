@@ -75,16 +75,35 @@ cabac_row-route:
 cabac_row-final:
 	$(call row_flow,finish)
 
+# ROUTED TIMING ECO
+# The last timing misses of the final database are mended by threshold swaps,
+# which leave every wire in place (routed_eco.tcl), and ORFS's final report
+# and GDS steps finish it. Sign-off, the views and the top read this
+# database.
+TIMING_ECO = $(ROW) FLOW_VARIANT=timing_eco
+ENGINE_RESULTS = build/cabac_row/results/asap7/cabac_row/timing_eco
+TIMING_ECO_STAGES = @6_final.odb $(ROW_RESULTS)/6_final.odb.sha256 flow/cabac_row/routed_eco.tcl $(ROW_SDC)
+.PHONY: cabac_row-timing-eco
+cabac_row-timing-eco: cabac_row-final
+	@$(STAMPS) check $(ENGINE_RESULTS) $(TIMING_ECO_STAGES)
+	if [ ! -e $(ENGINE_RESULTS)/6_final.odb ]; then \
+	  $(TIMING_ECO) CORNERS="slow fast typical" run RUN_SCRIPT=$(abspath flow/cabac_row/routed_eco.tcl) \
+	    RUN_LOG_NAME_STEM=6_1_timing_eco && \
+	  cp $(ENGINE_RESULTS)/6_1_fill.sdc $(ENGINE_RESULTS)/6_final.sdc && \
+	  $(TIMING_ECO) do-6_report do-gds || { $(STAMPS) write $(ENGINE_RESULTS) $(TIMING_ECO_STAGES); exit 1; }; \
+	fi
+	@$(STAMPS) write $(ENGINE_RESULTS) $(TIMING_ECO_STAGES)
+
 # Abstract and timing views of the routed engine for the top, one corner a
 # session. The typical view is for sign-off only.
 ROW_VIEWS = build/cabac_row/views
 ROW_VIEW_SDC = constraints/cabac_row_func.sdc
-VIEW_STAGES = @cabac_row.lef $(ROW_RESULTS)/6_final.odb.sha256 flow/common/abstract.tcl $(ROW_VIEW_SDC)
-cabac_row-abstract: cabac_row-final
+VIEW_STAGES = @cabac_row.lef $(ENGINE_RESULTS)/6_final.odb.sha256 flow/common/abstract.tcl $(ROW_VIEW_SDC)
+cabac_row-abstract: cabac_row-timing-eco
 	@$(STAMPS) check $(ROW_VIEWS) $(VIEW_STAGES)
 	if [ ! -e $(ROW_VIEWS)/cabac_row.lef ]; then \
 	  for corner in fast typical slow; do \
-	    $(ROW) run RUN_SCRIPT=$(abspath flow/common/abstract.tcl) RUN_LOG_NAME_STEM=6_9_views_$$corner \
+	    $(TIMING_ECO) run RUN_SCRIPT=$(abspath flow/common/abstract.tcl) RUN_LOG_NAME_STEM=6_9_views_$$corner \
 	      CORNERS=$$corner VIEW_NAME=$$corner VIEW_SDC_FILE=$(ROW_VIEW_SDC) VIEW_STAGE=6_final \
 	      VIEW_DIR=$(abspath $(ROW_VIEWS)) || exit 1; \
 	  done; \
@@ -115,9 +134,9 @@ cabac_row-repair: cabac_row-final
 # the functional constraints.
 .PHONY: cabac_row-views
 cabac_row-views: cabac_row-abstract
-	cp $(ROW_RESULTS)/6_final.gds $(ROW_VIEWS)/cabac_row.gds
-	cp $(ROW_RESULTS)/6_final.v $(ROW_VIEWS)/cabac_row.v
-	cp $(ROW_RESULTS)/6_final.spef $(ROW_VIEWS)/cabac_row.spef
+	cp $(ENGINE_RESULTS)/6_final.gds $(ROW_VIEWS)/cabac_row.gds
+	cp $(ENGINE_RESULTS)/6_final.v $(ROW_VIEWS)/cabac_row.v
+	cp $(ENGINE_RESULTS)/6_final.spef $(ROW_VIEWS)/cabac_row.spef
 	cp $(ROW_VIEW_SDC) $(ROW_VIEWS)/cabac_row.sdc
 	ls -l $(ROW_VIEWS)
 
@@ -148,7 +167,7 @@ TOP_STAGES = \
 	  flow/common/port_buffers.tcl \
 	@5_2_route.odb \
 	@5_3_fillcell.odb \
-	@6_final.odb $(ROW_RESULTS)/6_final.gds flow/cabac_array/final.tcl
+	@6_final.odb $(ENGINE_RESULTS)/6_final.gds flow/cabac_array/final.tcl
 define top_flow
 	@$(STAMPS) check $(TOP_RESULTS) $(TOP_STAGES)
 	$(TOP) $(1) || { $(STAMPS) write $(TOP_RESULTS) $(TOP_STAGES); exit 1; }
@@ -190,7 +209,7 @@ cabac_array-global-route: $(ROW_VIEW_FILES)
 cabac_array-route: $(ROW_VIEW_FILES)
 	$(call top_flow,route)
 
-cabac_array-final: $(ROW_VIEW_FILES) cabac_row-final
+cabac_array-final: $(ROW_VIEW_FILES) cabac_row-timing-eco
 	$(call top_flow,finish)
 
 # The top's hand-off set: layout with the engines merged in, abstract,
@@ -273,7 +292,7 @@ doc/figures/%_placed.png: flow/common/picture.tcl flow/common/picture.py
 
 # A routed level: cells in grey under the wires of its own top cell from the
 # GDS (an engine's inside is not drawn at the top).
-doc/figures/cabac_row_routed.png: $(ROW_RESULTS)/6_final.odb $(ROW_RESULTS)/6_final.gds
+doc/figures/cabac_row_routed.png: $(ENGINE_RESULTS)/6_final.odb $(ENGINE_RESULTS)/6_final.gds
 doc/figures/cabac_array_routed.png: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds
 doc/figures/cabac_array_routed.png: PICTURE_METALS = M2 M3
 doc/figures/%_routed.png: flow/common/picture.tcl flow/common/picture.py
@@ -291,7 +310,7 @@ doc/figures/%_routed.png: flow/common/picture.tcl flow/common/picture.py
 FLAT_STAGE ?= 6_final
 FLAT_CORNER ?= slow
 FLAT_THREADS ?= 3
-FLAT_ROW_RESULTS ?= $(ROW_RESULTS)
+FLAT_ROW_RESULTS ?= $(ENGINE_RESULTS)
 FLAT_TOP_RESULTS ?= $(TOP_RESULTS)
 FLAT_DIR = build/flat/$(FLAT_STAGE)
 ifeq ($(FLAT_STAGE),6_final)
