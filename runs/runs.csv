@@ -135,3 +135,9 @@ flat-2,cabac_array,5176e52 (final netlists and SPEF of top-route-13 and row-eco-
 row-repair-3,cabac_row,e8fcffd (final database of row-eco-7; flow of ecd5ec7),routed repair as row-repair-2 (143 cells added; 2 resized; 290 nets routed again with box guides); detailed route at 3471 then 2464 and 2542 violations after its first three passes (about 7 min a pass at six threads; row-repair-1 needed 21 passes); stopped for landing; no database,,,,,,,,row-repair-1.rst
 row-route-17,cabac_row,9f2700c (RTL of 86b30c5; empty build folder on a new machine),synthesis to detailed route as row-route-15 with the same figures (646 hold buffers; setup +1.12 and hold +10.15 ps estimated; clean after 13 passes in 42 min at eight threads; extracted setup -20.55 and hold -17.48 ps); fill stage with 10 ps hold margin and a 64 ps clock pin bar (2 clock pin buffers; 657 hold buffers) killed by the kernel's OOM killer at 4 violations in its 17th stubborn pass; no final database,-20.55,,-17.48,0 grt overflow,4 (killed),,,row-route-17.rst
 row-route-18,cabac_row,9dda2fe (engine RTL of caefe2a; flow of 6a39e9f; empty build folder),synthesis (47335 cells) to detailed route with a 60 ps clock pin bar at the route stage (21 pins on 3 leaf nets buffered; hold repair stopped at 1 buffer with RSZ-0064 at -4.5 ps behind a clock pin buffer; setup +5.2 ps estimated); detailed route at 5 violations from its 37th pass; stopped by hand in its 47th pass; no database past the global route,5.2,,,0 grt overflow,5 (stopped),,47335,row-route-18.rst
+row-route-19,cabac_row,1003244 (RTL of all nine mends; build folder kept from an unfinished run of the session before),synthesis (47590 cells) to final database at eight threads in 7767 s: 1686 hold buffers at the tree; route stage with one clock pin buffer (setup +4.95 and hold +8.20 ps estimated); detailed route clean after 17 passes (38 min); routed repair with 4 clock pin buffers (60 ps bar) 15 resized and 21 buffers; its reroute clean after 17 passes (36 min); extracted setup -8.61 ps and hold -29.16 ps with the scan enable paths,-8.61,-0.065,-29.16,0 grt overflow,0,6907,53293,row-route-19.rst
+row-signoff-7,cabac_row,1003244 (final database of row-route-19),signoff run stopped after 29 min once the ECO was ready: 18 checks pass including drc lvs equiv gatesim mutants ir; clocks passes but for the stale pending row (clock slew met); open slack (setup -8.6 ps at SS; hold -7.6 ps at SS on snapshot_rd_data inputs; -9.5 ps at FF on SRAM write data) and electrical (20 slew pins at SS),-8.6,-0.065,-9.5,,,,,row-route-19.rst
+row-eco-8,cabac_row,8490713 (final database of row-route-19),routed timing ECO by threshold swaps only (make cabac_row-timing-eco; every wire kept): 2 buffers of the free-running clock chain; 4 slow-net drivers; 11 cells on setup paths; 1 leaf buffer; final report setup +1.87 ps; hold +12.51 (slow) +2.21 (fast) +7.60 (typical) ps; no slew miss,1.87,0.0,2.21,,0,,,row-route-19.rst
+row-signoff-8,cabac_row,8490713 (database of row-eco-8),signoff run: 24 checks pass including slack (setup +1.9 ps at SS; hold +2.2 ps at FF) electrical (no slew pin) clocks (port skew 35.7 ps; clock slew 44.8 ps at typical) drc lvs ir (0.37%) rtl equiv gatesim bench coverage mutants (28 of 30; 19 of 20); slack clocks electrical fail only on their stale pending rows; record fails on the handoff recorded as 14,1.868,0.0,2.207,,0,6907,,row-route-19.rst
+top-place-5,cabac_array,8490713 (engine views of row-eco-8),synthesis (44404 cells) floorplan and placement at five threads on the engine views of row-eco-8; floorplan and scan check passes (channels; pin sides; 21 chains); not taken further because the engine is built again,,,,,,,44404,
+row-signoff-9,cabac_row,8490713 (database of row-eco-8),full signoff run with --record after the stale pending rows were taken out (32 min at seven threads): SIGNOFF PASS cabac_row with 27 checks passing; figures written to runs/signoff.csv,1.868,0.0,2.207,,0,6907,,row-route-19.rst

@@ -17,20 +17,20 @@ cabac_array,setup_slack_ns,-0.034946
 cabac_array,synth_cells,43676
 cabac_array,timed_endpoints,52496
 cabac_array,wire_length_um,813368
-cabac_row,bench_bins_per_cycle,3.135
-cabac_row,bench_cycles,124356
-cabac_row,bench_handoff_max_cycles,14
-cabac_row,bench_workload_end_ns,137991
+cabac_row,bench_bins_per_cycle,3.134
+cabac_row,bench_cycles,124408
+cabac_row,bench_handoff_max_cycles,16
+cabac_row,bench_workload_end_ns,138045
 cabac_row,bench_workload_start_ns,181.1
-cabac_row,cell_area_um2,6862.81
+cabac_row,cell_area_um2,6906.52
 cabac_row,core_area_um2,13633.6
 cabac_row,die_area_um2,13745.9
 cabac_row,excepted_endpoints,0
 cabac_row,exceptions,3
-cabac_row,hold_slack_ns,-0.005189
+cabac_row,hold_slack_ns,0.002207
 cabac_row,period_ns,1.111
-cabac_row,power_mw,29.7545
-cabac_row,setup_slack_ns,0.003991
-cabac_row,synth_cells,46988
-cabac_row,timed_endpoints,24772
-cabac_row,wire_length_um,377827
+cabac_row,power_mw,29.8058
+cabac_row,setup_slack_ns,0.001868
+cabac_row,synth_cells,47587
+cabac_row,timed_endpoints,25084
+cabac_row,wire_length_um,376455
