@@ -443,6 +443,13 @@ module row_syntax_parser
   logic         skip_emit;
   logic         skip_start;
   logic         decided;          // a fault was seen, only kept records go out
+  logic         skip_resolved;    // a cu_skip_flag bin resolved at the last edge
+  logic         skip_open_last;   // skip state before that edge
+  logic         skip_prologue_last;
+  logic [1:0]   skip_age_last;
+  logic [22:0]  skip_cu_last;
+  logic         skip_settled;
+  logic         skip_prologue_now;
   logic         prologue_pending; // kept records still to send after a fault
 
   // The INTRA record is complete at the last intra mode bin, some cycles
@@ -453,7 +460,14 @@ module row_syntax_parser
                        && !(prologue == PRO_INTRA && (!modes_done || (prologue_release && !modes_kept)));
   assign prologue_pending = prologue_kept && prologue_busy && !(prologue == PRO_INTRA && !modes_kept);
   assign prologue_open = prologue_pending || skip_kept;
-  assign prologue_settled = (prologue_busy && (prologue_age == 2'd3)) || (skip_open && (skip_age == 2'd3));
+  assign prologue_settled = (prologue_busy && (prologue_age == 2'd3)) || skip_settled;
+
+  // An overrun is seen two cycles after its bin, so the bin after the
+  // faulting bin has already updated the skip state when the fault is
+  // decided. If that bin was a cu_skip_flag, the state from before it is
+  // used, since it may have opened the next CU or taken its position.
+  assign skip_settled = skip_resolved ? (skip_open_last && skip_age_last[1]) : (skip_open && (skip_age == 2'd3));
+  assign skip_prologue_now = skip_resolved ? skip_prologue_last : skip_prologue;
 
   // QUADTREE WALKER
   logic         walker_ready;
@@ -2286,7 +2300,16 @@ module row_syntax_parser
       modes_kept <= 1'b0;
       skip_kept <= 1'b0;
       decided <= 1'b0;
+      skip_resolved <= 1'b0;
+      skip_open_last <= 1'b0;
+      skip_prologue_last <= 1'b0;
+      skip_age_last <= 2'd3;
     end else begin
+      skip_resolved <= resolve && view.state == S_SKIP;
+      skip_open_last <= skip_open;
+      skip_prologue_last <= skip_prologue;
+      skip_age_last <= skip_age;
+
       if (prologue_decide)
         decided <= 1'b1;
 
@@ -2306,7 +2329,7 @@ module row_syntax_parser
       if (prologue_decide) begin
         prologue_kept <= prologue_busy && (prologue_age == 2'd3);
         modes_kept <= chroma_ready && (modes_age == 2'd3);
-        skip_kept <= skip_open && (skip_age == 2'd3) && !(skip_prologue && prologue_busy && (prologue_age == 2'd3));
+        skip_kept <= skip_settled && !(skip_prologue_now && prologue_busy && (prologue_age == 2'd3));
       end else begin
         if (skip_emit)
           skip_kept <= 1'b0;
@@ -2317,10 +2340,14 @@ module row_syntax_parser
   end
 
   // The bins after a faulting bin may reach the next cu_skip_flag, so the
-  // record is taken only until the fault.
+  // record is taken only until the fault, and one taken by the bin after the
+  // faulting bin is given back.
   always_ff @(posedge clk) begin
+    skip_cu_last <= skip_cu;
     if (resolve && view.state == S_SKIP && !decided && !prologue_decide)
       skip_cu <= {cu_x, cu_y, cu_log2, view.cu_transquant, 1'b1, 1'b0, PART_2NX2N, 1'b0, 1'b0};
+    else if (prologue_decide && skip_resolved)
+      skip_cu <= skip_cu_last;
   end
 
   always_comb begin
