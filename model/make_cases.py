@@ -182,13 +182,13 @@ def fault_edges():
                   {"kind": "truncate", "row": 0, "bin": "second_after_chroma", "share": 0.3}),
         SliceSpec(_slice(SLICE_I, 16, 64, 16, slice_qp=32, **small), "broadcast", 8004,
                   {"kind": "truncate", "row": 0, "bin": "third_after_chroma", "share": 0.3}),
-        # Slices 7, 8 and 9 again on rows 1 to 3, so on engines 1 to 3
-        SliceSpec(_slice(SLICE_P, 16, 256, 64, 1, 1, slice_qp=32, **small), "light", 7752,
-                  {"kind": "truncate", "row": 1, "bin": "skip_end_flag"}),
+        # Slices 8 and 9 again on rows 1 to 3, so on engines 1 to 3
+        SliceSpec(_slice(SLICE_P, 16, 512, 64, 1, 1, slice_qp=32, **small), "broadcast", 7988,
+                  {"kind": "truncate", "row": 1, "bin": "merge_end_flag"}),
         SliceSpec(_slice(SLICE_P, 16, 512, 64, 2, 1, slice_qp=32, **small), "broadcast", 7988,
                   {"kind": "truncate", "row": 2, "bin": "merge_end_flag"}),
-        SliceSpec(_slice(SLICE_P, 16, 256, 64, 3, 1, slice_qp=32, **small), "light", 7752,
-                  {"kind": "truncate", "row": 3, "bin": "skip_end_flag"}),
+        SliceSpec(_slice(SLICE_P, 16, 512, 64, 3, 1, slice_qp=32, **small), "broadcast", 7988,
+                  {"kind": "truncate", "row": 3, "bin": "merge_end_flag"}),
         SliceSpec(_slice(SLICE_I, 16, 64, 64, 2, 1, slice_qp=32, **small), "broadcast", 8015,
                   {"kind": "truncate", "row": 2, "bin": "chroma_context", "share": 0.3}),
         SliceSpec(_slice(SLICE_I, 16, 64, 64, 3, 1, slice_qp=32, **small), "broadcast", 8015,

@@ -1551,9 +1551,8 @@ module cabac_array_tb;
   // two-row reader, 6 a one-CTU row whose overrun falls on its last bin, 7
   // and 8 on an end_of_slice_segment_flag after a skipped and a merged CU,
   // 9 to 11 on the context bin and each bypass bin of intra_chroma_pred_mode,
-  // 12 to 14 on the first three bins after it in an NxN CU, 15 to 17 slices
-  // 7, 8 and 7 again on rows 1, 2 and 3, 18 and 19 slice 9 again on rows 2
-  // and 3.
+  // 12 to 14 on the first three bins after it in an NxN CU, 15 to 17 slice
+  // 8 again on rows 1, 2 and 3, 18 and 19 slice 9 again on rows 2 and 3.
   localparam int EDGE_DECODER_START = 3;
   localparam int EDGE_READER        = 5;
   localparam int EDGE_ONE_CTU       = 6;
