@@ -445,6 +445,37 @@ def _merge_end_flag(params, notes, at, whole):
     return notes[before].name == "merge_flag" and notes[before].value == 1
 
 
+def _cu_before(notes, skip):
+    """Last bin ahead of the CU whose cu_skip_flag is at skip."""
+    before = skip - 1
+    while before > 0 and notes[before].name == "split_cu":
+        before -= 1
+    return before
+
+
+def _skip_after_skip(params, notes, at, whole):
+    """A merge_idx bin of a skipped CU that follows a skipped CU, which in turn
+    follows a residual block whose last sub-block has eight or more sign bins,
+    so that the block's records are still draining around the two CUs."""
+    if notes[at].name != "merge_idx":
+        return False
+    skip = at
+    while notes[skip].name == "merge_idx":
+        skip -= 1
+    earlier = _cu_before(notes, skip)
+    if notes[skip].name != "skip" or notes[skip].value != 1 or notes[earlier].name != "merge_idx":
+        return False
+    while notes[earlier].name == "merge_idx":
+        earlier -= 1
+    if notes[earlier].name != "skip" or notes[earlier].value != 1:
+        return False
+    block = _cu_before(notes, earlier)
+    if notes[block].name not in LEVEL_BINS:
+        return False
+    first, last = _level_run(notes, block)
+    return sum(note.name == "sign" for note in notes[first:last + 1]) >= 8
+
+
 LUMA_MODE_BINS = ("prev_intra", "mpm_idx", "rem_intra")
 
 
@@ -487,6 +518,7 @@ CUT_TARGETS = {
     "last_root_cbf": _last_root_cbf,
     "skip_end_flag": _skip_end_flag,
     "merge_end_flag": _merge_end_flag,
+    "skip_after_skip": _skip_after_skip,
     "chroma_context": _chroma_context,
     "chroma_bypass": _chroma_bypass,
     "after_chroma": _after_chroma(1),

@@ -193,6 +193,11 @@ def fault_edges():
                   {"kind": "truncate", "row": 2, "bin": "chroma_context", "share": 0.3}),
         SliceSpec(_slice(SLICE_I, 16, 64, 64, 3, 1, slice_qp=32, **small), "broadcast", 8015,
                   {"kind": "truncate", "row": 3, "bin": "chroma_context", "share": 0.3}),
+        # At CTB 32 a dense residual block and two skipped CUs can follow each other
+        SliceSpec(_slice(SLICE_B, 32, 512, 128, 0, 1, slice_qp=32, **small), "broadcast", 9505,
+                  {"kind": "truncate", "row": 0, "bin": "skip_after_skip"}),
+        SliceSpec(_slice(SLICE_B, 32, 512, 128, 2, 1, slice_qp=32, **small), "broadcast", 9555,
+                  {"kind": "truncate", "row": 2, "bin": "skip_after_skip"}),
     ]
 
 

@@ -1552,7 +1552,9 @@ module cabac_array_tb;
   // and 8 on an end_of_slice_segment_flag after a skipped and a merged CU,
   // 9 to 11 on the context bin and each bypass bin of intra_chroma_pred_mode,
   // 12 to 14 on the first three bins after it in an NxN CU, 15 to 17 slice
-  // 8 again on rows 1, 2 and 3, 18 and 19 slice 9 again on rows 2 and 3.
+  // 8 again on rows 1, 2 and 3, 18 and 19 slice 9 again on rows 2 and 3, 20
+  // and 21 on merge_idx of a skipped CU behind another skipped CU and a
+  // dense block.
   localparam int EDGE_DECODER_START = 3;
   localparam int EDGE_READER        = 5;
   localparam int EDGE_ONE_CTU       = 6;
