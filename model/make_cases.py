@@ -182,6 +182,22 @@ def fault_edges():
                   {"kind": "truncate", "row": 0, "bin": "second_after_chroma", "share": 0.3}),
         SliceSpec(_slice(SLICE_I, 16, 64, 16, slice_qp=32, **small), "broadcast", 8004,
                   {"kind": "truncate", "row": 0, "bin": "third_after_chroma", "share": 0.3}),
+        # Slices 8 and 9 again on rows 1 to 3, so on engines 1 to 3
+        SliceSpec(_slice(SLICE_P, 16, 512, 64, 1, 1, slice_qp=32, **small), "broadcast", 7988,
+                  {"kind": "truncate", "row": 1, "bin": "merge_end_flag"}),
+        SliceSpec(_slice(SLICE_P, 16, 512, 64, 2, 1, slice_qp=32, **small), "broadcast", 7988,
+                  {"kind": "truncate", "row": 2, "bin": "merge_end_flag"}),
+        SliceSpec(_slice(SLICE_P, 16, 512, 64, 3, 1, slice_qp=32, **small), "broadcast", 7988,
+                  {"kind": "truncate", "row": 3, "bin": "merge_end_flag"}),
+        SliceSpec(_slice(SLICE_I, 16, 64, 64, 2, 1, slice_qp=32, **small), "broadcast", 8015,
+                  {"kind": "truncate", "row": 2, "bin": "chroma_context", "share": 0.3}),
+        SliceSpec(_slice(SLICE_I, 16, 64, 64, 3, 1, slice_qp=32, **small), "broadcast", 8015,
+                  {"kind": "truncate", "row": 3, "bin": "chroma_context", "share": 0.3}),
+        # At CTB 32 a dense residual block and two skipped CUs can follow each other
+        SliceSpec(_slice(SLICE_B, 32, 512, 128, 0, 1, slice_qp=32, **small), "broadcast", 9505,
+                  {"kind": "truncate", "row": 0, "bin": "skip_after_skip"}),
+        SliceSpec(_slice(SLICE_B, 32, 512, 128, 2, 1, slice_qp=32, **small), "broadcast", 9555,
+                  {"kind": "truncate", "row": 2, "bin": "skip_after_skip"}),
     ]
 
 
