@@ -9,9 +9,9 @@ the two-CTU wavefront lag and writes the decoded syntax back over a 128-bit
 AXI4 write master. Software programs it over AHB-Lite. A 512-bit reference bus
 of the neighbouring block passes through two register stages of the top.
 
-![The routed engine (run row-eco-6, commit dd8e005): the three SRAMs on
-the north and west edges, cells in grey under the M2 to M5 wires, and the
-inner corner at the bottom right](doc/figures/cabac_row_routed.png)
+![The routed engine after its timing ECO (run row-eco-8, commit 8490713,
+RTL of 1003244): the three SRAMs on the north and west edges, cells in grey
+under the M2 to M5 wires, and the inner corner at the bottom right](doc/figures/cabac_row_routed.png)
 
 The routed top of run top-route-13 (commit 5176e52), with the engines and
 SRAMs in grey under the spine's M2 and M3 wires, is in
@@ -28,10 +28,13 @@ in [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 The design is **not signed off**, and its ECO revision (persistent Rice
-adaptation) is **not started**. The RTL of this commit mends nine faults
-found after the RTL freeze (below), and neither level has yet been laid out
-and signed off on it. The figures in this section name their run, and the
-runs table names each run's commit.
+adaptation) is **not started**. The RTL of this commit mends ten faults
+found after the RTL freeze (below). The engine was laid out on the RTL of
+commit 1003244, which holds the first nine, and passed every check of a
+full sign-off run on it (run row-signoff-9). The tenth mend changes the
+parser, so the engine has to be laid out again, and the top has not been
+laid out on any of these engines. The figures in this section name their
+run, and the runs table names each run's commit.
 
 RTL mends since the freeze, each caught by a bench case that fails on the
 RTL before its mend and passes on this commit's (`queue_depth` in the
@@ -61,45 +64,44 @@ notes):
   faulting bin. Before, it was sent when an overrun fell on a bypass bin of
   `intra_chroma_pred_mode`, and dropped when an overrun on one of the next
   three bins came before its mode derivation was done (slices 10 to 14 of
-  `fault_edges`).
+  `fault_edges`);
+* at an overrun on a skipped CU's `merge_idx`, the skip state from before a
+  `cu_skip_flag` decoded after the faulting bin decides whether that CU's
+  `CU` record goes out. Before, that flag restarted the skipped CU's age or
+  lent it the next CU's position, so the record was lost or carried the
+  wrong position (slices 20 and 21 of `fault_edges`, RTL of 89eac49).
 
 Every bench run passes (12 of 12), with 3.134 bins per cycle on the
 workload (124,408 core cycles, 52 more than before the mends) and a
-handoff of 16 cycles (`signoff run --only bench` on this commit's RTL).
-With eight packer places the workload read 3.135 again, but the engine
-then synthesized to 56.0% of its core, over the floorplan check's 54%
-plus 2 points, so the packer keeps its four places.
-The engine synthesizes to 47,502 cells, 55.0% of its core (47,335 at
-caefe2a, 46,991 at 86b30c5).
+handoff of 16 cycles. With eight packer places the workload read 3.135
+again, but the engine then synthesized to 56.0% of its core, over the
+floorplan check's 54% plus 2 points, so the packer keeps its four places.
 
-The build folder of the earlier runs was lost with the machine, so none of
-their databases exists now, and `make` rebuilds each level from the
-committed files. The engine was built again on the RTL of 86b30c5 and gave
-the figures of run row-route-15 exactly through the detailed route (run
-row-route-17). On the engine RTL of caefe2a, with a 60 ps clock pin bar
-before the global route, hold repair stopped behind a new clock pin buffer
-and the detailed route stalled at 5 violations and was stopped (run
-row-route-18), so the bar is 70 ps there again and 60 ps only in the routed
-repair. The top was not built again. Its figures
-below are those of the RTL of 86b30c5.
+The engine on the RTL of 1003244 (run row-route-19) synthesized to 47,590
+cells, 55.1% of its core, and routed clean in the route stage and again in
+the routed repair. Its final database missed setup by 8.6 ps, hold by 7.6
+ps at SS and 9.5 ps at FF, and the slew limit on 20 pins (run
+row-signoff-7). The free-running clock branch stood 21.6 ps after the mean
+of every register on the routed wires, where the tree stage had matched it
+to 1.2 ps on estimated wires. A routed timing ECO on the final database
+(`make cabac_row-timing-eco`, run row-eco-8) mends these by threshold swaps
+alone, which keep every wire, since the kit's SLVT and RVT cells differ
+only in their threshold layers: two buffers of the free-running chain, the
+drivers of the four slow nets, 11 cells on setup paths and one leaf
+buffer. Sign-off on the ECO's database met setup (+1.9 ps at SS), hold
+(+2.2 ps at FF) and slew at every corner in both modes, and passed every
+other check (runs row-signoff-8 and row-signoff-9). Sign-off, the views
+and the top read the ECO's database.
 
-On the RTL of 86b30c5, the engine's best database was that of run
-row-eco-7 (flow of commit f47fc68): a clean
-route after the routed repair, with routing, DRC, LVS, parasitics and
-placement passing at sign-off (run row-signoff-6) and the other checks as
-in the full run row-signoff-5 (commit dd8e005, SIGNOFF FAIL), where 20 checks passed, `rtl` among them,
-and setup was met at every corner in both modes. Open on it are hold
-(-5.19 ps at FF), three pins over the slew limit at SS and the clock slew
-of the three `u_substream.last_bytes` registers at typical (63.5 ps
-against 60 ps). A repair of the final database as a flow variant of its
-own (`make cabac_row-repair`, run row-repair-1) met the clock slew and
-hold at typical and SS with 142 changed cells, but the incremental global
-route sent 44 of its new nets on detours around the east edge and setup
-fell to -237 ps. Its second run, with each rerouted net guided by the box
-of its pins, was stopped for memory in its detailed route, and a third
-was stopped after three passes of its detailed route (3,471 to 2,542
-violations) to land this work. Neither left a database (runs row-repair-2
-and row-repair-3).
+The top's synthesis on this commit's RTL gives 44,404 cells, and it was
+placed on the engine views of run row-eco-8 with its floorplan and scan
+check passing (run top-place-5). It was not taken further, because the
+engine has to be built again.
+
+The build folder of the earlier runs was lost with a machine, so no
+database of the RTL of 86b30c5 exists now. The top figures below are those
+of that RTL (runs top-route-13, top-signoff-4 and flat-2), on the engine of
+run row-eco-7.
 
 The top was rebuilt from synthesis twice on the routed engine's views of
 run row-eco-7 (runs top-route-12 and top-route-13). The rebuilds mend three
@@ -211,23 +213,20 @@ Open (each miss with its figure in `signoff/pending`):
   bubbles left in the arithmetic decoder are mostly the level decoder's
   wait for its buffered bins and the parser's waits for the previous coding
   unit's records (see Throughput probe);
-* engine after the routed repair: hold -5.2 ps at FF, 3 pins over the
-  slew limit and three register clock pins over the clock slew limit at
-  typical (run row-signoff-6); the repair of the final database met the
-  clock slew but lost setup to detoured new nets (run row-repair-1), and
-  its second run left no database (run row-repair-2);
-* top: setup -7.7 ps and 6 slew pins at sign-off, and levels (run
-  top-signoff-4); drc and a full run with `--record` not yet run on the
-  database of run top-route-13; the top merges the engine of run
-  row-eco-7 and has to be built again on any later engine;
+* engine: signed off on the RTL of 1003244 (run row-signoff-9), not yet
+  laid out on this commit's RTL, whose parser mend came after;
+* top: not laid out on the mended RTL. On the RTL of 86b30c5 it had setup
+  -7.7 ps and 6 slew pins at sign-off (run top-signoff-4), and drc and a
+  full run with `--record` were not run on that database;
 * the model emits a record as soon as it is complete, while the plan drops
   the records of bins decoded after a draining residual block and before a
   fault; the bench places its overruns on the first bin after the block,
   where both agree, so a fault a few bins later is not checked (testbench
   notes, Faults while a block drains);
-* size: the engine synthesizes to 46,991 cells and the top's own logic to
-  44,746 (41,388 at sign-off, buffers and ties aside), against 25,000 and
-  12,000 planned (locked limits 50,000 and 24,000);
+* size: the engine synthesizes to 47,590 cells (42,369 at sign-off,
+  buffers and ties aside) and the top's own logic to 44,404 (41,388 at
+  sign-off on the RTL of 86b30c5), against 25,000 and 12,000 planned
+  (locked limits 50,000 and 24,000);
 * flat timing: setup -17.2 ps and hold -13.4 ps at the slow corner, hold
   -5.2 ps at the fast corner (run flat-2).
 * the ECO revision (persistent Rice adaptation) is not started: there is
@@ -263,23 +262,23 @@ Sign-off reads the same outline from the database of run top-route-13
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 1.111 ns at SS with OCV and 33 ps uncertainty | engine +3.99 ps at sign-off, met at every corner in both modes; top -7.7 ps at sign-off on 2 endpoints; flat -17.2 ps | runs row-signoff-6, top-signoff-4, flat-2 |
-| hold | 8 ps uncertainty, SS and FF | engine -5.19 ps at FF and -2.49 ps at typical at sign-off, met at SS; top met at every corner at sign-off (+3.9 ps at FF); flat -13.4 ps at the slow corner on engine outputs into the top and -5.2 ps at the fast corner inside the engines | runs row-signoff-6, top-signoff-4, flat-2 |
-| port registers | within 55.5 ps (5% of the period) of the mean clock arrival | engine: passes at sign-off on every routed database; top: 40.8 ps (61.4 ps on the first rebuild) | runs row-signoff-5, top-signoff-4, top-signoff-3 |
+| core clock | 1.111 ns at SS with OCV and 33 ps uncertainty | engine +1.9 ps at sign-off, met at every corner in both modes (RTL of 1003244); top -7.7 ps at sign-off on 2 endpoints; flat -17.2 ps (RTL of 86b30c5) | runs row-signoff-9, top-signoff-4, flat-2 |
+| hold | 8 ps uncertainty, SS and FF | engine +2.2 ps at FF, +7.6 ps at typical and +12.5 ps at SS at sign-off (RTL of 1003244); top met at every corner at sign-off (+3.9 ps at FF); flat -13.4 ps at the slow corner on engine outputs into the top and -5.2 ps at the fast corner inside the engines (RTL of 86b30c5) | runs row-signoff-9, top-signoff-4, flat-2 |
+| port registers | within 55.5 ps (5% of the period) of the mean clock arrival | engine 35.7 ps at SS (RTL of 1003244); top 40.8 ps (RTL of 86b30c5) | runs row-signoff-9, top-signoff-4 |
 | throughput | at least 3.2 bins per cycle | 3.134 (3.135 before the mends) | bench `test=workload` on this commit's RTL |
 | context handoff | at most 20 cycles without contention | 16 (14 before `status_first_bin` passed the overrun filter) | bench `test=handoff` on this commit's RTL |
 | bench | every run passes | 12 of 12, with the `queue_depth` and `fault_edges` cases; gatesim 24 of 24 at both levels on the routed top of run top-route-13 (RTL of 86b30c5) | `signoff run --only design,bench` on this commit's RTL; runs top-signoff-3 and top-signoff-4 |
 | coverage | 90% of lines and branches | 3 of 3 items at each level | `signoff run --only coverage,mutants` on this commit's RTL |
 | mutants | 26 of 30 and 14 of 20 control | top 27 of 30, 15 of 20; engine 28 of 30, 19 of 20 (one survivor each in the mended packer and parser logic, testbench notes) | `signoff run --only coverage,mutants` on this commit's RTL |
-| engine size | about 25,000 cells | 47,502 (BYPASS_BINS 2) | synthesis of this commit's RTL (`make ci-place`) |
-| top size | about 12,000 cells | 44,746 after synthesis, 41,388 at sign-off without buffers and ties | synthesis at 5176e52, run top-signoff-4 |
-| engine utilization | 54% at the start | 54.6% synthesized, 59.6% placed, 62% routed | floorplan check (run row-cts-13), run row-route-13 |
+| engine size | about 25,000 cells | 47,590 (BYPASS_BINS 2), 42,369 at sign-off without buffers and ties | run row-route-19, run row-signoff-9 (RTL of 1003244) |
+| top size | about 12,000 cells | 44,404 after synthesis, 41,388 at sign-off without buffers and ties | synthesis of this commit's RTL (run top-place-5), run top-signoff-4 (RTL of 86b30c5) |
+| engine utilization | 54% at the start | 55.1% synthesized | floorplan check, run row-route-19 |
 | die | about 256 by 196 um | 272 by 294.8 um (engine 100 by 137.4 um set for 54%, arm 72 um) | flow configuration at this commit |
-| SLVT share | at most 35% of cells | engine 2.6% and top 1.5% on the final databases | `make figures` on runs row-eco-7 and top-route-13 |
+| SLVT share | at most 35% of cells | engine 2.4% on the final database before the timing ECO, which swapped 19 more cells; top 1.5% | `make cabac_row-timing STAGE=6_final` on run row-route-19; `make figures` on run top-route-13 |
 | scan | 4 chains per engine, 21 at the top | 4 and 21, each shifted clean at gate level | `make scan-sim` |
-| routing | zero overflow in macro channels and no pin-access violations, both revisions | base revision, engine: no global-route overflow, clean detailed route, routing and DRC pass at sign-off; top: no global-route overflow on any layer, clean detailed route, routing and DRC pass at sign-off | runs row-eco-7, row-signoff-6, top-route-12, top-route-13, top-signoff-3 |
-| IR drop | 0.5% engine, 2.5% top | engine passes at sign-off; top 2.02% (1.85% on the first rebuild) | runs row-signoff-5, top-signoff-4, top-signoff-3 |
-| sign-off | SIGNOFF PASS at every level, both revisions | base revision: engine: SIGNOFF FAIL on hold, slew and clock slew (runs row-signoff-5, row-signoff-6); top: SIGNOFF FAIL with 20 checks passing (run top-signoff-3), and 18 of the checks run on the rebuild (run top-signoff-4) | runs row-signoff-5, row-signoff-6, top-signoff-3, top-signoff-4 |
+| routing | zero overflow in macro channels and no pin-access violations, both revisions | base revision, engine: no global-route overflow, clean detailed route, routing and DRC pass at sign-off (RTL of 1003244); top: no global-route overflow on any layer, clean detailed route, routing and DRC pass at sign-off (RTL of 86b30c5) | runs row-route-19, row-signoff-9, top-route-12, top-route-13, top-signoff-3 |
+| IR drop | 0.5% engine, 2.5% top | engine 0.37% (RTL of 1003244); top 2.02% (1.85% on the first rebuild, RTL of 86b30c5) | runs row-signoff-9, top-signoff-4, top-signoff-3 |
+| sign-off | SIGNOFF PASS at every level, both revisions | base revision: engine: see run row-signoff-9 (RTL of 1003244, before the last parser mend); top: SIGNOFF FAIL with 20 checks passing (run top-signoff-3), and 18 of the checks run on the rebuild (run top-signoff-4), RTL of 86b30c5 | runs row-signoff-9, top-signoff-3, top-signoff-4 |
 | ECO revision | persistent Rice adaptation, one statistic per sub-block type, saved and restored with the contexts in unused snapshot bits | not started | |
 | ECO cells | at most 300 added or resized and 1,500 moved per level | not started | |
 | ECO frozen | clock tree, macros, pins and power grid unchanged; a sign-off configuration of its own with the same limits and a `[frozen]` table | not started | |
