@@ -182,14 +182,12 @@ Closed:
   delay budgeted to the top's launching flop;
 * floorplan and scan check passing on both placed levels (engine of run
   row-cts-13, top of run top-cts-8);
-* the engine's routing: a clean detailed route with DRC, LVS, routing,
-  clocks and IR drop passing at sign-off (runs row-route-13 and
-  row-signoff-2, RTL of a3fbf8c), and clean detailed routes on the RTL of
-  this commit, before and after the routed repair (runs row-route-15 and
-  row-eco-6); hand-off views of the repaired engine (`make cabac_row-views`);
-* the engine's final netlist matched to its RTL by the sign-off command's
-  `rtl` check, and its setup met at every corner in both modes (run
-  row-signoff-5);
+* the engine on the RTL of 1003244 (the first nine mends): SIGNOFF PASS
+  with all 27 applicable checks passing on the database of its routed
+  timing ECO (runs row-route-19, row-eco-8 and row-signoff-9, figures in
+  `runs/signoff.csv`), and its hand-off views (`make cabac_row-views`). The
+  engine of this commit's RTL has to be built again for the parser mend
+  that came after;
 * the top's routing: no global-route overflow on any layer, a clean
   detailed route and a GDS with the routed engines merged, with drc, LVS,
   routing, grid, IR drop, power and equivalence passing at sign-off (runs
