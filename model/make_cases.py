@@ -198,6 +198,11 @@ def fault_edges():
                   {"kind": "truncate", "row": 0, "bin": "skip_after_skip"}),
         SliceSpec(_slice(SLICE_B, 32, 512, 128, 2, 1, slice_qp=32, **small), "broadcast", 9555,
                   {"kind": "truncate", "row": 2, "bin": "skip_after_skip"}),
+        # Slices 20 and 21 again on engines 3 and 1
+        SliceSpec(_slice(SLICE_B, 32, 512, 128, 3, 1, slice_qp=32, **small), "broadcast", 9505,
+                  {"kind": "truncate", "row": 3, "bin": "skip_after_skip"}),
+        SliceSpec(_slice(SLICE_B, 32, 512, 128, 1, 1, slice_qp=32, **small), "broadcast", 9555,
+                  {"kind": "truncate", "row": 1, "bin": "skip_after_skip"}),
     ]
 
 
