@@ -69,7 +69,7 @@ notes):
   `cu_skip_flag` decoded after the faulting bin decides whether that CU's
   `CU` record goes out. Before, that flag restarted the skipped CU's age or
   lent it the next CU's position, so the record was lost or carried the
-  wrong position (slices 20 and 21 of `fault_edges`, RTL of 89eac49).
+  wrong position (slices 20 to 23 of `fault_edges`, RTL of 89eac49).
 
 Every bench run passes (12 of 12), with 3.134 bins per cycle on the
 workload (124,408 core cycles, 52 more than before the mends) and a
@@ -265,9 +265,9 @@ Sign-off reads the same outline from the database of run top-route-13
 | port registers | within 55.5 ps (5% of the period) of the mean clock arrival | engine 35.7 ps at SS (RTL of 1003244); top 40.8 ps (RTL of 86b30c5) | runs row-signoff-9, top-signoff-4 |
 | throughput | at least 3.2 bins per cycle | 3.134 (3.135 before the mends) | bench `test=workload` on this commit's RTL |
 | context handoff | at most 20 cycles without contention | 16 (14 before `status_first_bin` passed the overrun filter) | bench `test=handoff` on this commit's RTL |
-| bench | every run passes | 12 of 12, with the `queue_depth` and `fault_edges` cases; gatesim 24 of 24 at both levels on the routed top of run top-route-13 (RTL of 86b30c5) | `signoff run --only design,bench` on this commit's RTL; runs top-signoff-3 and top-signoff-4 |
-| coverage | 90% of lines and branches | 3 of 3 items at each level | `signoff run --only coverage,mutants` on this commit's RTL |
-| mutants | 26 of 30 and 14 of 20 control | top 27 of 30, 15 of 20; engine 28 of 30, 19 of 20 (one survivor each in the mended packer and parser logic, testbench notes) | `signoff run --only coverage,mutants` on this commit's RTL |
+| bench | every run passes | 12 of 12, with the `queue_depth` and `fault_edges` cases (24 slices in `fault_edges`); gatesim 24 of 24 on the engine of run row-eco-8 (RTL of 1003244) | `signoff run --only bench` on this commit's RTL; local CI run of edf063b; run row-signoff-9 |
+| coverage | 90% of lines and branches | top 99.1% and 98.7%, engine 98.7% and 98.4% | local CI run of edf063b (RTL of 89eac49) |
+| mutants | 26 of 30 and 14 of 20 control | top 26 of 30, 16 of 20; engine 28 of 30, 19 of 20 (survivors in the testbench notes) | local CI run of edf063b (RTL of 89eac49) |
 | engine size | about 25,000 cells | 47,590 (BYPASS_BINS 2), 42,369 at sign-off without buffers and ties | run row-route-19, run row-signoff-9 (RTL of 1003244) |
 | top size | about 12,000 cells | 44,404 after synthesis, 41,388 at sign-off without buffers and ties | synthesis of this commit's RTL (run top-place-5), run top-signoff-4 (RTL of 86b30c5) |
 | engine utilization | 54% at the start | 55.1% synthesized | floorplan check, run row-route-19 |
