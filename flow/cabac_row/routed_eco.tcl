@@ -234,7 +234,7 @@ for { set round 0 } { $round < 40 && [sta::worst_slack_scene $slow max] < 0.0 } 
       if { [get_property $pin direction] ne "output" } {
         continue
       }
-      set inst [$block findInst [string map {\\ ""} [get_full_name [get_cells -of_objects $pin]]]]
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       if { $inst == "NULL" || [$inst isBlock] || [[$inst getMaster] isSequential] } {
         set launched 1
         continue
@@ -296,13 +296,104 @@ proc hold_debt { } {
   return $debt
 }
 
+# GATED SUBTREES
+# A gated subtree whose leaves end in clock pin buffers on long wires can
+# capture far later than the free-running branch launches at the fast
+# corner, where cells speed up and wires do not. The substream buffer's
+# registers read up to 24 ps of hold short there (run row-eco-9). Every
+# buffer of such a subtree is swapped to SLVT together with its clock gate,
+# so that its registers keep their skew among themselves. The same rule as
+# below decides whether a swap is kept.
+proc clock_gate_of { inst } {
+  while { $inst != "NULL" } {
+    set master [$inst getMaster]
+    if { [string match ICG* [$master getName]] } {
+      return $inst
+    }
+    if { ![string match BUF* [$master getName]] } {
+      return NULL
+    }
+    set input NULL
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] } {
+        set input [$iterm getNet]
+      }
+    }
+    if { $input == "NULL" || [$input getFirstOutput] == "NULL" } {
+      return NULL
+    }
+    set inst [[$input getFirstOutput] getInst]
+  }
+  return NULL
+}
+proc subtree_buffers { gate } {
+  set buffers {}
+  set pending [list [output_net $gate]]
+  while { [llength $pending] } {
+    set pending [lassign $pending net]
+    if { $net == "NULL" } {
+      continue
+    }
+    foreach load [clock_loads $net] {
+      set inst [$load getInst]
+      if { [string match BUF* [[$inst getMaster] getName]] } {
+        lappend buffers $inst
+        lappend pending [output_net $inst]
+      }
+    }
+  }
+  return $buffers
+}
+set gates [dict create]
+foreach path [find_timing_paths -path_delay min -group_path_count 50 -slack_max 0.0] {
+  set endpoint [get_property $path endpoint]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $endpoint]]
+  if { $inst == "NULL" } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isClocked] && ![string match -nocase clk [[$iterm getMTerm] getName]] } {
+      continue
+    }
+    set clock_net [$iterm getNet]
+    if { $clock_net == "NULL" || [$clock_net getFirstOutput] == "NULL" } {
+      continue
+    }
+    set gate [clock_gate_of [[$clock_net getFirstOutput] getInst]]
+    if { $gate != "NULL" } {
+      dict set gates [$gate getName] $gate
+    }
+  }
+}
+dict for {name gate} $gates {
+  set debt_before [hold_debt]
+  set setup_before [worst_setup]
+  set swapped {}
+  foreach inst [concat [list $gate] [subtree_buffers $gate]] {
+    if { [swap_fast $inst] } {
+      lappend swapped $inst
+    }
+  }
+  set debt [hold_debt]
+  if { $debt <= $debt_before || [worst_setup] < min(0.0, $setup_before) } {
+    foreach inst $swapped {
+      $inst swapMaster [[ord::get_db] findMaster [string range [[$inst getMaster] getName] 0 end-2]R]
+    }
+    utl::info FLW 957 [format "Subtree of %s kept its threshold: hold %.2f ps in all with SLVT." $name $debt]
+  } else {
+    utl::info FLW 958 [format "Subtree of %s to SLVT, %d cells: hold %.2f ps, %.2f ps in all." $name \
+      [llength $swapped] [expr { 1e12 * [worst_hold] }] $debt]
+  }
+}
+report_slack "Gated subtrees swapped"
+
 for { set round 0 } { $round < 10 && [worst_hold] < 0.0 } { incr round } {
   set debt_before [hold_debt]
   set setup_before [worst_setup]
   set leaves [dict create]
   foreach path [find_timing_paths -path_delay min -group_path_count 50 -slack_max 0.0] {
     set endpoint [get_property $path endpoint]
-    set inst [$block findInst [string map {\\ ""} [get_full_name [get_cells -of_objects $endpoint]]]]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $endpoint]]
     if { $inst == "NULL" } {
       continue
     }
@@ -354,7 +445,7 @@ foreach path [find_timing_paths -path_delay min -group_path_count 50 -slack_max 
     if { [get_property $pin direction] ne "output" } {
       continue
     }
-    set inst [$block findInst [string map {\\ ""} [get_full_name [get_cells -of_objects $pin]]]]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     if { $inst == "NULL" || [$inst isBlock] || [[$inst getMaster] isSequential]
          || ![string match *_ASAP7_75t_SL [[$inst getMaster] getName]] } {
       continue
