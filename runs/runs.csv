@@ -141,3 +141,8 @@ row-eco-8,cabac_row,8490713 (final database of row-route-19),routed timing ECO b
 row-signoff-8,cabac_row,8490713 (database of row-eco-8),signoff run: 24 checks pass including slack (setup +1.9 ps at SS; hold +2.2 ps at FF) electrical (no slew pin) clocks (port skew 35.7 ps; clock slew 44.8 ps at typical) drc lvs ir (0.37%) rtl equiv gatesim bench coverage mutants (28 of 30; 19 of 20); slack clocks electrical fail only on their stale pending rows; record fails on the handoff recorded as 14,1.868,0.0,2.207,,0,6907,,row-route-19.rst
 top-place-5,cabac_array,8490713 (engine views of row-eco-8),synthesis (44404 cells) floorplan and placement at five threads on the engine views of row-eco-8; floorplan and scan check passes (channels; pin sides; 21 chains); not taken further because the engine is built again,,,,,,,44404,
 row-signoff-9,cabac_row,8490713 (database of row-eco-8),full signoff run with --record after the stale pending rows were taken out (32 min at seven threads): SIGNOFF PASS cabac_row with 27 checks passing; figures written to runs/signoff.csv,1.868,0.0,2.207,,0,6907,,row-route-19.rst
+row-route-20,cabac_row,89eac49 (RTL of all ten mends; flow of 3fbd11e; build folder of its own),synthesis (47539 cells) to final database at eight threads: 1661 hold buffers at the tree; 3 port buffers and 583 hold buffers at the route stage; no global-route overflow; detailed route clean after 8 passes (39 min); routed repair with 7 clock pin buffers and 211 hold buffers; reroute clean after 7 passes (41 min); final setup +0.48 and hold -17.35 ps (fast),0.48,0.0,-17.35,0,0,,47539,row-route-20.rst
+row-eco-9,cabac_row,3fbd11e (final database of row-route-20),routed timing ECO of 3fbd11e: free-running chain buffer and 3 slew drivers to SLVT; setup +9.84 ps; hold -24.14 ps at fast and -16.06 ps at typical on 14 endpoints (substream buffer registers behind a gated subtree with clock pin buffers),9.84,0.0,-24.14,,0,,,row-route-20.rst
+row-hold-1,cabac_row,3fbd11e with a hold buffer stage (database of row-eco-9),72 hold buffers (6 ps margin) and their 134 nets routed again in pin boxes; detailed route stopped twice in its first pass on DRT-1231 (no access point on a context table register's SE pin far from every new buffer); not kept,,,,,,,,row-route-20.rst
+row-eco-10,cabac_row,61fee62 (final database of row-route-20),routed timing ECO with the gated subtree step: subtree of _86313_ (14 cells) and one leaf buffer to SLVT; setup +9.84 ps (slow); hold +25.46 (slow) +1.29 (fast) +11.77 (typical) ps; no slew miss,9.84,0.0,1.29,,0,,,row-route-20.rst
+row-signoff-10,cabac_row,61fee62 (database of row-eco-10),full signoff run with --record (74 min at six threads): SIGNOFF PASS cabac_row with 27 checks passing; setup +9.8 ps at SS; hold +1.3 ps at FF; port skew 33.6 ps; clock slew 42.7 ps at typical; IR drop 0.30%; 42394 logic cells; figures written to runs/signoff.csv,9.838,0.0,1.293,,0,6878,42394,row-route-20.rst

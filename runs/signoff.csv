@@ -22,15 +22,15 @@ cabac_row,bench_cycles,124408
 cabac_row,bench_handoff_max_cycles,16
 cabac_row,bench_workload_end_ns,138045
 cabac_row,bench_workload_start_ns,181.1
-cabac_row,cell_area_um2,6906.52
+cabac_row,cell_area_um2,6877.65
 cabac_row,core_area_um2,13633.6
 cabac_row,die_area_um2,13745.9
 cabac_row,excepted_endpoints,0
 cabac_row,exceptions,3
-cabac_row,hold_slack_ns,0.002207
+cabac_row,hold_slack_ns,0.001293
 cabac_row,period_ns,1.111
-cabac_row,power_mw,29.8058
-cabac_row,setup_slack_ns,0.001868
-cabac_row,synth_cells,47587
-cabac_row,timed_endpoints,25084
-cabac_row,wire_length_um,376455
+cabac_row,power_mw,29.7843
+cabac_row,setup_slack_ns,0.009838
+cabac_row,synth_cells,47536
+cabac_row,timed_endpoints,25244
+cabac_row,wire_length_um,368342
