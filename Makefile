@@ -212,20 +212,37 @@ cabac_array-route: $(ROW_VIEW_FILES)
 cabac_array-final: $(ROW_VIEW_FILES) cabac_row-timing-eco
 	$(call top_flow,finish)
 
+# ROUTED TIMING ECO OF THE TOP
+# Threshold swaps on the final database, as in the engine's ECO
+# (routed_eco.tcl). Sign-off, the views and flat timing read this database.
+TOP_ECO = $(TOP) FLOW_VARIANT=timing_eco
+TOP_FINAL_RESULTS = build/cabac_array/results/asap7/cabac_array/timing_eco
+TOP_ECO_STAGES = @6_final.odb $(TOP_RESULTS)/6_final.odb.sha256 flow/cabac_array/routed_eco.tcl $(TOP_SDC)
+.PHONY: cabac_array-timing-eco
+cabac_array-timing-eco: cabac_array-final
+	@$(STAMPS) check $(TOP_FINAL_RESULTS) $(TOP_ECO_STAGES)
+	if [ ! -e $(TOP_FINAL_RESULTS)/6_final.odb ]; then \
+	  $(TOP_ECO) CORNERS="slow fast typical" run RUN_SCRIPT=$(abspath flow/cabac_array/routed_eco.tcl) \
+	    RUN_LOG_NAME_STEM=6_1_timing_eco && \
+	  cp $(TOP_FINAL_RESULTS)/6_1_fill.sdc $(TOP_FINAL_RESULTS)/6_final.sdc && \
+	  $(TOP_ECO) do-6_report do-gds || { $(STAMPS) write $(TOP_FINAL_RESULTS) $(TOP_ECO_STAGES); exit 1; }; \
+	fi
+	@$(STAMPS) write $(TOP_FINAL_RESULTS) $(TOP_ECO_STAGES)
+
 # The top's hand-off set: layout with the engines merged in, abstract,
 # timing views at each corner, netlist, parasitics and the functional
 # constraints.
 TOP_VIEWS_DIR = build/cabac_array/views
 TOP_VIEW_SDC = constraints/cabac_array_func.sdc
-cabac_array-views: cabac_array-final cabac_row-abstract
+cabac_array-views: cabac_array-timing-eco cabac_row-abstract
 	for corner in fast typical slow; do \
-	  $(TOP) run RUN_SCRIPT=$(abspath flow/common/abstract.tcl) RUN_LOG_NAME_STEM=6_9_views_$$corner \
+	  $(TOP_ECO) run RUN_SCRIPT=$(abspath flow/common/abstract.tcl) RUN_LOG_NAME_STEM=6_9_views_$$corner \
 	    CORNERS=$$corner VIEW_NAME=$$corner VIEW_SDC_FILE=$(TOP_VIEW_SDC) VIEW_STAGE=6_final \
 	    ROW_VIEWS=$(ROW_VIEWS) VIEW_DIR=$(abspath $(TOP_VIEWS_DIR)) || exit 1; \
 	done
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS_DIR)/cabac_array.gds
-	cp $(TOP_RESULTS)/6_final.v $(TOP_VIEWS_DIR)/cabac_array.v
-	cp $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS_DIR)/cabac_array.spef
+	cp $(TOP_FINAL_RESULTS)/6_final.gds $(TOP_VIEWS_DIR)/cabac_array.gds
+	cp $(TOP_FINAL_RESULTS)/6_final.v $(TOP_VIEWS_DIR)/cabac_array.v
+	cp $(TOP_FINAL_RESULTS)/6_final.spef $(TOP_VIEWS_DIR)/cabac_array.spef
 	cp $(TOP_VIEW_SDC) $(TOP_VIEWS_DIR)/cabac_array.sdc
 	ls -l $(TOP_VIEWS_DIR)
 
@@ -293,7 +310,7 @@ doc/figures/%_placed.png: flow/common/picture.tcl flow/common/picture.py
 # A routed level: cells in grey under the wires of its own top cell from the
 # GDS (an engine's inside is not drawn at the top).
 doc/figures/cabac_row_routed.png: $(ENGINE_RESULTS)/6_final.odb $(ENGINE_RESULTS)/6_final.gds
-doc/figures/cabac_array_routed.png: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds
+doc/figures/cabac_array_routed.png: $(TOP_FINAL_RESULTS)/6_final.odb $(TOP_FINAL_RESULTS)/6_final.gds
 doc/figures/cabac_array_routed.png: PICTURE_METALS = M2 M3
 doc/figures/%_routed.png: flow/common/picture.tcl flow/common/picture.py
 	mkdir -p build/flow/pictures
@@ -311,7 +328,7 @@ FLAT_STAGE ?= 6_final
 FLAT_CORNER ?= slow
 FLAT_THREADS ?= 3
 FLAT_ROW_RESULTS ?= $(ENGINE_RESULTS)
-FLAT_TOP_RESULTS ?= $(TOP_RESULTS)
+FLAT_TOP_RESULTS ?= $(TOP_FINAL_RESULTS)
 FLAT_DIR = build/flat/$(FLAT_STAGE)
 ifeq ($(FLAT_STAGE),6_final)
 FLAT_ROW_FILES = $(FLAT_ROW_RESULTS)/6_final
