@@ -399,6 +399,24 @@ throughput-probe:
 	grep -E '^(PROBE|FIGURE|BENCH)' build/probe/run.log
 	grep -q '^BENCH PASS' build/probe/run.log
 
+# HANDOFF PROBE
+# Context handoff of every restoring row, from the last bin of CTU 1 above to
+# the first bin below, on one bench run. Other runs reuse the binary, for
+# example build/handoff_probe/obj/probe +test=ctb_sizes +period_ns=1.111.
+HANDOFF_PROBE_RUN ?= +test=handoff
+
+.PHONY: handoff-probe
+handoff-probe:
+	mkdir -p build/handoff_probe
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(NUM_CORES) \
+	  --output-groups $(NUM_CORES) --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	  --Mdir build/handoff_probe/obj --top-module handoff_probe -o probe -Irtl/row $(PROBE_RTL) tb/models/*.sv \
+	  tb/axi_memory.sv tb/ahb_host.sv tb/cabac_array_tb.sv tb/probe/handoff_probe.sv $(PROBE_CELLS) \
+	  > build/handoff_probe/build.log 2>&1
+	build/handoff_probe/obj/probe $(HANDOFF_PROBE_RUN) +period_ns=1.111 > build/handoff_probe/run.log 2>&1
+	grep -E '^(HANDOFF|PROBE|BENCH)' build/handoff_probe/run.log
+	grep -q '^BENCH PASS' build/handoff_probe/run.log
+
 # SIGN-OFF
 # Both levels rebuilt to GDS and their views, the sign-off command on each,
 # engine first, and then the project's own checks. Every step runs, and the
