@@ -339,10 +339,12 @@ effect, while the new slice may already run. ``BUSY`` can fall a cycle
 before ``STOPPED`` rises, so software waits for ``STOPPED``.
 
 ``HANDOFF_MAX`` times only rows that restore their contexts. A row is timed
-from the later of its issue and the above row's CTU 1 finishing (the above
-engine's second ``lag_ctu_done`` pulse) to its first bin. A row issued after
-that pulse therefore also counts its entry and substream reads, and the
-figure can then exceed the handoff bound of the design plan.
+from the later of its issue and the above engine's second ``lag_ctu_done``
+pulse to its ``status_first_bin``. That pulse comes once CTU 1's five
+snapshot words are sent, so the count leaves out the save and the wait for
+CTU 1's records before it, and it is not the handoff span that the design
+plan bounds (Context handoff). A row issued after the pulse also counts its
+entry and substream reads.
 
 Error codes: 1 to 5 stream faults reported by an engine (see the record
 format), 7 descriptor out of scope, 8 read response error, 9 write response

@@ -227,7 +227,10 @@ CTU 0 once all five words are in, the lag limit allows CTU 0 and the
 above-row word of CTU 0 has arrived. The lag limit and the above-row read
 take longer than the restore, so they set the handoff.
 
-The steps as built, without contention, count from the start of the save.
+The requirement bounds the handoff from CTU 1's last bin to the first bin
+decoded in the row below at 20 cycles without contention. The save starts
+only once CTU 1's records are out, 1 to 6 cycles after its last bin. The
+steps as built, without contention, count from the start of the save.
 Where two figures are given, the second is for a saving engine on the
 store's back side (``u_row1`` and ``u_row2``), whose words also pass the
 write merge register.
@@ -235,7 +238,8 @@ write merge register.
 ======================================== ======== ======================================
 step                                     cycle    note
 ======================================== ======== ======================================
-CTU 1 complete, save starts              0        one or more cycles after its last bin
+CTU 1's last bin                         -6 to -1 CTU 1's records still leaving
+CTU 1 complete, save starts              0        its records are out
 first word on ``snapshot_wr_``           1        engine output register
 first word at the next engine's port     3, 4     store buffer, write and forward
 fifth word on ``snapshot_wr_``           6, 7     waits for a returned credit
@@ -245,12 +249,24 @@ lag limit at the next engine's port      9, 10    scoreboard count and limit reg
 above-row read request                   11, 12   engine input register
 above-row word at the next engine's port 14, 15   serving engine's registers and SRAM
 CTU 0 started                            17, 18
-first bin decoded                        20, 21
-``status_first_bin``                     23, 24
+first bin decoded                        20, 21   23, 24 without SAO syntax
+``status_first_bin``                     23, 24   26, 27 without SAO syntax
 ======================================== ======== ======================================
 
-``HANDOFF_MAX`` counts from ``lag_ctu_done`` to ``status_first_bin`` and reads
-16 cycles here. The bound on that count is 20 cycles without contention.
+Without SAO syntax the first bin of CTU 0 comes three cycles later. The
+span that the requirement bounds is therefore 21 to 27 cycles without
+contention, measured by the handoff probe (``make handoff-probe``) over the
+restoring rows of the bench's runs: 21 to 27 with SAO and 24 to 25
+without. The handoff misses its bound by up to 7 cycles. The lag pulse
+of CTU 1 waits for the whole save, and the save waits for CTU 1's records.
+
+``HANDOFF_MAX`` counts from the upper engine's ``lag_ctu_done`` for CTU 1,
+which comes once the five snapshot words are sent, to ``status_first_bin``
+below. It leaves out the wait for CTU 1's records and the save, and adds
+the three cycles from the first bin to ``status_first_bin``. It reads 16
+cycles in the ``handoff`` run, and the probe counts 19 on the rows without
+SAO in ``ctb_sizes``.
+
 Contention at the store's arbiter (another engine's save or restore in the
 same cycles) delays the save, and with it the lag pulse. It also delays the
 restore, which has several cycles in hand before CTU 0 can start.
@@ -695,8 +711,9 @@ Scoreboard
 The scoreboard issues rows in order. It keeps, for each engine, the number
 of CTUs finished by its current row, and computes each engine's lag limit
 from the engine of the row above. It also measures, for the registers, the
-cycles from a row's CTU 1 finishing, or from the issue of the row below if
-later, to the first bin of the row below (``HANDOFF_MAX``), the bins decoded
+cycles from the upper row's ``lag_ctu_done`` for CTU 1, or from the issue
+of the row below if later, to that row's ``status_first_bin``
+(``HANDOFF_MAX``, Context handoff), the bins decoded
 (``BIN_COUNT``) and the cycles with any engine busy (``BUSY_CYCLES``).
 
 Rows retire in issue order once their records are written, so ``SLICE_DONE``
@@ -972,9 +989,9 @@ engine port paths            35% of the period     each side of an engine bounda
 engine input hold            30 ps outside         the top's launching flop (SDFHx1, 33 ps
                              the engine            clock-to-QN at FF with derate); the rest of
                                                    the hold margin is the engine's own
-context handoff              20 cycles at most,    CTU 1 finished to the next row's first bin,
-                             16 as built           through the lag limit, the above-row read
-                                                   and the start of CTU 0
+context handoff              20 cycles at most,    CTU 1's last bin to the next row's first bin,
+                             21 to 27 as built     through the save, the lag limit, the above-row
+                                                   read and the start of CTU 0 (a miss)
 throughput                   3.2 bins per cycle    four engines at 0.9 bins per cycle each, less
                                                    the wavefront ramp
 cells                        25,000 per engine,    ``BYPASS_BINS`` set to come nearest
