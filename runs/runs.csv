@@ -146,3 +146,4 @@ row-eco-9,cabac_row,3fbd11e (final database of row-route-20),routed timing ECO o
 row-hold-1,cabac_row,3fbd11e with a hold buffer stage (database of row-eco-9),72 hold buffers (6 ps margin) and their 134 nets routed again in pin boxes; detailed route stopped twice in its first pass on DRT-1231 (no access point on a context table register's SE pin far from every new buffer); not kept,,,,,,,,row-route-20.rst
 row-eco-10,cabac_row,61fee62 (final database of row-route-20),routed timing ECO with the gated subtree step: subtree of _86313_ (14 cells) and one leaf buffer to SLVT; setup +9.84 ps (slow); hold +25.46 (slow) +1.29 (fast) +11.77 (typical) ps; no slew miss,9.84,0.0,1.29,,0,,,row-route-20.rst
 row-signoff-10,cabac_row,61fee62 (database of row-eco-10),full signoff run with --record (74 min at six threads): SIGNOFF PASS cabac_row with 27 checks passing; setup +9.8 ps at SS; hold +1.3 ps at FF; port skew 33.6 ps; clock slew 42.7 ps at typical; IR drop 0.30%; 42394 logic cells; figures written to runs/signoff.csv,9.838,0.0,1.293,,0,6878,42394,row-route-20.rst
+top-route-14,cabac_array,61fee62 (engine views of row-eco-10; synthesis of top-place-5),floorplan to detailed route at eight threads: no global-route overflow; repair at global route met setup with 20 ps margin and took 58 min on hold (RSZ-0064; setup +2.72 and hold -6.51 ps estimated); detailed route clean after 12 passes (62 min; 25.4 GB); fill stage stopped on DPL-0033 (u_passthrough.stage1_data[146] SDFHx3 overlaps clkbuf_leaf_37_core_clk_regs; already in the global route's database); no final database,2.72,,-6.51,0,0,,44404,top-route-14.rst

@@ -9,13 +9,15 @@ the two-CTU wavefront lag and writes the decoded syntax back over a 128-bit
 AXI4 write master. Software programs it over AHB-Lite. A 512-bit reference bus
 of the neighbouring block passes through two register stages of the top.
 
-![The routed engine after its timing ECO (run row-eco-8, commit 8490713,
-RTL of 1003244): the three SRAMs on the north and west edges, cells in grey
+![The routed engine after its timing ECO (run row-eco-10, commit 61fee62,
+RTL of 89eac49): the three SRAMs on the north and west edges, cells in grey
 under the M2 to M5 wires, and the inner corner at the bottom right](doc/figures/cabac_row_routed.png)
 
-The routed top of run top-route-13 (commit 5176e52), with the engines and
-SRAMs in grey under the spine's M2 and M3 wires, is in
+The routed top of run top-route-13 (commit 5176e52, RTL of 86b30c5, before
+the mends), with the engines and SRAMs in grey under the spine's M2 and M3
+wires, is in
 [doc/figures/cabac_array_routed.png](doc/figures/cabac_array_routed.png).
+No top of this commit's RTL has a final database to draw.
 The placed engine of run row-cts-9 is in
 [doc/figures/cabac_row_placed.png](doc/figures/cabac_row_placed.png), and
 the placed top of run top-cts-9 (commit 65bc419) in
@@ -28,128 +30,91 @@ in [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 The design is **not signed off**, and its ECO revision (persistent Rice
-adaptation) is **not started**. The RTL of this commit mends ten faults
-found after the RTL freeze (below). The engine was laid out on the RTL of
-commit 1003244, which holds the first nine, and passed every check of a
-full sign-off run on it (run row-signoff-9). The tenth mend changes the
-parser, so the engine has to be laid out again, and the top has not been
-laid out on any of these engines. The figures in this section name their
-run, and the runs table names each run's commit.
+adaptation) is **not started**. The engine of this commit's RTL is laid out
+and passes sign-off (run row-signoff-10). The top is laid out on that
+engine's views through a clean detailed route, but its fill stage stopped
+on a placement overlap, so it has no final database (run top-route-14). The
+figures in this section name their run, and the runs table names each
+run's commit.
 
-RTL mends since the freeze, each caught by a bench case that fails on the
-RTL before its mend and passes on this commit's (`queue_depth` in the
-`contention` run and `fault_edges` in the `stream_faults` run, testbench
-notes):
+Since the RTL freeze, bench cases found faults in the handling of queued
+slices and of stream faults, and the RTL was mended for each. Each mend has
+a case that fails on the RTL before it (`queue_depth` in the `contention`
+run and `fault_edges` in the `stream_faults` run, testbench notes). The
+design now behaves as follows:
 
 * the scoreboard holds a row's issue while an older row still has to
   restore from the snapshot slot that the row would clear, while eight
-  rows wait to retire, and a slice's start while its 3-bit tag is still in
-  use. Before, slices of successive pictures hung the array;
+  rows wait to retire, and a slice's start while its 3-bit tag is in use;
 * a faulted row's engine waits for its held above-row write before it goes
-  idle, so `lag_ctu_done` can no longer stay high;
+  idle, so `lag_ctu_done` gives one pulse for each CTU finished;
 * a sub-block's `COEFF` records leave only once no bin of the sub-block can
-  still overrun;
+  still overrun, and the output packer holds them until the sub-block is
+  complete;
 * the bins of a bypass group ahead of the one that needs a bit past the end
-  are counted;
-* CTU 0 starts only once the decoder's first 9 bits are in the substream, so
-  a start past the end gives the `ERROR` record alone, and
+  are counted, and the records that they complete go out;
+* CTU 0 starts only once the decoder's first 9 bits are in the substream,
+  so a start past the end gives the `ERROR` record alone, and
   `status_first_bin` passes the same overrun filter as `status_bins`;
 * an overrun on `end_of_slice_segment_flag` names the CTU just decoded;
 * records completed by bins ahead of the faulting bin go out before the
-  `ERROR` record (the last `CU` and `PU` records of a skipped or merged CU
-  were dropped). The output packer holds a sub-block's `COEFF` records
-  until the sub-block is complete;
+  `ERROR` record, among them the last `CU` and `PU` records of a skipped or
+  merged CU;
 * the `INTRA` record takes the age of its last intra mode bin, so it goes
   out ahead of the `ERROR` record exactly when that bin came before the
-  faulting bin. Before, it was sent when an overrun fell on a bypass bin of
-  `intra_chroma_pred_mode`, and dropped when an overrun on one of the next
-  three bins came before its mode derivation was done (slices 10 to 14 of
-  `fault_edges`);
-* at an overrun on a skipped CU's `merge_idx`, the skip state from before a
-  `cu_skip_flag` decoded after the faulting bin decides whether that CU's
-  `CU` record goes out. Before, that flag restarted the skipped CU's age or
-  lent it the next CU's position, so the record was lost or carried the
-  wrong position (slices 20 to 23 of `fault_edges`, RTL of 89eac49).
+  faulting bin;
+* at an overrun on a skipped CU's `merge_idx`, the skip state of the cycle
+  before the faulting bin decides whether that CU's `CU` record goes out.
 
 Every bench run passes (12 of 12), with 3.134 bins per cycle on the
-workload (124,408 core cycles, 52 more than before the mends) and a
-handoff of 16 cycles. With eight packer places the workload read 3.135
-again, but the engine then synthesized to 56.0% of its core, over the
-floorplan check's 54% plus 2 points, so the packer keeps its four places.
+workload (124,408 core cycles) and `HANDOFF_MAX` at 16 cycles. The
+handoff span that the requirement bounds, from CTU 1's last bin to the
+first bin of the row below, is longer and misses its bound (Targets and
+results). With eight packer places the workload reads 3.135, but the
+engine then synthesizes to 56.0% of its core, over the floorplan check's
+54% plus 2 points, so the packer keeps its four places.
 
-The engine on the RTL of 1003244 (run row-route-19) synthesized to 47,590
-cells, 55.1% of its core, and routed clean in the route stage and again in
-the routed repair. Its final database missed setup by 8.6 ps, hold by 7.6
-ps at SS and 9.5 ps at FF, and the slew limit on 20 pins (run
-row-signoff-7). The free-running clock branch stood 21.6 ps after the mean
-of every register on the routed wires, where the tree stage had matched it
-to 1.2 ps on estimated wires. A routed timing ECO on the final database
-(`make cabac_row-timing-eco`, run row-eco-8) mends these by threshold swaps
-alone, which keep every wire, since the kit's SLVT and RVT cells differ
-only in their threshold layers: two buffers of the free-running chain, the
-drivers of the four slow nets, 11 cells on setup paths and one leaf
-buffer. Sign-off on the ECO's database met setup (+1.9 ps at SS), hold
-(+2.2 ps at FF) and slew at every corner in both modes, and passed every
-other check (runs row-signoff-8 and row-signoff-9). Sign-off, the views
-and the top read the ECO's database.
+The engine (run row-route-20) synthesizes to 47,539 cells, 55.1% of its
+core, and routes clean in the route stage and again in the routed repair.
+A routed timing ECO (`make cabac_row-timing-eco`, run row-eco-10) then
+makes threshold swaps alone, which keep every wire, because the kit's SLVT
+and RVT cells differ only in their threshold layers. It brings the
+free-running clock branch nearer the mean of every register, swaps the
+drivers of three slow nets, and swaps the gated subtree of the substream
+buffer with its clock gate and one leaf buffer for hold. On the final
+database ahead of the ECO, the substream buffer's registers miss hold by up
+to 24.1 ps at FF, because their gated leaves end in clock pin buffers on
+long wires (run row-eco-9). Sign-off on the
+ECO's database passes every check (run row-signoff-10):
 
-The top's synthesis on this commit's RTL gives 44,404 cells, and it was
-placed on the engine views of run row-eco-8 with its floorplan and scan
-check passing (run top-place-5). It was not taken further, because the
-engine has to be built again.
+| figure | engine, run row-signoff-10 |
+|---|---|
+| setup at SS | +9.8 ps |
+| hold at FF, TT and SS | +1.3, +11.8 and +23.4 ps |
+| port registers from the mean clock arrival | 33.6 ps at most |
+| clock slew at typical | 42.7 ps |
+| IR drop | 0.30% |
+| cells at sign-off, buffers and ties aside | 42,394 |
 
-The build folder of the earlier runs was lost with a machine, so no
-database of the RTL of 86b30c5 exists now. The top figures below are those
-of that RTL (runs top-route-13, top-signoff-4 and flat-2), on the engine of
-run row-eco-7.
-
-The top was rebuilt from synthesis twice on the routed engine's views of
-run row-eco-7 (runs top-route-12 and top-route-13). The rebuilds mend three
-failures of the first full sign-off run (run top-signoff-1):
-
-* the stacks that join the M8 mesh to the engines' M5 straps have seven
-  rows of cuts at a 78 nm pitch, so their M6 pads stay under the 0.64 um
-  width limit and the V6 cuts 46 nm apart. The drc check passes (run
-  top-signoff-3), and IR drop reads 1.85% to 2.02%;
-* synthesis maps register arrays to flops first and keeps registers of
-  equal next state apart, so every register keeps its RTL name. The rtl
-  check proves every output, register and macro input (run
-  top-signoff-4);
-* port and clock pin buffers go in before the global route, and the
-  repair at global route keeps 25% of slew and 20 ps of setup in hand.
-
-The global route had no overflow on any layer in either rebuild, where it
-had 264 tracks on M6 before, because the smaller stacks free M6 tracks over
-the engines. The full sign-off run of the first rebuild (run top-signoff-3,
-commit f92f1c1) passed 20 checks, drc, LVS, routing, grid, IR drop, power,
-equivalence, gatesim, bench, coverage and mutants among them, and failed
-clocks (port skew 61.4 ps on 23 of 947 port registers) and record. The
-second rebuild (run top-route-13, commit 5176e52) is the top's best
-database. Sign-off on it without drc, bench, coverage, mutants and record
-(run top-signoff-4) passed 18 checks, rtl and clocks among them, and left
-open:
-
-* slack: setup -7.7 ps at SS on 2 endpoints, on the syntax writer's write
-  data mux; hold met at every corner (+3.9 ps at FF);
-* electrical: 6 pins over the slew limit at SS (worst 0.385 ns);
-* size (41,388 cells against a bar of 36,000), levels (the engine has no
-  passing run of its own) and the throughput goal.
-
-Flat timing of the whole array in OpenSTA, on the final netlists and SPEF
-of runs top-route-13 and row-eco-7 (run flat-2), gives setup -17.2 ps at
-the slow corner (a scan input's long wire into `u_row2`), hold -13.4 ps at
-the slow corner on 77 endpoints (`u_row2`'s snapshot write data into the
-top's east write buffer, where sign-off with the engine's timing view
-reads no hold below +23.4 ps), and hold -5.2 ps at the fast corner (inside
-the engines). Every path across an engine boundary meets hold by 12.1 ps
-at the fast corner.
+The top's synthesis on this RTL gives 44,404 cells. On the engine views
+of run row-eco-10 its global route had no overflow on any layer, and its
+detailed route was clean after 12 passes (run top-route-14). The repair at
+global route left setup at +2.7 ps and hold at -6.5 ps on the estimate,
+after 58 minutes on hold. The fill stage then stopped, because one register
+of the pass-through bus (`u_passthrough.stage1_data[146]`, SDFHx3)
+overlaps a leaf clock buffer. The overlap is already in the global route's
+database, where the repairs legalize with the tree's cells held in place,
+and the legalizer reported no failure. The top's routed timing ECO (`make
+cabac_array-timing-eco`) and its sign-off have therefore not been run on
+this RTL. The last sign-off figures of a top come from the RTL of 86b30c5,
+before the mends, and are kept in the runs tables only.
 
 A change to the residual level decoder, which works out the effect of a
 single prefix bin ahead from registers, raised the workload to 3.172 bins
 per cycle with every test passing at both levels. The bin loop of its
 synthesized netlist read 51 ps slower in OpenSTA at SS (1,073 ps against
 1,022 ps, unplaced) although the decoder's RTL did not change, so it was
-not taken while the engine's setup margin is 4 ps.
+not taken.
 
 Closed:
 
@@ -162,71 +127,55 @@ Closed:
   removal; the syntax writer's AW request is registered, so its arbiter and
   issue start from flops, with an assertion that a registered request always
   matches the state it is granted in;
-* testbench: 12 runs, all passing at both levels (`signoff run --only
-  lock,design,bench`), with the fabric reset swept over every edge of a
-  `START`, a fault in CTU 0 with three rows waiting, 279 removed emulation
-  prevention bytes at every byte position of a beat, and a check that no
-  slice ends while a write response of its rows is owed;
-* coverage from the bench, in CI: at the top 3 of 3 items pass (99.1% of
-  lines, 98.8% of branches) and in the engine 3 of 3 (98.8% and 98.6%),
-  against 90% of lines and branches (at 87fd97c);
-* mutants at both levels, in CI: top 27 of 30 (90%) and 16 of 20 control
-  (80%), engine 27 of 30 (90%) and 20 of 20 control (100%) (limits 85% and
-  70%), on the RTL of 86b30c5. Two overruns on the first bin after a
-  draining residual block in `stream_faults` and a second `wide_row` slice
-  on engines 3, 0 and 1 catch three top-level mutants of that RTL. None of
-  the ten survivors changes a record in any run. Only the snapshot
-  forwarding one moves timing, and with it `HANDOFF_MAX` in `ctb_sizes`.
-  The testbench notes give the reason for each;
+* testbench: 12 runs, all passing at both levels, with the fabric reset
+  swept over every edge of a `START`, a fault in CTU 0 with three rows
+  waiting, 279 removed emulation prevention bytes at every byte position of
+  a beat, and a check that no slice ends while a write response of its rows
+  is owed;
+* coverage from the bench, in CI: top 99.1% of lines and 98.7% of branches,
+  engine 98.7% and 98.4%, against 90% (local CI run of edf063b, whose RTL
+  is this commit's);
+* mutants at both levels, in CI: top 27 of 30 and 16 of 20 control (local
+  CI run of 4860786), engine 28 of 30 and 19 of 20 (run row-signoff-10 and
+  the CI run of edf063b), against 85% and 70%. The testbench notes give the
+  reason for each survivor;
 * constraints by mode and level, with 30 ps of every engine input's minimum
   delay budgeted to the top's launching flop;
-* floorplan and scan check passing on both placed levels (engine of run
-  row-cts-13, top of run top-cts-8);
-* the engine on the RTL of 1003244 (the first nine mends): SIGNOFF PASS
-  with all 27 applicable checks passing on the database of its routed
-  timing ECO (runs row-route-19, row-eco-8 and row-signoff-9, figures in
-  `runs/signoff.csv`), and its hand-off views (`make cabac_row-views`). The
-  engine of this commit's RTL has to be built again for the parser mend
-  that came after;
-* the top's routing: no global-route overflow on any layer, a clean
-  detailed route and a GDS with the routed engines merged, with drc, LVS,
-  routing, grid, IR drop, power and equivalence passing at sign-off (runs
-  top-route-12 and top-signoff-3), and rtl and clocks on the rebuild of
-  run top-route-13 (run top-signoff-4);
+* the engine of this commit's RTL: SIGNOFF PASS with all 27 applicable
+  checks passing (runs row-route-20, row-eco-10 and row-signoff-10, figures
+  in `runs/signoff.csv`), and its hand-off views (`make cabac_row-views`);
+* floorplan and scan check passing on both placed levels;
 * own checks: scan shift simulation through all 4 engine chains and all 21
   top chains, a four-state Icarus run with no unknown control output, flat
   timing of the whole array and the figures the sign-off command does not
-  measure, the last two on the routed levels (runs flat-1 and flat-2);
-* make targets through detailed route, finish, hand-off views (`make views`)
-  and `make signoff`, which rebuilds both levels and runs the sign-off
-  command and every own check (not yet run to its end).
+  measure;
+* make targets through detailed route, finish, both routed timing ECOs,
+  hand-off views (`make views`) and `make signoff`, which rebuilds both
+  levels and runs the sign-off command and every own check (not yet run to
+  its end).
 
 Open (each miss with its figure in `signoff/pending`):
 
-* throughput: 3.134 bins per cycle against 3.2, and 3.135 before the
-  mends since the freeze (a level decoder change
-  that reached 3.172 is described in Status and was not taken). The syntax writer drains
+* throughput: 3.134 bins per cycle against 3.2. The syntax writer drains
   each engine on its own credits, a luma block starts on the bin that calls
   it, and the parser goes on while a residual block's records drain. The
   bubbles left in the arithmetic decoder are mostly the level decoder's
   wait for its buffered bins and the parser's waits for the previous coding
   unit's records (see Throughput probe);
-* engine: signed off on the RTL of 1003244 (run row-signoff-9), not yet
-  laid out on this commit's RTL, whose parser mend came after;
-* top: not laid out on the mended RTL. On the RTL of 86b30c5 it had setup
-  -7.7 ps and 6 slew pins at sign-off (run top-signoff-4), and drc and a
-  full run with `--record` were not run on that database;
+* context handoff: 21 to 27 cycles without contention from CTU 1's last bin to the first bin of
+  the row below, against at most 20 (Targets and results);
+* top: no final database on this RTL. The route stage leaves a register
+  overlapping a held clock buffer (run top-route-14), and the top has to be
+  built again from its global route once the stage checks its placement;
+  flat timing of the array on this RTL is not run;
 * the model emits a record as soon as it is complete, while the plan drops
   the records of bins decoded after a draining residual block and before a
   fault; the bench places its overruns on the first bin after the block,
   where both agree, so a fault a few bins later is not checked (testbench
   notes, Faults while a block drains);
-* size: the engine synthesizes to 47,590 cells (42,369 at sign-off,
-  buffers and ties aside) and the top's own logic to 44,404 (41,388 at
-  sign-off on the RTL of 86b30c5), against 25,000 and 12,000 planned
-  (locked limits 50,000 and 24,000);
-* flat timing: setup -17.2 ps and hold -13.4 ps at the slow corner, hold
-  -5.2 ps at the fast corner (run flat-2).
+* size: the engine synthesizes to 47,539 cells (42,394 at sign-off, buffers
+  and ties aside) and the top's own logic to 44,404, against 25,000 and
+  12,000 planned (locked limits 50,000 and 24,000);
 * the ECO revision (persistent Rice adaptation) is not started: there is
   no `eco/` patch, no ECO script and no sign-off configuration of its own
   with a `[frozen]` table. Its targets are in the table below, each marked
@@ -260,23 +209,23 @@ Sign-off reads the same outline from the database of run top-route-13
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 1.111 ns at SS with OCV and 33 ps uncertainty | engine +1.9 ps at sign-off, met at every corner in both modes (RTL of 1003244); top -7.7 ps at sign-off on 2 endpoints; flat -17.2 ps (RTL of 86b30c5) | runs row-signoff-9, top-signoff-4, flat-2 |
-| hold | 8 ps uncertainty, SS and FF | engine +2.2 ps at FF, +7.6 ps at typical and +12.5 ps at SS at sign-off (RTL of 1003244); top met at every corner at sign-off (+3.9 ps at FF); flat -13.4 ps at the slow corner on engine outputs into the top and -5.2 ps at the fast corner inside the engines (RTL of 86b30c5) | runs row-signoff-9, top-signoff-4, flat-2 |
-| port registers | within 55.5 ps (5% of the period) of the mean clock arrival | engine 35.7 ps at SS (RTL of 1003244); top 40.8 ps (RTL of 86b30c5) | runs row-signoff-9, top-signoff-4 |
-| throughput | at least 3.2 bins per cycle | 3.134 (3.135 before the mends) | bench `test=workload` on this commit's RTL |
-| context handoff | at most 20 cycles without contention | 16 (14 before `status_first_bin` passed the overrun filter) | bench `test=handoff` on this commit's RTL |
-| bench | every run passes | 12 of 12, with the `queue_depth` and `fault_edges` cases (24 slices in `fault_edges`); gatesim 24 of 24 on the engine of run row-eco-8 (RTL of 1003244) | `signoff run --only bench` on this commit's RTL; local CI run of edf063b; run row-signoff-9 |
+| core clock | 1.111 ns at SS with OCV and 33 ps uncertainty | engine +9.8 ps at sign-off, met at every corner in both modes; top +2.7 ps on the global route's estimate, not yet finished | runs row-signoff-10, top-route-14 |
+| hold | 8 ps uncertainty, SS and FF | engine +1.3 ps at FF, +11.8 ps at typical and +23.4 ps at SS at sign-off; top -6.5 ps on the global route's estimate, not yet finished | runs row-signoff-10, top-route-14 |
+| port registers | within 55.5 ps (5% of the period) of the mean clock arrival | engine 33.6 ps at SS; top not measured on this RTL | run row-signoff-10 |
+| throughput | at least 3.2 bins per cycle | 3.134, a miss | bench `test=workload` on this commit's RTL |
+| context handoff | at most 20 cycles without contention, from CTU 1's last bin to the first bin below | a miss: 21 to 27 cycles with SAO and 24 to 25 without, because the save waits for CTU 1's records and the lag pulse for the save (`HANDOFF_MAX`, which counts from that pulse to `status_first_bin`, reads 16) | `make handoff-probe` over ten bench runs (Handoff probe); bench `test=handoff` on this commit's RTL |
+| bench | every run passes | 12 of 12, with the `queue_depth` and `fault_edges` cases (24 slices in `fault_edges`); gatesim 24 of 24 on the engine of run row-eco-10 | `signoff run --only bench` on this commit's RTL; run row-signoff-10 |
 | coverage | 90% of lines and branches | top 99.1% and 98.7%, engine 98.7% and 98.4% | local CI run of edf063b (RTL of 89eac49) |
-| mutants | 26 of 30 and 14 of 20 control | top 26 of 30, 16 of 20; engine 28 of 30, 19 of 20 (survivors in the testbench notes) | local CI run of edf063b (RTL of 89eac49) |
-| engine size | about 25,000 cells | 47,590 (BYPASS_BINS 2), 42,369 at sign-off without buffers and ties | run row-route-19, run row-signoff-9 (RTL of 1003244) |
-| top size | about 12,000 cells | 44,404 after synthesis, 41,388 at sign-off without buffers and ties | synthesis of this commit's RTL (run top-place-5), run top-signoff-4 (RTL of 86b30c5) |
-| engine utilization | 54% at the start | 55.1% synthesized | floorplan check, run row-route-19 |
+| mutants | 26 of 30 and 14 of 20 control | top 27 of 30, 16 of 20; engine 28 of 30, 19 of 20 (survivors in the testbench notes) | local CI run of 4860786 (top); run row-signoff-10 (engine) |
+| engine size | about 25,000 cells | 47,539 (BYPASS_BINS 2), 42,394 at sign-off without buffers and ties | runs row-route-20 and row-signoff-10 |
+| top size | about 12,000 cells | 44,404 after synthesis | synthesis of this commit's RTL (run top-place-5) |
+| engine utilization | 54% at the start | 55.1% synthesized | floorplan check, run row-route-20 |
 | die | about 256 by 196 um | 272 by 294.8 um (engine 100 by 137.4 um set for 54%, arm 72 um) | flow configuration at this commit |
-| SLVT share | at most 35% of cells | engine 2.4% on the final database before the timing ECO, which swapped 19 more cells; top 1.5% | `make cabac_row-timing STAGE=6_final` on run row-route-19; `make figures` on run top-route-13 |
+| SLVT share | at most 35% of cells | engine 2.4% on a final database of the RTL of 1003244 before its timing ECO; not measured on this RTL | `make cabac_row-timing STAGE=6_final` on run row-route-19 |
 | scan | 4 chains per engine, 21 at the top | 4 and 21, each shifted clean at gate level | `make scan-sim` |
-| routing | zero overflow in macro channels and no pin-access violations, both revisions | base revision, engine: no global-route overflow, clean detailed route, routing and DRC pass at sign-off (RTL of 1003244); top: no global-route overflow on any layer, clean detailed route, routing and DRC pass at sign-off (RTL of 86b30c5) | runs row-route-19, row-signoff-9, top-route-12, top-route-13, top-signoff-3 |
-| IR drop | 0.5% engine, 2.5% top | engine 0.37% (RTL of 1003244); top 2.02% (1.85% on the first rebuild, RTL of 86b30c5) | runs row-signoff-9, top-signoff-4, top-signoff-3 |
-| sign-off | SIGNOFF PASS at every level, both revisions | base revision: engine: see run row-signoff-9 (RTL of 1003244, before the last parser mend); top: SIGNOFF FAIL with 20 checks passing (run top-signoff-3), and 18 of the checks run on the rebuild (run top-signoff-4), RTL of 86b30c5 | runs row-signoff-9, top-signoff-3, top-signoff-4 |
+| routing | zero overflow in macro channels and no pin-access violations, both revisions | base revision: engine no global-route overflow, clean detailed route, routing and DRC pass at sign-off; top no global-route overflow on any layer and a clean detailed route, with its fill stage stopped on a placement overlap | runs row-route-20, row-signoff-10, top-route-14 |
+| IR drop | 0.5% engine, 2.5% top | engine 0.30%; top not measured on this RTL | run row-signoff-10 |
+| sign-off | SIGNOFF PASS at every level, both revisions | base revision: engine SIGNOFF PASS with 27 checks; top not run (no final database) | runs row-signoff-10, top-route-14 |
 | ECO revision | persistent Rice adaptation, one statistic per sub-block type, saved and restored with the contexts in unused snapshot bits | not started | |
 | ECO cells | at most 300 added or resized and 1,500 moved per level | not started | |
 | ECO frozen | clock tree, macros, pins and power grid unchanged; a sign-off configuration of its own with the same limits and a `[frozen]` table | not started | |
