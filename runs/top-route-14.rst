@@ -55,10 +55,26 @@ clean around it, but the database cannot be filled or finished as it
 stands. No final database, GDS, timing ECO or sign-off run of this top
 exists.
 
+Cause and mend
+--------------
+
+The register was SDFHx2 in the tree stage's database and SDFHx3 in the
+global route's, at the same place and still FIRM. The floorplan fixes every
+pass-through flop in its cluster, the repair at global route sized this one
+up in place, and the legalizer does not move a fixed cell, so the wider
+cell stayed on the leaf buffer beside it.
+
+The route stage now sets the 1,042 fixed pass-through flops to PLACED for
+its repairs' legalization, fixes them again after it, and ends with a
+placement check (commit after 2dcbbfb). Replayed on this run's global route
+database, the legalization moved the register by one site (0.054 um), left
+the leaf buffer in place, and the check passed; the same check on the
+database as it stands fails with DPL-0033.
+
 What was not done
 -----------------
 
-The overlap has to be legalized in the route stage, with a placement check
-before the route stage writes its database, and the top built again from
-its global route. The hold repair's long pass and its setup margin of
-2.7 ps left for the detailed route are open as well.
+The top was not built again from its global route with the mend, so no
+final database, timing ECO or sign-off run of a top of this RTL exists.
+The hold repair's long pass and the setup margin of 2.7 ps that it leaves
+for the detailed route are open as well.

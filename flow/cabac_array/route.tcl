@@ -50,6 +50,18 @@ if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
 source flow/common/clock_cells.tcl
 set held_clock_cells [hold_clock_tree [ord::get_db_block]]
 
+# The pass-through flops are fixed since the floorplan, and a repair can size
+# one up in place. Fixed, an SDFHx3 then overlapped the leaf buffer beside it
+# (DPL-0033 in the fill stage, run top-route-14), so the repairs here
+# legalize them with the other cells.
+set cluster_flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match u_passthrough.* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM" } {
+    $inst setPlacementStatus PLACED
+    lappend cluster_flops $inst
+  }
+}
+
 # The detailed route of run top-route-11 left 198 pins over the slew limit
 # after this repair, and sign-off read 301 at the slow corner, setup 16 ps
 # worse than the flow's final report and hold 5.7 ps worse (runs
@@ -75,6 +87,10 @@ detailed_placement -max_displacement {2000 100}
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 release_clock_tree $held_clock_cells
+foreach inst $cluster_flops {
+  $inst setPlacementStatus FIRM
+}
+check_placement -verbose
 
 estimate_parasitics -global_routing
 report_worst_slack -max
