@@ -66,7 +66,7 @@ cell stayed on the leaf buffer beside it.
 
 The route stage now sets the 1,042 fixed pass-through flops to PLACED for
 its repairs' legalization, fixes them again after it, and ends with a
-placement check (commit after 2dcbbfb). Replayed on this run's global route
+placement check (commit 4616657). Replayed on this run's global route
 database, the legalization moved the register by one site (0.054 um), left
 the leaf buffer in place, and the check passed; the same check on the
 database as it stands fails with DPL-0033.
