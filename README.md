@@ -103,8 +103,10 @@ global route left setup at +2.7 ps and hold at -6.5 ps on the estimate,
 after 58 minutes on hold. The fill stage then stopped, because one register
 of the pass-through bus (`u_passthrough.stage1_data[146]`, SDFHx3)
 overlaps a leaf clock buffer. The overlap is already in the global route's
-database, where the repairs legalize with the tree's cells held in place,
-and the legalizer reported no failure. The top's routed timing ECO (`make
+database: the repair there sized the fixed register up from SDFHx2 in
+place, and the legalizer does not move fixed cells. The route stage now
+legalizes them and checks its placement (commit 4616657), and the top has
+not been built again with it. The top's routed timing ECO (`make
 cabac_array-timing-eco`) and its sign-off have therefore not been run on
 this RTL. The last sign-off figures of a top come from the RTL of 86b30c5,
 before the mends, and are kept in the runs tables only.
@@ -164,10 +166,12 @@ Open (each miss with its figure in `signoff/pending`):
   unit's records (see Throughput probe);
 * context handoff: 21 to 27 cycles without contention from CTU 1's last bin to the first bin of
   the row below, against at most 20 (Targets and results);
-* top: no final database on this RTL. The route stage leaves a register
-  overlapping a held clock buffer (run top-route-14), and the top has to be
-  built again from its global route once the stage checks its placement;
-  flat timing of the array on this RTL is not run;
+* top: no final database on this RTL. The route stage left a fixed
+  register, sized up in place, overlapping a leaf clock buffer (run
+  top-route-14). The stage now legalizes those registers and checks its
+  placement (commit 4616657), but the top has not been built again from
+  its global route with it. Flat timing of the array on this RTL is not
+  run;
 * the model emits a record as soon as it is complete, while the plan drops
   the records of bins decoded after a draining residual block and before a
   fault; the bench places its overruns on the first bin after the block,
