@@ -83,6 +83,41 @@ global_route -end_incremental -allow_congestion \
 estimate_parasitics -global_routing
 repair_timing_helper
 global_route -start_incremental
+
+# HOLD ENDPOINTS THAT THE REPAIR LEAVES
+# In run top-route-14 the repair spent about 1,070 of its 1,080 hold
+# iterations on one register behind a late leaf clock buffer, the
+# scoreboard's lag_ctu_limit[1], and left it at -6.6 ps on its scan input.
+# Each endpoint still under 8 ps of hold here, where setup has 150 ps to
+# spare, gets a delay cell in front of its pin (about 30 ps at FF on a
+# short wire); the legalization below places it.
+set hold_cell [lindex [get_lib_cells HB1xp67_ASAP7_75t_R] 0]
+# The paths are read before any pin's setup slack, since a new search
+# frees them.
+set hold_ends {}
+foreach path [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 -slack_max 8.0] {
+  lappend hold_ends [list [get_property $path endpoint] [get_property $path slack]]
+}
+set hold_pins {}
+foreach item $hold_ends {
+  lassign $item pin slack
+  if { [get_cells -quiet -of_objects $pin] eq "" } {
+    continue
+  }
+  set setup [get_property $pin slack_max]
+  if { $setup < 150.0 } {
+    utl::info FLW 924 [format "%s: hold %.2f ps, setup %.2f ps, no delay cell." [get_full_name $pin] \
+      $slack $setup]
+    continue
+  }
+  lappend hold_pins $item
+}
+foreach item $hold_pins {
+  lassign $item pin slack
+  insert_buffer -buffer_cell $hold_cell -load_pins $pin -buffer_name hold_eco -net_name hold_eco
+  utl::info FLW 925 [format "%s: hold %.2f ps, delay cell put in front." [get_full_name $pin] $slack]
+}
+
 detailed_placement -max_displacement {2000 100}
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
