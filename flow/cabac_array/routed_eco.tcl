@@ -68,15 +68,22 @@ proc slew_violators { } {
   return $pins
 }
 
-# The driver of the net on an instance pin, as the report names it.
-proc pin_driver { block name } {
-  set slash [string last / $name]
-  set inst [$block findInst [string map {\\ ""} [string range $name 0 [expr { $slash - 1 }]]]]
-  if { $inst == "NULL" } {
+# The driver of the net on a pin or port, as the report names it. The
+# name is looked up in the timing graph: the database's names keep the
+# backslashes before brackets that the report prints.
+proc pin_driver { name } {
+  set pin [get_pins -quiet $name]
+  if { [llength $pin] != 1 } {
+    set pin [get_ports -quiet $name]
+  }
+  if { [llength $pin] != 1 } {
     return NULL
   }
-  set net [[$inst findITerm [string range $name [expr { $slash + 1 }] end]] getNet]
-  set driver [$net getFirstOutput]
+  set net [get_nets -quiet -of_objects $pin]
+  if { [llength $net] != 1 } {
+    return NULL
+  }
+  set driver [[sta::sta_to_db_net $net] getFirstOutput]
   if { $driver == "NULL" } {
     return NULL
   }
@@ -84,12 +91,16 @@ proc pin_driver { block name } {
 }
 
 set drivers [dict create]
+set unfound 0
 foreach name [slew_violators] {
-  set inst [pin_driver $block $name]
+  set inst [pin_driver $name]
   if { $inst != "NULL" } {
     dict set drivers [$inst getName] $inst
+  } else {
+    incr unfound
   }
 }
+utl::info FLW 934 "$unfound pins over the slew limit without a cell driver found."
 set hold_before [worst_hold]
 dict for {name inst} $drivers {
   if { ![swap_fast $inst] } {
