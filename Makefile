@@ -216,27 +216,46 @@ cabac_array-final: $(ROW_VIEW_FILES) cabac_row-timing-eco
 # Threshold swaps on the final database, as in the engine's ECO
 # (routed_eco.tcl). Sign-off, the views and flat timing read this database.
 TOP_ECO = $(TOP) FLOW_VARIANT=timing_eco
-TOP_FINAL_RESULTS = build/cabac_array/results/asap7/cabac_array/timing_eco
+TOP_ECO_RESULTS = build/cabac_array/results/asap7/cabac_array/timing_eco
 TOP_ECO_STAGES = @6_final.odb $(TOP_RESULTS)/6_final.odb.sha256 flow/cabac_array/routed_eco.tcl $(TOP_SDC)
 .PHONY: cabac_array-timing-eco
 cabac_array-timing-eco: cabac_array-final
-	@$(STAMPS) check $(TOP_FINAL_RESULTS) $(TOP_ECO_STAGES)
-	if [ ! -e $(TOP_FINAL_RESULTS)/6_final.odb ]; then \
+	@$(STAMPS) check $(TOP_ECO_RESULTS) $(TOP_ECO_STAGES)
+	if [ ! -e $(TOP_ECO_RESULTS)/6_final.odb ]; then \
 	  $(TOP_ECO) CORNERS="slow fast typical" run RUN_SCRIPT=$(abspath flow/cabac_array/routed_eco.tcl) \
 	    RUN_LOG_NAME_STEM=6_1_timing_eco && \
-	  cp $(TOP_FINAL_RESULTS)/6_1_fill.sdc $(TOP_FINAL_RESULTS)/6_final.sdc && \
-	  $(TOP_ECO) do-6_report do-gds || { $(STAMPS) write $(TOP_FINAL_RESULTS) $(TOP_ECO_STAGES); exit 1; }; \
+	  cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc && \
+	  $(TOP_ECO) do-6_report do-gds || { $(STAMPS) write $(TOP_ECO_RESULTS) $(TOP_ECO_STAGES); exit 1; }; \
 	fi
-	@$(STAMPS) write $(TOP_FINAL_RESULTS) $(TOP_ECO_STAGES)
+	@$(STAMPS) write $(TOP_ECO_RESULTS) $(TOP_ECO_STAGES)
+
+# ROUTED SLEW ECO OF THE TOP
+# A buffer whose net stays over the slew limit after the threshold swaps
+# gets a twin that takes half its loads; only the nets on the two are routed
+# again (slew_eco.tcl). Sign-off, the views and flat timing read this
+# database.
+TOP_FINAL = $(TOP) FLOW_VARIANT=slew_eco
+TOP_FINAL_RESULTS = build/cabac_array/results/asap7/cabac_array/slew_eco
+TOP_FINAL_STAGES = @6_final.odb $(TOP_ECO_RESULTS)/6_final.odb.sha256 flow/cabac_array/slew_eco.tcl $(TOP_SDC)
+.PHONY: cabac_array-slew-eco
+cabac_array-slew-eco: cabac_array-timing-eco
+	@$(STAMPS) check $(TOP_FINAL_RESULTS) $(TOP_FINAL_STAGES)
+	if [ ! -e $(TOP_FINAL_RESULTS)/6_final.odb ]; then \
+	  $(TOP_FINAL) CORNERS="slow fast typical" run RUN_SCRIPT=$(abspath flow/cabac_array/slew_eco.tcl) \
+	    RUN_LOG_NAME_STEM=6_1_slew_eco && \
+	  cp $(TOP_FINAL_RESULTS)/6_1_fill.sdc $(TOP_FINAL_RESULTS)/6_final.sdc && \
+	  $(TOP_FINAL) do-6_report do-gds || { $(STAMPS) write $(TOP_FINAL_RESULTS) $(TOP_FINAL_STAGES); exit 1; }; \
+	fi
+	@$(STAMPS) write $(TOP_FINAL_RESULTS) $(TOP_FINAL_STAGES)
 
 # The top's hand-off set: layout with the engines merged in, abstract,
 # timing views at each corner, netlist, parasitics and the functional
 # constraints.
 TOP_VIEWS_DIR = build/cabac_array/views
 TOP_VIEW_SDC = constraints/cabac_array_func.sdc
-cabac_array-views: cabac_array-timing-eco cabac_row-abstract
+cabac_array-views: cabac_array-slew-eco cabac_row-abstract
 	for corner in fast typical slow; do \
-	  $(TOP_ECO) run RUN_SCRIPT=$(abspath flow/common/abstract.tcl) RUN_LOG_NAME_STEM=6_9_views_$$corner \
+	  $(TOP_FINAL) run RUN_SCRIPT=$(abspath flow/common/abstract.tcl) RUN_LOG_NAME_STEM=6_9_views_$$corner \
 	    CORNERS=$$corner VIEW_NAME=$$corner VIEW_SDC_FILE=$(TOP_VIEW_SDC) VIEW_STAGE=6_final \
 	    ROW_VIEWS=$(ROW_VIEWS) VIEW_DIR=$(abspath $(TOP_VIEWS_DIR)) || exit 1; \
 	done
