@@ -147,3 +147,7 @@ row-hold-1,cabac_row,3fbd11e with a hold buffer stage (database of row-eco-9),72
 row-eco-10,cabac_row,61fee62 (final database of row-route-20),routed timing ECO with the gated subtree step: subtree of _86313_ (14 cells) and one leaf buffer to SLVT; setup +9.84 ps (slow); hold +25.46 (slow) +1.29 (fast) +11.77 (typical) ps; no slew miss,9.84,0.0,1.29,,0,,,row-route-20.rst
 row-signoff-10,cabac_row,61fee62 (database of row-eco-10),full signoff run with --record (74 min at six threads): SIGNOFF PASS cabac_row with 27 checks passing; setup +9.8 ps at SS; hold +1.3 ps at FF; port skew 33.6 ps; clock slew 42.7 ps at typical; IR drop 0.30%; 42394 logic cells; figures written to runs/signoff.csv,9.838,0.0,1.293,,0,6878,42394,row-route-20.rst
 top-route-14,cabac_array,61fee62 (engine views of row-eco-10; synthesis of top-place-5),floorplan to detailed route at eight threads: no global-route overflow; repair at global route met setup with 20 ps margin and took 58 min on hold (RSZ-0064; setup +2.72 and hold -6.51 ps estimated); detailed route clean after 12 passes (62 min; 25.4 GB); fill stage stopped on DPL-0033 (u_passthrough.stage1_data[146] SDFHx3 overlaps clkbuf_leaf_37_core_clk_regs; already in the global route's database); no final database,2.72,,-6.51,0,0,,44404,top-route-14.rst
+top-route-15,cabac_array,1a247af (engine views of row-eco-10; floorplan to tree of top-route-14),global route to final database at eight threads with the pass-through flops legalized and delay cells on the two scan inputs left under 8 ps of hold: no global-route overflow (setup +20.16 and hold +7.51 ps estimated); detailed route clean after 17 passes (72.5 min; 25.6 GB); fill stage's placement check passed; final report setup -18.05 ps with 77 slew pins,-18.05,-0.116,,0,0,,,top-route-15.rst
+top-eco-3,cabac_array,fcf198a (final database of top-route-15),routed timing ECO (threshold swaps): 16 slew drivers and 26 setup-path cells to SLVT; setup +3.34 ps (slow); hold +24.56 (slow) +7.50 (fast) +17.58 (typical) ps; 53 slew pins left on one net (net12106),3.34,0.0,7.50,,0,,,top-route-15.rst
+top-slew-eco-1,cabac_array,3605d21 (database of top-eco-3),routed slew ECO: a twin of the BUFx6f on net12106 takes 55 of its 111 loads; three nets routed again (detailed route clean after 2 passes; about 38 min; 25.7 GB); final report setup +3.33 ps and no slew miss,3.33,0.0,,,0,66311,,top-route-15.rst
+flat-3,cabac_array,3605d21 (final netlists and SPEF of top-slew-eco-1 and row-eco-10),flat timing of the whole array in sta: slow corner setup -15.7 ps (2 endpoints: core reset into u_row2/reset_n and scan_in[13] into u_row3) and hold -12.0 ps (29 endpoints; status_row_done of the engines into a top clock gate's enable); fast corner hold +1.3 ps,-15.7,-0.021,-12.0,,,,,top-route-15.rst

@@ -1,0 +1,74 @@
+Top: the landed RTL on the engine views of row-eco-10, to its final database
+============================================================================
+
+We built the top again from its global route on the engine views of run
+row-eco-10 (RTL of 89eac49), at eight threads, with the route stage of
+commit 1a247af: the pass-through flops are legalized with the repairs and
+fixed again after them, the stage ends with a placement check (commit
+4616657), and each endpoint that the hold repair leaves under 8 ps, where
+setup has 150 ps to spare, gets an HB1xp67 delay cell in front of its pin.
+The floorplan, placement and tree are those of run top-route-14.
+
+Global and detailed route
+-------------------------
+
+=================== ============ ====================================
+stage               time         result
+=================== ============ ====================================
+global route        77.8 min     no overflow on any layer (26.9% used)
+detailed route      72.5 min     clean after 17 passes, 25.6 GB peak
+fill                0.2 min      placement check passed
+=================== ============ ====================================
+
+::
+
+   [INFO RSZ-0038] Inserted 355 buffers in 379 nets.
+   [INFO RSZ-0046] Found 1062 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO FLW-0925] u_scoreboard.lag_ctu_limit[1]$_SDFF_PN0_/SI: hold -6.58 ps, delay cell put in front.
+   [INFO FLW-0925] u_scoreboard.lag_ctu_limit[2]$_SDFF_PN0_/SI: hold 5.33 ps, delay cell put in front.
+   worst slack max 20.16
+   worst slack min 7.51
+   27418 6157 5364 931 428 154 121 114 87 58 14 14 2 2 2 2 0      (detailed route)
+
+The repair at global route took the same course as in run top-route-14,
+about 58 minutes on hold, and again left the scoreboard's
+``lag_ctu_limit[1]`` scan input at -6.58 ps. Two delay cells then went in
+front of the two scan inputs under 8 ps, and after the legalization the
+estimate read setup +20.16 ps and hold +7.51 ps, against +2.72 and -6.51 ps
+in run top-route-14. The fill stage's placement check passed.
+
+Final database and the routed ECOs
+----------------------------------
+
+The final report of the routed top (one SPEF, as the stock step reads it)
+showed setup -18.05 ps at the slow corner, on the syntax writer's
+``wdata`` registers, and 77 pins over the slew limit. The routed timing
+ECO (``make cabac_array-timing-eco``, commit fcf198a) read the SPEF at each
+corner and made threshold swaps alone:
+
+::
+
+   [INFO FLW-0960] Routed top, slow: setup -18.05 ps, hold 24.56 ps.
+   [INFO FLW-0960] Routed top, fast: setup 235.08 ps, hold 7.50 ps.
+   [INFO FLW-0934] 0 pins over the slew limit without a cell driver found.
+   [INFO FLW-0967] 53 pins over the slew limit.
+   [INFO FLW-0964] 26 cells swapped to SLVT on setup paths.
+   [INFO FLW-0960] Routed ECO, slow: setup 3.34 ps, hold 24.56 ps.
+   [INFO FLW-0960] Routed ECO, fast: setup 235.08 ps, hold 7.50 ps.
+   [INFO FLW-0960] Routed ECO, typical: setup 163.27 ps, hold 17.58 ps.
+
+It swapped 16 slew drivers and 26 cells on setup paths. The 53 pins left
+over the limit all sat on one net of the syntax writer, ``net12106``: a
+BUFx6f, already SLVT, driving 111 OR2x2 inputs spread over 37 um, at
+391 ps against 320 at the slow corner. No threshold swap mends that.
+
+The routed slew ECO (``make cabac_array-slew-eco``, commit 3605d21) gave
+that buffer a twin on its input net, moved the 55 loads farther from it
+to the twin, legalized the twin alone and routed only the three nets on
+the two again. The detailed route had 119 violations after its first pass
+and none after its second; the whole stage took about 38 minutes at eight
+threads (25.7 GB peak), most of it in the detailed router's pin access.
+Its final report shows no pin over the slew limit and setup +3.33 ps at
+the slow corner. The database has 127,863 instances, fill included, and a
+design area of 66,311 um2 (83% of the core).
