@@ -13,11 +13,10 @@ of the neighbouring block passes through two register stages of the top.
 RTL of 89eac49): the three SRAMs on the north and west edges, cells in grey
 under the M2 to M5 wires, and the inner corner at the bottom right](doc/figures/cabac_row_routed.png)
 
-The routed top of run top-route-13 (commit 5176e52, RTL of 86b30c5, before
-the mends), with the engines and SRAMs in grey under the spine's M2 and M3
+The routed top after its slew ECO (run top-route-15, commit 3605d21, RTL of
+89eac49), with the engines and SRAMs in grey under the spine's M2 and M3
 wires, is in
 [doc/figures/cabac_array_routed.png](doc/figures/cabac_array_routed.png).
-No top of this commit's RTL has a final database to draw.
 The placed engine of run row-cts-9 is in
 [doc/figures/cabac_row_placed.png](doc/figures/cabac_row_placed.png), and
 the placed top of run top-cts-9 (commit 65bc419) in
@@ -32,10 +31,10 @@ in [doc/design_review.rst](doc/design_review.rst).
 The design is **not signed off**, and its ECO revision (persistent Rice
 adaptation) is **not started**. The engine of this commit's RTL is laid out
 and passes sign-off (run row-signoff-10). The top is laid out on that
-engine's views through a clean detailed route, but its fill stage stopped
-on a placement overlap, so it has no final database (run top-route-14). The
-figures in this section name their run, and the runs table names each
-run's commit.
+engine's views to a final database (run top-route-15), which meets timing
+and the electrical limits at sign-off, but the sign-off command fails it on
+IR drop: 5.91% against 2.5% (run top-signoff-6). The figures in this section
+name their run, and the runs table names each run's commit.
 
 Since the RTL freeze, bench cases found faults in the handling of queued
 slices and of stream faults, and the RTL was mended for each. Each mend has
@@ -98,18 +97,51 @@ ECO's database passes every check (run row-signoff-10):
 
 The top's synthesis on this RTL gives 44,404 cells. On the engine views
 of run row-eco-10 its global route had no overflow on any layer, and its
-detailed route was clean after 12 passes (run top-route-14). The repair at
-global route left setup at +2.7 ps and hold at -6.5 ps on the estimate,
-after 58 minutes on hold. The fill stage then stopped, because one register
-of the pass-through bus (`u_passthrough.stage1_data[146]`, SDFHx3)
-overlaps a leaf clock buffer. The overlap is already in the global route's
-database: the repair there sized the fixed register up from SDFHx2 in
-place, and the legalizer does not move fixed cells. The route stage now
-legalizes them and checks its placement (commit 4616657), and the top has
-not been built again with it. The top's routed timing ECO (`make
-cabac_array-timing-eco`) and its sign-off have therefore not been run on
-this RTL. The last sign-off figures of a top come from the RTL of 86b30c5,
-before the mends, and are kept in the runs tables only.
+detailed route was clean after 17 passes (run top-route-15). The route
+stage legalizes the pass-through registers with the repairs and checks the
+placement before it writes the database, and it puts a delay cell in front
+of each endpoint that the hold repair leaves under 8 ps where setup has
+150 ps to spare: the repair again left the scoreboard's `lag_ctu_limit[1]`
+scan input at -6.6 ps after 58 minutes, and with two delay cells the
+estimate read setup +20.2 ps and hold +7.5 ps. Two routed ECOs finish the
+top. The timing ECO (`make cabac_array-timing-eco`) swaps thresholds alone
+and took setup at SS from -18.1 ps to +3.3 ps. It left 53 pins over the
+slew limit, all on one net of the syntax writer that a BUFx6f in SLVT
+drives to 111 loads (391 ps against 320). The slew ECO (`make
+cabac_array-slew-eco`) gives that buffer a twin on its input net that
+takes the farther 55 loads, and routes only the three nets on the two
+again (clean after two detailed-route passes).
+
+Sign-off on the slew ECO's database (run top-signoff-6) passes timing,
+electrical limits, DRC, LVS, routing, clocks and every other check but IR
+drop, with the cell count and the throughput open as listed misses:
+
+| figure | top, runs top-signoff-5 and top-signoff-6 |
+|---|---|
+| setup at SS | +3.3 ps |
+| hold at FF, TT and SS | +7.5, +17.6 and +24.6 ps |
+| port registers from the mean clock arrival | 31.6 ps (`core_clk`) |
+| clock slew at typical | 44.6 ps |
+| pins over the slew limit | 0 (53 before the slew ECO, run top-signoff-5) |
+| IR drop | 5.91% on VSS, 4.58% on VDD, against 2.5% (a miss) |
+| power at sign-off | 149.7 mW, of which 29.8 mW in each engine |
+| cells at sign-off, buffers and ties aside | 41,021 |
+
+In the top's drop analysis the sign-off command sets each engine's power
+on its instance (29.8 mW each). The top's power recorded before this RTL
+was 30.4 mW (run top-signoff-1), and its drop read 2.02% on the RTL of
+86b30c5 (run top-signoff-4). The worst node is in
+`u_row3`, and the top's own cells along the die's bottom edge read 33 to
+37 mV on VSS too. The largest currents of the solution, up to 7.7 mA a
+segment, run in the M9 straps beside the bump points. By reasoning, not by
+a run: each bump carries about 8.6 mA into a 1.6 um M9 strap of 0.4 ohm a
+square, so the 25 um of strap next to it alone drops tens of mV; wider or
+denser M8 and M9 straps at the top would cut that, and need a new floorplan
+and layout of the top. Flat timing of the whole array on this database
+(run flat-3) misses setup by 15.7 ps at SS on two paths into engines (the
+core reset into `u_row2`, `scan_in[13]` into `u_row3`) and hold by 12.0 ps
+at SS on the engines' `status_row_done` into a top clock gate's enable,
+while hold at FF passes (+1.3 ps).
 
 A change to the residual level decoder, which works out the effect of a
 single prefix bin ahead from registers, raised the workload to 3.172 bins
@@ -151,7 +183,7 @@ Closed:
   top chains, a four-state Icarus run with no unknown control output, flat
   timing of the whole array and the figures the sign-off command does not
   measure;
-* make targets through detailed route, finish, both routed timing ECOs,
+* make targets through detailed route, finish, both routed timing ECOs, the top's routed slew ECO,
   hand-off views (`make views`) and `make signoff`, which rebuilds both
   levels and runs the sign-off command and every own check (not yet run to
   its end).
@@ -166,12 +198,12 @@ Open (each miss with its figure in `signoff/pending`):
   unit's records (see Throughput probe);
 * context handoff: 21 to 27 cycles without contention from CTU 1's last bin to the first bin of
   the row below, against at most 20 (Targets and results);
-* top: no final database on this RTL. The route stage left a fixed
-  register, sized up in place, overlapping a leaf clock buffer (run
-  top-route-14). The stage now legalizes those registers and checks its
-  placement (commit 4616657), but the top has not been built again from
-  its global route with it. Flat timing of the array on this RTL is not
-  run;
+* top: IR drop 5.91% against 2.5% at sign-off (run top-signoff-6), with
+  the engines' power now counted; the cause in the top's grid is not yet
+  shown by a run (see above);
+* flat timing of the array (run flat-3): setup -15.7 ps at SS on two
+  paths into engines, and hold -12.0 ps at SS on the engines'
+  `status_row_done` into a top clock gate's enable;
 * the model emits a record as soon as it is complete, while the plan drops
   the records of bins decoded after a draining residual block and before a
   fault; the bench places its overruns on the first bin after the block,
@@ -213,23 +245,23 @@ Sign-off reads the same outline from the database of run top-route-13
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 1.111 ns at SS with OCV and 33 ps uncertainty | engine +9.8 ps at sign-off, met at every corner in both modes; top +2.7 ps on the global route's estimate, not yet finished | runs row-signoff-10, top-route-14 |
-| hold | 8 ps uncertainty, SS and FF | engine +1.3 ps at FF, +11.8 ps at typical and +23.4 ps at SS at sign-off; top -6.5 ps on the global route's estimate, not yet finished | runs row-signoff-10, top-route-14 |
-| port registers | within 55.5 ps (5% of the period) of the mean clock arrival | engine 33.6 ps at SS; top not measured on this RTL | run row-signoff-10 |
+| core clock | 1.111 ns at SS with OCV and 33 ps uncertainty | engine +9.8 ps at sign-off, met at every corner in both modes; top +3.3 ps at SS at sign-off; flat timing of the array -15.7 ps at SS on two paths into engines, a miss | runs row-signoff-10, top-signoff-6, flat-3 |
+| hold | 8 ps uncertainty, SS and FF | engine +1.3 ps at FF, +11.8 ps at typical and +23.4 ps at SS at sign-off; top +7.5 ps at FF, +17.6 ps at typical and +24.6 ps at SS at sign-off; flat timing +1.3 ps at FF and -12.0 ps at SS, a miss at SS | runs row-signoff-10, top-signoff-6, flat-3 |
+| port registers | within 55.5 ps (5% of the period) of the mean clock arrival | engine 33.6 ps at SS; top 31.6 ps at SS (`core_clk`) | runs row-signoff-10, top-signoff-5 |
 | throughput | at least 3.2 bins per cycle | 3.134, a miss | bench `test=workload` on this commit's RTL |
 | context handoff | at most 20 cycles without contention, from CTU 1's last bin to the first bin below | a miss: 21 to 27 cycles with SAO and 24 to 25 without, because the save waits for CTU 1's records and the lag pulse for the save (`HANDOFF_MAX`, which counts from that pulse to `status_first_bin`, reads 16) | `make handoff-probe` over ten bench runs (Handoff probe); bench `test=handoff` on this commit's RTL |
 | bench | every run passes | 12 of 12, with the `queue_depth` and `fault_edges` cases (24 slices in `fault_edges`); gatesim 24 of 24 on the engine of run row-eco-10 | `signoff run --only bench` on this commit's RTL; run row-signoff-10 |
 | coverage | 90% of lines and branches | top 99.1% and 98.7%, engine 98.7% and 98.4% | local CI run of edf063b (RTL of 89eac49) |
 | mutants | 26 of 30 and 14 of 20 control | top 27 of 30, 16 of 20; engine 28 of 30, 19 of 20 (survivors in the testbench notes) | local CI run of 4860786 (top); run row-signoff-10 (engine) |
 | engine size | about 25,000 cells | 47,539 (BYPASS_BINS 2), 42,394 at sign-off without buffers and ties | runs row-route-20 and row-signoff-10 |
-| top size | about 12,000 cells | 44,404 after synthesis | synthesis of this commit's RTL (run top-place-5) |
+| top size | about 12,000 cells | 44,404 after synthesis, 41,021 at sign-off without buffers and ties, a miss | run top-place-5; run top-signoff-6 |
 | engine utilization | 54% at the start | 55.1% synthesized | floorplan check, run row-route-20 |
 | die | about 256 by 196 um | 272 by 294.8 um (engine 100 by 137.4 um set for 54%, arm 72 um) | flow configuration at this commit |
 | SLVT share | at most 35% of cells | engine 2.4% on a final database of the RTL of 1003244 before its timing ECO; not measured on this RTL | `make cabac_row-timing STAGE=6_final` on run row-route-19 |
 | scan | 4 chains per engine, 21 at the top | 4 and 21, each shifted clean at gate level | `make scan-sim` |
-| routing | zero overflow in macro channels and no pin-access violations, both revisions | base revision: engine no global-route overflow, clean detailed route, routing and DRC pass at sign-off; top no global-route overflow on any layer and a clean detailed route, with its fill stage stopped on a placement overlap | runs row-route-20, row-signoff-10, top-route-14 |
-| IR drop | 0.5% engine, 2.5% top | engine 0.30%; top not measured on this RTL | run row-signoff-10 |
-| sign-off | SIGNOFF PASS at every level, both revisions | base revision: engine SIGNOFF PASS with 27 checks; top not run (no final database) | runs row-signoff-10, top-route-14 |
+| routing | zero overflow in macro channels and no pin-access violations, both revisions | base revision: engine no global-route overflow, clean detailed route, routing and DRC pass at sign-off; top no global-route overflow on any layer, a clean detailed route and clean ECO routes, routing and DRC pass at sign-off | runs row-route-20, row-signoff-10, top-route-15, top-signoff-6 |
+| IR drop | 0.5% engine, 2.5% top | engine 0.30%; top 5.91% (VSS) and 4.58% (VDD), a miss | runs row-signoff-10, top-signoff-6 |
+| sign-off | SIGNOFF PASS at every level, both revisions | base revision: engine SIGNOFF PASS with 27 checks; top SIGNOFF FAIL on IR drop alone, with size and throughput open | runs row-signoff-10, top-signoff-6 |
 | ECO revision | persistent Rice adaptation, one statistic per sub-block type, saved and restored with the contexts in unused snapshot bits | not started | |
 | ECO cells | at most 300 added or resized and 1,500 moved per level | not started | |
 | ECO frozen | clock tree, macros, pins and power grid unchanged; a sign-off configuration of its own with the same limits and a `[frozen]` table | not started | |
@@ -595,6 +627,23 @@ stand in the pending list. `make figures` gave 51,880 cells in the top with
 776 SLVT (1.5%) and 2.4% over the array, 82.9% utilization in the top, the
 engines' registers 2.8 ps earlier to 2.5 ps later than the top's on
 average, and port skew of 2.9 to 18.1 ps.
+
+On the top of this commit's RTL (`6_final` of the slew ECO of run
+top-route-15 and of run row-eco-10, run flat-3 at commit 3605d21) each
+corner took about 5 minutes at three threads, with 52,047 top cells and
+52,917 in each engine linked:
+
+| figure | slow | fast |
+|---|---|---|
+| `core_clk` setup WNS | -15.7 ps (2 failing) | 207.0 ps |
+| `core_clk` hold WNS | -12.0 ps (29 failing) | 1.3 ps |
+| `fabric_clk` setup and hold WNS | 474.2 and 43.8 ps | 922.1 and 12.6 ps |
+| `set_max_delay` paths, setup WNS | 58.4 ps | 610.8 ps |
+| worst setup paths | the core reset into `u_row2/reset_n` (-15.7 ps), `scan_in[13]` into `u_row3` (-8.5 ps) | |
+| worst boundary path | -12.0 ps hold, `u_row0` `status_row_done` out to clock gate `_73166_` | 1.3 ps hold |
+| mean insertion delay, top and engines | 763.6 ps, 766.0 to 767.8 ps | 399.0 ps, 440.3 to 441.9 ps |
+
+`make figures` was not run on this database.
 
 Not yet tested: the flat run on SPEFs from the sign-off command's own
 extraction, and with each engine's views balanced to its routed
