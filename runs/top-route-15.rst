@@ -72,3 +72,35 @@ threads (25.7 GB peak), most of it in the detailed router's pin access.
 Its final report shows no pin over the slew limit and setup +3.33 ps at
 the slow corner. The database has 127,863 instances, fill included, and a
 design area of 66,311 um2 (83% of the core).
+
+Sign-off
+--------
+
+Run top-signoff-5 (full, with ``--record``, about 60 minutes at six
+threads) judged the timing ECO's database, and run top-signoff-6 (full,
+with ``--record``) the slew ECO's.
+
+::
+
+   FAIL  ir           0 of 2 items passed, 1264 s
+           fail drop/VSS: 5.9061 % (at most 2.5), 41.3 mV at u_row3 (49.708, 72.708)
+           fail drop/VDD: 4.5813 % (at most 2.5), 32.1 mV at u_row1 (222.14, 222.132)
+   OPEN  electrical   7 of 13 items passed, 401 s
+           fail slew/func/SS: 53 pins over; worst _44002_/A 0.3912 ns (at most 0.32)
+   SIGNOFF FAIL cabac_array (not signed off): 23 passed; failed: ir, slack, levels, record; open: size, electrical, goals
+
+(run top-signoff-5; slack, levels and record failed there only on pending
+rows that nothing failed under, and those rows are gone.) Its figures:
+setup +3.3 ps at SS, hold +7.5 ps at FF, +17.6 ps at typical and +24.6 ps
+at SS; port skew 31.6 ps on ``core_clk`` at SS; clock slew 44.6 ps at
+typical; 0 DRC violations; 149.7 mW.
+
+The drop analysis sets each engine's power on its instance, 29.8 mW each.
+The worst node is in ``u_row3``, the top's own cells along the die's bottom
+edge read 33 to 37 mV on VSS, and the largest segment currents (up to
+7.7 mA) run in the M9 straps beside the bump points. Each of the 25 VSS
+bumps carries about 8.6 mA into a 1.6 um M9 strap of 0.4 ohm a square; by
+reasoning, not by a run, that spreading resistance (6.3 ohm over 25 um of strap) can account for
+10 mV or more of the drop,
+and wider or denser M8 and M9 straps would need a new grid, floorplan and
+layout of the top. This was not tried.

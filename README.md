@@ -135,8 +135,9 @@ was 30.4 mW (run top-signoff-1), and its drop read 2.02% on the RTL of
 37 mV on VSS too. The largest currents of the solution, up to 7.7 mA a
 segment, run in the M9 straps beside the bump points. By reasoning, not by
 a run: each bump carries about 8.6 mA into a 1.6 um M9 strap of 0.4 ohm a
-square, so the 25 um of strap next to it alone drops tens of mV; wider or
-denser M8 and M9 straps at the top would cut that, and need a new floorplan
+square (6.3 ohm over 25 um), so the strap next to each bump can drop 10 mV
+or more before the mesh spreads the current; wider or denser M8 and M9
+straps at the top would cut that, and need a new floorplan
 and layout of the top. Flat timing of the whole array on this database
 (run flat-3) misses setup by 15.7 ps at SS on two paths into engines (the
 core reset into `u_row2`, `scan_in[13]` into `u_row3`) and hold by 12.0 ps
