@@ -4,7 +4,7 @@ cabac_array,bench_cycles,124408
 cabac_array,bench_handoff_max_cycles,16
 cabac_array,bench_workload_end_ns,138045
 cabac_array,bench_workload_start_ns,181.1
-cabac_array,cell_area_um2,8244.52
+cabac_array,cell_area_um2,8244.67
 cabac_array,core_area_um2,79838.7
 cabac_array,die_area_um2,80208.3
 cabac_array,excepted_endpoints,3384
@@ -13,10 +13,10 @@ cabac_array,hold_slack_ns,0.007501
 cabac_array,max_delays_ns,1.111
 cabac_array,period_ns,1.111
 cabac_array,power_mw,149.716
-cabac_array,setup_slack_ns,0.003337
+cabac_array,setup_slack_ns,0.003334
 cabac_array,synth_cells,44398
 cabac_array,timed_endpoints,52608
-cabac_array,wire_length_um,809742
+cabac_array,wire_length_um,809748
 cabac_row,bench_bins_per_cycle,3.134
 cabac_row,bench_cycles,124408
 cabac_row,bench_handoff_max_cycles,16

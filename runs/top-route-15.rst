@@ -104,3 +104,25 @@ reasoning, not by a run, that spreading resistance (6.3 ohm over 25 um of strap)
 10 mV or more of the drop,
 and wider or denser M8 and M9 straps would need a new grid, floorplan and
 layout of the top. This was not tried.
+
+Run top-signoff-6 on the slew ECO's database (full, with ``--record``,
+about 70 minutes at six threads beside other runs):
+
+::
+
+   OPEN  ir           0 of 2 items passed, 1904 s
+           fail drop/VSS: 5.9061 % (at most 2.5), 41.3 mV at u_row3 (49.708, 72.708)
+   PASS  electrical   13 of 13 items passed, 456 s
+   PASS  slack        42 of 42 items passed, 464 s
+   PASS  drc          3 of 3 items passed, 3568 s
+   FAIL  levels       1 of 2 items passed, 0 s
+           fail pending/*: nothing fails under the pending row cabac_array:levels: remove the row
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row cabac_array:record: remove the row
+   SIGNOFF FAIL cabac_array (not signed off): 25 passed; failed: levels, record; open: size, ir, goals
+
+The two rows were removed while the run went on, after it had read them.
+Its figures: setup +3.3 ps at SS, hold +7.5 ps at FF, port skew 35.8 ps at
+most, clock slew 44.6 ps at typical, 0 DRC violations, mutants 27 of 30
+and 16 of 20, 149.7 mW; the drop is the same as on the timing ECO's
+database.

@@ -114,13 +114,15 @@ again (clean after two detailed-route passes).
 
 Sign-off on the slew ECO's database (run top-signoff-6) passes timing,
 electrical limits, DRC, LVS, routing, clocks and every other check but IR
-drop, with the cell count and the throughput open as listed misses:
+drop, with the cell count and the throughput open as listed misses. Its
+levels and record checks failed only on pending rows that nothing failed
+under, which the run had read before they were removed:
 
 | figure | top, runs top-signoff-5 and top-signoff-6 |
 |---|---|
 | setup at SS | +3.3 ps |
 | hold at FF, TT and SS | +7.5, +17.6 and +24.6 ps |
-| port registers from the mean clock arrival | 31.6 ps (`core_clk`) |
+| port registers from the mean clock arrival | 35.8 ps at most |
 | clock slew at typical | 44.6 ps |
 | pins over the slew limit | 0 (53 before the slew ECO, run top-signoff-5) |
 | IR drop | 5.91% on VSS, 4.58% on VDD, against 2.5% (a miss) |
@@ -248,7 +250,7 @@ Sign-off reads the same outline from the database of run top-route-13
 |---|---|---|---|
 | core clock | 1.111 ns at SS with OCV and 33 ps uncertainty | engine +9.8 ps at sign-off, met at every corner in both modes; top +3.3 ps at SS at sign-off; flat timing of the array -15.7 ps at SS on two paths into engines, a miss | runs row-signoff-10, top-signoff-6, flat-3 |
 | hold | 8 ps uncertainty, SS and FF | engine +1.3 ps at FF, +11.8 ps at typical and +23.4 ps at SS at sign-off; top +7.5 ps at FF, +17.6 ps at typical and +24.6 ps at SS at sign-off; flat timing +1.3 ps at FF and -12.0 ps at SS, a miss at SS | runs row-signoff-10, top-signoff-6, flat-3 |
-| port registers | within 55.5 ps (5% of the period) of the mean clock arrival | engine 33.6 ps at SS; top 31.6 ps at SS (`core_clk`) | runs row-signoff-10, top-signoff-5 |
+| port registers | within 55.5 ps (5% of the period) of the mean clock arrival | engine 33.6 ps at SS; top 35.8 ps at most | runs row-signoff-10, top-signoff-6 |
 | throughput | at least 3.2 bins per cycle | 3.134, a miss | bench `test=workload` on this commit's RTL |
 | context handoff | at most 20 cycles without contention, from CTU 1's last bin to the first bin below | a miss: 21 to 27 cycles with SAO and 24 to 25 without, because the save waits for CTU 1's records and the lag pulse for the save (`HANDOFF_MAX`, which counts from that pulse to `status_first_bin`, reads 16) | `make handoff-probe` over ten bench runs (Handoff probe); bench `test=handoff` on this commit's RTL |
 | bench | every run passes | 12 of 12, with the `queue_depth` and `fault_edges` cases (24 slices in `fault_edges`); gatesim 24 of 24 on the engine of run row-eco-10 | `signoff run --only bench` on this commit's RTL; run row-signoff-10 |
@@ -262,7 +264,7 @@ Sign-off reads the same outline from the database of run top-route-13
 | scan | 4 chains per engine, 21 at the top | 4 and 21, each shifted clean at gate level | `make scan-sim` |
 | routing | zero overflow in macro channels and no pin-access violations, both revisions | base revision: engine no global-route overflow, clean detailed route, routing and DRC pass at sign-off; top no global-route overflow on any layer, a clean detailed route and clean ECO routes, routing and DRC pass at sign-off | runs row-route-20, row-signoff-10, top-route-15, top-signoff-6 |
 | IR drop | 0.5% engine, 2.5% top | engine 0.30%; top 5.91% (VSS) and 4.58% (VDD), a miss | runs row-signoff-10, top-signoff-6 |
-| sign-off | SIGNOFF PASS at every level, both revisions | base revision: engine SIGNOFF PASS with 27 checks; top SIGNOFF FAIL on IR drop alone, with size and throughput open | runs row-signoff-10, top-signoff-6 |
+| sign-off | SIGNOFF PASS at every level, both revisions | base revision: engine SIGNOFF PASS with 27 checks; top not signed off: IR drop fails, with size and throughput open | runs row-signoff-10, top-signoff-6 |
 | ECO revision | persistent Rice adaptation, one statistic per sub-block type, saved and restored with the contexts in unused snapshot bits | not started | |
 | ECO cells | at most 300 added or resized and 1,500 moved per level | not started | |
 | ECO frozen | clock tree, macros, pins and power grid unchanged; a sign-off configuration of its own with the same limits and a `[frozen]` table | not started | |
