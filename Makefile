@@ -232,17 +232,34 @@ cabac_array-timing-eco: cabac_array-final
 # ROUTED SLEW ECO OF THE TOP
 # A buffer whose net stays over the slew limit after the threshold swaps
 # gets a twin that takes half its loads; only the nets on the two are routed
-# again (slew_eco.tcl). Sign-off, the views and flat timing read this
-# database.
-TOP_FINAL = $(TOP) FLOW_VARIANT=slew_eco
-TOP_FINAL_RESULTS = build/cabac_array/results/asap7/cabac_array/slew_eco
-TOP_FINAL_STAGES = @6_final.odb $(TOP_ECO_RESULTS)/6_final.odb.sha256 flow/cabac_array/slew_eco.tcl $(TOP_SDC)
+# again (slew_eco.tcl).
+TOP_SLEW = $(TOP) FLOW_VARIANT=slew_eco
+TOP_SLEW_RESULTS = build/cabac_array/results/asap7/cabac_array/slew_eco
+TOP_SLEW_STAGES = @6_final.odb $(TOP_ECO_RESULTS)/6_final.odb.sha256 flow/cabac_array/slew_eco.tcl $(TOP_SDC)
 .PHONY: cabac_array-slew-eco
 cabac_array-slew-eco: cabac_array-timing-eco
+	@$(STAMPS) check $(TOP_SLEW_RESULTS) $(TOP_SLEW_STAGES)
+	if [ ! -e $(TOP_SLEW_RESULTS)/6_final.odb ]; then \
+	  $(TOP_SLEW) CORNERS="slow fast typical" run RUN_SCRIPT=$(abspath flow/cabac_array/slew_eco.tcl) \
+	    RUN_LOG_NAME_STEM=6_1_slew_eco && \
+	  cp $(TOP_SLEW_RESULTS)/6_1_fill.sdc $(TOP_SLEW_RESULTS)/6_final.sdc && \
+	  $(TOP_SLEW) do-6_report do-gds || { $(STAMPS) write $(TOP_SLEW_RESULTS) $(TOP_SLEW_STAGES); exit 1; }; \
+	fi
+	@$(STAMPS) write $(TOP_SLEW_RESULTS) $(TOP_SLEW_STAGES)
+
+# ROUTED POWER GRID ECO OF THE TOP
+# Supply straps on M8 and M9, which carry no signal, and stacks onto the
+# engines' pins that clear every routed wire (power_eco.tcl). No signal wire
+# moves. Sign-off, the views and flat timing read this database.
+TOP_FINAL = $(TOP) FLOW_VARIANT=power_eco
+TOP_FINAL_RESULTS = build/cabac_array/results/asap7/cabac_array/power_eco
+TOP_FINAL_STAGES = @6_final.odb $(TOP_SLEW_RESULTS)/6_final.odb.sha256 flow/cabac_array/power_eco.tcl
+.PHONY: cabac_array-power-eco
+cabac_array-power-eco: cabac_array-slew-eco
 	@$(STAMPS) check $(TOP_FINAL_RESULTS) $(TOP_FINAL_STAGES)
 	if [ ! -e $(TOP_FINAL_RESULTS)/6_final.odb ]; then \
-	  $(TOP_FINAL) CORNERS="slow fast typical" run RUN_SCRIPT=$(abspath flow/cabac_array/slew_eco.tcl) \
-	    RUN_LOG_NAME_STEM=6_1_slew_eco && \
+	  $(TOP_FINAL) CORNERS="slow fast typical" run RUN_SCRIPT=$(abspath flow/cabac_array/power_eco.tcl) \
+	    RUN_LOG_NAME_STEM=6_1_power_eco && \
 	  cp $(TOP_FINAL_RESULTS)/6_1_fill.sdc $(TOP_FINAL_RESULTS)/6_final.sdc && \
 	  $(TOP_FINAL) do-6_report do-gds || { $(STAMPS) write $(TOP_FINAL_RESULTS) $(TOP_FINAL_STAGES); exit 1; }; \
 	fi
@@ -253,7 +270,7 @@ cabac_array-slew-eco: cabac_array-timing-eco
 # constraints.
 TOP_VIEWS_DIR = build/cabac_array/views
 TOP_VIEW_SDC = constraints/cabac_array_func.sdc
-cabac_array-views: cabac_array-slew-eco cabac_row-abstract
+cabac_array-views: cabac_array-power-eco cabac_row-abstract
 	for corner in fast typical slow; do \
 	  $(TOP_FINAL) run RUN_SCRIPT=$(abspath flow/common/abstract.tcl) RUN_LOG_NAME_STEM=6_9_views_$$corner \
 	    CORNERS=$$corner VIEW_NAME=$$corner VIEW_SDC_FILE=$(TOP_VIEW_SDC) VIEW_STAGE=6_final \

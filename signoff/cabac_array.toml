@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/cabac_array/results/asap7/cabac_array/base/1_2_yosys.v"
-odb = "build/cabac_array/results/asap7/cabac_array/slew_eco/6_final.odb"
-gds = "build/cabac_array/results/asap7/cabac_array/slew_eco/6_final.gds"
+odb = "build/cabac_array/results/asap7/cabac_array/power_eco/6_final.odb"
+gds = "build/cabac_array/results/asap7/cabac_array/power_eco/6_final.gds"
 
 [[mode]]
 name = "func"
