@@ -173,6 +173,25 @@ foreach net $nets {
 # through the mesh's own stack of M5 to M8 vias.
 set stack_vias [list [block_via VIA56_7_1_78_78] [block_via via6_7_120_1600_7_1_78_78] \
   [block_via via7_8_120_1600_7_1_78_78]]
+
+# The two vias' M6 pads differ in width and height, and their union has
+# inner corners that the deck forbids on M6 (M6.AUX.3). A patch over their
+# bounding box squares it, as pdngen does for the mesh's own stacks.
+set patch {}
+foreach via [lrange $stack_vias 0 1] {
+  foreach box [$via getBoxes] {
+    if { [[$box getTechLayer] getName] eq "M6" } {
+      if { $patch eq {} } {
+        set patch [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      } else {
+        lassign $patch x0 y0 x1 y1
+        set patch [list [expr { min($x0, [$box xMin]) }] [expr { min($y0, [$box yMin]) }] \
+          [expr { max($x1, [$box xMax]) }] [expr { max($y1, [$box yMax]) }]]
+      }
+    }
+  }
+}
+set m6 [$tech findLayer M6]
 set stacks {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] ne "cabac_row" } {
@@ -202,6 +221,9 @@ foreach inst [$block getInsts] {
             foreach via $stack_vias {
               lappend boxes [odb::dbSBox_create $wire $via $x $y STRIPE]
             }
+            lassign $patch px0 py0 px1 py1
+            lappend boxes [odb::dbSBox_create $wire $m6 [expr { $x + $px0 }] [expr { $y + $py0 }] \
+              [expr { $x + $px1 }] [expr { $y + $py1 }] DRCFILL]
             lappend stacks [list $x $y $boxes]
           }
         }
@@ -212,64 +234,53 @@ foreach inst [$block getInsts] {
 utl::info FLW 984 "[llength $stacks] stacks placed onto the engines' pins."
 
 # STACK CLEARANCE
-# The router's own check runs over each engine, and every stack within
-# 0.1 um of a marker is taken out again. The check repeats until no marker
-# lies on a stack that is left.
+# The router's own check runs once over each engine, and every stack within
+# 0.1 um of a marker comes out again. The router keeps its first copy of the
+# design within a session, so a second check here would see the removed
+# stacks still in place. Sign-off's routing check reads the database afresh.
 proc markers { file } {
   set found {}
   set stream [open $file]
   foreach line [split [read $stream] "\n"] {
-    if { [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line \
-      -> x0 y0 x1 y1 layer] } {
+    if { [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1] } {
       lappend found [list [expr { round($x0 * 1000) }] [expr { round($y0 * 1000) }] \
-        [expr { round($x1 * 1000) }] [expr { round($y1 * 1000) }] $layer]
+        [expr { round($x1 * 1000) }] [expr { round($y1 * 1000) }]]
     }
   }
   close $stream
   return $found
 }
-set engines {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] eq "cabac_row" } {
-    set box [$inst getBBox]
-    lappend engines [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
+set hits {}
+set index 0
 set margin 100
-for { set round 1 } { $round <= 3 } { incr round } {
-  set hits {}
-  set index 0
-  foreach engine $engines {
-    set report $::env(REPORTS_DIR)/6_1_power_eco_drc_${round}_$index.rpt
-    drt::check_drc -box $engine -output_file $report -marker_name power_eco_${round}_$index
-    foreach marker [markers $report] {
-      lassign $marker mx0 my0 mx1 my1
-      for { set i 0 } { $i < [llength $stacks] } { incr i } {
-        lassign [lindex $stacks $i] x y
-        if { $mx0 <= $x + $margin + 60 && $mx1 >= $x - $margin - 60 \
-          && $my0 <= $y + $margin + 800 && $my1 >= $y - $margin - 800 } {
-          lappend hits $i
-        }
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "cabac_row" } {
+    continue
+  }
+  set box [$inst getBBox]
+  set report $::env(REPORTS_DIR)/6_1_power_eco_drc_$index.rpt
+  drt::check_drc -box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] -output_file $report \
+    -marker_name power_eco_$index
+  foreach marker [markers $report] {
+    lassign $marker mx0 my0 mx1 my1
+    for { set i 0 } { $i < [llength $stacks] } { incr i } {
+      lassign [lindex $stacks $i] x y
+      if { $mx0 <= $x + $margin + 60 && $mx1 >= $x - $margin - 60 \
+        && $my0 <= $y + $margin + 800 && $my1 >= $y - $margin - 800 } {
+        lappend hits $i
       }
     }
-    incr index
   }
-  set hits [lsort -integer -unique $hits]
-  utl::info FLW 985 "Stack check $round: [llength $hits] stacks meet a marker."
-  if { [llength $hits] == 0 } {
-    break
-  }
-  foreach i [lsort -integer -decreasing $hits] {
-    foreach box [lindex $stacks $i 2] {
-      odb::dbSBox_destroy $box
-    }
-    set stacks [lreplace $stacks $i $i]
-  }
+  incr index
 }
-if { [llength $hits] != 0 } {
-  utl::error FLW 986 "Routed power grid ECO: stacks still meet markers after three checks."
+set hits [lsort -integer -unique $hits]
+foreach i [lsort -integer -decreasing $hits] {
+  foreach box [lindex $stacks $i 2] {
+    odb::dbSBox_destroy $box
+  }
+  set stacks [lreplace $stacks $i $i]
 }
-utl::info FLW 987 "[llength $stacks] stacks kept."
+utl::info FLW 985 "[llength $hits] stacks meet a marker and are taken out, [llength $stacks] kept."
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/../slew_eco/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
