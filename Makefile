@@ -81,29 +81,49 @@ cabac_row-final:
 # and GDS steps finish it. Sign-off, the views and the top read this
 # database.
 TIMING_ECO = $(ROW) FLOW_VARIANT=timing_eco
-ENGINE_RESULTS = build/cabac_row/results/asap7/cabac_row/timing_eco
+TIMING_ECO_RESULTS = build/cabac_row/results/asap7/cabac_row/timing_eco
 TIMING_ECO_STAGES = @6_final.odb $(ROW_RESULTS)/6_final.odb.sha256 flow/cabac_row/routed_eco.tcl $(ROW_SDC)
 .PHONY: cabac_row-timing-eco
 cabac_row-timing-eco: cabac_row-final
-	@$(STAMPS) check $(ENGINE_RESULTS) $(TIMING_ECO_STAGES)
-	if [ ! -e $(ENGINE_RESULTS)/6_final.odb ]; then \
+	@$(STAMPS) check $(TIMING_ECO_RESULTS) $(TIMING_ECO_STAGES)
+	if [ ! -e $(TIMING_ECO_RESULTS)/6_final.odb ]; then \
 	  $(TIMING_ECO) CORNERS="slow fast typical" run RUN_SCRIPT=$(abspath flow/cabac_row/routed_eco.tcl) \
 	    RUN_LOG_NAME_STEM=6_1_timing_eco && \
-	  cp $(ENGINE_RESULTS)/6_1_fill.sdc $(ENGINE_RESULTS)/6_final.sdc && \
-	  $(TIMING_ECO) do-6_report do-gds || { $(STAMPS) write $(ENGINE_RESULTS) $(TIMING_ECO_STAGES); exit 1; }; \
+	  cp $(TIMING_ECO_RESULTS)/6_1_fill.sdc $(TIMING_ECO_RESULTS)/6_final.sdc && \
+	  $(TIMING_ECO) do-6_report do-gds || { $(STAMPS) write $(TIMING_ECO_RESULTS) $(TIMING_ECO_STAGES); exit 1; }; \
 	fi
-	@$(STAMPS) write $(ENGINE_RESULTS) $(TIMING_ECO_STAGES)
+	@$(STAMPS) write $(TIMING_ECO_RESULTS) $(TIMING_ECO_STAGES)
+
+# ROUTED RTL ECO
+# An RTL mend that the routed engine can take by rewiring is made on the
+# timing ECO's database (rtl_eco.tcl). A database synthesized from the
+# mended RTL passes through unchanged. ORFS's final report and GDS steps
+# finish it. Sign-off, the views and the top read this database.
+RTL_ECO = $(ROW) FLOW_VARIANT=rtl_eco
+ENGINE_RESULTS = build/cabac_row/results/asap7/cabac_row/rtl_eco
+RTL_ECO_STAGES = @6_final.odb $(TIMING_ECO_RESULTS)/6_final.odb.sha256 flow/cabac_row/rtl_eco.tcl \
+	flow/common/extract.tcl $(ROW_SDC)
+.PHONY: cabac_row-rtl-eco
+cabac_row-rtl-eco: cabac_row-timing-eco
+	@$(STAMPS) check $(ENGINE_RESULTS) $(RTL_ECO_STAGES)
+	if [ ! -e $(ENGINE_RESULTS)/6_final.odb ]; then \
+	  $(RTL_ECO) CORNERS="slow fast typical" run RUN_SCRIPT=$(abspath flow/cabac_row/rtl_eco.tcl) \
+	    RUN_LOG_NAME_STEM=6_1_rtl_eco && \
+	  cp $(ENGINE_RESULTS)/6_1_fill.sdc $(ENGINE_RESULTS)/6_final.sdc && \
+	  $(RTL_ECO) do-6_report do-gds || { $(STAMPS) write $(ENGINE_RESULTS) $(RTL_ECO_STAGES); exit 1; }; \
+	fi
+	@$(STAMPS) write $(ENGINE_RESULTS) $(RTL_ECO_STAGES)
 
 # Abstract and timing views of the routed engine for the top, one corner a
 # session. The typical view is for sign-off only.
 ROW_VIEWS = build/cabac_row/views
 ROW_VIEW_SDC = constraints/cabac_row_func.sdc
 VIEW_STAGES = @cabac_row.lef $(ENGINE_RESULTS)/6_final.odb.sha256 flow/common/abstract.tcl $(ROW_VIEW_SDC)
-cabac_row-abstract: cabac_row-timing-eco
+cabac_row-abstract: cabac_row-rtl-eco
 	@$(STAMPS) check $(ROW_VIEWS) $(VIEW_STAGES)
 	if [ ! -e $(ROW_VIEWS)/cabac_row.lef ]; then \
 	  for corner in fast typical slow; do \
-	    $(TIMING_ECO) run RUN_SCRIPT=$(abspath flow/common/abstract.tcl) RUN_LOG_NAME_STEM=6_9_views_$$corner \
+	    $(RTL_ECO) run RUN_SCRIPT=$(abspath flow/common/abstract.tcl) RUN_LOG_NAME_STEM=6_9_views_$$corner \
 	      CORNERS=$$corner VIEW_NAME=$$corner VIEW_SDC_FILE=$(ROW_VIEW_SDC) VIEW_STAGE=6_final \
 	      VIEW_DIR=$(abspath $(ROW_VIEWS)) || exit 1; \
 	  done; \
@@ -209,7 +229,7 @@ cabac_array-global-route: $(ROW_VIEW_FILES)
 cabac_array-route: $(ROW_VIEW_FILES)
 	$(call top_flow,route)
 
-cabac_array-final: $(ROW_VIEW_FILES) cabac_row-timing-eco
+cabac_array-final: $(ROW_VIEW_FILES) cabac_row-rtl-eco
 	$(call top_flow,finish)
 
 # ROUTED TIMING ECO OF THE TOP

@@ -34,7 +34,7 @@ model = ["tb/models/fakeram7_256x32.sv"]
 [[macro]]
 name = "cabac_row"
 lef = "build/cabac_row/views/cabac_row.lef"
-gds = "build/cabac_row/results/asap7/cabac_row/timing_eco/6_final.gds"
+gds = "build/cabac_row/results/asap7/cabac_row/rtl_eco/6_final.gds"
 lib = { slow = "build/cabac_row/views/cabac_row_slow.lib", fast = "build/cabac_row/views/cabac_row_fast.lib", typical = "build/cabac_row/views/cabac_row_typical.lib" }
 
 [[inserted]]

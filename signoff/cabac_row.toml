@@ -3,8 +3,8 @@ design = "designs/cabac_row.json"
 
 [files]
 synth = "build/cabac_row/results/asap7/cabac_row/base/1_2_yosys.v"
-odb = "build/cabac_row/results/asap7/cabac_row/timing_eco/6_final.odb"
-gds = "build/cabac_row/results/asap7/cabac_row/timing_eco/6_final.gds"
+odb = "build/cabac_row/results/asap7/cabac_row/rtl_eco/6_final.odb"
+gds = "build/cabac_row/results/asap7/cabac_row/rtl_eco/6_final.gds"
 
 # Engine port budgets are the project's own: each side of an engine boundary
 # keeps 35% of the period, so 65% lies outside the engine. At least 30 ps

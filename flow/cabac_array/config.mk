@@ -25,7 +25,7 @@ export ROW_VIEWS ?= build/cabac_row/views
 ifeq ($(TOP_VIEWS)$(filter do-yosys%,$(MAKECMDGOALS)),)
 export ADDITIONAL_LEFS += $(ROW_VIEWS)/cabac_row.lef
 export ADDITIONAL_LIBS += $(ROW_VIEWS)/cabac_row_slow.lib
-export ADDITIONAL_GDS = $(dir $(ROW_VIEWS))results/asap7/cabac_row/timing_eco/6_final.gds
+export ADDITIONAL_GDS = $(dir $(ROW_VIEWS))results/asap7/cabac_row/rtl_eco/6_final.gds
 endif
 
 # CORNERS

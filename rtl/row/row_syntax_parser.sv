@@ -465,7 +465,9 @@ module row_syntax_parser
   // An overrun is seen two cycles after its bin, so the bin after the
   // faulting bin has already updated the skip state when the fault is
   // decided. If that bin was a cu_skip_flag, the state from before it is
-  // used, since it may have opened the next CU or taken its position.
+  // used, since it may have opened the next CU or taken its position. A
+  // skipped CU that skip_sent closed at that same edge stays closed, because
+  // its CU record has already left.
   assign skip_settled = skip_resolved ? (skip_open_last && skip_age_last[1]) : (skip_open && (skip_age == 2'd3));
   assign skip_prologue_now = skip_resolved ? skip_prologue_last : skip_prologue;
 
@@ -2306,7 +2308,7 @@ module row_syntax_parser
       skip_age_last <= 2'd3;
     end else begin
       skip_resolved <= resolve && view.state == S_SKIP;
-      skip_open_last <= skip_open;
+      skip_open_last <= skip_open && !skip_sent;
       skip_prologue_last <= skip_prologue;
       skip_age_last <= skip_age;
 
