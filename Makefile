@@ -439,19 +439,51 @@ throughput-probe:
 # Context handoff of every restoring row, from the last bin of CTU 1 above to
 # the first bin below, on one bench run. Other runs reuse the binary, for
 # example build/handoff_probe/obj/probe +test=ctb_sizes +period_ns=1.111.
+# The C++ is built at -O0, because gcc takes over 50 minutes at -O1 on the
+# single function that holds the bench's runs, and 3 minutes at -O0.
 HANDOFF_PROBE_RUN ?= +test=handoff
+HANDOFF_PROBE = build/handoff_probe/obj/probe
 
-.PHONY: handoff-probe
-handoff-probe:
+.PHONY: handoff-probe handoff-probe-build handoff-sweep
+handoff-probe-build:
 	mkdir -p build/handoff_probe
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(NUM_CORES) \
-	  --output-groups $(NUM_CORES) --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	  --output-groups $(NUM_CORES) --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
 	  --Mdir build/handoff_probe/obj --top-module handoff_probe -o probe -Irtl/row $(PROBE_RTL) tb/models/*.sv \
 	  tb/axi_memory.sv tb/ahb_host.sv tb/cabac_array_tb.sv tb/probe/handoff_probe.sv $(PROBE_CELLS) \
 	  > build/handoff_probe/build.log 2>&1
-	build/handoff_probe/obj/probe $(HANDOFF_PROBE_RUN) +period_ns=1.111 > build/handoff_probe/run.log 2>&1
+
+handoff-probe: handoff-probe-build
+	$(HANDOFF_PROBE) $(HANDOFF_PROBE_RUN) +period_ns=1.111 > build/handoff_probe/run.log 2>&1
 	grep -E '^(HANDOFF|PROBE|BENCH)' build/handoff_probe/run.log
 	grep -q '^BENCH PASS' build/handoff_probe/run.log
+
+# HANDOFF SWEEP
+# One case of HANDOFF_SWEEP_SLICES random two-row slices of four CTUs for
+# each seed, written under build/handoff_sweep. The bench runs each slice
+# alone with memory answering in one or two cycles, and the seeds run side by
+# side on NUM_CORES cores. The summary fails on a row that it cannot parse or
+# that is not clean, and on a range other than those in HANDOFF_SWEEP_EXPECT.
+HANDOFF_SWEEP_SEEDS ?= 1 2 3 4 5 6 7 8
+HANDOFF_SWEEP_SLICES ?= 160
+HANDOFF_SWEEP_EXPECT ?= last_bin_to_save_begin_on=1:12 last_bin_to_save_begin_off=1:15 \
+	save_begin_to_first_bin_on=20:21 save_begin_to_first_bin_off=22:25 \
+	save_begin_to_status_first_bin_on=23:24 save_begin_to_status_first_bin_off=25:28 \
+	ctu0_to_first_bin_on=3:3 ctu0_to_first_bin_off=5:8 handoff_count_on=16:16 handoff_count_off=18:21 \
+	span_on=21:33 span_off=23:38
+HANDOFF_SWEEP = build/handoff_sweep
+
+handoff-sweep: handoff-probe-build
+	rm -rf $(HANDOFF_SWEEP)
+	for seed in $(HANDOFF_SWEEP_SEEDS); do \
+	  python3 model/handoff_sweep.py --seed $$seed --slices $(HANDOFF_SWEEP_SLICES) \
+	    --out $(HANDOFF_SWEEP)/cases/sweep_$$seed || exit 1; \
+	done
+	printf '%s\n' $(HANDOFF_SWEEP_SEEDS) | xargs -P $(NUM_CORES) -I SEED sh -c \
+	  '$(HANDOFF_PROBE) +test=alone +cases=$(HANDOFF_SWEEP)/cases +case=sweep_SEED +watchdog_us=100000 \
+	    +period_ns=1.111 > $(HANDOFF_SWEEP)/sweep_SEED.log 2>&1'
+	python3 tb/probe/handoff_summary.py --all-clean $(addprefix --expect ,$(HANDOFF_SWEEP_EXPECT)) \
+	  $(foreach seed,$(HANDOFF_SWEEP_SEEDS),--run $(HANDOFF_SWEEP)/sweep_$(seed).log:$(HANDOFF_SWEEP)/cases/sweep_$(seed)/slices.txt)
 
 # SIGN-OFF
 # Both levels rebuilt to GDS and their views, the sign-off command on each,

@@ -380,7 +380,7 @@ class Memory:
         return lines
 
 
-def build_case(name, specs, seed):
+def build_case(name, specs, seed, folder=None):
     rng = random.Random(seed)
     memory = Memory()
     descriptors = []
@@ -433,7 +433,7 @@ def build_case(name, specs, seed):
                 expected_rows.append((output_base + k * stride, result.records, len(result.records)))
             total_bins += result.bins
 
-    folder = os.path.join(ROOT, "tests", "cases", name)
+    folder = folder or os.path.join(ROOT, "tests", "cases", name)
     os.makedirs(folder, exist_ok=True)
     with open(os.path.join(folder, "memory.hex"), "w") as handle:
         handle.write(HEADER)

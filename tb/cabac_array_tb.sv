@@ -839,6 +839,15 @@ module cabac_array_tb;
     if (restores && handoff == 0) fail("HANDOFF_MAX reads 0 after rows that restore a snapshot");
   endtask
 
+  // Every slice of a case on its own, so that no two slices meet at the snapshot store.
+  task automatic test_alone(input string name);
+    load_case(name, '0);
+    write_register(REG_CONTROL, control_value(0));
+    for (int slice = 0; slice < slice_count; slice++)
+      run_alone($sformatf("slice %0d", slice), descriptor_of(slice), CONTROL_START);
+    check_full_case();
+  endtask
+
   // QUEUE DEPTH
   // Parts of the queue_depth case by first slice. Part 0 is a dense row on picture row 2 with
   // slices A (rows 1 and 2) and B (rows 0 and 1) behind it, part 1 a dense row on row 3 with
@@ -1785,6 +1794,11 @@ module cabac_array_tb;
       "core_reset": test_core_reset();
       "fabric_reset": test_fabric_reset();
       "axi_stress": test_axi_stress();
+      "alone": begin
+        u_memory.set_latency(1, 2, 1, 2);
+        if ($value$plusargs("case=%s", case_name)) test_alone(case_name);
+        else fail("run alone names no case (+case=NAME)");
+      end
       "slow_writes": begin
         u_memory.set_traffic(60, 60, 50, 20, 60);
         u_memory.set_latency(8, 64, 4, 32);

@@ -29,6 +29,7 @@ module handoff_probe;
   logic [3:0] restore_request;
   logic [3:0] restore_valid;
   logic [3:0] above_valid;
+  logic [3:0] above_request;
   logic [3:0] ctu_start;
   logic [3:0] decoder_ready;
   logic [3:0] row_begin;
@@ -49,6 +50,7 @@ module handoff_probe;
   assign restore_request[INDEX] = bench.dut.ROW.snapshot_rd_request; \
   assign restore_valid[INDEX] = bench.dut.ROW.snapshot_rd_valid; \
   assign above_valid[INDEX] = bench.dut.ROW.above_read_valid; \
+  assign above_request[INDEX] = bench.dut.ROW.above_read_request; \
   assign ctu_start[INDEX] = bench.dut.ROW.u_control.ctu_start; \
   assign decoder_ready[INDEX] = bench.dut.ROW.u_bin_engine.decoder_ready; \
   assign row_begin[INDEX] = bench.dut.ROW.u_control.state == 3'd1; \
@@ -60,6 +62,15 @@ module handoff_probe;
   `SAMPLE(1, u_row1)
   `SAMPLE(2, u_row2)
   `SAMPLE(3, u_row3)
+
+  // The scoreboard's own count of each engine's handoff, which HANDOFF_MAX keeps the largest of
+  logic [15:0] design_count [4];
+  logic [3:0]  design_counting;
+
+  for (genvar engine = 0; engine < 4; engine++) begin : g_design_count
+    assign design_count[engine] = bench.dut.u_scoreboard.handoff_count[engine];
+    assign design_counting[engine] = bench.dut.u_scoreboard.handoff_counting[engine];
+  end
 
   // SNAPSHOT STORE ACTIVITY
   // A save is on the store from the engine's port until the arbiter takes
@@ -99,9 +110,13 @@ module handoff_probe;
   longint last_status [4];
   longint bin_at_save [4];
   longint save_start [4];
+  longint save_begun [4];               // save_begin, a cycle ahead of the first word
+  longint save_last [4];                // fifth word at the engine's port
   int     lag_pulses [4];
   longint first_bin [4];
+  longint restore_first [4];            // first word at the engine's port
   longint restored [4];                 // fifth word at the engine's port
+  longint request_seen [4];             // CTU 0's above-row read request
   longint limit_seen [4];               // lag limit above 0
   longint above_seen [4];               // CTU 0's above-row word at the port
   longint ready_seen [4];               // decoder's first 9 bits in
@@ -114,6 +129,8 @@ module handoff_probe;
     longint last_status;
     longint bin_at_save;
     longint save_start;
+    longint save_begun;
+    longint save_last;
     longint lag;
   } save_t;
 
@@ -150,6 +167,9 @@ module handoff_probe;
   int     over_bound;
   int     status_mismatch;
   int     save_mismatch;
+  int     count_mismatch;               // scoreboard's count against the probe's
+  longint figure_low [string];
+  longint figure_high [string];
   longint span_low;
   longint span_high;
   longint register_high;
@@ -182,6 +202,17 @@ module handoff_probe;
     group_rows[key]++;
     if (span < group_low[key]) group_low[key] = span;
     if (span > group_high[key]) group_high[key] = span;
+  endfunction
+
+  function automatic void add_figure(input string name, input string sao_text, input longint value);
+    string key;
+    key = $sformatf("sao %s %s", sao_text, name);
+    if (!figure_low.exists(key)) begin
+      figure_low[key] = value;
+      figure_high[key] = value;
+    end
+    if (value < figure_low[key]) figure_low[key] = value;
+    if (value > figure_high[key]) figure_high[key] = value;
   endfunction
 
   // Contention is any save but the upper engine's, or any restore but the
@@ -223,6 +254,7 @@ module handoff_probe;
     longint status_span;
     longint timer_start;
     longint register_count;
+    string  design_text;
     string  busy;
     string  kind;
     string  notes;
@@ -260,6 +292,13 @@ module handoff_probe;
     timer_start = (above.lag > issued_cycle[lower] + 1) ? above.lag : issued_cycle[lower] + 1;
     register_count = cycle - timer_start;
     if (register_count > register_high) register_high = register_count;
+    if (design_counting[lower]) begin
+      design_text = $sformatf("%0d", design_count[lower]);
+      if (longint'(design_count[lower]) != register_count) count_mismatch++;
+    end else begin
+      design_text = "none";
+      count_mismatch++;
+    end
 
     // A row whose lag limit came well after the lag pulse and its issue, a
     // row issued after the last bin above, and a row whose decoder still
@@ -290,18 +329,27 @@ module handoff_probe;
       end
       if (span < span_low || span_low < 0) span_low = span;
       if (span > span_high) span_high = span;
+      add_figure("last_bin_to_save_begin", sao_text, above.save_begun - above.last_bin);
+      add_figure("save_begin_to_first_word", sao_text, above.save_start - above.save_begun);
+      add_figure("save_begin_to_first_bin", sao_text, first_bin[lower] - above.save_begun);
+      add_figure("save_begin_to_status_first_bin", sao_text, cycle - above.save_begun);
+      add_figure("ctu0_to_first_bin", sao_text, first_bin[lower] - ctu0_seen[lower]);
+      add_figure("handoff_count", sao_text, register_count);
+      add_figure("span", sao_text, span);
     end
     add_group($sformatf("%s sao %s", kind, sao_text), span);
     add_group($sformatf("%s saver %s", kind, engine_name(upper)), span);
 
-    $display("HANDOFF slice %0d row %0d upper %s lower %s sao %s last_bin %0d save %s lag %s issue %s limit %s restored %s above %s ready %s ctu0 %s first_bin %s status_first_bin %s span %0d register %0d %s%s",
+    $display("HANDOFF slice %0d row %0d upper %s lower %s sao %s last_bin %0d save_begin %s save %s last_word %s lag %s issue %s limit %s first_restored %s restored %s above_request %s above %s ready %s ctu0 %s first_bin %s status_first_bin %s span %0d register %0d design %s %s%s",
              slice_of[lower], row[lower], engine_name(upper), engine_name(lower), sao_text, above.last_bin,
-             offset(above.save_start, above.last_bin), offset(above.lag, above.last_bin),
+             offset(above.save_begun, above.last_bin), offset(above.save_start, above.last_bin),
+             offset(above.save_last, above.last_bin), offset(above.lag, above.last_bin),
              offset(issued_cycle[lower], above.last_bin), offset(limit_seen[lower], above.last_bin),
-             offset(restored[lower], above.last_bin), offset(above_seen[lower], above.last_bin),
+             offset(restore_first[lower], above.last_bin), offset(restored[lower], above.last_bin),
+             offset(request_seen[lower], above.last_bin), offset(above_seen[lower], above.last_bin),
              offset(ready_seen[lower], above.last_bin), offset(ctu0_seen[lower], above.last_bin),
              offset(first_bin[lower], above.last_bin), offset(cycle, above.last_bin), span, register_count,
-             kind, notes);
+             design_text, kind, notes);
 
     if (trace_first != 0 && reported >= trace_first && reported < trace_first + trace_count) begin
       foreach (trace[index]) begin
@@ -365,6 +413,10 @@ module handoff_probe;
         last_status[engine] = -1;
         bin_at_save[engine] = -1;
         save_start[engine] = -1;
+        save_begun[engine] = -1;
+        save_last[engine] = -1;
+        restore_first[engine] = -1;
+        request_seen[engine] = -1;
         lag_pulses[engine] = 0;
         first_bin[engine] = -1;
         restored[engine] = -1;
@@ -391,10 +443,12 @@ module handoff_probe;
         // save
         if (save_begin[engine]) begin
           bin_at_save[engine] = last_bin[engine];
+          save_begun[engine] = cycle;
           log_event($sformatf("%s save_begin", name));
         end
         if (save_valid[engine]) begin
           if (save_start[engine] < 0) save_start[engine] = cycle;
+          if (save_last[engine] < 0 && save_word[engine] == 3'd4) save_last[engine] = cycle;
           log_event($sformatf("%s snapshot_wr word %0d", name, save_word[engine]));
         end
         if (lag_done[engine]) begin
@@ -407,6 +461,8 @@ module handoff_probe;
             entry.last_status = last_status[engine];
             entry.bin_at_save = bin_at_save[engine];
             entry.save_start = save_start[engine];
+            entry.save_begun = save_begun[engine];
+            entry.save_last = save_last[engine];
             entry.lag = cycle;
             saves[longint'(slice_of[engine]) * 4096 + longint'(row[engine])] = entry;
           end
@@ -416,11 +472,16 @@ module handoff_probe;
         if (restore_request[engine]) log_event($sformatf("%s snapshot_rd_request", name));
         if (restore_valid[engine]) begin
           log_event($sformatf("%s snapshot_rd word %0d", name, bench.dut.snapshot_rd_word));
+          if (restore_first[engine] < 0) restore_first[engine] = cycle;
           if (bench.dut.snapshot_rd_word == 3'd4) restored[engine] = cycle;
         end
         if (limit_seen[engine] < 0 && lag_limit[engine] != 0) begin
           limit_seen[engine] = cycle;
           log_event($sformatf("%s lag_ctu_limit %0d", name, lag_limit[engine]));
+        end
+        if (request_seen[engine] < 0 && above_request[engine]) begin
+          request_seen[engine] = cycle;
+          log_event($sformatf("%s above_read_request", name));
         end
         if (above_seen[engine] < 0 && above_valid[engine]) begin
           above_seen[engine] = cycle;
@@ -461,10 +522,13 @@ module handoff_probe;
     foreach (group_rows[key]) begin
       $display("PROBE handoff %s rows %0d span min %0d max %0d", key, group_rows[key], group_low[key], group_high[key]);
     end
+    foreach (figure_low[key]) begin
+      $display("PROBE handoff figure %s min %0d max %0d", key, figure_low[key], figure_high[key]);
+    end
     $display("PROBE handoff HANDOFF_MAX %0d cycles, probe's count of the same %0d", bench.dut.handoff_max, register_high);
-    $display("PROBE handoff restoring_rows %0d clean %0d limit_held %0d late_issue %0d substream_wait %0d with_contention %0d unmatched %0d no_first_bin %0d clean_span_min %0d clean_span_max %0d bound %0d over_bound %0d status_mismatch %0d save_mismatch %0d handoff_max %0d register_max %0d",
+    $display("PROBE handoff restoring_rows %0d clean %0d limit_held %0d late_issue %0d substream_wait %0d with_contention %0d unmatched %0d no_first_bin %0d clean_span_min %0d clean_span_max %0d bound %0d over_bound %0d status_mismatch %0d save_mismatch %0d count_mismatch %0d handoff_max %0d register_max %0d",
              reported, clean_rows, held_rows, late_rows, waiting_rows, contended_rows, unmatched_rows, silent_rows, span_low,
-             span_high, bound, over_bound, status_mismatch, save_mismatch, bench.dut.handoff_max, register_high);
+             span_high, bound, over_bound, status_mismatch, save_mismatch, count_mismatch, bench.dut.handoff_max, register_high);
   end
 
 endmodule
