@@ -229,43 +229,55 @@ take longer than the restore, so they set the handoff.
 
 The requirement bounds the handoff from CTU 1's last bin to the first bin
 decoded in the row below at 20 cycles without contention. The save starts
-only once CTU 1's records are out, 1 to 6 cycles after its last bin. The
-steps as built, without contention, count from the start of the save.
-Where two figures are given, the second is for a saving engine on the
-store's back side (``u_row1`` and ``u_row2``), whose words also pass the
-write merge register.
+only once the records of CTU 1's last coding unit are out, which takes 1 to
+15 cycles after CTU 1's last bin, depending on how many of them are still
+to leave. The steps as built, without contention, count from the start
+of the save. Where two figures are given, the second is for a saving engine
+on the store's back side (``u_row1`` and ``u_row2``), whose words also pass
+the write merge register.
 
-======================================== ======== ======================================
-step                                     cycle    note
-======================================== ======== ======================================
-CTU 1's last bin                         -6 to -1 CTU 1's records still leaving
-CTU 1 complete, save starts              0        its records are out
-first word on ``snapshot_wr_``           1        engine output register
-first word at the next engine's port     3, 4     store buffer, write and forward
-fifth word on ``snapshot_wr_``           6, 7     waits for a returned credit
-``lag_ctu_done`` of CTU 1                7, 8     CTU 1 finished
+======================================== ========== ======================================
+step                                     cycle      note
+======================================== ========== ======================================
+CTU 1's last bin                         -15 to -1  CTU 1's records still leaving
+CTU 1 complete, save starts              0          its records are out
+first word on ``snapshot_wr_``           1          engine output register
+first word at the next engine's port     3, 4       store buffer, write and forward
+fifth word on ``snapshot_wr_``           6, 7       waits for a returned credit
+``lag_ctu_done`` of CTU 1                7, 8       CTU 1 finished
 fifth word at the next engine's port     8, 10
-lag limit at the next engine's port      9, 10    scoreboard count and limit registers
-above-row read request                   11, 12   engine input register
-above-row word at the next engine's port 14, 15   serving engine's registers and SRAM
+lag limit at the next engine's port      9, 10      scoreboard count and limit registers
+above-row read request                   11, 12     engine input register
+above-row word at the next engine's port 14, 15     serving engine's registers and SRAM
 CTU 0 started                            17, 18
-first bin decoded                        20, 21   23, 24 without SAO syntax
-``status_first_bin``                     23, 24   26, 27 without SAO syntax
-======================================== ======== ======================================
+first bin decoded                        20, 21     22 to 25 without SAO syntax
+``status_first_bin``                     23, 24     25 to 28 without SAO syntax
+======================================== ========== ======================================
 
-Without SAO syntax the first bin of CTU 0 comes three cycles later. The
-span that the requirement bounds is therefore 21 to 27 cycles without
-contention, measured by the handoff probe (``make handoff-probe``) over the
-restoring rows of the bench's runs: 21 to 27 with SAO and 24 to 25
-without. The handoff misses its bound by up to 7 cycles. The lag pulse
-of CTU 1 waits for the whole save, and the save waits for CTU 1's records.
+With SAO syntax the first bin of CTU 0 is ``sao_merge_up_flag``, which the
+parser requests as CTU 0 starts, and it is decoded 3 cycles later. Without
+it the first bin is a coding quadtree bin, which the parser requests only
+once its walker has found the first node. That bin is decoded 5 cycles
+after the start of CTU 0, and one cycle later for each quadtree level split
+by inference at the picture's bottom edge (up to three at CTB 64). The
+handoff probe measured 22 to 25 cycles from the start of the save to that
+bin over 1,280 random two-row slices run without contention
+(``make handoff-sweep``), with every step up to the start of CTU 0 exactly
+as in the table. That sweep drew no back-side saver at CTB 64 whose last
+CTB row is 8 samples high, which by the same count would take 26.
+
+The span that the requirement bounds is therefore 21 to 33 cycles with SAO
+and 23 to 38 without, and the handoff misses its bound by up to 18 cycles.
+Most of the spread comes from the wait for CTU 1's records, which is 1
+cycle in 70% of the sweep's rows. From the start of the save to the first
+bin below, the handoff takes 20 or 21 cycles with SAO. The lag pulse of CTU 1 waits for the whole save, and the
+save waits for CTU 1's records.
 
 ``HANDOFF_MAX`` counts from the upper engine's ``lag_ctu_done`` for CTU 1,
 which comes once the five snapshot words are sent, to ``status_first_bin``
 below. It leaves out the wait for CTU 1's records and the save, and adds
-the three cycles from the first bin to ``status_first_bin``. It reads 16
-cycles in the ``handoff`` run, and the probe counts 19 on the rows without
-SAO in ``ctb_sizes``.
+the three cycles from the first bin to ``status_first_bin``. Without
+contention it reads 16 cycles with SAO and 18 to 21 without.
 
 Contention at the store's arbiter (another engine's save or restore in the
 same cycles) delays the save, and with it the lag pulse. It also delays the
@@ -990,8 +1002,9 @@ engine input hold            30 ps outside         the top's launching flop (SDF
                              the engine            clock-to-QN at FF with derate); the rest of
                                                    the hold margin is the engine's own
 context handoff              20 cycles at most,    CTU 1's last bin to the next row's first bin,
-                             21 to 27 as built     through the save, the lag limit, the above-row
-                                                   read and the start of CTU 0 (a miss)
+                             21 to 33 as built     through the save, the lag limit, the above-row
+                             with SAO, 23 to 38    read and the start of CTU 0 (a miss)
+                             without
 throughput                   3.2 bins per cycle    four engines at 0.9 bins per cycle each, less
                                                    the wavefront ramp
 cells                        25,000 per engine,    ``BYPASS_BINS`` set to come nearest

@@ -199,8 +199,9 @@ Open (each miss with its figure in `signoff/pending`):
   bubbles left in the arithmetic decoder are mostly the level decoder's
   wait for its buffered bins and the parser's waits for the previous coding
   unit's records (see Throughput probe);
-* context handoff: 21 to 27 cycles without contention from CTU 1's last bin to the first bin of
-  the row below, against at most 20 (Targets and results);
+* context handoff: 21 to 33 cycles with SAO and 23 to 38 without, from CTU
+  1's last bin to the first bin of the row below without contention,
+  against at most 20 (Targets and results);
 * top: IR drop 5.91% against 2.5% at sign-off (run top-signoff-6), with
   the engines' power now counted; the cause in the top's grid is not yet
   shown by a run (see above);
@@ -252,7 +253,7 @@ Sign-off reads the same outline from the database of run top-route-13
 | hold | 8 ps uncertainty, SS and FF | engine +1.3 ps at FF, +11.8 ps at typical and +23.4 ps at SS at sign-off; top +7.5 ps at FF, +17.6 ps at typical and +24.6 ps at SS at sign-off; flat timing +1.3 ps at FF and -12.0 ps at SS, a miss at SS | runs row-signoff-10, top-signoff-6, flat-3 |
 | port registers | within 55.5 ps (5% of the period) of the mean clock arrival | engine 33.6 ps at SS; top 35.8 ps at most | runs row-signoff-10, top-signoff-6 |
 | throughput | at least 3.2 bins per cycle | 3.134, a miss | bench `test=workload` on this commit's RTL |
-| context handoff | at most 20 cycles without contention, from CTU 1's last bin to the first bin below | a miss: 21 to 27 cycles with SAO and 24 to 25 without, because the save waits for CTU 1's records and the lag pulse for the save (`HANDOFF_MAX`, which counts from that pulse to `status_first_bin`, reads 16) | `make handoff-probe` over ten bench runs (Handoff probe); bench `test=handoff` on this commit's RTL |
+| context handoff | at most 20 cycles without contention, from CTU 1's last bin to the first bin below | a miss: 21 to 33 cycles with SAO and 23 to 38 without. The save starts 1 to 15 cycles after the last bin, once CTU 1's last records are out, and the first bin below follows it by 20 or 21 cycles with SAO and 22 to 25 without, where the parser waits for its quadtree walker. `HANDOFF_MAX`, which counts from the lag pulse to `status_first_bin`, reads 16 with SAO and 18 to 21 without | `make handoff-sweep` (seeds 1 to 8, 160 slices each) on the RTL of ec882e5 (Handoff probe) |
 | bench | every run passes | 12 of 12, with the `queue_depth` and `fault_edges` cases (24 slices in `fault_edges`); gatesim 24 of 24 on the engine of run row-eco-10 | `signoff run --only bench` on this commit's RTL; run row-signoff-10 |
 | coverage | 90% of lines and branches | top 99.1% and 98.7%, engine 98.7% and 98.4% | local CI run of edf063b (RTL of 89eac49) |
 | mutants | 26 of 30 and 14 of 20 control | top 27 of 30, 16 of 20; engine 28 of 30, 19 of 20 (survivors in the testbench notes) | local CI run of 4860786 (top); run row-signoff-10 (engine) |
@@ -381,19 +382,74 @@ bins 3 cycles later, so the span is the same read from the ports.
 `HANDOFF_PROBE_RUN` picks the run (`+test=handoff` by default), and the
 binary in `build/handoff_probe/obj` can be run again with any other run.
 
-Each row gets one `HANDOFF` line with the cycles from the last bin to the
-first snapshot word, the lag pulse, the lag limit, the fifth restored word,
-the above-row word, CTU 0 and the first bin below, and with the slice's SAO
-flags as the engine holds them. A row is marked when a save of another
-engine or a restore for another engine is on the snapshot store during the
-span. Rows whose lag limit was held longer than the row above needs, rows
-issued after the last bin above and rows whose decoder still waits for its
+Each row gets one `HANDOFF` line with the cycles from the last bin to each
+step of the save and restore: `save_begin` (the save's start, cycle 0 of the
+plan's step table), the first and fifth snapshot words leaving the upper
+engine, its lag pulse, the row's issue, the lag limit, the first and fifth
+restored words, CTU 0's above-row read request and word, the decoder's first
+9 bits, CTU 0's start, the first bin below and `status_first_bin`. It also
+gives the slice's SAO flags as the engine holds them, the span, the probe's
+own count of what `HANDOFF_MAX` counts (`register`) and the scoreboard's
+count for the row (`design`). A row is marked when a save of another engine
+or a restore for another engine is on the snapshot store during the span.
+Rows whose lag limit was held longer than the row above needs, rows issued
+after the last bin above and rows whose decoder still waits for its
 substream are classed apart from the clean ones. `+handoff_bound=N` sets
 the bound (20 cycles) and `+handoff_trace=N` lists the events of the Nth
-reported row cycle by cycle (`+handoff_trace_count=K` for K rows from it). The probe also counts what `HANDOFF_MAX`
-counts, from its own events, and the two agreed in every run below.
+reported row cycle by cycle (`+handoff_trace_count=K` for K rows from it).
+The probe is compiled at -O0, because gcc takes over 50 minutes at -O1 on
+the single C++ function that holds the bench's runs.
 
-Spans on the RTL of 3fbd11e, in core cycles:
+### Handoff sweep
+
+`make handoff-sweep` writes a case of `HANDOFF_SWEEP_SLICES` random
+two-row slices of four CTUs for each seed in `HANDOFF_SWEEP_SEEDS`
+(`model/handoff_sweep.py`, parameters in the case notes), and the bench
+runs each slice alone (`+test=alone`) with memory answering in 1 or 2
+cycles. Each row thus restores with one save and one restore on the store.
+`tb/probe/handoff_summary.py` then gives the range of each step over the
+clean rows, split by SAO and by saving side. It fails on a row that it
+cannot parse or that is not clean, on a log without `BENCH PASS`, on a count
+of rows other than the case's restoring slices, on a row whose scoreboard
+count differs from the probe's, and on any range other than those given in
+`HANDOFF_SWEEP_EXPECT` (the figures below by default). With
+`HANDOFF_SWEEP_EXPECT=span_off=24:25` it fails with `span with sao off: 23
+to 38, expected 24 to 25`, and a row with a corrupted span or a missing row
+fails the same way.
+
+On the RTL of ec882e5 (`make handoff-sweep` with its defaults, seeds 1 to
+8 and 160 slices each, 1,280 slices, 13 minutes on four cores with the
+build), every row is clean, and every step of the save and restore up to
+the start of CTU 0 falls on the cycle of the plan's step table, counted
+from `save_begin`:
+
+| figure, core cycles | SAO on | SAO off |
+|---|---|---|
+| restoring rows | 987 | 293 |
+| last bin of CTU 1 to the save's start | 1 to 12 | 1 to 15 |
+| save's start to the first bin below | 20, 21 | 22 to 25 |
+| save's start to `status_first_bin` | 23, 24 | 25 to 28 |
+| CTU 0's start to its first bin | 3 | 5 to 8 |
+| `HANDOFF_MAX` count | 16 | 18 to 21 |
+| span | 21 to 33 | 23 to 38 |
+
+The save starts once the last coding unit of CTU 1 has sent its records,
+1 cycle after the last bin in 70% of the rows. CTU 0 starts 17 cycles after
+the save's start when `u_row0` or `u_row3` saves and 18 when `u_row1` or
+`u_row2` saves through the store's merge register. With SAO syntax, its
+first bin (`sao_merge_up_flag`) is decoded 3 cycles later. Without it, the parser
+asks for its first bin only once its quadtree walker has found the first
+node: 5 cycles after the start of CTU 0 when the CTB lies inside the
+picture, and one more for each quadtree level split by inference at the
+picture's bottom edge (6 to 8 cycles at a partial last CTB row). Without
+SAO the sweep saw 22 to 25 cycles from the save's start for `u_row0` and
+`u_row3` and 23 to 25 for `u_row1` and `u_row2`. A back-side saver at CTB
+64 with an 8-sample last CTB row would need 26 by the same count, and the
+sweep drew no such slice. The `ctb_sizes` rows without SAO are of the
+partial kind (CTB 64 with 48 rows of samples in the last CTB row, 6
+cycles).
+
+The bench's runs on the same RTL, through the same probe:
 
 | run | restoring rows | clean | clean span, SAO on | clean span, SAO off | with contention | classed apart | `HANDOFF_MAX` |
 |---|---|---|---|---|---|---|---|
@@ -408,15 +464,9 @@ Spans on the RTL of 3fbd11e, in core cycles:
 | `axi_stress +seed=3` | 4 | 3 | 22 | | 0 | 1 with no CTU 1 finished above | 16 |
 | `slow_writes +seed=2` | 2 | 2 | 21 and 22 | | 0 | | 16 |
 
-No clean row meets the bound of 20 cycles. In every clean row the first
-snapshot word leaves 2 to 7 cycles after the last bin, because CTU 1 is
-complete only once its records are out. The first bin below then follows
-that word by exactly 19 cycles when `u_row0` or `u_row3` saves and 20 when
-`u_row1` or `u_row2` saves through the merge register, and by 3 more with
-SAO off. The SAO-off rows are those of one slice of `ctb_sizes` in its four
-positions. The step table of the design plan counts from the start of the
-save and `HANDOFF_MAX` from the lag pulse (16 with SAO on, 19 with SAO off),
-so neither includes the cycles before the first word.
+Every clean row of these runs lies inside the sweep's ranges, and in every
+row the scoreboard's count equals the probe's. The ten runs took 68 s on
+four cores.
 
 The 4 rows of `contention` that are contended but issued in time have spans
 of 23 and 24, inside the clean range. The 4 limit-held rows of `ctb_sizes`
