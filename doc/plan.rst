@@ -250,8 +250,8 @@ lag limit at the next engine's port      9, 10      scoreboard count and limit r
 above-row read request                   11, 12     engine input register
 above-row word at the next engine's port 14, 15     serving engine's registers and SRAM
 CTU 0 started                            17, 18
-first bin decoded                        20, 21     22 to 25 without SAO syntax
-``status_first_bin``                     23, 24     25 to 28 without SAO syntax
+first bin decoded                        20, 21     22 to 26 without SAO syntax
+``status_first_bin``                     23, 24     25 to 29 without SAO syntax
 ======================================== ========== ======================================
 
 With SAO syntax the first bin of CTU 0 is ``sao_merge_up_flag``, which the
@@ -264,7 +264,8 @@ handoff probe measured 22 to 25 cycles from the start of the save to that
 bin over 1,280 random two-row slices run without contention
 (``make handoff-sweep``), with every step up to the start of CTU 0 exactly
 as in the table. That sweep drew no back-side saver at CTB 64 whose last
-CTB row is 8 samples high, which by the same count would take 26.
+CTB row is 8 samples high. Eight such slices, run the same way on their
+own, took 26 cycles to the first bin and 29 to ``status_first_bin``.
 
 The span that the requirement bounds is therefore 21 to 33 cycles with SAO
 and 23 to 38 without, and the handoff misses its bound by up to 18 cycles.

@@ -253,7 +253,7 @@ Sign-off reads the same outline from the database of run top-route-13
 | hold | 8 ps uncertainty, SS and FF | engine +1.3 ps at FF, +11.8 ps at typical and +23.4 ps at SS at sign-off; top +7.5 ps at FF, +17.6 ps at typical and +24.6 ps at SS at sign-off; flat timing +1.3 ps at FF and -12.0 ps at SS, a miss at SS | runs row-signoff-10, top-signoff-6, flat-3 |
 | port registers | within 55.5 ps (5% of the period) of the mean clock arrival | engine 33.6 ps at SS; top 35.8 ps at most | runs row-signoff-10, top-signoff-6 |
 | throughput | at least 3.2 bins per cycle | 3.134, a miss | bench `test=workload` on this commit's RTL |
-| context handoff | at most 20 cycles without contention, from CTU 1's last bin to the first bin below | a miss: 21 to 33 cycles with SAO and 23 to 38 without. The save starts 1 to 15 cycles after the last bin, once CTU 1's last records are out, and the first bin below follows it by 20 or 21 cycles with SAO and 22 to 25 without, where the parser waits for its quadtree walker. `HANDOFF_MAX`, which counts from the lag pulse to `status_first_bin`, reads 16 with SAO and 18 to 21 without | `make handoff-sweep` (seeds 1 to 8, 160 slices each) on the RTL of ec882e5 (Handoff probe) |
+| context handoff | at most 20 cycles without contention, from CTU 1's last bin to the first bin below | a miss: 21 to 33 cycles with SAO and 23 to 38 without. The save starts 1 to 15 cycles after the last bin, once CTU 1's last records are out, and the first bin below follows it by 20 or 21 cycles with SAO and 22 to 26 without, where the parser waits for its quadtree walker. `HANDOFF_MAX`, which counts from the lag pulse to `status_first_bin`, reads 16 with SAO and 18 to 21 without | `make handoff-sweep` (seeds 1 to 8, 160 slices each) on the RTL of ec882e5 (Handoff probe) |
 | bench | every run passes | 12 of 12, with the `queue_depth` and `fault_edges` cases (24 slices in `fault_edges`); gatesim 24 of 24 on the engine of run row-eco-10 | `signoff run --only bench` on this commit's RTL; run row-signoff-10 |
 | coverage | 90% of lines and branches | top 99.1% and 98.7%, engine 98.7% and 98.4% | local CI run of edf063b (RTL of 89eac49) |
 | mutants | 26 of 30 and 14 of 20 control | top 27 of 30, 16 of 20; engine 28 of 30, 19 of 20 (survivors in the testbench notes) | local CI run of 4860786 (top); run row-signoff-10 (engine) |
@@ -443,9 +443,12 @@ node: 5 cycles after the start of CTU 0 when the CTB lies inside the
 picture, and one more for each quadtree level split by inference at the
 picture's bottom edge (6 to 8 cycles at a partial last CTB row). Without
 SAO the sweep saw 22 to 25 cycles from the save's start for `u_row0` and
-`u_row3` and 23 to 25 for `u_row1` and `u_row2`. A back-side saver at CTB
-64 with an 8-sample last CTB row would need 26 by the same count, and the
-sweep drew no such slice. The `ctb_sizes` rows without SAO are of the
+`u_row3` and 23 to 25 for `u_row1` and `u_row2`. It drew no back-side
+saver at CTB 64 with an 8-sample last CTB row. Eight such slices (drawn
+by the sweep's generator with those fields set, SAO off, run with
+`+test=alone` on the same RTL) took 26 cycles to the first bin, 29 to
+`status_first_bin`, a `HANDOFF_MAX` count of 21 and spans of 27 to 31, so
+the first bin follows the save's start by 22 to 26 cycles without SAO. The `ctb_sizes` rows without SAO are of the
 partial kind (CTB 64 with 48 rows of samples in the last CTB row, 6
 cycles).
 
