@@ -476,6 +476,18 @@ def _skip_after_skip(params, notes, at, whole):
     return sum(note.name == "sign" for note in notes[first:last + 1]) >= 8
 
 
+def _split_after_skip(params, notes, at, whole):
+    """The split_cu_flag right after the last merge_idx bin of a skipped CU,
+    when the bin after it is the next CU's cu_skip_flag."""
+    if notes[at].name != "split_cu" or notes[at - 1].name != "merge_idx" or at + 1 >= len(notes) \
+            or notes[at + 1].name != "skip":
+        return False
+    skip = at - 1
+    while notes[skip].name == "merge_idx":
+        skip -= 1
+    return notes[skip].name == "skip" and notes[skip].value == 1
+
+
 LUMA_MODE_BINS = ("prev_intra", "mpm_idx", "rem_intra")
 
 
@@ -519,6 +531,7 @@ CUT_TARGETS = {
     "skip_end_flag": _skip_end_flag,
     "merge_end_flag": _merge_end_flag,
     "skip_after_skip": _skip_after_skip,
+    "split_after_skip": _split_after_skip,
     "chroma_context": _chroma_context,
     "chroma_bypass": _chroma_bypass,
     "after_chroma": _after_chroma(1),

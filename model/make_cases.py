@@ -152,6 +152,8 @@ def stream_faults():
 
 def fault_edges():
     small = dict(COMMON)
+    five = dict(COMMON, max_merge_cand=5)
+    large_cb = dict(five, min_cb_log2=4)
     return [
         SliceSpec(_slice(SLICE_I, 16, 64, 16, slice_qp=32, **small), "levels", 7401,
                   {"kind": "truncate", "row": 0, "bin": "last_suffix", "share": 0.5}),
@@ -203,6 +205,16 @@ def fault_edges():
                   {"kind": "truncate", "row": 3, "bin": "skip_after_skip"}),
         SliceSpec(_slice(SLICE_B, 32, 512, 128, 1, 1, slice_qp=32, **small), "broadcast", 9555,
                   {"kind": "truncate", "row": 1, "bin": "skip_after_skip"}),
+        # Five merge candidates, so that merge_idx can run to 3 and 4
+        SliceSpec(_slice(SLICE_P, 64, 128, 64, slice_qp=32, **large_cb), "broadcast", 780,
+                  {"kind": "truncate", "row": 0, "bin": "split_after_skip"}),
+        SliceSpec(_slice(SLICE_P, 32, 32, 128, 2, 1, slice_qp=32, **five), "broadcast", 786,
+                  {"kind": "truncate", "row": 2, "bin": "split_after_skip"}),
+        # Slices 24 and 25 again on engines 3 and 1
+        SliceSpec(_slice(SLICE_P, 64, 128, 256, 3, 1, slice_qp=32, **large_cb), "broadcast", 780,
+                  {"kind": "truncate", "row": 3, "bin": "split_after_skip"}),
+        SliceSpec(_slice(SLICE_P, 32, 32, 128, 1, 1, slice_qp=32, **five), "broadcast", 786,
+                  {"kind": "truncate", "row": 1, "bin": "split_after_skip"}),
     ]
 
 

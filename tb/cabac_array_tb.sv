@@ -1554,7 +1554,9 @@ module cabac_array_tb;
   // 12 to 14 on the first three bins after it in an NxN CU, 15 to 17 slice
   // 8 again on rows 1, 2 and 3, 18 and 19 slice 9 again on rows 2 and 3, 20
   // and 21 on merge_idx of a skipped CU behind another skipped CU and a
-  // dense block, 22 and 23 slices 20 and 21 again on rows 3 and 1.
+  // dense block, 22 and 23 slices 20 and 21 again on rows 3 and 1, 24 and
+  // 25 on the split_cu_flag right after a skipped CU's merge_idx, 26 and 27
+  // slices 24 and 25 again on rows 3 and 1.
   localparam int EDGE_DECODER_START = 3;
   localparam int EDGE_READER        = 5;
   localparam int EDGE_ONE_CTU       = 6;
