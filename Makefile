@@ -98,14 +98,19 @@ cabac_row-timing-eco: cabac_row-final
 # An RTL mend that the routed engine can take by rewiring is made on the
 # timing ECO's database (rtl_eco.tcl). A database synthesized from the
 # mended RTL passes through unchanged. ORFS's final report and GDS steps
-# finish it. Sign-off, the views and the top read this database.
+# finish it. Sign-off, the views and the top read this database, and
+# sign-off compares it with a synthesis of this RTL made beside it.
 RTL_ECO = $(ROW) FLOW_VARIANT=rtl_eco
 ENGINE_RESULTS = build/cabac_row/results/asap7/cabac_row/rtl_eco
-RTL_ECO_STAGES = @6_final.odb $(TIMING_ECO_RESULTS)/6_final.odb.sha256 flow/cabac_row/rtl_eco.tcl \
-	flow/common/extract.tcl $(ROW_SDC)
+RTL_ECO_STAGES = \
+	@1_2_yosys.v flow/cabac_row/config.mk flow/common/synth.tcl $(ROW_SDC) $(sort $(wildcard $(ROW_RTL))) \
+	@6_final.odb $(TIMING_ECO_RESULTS)/6_final.odb.sha256 flow/cabac_row/rtl_eco.tcl flow/common/extract.tcl
 .PHONY: cabac_row-rtl-eco
 cabac_row-rtl-eco: cabac_row-timing-eco
 	@$(STAMPS) check $(ENGINE_RESULTS) $(RTL_ECO_STAGES)
+	if [ ! -e $(ENGINE_RESULTS)/1_2_yosys.v ]; then \
+	  $(RTL_ECO) $(ENGINE_RESULTS)/1_2_yosys.v || { $(STAMPS) write $(ENGINE_RESULTS) $(RTL_ECO_STAGES); exit 1; }; \
+	fi
 	if [ ! -e $(ENGINE_RESULTS)/6_final.odb ]; then \
 	  $(RTL_ECO) CORNERS="slow fast typical" run RUN_SCRIPT=$(abspath flow/cabac_row/rtl_eco.tcl) \
 	    RUN_LOG_NAME_STEM=6_1_rtl_eco && \

@@ -2,7 +2,7 @@ include = "signoff/cabac_row.limits.toml"
 design = "designs/cabac_row.json"
 
 [files]
-synth = "build/cabac_row/results/asap7/cabac_row/base/1_2_yosys.v"
+synth = "build/cabac_row/results/asap7/cabac_row/rtl_eco/1_2_yosys.v"
 odb = "build/cabac_row/results/asap7/cabac_row/rtl_eco/6_final.odb"
 gds = "build/cabac_row/results/asap7/cabac_row/rtl_eco/6_final.gds"
 
