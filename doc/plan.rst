@@ -938,9 +938,19 @@ Engines have M1 and M2 followpins and M5 vertical straps, which are also the
 block's supply pins, with M5 straps across the SRAMs' M4 supply bars. The top
 has M1 and M2 followpins, M5 to M7 straps in the spine and an M8 and M9 mesh
 over the whole die that reaches the engines' M5 straps through via stacks.
-The top is fed at bump locations on M9, each bump given as several source
-points across its pad, because M9 is thin and a single point overstates
-the drop.
+The top is fed at bump locations on M9, 50 um apart on each rail, each bump
+given as several source points across its pad, because M9 is thin and a
+single point overstates the drop.
+
+The floorplan's mesh has one 1.6 um strap of each rail every 25 um on M8 and
+M9. An engine's M5 pins are 0.12 um wide (3.9 ohm/um), and the top's drop
+analysis draws each engine's current from the middle of each pin, so a
+mesh that meets the pins only every 25 um leaves most of the drop in them.
+Since M8 and M9 carry no signal, the routed top takes more of both in a
+routed ECO: M9 pairs at each quarter of the pitch, an M8 pair every 25 um
+that crosses the middle of every engine, and an M8 strap in every other
+free place, with stacks onto the engines' pins under the new M8 straps
+wherever they clear the routed M6 and M7 wires.
 
 The 3% static drop limit is shared as 0.5% inside an engine and 2.5% in the
 top, because the drops of the two levels add. A block's own drop reads about

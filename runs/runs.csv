@@ -151,3 +151,11 @@ top-route-15,cabac_array,1a247af (engine views of row-eco-10; floorplan to tree 
 top-eco-3,cabac_array,fcf198a (final database of top-route-15),routed timing ECO (threshold swaps): 16 slew drivers and 26 setup-path cells to SLVT; setup +3.34 ps (slow); hold +24.56 (slow) +7.50 (fast) +17.58 (typical) ps; 53 slew pins left on one net (net12106),3.34,0.0,7.50,,0,,,top-route-15.rst
 top-slew-eco-1,cabac_array,3605d21 (database of top-eco-3),routed slew ECO: a twin of the BUFx6f on net12106 takes 55 of its 111 loads; three nets routed again (detailed route clean after 2 passes; about 38 min; 25.7 GB); final report setup +3.33 ps and no slew miss,3.33,0.0,,,0,66311,,top-route-15.rst
 flat-3,cabac_array,3605d21 (final netlists and SPEF of top-slew-eco-1 and row-eco-10),flat timing of the whole array in sta: slow corner setup -15.7 ps (2 endpoints: core reset into u_row2/reset_n and scan_in[13] into u_row3) and hold -12.0 ps (29 endpoints; status_row_done of the engines into a top clock gate's enable); fast corner hold +1.3 ps,-15.7,-0.021,-12.0,,,,,top-route-15.rst
+top-power-eco-1,cabac_array,4b4583e (database of top-slew-eco-1),routed power grid ECO: 55 M8 and 32 M9 supply straps a rail; 2772 V8 arrays a rail; 4066 stacks onto the engines' M5 pins placed and 2680 kept clear of routed M6 and M7 shapes; no signal wire moved; final report setup +3.21 ps (slow); sign-off ir 1.93% (VSS) and routing pass (signoff --only),3.21,0.0,,,0,,,top-power-eco-1.rst
+row-rtl-eco-1,cabac_row,10abb5e (database of row-eco-10),routed RTL ECO of the parser's skip_open_last: _75427_/C moved from _36557_ to _40893_; detailed route stopped on DRT-1231 in every form tried; wires of the two nets edited by hand and the router's check clean; setup +9.84 ps (slow); hold +24.21 (slow) +1.29 (fast) +11.77 (typical) ps; views unchanged in every byte,9.84,0.0,1.29,,0,,,row-rtl-eco-1.rst
+flat-4,cabac_array,10abb5e (final netlists and SPEF of top-power-eco-1 and row-rtl-eco-1),flat timing of the whole array in sta: slow corner setup -16.6 ps (2 endpoints: core reset into u_row2/reset_n and scan_in[13] into u_row3) and hold -12.6 ps (30 endpoints; status_row_done into a top clock gate's enable and snapshot_wr_data into the store's west buffer); fast corner hold +1.3 ps,-16.6,-0.032,-12.6,,,,,top-power-eco-1.rst
+top-signoff-7,cabac_array,27fba20 (database of top-power-eco-1 before the M6 patch; engine of row-eco-10),full signoff run with --record: ir passes (1.93% VSS; 1.77% VDD); drc fails on 762 M6.AUX.3 markers (M6 may not bend) at the new stacks whose two vias' M6 pads differ; size and goals open; 26 checks passing,3.3,0.0,7.5,,762,,41021,top-power-eco-1.rst
+row-signoff-11,cabac_row,d694a5c (database of row-rtl-eco-1),full signoff run with --record stopped after its figures: equiv fails on skip_open_last and gatesim on stream_faults because both read the synthesis of the RTL before the mend; every other check passes,9.8,0.0,1.3,,0,,,row-rtl-eco-1.rst
+row-signoff-12,cabac_row,eca1631 (database of row-rtl-eco-1; synthesis of this RTL beside it),full signoff run with --record (75 min at six threads): SIGNOFF PASS cabac_row with 27 checks passing; setup +9.8 ps at SS; hold +1.3 ps at FF; port skew 33.6 ps; clock slew 42.7 ps at typical; IR drop 0.30%; 42915 logic cells; mutants 28 of 30 and 19 of 20; figures written to runs/signoff.csv,9.838,0.0,1.293,,0,,42915,row-rtl-eco-1.rst
+top-signoff-8,cabac_array,eca1631 (database of top-power-eco-1 with the M6 patch; engine of row-rtl-eco-1),full signoff run with --record (56 min at six threads beside row-signoff-12): 26 checks passing; drc and routing clean; setup +3.2 ps at SS; hold +7.5 ps at FF; port skew 37.4 ps; clock slew 44.6 ps; levels failed because row-signoff-12 had not finished; power and IR drop ran without the engine's own power (30.6 mW in all) and were judged again in top-signoff-9; size and goals open,3.214,0.0,7.528,,0,,41021,top-power-eco-1.rst
+top-signoff-9,cabac_array,eca1631 (as top-signoff-8),signoff run --only power,ir,levels with --record after row-signoff-12: power 149.8 mW with 29.8 mW in each engine; IR drop 1.93% VSS (13.5 mV) and 1.78% VDD (12.4 mV); levels passes,,,,,,,,top-power-eco-1.rst

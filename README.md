@@ -9,12 +9,13 @@ the two-CTU wavefront lag and writes the decoded syntax back over a 128-bit
 AXI4 write master. Software programs it over AHB-Lite. A 512-bit reference bus
 of the neighbouring block passes through two register stages of the top.
 
-![The routed engine after its timing ECO (run row-eco-10, commit 61fee62,
-RTL of 89eac49): the three SRAMs on the north and west edges, cells in grey
-under the M2 to M5 wires, and the inner corner at the bottom right](doc/figures/cabac_row_routed.png)
+![The routed engine after its RTL ECO (run row-rtl-eco-1, commit 10abb5e,
+database of row-eco-10 on the RTL of 89eac49): the three SRAMs on the north
+and west edges, cells in grey under the M2 to M5 wires, and the inner corner
+at the bottom right](doc/figures/cabac_row_routed.png)
 
-The routed top after its slew ECO (run top-route-15, commit 3605d21, RTL of
-89eac49), with the engines and SRAMs in grey under the spine's M2 and M3
+The routed top after its power grid ECO (run top-power-eco-1, commit
+bbc2d27), with the engines and SRAMs in grey under the spine's M2 and M3
 wires, is in
 [doc/figures/cabac_array_routed.png](doc/figures/cabac_array_routed.png).
 The placed engine of run row-cts-9 is in
@@ -28,19 +29,16 @@ in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is **not signed off**, and its ECO revision (persistent Rice
-adaptation) is **not started**. The engine of this commit's RTL is laid out
-and passes sign-off (run row-signoff-10). The top is laid out on that
-engine's views to a final database (run top-route-15), which meets timing
-and the electrical limits at sign-off, but the sign-off command fails it on
-IR drop: 5.91% against 2.5% (run top-signoff-6). The figures in this section
-name their run, and the runs table names each run's commit.
+The design is **not signed off**. The top's cell count, the workload
+throughput, the context handoff and flat timing at SS miss their targets,
+and the ECO revision (persistent Rice adaptation) is **not started**. The
+figures in this section name their run, and the runs table names each
+run's commit.
 
-Since the RTL freeze, bench cases found faults in the handling of queued
-slices and of stream faults, and the RTL was mended for each. Each mend has
-a case that fails on the RTL before it (`queue_depth` in the `contention`
-run and `fault_edges` in the `stream_faults` run, testbench notes). The
-design now behaves as follows:
+The scoreboard and the engines follow the plan's rules for queued slices
+and stream faults, each with a bench case (`queue_depth` in the
+`contention` run, `fault_edges` in the `stream_faults` run, testbench
+notes):
 
 * the scoreboard holds a row's issue while an older row still has to
   restore from the snapshot slot that the row would clear, while eight
@@ -58,100 +56,92 @@ design now behaves as follows:
 * an overrun on `end_of_slice_segment_flag` names the CTU just decoded;
 * records completed by bins ahead of the faulting bin go out before the
   `ERROR` record, among them the last `CU` and `PU` records of a skipped or
-  merged CU;
+  merged CU, each once;
 * the `INTRA` record takes the age of its last intra mode bin, so it goes
   out ahead of the `ERROR` record exactly when that bin came before the
   faulting bin;
 * at an overrun on a skipped CU's `merge_idx`, the skip state of the cycle
-  before the faulting bin decides whether that CU's `CU` record goes out.
+  before the faulting bin decides whether that CU's `CU` record goes out,
+  and a CU whose record left at that cycle stays closed.
 
 Every bench run passes (12 of 12), with 3.134 bins per cycle on the
-workload (124,408 core cycles) and `HANDOFF_MAX` at 16 cycles. The
-handoff span that the requirement bounds, from CTU 1's last bin to the
-first bin of the row below, is longer and misses its bound (Targets and
-results). With eight packer places the workload reads 3.135, but the
-engine then synthesizes to 56.0% of its core, over the floorplan check's
-54% plus 2 points, so the packer keeps its four places.
+workload (124,408 core cycles) and `HANDOFF_MAX` at 16 cycles. The packer
+keeps four places: with eight the workload reads 3.135, but the engine then
+synthesizes to 56.0% of its core, over the floorplan check's 54% plus 2
+points.
 
-The engine (run row-route-20) synthesizes to 47,539 cells, 55.1% of its
-core, and routes clean in the route stage and again in the routed repair.
-A routed timing ECO (`make cabac_row-timing-eco`, run row-eco-10) then
-makes threshold swaps alone, which keep every wire, because the kit's SLVT
-and RVT cells differ only in their threshold layers. It brings the
-free-running clock branch nearer the mean of every register, swaps the
-drivers of three slow nets, and swaps the gated subtree of the substream
-buffer with its clock gate and one leaf buffer for hold. On the final
-database ahead of the ECO, the substream buffer's registers miss hold by up
-to 24.1 ps at FF, because their gated leaves end in clock pin buffers on
-long wires (run row-eco-9). Sign-off on the
-ECO's database passes every check (run row-signoff-10):
+### Engine
 
-| figure | engine, run row-signoff-10 |
+The engine's layout is the routed database of run row-route-20 (RTL of
+89eac49, 47,539 cells after synthesis, 55.1% of its core) with two routed
+ECOs. The timing ECO (`make cabac_row-timing-eco`, run row-eco-10) makes
+threshold swaps alone, which keep every wire, because the kit's SLVT and RVT
+cells differ only in their threshold layers. The RTL ECO (`make
+cabac_row-rtl-eco`, run row-rtl-eco-1) takes this commit's one RTL change
+since then, the parser's `skip_open_last`, by moving one gate input to an
+AND that the netlist already holds, with the two nets' wires edited by
+hand and checked by the router. A database synthesized from this RTL passes
+the RTL ECO unchanged. Sign-off compares the RTL ECO's database with a
+synthesis of this RTL made beside it (run row-signoff-12):
+
+| figure | engine, run row-signoff-12 |
 |---|---|
+| verdict | SIGNOFF PASS, 27 checks passing |
 | setup at SS | +9.8 ps |
 | hold at FF, TT and SS | +1.3, +11.8 and +23.4 ps |
 | port registers from the mean clock arrival | 33.6 ps at most |
 | clock slew at typical | 42.7 ps |
 | IR drop | 0.30% |
-| cells at sign-off, buffers and ties aside | 42,394 |
+| power at sign-off | 29.8 mW |
+| cells at sign-off, buffers and ties aside | 42,915 |
 
-The top's synthesis on this RTL gives 44,404 cells. On the engine views
-of run row-eco-10 its global route had no overflow on any layer, and its
-detailed route was clean after 17 passes (run top-route-15). The route
-stage legalizes the pass-through registers with the repairs and checks the
-placement before it writes the database, and it puts a delay cell in front
-of each endpoint that the hold repair leaves under 8 ps where setup has
-150 ps to spare: the repair again left the scoreboard's `lag_ctu_limit[1]`
-scan input at -6.6 ps after 58 minutes, and with two delay cells the
-estimate read setup +20.2 ps and hold +7.5 ps. Two routed ECOs finish the
-top. The timing ECO (`make cabac_array-timing-eco`) swaps thresholds alone
-and took setup at SS from -18.1 ps to +3.3 ps. It left 53 pins over the
-slew limit, all on one net of the syntax writer that a BUFx6f in SLVT
-drives to 111 loads (391 ps against 320). The slew ECO (`make
-cabac_array-slew-eco`) gives that buffer a twin on its input net that
-takes the farther 55 loads, and routes only the three nets on the two
-again (clean after two detailed-route passes).
+### Top
 
-Sign-off on the slew ECO's database (run top-signoff-6) passes timing,
-electrical limits, DRC, LVS, routing, clocks and every other check but IR
-drop, with the cell count and the throughput open as listed misses. Its
-levels and record checks failed only on pending rows that nothing failed
-under, which the run had read before they were removed:
+The top's layout is run top-route-15 (global route to final database on the
+engine views of run row-eco-10, which the RTL ECO leaves unchanged in every
+byte) with three routed ECOs:
 
-| figure | top, runs top-signoff-5 and top-signoff-6 |
+* the timing ECO (`make cabac_array-timing-eco`, run top-eco-3) swaps
+  thresholds alone;
+* the slew ECO (`make cabac_array-slew-eco`, run top-slew-eco-1) gives the
+  syntax writer's 111-load buffer a twin on its input net that takes the
+  farther 55 loads, and routes only the three nets on the two again;
+* the power grid ECO (`make cabac_array-power-eco`, run top-power-eco-1)
+  adds supply straps on M8 and M9, which carry no signal, and 2,680 stacks
+  onto the engines' M5 supply pins where they clear every routed M6 and M7
+  shape, so no signal wire moves.
+
+Sign-off on the power grid ECO's database with the engine of run
+row-rtl-eco-1 (run top-signoff-8):
+
+| figure | top, run top-signoff-8 |
 |---|---|
-| setup at SS | +3.3 ps |
-| hold at FF, TT and SS | +7.5, +17.6 and +24.6 ps |
-| port registers from the mean clock arrival | 35.8 ps at most |
+| setup at SS | +3.2 ps |
+| hold at FF, TT and SS | +7.5, +17.4 and +24.0 ps |
+| port registers from the mean clock arrival | 37.4 ps at most |
 | clock slew at typical | 44.6 ps |
-| pins over the slew limit | 0 (53 before the slew ECO, run top-signoff-5) |
-| IR drop | 5.91% on VSS, 4.58% on VDD, against 2.5% (a miss) |
-| power at sign-off | 149.7 mW, of which 29.8 mW in each engine |
+| pins over the slew limit | 0 |
+| DRC and routing | 0 violations |
+| IR drop | 1.93% on VSS (13.5 mV), 1.78% on VDD (12.4 mV), run top-signoff-9 |
+| power at sign-off | 149.8 mW, of which 29.8 mW in each engine (run top-signoff-9) |
 | cells at sign-off, buffers and ties aside | 41,021 |
 
-In the top's drop analysis the sign-off command sets each engine's power
-on its instance (29.8 mW each). The top's power recorded before this RTL
-was 30.4 mW (run top-signoff-1), and its drop read 2.02% on the RTL of
-86b30c5 (run top-signoff-4). The worst node is in
-`u_row3`, and the top's own cells along the die's bottom edge read 33 to
-37 mV on VSS too. The largest currents of the solution, up to 7.7 mA a
-segment, run in the M9 straps beside the bump points. By reasoning, not by
-a run: each bump carries about 8.6 mA into a 1.6 um M9 strap of 0.4 ohm a
-square (6.3 ohm over 25 um), so the strap next to each bump can drop 10 mV
-or more before the mesh spreads the current; wider or denser M8 and M9
-straps at the top would cut that, and need a new floorplan
-and layout of the top. Flat timing of the whole array on this database
-(run flat-3) misses setup by 15.7 ps at SS on two paths into engines (the
-core reset into `u_row2`, `scan_in[13]` into `u_row3`) and hold by 12.0 ps
-at SS on the engines' `status_row_done` into a top clock gate's enable,
-while hold at FF passes (+1.3 ps).
+Run top-signoff-8 passes every check but `levels`, with the cell count and
+the throughput open as listed misses. `levels` failed because the engine's
+own run of this GDS (run row-signoff-12) had not yet finished when it
+looked, and its power and IR drop ran without the engine's own power. Run
+top-signoff-9 (`--only power,ir,levels`, after run row-signoff-12) passes
+all three with the engines' power counted.
 
-A change to the residual level decoder, which works out the effect of a
-single prefix bin ahead from registers, raised the workload to 3.172 bins
-per cycle with every test passing at both levels. The bin loop of its
-synthesized netlist read 51 ps slower in OpenSTA at SS (1,073 ps against
-1,022 ps, unplaced) although the decoder's RTL did not change, so it was
-not taken.
+The drop analysis sets each engine's power on its instance, 29.8 mW each,
+and feeds each supply pin of an engine at its middle, which the power grid
+ECO's straps and stacks now reach (run record top-power-eco-1). Flat timing
+of the whole array on these databases (run flat-4) misses setup by 16.6 ps
+at SS on two paths into engines (the core reset into `u_row2`,
+`scan_in[13]` into `u_row3`) and hold by 12.6 ps at SS on engine outputs
+into the top (`status_row_done` into a top clock gate's enable,
+`snapshot_wr_data` into the store's west buffer), while hold at FF passes
+(+1.3 ps).
 
 Closed:
 
@@ -169,27 +159,30 @@ Closed:
   waiting, 279 removed emulation prevention bytes at every byte position of
   a beat, and a check that no slice ends while a write response of its rows
   is owed;
-* coverage from the bench, in CI: top 99.1% of lines and 98.7% of branches,
-  engine 98.7% and 98.4%, against 90% (local CI run of edf063b, whose RTL
-  is this commit's);
-* mutants at both levels, in CI: top 27 of 30 and 16 of 20 control (local
-  CI run of 4860786), engine 28 of 30 and 19 of 20 (run row-signoff-10 and
-  the CI run of edf063b), against 85% and 70%. The testbench notes give the
-  reason for each survivor;
+* coverage from the bench, also in CI: top 99.1% of lines and 98.8% of
+  branches (run top-signoff-8), engine 98.8% and 98.6% (run row-signoff-12), against
+  90%;
+* mutants at both levels, also in CI: top 27 of 30 and 16 of 20 control
+  (run top-signoff-8), engine 28 of 30, 19 of 20 (run row-signoff-12), against 85% and
+  70%. The testbench notes give the reason for each survivor;
 * constraints by mode and level, with 30 ps of every engine input's minimum
   delay budgeted to the top's launching flop;
-* the engine of this commit's RTL: SIGNOFF PASS with all 27 applicable
-  checks passing (runs row-route-20, row-eco-10 and row-signoff-10, figures
-  in `runs/signoff.csv`), and its hand-off views (`make cabac_row-views`);
+* the engine of this commit's RTL: SIGNOFF PASS with all 27 applicable checks passing (runs row-route-20,
+  row-eco-10, row-rtl-eco-1 and row-signoff-12, figures in
+  `runs/signoff.csv`), and its hand-off views (`make cabac_row-views`);
 * floorplan and scan check passing on both placed levels;
 * own checks: scan shift simulation through all 4 engine chains and all 21
   top chains, a four-state Icarus run with no unknown control output, flat
   timing of the whole array and the figures the sign-off command does not
   measure;
-* make targets through detailed route, finish, both routed timing ECOs, the top's routed slew ECO,
+* make targets through detailed route, finish, both routed timing ECOs,
+  the engine's routed RTL ECO, the top's routed slew and power grid ECOs,
   hand-off views (`make views`) and `make signoff`, which rebuilds both
   levels and runs the sign-off command and every own check (not yet run to
-  its end).
+  its end). The databases in this section were built from the RTL of
+  89eac49 and taken to this commit's RTL by the RTL ECO. `make` on this
+  commit synthesizes both levels afresh, because their stamps hold the RTL,
+  and the RTL ECO then finds nothing to change.
 
 Open (each miss with its figure in `signoff/pending`):
 
@@ -202,12 +195,9 @@ Open (each miss with its figure in `signoff/pending`):
 * context handoff: 21 to 33 cycles with SAO and 23 to 38 without, from CTU
   1's last bin to the first bin of the row below without contention,
   against at most 20 (Targets and results);
-* top: IR drop 5.91% against 2.5% at sign-off (run top-signoff-6), with
-  the engines' power now counted; the cause in the top's grid is not yet
-  shown by a run (see above);
-* flat timing of the array (run flat-3): setup -15.7 ps at SS on two
-  paths into engines, and hold -12.0 ps at SS on the engines'
-  `status_row_done` into a top clock gate's enable;
+* flat timing of the array (run flat-4): setup -16.6 ps at SS on two
+  paths into engines, and hold -12.6 ps at SS on engine outputs into the
+  top (Flat timing and figures);
 * the model emits a record as soon as it is complete, while the plan drops
   the records of bins decoded after a draining residual block and before a
   fault; the bench places its overruns on the first bin after the block,
@@ -249,23 +239,23 @@ Sign-off reads the same outline from the database of run top-route-13
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 1.111 ns at SS with OCV and 33 ps uncertainty | engine +9.8 ps at sign-off, met at every corner in both modes; top +3.3 ps at SS at sign-off; flat timing of the array -15.7 ps at SS on two paths into engines, a miss | runs row-signoff-10, top-signoff-6, flat-3 |
-| hold | 8 ps uncertainty, SS and FF | engine +1.3 ps at FF, +11.8 ps at typical and +23.4 ps at SS at sign-off; top +7.5 ps at FF, +17.6 ps at typical and +24.6 ps at SS at sign-off; flat timing +1.3 ps at FF and -12.0 ps at SS, a miss at SS | runs row-signoff-10, top-signoff-6, flat-3 |
-| port registers | within 55.5 ps (5% of the period) of the mean clock arrival | engine 33.6 ps at SS; top 35.8 ps at most | runs row-signoff-10, top-signoff-6 |
+| core clock | 1.111 ns at SS with OCV and 33 ps uncertainty | engine +9.8 ps at sign-off, met at every corner in both modes; top +3.2 ps at SS at sign-off; flat timing of the array -16.6 ps at SS on two paths into engines, a miss | runs row-signoff-12, top-signoff-8, flat-4 |
+| hold | 8 ps uncertainty, SS and FF | engine +1.3 ps at FF, +11.8 ps at typical and +23.4 ps at SS at sign-off; top +7.5 ps at FF, +17.4 ps at typical and +24.0 ps at SS at sign-off; flat timing +1.3 ps at FF and -12.6 ps at SS, a miss at SS | runs row-signoff-12, top-signoff-8, flat-4 |
+| port registers | within 55.5 ps (5% of the period) of the mean clock arrival | engine 33.6 ps at SS; top 37.4 ps at most | runs row-signoff-12, top-signoff-8 |
 | throughput | at least 3.2 bins per cycle | 3.134, a miss | bench `test=workload` on this commit's RTL |
 | context handoff | at most 20 cycles without contention, from CTU 1's last bin to the first bin below | a miss: 21 to 33 cycles with SAO and 23 to 38 without. The save starts 1 to 15 cycles after the last bin, once CTU 1's last records are out, and the first bin below follows it by 20 or 21 cycles with SAO and 22 to 26 without, where the parser waits for its quadtree walker. `HANDOFF_MAX`, which counts from the lag pulse to `status_first_bin`, reads 16 with SAO and 18 to 21 without | `make handoff-sweep` (seeds 1 to 8, 160 slices each) on the RTL of ec882e5 (Handoff probe) |
-| bench | every run passes | 12 of 12, with the `queue_depth` and `fault_edges` cases (24 slices in `fault_edges`); gatesim 24 of 24 on the engine of run row-eco-10 | `signoff run --only bench` on this commit's RTL; run row-signoff-10 |
-| coverage | 90% of lines and branches | top 99.1% and 98.7%, engine 98.7% and 98.4% | local CI run of edf063b (RTL of 89eac49) |
-| mutants | 26 of 30 and 14 of 20 control | top 27 of 30, 16 of 20; engine 28 of 30, 19 of 20 (survivors in the testbench notes) | local CI run of 4860786 (top); run row-signoff-10 (engine) |
-| engine size | about 25,000 cells | 47,539 (BYPASS_BINS 2), 42,394 at sign-off without buffers and ties | runs row-route-20 and row-signoff-10 |
-| top size | about 12,000 cells | 44,404 after synthesis, 41,021 at sign-off without buffers and ties, a miss | run top-place-5; run top-signoff-6 |
+| bench | every run passes | 12 of 12 at both levels, with the `queue_depth` and `fault_edges` cases (28 slices in `fault_edges`); gatesim 24 of 24 at both levels | runs row-signoff-12 and top-signoff-8 on this commit's RTL |
+| coverage | 90% of lines and branches | top 99.1% and 98.8%, engine 98.8% and 98.6% | runs top-signoff-8 and row-signoff-12 |
+| mutants | 26 of 30 and 14 of 20 control | top 27 of 30, 16 of 20; engine 28 of 30, 19 of 20 (survivors in the testbench notes) | runs top-signoff-8 and row-signoff-12 |
+| engine size | about 25,000 cells | 47,539 (BYPASS_BINS 2), 42,915 at sign-off without buffers and ties | runs row-route-20 and row-signoff-12 |
+| top size | about 12,000 cells | 44,404 after synthesis, 41,021 at sign-off without buffers and ties, a miss | run top-place-5; run top-signoff-8 |
 | engine utilization | 54% at the start | 55.1% synthesized | floorplan check, run row-route-20 |
 | die | about 256 by 196 um | 272 by 294.8 um (engine 100 by 137.4 um set for 54%, arm 72 um) | flow configuration at this commit |
 | SLVT share | at most 35% of cells | engine 2.4% on a final database of the RTL of 1003244 before its timing ECO; not measured on this RTL | `make cabac_row-timing STAGE=6_final` on run row-route-19 |
 | scan | 4 chains per engine, 21 at the top | 4 and 21, each shifted clean at gate level | `make scan-sim` |
-| routing | zero overflow in macro channels and no pin-access violations, both revisions | base revision: engine no global-route overflow, clean detailed route, routing and DRC pass at sign-off; top no global-route overflow on any layer, a clean detailed route and clean ECO routes, routing and DRC pass at sign-off | runs row-route-20, row-signoff-10, top-route-15, top-signoff-6 |
-| IR drop | 0.5% engine, 2.5% top | engine 0.30%; top 5.91% (VSS) and 4.58% (VDD), a miss | runs row-signoff-10, top-signoff-6 |
-| sign-off | SIGNOFF PASS at every level, both revisions | base revision: engine SIGNOFF PASS with 27 checks; top not signed off: IR drop fails, with size and throughput open | runs row-signoff-10, top-signoff-6 |
+| routing | zero overflow in macro channels and no pin-access violations, both revisions | base revision: engine no global-route overflow, clean detailed route, a hand-edited RTL ECO route that the router's check passes, routing and DRC pass at sign-off; top no global-route overflow on any layer, a clean detailed route and clean ECO routes, routing and DRC pass at sign-off | runs row-route-20, row-rtl-eco-1, row-signoff-12, top-route-15, top-signoff-8 |
+| IR drop | 0.5% engine, 2.5% top | engine 0.30%; top 1.93% on VSS and 1.78% on VDD | runs row-signoff-12, top-signoff-9 |
+| sign-off | SIGNOFF PASS at every level, both revisions | base revision: engine SIGNOFF PASS with all 27 applicable checks passing; top not signed off, with size and throughput open | runs row-signoff-12, top-signoff-8, top-signoff-9 |
 | ECO revision | persistent Rice adaptation, one statistic per sub-block type, saved and restored with the contexts in unused snapshot bits | not started | |
 | ECO cells | at most 300 added or resized and 1,500 moved per level | not started | |
 | ECO frozen | clock tree, macros, pins and power grid unchanged; a sign-off configuration of its own with the same limits and a `[frozen]` table | not started | |
@@ -602,37 +592,6 @@ registers (their mean less the mean of the registers across the ports). It
 fails on a share over the limit, a missing file, a line it cannot parse,
 a missing figure and a flat run of another stage.
 
-Both targets were run at global placement (`3_3_place_gp`) of both levels
-at commit 81a96d9. The top was placed on timing and abstract views written
-from the globally placed engine, and the SPEFs are placement estimates.
-Neither level has a clock tree yet, so `core_clk` reaches 4,253 loads
-unbuffered at its port with a slew of 12.5 ns, and the latencies of tens of
-ns below come from that. The figures show that the runs go through end to
-end, and say nothing yet about the routed array.
-
-| figure | slow | fast |
-|---|---|---|
-| `core_clk` setup WNS | -51,359.4 ps (54,016 failing) | -16,339.9 ps |
-| `core_clk` hold WNS | -41,803.1 ps | -11,955.3 ps (55,926 failing) |
-| `fabric_clk` setup and hold WNS | 421.8 and -1,306.3 ps | 820.4 and -542.8 ps |
-| `set_max_delay` paths (group `path delay`), setup WNS | -5,159.4 ps | -3,579.0 ps |
-| worst boundary path | -51,359.4 ps setup, `u_row2` `status_row_done` out to a clock gate enable of the top | -8,322.7 ps hold, `u_row1` `substream_valid` in from the reader |
-| mean insertion delay, top and engines | 17,274 ps, 44,109 to 47,506 ps | 14,242 ps, 19,018 to 20,690 ps |
-| run time | 345 s (463 s on a busier machine) | 342 s |
-
-Each run links 40,683 cells of the top and 47,247 in each engine (229,671 in
-all) with 10 unread input ports left unannotated. Reading the SDC takes
-120 to 230 s of each run, because its port budgets measure the clock arrival
-at all 32,092 `core_clk` registers, and listing the TNS of some 50,000
-failing endpoints about 140 s more. Both runs end in FAIL on their own
-check, as they must on these figures.
-
-`make figures` on the same databases gave 47,247 cells in the engine with
-177 SLVT (0.4%), 40,683 in the top with 83 (0.2%), and 0.3% over the array.
-Utilization is 58.6% in the engine and 85.6% in the top, whose density
-outside the macros is 37.2%. No fill or decap is placed at this stage, and
-1,939 and 4,175 taps are left out.
-
 Both targets were seen to fail on bad inputs:
 
 | bad input | result |
@@ -643,63 +602,24 @@ Both targets were seen to fail on bad inputs:
 | 40% of the engine's cells swapped to their SLVT twins | `FAIL cabac_row SLVT share 40.2% (at most 35%)`, while the array as a whole read 33.2% |
 | a flat `figures.txt` whose key held a path group name with a space | `unparsed line 'setup_wns_ps.path delay -5137.6'` (the writer now puts `_` in place of the space) |
 
-On the routed levels (`6_final` of runs top-route-11 and row-eco-7, with
-the flow's extracted SPEFs, run flat-1 at commit 58cbd5a) each corner took
-4.7 minutes at two threads. Every loaded driver was annotated (3,171
-drivers without a load). Linked were 49,974 top cells and 53,221 in each
-engine.
+On this commit's databases (`6_final` of the top's power grid ECO of run
+top-power-eco-1 and of the engine's RTL ECO of run row-rtl-eco-1, run
+flat-4) each corner took about 5 minutes at three threads, with 52,047 top
+cells and 52,917 in each engine linked:
 
 | figure | slow | fast |
 |---|---|---|
-| `core_clk` setup WNS | -19.7 ps (43 failing) | 184.3 ps |
-| `core_clk` hold WNS | 18.8 ps | -5.2 ps (4 failing, inside the engines) |
-| `fabric_clk` setup and hold WNS | 539.8 and 37.9 ps | 949.5 and 9.5 ps |
-| `set_max_delay` paths, setup WNS | 137.9 ps | 641.5 ps |
-| worst boundary path | -19.7 ps setup, `u_row0` `status_row_done` out to the enable of clock gate `_71791_` of the top | 11.6 ps hold, `u_row2` `snapshot_rd_valid` in from the store |
-| mean insertion delay, top and engines | 734.5 ps, 756.8 to 758.2 ps | |
-
-`make figures` on the same databases gave 53,218 cells in the engine with
-1,371 SLVT (2.6%), 49,972 in the top with 686 (1.4%), and 2.3% over the
-array. Utilization is 63.6% in the engine and 82.8% in the top. The
-engines' registers are 22.3 to 23.7 ps later than the top's on average,
-and the skew at their port registers is 7.9 to 20.1 ps.
-
-On the rebuilt top (`6_final` of runs top-route-13 and row-eco-7, run
-flat-2 at commit 5176e52) each corner took about 4 minutes at two threads,
-with 51,882 top cells and 53,221 in each engine linked:
-
-| figure | slow | fast |
-|---|---|---|
-| `core_clk` setup WNS | -17.2 ps (3 failing) | 238.6 ps |
-| `core_clk` hold WNS | -13.4 ps (77 failing) | -5.2 ps (4 failing, inside the engines) |
-| `fabric_clk` setup and hold WNS | 524.2 and 37.6 ps | 944.6 and 10.0 ps |
-| `set_max_delay` paths, setup WNS | 84.5 ps | 616.3 ps |
-| worst boundary path | -13.4 ps hold, `u_row2` `snapshot_wr_data` out to the top's east write buffer; 16.9 ps setup, `u_row1` `status_row_done` out to clock gate `_73878_` | 12.1 ps hold, `u_row3` `snapshot_rd_data` in from the store |
-| mean insertion delay, top and engines | 752.5 ps, 749.7 to 755.0 ps | |
+| `core_clk` setup WNS | -16.6 ps (2 failing) | 202.6 ps |
+| `core_clk` hold WNS | -12.6 ps (30 failing) | 1.3 ps |
+| `fabric_clk` setup and hold WNS | 474.0 and 43.8 ps | 922.0 and 12.6 ps |
+| `set_max_delay` paths, setup WNS | 58.4 ps | 610.8 ps |
+| worst setup paths | the core reset into `u_row2/reset_n` (-16.6 ps), `scan_in[13]` into `u_row3` (-15.4 ps) | |
+| worst hold paths | -12.6 ps, `u_row0` `status_row_done` out to clock gate `_73166_` and `u_row0` `snapshot_wr_data` into the store's west buffer | 1.3 ps |
+| mean insertion delay, top and engines | 764.2 ps, 765.8 to 767.6 ps | 399.2 ps, 440.1 to 441.8 ps |
 
 The slow corner's hold is not judged by the run, which judges hold at the
 fast corner, but the specification asks for hold at SS too, so the misses
-stand in the pending list. `make figures` gave 51,880 cells in the top with
-776 SLVT (1.5%) and 2.4% over the array, 82.9% utilization in the top, the
-engines' registers 2.8 ps earlier to 2.5 ps later than the top's on
-average, and port skew of 2.9 to 18.1 ps.
-
-On the top of this commit's RTL (`6_final` of the slew ECO of run
-top-route-15 and of run row-eco-10, run flat-3 at commit 3605d21) each
-corner took about 5 minutes at three threads, with 52,047 top cells and
-52,917 in each engine linked:
-
-| figure | slow | fast |
-|---|---|---|
-| `core_clk` setup WNS | -15.7 ps (2 failing) | 207.0 ps |
-| `core_clk` hold WNS | -12.0 ps (29 failing) | 1.3 ps |
-| `fabric_clk` setup and hold WNS | 474.2 and 43.8 ps | 922.1 and 12.6 ps |
-| `set_max_delay` paths, setup WNS | 58.4 ps | 610.8 ps |
-| worst setup paths | the core reset into `u_row2/reset_n` (-15.7 ps), `scan_in[13]` into `u_row3` (-8.5 ps) | |
-| worst boundary path | -12.0 ps hold, `u_row0` `status_row_done` out to clock gate `_73166_` | 1.3 ps hold |
-| mean insertion delay, top and engines | 763.6 ps, 766.0 to 767.8 ps | 399.0 ps, 440.3 to 441.9 ps |
-
-`make figures` was not run on this database.
+stand in the pending list. `make figures` was not run on these databases.
 
 Not yet tested: the flat run on SPEFs from the sign-off command's own
 extraction, and with each engine's views balanced to its routed
